@@ -35,8 +35,13 @@ module core_top #(
     output logic [11:0]      rec_xing,
 
     // Close delay in force, to the calibration units
-    output logic [5:0]       close_delay
+    output logic [5:0]       close_delay,
+
+    // Identity for the board control ID register
+    output logic [7:0]       variant_id
 );
+
+    assign variant_id = (VARIANT == 0) ? 8'h41 : 8'h42;
 
     localparam int RW       = 12 + $clog2(S);
     localparam int DW       = RW + 1;

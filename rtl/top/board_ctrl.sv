@@ -1,7 +1,6 @@
 // Board control and status registers
 
 module board_ctrl #(
-    parameter int          VARIANT = 0,
     parameter logic [19:0] BASE = 20'h00000
 ) (
     input  logic        clk,
@@ -19,6 +18,7 @@ module board_ctrl #(
     input  logic        resync,
     input  logic        step_first,
     input  logic [31:0] bus_timeouts,
+    input  logic [7:0]  variant_id,
 
     output logic [1:0]  spy_board,
     output logic        spy_enable,
@@ -27,8 +27,7 @@ module board_ctrl #(
     output logic [7:0]  domain_bits,
     input  logic        domain_ack
 );
-    localparam logic [31:0] ID_A    = 32'h52504C41;
-    localparam logic [31:0] ID_B    = 32'h52504C42;
+    localparam logic [23:0] ID_BASE = 24'h52504C;
     localparam logic [31:0] VERSION = 32'h00010000;
 
     // Synchronize status and the reset acknowledge
@@ -66,7 +65,7 @@ module board_ctrl #(
 
     always_comb begin
         case (offset)
-            8'h00:   value = (VARIANT == 0) ? ID_A : ID_B;
+            8'h00:   value = {ID_BASE, variant_id};
             8'h01:   value = VERSION;
             8'h02:   value = control;
             8'h03:   value = {27'd0, status};

@@ -309,6 +309,7 @@ module rpc_link_top #(
     logic        rec_valid;
     logic [11:0] rec_data;
     logic [11:0] rec_xing;
+    logic [7:0]  variant_id;
 
     core_top #(
         .VARIANT (VARIANT),
@@ -332,7 +333,8 @@ module rpc_link_top #(
         .rec_valid   (rec_valid),
         .rec_data    (rec_data),
         .rec_xing    (rec_xing),
-        .close_delay (close_delay)
+        .close_delay (close_delay),
+        .variant_id  (variant_id)
     );
 
     // Packet builder and output lanes
@@ -425,9 +427,7 @@ module rpc_link_top #(
     /* verilator lint_on PINCONNECTEMPTY */
 
     // Board control
-    board_ctrl #(
-        .VARIANT (VARIANT)
-    ) u_ctrl (
+    board_ctrl u_ctrl (
         .clk          (clk_core),
         .rst          (rst_core_bus),
         .reg_req      (reg_req),
@@ -441,6 +441,7 @@ module rpc_link_top #(
         .resync       (resync),
         .step_first   (step_first),
         .bus_timeouts (bus_timeouts),
+        .variant_id   (variant_id),
         .spy_board    (spy_board),
         .spy_enable   (spy_enable),
         .domain_req   (domain_req),
