@@ -56,8 +56,10 @@ crossing *k*, with 0 <= T_OUT < 25 ns. T_OUT is the same after every reset, relo
 Register bus
 ------------
 
-The host reaches the registers through a 32-bit register bus in clk_core with 20-bit word addresses. Until
-the host logic over RGMII is in place, the testbench drives this bus from its own host model.
+The host reaches the registers over Ethernet (see `Host link`_). The host logic decodes each request and
+either serves it from its own registers, passes it to the spy block in clk_sdram, or passes it through the
+register bridge to a 32-bit register bus in clk_core with 20-bit word addresses, whose slaves are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -107,6 +109,10 @@ Address map
      - packet builder
    * - 0x00200 to 0x002FF
      - core (window, array, splitter settings and counters)
+   * - 0x00300 to 0x003FF
+     - host link (clk_eth)
+   * - 0x00400 to 0x004FF
+     - spy capture (clk_sdram)
    * - 0x01000 + 0x1000 *b*
      - FE board *b*: lanes (+0x000), calibration (+0x100), offsets (+0x200), window builder (+0x300)
    * - 0x10000 + 0x4000 *b*
@@ -139,12 +145,12 @@ Board control and status
      - CONTROL
      - RW
      - 0
-     - [1:0] SPY_BOARD, [8] SPY_ENABLE
+     - reserved, reads 0 (the spy board is chosen in SPY_CONTROL)
    * - 0x003
      - STATUS
      - RO
      -
-     - [0] PLL A locked, [1] crossing clock present, [2] PLL A on the local reference, [3] outputs held idle,
+     - [0] PLL A locked, [1] crossing clock present, [2] clocks on the local PLL, [3] outputs held idle,
        [4] clk_core data path running
    * - 0x004
      - RESYNCS
@@ -171,7 +177,7 @@ Board control and status
      - WO
      - 0
      - a 1 holds that domain in reset for 256 cycles of clk_sdram: [3:0] clk_rx[3:0], [4] clk_core data path,
-       [5] clk_out, [6] clk_sdram spy path, [7] clk_eth
+       [5] clk_out, [6] clk_sdram spy path, [7] clk_eth host logic, [8] clk_eth_rx receive path
 
 Packet builder
 ~~~~~~~~~~~~~~
@@ -420,5 +426,315 @@ Where two requests meet
      - used from the next resync
    * - resync during a pending swap
      - the swap completes at once
+   * - a register access in the first cycle after its block's reset ends
+     - accepted as in normal operation
+
+Host link
+---------
+
+The board is an Ethernet host at 1000 Mb/s full duplex through an RGMII PHY. It answers ARP requests for its
+IP address, ICMP echo requests to it, and register requests on its UDP port. Every other frame is counted in
+RX_IGNORED and dropped. The board never sends a frame on its own: every frame it sends answers one it
+received.
+
+Link speed
+~~~~~~~~~~
+
+The receive and transmit paths work at 1000 Mb/s only. At 100 or 10 Mb/s the PHY delivers nibbles at 25 or
+2.5 MHz that the receiver does not decode, so every frame fails its FCS check and is counted in RX_BAD_FCS, and
+the board sends nothing. The host must let the PHY advertise 1000BASE-T full duplex only, which it can set over
+MDIO (PHY_MDIO).
+
+Frames
+~~~~~~
+
+The receiver drops a frame whose FCS is wrong or that has an RGMII receive error, and counts it in RX_BAD_FCS.
+It accepts frames of 64 to 1522 bytes with the board's MAC address or the broadcast address as destination. A
+frame longer than 1522 bytes is dropped and counted in RX_BAD_FCS. The transmitter sends the preamble, the
+start-of-frame delimiter, the frame padded to 60 bytes, the FCS, and at least 12 bytes of inter-frame gap.
+
+Received frames wait in a receive buffer of 4096 bytes in clk_eth. A frame that does not fit is dropped and
+counted in RX_DROPPED. Frames are served one at a time in arrival order, and the reply to a frame leaves before
+the next frame is looked at.
+
+.. list-table:: Frames answered
+   :header-rows: 1
+
+   * - Frame
+     - Accepted when
+     - Reply
+   * - ARP request (EtherType 0x0806, operation 1)
+     - target protocol address is IP_ADDRESS
+     - ARP reply with MAC and IP address of the board, to the sender's MAC
+   * - ICMP echo request (IPv4, protocol 1, type 8)
+     - destination IP is IP_ADDRESS, IPv4 header of 20 bytes, header checksum right, not fragmented, up to
+       1500 bytes of IP packet
+     - echo reply with the same identifier, sequence and data
+   * - UDP to UDP_PORT (IPv4, protocol 17)
+     - destination IP is IP_ADDRESS, IPv4 header of 20 bytes, header checksum right, not fragmented
+     - register reply (below), from UDP_PORT to the sender's IP address and port
+
+The board does not check the UDP checksum of a request and sends its replies with a UDP checksum of zero.
+Replies go to the source MAC address of the request, so the board keeps no ARP cache.
+
+Register requests
+~~~~~~~~~~~~~~~~~
+
+A UDP payload holds one request. All fields are big-endian.
+
+.. list-table:: Request
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Meaning
+   * - 0
+     - command
+     - 0x01 read, 0x02 write, 0x03 burst read, 0x04 spy read
+   * - 1
+     - flags
+     - [0] WAIT: wait until the target leaves reset instead of answering 0x03; other bits 0
+   * - 2 to 3
+     - sequence
+     - any value, returned in the reply
+   * - 4 to 7
+     - address
+     - register word address, bits [31:20] zero; for a spy read the first 32-bit spy word, 0 to 0x7FFFFF
+   * - 8 to 11
+     - data or count
+     - write data; for a burst or spy read the number of words, 1 to 256; 0 for a read
+
+A burst read reads count registers from address upward. A spy read reads count spy words of the capture from
+the SDRAM. A payload shorter than 12 bytes, an unknown command, a count of 0 or above 256, or a spy read past
+the end of the memory is answered with status 0x04 and nothing is done.
+
+.. list-table:: Reply
+   :header-rows: 1
+
+   * - Bytes
+     - Field
+     - Meaning
+   * - 0
+     - command
+     - the request's command with bit 7 set
+   * - 1
+     - status
+     - 0x00 done, 0x01 bus error, 0x02 timeout, 0x03 domain in reset, 0x04 malformed request, 0x05 busy
+   * - 2 to 3
+     - sequence
+     - copied from the request
+   * - 4 to 7
+     - address
+     - copied from the request
+   * - 8 to 11
+     - data or count
+     - read data for a read, the write data for a write, the number of words that follow for a burst or spy read
+   * - 12 onward
+     - words
+     - burst and spy reads: the words read, 4 bytes each
+
+.. list-table:: Status
+   :header-rows: 1
+
+   * - Status
+     - When
+   * - 0x01 bus error
+     - the address lies in no block of the address map; no bus transfer is made
+   * - 0x02 timeout
+     - the block owns the address but did not acknowledge within 64 cycles of its clock, or its clock did not
+       answer within 2048 cycles of clk_eth (a stopped clock)
+   * - 0x03 domain in reset
+     - the logic behind the address was in reset when the request reached it; with WAIT set, the bridge waits
+       up to 65,536 cycles of clk_eth for the reset to end, issues the access in the first cycle of its clock
+       after the reset ends, and answers 0x03 only if the reset outlasts the wait
+   * - 0x05 busy
+     - a spy read while a capture runs
+
+A burst read stops at the first word that does not end with status 0x00. The reply then carries that status,
+the count of good words before it, and those words.
+
+A read or a write is performed once for each request that arrives, so the board keeps no record of sequence
+numbers. A repeated write is performed again, and a repeated read reads again. Every register of the board
+can be written twice without harm except START and STOP bits and the self-clearing bits, so a host that
+repeats a request after a lost reply must read the block's status first in those cases. A lost request has no
+effect. Requests of two hosts are served in the order in which they arrive, each is answered to its own
+sender, and the order of two writes to one register is the order of arrival.
+
+Host registers
+~~~~~~~~~~~~~~
+
+These registers are in clk_eth. The reset values apply after the board reset and after a reset of clk_eth.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x300
+     - MAC_HIGH
+     - RW
+     - 0x00000252
+     - [15:0] first two bytes of the MAC address
+   * - 0x301
+     - MAC_LOW
+     - RW
+     - 0x50430001
+     - last four bytes of the MAC address
+   * - 0x302
+     - IP_ADDRESS
+     - RW
+     - 0xC0A80132
+     - IPv4 address (192.168.1.50)
+   * - 0x303
+     - UDP_PORT
+     - RW
+     - 0x00005250
+     - [15:0] UDP port of register requests (21072)
+   * - 0x304
+     - PHY_MDIO
+     - RW
+     - 0
+     - a write starts one MDIO frame: [31] write when 1, read when 0, [30:26] PHY address, [25:21] register,
+       [15:0] write data. A read gives [31] busy, [16] the frame was refused, [15:0] the last data read
+   * - 0x305
+     - PHY_RESET
+     - RW
+     - 0
+     - a write of *n* holds phy_rst_n low for *n* x 1024 cycles of clk_eth (8.192 us each, *n* up to 65535);
+       a read gives the count still to run
+   * - 0x306
+     - RX_FRAMES
+     - RO
+     - 0
+     - frames received with a good FCS
+   * - 0x307
+     - RX_BAD_FCS
+     - RO
+     - 0
+     - frames dropped for their FCS, a receive error or their length
+   * - 0x308
+     - RX_DROPPED
+     - RO
+     - 0
+     - good frames dropped because the receive buffer was full
+   * - 0x309
+     - RX_IGNORED
+     - RO
+     - 0
+     - good frames that the board does not answer
+   * - 0x30A
+     - TX_FRAMES
+     - RO
+     - 0
+     - frames sent
+   * - 0x30B
+     - REQUESTS
+     - RO
+     - 0
+     - register requests answered, whatever their status
+
+MDC runs at 2.5 MHz (clk_eth divided by 50). A write to PHY_MDIO while a frame runs is refused and sets
+PHY_MDIO[16] until the next accepted write. phy_rst_n is low while the board reset is asserted and while a
+PHY_RESET count runs, so the host can reset the PHY from the network, after which the link stays down for the
+PHY's own start-up time.
+
+Spy capture
+-----------
+
+The spy block stores every calibrated hit of one FE board, test pulses included with their flag, as 32-bit
+spy words (see :doc:`specification`) in arrival order in the SDRAM. It holds 8 Mi words (0.52 s at the rated
+16 Mword/s). Spy word *k* of a capture is word *k* of the memory, so the host reads it back with a spy read of
+address *k*.
+
+A capture starts when the host writes START with the board in SPY_CONTROL. The first stored word is the first
+calibrated hit of that board that leaves its calibration unit after the start has reached clk_core, which
+takes at most 8 cycles of clk_core. The capture stops on a STOP write, or by itself when SPY_COUNT reaches
+SPY_LIMIT. A word that cannot be written because the spy FIFO is full is counted in SPY_LOST and sets
+SPY_STATUS[2] (incomplete); it is never dropped silently. The next START clears SPY_COUNT, SPY_LOST and the
+status bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x400
+     - SPY_CONTROL
+     - RW
+     - 0
+     - a write with [0] START starts a capture of board [5:4]; a write with [1] STOP stops it; reads give [5:4]
+       of the last capture
+   * - 0x401
+     - SPY_STATUS
+     - RO
+     - 0
+     - [0] capture running, [1] stopped at SPY_LIMIT, [2] incomplete, [3] spy read running, [4] SDRAM ready
+   * - 0x402
+     - SPY_LIMIT
+     - RW
+     - 0x00800000
+     - [23:0] words to store before the capture stops by itself, 1 to 0x800000; other values read back as
+       0x800000
+   * - 0x403
+     - SPY_COUNT
+     - RO
+     - 0
+     - words stored in the SDRAM by the running or last capture
+   * - 0x404
+     - SPY_LOST
+     - RO
+     - 0
+     - words lost to a full spy FIFO
+   * - 0x405
+     - SPY_REFUSED
+     - RO
+     - 0
+     - START writes refused because a capture or a spy read was running
+   * - 0x406
+     - SPY_FIFO_PEAK
+     - RO
+     - 0
+     - highest fill of the spy FIFO since the last START, in words
+   * - 0x407
+     - SDRAM_REFRESHES
+     - RO
+     - 0
+     - auto-refresh commands issued
+
+The SDRAM holds spy word *k* as two 16-bit halves at half-word addresses 2 *k* (bits [15:0]) and 2 *k* + 1
+(bits [31:16]). Half-word address *a* is column *a* [8:0], bank *a* [10:9] and row *a* [23:11], so successive
+pages of 512 half-words go to the four banks in turn.
+
+Where two requests meet (host link and spy)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - spy read while a capture runs
+     - answered with status 0x05 and no words; the capture goes on
+   * - START while a capture or a spy read runs
+     - refused and counted in SPY_REFUSED; the board of the running capture does not change
+   * - STOP while no capture runs
+     - no effect
+   * - SPY_LIMIT write while a capture runs
+     - takes effect at once; a limit at or below SPY_COUNT stops the capture
+   * - SPY_CONTROL write with a new board while a capture runs
+     - the board does not change (a board is taken only with START)
+   * - two register requests in one frame, or a second frame while a request runs
+     - one request per frame; the second frame waits in the receive buffer
+   * - a write to DOMAIN_RESET that resets clk_eth
+     - the reply may be lost, because the host logic is reset 256 cycles of clk_sdram after the write at the
+       latest; the registers of the host link return to their reset values
+   * - a request to a block whose domain is in reset
+     - status 0x03, or with WAIT, the access in the first cycle after the reset ends
    * - a register access in the first cycle after its block's reset ends
      - accepted as in normal operation

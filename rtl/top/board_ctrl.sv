@@ -24,7 +24,7 @@ module board_ctrl #(
     output logic        spy_enable,
 
     output logic        domain_req,
-    output logic [7:0]  domain_bits,
+    output logic [8:0]  domain_bits,
     input  logic        domain_ack
 );
     localparam logic [23:0] ID_BASE = 24'h52504C;
@@ -79,7 +79,7 @@ module board_ctrl #(
 
     // Access
     logic       domain_busy;
-    logic [7:0] domain_pending;
+    logic [8:0] domain_pending;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -95,7 +95,7 @@ module board_ctrl #(
                 case (offset)
                     8'h02: control <= {23'd0, reg_wdata[8], 6'd0, reg_wdata[1:0]};
                     8'h06: scratch <= reg_wdata;
-                    8'h08: domain_pending <= domain_pending | reg_wdata[7:0];
+                    8'h08: domain_pending <= domain_pending | reg_wdata[8:0];
                     default: ;
                 endcase
             end
@@ -112,7 +112,7 @@ module board_ctrl #(
     // still completes its handshake.
     /* verilator lint_off PROCASSINIT */
     logic       req_q = 1'b0;
-    logic [7:0] bits_q = '0;
+    logic [8:0] bits_q = '0;
     /* verilator lint_on PROCASSINIT */
 
     assign domain_busy = req_q || domain_ack_s;

@@ -29,9 +29,9 @@ module clock_supervisor #(
     output logic        out_hold,
 
     input  logic        domain_req,
-    input  logic [7:0]  domain_bits,
+    input  logic [8:0]  domain_bits,
     output logic        domain_ack,
-    output logic [7:0]  domain_reset,
+    output logic [8:0]  domain_reset,
 
     input  logic [15:0] lane_locked,
     input  logic        spy_running,
@@ -315,7 +315,7 @@ module clock_supervisor #(
     /* verilator lint_off PROCASSINIT */
     logic       domain_ack_q = 1'b0;
     /* verilator lint_on PROCASSINIT */
-    logic [8:0] domain_count [8];
+    logic [8:0] domain_count [9];
 
     assign domain_ack = domain_ack_q;
 
@@ -324,7 +324,7 @@ module clock_supervisor #(
         if (domain_req_s != domain_seen)
             domain_ack_q <= domain_req_s;
 
-        for (int d = 0; d < 8; d++) begin
+        for (int d = 0; d < 9; d++) begin
             if (rst_sdram)
                 domain_count[d] <= '0;
             else if (domain_req_s && !domain_seen && domain_bits[d])
@@ -335,7 +335,7 @@ module clock_supervisor #(
     end
 
     always_comb begin
-        for (int d = 0; d < 8; d++)
+        for (int d = 0; d < 9; d++)
             domain_reset[d] = domain_count[d] != '0;
     end
 

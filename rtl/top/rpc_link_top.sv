@@ -93,11 +93,11 @@ module rpc_link_top #(
     logic        gear_reset;
     logic        out_hold;
     logic        domain_req;
-    logic [7:0]  domain_bits;
+    logic [8:0]  domain_bits;
     logic        domain_ack;
-    // Bits 6 and 7 wait for the spy path and the MAC of the host shell
+    // Bits 6 to 8 wait for the spy path and the MAC of the host shell
     /* verilator lint_off UNUSEDSIGNAL */
-    logic [7:0]  domain_reset;
+    logic [8:0]  domain_reset;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [15:0] lane_locked;
     logic        spy_enable;
