@@ -17,7 +17,7 @@ PROJECT_TARGETS = {
     "clk_rx[1]": 120.0,
     "clk_rx[2]": 120.0,
     "clk_rx[3]": 120.0,
-    "clk_tx_edge": 240.0,
+    "clk_gear": 240.0,
     "clk_eth": 125.0,
     "clk_eth_rx": 125.0,
     "clk_sdram": 100.0,
@@ -36,6 +36,16 @@ PATH_SINK = re.compile(r"Info:\s+Sink\s+(\S+)")
 PATH_TOTAL = re.compile(r"Info: ([\d.]+) ns logic, ([\d.]+) ns routing")
 LOGIC_UTIL = re.compile(r"Info:\s+(Total LUT4s|logic LUTs|carry LUTs|RAM LUTs|RAMW LUTs|Total DFFs):\s+(\d+)/\s*(\d+)")
 NO_PATHS = re.compile(r"Clock '([^']+)' has no interior paths")
+
+
+# Outputs that flow/checks.sh writes into a run folder
+CHECK_OUTPUTS = [
+    ("hold", "hold.txt", "scripts/check_hold.py"),
+    ("globals", "globals.md", "scripts/check_globals.py"),
+    ("crossings", "crossings.md", "scripts/check_crossings.py"),
+]
+CHECK_RESULT = re.compile(r"^Result: (pass|FAIL)")
+HOLD_ROW = re.compile(r"^(\S+)\s+(\d+)\s+(-?[\d.]+)\s+(\S+) -> (\S+)$")
 
 
 class ReportError(Exception):
@@ -66,13 +76,58 @@ class Run:
         self.names = clock_list
         self.report = self._report(self.folder / "report.json")
         self.log = self._log(self.folder / "nextpnr.log")
+        self.selectors = self._selectors(self.folder / "routed.json")
+        self.checks = {name: self._check(file_name) for name, file_name, _script in CHECK_OUTPUTS}
 
     def project_name(self, net):
         if net == "<async>":
             return "async"
-        if self.names is None:
-            return clock_candidates(net)[-1]
-        return self.names.domain_of(clock_candidates(net)) or clock_candidates(net)[-1]
+        named = self.names.domain_of(clock_candidates(net)) if self.names is not None else None
+        if named:
+            return named
+        if clock_candidates(net)[-1] in self.selectors:
+            return self._selected_clock(net)
+        return clock_candidates(net)[-1]
+
+    def _selected_clock(self, net):
+        """A DCSC output is clk_core at 80 MHz and clk_gear at 240 MHz"""
+        constraint = self.fmax.get(net, (None, self.constrained.get(net)))[1]
+        for name, frequency in (("clk_core", 80.0), ("clk_gear", 240.0)):
+            if constraint is not None and abs(constraint - frequency) < 0.05:
+                return name
+        return clock_candidates(net)[-1]
+
+    def _selectors(self, path):
+        """Names of the nets that a DCSC drives, from the routed netlist when the folder has it"""
+        if not path.exists():
+            return set()
+        try:
+            data = json.loads(path.read_text())
+        except (OSError, json.JSONDecodeError) as error:
+            raise ReportError(f"cannot read {path}: {error}") from None
+        names = set()
+        for module in data.get("modules", {}).values():
+            bits = {bit for cell in module.get("cells", {}).values() if cell.get("type") == "DCSC"
+                    for bit in cell.get("connections", {}).get("DCSOUT", []) if isinstance(bit, int)}
+            for name, net in module.get("netnames", {}).items():
+                if bits & set(net.get("bits", [])):
+                    names.add(name)
+        return names
+
+    def _check(self, file_name):
+        """Result of one check output in the run folder"""
+        path = self.folder / file_name
+        if not path.exists():
+            return {"state": "missing", "lines": []}
+        lines = path.read_text().splitlines()
+        results = [match.group(1) for line in lines for match in [CHECK_RESULT.match(line)] if match]
+        if not results:
+            return {"state": "unreadable", "lines": lines}
+        newest = max((self.folder / name).stat().st_mtime for name in ("report.json", "routed.json", "routed.sdf")
+                     if (self.folder / name).exists())
+        if path.stat().st_mtime < newest:
+            return {"state": "stale", "lines": lines}
+        return {"state": results[-1], "lines": lines}
 
     def _report(self, path):
         try:
@@ -198,7 +253,7 @@ def clock_status(run, clock, target):
         if abs(constraint - target) > 0.05:
             return None, constraint, "not met", f"constraint {constraint:.2f} MHz is not the target"
         return None, constraint, "not timed", "no register-to-register path in this clock"
-    raise ReportError(f"{run.folder}: clock {clock} is neither constrained nor timed in the run")
+    return None, None, "absent", "not constrained or timed in the run"
 
 
 def markdown(runs, targets):
@@ -234,35 +289,62 @@ def markdown(runs, targets):
             out.append(f"* {clock}: met on every run")
             continue
         parts = []
-        for state in ("met", "not met", "not timed"):
+        for state in ("met", "not met", "not timed", "absent"):
             labels = [f"{label}{' (' + note + ')' if note else ''}" for label, verdict, note in results
                       if verdict == state]
             if labels:
                 parts.append(f"{state} on {', '.join(labels)}")
         out.append(f"* {clock}: " + "; ".join(parts))
 
-    # hold
+    # checks written by flow/checks.sh
+    out += ["", "## Checks", "",
+            "| Check | " + " | ".join(run.label for run in runs) + " |",
+            "|---|" + "---|" * len(runs)]
+    for name, file_name, script in CHECK_OUTPUTS:
+        cells = []
+        for run in runs:
+            state = run.checks[name]["state"]
+            cells.append({"pass": "pass", "FAIL": "FAIL", "missing": f"missing ({file_name})",
+                          "unreadable": f"no result line in {file_name}",
+                          "stale": f"stale ({file_name} older than the run)"}[state])
+        out.append(f"| {script} | " + " | ".join(cells) + " |")
     out += ["", "## Hold", ""]
     for run in runs:
-        if run.hold:
-            out.append(f"* {run.label}: " + "; ".join(run.hold[:5]))
-        else:
-            out.append(f"* {run.label}: the nextpnr log reports no hold analysis, so hold is not checked")
+        check = run.checks["hold"]
+        if check["state"] == "missing":
+            out.append(f"* {run.label}: hold.txt is missing, so hold is not checked")
+            continue
+        rows = [match.groups() for line in check["lines"] for match in [HOLD_ROW.match(line)] if match]
+        out.append(f"* {run.label}: {check['state']}, worst slack by clock: " +
+                   (", ".join(f"{clock} {float(slack):.3f} ns" for clock, _pins, slack, _a, _b in rows) or "none"))
+    for run in runs:
+        faults = [line.strip() for line in run.checks["hold"]["lines"] +
+                  run.checks["globals"]["lines"] if line.startswith(("  clock net", "  hold violated", "* "))]
+        for fault in faults[:8]:
+            out.append(f"  * {run.label}: {fault.lstrip('* ').strip()}")
 
-    # worst paths
-    out += ["", "## Worst paths", ""]
+    # worst setup path of each clock
+    out += ["", "## Worst setup paths", ""]
     for run in runs:
         out += [f"### {run.label}", "",
-                "| Capture | Launch | From | To | Delay ns | Logic ns | Routing ns |",
-                "|---|---|---|---|---:|---:|---:|"]
-        by_clock = {}
+                "| Clock | From | To | Delay ns | Target period ns | Slack ns | Logic ns | Routing ns |",
+                "|---|---|---|---:|---:|---:|---:|---:|"]
+        worst = {}
         for path in run.paths:
-            by_clock.setdefault(run.project_name(path["capture"]), []).append(path)
-        for clock in sorted(by_clock, key=lambda name: (name == "async", name)):
-            for path in sorted(by_clock[clock], key=lambda item: -item["total"])[:3]:
-                out.append(f"| {clock} | {run.project_name(path['launch'])} | `{path['source']}` | "
-                           f"`{path['sink']}` | {path['total']:.2f} | {path['logic']:.2f} | "
-                           f"{path['routing']:.2f} |")
+            clock = run.project_name(path["capture"])
+            if run.project_name(path["launch"]) != clock:
+                continue
+            if clock not in worst or path["total"] > worst[clock]["total"]:
+                worst[clock] = path
+        for clock in targets:
+            path = worst.get(clock)
+            if path is None:
+                out.append(f"| {clock} | - | - | - | {1000.0 / targets[clock]:.2f} | - | - | - |")
+                continue
+            period = 1000.0 / targets[clock]
+            out.append(f"| {clock} | `{path['source']}` | `{path['sink']}` | {path['total']:.2f} | "
+                       f"{period:.2f} | {period - path['total']:.2f} | {path['logic']:.2f} | "
+                       f"{path['routing']:.2f} |")
         out.append("")
     return "\n".join(out).rstrip() + "\n", verdicts
 
@@ -286,7 +368,8 @@ def main():
     parser.add_argument("--crossings", help="crossing list whose clock lines name the nextpnr clock nets")
     parser.add_argument("--target", action="append", help="clock target NAME=MHZ (default: the project clocks)")
     parser.add_argument("--out", help="markdown file to write")
-    parser.add_argument("--require-met", action="store_true", help="exit 1 when a clock misses its target")
+    parser.add_argument("--require-met", action="store_true",
+                        help="exit 1 when a clock misses its target, is absent or not timed, or a check did not pass")
     args = parser.parse_args()
     try:
         clock_list = None
@@ -309,11 +392,15 @@ def main():
         step(f"wrote {args.out}")
     else:
         sys.stdout.write(text)
-    missed = [clock for clock, results in verdicts.items() if any(verdict == "not met" for _, verdict, _ in results)]
+    missed = [clock for clock, results in verdicts.items() if any(verdict != "met" for _, verdict, _ in results)]
+    failed = [f"{name} on {run.label} ({run.checks[name]['state']})" for run in runs
+              for name, _file, _script in CHECK_OUTPUTS if run.checks[name]["state"] != "pass"]
     if missed:
-        step(f"not met: {', '.join(missed)}")
-        if args.require_met:
-            return 1
+        step(f"not met, not timed or absent: {', '.join(missed)}")
+    if failed:
+        step(f"checks not passed: {', '.join(failed)}")
+    if (missed or failed) and args.require_met:
+        return 1
     return 0
 
 

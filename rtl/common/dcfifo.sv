@@ -2,7 +2,11 @@
 
 module dcfifo #(
     parameter int WIDTH = 33,
-    parameter int DEPTH_LOG2 = 9
+    parameter int DEPTH_LOG2 = 9,
+    // MEMORY only sets the synthesis attribute below, which Verilator does not count as a use
+    /* verilator lint_off UNUSEDPARAM */
+    parameter string MEMORY = "block"
+    /* verilator lint_on UNUSEDPARAM */
 ) (
     input  logic             wr_clk,
     input  logic             wr_rst,
@@ -23,7 +27,9 @@ module dcfifo #(
         return value ^ (value >> 1);
     endfunction
 
-    logic [WIDTH-1:0] memory [0:(1 << DEPTH_LOG2) - 1];
+    // MEMORY is "block" for EBR or "distributed" for LUT RAM. LUT RAM keeps
+    // the EBR clock pin off wr_clk, so that clock can use any global.
+    (* ram_style = MEMORY *) logic [WIDTH-1:0] memory [0:(1 << DEPTH_LOG2) - 1];
 
     logic          wr_req, wr_ack, wr_clear, wr_open;
     logic          rd_req, rd_ack, rd_clear, rd_open;
@@ -123,7 +129,7 @@ module dcfifo #(
     logic             fetch;
     logic [WIDTH-1:0] read_word = '0;
 
-    // Keep the fetched word in the EBR output register until it is popped
+    // Keep the fetched word in the output register until it is popped
     assign stored = rd_gray != wr_gray_sync;
     assign rd_valid = held && rd_open;
     assign pop = rd_pop && rd_valid;

@@ -199,9 +199,13 @@ module board_rx #(
         assign status_rx[l] = {tap, training, lane_locked[l]};
         assign events_rx[l][4] = fifo_overflow;
 
+        // Keep the lane FIFO in LUT RAM, 16 entries in nine DPR16X4, so that
+        // clk_rx clocks only flops and LUT RAM write ports. A lane adds at most
+        // one entry per 83 ns and the reader serves it within about 90 ns.
         dcfifo #(
             .WIDTH      (33),
-            .DEPTH_LOG2 (9)
+            .DEPTH_LOG2 (4),
+            .MEMORY     ("distributed")
         ) u_fifo (
             .wr_clk      (clk_rx),
             .wr_rst      (lane_reset),

@@ -1,0 +1,65 @@
+"""Global clock check tests on trimmed nextpnr logs and a hand-written routed netlist"""
+
+import json
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+CHECK = ROOT / "scripts" / "check_globals.py"
+
+
+def check(*arguments):
+    command = [sys.executable, str(CHECK), *[str(item) for item in arguments]]
+    print("running " + " ".join(command), flush=True)
+    result = subprocess.run(command, capture_output=True, text=True)
+    print(result.stdout + result.stderr)
+    return result
+
+
+def test_seed1_log_fails_on_board_0_clock():
+    result = check("--log", CASES / "globals" / "seed1_trimmed.log")
+    assert result.returncode == 1
+    assert "g_board[0].u_rx.clk_rx was promoted to a global but is routed on none" in result.stderr
+    assert "clk_core was promoted to a global but is routed on none" in result.stderr
+    assert "| `g_board[1].u_rx.clk_rx` | - | 7 | global |" in result.stdout
+
+
+def test_log_with_every_promoted_net_routed_passes(tmp_path):
+    log = tmp_path / "nextpnr.log"
+    lines = (CASES / "globals" / "seed1_trimmed.log").read_text().splitlines()
+    kept = [line for line in lines if "clk_core" not in line and "g_board[0]" not in line]
+    log.write_text("\n".join(kept) + "\n")
+    result = check("--log", log)
+    assert result.returncode == 0, result.stderr
+
+
+def test_log_without_global_section_fails(tmp_path):
+    log = tmp_path / "nextpnr.log"
+    log.write_text("Info: Program finished normally.\n")
+    result = check("--log", log)
+    assert result.returncode == 2
+    assert "no 'Routing globals...' section" in result.stderr
+
+
+def routing_log(tmp_path):
+    log = tmp_path / "nextpnr.log"
+    log.write_text("Info: Routing globals...\nInfo:     routing clock net $glbnet$clk using global 8\n")
+    return log
+
+
+def test_netlist_clock_on_a_global_passes(tmp_path):
+    result = check("--log", routing_log(tmp_path), "--netlist", CASES / "hold" / "routed.json")
+    assert result.returncode == 0, result.stderr
+    assert "| `$glbnet$clk` | 3 flop | 8 | global |" in result.stdout
+
+
+def test_netlist_unrouted_clock_fails(tmp_path):
+    data = json.loads((CASES / "hold" / "routed.json").read_text())
+    data["modules"]["top"]["netnames"]["$glbnet$clk"]["attributes"]["ROUTING"] = " "
+    netlist = tmp_path / "routed.json"
+    netlist.write_text(json.dumps(data))
+    result = check("--log", routing_log(tmp_path), "--netlist", netlist)
+    assert result.returncode == 1
+    assert "$glbnet$clk (3 flop) has no routing at all" in result.stderr
