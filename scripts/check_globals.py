@@ -13,6 +13,7 @@ ROUTED = re.compile(r"routing clock net (\S+) using global (\d+)")
 EDGE_PROMOTED = re.compile(r"Promoted '([^']+)' to bank (\d+) (ECLK\d)")
 EDGE_ROUTED = re.compile(r"trying dedicated routing for edge clock source (\S+)")
 GLOBAL_WIRE = re.compile(r"/G_(?:HPBX(\d\d)00|[UL][LR]PCLK(\d+))$")
+GENERAL_WIRE = re.compile(r"/[HV]0[0-6][NSEWBTLR]?\d{4}$")
 
 # Clock pins by cell type, each with the kind of load it is
 CLOCK_PINS = {
@@ -63,8 +64,12 @@ class Log:
         self.edge_sources = {match.group(1) for line in lines for match in [EDGE_ROUTED.search(line)] if match}
 
 
-def global_name(net):
-    return net if net.startswith("$glbnet$") else f"$glbnet${net}"
+def logged_global(log, net):
+    """Global of a net in the log, which names a net after the DCCA that nextpnr inserted when there is one"""
+    for name in (net, f"$glbnet${net}"):
+        if name in log.routed:
+            return log.routed[name]
+    return None
 
 
 class Netlist:
@@ -87,6 +92,7 @@ class Netlist:
         self.names = defaultdict(list)
         self.globals = defaultdict(set)
         self.has_routing = set()
+        self.general = set()
         for name, net in module.get("netnames", {}).items():
             bits = [bit for bit in net.get("bits", []) if isinstance(bit, int)]
             routing = str(net.get("attributes", {}).get("ROUTING", ""))
@@ -96,11 +102,14 @@ class Netlist:
                 continue
             self.has_routing.update(bits)
             for wire in routing.split(";")[0::3]:
+                if GENERAL_WIRE.search(wire):
+                    self.general.update(bits)
                 match = GLOBAL_WIRE.search(wire)
                 if match:
                     for bit in bits:
                         self.globals[bit].add(int(match.group(1) or match.group(2)))
         self.loads = defaultdict(Counter)
+        self.logic = Counter()
         self.driver = {}
         for name, cell in module.get("cells", {}).items():
             pins = CLOCK_PINS.get(cell.get("type"), {})
@@ -114,6 +123,8 @@ class Netlist:
                     elif port in pins and not (cell.get("type") == "TRELLIS_COMB" and
                                                str(cell.get("parameters", {}).get("MODE", "")) != "DPRAM"):
                         self.loads[bit][pins[port]] += 1
+                    else:
+                        self.logic[bit] += 1
         if not self.loads:
             raise CheckError(f"{path}: no clock pins found")
 
@@ -128,13 +139,13 @@ def check(log, netlist):
     errors = []
     if netlist is None:
         for net in log.promoted:
-            number = log.routed.get(global_name(net))
+            number = logged_global(log, net)
             if number is None:
                 errors.append(f"{net} was promoted to a global but is routed on none")
             rows.append((net, "-", "-" if number is None else str(number), "global" if number is not None
                          else "NOT ON A GLOBAL"))
         for net, number in log.routed.items():
-            if net.replace("$glbnet$", "", 1) not in log.promoted:
+            if net not in log.promoted and net.replace("$glbnet$", "", 1) not in log.promoted:
                 rows.append((net, "-", str(number), "global"))
         for net, where in log.edge.items():
             rows.append((net, "-", "-", f"edge clock, {where}"))
@@ -144,11 +155,16 @@ def check(log, netlist):
         loads = netlist.loads[bit]
         name = netlist.name(bit)
         shown = ", ".join(f"{count} {kind}" for kind, count in sorted(loads.items()))
+        if netlist.logic[bit]:
+            shown += f", {netlist.logic[bit]} logic"
         kinds = set(loads)
         numbers = sorted(netlist.globals.get(bit, ()))
-        logged = log.routed.get(name)
+        logged = logged_global(log, name)
         routed = bit in netlist.has_routing
         if numbers:
+            # A logic pin on a global net needs one of globals 0 to 7 as well
+            if netlist.logic[bit]:
+                kinds.add("logic")
             state = "global"
             if logged is not None and logged not in numbers:
                 errors.append(f"{name}: the log gives global {logged}, the routing uses {numbers}")
@@ -166,12 +182,14 @@ def check(log, netlist):
         if kinds <= DEDICATED:
             edge = log.edge.get(name)
             state = f"edge clock, {edge}" if edge else "dedicated"
+            if bit in netlist.general:
+                state += ", partly on general routing"
             rows.append((name, shown, "-", state))
             continue
         errors.append(f"{name} ({shown}) reaches its loads on general routing, not on a global")
         rows.append((name, shown, "-", "GENERAL ROUTING"))
     for net in log.promoted:
-        if global_name(net) not in log.routed:
+        if logged_global(log, net) is None:
             errors.append(f"{net} was promoted to a global but no global route carries it")
     return rows, errors
 

@@ -63,3 +63,55 @@ def test_netlist_unrouted_clock_fails(tmp_path):
     result = check("--log", routing_log(tmp_path), "--netlist", netlist)
     assert result.returncode == 1
     assert "$glbnet$clk (3 flop) has no routing at all" in result.stderr
+
+
+def test_buffer_in_the_netlist_routes_under_its_own_name(tmp_path):
+    # A DCCA or DCSC of the RTL keeps its net name, nextpnr adds no $glbnet$ net for it
+    data = json.loads((CASES / "hold" / "routed.json").read_text())
+    netnames = data["modules"]["top"]["netnames"]
+    netnames["clk_core"] = netnames.pop("$glbnet$clk")
+    netlist = tmp_path / "routed.json"
+    netlist.write_text(json.dumps(data))
+    log = tmp_path / "nextpnr.log"
+    log.write_text("Info:     promoting clock net clk_core to global network\n"
+                   "Info: Routing globals...\n"
+                   "Info:     routing clock net clk_core using global 4\n")
+    result = check("--log", log, "--netlist", netlist)
+    assert result.returncode == 1
+    assert "the log gives global 4, the routing uses [8]" in result.stderr
+    assert "promoted to a global but no global route carries it" not in result.stderr
+
+    log.write_text(log.read_text().replace("global 4", "global 8"))
+    result = check("--log", log, "--netlist", netlist)
+    assert result.returncode == 0, result.stderr
+    assert "| `clk_core` | 3 flop | 8 | global |" in result.stdout
+
+    result = check("--log", log)
+    assert result.returncode == 0, result.stderr
+
+
+def test_logic_load_on_an_upper_global_fails(tmp_path):
+    data = json.loads((CASES / "hold" / "routed.json").read_text())
+    cells = data["modules"]["top"]["cells"]
+    cells["count_lut"]["port_directions"]["B"] = "input"
+    cells["count_lut"]["connections"]["B"] = [3]
+    netlist = tmp_path / "routed.json"
+    netlist.write_text(json.dumps(data))
+    result = check("--log", routing_log(tmp_path), "--netlist", netlist)
+    assert result.returncode == 1
+    assert "$glbnet$clk has loads other than flop, LUT RAM and I/O register clocks on global 8" in result.stderr
+    assert "| `$glbnet$clk` | 3 flop, 1 logic | 8 | global |" in result.stdout
+
+
+def test_reduced_board_log_passes():
+    result = check("--log", CASES / "globals" / "board_clocks_ordered.log")
+    assert result.returncode == 0, result.stderr
+    assert "| `clk_core` | - | 4 | global |" in result.stdout
+    assert "| `clk_phase` | - | 15 | global |" in result.stdout
+
+
+def test_reduced_board_log_in_name_order_fails():
+    result = check("--log", CASES / "globals" / "board_clocks_unordered.log")
+    assert result.returncode == 1
+    for net in ("clk_out", "clk_eth", "clk_sdram"):
+        assert f"{net} was promoted to a global but is routed on none" in result.stderr
