@@ -1,5 +1,5 @@
 # Internal clock constraints, beside the generated pin constraints
 
-# Crossing clock after the reference select of PLL A
-# The select is a LUT, so the frequency of bx_clk_p does not reach the PLL.
-FREQUENCY NET "u_clocks.clk_ref" 40 MHZ;
+# PLL A takes bx_clk_p on its dedicated input, so nextpnr derives the
+# frequencies of its outputs from the pin constraint. The DCSC outputs and
+# PLL C need no line of their own.

@@ -76,9 +76,9 @@ release.
 Output lanes
 ------------
 
-The eight output lanes and ``out_clk_p`` leave bank 3 from ODDRX2F cells on
-one edge clock (clk_tx_edge) and one SCLK (clk_out). The clock sends 1010, so
-it is edge-aligned with the data, and the concentrator must place its own
+The eight output lanes and ``out_clk_p`` leave bank 3 from ODDRX1F cells on
+clk_gear. The clock sends one pulse per bit pair, so it is edge-aligned with
+the data, and the concentrator must place its own
 sampling point a quarter of a clock period after each clock edge.
 
 .. list-table:: Output eye at the concentrator
@@ -90,9 +90,9 @@ sampling point a quarter of a clock period after each clock edge.
    * - Unit interval
      - 2.083
      - specification, Output frame
-   * - ODDRX2F data-to-clock skew at the pins, twice 0.16
-     - -0.320
-     - High-Speed I/O Interface note, GDDRX2_TX.Aligned example
+   * - ODDRX1F data-to-clock skew at the pins, twice 0.30
+     - -0.600
+     - assumed
    * - Board and cable skew between a lane and the clock, twice 0.1
      - -0.200
      - assumed
@@ -103,35 +103,41 @@ sampling point a quarter of a clock period after each clock edge.
      - -0.150
      - assumed
    * - Eye at the concentrator
-     - 1.363
+     - 1.083
      -
    * - Concentrator capture aperture
      - -0.600
      - assumed
    * - **Margin**
-     - **0.763**
+     - **0.483**
      - if the concentrator centres its sampling point (assumed)
 
-Inside each ODDRX2F the word moves from SCLK to the edge clock. The
-clocks and resets guide gives the condition 0 < 0.26 + d_out - d_edge <
-4.17 for it, where d_out and d_edge are the insertion delays of the two clock
-trees. nextpnr models the primary and edge clock networks with zero delay, so
-the routed design gives 0.26 ns, and the lower side of the window rests on
-the assumption that the primary tree (d_out) is not faster than the edge tree
-(d_edge). No public figure for either tree was found.
+The nine ODDRX1F cells are clocked from the clk_gear global, not from an
+edge clock, so their skew is taken as about twice the 0.16 ns that the
+High-Speed I/O Interface note gives for its GDDRX2_TX.Aligned example. The
+data sheet figures for generic X1 outputs with clock and data aligned were
+not found, and you must replace the assumed 0.30 ns with them.
+
+The gearing takes each clk_out value into clk_gear 3.91 ns after its launch,
+between two clocks of PLL A. The crossing list holds the setup and hold of
+that transfer, and it is not used while clk_gear runs from PLL C. The
+stretched low phases of the forwarded clock at each DCSC move and at the
+realignment are not part of this budget, because the concentrator keeps its
+word framing through them (:doc:`clocks_resets`, Output lanes during a loss).
 
 
 Resync input
 ------------
 
 ``resync_p`` is launched by the concentrator t_co after its crossing edge and
-sampled by ``u_timebase_core.resync_sample`` on clk_core and by
-``u_timebase_out.resync_sample`` on clk_out. PLL A feeds back from CLKOP, so
-its outputs keep their phase to the reference at the PLL input, which lags
-the crossing clock at the pin by d_ref. The sampling edges therefore follow
-the pin edge by d_ref + d_core and d_ref + d_out + 0.26. The sample must see
-the new value one crossing after the launch (setup) and the old value at the
-launching edge itself (hold).
+captured in its I/O cell by ``capture_resync`` on the edge clock clk_edge,
+which is PLL A CLKOP. PLL A takes the crossing clock on its dedicated input
+and feeds back from CLKOP, so clk_edge keeps a fixed phase to the crossing
+clock at the pin, and both the capture path and the edge clock tree are
+dedicated wires whose delays do not depend on the placement. The earliest
+sample used is made 18.75 ns before a crossing edge (the core timebase) and
+the latest 10.42 ns before it (the output timebase). Each must see the level
+that the concentrator launched at the previous crossing edge.
 
 .. list-table:: Resync figures
    :header-rows: 1
@@ -145,57 +151,39 @@ launching edge itself (hold).
    * - Skew of resync against the crossing clock on boards and cables, t_skew
      - -0.5 to +0.5
      - assumed
-   * - Primary clock insertion d_core, d_out
-     - 1.0 to 2.5
-     - assumed, nextpnr models it as zero
-   * - Sampling flop setup and hold (M input)
-     - 0, 0.23
-     - nextpnr timing model, as written to the SDF of a run
-   * - d_ref and d_resync (pin to PLL A input, pin to sampling flop)
-     - routed
-     - SDF of the run
+   * - Pad to IDDRX2F delay less the edge clock insertion, d_cap
+     - -0.5 to +0.5
+     - assumed, dedicated paths
+   * - IDDRX2F setup and hold
+     - 0.284, 0.098
+     - Project Trellis timing database, as in the behavioural model
 
 .. list-table:: Resync budget
    :header-rows: 1
 
    * - Check
      - Condition
-     - With the figures above
-   * - Setup, clk_core
-     - t_co_max + t_skew + d_resync < 25 + d_ref + d_core - t_su
-     - d_resync - d_ref < 25 + 1.0 - 0 - 4.0 - 0.5 = 21.5
-   * - Setup, clk_out
-     - t_co_max + t_skew + d_resync < 25.26 + d_ref + d_out - t_su
-     - d_resync - d_ref < 21.76
-   * - Hold, both samples
-     - t_co_min + t_skew + d_resync > d_ref + d_out + 0.26 + t_h
-     - d_resync - d_ref > 2.5 + 0.26 + 0.23 - 1.0 + 0.5 = 2.49
+     - Margin with the figures above
+   * - Setup of the sample 18.75 ns before the edge
+     - t_co_max + t_skew + d_cap + t_su < 25 - 18.75
+     - 6.25 - 4.0 - 0.5 - 0.5 - 0.284 = 0.97
+   * - Hold of the sample 10.42 ns before the edge
+     - 10.42 + t_co_min - t_skew - d_cap > t_h
+     - 10.42 + 1.0 - 0.5 - 0.5 - 0.098 = 10.32
 
-The resync path must therefore be between 2.49 ns and 21.5 ns slower than
-the reference path of PLL A. The hold side is the tight one, because the
-sampling edges follow the pin edge by the PLL input path and the clock tree.
-
-A routed run of an interim netlist of the whole board (seed 1) does not meet
-it. The reference of PLL A runs from ``bx_clk_p`` through the selecting LUT on
-general routing, and the SDF of that run gives d_ref = 9.86 ns (4.74 ns to the
-LUT, 4.72 ns from it to CLKI), against d_resync = 3.60 ns to the clk_core
-sample and 3.90 ns to the clk_out sample. The difference is about -6.3 ns
-where at least 2.49 ns is needed. The resync then reaches the clk_core sample
-4.1 to 8.1 ns after the pin edge that launched it, while the sampling edge
-that belongs to that same pin edge comes at d_ref + d_core = 10.01 ns. Both
-timebases would take the resync one crossing early, with 1.9 ns of setup left
-against that edge, and a concentrator slower than assumed would put the sample
-into its aperture. Because d_ref sits in fabric routing, it will change from
-run to run. The resync input needs a delay that tracks d_ref (a DELAYF is far
-too short), a sample taken on clk_bx at the pin and passed on like the phase
-marker, or a reference path that does not leave the dedicated PLL input.
+Setup is the tight side, because the core timebase takes an early sample so
+that it can use it on the crossing edge. The margin of 0.97 ns rests on the
+assumed concentrator figures and on the sample times of the behavioural
+IDDRX2F, which must be confirmed on the device. The transfers from clk_out
+into clk_core that carry the sample are in the crossing list and are checked
+on every routed run. No routed run of this arrangement has been made yet.
 
 
 RGMII
 -----
 
-The MAC sends TXD and TX_CTL on clk_eth and TXC on clk_eth90, which PLL B
-makes 2.0 ns (90 degrees at 125 MHz) later. The standard expects the board to
+The MAC sends TXD and TX_CTL from ODDRX1F cells on clk_eth and TXC from an
+ODDRX1F on clk_eth90, which PLL B makes 2.0 ns (90 degrees at 125 MHz) later. The standard expects the board to
 delay the clock by 1.5 to 2.0 ns so that the receiver sees a data-to-clock
 skew of 1.0 to 2.6 ns. The 90 degree copy puts that delay inside the device,
 so the transmit traces must be matched and the PHY must not add a transmit
@@ -229,7 +217,8 @@ delay of its own.
      - **0.5 below, 0.1 above**
      -
 
-For the receive side the PHY's own receive delay is kept off. RXC and the
+For the receive side the PHY's own receive delay is kept off, and each pin
+goes straight into an IDDRX1F on ``rgmii_rxc`` without a DELAYF. RXC and the
 data then leave the PHY with a skew of at most 0.5 ns (TskewT of the same
 table), and the insertion delay of RXC from its PCLK pin to the IDDRX1F
 registers, d_rxc, takes the place of the board delay. With d_rxd the delay
@@ -254,20 +243,25 @@ it.
      -
 
 nextpnr models the RXC clock tree with zero delay, so o cannot be taken from
-a routed design, and the host shell has no MAC yet. The receive budget is
-therefore not checked on any run.
+a routed design, and the receive budget is not checked on any run. If you
+measure o outside the window on a board, a DELAYF in front of the data pins
+can move the sampling point, which the RTL does not have yet.
 
 
 SDRAM
 -----
 
-The SDRAM runs at 100 MHz from clk_sdram. Commands, addresses and write data
-leave from output registers on the rising edge, and ``sdram_clk`` leaves from
-an output DDR cell sending 0 then 1, so the SDRAM samples in the middle of the
-cycle, 5 ns after the launch. Read data is captured by input registers on the
-second rising edge of clk_sdram after the SDRAM clock edge that starts it.
-The figures of the SDRAM are those of a typical 16-bit SDR SDRAM at CAS
-latency 2 and 100 MHz, and every one of them is assumed.
+The SDRAM runs at 100 MHz from clk_sdram (see :doc:`spy`). Commands,
+addresses and write data leave from output registers placed in the I/O cells
+(``syn_useioff``), and ``sdram_clk`` leaves from an ODDRX1F sending 0 then 1,
+so the device samples in the middle of the cycle, 5 ns after the launch. Read
+data is captured by input registers in the I/O cells on the third rising edge
+of clk_sdram after the edge that launches the READ command. That is the second
+edge after the SDRAM clock edge that starts the data, so the controller counts
+one cycle more than the CAS latency. The figures of the device are those of
+the common -75 speed grade of a 256 Mbit x16 SDR SDRAM at CAS latency 2 and
+100 MHz, and every one of them is assumed. The SDRAM model of the testbench
+checks the same figures.
 
 .. list-table:: SDRAM figures
    :header-rows: 1
@@ -275,11 +269,29 @@ latency 2 and 100 MHz, and every one of them is assumed.
    * - Figure
      - Value
      - Source
+   * - Clock period at CAS latency 2, tCK
+     - 10.0 minimum
+     - assumed
    * - Access time from clock tAC, output hold tOH
      - 6.0, 2.7
      - assumed
+   * - Data out low impedance tLZ, high impedance tHZ
+     - 1.0, 6.0
+     - assumed
    * - Input setup tIS, input hold tIH
      - 1.5, 0.8
+     - assumed
+   * - tRCD, tRP, tRRD, tWR
+     - 20, 20, 15, 15
+     - assumed
+   * - tRAS minimum and maximum, tRC, tRFC
+     - 44 and 120,000, 66, 66
+     - assumed
+   * - tMRD
+     - 2 cycles
+     - assumed
+   * - Refresh, power-up wait
+     - 8192 rows in 64 ms, 100 us
      - assumed
    * - Device clock-to-pad of the output registers and of ``sdram_clk``
      - 2.5 to 4.0
@@ -296,6 +308,9 @@ latency 2 and 100 MHz, and every one of them is assumed.
    * - Input register setup and hold
      - 0, 0.23
      - nextpnr timing model
+   * - Fabric register to pad of the data output enable
+     - 10.0 maximum
+     - assumed, to be read from the routed design
 
 .. list-table:: SDRAM budget
    :header-rows: 1
@@ -321,11 +336,25 @@ latency 2 and 100 MHz, and every one of them is assumed.
    * - Read hold at the capture edge (20)
      - 21.7 - 20 - 0.23
      - 1.47
+   * - Data bus released by the FPGA before the device drives, enable falling on the edge before the READ
+       edge (0)
+     - 5 + 2.5 + 0.5 + 10 + tLZ 1.0 - (-10 + 10.0)
+     - 19.0
+   * - Data bus released by the device before the FPGA drives, 6 cycles after the READ edge
+     - 60 + 2.5 - (5 + 4.0 + 0.5 + 30 + tHZ 6.0 + 0.5)
+     - 16.5
 
-The write margins do not depend on the clock-to-pad delay, because the clock
-leaves through the same kind of output cell as the data. The read capture
-edge is fixed at 20 ns, two cycles after the launching FPGA edge, so the
-controller counts one cycle more than the CAS latency.
+In the read rows the capture edge is taken as 20 ns after the FPGA edge
+that precedes the SDRAM clock edge starting the data. The write margins do
+not depend on the clock-to-pad delay, because the clock leaves through the
+same kind of output cell as the data. The device starts to drive the bus
+tLZ after the clock edge one cycle after it takes the READ, and it lets go
+tHZ after the edge that follows its last beat. The output enable changes
+only in those gaps, so it needs no I/O register. A placed run of
+``spy_capture`` alone on the bank 1 pins (``tests/cases/spy/spy_pins_timing.sv``,
+recorded in ``runs/spy/record.md``) puts every command, address and data
+register in the I/O cells, but neither the enable path nor the pad delays
+have been read from a routed design of the whole board.
 
 
 Sources
@@ -342,7 +371,7 @@ Sources
      - IDDRX2F setup 0.320 ns and hold 0.320 ns
    * - ECP5 and ECP5-5G High-Speed I/O Interface (Lattice technical note)
      - DDR Clock to Out Constraints for Transmit Interfaces, GDDRX2_TX.Aligned example
-     - ODDRX2F data-to-clock skew of 0.16 ns each way
+     - ODDRX2F data-to-clock skew of 0.16 ns each way, the basis of the assumed ODDRX1F skew
    * - Reduced Gigabit Media Independent Interface (RGMII), Version 2.0
      - timing specifics table and its notes
      - TskewT of 0.5 ns, TskewR of 1.0 to 2.6 ns, clock trace delay of 1.5 to 2.0 ns

@@ -3,17 +3,17 @@ Clocks and resets
 
 The board runs from two references. The 40 MHz crossing clock on ``bx_clk_p``
 feeds PLL A, which makes every clock that must keep a fixed phase to the
-crossings: the 80 MHz core clock, the 120 MHz output clock, the 240 MHz output
-edge clock and a 40 MHz phase marker. The 25 MHz oscillator feeds PLL B, which
-makes the Ethernet and SDRAM clocks, and PLL C, which makes a local 40 MHz
-crossing clock and a local 80 MHz core clock. Each front-end (FE) board brings
-its own 240 MHz clock for its lanes.
+crossings: the 80 MHz core clock, the 120 MHz output clock, the 240 MHz gearing
+clock, the edge clock of the resync capture and a 40 MHz phase marker. The
+25 MHz oscillator feeds PLL B, which makes the Ethernet and SDRAM clocks, and
+PLL C, which makes a local 240 MHz gearing clock and a local 80 MHz core clock.
+Each front-end (FE) board brings its own 240 MHz clock for its lanes.
 
 A supervisor in the clk_sdram domain watches the crossing clock. While the
 crossing clock runs, PLL A locks to it and nothing else happens. When it stops,
-the supervisor moves PLL A to the local crossing clock, so the outputs send
-idle frames at the nominal rate until the crossing clock returns and the next
-resync restarts the crossing count. The RTL is in ``rtl/top``:
+the supervisor moves clk_core and clk_gear to PLL C through two DCSCs, so the
+outputs send idle words at the nominal rate until the crossing clock returns
+and 64 slots after the next resync. The RTL is in ``rtl/top``:
 ``clock_gen.sv`` (PLLs and clock primitives), ``clock_supervisor.sv``,
 ``timebase_core.sv``, ``timebase_out.sv`` and ``rpc_link_top.sv``, which
 holds the reset synchronizers.
@@ -35,16 +35,20 @@ Clocks
      - reference of PLL A, activity toggle of the supervisor
    * - clk_core
      - 80 MHz
-     - PLL A CLKOS, or PLL C CLKOP while PLL A relocks, through a DCSC
+     - PLL A CLKOS, or PLL C CLKOS during a loss, through DCSC 0
      - calibration, core, latency buffer write, register bus, host bus master
    * - clk_out
      - 120 MHz
      - PLL A CLKOS2
-     - output timebase, latency buffer read, output gearing (SCLK)
-   * - clk_tx_edge
+     - output timebase, latency buffer read, resync capture (SCLK)
+   * - clk_gear
      - 240 MHz
-     - PLL A CLKOP through ECLKSYNCB to the bank 3 edge clock
-     - output gearing (ECLK of the ODDRX2F)
+     - PLL A CLKOP, or PLL C CLKOP during a loss, through DCSC 1
+     - output gearing, ODDRX1F lanes and forwarded clock
+   * - clk_edge
+     - 240 MHz
+     - PLL A CLKOP through ECLKSYNCB to ECLK0 of bank 2
+     - resync capture (ECLK of the IDDRX2F)
    * - clk_phase
      - 40 MHz
      - PLL A CLKOS3
@@ -73,10 +77,6 @@ Clocks
      - 100 MHz
      - PLL B CLKOS2
      - supervisor, domain reset timers, SDRAM controller and spy writer
-   * - clk_local_bx
-     - 40 MHz
-     - PLL C CLKOS
-     - reference of PLL A while the crossing clock is missing
 
 PLL settings
 ~~~~~~~~~~~~
@@ -103,7 +103,7 @@ only its dividers are used.
      - VCO
      - Outputs (DIV, CPHASE, FPHASE)
    * - A, EHXPLL_LR
-     - clk_bx or clk_local_bx, 40 MHz
+     - ``bx_clk_p`` on LRC_GPLL0, 40 MHz
      - 1, 6
      - 480 MHz
      - CLKOP 240 MHz (2, 1, 0), CLKOS 80 MHz (6, 5, 0), CLKOS2 120 MHz (4, 3, 1) lagging by 0.26 ns,
@@ -115,22 +115,20 @@ only its dividers are used.
      - CLKOP 125 MHz (4, 3, 0), CLKOS 125 MHz (4, 4, 0) lagging by 2 ns, CLKOS2 100 MHz (5, 4, 0)
    * - C, EHXPLL_LL
      - ``osc_25m``
-     - 5, 16
-     - 560 MHz
-     - CLKOP 80 MHz (7, 6, 0), CLKOS 40 MHz (14, 13, 0)
+     - 5, 48
+     - 480 MHz
+     - CLKOP 240 MHz (2, 1, 0), CLKOS 80 MHz (6, 5, 0)
 
-EHXPLL_UR is free. PLL A has PLLRST_ENA set so that the supervisor can reset
-it, and every PLL has INT_LOCK_STICKY cleared so that LOCK falls when lock is
-lost. The sites are set by BEL attributes in ``clock_gen.sv``, because PLL A
-must sit on the right side for its CLKOP to reach the bank 3 edge clock on
-dedicated routing.
+EHXPLL_UR is free. No PLL is reset by the logic, and every PLL has
+INT_LOCK_STICKY cleared so that LOCK falls when lock is lost. The sites are
+set by BEL attributes in ``clock_gen.sv``, because PLL A must sit on the right
+side for its CLKOP to reach the bank 2 edge clock on dedicated routing. The
+dividers of PLL C are those of ``ecppll -i 25 -o 240 --clkout1 80``.
 
-The CLKOS2 lag of 0.26 ns makes the SCLK edge of the ODDRX2F come just after
-the ECLK edge that starts a word, as it would from a CLKDIVF. In the
-behavioural model the ODDRX2F takes a new word at the ECLK edge where SCLK
-still reads low, so the SCLK edge must arrive between 0 and 4.17 ns after that
-ECLK edge (one ECLK period). The vendor's own limits for this transfer are not
-known.
+The CLKOS2 lag of 0.26 ns makes each clk_out edge come just after a CLKOP
+edge. The IDDRX2F of the resync then sees its SCLK edge after the ECLK edge
+that starts a group, as it would from a CLKDIVF, and the gearing sees each
+clk_out value first at the clk_gear edge 3.91 ns after its launch.
 
 Edge clocks
 ~~~~~~~~~~~
@@ -153,11 +151,11 @@ two boards of one side need the same CLKDIVF.
      -
      - board 1, CLKDIV1 (left)
    * - 2
-     - board 2, CLKDIV0 (right)
-     -
+     - resync capture (clk_edge)
+     - board 2, CLKDIV1 (right)
    * - 3
-     - output gearing (clk_tx_edge)
-     - board 3, CLKDIV1 (right)
+     - board 3, CLKDIV0 (right)
+     -
 
 Board 1 reaches ECLK1 through the left ECLKBRIDGECS, with both inputs on its
 own forwarded clock and the select fixed. nextpnr puts the output of a
@@ -165,18 +163,22 @@ left-side bridge on ECLK1. Without the bridge, boards 0 and 1 both get ECLK0
 and the packer stops with ``failed to route bank 6 ECLK0 to
 X0/Y46/CLKDIV0.CLKI``.
 
+On the right side no bel constraint helps, because the packer reassigns the
+ECLKSYNCB and CLKDIVF of a board from the edge clock index that it has given
+the bank, and it gives the indices in the order of the instance names of the
+I/O cells. The resync capture (``capture_resync``) sorts before ``g_board``,
+so it takes ECLK0 of bank 2 first and board 2 gets ECLK1. You must keep that
+name, or the pack stops with ``failed to route bank 2 ECLK0 to
+X126/Y46/CLKDIV0.CLKI``.
+
 Reference of PLL A
 ~~~~~~~~~~~~~~~~~~
 
-The reference of PLL A is selected by a LUT on general routing, not by a
-DCSC (see `Output clocks during a loss`_). The path from ``bx_clk_p`` through
-that LUT to CLKI adds a delay d_ref, so every PLL A clock lags the crossing
-clock at the pin by d_ref plus its own insertion delay. d_ref is fixed by the
-placement and enters the resync budget below. nextpnr does not carry the
-frequency of ``bx_clk_p`` through the LUT, so the LPF must constrain the LUT
-output itself (``FREQUENCY NET "u_clocks.clk_ref" 40 MHZ;``). nextpnr then
-derives 240, 80, 120 and 40 MHz for clk_tx_edge, clk_core, clk_out and
-clk_phase.
+``bx_clk_p`` reaches CLKI of PLL A on the dedicated route from its LRC_GPLL0
+pin, with no logic in the path, and PLL A feeds back from CLKOP. Its outputs
+therefore keep one phase to the crossing clock at the pin, whatever the
+placement. nextpnr derives 240, 80, 120 and 40 MHz for the PLL A outputs from
+the pin constraint of ``bx_clk_p``.
 
 
 Crossing phase and resync
@@ -225,10 +227,12 @@ or slot there. This happens only after PLL A has been reset, and the count is
 meaningless until the next resync anyway.
 
 T_OUT follows from the gearing. The packet builder presents nibble 0 of
-slot *k* during out_phase 0, the ODDRX2F captures it at the end of that cycle
-and sends it from the next word-start ECLK edge, so the word leaves two clk_out
-cycles after the crossing edge, 16.7 ns plus d_ref, d_edge and the output
-delay. This is the same after every reset, relock and resync.
+slot *k* during out_phase 0, the gearing registers it at the end of that cycle
+and takes it into clk_gear one clk_gear cycle later, and its first pair leaves
+the ODDRX1F one cycle after that. In the behavioural models the word leaves
+20.83 ns after the crossing edge, plus the clock tree and output delays. This
+is the same after every reset, relock and resync, because the gearing
+realigns its word to the slot phase of clk_out after every return to PLL A.
 
 
 Resets
@@ -270,9 +274,9 @@ flight is merged into the next request.
        phase and sends idle words. After the reset the read side waits for the next resync and sends
        frames from 64 slots after it. STATUS[3] is high from the reset until that resync.
    * - gearing
-     - board reset, supervisor during the two relock windows
-     - The ODDRX2F and the idle generator reset and the edge clock is stopped, so the lanes are low and
-       ``out_clk_p`` stops. It is released 0.32 us after ECLKSYNCB restarts on a locked PLL A.
+     - none
+     - The gearing has no reset. It sends idle words from power-up, and the supervisor's idle select
+       switches it between its own idle words and clk_out at word boundaries.
    * - output timebase
      - board reset
      - Never asserted alone.
@@ -313,116 +317,134 @@ stays closed until both are over.
 Loss of the crossing clock
 --------------------------
 
-The supervisor runs on clk_sdram, which does not depend on the crossing
-clock. A flop on clk_bx toggles on every rising edge, and the supervisor
-synchronizes the toggle. The crossing clock is declared lost when the toggle
-has not changed for 16 cycles of clk_sdram, which is 180 to 200 ns after the
-last rising clk_bx edge. It is declared present again when the toggle has
-changed without such a gap for 1024 cycles (10.24 us). A LOCK of PLL A that
-falls while the supervisor runs on clk_bx is handled as a loss.
+PLL A takes ``bx_clk_p`` on its dedicated input and is never reset by the
+logic. When the crossing clock stops, its outputs are not defined: the
+behavioural model keeps them running at the last frequency, and the device may
+let the VCO drift to either end of its range or stop. When the crossing clock
+returns, PLL A locks to it again by itself. clk_out stays on PLL A CLKOS2
+throughout. clk_core and clk_gear move to PLL C, which stays locked to the
+oscillator, through DCSC 0 (PLL A CLKOS or PLL C CLKOS, 80 MHz) and DCSC 1
+(PLL A CLKOP or PLL C CLKOP, 240 MHz), which share one select.
+
+The supervisor runs on clk_sdram. A flop on clk_bx toggles on every rising
+edge, and the supervisor synchronizes the toggle. The crossing clock is
+declared lost when the toggle has not changed for 16 cycles of clk_sdram
+(180 to 200 ns after the last rising edge), and present again when it has
+changed without such a gap for 1024 cycles (10.24 us). A LOCK of PLL A that is
+low counts as a loss in every step, and in the behavioural model it falls
+37.5 ns after the last reference edge, before the toggle check.
 
 .. list-table:: Supervisor sequence
    :header-rows: 1
 
    * - Step
      - Action
-     - Cycles of clk_sdram
-   * - hold
-     - hold the core data path and the output read path in reset, reset the gearing
-     - 32
+     - Leaves after
+   * - wait
+     - at power-up, hold everything with both DCSCs on PLL C
+     - PLL C locked for 1024 cycles
+   * - local
+     - idle words from PLL C, core and read path held
+     - crossing clock present and LOCK high for 1024 cycles
+   * - back
+     - clear the force, then move both DCSCs to PLL A
+     - 32 cycles, or a loss (to local)
+   * - switch
+     - release the core, the read path and the gearing
+     - 32 cycles, or a loss (to leave)
+   * - run
+     - normal operation
+     - a loss
    * - leave
-     - stop the output edge clock, move clk_core to PLL C, and force the DCSC into a plain
-       multiplexer if clk_core shows no activity
-     - 64
-   * - reset
-     - move the PLL A reference (to clk_local_bx on a loss, to clk_bx on a return), hold PLL A in reset
-     - 1024
-   * - lock
-     - wait until LOCK has stayed high for 1024 cycles, or reset PLL A again after 2^21 cycles
-     - t_lock + 1024
-   * - start
-     - restart the edge clock
-     - 32
-   * - release
-     - release the gearing, which sends idle words again
-     - 32
-   * - return
-     - on clk_bx only: clear the force, move clk_core back to PLL A, release both held paths
-     - 64
+     - hold the core and the read path, gearing to idle, then move both DCSCs to PLL C
+     - 32 cycles
+   * - left
+     - set MODESEL of both DCSCs if clk_core or clk_gear shows no activity
+     - 64 cycles (to local)
 
-t_lock is the lock time of PLL A after its reset. The device data sheet gives
-it, and it is not reproduced here (assumed below 1 ms). The behavioural model
-locks after 64 reference periods, 1.6 us.
+A DCSC moves only while both of its inputs run. When PLL A has stopped at
+the high level, the glitchless move cannot complete and the outputs of the
+DCSCs stay low. When it has stopped at the low level, the behavioural DCSC
+completes the move on the next low-to-high cycle of PLL C, but the device
+behaviour for that case was not found in the documents read. The left step
+therefore checks clk_core and clk_gear for activity in either case, and when
+one of them is quiet it sets MODESEL, which makes both DCSCs plain
+multiplexers. That move is not glitch-free, and a runt pulse on clk_gear can
+break the word framing once, after which the concentrator must realign. The
+back step clears MODESEL again while the select still points at PLL C. The
+behavioural model never stops PLL A, so this path is not simulated.
+
+Output lanes during a loss
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The gearing runs on clk_gear and sends two bits per cycle through an ODDRX1F,
+six cycles a word, and the forwarded clock comes from a ninth ODDRX1F with
+one pulse per pair sent. The idle select of the supervisor reaches clk_gear
+through one two-flop synchronizer (``u_lanes.u_idle_sync``) and is applied
+only at a word boundary, so all eight lanes change in the same word. While it
+is set, the gearing counts its own word position and sends idle words without
+reading clk_out. When it is cleared, the gearing follows clk_out again and
+holds its pair, sending no clock edge, until its word position matches the
+slot phase of clk_out. The held cycles stretch one low phase of the forwarded
+clock by 0 to 5 periods, and the word framing seen by the concentrator does
+not break.
+
+A glitchless DCSC move holds clk_gear low from the falling edge of the old
+clock until the new clock has fallen and risen again. The low phase then lasts
+between 2.08 ns and 6.25 ns instead of 2.08 ns, so it stretches by up to one
+period (4.17 ns), and the word phase steps to that of the new clock. The
+forwarded clock stretches with it. At most three low phases are stretched per
+loss or return of the crossing clock: the move to PLL C, the move back and the
+realignment.
+
+.. list-table:: Idle words around each move
+   :header-rows: 1
+
+   * - Move
+     - Idle words before
+     - Idle words after
+   * - to PLL C (leave)
+     - at least 11: 32 cycles of clk_sdram less the synchronizer and one word
+     - every word until 64 slots after the next resync
+   * - back to PLL A (back, switch)
+     - every word since the loss
+     - at least 12 from PLL A before the gearing follows clk_out, then idle frames
+       until 64 slots after the resync and 4 slots after the release
 
 The outputs behave as follows after a loss:
 
-#. From the loss to its detection (at most 200 ns), PLL A runs free and the
-   lanes carry the frames of the last crossings at a drifting rate.
-#. The first relock window lasts 2176 cycles plus t_lock (21.8 us plus t_lock
-   from the detection). The lanes are low and ``out_clk_p`` is stopped.
-#. Until the crossing clock returns, PLL A runs on clk_local_bx and the lanes
-   send idle words at the nominal rate. clk_core runs from PLL C, so the
-   register bus, the host link and the calibration tables are not disturbed.
-#. The crossing clock must then run for 10.24 us before it is taken back.
-#. The second relock window lasts again 21.8 us plus t_lock, with the lanes
-   low and ``out_clk_p`` stopped. The core and the read path are released
-   0.96 us later.
-#. The lanes send idle frames until the first resync after the return, and
-   the frames carry records again 64 slots after that resync, with the
-   crossing count of the new numbering.
+#. From the loss to its detection (at most 200 ns, 8 slots), PLL A runs free
+   and the lanes carry the frames of the last crossings at a rate that may
+   drift.
+#. From the detection the lanes carry idle words, first from PLL A, then,
+   after the move, from PLL C at the nominal rate. The forwarded clock runs
+   throughout.
+#. The output timebase is held in reset while LOCK of PLL A is low during the
+   hold, and it runs again two clk_out cycles after LOCK rises. It takes no
+   resync until the phase marker has shown it the crossing edge once, which
+   takes up to one crossing more. A resync is therefore certain to be taken
+   when its crossing edge comes three crossings (75 ns) or more after LOCK
+   rises. An earlier one may be lost, and the outputs then stay idle until
+   the next resync, but it is never counted at the wrong crossing. In the
+   behavioural model LOCK rises 64 reference periods (1.6 us) after the
+   crossing clock returns. The lock time of the device is not modelled.
+#. The back step starts once the crossing clock has run for 10.24 us and
+   LOCK has been high for 10.24 us. Both DCSCs move back 0.32 us later, and
+   the core and the read path are released another 0.32 us later. In the
+   behavioural model the move back comes 488 crossings after the return and
+   the release 502 crossings after it.
+   While the core data path is held, the core timebase loads the crossing
+   count of the output timebase in the middle of every crossing, so the core
+   counts from a resync that it did not see on its own clock.
+#. The read side remembers a resync that came during the hold, and the frames
+   carry records again from 64 slots after that resync and 4 slots after the
+   release, whichever is later. Crossings before the release carry no record.
 
 STATUS[0] shows the synchronized LOCK of PLL A, STATUS[1] whether the
-crossing clock is present, STATUS[2] whether PLL A runs on clk_local_bx and
-STATUS[3] whether the outputs are held idle. led[0] to led[3] show PLL A
-locked, crossing clock present, all 16 lanes locked and SPY_ENABLE.
-
-At power-up the supervisor waits until PLL C has been locked for 1024 cycles,
-then locks PLL A to clk_local_bx first and takes clk_bx over as after a loss.
-
-Output clocks during a loss
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The lanes are low during the two relock windows instead of carrying idle
-words. Keeping them idle throughout would need the output gearing clocks moved
-to a second PLL that stays locked to clk_local_bx, with a DCSC for clk_out and
-an ECLKBRIDGECS for the edge clock. ECLKBRIDGECS exists in the cell library,
-and nextpnr places and routes it on its own, but it cannot be used together
-with the receivers of boards 2 and 3. The two inputs of the right-hand
-ECLKBRIDGECS (X126/Y46) are the ECLKI0 input wires of the ECLKSYNC0 of bank 2
-and bank 3. Boards 2 and 3 must then use ECLK1 of their banks, and both would
-need CLKDIV1, because the right-hand CLKDIV0 is fed only from the ECLK0 of
-banks 2 and 3 and CLKDIV1 only from their ECLK1. nextpnr 0.11.1 stops with::
-
-    ERROR: Unable to route edge clock source 'a_op' to pin 'u_ebr.CLK0' using dedicated routing.
-
-The other way, an ODDRX1F on a 240 MHz primary clock that a second DCSC
-takes from CLKOP of PLL A or from a 240 MHz CLKOP of PLL C, meets its timing
-but cannot be packed with the receivers. Without the output ECLKSYNCB on
-ECLK0 of bank 3, nextpnr gives that edge clock to board 3, and boards 2 and 3
-then both need the right-hand CLKDIV0. nextpnr takes the first free edge
-clock of a bank, and a right-hand ECLKBRIDGECS only steers its output to
-ECLK0, so board 3 cannot be moved to ECLK1. The packer stops with::
-
-    ERROR: failed to route bank 2 ECLK0 to X126/Y46/CLKDIV0.CLKI
-
-A placed run of that gearing alone, with its PLLs, DCSCs and the bank 3 pins,
-reached 292 to 316 MHz on the 240 MHz clock over four seeds.
-
-The plan of switching the PLL A reference with a DCSC fails as well, because
-the DCSC output has no route to the CLKI pin of a PLL::
-
-    ERROR: Failed to route arc 0.0 of net 'clk_ref', from X0/Y0/G_DCSOUT_DCS1 to X124/Y94/CLKI_PLL.
-
-(router2; router1 stops on an assertion in the same place). A LUT on general
-routing does reach CLKI, and the design uses one. Because PLL A is reset
-around every change of its reference, a runt pulse from the LUT does no harm.
-
-A DCSC output does drive fabric clock pins once nextpnr has promoted it to a
-global, which it does for a net with at least five clock loads. clk_core is
-therefore moved to PLL C through a glitchless DCSC while PLL A relocks. The
-supervisor moves the select only while both inputs run, and sets MODESEL
-(plain multiplexer) when clk_core shows no activity after the move, in case
-PLL A stopped at the high level.
+crossing clock is present, STATUS[2] whether the DCSCs select PLL C and
+STATUS[3] whether the outputs are held idle (from the start of a read path
+hold until the first resync after it). led[0] to led[3] show PLL A locked,
+crossing clock present, all 16 lanes locked and SPY_ENABLE.
 
 
 Clock crossings
@@ -430,10 +452,9 @@ Clock crossings
 
 nextpnr times each clock alone, so every crossing is listed in
 ``constraints/crossings.txt`` with its synchronizer and the largest routed
-delay it can take. T_x is the period of clock x. d_x is an insertion delay
-(d_ref for the reference path of PLL A, d_core, d_out, d_edge for the clock
-trees), taken from the routed design. The table gives the derivation of each
-budget. Two-flop synchronizers get one period of the destination clock, and
+delay it can take. T_x is the period of clock x. d_x is the insertion delay
+of the tree of clock x (d_core, d_out, d_gear, d_edge), taken from the routed
+design. The table gives the derivation of each budget. Two-flop synchronizers get one period of the destination clock, and
 multi-bit values held stable across a handshake get the time from their change
 to the capturing edge.
 
@@ -481,9 +502,18 @@ to the capturing edge.
    * - clk_out, clk_core
      - FRAMES_SENT Gray copy
      - 8.33 ns, one T_out of bit skew
-   * - clk_out, clk_tx_edge
-     - word transfer inside the ODDRX2F
-     - 0 < 0.26 + d_out - d_edge < 4.17 ns (the primitive's own setup and hold are not known)
+   * - clk_out, clk_gear
+     - gearbox nibbles, slot phase and cycle toggle, related clocks while both come from PLL A
+     - 3.91 ns, 4.17 - 0.26. Hold: 0.26 + d_out + delay > d_gear + t_h
+   * - clk_out, clk_core
+     - held resync sample for the core timebase, launched at the start of out_phase 2
+     - 8.07 ns. Hold: 16.93 ns to the next launch
+   * - clk_out, clk_core
+     - crossing count loaded while the core data path is held
+     - 12.24 ns, taken at the end of the first cycle of a step
+   * - clk_sdram, clk_gear
+     - idle select, ``u_lanes.u_idle_sync``
+     - 4.17 ns
    * - clk_phase, clk_core
      - phase marker, ``u_timebase_core.u_marker_sync``
      - 5.21 ns, 25 - 19.79. The hold side has 7.29 ns
@@ -514,9 +544,10 @@ to the capturing edge.
    * - clk_sdram, clk_out and clk_rx[b]
      - read path, gearing and receiver reset requests
      - 8.33 ns
-   * - clk_sdram, clock primitives
-     - PLL A reset and reference select, DCSC select and MODESEL, ECLKSYNCB stop
-     - static, each changes only while what it drives is held
+   * - clk_sdram, clk_core and clk_gear
+     - select and MODESEL of both DCSCs
+     - static. A DCSC takes the select into each of its input clocks itself, and the supervisor
+       changes select and MODESEL only while the core is held and the gearing sends idle words
    * - jtag_tck, clk_core, both ways
      - register bridge toggles, address and data held until done
      - 12.5 ns for the toggles, 25 ns for the held fields
@@ -531,17 +562,142 @@ which the shell floorplan provides.
 Resync input
 ~~~~~~~~~~~~
 
-``resync_p`` is sampled by ``u_timebase_core.resync_sample`` and
-``u_timebase_out.resync_sample`` on the clock edges that follow the crossing
-edge at the pin by d_ref + d_core and d_ref + d_out + 0.26 ns. With the
-concentrator launching resync t_co after its crossing edge, and t_skew the
-difference between the resync and crossing-clock paths on the boards and
-cables, the sample is correct when both hold:
+``resync_p`` is captured by the IDDRX2F ``capture_resync`` on clk_edge, four
+samples per clk_out cycle, at fixed delays from the pin. The output timebase
+uses the newest sample of the group that it takes at the start of out_phase 0,
+made 10.42 ns before the crossing edge. It also holds the newest sample of the
+group taken at the start of out_phase 2, made 18.75 ns before the next
+crossing edge, for the core timebase, which samples that register on the
+crossing edge. Both samples lie in the crossing before the edge, so both
+domains see a resync at the same crossing. The sample times are those of the
+behavioural IDDRX2F and must be confirmed on the device. The budget is in
+:doc:`budgets` (Resync input).
 
-* setup: t_co_max + t_skew + d_resync < 25 ns + d_ref + d_core - t_su
-* hold: t_co_min + t_skew + d_resync > d_ref + d_out + 0.26 ns + t_h
 
-where d_resync is the delay from the pin to the sampling flop. The
-concentrator figures t_co and t_skew are assumed, not known. The testbench
-changes resync 1.5 ns after the crossing edge, which meets the hold condition
-in simulation, where every insertion delay is zero.
+Global clocks
+-------------
+
+Every clock that reaches fabric flops, LUT RAM, EBR or I/O registers is
+carried on one of the 16 global networks. The RTL must drive each such clock
+from a DCCA of its own or from a DCSC output, so that no clock depends on
+nextpnr choosing to promote it. nextpnr 0.11.1 adds a DCCA on each DCSC input
+itself.
+
+nextpnr assigns the globals by the loads of each net. A net whose loads are
+all flop clocks, LUT RAM write clocks or I/O register clocks can take any
+global. A net with any other load (an EBR clock pin, a DCSC input, a PLL
+input or a logic pin) can take only globals 0 to 7. Each net takes the lowest
+free global that it may use, so a net of the first kind also uses up globals 0
+to 7 while they are free. A net that needs one of globals 0 to 7 when none is
+left is skipped without an error, and its loads get no clock at all.
+
+Global order
+~~~~~~~~~~~~
+
+nextpnr hands out the globals while it walks its cell table from the end to
+the start. The DCCAs that it inserts itself are at the end of the table, so
+the four DCSC inputs are served first. The netlist cells follow in reverse
+order of their names, because the JSON reader sorts the cells by name and
+ignores their order in the file. Every cell that the packer deletes is
+replaced in the table by the cell at the end, which scrambles the order of the
+cells with late names. The order of the clock buffers therefore depends on
+their instance names and on the rest of the design.
+
+``scripts/order_globals.py`` fixes the order. You run it between synthesis and
+nextpnr, and it renames every DCCA and DCSC, and nothing else, to
+``!NN.<instance name>``. These names sort before every other cell, so the
+buffers stay at the start of the table and the packer never moves them. The
+buffers of nets that need globals 0 to 7 get the higher numbers and are walked
+first. The script checks the netlist against the plan below before it writes
+anything, and it fails when a planned net has no buffer, a buffer is not in
+the plan, a clock pin hangs on a net without a buffer, a net planned for any
+global drives a load that needs globals 0 to 7, or more than eight nets need
+globals 0 to 7. It notes a net planned for globals 0 to 7 whose loads could
+take any global::
+
+    python3 scripts/order_globals.py rpc_link_top.json rpc_link_top_ordered.json
+
+The board plan is built into the script. ``--plan`` takes another one for a
+test design, one net a line with ``0-7`` or ``any``.
+
+.. list-table:: Global budget, in the order nextpnr assigns it
+   :header-rows: 1
+
+   * - Global
+     - Net
+     - Buffer
+     - Loads
+   * - 0 to 3
+     - PLL A CLKOP, PLL A CLKOS, PLL C 240 MHz, PLL C 80 MHz
+     - DCCA added by nextpnr on each DCSC input
+     - DCSC input
+   * - 4
+     - clk_core
+     - DCSC 0
+     - flops, LUT RAM, EBR
+   * - 5
+     - clk_out
+     - DCCA
+     - flops, EBR (latency buffer read), I/O registers
+   * - 6
+     - clk_eth
+     - DCCA
+     - flops, EBR (readout FIFO read)
+   * - 7
+     - clk_sdram
+     - DCCA
+     - flops, EBR (spy FIFO)
+   * - 8
+     - clk_gear
+     - DCSC 1
+     - ODDRX1F, gearbox flops
+   * - 9 to 12
+     - clk_rx[0] to clk_rx[3]
+     - DCCA in each receiver
+     - flops, LUT RAM write (lane FIFOs), IDDRX2F
+   * - 13
+     - clk_eth90
+     - DCCA
+     - ODDRX1F of TXC
+   * - 14
+     - clk_eth_rx
+     - DCCA
+     - IDDRX1F, flops, LUT RAM write (receive buffer)
+   * - 15
+     - clk_phase
+     - DCCA
+     - one toggle flop
+
+The budget uses all 16 globals and all eight of globals 0 to 7. A further
+clock, or an EBR on a net planned for any global, must therefore replace
+another clock in this table. The four clk_rx domains and clk_eth_rx fit only
+because their FIFOs are in LUT RAM. clk_phase has a single load, which nextpnr
+would not promote, so its DCCA must be in the RTL.
+
+clk_bx needs no global. The pin reaches CLKI of PLL A on its dedicated route,
+and nextpnr routes the same pin on general routing to the D input of the flop
+that samples its activity in the clk_sdram domain.
+
+A DCSC output on a global reaches EBR clock pins like any other global. The
+DCCA that nextpnr adds on a DCSC input is placed next to the PLL output that
+feeds it, and the DCSC input is reached from the global on the dedicated
+center wires. That net still takes its global in all four quadrants.
+
+Checking the globals
+~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_globals.py`` reads the nextpnr log and the routed netlist of
+a run. It finds every net that drives a clock pin (flop, LUT RAM write port,
+EBR, I/O register, DCSC or PLL input, clock buffer), reads the global number
+from its routing, and fails unless the net is on a global or on dedicated
+clock routing (edge clocks, PLL and DCCA inputs). A net with no routing, a net
+on general routing, a net with an EBR, DCSC or logic load on a global above 7
+and a promoted net that no global route carries are faults. Dedicated nets
+that also use general wires, such as the PLL feedback from CLKOP, are marked
+as such. You run it after place and route::
+
+    python3 scripts/check_globals.py --log nextpnr.log --netlist routed.json \
+        --out globals.md
+
+Without ``--netlist`` it checks only the nets that nextpnr promoted.
+``flow/checks.sh`` runs it with the hold and crossing checks on a run folder.

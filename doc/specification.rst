@@ -334,8 +334,11 @@ Strip cluster array
 Mapping
 ~~~~~~~
 
-In variant A, strip *s* = 32 *b* + *c* for channel *c* of board *b*. In variant B, boards 0 and 1 read end A
-and boards 2 and 3 end B, with strip *s* = 32 (*b* mod 2) + *c*.
+In variant A, strip *s* = 32 *b* + *c* for channel *c* of board *b*. In variant B, board 2 *k* + *e* reads end
+*e* (0 for end A, 1 for end B) of strips 32 *k* to 32 *k* + 31, and channel *c* of the board reads strip
+*s* = 32 *k* + *c*. Both ends of strips 0 to 31 therefore arrive on boards 0 and 1 on the left side of the
+die, and both ends of strips 32 to 63 on boards 2 and 3 on the right side. Only the link between strips 31
+and 32 crosses the middle, as the link between strips 63 and 64 does in variant A.
 
 Bins
 ~~~~
@@ -453,6 +456,13 @@ position field of a record is::
 where *d*\ :sub:`med` is the difference of the weighted median pair and POS_SHIFT is a 4-bit register with a
 default of 8, so each position step is 256 *a* (1.56 ns).
 
+The adder of the pair mean and the link compare do not fit in one clk_core cycle together. A variant B cell
+therefore registers the mean time *r* >> 4 of its pair and the limit (*r* >> 4) + W in the cycle in which a
+variant A cell compares, and forms the link from these registers and those of its right neighbour in the
+next cycle, in which the emission also runs. The link is present when each mean is at most the other's
+limit, which is the same rule as above. The array still takes one step per bin, so no stage of the latency
+table moves.
+
 
 Packet builder
 --------------
@@ -472,9 +482,14 @@ clock-crossing mechanism of the latency buffer. Both crossing counters are reloa
 record is never delayed, so the latency never moves.
 
 After a resync the outputs send idle frames for the 64 slots that would carry crossings from before it.
-While clk_core or clk_out is in reset, the latency buffer is not written and the outputs send idle frames.
-A reset loses the crossing count of its domain, so after it the outputs stay idle until 64 slots after the
-next resync, when frames resume with a correct crossing count.
+While the clk_core data path or the clk_out read path is in reset, the latency buffer is not written and
+the outputs send idle frames. The start of either reset clears the primed state of the read side, so frames
+resume only after the next resync, from 64 slots after it and no earlier than 4 slots after the reset ends,
+because the record counts copied before the reset may be stale. The output timebase is not reset with the
+read path, so that resync may come while the reset lasts. After a loss of the crossing clock, for example,
+the output timebase takes a resync as soon as PLL A has locked again, the read side keeps it through the
+rest of the hold, and the core loads its crossing count from the output timebase when it is released
+(:doc:`clocks_resets`, Loss of the crossing clock).
 
 
 Rates and latency

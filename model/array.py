@@ -19,7 +19,7 @@ def strip_of(variant, board, channel):
     """Strip and end (0 for end A, 1 for end B) of a board channel."""
     if variant == "A":
         return CHANNELS_PER_BOARD * board + channel, 0
-    return CHANNELS_PER_BOARD * (board % 2) + channel, board // 2
+    return CHANNELS_PER_BOARD * (board // 2) + channel, board % 2
 
 
 def linked(r_low, r_high, window):

@@ -7,7 +7,7 @@ import time
 
 import numpy as np
 
-from model import calib, chain, events, fe, lanes, tdc, window
+from model import array, calib, chain, events, fe, lanes, splitter, tdc, window
 from model.events import CROSSING_PS, HIT_DTYPE
 
 # Assumed figures. PLL A locks and the core data path runs within PLL_CROSSINGS
@@ -20,7 +20,8 @@ from model.events import CROSSING_PS, HIT_DTYPE
 # sequence plus the 1.6 us PLL lock of the behavioural model, 944 crossings.
 # The return window adds the 10.24 us (410 crossings) for which the crossing
 # clock must run first and the 64-cycle return step. A domain reset takes hold
-# within RESET_SETTLE crossings of its DOMAIN_RESET write.
+# within RESET_SETTLE crossings of its DOMAIN_RESET write, which reaches the
+# register bus about 1 us after the host sends it over RGMII.
 PLL_CROSSINGS = 2900
 SETTINGS_AT = 3000
 LOCK_CROSSINGS = 8000
@@ -28,15 +29,19 @@ FIRST_RESYNC = 8200
 LOSS_WINDOW = 1100
 RETURN_WINDOW = 1600
 RESET_CYCLES = 256
-RESET_SETTLE = 8
+RESET_SETTLE = 64
 
 # A case keeps the last character of every word within RECV_LIMIT crossings
 # of its hit, so with the 6-crossing receive path it reaches its window
 # builder at least 7 crossings before its bin closes.
 RECV_LIMIT = 30
 
-# Crossings that a host access takes in the model's estimate of END
-ACCESS_CROSSINGS = 5
+# Crossings that a host request takes in the model's estimate of END, and
+# each further word of a burst read. Over RGMII the board answers a register
+# request about 1.8 us after the previous one, 1.1 us to take it and 0.7 us to
+# send the reply.
+ACCESS_CROSSINGS = 80
+WORD_CROSSINGS = 10
 
 # The build of a table walks all 8192 entries, frozen or not, plus a few
 # cycles, so the cases allow this many crossings for it
@@ -129,6 +134,7 @@ class Case:
         self.expected = {}
         self.end = None
         self.range_first = FIRST_RESYNC
+        self.release_only = False
 
     # Inputs
 
@@ -207,8 +213,11 @@ class Case:
         """Wait for PLL A, check the variant, write settings, wait for lock and resync."""
         self.poll(40, chain.REG_STATUS, 0x11, 0x11, PLL_CROSSINGS)
         self.read(40, chain.REG_ID)
-        for address, data in settings:
-            self.write(SETTINGS_AT, address, data)
+
+        # Give each write its own request time, so each lands close to its
+        # crossing, and end with the last at SETTINGS_AT
+        for index, (address, data) in enumerate(settings):
+            self.write(SETTINGS_AT - ACCESS_CROSSINGS * (len(settings) - 1 - index), address, data)
         for lane in range(lanes.LANES):
             self.poll(SETTINGS_AT, chain.lane_address(lane, LANE_STATUS), 1, 1, LOCK_CROSSINGS)
         self.resync(FIRST_RESYNC)
@@ -242,10 +251,14 @@ class Case:
                     for code in (0, 255):
                         addresses.append((chain.table_address(board, bank, channel, code), "table"))
         addresses += [(address, "extra") for address in extra]
-        for address, name in addresses:
-            if name not in exclude:
-                self.read(crossing, address)
-        self.end = crossing + ACCESS_CROSSINGS * len(addresses) + 100
+        chosen = [address for address, name in addresses if name not in exclude]
+        for address in chosen:
+            self.read(crossing, address)
+
+        # The testbench reads runs of consecutive addresses with one burst
+        runs = sum(1 for index, address in enumerate(chosen)
+                   if index == 0 or address != chosen[index - 1] + 1)
+        self.end = crossing + ACCESS_CROSSINGS * runs + WORD_CROSSINGS * (len(chosen) - runs) + 100
 
     # Model run
 
@@ -369,6 +382,11 @@ class Case:
         with open(os.path.join(folder, "variant"), "w") as handle:
             handle.write(self.variant + "\n")
 
+        # Mark the cases that only the release set runs
+        if self.release_only:
+            with open(os.path.join(folder, "set"), "w") as handle:
+                handle.write("release\n")
+
         # Frames in the checked range
         frames = self.model.frames()
         last = self.end - 10
@@ -420,11 +438,11 @@ def case_normal(variant):
     return case
 
 
-def case_table_swap():
-    variant = "A"
-    case = Case("table_swap_a", variant, 102,
+def case_table_swap(variant="A"):
+    case = Case(f"table_swap_{variant.lower()}", variant, 102,
                 "table swap at a host-written crossing M with a cluster straddling lanes")
     board, channels = 0, (8, 9, 10, 11)
+    quiet = [board] if variant == "A" else [board, board + 1]
     enable = sum(1 << channel for channel in channels)
     control = (11 << 8) | 1
     case.begin([(chain.board_address(board, calib.REG_ENABLE), enable),
@@ -452,7 +470,7 @@ def case_table_swap():
 
     # Traffic around M with straddling clusters on strips 8 to 11
     background = traffic(case.seed + 1, variant, swap - 150, 400)
-    case.add_traffic(drop(background, boards=[board], first=swap - 12, last=swap + 12))
+    case.add_traffic(drop(background, boards=quiet, first=swap - 12, last=swap + 12))
     for crossing in (swap - 5, swap - 1, swap, swap + 4):
         hits = strip_event(variant, [8, 9, 10, 11], crossing, [12.0, 13.5, 12.5, 14.0])
         late_lanes = np.isin(hits["channel"] % 4, (2, 3))
@@ -460,6 +478,9 @@ def case_table_swap():
         case.add(hits, ready)
     case.note("Lanes 2 and 3 of board 0 send the straddling clusters 14 crossings after"
               " lanes 0 and 1.")
+    if variant == "B":
+        case.note("Board 1 reads end B of the same strips, so it is kept free of traffic around"
+                  " M as well, and its lanes 2 and 3 are late in the same way.")
 
     # Cool the FE so that hits fall on codes that were empty at the build
     cold = swap + 60
@@ -487,9 +508,9 @@ def case_table_swap():
     return case
 
 
-def case_test_pulses():
-    variant = "A"
-    case = Case("test_pulses_a", variant, 103, "test pulses mixed into rated-rate traffic")
+def case_test_pulses(variant="A"):
+    case = Case(f"test_pulses_{variant.lower()}", variant, 103,
+                "test pulses mixed into rated-rate traffic")
     case.begin()
     first, count = FIRST_RESYNC + 20, 2000
     case.add_traffic(traffic(case.seed, variant, first, count))
@@ -507,9 +528,8 @@ def case_test_pulses():
     return case
 
 
-def case_dead_channel():
-    variant = "A"
-    case = Case("dead_channel_a", variant, 104,
+def case_dead_channel(variant="A"):
+    case = Case(f"dead_channel_{variant.lower()}", variant, 104,
                 "short calibration run with a dead channel and one below the count at timeout")
     board = 2
     live, dead, short = (16, 18, 19), 17, 21
@@ -595,7 +615,7 @@ def case_bin_full(variant):
     def board_hits(channels, crossing):
         strips = [32 * board + channel for channel in channels]
         if variant == "B":
-            strips = [32 * (board % 2) + channel for channel in channels]
+            strips = [32 * (board // 2) + channel for channel in channels]
         return strip_event(variant, strips, crossing, spread(len(strips)))
 
     # One 8-strip cluster and 8 single strips from board 1
@@ -625,9 +645,8 @@ def case_bin_full(variant):
     return case
 
 
-def case_lane_realign():
-    variant = "A"
-    case = Case("lane_realign_a", variant, 107,
+def case_lane_realign(variant="A"):
+    case = Case(f"lane_realign_{variant.lower()}", variant, 107,
                 "one lane loses alignment in an error burst and realigns while the others run")
     case.begin()
     lane = 5
@@ -645,59 +664,39 @@ def case_lane_realign():
     return case
 
 
-def case_clock_loss():
-    variant = "A"
-    case = Case("clock_loss_a", variant, 108,
-                "crossing clock lost in mid-traffic, restored and followed by a resync")
-    case.begin()
-    stop = FIRST_RESYNC + 700
-    start = stop + LOSS_WINDOW + 200
-    resync = start + RETURN_WINDOW + 100
-    first = FIRST_RESYNC + 20
-    case.add_traffic(traffic(case.seed, variant, first, stop - 45 - first))
-    case.event(stop, f"CLKSTOP {stop}", "clock_loss", start + RETURN_WINDOW)
-    case.event(start, f"CLKSTART {start}")
-    case.resync(resync)
-    case.add_traffic(traffic(case.seed + 1, variant, resync + 20, 600))
-    case.skip(stop, stop + LOSS_WINDOW - 1,
-              "loss detection and PLL A relock on the local reference")
-    case.skip(start, start + RETURN_WINDOW - 1,
-              "presence check and PLL A relock on the crossing clock")
-    case.note("The loss holds the clk_core data path and the output read path in reset until"
-              " the clocks are back on PLL A, so their counters count only the traffic after"
-              " the resync. Every slot outside the two relock windows is idle until 64 slots"
-              " after the resync.")
-    case.expect(chain.REG_RESYNCS, 2)
-    case.final_reads(resync + 720, exclude={"alignment losses"})
-    return case
+STALE_STRIPS = {
+    "A": (([10, 11], [70], [100, 101]), ([20, 21, 22], [50], [90, 91])),
+    "B": (([10, 11], [40], [50, 51]), ([20, 21, 22], [35], [45, 46])),
+}
 
 
-def case_stale_resync():
-    variant = "A"
-    case = Case("stale_resync_a", variant, 109,
+def case_stale_resync(variant="A"):
+    case = Case(f"stale_resync_{variant.lower()}", variant, 109,
                 "resync close to the old count with stale hits queued ahead of the marker")
+    emptied, late = STALE_STRIPS[variant]
     case.begin()
     second = FIRST_RESYNC + 4090
     case.add_traffic(traffic(case.seed, variant, FIRST_RESYNC + 20, 500))
     case.add_traffic(traffic(case.seed + 1, variant, second - 300, 237))
 
     # Hits stored and then emptied by the resync
-    for crossing, strips in ((second - 40, [10, 11]), (second - 33, [70]), (second - 29, [100, 101])):
+    for crossing, strips in zip((second - 40, second - 33, second - 29), emptied):
         case.add(strip_event(variant, strips, crossing, [12.0] * len(strips)))
 
     # Stale hits sent after the resync, ahead of the marker
     stale = []
-    for crossing, strips in ((second - 7, [20, 21, 22]), (second - 5, [50]), (second - 1, [90, 91])):
+    for crossing, strips in zip((second - 7, second - 5, second - 1), late):
         stale.append(strip_event(variant, strips, crossing, [13.0] * len(strips)))
     stale.append(hit_array(0, [0, 4, 8, 12, 16, 24], second - 3, 12000.0))
-    case.add(np.concatenate(stale), exempt=True)
+    stale = np.concatenate(stale)
+    case.add(stale, exempt=True)
     case.resync(second)
     case.add_traffic(traffic(case.seed + 2, variant, second + 25, 500))
     case.note(f"The second resync comes at old count {(second - FIRST_RESYNC) & 0xFFF}. The stale"
               " hits carry old crossing numbers that look recent to the new count, and WB_STALE"
               " counts every one of them.")
-    for board, count in ((0, 9), (1, 1), (2, 2), (3, 0)):
-        case.expect(chain.board_address(board, window.REG_STALE), count)
+    for board, count in enumerate(np.bincount(stale["board"], minlength=4)):
+        case.expect(chain.board_address(board, window.REG_STALE), int(count))
     case.final_reads(second + 25 + 600)
     return case
 
@@ -720,9 +719,95 @@ def case_boundary(variant):
     return case
 
 
-def case_reset_rx(board):
-    variant = "A"
-    case = Case(f"reset_rx{board}_a", variant, 111 + board,
+def array_times(case, board, channel, times_ps):
+    """Array times of hits at times_ps in their crossing, with the power-up table and no offset."""
+    times = np.asarray(times_ps, np.float64)
+    widths = tdc.widths_at(case.chains, case.drifts[0][1]).reshape(4, 32, -1)
+    words = fe.encode_times(np.full(times.size, board), np.full(times.size, channel),
+                            np.zeros(times.size, np.int64), times, widths).astype(np.int64)
+    entries = calib.uniform_entries()[words & 0xFF]
+    return ((((words >> 8) & 7) << 11) + (entries >> 1)) >> 2
+
+
+def pair_times(case, strip, accept):
+    """End A and end B times of a strip whose ends meet accept(window difference, d)."""
+    grid = np.arange(1500.0, 23500.0, 10.0)
+    boards, channels = events.strip_channel([strip, strip], "B", [0, 1])
+    time_a = array_times(case, boards[0], channels[0], grid)
+    time_b = array_times(case, boards[1], channels[1], grid)
+    windows = (time_a[:, None] >> 4) - (time_b[None, :] >> 4)
+    chosen = np.argwhere(accept(windows, time_a[:, None] - time_b[None, :]))
+    if chosen.size == 0:
+        raise ValueError(f"{case.name}: no end times of strip {strip} meet the condition")
+    first, second = chosen[len(chosen) // 2]
+    return grid[first], grid[second]
+
+
+def end_hits(strip, crossing, time_a_ps, time_b_ps=None, crossing_b=None):
+    """Hits of the two ends of a variant B strip, or of end A alone."""
+    parts = []
+    for end, time_ps, end_crossing in ((0, time_a_ps, crossing), (1, time_b_ps, crossing_b)):
+        if time_ps is not None:
+            board, channel = events.strip_channel(strip, "B", end)
+            parts.append(hit_array(board, channel, crossing if end_crossing is None else end_crossing,
+                                   time_ps))
+    return np.concatenate(parts)
+
+
+def case_pairing():
+    variant = "B"
+    case = Case("pairing_b", variant, 120,
+                "missing ends, both limits of PAIR_WINDOW, extreme positions and pairs across bins")
+    shift = 6
+    case.begin([(chain.REG_POS_SHIFT, shift)])
+    base = FIRST_RESYNC + 100
+    limit = array.PAIR_WINDOW_DEFAULT
+
+    # Leave out end B of strip 5 and of the middle strip of 10 to 12
+    case.add(end_hits(5, base, 12000.0))
+    case.add(strip_event(variant, [10, 12], base, [12.0, 12.5]))
+    case.add(end_hits(11, base, 12200.0))
+    case.note("Strips 5 and 11 have end A only. Each counts one in UNPAIRED, and strips 10 and 12"
+              " give a record each, since the missing strip breaks their cluster.")
+
+    # Place ends exactly P apart and one window unit beyond, in both orders
+    for strip, windows in ((20, limit), (23, -limit), (40, limit + 1), (43, -limit - 1)):
+        times = pair_times(case, strip, lambda difference, _, w=windows: difference == w)
+        case.add(end_hits(strip, base + 20, *times))
+    case.note(f"Strips 20 and 23 have truncated end times exactly P = {limit} window units apart and"
+              " pair. Strips 40 and 43 are one unit further apart, so both ends of each are"
+              " dropped and counted in UNPAIRED.")
+
+    # Reach positions 15 and 0, through the clamp and just inside it
+    step = 1 << shift
+    for strip, first, last in ((8, 16 * step, 24 * step), (14, -24 * step, -16 * step),
+                               (50, 7 * step, 7 * step + 16), (56, -8 * step, -8 * step + 16)):
+        accept = lambda w, d, first=first, last=last: (np.abs(w) <= limit) & (d >= first) & (d < last)
+        time_a, time_b = pair_times(case, strip, accept)
+        case.add(end_hits(strip, base + 40, time_a, time_b))
+        boards, channels = events.strip_channel([strip, strip], "B", [0, 1])
+        difference = int(array_times(case, boards[0], channels[0], [time_a])[0]
+                         - array_times(case, boards[1], channels[1], [time_b])[0])
+        if splitter.position(difference, shift) != (15 if first > 0 else 0):
+            raise AssertionError(f"{case.name}: strip {strip} gives position"
+                                 f" {splitter.position(difference, shift)}")
+    case.note(f"With POS_SHIFT {shift}, strips 8 and 14 clamp to positions 15 and 0, and strips 50"
+              " and 56 reach them without the clamp.")
+
+    # Split the ends of a strip over neighbouring bins
+    case.add(end_hits(30, base + 60, 24700.0, 300.0, base + 61))
+    case.add(end_hits(33, base + 61, 200.0, 24800.0, base + 60))
+    case.note("Strips 30 and 33 have one end at the end of a crossing and the other at the start"
+              " of the next, and each pairs into one record.")
+
+    case.expect(0x213, 6)
+    case.expect(0x102, 10)
+    case.final_reads(base + 200)
+    return case
+
+
+def case_reset_rx(board, variant="A"):
+    case = Case(f"reset_rx{board}_{variant.lower()}", variant, 111 + board,
                 f"reset of clk_rx{board} alone in mid-traffic")
     case.begin()
     reset_at = FIRST_RESYNC + 500
@@ -743,9 +828,9 @@ def case_reset_rx(board):
     return case
 
 
-def case_reset_core():
-    variant = "A"
-    case = Case("reset_core_a", variant, 115, "reset of the clk_core data path alone in mid-traffic")
+def case_reset_core(variant="A"):
+    case = Case(f"reset_core_{variant.lower()}", variant, 115,
+                "reset of the clk_core data path alone in mid-traffic")
     case.begin([(chain.board_address(0, calib.REG_OFFSET + 0), 500)])
     reset_at = FIRST_RESYNC + 600
     resync = reset_at + 300
@@ -766,9 +851,8 @@ def case_reset_core():
     return case
 
 
-def case_reset_out():
-    variant = "A"
-    case = Case("reset_out_a", variant, 116, "reset of clk_out alone in mid-traffic")
+def case_reset_out(variant="A"):
+    case = Case(f"reset_out_{variant.lower()}", variant, 116, "reset of clk_out alone in mid-traffic")
     case.begin()
     reset_at = FIRST_RESYNC + 600
     resync = reset_at + 300
@@ -786,9 +870,9 @@ def case_reset_out():
     return case
 
 
-def case_reset_other(domain, seed):
-    variant = "A"
-    case = Case(f"reset_{domain}_a", variant, seed, f"reset of clk_{domain} alone in mid-traffic")
+def case_reset_other(domain, seed, variant="A"):
+    case = Case(f"reset_{domain}_{variant.lower()}", variant, seed,
+                f"reset of clk_{domain} alone in mid-traffic")
     case.begin([(chain.REG_SCRATCH, 0x5A5AC3C3)])
     reset_at = FIRST_RESYNC + 600
     first = FIRST_RESYNC + 20
@@ -797,6 +881,15 @@ def case_reset_other(domain, seed):
     case.note(f"The clk_{domain} reset touches no part of the data path, so every slot is checked.")
     case.final_reads(first + 1300)
     return case
+
+
+def release(make, *args):
+    """A case that only the release set runs."""
+    def build():
+        case = make(*args)
+        case.release_only = True
+        return case
+    return build
 
 
 CASES = {
@@ -810,7 +903,6 @@ CASES = {
     "bin_full_a": lambda: case_bin_full("A"),
     "bin_full_b": lambda: case_bin_full("B"),
     "lane_realign_a": case_lane_realign,
-    "clock_loss_a": case_clock_loss,
     "stale_resync_a": case_stale_resync,
     "boundary_a": lambda: case_boundary("A"),
     "boundary_b": lambda: case_boundary("B"),
@@ -822,7 +914,29 @@ CASES = {
     "reset_out_a": case_reset_out,
     "reset_sdram_a": lambda: case_reset_other("sdram", 117),
     "reset_eth_a": lambda: case_reset_other("eth", 118),
+    "pairing_b": case_pairing,
+    "table_swap_b": release(case_table_swap, "B"),
+    "test_pulses_b": release(case_test_pulses, "B"),
+    "dead_channel_b": release(case_dead_channel, "B"),
+    "lane_realign_b": release(case_lane_realign, "B"),
+    "stale_resync_b": release(case_stale_resync, "B"),
+    "reset_rx0_b": release(case_reset_rx, 0, "B"),
+    "reset_rx1_b": release(case_reset_rx, 1, "B"),
+    "reset_rx2_b": release(case_reset_rx, 2, "B"),
+    "reset_rx3_b": release(case_reset_rx, 3, "B"),
+    "reset_core_b": release(case_reset_core, "B"),
+    "reset_out_b": release(case_reset_out, "B"),
+    "reset_sdram_b": release(case_reset_other, "sdram", 117, "B"),
+    "reset_eth_b": release(case_reset_other, "eth", 118, "B"),
 }
+
+from model import cases_host  # noqa: E402
+
+CASES.update(cases_host.CASES)
+
+from model import cases_clock  # noqa: E402
+
+CASES.update(cases_clock.CASES)
 
 
 def summary(case):

@@ -106,6 +106,7 @@ class Chain:
         self.calhits = []
         self.quiet_slots = []
         self.core_down = None
+        self.loss_hold = False
         self.out_reset_at = None
         self.idle_from = None
         self.lane_words = [0] * LANES
@@ -193,6 +194,15 @@ class Chain:
         down = self.lane_down[lane]
         if down is not None and down[0] - 2 * RX_LATENCY <= recv <= down[1]:
             self._unpredictable(f"lane {lane} item received at {recv} while it realigns")
+
+        # Count and drop items well inside a crossing-clock hold, as the closed
+        # FIFO read port does
+        if self.loss_hold and self.core_down[0] + GUARD < step < self.core_down[1] - GUARD:
+            if kind == lanes.MARKER:
+                self.lane_markers[lane] += 1
+            else:
+                self.lane_words[lane] += 1
+            return
         if self.core_down is not None:
             self._unpredictable(f"lane {lane} item arrives at {step} while clk_core is reset")
         for first, last, boards, reason in self.guards:
@@ -268,9 +278,11 @@ class Chain:
         self._core_reset(self.step, until)
         self._out_reset(self.step, until)
         self.resync_at = None
+        self.loss_hold = True
 
     def _do_core_up(self):
         self.core_down = None
+        self.loss_hold = False
 
     def _core_reset(self, step, end):
         """Reset of the clk_core data path. The core timebase keeps bx."""

@@ -62,7 +62,7 @@ def strip_channel(strip, variant="A", end=0):
     if variant == "A":
         return strip // CHANNELS_PER_BOARD, strip % CHANNELS_PER_BOARD
     end = np.asarray(end, np.int64)
-    return 2 * end + strip // CHANNELS_PER_BOARD, strip % CHANNELS_PER_BOARD
+    return 2 * (strip // CHANNELS_PER_BOARD) + end, strip % CHANNELS_PER_BOARD
 
 
 def channel_strip(board, channel, variant="A"):
@@ -71,7 +71,7 @@ def channel_strip(board, channel, variant="A"):
     channel = np.asarray(channel, np.int64)
     if variant == "A":
         return CHANNELS_PER_BOARD * board + channel, np.zeros_like(board)
-    return CHANNELS_PER_BOARD * (board % 2) + channel, board // 2
+    return CHANNELS_PER_BOARD * (board // 2) + channel, board % 2
 
 
 def normalise(crossing, time_ps):

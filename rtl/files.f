@@ -21,7 +21,21 @@ rtl/core/core_regs.sv
 rtl/core/core_top.sv
 rtl/pkt/packet_builder.sv
 rtl/pkt/out_lanes.sv
-rtl/host/host_shell.sv
+rtl/host/host_pkg.sv
+rtl/host/frame_ram.sv
+rtl/host/rgmii_rx.sv
+rtl/host/mac_rx.sv
+rtl/host/mac_tx.sv
+rtl/host/mdio_master.sv
+rtl/host/host_registers.sv
+rtl/host/register_bridge.sv
+rtl/host/frame_handler.sv
+rtl/host/host_link.sv
+rtl/host/sdram_ctrl.sv
+rtl/host/spy_writer.sv
+rtl/host/spy_control.sv
+rtl/host/spy_read_port.sv
+rtl/host/spy_capture.sv
 rtl/top/board_ctrl.sv
 rtl/top/clock_gen.sv
 rtl/top/clock_supervisor.sv

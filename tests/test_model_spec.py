@@ -428,7 +428,7 @@ def test_eight_hits_of_one_board_reach_the_array():
 def test_pair_mean_difference_and_window():
     print("variant B: mean time, difference and the default pairing window of 90")
     array = strip_array("B")
-    array.step(1000, slots((0, [(5, 2001), (6, 2000)]), (2, [(5, 1600), (6, 2000 - 88 * 16)])))
+    array.step(1000, slots((0, [(5, 2001), (6, 2000)]), (1, [(5, 1600), (6, 2000 - 88 * 16)])))
     clusters = array.step(1001, slots())
     assert len(clusters) == 1
     oldest, hits = clusters[0]
@@ -446,7 +446,7 @@ def test_unpaired_hits():
     assert array.read(0x213) == 1
 
     # End A waits in a later bin and pairs with end B of the next bin
-    array.step(1301, slots((1, [(4, 4000)])))
+    array.step(1301, slots((2, [(4, 4000)])))
     assert array.read(0x213) == 1
     clusters = array.step(1302, slots((3, [(4, 100)])))
     assert [(o, [(h[0], h[1], h[2]) for h in hits]) for o, hits in clusters] == \
@@ -455,7 +455,7 @@ def test_unpaired_hits():
     assert [(r[0], r[1]) for r in records] == [(1302, record_b(36, 1, 7))]
 
     # Ends too far apart, both dropped from bin O
-    array.step(1400, slots((0, [(9, 100)]), (2, [(9, 100 + 91 * 16)])))
+    array.step(1400, slots((0, [(9, 100)]), (1, [(9, 100 + 91 * 16)])))
     assert array.step(1401, slots()) == []
     assert array.read(0x213) == 3
 

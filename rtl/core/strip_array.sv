@@ -49,6 +49,7 @@ module strip_array #(
     // Connect the strips
     wire [STRIPS-1:0]    cand_valid;
     wire [STRIPS*TW-1:0] cand_time;
+    wire [STRIPS*(TW+1)-1:0] cand_limit;
     wire [STRIPS-1:0]    link;
     wire [STRIPS-1:0]    oldest;
     wire [STRIPS-1:0]    emitted;
@@ -77,23 +78,34 @@ module strip_array #(
     wire        group_last  [GROUPS];
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_copy
+        wire own  = pick_valid_next && pick_group_next == 4'(g);
+        wire next = pick_valid_next && pick_group_next == 4'(g - 1) && g > 0;
+
         always_ff @(posedge clk) begin
             window_copy[g] <= link_window;
             pair_copy[g]   <= pair_window;
             write_slot[g]  <= slot_next;
-            read_slot[g]   <= pick_slot_next;
-            pick_group[g]  <= pick_valid_next && pick_group_next == 4'(g) && !rst;
-            pick_next[g]   <= pick_valid_next && pick_group_next == 4'(g - 1) && g > 0 && !rst;
-            pick_type[g]   <= pick_type_next;
-            pick_rank[g]   <= pick_rank_next;
+            pick_group[g]  <= own && !rst;
+            pick_next[g]   <= next && !rst;
+        end
+
+        // Load the read side of the pick only into the groups that take part in it
+        // Identical copies would be merged into one by synthesis, which brings back the
+        // die-wide fan-out. A group reads these only while it is picked or next to the pick.
+        always_ff @(posedge clk) begin
+            if (own || next) begin
+                read_slot[g] <= pick_slot_next;
+                pick_type[g] <= pick_type_next;
+                pick_rank[g] <= pick_rank_next;
+            end
         end
     end
 
     // Place the cells
     for (genvar s = 0; s < STRIPS; s++) begin : g_strip
         localparam int G  = s / C;
-        localparam int B  = s / 32;
-        localparam int BB = (VARIANT == 0) ? s / 32 : 2 + s / 32;
+        localparam int B  = (VARIANT == 0) ? s / 32 : 2 * (s / 32);
+        localparam int BB = (VARIANT == 0) ? s / 32 : 2 * (s / 32) + 1;
         wire [C-2:0] left_links;
         wire [C-2:0] left_oldest;
         wire [C-2:0] right_links;
@@ -118,13 +130,16 @@ module strip_array #(
 
         wire          right_valid;
         wire [TW-1:0] right_time;
+        wire [TW:0]   right_limit;
 
         if (s + 1 < STRIPS) begin : g_right_cand
             assign right_valid = cand_valid[s + 1];
             assign right_time  = cand_time[(s + 1) * TW +: TW];
+            assign right_limit = cand_limit[(s + 1) * (TW + 1) +: TW + 1];
         end else begin : g_right_cand_edge
             assign right_valid = 1'b0;
             assign right_time  = '0;
+            assign right_limit = '0;
         end
 
         strip_cell #(
@@ -151,8 +166,10 @@ module strip_array #(
             .pair_window      (pair_copy[G]),
             .cand_valid       (cand_valid[s]),
             .cand_time        (cand_time[s * TW +: TW]),
+            .cand_limit       (cand_limit[s * (TW + 1) +: TW + 1]),
             .right_cand_valid (right_valid),
             .right_cand_time  (right_time),
+            .right_cand_limit (right_limit),
             .link             (link[s]),
             .in_oldest        (oldest[s]),
             .left_links       (left_links),
@@ -192,7 +209,7 @@ module strip_array #(
     wire  [2:0] start_last [GROUPS];
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_form
-        localparam int B = (g * C) / 32;
+        localparam int B = (VARIANT == 0) ? (g * C) / 32 : 2 * ((g * C) / 32);
         wire [C-1:0] cont;
         wire [C-1:0] start;
         wire [C-1:0] lead;
@@ -403,6 +420,6 @@ module strip_array #(
     end
 
     logic unused;
-    assign unused = ^{cand_valid[0], cand_time[TW-1:0], link[STRIPS-1], below_any[GROUPS-1],
-                      below_last[GROUPS*3-1 -: 3]};
+    assign unused = ^{cand_valid[0], cand_time[TW-1:0], cand_limit[TW:0], link[STRIPS-1],
+                      below_any[GROUPS-1], below_last[GROUPS*3-1 -: 3]};
 endmodule

@@ -25,11 +25,13 @@ module strip_cell #(
     input  logic [7:0]       link_window,
     input  logic [7:0]       pair_window,
 
-    // Candidate and link to the right neighbour
+    // Candidate and link to the right neighbour, the limit in variant B only
     output logic             cand_valid,
     output logic [TW-1:0]    cand_time,
+    output logic [TW:0]      cand_limit,
     input  logic             right_cand_valid,
     input  logic [TW-1:0]    right_cand_time,
+    input  logic [TW:0]      right_cand_limit,
     output logic             link,
     output logic             in_oldest,
 
@@ -103,13 +105,14 @@ module strip_cell #(
     );
 
     // Form the candidate
+    logic          cand_now;
     logic          cand_oldest;
     logic [RW-1:0] cand_full;
     logic [DW-1:0] cand_diff;
     logic [1:0]    lone;
 
     if (VARIANT == 0) begin : g_single
-        assign cand_valid  = a_valid;
+        assign cand_now    = a_valid;
         assign cand_full   = {a_bin, a_time};
         assign cand_diff   = '0;
         assign cand_oldest = a_valid && a_bin == JW'(0);
@@ -151,7 +154,7 @@ module strip_cell #(
         assign sum         = {1'b0, a_full} + {1'b0, b_full};
         assign paired      = a_valid && b_valid &&
                              near(a_full[RW-1:4], b_full[RW-1:4], pair_window);
-        assign cand_valid  = paired;
+        assign cand_now    = paired;
         assign cand_full   = RW'(sum >> 1);
         assign cand_diff   = {1'b0, a_full} - {1'b0, b_full};
         assign cand_oldest = paired && (a_bin == JW'(0) || b_bin == JW'(0));
@@ -159,14 +162,45 @@ module strip_cell #(
                              {1'b0, !paired && b_valid && b_bin == JW'(0)};
     end
 
-    assign cand_time = cand_full[RW-1:4];
-
     // Emit the oldest bin and every candidate it reaches within C - 1 strips
-    logic link_now;
-    logic reach;
-    logic emit_now;
+    logic          reach;
+    logic          emit_now;
+    logic [RW-1:0] chosen_time;
 
-    assign link_now = cand_valid && right_cand_valid && near(cand_time, right_cand_time, link_window);
+    if (VARIANT == 0) begin : g_link_single
+        assign cand_valid = cand_now;
+        assign cand_time  = cand_full[RW-1:4];
+        assign cand_limit = '0;
+
+        always_ff @(posedge clk) begin
+            if (rst)
+                link <= 1'b0;
+            else if (!bus_last)
+                link <= cand_valid && right_cand_valid &&
+                        near(cand_time, right_cand_time, link_window);
+        end
+
+        logic unused;
+        assign unused = ^right_cand_limit;
+    end else begin : g_link_pair
+        // Compare the registered pair means in the emission cycle
+        // The pair adder and the link compare do not fit in one cycle, so the compare cycle
+        // registers each mean with its upper limit, mean plus W, and the link is formed from
+        // the registers in the next cycle as two compares against the neighbour's limits.
+        logic [TW:0] limit;
+
+        always_ff @(posedge clk) begin
+            if (!bus_last)
+                limit <= {1'b0, cand_full[RW-1:4]} + {{(TW - 7){1'b0}}, link_window};
+        end
+
+        assign cand_valid = cand_q;
+        assign cand_time  = chosen_time[RW-1:4];
+        assign cand_limit = limit;
+        assign link       = cand_valid && right_cand_valid &&
+                            {1'b0, cand_time} <= right_cand_limit &&
+                            {1'b0, right_cand_time} <= cand_limit;
+    end
 
     always_comb begin
         logic chain;
@@ -187,23 +221,20 @@ module strip_cell #(
     assign remove = emit_now && cand_q;
 
     // Step through compare and emission
-    logic [RW-1:0] chosen_time;
     logic [DW-1:0] chosen_diff;
     logic [RW-1:0] emitted_time;
     logic [DW-1:0] emitted_diff;
 
     always_ff @(posedge clk) begin
         if (rst) begin
-            link         <= 1'b0;
             in_oldest    <= 1'b0;
             cand_q       <= 1'b0;
             emitted      <= 1'b0;
             emitted_link <= 1'b0;
             unpaired     <= 2'd0;
         end else if (!bus_last) begin
-            link      <= link_now;
             in_oldest <= cand_oldest;
-            cand_q    <= cand_valid;
+            cand_q    <= cand_now;
             unpaired  <= lone;
         end else begin
             emitted      <= emit_now;

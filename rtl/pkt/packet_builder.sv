@@ -22,6 +22,7 @@ module packet_builder #(
   output logic [31:0]     reg_rdata,
 
   input  logic            clk_out,
+  input  logic            rst_base,
   input  logic            rst_out,
   input  logic [1:0]      out_phase,
   input  logic [11:0]     out_bx,
@@ -121,6 +122,10 @@ module packet_builder #(
   logic        phase_locked;
   logic        primed;
   logic        ready;
+  logic        held;
+  logic        held_last;
+  logic        hold_start;
+  logic [2:0]  free_slots;
   logic        frame_live;
   logic        frame_live_hold;
   logic [5:0]  count_slot;
@@ -147,8 +152,11 @@ module packet_builder #(
   assign ram_read    = out_phase == 2'd0;
   assign frame_count = count_copy[count_slot];
 
-  // Hold the frames idle until slot 64 after a resync
-  assign frame_live = (ready || (primed && out_bx == 12'd63)) && !core_reset_out && !out_resync;
+  // Hold the frames idle until slot 64 after a resync, and for four slots
+  // after a hold, whose count copies may be older than the hold
+  assign held       = rst_out || core_reset_out;
+  assign hold_start = held && !held_last;
+  assign frame_live = (ready || (primed && out_bx == 12'd63)) && free_slots[2] && !held && !out_resync;
 
   // Register the count address and the live decision, both used in phase 2
   always_ff @(posedge clk_out) begin
@@ -156,25 +164,36 @@ module packet_builder #(
     frame_live_hold <= frame_live;
   end
 
-  // Track resyncs and resets of either side
+  // Track resyncs and holds of either side
+  // A resync primes the read side and enables the lanes even while the read
+  // side is held, so that a resync taken by the output timebase during a
+  // crossing-clock loss is kept. Only the start of a hold clears the primed
+  // state, and only a timebase reset disables the lanes.
   always_ff @(posedge clk_out) begin
-    if (rst_out) begin
+    held_last <= held;
+    if (rst_base) begin
       phase_locked <= 1'b0;
       primed       <= 1'b0;
       ready        <= 1'b0;
+      free_slots   <= 3'd0;
     end else begin
       if (out_resync)
         phase_locked <= 1'b1;
 
-      if (core_reset_out)
+      if (hold_start)
         primed <= 1'b0;
       else if (out_resync)
         primed <= 1'b1;
 
-      if (core_reset_out || out_resync)
+      if (hold_start || out_resync)
         ready <= 1'b0;
-      else if (out_phase == 2'd2)
-        ready <= frame_live;
+      else if (out_phase == 2'd2 && primed && (ready || out_bx == 12'd63))
+        ready <= 1'b1;
+
+      if (held)
+        free_slots <= 3'd0;
+      else if (out_phase == 2'd2 && !free_slots[2])
+        free_slots <= free_slots + 3'd1;
     end
   end
 

@@ -81,14 +81,18 @@ module board_rx #(
 
     // The word boundary is found in fabric, so the divider phase is free and
     // CLKDIVF needs no reset sequence.
+    logic clk_rx_divided;
+
     CLKDIVF #(
         .DIV ("2.0")
     ) u_clkdiv (
         .CLKI    (eclk),
         .RST     (1'b0),
         .ALIGNWD (1'b0),
-        .CDIVX   (clk_rx)
+        .CDIVX   (clk_rx_divided)
     );
+
+    DCCA u_rx_buffer (.CLKI (clk_rx_divided), .CE (1'b1), .CLKO (clk_rx));
 
     reset_sync u_rx_reset (
         .clk       (clk_rx),

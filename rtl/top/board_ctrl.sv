@@ -20,9 +20,6 @@ module board_ctrl #(
     input  logic [31:0] bus_timeouts,
     input  logic [7:0]  variant_id,
 
-    output logic [1:0]  spy_board,
-    output logic        spy_enable,
-
     output logic        domain_req,
     output logic [8:0]  domain_bits,
     input  logic        domain_ack
@@ -56,7 +53,6 @@ module board_ctrl #(
     logic        known;
     logic [7:0]  offset;
     logic [31:0] value;
-    logic [31:0] control;
     logic [31:0] scratch;
 
     assign offset = reg_addr[7:0];
@@ -67,7 +63,6 @@ module board_ctrl #(
         case (offset)
             8'h00:   value = {ID_BASE, variant_id};
             8'h01:   value = VERSION;
-            8'h02:   value = control;
             8'h03:   value = {27'd0, status};
             8'h04:   value = resyncs;
             8'h05:   value = {20'd0, bx};
@@ -85,7 +80,6 @@ module board_ctrl #(
         if (rst) begin
             reg_ack        <= 1'b0;
             reg_rdata      <= '0;
-            control        <= '0;
             scratch        <= '0;
             domain_pending <= '0;
         end else begin
@@ -93,7 +87,6 @@ module board_ctrl #(
             reg_rdata <= (hit && !reg_we) ? value : '0;
             if (hit && reg_we) begin
                 case (offset)
-                    8'h02: control <= {23'd0, reg_wdata[8], 6'd0, reg_wdata[1:0]};
                     8'h06: scratch <= reg_wdata;
                     8'h08: domain_pending <= domain_pending | reg_wdata[8:0];
                     default: ;
@@ -103,9 +96,6 @@ module board_ctrl #(
                 domain_pending <= '0;
         end
     end
-
-    assign spy_board  = control[1:0];
-    assign spy_enable = control[8];
 
     // Hand DOMAIN_RESET to clk_sdram by request and acknowledge
     // The request is not reset, so a write in flight during a clk_core reset

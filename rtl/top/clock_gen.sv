@@ -4,15 +4,13 @@ module clock_gen (
     input  logic clk_bx,
     input  logic osc_25m,
 
-    input  logic ref_local,
-    input  logic pll_a_reset,
-    input  logic core_local,
-    input  logic core_force,
-    input  logic edge_stop,
+    input  logic clock_local,
+    input  logic clock_force,
 
     output logic clk_core,
+    output logic clk_gear,
     output logic clk_out,
-    output logic clk_tx_edge,
+    output logic clk_edge,
     output logic clk_phase,
     output logic clk_eth,
     output logic clk_eth90,
@@ -22,33 +20,36 @@ module clock_gen (
     output logic pll_b_lock,
     output logic pll_c_lock
 );
-    logic clk_ref;
     logic pll_a_op;
     logic pll_a_core;
     logic pll_b_op;
+    logic pll_c_gear;
     logic pll_c_core;
-    logic clk_local_bx;
+    logic pll_a_out;
+    logic pll_a_phase;
+    logic pll_b_90;
+    logic pll_b_sdram;
 
     /* verilator lint_off PINCONNECTEMPTY */
 
-    // Local crossing clock and local core clock (PLL C)
+    // Local gearing and core clocks (PLL C)
     (* BEL = "X2/Y94/EHXPLL_LL" *)
     EHXPLLL #(
         .CLKI_DIV        (5),
-        .CLKFB_DIV       (16),
+        .CLKFB_DIV       (48),
         .FEEDBK_PATH     ("CLKOP"),
         .CLKOP_ENABLE    ("ENABLED"),
-        .CLKOP_DIV       (7),
-        .CLKOP_CPHASE    (6),
+        .CLKOP_DIV       (2),
+        .CLKOP_CPHASE    (1),
         .CLKOP_FPHASE    (0),
         .CLKOS_ENABLE    ("ENABLED"),
-        .CLKOS_DIV       (14),
-        .CLKOS_CPHASE    (13),
+        .CLKOS_DIV       (6),
+        .CLKOS_CPHASE    (5),
         .CLKOS_FPHASE    (0),
         .INT_LOCK_STICKY ("DISABLED")
     ) u_pll_c (
         .CLKI         (osc_25m),
-        .CLKFB        (pll_c_core),
+        .CLKFB        (pll_c_gear),
         .PHASESEL1    (1'b0),
         .PHASESEL0    (1'b0),
         .PHASEDIR     (1'b0),
@@ -61,8 +62,8 @@ module clock_gen (
         .ENCLKOS      (1'b0),
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
-        .CLKOP        (pll_c_core),
-        .CLKOS        (clk_local_bx),
+        .CLKOP        (pll_c_gear),
+        .CLKOS        (pll_c_core),
         .CLKOS2       (),
         .CLKOS3       (),
         .LOCK         (pll_c_lock),
@@ -71,15 +72,11 @@ module clock_gen (
         .CLKINTFB     ()
     );
 
-    // Select the PLL A reference in fabric
-    // A DCSC output cannot reach the PLL CLKI pin in the routing graph, so a
-    // LUT selects the reference. The supervisor holds PLL A in reset whenever
-    // it moves ref_local, which makes a runt pulse at the switch harmless.
-    assign clk_ref = ref_local ? clk_local_bx : clk_bx;
-
     // Crossing-locked clocks (PLL A)
-    // CLKOS2 lags CLKOP by an eighth of a VCO period, as CLKDIVF would, so the
-    // ODDRX2F sees its SCLK edge after the ECLK edge that starts each word.
+    // clk_bx reaches CLKI on the dedicated route from its LRC_GPLL0 pin, so
+    // the phase of every output to the pin does not depend on the placement.
+    // CLKOS2 lags CLKOP by an eighth of a VCO period, so each clk_out edge
+    // comes just after a CLKOP edge, as SCLK does after ECLK from a CLKDIVF.
     // CLKOS3 is the crossing phase marker, 285 degrees after the crossing edge.
     (* BEL = "X124/Y94/EHXPLL_LR" *)
     EHXPLLL #(
@@ -102,10 +99,9 @@ module clock_gen (
         .CLKOS3_DIV      (12),
         .CLKOS3_CPHASE   (20),
         .CLKOS3_FPHASE   (4),
-        .PLLRST_ENA      ("ENABLED"),
         .INT_LOCK_STICKY ("DISABLED")
     ) u_pll_a (
-        .CLKI         (clk_ref),
+        .CLKI         (clk_bx),
         .CLKFB        (pll_a_op),
         .PHASESEL1    (1'b0),
         .PHASESEL0    (1'b0),
@@ -114,41 +110,52 @@ module clock_gen (
         .PHASELOADREG (1'b0),
         .STDBY        (1'b0),
         .PLLWAKESYNC  (1'b0),
-        .RST          (pll_a_reset),
+        .RST          (1'b0),
         .ENCLKOP      (1'b0),
         .ENCLKOS      (1'b0),
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
         .CLKOP        (pll_a_op),
         .CLKOS        (pll_a_core),
-        .CLKOS2       (clk_out),
-        .CLKOS3       (clk_phase),
+        .CLKOS2       (pll_a_out),
+        .CLKOS3       (pll_a_phase),
         .LOCK         (pll_a_lock),
         .INTLOCK      (),
         .REFCLK       (),
         .CLKINTFB     ()
     );
 
-    // Output edge clock
-    ECLKSYNCB u_tx_eclksync (
+    // Edge clock of the resync capture
+    ECLKSYNCB u_edge_sync (
         .ECLKI (pll_a_op),
-        .STOP  (edge_stop),
-        .ECLKO (clk_tx_edge)
+        .STOP  (1'b0),
+        .ECLKO (clk_edge)
     );
 
-    // Core clock select
-    // The supervisor moves core_local only while both inputs run. core_force
-    // makes the DCSC a plain multiplexer, for the case where PLL A stopped
-    // while selected and the glitchless switch could never complete.
+    // Core and gearing clock select
+    // The supervisor moves clock_local only while both inputs of each DCSC
+    // run. clock_force makes both plain multiplexers, for a PLL A that stopped
+    // at the high level, where a glitchless move could never complete.
     DCSC #(
         .DCSMODE ("POS")
     ) u_core_select (
         .CLK1    (pll_c_core),
         .CLK0    (pll_a_core),
-        .SEL1    (core_local),
-        .SEL0    (core_local),
-        .MODESEL (core_force),
+        .SEL1    (clock_local),
+        .SEL0    (clock_local),
+        .MODESEL (clock_force),
         .DCSOUT  (clk_core)
+    );
+
+    DCSC #(
+        .DCSMODE ("POS")
+    ) u_gear_select (
+        .CLK1    (pll_c_gear),
+        .CLK0    (pll_a_op),
+        .SEL1    (clock_local),
+        .SEL0    (clock_local),
+        .MODESEL (clock_force),
+        .DCSOUT  (clk_gear)
     );
 
     // Ethernet and SDRAM clocks (PLL B)
@@ -186,8 +193,8 @@ module clock_gen (
         .ENCLKOS2     (1'b0),
         .ENCLKOS3     (1'b0),
         .CLKOP        (pll_b_op),
-        .CLKOS        (clk_eth90),
-        .CLKOS2       (clk_sdram),
+        .CLKOS        (pll_b_90),
+        .CLKOS2       (pll_b_sdram),
         .CLKOS3       (),
         .LOCK         (pll_b_lock),
         .INTLOCK      (),
@@ -197,5 +204,12 @@ module clock_gen (
 
     /* verilator lint_on PINCONNECTEMPTY */
 
-    assign clk_eth = pll_b_op;
+    // Buffer every other clock onto a global
+    // A DCCA in the netlist makes the net a global whatever its load count,
+    // and its name lets the flow order the global allocation (see the clock guide).
+    DCCA u_out_buffer   (.CLKI (pll_a_out),   .CE (1'b1), .CLKO (clk_out));
+    DCCA u_phase_buffer (.CLKI (pll_a_phase), .CE (1'b1), .CLKO (clk_phase));
+    DCCA u_eth_buffer   (.CLKI (pll_b_op),    .CE (1'b1), .CLKO (clk_eth));
+    DCCA u_eth90_buffer (.CLKI (pll_b_90),    .CE (1'b1), .CLKO (clk_eth90));
+    DCCA u_sdram_buffer (.CLKI (pll_b_sdram), .CE (1'b1), .CLKO (clk_sdram));
 endmodule

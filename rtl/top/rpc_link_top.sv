@@ -38,36 +38,29 @@ module rpc_link_top #(
 );
     // Clocks
     logic clk_core;
+    logic clk_gear;
     logic clk_out;
-    logic clk_tx_edge;
+    logic clk_edge;
     logic clk_phase;
-    // The Ethernet clocks wait for the MAC of the host shell
-    /* verilator lint_off UNUSEDSIGNAL */
     logic clk_eth;
     logic clk_eth90;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic clk_sdram;
     logic pll_a_lock;
     logic pll_b_lock;
     logic pll_c_lock;
 
-    logic ref_local;
-    logic pll_a_reset;
-    logic core_local;
-    logic core_force;
-    logic edge_stop;
+    logic clock_local;
+    logic clock_force;
 
     clock_gen u_clocks (
         .clk_bx       (bx_clk_p),
         .osc_25m      (osc_25m),
-        .ref_local    (ref_local),
-        .pll_a_reset  (pll_a_reset),
-        .core_local   (core_local),
-        .core_force   (core_force),
-        .edge_stop    (edge_stop),
+        .clock_local  (clock_local),
+        .clock_force  (clock_force),
         .clk_core     (clk_core),
+        .clk_gear     (clk_gear),
         .clk_out      (clk_out),
-        .clk_tx_edge  (clk_tx_edge),
+        .clk_edge     (clk_edge),
         .clk_phase    (clk_phase),
         .clk_eth      (clk_eth),
         .clk_eth90    (clk_eth90),
@@ -90,17 +83,15 @@ module rpc_link_top #(
     logic        rst_sdram;
     logic        core_ready;
     logic        core_hold;
-    logic        gear_reset;
     logic        out_hold;
+    logic        gear_idle;
+    logic        base_hold;
     logic        domain_req;
     logic [8:0]  domain_bits;
     logic        domain_ack;
-    // Bits 6 to 8 wait for the spy path and the MAC of the host shell
-    /* verilator lint_off UNUSEDSIGNAL */
     logic [8:0]  domain_reset;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic [15:0] lane_locked;
-    logic        spy_enable;
+    logic        capture_running;
     logic        bx_present;
     logic        pll_a_locked;
 
@@ -117,23 +108,22 @@ module rpc_link_top #(
         .rst_sdram    (rst_sdram),
         .clk_bx       (bx_clk_p),
         .clk_core     (clk_core),
+        .clk_gear     (clk_gear),
         .pll_a_lock   (pll_a_lock),
         .pll_c_lock   (pll_c_lock),
-        .ref_local    (ref_local),
-        .pll_a_reset  (pll_a_reset),
-        .core_local   (core_local),
-        .core_force   (core_force),
-        .edge_stop    (edge_stop),
+        .clock_local  (clock_local),
+        .clock_force  (clock_force),
         .core_ready   (core_ready),
         .core_hold    (core_hold),
-        .gear_reset   (gear_reset),
         .out_hold     (out_hold),
+        .gear_idle    (gear_idle),
+        .base_hold    (base_hold),
         .domain_req   (domain_req),
         .domain_bits  (domain_bits),
         .domain_ack   (domain_ack),
         .domain_reset (domain_reset),
         .lane_locked  (lane_locked),
-        .spy_running  (spy_enable),
+        .spy_running  (capture_running),
         .bx_present   (bx_present),
         .pll_a_locked (pll_a_locked),
         .led          (led)
@@ -144,7 +134,6 @@ module rpc_link_top #(
     logic rst_core_data;
     logic rst_out_base;
     logic rst_out_read;
-    logic rst_gear;
 
     reset_sync u_rst_core_bus (
         .clk       (clk_core),
@@ -160,7 +149,7 @@ module rpc_link_top #(
 
     reset_sync u_rst_out_base (
         .clk       (clk_out),
-        .rst_async (board_reset),
+        .rst_async (board_reset || (base_hold && !pll_a_lock)),
         .rst       (rst_out_base)
     );
 
@@ -170,12 +159,6 @@ module rpc_link_top #(
         .rst       (rst_out_read)
     );
 
-    reset_sync u_rst_gear (
-        .clk       (clk_out),
-        .rst_async (board_reset || gear_reset),
-        .rst       (rst_gear)
-    );
-
     // Timebases
     logic        step_first;
     logic [11:0] bx;
@@ -183,13 +166,38 @@ module rpc_link_top #(
     logic [1:0]  out_phase;
     logic [11:0] out_bx;
     logic        out_resync;
+    logic [11:0] out_count;
+    logic        resync_early;
     logic        out_held;
+
+    // Capture the resync input in its I/O cell on the PLL A edge clock
+    // nextpnr 0.11.1 hands out the edge clocks of a bank in the order of the
+    // instance names, so this name must sort before g_board. The capture then
+    // takes ECLK0 of bank 2 and board 2 takes ECLK1, which leaves the right
+    // CLKDIV0 to board 3. The newest of the four samples is used.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [3:0] resync_bits;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    IDDRX2F capture_resync (
+        .D       (resync_p),
+        .SCLK    (clk_out),
+        .ECLK    (clk_edge),
+        .RST     (1'b0),
+        .ALIGNWD (1'b0),
+        .Q0      (resync_bits[0]),
+        .Q1      (resync_bits[1]),
+        .Q2      (resync_bits[2]),
+        .Q3      (resync_bits[3])
+    );
 
     timebase_core u_timebase_core (
         .clk          (clk_core),
         .rst          (rst_core_bus),
         .phase_marker (phase_marker),
-        .resync_pin   (resync_p),
+        .resync_early (resync_early),
+        .load         (rst_core_data),
+        .out_count    (out_count),
         .step_first   (step_first),
         .bx           (bx),
         .resync       (resync)
@@ -198,12 +206,14 @@ module rpc_link_top #(
     timebase_out u_timebase_out (
         .clk          (clk_out),
         .rst          (rst_out_base),
-        .phase_marker (phase_marker),
-        .resync_pin   (resync_p),
-        .hold         (rst_out_read),
-        .out_phase    (out_phase),
-        .out_bx       (out_bx),
-        .out_resync   (out_resync),
+        .phase_marker   (phase_marker),
+        .resync_capture (resync_bits[3]),
+        .hold           (rst_out_read),
+        .out_phase      (out_phase),
+        .out_bx         (out_bx),
+        .out_count      (out_count),
+        .out_resync     (out_resync),
+        .resync_early   (resync_early),
         .held         (out_held)
     );
 
@@ -358,6 +368,7 @@ module rpc_link_top #(
         .reg_ack     (pkt_ack),
         .reg_rdata   (pkt_rdata),
         .clk_out     (clk_out),
+        .rst_base    (rst_out_base),
         .rst_out     (rst_out_read),
         .out_phase   (out_phase),
         .out_bx      (out_bx),
@@ -370,61 +381,136 @@ module rpc_link_top #(
 
     out_lanes u_lanes (
         .clk_out     (clk_out),
-        .rst_gear    (rst_gear),
-        .clk_edge    (clk_tx_edge),
         .out_phase   (out_phase),
         .lane_nibble (lane_nibble),
         .lane_enable (lane_enable),
+        .clk_gear    (clk_gear),
+        .gear_idle   (gear_idle),
         .lane_q      (out_lane_p),
         .clk_q       (out_clk_p)
     );
 
-    // Spy board select
-    logic [1:0]  spy_board;
-    logic        spy_in_valid;
-    logic [31:0] spy_in_word;
+    // Host link and spy capture resets
+    logic rst_eth;
+    logic rst_spy;
 
-    always_ff @(posedge clk_core) begin
-        spy_in_valid <= spy_enable && spy_valid[spy_board];
-        spy_in_word  <= spy_word[spy_board];
+    reset_sync u_rst_eth (
+        .clk       (clk_eth),
+        .rst_async (board_reset || !pll_b_lock || domain_reset[7]),
+        .rst       (rst_eth)
+    );
+
+    reset_sync u_rst_spy (
+        .clk       (clk_sdram),
+        .rst_async (board_reset || !pll_b_lock || domain_reset[6]),
+        .rst       (rst_spy)
+    );
+
+    // Host link
+    logic        spy_reg_req;
+    logic        spy_reg_we;
+    logic [7:0]  spy_reg_addr;
+    logic [31:0] spy_reg_wdata;
+    logic        spy_reg_ack;
+    logic [31:0] spy_reg_rdata;
+    logic        spy_in_reset;
+    logic        spy_read_req;
+    logic [22:0] spy_read_addr;
+    logic [8:0]  spy_read_count;
+    logic        spy_read_ack;
+    logic        spy_read_busy;
+    logic        spy_word_valid;
+    logic [31:0] spy_word_out;
+    logic        spy_word_ready;
+    logic [3:0]  rx_reset_request;
+
+    for (genvar b = 0; b < 4; b++) begin : g_rx_reset
+        assign rx_reset_request[b] = board_reset || domain_reset[b];
     end
 
-    // Host shell
-    /* verilator lint_off PINCONNECTEMPTY */
-    host_shell u_host (
-        .clk_core     (clk_core),
-        .rst_host     (rst_core_bus),
-        .rgmii_txc    (rgmii_txc),
-        .rgmii_txd    (rgmii_txd),
-        .rgmii_tx_ctl (rgmii_tx_ctl),
-        .rgmii_rxc    (rgmii_rxc),
-        .rgmii_rxd    (rgmii_rxd),
-        .rgmii_rx_ctl (rgmii_rx_ctl),
-        .mdc          (mdc),
-        .mdio         (mdio),
-        .phy_rst_n    (phy_rst_n),
-        .sdram_clk    (sdram_clk),
-        .sdram_cke    (sdram_cke),
-        .sdram_cs_n   (sdram_cs_n),
-        .sdram_ras_n  (sdram_ras_n),
-        .sdram_cas_n  (sdram_cas_n),
-        .sdram_we_n   (sdram_we_n),
-        .sdram_ba     (sdram_ba),
-        .sdram_a      (sdram_a),
-        .sdram_dqm    (sdram_dqm),
-        .sdram_dq     (sdram_dq),
-        .reg_req      (reg_req),
-        .reg_we       (reg_we),
-        .reg_addr     (reg_addr),
-        .reg_wdata    (reg_wdata),
-        .reg_ack      (reg_ack),
-        .reg_rdata    (reg_rdata),
-        .spy_valid    (spy_in_valid),
-        .spy_word     (spy_in_word),
-        .bus_busy     (),
-        .bus_timeouts (bus_timeouts)
+    host_link u_host (
+        .clk_eth              (clk_eth),
+        .clk_eth90            (clk_eth90),
+        .rst_eth              (rst_eth),
+        .eth_rx_reset_request (board_reset || domain_reset[8]),
+        .board_reset          (board_reset),
+        .rgmii_rxc            (rgmii_rxc),
+        .rgmii_rxd            (rgmii_rxd),
+        .rgmii_rx_ctl         (rgmii_rx_ctl),
+        .rgmii_txc            (rgmii_txc),
+        .rgmii_txd            (rgmii_txd),
+        .rgmii_tx_ctl         (rgmii_tx_ctl),
+        .mdc                  (mdc),
+        .mdio                 (mdio),
+        .phy_rst_n            (phy_rst_n),
+        .clk_core             (clk_core),
+        .rst_core_bus         (rst_core_bus),
+        .rst_core_data        (rst_core_data),
+        .rx_reset_request     (rx_reset_request),
+        .out_read_reset       (rst_out_read),
+        .reg_req              (reg_req),
+        .reg_we               (reg_we),
+        .reg_addr             (reg_addr),
+        .reg_wdata            (reg_wdata),
+        .reg_ack              (reg_ack),
+        .reg_rdata            (reg_rdata),
+        .bus_timeouts         (bus_timeouts),
+        .clk_sdram            (clk_sdram),
+        .rst_sdram            (rst_sdram),
+        .spy_reg_req          (spy_reg_req),
+        .spy_reg_we           (spy_reg_we),
+        .spy_reg_addr         (spy_reg_addr),
+        .spy_reg_wdata        (spy_reg_wdata),
+        .spy_reg_ack          (spy_reg_ack),
+        .spy_reg_rdata        (spy_reg_rdata),
+        .spy_in_reset         (spy_in_reset),
+        .spy_read_req         (spy_read_req),
+        .spy_read_addr        (spy_read_addr),
+        .spy_read_count       (spy_read_count),
+        .spy_read_ack         (spy_read_ack),
+        .spy_read_busy        (spy_read_busy),
+        .spy_word_valid       (spy_word_valid),
+        .spy_word             (spy_word_out),
+        .spy_word_ready       (spy_word_ready)
     );
-    /* verilator lint_on PINCONNECTEMPTY */
+
+    // Spy capture
+    spy_capture u_spy (
+        .clk_core        (clk_core),
+        .rst_core        (rst_core_data),
+        .board_spy_valid (spy_valid),
+        .board_spy_word  (spy_word),
+        .clk_sdram       (clk_sdram),
+        .rst_spy         (rst_spy),
+        .spy_in_reset    (spy_in_reset),
+        .capture_running (capture_running),
+        .spy_reg_req     (spy_reg_req),
+        .spy_reg_we      (spy_reg_we),
+        .spy_reg_addr    (spy_reg_addr),
+        .spy_reg_wdata   (spy_reg_wdata),
+        .spy_reg_ack     (spy_reg_ack),
+        .spy_reg_rdata   (spy_reg_rdata),
+        .sdram_clk       (sdram_clk),
+        .sdram_cke       (sdram_cke),
+        .sdram_cs_n      (sdram_cs_n),
+        .sdram_ras_n     (sdram_ras_n),
+        .sdram_cas_n     (sdram_cas_n),
+        .sdram_we_n      (sdram_we_n),
+        .sdram_ba        (sdram_ba),
+        .sdram_a         (sdram_a),
+        .sdram_dqm       (sdram_dqm),
+        .sdram_dq        (sdram_dq),
+        .clk_eth         (clk_eth),
+        .rst_eth         (rst_eth),
+        .spy_read_req    (spy_read_req),
+        .spy_read_addr   (spy_read_addr),
+        .spy_read_count  (spy_read_count),
+        .spy_read_ack    (spy_read_ack),
+        .spy_read_busy   (spy_read_busy),
+        .spy_word_valid  (spy_word_valid),
+        .spy_word        (spy_word_out),
+        .spy_word_ready  (spy_word_ready)
+    );
 
     // Board control
     board_ctrl u_ctrl (
@@ -436,14 +522,12 @@ module rpc_link_top #(
         .reg_wdata    (reg_wdata),
         .reg_ack      (ctrl_ack),
         .reg_rdata    (ctrl_rdata),
-        .status_async ({!rst_core_data, out_held, ref_local, bx_present, pll_a_locked}),
+        .status_async ({!rst_core_data, out_held, clock_local, bx_present, pll_a_locked}),
         .bx           (bx),
         .resync       (resync),
         .step_first   (step_first),
         .bus_timeouts (bus_timeouts),
         .variant_id   (variant_id),
-        .spy_board    (spy_board),
-        .spy_enable   (spy_enable),
         .domain_req   (domain_req),
         .domain_bits  (domain_bits),
         .domain_ack   (domain_ack)

@@ -5,7 +5,9 @@ module timebase_core (
     input  logic        rst,
 
     input  logic        phase_marker,
-    input  logic        resync_pin,
+    input  logic        resync_early,
+    input  logic        load,
+    input  logic [11:0] out_count,
 
     output logic        step_first,
     output logic [11:0] bx,
@@ -30,13 +32,13 @@ module timebase_core (
 
     assign marker_step = marker_sync != marker_seen;
 
-    // Sample the resync pin on every edge
+    // Sample the held resync capture of the output timebase on every edge
     // Only the sample taken on the crossing edge is used, in the first cycle
     // of the step, so the step of crossing 0 shows bx = 0 from its first cycle.
     (* keep *) logic resync_sample;
 
     always_ff @(posedge clk)
-        resync_sample <= resync_pin;
+        resync_sample <= resync_early;
 
     // Count steps
     logic        second;
@@ -58,11 +60,16 @@ module timebase_core (
             if (marker_step && !second)
                 second <= 1'b0;
 
+            // Take the clk_out count in the middle of the crossing while the data
+            // path is held. It counts the same crossings, and it ran on PLL A
+            // while this clock came from PLL C.
             if (!second) begin
                 resync_last <= resync_sample;
                 resync_hold <= resync_start;
                 if (resync_start)
                     count <= '0;
+                else if (load)
+                    count <= out_count;
             end else begin
                 resync_hold <= 1'b0;
                 count <= count + 12'd1;
@@ -71,7 +78,7 @@ module timebase_core (
     end
 
     // Register the outputs
-    // The resync pin sample must not reach the consumers across the die through
+    // The resync sample must not reach the consumers across the die through
     // logic, so every consumer sees each step one cycle after the crossing edge.
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -4,12 +4,13 @@
 // The select encoding is assumed, as it was not found in the vendor documents
 // searched: {SEL1, SEL0} = 2'b00 selects CLK0 and any other value selects
 // CLK1, so a design should drive SEL1 and SEL0 from the same select net.
-// With MODESEL low the switch is glitchless. In DCSMODE "POS" the output
-// leaves the old clock after its rising edge, stays low and joins the new
-// clock at its rising edge. In "NEG" the same happens on falling edges with
-// the output held high. A clock that stopped at the other level is never
-// released, so switching away from a dead clock needs MODESEL high, which
-// makes the block a plain multiplexer.
+// With MODESEL low the move is glitchless. In DCSMODE "POS" the output falls
+// with the old clock and stays low until the new clock has fallen and risen
+// again, so one low phase lasts between half a period and one and a half
+// periods of the new clock, and the output phase steps to that of the new
+// clock. "NEG" does the same with the levels swapped. A clock that stopped
+// at the other level never releases the output, so leaving a dead clock needs
+// MODESEL high, which makes the block a plain multiplexer.
 // The static modes "CLK0", "CLK1", "LOW" and "HIGH" ignore the select.
 module DCSC (
     input  CLK1,

@@ -9,16 +9,17 @@ if [ "${1:-}" = "--icarus" ]; then
   shift
 fi
 
-# Collect the sources: the RTL list without the real host shell, the primitive
-# models and the testbench
+# Collect the sources: the RTL list, the primitive models, the SDRAM model and
+# the testbench
 if [ ! -f rtl/files.f ]; then
   echo "run: rtl/files.f is missing"
   echo "0 passed, 1 failed"
   exit 1
 fi
-rtl_files=$(grep -v '^#' rtl/files.f | grep -v '^ *$' | grep -v '^rtl/host/host_shell.sv$')
+rtl_files=$(grep -v '^#' rtl/files.f | grep -v '^ *$')
 model_files=$(find sim/ecp5 -name '*.v' | sort)
-tb_files="tb/top/tb_top_pkg.sv tb/top/fe_board.sv tb/top/out_rx.sv tb/top/host_shell_tb.sv tb/top/tb_top.sv"
+tb_files="tb/models/sdram_model.sv tb/top/tb_top_pkg.sv tb/top/fe_board.sv tb/top/out_rx.sv tb/top/rgmii_phy.sv
+  tb/top/host_driver.sv tb/top/tb_top.sv"
 sources="$rtl_files $model_files $tb_files"
 
 if [ -z "$model_files" ]; then
@@ -54,7 +55,7 @@ build() {
     # Give the RTL the timescale of the primitive models. The models and the FE
     # clocks compute their delays, and a DELAYF tap of 0 is a real zero delay.
     # The lint waivers of the models are in verilator.vlt.
-    verilator --binary --timing -j "$(nproc)" --top-module tb_top \
+    verilator --binary --timing -j 4 --top-module tb_top \
       --timescale 1ns/1ps --sched-zero-delay tb/top/verilator.vlt \
       -GVARIANT=$number -MAKEFLAGS "OPT_FAST=-O2" -MAKEFLAGS "OPT_SLOW=-O0" \
       -Mdir "$dir/obj" -o Vtb_top $sources >"$dir/build.log" 2>&1

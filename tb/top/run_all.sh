@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Every top-level case, several at a time
+# Top-level cases of one set, several at a time
 set -u
 cd "$(dirname "$0")/../.."
 jobs=${JOBS:-8}
@@ -7,12 +7,25 @@ out=${TB_BUILD:-build/tb_top}/cases
 mkdir -p "$out"
 rm -f "$out"/*.log
 
-cases=$(find tests/cases/top -mindepth 1 -maxdepth 1 -type d | sort)
-if [ -z "$cases" ]; then
-  echo "run_all: no cases under tests/cases/top"
+# Choose the set: ci leaves out the cases marked release, release runs every case
+set_name=${1:-ci}
+if [ "$set_name" != "ci" ] && [ "$set_name" != "release" ]; then
+  echo "run_all: unknown set '$set_name', give ci or release"
   echo "0 passed, 1 failed"
   exit 1
 fi
+cases=$(for c in $(find tests/cases/top -mindepth 1 -maxdepth 1 -type d | sort); do
+  if [ "$set_name" = "ci" ] && [ "$(cat "$c/set" 2>/dev/null)" = "release" ]; then
+    continue
+  fi
+  echo "$c"
+done)
+if [ -z "$cases" ]; then
+  echo "run_all: no cases of set $set_name under tests/cases/top"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+echo "run_all: set $set_name, $(echo "$cases" | wc -l) cases"
 
 # Build each variant once, with its first case, before the parallel runs
 first_a=$(for c in $cases; do [ "$(cat "$c/variant" 2>/dev/null)" = "A" ] && echo "$c" && break; done)

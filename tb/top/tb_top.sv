@@ -19,9 +19,9 @@ module tb_top #(
   logic        resync_p;
   wire  [7:0]  out_lane_p;
   wire         out_clk_p;
-  logic        rgmii_rxc;
-  logic [3:0]  rgmii_rxd;
-  logic        rgmii_rx_ctl;
+  wire         rgmii_rxc;
+  wire  [3:0]  rgmii_rxd;
+  wire         rgmii_rx_ctl;
   wire         phy_rst_n;
   wire         mdc;
   wire         mdio;
@@ -107,13 +107,41 @@ module tb_top #(
     forever #20000 osc_25m = !osc_25m;
   end
 
-  initial begin
-    rgmii_rxc = 1'b0;
-    rgmii_rxd = 4'h0;
-    rgmii_rx_ctl = 1'b0;
-    #1000;
-    forever #4000 rgmii_rxc = !rgmii_rxc;
-  end
+  // Ethernet PHY and the host behind it
+  rgmii_phy u_phy (
+    .phy_rst_n (phy_rst_n),
+    .rxc       (rgmii_rxc),
+    .rxd       (rgmii_rxd),
+    .rx_ctl    (rgmii_rx_ctl),
+    .txc       (rgmii_txc),
+    .txd       (rgmii_txd),
+    .tx_ctl    (rgmii_tx_ctl)
+  );
+
+  host_driver u_host (
+    .clk_core (dut.clk_core),
+    .reg_req  (dut.reg_req)
+  );
+
+  // SDRAM behind the board delays of the budget: clock-to-pad 4.0 ns and
+  // 0.5 ns of trace on the clock, so read data is captured as on the board
+  localparam int SDRAM_CLOCK_DELAY_PS = 4500;
+  wire sdram_clk_at_part;
+
+  assign #(SDRAM_CLOCK_DELAY_PS) sdram_clk_at_part = sdram_clk;
+
+  sdram_model u_sdram (
+    .clk   (sdram_clk_at_part),
+    .cke   (sdram_cke),
+    .cs_n  (sdram_cs_n),
+    .ras_n (sdram_ras_n),
+    .cas_n (sdram_cas_n),
+    .we_n  (sdram_we_n),
+    .ba    (sdram_ba),
+    .a     (sdram_a),
+    .dqm   (sdram_dqm),
+    .dq    (sdram_dq)
+  );
 
   initial begin
     board_rst_n = 1'b0;
@@ -211,6 +239,10 @@ module tb_top #(
       if (host_done < n_host)
         check(0, $sformatf("host ran %0d of %0d commands by END", host_done, n_host));
       $display("[%0d] host: %0d commands, %0d bus time-outs", crossing, host_done, host_timeouts);
+      u_host.finish();
+      check(u_sdram.errors == 0, $sformatf("SDRAM model: %0d rule violations, %0d refreshes, %0d activates, %0d reads, %0d writes",
+                                           u_sdram.errors, u_sdram.refreshes, u_sdram.activates, u_sdram.reads,
+                                           u_sdram.writes));
     end else begin
       failed += file_errors;
       $display("%0d errors in the case files", file_errors);
@@ -218,7 +250,8 @@ module tb_top #(
     // An empty spy comparison alone does not count as a checked case
     reads = 0;
     for (int i = 0; i < n_host; i++)
-      if (host_kind[i] == HOST_READ || host_kind[i] == HOST_POLL)
+      if (host_kind[i] == HOST_READ || host_kind[i] == HOST_POLL || host_kind[i] == HOST_BURST ||
+          host_kind[i] == HOST_STATUS || host_kind[i] == HOST_SPY_CHECK)
         reads++;
     if (passed + failed == 0 || (u_out.slots_passed + u_out.slots_failed + reads + expect_cal0.size() +
                                  expect_cal1.size() + expect_cal2.size() + expect_cal3.size() == 0)) begin
@@ -267,12 +300,84 @@ module tb_top #(
     ready = 1;
   end
 
+  // Supervisor steps, in the order of its state encoding
+  function automatic string step_name(input int step);
+    case (step)
+      0: return "wait";
+      1: return "local";
+      2: return "back";
+      3: return "switch";
+      4: return "run";
+      5: return "leave";
+      6: return "left";
+      default: return "unknown";
+    endcase
+  endfunction
+
+  always @(dut.u_supervisor.state)
+    $display("[%0d] supervisor enters step %s", crossing, step_name(int'(dut.u_supervisor.state)));
+
+  // Read the intended step of each clock stop, if the case gives them
+  int    step_xing[$];
+  string step_want[$];
+  bit    step_met[$];
+
+  task automatic read_steps(input string name);
+    int    fd;
+    int    line;
+    int    a;
+    int    fields;
+    string text;
+    string word;
+    string step;
+    bit    known;
+    fd = $fopen(name, "r");
+    if (fd == 0)
+      return;
+    line = 0;
+    while ($fgets(text, fd) > 0) begin
+      line++;
+      if (text.len() < 2 || text[0] == "#")
+        continue;
+      word = "";
+      step = "";
+      fields = $sscanf(text, "%s %d %s", word, a, step);
+      known = 0;
+      for (int k = 0; k < 7; k++)
+        if (step == step_name(k))
+          known = 1;
+      if (fields != 3 || word != "STOP" || !known)
+        check(0, $sformatf("%s line %0d is not STOP <crossing> <step>", name, line));
+      else begin
+        step_xing.push_back(a);
+        step_want.push_back(step);
+        step_met.push_back(0);
+      end
+    end
+    $fclose(fd);
+    $display("steps: %0d clock stops with an intended supervisor step", step_xing.size());
+  endtask
+
+  // Check the step of the supervisor at a clock stop
+  function automatic void check_stop(input int a);
+    string now;
+    now = step_name(int'(dut.u_supervisor.state));
+    foreach (step_xing[i])
+      if (step_xing[i] == a) begin
+        step_met[i] = 1;
+        check(now == step_want[i], $sformatf("clock stop at %0d lands in step %s, intended %s",
+                                             a, now, step_want[i]));
+      end
+  endfunction
+
   // Crossing clock, resync and the crossing count
   initial begin
     int  next_clock;
     int  next_resync;
     bit  running;
     wait (ready);
+    if (file_errors == 0)
+      read_steps({case_dir, "/steps.txt"});
     next_clock = 0;
     next_resync = 0;
     running = 1;
@@ -282,9 +387,13 @@ module tb_top #(
       while (next_clock < n_clock && clock_xing[next_clock] <= a) begin
         running = clock_run[next_clock];
         if (running)
-          $display("[%0d] crossing clock starts", a);
-        else
-          $display("[%0d] crossing clock stops", a);
+          $display("[%0d] crossing clock starts, supervisor in step %s", a,
+                   step_name(int'(dut.u_supervisor.state)));
+        else begin
+          $display("[%0d] crossing clock stops, supervisor in step %s", a,
+                   step_name(int'(dut.u_supervisor.state)));
+          check_stop(a);
+        end
         next_clock++;
       end
       if (running)
@@ -304,6 +413,9 @@ module tb_top #(
       wait_until(longint'(a) * CROSSING_PS + longint'(CROSSING_PS) / 2);
       bx_clk_p = 1'b0;
     end
+    foreach (step_xing[i])
+      if (!step_met[i])
+        check(0, $sformatf("no clock stop at %0d, intended for step %s", step_xing[i], step_want[i]));
     progress();
     finish_run();
   end

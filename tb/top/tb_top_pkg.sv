@@ -41,6 +41,16 @@ package tb_top_pkg;
   localparam int HOST_READ = 1;
   localparam int HOST_POLL = 2;
   localparam int HOST_RESET = 3;
+  localparam int HOST_STATUS = 4;
+  localparam int HOST_BURST = 5;
+  localparam int HOST_ARP = 6;
+  localparam int HOST_PING = 7;
+  localparam int HOST_BAD_FCS = 8;
+  localparam int HOST_SPY_START = 9;
+  localparam int HOST_SPY_STOP = 10;
+  localparam int HOST_SPY_CHECK = 11;
+  localparam int HOST_SPY_BUSY = 12;
+  localparam int DOMAINS = 9;
 
   int          n_host;
   int          host_kind[$];
@@ -50,6 +60,8 @@ package tb_top_pkg;
   logic [31:0] host_mask[$];
   int          host_timeout[$];
   int          host_line[$];
+  int          host_first_word[$];
+  logic [31:0] host_words[$];
   int          host_done;
   int          host_timeouts;
 
@@ -198,7 +210,8 @@ package tb_top_pkg;
       4: name = "core";
       5: name = "out";
       6: name = "sdram";
-      default: name = "eth";
+      7: name = "eth";
+      default: name = "eth_rx";
     endcase
     return name;
   endfunction
@@ -275,7 +288,7 @@ package tb_top_pkg;
         end else if (field0 == "RESET") begin
           b = -1;
           if (n_fields == 4) begin
-            for (int i = 0; i < 8; i++) begin
+            for (int i = 0; i < DOMAINS; i++) begin
               text = domain_name(i);
               if (field2 == text)
                 b = longint'(i);
@@ -295,6 +308,7 @@ package tb_top_pkg;
             host_mask.push_back(32'h0);
             host_timeout.push_back(0);
             host_line.push_back(line);
+            host_first_word.push_back(host_words.size());
             last_xing = int'(a);
           end
         end else if (field0 == "REG") begin
@@ -302,9 +316,15 @@ package tb_top_pkg;
           c = (n_fields > 3) ? parse_number(field3, 16, 5) : -1;
           d = (n_fields > 4) ? parse_number(field4, 16, 8) : -1;
           ok = n_fields > 1 && b >= 0 && c >= 0 && d >= 0;
-          if (ok && (field1 == "W" || field1 == "R")) begin
+          if (ok && (field1 == "W" || field1 == "R" || field1 == "S")) begin
             ok = n_fields == 5;
             e = 0;
+          end else if (ok && field1 == "B") begin
+            ok = n_fields <= 260;
+            for (int i = 5; ok && i < n_fields; i++) begin
+              text = fields[i];
+              ok = parse_number(text, 16, 8) >= 0;
+            end
           end else if (ok && field1 == "P") begin
             e = (n_fields > 5) ? parse_number(field5, 16, 8) : -1;
             a = (n_fields == 7) ? parse_number(field6, 10, 9) : -1;
@@ -315,13 +335,74 @@ package tb_top_pkg;
           if (ok && b < longint'(last_xing)) begin
             file_error(name, line, "crossing out of time order");
           end else if (ok) begin
-            host_kind.push_back((field1 == "W") ? HOST_WRITE : (field1 == "R") ? HOST_READ : HOST_POLL);
+            host_first_word.push_back(host_words.size());
+            if (field1 == "B") begin
+              for (int i = 4; i < n_fields; i++) begin
+                text = fields[i];
+                e = parse_number(text, 16, 8);
+                host_words.push_back(e[31:0]);
+              end
+            end
+            host_kind.push_back((field1 == "W") ? HOST_WRITE : (field1 == "R") ? HOST_READ :
+                                (field1 == "S") ? HOST_STATUS : (field1 == "B") ? HOST_BURST : HOST_POLL);
             host_xing.push_back(int'(b));
             host_addr.push_back(c[19:0]);
             host_data.push_back((field1 == "P") ? e[31:0] : d[31:0]);
             host_mask.push_back((field1 == "P") ? d[31:0] : 32'hFFFFFFFF);
             host_timeout.push_back((field1 == "P") ? int'(a) : 0);
             host_line.push_back(line);
+            last_xing = int'(b);
+          end
+        end else if (field0 == "ARP" || field0 == "PING" || field0 == "BADFCS" || field0 == "SPY") begin
+          // Host link and spy commands: kind, then crossing, then numbers
+          b = -1;
+          c = 0;
+          d = 0;
+          if (field0 == "ARP" || field0 == "BADFCS") begin
+            ok = n_fields == 2 && a >= 0;
+            b = a;
+          end else if (field0 == "PING") begin
+            c = (n_fields == 3) ? parse_number(field2, 10, 4) : -1;
+            ok = a >= 0 && c >= 0 && c <= 1472;
+            b = a;
+          end else begin
+            b = (n_fields > 2) ? parse_number(field2, 10, 9) : -1;
+            if (field1 == "START") begin
+              c = (n_fields == 4) ? parse_number(field3, 10, 1) : -1;
+              ok = c >= 0 && c < 4;
+            end else if (field1 == "CHECK") begin
+              c = (n_fields == 5) ? parse_number(field3, 10, 1) : -1;
+              d = (n_fields == 5) ? parse_number(field4, 10, 6) : -1;
+              ok = c >= 0 && c < 4 && d >= 0;
+            end else begin
+              ok = n_fields == 3 && (field1 == "STOP" || field1 == "BUSY");
+            end
+            ok = ok && b >= 0;
+          end
+          if (ok && b < longint'(last_xing)) begin
+            file_error(name, line, "crossing out of time order");
+          end else if (ok) begin
+            if (field0 == "ARP")
+              host_kind.push_back(HOST_ARP);
+            else if (field0 == "PING")
+              host_kind.push_back(HOST_PING);
+            else if (field0 == "BADFCS")
+              host_kind.push_back(HOST_BAD_FCS);
+            else if (field1 == "START")
+              host_kind.push_back(HOST_SPY_START);
+            else if (field1 == "STOP")
+              host_kind.push_back(HOST_SPY_STOP);
+            else if (field1 == "CHECK")
+              host_kind.push_back(HOST_SPY_CHECK);
+            else
+              host_kind.push_back(HOST_SPY_BUSY);
+            host_xing.push_back(int'(b));
+            host_addr.push_back(20'h0);
+            host_data.push_back(c[31:0]);
+            host_mask.push_back(d[31:0]);
+            host_timeout.push_back(0);
+            host_line.push_back(line);
+            host_first_word.push_back(host_words.size());
             last_xing = int'(b);
           end
         end else begin

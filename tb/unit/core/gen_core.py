@@ -45,6 +45,11 @@ class Case:
         """A variant A hit given by strip and array time."""
         self.events.append(("hit", bx, strip // 32, strip % 32, crossing % 4096, 4 * t))
 
+    def hit_pair_time(self, bx, strip, crossing, t_a, t_b=None):
+        """A variant B strip given by the array times of its two ends."""
+        for end, t in ((0, t_a), (1, t_a if t_b is None else t_b)):
+            self.events.append(("hit", bx, 2 * (strip // 32) + end, strip % 32, crossing % 4096, 4 * t))
+
     def marker(self, bx, board, lane):
         self.events.append(("marker", bx, board, lane))
 
@@ -57,7 +62,7 @@ class Case:
 def strip_of(variant, board, channel):
     if variant == "A":
         return 32 * board + channel, 0
-    return 32 * (board % 2) + channel, board // 2
+    return 32 * (board // 2) + channel, board % 2
 
 
 def weighted_median(hits):
@@ -536,25 +541,25 @@ def case_pairs():
     case.markers()
     n = 50
 
-    # Strip 5: ends 3 ns apart, strip 6 and 7 a pair cluster, strip 20 only end A
+    # Strip 5: ends 3 ns apart, strip 6 and 7 a pair cluster, strip 52 only end A
     case.hit(n + 2, 0, 5, n, 12.0)
-    case.hit(n + 2, 2, 5, n, 9.0)
+    case.hit(n + 2, 1, 5, n, 9.0)
     case.hit(n + 2, 0, 6, n, 10.0)
-    case.hit(n + 2, 2, 6, n, 14.0)
+    case.hit(n + 2, 1, 6, n, 14.0)
     case.hit(n + 2, 0, 7, n, 10.5)
-    case.hit(n + 2, 2, 7, n, 14.2)
-    case.hit(n + 2, 1, 20, n, 10.0)
+    case.hit(n + 2, 1, 7, n, 14.2)
+    case.hit(n + 2, 2, 20, n, 10.0)
 
     # Strip 40: ends too far apart for P, strip 41: end B one crossing later
-    case.hit(n + 3, 1, 8, n + 2, 2.0)
+    case.hit(n + 3, 2, 8, n + 2, 2.0)
     case.hit(n + 3, 3, 8, n + 2, 12.0)
-    case.hit(n + 3, 1, 9, n + 3, 23.0)
+    case.hit(n + 3, 2, 9, n + 3, 23.0)
     case.hit(n + 4, 3, 9, n + 4, 1.0)
 
     # Position clamp at both ends
     case.hit(n + 6, 0, 30, n + 6, 2.0)
-    case.hit(n + 6, 2, 30, n + 6, 10.5)
     case.hit(n + 6, 1, 30, n + 6, 10.5)
+    case.hit(n + 6, 2, 30, n + 6, 10.5)
     case.hit(n + 6, 3, 30, n + 6, 2.0)
 
     # Worked: strips 5 to 7 with the median pair on strip 6 (d = -655 a), strip 41 paired across
@@ -575,10 +580,10 @@ def case_clamp():
 
     # End differences of -8.5, +8.5 and +1.0 ns with a position step of 64 a
     case.hit(n + 2, 0, 30, n, 2.0)
-    case.hit(n + 2, 2, 30, n, 10.5)
     case.hit(n + 2, 1, 30, n, 10.5)
+    case.hit(n + 2, 2, 30, n, 10.5)
     case.hit(n + 2, 3, 30, n, 2.0)
-    case.hit(n + 2, 1, 2, n, 6.0)
+    case.hit(n + 2, 2, 2, n, 6.0)
     case.hit(n + 2, 3, 2, n, 5.0)
     case.reads.append((0x204, 6, "POS_SHIFT"))
 
@@ -587,7 +592,33 @@ def case_clamp():
     return case
 
 
-CASES_B = [case_pairs, case_clamp]
+def case_link_edge_b():
+    case = Case("link_edge_b", "B")
+    case.markers()
+    n = 90
+
+    # Pair means W and W + 1 window units apart in both orders, and across the board halves
+    means = [(0, 100, 100 + 16 * W, 0), (3, 100 + 16 * W, 100, 0), (6, 96, 96 + 16 * (W + 1), 0),
+             (9, 96 + 16 * (W + 1), 96, 0), (31, 200, 200 + 16 * W, 1)]
+    for strip, first, second, later in means:
+        case.hit_pair_time(n + 2 + later, strip, n + later, first)
+        case.hit_pair_time(n + 2 + later, strip + 1, n + later, second)
+
+    # Unequal ends, so the link sees the truncated mean
+    case.hit_pair_time(n + 3, 40, n, 1000, 1031)
+    case.hit_pair_time(n + 3, 41, n, 2300, 2468)
+    case.hit_pair_time(n + 3, 43, n, 1000, 1031)
+    case.hit_pair_time(n + 3, 44, n, 2300, 2500)
+
+    # Worked: means 1015 and 2384 link (63 and 149 after truncation), 1015 and 2400 do not
+    case.expect = [(n, record_b(0, 2, 8)), (n, record_b(3, 2, 8)), (n, record_b(6, 1, 8)),
+                   (n, record_b(7, 1, 8)), (n, record_b(9, 1, 8)), (n, record_b(10, 1, 8)),
+                   (n, record_b(40, 2, 7)), (n, record_b(43, 1, 7)), (n, record_b(44, 1, 7)),
+                   (n + 1, record_b(31, 2, 8))]
+    return case
+
+
+CASES_B = [case_pairs, case_clamp, case_link_edge_b]
 
 
 def main():

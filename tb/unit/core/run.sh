@@ -3,7 +3,7 @@
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/unit/core"
+build="$root/${CORE_BUILD:-build/unit/core}"
 mkdir -p "$build"
 cd "$root"
 passed=0
@@ -27,7 +27,7 @@ for variant in ${VARIANTS:-A B}; do
   echo "run.sh: building variant $variant with Verilator"
   rtl=${CORE_RTL:-rtl/core}
   sources=$(ls rtl/common/rpc_pkg.sv 2>/dev/null; ls "$rtl"/*.sv 2>/dev/null)
-  if [ -z "$sources" ] || ! verilator --binary --timing -j 0 -I"$root/tb/unit/common" -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY \
+  if [ -z "$sources" ] || ! verilator --binary --timing -j 4 -I"$root/tb/unit/common" -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY \
       --top-module tb_core -GVARIANT=$([ "$variant" = A ] && echo 0 || echo 1) \
       -Mdir "$obj" -o tb_core $sources tb/unit/core/tb_core.sv > "$obj.log" 2>&1; then
     [ -z "$sources" ] && echo "run.sh: no RTL in rtl/core" || tail -30 "$obj.log"

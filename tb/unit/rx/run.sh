@@ -11,7 +11,7 @@ bench="${2:-all}"
 mkdir -p "$out"
 cd "$root" || exit 1
 
-models="sim/ecp5/ehxplll.v sim/ecp5/eclksyncb.v sim/ecp5/clkdivf.v sim/ecp5/delayf.v sim/ecp5/iddrx2f.v"
+models="sim/ecp5/ehxplll.v sim/ecp5/eclksyncb.v sim/ecp5/clkdivf.v sim/ecp5/delayf.v sim/ecp5/iddrx2f.v sim/ecp5/dcca.v"
 common="rtl/common/sync_bit.sv rtl/common/sync_pulse.sv rtl/common/reset_sync.sv rtl/common/dcfifo.sv"
 rx="rtl/rx/dec8b10b.sv rtl/rx/lane_rx.sv rtl/rx/board_rx.sv"
 pkg="tb/unit/rx/tb_8b10b_pkg.sv"

@@ -1,0 +1,414 @@
+Host link
+=========
+
+The host link connects the board to the network through an RGMII PHY at 1000 Mb/s. It receives frames
+on ``rgmii_rxc``, keeps them in a receive buffer, answers ARP requests, ICMP echo requests and UDP
+register requests one frame at a time, and sends each reply from a transmit buffer. Register requests
+reach the host registers in clk_eth directly, the clk_core register bus and the spy registers in
+clk_sdram through two register bridges, and the spy memory through the spy read port. What the host
+sees of all this is specified in :doc:`interface` (Host link). This page describes how the RTL in
+``rtl/host`` does it.
+
+.. list-table:: Modules
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Function
+   * - ``host_link``
+     - all below
+     - shell of the host link, block reset decode for the clk_core bus
+   * - ``rgmii_rx``
+     - clk_eth_rx
+     - IDDRX1F capture, RX_CTL decode, first and last marks of each frame
+   * - ``dcfifo`` (16 words of LUT RAM)
+     - clk_eth_rx to clk_eth
+     - receive FIFO
+   * - ``mac_rx``
+     - clk_eth
+     - preamble, FCS, length and address checks, receive buffer writes, counters
+   * - ``frame_ram``
+     - clk_eth
+     - receive buffer (4096 bytes) and transmit buffer (2048 bytes) in EBR
+   * - ``frame_handler``
+     - clk_eth
+     - parsing, replies, register request engine, spy reads
+   * - ``mac_tx``
+     - clk_eth, clk_eth90
+     - preamble, padding, FCS, gap, ODDRX1F outputs
+   * - ``host_registers``
+     - clk_eth
+     - registers 0x300 to 0x30B, PHY reset count
+   * - ``mdio_master``
+     - clk_eth
+     - MDIO frames at 2.5 MHz
+   * - ``register_bridge``
+     - clk_eth and clk_core, or clk_eth and clk_sdram
+     - request and acknowledge toggles, bus master with its time-out
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Loads in the host link
+   * - clk_eth, 125 MHz
+     - PLL B CLKOP
+     - everything except the capture and the TXC output
+   * - clk_eth90, 125 MHz
+     - PLL B CLKOS, 2 ns after clk_eth
+     - the ODDRX1F that forwards TXC
+   * - clk_eth_rx, 125 MHz
+     - ``rgmii_rxc`` on PCLKT0_0
+     - IDDRX1F, flip-flops, write port of the receive FIFO
+   * - clk_core, 80 MHz
+     - clock generator
+     - target side of the register bridge, block reset synchronizer
+   * - clk_sdram, 100 MHz
+     - PLL B CLKOS2
+     - target side of the spy register bridge
+
+clk_eth_rx drives no EBR and no DCSC, only flip-flops, I/O registers and LUT RAM write ports. It can
+therefore use any of the sixteen global nets and leaves the eight that reach every kind of clock pin to
+the other domains. The receive buffer is in clk_eth for the same reason.
+
+
+Resets
+------
+
+The clk_eth reset synchronizer ``u_rst_eth`` is in ``rpc_link_top``, because the spy read port in
+clk_eth shares it. The clk_eth_rx synchronizer ``u_host.u_eth_rx_reset`` is inside the host link.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - What a reset of this domain alone does
+   * - clk_eth
+     - board reset, PLL B not locked, DOMAIN_RESET[7]
+     - The MAC, the frame handler, the host registers and the MDIO master reset. The receive and transmit
+       buffers are emptied, the host registers return to their reset values and the counters clear. A
+       frame being sent is cut off. The receive FIFO read side runs its reset handshake, so the FIFO is
+       emptied. The clk_eth sides of both register bridges forget the request in flight, and the next
+       request waits until that one has been answered (see below).
+   * - clk_eth_rx
+     - board reset, DOMAIN_RESET[8]
+     - The capture stops writing and the receive FIFO write side runs its reset handshake. A frame that
+       is being received when the reset asserts is lost and counted in RX_BAD_FCS when the next frame
+       starts. After the reset the capture waits for a gap on RX_CTL, so it never starts in the middle of
+       a frame. Frames already in the receive buffer are answered as usual.
+
+``phy_rst_n`` is low while ``board_rst_n`` is asserted and while a PHY_RESET count runs. A clk_eth reset
+clears the count and so releases the PHY.
+
+
+Receive path
+------------
+
+Each RGMII pin enters an IDDRX1F clocked by ``rgmii_rxc``. The bit taken on the rising edge and the bit
+of the following falling edge form one byte, so RXD gives the low nibble first and RX_CTL gives DV and
+DV xor ER. The PHY receive delay must be off, because the capture relies on the insertion delay of RXC
+(see :doc:`budgets`, RGMII). ``rgmii_rx`` writes one FIFO word per byte while DV is high and one end word
+after DV falls. A word holds the byte, its error flag, a first mark and a last mark. A write that the FIFO
+refuses drops the rest of that frame.
+
+The FIFO crosses into clk_eth with Gray pointers. clk_eth_rx may run up to 200 ppm faster than
+clk_eth, which adds less than one word over a frame of 1522 bytes, and the 16 words hold far more.
+
+``mac_rx`` skips the preamble to the start-of-frame delimiter and then checks the frame against
+:doc:`interface` (Frames). It compares the first six bytes with MAC_HIGH, MAC_LOW and the broadcast
+address, and writes every byte of a frame addressed to the board into the receive buffer, FCS included.
+A frame that ends without a last mark, because a first mark arrives before it, counts in RX_BAD_FCS. A
+frame shorter than 64 bytes also counts there, like one longer than 1522 bytes.
+
+Each frame in the receive buffer is a two-byte length followed by its bytes. ``mac_rx`` writes the length
+after a good FCS and only then moves the end pointer, so the handler never sees a frame that is still
+arriving or that will be dropped. A frame that does not fit in the space freed by the handler is
+dropped and counted in RX_DROPPED.
+
+
+Frame handler
+-------------
+
+The handler reads the length and the first 54 bytes of the oldest frame, one byte a cycle with two
+cycles of latency. While it reads, it sums the IPv4 header and writes every byte that the reply
+repeats to its place in the transmit buffer (addresses swapped, identifiers, the request's sequence and
+address). It then classifies the frame:
+
+* An ARP request for IP_ADDRESS is answered with an ARP reply.
+* An IPv4 packet with a 20-byte header, a right header checksum, no fragmentation and IP_ADDRESS as its
+  destination is taken as an echo request (protocol 1, type 8, up to 1500 bytes) or a register request
+  (protocol 17, destination port UDP_PORT).
+* Anything else counts in RX_IGNORED.
+
+For an echo reply the handler copies the identifier, the sequence and the data from the receive buffer
+and updates the ICMP checksum for the type going from 8 to 0 (RFC 1624, equation 3), so it never sums
+the data. For a register request it runs the request, writing the words of a burst or spy read behind
+the reply header. It then writes the remaining header bytes (the board MAC address, lengths,
+checksums, status and data), starts ``mac_tx``, waits until the frame and its gap have been sent, and
+frees the frame in the receive buffer.
+
+The reply leaves from the IP address and UDP port that the request was sent to, and from the MAC
+address that was in MAC_HIGH and MAC_LOW when the request was classified. A write to those registers
+therefore takes effect from the next frame. Replies carry an identification of 0, the DF flag and a TTL
+of 64.
+
+``mac_tx`` sends seven preamble bytes, the delimiter, the frame padded with zeros to 60 bytes, the FCS
+and at least 12 idle bytes. TXD and TX_CTL leave ODDRX1F cells on clk_eth, with the low nibble in the
+high half of the clock, and TXC leaves an ODDRX1F on clk_eth90 that sends 1 then 0, so the clock edges
+arrive 2 ns after the data edges.
+
+
+Register requests
+-----------------
+
+The handler decodes the address map in clk_eth. An address in no block is answered with status 0x01
+without a transfer. The host registers answer one cycle after the address is presented. An address in
+the host block that holds no register answers 0x02 with 0xDEADBEEF, as a bus time-out would, but is not
+counted in BUS_TIMEOUTS. A bus error reads as 0.
+
+The clk_core bus and the spy registers are reached through one ``register_bridge`` each. The clk_eth
+side sets the address, data, direction and WAIT flag and toggles its request. The target side sees the
+toggle through two flip-flops, copies the fields, and checks whether the block that owns the address is
+in reset:
+
+.. list-table:: Block resets checked by the clk_core bridge
+   :header-rows: 1
+
+   * - Addresses
+     - In reset while
+   * - 0x00000 to 0x000FF
+     - never (board control is on the bus reset, which also resets the bridge)
+   * - 0x00100 to 0x001FF
+     - clk_core data path reset, and for FRAMES_SENT (0x103) also the clk_out read path reset
+   * - 0x00200 to 0x002FF, calibration, offsets, window builders, tables, histograms
+     - clk_core data path reset
+   * - lanes of board *b* (0x01000 + 0x1000 *b* to + 0x0FF)
+     - clk_core data path reset or the clk_rx[*b*] reset request
+   * - spy registers (spy bridge)
+     - ``spy_in_reset``
+
+A target out of reset gets the access at once. The bus master holds ``reg_req`` until ``reg_ack`` or for
+64 cycles, then returns 0xDEADBEEF for a read, status 0x02, and counts the time-out in BUS_TIMEOUTS.
+A target in reset answers 0x03 without a transfer. With WAIT set it waits instead and raises
+``reg_req`` in the first cycle in which the reset has ended. ``reg_req`` is the OR of that launch term
+and a flip-flop for this reason. The clk_rx[*b*] and clk_out resets reach clk_core through a
+synchronizer, so for them the first cycle is counted from the synchronized level.
+
+The clk_eth side counts its own wait. After 65,536 cycles with WAIT it raises an abort level, and a
+target still waiting for the reset answers 0x03. Without an answer after 2,048 cycles (65,536 + 2,048
+with WAIT) the clk_eth side gives up with status 0x02, so a stopped target clock costs one time-out per
+request. The toggles are never reset. A request that was given up is still answered later if its
+clock returns, and the clk_eth side sends no new request until the toggles agree. A request that finds
+them apart waits up to 2,048 cycles and is then answered 0x02 without a transfer.
+
+A burst read runs one access a word and stops at the first status other than 0x00. A spy read checks
+``spy_in_reset`` (synchronized into clk_eth) first and answers 0x03, or with WAIT waits up to 65,536
+cycles for it to fall. It then raises ``spy_read_req`` until ``spy_read_ack``. A missing acknowledge or
+a missing word for 2,048 cycles ends the reply with 0x02 and the words received so far. Outside a spy
+read the handler keeps ``spy_word_ready`` high, which drains words left over from a read that ended
+early.
+
+.. list-table:: Spy read port (clk_eth) and spy register port (clk_sdram)
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - spy_read_req
+     - out
+     - level, held until spy_read_ack
+   * - spy_read_addr[22:0], spy_read_count[8:0]
+     - out
+     - first spy word and number of words (1 to 256), held with the request
+   * - spy_read_ack, spy_read_busy
+     - in
+     - one-cycle acknowledge, and with it the refusal because a capture runs
+   * - spy_word_valid, spy_word[31:0], spy_word_ready
+     - in, in, out
+     - the words in order, first-word-fall-through
+   * - spy_reg_req, spy_reg_we, spy_reg_addr[7:0], spy_reg_wdata[31:0]
+     - out
+     - register request in clk_sdram, held until spy_reg_ack
+   * - spy_reg_ack, spy_reg_rdata[31:0]
+     - in
+     - one-cycle acknowledge with the read data
+   * - spy_in_reset
+     - in
+     - high while the spy path is in reset (clk_sdram)
+
+
+MDIO and PHY reset
+------------------
+
+A write to PHY_MDIO that is accepted starts one frame of 32 preamble bits, start, opcode, PHY and
+register address, turnaround and 16 data bits. MDC is clk_eth divided by 50. The master changes MDIO
+25 clk_eth cycles before each rising MDC edge and samples it, for a read, at the rising edge through a
+two-flop synchronizer, so the PHY data is taken about 24 ns before that edge. This leaves 376 ns for
+the PHY output delay after the previous rising edge, against the 300 ns of IEEE 802.3 clause 22. A write
+while a frame runs sets PHY_MDIO[16] and starts nothing.
+
+
+Clock crossings
+---------------
+
+Every crossing of the host link is listed in ``constraints/crossings.txt``. The budgets follow the rule
+of :doc:`clocks_resets` (Clock crossings).
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Mechanism
+     - Budget
+   * - clk_eth_rx, clk_eth
+     - receive FIFO write pointer in Gray code, ``u_wr_gray_sync``
+     - 8.0 ns, one T_eth
+   * - clk_eth, clk_eth_rx
+     - receive FIFO read pointer in Gray code, ``u_rd_gray_sync``
+     - 8.0 ns
+   * - clk_eth_rx, clk_eth
+     - FIFO word in LUT RAM, read after its pointer has passed the synchronizer
+     - 16.0 ns, 2 T_eth
+   * - clk_eth_rx, clk_eth, both ways
+     - FIFO reset request and acknowledge
+     - 8.0 ns
+   * - clk_eth, clk_core
+     - request toggle and abort level, ``u_core_bridge.u_request_sync``
+     - 12.5 ns
+   * - clk_eth, clk_core
+     - address, data, direction and WAIT, held from the toggle to the answer
+     - 25.0 ns, 2 T_core
+   * - clk_core, clk_eth
+     - answer toggle, ``u_core_bridge.u_answer_sync``
+     - 8.0 ns
+   * - clk_core, clk_eth
+     - answer status and read data, held until the next request
+     - 16.0 ns, 2 T_eth
+   * - clk_eth, clk_sdram and back
+     - the same four for ``u_spy_bridge``
+     - 10.0 and 20.0 ns, 8.0 and 16.0 ns
+   * - clk_sdram, clk_eth
+     - ``spy_in_reset``, ``u_spy_reset_sync``
+     - 8.0 ns
+   * - clk_sdram, clk_out, clk_core
+     - board receiver and clk_out read reset levels, ``u_block_reset_sync``
+     - 12.5 ns
+   * - clk_sdram, clk_eth and clk_eth_rx
+     - DOMAIN_RESET[7] and [8], reset synchronizers
+     - 8.0 ns
+   * - MDIO pin, clk_eth
+     - ``u_mdio.u_mdio_sync``
+     - 8.0 ns
+
+The bridges take the answer of a request only when the toggles agree, and the target changes its
+answer only for a new request, so the held fields never change while they are captured.
+
+
+Verification
+------------
+
+``tb/unit/host/run.sh`` builds the host link with Verilator and the ECP5 models of ``sim/ecp5``,
+drives RGMII frames with their own FCS, decodes the replies on TXC, and checks them against the
+specification. The bench has a clk_core slave with a scratch area and one address that never
+acknowledges, a spy register slave, a spy read model with gaps in its word stream, and an MDIO PHY
+model. RXC runs 100 ppm slower than clk_eth.
+
+.. list-table:: Unit testbench cases
+   :header-rows: 1
+
+   * - Case
+     - Checks
+   * - ARP
+     - reply fields and padding, no reply for another IP address
+   * - ping
+     - 100 bytes of data echoed, IPv4 and ICMP checksums
+   * - bad FCS, receive error
+     - no reply, RX_BAD_FCS
+   * - other port, other MAC address
+     - no reply, RX_IGNORED
+   * - register write, read, burst read
+     - data on the clk_core bus and in the reply, 40-word burst, burst cut by a time-out
+   * - status 0x01, 0x02, 0x03
+     - address in no block and above bit 19, unacknowledged read and BUS_TIMEOUTS, data path in reset,
+       lanes of a board in rx reset
+   * - WAIT
+     - the access is issued in the first clk_core cycle after the reset, and 0x03 when the reset
+       outlasts 65,536 cycles
+   * - stopped clk_core
+     - 0x02, then a good access once the clock runs again
+   * - spy registers and spy read
+     - write and read in clk_sdram, 0x03 in reset, 64 words in order, 0x05 during a capture, 0x02 with 5
+       words when the words stop
+   * - malformed requests
+     - counts of 0 and 257, spy read past the end, unknown command
+   * - host registers, MDIO, PHY reset
+     - reset values, unused address, counters, 12-byte gap, MDIO write and read frames, refused write,
+       PHY_RESET of 2 holding ``phy_rst_n`` for 2048 cycles
+   * - resets
+     - clk_eth_rx reset in the middle of a frame, clk_eth reset, register bus held until acknowledge
+
+The run of the commit to be filled by the integrator passed 67 checks with 0 failed. The top-level
+cases that reach the host link through the PHY model of ``tb/top`` are not part of this bench.
+
+
+Resources and timing
+--------------------
+
+The figures come from ``synth_ecp5`` of ``host_link`` alone and from nextpnr on the wrapper
+``tests/cases/host/host_link_timing.sv``, which puts the RGMII and MDIO ports on their board pins so
+that the I/O registers can be packed. Every clock was constrained a third above its frequency. The runs
+are recorded in ``runs/units/out_of_context.md`` (commit to be filled by the integrator).
+
+.. list-table:: Size of ``host_link``
+   :header-rows: 1
+
+   * - LUT4
+     - CCU2C
+     - LUT RAM
+     - FF
+     - EBR
+     - I/O registers
+   * - 2,415
+     - 502
+     - 3 DPR16X4
+     - 2,352
+     - 3 (receive buffer 2, transmit buffer 1)
+     - 5 IDDRX1F, 6 ODDRX1F
+
+The plan gives 4,600 LUTs and 8 EBR to the host, Ethernet and SDRAM shell together. With the spy
+capture and SDRAM controller (1,753 LUT4 in the same record) the shell has about 4,200 LUT4 and 5 EBR,
+and the 502 CCU2C of the host link come on top of that.
+
+.. list-table:: Placed wrapper, seeds 1 to 4, static placer
+   :header-rows: 1
+
+   * - Clock
+     - Target
+     - Fmax
+     - Met
+   * - clk_eth
+     - 167 MHz
+     - 155.9 to 164.4 MHz
+     - no
+   * - clk_eth_rx
+     - 167 MHz
+     - 213.8 to 254.6 MHz
+     - yes
+   * - clk_core
+     - 107 MHz
+     - 162.8 to 179.5 MHz
+     - yes
+   * - clk_sdram
+     - 133 MHz
+     - 218.6 to 244.7 MHz
+     - yes
+
+clk_eth misses its target by up to 0.43 ns and meets 125 MHz with at least 1.5 ns of slack. Its
+remaining paths run from frame fields and counters into the handler registers, with 70 to 80% of their
+delay in routing.

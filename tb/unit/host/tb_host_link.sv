@@ -1,0 +1,795 @@
+// Host link unit testbench
+`timescale 1ns / 1ps
+
+module tb_host_link;
+    typedef byte unsigned bytes_t[$];
+
+    localparam logic [47:0] BOARD_MAC = 48'h0252_5043_0001;
+    localparam logic [31:0] BOARD_IP  = 32'hC0A80132;
+    localparam logic [15:0] BOARD_PORT = 16'h5250;
+    localparam logic [47:0] HOST_MAC  = 48'h0011_2233_4455;
+    localparam logic [31:0] HOST_IP   = 32'hC0A80101;
+    localparam logic [15:0] HOST_PORT = 16'd40000;
+
+    int passed = 0;
+    int failed = 0;
+
+    task automatic check(input bit condition, input string what);
+        if (condition) begin
+            passed++;
+        end else begin
+            failed++;
+            $display("FAIL: %s", what);
+        end
+    endtask
+
+    // Clocks
+    logic clk_eth = 1'b0;
+    logic clk_eth90 = 1'b0;
+    logic rgmii_rxc = 1'b0;
+    logic clk_core = 1'b0;
+    logic clk_sdram = 1'b0;
+    bit   core_clock_stopped = 1'b0;
+
+    always #4 clk_eth = !clk_eth;
+    always @(clk_eth) clk_eth90 <= #2 clk_eth;
+    always #4.0004 rgmii_rxc = !rgmii_rxc;
+    always #6.25 if (!core_clock_stopped) clk_core = !clk_core;
+    always #5 clk_sdram = !clk_sdram;
+
+    // Device under test
+    logic        eth_reset_request = 1'b1;
+    logic        rst_eth;
+    logic        eth_rx_reset_request = 1'b1;
+    logic        board_reset = 1'b1;
+    logic [3:0]  rgmii_rxd = 4'h0;
+    logic        rgmii_rx_ctl = 1'b0;
+    wire         rgmii_txc;
+    wire  [3:0]  rgmii_txd;
+    wire         rgmii_tx_ctl;
+    wire         mdc;
+    wire         mdio;
+    wire         phy_rst_n;
+    logic        rst_core_bus = 1'b1;
+    logic        rst_core_data = 1'b1;
+    logic [3:0]  rx_reset_request = 4'h0;
+    logic        out_read_reset = 1'b0;
+    wire         reg_req;
+    wire         reg_we;
+    wire  [19:0] reg_addr;
+    wire  [31:0] reg_wdata;
+    logic        reg_ack = 1'b0;
+    logic [31:0] reg_rdata = '0;
+    wire  [31:0] bus_timeouts;
+    logic        rst_sdram = 1'b1;
+    wire         spy_reg_req;
+    wire         spy_reg_we;
+    wire  [7:0]  spy_reg_addr;
+    wire  [31:0] spy_reg_wdata;
+    logic        spy_reg_ack = 1'b0;
+    logic [31:0] spy_reg_rdata = '0;
+    logic        spy_in_reset = 1'b0;
+    wire         spy_read_req;
+    wire  [22:0] spy_read_addr;
+    wire  [8:0]  spy_read_count;
+    logic        spy_read_ack = 1'b0;
+    logic        spy_read_busy = 1'b0;
+    logic        spy_word_valid = 1'b0;
+    logic [31:0] spy_word = '0;
+    wire         spy_word_ready;
+
+    pullup (mdio);
+
+    reset_sync u_rst_eth (
+        .clk       (clk_eth),
+        .rst_async (eth_reset_request),
+        .rst       (rst_eth)
+    );
+
+    host_link dut (.*);
+
+    // FCS and checksums of the testbench's own
+    function automatic logic [31:0] fcs(input bytes_t data);
+        logic [31:0] crc = 32'hFFFFFFFF;
+        foreach (data[i]) begin
+            for (int b = 0; b < 8; b++) begin
+                if (crc[0] ^ data[i][b])
+                    crc = {1'b0, crc[31:1]} ^ 32'hEDB88320;
+                else
+                    crc = {1'b0, crc[31:1]};
+            end
+        end
+        return ~crc;
+    endfunction
+
+    function automatic logic [15:0] checksum(input bytes_t data, input int first, input int count);
+        logic [31:0] sum = 0;
+        for (int i = 0; i < count; i += 2)
+            sum += {data[first + i], (i + 1 < count) ? data[first + i + 1] : 8'h00};
+        while (sum[31:16] != 0)
+            sum = sum[15:0] + sum[31:16];
+        return ~sum[15:0];
+    endfunction
+
+    function automatic void put16(ref bytes_t data, input logic [15:0] value);
+        data.push_back(value[15:8]);
+        data.push_back(value[7:0]);
+    endfunction
+
+    function automatic void put32(ref bytes_t data, input logic [31:0] value);
+        put16(data, value[31:16]);
+        put16(data, value[15:0]);
+    endfunction
+
+    function automatic void put48(ref bytes_t data, input logic [47:0] value);
+        put16(data, value[47:32]);
+        put32(data, value[31:0]);
+    endfunction
+
+    function automatic logic [31:0] get32(input bytes_t data, input int k);
+        return {data[k], data[k + 1], data[k + 2], data[k + 3]};
+    endfunction
+
+    function automatic logic [15:0] get16(input bytes_t data, input int k);
+        return {data[k], data[k + 1]};
+    endfunction
+
+    function automatic logic [47:0] get48(input bytes_t data, input int k);
+        return {get16(data, k), get32(data, k + 2)};
+    endfunction
+
+    // Frame builders
+    function automatic bytes_t ipv4_frame(input logic [7:0] protocol, input bytes_t payload,
+                                          input logic [31:0] destination = BOARD_IP);
+        bytes_t frame;
+        logic [15:0] sum;
+        put48(frame, BOARD_MAC);
+        put48(frame, HOST_MAC);
+        put16(frame, 16'h0800);
+        put16(frame, 16'h4500);
+        put16(frame, 16'(20 + payload.size()));
+        put16(frame, 16'h1234);
+        put16(frame, 16'h4000);
+        frame.push_back(8'd64);
+        frame.push_back(protocol);
+        put16(frame, 16'h0000);
+        put32(frame, HOST_IP);
+        put32(frame, destination);
+        sum = checksum(frame, 14, 20);
+        frame[24] = sum[15:8];
+        frame[25] = sum[7:0];
+        foreach (payload[i])
+            frame.push_back(payload[i]);
+        return frame;
+    endfunction
+
+    function automatic bytes_t request_frame(input logic [7:0] command, input logic [7:0] flags,
+                                             input logic [15:0] sequence_number, input logic [31:0] address,
+                                             input logic [31:0] data, input logic [15:0] port = BOARD_PORT);
+        bytes_t udp;
+        put16(udp, HOST_PORT);
+        put16(udp, port);
+        put16(udp, 16'd20);
+        put16(udp, 16'h0000);
+        udp.push_back(command);
+        udp.push_back(flags);
+        put16(udp, sequence_number);
+        put32(udp, address);
+        put32(udp, data);
+        return ipv4_frame(8'd17, udp);
+    endfunction
+
+    // RGMII receive driver, data centred between the RXC edges
+    logic [3:0] drive_rise_data = '0;
+    logic [3:0] drive_fall_data = '0;
+    logic       drive_rise_ctl = 1'b0;
+    logic       drive_fall_ctl = 1'b0;
+
+    always @(negedge rgmii_rxc) begin
+        #2;
+        rgmii_rxd    = drive_rise_data;
+        rgmii_rx_ctl = drive_rise_ctl;
+    end
+
+    always @(posedge rgmii_rxc) begin
+        #2;
+        rgmii_rxd    = drive_fall_data;
+        rgmii_rx_ctl = drive_fall_ctl;
+    end
+
+    task automatic send_raw(input bytes_t frame, input bit bad_fcs = 0, input int error_at = -1);
+        bytes_t wire_bytes;
+        logic [31:0] crc;
+        crc = fcs(frame);
+        if (bad_fcs)
+            crc = crc ^ 32'h1;
+        for (int i = 0; i < 7; i++)
+            wire_bytes.push_back(8'h55);
+        wire_bytes.push_back(8'hD5);
+        foreach (frame[i])
+            wire_bytes.push_back(frame[i]);
+        for (int i = 0; i < 4; i++)
+            wire_bytes.push_back(crc[8 * i +: 8]);
+        foreach (wire_bytes[i]) begin
+            @(negedge rgmii_rxc);
+            drive_rise_data <= wire_bytes[i][3:0];
+            drive_fall_data <= wire_bytes[i][7:4];
+            drive_rise_ctl  <= 1'b1;
+            drive_fall_ctl  <= (i == error_at) ? 1'b0 : 1'b1;
+        end
+        @(negedge rgmii_rxc);
+        drive_rise_ctl <= 1'b0;
+        drive_fall_ctl <= 1'b0;
+        repeat (12) @(posedge rgmii_rxc);
+    endtask
+
+    task automatic send_frame(input bytes_t frame, input bit bad_fcs = 0);
+        while (frame.size() < 60)
+            frame.push_back(8'h00);
+        send_raw(frame, bad_fcs);
+    endtask
+
+    // RGMII transmit monitor on the forwarded clock
+    bytes_t     replies[$];
+    bytes_t     current;
+    logic [3:0] low_nibble;
+    bit         low_valid;
+    bit         in_frame = 0;
+    int         gap = 100;
+    int         short_gaps = 0;
+
+    always @(posedge rgmii_txc) begin
+        low_nibble = rgmii_txd;
+        low_valid  = rgmii_tx_ctl;
+    end
+
+    always @(negedge rgmii_txc) begin
+        if (low_valid && rgmii_tx_ctl) begin
+            if (!in_frame && gap < 12)
+                short_gaps++;
+            in_frame = 1;
+            gap = 0;
+            current.push_back({rgmii_txd, low_nibble});
+        end else begin
+            if (in_frame)
+                replies.push_back(current);
+            current = {};
+            in_frame = 0;
+            gap++;
+        end
+    end
+
+    // Take the next reply, check its preamble and FCS and strip both
+    task automatic receive(output bytes_t frame, output bit ok, input int limit = 40000);
+        bytes_t raw;
+        bytes_t body;
+        logic [31:0] crc;
+        int waited = 0;
+        ok = 0;
+        frame = {};
+        while (replies.size() == 0 && waited < limit) begin
+            @(posedge clk_eth);
+            waited++;
+        end
+        if (replies.size() == 0)
+            return;
+        raw = replies.pop_front();
+        if ($test$plusargs("verbose")) begin
+            $write("reply of %0d bytes:", raw.size());
+            foreach (raw[i])
+                $write(" %02h", raw[i]);
+            $write("\n");
+        end
+        if (raw.size() < 72)
+            return;
+        for (int i = 0; i < 7; i++)
+            if (raw[i] != 8'h55)
+                return;
+        if (raw[7] != 8'hD5)
+            return;
+        body = raw[8:raw.size() - 5];
+        crc = fcs(body);
+        if ({raw[raw.size() - 1], raw[raw.size() - 2], raw[raw.size() - 3], raw[raw.size() - 4]} != crc)
+            return;
+        frame = body;
+        ok = 1;
+    endtask
+
+    task automatic expect_silence(input int cycles, input string what);
+        repeat (cycles) @(posedge clk_eth);
+        check(replies.size() == 0, what);
+        replies = {};
+    endtask
+
+    // One register request and its reply
+    typedef struct {
+        bit          ok;
+        logic [7:0]  command;
+        logic [7:0]  status;
+        logic [15:0] sequence_number;
+        logic [31:0] address;
+        logic [31:0] data;
+        logic [31:0] words[$];
+    } reply_t;
+
+    int sequence_counter = 1;
+
+    task automatic request(input logic [7:0] command, input logic [31:0] address, input logic [31:0] data,
+                           output reply_t reply, input logic [7:0] flags = 0, input int limit = 40000);
+        bytes_t frame;
+        bit ok;
+        logic [15:0] sequence_number;
+        sequence_number = 16'(sequence_counter++);
+        send_frame(request_frame(command, flags, sequence_number, address, data));
+        receive(frame, ok, limit);
+        reply.ok = 0;
+        reply.words = {};
+        if (!ok) begin
+            $display("request %02h %08h: no reply or bad reply frame", command, address);
+            return;
+        end
+        reply.ok = frame.size() >= 54 && get48(frame, 0) == HOST_MAC && get48(frame, 6) == BOARD_MAC &&
+                   get16(frame, 12) == 16'h0800 && checksum(frame, 14, 20) == 16'h0000 &&
+                   frame[23] == 8'd17 && get32(frame, 26) == BOARD_IP && get32(frame, 30) == HOST_IP &&
+                   get16(frame, 34) == BOARD_PORT && get16(frame, 36) == HOST_PORT &&
+                   get16(frame, 38) == get16(frame, 16) - 16'd20 &&
+                   get16(frame, 2 + 14) + 14 <= frame.size();
+        reply.command = frame[42];
+        reply.status = frame[43];
+        reply.sequence_number = get16(frame, 44);
+        reply.address = get32(frame, 46);
+        reply.data = get32(frame, 50);
+        for (int k = 54; k + 3 < 14 + get16(frame, 16); k += 4)
+            reply.words.push_back(get32(frame, k));
+        if (reply.sequence_number != sequence_number || reply.command != (command | 8'h80) || reply.address != address)
+            reply.ok = 0;
+    endtask
+
+    task automatic read_register(input logic [31:0] address, output logic [31:0] value);
+        reply_t reply;
+        request(8'h01, address, 0, reply);
+        value = (reply.ok && reply.status == 0) ? reply.data : 32'hBAD0BAD0;
+    endtask
+
+    // clk_core register slave: scratch words at 0x000 to 0x0FE, data path words at 0x200 to 0x2FF
+    logic [31:0] core_memory [0:511];
+    int          core_accesses = 0;
+    int          core_cycle = 0;
+    int          last_reset_cycle = -10;
+    int          last_issue_cycle = 0;
+    logic        last_reg_req = 0;
+
+    initial
+        for (int i = 0; i < 512; i++)
+            core_memory[i] = 32'h1000_0000 + i;
+
+    always @(posedge clk_core) begin
+        core_cycle++;
+        if (rst_core_data)
+            last_reset_cycle <= core_cycle;
+        if (reg_req && !last_reg_req)
+            last_issue_cycle <= core_cycle;
+        last_reg_req <= reg_req;
+        reg_ack <= 1'b0;
+        reg_rdata <= '0;
+        if (reg_req && !reg_ack && reg_addr != 20'h000FF &&
+            (reg_addr[19:8] == 12'h000 || (reg_addr[19:8] == 12'h002 && !rst_core_data))) begin
+            reg_ack <= 1'b1;
+            core_accesses++;
+            if (reg_we)
+                core_memory[{reg_addr[9], reg_addr[7:0]}] <= reg_wdata;
+            else
+                reg_rdata <= core_memory[{reg_addr[9], reg_addr[7:0]}];
+        end
+    end
+
+    // Bus requests must hold until their acknowledge or the time-out
+    int bus_violations = 0;
+    int bus_held = 0;
+    bit bus_acked = 0;
+
+    always @(posedge clk_core) begin
+        if (last_reg_req && !reg_req && !bus_acked && bus_held < 64)
+            bus_violations++;
+        if (!reg_req)
+            bus_acked = 0;
+        else if (reg_ack)
+            bus_acked = 1;
+        bus_held = reg_req ? bus_held + 1 : 0;
+    end
+
+    // Spy register slave in clk_sdram
+    logic [31:0] spy_memory [0:7];
+
+    initial
+        for (int i = 0; i < 8; i++)
+            spy_memory[i] = 32'h5900_0000 + i;
+
+    always @(posedge clk_sdram) begin
+        spy_reg_ack <= 1'b0;
+        spy_reg_rdata <= '0;
+        if (spy_reg_req && !spy_reg_ack && !spy_in_reset && spy_reg_addr < 8) begin
+            spy_reg_ack <= 1'b1;
+            if (spy_reg_we)
+                spy_memory[spy_reg_addr[2:0]] <= spy_reg_wdata;
+            else
+                spy_reg_rdata <= spy_memory[spy_reg_addr[2:0]];
+        end
+    end
+
+    // Spy read model in clk_eth, words in first-word-fall-through order with gaps
+    bit          spy_capture_running = 0;
+    int          spy_words_to_stop = 1000;
+    int          spy_pending = 0;
+    logic [31:0] spy_next;
+
+    always @(posedge clk_eth) begin
+        spy_read_ack <= 1'b0;
+        spy_read_busy <= 1'b0;
+        if (spy_word_valid && spy_word_ready) begin
+            spy_word_valid <= 1'b0;
+            spy_next = spy_next + 1;
+            spy_pending--;
+        end
+        if (spy_read_req && !spy_read_ack && spy_pending == 0 && ($urandom % 4) == 0) begin
+            spy_read_ack <= 1'b1;
+            spy_read_busy <= spy_capture_running;
+            if (!spy_capture_running) begin
+                spy_pending = spy_read_count;
+                spy_next = 32'hA500_0000 + spy_read_addr;
+            end
+        end else if (spy_pending > 0 && !spy_word_valid && spy_words_to_stop > 0 && ($urandom % 3) != 0) begin
+            spy_word_valid <= 1'b1;
+            spy_word <= spy_next;
+            spy_words_to_stop--;
+        end
+    end
+
+    // MDIO PHY model, register 2 of PHY 1 reads 0x0141
+    int          mdio_bits = 0;
+    logic [63:0] mdio_shift = '0;
+    logic        mdio_drive = 1'b0;
+    logic        mdio_value = 1'b1;
+    logic [15:0] mdio_read_value = 16'h0141;
+    logic [31:0] mdio_last_write = '0;
+    int          mdio_writes = 0;
+    int          mdio_reads = 0;
+    int          mdio_read_bit = 0;
+
+    assign mdio = mdio_drive ? mdio_value : 1'bz;
+
+    always @(posedge mdc) begin
+        mdio_shift = {mdio_shift[62:0], mdio};
+        if (mdio_read_bit > 0) begin
+            mdio_read_bit++;
+            if (mdio_read_bit > 18) begin
+                mdio_read_bit = 0;
+                mdio_shift = '0;
+            end
+        end else if (mdio_shift[45:0] != 0 && mdio_shift[45:14] == 32'hFFFFFFFF && mdio_shift[13:12] == 2'b01 &&
+                     mdio_shift[11:10] == 2'b10) begin
+            mdio_reads++;
+            mdio_read_bit = 1;
+        end else if (mdio_shift[63:32] == 32'hFFFFFFFF && mdio_shift[31:30] == 2'b01 && mdio_shift[29:28] == 2'b01) begin
+            mdio_writes++;
+            mdio_last_write = mdio_shift[31:0];
+            mdio_shift = '0;
+        end
+        // Drive the turnaround zero and the data after the rising edge
+        #20;
+        if (mdio_read_bit >= 2 && mdio_read_bit <= 18) begin
+            mdio_drive = 1'b1;
+            mdio_value = mdio_read_bit == 2 ? 1'b0 : mdio_read_value[18 - mdio_read_bit];
+        end else begin
+            mdio_drive = 1'b0;
+        end
+    end
+
+    // PHY reset length
+    int phy_reset_cycles = 0;
+
+    always @(posedge clk_eth)
+        if (!phy_rst_n)
+            phy_reset_cycles++;
+
+    // Trace of the receive side
+    always @(posedge clk_eth)
+        if ($test$plusargs("verbose") && (dut.count_good || dut.count_bad || dut.count_ignored_mac || dut.count_dropped))
+            $display("%t mac_rx good %0d bad %0d ignored %0d dropped %0d", $time, dut.count_good, dut.count_bad,
+                     dut.count_ignored_mac, dut.count_dropped);
+
+    always @(posedge clk_eth)
+        if ($test$plusargs("entries") && dut.entry_valid && dut.entry_pop)
+            $display("%t entry %03h state %0d length %0d crc %08h err %0d", $time, dut.entry, dut.u_mac_rx.state,
+                     dut.u_mac_rx.length, dut.u_mac_rx.crc, dut.u_mac_rx.error_seen);
+
+    // Tests
+    initial begin
+        bytes_t frame;
+        bytes_t reply_frame;
+        bytes_t payload;
+        bit ok;
+        reply_t reply;
+        logic [31:0] value;
+        logic [31:0] frames_before;
+        int start_cycle;
+
+        $display("tb_host_link: reset");
+        repeat (20) @(posedge clk_eth);
+        board_reset = 0;
+        eth_reset_request = 0;
+        eth_rx_reset_request = 0;
+        rst_core_bus = 0;
+        rst_core_data = 0;
+        rst_sdram = 0;
+        repeat (100) @(posedge clk_eth);
+        check(phy_rst_n === 1'b1, "phy_rst_n released after the board reset");
+
+        $display("tb_host_link: FCS reference value");
+        payload = {};
+        for (int i = 0; i < 9; i++)
+            payload.push_back(8'h31 + i);
+        check(~fcs(payload) == ~32'hCBF43926, "testbench CRC gives 0xCBF43926 for 123456789");
+
+        $display("tb_host_link: ARP request");
+        frame = {};
+        put48(frame, 48'hFFFF_FFFF_FFFF);
+        put48(frame, HOST_MAC);
+        put16(frame, 16'h0806);
+        put32(frame, 32'h0001_0800);
+        put32(frame, 32'h0604_0001);
+        put48(frame, HOST_MAC);
+        put32(frame, HOST_IP);
+        put48(frame, 48'h0);
+        put32(frame, BOARD_IP);
+        send_frame(frame);
+        receive(reply_frame, ok);
+        check(ok, "ARP reply received with a good FCS");
+        if (ok) begin
+            check(reply_frame.size() == 60, $sformatf("ARP reply padded to 60 bytes (%0d)", reply_frame.size()));
+            check(get48(reply_frame, 0) == HOST_MAC && get48(reply_frame, 6) == BOARD_MAC &&
+                  get16(reply_frame, 12) == 16'h0806, "ARP reply Ethernet header");
+            check(get32(reply_frame, 14) == 32'h0001_0800 && get32(reply_frame, 18) == 32'h0604_0002,
+                  "ARP reply operation 2");
+            check(get48(reply_frame, 22) == BOARD_MAC && get32(reply_frame, 28) == BOARD_IP &&
+                  get48(reply_frame, 32) == HOST_MAC && get32(reply_frame, 38) == HOST_IP,
+                  "ARP reply addresses");
+        end
+
+        $display("tb_host_link: ARP request for another address");
+        frame[41] = 8'h33;
+        send_frame(frame);
+        expect_silence(3000, "no reply to an ARP request for another address");
+
+        $display("tb_host_link: ping");
+        payload = {};
+        put16(payload, 16'h0800);
+        put16(payload, 16'h0000);
+        put16(payload, 16'h1357);
+        put16(payload, 16'h0009);
+        for (int i = 0; i < 100; i++)
+            payload.push_back(8'(i * 7 + 3));
+        begin
+            logic [15:0] sum;
+            sum = checksum(payload, 0, payload.size());
+            payload[2] = sum[15:8];
+            payload[3] = sum[7:0];
+        end
+        send_frame(ipv4_frame(8'd1, payload));
+        receive(reply_frame, ok);
+        check(ok, "echo reply received with a good FCS");
+        if (ok) begin
+            check(reply_frame.size() == 14 + 20 + payload.size(), $sformatf("echo reply length %0d", reply_frame.size()));
+            check(get48(reply_frame, 0) == HOST_MAC && get48(reply_frame, 6) == BOARD_MAC, "echo reply MAC addresses");
+            check(checksum(reply_frame, 14, 20) == 0, "echo reply IPv4 header checksum");
+            check(get32(reply_frame, 26) == BOARD_IP && get32(reply_frame, 30) == HOST_IP && reply_frame[23] == 1,
+                  "echo reply IP addresses");
+            check(reply_frame[34] == 0 && checksum(reply_frame, 34, payload.size()) == 0, "echo reply type and ICMP checksum");
+            ok = 1;
+            for (int i = 4; i < payload.size(); i++)
+                if (reply_frame[34 + i] != payload[i])
+                    ok = 0;
+            check(ok, "echo reply carries identifier, sequence and data");
+        end
+
+        $display("tb_host_link: bad FCS and receive error");
+        send_frame(request_frame(8'h01, 0, 16'h7777, 32'h6, 0), 1);
+        expect_silence(3000, "no reply to a frame with a bad FCS");
+        frame = request_frame(8'h01, 0, 16'h7778, 32'h6, 0);
+        while (frame.size() < 60)
+            frame.push_back(0);
+        send_raw(frame, 0, 20);
+        expect_silence(3000, "no reply to a frame with a receive error");
+        read_register(32'h307, value);
+        check(value == 2, $sformatf("RX_BAD_FCS counts 2 (%0d)", value));
+
+        $display("tb_host_link: frames not for the board");
+        frame = request_frame(8'h01, 0, 16'h7779, 32'h6, 0, 16'd999);
+        send_frame(frame);
+        expect_silence(3000, "no reply to another UDP port");
+        frame[0] = 8'h04;
+        send_frame(frame);
+        expect_silence(3000, "no reply to another MAC address");
+        read_register(32'h309, value);
+        check(value == 3, $sformatf("RX_IGNORED counts 3 (%0d)", value));
+
+        $display("tb_host_link: register write and read");
+        request(8'h02, 32'h00006, 32'hCAFEF00D, reply);
+        check(reply.ok && reply.status == 0 && reply.data == 32'hCAFEF00D, "write reply status 0 with the write data");
+        check(core_memory[6] == 32'hCAFEF00D, "write reached the clk_core bus");
+        request(8'h01, 32'h00006, 32'h0, reply);
+        check(reply.ok && reply.status == 0 && reply.data == 32'hCAFEF00D, $sformatf("read back %08h", reply.data));
+        check(reply.words.size() == 0, "single read carries no words");
+
+        $display("tb_host_link: burst read");
+        request(8'h03, 32'h00200, 32'd40, reply);
+        check(reply.ok && reply.status == 0 && reply.data == 40 && reply.words.size() == 40, "burst of 40 words");
+        ok = 1;
+        foreach (reply.words[i])
+            if (reply.words[i] != 32'h1000_0100 + i)
+                ok = 0;
+        check(ok, "burst words in address order");
+        request(8'h03, 32'h000FC, 32'd8, reply);
+        check(reply.ok && reply.status == 2 && reply.data == 3 && reply.words.size() == 3,
+              $sformatf("burst stops at the first time-out with 3 good words (status %0d, count %0d)", reply.status, reply.data));
+
+        $display("tb_host_link: status 0x01");
+        request(8'h01, 32'h00500, 0, reply);
+        check(reply.ok && reply.status == 1, "address in no block answers 0x01");
+        request(8'h01, 32'h00100000, 0, reply);
+        check(reply.ok && reply.status == 1, "address with bits above 19 answers 0x01");
+
+        $display("tb_host_link: status 0x02");
+        request(8'h01, 32'h000FF, 0, reply);
+        check(reply.ok && reply.status == 2 && reply.data == 32'hDEADBEEF, "unacknowledged read answers 0x02");
+        check(bus_timeouts == 2, $sformatf("BUS_TIMEOUTS counts 2 (%0d)", bus_timeouts));
+
+        $display("tb_host_link: status 0x03 and WAIT");
+        rst_core_data = 1;
+        request(8'h01, 32'h00201, 0, reply);
+        check(reply.ok && reply.status == 3, "read in a domain in reset answers 0x03");
+        fork
+            begin
+                repeat (3000) @(posedge clk_core);
+                @(negedge clk_core);
+                rst_core_data = 0;
+            end
+        join_none
+        request(8'h01, 32'h00201, 0, reply, 8'h01);
+        check(reply.ok && reply.status == 0 && reply.data == 32'h1000_0101, "WAIT read answers after the reset");
+        check(last_issue_cycle == last_reset_cycle + 1,
+              $sformatf("WAIT access issued in the first cycle after the reset (%0d, %0d)", last_issue_cycle, last_reset_cycle));
+        rst_core_data = 1;
+        request(8'h01, 32'h00201, 0, reply, 8'h01, 200000);
+        check(reply.ok && reply.status == 3, "WAIT gives up with 0x03 when the reset outlasts it");
+        rst_core_data = 0;
+        repeat (10) @(posedge clk_core);
+        rx_reset_request[2] = 1;
+        request(8'h01, 32'h03010, 0, reply);
+        check(reply.ok && reply.status == 3, "lane registers of a board in rx reset answer 0x03");
+        rx_reset_request[2] = 0;
+
+        $display("tb_host_link: stopped clk_core");
+        core_clock_stopped = 1;
+        request(8'h01, 32'h00006, 0, reply);
+        check(reply.ok && reply.status == 2, "stopped clk_core answers 0x02");
+        core_clock_stopped = 0;
+        request(8'h01, 32'h00006, 0, reply);
+        check(reply.ok && reply.status == 0 && reply.data == 32'hCAFEF00D, "access after clk_core restarts");
+
+        $display("tb_host_link: spy registers");
+        request(8'h02, 32'h00402, 32'h1234, reply);
+        check(reply.ok && reply.status == 0 && spy_memory[2] == 32'h1234, "spy register write");
+        request(8'h01, 32'h00401, 0, reply);
+        check(reply.ok && reply.status == 0 && reply.data == 32'h5900_0001, "spy register read");
+        spy_in_reset = 1;
+        request(8'h01, 32'h00401, 0, reply);
+        check(reply.ok && reply.status == 3, "spy register in reset answers 0x03");
+        spy_in_reset = 0;
+
+        $display("tb_host_link: spy read");
+        request(8'h04, 32'h1000, 32'd64, reply);
+        check(reply.ok && reply.status == 0 && reply.data == 64 && reply.words.size() == 64, "spy read of 64 words");
+        ok = 1;
+        foreach (reply.words[i])
+            if (reply.words[i] != 32'hA500_1000 + i)
+                ok = 0;
+        check(ok, "spy words in order");
+        spy_capture_running = 1;
+        request(8'h04, 32'h0, 32'd4, reply);
+        check(reply.ok && reply.status == 5 && reply.data == 0 && reply.words.size() == 0, "spy read during a capture answers 0x05");
+        spy_capture_running = 0;
+        spy_words_to_stop = 5;
+        request(8'h04, 32'h0, 32'd8, reply);
+        check(reply.ok && reply.status == 2 && reply.data == 5 && reply.words.size() == 5,
+              $sformatf("missing spy word answers 0x02 after 5 words (status %0d, count %0d)", reply.status, reply.data));
+        spy_words_to_stop = 1000;
+        spy_pending = 0;
+        spy_in_reset = 1;
+        request(8'h04, 32'h0, 32'd8, reply);
+        check(reply.ok && reply.status == 3, "spy read with the spy path in reset answers 0x03");
+        spy_in_reset = 0;
+
+        $display("tb_host_link: malformed requests");
+        request(8'h03, 32'h0, 32'd0, reply);
+        check(reply.ok && reply.status == 4, "burst of 0 words answers 0x04");
+        request(8'h03, 32'h0, 32'd257, reply);
+        check(reply.ok && reply.status == 4, "burst of 257 words answers 0x04");
+        request(8'h04, 32'h7FFFFF, 32'd2, reply);
+        check(reply.ok && reply.status == 4, "spy read past the memory end answers 0x04");
+        request(8'h09, 32'h0, 32'd0, reply);
+        check(reply.ok && reply.status == 4, "unknown command answers 0x04");
+
+        $display("tb_host_link: host registers");
+        read_register(32'h301, value);
+        check(value == 32'h50430001, "MAC_LOW reset value");
+        read_register(32'h302, value);
+        check(value == BOARD_IP, "IP_ADDRESS reset value");
+        request(8'h01, 32'h3F0, 0, reply);
+        check(reply.ok && reply.status == 2, "unused host register answers 0x02");
+        read_register(32'h306, frames_before);
+        read_register(32'h306, value);
+        check(value == frames_before + 1, "RX_FRAMES counts each request");
+        read_register(32'h30A, value);
+        check(value >= 30, $sformatf("TX_FRAMES counts replies (%0d)", value));
+        check(short_gaps == 0, "every reply follows at least 12 idle bytes");
+
+        $display("tb_host_link: MDIO");
+        request(8'h02, 32'h304, {1'b1, 5'd1, 5'd4, 5'd0, 16'h01E1}, reply);
+        check(reply.ok && reply.status == 0, "PHY_MDIO write accepted");
+        request(8'h02, 32'h304, {1'b0, 5'd1, 5'd2, 5'd0, 16'h0}, reply);
+        read_register(32'h304, value);
+        check(value[16] == 1, "PHY_MDIO write during a frame is refused");
+        do
+            read_register(32'h304, value);
+        while (value[31]);
+        check(mdio_writes == 1 && mdio_last_write == {2'b01, 2'b01, 5'd1, 5'd4, 2'b10, 16'h01E1},
+              $sformatf("MDIO write frame %08h", mdio_last_write));
+        request(8'h02, 32'h304, {1'b0, 5'd1, 5'd2, 5'd0, 16'h0}, reply);
+        do
+            read_register(32'h304, value);
+        while (value[31]);
+        check(mdio_reads == 1 && value[15:0] == 16'h0141 && value[16] == 0, $sformatf("MDIO read gives %04h", value[15:0]));
+
+        $display("tb_host_link: PHY reset");
+        phy_reset_cycles = 0;
+        request(8'h02, 32'h305, 32'd2, reply);
+        repeat (3000) @(posedge clk_eth);
+        check(phy_reset_cycles >= 2048 && phy_reset_cycles <= 2052, $sformatf("PHY_RESET of 2 holds phy_rst_n low %0d cycles", phy_reset_cycles));
+
+        $display("tb_host_link: receive path reset in mid-frame");
+        fork
+            send_frame(request_frame(8'h01, 0, 16'h4444, 32'h6, 0));
+            begin
+                repeat (30) @(posedge rgmii_rxc);
+                eth_rx_reset_request = 1;
+                repeat (5) @(posedge rgmii_rxc);
+                eth_rx_reset_request = 0;
+            end
+        join
+        expect_silence(3000, "no reply to a frame cut by the receive reset");
+        request(8'h01, 32'h00006, 0, reply);
+        check(reply.ok && reply.status == 0, "request after the receive reset");
+
+        $display("tb_host_link: clk_eth reset");
+        eth_reset_request = 1;
+        repeat (10) @(posedge clk_eth);
+        eth_reset_request = 0;
+        repeat (50) @(posedge clk_eth);
+        read_register(32'h306, value);
+        check(value == 1, $sformatf("RX_FRAMES restarts after the clk_eth reset (%0d)", value));
+        request(8'h01, 32'h00006, 0, reply);
+        check(reply.ok && reply.status == 0 && reply.data == 32'hCAFEF00D, "request after the clk_eth reset");
+
+        check(bus_violations == 0, "register bus request held until acknowledge or time-out");
+        $display("%0d passed, %0d failed", passed, failed);
+        $finish;
+    end
+
+    initial begin
+        #(($test$plusargs("short")) ? 1ms : 50ms);
+        $display("tb_host_link: time limit reached");
+        $display("%0d passed, %0d failed", passed, failed + 1);
+        $finish;
+    end
+endmodule
