@@ -9,11 +9,11 @@ STAGE := $(PYTHON) scripts/stage.py
 RTL := $(shell grep -v '^\s*\#' rtl/files.f | grep -v '^\s*$$')
 LPF := constraints/rpc_link.lpf
 
-.PHONY: ci tools lint test-python pinout sim sim-unit sim-top cases-check \
-        synth pack pnr seeds crossings model mutants release clean
+.PHONY: ci tools lint test-python pinout sim sim-unit sim-top sim-top-release cases-check \
+        synth synth-shell synth-core pack shell-place pnr seeds crossings model mutants release clean
 
 # test command of the README and CI
-ci: tools lint test-python sim-unit sim-top synth pack mutants
+ci: tools lint test-python sim-unit sim-top pack mutants
 	@echo "ci: every stage passed"
 
 tools:
@@ -39,10 +39,15 @@ sim-unit:
 	bash tb/unit/rx/run.sh verilator
 	bash tb/unit/cal/run.sh
 	bash tb/unit/core/run.sh
+	bash tb/models/run.sh
 
-# top-level cases against the model
+# top-level cases against the model, the CI set
 sim-top: cases-check
-	bash tb/top/run_all.sh
+	bash tb/top/run_all.sh ci
+
+# every top-level case, the release set
+sim-top-release: cases-check
+	bash tb/top/run_all.sh release
 
 # the committed cases must be what the model writes now
 cases-check:
@@ -50,20 +55,57 @@ cases-check:
 	for c in $(BUILD)/cases/*/; do diff -r $$c tests/cases/top/$$(basename $$c) || exit 1; done
 	for c in tests/cases/top/*/; do n=$$(basename $$c); [ $$n = smoke_idle ] || [ -d $(BUILD)/cases/$$n ] || { echo "cases: $$n is no longer generated"; exit 1; }; done
 
-synth: $(BUILD)/synth/$(VARIANT)/rpc_link_top.json
-$(BUILD)/synth/$(VARIANT)/rpc_link_top.json: FORCE
-	$(STAGE) --name synth_$(VARIANT) --inputs $(RTL) rtl/files.f flow/synth.sh \
-	  --outputs $@ -- bash flow/synth.sh $(VARIANT) $(BUILD)/synth/$(VARIANT)
+# Shell once, with the core as a black box, and each variant core alone
+SHELL_RTL := $(filter-out rtl/core/%,$(RTL))
+CORE_RTL := $(filter rtl/common/% rtl/core/%,$(RTL))
+SHELL_NETLIST := $(BUILD)/synth/shell/shell.json
+SHELL_MAP := constraints/shell_map.json
+SHELL_SEED ?= 1
+PNR_DIR = $(BUILD)/pnr/$(VARIANT)/seed$(SEED)
 
-pack: synth
-	bash flow/pack.sh $(BUILD)/synth/$(VARIANT)/rpc_link_top.json $(BUILD)/pack/$(VARIANT)
+synth-shell:
+	mkdir -p $(BUILD)/synth/shell
+	$(PYTHON) flow/core_stub.py rtl/core/core_top.sv $(BUILD)/synth/shell/core_stub.sv
+	$(STAGE) --name synth_shell --inputs $(SHELL_RTL) $(BUILD)/synth/shell/core_stub.sv flow/synth_shell.sh \
+	  --outputs $(SHELL_NETLIST) -- bash flow/synth_shell.sh $(BUILD)/synth/shell $(BUILD)/synth/shell/core_stub.sv $(SHELL_RTL)
 
+synth-core:
+	$(STAGE) --name synth_core_$(VARIANT) --inputs $(CORE_RTL) flow/synth_core.sh \
+	  --outputs $(BUILD)/synth/core_$(VARIANT)/core_top.json -- \
+	  bash flow/synth_core.sh $(VARIANT) $(BUILD)/synth/core_$(VARIANT) $(CORE_RTL)
+
+# The core of one variant joined to the shell
+synth: synth-shell synth-core
+	$(STAGE) --name combine_$(VARIANT) --inputs $(SHELL_NETLIST) $(BUILD)/synth/core_$(VARIANT)/core_top.json flow/combine.sh \
+	  --outputs $(BUILD)/synth/$(VARIANT)/rpc_link_top.json -- \
+	  bash flow/combine.sh $(SHELL_NETLIST) $(BUILD)/synth/core_$(VARIANT)/core_top.json $(BUILD)/synth/$(VARIANT)/rpc_link_top.json
+
+# Both variants, the shell and the two cores side by side
+pack:
+	$(MAKE) -j3 synth-shell synth-core-A synth-core-B
+	$(MAKE) -j2 pack-A pack-B
+synth-core-%:
+	$(MAKE) synth-core VARIANT=$*
+pack-%:
+	$(MAKE) synth VARIANT=$*
+	bash flow/pack.sh $(BUILD)/synth/$*/rpc_link_top.json $(BUILD)/pack/$*
+
+# Place the shell once in its regions, on variant A, and write its map
+shell-place:
+	$(MAKE) synth VARIANT=A
+	bash flow/pnr.sh A $(SHELL_SEED) $(BUILD)/synth/A/rpc_link_top.json $(BUILD)/pnr/shell $(SHELL_NETLIST) || \
+	  echo "shell-place: the run failed timing or a check, its placement is still mapped"
+	$(PYTHON) scripts/shell_map.py --routed $(BUILD)/pnr/shell/routed.json --shell $(SHELL_NETLIST) --out $(SHELL_MAP)
+
+# One variant on one seed with the shell locked to its map, then the routed checks
 pnr: synth
 	$(STAGE) --name pnr_$(VARIANT)_$(SEED) \
-	  --inputs $(BUILD)/synth/$(VARIANT)/rpc_link_top.json $(LPF) flow/pnr.sh \
-	  --outputs $(BUILD)/pnr/$(VARIANT)/seed$(SEED)/report.json -- \
-	  bash flow/pnr.sh $(VARIANT) $(SEED) $(BUILD)/synth/$(VARIANT)/rpc_link_top.json \
-	  $(BUILD)/pnr/$(VARIANT)/seed$(SEED)
+	  --inputs $(BUILD)/synth/$(VARIANT)/rpc_link_top.json $(SHELL_NETLIST) $(SHELL_MAP) $(LPF) constraints/clocks.lpf \
+	  constraints/regions.txt flow/pnr.sh flow/preplace.py scripts/regions.py scripts/shell_map.py scripts/check_shell.py \
+	  --outputs $(PNR_DIR)/report.json -- \
+	  bash flow/pnr.sh $(VARIANT) $(SEED) $(BUILD)/synth/$(VARIANT)/rpc_link_top.json $(PNR_DIR) $(SHELL_NETLIST) $(SHELL_MAP)
+	# hold, global clock and crossing checks of the routed run
+	bash flow/checks.sh $(PNR_DIR) $(BUILD)/synth/$(VARIANT)/rpc_link_top.json
 
 # four seeds side by side, since nextpnr uses one core
 seeds: synth
@@ -85,7 +127,7 @@ crossings:
 	  --out $(BUILD)/pnr/$(VARIANT)/seed$(SEED)/crossings.md
 
 # full-size runs, outside CI: every seed of both variants must route, meet timing and pass the crossing check
-release: ci
+release: ci sim-top-release
 	$(MAKE) -k seeds VARIANT=A; $(MAKE) -k seeds VARIANT=B; true
 	$(PYTHON) scripts/pnr_report.py --require-met --out $(BUILD)/release_pnr.md \
 	  $(foreach v,A B,$(foreach s,$(SEEDS),$(BUILD)/pnr/$(v)/seed$(s)))

@@ -2,7 +2,7 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it. A second review of the
-plan added R14 to R18. Each row gives the failing case, its severity, the fix, and the test or run that
+plan added R14 to R18. The first placed runs and a review of the changed plan added R22 to R28. Each row gives the failing case, its severity, the fix, and the test or run that
 covers it. A row stays open until that test or run exists and passes. The status names the case or run
 that was made, as of the commit that last changed this page.
 
@@ -61,7 +61,8 @@ that was made, as of the commit that last changed this page.
      - serious
      - gearing and idle generator on their own reset
      - clock-loss case checking idle words
-     - passes: clock_loss_a checks idle words outside the relock windows
+     - passes: clock_loss_a and clock_loss_b check every slot and word through the loss, with no window
+       excepted
    * - R8
      - The receive path takes 5.8 crossings, not 2, so hits missed their bin.
      - serious
@@ -119,8 +120,8 @@ that was made, as of the commit that last changed this page.
        and garbage can be read as records.
      - serious
      - see :doc:`clocks_resets` for the output clock arrangement during loss
-     - clock-loss case checking every slot outside the stated windows
-     - open: the lanes are held low during the relock windows
+     - clock-loss case checking every slot, with no window excepted
+     - passes in simulation: clock_loss_a, clock_loss_b, clock_steps_a (see R23)
    * - R17
      - The crossing check passes any crossing that is not on its list, such as a multi-bit lane counter wired
        from clk_rx straight to clk_eth.
@@ -141,21 +142,78 @@ that was made, as of the commit that last changed this page.
      - nextpnr cannot route a DCSC output to a PLL CLKI, so the plan's reference switch of PLL A cannot be
        built, and the core would lose its clock while PLL A relocks.
      - serious
-     - the reference of PLL A is chosen by a LUT on general routing, and clk_core moves to the local PLL
-       through a DCSC while PLL A relocks
-     - clock-loss case, first placed run
-     - passes: clock_loss_a; placed and routed in the first run
+     - superseded by R23: PLL A keeps clk_bx on its dedicated input, and clk_core and clk_gear move to PLL C
+       through two DCSCs
+     - clock-loss cases, pack of the whole design
+     - passes: clock cases of both variants; the whole design packs with both DCSCs
    * - R20
      - The LUT in the reference path delays every PLL A clock by about 10 ns against the crossing clock pin,
        so the resync input, launched from the pin clock, is sampled one crossing early.
      - serious
-     - none yet: the resync must be sampled on a clock phase set against the routed reference delay
-     - crossing check on the routed board
-     - open: fails on the routed board
+     - superseded by R23: no logic in the reference path; resync is captured by an IDDRX2F on a PLL A edge
+       clock and budgeted against the fixed phase of PLL A
+     - crossing check on every routed run
+     - open until the routed runs of the new clocking pass the crossing check
    * - R21
      - Boards 0 and 1 both get ECLK0 of their banks, and the left side has one CLKDIVF per edge clock
        index, so the design does not pack.
      - serious
-     - board 1's forwarded clock passes through the left ECLKBRIDGECS, which puts it on ECLK1
+     - board 1's forwarded clock passes through the left ECLKBRIDGECS, which puts it on ECLK1. On the right
+       side the resync capture takes ECLK0 of bank 2, so board 2 moves to ECLK1 and board 3 keeps ECLK0;
+       nextpnr ignored a LOCATE or BEL constraint on board 3's ECLKSYNCB
      - pack of the whole design
-     - passes: the whole design packs
+     - passes: the whole design packs with four CLKDIVF
+   * - R22
+     - Boards 0 and 1 read end A of strips 0 to 63 and boards 2 and 3 end B, so every variant B pair compare
+       spans the die (variant B reached 56.1 MHz on clk_core).
+     - serious
+     - board 2k + e reads end e of strips 32k to 32k + 31, so both ends of a strip arrive on one side; the pair
+       mean and link limit are registered
+     - model and every variant B case regenerated, variant B strip array out of context, placed variant B runs
+     - model, cases and the array at 107 MHz out of context pass; placed runs: see the README
+   * - R23
+     - The reference LUT of PLL A makes the resync phase depend on placement, and both relocks leave the
+       outputs low with the output clock stopped.
+     - serious
+     - PLL A on its dedicated input; clk_core and clk_gear move to PLL C through two DCSCs; ODDRX1F output
+       gearing on clk_gear; board 2 and 3 edge clocks on separate CLKDIVF
+     - clock-loss cases of both variants checking every slot, crossing check of the resync on every routed run
+     - passes in simulation; routed check: see the README
+   * - R24
+     - The supervisor's hold and idle select reach the eight lane multiplexers in clk_gear unsynchronized, so
+       one word can be half record and half idle.
+     - serious
+     - one synchronizer in clk_gear, applied at a word boundary, and crossing rows for clk_sdram to clk_gear and
+       for clk_bx and PLL A LOCK to clk_sdram
+     - crossing check on the routed board, which fails on any unlisted crossing
+     - rows added; routed check: see the README
+   * - R25
+     - Thirteen clock nets need one of the eight globals that reach EBR, DCSC and logic pins, and nextpnr
+       leaves a net it cannot place there without any clock routing (clk_core and board 0's clk_rx in the
+       earlier variant A run).
+     - serious
+     - lane and RGMII receive FIFOs in LUT RAM, the crossing clock sampled as data, a DCCA in the netlist for
+       every other clock, and scripts/order_globals.py to make nextpnr hand out globals 0 to 7 first
+     - global check of the flow on every run (scripts/check_globals.py)
+     - check built, seen to fail on the earlier run and to pass on a 16-net model of the board's clocks
+   * - R26
+     - A resync soon after PLL A locks reaches a clk_out domain still in reset and is lost.
+     - moderate
+     - the clk_out timebase runs from LOCK, and the core and read-side counters load from it when released;
+       the window before lock is stated in :doc:`clocks_resets`
+     - clock-loss case with the resync right after lock
+     - passes: clock_resync_lock_a
+   * - R27
+     - A DCSC move between unrelated clocks stretches one low phase by up to one period and steps the phase.
+     - moderate
+     - the stretch, the phase step and the idle words around each move are stated, and the DCSC model
+       stretches as the device does
+     - clock-loss cases with that DCSC model
+     - passes: clock_loss_a, clock_loss_b
+   * - R28
+     - nextpnr 0.11.1 reports no hold figures for this device, so a short path within a clock or into an I/O
+       register goes unchecked.
+     - serious
+     - hold computed from the routed delays within each clock and for the budgeted crossings
+     - scripts/check_hold.py on every routed run, seen to fail on a planted short path
+     - check built and seen to fail on a planted path; routed runs: see the README

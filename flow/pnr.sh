@@ -1,21 +1,42 @@
 #!/usr/bin/env bash
 # Placement and routing of one variant on one seed
-set -euo pipefail
+set -uo pipefail
 variant=${1:?variant A or B}
 seed=${2:?seed}
 netlist=${3:?synthesized netlist}
 out=${4:?output folder}
+shell_netlist=${5:?shell netlist}
+shell_map=${6:-}
 mkdir -p "$out"
 
-# place and route with every pin constrained, each clock timed alone
+# Lock the shell to its map when one is given, and constrain every unit to its region
+# The static placer honours both, so its options are kept.
+export REGIONS=constraints/regions.txt SHELL_MAP="$shell_map" SHELL_NETLIST="$shell_netlist" SHELL_KEYS="$out/shell_keys.tsv"
+
+# Name the clock buffers so that nextpnr hands out globals 0 to 7 first
+python3 scripts/order_globals.py "$netlist" "$out/ordered.json" || exit 1
+
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
-  --json "$netlist" --lpf constraints/rpc_link.lpf --lpf constraints/clocks.lpf \
-  --seed "$seed" --placer static \
+  --json "$out/ordered.json" --lpf constraints/rpc_link.lpf --lpf constraints/clocks.lpf \
+  --seed "$seed" --placer static --pre-place flow/preplace.py \
   --textcfg "$out/rpc_link_top.config" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --sdf "$out/routed.sdf" \
   --placed-svg "$out/placement.svg" \
   --log "$out/nextpnr.log"
+status=$?
+[ -s "$out/routed.json" ] || { echo "pnr: nextpnr wrote no routed netlist (exit $status)" >&2; exit 1; }
+
+# Check the shell against its map and report the units against their regions
+if [ -n "$shell_map" ]; then
+  python3 scripts/check_shell.py --routed "$out/routed.json" --map "$shell_map" --shell "$shell_netlist" || status=1
+fi
+# The static placer leaves a few cells just outside their regions, so the region report does not fail the run
+python3 scripts/regions.py --routed "$out/routed.json" --table constraints/regions.txt ||
+  echo "pnr: some cells lie outside their regions, see the list above"
+python3 scripts/placement_picture.py --routed "$out/routed.json" --title "variant $variant, seed $seed" \
+  --out "$out/placement.png" || status=1
+[ $status -eq 0 ] || { echo "pnr: variant $variant seed $seed failed (exit $status), see $out/nextpnr.log" >&2; exit $status; }
 
 # pack the bitstream
 ecppack --compress "$out/rpc_link_top.config" "$out/rpc_link_top.bit"

@@ -1,0 +1,88 @@
+# Regions and shell lock before placement (nextpnr --pre-place)
+import os
+import sys
+
+sys.path.insert(0, os.path.join(os.getcwd(), "scripts"))
+from regions import apply  # noqa: E402
+from shell_map import MapError, Netlist, digest, read_map, shell_cells  # noqa: E402
+
+
+def lock_shell(ctx, netlist, map_path, shell_netlist):
+    reference = read_map(map_path)
+    found = digest(shell_netlist)
+    if found != reference["shell_netlist_sha256"]:
+        raise MapError(f"shell netlist {shell_netlist} (sha256 {found[:16]}) is not the one of {map_path} "
+                       f"({reference['shell_netlist_sha256'][:16]})")
+    keys, unkeyed = shell_cells(netlist)
+    if unkeyed:
+        raise MapError(f"{len(unkeyed)} cells have no stable key, first {unkeyed[0]}")
+
+    # Bind every shell cell to its mapped BEL; pins are already at their sites
+    expected = dict(reference["cells"])
+    expected.update({pin + "$tr_io": site for pin, site in reference["pins"].items()})
+    missing = sorted(expected.keys() - keys.keys())
+    extra = sorted(keys.keys() - expected.keys())
+    if missing or extra:
+        raise MapError(f"{len(missing)} map cells are not in the netlist (first {missing[:1]}), "
+                       f"{len(extra)} shell cells are not in the map (first {extra[:1]})")
+    # Feed the mapped flip-flops through the slice bypass input as in the mapped run
+    # The placer moves a flip-flop's data from DI to M only for cells it places, and DI is reachable
+    # from the LUT of the same slice alone, so a locked flip-flop left on DI cannot be routed.
+    moved = 0
+    for key in reference.get("bypass_inputs", []):
+        name = keys[key]
+        net = None
+        has_bypass = False
+        for port, info in ctx.cells[name].ports:
+            if port == "DI" and info.net:
+                net = info.net.name
+            if port == "M":
+                has_bypass = True
+        if net is None:
+            continue
+        ctx.disconnectPort(name, "DI")
+        if not has_bypass:
+            ctx.cells[name].addInput("M")
+        ctx.connectPort(net, name, "M")
+        moved += 1
+    print(f"preplace: {moved} shell flip-flops take their data on M", flush=True)
+
+    locked = []
+    for key, name in keys.items():
+        cell = ctx.cells[name]
+        bel = expected[key]
+        if cell.bel:
+            if str(cell.bel) != bel:
+                raise MapError(f"shell cell {name} is at {cell.bel} before placement, the map has {bel}")
+            continue
+        if not ctx.checkBelAvail(bel):
+            raise MapError(f"BEL {bel} of shell cell {name} is taken")
+        ctx.bindBel(bel, cell, STRENGTH_LOCKED)
+        locked.append(name)
+    print(f"preplace: locked {len(locked)} shell cells to {map_path}", flush=True)
+    return set(locked)
+
+
+netlist = Netlist.from_context(ctx)
+print(f"preplace: {len(netlist.cells)} packed cells", flush=True)
+
+# List the packed shell cells under their keys, to compare the names between runs
+listing = os.environ.get("SHELL_KEYS", "")
+if listing:
+    keys, _ = shell_cells(netlist)
+    with open(listing, "w") as handle:
+        for key, name in sorted(keys.items()):
+            handle.write(f"{key}\t{name}\n")
+    print(f"preplace: wrote {len(keys)} shell cell keys to {listing}", flush=True)
+
+map_path = os.environ.get("SHELL_MAP", "")
+locked = set()
+if map_path:
+    locked = lock_shell(ctx, netlist, map_path, os.environ["SHELL_NETLIST"])
+
+# An empty table name leaves the placement free, for comparison runs
+table = os.environ.get("REGIONS", "constraints/regions.txt")
+if table:
+    apply(ctx, table, netlist, locked=locked)
+else:
+    print("preplace: no region table, placement is free", flush=True)

@@ -1,0 +1,194 @@
+#!/usr/bin/env python3
+"""Floorplan regions of the board"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from shell_map import MapError, Netlist, instance_path, stable_key  # noqa: E402
+
+# Cell types that a region holds; I/O and clock cells keep their sites
+PLACED_TYPES = {"TRELLIS_COMB": "TRELLIS_COMB", "TRELLIS_FF": "TRELLIS_FF",
+                "TRELLIS_RAMW": "TRELLIS_RAMW", "DP16KD": "DP16KD"}
+BEL_TILE = re.compile(r"X(\d+)/Y(\d+)/")
+GRID = (127, 96)
+
+
+def step(message):
+    print(f"regions: {message}", flush=True)
+
+
+class Region:
+    def __init__(self, name, x0, y0, x1, y1, prefixes):
+        self.name = name
+        self.x0, self.y0, self.x1, self.y1 = x0, y0, x1, y1
+        self.prefixes = prefixes
+
+    def holds(self, x, y):
+        return self.x0 <= x <= self.x1 and self.y0 <= y <= self.y1
+
+
+def read_table(path):
+    regions = []
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise MapError(f"cannot read region table {path}: {error}")
+    for number, line in enumerate(lines, 1):
+        line = line.split("#", 1)[0].strip()
+        if not line:
+            continue
+        fields = line.split()
+        try:
+            x0, y0, x1, y1 = (int(value) for value in fields[1:5])
+        except (ValueError, IndexError):
+            raise MapError(f"{path}:{number}: expected a name, four coordinates and prefixes")
+        if len(fields) < 6:
+            raise MapError(f"{path}:{number}: region {fields[0]} names no cells")
+        if not (0 <= x0 <= x1 < GRID[0] and 0 <= y0 <= y1 < GRID[1]):
+            raise MapError(f"{path}:{number}: region {fields[0]} lies outside the {GRID[0]} x {GRID[1]} grid")
+        if any(region.name == fields[0] for region in regions):
+            raise MapError(f"{path}:{number}: region {fields[0]} is given twice")
+        regions.append(Region(fields[0], x0, y0, x1, y1, fields[5:]))
+    if not regions:
+        raise MapError(f"{path} defines no region")
+    return regions
+
+
+def region_of(regions, key):
+    path = instance_path(re.sub(r"[+-]\d+:[^:]*$", "", key))
+    for region in regions:
+        if any(path.startswith(prefix) for prefix in region.prefixes):
+            return region
+    return None
+
+
+def assign(netlist, regions):
+    """Region -> names of the cells it holds"""
+    members = {region.name: [] for region in regions}
+    for name, (cell_type, _, _) in netlist.cells.items():
+        if cell_type not in PLACED_TYPES:
+            continue
+        key = stable_key(netlist, name)
+        region = region_of(regions, key) if key else None
+        if region is not None:
+            members[region.name].append(name)
+    return members
+
+
+def slice_of(bel):
+    return bel.rsplit(".", 1)[0]
+
+
+def region_bels(ctx, regions, blocked):
+    """Placeable bels of each region, leaving out the slices in blocked"""
+    bels = {region.name: [] for region in regions}
+    for bel in ctx.getBels():
+        kind = ctx.getBelType(bel)
+        if kind not in PLACED_TYPES:
+            continue
+        name = str(bel)
+        if slice_of(name) in blocked:
+            continue
+        match = BEL_TILE.match(name)
+        x, y = int(match.group(1)), int(match.group(2))
+        for region in regions:
+            if region.holds(x, y):
+                bels[region.name].append((bel, kind))
+    return bels
+
+
+def apply(ctx, table, netlist, locked=()):
+    """Create the regions in nextpnr and constrain the cells, from a pre-place script"""
+    regions = read_table(table)
+    members = assign(netlist, regions)
+
+    # Keep movable cells out of every slice that holds a locked cell
+    # A slice shares its clock, set/reset, enable and bypass inputs, so a core cell placed beside a
+    # locked shell cell can make the slice unroutable or break the annealer, which was seen on
+    # variant B. The movable cells without a region are kept out of those slices too.
+    blocked = {slice_of(str(ctx.cells[name].bel)) for name in locked}
+    assigned = {name for names in members.values() for name in names}
+    free = [name for name, (cell_type, _, _) in netlist.cells.items()
+            if cell_type in PLACED_TYPES and name not in locked and name not in assigned]
+    if blocked:
+        regions.append(Region("unassigned", 0, 0, GRID[0] - 1, GRID[1] - 1, []))
+        members["unassigned"] = free
+    bels = region_bels(ctx, regions, blocked)
+
+    over = []
+    for region in regions:
+        movable = [name for name in members[region.name] if name not in locked]
+        if blocked and movable:
+            ctx.createRectangularRegion(region.name, 1, 1, 0, 0)
+            for bel, _ in bels[region.name]:
+                ctx.addBelToRegion(region.name, bel)
+        else:
+            ctx.createRectangularRegion(region.name, region.x0, region.y0, region.x1, region.y1)
+        for name in movable:
+            ctx.constrainCellToRegion(name, region.name)
+
+        # Compare the cells of each type with the free bels of the region
+        need = {}
+        for name in movable:
+            cell_type = netlist.cells[name][0]
+            need[cell_type] = need.get(cell_type, 0) + 1
+        have = {}
+        for _, kind in bels[region.name]:
+            have[kind] = have.get(kind, 0) + 1
+        usage = ", ".join(f"{kind} {need.get(kind, 0)}/{have.get(kind, 0)}" for kind in PLACED_TYPES if need.get(kind))
+        step(f"{region.name} ({region.x0},{region.y0})-({region.x1},{region.y1}): "
+             f"{len(members[region.name]) - len(movable)} locked, {usage or 'no movable cell'}")
+        for kind, number in need.items():
+            if number > have.get(kind, 0):
+                over.append(f"{region.name} needs {number} {kind} and holds {have.get(kind, 0)}")
+    if blocked:
+        step(f"{len(blocked)} slices hold locked cells and take no movable cell")
+    if over:
+        raise MapError("; ".join(over))
+    return members
+
+
+def check(routed, table):
+    """Cells of a routed run outside their region"""
+    regions = read_table(table)
+    netlist = Netlist.from_json(routed)
+    members = assign(netlist, regions)
+    by_name = {region.name: region for region in regions}
+    outside = []
+    total = 0
+    for region_name, names in members.items():
+        region = by_name[region_name]
+        for name in names:
+            total += 1
+            bel = netlist.cells[name][1]
+            match = BEL_TILE.match(bel or "")
+            if not match or not region.holds(int(match.group(1)), int(match.group(2))):
+                outside.append(f"{name} of {region_name} at {bel}")
+    step(f"{total} constrained cells, {len(outside)} outside their region")
+    return outside
+
+
+def main():
+    parser = argparse.ArgumentParser(description="check a routed run against the region table")
+    parser.add_argument("--routed", required=True)
+    parser.add_argument("--table", default="constraints/regions.txt")
+    args = parser.parse_args()
+    try:
+        outside = check(args.routed, args.table)
+    except MapError as error:
+        step(f"FAIL: {error}")
+        return 1
+    for line in outside[:10]:
+        step(f"  {line}")
+    if outside:
+        step(f"FAIL: {len(outside)} cells outside their region")
+        return 1
+    step("PASS: every constrained cell is inside its region")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
