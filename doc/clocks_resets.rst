@@ -285,9 +285,17 @@ flight is merged into the next request.
      - Restarts the supervisor, which runs the start-up sequence again (see below). DOMAIN_RESET[6]
        does not reset the supervisor. It is meant for the spy path, which the host shell does not
        have yet, so the bit has no effect for now.
-   * - clk_eth, clk_eth_rx
+   * - clk_eth
      - DOMAIN_RESET[7] (clk_eth)
-     - The host shell does not yet have a MAC, so the bit has no effect and clk_eth_rx has no reset.
+     - The host shell does not yet have a MAC, so the bit has no effect.
+   * - clk_eth_rx
+     - board reset, DOMAIN_RESET[8]
+     - The receive capture restarts and the write side of the receive FIFO runs its reset handshake,
+       which empties the FIFO. A frame that is being received is lost. The reset ends when the FIFO
+       write port has reopened, at most 12 cycles of ``rgmii_rxc`` after the reset request falls, so
+       at the pins it ends at most 96 ns after the 256 clk_sdram cycles of a DOMAIN_RESET[8] write. A
+       frame whose first preamble byte arrives in the first cycle after that is received. Frames
+       already in the receive buffer are answered as usual.
 
 A port never accepts a transfer while the logic behind it is in reset. Every
 register slave in the clk_core data path is reset with it, and board_ctrl,

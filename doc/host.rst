@@ -103,6 +103,15 @@ clk_eth shares it. The clk_eth_rx synchronizer ``u_host.u_eth_rx_reset`` is insi
        starts. After the reset the capture waits for a gap on RX_CTL, so it never starts in the middle of
        a frame. Frames already in the receive buffer are answered as usual.
 
+The clk_eth_rx reset ends when the receive FIFO write port has finished its reset handshake, not when
+the synchronizer ``u_eth_rx_reset`` releases. ``eth_rx_rst``, which resets the capture, is held high until
+the port accepts a write again, at most 12 cycles of ``rgmii_rxc`` after the reset request falls (11 in
+the unit testbench). Seen at the pins, the reset therefore ends at most 12 cycles of ``rgmii_rxc`` (96 ns)
+after the 256 clk_sdram cycles of a DOMAIN_RESET[8] write. A frame whose first preamble byte reaches the pins
+in the first cycle after that is received. A frame whose first bytes arrive while the port is still
+closed loses only the refused preamble bytes, and it is received as long as the start-of-frame delimiter
+is accepted.
+
 ``phy_rst_n`` is low while ``board_rst_n`` is asserted and while a PHY_RESET count runs. A clk_eth reset
 clears the count and so releases the PHY.
 
@@ -114,8 +123,9 @@ Each RGMII pin enters an IDDRX1F clocked by ``rgmii_rxc``. The bit taken on the 
 of the following falling edge form one byte, so RXD gives the low nibble first and RX_CTL gives DV and
 DV xor ER. The PHY receive delay must be off, because the capture relies on the insertion delay of RXC
 (see :doc:`budgets`, RGMII). ``rgmii_rx`` writes one FIFO word per byte while DV is high and one end word
-after DV falls. A word holds the byte, its error flag, a first mark and a last mark. A write that the FIFO
-refuses drops the rest of that frame.
+after DV falls. A word holds the byte, its error flag, a first mark and a last mark. The first mark goes
+with the first byte that the FIFO accepts after a gap. A refused preamble byte before it is dropped, and
+any other refused write drops the rest of that frame.
 
 The FIFO crosses into clk_eth with Gray pointers. clk_eth_rx may run up to 200 ppm faster than
 clk_eth, which adds less than one word over a frame of 1522 bytes, and the 16 words hold far more.
@@ -135,10 +145,11 @@ dropped and counted in RX_DROPPED.
 Frame handler
 -------------
 
-The handler reads the length and the first 54 bytes of the oldest frame, one byte a cycle with two
-cycles of latency. While it reads, it sums the IPv4 header and writes every byte that the reply
-repeats to its place in the transmit buffer (addresses swapped, identifiers, the request's sequence and
-address). It then classifies the frame:
+The handler reads the length and bytes 6 to 53 of the oldest frame, one byte a cycle with two cycles of
+latency. The destination address in bytes 0 to 5 has been checked by ``mac_rx`` and is skipped. While it
+reads, it sums the IPv4 header and writes every byte that the reply repeats to its place in the transmit
+buffer (addresses swapped, identifiers, the request's sequence and address). It then classifies the
+frame:
 
 * An ARP request for IP_ADDRESS is answered with an ARP reply.
 * An IPv4 packet with a 20-byte header, a right header checksum, no fragmentation and IP_ADDRESS as its
@@ -149,9 +160,17 @@ address). It then classifies the frame:
 For an echo reply the handler copies the identifier, the sequence and the data from the receive buffer
 and updates the ICMP checksum for the type going from 8 to 0 (RFC 1624, equation 3), so it never sums
 the data. For a register request it runs the request, writing the words of a burst or spy read behind
-the reply header. It then writes the remaining header bytes (the board MAC address, lengths,
-checksums, status and data), starts ``mac_tx``, waits until the frame and its gap have been sent, and
-frees the frame in the receive buffer.
+the reply header. It then sums the IPv4 header of the reply and writes the remaining header bytes (the
+board MAC address, lengths, checksums, status and data), one a cycle. ``mac_tx`` is started with the
+first of them. It reads byte *k* of the transmit buffer 9 + *k* cycles after the start, and the header
+step has written it by 3 + *k* cycles, so the header is complete before the MAC reaches it. The handler
+then waits until the frame and its gap have been sent and frees the frame in the receive buffer.
+
+From the last byte of a request on RX_CTL to the first preamble byte of its reply on TX_CTL, the unit
+testbench measures 87 cycles of clk_eth (696 ns) for a host register and 97 cycles for a clk_core
+register. The frame check and FIFO crossing in ``mac_rx`` take about 10 cycles, the parse about 52, the
+checks, classification and access 8 for a host register, the reply checksum 8 and the start of
+``mac_tx`` 5.
 
 The reply leaves from the IP address and UDP port that the request was sent to, and from the MAC
 address that was in MAC_HIGH and MAC_LOW when the request was classified. A write to those registers
@@ -189,7 +208,7 @@ in reset:
    * - 0x00200 to 0x002FF, calibration, offsets, window builders, tables, histograms
      - clk_core data path reset
    * - lanes of board *b* (0x01000 + 0x1000 *b* to + 0x0FF)
-     - clk_core data path reset or the clk_rx[*b*] reset request
+     - clk_core data path reset or the clk_rx[*b*] reset as the lane registers see it (``rx_in_reset``)
    * - spy registers (spy bridge)
      - ``spy_in_reset``
 
@@ -197,8 +216,13 @@ A target out of reset gets the access at once. The bus master holds ``reg_req`` 
 64 cycles, then returns 0xDEADBEEF for a read, status 0x02, and counts the time-out in BUS_TIMEOUTS.
 A target in reset answers 0x03 without a transfer. With WAIT set it waits instead and raises
 ``reg_req`` in the first cycle in which the reset has ended. ``reg_req`` is the OR of that launch term
-and a flip-flop for this reason. The clk_rx[*b*] and clk_out resets reach clk_core through a
-synchronizer, so for them the first cycle is counted from the synchronized level.
+and a flip-flop for this reason. The bridge must see each reset exactly as the slave behind the address
+does, or the access lands in the slave's last cycle of reset. The lane registers of board *b* take the
+clk_rx[*b*] reset from their own synchronizer in ``board_rx`` (``u_rx_reset_sync``, clk_rx to clk_core),
+and ``board_rx`` gives that level to the bridge as ``rx_in_reset``. The clk_core data path slaves and the
+bridge both use ``rst_core_data``, and the spy registers and the spy bridge both use ``spy_in_reset``.
+FRAMES_SENT is read through a Gray-coded copy in clk_core that is already cleared when the clk_out read
+reset, passed through ``u_block_reset_sync``, ends.
 
 The clk_eth side counts its own wait. After 65,536 cycles with WAIT it raises an abort level, and a
 target still waiting for the reset answers 0x03. Without an answer after 2,048 cycles (65,536 + 2,048
@@ -210,9 +234,17 @@ them apart waits up to 2,048 cycles and is then answered 0x02 without a transfer
 A burst read runs one access a word and stops at the first status other than 0x00. A spy read checks
 ``spy_in_reset`` (synchronized into clk_eth) first and answers 0x03, or with WAIT waits up to 65,536
 cycles for it to fall. It then raises ``spy_read_req`` until ``spy_read_ack``. A missing acknowledge or
-a missing word for 2,048 cycles ends the reply with 0x02 and the words received so far. Outside a spy
-read the handler keeps ``spy_word_ready`` high, which drains words left over from a read that ended
-early.
+a missing word for 2,048 cycles ends the reply with 0x02 and the words received so far.
+
+The spy words carry no tag, so the handler counts the words that it still owes. Each acknowledge
+without ``spy_read_busy`` adds the count of its request, and each word taken or dropped removes one.
+A spy read raises its request only when nothing is owed and no request is raised, and until then it
+drops the words that arrive. The words of a read that ended early therefore never reach a later reply.
+A request that timed out without an acknowledge stays raised, with its address and count, until the
+acknowledge comes, which then adds its words. A spy path reset discards the words in flight, so the
+owed count is cleared while ``spy_in_reset`` is high. A spy read that finds words still owed after
+2,048 cycles is answered 0x02 with no words. Each word from the readout FIFO is registered before any
+logic, because the FIFO hands it over from its EBR output.
 
 .. list-table:: Spy read port (clk_eth) and spy register port (clk_sdram)
    :header-rows: 1
@@ -296,8 +328,8 @@ of :doc:`clocks_resets` (Clock crossings).
    * - clk_sdram, clk_eth
      - ``spy_in_reset``, ``u_spy_reset_sync``
      - 8.0 ns
-   * - clk_sdram, clk_out, clk_core
-     - board receiver and clk_out read reset levels, ``u_block_reset_sync``
+   * - clk_out, clk_core
+     - clk_out read reset level, ``u_block_reset_sync``
      - 12.5 ns
    * - clk_sdram, clk_eth and clk_eth_rx
      - DOMAIN_RESET[7] and [8], reset synchronizers
@@ -315,9 +347,11 @@ Verification
 
 ``tb/unit/host/run.sh`` builds the host link with Verilator and the ECP5 models of ``sim/ecp5``,
 drives RGMII frames with their own FCS, decodes the replies on TXC, and checks them against the
-specification. The bench has a clk_core slave with a scratch area and one address that never
-acknowledges, a spy register slave, a spy read model with gaps in its word stream, and an MDIO PHY
-model. RXC runs 100 ppm slower than clk_eth.
+specification. The bench has a clk_core slave with a scratch area, one address that never
+acknowledges and the lane registers of board 1, which answer only outside their ``rx_in_reset``. It
+also has a spy register slave, a spy read model and an MDIO PHY model. Like the spy block, the spy read
+model acknowledges a read while words of the previous one may still be on their way, sends the words
+with gaps, and discards them in a spy path reset. RXC runs 100 ppm slower than clk_eth.
 
 .. list-table:: Unit testbench cases
    :header-rows: 1
@@ -338,23 +372,33 @@ model. RXC runs 100 ppm slower than clk_eth.
      - address in no block and above bit 19, unacknowledged read and BUS_TIMEOUTS, data path in reset,
        lanes of a board in rx reset
    * - WAIT
-     - the access is issued in the first clk_core cycle after the reset, and 0x03 when the reset
-       outlasts 65,536 cycles
+     - the access is issued in the first clk_core cycle after the data path reset and after the lane
+       reset of board 1, and 0x03 when the reset outlasts 65,536 cycles
    * - stopped clk_core
      - 0x02, then a good access once the clock runs again
    * - spy registers and spy read
      - write and read in clk_sdram, 0x03 in reset, 64 words in order, 0x05 during a capture, 0x02 with 5
        words when the words stop
+   * - late spy words
+     - the 3 missing words of the cut read arrive during the next read and stay out of its reply, a read
+       that is acknowledged only after its time-out does not pass its words to the next read, and a
+       spy path reset clears the words owed
    * - malformed requests
      - counts of 0 and 257, spy read past the end, unknown command
    * - host registers, MDIO, PHY reset
      - reset values, unused address, counters, 12-byte gap, MDIO write and read frames, refused write,
        PHY_RESET of 2 holding ``phy_rst_n`` for 2048 cycles
    * - resets
-     - clk_eth_rx reset in the middle of a frame, clk_eth reset, register bus held until acknowledge
+     - clk_eth_rx reset in the middle of a frame, a request whose preamble starts in the first
+       ``rgmii_rxc`` cycle after the clk_eth_rx reset, the end of that reset at most 12 cycles after its
+       request, clk_eth reset, register bus held until acknowledge
 
-The run of the commit to be filled by the integrator passed 67 checks with 0 failed. The top-level
-cases that reach the host link through the PHY model of ``tb/top`` are not part of this bench.
+The bench also prints the cycles from the end of a request to the start of its reply. The run of the
+commit to be filled by the integrator passed 76 checks with 0 failed. With the host RTL of commit
+987b9e0, the lane WAIT, late spy word and first-cycle request checks failed (lane access 3
+cycles after the reset, first word a5000005 from the cut read, no reply), and the reply took 146 and
+156 cycles for a host and a clk_core register. The top-level cases that reach the host link through the PHY model of ``tb/top`` are not
+part of this bench.
 
 
 Resources and timing
@@ -374,16 +418,16 @@ are recorded in ``runs/units/out_of_context.md`` (commit to be filled by the int
      - FF
      - EBR
      - I/O registers
-   * - 2,415
-     - 502
+   * - 2,417
+     - 514
      - 3 DPR16X4
-     - 2,352
+     - 2,458
      - 3 (receive buffer 2, transmit buffer 1)
      - 5 IDDRX1F, 6 ODDRX1F
 
 The plan gives 4,600 LUTs and 8 EBR to the host, Ethernet and SDRAM shell together. With the spy
 capture and SDRAM controller (1,753 LUT4 in the same record) the shell has about 4,200 LUT4 and 5 EBR,
-and the 502 CCU2C of the host link come on top of that.
+and the 514 CCU2C of the host link come on top of that.
 
 .. list-table:: Placed wrapper, seeds 1 to 4, static placer
    :header-rows: 1
@@ -394,21 +438,25 @@ and the 502 CCU2C of the host link come on top of that.
      - Met
    * - clk_eth
      - 167 MHz
-     - 155.9 to 164.4 MHz
+     - 149.0 to 157.0 MHz
      - no
    * - clk_eth_rx
      - 167 MHz
-     - 213.8 to 254.6 MHz
+     - 205.9 to 234.6 MHz
      - yes
    * - clk_core
      - 107 MHz
-     - 162.8 to 179.5 MHz
+     - 143.8 to 151.8 MHz
      - yes
    * - clk_sdram
      - 133 MHz
-     - 218.6 to 244.7 MHz
+     - 213.5 to 226.5 MHz
      - yes
 
-clk_eth misses its target by up to 0.43 ns and meets 125 MHz with at least 1.5 ns of slack. Its
-remaining paths run from frame fields and counters into the handler registers, with 70 to 80% of their
-delay in routing.
+clk_eth misses its target by up to 0.72 ns and meets 125 MHz with at least 1.2 ns of slack. Its
+limiting paths run from the clk_eth reset and from the header index into the header byte registers and
+the reply data select, with 64 to 77% of their delay in routing. The field checks, the checksum terms,
+the wait count compares and the reply data select were each registered to take a limiting path of an
+earlier placement off the limit, and the result still moves by about 8 MHz between seeds. clk_core is about 20 MHz lower than before, on the reset decode from
+``reg_addr`` through the launch term into the answer registers of the bridge. The cause of that loss
+was not isolated.

@@ -62,6 +62,7 @@ module frame_handler (
         H_IDLE,
         H_PARSE,
         H_CHECK,
+        H_JUDGE,
         H_CLASSIFY,
         H_COPY,
         H_REQUEST,
@@ -71,12 +72,12 @@ module frame_handler (
         H_ACCESS_WAIT,
         H_ACCESS_DONE,
         H_SPY_CHECK,
+        H_SPY_DRAIN,
         H_SPY_REQUEST,
         H_SPY_WORD,
         H_WORD,
         H_CHECKSUM,
         H_HEADER,
-        H_SEND,
         H_SEND_WAIT,
         H_RELEASE
     } handler_state_t;
@@ -113,8 +114,11 @@ module frame_handler (
     assign rx_addr = read_pointer[11:0] + read_offset;
     assign reading = state == H_PARSE || state == H_COPY;
 
-    // Frame bytes 6 to 53, shifted in as they arrive
-    logic [7:0]  head [6:PARSE_BYTES-1];
+    // Frame bytes 6 to 53, shifted in as they arrive, byte 53 lowest
+    // The fields below select their bits from head directly. A function that
+    // read head would hide it from the event list of a continuous assignment,
+    // and an event simulator would then never update the field.
+    logic [8*(PARSE_BYTES-6)-1:0] head;
     logic [10:0] frame_length;
     logic [7:0]  sum_high;
     logic [19:0] ip_sum;
@@ -132,12 +136,9 @@ module frame_handler (
         return sum[15:0] + {15'd0, sum[16]};
     endfunction
 
-    function automatic logic [15:0] field16(input int k);
-        return {head[k], head[k + 1]};
-    endfunction
-
-    function automatic logic [31:0] field32(input int k);
-        return {head[k], head[k + 1], head[k + 2], head[k + 3]};
+    // Lowest bit in head of frame byte n
+    function automatic int lsb(input int n);
+        return 8 * (PARSE_BYTES - 1 - n);
     endfunction
 
     // Place of the parsed byte in the reply, found while its read runs
@@ -154,25 +155,30 @@ module frame_handler (
     logic [15:0] ip_length;
     logic [15:0] udp_length;
     logic        is_arp;
-    logic        is_ipv4;
-    logic        is_icmp;
-    logic        is_udp;
+    logic        ip_header_good;
+    logic        ip_length_good;
+    logic        icmp_fields;
+    logic        udp_fields;
     logic        arp_request;
     logic        echo_request;
     logic        udp_request;
 
-    assign ethertype  = field16(12);
-    assign ip_length  = field16(16);
-    assign udp_length = field16(38);
+    assign ethertype  = head[lsb(13) +: 16];
+    assign ip_length  = head[lsb(17) +: 16];
+    assign udp_length = head[lsb(39) +: 16];
 
-    assign is_arp = ethertype == 16'h0806 && {field32(14), field32(18)} == 64'h0001_0800_0604_0001 &&
-                    field32(38) == own_ip;
-    assign is_ipv4 = ethertype == 16'h0800 && head[14] == 8'h45 && (ip_fold == 17'h0FFFF || ip_fold == 17'h1FFFE) &&
-                     (field16(20) & 16'h3FFF) == 16'h0000 && field32(30) == own_ip &&
-                     ip_length >= 16'd20 && ip_length + 16'd18 <= 16'(frame_length);
-    assign is_icmp = is_ipv4 && head[23] == 8'd1 && head[34] == 8'd8 && ip_length >= 16'd28 &&
-                     ip_length <= 16'd1500;
-    assign is_udp = is_ipv4 && head[23] == 8'd17 && field16(36) == own_port && ip_length >= 16'd28;
+    // Check the fields in one cycle and combine them in the next
+    always_ff @(posedge clk) begin
+        is_arp <= ethertype == 16'h0806 && head[lsb(21) +: 64] == 64'h0001_0800_0604_0001 &&
+                  head[lsb(41) +: 32] == own_ip;
+        ip_header_good <= ethertype == 16'h0800 && head[lsb(14) +: 8] == 8'h45 &&
+                          (ip_fold == 17'h0FFFF || ip_fold == 17'h1FFFE) &&
+                          (head[lsb(21) +: 16] & 16'h3FFF) == 16'h0000 && head[lsb(33) +: 32] == own_ip;
+        ip_length_good <= ip_length >= 16'd20 && ip_length + 16'd18 <= 16'(frame_length);
+        icmp_fields <= head[lsb(23) +: 8] == 8'd1 && head[lsb(34) +: 8] == 8'd8 && ip_length >= 16'd28 &&
+                       ip_length <= 16'd1500;
+        udp_fields <= head[lsb(23) +: 8] == 8'd17 && head[lsb(37) +: 16] == own_port && ip_length >= 16'd28;
+    end
 
     // Request fields
     logic [7:0]  command;
@@ -208,15 +214,15 @@ module frame_handler (
         echo_length    <= 11'(ip_length) + 11'd14;
         echo_copy_last <= 12'(ip_length) + 12'd15;
         arp_request    <= is_arp;
-        echo_request   <= is_icmp;
-        udp_request    <= is_udp;
+        echo_request   <= ip_header_good && ip_length_good && icmp_fields;
+        udp_request    <= ip_header_good && ip_length_good && udp_fields;
         malformed      <= bad_request;
     end
 
-    assign command         = head[42];
-    assign wait_flag       = head[43][0];
-    assign request_address = field32(46);
-    assign request_data    = field32(50);
+    assign command         = head[lsb(42) +: 8];
+    assign wait_flag       = head[lsb(43)];
+    assign request_address = head[lsb(49) +: 32];
+    assign request_data    = head[lsb(53) +: 32];
 
     always_comb begin
         bad_request = udp_length < 16'd20 || ip_length < 16'd40 || command == 8'd0 || command > 8'd4;
@@ -232,6 +238,7 @@ module frame_handler (
     // Reply
     logic [7:0]  reply_status;
     logic [31:0] reply_data;
+    logic [1:0]  reply_source;
     logic [8:0]  word_count;
     logic [8:0]  word_last;
     logic        word_final;
@@ -258,7 +265,7 @@ module frame_handler (
     // Lengths and the echo reply checksum, a cycle behind their inputs
     // The checksum is updated for the type going from 8 to 0.
     always_ff @(posedge clk) begin
-        icmp_partial  <= {1'b0, ~field16(36)} + 17'h0F7FF;
+        icmp_partial  <= {1'b0, ~head[lsb(37) +: 16]} + 17'h0F7FF;
         ip_total      <= kind == REPLY_ICMP ? ip_length : 16'd40 + {5'd0, word_count, 2'b00};
         udp_total     <= 16'd20 + {5'd0, word_count, 2'b00};
         icmp_checksum <= ~(icmp_partial[15:0] + {15'd0, icmp_partial[16]});
@@ -270,6 +277,8 @@ module frame_handler (
     logic [1:0]  access_status;
     logic [31:0] access_rdata;
     logic [16:0] wait_count;
+    logic        wait_stopped;
+    logic        wait_expired;
 
     // Find the block of the address a cycle ahead of the access
     always_ff @(posedge clk) begin
@@ -294,14 +303,69 @@ module frame_handler (
     assign access_wdata   = request_data;
     assign access_wait    = wait_flag;
 
-    assign spy_read_req   = state == H_SPY_REQUEST;
-    assign spy_read_addr  = request_address[22:0];
-    assign spy_read_count = request_data[8:0];
+    // Spy words
+    // Each word passes a register before any logic, because the readout FIFO
+    // hands it over straight from its EBR. The words that an acknowledged read
+    // still owes are counted, and a new read is requested only when none are
+    // owed. The words of a read that ended early are then dropped as they
+    // arrive and never reach the next reply. A request that was given up
+    // stays raised until its acknowledge, which adds its count to those owed.
+    logic        spy_request;
+    logic [8:0]  spy_request_count;
+    logic [22:0] spy_request_addr;
+    logic        spy_stage_valid;
+    logic [31:0] spy_stage;
+    logic        spy_take;
+    logic        spy_taken;
+    logic        spy_drain;
+    logic [8:0]  spy_owed;
+    logic        spy_free;
 
-    // Drop words outside a spy read, so a read that ended early leaves none behind
-    assign spy_word_ready = state == H_SPY_WORD || (state != H_SPY_REQUEST && state != H_WORD);
+    assign spy_read_req   = spy_request;
+    assign spy_read_addr  = spy_request_addr;
+    assign spy_read_count = spy_request_count;
+    assign spy_word_ready = !spy_stage_valid;
+    assign spy_take       = spy_stage_valid && (state == H_SPY_WORD || spy_drain);
 
-    assign tx_start  = state == H_SEND;
+    always_ff @(posedge clk) begin
+        if (spy_word_valid && !spy_stage_valid) begin
+            spy_stage_valid <= 1'b1;
+            spy_stage       <= spy_word;
+        end else if (spy_take) begin
+            spy_stage_valid <= 1'b0;
+        end
+
+        if (spy_read_ack)
+            spy_request <= 1'b0;
+        if (state == H_SPY_DRAIN && spy_free) begin
+            spy_request       <= 1'b1;
+            spy_request_addr  <= request_address[22:0];
+            spy_request_count <= request_data[8:0];
+        end
+
+        // Drop words a cycle after leaving a read, and count each a cycle late
+        // Both only delay the next request, since an acknowledge clears the
+        // request in the same cycle that its words become owed.
+        spy_drain <= state != H_SPY_REQUEST && state != H_SPY_WORD && state != H_WORD;
+        spy_taken <= spy_take;
+        spy_free  <= !spy_request && spy_owed == '0 && !spy_stage_valid && !spy_taken;
+
+        // Count the words owed, forgetting those that a spy path reset discards
+        spy_owed <= spy_owed + ((spy_read_ack && !spy_read_busy) ? spy_request_count : 9'd0) -
+                    9'(spy_taken && spy_owed != '0);
+
+        if (rst || spy_in_reset) begin
+            spy_stage_valid <= 1'b0;
+            spy_owed        <= '0;
+        end
+        if (rst)
+            spy_request <= 1'b0;
+    end
+
+    // Start sending with the first header byte
+    // The MAC reads byte k of the buffer 9 + k cycles after the start, and the
+    // header step has written it 3 + k cycles after the start.
+    assign tx_start = state == H_HEADER && header_index == '0;
 
     // Reply header
     // Bytes that the reply takes from the request are written while the
@@ -344,13 +408,15 @@ module frame_handler (
     endfunction
 
     // Tables of the place by receive buffer offset, two above the frame byte
-    typedef logic [6:0] place_table_t [0:63];
+    // The tables are flat vectors because Icarus takes no unpacked or
+    // multidimensional return value from a constant function.
+    typedef logic [64*7-1:0] place_table_t;
 
     function automatic place_table_t place_table(input logic arp, input logic icmp, input logic udp);
         place_table_t table_value;
         for (int offset = 0; offset < 64; offset++)
-            table_value[offset] = (offset < 2 || offset > PARSE_BYTES + 1) ? NO_PLACE :
-                                  reply_place(6'(offset - 2), arp, icmp, udp);
+            table_value[offset * 7 +: 7] = (offset < 2 || offset > PARSE_BYTES + 1) ? NO_PLACE :
+                                           reply_place(6'(offset - 2), arp, icmp, udp);
         return table_value;
     endfunction
 
@@ -361,13 +427,13 @@ module frame_handler (
 
     always_ff @(posedge clk) begin
         if (parse_arp)
-            place_requested <= PLACE_ARP[read_offset[5:0]];
+            place_requested <= PLACE_ARP[read_offset[5:0] * 7 +: 7];
         else if (parse_icmp)
-            place_requested <= PLACE_ICMP[read_offset[5:0]];
+            place_requested <= PLACE_ICMP[read_offset[5:0] * 7 +: 7];
         else if (parse_udp)
-            place_requested <= PLACE_UDP[read_offset[5:0]];
+            place_requested <= PLACE_UDP[read_offset[5:0] * 7 +: 7];
         else
-            place_requested <= PLACE_OTHER[read_offset[5:0]];
+            place_requested <= PLACE_OTHER[read_offset[5:0] * 7 +: 7];
         place <= place_requested;
     end
 
@@ -448,12 +514,13 @@ module frame_handler (
     // Register the one-hot select so that synthesis keeps the AND-OR
     // Look the source up in a table of each reply, since synthesis builds
     // carry chains for the range tests of the function
-    typedef logic [12:0] header_table_t [0:63];
+    typedef logic [64*13-1:0] header_table_t;
 
     function automatic header_table_t header_table(input reply_kind_t reply);
         header_table_t table_value;
         for (int index = 0; index < 64; index++)
-            table_value[index] = {header_constant(6'(index), reply), 5'(header_source(6'(index), reply))};
+            table_value[index * 13 +: 13] = {header_constant(6'(index), reply),
+                                             5'(header_source(6'(index), reply))};
         return table_value;
     endfunction
 
@@ -466,9 +533,9 @@ module frame_handler (
 
     always_comb begin
         case (kind)
-            REPLY_ARP:  header_entry = HEADER_ARP[header_index];
-            REPLY_ICMP: header_entry = HEADER_ICMP[header_index];
-            default:    header_entry = HEADER_UDP[header_index];
+            REPLY_ARP:  header_entry = HEADER_ARP[header_index * 13 +: 13];
+            REPLY_ICMP: header_entry = HEADER_ICMP[header_index * 13 +: 13];
+            default:    header_entry = HEADER_UDP[header_index * 13 +: 13];
         endcase
     end
 
@@ -497,11 +564,22 @@ module frame_handler (
             4'd1:    sum_term = ip_total;
             4'd2:    sum_term = 16'h4000;
             4'd3:    sum_term = kind == REPLY_ICMP ? 16'h4001 : 16'h4011;
-            4'd4:    sum_term = field16(30);
-            4'd5:    sum_term = field16(32);
-            4'd6:    sum_term = field16(26);
-            default: sum_term = field16(28);
+            4'd4:    sum_term = head[lsb(31) +: 16];
+            4'd5:    sum_term = head[lsb(33) +: 16];
+            4'd6:    sum_term = head[lsb(27) +: 16];
+            default: sum_term = head[lsb(29) +: 16];
         endcase
+    end
+
+    // Add each term a cycle after its select
+    // The last term is added in the first header cycle, and the sum is ready
+    // long before header byte 24 needs it.
+    logic [15:0] sum_term_held;
+    logic        sum_add;
+
+    always_ff @(posedge clk) begin
+        sum_term_held <= sum_term;
+        sum_add       <= state == H_CHECKSUM;
     end
 
     // Finish one register access
@@ -511,10 +589,33 @@ module frame_handler (
         state         <= H_ACCESS_DONE;
     endtask
 
+    // Reply data, chosen when the request is answered
+    // Each source holds its value until the reply has been written, so the
+    // data is a multiplexer behind a registered select. A data register
+    // loaded at the answer made the longest clk_eth path.
+    localparam logic [1:0] DATA_COUNT   = 2'd0;
+    localparam logic [1:0] DATA_REQUEST = 2'd1;
+    localparam logic [1:0] DATA_READ    = 2'd2;
+
+    always_comb begin
+        case (reply_source)
+            DATA_REQUEST: reply_data = request_data;
+            DATA_READ:    reply_data = access_rdata;
+            default:      reply_data = {23'd0, word_count};
+        endcase
+    end
+
+    // Restart the wait count and its compares
+    task automatic restart_wait();
+        wait_count   <= '0;
+        wait_stopped <= 1'b0;
+        wait_expired <= 1'b0;
+    endtask
+
     // Answer the request and build the reply
-    task automatic answer(input logic [7:0] status, input logic [31:0] data);
+    task automatic answer(input logic [7:0] status, input logic [1:0] source);
         reply_status <= status;
-        reply_data   <= data;
+        reply_source <= source;
         sum_index    <= '0;
         header_total <= '0;
         state        <= H_CHECKSUM;
@@ -543,6 +644,13 @@ module frame_handler (
             tx_data <= header_value;
         end
 
+        if (sum_add)
+            header_total <= header_total + {4'd0, sum_term_held};
+
+        // Compare the wait count a cycle ahead of its limits
+        wait_stopped <= wait_count == 17'(STOPPED_CYCLES - 2);
+        wait_expired <= wait_count == 17'(WAIT_CYCLES - 2);
+
         if (rst) begin
             state        <= H_IDLE;
             read_pointer <= '0;
@@ -558,9 +666,12 @@ module frame_handler (
                         state <= H_PARSE;
                 end
 
-                // Read the length and the first 54 bytes, summing the IPv4 header
+                // Read the length and bytes 6 to 53, summing the IPv4 header
+                // The destination address at offsets 2 to 7 was checked by the MAC.
                 H_PARSE: begin
-                    if (read_offset != 12'(PARSE_BYTES + 1))
+                    if (read_offset == 12'd1)
+                        read_offset <= 12'd8;
+                    else if (read_offset != 12'(PARSE_BYTES + 1))
                         read_offset <= read_offset + 12'd1;
                     if (fetched) begin
                         if (fetched_offset == 12'd0) begin
@@ -568,9 +679,7 @@ module frame_handler (
                         end else if (fetched_offset == 12'd1) begin
                             frame_length[7:0] <= rx_data;
                         end else begin
-                            for (int k = 6; k < PARSE_BYTES - 1; k++)
-                                head[k] <= head[k + 1];
-                            head[PARSE_BYTES - 1] <= rx_data;
+                            head <= {head[8*(PARSE_BYTES-7)-1:0], rx_data};
 
                             // Copy the byte to its place in the reply
                             if (place != NO_PLACE) begin
@@ -579,7 +688,7 @@ module frame_handler (
                                 tx_data <= place == 7'd42 ? rx_data | 8'h80 : rx_data;
                             end
                             if (type_byte)
-                                parse_arp <= {head[PARSE_BYTES - 1], rx_data} == 16'h0806;
+                                parse_arp <= {head[7:0], rx_data} == 16'h0806;
                             if (protocol_byte) begin
                                 parse_icmp <= rx_data == 8'd1;
                                 parse_udp  <= rx_data == 8'd17;
@@ -597,6 +706,9 @@ module frame_handler (
                 end
 
                 H_CHECK:
+                    state <= H_JUDGE;
+
+                H_JUDGE:
                     state <= H_CLASSIFY;
 
                 H_CLASSIFY: begin
@@ -632,16 +744,16 @@ module frame_handler (
                         tx_addr <= 11'(fetched_offset - 12'd2);
                         tx_data <= rx_data;
                         if (copy_done)
-                            answer(STATUS_DONE, 32'd0);
+                            answer(STATUS_DONE, DATA_COUNT);
                     end
                 end
 
                 H_REQUEST: begin
                     current_address <= request_address;
                     word_last       <= request_data[8:0] - 9'd1;
-                    wait_count      <= '0;
+                    restart_wait();
                     if (malformed)
-                        answer(STATUS_MALFORMED, request_data);
+                        answer(STATUS_MALFORMED, DATA_REQUEST);
                     else if (command_spy)
                         state <= H_SPY_CHECK;
                     else
@@ -688,11 +800,11 @@ module frame_handler (
                         word_byte <= '0;
                         state     <= H_WORD;
                     end else if (command_burst) begin
-                        answer({6'd0, access_status}, {23'd0, word_count});
+                        answer({6'd0, access_status}, DATA_COUNT);
                     end else if (command_write) begin
-                        answer({6'd0, access_status}, request_data);
+                        answer({6'd0, access_status}, DATA_REQUEST);
                     end else begin
-                        answer({6'd0, access_status}, access_rdata);
+                        answer({6'd0, access_status}, DATA_READ);
                     end
                 end
 
@@ -700,35 +812,46 @@ module frame_handler (
                 H_SPY_CHECK: begin
                     wait_count <= wait_count + 17'd1;
                     if (!spy_in_reset) begin
-                        wait_count <= '0;
+                        restart_wait();
+                        state      <= H_SPY_DRAIN;
+                    end else if (!wait_flag || wait_expired) begin
+                        answer(STATUS_RESET, DATA_COUNT);
+                    end
+                end
+
+                // Drop the words that an earlier read still owes
+                H_SPY_DRAIN: begin
+                    wait_count <= wait_count + 17'd1;
+                    if (spy_free) begin
+                        restart_wait();
                         state      <= H_SPY_REQUEST;
-                    end else if (!wait_flag || wait_count == 17'(WAIT_CYCLES - 1)) begin
-                        answer(STATUS_RESET, 32'd0);
+                    end else if (wait_stopped) begin
+                        answer(STATUS_TIMEOUT, DATA_COUNT);
                     end
                 end
 
                 H_SPY_REQUEST: begin
                     wait_count <= wait_count + 17'd1;
                     if (spy_read_ack) begin
-                        wait_count <= '0;
+                        restart_wait();
                         if (spy_read_busy)
-                            answer(STATUS_BUSY, 32'd0);
+                            answer(STATUS_BUSY, DATA_COUNT);
                         else
                             state <= H_SPY_WORD;
-                    end else if (wait_count == 17'(STOPPED_CYCLES - 1)) begin
-                        answer(STATUS_TIMEOUT, 32'd0);
+                    end else if (wait_stopped) begin
+                        answer(STATUS_TIMEOUT, DATA_COUNT);
                     end
                 end
 
                 H_SPY_WORD: begin
                     wait_count <= wait_count + 17'd1;
-                    if (spy_word_valid) begin
-                        wait_count <= '0;
-                        word       <= spy_word;
+                    if (spy_stage_valid) begin
+                        restart_wait();
+                        word       <= spy_stage;
                         word_byte  <= '0;
                         state      <= H_WORD;
-                    end else if (wait_count == 17'(STOPPED_CYCLES - 1)) begin
-                        answer(STATUS_TIMEOUT, {23'd0, word_count});
+                    end else if (wait_stopped) begin
+                        answer(STATUS_TIMEOUT, DATA_COUNT);
                     end
                 end
 
@@ -743,7 +866,7 @@ module frame_handler (
                         word_count      <= word_count + 9'd1;
                         current_address <= current_address + 32'd1;
                         if (word_final)
-                            answer(STATUS_DONE, request_data);
+                            answer(STATUS_DONE, DATA_REQUEST);
                         else if (command_spy)
                             state <= H_SPY_WORD;
                         else
@@ -759,8 +882,7 @@ module frame_handler (
                         header_last <= 6'd53;
                         tx_length   <= 11'd54 + {word_count, 2'b00};
                     end
-                    header_total <= header_total + {4'd0, sum_term};
-                    sum_index  <= sum_index + 4'd1;
+                    sum_index <= sum_index + 4'd1;
                     if (sum_index == 4'd7)
                         state <= H_HEADER;
                 end
@@ -769,11 +891,8 @@ module frame_handler (
                 H_HEADER: begin
                     header_index <= header_index + 6'd1;
                     if (header_index == header_last)
-                        state <= H_SEND;
+                        state <= H_SEND_WAIT;
                 end
-
-                H_SEND:
-                    state <= H_SEND_WAIT;
 
                 H_SEND_WAIT:
                     if (!tx_busy) begin

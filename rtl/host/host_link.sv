@@ -20,7 +20,7 @@ module host_link (
     input  logic        clk_core,
     input  logic        rst_core_bus,
     input  logic        rst_core_data,
-    input  logic [3:0]  rx_reset_request,
+    input  logic [3:0]  rx_in_reset,
     input  logic        out_read_reset,
     output logic        reg_req,
     output logic        reg_we,
@@ -55,18 +55,26 @@ module host_link (
     DCCA u_rxc_buffer (.CLKI (rgmii_rxc), .CE (1'b1), .CLKO (clk_eth_rx));
 
     // Receive path reset
-    logic eth_rx_rst;
+    // The FIFO write port stays closed for its reset handshake, several cycles
+    // after the synchronizer releases. The capture is held in reset until the
+    // port has reopened, so that the receive path leaves its reset ready to
+    // take the first byte.
+    logic eth_rx_fifo_rst;
+    logic eth_rx_rst = 1'b1;
+    logic capture_ready;
 
     reset_sync u_eth_rx_reset (
         .clk       (clk_eth_rx),
         .rst_async (eth_rx_reset_request),
-        .rst       (eth_rx_rst)
+        .rst       (eth_rx_fifo_rst)
     );
+
+    always_ff @(posedge clk_eth_rx)
+        eth_rx_rst <= eth_rx_fifo_rst || (eth_rx_rst && !capture_ready);
 
     // Receive capture (clk_eth_rx)
     logic        capture_valid;
     logic [10:0] capture_entry;
-    logic        capture_ready;
 
     rgmii_rx u_rgmii_rx (
         .rgmii_rxc    (clk_eth_rx),
@@ -90,7 +98,7 @@ module host_link (
         .MEMORY     ("distributed")
     ) u_rx_fifo (
         .wr_clk      (clk_eth_rx),
-        .wr_rst      (eth_rx_rst),
+        .wr_rst      (eth_rx_fifo_rst),
         .wr_valid    (capture_valid),
         .wr_data     (capture_entry),
         .wr_ready    (capture_ready),
@@ -310,26 +318,30 @@ module host_link (
     assign phy_rst_n = !(board_reset || phy_reset);
 
     // Resets of the clk_core blocks, seen in clk_core
-    logic [3:0] rx_in_reset;
-    logic       out_in_reset;
-    logic       core_in_reset;
+    // The lane slaves take their clk_rx reset from their own synchronizer in
+    // board_rx, so the bridge uses that same level and issues a WAIT access
+    // in the first cycle in which the slave is out of reset.
+    logic out_in_reset;
+    logic core_in_reset;
 
-    sync_bit #(.WIDTH(5), .RESET_VALUE(1'b1)) u_block_reset_sync (
+    sync_bit #(.RESET_VALUE(1'b1)) u_block_reset_sync (
         .clk (clk_core),
         .rst (1'b0),
-        .d   ({out_read_reset, rx_reset_request}),
-        .q   ({out_in_reset, rx_in_reset})
+        .d   (out_read_reset),
+        .q   (out_in_reset)
     );
 
     // Find the reset that covers the address on the bus
+    // Only addresses of the clk_core blocks reach this bus, so the terms need
+    // not exclude the host and spy pages.
+    logic lane_in_reset;
+
     always_comb begin
-        core_in_reset = 1'b0;
-        if (reg_addr[19:8] == 12'h001)
-            core_in_reset = rst_core_data || (reg_addr[7:0] == 8'h03 && out_in_reset);
-        else if (reg_addr[19:8] == 12'h002 || reg_addr[19:16] != 4'h0)
-            core_in_reset = rst_core_data;
-        else if (reg_addr[15:12] != 4'h0)
-            core_in_reset = rst_core_data || (reg_addr[11:8] == 4'h0 && rx_in_reset[reg_addr[13:12] - 2'd1]);
+        lane_in_reset = 1'b0;
+        for (int b = 0; b < 4; b++)
+            lane_in_reset = lane_in_reset || (reg_addr[19:8] == 12'(16 * (b + 1)) && rx_in_reset[b]);
+        core_in_reset = (reg_addr[19:8] != 12'h000 && rst_core_data) ||
+                        (reg_addr == 20'h00103 && out_in_reset) || lane_in_reset;
     end
 
     // Bridge to the clk_core register bus

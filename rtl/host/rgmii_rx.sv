@@ -41,10 +41,15 @@ module rgmii_rx (
 
     // Write each frame into the FIFO with first and last marks
     // A frame is taken only from its first byte, so after a reset or a refused
-    // write the receiver skips to the next gap. The byte after a gap carries
-    // the first mark, which also ends a frame whose last mark was lost.
+    // write the receiver skips to the next gap. The first byte written after a
+    // gap carries the first mark, which also ends a frame whose last mark was
+    // lost. A refused preamble byte ahead of that first write is only dropped,
+    // so a FIFO port that reopens during the preamble still gets the frame.
     logic armed;
     logic in_frame;
+    logic preamble;
+
+    assign preamble = data == 8'h55 && !data_error;
 
     always_ff @(posedge rgmii_rxc) begin
         if (rst) begin
@@ -54,8 +59,10 @@ module rgmii_rx (
             armed    <= 1'b1;
             in_frame <= 1'b0;
         end else if (armed && !entry_ready) begin
-            armed    <= 1'b0;
-            in_frame <= 1'b0;
+            if (in_frame || !preamble) begin
+                armed    <= 1'b0;
+                in_frame <= 1'b0;
+            end
         end else if (armed) begin
             in_frame <= 1'b1;
         end

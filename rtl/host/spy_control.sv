@@ -149,8 +149,8 @@ module spy_control (
     logic        empty;
 
     assign stage_marker = stage_data[32];
-    assign stage_store  = capture_state inside {CAPTURE_RUN, CAPTURE_DRAIN} && stage_valid && !stage_marker
-                          && count < limit;
+    assign stage_store  = (capture_state == CAPTURE_RUN || capture_state == CAPTURE_DRAIN) && stage_valid &&
+                          !stage_marker && count < limit;
     assign stage_done   = stage_valid && (!stage_store || write_ready);
     assign fifo_pop     = fifo_valid && (!stage_valid || stage_done);
     assign empty        = !fifo_valid && !stage_valid;
@@ -200,7 +200,7 @@ module spy_control (
             if (fifo_pop)
                 pop_count <= pop_count + 11'd1;
 
-            if (capture_state inside {CAPTURE_RUN, CAPTURE_DRAIN}) begin
+            if (capture_state == CAPTURE_RUN || capture_state == CAPTURE_DRAIN) begin
                 if (!fill[10] && fill > fifo_peak)
                     fifo_peak <= fill;
                 if (stage_done && stage_marker) begin

@@ -40,6 +40,7 @@ module board_rx #(
 
     input  logic             clk_core,
     input  logic             core_rst,
+    output logic             rx_in_reset,
     output logic [3:0]       lane_valid,
     output logic [3:0][32:0] lane_data,
     input  logic [3:0]       lane_pop,
@@ -101,8 +102,12 @@ module board_rx #(
     );
 
     // Control registers and their crossing into clk_rx
-    logic [3:0]      control_manual;
-    logic [3:0][6:0] control_tap;
+    // Give the settings a power-up value, because the lanes start their first
+    // alignment before clk_core has run through its reset.
+    /* verilator lint_off PROCASSINIT */
+    logic [3:0]      control_manual = '0;
+    logic [3:0][6:0] control_tap = '0;
+    /* verilator lint_on PROCASSINIT */
     logic [3:0]      realign_core;
     logic [3:0]      realign_rx;
     logic [3:0]      manual_rx;
@@ -403,6 +408,7 @@ module board_rx #(
 
     assign reg_ack = ack;
     assign reg_rdata = rdata;
+    assign rx_in_reset = rx_reset_core;
 endmodule
 
 // Lane counters in distributed RAM

@@ -253,6 +253,7 @@ module rpc_link_top #(
     logic [3:0]       spy_valid;
     logic [3:0][31:0] spy_word;
     logic [5:0]       close_delay;
+    logic [3:0]       rx_in_reset;
 
     for (genvar b = 0; b < 4; b++) begin : g_board
         localparam logic [19:0] BOARD_BASE = 20'h01000 + 20'h01000 * b;
@@ -275,6 +276,7 @@ module rpc_link_top #(
             .lane_locked (lane_locked[4*b +: 4]),
             .clk_core    (clk_core),
             .core_rst    (rst_core_data),
+            .rx_in_reset (rx_in_reset[b]),
             .lane_valid  (lane_valid),
             .lane_data   (lane_data),
             .lane_pop    (lane_pop),
@@ -422,11 +424,6 @@ module rpc_link_top #(
     logic        spy_word_valid;
     logic [31:0] spy_word_out;
     logic        spy_word_ready;
-    logic [3:0]  rx_reset_request;
-
-    for (genvar b = 0; b < 4; b++) begin : g_rx_reset
-        assign rx_reset_request[b] = board_reset || domain_reset[b];
-    end
 
     host_link u_host (
         .clk_eth              (clk_eth),
@@ -446,7 +443,7 @@ module rpc_link_top #(
         .clk_core             (clk_core),
         .rst_core_bus         (rst_core_bus),
         .rst_core_data        (rst_core_data),
-        .rx_reset_request     (rx_reset_request),
+        .rx_in_reset          (rx_in_reset),
         .out_read_reset       (rst_out_read),
         .reg_req              (reg_req),
         .reg_we               (reg_we),

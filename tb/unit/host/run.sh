@@ -3,7 +3,7 @@
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/host/unit"
+build="$root/${HOST_BUILD:-build/host/unit}"
 mkdir -p "$build"
 cd "$root"
 

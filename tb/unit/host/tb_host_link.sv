@@ -52,7 +52,7 @@ module tb_host_link;
     wire         phy_rst_n;
     logic        rst_core_bus = 1'b1;
     logic        rst_core_data = 1'b1;
-    logic [3:0]  rx_reset_request = 4'h0;
+    logic [3:0]  rx_in_reset = 4'h0;
     logic        out_read_reset = 1'b0;
     wire         reg_req;
     wire         reg_we;
@@ -363,16 +363,29 @@ module tb_host_link;
         for (int i = 0; i < 512; i++)
             core_memory[i] = 32'h1000_0000 + i;
 
+    // Lane registers of board 1 at 0x02000 answer outside its rx reset
+    int          last_rx_reset_cycle = -10;
+    logic        lane_slave;
+
+    assign lane_slave = reg_addr[19:8] == 12'h020 && !rx_in_reset[1] && !rst_core_data;
+
     always @(posedge clk_core) begin
         core_cycle++;
         if (rst_core_data)
             last_reset_cycle <= core_cycle;
+        if (rx_in_reset[1])
+            last_rx_reset_cycle <= core_cycle;
         if (reg_req && !last_reg_req)
             last_issue_cycle <= core_cycle;
         last_reg_req <= reg_req;
         reg_ack <= 1'b0;
         reg_rdata <= '0;
-        if (reg_req && !reg_ack && reg_addr != 20'h000FF &&
+        if (reg_req && !reg_ack && lane_slave) begin
+            reg_ack <= 1'b1;
+            core_accesses++;
+            if (!reg_we)
+                reg_rdata <= 32'h0200_0000 + reg_addr;
+        end else if (reg_req && !reg_ack && reg_addr != 20'h000FF &&
             (reg_addr[19:8] == 12'h000 || (reg_addr[19:8] == 12'h002 && !rst_core_data))) begin
             reg_ack <= 1'b1;
             core_accesses++;
@@ -418,29 +431,29 @@ module tb_host_link;
     end
 
     // Spy read model in clk_eth, words in first-word-fall-through order with gaps
+    // Like the spy block, it acknowledges a read while words of the previous
+    // one may still be on their way, and a spy path reset discards them.
     bit          spy_capture_running = 0;
+    bit          spy_ack_held = 0;
     int          spy_words_to_stop = 1000;
-    int          spy_pending = 0;
-    logic [31:0] spy_next;
+    logic [31:0] spy_queue[$];
 
     always @(posedge clk_eth) begin
         spy_read_ack <= 1'b0;
         spy_read_busy <= 1'b0;
-        if (spy_word_valid && spy_word_ready) begin
+        if (spy_word_valid && spy_word_ready)
             spy_word_valid <= 1'b0;
-            spy_next = spy_next + 1;
-            spy_pending--;
-        end
-        if (spy_read_req && !spy_read_ack && spy_pending == 0 && ($urandom % 4) == 0) begin
+        if (spy_in_reset)
+            spy_queue.delete();
+        if (spy_read_req && !spy_read_ack && !spy_ack_held && ($urandom % 4) == 0) begin
             spy_read_ack <= 1'b1;
             spy_read_busy <= spy_capture_running;
-            if (!spy_capture_running) begin
-                spy_pending = spy_read_count;
-                spy_next = 32'hA500_0000 + spy_read_addr;
-            end
-        end else if (spy_pending > 0 && !spy_word_valid && spy_words_to_stop > 0 && ($urandom % 3) != 0) begin
+            if (!spy_capture_running)
+                for (int k = 0; k < spy_read_count; k++)
+                    spy_queue.push_back(32'hA500_0000 + spy_read_addr + k);
+        end else if (spy_queue.size() > 0 && !spy_word_valid && spy_words_to_stop > 0 && ($urandom % 3) != 0) begin
             spy_word_valid <= 1'b1;
-            spy_word <= spy_next;
+            spy_word <= spy_queue.pop_front();
             spy_words_to_stop--;
         end
     end
@@ -491,6 +504,31 @@ module tb_host_link;
     always @(posedge clk_eth)
         if (!phy_rst_n)
             phy_reset_cycles++;
+
+    // Cycles of rgmii_rxc from the end of the receive reset request to the end of the reset
+    int rx_reset_cycles = 0;
+    int rx_reset_length = 0;
+
+    always @(posedge rgmii_rxc) begin
+        rx_reset_cycles = eth_rx_reset_request ? 0 : rx_reset_cycles + 1;
+        if (dut.eth_rx_rst)
+            rx_reset_length = rx_reset_cycles + 1;
+    end
+
+    // Cycles from the end of a request to the start of its reply
+    int  eth_cycle = 0;
+    int  request_end = 0;
+    int  reply_latency = 0;
+    bit  tx_was_on = 0;
+
+    always @(posedge clk_eth) begin
+        eth_cycle++;
+        if (rgmii_rx_ctl)
+            request_end = eth_cycle;
+        if (rgmii_tx_ctl && !tx_was_on)
+            reply_latency = eth_cycle - request_end;
+        tx_was_on = rgmii_tx_ctl;
+    end
 
     // Trace of the receive side
     always @(posedge clk_eth)
@@ -619,6 +657,7 @@ module tb_host_link;
         check(core_memory[6] == 32'hCAFEF00D, "write reached the clk_core bus");
         request(8'h01, 32'h00006, 32'h0, reply);
         check(reply.ok && reply.status == 0 && reply.data == 32'hCAFEF00D, $sformatf("read back %08h", reply.data));
+        $display("tb_host_link: clk_core read answered %0d clk_eth cycles after the request", reply_latency);
         check(reply.words.size() == 0, "single read carries no words");
 
         $display("tb_host_link: burst read");
@@ -664,10 +703,23 @@ module tb_host_link;
         check(reply.ok && reply.status == 3, "WAIT gives up with 0x03 when the reset outlasts it");
         rst_core_data = 0;
         repeat (10) @(posedge clk_core);
-        rx_reset_request[2] = 1;
+        rx_in_reset[2] = 1;
         request(8'h01, 32'h03010, 0, reply);
         check(reply.ok && reply.status == 3, "lane registers of a board in rx reset answer 0x03");
-        rx_reset_request[2] = 0;
+        rx_in_reset[2] = 0;
+        rx_in_reset[1] = 1;
+        fork
+            begin
+                repeat (2000) @(posedge clk_core);
+                @(negedge clk_core);
+                rx_in_reset[1] = 0;
+            end
+        join_none
+        request(8'h01, 32'h02012, 0, reply, 8'h01);
+        check(reply.ok && reply.status == 0 && reply.data == 32'h0200_2012, "WAIT read of a lane answers after its rx reset");
+        check(last_issue_cycle == last_rx_reset_cycle + 1,
+              $sformatf("WAIT lane access issued in the first cycle after the rx reset (%0d, %0d)", last_issue_cycle,
+                        last_rx_reset_cycle));
 
         $display("tb_host_link: stopped clk_core");
         core_clock_stopped = 1;
@@ -703,12 +755,44 @@ module tb_host_link;
         request(8'h04, 32'h0, 32'd8, reply);
         check(reply.ok && reply.status == 2 && reply.data == 5 && reply.words.size() == 5,
               $sformatf("missing spy word answers 0x02 after 5 words (status %0d, count %0d)", reply.status, reply.data));
-        spy_words_to_stop = 1000;
-        spy_pending = 0;
+
+        $display("tb_host_link: late spy words");
+        fork
+            begin
+                repeat (400) @(posedge clk_eth);
+                spy_words_to_stop = 1000;
+            end
+        join_none
+        request(8'h04, 32'h2000, 32'd4, reply);
+        ok = reply.ok && reply.status == 0 && reply.words.size() == 4;
+        foreach (reply.words[i])
+            if (reply.words[i] != 32'hA500_2000 + i)
+                ok = 0;
+        check(ok, $sformatf("late words of the cut read stay out of the next read (status %0d, %0d words, first %08h)",
+                            reply.status, reply.words.size(), reply.words.size() > 0 ? reply.words[0] : 0));
+        spy_ack_held = 1;
+        request(8'h04, 32'h3000, 32'd2, reply);
+        check(reply.ok && reply.status == 2 && reply.words.size() == 0, "unacknowledged spy read answers 0x02");
+        spy_ack_held = 0;
+        request(8'h04, 32'h4000, 32'd3, reply);
+        ok = reply.ok && reply.status == 0 && reply.words.size() == 3;
+        foreach (reply.words[i])
+            if (reply.words[i] != 32'hA500_4000 + i)
+                ok = 0;
+        check(ok, $sformatf("words of a read acknowledged late stay out of the next read (status %0d, %0d words)",
+                            reply.status, reply.words.size()));
+        spy_words_to_stop = 3;
+        request(8'h04, 32'h0, 32'd8, reply);
+        check(reply.ok && reply.status == 2 && reply.data == 3, "spy read cut after 3 words");
         spy_in_reset = 1;
+        repeat (10) @(posedge clk_eth);
+        spy_words_to_stop = 1000;
         request(8'h04, 32'h0, 32'd8, reply);
         check(reply.ok && reply.status == 3, "spy read with the spy path in reset answers 0x03");
         spy_in_reset = 0;
+        request(8'h04, 32'h5000, 32'd2, reply);
+        check(reply.ok && reply.status == 0 && reply.words.size() == 2 && reply.words[0] == 32'hA500_5000,
+              "spy read after a spy path reset owes no words of the cut read");
 
         $display("tb_host_link: malformed requests");
         request(8'h03, 32'h0, 32'd0, reply);
@@ -728,6 +812,7 @@ module tb_host_link;
         request(8'h01, 32'h3F0, 0, reply);
         check(reply.ok && reply.status == 2, "unused host register answers 0x02");
         read_register(32'h306, frames_before);
+        $display("tb_host_link: host register read answered %0d clk_eth cycles after the request", reply_latency);
         read_register(32'h306, value);
         check(value == frames_before + 1, "RX_FRAMES counts each request");
         read_register(32'h30A, value);
@@ -770,6 +855,17 @@ module tb_host_link;
         expect_silence(3000, "no reply to a frame cut by the receive reset");
         request(8'h01, 32'h00006, 0, reply);
         check(reply.ok && reply.status == 0, "request after the receive reset");
+
+        $display("tb_host_link: request in the first cycle after the receive reset");
+        eth_rx_reset_request = 1;
+        repeat (20) @(posedge rgmii_rxc);
+        eth_rx_reset_request = 0;
+        @(negedge dut.eth_rx_rst);
+        request(8'h01, 32'h00006, 0, reply);
+        $display("tb_host_link: receive path left its reset %0d rgmii_rxc cycles after the request", rx_reset_length);
+        check(rx_reset_length <= 12, $sformatf("receive path leaves its reset %0d rgmii_rxc cycles after the request",
+                                               rx_reset_length));
+        check(reply.ok && reply.status == 0, "request whose preamble starts in the first cycle after the receive reset");
 
         $display("tb_host_link: clk_eth reset");
         eth_reset_request = 1;

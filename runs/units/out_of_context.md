@@ -27,6 +27,8 @@ The packet builder was timed alone, and its ODDRX2F gearing in a placed run with
 | spy capture on its SDRAM pins (`tests/cases/spy/spy_pins_timing.sv`) | commit to be filled by the integrator | clk_sdram 133, clk_core 107, clk_eth 167 MHz placed | 139.1 to 144.4, 159.6 to 168.5 and 183.1 to 195.7 MHz, seeds 1 to 4 | yes |
 | host link on its RGMII pins (`tests/cases/host/host_link_timing.sv`) | commit to be filled by the integrator | clk_eth 167 MHz placed | 164.4, 155.9, 158.1 and 162.6 MHz, seeds 1 to 4, static placer | no |
 | host link on its RGMII pins, as above | commit to be filled by the integrator | clk_eth_rx 167, clk_core 107, clk_sdram 133 MHz placed | 213.8 to 254.6, 162.8 to 179.5 and 218.6 to 244.7 MHz, seeds 1 to 4 | yes |
+| host link on its RGMII pins, reset and spy read fixes | commit to be filled by the integrator | clk_eth 167 MHz placed | 149.0, 157.0, 156.7 and 155.8 MHz, seeds 1 to 4, static placer | no |
+| host link on its RGMII pins, reset and spy read fixes | commit to be filled by the integrator | clk_eth_rx 167, clk_core 107, clk_sdram 133 MHz placed | 205.9 to 234.6, 143.8 to 151.8 and 213.5 to 226.5 MHz, seeds 1 to 4 | yes |
 
 The limiting paths:
 
@@ -45,9 +47,10 @@ The limiting paths:
   data tristate drivers are left out, since they need pins, and the FF count excludes the 16 data output
   registers. The pin wrapper places them in 37 I/O cells. Earlier versions and their limits are in
   `runs/spy/record.md`.
-- Host link: clk_eth has no single limiting path left. The four seeds end on the decode of the host
-  register select, the UDP request check against IP_ADDRESS, the burst word counter into the reply and the
-  spy read wait counter into the reply data, each 6.0 to 6.4 ns with 70 to 80% routing.
+- Host link: clk_eth has no single limiting path left. After the reset and spy read fixes, three seeds end
+  on the clk_eth reset into the header byte registers or the reply data select (6.38 to 6.71 ns) and seed 2
+  on the header index through the header table (6.37 ns), with 64 to 77% routing. In clk_core the reset
+  decode from `reg_addr` through the bridge launch term limits every seed.
 
 ## Size against the plan
 
@@ -148,3 +151,34 @@ The last version misses 167 MHz on all four seeds, by 0.43 ns at worst (seed 2),
 clk_eth with at least 1.5 ns of slack. The host link was not placed with the rest of the shell in these runs,
 hold was not analysed, and the RGMII input and output timing is covered only by the budget in the timing
 budgets guide.
+
+## Host link after the reset and spy read fixes
+
+The host link was timed again in the same wrapper and with the same nextpnr options after the WAIT
+access took the lane reset level from `board_rx`, the receive path reset was held until the receive FIFO
+reopens, the spy read got its word register and owed word count, and `mac_tx` started with the first
+header byte. The first placement of these changes reached 158.8 to 163.9 MHz on clk_eth. Three further
+versions registered the field checks of the frame, the checksum terms, the reply data select, the wait
+count compares and the spy drain decisions, each against the limiting path of the one before it:
+
+| Version | clk_eth, seeds 1 to 4 | Limiting paths |
+|---|---|---|
+| RTL of 987b9e0, placed again in this run (seeds 1 and 2 only) | 165.3, 167.8 MHz | |
+| fixes, first version | 162.1, 160.8, 163.9, 158.8 MHz | read offset into the place table, field checks into `echo_request`, checksum term into its sum |
+| field checks and checksum terms registered | 143.8, 143.0, 134.7, 143.1 MHz | answer decision into the constant-zero reset of the reply data |
+| reply data from a registered select | 125.4, 142.1, 121.0, 115.6 MHz | wait count compares into the reply select |
+| wait compares a cycle ahead, spy drain and owed count registered | 149.0, 157.0, 156.7, 155.8 MHz | clk_eth reset and header index into the header registers |
+
+```
+Info: Max frequency for clock   '$glbnet$clk_eth_pin$TRELLIS_IO_IN': 156.99 MHz (FAIL at 167.00 MHz)
+Info: Max frequency for clock  '$glbnet$clk_core_pin$TRELLIS_IO_IN': 143.82 MHz (PASS at 107.01 MHz)
+```
+
+The last version is the one committed. It misses 167 MHz by 0.72 ns at worst (seed 1) and keeps 1.2 ns
+of slack at 125 MHz, which is worse than the figures of 987b9e0. Between versions the limiting path moved
+among paths of 6.4 to 7 ns with 64 to 80% of their delay in routing, so the placement varies more than
+the logic depth. clk_core fell from 168.8 and 171.5 MHz (987b9e0, seeds 1 and 2) to 143.8 to 151.8 MHz
+on the decode of the block reset behind `reg_addr` into the bridge answer registers, and still meets
+107 MHz. `host_link` alone now has 2,417 LUT4, 514 CCU2C, 2,458 FF, 3 DP16KD and 3 DPR16X4. Hold was not
+analysed, the host link was not placed with the rest of the shell, and seeds 3 and 4 of 987b9e0 were not
+placed again.
