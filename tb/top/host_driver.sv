@@ -451,15 +451,17 @@ module host_driver (
       captured[captured.size() / 2] = captured[captured.size() / 2] ^ 32'h0000_0100;
 
     // Find the first word among the hits seen after START left the host
+    // START reaches clk_core at an unknown time between its frame and its reply, so
+    // the first word is a hit of that window or, when the window holds none that
+    // was taken, the first hit after it.
     first = 0;
     while (first < seen_count(board) && seen_time(board, first) < start_sent)
       first++;
     while (first < seen_count(board) && seen_word(board, first) !== captured[0] &&
            seen_time(board, first) <= start_replied + START_SLACK_PS)
       first++;
-    if (first >= seen_count(board) || seen_word(board, first) !== captured[0] ||
-        seen_time(board, first) > start_replied + START_SLACK_PS) begin
-      check(0, $sformatf("%s: the first captured word %08h is not a calibrated hit of board %0d between START and its reply",
+    if (first >= seen_count(board) || seen_word(board, first) !== captured[0]) begin
+      check(0, $sformatf("%s: the first captured word %08h is not a calibrated hit of board %0d between START and the first hit after its reply",
                          describe(i), captured[0], board));
 
       // Show where the first words are among the hits of the board
