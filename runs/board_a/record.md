@@ -1,5 +1,13 @@
 # Variant A on the full device
 
+Note added after these runs: the global check written later (`scripts/check_globals.py`) found that in the
+second run of variant A, seed 1, the nets clk_core (the DCSC output) and board 0's clk_rx have no clock
+routing at all, because nextpnr 0.11.1 had handed out globals 0 to 7 to other nets first and then skipped
+them without an error. The bitstreams of these runs would not have clocked those flops, and the Fmax
+figures below for clk_core and board 0's clk_rx describe nets that nextpnr timed as if they were routed.
+The cause and the fix are in `runs/clocking/globals.md`. The later runs are in `runs/shell/record.md` and
+`runs/release/record.md`.
+
 ## First placed and routed run
 
 The netlist was synthesized by `flow/synth.sh A` (yosys `read_slang` and `synth_ecp5 -nowidelut`) from the RTL
