@@ -462,9 +462,18 @@ nextpnr times each clock alone, so every crossing is listed in
 ``constraints/crossings.txt`` with its synchronizer and the largest routed
 delay it can take. T_x is the period of clock x. d_x is the insertion delay
 of the tree of clock x (d_core, d_out, d_gear, d_edge), taken from the routed
-design. The table gives the derivation of each budget. Two-flop synchronizers get one period of the destination clock, and
-multi-bit values held stable across a handshake get the time from their change
-to the capturing edge.
+design at the register of each path that clock x drives. The SDF of nextpnr
+gives the global networks no delay, so d_x holds only the hop from the PLL to
+its buffer, and a hold condition over d_x does not see the skew between two
+trees. The table gives the derivation of each budget. Two-flop synchronizers
+get one period of the destination clock, and multi-bit values held stable
+across a handshake get the time from their change to the capturing edge.
+
+The check matches the clock buffers by their instance names, without the
+``!NN.`` prefix that ``scripts/order_globals.py`` adds. Where a clock net
+also drives a data pin, as ``bx_clk_p`` does, the check treats the driver of
+the net as a register of that clock, so the path is timed from the pin or
+buffer output and the tree upstream of it is left out.
 
 .. list-table:: Clock crossings
    :header-rows: 1
@@ -529,8 +538,8 @@ to the capturing edge.
      - phase marker, ``u_timebase_out.u_marker_sync``
      - 5.47 ns, 25.26 - 19.79. The hold side has 2.86 ns
    * - clk_bx, clk_sdram
-     - activity toggle of the supervisor
-     - 10 ns
+     - ``bx_clk_p`` sampled as data by ``u_supervisor.u_sync_status``
+     - 10 ns, one T_sdram
    * - clk_core, clk_sdram
      - core heartbeat, DOMAIN_RESET request, SPY_ENABLE
      - 10 ns
@@ -550,17 +559,24 @@ to the capturing edge.
      - STATUS[3]
      - 12.5 ns
    * - clk_sdram, clk_out and clk_rx[b]
-     - read path, gearing and receiver reset requests
+     - read path reset request, output timebase hold (gated by PLL A LOCK), gearing and receiver
+       reset requests
      - 8.33 ns
+   * - PLL B LOCK, clk_sdram and clk_eth
+     - reset synchronizers of clk_sdram, the spy path and clk_eth
+     - static
    * - clk_sdram, clk_core and clk_gear
      - select and MODESEL of both DCSCs
      - static. A DCSC takes the select into each of its input clocks itself, and the supervisor
        changes select and MODESEL only while the core is held and the gearing sends idle words
-   * - jtag_tck, clk_core, both ways
-     - register bridge toggles, address and data held until done
-     - 12.5 ns for the toggles, 25 ns for the held fields
+   * - clk_eth to clk_core and clk_sdram, both ways
+     - register bridge toggles, address, data and answer held until the other side has taken them
+     - one T of the destination for the toggles, 2 T for the held fields
+   * - ``mdio`` pin, clk_eth
+     - MDIO input, ``u_host.u_mdio.u_mdio_sync``
+     - 8 ns, one T_eth
    * - board_rst_n, every domain
-     - reset synchronizers
+     - reset synchronizers, including ``u_host.u_eth_rx_reset`` of clk_eth_rx
      - static
 
 The lane FIFO, latency buffer and marker budgets assume that the Gray

@@ -72,12 +72,30 @@ def glob_regex(pattern, capture=False):
     return joiner.join(re.escape(part) for part in parts)
 
 
+# scripts/order_globals.py renames every DCCA and DCSC to "!NN.<instance name>"
+GLOBAL_ORDER_PREFIX = re.compile(r"^!\d+\.")
+
+
+def bare_name(name):
+    return GLOBAL_ORDER_PREFIX.sub("", name, count=1)
+
+
+class NamePattern:
+    """Compiled pattern that sees every name without its global order prefix"""
+
+    def __init__(self, regex):
+        self.regex = regex
+
+    def match(self, name):
+        return self.regex.match(bare_name(name))
+
+
 def name_matcher(pattern):
     """Match a hierarchical name, or a name that continues it past a separator"""
     body = glob_regex(pattern)
     if pattern.endswith("*"):
-        return re.compile(f"^{body}$")
-    return re.compile(f"^{body}(?:$|[.\\[$_])")
+        return NamePattern(re.compile(f"^{body}$"))
+    return NamePattern(re.compile(f"^{body}(?:$|[.\\[$_])"))
 
 
 # Crossing list
@@ -135,6 +153,17 @@ class Expression:
 
     def evaluate(self, values):
         return self._evaluate(self.tree, values)
+
+    def margin(self, values):
+        """Smallest distance by which the comparisons of a condition hold, negative where one fails"""
+        left = self._evaluate(self.tree.left, values)
+        result = None
+        for op, comparator in zip(self.tree.ops, self.tree.comparators):
+            right = self._evaluate(comparator, values)
+            distance = left - right if isinstance(op, (ast.Gt, ast.GtE)) else right - left
+            result = distance if result is None else min(result, distance)
+            left = right
+        return result
 
     def _evaluate(self, node, values):
         if isinstance(node, ast.Compare):
@@ -228,7 +257,7 @@ class CrossingList:
             for pattern in words[3:]:
                 if words[1].count("*") > pattern.count("*"):
                     raise ValueError(f"clock name '{words[1]}' has more '*' than pattern '{pattern}'")
-                regex = re.compile("^" + glob_regex(pattern, capture=True) + "$")
+                regex = NamePattern(re.compile("^" + glob_regex(pattern, capture=True) + "$"))
                 self.rules.append((words[1], pattern, regex))
             return
         if len(words) >= 4 and words[0] == "symbol" and words[2] == "=":
@@ -652,6 +681,7 @@ class Graph:
         self._classify()
         for cell, port in self.fabric_clocks:
             self._fabric_clock_input(cell, port)
+        self._clocks_as_data()
 
     def _clock(self, cell, port):
         self.clock_pins.add((cell.name, port))
@@ -866,6 +896,28 @@ class Graph:
                     self.launch.pop(source_driver, None)
                     self.external_inputs.discard(pad_port(source_driver[0]))
 
+    def _clocks_as_data(self):
+        """A clock net that also feeds a data pin launches in its own clock at its driver"""
+        # The path is timed from the driver of the clock net, without the tree
+        # upstream of it, which the destination period of such a line covers.
+        netlist = self.netlist
+        nets = {netlist.cells[cell].ports[port] for cell, port in self.clock_pins
+                if port in netlist.cells[cell].ports}
+        for net in sorted(nets):
+            driver = netlist.driver.get(net)
+            if driver is None or driver in self.launch:
+                continue
+            data_pins = [(user, port) for user, port in netlist.users.get(net, [])
+                         if self.comb.get((user, port)) or
+                         ((user, port) in self.capture and self.capture[(user, port)][1] is not None)]
+            if not data_pins:
+                continue
+            domain, _root, fault = self.domains.trace(net)
+            if fault:
+                self.errors.append(f"clock net {netlist.name(net)} feeds data pin {'.'.join(data_pins[0])}: {fault}")
+                continue
+            self._launch(netlist.cells[driver[0]], driver[1], domain, 0.0)
+
     def _buffer(self, cell):
         inputs, _output, control = BUFFERS[cell.type]
         for port in inputs:
@@ -1008,8 +1060,8 @@ def clock_of(netlist, domains, net):
     return domains.list.domain_of(netlist.candidates(net))
 
 
-def insertion_delay(netlist, domains, sdf, clock, cell_name):
-    """Worst SDF delay from a root of the clock to any clock pin of the cell in that clock"""
+def clock_insertion(netlist, domains, sdf, clock, cell_name):
+    """Worst SDF delay from a root of the clock to any clock pin of the cell in that clock, or None"""
     if sdf is None:
         raise InputError(f"insertion delay of {clock} needs the SDF of the run (--sdf)")
     cell = netlist.cells[cell_name]
@@ -1020,9 +1072,26 @@ def insertion_delay(netlist, domains, sdf, clock, cell_name):
         value = _clock_path(netlist, domains, sdf, net, (cell_name, port), clock, set())
         if value is not None and (best is None or value > best):
             best = value
+    return best
+
+
+def insertion_delay(netlist, domains, sdf, clock, cell_name):
+    best = clock_insertion(netlist, domains, sdf, clock, cell_name)
     if best is None:
         raise InputError(f"{cell_name} has no clock pin in {clock}, so its insertion delay is undefined")
     return best
+
+
+def path_insertion(netlist, domains, sdf, clock, record, cache):
+    """Insertion delay of a clock at the capturing cell of a path, or else at its launching cell"""
+    for cell_name in dict.fromkeys((record.capture, record.launch)):
+        key = (clock, cell_name)
+        if key not in cache:
+            cache[key] = clock_insertion(netlist, domains, sdf, clock, cell_name)
+        if cache[key] is not None:
+            return cache[key]
+    raise InputError(f"neither {record.capture} nor {record.launch} has a clock pin in {clock}, "
+                     f"so its insertion delay is undefined")
 
 
 def _clock_path(netlist, domains, sdf, net, sink, clock, seen):
@@ -1032,7 +1101,10 @@ def _clock_path(netlist, domains, sdf, net, sink, clock, seen):
     driver = netlist.driver.get(net)
     if driver is None:
         return None
-    hop = sdf.net_delay(driver, sink) or 0.0
+    hop = sdf.net_delay(driver, sink)
+    if hop is None:
+        raise InputError(f"the SDF has no arc on clock net {netlist.name(net)} from {'.'.join(driver)} "
+                         f"to {'.'.join(sink)}")
     cell = netlist.cells[driver[0]]
     if cell.type not in BUFFERS and cell.type != "TRELLIS_COMB":
         return hop
@@ -1070,8 +1142,12 @@ def matches(line, source, target):
 def names_of(netlist, cell_name, aliases=None):
     cell = netlist.cells[cell_name]
     names = [cell_name, pad_port(cell_name)]
+
+    # Keep a clock buffer to its own name, because its output net carries the clock ports of every block
+    if cell.type in BUFFERS:
+        return names
     if aliases is not None:
-        names.extend(aliases.of_cell(cell_name))
+        names.extend(aliases.of_cell(bare_name(cell_name)))
         if cell.type in ("IOLOGIC", "SIOLOGIC"):
             names.extend(sorted(aliases.pad_instances.get(pad_port(cell_name), ())))
     pins = cell.outputs()
@@ -1192,57 +1268,67 @@ def judge(line, worst, netlist, domains, sdf, crossing_list, errors, list_path):
     expression = line.budget
     if any(name not in crossing_list.symbols and name != "delay" for name in expression.names):
         return "undefined symbol"
-    cells = sorted({record.capture for record in line.paths})
-    verdict = "met"
+
+    # Evaluate the formula on every path, with the insertion delays at its own ends
+    cache = {}
+    fixed = {}
+    failed = []
     tightest = None
-    for cell_name in cells:
+    for record in line.paths:
         values = {}
         try:
-            for name in expression.names:
+            for name in sorted(expression.names):
                 if name == "delay":
-                    delays = [record.delay for record in line.paths if record.capture == cell_name]
-                    if any(delay is None for delay in delays):
+                    if record.delay is None:
                         raise InputError("a path has no routed delay for the symbol 'delay'")
-                    values[name] = max(delays)
+                    values[name] = record.delay
                     continue
                 symbol = crossing_list.symbols[name]
                 if symbol.value is not None:
                     values[name] = symbol.value
                 elif symbol.at is not None:
-                    targets = [cell for cell in netlist.cells if symbol.at.match(cell)]
-                    if not targets:
-                        raise InputError(f"symbol {name}: no cell matches its 'at' pattern")
-                    values[name] = max(insertion_delay(netlist, domains, sdf, symbol.clock, target)
-                                       for target in targets)
+                    if name not in fixed:
+                        targets = [cell for cell in netlist.cells if symbol.at.match(cell)]
+                        if not targets:
+                            raise InputError(f"symbol {name}: no cell matches its 'at' pattern")
+                        fixed[name] = max(insertion_delay(netlist, domains, sdf, symbol.clock, target)
+                                          for target in targets)
+                    values[name] = fixed[name]
                 else:
-                    values[name] = insertion_delay(netlist, domains, sdf, symbol.clock, cell_name)
+                    values[name] = path_insertion(netlist, domains, sdf, symbol.clock, record, cache)
             result = expression.evaluate(values)
         except (InputError, ValueError) as error:
             errors.append(f"{where}: {line.label()}: {error}")
             return "undecided"
+        if not expression.is_condition and record.delay is None:
+            errors.append(f"{where}: {line.label()} has a path without a routed delay")
+            return "no delay"
         shown = ", ".join(f"{key} = {value:.3f}" for key, value in sorted(values.items()))
+        place = f"at {record.capture}" + (f" from {record.launch}" if record.launch != record.capture else "")
         if expression.is_condition:
-            if tightest is None or not result:
-                tightest = (0.0, f"at {cell_name}: {shown}")
-            if not result:
-                errors.append(f"{where}: {line.label()} condition '{expression.text}' fails at {cell_name} "
-                              f"({shown})")
-                verdict = "violated"
+            margin = expression.margin(values)
+            holds = result
+            text = f"{place}: {shown}, margin {margin:.3f}"
         else:
-            cell_worst = max((record.delay for record in line.paths if record.capture == cell_name
-                              and record.delay is not None), default=None)
-            if worst is None or cell_worst is None:
-                errors.append(f"{where}: {line.label()} has a path without a routed delay")
-                return "no delay"
-            margin = result - cell_worst
-            if tightest is None or margin < tightest[0]:
-                tightest = (margin, f"at {cell_name}: {shown}{', ' if shown else ''}budget {result:.3f}")
-            if cell_worst > result:
-                errors.append(f"{where}: {line.label()} worst delay {cell_worst:.3f} ns exceeds its budget "
-                              f"{result:.3f} ns at {cell_name}")
-                verdict = "over budget"
+            margin = result - record.delay
+            holds = record.delay <= result
+            text = f"{place}: {shown}{', ' if shown else ''}budget {result:.3f}"
+        if tightest is None or (holds, margin) < tightest[0]:
+            tightest = ((holds, margin), text, place, shown, result, record)
+        if not holds:
+            failed.append(record)
+
     line.note = tightest[1] if tightest else ""
-    return verdict
+    if not failed:
+        return "met"
+    _margin, _text, place, shown, result, record = tightest
+    count = f"{len(failed)} of {len(line.paths)} path(s)"
+    if expression.is_condition:
+        errors.append(f"{where}: {line.label()} condition '{expression.text}' fails {place} ({shown}), {count}")
+        return "violated"
+    errors.append(f"{where}: {line.label()} worst delay {record.delay:.3f} ns exceeds its budget "
+                  f"{result:.3f} ns {place}, {count}")
+    return "over budget"
 
 
 def write_report(args, rows, unlisted, external, errors, elapsed, graph, domains):
@@ -1260,7 +1346,7 @@ def write_report(args, rows, unlisted, external, errors, elapsed, graph, domains
                      f"{line.budget_text:<28} {verdict:<7} {line.pattern}")
     notes = [(line, line.note) for line, _count, _worst, _verdict in rows if line.note]
     if notes:
-        lines += ["", "Budgets over symbols, tightest cell"]
+        lines += ["", "Budgets over symbols, tightest path"]
         for line, note in notes:
             lines.append(f"  line {line.number}: {note}")
     if unlisted:

@@ -365,7 +365,8 @@ def parse_targets(items):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="run folders holding report.json and nextpnr.log")
-    parser.add_argument("--crossings", help="crossing list whose clock lines name the nextpnr clock nets")
+    parser.add_argument("--crossings", default="constraints/crossings.txt",
+                        help="crossing list whose clock lines name the nextpnr clock nets")
     parser.add_argument("--target", action="append", help="clock target NAME=MHZ (default: the project clocks)")
     parser.add_argument("--out", help="markdown file to write")
     parser.add_argument("--require-met", action="store_true",

@@ -119,6 +119,17 @@ def test_formula_budget_passes_with_sdf(routed):
     assert "line 11: at g_sync.u_sync.sync_meta" in table
 
 
+def test_launch_clock_tree_in_formula(routed):
+    result = check(routed["synchronized"], "crossings_launch_tree.txt", synth=True)
+    assert result.returncode == 1
+    table = (routed["synchronized"] / "crossings_launch_tree_sdf.txt").read_text()
+    note = next(line for line in table.splitlines() if line.startswith("  line 9: "))
+    assert "at g_sync.u_sync.sync_meta" in note and " from " in note and "d_a = " in note
+    assert "crossings_launch_tree.txt:10: clk_a -> clk_b (g_sync.u_sync) condition 'delay + d_a < 0.1' fails" \
+        in result.stderr
+    assert "crossings_launch_tree.txt:9:" not in result.stderr
+
+
 def test_insertion_delay_without_sdf_fails(routed):
     result = check(routed["synchronized"], "crossings_formula.txt", sdf=False)
     assert result.returncode == 1
@@ -166,6 +177,26 @@ def test_unrouted_netlist_fails(routed):
                   "--crossings", CASES / "crossings.txt"])
     assert result.returncode == 2
     assert "packed netlist" in result.stderr or "not a placed and routed netlist" in result.stderr
+
+
+def test_renamed_buffer_matches_its_row():
+    sys.path.insert(0, str(ROOT / "scripts"))
+    from check_crossings import CrossingList
+    crossing_list = CrossingList(CASES / "crossings_renamed.txt")
+    assert not crossing_list.errors, crossing_list.errors
+    line = crossing_list.lines[0]
+
+    # Match with and without the prefix of scripts/order_globals.py
+    for name in ("!07.u_clocks.u_gear_select", "u_clocks.u_gear_select", "!123.u_clocks.u_gear_select"):
+        print(f"matching {name} against {line.pattern}", flush=True)
+        assert line.matcher.match(name), name
+    assert crossing_list.domain_of(["!07.u_clocks.u_gear_select"]) == "clk_gear"
+
+    # Refuse another buffer and a prefix that is not at the start
+    for name in ("!11.u_clocks.u_core_select", "u_clocks.!07.u_gear_select", "!x.u_clocks.u_gear_select"):
+        print(f"refusing {name} against {line.pattern}", flush=True)
+        assert not line.matcher.match(name), name
+    assert crossing_list.domain_of(["!11.u_clocks.u_core_select"]) is None
 
 
 # Place and route summary
