@@ -40,6 +40,8 @@ sim-unit:
 	bash tb/unit/cal/run.sh
 	bash tb/unit/core/run.sh
 	bash tb/models/run.sh
+	bash tb/unit/host/run.sh
+	bash tb/unit/spy/run.sh
 
 # top-level cases against the model, the CI set
 sim-top: cases-check
@@ -61,6 +63,9 @@ CORE_RTL := $(filter rtl/common/% rtl/core/%,$(RTL))
 SHELL_NETLIST := $(BUILD)/synth/shell/shell.json
 SHELL_MAP := constraints/shell_map.json
 SHELL_SEED ?= 1
+# Variant B places the shell: with the regions, variant A's global placement stayed above the static
+# placer's overlap target in three of four runs (runs/release/record.md)
+SHELL_VARIANT ?= B
 PNR_DIR = $(BUILD)/pnr/$(VARIANT)/seed$(SEED)
 
 synth-shell:
@@ -90,10 +95,10 @@ pack-%:
 	$(MAKE) synth VARIANT=$*
 	bash flow/pack.sh $(BUILD)/synth/$*/rpc_link_top.json $(BUILD)/pack/$*
 
-# Place the shell once in its regions, on variant A, and write its map
+# Place the shell once in its regions, on one variant, and write its map
 shell-place:
-	$(MAKE) synth VARIANT=A
-	bash flow/pnr.sh A $(SHELL_SEED) $(BUILD)/synth/A/rpc_link_top.json $(BUILD)/pnr/shell $(SHELL_NETLIST) || \
+	$(MAKE) synth VARIANT=$(SHELL_VARIANT)
+	bash flow/pnr.sh $(SHELL_VARIANT) $(SHELL_SEED) $(BUILD)/synth/$(SHELL_VARIANT)/rpc_link_top.json $(BUILD)/pnr/shell $(SHELL_NETLIST) || \
 	  echo "shell-place: the run failed timing or a check, its placement is still mapped"
 	$(PYTHON) scripts/shell_map.py --routed $(BUILD)/pnr/shell/routed.json --shell $(SHELL_NETLIST) --out $(SHELL_MAP)
 
@@ -128,6 +133,7 @@ crossings:
 
 # full-size runs, outside CI: every seed of both variants must route, meet timing and pass the crossing check
 release: ci sim-top-release
+	bash tb/unit/spy/run.sh full
 	$(MAKE) -k seeds VARIANT=A; $(MAKE) -k seeds VARIANT=B; true
 	$(PYTHON) scripts/pnr_report.py --require-met --out $(BUILD)/release_pnr.md \
 	  $(foreach v,A B,$(foreach s,$(SEEDS),$(BUILD)/pnr/$(v)/seed$(s)))

@@ -149,6 +149,31 @@ module tb_top #(
     board_rst_n = 1'b1;
   end
 
+  // Count unknown control outputs once the board is out of reset
+  // Only a four-state simulator (Icarus) can see them; the first 50 us after the
+  // board reset let the PLL models lock.
+  int unsigned unknown_samples = 0;
+  string       first_unknown = "";
+  // The plusarg +plant=unknown adds an unknown bit, to show that the check catches it
+  logic        planted_unknown = 1'b0;
+
+  initial
+    if ($test$plusargs("plant=unknown"))
+      planted_unknown = 1'bx;
+
+  always @(posedge osc_25m)
+    if (board_rst_n === 1'b1 && $time > 250_000_000)
+      if ($isunknown({out_lane_p, out_clk_p, rgmii_txc, rgmii_txd, rgmii_tx_ctl, mdc, phy_rst_n, sdram_clk, sdram_cke,
+                      sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm, led, planted_unknown})) begin
+        if (unknown_samples == 0)
+          first_unknown = $sformatf({"at %0t: lanes %b clock %b txc %b txd %b tx_ctl %b mdc %b phy_rst_n %b sdram clock %b",
+                                     " cke %b cs %b ras %b cas %b we %b ba %b a %b dqm %b led %b"},
+                                    $time, out_lane_p, out_clk_p, rgmii_txc, rgmii_txd, rgmii_tx_ctl, mdc, phy_rst_n,
+                                    sdram_clk, sdram_cke, sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba,
+                                    sdram_a, sdram_dqm, led);
+        unknown_samples++;
+      end
+
   // Calibrated hits at the spy outputs
   logic [31:0] got_cal0[$];
   logic [31:0] got_cal1[$];
@@ -247,6 +272,8 @@ module tb_top #(
       failed += file_errors;
       $display("%0d errors in the case files", file_errors);
     end
+    check(unknown_samples == 0, $sformatf("control outputs known after reset, %0d unknown samples %s",
+                                          unknown_samples, first_unknown));
     // An empty spy comparison alone does not count as a checked case
     reads = 0;
     for (int i = 0; i < n_host; i++)

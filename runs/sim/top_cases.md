@@ -163,3 +163,23 @@ PHY_RESET write, whose reply the PHY would drop in a real system. The PHY model 
 MDIO read only sees the pull-up. An earlier version of `spy_reset_eth_a`, with the commands about 60
 crossings earlier, failed once with a first captured word (b060dae4) that was not found among the hits of
 board 0 after START. It did not recur after the case timing changed and its cause is not known.
+
+## CI set after the host fixes (2449d12)
+
+A fresh clone of 2449d12 ran `make lint`, the receiver and host unit benches, `make sim-top` and
+`python3 -m pytest -q tests` on five cores (Verilator 5.046, eight cases at a time). Every step passed:
+
+| Step | Result |
+|---|---|
+| lint, variants A and B | clean |
+| receiver unit benches | pass |
+| host link unit bench | 76 passed, 0 failed |
+| top-level CI set | 32 passed, 0 failed, 15 minutes of wall time on five cores |
+| pytest | pass |
+
+The five cases that failed on 987b9e0 now pass: `reset_rx0_a` to `reset_rx3_a` (the WAIT access waits on
+the lane slave's own reset), and `spy_reset_eth_rx_a` (the receive capture stays in reset until its FIFO
+takes writes). `spy_reset_sdram_a` failed once between those commits, on a bench window that the
+specification does not give, and passes after the window was corrected in bc894f7. The longest cases are
+`dead_channel_a` (142 s), `reset_rx0_a` (77 s) and `lane_realign_a` (74 s). The release set and the Icarus
+top-level run were not part of this run.
