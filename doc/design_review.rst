@@ -36,7 +36,8 @@ that was made, as of the commit that last changed this page.
      - serious
      - records are opaque 12-bit words packed by the core
      - flow check of shell cells, BELs and pins between the variants
-     - open: the shell flow check is not built
+     - check built (scripts/check_shell.py) and seen to fail on a changed shell source and on a moved cell;
+       runs of both variants against one map: see the README
    * - R4
      - A swap at a core crossing calibrates the strips of one cluster with two tables when its lanes arrive
        at different times.
@@ -137,7 +138,8 @@ that was made, as of the commit that last changed this page.
      - the shell's cell-to-BEL map is committed once as a placement constraint, and every variant and seed is
        checked against it
      - flow check against the committed shell map
-     - open: the shell reference flow is not built
+     - the map is committed with its generator and every pnr run locks to it and checks it; runs: see the
+       README
    * - R19
      - nextpnr cannot route a DCSC output to a PLL CLKI, so the plan's reference switch of PLL A cannot be
        built, and the core would lose its clock while PLL A relocks.

@@ -163,8 +163,9 @@ module tb_top #(
 
   always @(posedge osc_25m)
     if (board_rst_n === 1'b1 && $time > 250_000_000)
-      if ($isunknown({out_lane_p, out_clk_p, rgmii_txc, rgmii_txd, rgmii_tx_ctl, mdc, phy_rst_n, sdram_clk, sdram_cke,
-                      sdram_cs_n, sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm, led, planted_unknown})) begin
+      // A reduction XOR is used because Icarus 13 gives $isunknown of a concatenation as 1
+      if ((^{out_lane_p, out_clk_p, rgmii_txc, rgmii_txd, rgmii_tx_ctl, mdc, phy_rst_n, sdram_clk, sdram_cke, sdram_cs_n,
+             sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm, led, planted_unknown}) === 1'bx) begin
         if (unknown_samples == 0)
           first_unknown = $sformatf({"at %0t: lanes %b clock %b txc %b txd %b tx_ctl %b mdc %b phy_rst_n %b sdram clock %b",
                                      " cke %b cs %b ras %b cas %b we %b ba %b a %b dqm %b led %b"},

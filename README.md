@@ -13,10 +13,12 @@ The documents in `doc/` are the user guide:
 | Document | Contents |
 |---|---|
 | `doc/specification.rst` | data formats and the behaviour of every stage, rates and latency |
-| `doc/interface.rst` | ports and registers, and the outcome where two requests meet |
-| `doc/clocks_resets.rst` | clocks, PLL settings, resets, crossing-clock loss, clock crossings |
+| `doc/interface.rst` | ports, registers, the host link protocol, and the outcome where two requests meet |
+| `doc/host.rst` | host link design: RGMII, MAC, frame handling, register bridges, its clocks and resets |
+| `doc/spy.rst` | SDRAM controller and spy capture: commands, refresh, bandwidth and FIFO depth |
+| `doc/clocks_resets.rst` | clocks, PLL settings, resets, crossing-clock loss, global clock budget, clock crossings |
 | `doc/pinout.rst` | pin and bank plan, generated from the Trellis database |
-| `doc/budgets.rst` | timing budgets of the external interfaces |
+| `doc/budgets.rst` | timing budgets of the external interfaces and the hold check |
 | `doc/verification.rst` | test case formats and what the model cannot predict |
 | `doc/design_review.rst` | review findings with their fix and covering test |
 | `doc/mutants.rst` | planted faults that CI must catch |
@@ -45,18 +47,22 @@ The test command, which `.ci/run` calls as `make -j3 ci` to run its stages side 
 
     make ci
 
-It checks the tools, lints the top level, runs the Python tests (model, pinout, crossing check, planted-fault
-tool), the unit testbenches and the top-level cases against the model, synthesizes variant A, packs it for
-the device and runs the planted faults.
+It checks the tools, lints both variants, runs the Python tests (model, pinout, crossing, hold, global-clock,
+shell-lock and planted-fault tools), the unit testbenches (receiver, calibration, core, host link, spy capture,
+SDRAM model), the CI set of top-level cases against the model over the RGMII pins, synthesizes the shell once
+and both variant cores, packs both variants for the device, and runs the planted faults.
 
 Other targets:
 
 | Target | What it does |
 |---|---|
-| `make synth VARIANT=A` | synthesis with yosys into `build/synth/A/` |
-| `make pack VARIANT=A` | nextpnr pack-only check |
-| `make pnr VARIANT=A SEED=1` | place and route and bitstream of one seed |
-| `make seeds VARIANT=A` | four seeds side by side |
+| `make synth-shell` | the shell alone, with the core as a black box, into `build/synth/shell/` |
+| `make synth VARIANT=A` | the shell and the variant core, joined into `build/synth/A/rpc_link_top.json` |
+| `make pack` | both variants synthesized and packed (nextpnr pack-only) |
+| `make shell-place` | variant A placed in its regions, and the shell map `constraints/shell_map.json` written from it |
+| `make pnr VARIANT=B SEED=2` | place and route with the shell locked to its map, then the shell, hold, global-clock and crossing checks |
+| `make seeds VARIANT=B` | four seeds side by side |
+| `make sim-top-release` | every top-level case, including the release-only variant B shell cases |
 | `make model` | the model figures in `runs/model/` |
 | `make release` | the full-size runs, outside CI |
 
@@ -64,71 +70,86 @@ A stage is redone when the content of its inputs changes, not their dates (`scri
 
 ## Status
 
-Figures below name the commit and the run record that made them.
+Each figure names the commit and the record that made it. The RTL has not changed in substance since
+2449d12 except the testbench's four-state check.
 
 | Item | Result | Record |
 |---|---|---|
-| Model, clusters assigned to the right crossing, strip spread up to a third of a crossing | variant A 99.66 %, variant B 99.79 % (bar 99 %) | `runs/model/figures.md`, commit b97be7e |
+| Model, clusters assigned to the right crossing, strip spread up to a third of a crossing | variant A 99.66 %, variant B 99.79 % with the new strip-end mapping (bar 99 %), 987b9e0 | `runs/model/figures.md` |
 | Model, lost records at the rated rate with every hit its own cluster | 6.2e-5, variant A (bar 1e-4) | `runs/model/figures.md` |
-| Model, late hits and late records at the rated rate, crossing-correlated events | 0 and 0 | `runs/model/figures.md` |
-| `make ci` in a fresh clone with an empty HOME | every stage passed: d0b995f in 24 minutes, 2489a5b in 22 minutes | `runs/sim/top_cases.md` |
-| Top-level cases against the model, bit for bit | 23 of 23 pass, both variants, d0b995f and 2566ad7 | `runs/sim/top_cases.md` |
-| Unit benches: receiver, calibration (full 2^17 build), core | all pass, d0b995f | `runs/sim/top_cases.md` |
-| Units timed alone, a third faster than their clocks | met except the variant B strip array (93.1 MHz of 107) | `runs/units/out_of_context.md` |
-| Synthesis of variant A, first run (`-nowidelut`, 94cb86b) | 42,509 LUT4, 3,536 CCU2C, 842 LUT RAM, 25,637 FF, 124 EBR | `runs/board_a/record.md` |
-| Synthesis of variant A, second run (2566ad7) | 43,110 LUT4, 3,539 CCU2C, 842 LUT RAM, 25,651 FF, 124 EBR | `runs/board_a/record.md` |
-| Synthesis and pack of variant B (2566ad7) | 37,827 LUT4, 4,354 CCU2C, 778 LUT RAM, 24,597 FF, 124 EBR; packs | `runs/board_a/record.md` |
-| Pack of variant A for the device | packs, 68 % of the logic cells | `runs/board_a/record.md` |
-| Place and route of variant A, first run, seeds 1 and 2 | routes; clk_core 54.5 and 64.5 MHz (80), clk_rx 105.8 to 113.6 MHz (120); clk_out and clk_sdram met; bitstream packs | `runs/board_a/record.md` |
-| Place and route, second run (2566ad7) | variant A seed 1: clk_core 67.0 MHz, clk_rx 112.2 to 139.3 MHz; seed 2: clk_core 64.3 MHz, every clk_rx met (120.2 to 134.7 MHz); variant B seed 1: clk_core 56.1 MHz, clk_rx 118.2 to 165.1 MHz | `runs/board_a/record.md` |
-| Crossing check on the routed board, second run | variant A seed 1 passes; variant B seed 1 fails on R20 alone | `runs/board_a/` |
-| Planted faults | 6 of 6 listed rows caught, one more row shown equivalent | `tests/mutants.tsv` |
+| Top-level CI set against the model, bit for bit, every register access over RGMII | 32 of 32 pass, 2449d12 | `runs/sim/top_cases.md` |
+| Top-level release set (CI set plus the variant B shell cases) | 45 of 45 pass, 2449d12 | `runs/sim/top_cases.md` |
+| Unit benches | receiver and host link (76 of 76) pass at 2449d12; spy capture 31 of 31, SDRAM model 20 of 20 and core 15 of 15 at 987b9e0 | `runs/sim/top_cases.md`, `runs/spy/record.md` |
+| Full-length spy capture, 8 Mi words at 16 Mword/s, read back and compared | none lost, no mismatch, spy path with the real controller and the SDRAM model, 532 s | `runs/spy/record.md` |
+| `make ci` (`.ci/run`) in a fresh clone with an empty HOME | every stage passed, 9e6e307, 1,497 s on a machine shared with three place-and-route runs | `runs/sim/top_cases.md` |
+| Icarus four-state run, smoke_idle on the whole board | 12,740 checks pass, no unknown control output from 50 us after reset; fails as it should with `+plant=unknown` | `runs/sim/top_cases.md` |
+| Planted faults | 6 of 6 listed rows caught, one more shown equivalent, 2449d12 | `tests/mutants.tsv` |
+| Units timed alone, a third faster than their clocks | met, except clk_eth of the host link (known issue 3); the variant B strip array now meets 107 MHz (121.6 and 115.9 MHz) | `runs/units/out_of_context.md` |
+| Synthesis, shell and cores apart, 2449d12 | A: 47,008 LUT4, 4,207 CCU2C, 997 LUT RAM, 29,021 FF, 113 EBR; B: 41,549 LUT4, 5,412 CCU2C, 933 LUT RAM, 28,542 FF, 113 EBR | `runs/release/record.md` |
+| Full device, variant A, seed 1, shell free, RTL of d424f0f (no host logic) | every clock met, clk_core 81.4 MHz | `runs/shell/record.md` |
+| Full device, variant B, seed 1, shell free, 537f982 | clk_core 76.5 MHz (80), clk_gear 223.3 MHz (240), clk_eth 110.4 MHz (125); every other clock met; hold met; every clock on a global | `runs/release/record.md` |
+| Shell locked to the committed map, both variants | see the last section of `runs/release/record.md` | `runs/release/record.md` |
 
-Variant B is linted and simulated in CI, and synthesized and packed outside it. The release runs of the
-requirements (four seeds of both variants, coverage, the netlist smoke test, the four-state run and the
-full-length runs at the rated rate) have not been run yet.
+Variant B is linted, simulated, synthesized and packed in CI. The release runs of the requirements (four
+seeds of both variants locked to the shell, coverage, the netlist smoke test) have not been run.
 
 ## Known issues
 
 Each entry says what is missing or missed and why.
 
-1. **Outputs during a crossing-clock loss (R16).** The lanes are held low, not idle, during the two relock
-   windows of PLL A (about 22 us each plus the PLL lock time). A gearing on ODDRX1F at 240 MHz behind a DCSC
-   sent idle throughout in simulation, but the whole design then did not pack, because board 3 took the
-   bank 3 edge clock that the right CLKDIVF pairing needs (`runs/clocking/records.md`).
-2. **Resync hold (R20).** The reference of PLL A passes through a LUT, since nextpnr cannot route a DCSC to a
-   PLL input, and that delays every PLL A clock against the crossing clock pin (3.3 ns on the first routed
-   run, about 10 ns on an earlier one). The crossing check on the routed board finds the resync sample of
-   clk_out 0.8 ns short of its hold budget, so that timebase could see a resync one crossing early. No fix is
-   in place. One way is to have the concentrator launch resync on the falling edge of the crossing clock,
-   which is an assumption about an external interface that the budgets would have to mark.
-3. **Full-device timing is not met.** Two runs, each with fixes taken from the reports of the one before,
-   reached 67.0 MHz for clk_core (80 MHz) on variant A, with every clk_rx at 120 MHz or more on seed 2 only, and
-   56.1 MHz for clk_core on variant B. The worst paths are routing across the die, through logic that
-   synthesis shares between the window builders and calibration units of boards on opposite sides, and the
-   static placer spreads every unit over the whole die. The next fixes are to keep the per-board units as
-   separate hierarchies (read_slang flattens the design, so this needs its hierarchy option, and the
-   `keep_hierarchy` attribute alone had no effect) and a floorplan with a region per board. Hold is not
-   checked, because nextpnr 0.11.1 reports no hold analysis.
-4. **Variant B strip array** reaches 93.1 MHz out of context against the 107 MHz target (80 MHz is met):
-   the pair-mean adder feeds the link compare in one cycle.
-5. **Size against the estimates.** The strip array is 16,267 LUT4 against 14,080, because each cell keeps
-   16 extraction planes in LUT RAM, and a splitter is 1,745 LUT4 against 1,300. Variant A as a whole
-   comes to about 51,870 LUT4 equivalents (43,110 LUT4, two for each CCU2C and each LUT RAM) against the
-   51,880 estimated.
-6. **Host, Ethernet and SDRAM logic are not built.** The host shell is a placeholder that keeps the PHY and
-   SDRAM pins idle and reaches the register bus through a JTAGG bridge. The top-level testbench replaces it
-   with its own host model, which is temporary until the RGMII host exists. DOMAIN_RESET bits for clk_sdram and
-   clk_eth therefore reset nothing yet.
-7. **Fixed shell (R3, R18).** The separate shell synthesis, the committed shell placement and the flow check
-   against it are specified but not built.
-8. **S = 3** is specified for the model but refused by the RTL, whose record queue takes two records a cycle.
-9. **Crossing list.** The check is built and fails on a planted unlisted crossing. On the first routed run of
-   variant A every crossing it found is listed and within budget except R20.
-10. **Assumed device figures** in the simulation models and budgets: IDDRX2F bit order, DELAYF tap step of
-    25 ps, DCSC select encoding, PLL phase convention and the JTAGG timing were not found in the public
-    documents and are marked assumed where they are used.
-11. **Lock time.** A lane sweeps all 128 DELAYF taps with 32 characters a tap before it locks, about 4,000
+1. **Full-device timing is not met.** Three well-founded attempts have missed it: the flat netlist (clk_core
+   67.0 MHz, A), the separate shell synthesis with regions (72.2 MHz, A), and regions with a centre region for
+   the core timebase (81.4 MHz on A without host logic, met; 76.5 MHz on B with the host logic). The best figure
+   on the current RTL is variant B seed 1: clk_core 76.5 MHz, clk_gear 223.3 MHz, clk_eth 110.4 MHz. The limits
+   are routing: the crossing-count broadcast from the centre to the window builders (3.8 ns) ahead of a carry
+   chain, the per-lane registers of the 240 MHz gearing placed away from their pins, and the spy readout FIFO's
+   valid passing through its reset handshake into the host reply logic. The fixes are written in
+   `runs/release/record.md` and are not made.
+2. **Variant A's global placement** stayed above the static placer's overlap target (about 21 % against 20 %)
+   in three of four runs with the regions and the host logic, so the shell is placed on variant B, and a
+   variant A run may not finish.
+3. **clk_eth of the host link alone** reaches 149.0 to 157.0 MHz against 167 MHz (125 MHz is met with 1.2 ns to
+   spare); the limiting paths are the clk_eth reset and the header index, 64 to 77 % routing.
+4. **DOMAIN_RESET request into the receiver reset synchronizers** misses its crossing budget (8.77 ns against
+   8.33 ns) because `domain_reset` is a combinational decode of the supervisor's counters, which can also glitch
+   as a count ends. The fix is to register `domain_reset` in clk_sdram; it changes the shell and is not made.
+5. **Board 3's edge clock.** nextpnr ignores a LOCATE or BEL constraint on board 3's ECLKSYNCB and CLKDIVF, so
+   the resync input is captured by an IDDRX2F on a PLL A edge clock that claims ECLK0 of bank 2. This works only
+   because nextpnr hands out a bank's edge clocks in instance-name order and `capture_resync` sorts first; the
+   CI pack fails if that changes.
+6. **Global clocks** use all 16 networks and all eight that reach EBR, DCSC and logic pins. The allocation
+   depends on nextpnr 0.11.1 walking cells by name (`scripts/order_globals.py`); `scripts/check_globals.py`
+   fails a run if that changes.
+7. **Shell lock** depends on two behaviours of nextpnr found by experiment: flip-flops of the shell that used
+   the slice bypass pin are moved to it before placement, and slices that hold shell cells are closed to the
+   core. The static placer leaves a few cells one or two tiles outside their regions; the region report lists
+   them and does not fail the run.
+8. **Size against the estimates.** Variant A comes to about 57,400 LUT4 equivalents (two for each CCU2C),
+   against 51,880: the strip array (16,267 LUT4 against 14,080), the splitters (1,745 against 1,300 each) and
+   keeping the per-board units apart (769 LUT4). The host link and spy capture are about 4,200 LUT4 and 5 EBR
+   against 4,600 LUTs and 8 EBR, more than the estimate once each CCU2C counts as two. Nothing was padded or cut.
+9. **S = 3** is specified for the model but refused by the RTL, whose record queue takes two records a cycle.
+10. **Release runs not made:** four locked seeds of both variants, coverage of 90 % of the lines, the smoke test
+    on the synthesized netlist, and full-length Verilator runs of the whole board at the rated rate (the
+    full-length spy capture ran on the spy path alone).
+11. **Tests not written:** frames with a receive error, longer than 1522 bytes or filling the receive buffer, a
+    malformed request, a spy read past the end of the memory, a PHY_RESET write, MDIO answered by the PHY model,
+    a resync inside the window just after PLL A locks, and PLL A stopping (the PLL model never stops, so the
+    forced DCSC path is not simulated).
+12. **FE latency margin.** In the model's boundary-stress run of variant B one word arrives 38 crossings after
+    its crossing, against the assumed FE figure of 36, and is counted late (WB_LATE = 1).
+13. **Position range.** With the default POS_SHIFT of 8 and PAIR_WINDOW of 90, positions 0, 1, 14 and 15 cannot
+    occur; `pairing_b` sets POS_SHIFT to 6 to reach both ends.
+14. **Clock-tree skew in the crossing and hold checks.** nextpnr's SDF gives every global network zero delay, so
+    the checks see no skew between the clk_out and clk_gear trees; the hold check uses the SDF minimum delays
+    and assumes the LUT RAM clock-to-out.
+15. **Assumed device figures** in the simulation models and budgets (IDDRX2F bit order, DELAYF step, DCSC
+    select encoding and low-phase stretch, PLL phase convention, ODDRX1F latency and pin skew, SDRAM and PHY
+    figures) are marked assumed where they are used.
+16. **Lock time.** A lane sweeps all 128 DELAYF taps with 32 characters a tap before it locks, about 4,000
     crossings after start-up, and the cases wait for it.
-12. **Not compared with the model:** lane invalid-character and framing counters, LANE_STATUS taps and BX,
+17. **Not compared with the model:** lane invalid-character and framing counters, LANE_STATUS taps and BX,
     which depend on the lane phases and the clock start.
+18. **CI time.** The top-level CI set takes about 15 minutes on five cores, because every register access now
+    crosses the RGMII pins; the whole of `make ci` took 25 minutes in the last clean-clone run, over the 20-minute aim, on a machine shared
+    with three place-and-route runs.

@@ -183,3 +183,18 @@ takes writes). `spy_reset_sdram_a` failed once between those commits, on a bench
 specification does not give, and passes after the window was corrected in bc894f7. The longest cases are
 `dead_channel_a` (142 s), `reset_rx0_a` (77 s) and `lane_realign_a` (74 s). The release set and the Icarus
 top-level run were not part of this run.
+
+## Release set, four-state run and CI in a clean clone
+
+The same clone of 2449d12 ran the release set (`tb/top/run_all.sh release`): 45 passed, 0 failed, every
+variant B shell case included.
+
+Icarus 13 ran smoke_idle on the whole board. On 2449d12 it passed its 12,739 checks. The check added then,
+which counts samples with an unknown control output from 50 us after the board reset, first failed on every
+sample although every output it printed was known: Icarus 13 gives `$isunknown` of an inline concatenation
+as 1 (seen on a four-line test module). With a reduction XOR in its place the run passes 12,740 checks with
+no unknown sample. Verilator is two-state, so the check can only fail under Icarus.
+
+`.ci/run` ran in a fresh clone of 9e6e307 with an empty HOME and passed every stage in 1,497 s, on a
+machine that was also running three place-and-route jobs; the top-level CI set was 32 of 32 and the planted
+faults 6 of 6.
