@@ -51,3 +51,65 @@ Causes and the fixes not yet made:
 - clk_eth: the spy readout FIFO's valid is combinational through its reset handshake into the reply logic of
   the host, and the clk_eth reset fans out across the host and spy regions. The fix is to register the valid
   on the host side and to replicate the reset per block.
+
+## Variant B, seed 2, without the shell lock (RTL of 2449d12)
+
+The same flow on the RTL with the host fixes of adbbbd5 (the spy readout word registered in the host, the
+WAIT access following the slave's reset). It took about 40 minutes. Placement picture:
+`placement_b_seed2_free.png`.
+
+| Clock | Target MHz | Fmax MHz | Met |
+|---|---:|---:|---|
+| clk_core | 80 | 77.0 | no |
+| clk_out | 120 | 130.9 | yes |
+| clk_rx[0] to clk_rx[3] | 120 | 162.6 to 192.5 | yes |
+| clk_gear | 240 | 218.6 | no |
+| clk_eth | 125 | 144.5 | yes |
+| clk_eth_rx | 125 | 210.6 | yes |
+| clk_sdram | 100 | 138.9 | yes |
+
+| Check | Result |
+|---|---|
+| global clocks | pass |
+| hold | pass on every clock and budgeted crossing; worst 0.214 ns in clk_core (LUT RAM clock-to-out assumed), 0.394 to 0.488 ns elsewhere |
+| crossings (list and checker of 4f8999e) | pass: every crossing listed, found and within its budget |
+
+clk_eth now meets its clock: its worst path is inside the frame handler (6.92 ns). The two misses:
+
+    clk_core  12.99 ns (2.80 logic, 10.19 routing): g_board[0].u_rx.u_rx_reset_sync (the receiver reset state
+              that the register bridge now waits on) -> u_core.u_regs.reg_rdata reset
+    clk_gear   4.57 ns (1.06 logic, 3.51 routing): u_lanes.position -> lane 0 pair register enable
+
+The clk_core path is new with adbbbd5: the receiver reset state of board 0 travels from the west edge through
+the register bridge in the north to the core's register read data. Registering it at the bridge, with the
+WAIT logic allowing for that cycle, would take it off the path. The clk_gear path is the broadcast of the
+word position to the eight lanes; a copy of the position counter per lane, kept apart in synthesis, is the fix.
+
+## Shell placement, variant B, seed 1 (RTL of 2449d12)
+
+`make shell-place` placed and routed variant B on seed 1 and wrote `constraints/shell_map.json` from it:
+40,680 shell cells, 91 pins and 6,447 flip-flops on the slice bypass input, shell netlist sha256
+88011485337a8035. Variant A was tried first on seeds 1, 2 and 3: its global placement stayed at 20.6 to
+22.8 % overlap, above the static placer's target, after 4,000 iterations on seed 1 and 1,500 on seeds 2 and 3,
+and the runs were stopped. An earlier variant A run on the RTL of 537f982 reached the target (19.3 %) but was
+still legalising after 70 minutes. Variant B reached it after about 650 iterations and the run took 42 minutes.
+Placement picture: `placement_b_seed1_shell.png`.
+
+| Clock | Target MHz | Fmax MHz | Met |
+|---|---:|---:|---|
+| clk_core | 80 | 74.4 | no |
+| clk_out | 120 | 129.6 | yes |
+| clk_rx[0] to clk_rx[3] | 120 | 165.3 to 185.3 | yes |
+| clk_gear | 240 | 241.8 | yes |
+| clk_eth | 125 | 145.9 | yes |
+| clk_eth_rx | 125 | 242.7 | yes |
+| clk_sdram | 100 | 136.8 | yes |
+
+| Check | Result |
+|---|---|
+| global clocks | pass |
+| hold | pass |
+| crossings | one fault: clk_sdram -> clk_rx[b], DOMAIN_RESET request into the receiver reset synchronizer, 8.733 ns against 8.33 |
+
+    clk_core  13.43 ns (2.44 logic, 10.99 routing): g_board[0].u_rx.u_rx_reset_sync -> g_board[0].u_rx.rdata reset,
+              through the register bridge in the north and back
