@@ -937,6 +937,8 @@ CASES.update(cases_host.CASES)
 from model import cases_clock  # noqa: E402
 
 CASES.update(cases_clock.CASES)
+CASES["clock_resync_lock_b"] = release(cases_clock.case_resync_after_lock, "B")
+CASES["clock_steps_b"] = release(cases_clock.case_loss_at_steps, "B")
 
 
 def summary(case):

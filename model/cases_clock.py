@@ -56,9 +56,8 @@ def case_clock_loss(variant):
     return case
 
 
-def case_resync_after_lock():
-    variant = "A"
-    case = Case("clock_resync_lock_a", variant, 119,
+def case_resync_after_lock(variant="A"):
+    case = Case(f"clock_resync_lock_{variant.lower()}", variant, 119,
                     "resync right after PLL A relocks, before the core is released")
     case.begin()
     stop = FIRST_RESYNC + 700
@@ -98,9 +97,8 @@ class StepCase(Case):
         return folder
 
 
-def case_loss_at_steps():
-    variant = "A"
-    case = StepCase("clock_steps_a", variant, 120,
+def case_loss_at_steps(variant="A"):
+    case = StepCase(f"clock_steps_{variant.lower()}", variant, 120,
                     "crossing clock lost in each step of the supervisor sequence")
 
     # Stop once while the supervisor waits for PLL C after power-up
