@@ -122,7 +122,7 @@ that was made, as of the commit that last changed this page.
      - serious
      - see :doc:`clocks_resets` for the output clock arrangement during loss
      - clock-loss case checking every slot, with no window excepted
-     - passes in simulation: clock_loss_a, clock_loss_b, clock_steps_a (see R23)
+     - passes in simulation: clock_loss_a, clock_loss_b, clock_steps_a, clock_steps_b (see R23)
    * - R17
      - The crossing check passes any crossing that is not on its list, such as a multi-bit lane counter wired
        from clk_rx straight to clk_eth.
@@ -204,7 +204,7 @@ that was made, as of the commit that last changed this page.
      - the clk_out timebase runs from LOCK, and the core and read-side counters load from it when released;
        the window before lock is stated in :doc:`clocks_resets`
      - clock-loss case with the resync right after lock
-     - passes: clock_resync_lock_a
+     - passes: clock_resync_lock_a, clock_resync_lock_b
    * - R27
      - A DCSC move between unrelated clocks stretches one low phase by up to one period and steps the phase.
      - moderate

@@ -78,7 +78,7 @@ Each figure names the commit and the record that made it. The RTL has not change
 | Model, clusters assigned to the right crossing, strip spread up to a third of a crossing | variant A 99.66 %, variant B 99.79 % with the new strip-end mapping (bar 99 %), 987b9e0 | `runs/model/figures.md` |
 | Model, lost records at the rated rate with every hit its own cluster | 6.2e-5, variant A (bar 1e-4) | `runs/model/figures.md` |
 | Top-level CI set against the model, bit for bit, every register access over RGMII | 32 of 32 pass, 2449d12 | `runs/sim/top_cases.md` |
-| Top-level release set (CI set plus the variant B shell cases) | 45 of 45 pass, 2449d12 | `runs/sim/top_cases.md` |
+| Top-level release set (CI set plus the variant B shell cases) | 45 of 45 pass, 2449d12; the variant B clock cases added later (`clock_resync_lock_b`, `clock_steps_b`) pass at 1dd82eb | `runs/sim/top_cases.md` |
 | Unit benches | receiver and host link (76 of 76) pass at 2449d12; spy capture 31 of 31, SDRAM model 20 of 20 and core 15 of 15 at 987b9e0 | `runs/sim/top_cases.md`, `runs/spy/record.md` |
 | Full-length spy capture, 8 Mi words at 16 Mword/s, read back and compared | none lost, no mismatch, spy path with the real controller and the SDRAM model, 532 s | `runs/spy/record.md` |
 | `make ci` (`.ci/run`) in a fresh clone with an empty HOME | every stage passed, 9e6e307, 1,497 s on a machine shared with three place-and-route runs | `runs/sim/top_cases.md` |

@@ -198,3 +198,6 @@ no unknown sample. Verilator is two-state, so the check can only fail under Icar
 `.ci/run` ran in a fresh clone of 9e6e307 with an empty HOME and passed every stage in 1,497 s, on a
 machine that was also running three place-and-route jobs; the top-level CI set was 32 of 32 and the planted
 faults 6 of 6.
+
+The variant B clock cases `clock_resync_lock_b` (11,346 checks) and `clock_steps_b` (12,247 checks, every
+stop in its intended supervisor step) were added at 1dd82eb to the release set and pass in Verilator.
