@@ -88,7 +88,10 @@ Each figure names the commit and the record that made it. The RTL has not change
 | Synthesis, shell and cores apart, 2449d12 | A: 47,008 LUT4, 4,207 CCU2C, 997 LUT RAM, 29,021 FF, 113 EBR; B: 41,549 LUT4, 5,412 CCU2C, 933 LUT RAM, 28,542 FF, 113 EBR | `runs/release/record.md` |
 | Full device, variant A, seed 1, shell free, RTL of d424f0f (no host logic) | every clock met, clk_core 81.4 MHz | `runs/shell/record.md` |
 | Full device, variant B, seed 1, shell free, 537f982 | clk_core 76.5 MHz (80), clk_gear 223.3 MHz (240), clk_eth 110.4 MHz (125); every other clock met; hold met; every clock on a global | `runs/release/record.md` |
-| Shell locked to the committed map, both variants | see the last section of `runs/release/record.md` | `runs/release/record.md` |
+| Shell placement, variant B, seed 1, 2449d12 (writes the committed map) | every clock met except clk_core 74.4 MHz; hold met; every clock on a global; one crossing fault (known issue 4) | `runs/release/record.md` |
+| Variant B, seed 2, locked to the map, 2449d12 | every clock met except clk_core 76.3 MHz; hold met; globals pass; the shell check fails on one moved flip-flop (known issue 7); one crossing fault (known issue 4) | `runs/release/record.md` |
+| Variant B, seed 3, locked to the map, 2449d12 | every clock met except clk_core 74.5 MHz; hold met; globals pass; the same moved flip-flop and crossing fault | `runs/release/record.md` |
+| Variant A locked to the map | not converged in global placement when the session ended (known issue 2) | `runs/release/record.md` |
 
 Variant B is linted, simulated, synthesized and packed in CI. The release runs of the requirements (four
 seeds of both variants locked to the shell, coverage, the netlist smoke test) have not been run.
@@ -99,15 +102,17 @@ Each entry says what is missing or missed and why.
 
 1. **Full-device timing is not met.** Three well-founded attempts have missed it: the flat netlist (clk_core
    67.0 MHz, A), the separate shell synthesis with regions (72.2 MHz, A), and regions with a centre region for
-   the core timebase (81.4 MHz on A without host logic, met; 76.5 MHz on B with the host logic). The best figure
-   on the current RTL is variant B seed 1: clk_core 76.5 MHz, clk_gear 223.3 MHz, clk_eth 110.4 MHz. The limits
-   are routing: the crossing-count broadcast from the centre to the window builders (3.8 ns) ahead of a carry
-   chain, the per-lane registers of the 240 MHz gearing placed away from their pins, and the spy readout FIFO's
-   valid passing through its reset handshake into the host reply logic. The fixes are written in
+   the core timebase (81.4 MHz on A without host logic, met; 74.4 to 77.0 MHz on B with the host logic). On the
+   current RTL every clock but clk_core meets its target on variant B seeds 1 and 2 (clk_gear 241.8 MHz, clk_eth
+   145.5 MHz); the best clk_core is 77.0 MHz (seed 2, shell free) and 76.3 MHz locked to the shell. The limit is
+   routing: the receiver reset state of each board that the register bridge now waits on travels from the west
+   edge to the north and back into the register read data (10.7 ns of routing), and behind it the
+   crossing-count broadcast from the centre to the window builders. The fixes are written in
    `runs/release/record.md` and are not made.
-2. **Variant A's global placement** stayed above the static placer's overlap target (about 21 % against 20 %)
-   in three of four runs with the regions and the host logic, so the shell is placed on variant B, and a
-   variant A run may not finish.
+2. **Variant A does not place with the regions and the host logic.** Its global placement stayed above the
+   static placer's overlap target (about 21 % against 20 %) in three of four runs, so the shell is placed on
+   variant B, and with the shell locked there the two variant A runs stayed at 30 to 44 % overlap until the
+   session ended. No variant A run of the current RTL exists.
 3. **clk_eth of the host link alone** reaches 149.0 to 157.0 MHz against 167 MHz (125 MHz is met with 1.2 ns to
    spare); the limiting paths are the clk_eth reset and the header index, 64 to 77 % routing.
 4. **DOMAIN_RESET request into the receiver reset synchronizers** misses its crossing budget (8.77 ns against
@@ -122,16 +127,18 @@ Each entry says what is missing or missed and why.
    fails a run if that changes.
 7. **Shell lock** depends on two behaviours of nextpnr found by experiment: flip-flops of the shell that used
    the slice bypass pin are moved to it before placement, and slices that hold shell cells are closed to the
-   core. The static placer leaves a few cells one or two tiles outside their regions; the region report lists
-   them and does not fail the run.
+   core. In the locked runs of variant B seeds 2 and 3 one of 40,680 shell cells (the same flip-flop of the spy
+   control, `u_spy.u_control.read_done`) still moved, and the shell check failed both runs; the cause is not
+   found. The static placer leaves a few cells one
+   or two tiles outside their regions; the region report lists them and does not fail the run.
 8. **Size against the estimates.** Variant A comes to about 57,400 LUT4 equivalents (two for each CCU2C),
    against 51,880: the strip array (16,267 LUT4 against 14,080), the splitters (1,745 against 1,300 each) and
    keeping the per-board units apart (769 LUT4). The host link and spy capture are about 4,200 LUT4 and 5 EBR
    against 4,600 LUTs and 8 EBR, more than the estimate once each CCU2C counts as two. Nothing was padded or cut.
 9. **S = 3** is specified for the model but refused by the RTL, whose record queue takes two records a cycle.
-10. **Release runs not made:** four locked seeds of both variants, coverage of 90 % of the lines, the smoke test
-    on the synthesized netlist, and full-length Verilator runs of the whole board at the rated rate (the
-    full-length spy capture ran on the spy path alone).
+10. **Release runs not made:** four locked seeds of both variants (B seeds 1 to 3 and two A attempts were
+    run), coverage of 90 % of the lines, the smoke test on the synthesized netlist, and full-length Verilator
+    runs of the whole board at the rated rate (the full-length spy capture ran on the spy path alone).
 11. **Tests not written:** frames with a receive error, longer than 1522 bytes or filling the receive buffer, a
     malformed request, a spy read past the end of the memory, a PHY_RESET write, MDIO answered by the PHY model,
     a resync inside the window just after PLL A locks, and PLL A stopping (the PLL model never stops, so the

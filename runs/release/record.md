@@ -113,3 +113,49 @@ Placement picture: `placement_b_seed1_shell.png`.
 
     clk_core  13.43 ns (2.44 logic, 10.99 routing): g_board[0].u_rx.u_rx_reset_sync -> g_board[0].u_rx.rdata reset,
               through the register bridge in the north and back
+
+## Runs locked to the shell map (RTL of 2449d12, map of bbc4322)
+
+`make pnr` ran variant A on seeds 1 and 2 and variant B on seeds 2 and 3 side by side, each locked to the
+committed map and followed by the shell check and `flow/checks.sh`.
+
+Variant B, seed 2 (about 30 minutes; picture `placement_b_seed2_locked.png`):
+
+| Clock | Target MHz | Fmax MHz | Met |
+|---|---:|---:|---|
+| clk_core | 80 | 76.3 | no |
+| clk_out | 120 | 127.7 | yes |
+| clk_rx[0] to clk_rx[3] | 120 | 165.4 to 182.6 | yes |
+| clk_gear | 240 | 241.8 | yes |
+| clk_eth | 125 | 145.5 | yes |
+| clk_eth_rx | 125 | 241.5 | yes |
+| clk_sdram | 100 | 137.5 | yes |
+
+| Check | Result |
+|---|---|
+| shell | digest and all 91 pins match; 1 of 40,680 shell cells differs: `u_spy.u_control.read_done_TRELLIS_FF_Q` at X83/Y8/SLICEA.FF0, the map has X81/Y3/SLICEA.FF0, so the run fails |
+| global clocks | pass |
+| hold | pass |
+| crossings | one fault: clk_sdram -> clk_rx[b] into the receiver reset synchronizers, 8.898 ns against 8.33 |
+
+    clk_core  13.10 ns (2.44 logic, 10.66 routing): g_board[0].u_rx.u_rx_reset_sync -> g_board[0].u_rx.rdata reset
+
+The lock held every shell cell but one flip-flop of the spy control, which the placer moved; why the lock
+did not hold it was not found. The check caught it, as it should.
+
+Variant B, seed 3 (picture `placement_b_seed3_locked.png`): clk_core 74.5 MHz, every other clock met
+(clk_gear 241.8, clk_eth 145.0, clk_out 127.5, clk_rx 165.1 to 180.7, clk_sdram 136.3, clk_eth_rx 241.5 MHz);
+hold and globals pass; the same crossing fault (8.733 ns against 8.33); the same worst clk_core path (13.43 ns,
+10.99 ns of routing). The shell check fails on the same flip-flop, `u_spy.u_control.read_done_TRELLIS_FF_Q`,
+this time at X81/Y3/SLICED.FF0 against SLICEA.FF0 in the map, so the lock misses that one cell on every seed.
+
+| Run | clk_core | clk_gear | clk_eth | other clocks | hold | globals | crossings | shell check |
+|---|---:|---:|---:|---|---|---|---|---|
+| B seed 1, shell placement | 74.4 | 241.8 | 145.9 | met | pass | pass | 1 fault | reference |
+| B seed 2, locked | 76.3 | 241.8 | 145.5 | met | pass | pass | 1 fault | 1 cell moved |
+| B seed 3, locked | 74.5 | 241.8 | 145.0 | met | pass | pass | 1 fault | 1 cell moved |
+| B seed 2, free (2449d12) | 77.0 | 218.6 | 144.5 | met | pass | pass | pass | no map |
+
+Variant A, seeds 1 and 2: with the shell locked where variant B's placement put it, the global placement of
+variant A stayed at 30 to 44 % overlap for 30 minutes and did not reach the placer's target before the runs
+were stopped at the end of the session.
