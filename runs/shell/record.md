@@ -110,7 +110,7 @@ window builders and calibration units from one corner. The run without regions f
 (`bx[0]`, 4.68 ns to the builder of board 2, which the free placement put in the south-west). A region
 `centre` in the middle of the die for the core timebase and the core reset synchronizers brings every
 builder within about 70 tiles of it, and with it variant A met every clock on seed 1, clk_core at 81.4 MHz.
-The committed map comes from that run. Routing took 1,331 s, longer than the 747 s without the centre
+The map written from that run was replaced later (see below). Routing took 1,331 s, longer than the 747 s without the centre
 region. HeAP without the centre region reached 79.8 MHz, so part of the static placer's shortfall there is
 the placer, not the floorplan. Only seed 1 of variant A was placed with each setting, so the seed spread is
 not known.
@@ -187,12 +187,8 @@ hits from calibration to the window builders and the records to the packet build
 
 ## Open
 
-* Variant B has not yet been placed and routed with the shell locked (runs above still going), so R3 and
-  R18 stay open, and the variant B figures of the earlier flat runs are the latest.
-* The committed map comes from the RTL of d424f0f (the commit of the final map to be filled by the
-  integrator), and the clocking and host logic are changing, so
-  `make shell-place` must write it again from the final shell; every later run then fails the digest check
-  until it does.
+* The runs above used the RTL of d424f0f. The committed map (bbc4322) was written again by `make shell-place`
+  from variant B seed 1 on the RTL of 2449d12, and the runs locked to it are in `runs/release/record.md`.
 * `make pack` was run as `make pack-B` (shell, core B, combine and pack, 10 min 17 s on one core) and its
   stages were seen to be kept on a second call; `make pack` with both variants and `make ci` were not run.
 * `make pnr` calls `flow/checks.sh`, which was not run here.
