@@ -73,11 +73,8 @@ def glob_regex(pattern, capture=False):
 
 
 # scripts/order_globals.py renames every DCCA and DCSC to "!NN.<instance name>"
-GLOBAL_ORDER_PREFIX = re.compile(r"^!\d+\.")
-
-
-def bare_name(name):
-    return GLOBAL_ORDER_PREFIX.sub("", name, count=1)
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from order_globals import original_name as bare_name  # noqa: E402
 
 
 class NamePattern:

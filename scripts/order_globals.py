@@ -3,10 +3,23 @@
 
 import argparse
 import json
+import re
 import sys
 from pathlib import Path
 
 PREFIX = "!"
+ORDERED = re.compile(r"^!\d+\.")
+
+
+def ordered_name(number, name):
+    return f"{PREFIX}{number:02d}.{name}"
+
+
+def original_name(name):
+    """Cell name before this script renamed it"""
+    return ORDERED.sub("", name, count=1)
+
+
 BUFFERS = {"DCCA": "CLKO", "DCSC": "DCSOUT"}
 
 # Loads that nextpnr lets take any global, by cell type before packing
@@ -209,7 +222,7 @@ def order(data, plan, source="netlist"):
     renames = {}
     for position, net in enumerate(walk):
         old = buffers[planned[net]]
-        renames[old] = f"{PREFIX}{len(walk) - 1 - position:02d}.{old}"
+        renames[old] = ordered_name(len(walk) - 1 - position, old)
     first_other = min((name for name in netlist.cells if name not in renames), default=None)
     if first_other is not None and max(renames.values()) >= first_other:
         raise OrderError(f"{source}: cell {first_other} sorts before the renamed buffers")
