@@ -192,7 +192,12 @@ clk_bx edge. A resync is a sample that is high after a low one at the previous
 crossing edge. The output timebase shows a count of 0 from the first cycle of
 crossing 0. The core timebase registers its outputs, so that the pin sample
 reaches no consumer through logic, and its step starts one clk_core cycle
-after the crossing edge.
+after the crossing edge. Each window builder keeps its own copy of these
+registers (``step_first``, ``bx`` and ``resync``) beside it. The copies are
+loaded from the next values of the timebase (``step_first_next``, ``bx_next``
+and ``resync_next``) on the same edge as the timebase's own outputs, so every
+copy equals them in every cycle and the crossing count needs no route across
+the die within one cycle.
 
 .. list-table:: Timebase alignment
    :header-rows: 1
@@ -243,7 +248,10 @@ once and releases on the second clock edge. The board reset ``board_rst_n``
 asserts all of them. A DOMAIN_RESET write holds the selected domains in reset
 for 256 cycles of clk_sdram (2.56 us). board_ctrl passes the bits to clk_sdram
 by request and acknowledge, and a write while the previous one is still in
-flight is merged into the next request.
+flight is merged into the next request. The supervisor registers each
+domain's request, and each board receiver registers its own request once
+more in clk_sdram beside its synchronizers, because the request must reach
+the asynchronous inputs within one clk_rx period (Clock crossings).
 
 .. list-table:: Domain resets
    :header-rows: 1
@@ -252,7 +260,7 @@ flight is merged into the next request.
      - Asserted by
      - What a reset of this domain alone does
    * - clk_rx[b]
-     - board reset, DOMAIN_RESET[b]
+     - board reset, DOMAIN_RESET[b] (retimed in clk_sdram beside the board's synchronizers)
      - The four lanes of board *b* restart training and alignment, their counters clear and the write
        sides of their FIFOs reset, which empties the FIFOs by the handshake. Hits of that board are lost
        until the lanes lock again. Lane status and counters read 0 while the domain is in reset, and
@@ -389,7 +397,11 @@ The gearing runs on clk_gear and sends two bits per cycle through an ODDRX1F,
 six cycles a word, and the forwarded clock comes from a ninth ODDRX1F with
 one pulse per pair sent. The idle select of the supervisor reaches clk_gear
 through one two-flop synchronizer (``u_lanes.u_idle_sync``) and is applied
-only at a word boundary, so all eight lanes change in the same word. While it
+only at a word boundary, so all eight lanes change in the same word. Each
+lane and the forwarded clock have their own copy of the clk_out capture
+registers, the word position and the follow flag, so that no flip-flop drives
+all nine output registers at 240 MHz. The copies take the same inputs on every
+edge and stay equal. While it
 is set, the gearing counts its own word position and sends idle words without
 reading clk_out. When it is cleared, the gearing follows clk_out again and
 holds its pair, sending no clock edge, until its word position matches the

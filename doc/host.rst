@@ -208,7 +208,8 @@ in reset:
    * - 0x00200 to 0x002FF, calibration, offsets, window builders, tables, histograms
      - clk_core data path reset
    * - lanes of board *b* (0x01000 + 0x1000 *b* to + 0x0FF)
-     - clk_core data path reset or the clk_rx[*b*] reset as the lane registers see it (``rx_in_reset``)
+     - clk_core data path reset or the clk_rx[*b*] reset as the lane registers see it (the bridge's copy
+       ``rx_in_reset``)
    * - spy registers (spy bridge)
      - ``spy_in_reset``
 
@@ -218,8 +219,12 @@ A target in reset answers 0x03 without a transfer. With WAIT set it waits instea
 ``reg_req`` in the first cycle in which the reset has ended. ``reg_req`` is the OR of that launch term
 and a flip-flop for this reason. The bridge must see each reset exactly as the slave behind the address
 does, or the access lands in the slave's last cycle of reset. The lane registers of board *b* take the
-clk_rx[*b*] reset from their own synchronizer in ``board_rx`` (``u_rx_reset_sync``, clk_rx to clk_core),
-and ``board_rx`` gives that level to the bridge as ``rx_in_reset``. The clk_core data path slaves and the
+clk_rx[*b*] reset through their own synchronizer in ``board_rx`` (``u_rx_reset_sync``, clk_rx to clk_core)
+and one more flip-flop, ``rx_reset_core``. ``board_rx`` gives the synchronizer output to the bridge as
+``rx_reset_next``, and the bridge loads its own copy of the last flip-flop from it (``rx_in_reset``). Both
+flip-flops take the same settled stage on the same edge, so they are equal in every cycle, and the decode
+in the bridge starts from a local flip-flop instead of a level routed from the edge of the die. The
+synthesis keeps the two flip-flops apart. The clk_core data path slaves and the
 bridge both use ``rst_core_data``, and the spy registers and the spy bridge both use ``spy_in_reset``.
 FRAMES_SENT is read through a Gray-coded copy in clk_core that is already cleared when the clk_out read
 reset, passed through ``u_block_reset_sync``, ends.

@@ -10,7 +10,8 @@ shell_map=${6:-}
 mkdir -p "$out"
 
 # Lock the shell to its map when one is given, and constrain every unit to its region
-# The static placer honours both, so its options are kept.
+# Both placers honour the regions and the lock.
+placer=${PLACER:-static}
 export REGIONS=constraints/regions.txt SHELL_MAP="$shell_map" SHELL_NETLIST="$shell_netlist" SHELL_KEYS="$out/shell_keys.tsv"
 
 # Name the clock buffers so that nextpnr hands out globals 0 to 7 first
@@ -18,7 +19,7 @@ python3 scripts/order_globals.py "$netlist" "$out/ordered.json" || exit 1
 
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$out/ordered.json" --lpf constraints/rpc_link.lpf --lpf constraints/clocks.lpf \
-  --seed "$seed" --placer static --pre-place flow/preplace.py \
+  --seed "$seed" --placer "$placer" --pre-place flow/preplace.py \
   --textcfg "$out/rpc_link_top.config" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --sdf "$out/routed.sdf" \

@@ -48,6 +48,7 @@ def lock_shell(ctx, netlist, map_path, shell_netlist):
     print(f"preplace: {moved} shell flip-flops take their data on M", flush=True)
 
     locked = []
+    by_attribute = 0
     for key, name in keys.items():
         cell = ctx.cells[name]
         bel = expected[key]
@@ -55,11 +56,21 @@ def lock_shell(ctx, netlist, map_path, shell_netlist):
             if str(cell.bel) != bel:
                 raise MapError(f"shell cell {name} is at {cell.bel} before placement, the map has {bel}")
             continue
+
+        # Leave a cell with a BEL attribute to the placer, which binds it there itself
+        # HeAP stops on a cell that is bound already and carries the attribute.
+        attribute = next((value for attr, value in cell.attrs if attr == "BEL"), None)
+        if attribute is not None:
+            if attribute != bel:
+                raise MapError(f"shell cell {name} has the BEL attribute {attribute}, the map has {bel}")
+            by_attribute += 1
+            continue
         if not ctx.checkBelAvail(bel):
             raise MapError(f"BEL {bel} of shell cell {name} is taken")
         ctx.bindBel(bel, cell, STRENGTH_LOCKED)
         locked.append(name)
-    print(f"preplace: locked {len(locked)} shell cells to {map_path}", flush=True)
+    print(f"preplace: locked {len(locked)} shell cells to {map_path}, {by_attribute} more are placed by their "
+          "BEL attribute", flush=True)
     return set(locked)
 
 

@@ -14,6 +14,9 @@ module core_top #(
     input  logic             step_first,
     input  logic [11:0]      bx,
     input  logic             resync,
+    input  logic             step_first_next,
+    input  logic [11:0]      bx_next,
+    input  logic             resync_next,
 
     // Calibrated hits and markers of the four boards
     input  logic [3:0]       wb_valid,
@@ -108,9 +111,9 @@ module core_top #(
         window_builder u_builder (
             .clk             (clk),
             .rst             (rst),
-            .step_first      (step_first),
-            .bx              (bx),
-            .resync          (resync),
+            .step_first_next (step_first_next),
+            .bx_next         (bx_next),
+            .resync_next     (resync_next),
             .close_delay     (close_delay),
             .wb_valid        (wb_valid[b]),
             .wb_word         (wb_word[b]),

@@ -3,9 +3,9 @@
 module window_builder (
     input  logic             clk,
     input  logic             rst,
-    input  logic             step_first,
-    input  logic [11:0]      bx,
-    input  logic             resync,
+    input  logic             step_first_next,
+    input  logic [11:0]      bx_next,
+    input  logic             resync_next,
     input  logic [5:0]       close_delay,
 
     input  logic             wb_valid,
@@ -25,6 +25,19 @@ module window_builder (
     output logic             stale_inc,
     output logic             stored_inc
 );
+
+    // Copy the core timebase beside the builder
+    // The copy is loaded from the timebase's next values, so it equals the
+    // timebase outputs in every cycle without a route across the die.
+    logic        step_first;
+    logic [11:0] bx;
+    logic        resync;
+
+    (* keep *) always_ff @(posedge clk) begin
+        step_first <= step_first_next;
+        bx         <= bx_next;
+        resync     <= resync_next;
+    end
 
     // Classify the incoming entry
     logic        start_resync;

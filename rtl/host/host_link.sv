@@ -20,7 +20,7 @@ module host_link (
     input  logic        clk_core,
     input  logic        rst_core_bus,
     input  logic        rst_core_data,
-    input  logic [3:0]  rx_in_reset,
+    input  logic [3:0]  rx_reset_next,
     input  logic        out_read_reset,
     output logic        reg_req,
     output logic        reg_we,
@@ -323,6 +323,16 @@ module host_link (
     // in the first cycle in which the slave is out of reset.
     logic out_in_reset;
     logic core_in_reset;
+
+    // Copy the last stage of each receiver reset synchronizer
+    // Each copy takes the same settled stage as its board's own last stage,
+    // so it is equal to it in every cycle and the decode stays local.
+    /* verilator lint_off PROCASSINIT */
+    logic [3:0] rx_in_reset = '1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *) always_ff @(posedge clk_core)
+        rx_in_reset <= rx_reset_next;
 
     sync_bit #(.RESET_VALUE(1'b1)) u_block_reset_sync (
         .clk (clk_core),

@@ -47,29 +47,6 @@ module out_lanes (
       nibble_out[l] <= lane_enable ? lane_nibble[l] : idle_nibble(out_phase);
   end
 
-  // Take them into clk_gear on every edge
-  // clk_out lags clk_gear by 0.26 ns while both come from PLL A, so every
-  // clk_out value is seen in two clk_gear cycles, first in the one after the
-  // edge that follows its launch. These registers are used only while the
-  // gearing follows clk_out, because they see an unrelated clock while
-  // clk_gear runs from PLL C.
-  logic [7:0][3:0] nibble_gear;
-  logic [1:0]      phase_gear;
-  logic            toggle_gear;
-  logic            toggle_last;
-  logic            first_half;
-  logic [2:0]      follow_position;
-
-  always_ff @(posedge clk_gear) begin
-    nibble_gear <= nibble_out;
-    phase_gear  <= phase_out;
-    toggle_gear <= toggle_out;
-    toggle_last <= toggle_gear;
-  end
-
-  assign first_half      = toggle_gear != toggle_last;
-  assign follow_position = {phase_gear, 1'b0} + {2'b00, !first_half};
-
   // Synchronize the idle select of the supervisor
   logic idle_sync;
 
@@ -83,60 +60,96 @@ module out_lanes (
     .q   (idle_sync)
   );
 
-  // Count bit pairs, six per word
-  // The gearing has power-up values and no reset, because it must send idle
-  // words from PLL C before any reset can be released.
-  /* verilator lint_off PROCASSINIT */
-  logic [2:0] position = 3'd0;
-  logic       follow   = 1'b0;
-  logic       send     = 1'b0;
-  /* verilator lint_on PROCASSINIT */
-  logic       advance;
-  logic       word_end;
+  // Gear each lane and the forwarded clock, slot 8
+  // Every slot has its own copy of the clk_out capture and of the pair count,
+  // so that no register fans out to all nine output registers. The copies
+  // load the same values on every edge, so they stay equal.
+  for (genvar l = 0; l < 9; l++) begin : g_lane
+    // Take the clk_out registers into clk_gear on every edge
+    // clk_out lags clk_gear by 0.26 ns while both come from PLL A, so every
+    // clk_out value is seen in two clk_gear cycles, first in the one after
+    // the edge that follows its launch. These registers are used only while
+    // the gearing follows clk_out, because they see an unrelated clock while
+    // clk_gear runs from PLL C.
+    logic [1:0] phase_gear;
+    logic       toggle_gear;
+    logic       toggle_last;
+    logic       first_half;
+    logic [2:0] follow_position;
 
-  // Hold the pair while following and out of step with clk_out. A held cycle
-  // sends no clock edge, so the concentrator sees the word framing continue.
-  assign advance  = !follow || position == follow_position;
-  assign word_end = advance && position == 3'd5;
-
-  always_ff @(posedge clk_gear) begin
-    if (advance)
-      position <= word_end ? 3'd0 : position + 3'd1;
-
-    // Change between idle and clk_out words only at a word boundary
-    if (word_end)
-      follow <= !idle_sync;
-
-    send <= advance;
-  end
-
-  // Select the pair of each lane, nibble bits from clk_out or the idle word
-  for (genvar l = 0; l < 8; l++) begin : g_lane
-    logic [1:0] pair;
-
-    always_ff @(posedge clk_gear) begin
-      if (advance)
-        pair <= !follow ? idle_pair(position) :
-                first_half ? nibble_gear[l][3:2] : nibble_gear[l][1:0];
+    (* keep *) always_ff @(posedge clk_gear) begin
+      phase_gear  <= phase_out;
+      toggle_gear <= toggle_out;
+      toggle_last <= toggle_gear;
     end
 
-    // Serialize 2:1, D0 goes out first
-    ODDRX1F u_oddr (
-      .SCLK (clk_gear),
-      .RST  (1'b0),
-      .D0   (pair[1]),
-      .D1   (pair[0]),
-      .Q    (lane_q[l])
-    );
-  end
+    assign first_half      = toggle_gear != toggle_last;
+    assign follow_position = {phase_gear, 1'b0} + {2'b00, !first_half};
 
-  // Forward the clock, one pulse per pair sent, so its edges sit on the bit boundaries
-  ODDRX1F u_clock (
-    .SCLK (clk_gear),
-    .RST  (1'b0),
-    .D0   (send),
-    .D1   (1'b0),
-    .Q    (clk_q)
-  );
+    // Count bit pairs, six per word
+    // The gearing has power-up values and no reset, because it must send
+    // idle words from PLL C before any reset can be released.
+    /* verilator lint_off PROCASSINIT */
+    logic [2:0] position = 3'd0;
+    logic       follow   = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+    logic       advance;
+    logic       word_end;
+
+    // Hold the pair while following and out of step with clk_out. A held
+    // cycle sends no clock edge, so the concentrator sees the word framing
+    // continue.
+    assign advance  = !follow || position == follow_position;
+    assign word_end = advance && position == 3'd5;
+
+    (* keep *) always_ff @(posedge clk_gear) begin
+      if (advance)
+        position <= word_end ? 3'd0 : position + 3'd1;
+
+      // Change between idle and clk_out words only at a word boundary
+      if (word_end)
+        follow <= !idle_sync;
+    end
+
+    if (l < 8) begin : g_data
+      logic [3:0] nibble_gear;
+      logic [1:0] pair;
+
+      always_ff @(posedge clk_gear)
+        nibble_gear <= nibble_out[l];
+
+      // Select the pair, nibble bits from clk_out or the idle word
+      always_ff @(posedge clk_gear) begin
+        if (advance)
+          pair <= !follow ? idle_pair(position) :
+                  first_half ? nibble_gear[3:2] : nibble_gear[1:0];
+      end
+
+      // Serialize 2:1, D0 goes out first
+      ODDRX1F u_oddr (
+        .SCLK (clk_gear),
+        .RST  (1'b0),
+        .D0   (pair[1]),
+        .D1   (pair[0]),
+        .Q    (lane_q[l])
+      );
+    end else begin : g_clock
+      /* verilator lint_off PROCASSINIT */
+      logic send = 1'b0;
+      /* verilator lint_on PROCASSINIT */
+
+      // Forward the clock, one pulse per pair sent, so its edges sit on the bit boundaries
+      always_ff @(posedge clk_gear)
+        send <= advance;
+
+      ODDRX1F u_clock (
+        .SCLK (clk_gear),
+        .RST  (1'b0),
+        .D0   (send),
+        .D1   (1'b0),
+        .Q    (clk_q)
+      );
+    end
+  end
 
 endmodule

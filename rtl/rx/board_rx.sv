@@ -1,7 +1,8 @@
 // FE board receiver
 
-// rx_rst is an asynchronous request. It is synchronized to clk_rx once for
-// the counters and the snapshot logic and once more for each lane.
+// rx_rst and rx_reset_request are asynchronous requests. They are synchronized
+// to clk_rx once for the counters and the snapshot logic and once more for
+// each lane.
 //
 // Resets of one side alone:
 //  - rx_rst restarts the four lanes (training and alignment), clears the lane
@@ -35,12 +36,14 @@ module board_rx #(
     input  logic             fe_clk,
     input  logic [3:0]       fe_lane,
     input  logic             rx_rst,
+    input  logic             clk_request,
+    input  logic             rx_reset_request,
     output logic             clk_rx,
     output logic [3:0]       lane_locked,
 
     input  logic             clk_core,
     input  logic             core_rst,
-    output logic             rx_in_reset,
+    output logic             rx_reset_next,
     output logic [3:0]       lane_valid,
     output logic [3:0][32:0] lane_data,
     input  logic [3:0]       lane_pop,
@@ -95,9 +98,22 @@ module board_rx #(
 
     DCCA u_rx_buffer (.CLKI (clk_rx_divided), .CE (1'b1), .CLKO (clk_rx));
 
+    // Retime the register reset request beside the synchronizers
+    // The request comes from the clock supervisor across the die, and its
+    // crossing into the reset synchronizers is budgeted from this flop.
+    /* verilator lint_off PROCASSINIT */
+    logic reset_request = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+    logic rx_reset_async;
+
+    always_ff @(posedge clk_request)
+        reset_request <= rx_reset_request;
+
+    assign rx_reset_async = rx_rst || reset_request;
+
     reset_sync u_rx_reset (
         .clk       (clk_rx),
-        .rst_async (rx_rst),
+        .rst_async (rx_reset_async),
         .rst       (rx_reset)
     );
 
@@ -134,7 +150,7 @@ module board_rx #(
         // rx_reset off the FIFO write enables
         reset_sync u_lane_reset (
             .clk       (clk_rx),
-            .rst_async (rx_rst),
+            .rst_async (rx_reset_async),
             .rst       (lane_reset)
         );
 
@@ -286,8 +302,6 @@ module board_rx #(
     end
 
     // Snapshot, clk_core side
-    logic rx_reset_core;
-
     sync_bit u_snap_ack_sync (
         .clk (clk_core),
         .rst (1'b0),
@@ -296,12 +310,21 @@ module board_rx #(
     );
 
     // Power up as if clk_rx were in reset, since it may have no clock yet
+    // The register bridge keeps its own copy of the last stage, fed from the
+    // same settled stage, so that both see the reset end in the same cycle.
+    /* verilator lint_off PROCASSINIT */
+    logic rx_reset_core = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
     sync_bit #(.RESET_VALUE(1'b1)) u_rx_reset_sync (
         .clk (clk_core),
         .rst (1'b0),
         .d   (rx_reset),
-        .q   (rx_reset_core)
+        .q   (rx_reset_next)
     );
+
+    (* keep *) always_ff @(posedge clk_core)
+        rx_reset_core <= rx_reset_next;
 
     typedef enum logic [1:0] {
         SNAP_IDLE,
@@ -408,7 +431,6 @@ module board_rx #(
 
     assign reg_ack = ack;
     assign reg_rdata = rdata;
-    assign rx_in_reset = rx_reset_core;
 endmodule
 
 // Lane counters in distributed RAM

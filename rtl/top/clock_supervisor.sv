@@ -302,9 +302,13 @@ module clock_supervisor #(
         end
     end
 
-    always_comb begin
-        for (int d = 0; d < 9; d++)
-            domain_reset[d] = domain_count[d] != '0;
+    // Register the requests, which reach reset synchronizers in other domains
+    always_ff @(posedge clk_sdram) begin
+        if (rst_sdram)
+            domain_reset <= '0;
+        else
+            for (int d = 0; d < 9; d++)
+                domain_reset[d] <= domain_count[d] != '0;
     end
 
     // Status and LEDs

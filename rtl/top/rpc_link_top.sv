@@ -163,6 +163,9 @@ module rpc_link_top #(
     logic        step_first;
     logic [11:0] bx;
     logic        resync;
+    logic        step_first_next;
+    logic [11:0] bx_next;
+    logic        resync_next;
     logic [1:0]  out_phase;
     logic [11:0] out_bx;
     logic        out_resync;
@@ -200,7 +203,10 @@ module rpc_link_top #(
         .out_count    (out_count),
         .step_first   (step_first),
         .bx           (bx),
-        .resync       (resync)
+        .resync       (resync),
+        .step_first_next (step_first_next),
+        .bx_next         (bx_next),
+        .resync_next     (resync_next)
     );
 
     timebase_out u_timebase_out (
@@ -253,7 +259,7 @@ module rpc_link_top #(
     logic [3:0]       spy_valid;
     logic [3:0][31:0] spy_word;
     logic [5:0]       close_delay;
-    logic [3:0]       rx_in_reset;
+    logic [3:0]       rx_reset_next;
 
     for (genvar b = 0; b < 4; b++) begin : g_board
         localparam logic [19:0] BOARD_BASE = 20'h01000 + 20'h01000 * b;
@@ -271,12 +277,14 @@ module rpc_link_top #(
         ) u_rx (
             .fe_clk      (fe_clk_p[b]),
             .fe_lane     (fe_lane_p[4*b +: 4]),
-            .rx_rst      (board_reset || domain_reset[b]),
+            .rx_rst           (board_reset),
+            .clk_request      (clk_sdram),
+            .rx_reset_request (domain_reset[b]),
             .clk_rx      (),
             .lane_locked (lane_locked[4*b +: 4]),
             .clk_core    (clk_core),
             .core_rst    (rst_core_data),
-            .rx_in_reset (rx_in_reset[b]),
+            .rx_reset_next (rx_reset_next[b]),
             .lane_valid  (lane_valid),
             .lane_data   (lane_data),
             .lane_pop    (lane_pop),
@@ -336,6 +344,9 @@ module rpc_link_top #(
         .step_first  (step_first),
         .bx          (bx),
         .resync      (resync),
+        .step_first_next (step_first_next),
+        .bx_next     (bx_next),
+        .resync_next (resync_next),
         .reg_req     (reg_req),
         .reg_we      (reg_we),
         .reg_addr    (reg_addr),
@@ -443,7 +454,7 @@ module rpc_link_top #(
         .clk_core             (clk_core),
         .rst_core_bus         (rst_core_bus),
         .rst_core_data        (rst_core_data),
-        .rx_in_reset          (rx_in_reset),
+        .rx_reset_next        (rx_reset_next),
         .out_read_reset       (rst_out_read),
         .reg_req              (reg_req),
         .reg_we               (reg_we),

@@ -11,7 +11,11 @@ module timebase_core (
 
     output logic        step_first,
     output logic [11:0] bx,
-    output logic        resync
+    output logic        resync,
+
+    output logic        step_first_next,
+    output logic [11:0] bx_next,
+    output logic        resync_next
 );
     // Find the crossing edge from the marker
     // The marker toggles 5.2 ns before each crossing edge, so after two
@@ -80,15 +84,15 @@ module timebase_core (
     // Register the outputs
     // The resync sample must not reach the consumers across the die through
     // logic, so every consumer sees each step one cycle after the crossing edge.
+    // The next values also load the copies beside the window builders, so
+    // those copies equal these outputs in every cycle.
+    assign step_first_next = !rst && !second;
+    assign bx_next         = (rst || resync_start) ? 12'd0 : count;
+    assign resync_next     = !rst && (resync_start || resync_hold);
+
     always_ff @(posedge clk) begin
-        if (rst) begin
-            step_first <= 1'b0;
-            bx         <= '0;
-            resync     <= 1'b0;
-        end else begin
-            step_first <= !second;
-            bx         <= resync_start ? 12'd0 : count;
-            resync     <= resync_start || resync_hold;
-        end
+        step_first <= step_first_next;
+        bx         <= bx_next;
+        resync     <= resync_next;
     end
 endmodule

@@ -17,6 +17,9 @@ module tb_core;
   logic             step_first = 1'b0;
   logic [11:0]      bx = '0;
   logic             resync = 1'b0;
+  logic             step_first_next = 1'b0;
+  logic [11:0]      bx_next = '0;
+  logic             resync_next = 1'b0;
   logic [3:0]       wb_valid = '0;
   logic [3:0][31:0] wb_word = '0;
   logic [3:0]       wb_marker = '0;
@@ -38,6 +41,7 @@ module tb_core;
     .clk(clk), .rst(rst),
     .wb_valid(wb_valid), .wb_word(wb_word), .wb_marker(wb_marker), .wb_lane(wb_lane),
     .step_first(step_first), .bx(bx), .resync(resync),
+    .step_first_next(step_first_next), .bx_next(bx_next), .resync_next(resync_next),
     .reg_req(reg_req), .reg_we(reg_we), .reg_addr(reg_addr), .reg_wdata(reg_wdata),
     .reg_ack(reg_ack), .reg_rdata(reg_rdata),
     .rec_valid(rec_valid), .rec_data(rec_data), .rec_xing(rec_xing),
@@ -164,6 +168,21 @@ module tb_core;
     return 1'b0;
   endfunction
 
+  // Compare the timebase copy of each window builder with the timebase
+  int copy_checks = 0;
+
+  for (genvar b = 0; b < 4; b++) begin : g_copy
+    always @(posedge clk) begin
+      if (running) begin
+        copy_checks++;
+        if (dut.g_board[b].u_builder.step_first !== step_first || dut.g_board[b].u_builder.bx !== bx ||
+            dut.g_board[b].u_builder.resync !== resync)
+          fail($sformatf("timebase copy of board %0d differs at cycle %0d: bx %0d against %0d", b, cycle,
+                         dut.g_board[b].u_builder.bx, bx));
+      end
+    end
+  end
+
   // Drive cycle c + 1 and compare the records of cycle c
   logic running = 1'b0;
   always @(posedge clk) begin
@@ -192,6 +211,11 @@ module tb_core;
     end
 
     cycle <= next;
+    if (running && next + 1 >= 0) begin
+      step_first_next <= ((next + 1) % 2) == 0;
+      bx_next <= count_of((next + 1) / 2);
+      resync_next <= resync_at((next + 1) / 2);
+    end
     if (running && next >= 0) begin
       step_first <= (next % 2) == 0;
       bx <= count_of(next / 2);
@@ -237,6 +261,9 @@ module tb_core;
     @(posedge clk);
     cycle <= -1;
     running <= 1'b1;
+    step_first_next <= 1'b1;
+    bx_next <= count_of(0);
+    resync_next <= resync_at(0);
     wait (cycle >= end_cycle);
 
     // Counters and settings at the end
@@ -249,7 +276,9 @@ module tb_core;
     if (close_delay != 6'd44) fail($sformatf("close_delay output is %0d, expected 44", close_delay));
     foreach (expect_record[c]) fail($sformatf("record for cycle %0d never checked", c));
 
-    $display("case %s: %0d records seen, %0d matched", case_name, records_seen, records_matched);
+    if (copy_checks == 0) fail("timebase copies never compared");
+    $display("case %s: %0d records seen, %0d matched, timebase copies compared %0d times", case_name,
+             records_seen, records_matched, copy_checks);
     if (errors == 0) $display("case %s: PASS", case_name);
     else $display("case %s: FAIL (%0d errors)", case_name, errors);
     $finish;

@@ -52,6 +52,7 @@ module tb_host_link;
     wire         phy_rst_n;
     logic        rst_core_bus = 1'b1;
     logic        rst_core_data = 1'b1;
+    logic [3:0]  rx_reset_next = 4'h0;
     logic [3:0]  rx_in_reset = 4'h0;
     logic        out_read_reset = 1'b0;
     wire         reg_req;
@@ -368,6 +369,10 @@ module tb_host_link;
     logic        lane_slave;
 
     assign lane_slave = reg_addr[19:8] == 12'h020 && !rx_in_reset[1] && !rst_core_data;
+
+    // Last stage of the board's receiver reset synchronizer
+    always @(posedge clk_core)
+        rx_in_reset <= rx_reset_next;
 
     always @(posedge clk_core) begin
         core_cycle++;
@@ -703,16 +708,16 @@ module tb_host_link;
         check(reply.ok && reply.status == 3, "WAIT gives up with 0x03 when the reset outlasts it");
         rst_core_data = 0;
         repeat (10) @(posedge clk_core);
-        rx_in_reset[2] = 1;
+        rx_reset_next[2] = 1;
         request(8'h01, 32'h03010, 0, reply);
         check(reply.ok && reply.status == 3, "lane registers of a board in rx reset answer 0x03");
-        rx_in_reset[2] = 0;
-        rx_in_reset[1] = 1;
+        rx_reset_next[2] = 0;
+        rx_reset_next[1] = 1;
         fork
             begin
                 repeat (2000) @(posedge clk_core);
                 @(negedge clk_core);
-                rx_in_reset[1] = 0;
+                rx_reset_next[1] = 0;
             end
         join_none
         request(8'h01, 32'h02012, 0, reply, 8'h01);

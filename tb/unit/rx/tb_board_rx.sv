@@ -79,6 +79,8 @@ module tb_board_rx;
         .fe_clk      (fe_clk),
         .fe_lane     (fe_lane),
         .rx_rst      (rx_rst),
+        .clk_request      (clk_core),
+        .rx_reset_request (1'b0),
         .clk_rx      (clk_rx),
         .lane_locked (lane_locked),
         .clk_core    (clk_core),
