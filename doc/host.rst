@@ -368,7 +368,14 @@ with gaps, and discards them in a spy path reset. RXC runs 100 ppm slower than c
    * - ping
      - 100 bytes of data echoed, IPv4 and ICMP checksums
    * - bad FCS, receive error
-     - no reply, RX_BAD_FCS
+     - no reply, RX_BAD_FCS; a receive error on the first destination byte, in the write data, on the last
+       FCS byte and over 10 bytes, each counted once, with RX_DROPPED and RX_IGNORED unchanged
+   * - long frames
+     - a 1522-byte frame accepted, frames of 1523, 2000 and 5000 bytes counted in RX_BAD_FCS with no write
+       and no reply
+   * - full receive buffer
+     - while a WAIT read holds the first frame, two 1500-byte echoes fit and a third is dropped, a small
+       request behind them fits, replies in arrival order, RX_DROPPED
    * - other port, other MAC address
      - no reply, RX_IGNORED
    * - register write, read, burst read
@@ -389,17 +396,25 @@ with gaps, and discards them in a spy path reset. RXC runs 100 ppm slower than c
        that is acknowledged only after its time-out does not pass its words to the next read, and a
        spy path reset clears the words owed
    * - malformed requests
-     - counts of 0 and 257, spy read past the end, unknown command
+     - payloads of 0, 8 and 11 bytes, commands 0x00, 0x05, 0x82 and 0xFF, counts of 0, 257 and 0x00010001,
+       spy reads past the end, no bus access for any, a count of 0 in the reply of a refused burst or spy
+       read; the last spy word alone and 256 words ending at the end are read
    * - host registers, MDIO, PHY reset
-     - reset values, unused address, counters, 12-byte gap, MDIO write and read frames, refused write,
-       PHY_RESET of 2 holding ``phy_rst_n`` for 2048 cycles
+     - reset values, unused address, counters, 12-byte gap, MDIO write and read frames against a PHY model
+       with 32 registers (output delay 5 and 300 ns, turnaround, MDC period and data set-up), refused
+       write, PHY_RESET of 2 holding ``phy_rst_n`` low for exactly 2048 cycles, a write of 0, a clk_eth
+       reset ending a count
    * - resets
      - clk_eth_rx reset in the middle of a frame, a request whose preamble starts in the first
        ``rgmii_rxc`` cycle after the clk_eth_rx reset, the end of that reset at most 12 cycles after its
        request, clk_eth reset, register bus held until acknowledge
 
-The bench also prints the cycles from the end of a request to the start of its reply. The run of the
-commit to be filled by the integrator passed 76 checks with 0 failed. With the host RTL of commit
+The bench also prints the cycles from the end of a request to the start of its reply. With the host RTL
+of b73bbcf it passed 135 of 137 checks: the refused burst and spy reads carried the request's count in
+their reply instead of 0. With the fix to ``frame_handler`` committed with these checks it passes 137 of
+137. Not checked, because the specification does not define them: whether RX_FRAMES counts dropped
+frames, a receive error in the preamble or outside a frame, and the reply fields of a payload too short
+to hold them. With the host RTL of commit
 987b9e0, the lane WAIT, late spy word and first-cycle request checks failed (lane access 3
 cycles after the reset, first word a5000005 from the cut read, no reply), and the reply took 146 and
 156 cycles for a host and a clk_core register. The top-level cases that reach the host link through the PHY model of ``tb/top`` are not

@@ -752,8 +752,9 @@ module frame_handler (
                     current_address <= request_address;
                     word_last       <= request_data[8:0] - 9'd1;
                     restart_wait();
+                    // A refused burst or spy read carries a count of 0 words
                     if (malformed)
-                        answer(STATUS_MALFORMED, DATA_REQUEST);
+                        answer(STATUS_MALFORMED, (command_burst || command_spy) ? DATA_COUNT : DATA_REQUEST);
                     else if (command_spy)
                         state <= H_SPY_CHECK;
                     else

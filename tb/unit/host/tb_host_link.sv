@@ -164,20 +164,59 @@ module tb_host_link;
         return frame;
     endfunction
 
-    function automatic bytes_t request_frame(input logic [7:0] command, input logic [7:0] flags,
-                                             input logic [15:0] sequence_number, input logic [31:0] address,
-                                             input logic [31:0] data, input logic [15:0] port = BOARD_PORT);
+    function automatic bytes_t udp_frame(input bytes_t payload, input logic [15:0] port = BOARD_PORT);
         bytes_t udp;
         put16(udp, HOST_PORT);
         put16(udp, port);
-        put16(udp, 16'd20);
+        put16(udp, 16'(8 + payload.size()));
         put16(udp, 16'h0000);
-        udp.push_back(command);
-        udp.push_back(flags);
-        put16(udp, sequence_number);
-        put32(udp, address);
-        put32(udp, data);
+        foreach (payload[i])
+            udp.push_back(payload[i]);
         return ipv4_frame(8'd17, udp);
+    endfunction
+
+    function automatic bytes_t request_frame(input logic [7:0] command, input logic [7:0] flags,
+                                             input logic [15:0] sequence_number, input logic [31:0] address,
+                                             input logic [31:0] data, input logic [15:0] port = BOARD_PORT);
+        bytes_t payload;
+        payload.push_back(command);
+        payload.push_back(flags);
+        put16(payload, sequence_number);
+        put32(payload, address);
+        put32(payload, data);
+        return udp_frame(payload, port);
+    endfunction
+
+    function automatic bytes_t echo_frame(input logic [15:0] identifier, input logic [15:0] sequence_number,
+                                          input int data_length);
+        bytes_t payload;
+        logic [15:0] sum;
+        put16(payload, 16'h0800);
+        put16(payload, 16'h0000);
+        put16(payload, identifier);
+        put16(payload, sequence_number);
+        for (int i = 0; i < data_length; i++)
+            payload.push_back(8'(i * 13 + sequence_number));
+        sum = checksum(payload, 0, payload.size());
+        payload[2] = sum[15:8];
+        payload[3] = sum[7:0];
+        return ipv4_frame(8'd1, payload);
+    endfunction
+
+    // Compare an echo reply with its request
+    function automatic bit echo_matches(input bytes_t reply_frame, input bytes_t request);
+        if (reply_frame.size() != request.size())
+            return 0;
+        if (get48(reply_frame, 0) != HOST_MAC || get48(reply_frame, 6) != BOARD_MAC || get16(reply_frame, 12) != 16'h0800)
+            return 0;
+        if (checksum(reply_frame, 14, 20) != 0 || get32(reply_frame, 26) != BOARD_IP || get32(reply_frame, 30) != HOST_IP)
+            return 0;
+        if (reply_frame[34] != 8'h00 || checksum(reply_frame, 34, reply_frame.size() - 34) != 0)
+            return 0;
+        for (int i = 38; i < request.size(); i++)
+            if (reply_frame[i] != request[i])
+                return 0;
+        return 1;
     endfunction
 
     // RGMII receive driver, data centred between the RXC edges
@@ -198,7 +237,8 @@ module tb_host_link;
         rgmii_rx_ctl = drive_fall_ctl;
     end
 
-    task automatic send_raw(input bytes_t frame, input bit bad_fcs = 0, input int error_at = -1);
+    task automatic send_raw(input bytes_t frame, input bit bad_fcs = 0, input int error_at = -1,
+                            input int error_length = 1);
         bytes_t wire_bytes;
         logic [31:0] crc;
         crc = fcs(frame);
@@ -216,7 +256,7 @@ module tb_host_link;
             drive_rise_data <= wire_bytes[i][3:0];
             drive_fall_data <= wire_bytes[i][7:4];
             drive_rise_ctl  <= 1'b1;
-            drive_fall_ctl  <= (i == error_at) ? 1'b0 : 1'b1;
+            drive_fall_ctl  <= (i >= error_at && i < error_at + error_length) ? 1'b0 : 1'b1;
         end
         @(negedge rgmii_rxc);
         drive_rise_ctl <= 1'b0;
@@ -315,20 +355,15 @@ module tb_host_link;
 
     int sequence_counter = 1;
 
-    task automatic request(input logic [7:0] command, input logic [31:0] address, input logic [31:0] data,
-                           output reply_t reply, input logic [7:0] flags = 0, input int limit = 40000);
+    // Take the next reply and decode it as a register reply
+    task automatic take_reply(output reply_t reply, input int limit = 40000);
         bytes_t frame;
         bit ok;
-        logic [15:0] sequence_number;
-        sequence_number = 16'(sequence_counter++);
-        send_frame(request_frame(command, flags, sequence_number, address, data));
         receive(frame, ok, limit);
         reply.ok = 0;
         reply.words = {};
-        if (!ok) begin
-            $display("request %02h %08h: no reply or bad reply frame", command, address);
+        if (!ok)
             return;
-        end
         reply.ok = frame.size() >= 54 && get48(frame, 0) == HOST_MAC && get48(frame, 6) == BOARD_MAC &&
                    get16(frame, 12) == 16'h0800 && checksum(frame, 14, 20) == 16'h0000 &&
                    frame[23] == 8'd17 && get32(frame, 26) == BOARD_IP && get32(frame, 30) == HOST_IP &&
@@ -342,8 +377,39 @@ module tb_host_link;
         reply.data = get32(frame, 50);
         for (int k = 54; k + 3 < 14 + get16(frame, 16); k += 4)
             reply.words.push_back(get32(frame, k));
+    endtask
+
+    task automatic request(input logic [7:0] command, input logic [31:0] address, input logic [31:0] data,
+                           output reply_t reply, input logic [7:0] flags = 0, input int limit = 40000);
+        logic [15:0] sequence_number;
+        sequence_number = 16'(sequence_counter++);
+        send_frame(request_frame(command, flags, sequence_number, address, data));
+        take_reply(reply, limit);
+        if (!reply.ok) begin
+            $display("request %02h %08h: no reply or bad reply frame", command, address);
+            return;
+        end
         if (reply.sequence_number != sequence_number || reply.command != (command | 8'h80) || reply.address != address)
             reply.ok = 0;
+    endtask
+
+    // Receive counters RX_FRAMES to RX_IGNORED in one burst read
+    typedef struct {
+        bit          ok;
+        logic [31:0] frames;
+        logic [31:0] bad;
+        logic [31:0] dropped;
+        logic [31:0] ignored;
+    } counters_t;
+
+    task automatic read_counters(output counters_t counters);
+        reply_t reply;
+        request(8'h03, 32'h306, 32'd4, reply);
+        counters.ok = reply.ok && reply.status == 0 && reply.words.size() == 4;
+        counters.frames = counters.ok ? reply.words[0] : 0;
+        counters.bad = counters.ok ? reply.words[1] : 0;
+        counters.dropped = counters.ok ? reply.words[2] : 0;
+        counters.ignored = counters.ok ? reply.words[3] : 0;
     endtask
 
     task automatic read_register(input logic [31:0] address, output logic [31:0] value);
@@ -463,52 +529,172 @@ module tb_host_link;
         end
     end
 
-    // MDIO PHY model, register 2 of PHY 1 reads 0x0141
-    int          mdio_bits = 0;
-    logic [63:0] mdio_shift = '0;
-    logic        mdio_drive = 1'b0;
-    logic        mdio_value = 1'b1;
-    logic [15:0] mdio_read_value = 16'h0141;
-    logic [31:0] mdio_last_write = '0;
-    int          mdio_writes = 0;
-    int          mdio_reads = 0;
-    int          mdio_read_bit = 0;
+    // Spy read requests raised
+    int spy_read_requests = 0;
+    bit spy_read_req_was = 0;
 
-    assign mdio = mdio_drive ? mdio_value : 1'bz;
-
-    always @(posedge mdc) begin
-        mdio_shift = {mdio_shift[62:0], mdio};
-        if (mdio_read_bit > 0) begin
-            mdio_read_bit++;
-            if (mdio_read_bit > 18) begin
-                mdio_read_bit = 0;
-                mdio_shift = '0;
-            end
-        end else if (mdio_shift[45:0] != 0 && mdio_shift[45:14] == 32'hFFFFFFFF && mdio_shift[13:12] == 2'b01 &&
-                     mdio_shift[11:10] == 2'b10) begin
-            mdio_reads++;
-            mdio_read_bit = 1;
-        end else if (mdio_shift[63:32] == 32'hFFFFFFFF && mdio_shift[31:30] == 2'b01 && mdio_shift[29:28] == 2'b01) begin
-            mdio_writes++;
-            mdio_last_write = mdio_shift[31:0];
-            mdio_shift = '0;
-        end
-        // Drive the turnaround zero and the data after the rising edge
-        #20;
-        if (mdio_read_bit >= 2 && mdio_read_bit <= 18) begin
-            mdio_drive = 1'b1;
-            mdio_value = mdio_read_bit == 2 ? 1'b0 : mdio_read_value[18 - mdio_read_bit];
-        end else begin
-            mdio_drive = 1'b0;
-        end
+    always @(posedge clk_eth) begin
+        if (spy_read_req && !spy_read_req_was)
+            spy_read_requests++;
+        spy_read_req_was = spy_read_req;
     end
 
-    // PHY reset length
-    int phy_reset_cycles = 0;
+    // MDIO PHY model at address 1, clause 22 frames
+    // The read data is driven phy_output_delay after the rising MDC edge,
+    // 300 ns being the slowest output that clause 22 allows.
+    localparam logic [4:0] PHY_ADDRESS = 5'd1;
+
+    logic [15:0] phy_registers [0:31];
+    int          phy_output_delay = 300;
+    int          phy_ones = 0;
+    int          phy_bit = 0;
+    logic [12:0] phy_header = '0;
+    logic [17:0] phy_tail = '0;
+    bit          phy_reading = 0;
+    bit          phy_answers = 0;
+    logic [4:0]  phy_last_address = '0;
+    logic [4:0]  phy_last_register = '0;
+    int          phy_reads = 0;
+    int          phy_writes = 0;
+    int          phy_errors = 0;
+    logic        phy_drive = 1'b0;
+    logic        phy_value = 1'b1;
+
+    initial begin
+        for (int i = 0; i < 32; i++)
+            phy_registers[i] = 16'h0000;
+        phy_registers[2] = 16'h0141;
+        phy_registers[3] = 16'hC0A5;
+        phy_registers[4] = 16'h01E1;
+    end
+
+    assign mdio = phy_drive ? phy_value : 1'bz;
+
+    always @(posedge mdc) begin
+        logic sample;
+        logic next_drive;
+        logic next_value;
+        sample = mdio;
+        next_drive = 1'b0;
+        next_value = 1'b1;
+
+        // Count the preamble, a zero after at least 32 ones is the first start bit
+        if (phy_bit == 0) begin
+            if (sample) begin
+                phy_ones++;
+            end else begin
+                if (phy_ones >= 32)
+                    phy_bit = 1;
+                else
+                    phy_errors++;
+                phy_ones = 0;
+            end
+        end else begin
+            phy_bit++;
+
+            // Take start, opcode, PHY address and register
+            if (phy_bit <= 14)
+                phy_header = {phy_header[11:0], sample};
+            if (phy_bit == 14) begin
+                phy_last_address = phy_header[9:5];
+                phy_last_register = phy_header[4:0];
+                phy_reading = phy_header[11:10] == 2'b10;
+                phy_answers = phy_header[9:5] == PHY_ADDRESS;
+                if (phy_header[12] != 1'b1 || (phy_header[11:10] != 2'b10 && phy_header[11:10] != 2'b01)) begin
+                    phy_errors++;
+                    phy_bit = 0;
+                end
+            end else if (phy_bit > 14 && phy_reading) begin
+                // Answer a read: turnaround zero, then 16 bits, most significant first
+                if (phy_bit == 15 && dut.mdio_enable)
+                    phy_errors++;
+                if (phy_bit <= 31) begin
+                    next_drive = phy_answers;
+                    next_value = phy_bit == 15 ? 1'b0 : phy_registers[phy_last_register][31 - phy_bit];
+                end else begin
+                    phy_reads++;
+                    phy_bit = 0;
+                end
+            end else if (phy_bit > 14) begin
+                // Take a write: turnaround 10, then the data
+                phy_tail = {phy_tail[16:0], sample};
+                if (phy_bit == 32) begin
+                    if (phy_tail[17:16] != 2'b10)
+                        phy_errors++;
+                    else if (phy_answers)
+                        phy_registers[phy_last_register] = phy_tail[15:0];
+                    phy_writes++;
+                    phy_bit = 0;
+                end
+            end
+        end
+
+        #(phy_output_delay);
+        phy_drive = next_drive;
+        phy_value = next_value;
+    end
+
+    // MDC period and the master's MDIO changes against the rising MDC edge
+    realtime mdc_rise_time = 0;
+    realtime master_change_time = 0;
+    bit      master_changed = 0;
+    realtime mdc_period_min = 1e9;
+    realtime mdc_period_max = 0;
+    realtime mdc_high_min = 1e9;
+    realtime mdc_high_max = 0;
+    realtime mdio_setup_min = 1e9;
+    realtime mdio_setup_max = 0;
+    int      mdio_contention = 0;
+
+    always @(mdio)
+        if (dut.mdio_enable && !phy_drive) begin
+            master_change_time = $realtime;
+            master_changed = 1;
+        end
+
+    always @(posedge mdc) begin
+        if (mdc_rise_time > 0 && $realtime - mdc_rise_time < 1000) begin
+            if ($realtime - mdc_rise_time < mdc_period_min)
+                mdc_period_min = $realtime - mdc_rise_time;
+            if ($realtime - mdc_rise_time > mdc_period_max)
+                mdc_period_max = $realtime - mdc_rise_time;
+        end
+        if (master_changed) begin
+            if ($realtime - master_change_time < mdio_setup_min)
+                mdio_setup_min = $realtime - master_change_time;
+            if ($realtime - master_change_time > mdio_setup_max)
+                mdio_setup_max = $realtime - master_change_time;
+        end
+        master_changed = 0;
+        mdc_rise_time = $realtime;
+    end
+
+    always @(negedge mdc) begin
+        if ($realtime - mdc_rise_time < mdc_high_min)
+            mdc_high_min = $realtime - mdc_rise_time;
+        if ($realtime - mdc_rise_time > mdc_high_max)
+            mdc_high_max = $realtime - mdc_rise_time;
+    end
 
     always @(posedge clk_eth)
-        if (!phy_rst_n)
-            phy_reset_cycles++;
+        if (phy_drive && dut.mdio_enable)
+            mdio_contention++;
+
+    // PHY reset pulses and the length of the last one
+    int phy_reset_pulses = 0;
+    int phy_reset_length = 0;
+    int phy_reset_low = 0;
+
+    always @(posedge clk_eth) begin
+        if (!phy_rst_n) begin
+            if (phy_reset_low == 0)
+                phy_reset_pulses++;
+            phy_reset_low++;
+        end else if (phy_reset_low != 0) begin
+            phy_reset_length = phy_reset_low;
+            phy_reset_low = 0;
+        end
+    end
 
     // Cycles of rgmii_rxc from the end of the receive reset request to the end of the reset
     int rx_reset_cycles = 0;
@@ -546,19 +732,42 @@ module tb_host_link;
             $display("%t entry %03h state %0d length %0d crc %08h err %0d", $time, dut.entry, dut.u_mac_rx.state,
                      dut.u_mac_rx.length, dut.u_mac_rx.crc, dut.u_mac_rx.error_seen);
 
+    // Poll PHY_MDIO until the frame has ended
+    task automatic wait_mdio(output logic [31:0] value);
+        int polls = 0;
+        do begin
+            read_register(32'h304, value);
+            polls++;
+        end while (value[31] && polls < 100);
+    endtask
+
+    function automatic bit near(input realtime measured, input realtime expected);
+        return measured > expected - 0.5 && measured < expected + 0.5;
+    endfunction
+
     // Tests
     initial begin
         bytes_t frame;
         bytes_t reply_frame;
         bytes_t payload;
+        bytes_t echoes[5];
         bit ok;
         reply_t reply;
+        counters_t counters_before;
+        counters_t counters_after;
         logic [31:0] value;
         logic [31:0] frames_before;
+        logic [15:0] wait_sequence;
+        logic [15:0] small_sequence;
         int start_cycle;
+        int accesses;
+        int spy_requests_before;
+        int pulses;
+        int waited;
 
         $display("tb_host_link: reset");
         repeat (20) @(posedge clk_eth);
+        check(phy_rst_n === 1'b0, "phy_rst_n low while the board reset is asserted");
         board_reset = 0;
         eth_reset_request = 0;
         eth_rx_reset_request = 0;
@@ -800,14 +1009,89 @@ module tb_host_link;
               "spy read after a spy path reset owes no words of the cut read");
 
         $display("tb_host_link: malformed requests");
+        accesses = core_accesses;
+        spy_requests_before = spy_read_requests;
         request(8'h03, 32'h0, 32'd0, reply);
         check(reply.ok && reply.status == 4, "burst of 0 words answers 0x04");
         request(8'h03, 32'h0, 32'd257, reply);
         check(reply.ok && reply.status == 4, "burst of 257 words answers 0x04");
+        request(8'h03, 32'h200, 32'h0001_0001, reply);
+        check(reply.ok && reply.status == 4 && reply.words.size() == 0,
+              $sformatf("burst count 0x00010001 answers 0x04 with no words (status %0d, %0d words)", reply.status,
+                        reply.words.size()));
+        check(reply.ok && reply.data == 0,
+              $sformatf("malformed burst reply gives 0 as the number of words that follow (%08h)", reply.data));
         request(8'h04, 32'h7FFFFF, 32'd2, reply);
         check(reply.ok && reply.status == 4, "spy read past the memory end answers 0x04");
         request(8'h09, 32'h0, 32'd0, reply);
         check(reply.ok && reply.status == 4, "unknown command answers 0x04");
+
+        // Send unknown commands next to the defined ones
+        request(8'h00, 32'h6, 32'd0, reply);
+        check(reply.ok && reply.status == 4, $sformatf("command 0x00 answers 0x04 (status %0d)", reply.status));
+        request(8'h05, 32'h6, 32'd1, reply);
+        check(reply.ok && reply.status == 4, $sformatf("command 0x05 answers 0x04 (status %0d)", reply.status));
+        request(8'h82, 32'h7, 32'h0BAD_0082, reply);
+        check(reply.ok && reply.status == 4, $sformatf("command 0x82 answers 0x04 (status %0d)", reply.status));
+        request(8'hFF, 32'h6, 32'd1, reply);
+        check(reply.ok && reply.status == 4, $sformatf("command 0xFF answers 0x04 (status %0d)", reply.status));
+
+        // Send payloads shorter than 12 bytes
+        payload = {};
+        send_frame(udp_frame(payload));
+        take_reply(reply);
+        check(reply.ok && reply.status == 4 && reply.words.size() == 0,
+              $sformatf("empty payload answers 0x04 (reply %0d, status %0d)", reply.ok, reply.status));
+        payload = '{8'h01, 8'h00, 8'h51, 8'h01, 8'h00, 8'h00, 8'h00, 8'h06};
+        send_frame(udp_frame(payload));
+        take_reply(reply);
+        check(reply.ok && reply.status == 4 && reply.command == 8'h81 && reply.sequence_number == 16'h5101 &&
+              reply.address == 32'h6, $sformatf("read with an 8-byte payload answers 0x04 (reply %0d, status %0d)",
+                                                reply.ok, reply.status));
+        payload = '{8'h02, 8'h00, 8'h51, 8'h02, 8'h00, 8'h00, 8'h00, 8'h07, 8'hDE, 8'hAD, 8'hBE};
+        send_frame(udp_frame(payload));
+        take_reply(reply);
+        check(reply.ok && reply.status == 4 && reply.command == 8'h82 && reply.sequence_number == 16'h5102 &&
+              reply.address == 32'h7, $sformatf("write with an 11-byte payload answers 0x04 (reply %0d, status %0d)",
+                                                reply.ok, reply.status));
+        check(core_accesses == accesses && core_memory[7] == 32'h1000_0007,
+              $sformatf("no bus access for a malformed request (%0d accesses, word 7 %08h)", core_accesses - accesses,
+                        core_memory[7]));
+
+        $display("tb_host_link: spy read past the end of the memory");
+        request(8'h04, 32'h0, 32'd0, reply);
+        check(reply.ok && reply.status == 4, "spy read of 0 words answers 0x04");
+        request(8'h04, 32'h0, 32'd257, reply);
+        check(reply.ok && reply.status == 4, "spy read of 257 words answers 0x04");
+        request(8'h04, 32'h0, 32'h0001_0001, reply);
+        check(reply.ok && reply.status == 4, $sformatf("spy read count 0x00010001 answers 0x04 (status %0d)", reply.status));
+        request(8'h04, 32'h7FFF01, 32'd256, reply);
+        check(reply.ok && reply.status == 4 && reply.words.size() == 0,
+              $sformatf("spy read of 256 words from 0x7FFF01 answers 0x04 with no words (status %0d)", reply.status));
+        check(reply.ok && reply.data == 0,
+              $sformatf("malformed spy read reply gives 0 as the number of words that follow (%08h)", reply.data));
+        request(8'h04, 32'h800000, 32'd1, reply);
+        check(reply.ok && reply.status == 4, $sformatf("spy read at 0x800000 answers 0x04 (status %0d)", reply.status));
+        request(8'h04, 32'h8000_0000, 32'd1, reply);
+        check(reply.ok && reply.status == 4, $sformatf("spy read at 0x80000000 answers 0x04 (status %0d)", reply.status));
+        check(spy_read_requests == spy_requests_before,
+              $sformatf("no spy read raised for a malformed spy read (%0d raised)", spy_read_requests - spy_requests_before));
+        request(8'h04, 32'h7FFFFF, 32'd1, reply);
+        check(reply.ok && reply.status == 0 && reply.data == 1 && reply.words.size() == 1 && reply.words[0] == 32'hA57F_FFFF,
+              $sformatf("spy read of the last word (status %0d, %0d words)", reply.status, reply.words.size()));
+        request(8'h04, 32'h7FFF00, 32'd256, reply, 0, 60000);
+        ok = reply.ok && reply.status == 0 && reply.data == 256 && reply.words.size() == 256;
+        foreach (reply.words[i])
+            if (reply.words[i] != 32'hA57F_FF00 + i)
+                ok = 0;
+        check(ok, $sformatf("spy read of 256 words up to the end of the memory (status %0d, %0d words)", reply.status,
+                            reply.words.size()));
+        request(8'h03, 32'h200, 32'd256, reply, 0, 60000);
+        ok = reply.ok && reply.status == 0 && reply.data == 256 && reply.words.size() == 256;
+        foreach (reply.words[i])
+            if (reply.words[i] != 32'h1000_0100 + i)
+                ok = 0;
+        check(ok, $sformatf("burst of 256 words (status %0d, %0d words)", reply.status, reply.words.size()));
 
         $display("tb_host_link: host registers");
         read_register(32'h301, value);
@@ -825,27 +1109,190 @@ module tb_host_link;
         check(short_gaps == 0, "every reply follows at least 12 idle bytes");
 
         $display("tb_host_link: MDIO");
-        request(8'h02, 32'h304, {1'b1, 5'd1, 5'd4, 5'd0, 16'h01E1}, reply);
+        request(8'h02, 32'h304, {1'b1, 5'd1, 5'd4, 5'd0, 16'h0DE1}, reply);
         check(reply.ok && reply.status == 0, "PHY_MDIO write accepted");
+        read_register(32'h304, value);
+        check(value[31] == 1 && value[16] == 0, $sformatf("PHY_MDIO busy while the frame runs (%08h)", value));
         request(8'h02, 32'h304, {1'b0, 5'd1, 5'd2, 5'd0, 16'h0}, reply);
         read_register(32'h304, value);
         check(value[16] == 1, "PHY_MDIO write during a frame is refused");
-        do
-            read_register(32'h304, value);
-        while (value[31]);
-        check(mdio_writes == 1 && mdio_last_write == {2'b01, 2'b01, 5'd1, 5'd4, 2'b10, 16'h01E1},
-              $sformatf("MDIO write frame %08h", mdio_last_write));
+        wait_mdio(value);
+        check(value[31] == 0 && value[16] == 1, $sformatf("PHY_MDIO[16] stays set after the frame (%08h)", value));
+        check(phy_writes == 1 && phy_reads == 0 && phy_last_address == 1 && phy_last_register == 4 &&
+              phy_registers[4] == 16'h0DE1,
+              $sformatf("MDIO write reaches register %0d of PHY %0d with %04h (%0d writes, %0d reads)", phy_last_register,
+                        phy_last_address, phy_registers[4], phy_writes, phy_reads));
+
+        // Read back the written register, then two others at both PHY output delays
+        request(8'h02, 32'h304, {1'b0, 5'd1, 5'd4, 5'd0, 16'h0}, reply);
+        wait_mdio(value);
+        check(phy_reads == 1 && value[31] == 0 && value[15:0] == 16'h0DE1 && value[16] == 0,
+              $sformatf("MDIO read of register 4 gives %04h, PHY_MDIO[16] cleared (%08h)", value[15:0], value));
         request(8'h02, 32'h304, {1'b0, 5'd1, 5'd2, 5'd0, 16'h0}, reply);
-        do
-            read_register(32'h304, value);
-        while (value[31]);
-        check(mdio_reads == 1 && value[15:0] == 16'h0141 && value[16] == 0, $sformatf("MDIO read gives %04h", value[15:0]));
+        wait_mdio(value);
+        check(phy_reads == 2 && phy_last_register == 2 && value[15:0] == 16'h0141,
+              $sformatf("MDIO read of register 2 with a 300 ns PHY output delay gives %04h", value[15:0]));
+        phy_output_delay = 5;
+        request(8'h02, 32'h304, {1'b0, 5'd1, 5'd3, 5'd0, 16'h0}, reply);
+        wait_mdio(value);
+        check(phy_reads == 3 && phy_last_register == 3 && value[15:0] == 16'hC0A5,
+              $sformatf("MDIO read of register 3 with a 5 ns PHY output delay gives %04h", value[15:0]));
+        phy_output_delay = 300;
+        check(phy_errors == 0 && mdio_contention == 0,
+              $sformatf("MDIO frames well formed, line released for the turnaround (%0d errors, %0d cycles driven by both)",
+                        phy_errors, mdio_contention));
+        check(near(mdc_period_min, 400) && near(mdc_period_max, 400) && near(mdc_high_min, 200) && near(mdc_high_max, 200),
+              $sformatf("MDC period %0.1f to %0.1f ns, high %0.1f to %0.1f ns", mdc_period_min, mdc_period_max,
+                        mdc_high_min, mdc_high_max));
+        check(near(mdio_setup_min, 200) && near(mdio_setup_max, 200),
+              $sformatf("master changes MDIO %0.1f to %0.1f ns before the rising MDC edge", mdio_setup_min,
+                        mdio_setup_max));
 
         $display("tb_host_link: PHY reset");
-        phy_reset_cycles = 0;
+        pulses = phy_reset_pulses;
         request(8'h02, 32'h305, 32'd2, reply);
+        check(reply.ok && reply.status == 0 && phy_rst_n === 1'b0, "PHY_RESET write of 2 takes phy_rst_n low");
+        read_register(32'h305, value);
+        check(value >= 1 && value <= 2, $sformatf("PHY_RESET reads the count still to run (%0d)", value));
+        waited = 0;
+        while (phy_rst_n !== 1'b1 && waited < 5000) begin
+            @(posedge clk_eth);
+            waited++;
+        end
+        repeat (2) @(posedge clk_eth);
+        check(phy_rst_n === 1'b1 && phy_reset_pulses == pulses + 1 && phy_reset_length == 2048,
+              $sformatf("PHY_RESET of 2 holds phy_rst_n low for %0d cycles in %0d pulses", phy_reset_length,
+                        phy_reset_pulses - pulses));
+        read_register(32'h305, value);
+        check(value == 0, $sformatf("PHY_RESET reads 0 once the count has run (%0d)", value));
+        request(8'h02, 32'h305, 32'd0, reply);
         repeat (3000) @(posedge clk_eth);
-        check(phy_reset_cycles >= 2048 && phy_reset_cycles <= 2052, $sformatf("PHY_RESET of 2 holds phy_rst_n low %0d cycles", phy_reset_cycles));
+        check(phy_rst_n === 1'b1 && phy_reset_pulses == pulses + 1, "PHY_RESET of 0 leaves phy_rst_n high");
+
+        $display("tb_host_link: receive errors");
+        read_counters(counters_before);
+        accesses = core_accesses;
+        frame = request_frame(8'h02, 0, 16'h7101, 32'h00008, 32'h600D_0001);
+        while (frame.size() < 60)
+            frame.push_back(0);
+        send_raw(frame, 0, 8);
+        expect_silence(3000, "no reply to a receive error in the first destination byte");
+        send_raw(frame, 0, 8 + 50);
+        expect_silence(3000, "no reply to a receive error in the write data");
+        send_raw(frame, 0, 8 + frame.size() + 3);
+        expect_silence(3000, "no reply to a receive error in the last FCS byte");
+        send_raw(frame, 1, 20, 10);
+        expect_silence(3000, "no reply to a frame with ten error bytes and a bad FCS");
+
+        // Follow a receive error directly with a good request
+        send_raw(frame, 0, 40);
+        request(8'h01, 32'h00008, 0, reply);
+        check(reply.ok && reply.status == 0 && reply.data == 32'h1000_0008,
+              $sformatf("request right after a receive error is answered with the old word (%0d, %08h)", reply.ok,
+                        reply.data));
+        check(core_accesses == accesses + 1 && core_memory[8] == 32'h1000_0008,
+              $sformatf("no write from a frame with a receive error (%0d accesses)", core_accesses - accesses));
+        read_counters(counters_after);
+        check(counters_before.ok && counters_after.ok && counters_after.bad - counters_before.bad == 5,
+              $sformatf("RX_BAD_FCS counts each of 5 frames with a receive error once (%0d)",
+                        counters_after.bad - counters_before.bad));
+        check(counters_after.dropped == counters_before.dropped && counters_after.ignored == counters_before.ignored,
+              "receive errors leave RX_DROPPED and RX_IGNORED unchanged");
+
+        $display("tb_host_link: frames longer than 1522 bytes");
+        read_counters(counters_before);
+        accesses = core_accesses;
+        frame = {};
+        put48(frame, BOARD_MAC);
+        put48(frame, HOST_MAC);
+        put16(frame, 16'h88B5);
+        while (frame.size() < 1518)
+            frame.push_back(8'(frame.size()));
+        send_raw(frame);
+        expect_silence(3000, "no reply to a 1522-byte frame of another EtherType");
+        read_counters(counters_after);
+        check(counters_before.ok && counters_after.ok && counters_after.ignored == counters_before.ignored + 1 &&
+              counters_after.bad == counters_before.bad,
+              $sformatf("1522-byte frame accepted and counted in RX_IGNORED (ignored %0d, bad %0d)",
+                        counters_after.ignored - counters_before.ignored, counters_after.bad - counters_before.bad));
+        counters_before = counters_after;
+        frame.push_back(8'h5A);
+        send_raw(frame);
+        expect_silence(3000, "no reply to a 1523-byte frame");
+
+        // Pad register writes to 1523, 2000 and 5000 bytes with their FCS
+        frame = request_frame(8'h02, 0, 16'h7201, 32'h00009, 32'h600D_1523);
+        while (frame.size() < 1519)
+            frame.push_back(8'hA5);
+        send_raw(frame);
+        expect_silence(3000, "no reply to a register write of 1523 bytes");
+        frame = request_frame(8'h02, 0, 16'h7202, 32'h00009, 32'h600D_2000);
+        while (frame.size() < 1996)
+            frame.push_back(8'hA5);
+        send_raw(frame);
+        expect_silence(3000, "no reply to a register write of 2000 bytes");
+        frame = request_frame(8'h02, 0, 16'h7203, 32'h00009, 32'h600D_5000);
+        while (frame.size() < 4996)
+            frame.push_back(8'hA5);
+        send_raw(frame);
+        expect_silence(3000, "no reply to a register write of 5000 bytes");
+        read_counters(counters_after);
+        check(counters_after.ok && counters_after.bad - counters_before.bad == 4 &&
+              counters_after.dropped == counters_before.dropped && counters_after.ignored == counters_before.ignored,
+              $sformatf("RX_BAD_FCS counts the 4 frames longer than 1522 bytes (bad %0d, dropped %0d, ignored %0d)",
+                        counters_after.bad - counters_before.bad, counters_after.dropped - counters_before.dropped,
+                        counters_after.ignored - counters_before.ignored));
+        check(core_accesses == accesses && core_memory[9] == 32'h1000_0009,
+              $sformatf("no write from a frame longer than 1522 bytes (%0d accesses, word 9 %08h)",
+                        core_accesses - accesses, core_memory[9]));
+        frame = echo_frame(16'h0150, 16'd1, 1472);
+        send_frame(frame);
+        receive(reply_frame, ok);
+        check(ok && echo_matches(reply_frame, frame), "1500-byte echo answered after the long frames");
+
+        $display("tb_host_link: receive buffer full");
+        read_counters(counters_before);
+        for (int i = 0; i < 5; i++)
+            echoes[i] = echo_frame(16'h0B00, 16'(i + 1), 1472);
+
+        // Hold the first frame with a WAIT read while the others arrive
+        rst_core_data = 1;
+        wait_sequence = 16'(sequence_counter++);
+        send_frame(request_frame(8'h01, 8'h01, wait_sequence, 32'h00201, 0));
+        send_frame(echoes[0]);
+        send_frame(echoes[1]);
+        send_frame(echoes[2]);
+        small_sequence = 16'(sequence_counter++);
+        send_frame(request_frame(8'h01, 0, small_sequence, 32'h00302, 0));
+        send_frame(echoes[3]);
+        repeat (200) @(posedge clk_eth);
+        check(replies.size() == 0, "nothing answered while the first frame waits");
+        @(negedge clk_core);
+        rst_core_data = 0;
+
+        // Take the replies in arrival order
+        take_reply(reply);
+        check(reply.ok && reply.sequence_number == wait_sequence && reply.status == 0 && reply.data == 32'h1000_0101,
+              $sformatf("waiting request answered first (%0d, sequence %0d, status %0d)", reply.ok,
+                        reply.sequence_number, reply.status));
+        receive(reply_frame, ok);
+        check(ok && echo_matches(reply_frame, echoes[0]), "first echo answered second");
+        receive(reply_frame, ok);
+        check(ok && echo_matches(reply_frame, echoes[1]), "second echo answered third");
+        take_reply(reply);
+        check(reply.ok && reply.sequence_number == small_sequence && reply.status == 0 && reply.data == BOARD_IP,
+              $sformatf("request that fitted behind the dropped echo answered next (%0d, sequence %0d)", reply.ok,
+                        reply.sequence_number));
+        expect_silence(5000, "no reply to the two echoes that did not fit");
+        read_counters(counters_after);
+        check(counters_before.ok && counters_after.ok && counters_after.dropped - counters_before.dropped == 2 &&
+              counters_after.bad == counters_before.bad && counters_after.ignored == counters_before.ignored,
+              $sformatf("RX_DROPPED counts the 2 frames that did not fit (dropped %0d, bad %0d, ignored %0d)",
+                        counters_after.dropped - counters_before.dropped, counters_after.bad - counters_before.bad,
+                        counters_after.ignored - counters_before.ignored));
+        send_frame(echoes[4]);
+        receive(reply_frame, ok);
+        check(ok && echo_matches(reply_frame, echoes[4]), "echo answered once the buffer has drained");
 
         $display("tb_host_link: receive path reset in mid-frame");
         fork
@@ -873,14 +1320,22 @@ module tb_host_link;
         check(reply.ok && reply.status == 0, "request whose preamble starts in the first cycle after the receive reset");
 
         $display("tb_host_link: clk_eth reset");
+        request(8'h02, 32'h305, 32'd8, reply);
+        check(reply.ok && reply.status == 0 && phy_rst_n === 1'b0, "PHY_RESET of 8 runs before the clk_eth reset");
+        pulses = phy_reset_pulses;
         eth_reset_request = 1;
         repeat (10) @(posedge clk_eth);
         eth_reset_request = 0;
         repeat (50) @(posedge clk_eth);
+        check(phy_rst_n === 1'b1, "clk_eth reset ends the PHY_RESET count and releases phy_rst_n");
         read_register(32'h306, value);
         check(value == 1, $sformatf("RX_FRAMES restarts after the clk_eth reset (%0d)", value));
         request(8'h01, 32'h00006, 0, reply);
         check(reply.ok && reply.status == 0 && reply.data == 32'hCAFEF00D, "request after the clk_eth reset");
+        read_register(32'h305, value);
+        repeat (9000) @(posedge clk_eth);
+        check(value == 0 && phy_rst_n === 1'b1 && phy_reset_pulses == pulses,
+              $sformatf("PHY_RESET reads %0d after the clk_eth reset and phy_rst_n stays high", value));
 
         check(bus_violations == 0, "register bus request held until acknowledge or time-out");
         $display("%0d passed, %0d failed", passed, failed);
