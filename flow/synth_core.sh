@@ -20,7 +20,7 @@ yosys -q -l "$out/yosys.log" -p "
   hierarchy -top core_top
   setattr -mod -set keep_hierarchy 1 window_builder\$*
   tee -o $out/modules.txt ls
-  synth_ecp5 -top core_top
+  synth_ecp5 -nowidelut -top core_top
   tee -o $out/hierarchy_stat.txt stat
   setattr -mod -unset keep_hierarchy
   flatten -noscopeinfo
