@@ -427,7 +427,7 @@ Resources and timing
 The figures come from ``synth_ecp5`` of ``host_link`` alone and from nextpnr on the wrapper
 ``tests/cases/host/host_link_timing.sv``, which puts the RGMII and MDIO ports on their board pins so
 that the I/O registers can be packed. Every clock was constrained a third above its frequency. The runs
-are recorded in ``runs/units/out_of_context.md`` (commit to be filled by the integrator).
+are recorded in ``runs/units/out_of_context.md`` (987b9e0).
 
 .. list-table:: Size of ``host_link``
    :header-rows: 1

@@ -2,7 +2,7 @@
 
 ## Fault in the variant A run on seed 1
 
-In the routed run of variant A on seed 1 (flow/pnr.sh, nextpnr 0.11.1, commit to be filled by the integrator),
+In the routed run of variant A on seed 1 (flow/pnr.sh, nextpnr 0.11.1, 4a353d9),
 clk_core and board 0's clk_rx have no routing at all. Their ROUTING attributes in the routed netlist are
 empty, and the global section of the log lists eight nets without them:
 

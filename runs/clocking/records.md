@@ -98,8 +98,7 @@ bank 3 I/O cell on an edge clock whose name sorts first, brings the error back, 
 stops on it.
 
 The whole design, variant A, was then synthesized and packed (`make synth pack VARIANT=A BUILD=build/clk`,
-working tree with the changes of this section and other work in progress, commit to be filled by the
-integrator). It packs, with boards 2 and 3 on separate CLKDIVF:
+working tree with the changes of this section and other work in progress, landed in 987b9e0). It packs, with boards 2 and 3 on separate CLKDIVF:
 
     Info: Promoted 'clk_edge' to bank 2 ECLK0.
     Info: Promoted 'g_board[2].u_rx.eclk' to bank 2 ECLK1.
@@ -186,8 +185,8 @@ to fail with exactly those three faults (12,235 passed, 3 failed).
 | back | 9681 | 9675 | 9682 |
 | switch | 10195 | 10188 | 10196 |
 
-All cases were run in Verilator 5.046 on the working tree with every other work in progress in it (commit to
-be filled by the integrator), with `TB_BUILD=build/clk2` on four cores. clock_loss_b was generated and run
+All cases were run in Verilator 5.046 on the working tree with every other work in progress in it (landed in
+987b9e0), with `TB_BUILD=build/clk2` on four cores. clock_loss_b was generated and run
 on the same tree, so its RTL and its strip mapping now agree.
 
 | Case | Result | Checks | Stretched low phases | Word phase steps | Longest low phase |

@@ -1,7 +1,7 @@
 # Spy capture runs
 
 All runs are on the RTL of `rtl/host/sdram_ctrl.sv`, `spy_writer.sv`, `spy_control.sv`, `spy_read_port.sv` and
-`spy_capture.sv` at the commit that adds them (commit to be filled by the integrator), with the SDRAM model
+`spy_capture.sv` at the commit that adds them (987b9e0), with the SDRAM model
 `tb/models/sdram_model.sv` as it stood beside them. Verilator 5.046, Yosys 0.69, nextpnr-ecp5 0.11.1.
 
 ## Full-length capture

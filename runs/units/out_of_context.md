@@ -11,24 +11,24 @@ The packet builder was timed alone, and its ODDRX2F gearing in a placed run with
 |---|---|---|---|---|
 | board receiver (4 lanes), 512-entry EBR lane FIFOs | 73d9bdc | clk_rx 160 MHz | 187.5 to 195.0 MHz, seeds 1 to 4 | yes |
 | board receiver (4 lanes), 512-entry EBR lane FIFOs | 73d9bdc | clk_core 107 MHz | 172.8 to 188.8 MHz, seeds 1 to 4 | yes |
-| board receiver (4 lanes), 16-entry LUT RAM lane FIFOs | commit to be filled by the integrator | clk_rx 160 MHz | 183.5 to 197.9 MHz, seeds 1 to 4 | yes |
-| board receiver (4 lanes), 16-entry LUT RAM lane FIFOs | commit to be filled by the integrator | clk_core 107 MHz | 205.6 to 245.9 MHz, seeds 1 to 4 | yes |
+| board receiver (4 lanes), 16-entry LUT RAM lane FIFOs | 987b9e0 | clk_rx 160 MHz | 183.5 to 197.9 MHz, seeds 1 to 4 | yes |
+| board receiver (4 lanes), 16-entry LUT RAM lane FIFOs | 987b9e0 | clk_core 107 MHz | 205.6 to 245.9 MHz, seeds 1 to 4 | yes |
 | calibration unit | 7ebc464 | clk_core 107 MHz | 116.6 to 123.9 MHz, seeds 1 to 4 and the static placer | yes |
 | window builder | c4ad06b | clk_core 107 MHz | 123.2 MHz | yes |
 | strip array, variant A | c4ad06b | clk_core 107 MHz | 101.1, 110.2, 111.4 MHz on three successive versions | yes |
-| strip array, variant A, read copies loaded per group | commit to be filled by the integrator | clk_core 107 MHz | 127.0 and 126.8 MHz, seeds 1 and 2 | yes |
+| strip array, variant A, read copies loaded per group | 987b9e0 | clk_core 107 MHz | 127.0 and 126.8 MHz, seeds 1 and 2 | yes |
 | splitter | c4ad06b | clk_core 107 MHz | 112.5, 111.0 MHz | yes |
 | extractor | c4ad06b | clk_core 107 MHz | 60.3, then 115.1 MHz after the picker was rewritten | yes |
 | strip array, variant B | c4ad06b | clk_core 107 MHz | 93.1 MHz | no |
-| strip array, variant B, ends on board 2k + e, pair mean registered | commit to be filled by the integrator | clk_core 107 MHz | 121.6 and 115.9 MHz, seeds 1 and 2 | yes |
+| strip array, variant B, ends on board 2k + e, pair mean registered | 987b9e0 | clk_core 107 MHz | 121.6 and 115.9 MHz, seeds 1 and 2 | yes |
 | packet builder | e860cda | clk_out 160, clk_core 107 MHz | 180.5 to 198 and 129 to 134 MHz, seeds 1 to 4 | yes |
 | output gearing with PLL A | e860cda | clk_out 120 MHz placed | 191.7 MHz | yes |
-| spy capture (`tb/unit/spy/timing.sh`) | commit to be filled by the integrator | clk_sdram 133, clk_core 107, clk_eth 167 MHz | 138.8 to 155.9, 159.6 to 177.9 and 200.6 to 220.7 MHz, seeds 1 to 4, static placer | yes |
-| spy capture on its SDRAM pins (`tests/cases/spy/spy_pins_timing.sv`) | commit to be filled by the integrator | clk_sdram 133, clk_core 107, clk_eth 167 MHz placed | 139.1 to 144.4, 159.6 to 168.5 and 183.1 to 195.7 MHz, seeds 1 to 4 | yes |
-| host link on its RGMII pins (`tests/cases/host/host_link_timing.sv`) | commit to be filled by the integrator | clk_eth 167 MHz placed | 164.4, 155.9, 158.1 and 162.6 MHz, seeds 1 to 4, static placer | no |
-| host link on its RGMII pins, as above | commit to be filled by the integrator | clk_eth_rx 167, clk_core 107, clk_sdram 133 MHz placed | 213.8 to 254.6, 162.8 to 179.5 and 218.6 to 244.7 MHz, seeds 1 to 4 | yes |
-| host link on its RGMII pins, reset and spy read fixes | commit to be filled by the integrator | clk_eth 167 MHz placed | 149.0, 157.0, 156.7 and 155.8 MHz, seeds 1 to 4, static placer | no |
-| host link on its RGMII pins, reset and spy read fixes | commit to be filled by the integrator | clk_eth_rx 167, clk_core 107, clk_sdram 133 MHz placed | 205.9 to 234.6, 143.8 to 151.8 and 213.5 to 226.5 MHz, seeds 1 to 4 | yes |
+| spy capture (`tb/unit/spy/timing.sh`) | 987b9e0 | clk_sdram 133, clk_core 107, clk_eth 167 MHz | 138.8 to 155.9, 159.6 to 177.9 and 200.6 to 220.7 MHz, seeds 1 to 4, static placer | yes |
+| spy capture on its SDRAM pins (`tests/cases/spy/spy_pins_timing.sv`) | 987b9e0 | clk_sdram 133, clk_core 107, clk_eth 167 MHz placed | 139.1 to 144.4, 159.6 to 168.5 and 183.1 to 195.7 MHz, seeds 1 to 4 | yes |
+| host link on its RGMII pins (`tests/cases/host/host_link_timing.sv`) | 987b9e0 | clk_eth 167 MHz placed | 164.4, 155.9, 158.1 and 162.6 MHz, seeds 1 to 4, static placer | no |
+| host link on its RGMII pins, as above | 987b9e0 | clk_eth_rx 167, clk_core 107, clk_sdram 133 MHz placed | 213.8 to 254.6, 162.8 to 179.5 and 218.6 to 244.7 MHz, seeds 1 to 4 | yes |
+| host link on its RGMII pins, reset and spy read fixes | adbbbd5 | clk_eth 167 MHz placed | 149.0, 157.0, 156.7 and 155.8 MHz, seeds 1 to 4, static placer | no |
+| host link on its RGMII pins, reset and spy read fixes | adbbbd5 | clk_eth_rx 167, clk_core 107, clk_sdram 133 MHz placed | 205.9 to 234.6, 143.8 to 151.8 and 213.5 to 226.5 MHz, seeds 1 to 4 | yes |
 
 The limiting paths:
 
