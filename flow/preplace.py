@@ -59,7 +59,11 @@ def lock_shell(ctx, netlist, map_path, shell_netlist):
 
         # Leave a cell with a BEL attribute to the placer, which binds it there itself
         # HeAP stops on a cell that is bound already and carries the attribute.
-        attribute = next((value for attr, value in cell.attrs if attr == "BEL"), None)
+        # The attribute map's iterator has no __iter__, so it takes a plain loop
+        attribute = None
+        for attr, value in cell.attrs:
+            if attr == "BEL":
+                attribute = value
         if attribute is not None:
             if attribute != bel:
                 raise MapError(f"shell cell {name} has the BEL attribute {attribute}, the map has {bel}")
