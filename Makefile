@@ -63,9 +63,8 @@ CORE_RTL := $(filter rtl/common/% rtl/core/%,$(RTL))
 SHELL_NETLIST := $(BUILD)/synth/shell/shell.json
 SHELL_MAP := constraints/shell_map.json
 SHELL_SEED ?= 1
-# Variant B places the shell: with the regions, variant A's global placement stayed above the static
-# placer's overlap target in three of four runs (runs/release/record.md)
-SHELL_VARIANT ?= B
+# The larger variant places the shell, so that the other core fits in what the shell leaves
+SHELL_VARIANT ?= A
 PNR_DIR = $(BUILD)/pnr/$(VARIANT)/seed$(SEED)
 
 synth-shell:

@@ -20,6 +20,7 @@ yosys -q -l "$out/yosys.log" -p "
   hierarchy -top core_top
   setattr -mod -set keep_hierarchy 1 window_builder\$*
   tee -o $out/modules.txt ls
+  # Map without wide-function muxes: their clusters keep the static placer above its overlap target
   synth_ecp5 -nowidelut -top core_top
   tee -o $out/hierarchy_stat.txt stat
   setattr -mod -unset keep_hierarchy

@@ -1,7 +1,8 @@
 // Core settings and counters
 
 module core_regs #(
-    parameter logic [19:0] BASE = 20'h00200
+    parameter logic [19:0] BASE = 20'h00200,
+    parameter logic [5:0]  CLOSE_DELAY_DEFAULT = 6'd44
 ) (
     input  logic        clk,
     input  logic        rst,
@@ -16,6 +17,7 @@ module core_regs #(
     output logic [31:0] reg_rdata,
 
     output logic [5:0]  close_delay,
+    output logic [5:0]  close_setting,
     output logic [7:0]  link_window,
     output logic [12:0] split_limit,
     output logic [7:0]  pair_window,
@@ -51,7 +53,7 @@ module core_regs #(
     // Take host writes
     always_ff @(posedge clk) begin
         if (rst) begin
-            delay_setting  <= 6'd44;
+            delay_setting  <= CLOSE_DELAY_DEFAULT;
             window_setting <= 8'd86;
             limit_setting  <= 13'd1366;
             pair_setting   <= 8'd90;
@@ -107,11 +109,13 @@ module core_regs #(
         end
     end
 
+    assign close_setting = delay_setting;
+
     // Hand the settings over
     // The close delay changes only at a resync; the others at each step boundary.
     always_ff @(posedge clk) begin
         if (rst) begin
-            close_delay <= 6'd44;
+            close_delay <= CLOSE_DELAY_DEFAULT;
             link_window <= 8'd86;
             split_limit <= 13'd1366;
             pair_window <= 8'd90;

@@ -46,6 +46,7 @@ module core_top #(
 
     assign variant_id = (VARIANT == 0) ? 8'h41 : 8'h42;
 
+    localparam logic [5:0] CLOSE_DELAY_DEFAULT = 6'd44;
     localparam int RW       = 12 + $clog2(S);
     localparam int DW       = RW + 1;
     localparam int GROUPS   = STRIPS / C;
@@ -67,8 +68,11 @@ module core_top #(
     logic        split_inc;
     logic        core_ack;
     logic [31:0] core_rdata;
+    logic [5:0]  close_setting;
 
-    core_regs u_regs (
+    core_regs #(
+        .CLOSE_DELAY_DEFAULT (CLOSE_DELAY_DEFAULT)
+    ) u_regs (
         .clk            (clk),
         .rst            (rst),
         .step_first     (step_first),
@@ -80,6 +84,7 @@ module core_top #(
         .reg_ack        (core_ack),
         .reg_rdata      (core_rdata),
         .close_delay    (close_delay),
+        .close_setting  (close_setting),
         .link_window    (link_window),
         .split_limit    (split_limit),
         .pair_window    (pair_window),
@@ -108,13 +113,15 @@ module core_top #(
         logic stale_inc;
         logic stored_inc;
 
-        window_builder u_builder (
+        window_builder #(
+            .CLOSE_DELAY_DEFAULT (CLOSE_DELAY_DEFAULT)
+        ) u_builder (
             .clk             (clk),
             .rst             (rst),
             .step_first_next (step_first_next),
             .bx_next         (bx_next),
             .resync_next     (resync_next),
-            .close_delay     (close_delay),
+            .close_setting   (close_setting),
             .wb_valid        (wb_valid[b]),
             .wb_word         (wb_word[b]),
             .wb_marker       (wb_marker[b]),

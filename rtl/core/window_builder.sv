@@ -1,12 +1,14 @@
 // Crossing-window builder
 
-module window_builder (
+module window_builder #(
+    parameter logic [5:0] CLOSE_DELAY_DEFAULT = 6'd44
+) (
     input  logic             clk,
     input  logic             rst,
     input  logic             step_first_next,
     input  logic [11:0]      bx_next,
     input  logic             resync_next,
-    input  logic [5:0]       close_delay,
+    input  logic [5:0]       close_setting,
 
     input  logic             wb_valid,
     input  logic [31:0]      wb_word,
@@ -39,13 +41,31 @@ module window_builder (
         resync     <= resync_next;
     end
 
+    // Copy the close delay beside the builder
+    // The copy loads the pending setting at a resync step as the register block
+    // does, from the builder's own timebase copy, so it equals close_delay in
+    // every cycle. The two compare values are loaded with it.
+    logic [5:0] close_delay;
+    logic [5:0] delay_less1;
+    logic [5:0] delay_less2;
+
+    (* keep *) always_ff @(posedge clk) begin
+        if (rst) begin
+            close_delay <= CLOSE_DELAY_DEFAULT;
+            delay_less1 <= CLOSE_DELAY_DEFAULT - 6'd1;
+            delay_less2 <= CLOSE_DELAY_DEFAULT - 6'd2;
+        end else if (resync && step_first) begin
+            close_delay <= close_setting;
+            delay_less1 <= close_setting - 6'd1;
+            delay_less2 <= close_setting - 6'd2;
+        end
+    end
+
     // Classify the incoming entry
     logic        start_resync;
     logic        hit;
     logic [11:0] crossing;
     logic [11:0] age;
-    logic [5:0]  delay_less1;
-    logic [5:0]  delay_less2;
     logic [5:0]  bin;
     logic [5:0]  bin_next;
     logic [5:0]  bin_after;
@@ -70,8 +90,6 @@ module window_builder (
     assign crossing     = wb_word[25:14];
     assign entry        = {1'b1, wb_word[31:27], wb_word[13:2]};
     assign age          = bx - crossing;
-    assign delay_less1  = close_delay - 6'd1;
-    assign delay_less2  = close_delay - 6'd2;
     assign bin          = crossing[5:0];
     assign bin_next     = bx[5:0] - delay_less1;
     assign bin_after    = bx[5:0] - delay_less2;

@@ -42,7 +42,8 @@ module board_rx #(
     output logic [3:0]       lane_locked,
 
     input  logic             clk_core,
-    input  logic             core_rst,
+    input  logic             core_rst_next,
+    output logic             core_rst_local,
     output logic             rx_reset_next,
     output logic [3:0]       lane_valid,
     output logic [3:0][32:0] lane_data,
@@ -55,6 +56,18 @@ module board_rx #(
     output logic             reg_ack,
     output logic [31:0]      reg_rdata
 );
+    // Copy the last stage of the clk_core data path reset beside the board
+    // The copy releases in the same cycle as rst_core_data and asserts at the
+    // next edge after it, so the register bridge's view of the release holds.
+    /* verilator lint_off PROCASSINIT */
+    logic core_rst = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *) always_ff @(posedge clk_core)
+        core_rst <= core_rst_next;
+
+    assign core_rst_local = core_rst;
+
     // Edge clock and divided clock
     logic eclk;
     logic rx_reset;

@@ -141,10 +141,14 @@ module rpc_link_top #(
         .rst       (rst_core_bus)
     );
 
-    reset_sync u_rst_core_data (
+    // The board receivers keep their own copies of the last stage
+    logic rst_core_next;
+
+    reset_sync_next u_rst_core_data (
         .clk       (clk_core),
         .rst_async (board_reset || !core_ready || core_hold || domain_reset[4]),
-        .rst       (rst_core_data)
+        .rst       (rst_core_data),
+        .rst_next  (rst_core_next)
     );
 
     reset_sync u_rst_out_base (
@@ -260,6 +264,7 @@ module rpc_link_top #(
     logic [3:0][31:0] spy_word;
     logic [5:0]       close_delay;
     logic [3:0]       rx_reset_next;
+    logic [3:0]       rst_core_board;
 
     for (genvar b = 0; b < 4; b++) begin : g_board
         localparam logic [19:0] BOARD_BASE = 20'h01000 + 20'h01000 * b;
@@ -283,7 +288,8 @@ module rpc_link_top #(
             .clk_rx      (),
             .lane_locked (lane_locked[4*b +: 4]),
             .clk_core    (clk_core),
-            .core_rst    (rst_core_data),
+            .core_rst_next  (rst_core_next),
+            .core_rst_local (rst_core_board[b]),
             .rx_reset_next (rx_reset_next[b]),
             .lane_valid  (lane_valid),
             .lane_data   (lane_data),
@@ -302,7 +308,7 @@ module rpc_link_top #(
             .BOARD (b)
         ) u_cal (
             .clk         (clk_core),
-            .rst         (rst_core_data),
+            .rst         (rst_core_board[b]),
             .lane_valid  (lane_valid),
             .lane_data   (lane_data),
             .lane_pop    (lane_pop),

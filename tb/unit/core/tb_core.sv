@@ -176,9 +176,9 @@ module tb_core;
       if (running) begin
         copy_checks++;
         if (dut.g_board[b].u_builder.step_first !== step_first || dut.g_board[b].u_builder.bx !== bx ||
-            dut.g_board[b].u_builder.resync !== resync)
-          fail($sformatf("timebase copy of board %0d differs at cycle %0d: bx %0d against %0d", b, cycle,
-                         dut.g_board[b].u_builder.bx, bx));
+            dut.g_board[b].u_builder.resync !== resync || dut.g_board[b].u_builder.close_delay !== close_delay)
+          fail($sformatf("timebase or close delay copy of board %0d differs at cycle %0d: bx %0d against %0d, close delay %0d against %0d",
+                         b, cycle, dut.g_board[b].u_builder.bx, bx, dut.g_board[b].u_builder.close_delay, close_delay));
       end
     end
   end

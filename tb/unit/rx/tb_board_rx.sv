@@ -84,7 +84,8 @@ module tb_board_rx;
         .clk_rx      (clk_rx),
         .lane_locked (lane_locked),
         .clk_core    (clk_core),
-        .core_rst    (core_rst),
+        .core_rst_next  (core_rst),
+        .core_rst_local (),
         .lane_valid  (lane_valid),
         .lane_data   (lane_data),
         .lane_pop    (lane_pop),
@@ -172,9 +173,9 @@ module tb_board_rx;
             error("reg_rdata not zero without reg_ack");
         if (reg_ack && !reg_req)
             error("reg_ack without reg_req");
-        if (core_rst && reg_ack)
+        if (dut.core_rst && reg_ack)
             error("reg_ack during core reset");
-        if (core_rst && lane_valid != '0)
+        if (dut.core_rst && lane_valid != '0)
             error("lane_valid during core reset");
     end
 
