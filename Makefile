@@ -105,7 +105,7 @@ shell-place:
 pnr: synth
 	$(STAGE) --name pnr_$(VARIANT)_$(SEED) \
 	  --inputs $(BUILD)/synth/$(VARIANT)/rpc_link_top.json $(SHELL_NETLIST) $(SHELL_MAP) $(LPF) constraints/clocks.lpf \
-	  constraints/regions.txt flow/pnr.sh flow/preplace.py scripts/regions.py scripts/shell_map.py scripts/check_shell.py \
+	  constraints/regions.txt flow/pnr.sh flow/preplace.py flow/restore_shell.py scripts/regions.py scripts/shell_map.py scripts/check_shell.py \
 	  --outputs $(PNR_DIR)/report.json -- \
 	  bash flow/pnr.sh $(VARIANT) $(SEED) $(BUILD)/synth/$(VARIANT)/rpc_link_top.json $(PNR_DIR) $(SHELL_NETLIST) $(SHELL_MAP)
 	# hold, global clock and crossing checks of the routed run

@@ -11,15 +11,23 @@ mkdir -p "$out"
 
 # Lock the shell to its map when one is given, and constrain every unit to its region
 # Both placers honour the regions and the lock.
-placer=${PLACER:-static}
+export PLACER=${PLACER:-static}
 export REGIONS=constraints/regions.txt SHELL_MAP="$shell_map" SHELL_NETLIST="$shell_netlist" SHELL_KEYS="$out/shell_keys.tsv"
 
 # Name the clock buffers so that nextpnr hands out globals 0 to 7 first
 python3 scripts/order_globals.py "$netlist" "$out/ordered.json" || exit 1
 
+# Put back the shell cells that placement moved, before routing
+# The static placer can carry a locked flip-flop away with the unlocked LUT that feeds its DI input.
+restore=()
+if [ -n "$shell_map" ]; then restore=(--pre-route flow/restore_shell.py); fi
+
+# Remove the results of an earlier run, so that a failed run is never checked on them
+rm -f "$out/routed.json" "$out/report.json" "$out/rpc_link_top.config"
+
 nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$out/ordered.json" --lpf constraints/rpc_link.lpf --lpf constraints/clocks.lpf \
-  --seed "$seed" --placer "$placer" --pre-place flow/preplace.py \
+  --seed "$seed" --placer "$PLACER" --pre-place flow/preplace.py "${restore[@]}" \
   --textcfg "$out/rpc_link_top.config" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --sdf "$out/routed.sdf" \

@@ -57,12 +57,14 @@ def lock_shell(ctx, netlist, map_path, shell_netlist):
                 raise MapError(f"shell cell {name} is at {cell.bel} before placement, the map has {bel}")
             continue
 
-        # Leave a cell with a BEL attribute to the placer, which binds it there itself
-        # HeAP stops on a cell that is bound already and carries the attribute.
+        # Leave a cell with a BEL attribute to HeAP, which binds it there itself
+        # HeAP stops on a cell that is bound already and carries the attribute. The static placer
+        # is left as it was run before, with every shell cell bound here, since a locked run of
+        # variant B stalled in its legaliser with those cells left to it.
         # The attribute map's iterator has no __iter__, so it takes a plain loop
         attribute = None
         for attr, value in cell.attrs:
-            if attr == "BEL":
+            if attr == "BEL" and os.environ.get("PLACER") == "heap":
                 attribute = value
         if attribute is not None:
             if attribute != bel:

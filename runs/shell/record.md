@@ -166,6 +166,84 @@ The check passes on the run that wrote the map and fails on both planted faults:
 the free placement of variant A stays in its regions, variant B locked to the map passes the check, and the
 check fails on a planted change of the shell source, on a moved cell and on a moved pin.
 
+## Shell cells moved by the legaliser
+
+In the locked runs of variant B on seeds 2 and 3 (`runs/release/record.md`) the shell check failed on one
+flip-flop, `u_spy.u_control.read_done_TRELLIS_FF_Q`. Its data input DI is driven by `$PACKER_VCC`, the one
+constant-1 LUT of the design (567 loads, and this is its only DI load). DI can be reached only from the LUT
+of the same slice half, so the two cells form one cluster with the LUT as root. The constant drivers are
+not shell cells, so the lock leaves `$PACKER_VCC` free, and the regions keep it out of every slice that
+holds a shell cell, including X81/Y3/SLICEA, where it sat in the shell placement. When the static placer
+legalises the cluster, it binds the child at the BEL that matches the root's new position without
+unbinding it from its locked BEL, so the locked flip-flop moves with the LUT and its old slot still names
+it. The two cells share a slice half in every routed run:
+
+| Run | `read_done_TRELLIS_FF_Q` | `$PACKER_VCC` |
+|---|---|---|
+| B seed 1, shell placement (map) | X81/Y3/SLICEA.FF0 | X81/Y3/SLICEA.K0 |
+| B seed 2, free | X81/Y2/SLICEA.FF0 | X81/Y2/SLICEA.K0 |
+| B seed 2, locked | X83/Y8/SLICEA.FF0 | X83/Y8/SLICEA.K0 |
+| B seed 3, locked | X81/Y3/SLICED.FF0 | X81/Y3/SLICED.K0 |
+| B seed 2, locked, with the restore | X81/Y3/SLICEA.FF0 | X81/Y3/SLICEA.K0 |
+
+`flow/restore_shell.py` runs between placement and routing (nextpnr `--pre-route`, passed by `flow/pnr.sh`
+whenever a shell map is given). It reads the map and keys the shell cells as the lock does, and lists
+every shell cell away from its mapped BEL. It lifts those cells, frees any stale slot, binds each one at
+its mapped BEL with locked strength, and brings the LUT or flip-flop outside the shell that shares its DI
+connection into the same slice half. A core cell found on a mapped BEL is moved, together with its own
+DI partner, to the BEL the shell cell left, or else to the nearest free legal BEL within 6 tiles outside
+the slices of the shell. Every BEL it touches must pass the architecture's validity check, and every DI
+pair must end in one slice half. Otherwise the script raises, nextpnr exits non-zero and nothing is
+routed. A carry, wide-mux or LUT RAM cell in the way always stops the run, because it cannot be moved
+alone.
+
+Variant B, seed 2, locked, on the netlists and map of the earlier locked runs (RTL of 2449d12, map of
+bbc4322), 32 minutes on four shared cores. The placement before the restore repeated the earlier run
+(HPWL 419478.0 after legalisation in both, and the same cell at X83/Y8/SLICEA.FF0). The restore reported:
+
+    restore_shell: 1 of 40771 shell cells are away from their mapped BELs
+    restore_shell:   u_spy.u_control.read_done_TRELLIS_FF_Q is at X83/Y8/SLICEA.FF0, the map has X81/Y3/SLICEA.FF0
+    restore_shell:   cleared the stale slot X81/Y3/SLICEA.FF0 of u_spy.u_control.read_done_TRELLIS_FF_Q
+    restore_shell:   restored u_spy.u_control.read_done_TRELLIS_FF_Q: X83/Y8/SLICEA.FF0 -> X81/Y3/SLICEA.FF0
+    restore_shell:   partner $PACKER_VCC: X83/Y8/SLICEA.K0 -> X81/Y3/SLICEA.K0
+    restore_shell: restored 1 shell cells, moved 1 other cells, every shell cell is at its mapped BEL
+    check_shell: 40680 shell cells, 0 differ; 91 pins, 0 differ
+    check_shell: PASS: shell netlist, cells and pins match the map
+
+| Result | Before (locked, no restore) | After (locked, restore) |
+|---|---|---|
+| shell check | 1 of 40,680 cells differs, fail | pass |
+| clk_core (80 MHz) | 76.3 | 76.32 |
+| clk_out (120 MHz) | 127.7 | 129.80 |
+| clk_rx[0] to clk_rx[3] (120 MHz) | 165.4 to 182.6 | 164.74 to 183.65 |
+| clk_gear (240 MHz) | 241.8 | 241.78 |
+| clk_eth (125 MHz) | 145.5 | 145.22 |
+| clk_sdram (100 MHz) | 137.5 | 136.78 |
+| hold, global clocks | pass | pass |
+| crossings | 1 fault, row 72, 8.898 ns against 8.33 | 1 fault, row 72, 8.807 ns against 8.33 |
+
+The run still fails as a whole on clk_core and the crossing fault of row 72, as before.
+
+`tests/test_restore_shell.py` checks the script on a model of the slice bindings (12 cases, among them the
+stale slot of a carried flip-flop, a core pair moved together and five ways to fail) and runs nextpnr on the
+small shell of `tests/cases/shell/` with a planted move: a shell flip-flop and its LUT moved to a free slice
+and a core flip-flop put on the mapped BEL. Without the restore the shell check fails on the 2 moved cells.
+With it the check passes, and a carry cell planted on a mapped BEL stops the run before routing. The 16
+cases pass in 29 s. Each of five faults planted in a copy of the script (no DI partner move, no stale-slot
+clearing, tied cells moved, no validity check after a relocation, no restore at all) failed at least one
+case.
+
+Not run or not settled:
+
+* The same run with the current pre-place script, which leaves the 183 I/O, I/O logic, PLL and edge-clock
+  cells with a BEL attribute to the placer, did not leave strict legalisation of the 27,487 logic cells in
+  84 minutes and was stopped, so it never reached the restore. The run above was past that step 12 minutes
+  after its start. Why that difference stalls the legaliser was not found; `flow/preplace.py` now binds
+  those cells itself again when the static placer runs, and leaves them to the placer only for HeAP.
+* Seed 3 and variant A were not run with the restore.
+* The restore has been seen to move only this one pair on the full board. The nextpnr runs of a displaced
+  core cell and of a failing restore exist only on the small shell.
+
 ## Boundary nets
 
 Worst routed delay from a driver on one side to a register or memory pin on the other, from
