@@ -271,7 +271,9 @@ the asynchronous inputs within one clk_rx period (Clock crossings).
        Tables, bank bits and offsets keep their contents. Their register slaves do not acknowledge during
        the reset, so an access then times out. The core timebase keeps counting, so bx stays correct.
        The latency buffer is not written and the outputs send idle frames. The packet builder clears its
-       primed state, so frames resume only 64 slots after the next resync.
+       primed state, so frames resume only 64 slots after the next resync. Each board receiver keeps its
+       own copy of the last synchronizer stage for its FIFO read sides and its calibration unit. The
+       copies release in the same cycle as the central reset and assert one clk_core edge after it.
    * - clk_core bus
      - board reset, and at power-up until PLL C is locked
      - Resets board_ctrl, the host bus master and the core timebase. It is never asserted alone in

@@ -24,7 +24,8 @@ yosys -q -l "$out/yosys.log" -p "
   setattr -mod -set keep_hierarchy 1 board_rx\$* cal_unit\$* *\$rpc_link_top.u_pkt *\$rpc_link_top.u_lanes \
     *\$rpc_link_top.u_host
   tee -o $out/modules.txt ls
-  synth_ecp5 -top rpc_link_top
+  # Map without wide-function muxes, as the cores: with them the shell missed clk_out and clk_gear
+  synth_ecp5 -nowidelut -top rpc_link_top
   tee -o $out/hierarchy_stat.txt stat
   setattr -mod -unset keep_hierarchy
   flatten -noscopeinfo

@@ -159,3 +159,96 @@ this time at X81/Y3/SLICED.FF0 against SLICEA.FF0 in the map, so the lock misses
 Variant A, seeds 1 and 2: with the shell locked where variant B's placement put it, the global placement of
 variant A stayed at 30 to 44 % overlap for 30 minutes and did not reach the placer's target before the runs
 were stopped at the end of the session.
+
+## Placing variant A: wide-function muxes and the static placer (RTL of 2449d12 to bc76ba9)
+
+Variant A's global placement never reached the static placer's overlap target with the regions in place.
+Its log showed why: the COMB overlap stalled at 20 to 22 % after thousands of iterations, while every FF
+and RAM figure was low. The placer models each PFUMX and L6MUX21 cluster as one rigid block, and variant A
+had 7,149 PFUMX and 844 L6MUX21 (2449d12), 4,351 of them in the core. With `synth_ecp5 -nowidelut` the same
+RTL maps to fewer LUT4 and no clusters at all:
+
+| Netlist | LUT4 | PFUMX | L6MUX21 | CCU2C |
+|---|---:|---:|---:|---:|
+| variant A, wide muxes (9694d8a) | 47,085 | 7,149 | 844 | 4,212 |
+| variant A, `-nowidelut` (bc76ba9) | 46,166 | 0 | 0 | 4,205 |
+| variant B, wide muxes (9694d8a) | 41,377 | 6,691 | 873 | 5,417 |
+| variant B, `-nowidelut` (bc76ba9) | 40,263 | 0 | 0 | 5,410 |
+
+Three free runs with every cell mapped this way, static placer, regions, then reached the overlap target
+in 652 to 697 iterations (about 10 minutes) and took 34 to 40 minutes in all on a loaded machine. The
+shell netlist of these runs may come from b73bbcf rather than bc76ba9, because a second synthesis was
+started into the same folder while they were set up; the figures below are used only to choose the next
+changes.
+
+| Clock | Target | A seed 1 | A seed 2 | B seed 1 |
+|---|---:|---:|---:|---:|
+| clk_core | 80 | 78.7 | 72.8 | 77.0 |
+| clk_out | 120 | 121.5 | 119.4 | 138.4 |
+| clk_rx[0] to [3] | 120 | 123.9 to 136.3 | 131.1 to 135.7 | 117.6 to 136.3 |
+| clk_gear | 240 | 280.0 | 263.2 | 266.5 |
+| clk_eth | 125 | 142.2 | 141.9 | 136.9 |
+| clk_eth_rx | 125 | 200.3 | 190.6 | 208.3 |
+| clk_sdram | 100 | 112.5 | 129.9 | 131.4 |
+
+The worst paths and what was changed for them (348fe92):
+
+    clk_core  A seed 1: u_core.u_regs.close_delay -> window builder 2 accept logic, 3.43 ns of routing,
+              then ten LUT levels. A seed 2 the same into builder 1, 4.20 ns of routing.
+              Fix: each builder keeps its own close delay and compare values, loaded at the resync step.
+    clk_core  B seed 1: rst_core_data (65,40) -> board 0 FIFO read handshake (18,83), 4.28 ns of routing.
+              Fix: each board receiver keeps its own last stage of that reset.
+    clk_out   u_timebase_out (74,42) -> packet builder read slot (102,81), 3.71 ns of routing.
+              Fix: the output timebase is placed in the packet builder's region.
+    clk_rx[3] B seed 1: 8b10b decode and disparity, ten LUT levels, 8.51 ns. With wide muxes the same
+              logic met 158 MHz or more, so the shell keeps them and only the cores are mapped without.
+
+HeAP was also tried on variant A (2449d12, wide muxes). Free, it placed in 1,384 s. Locked to the shell
+map it first stopped on cells that carry a BEL attribute and were already bound by the lock (flow/preplace.py
+now leaves those to the placer), and then on a wide-mux cluster of window builder 1 that it could not
+legalise in its region after 44 million attempts. The static placer stays in the flow.
+
+Synthesis is deterministic: the shell of bc76ba9 synthesized five times, in two clones and with address
+space randomisation on and off, gave the same sha256 (6c1537e200ad7987) each time. One of the runs before
+them stopped with a segmentation fault in yosys (exit 139) during `synth_ecp5` and passed when run again;
+the cause was not found.
+
+## Shell placement, variant A, seed 1 (RTL of 348fe92, shell and cores without wide muxes)
+
+The changes of 348fe92 were placed on variant A in three free runs side by side: seeds 1 and 2 with the
+shell mapped with wide muxes and the cores without (the tree of 348fe92), and seed 1 with both mapped
+without (the tree of 348fe92 with `-nowidelut` in `flow/synth_shell.sh`, committed after these runs). All
+three reached the overlap target in 657 to 676 iterations. Only the last met every clock:
+
+| Clock | Target | seed 1, shell with wide muxes | seed 2, shell with wide muxes | seed 1, no wide muxes |
+|---|---:|---:|---:|---:|
+| clk_core | 80 | 82.1 | 82.8 | 82.5 |
+| clk_out | 120 | 119.5 | 117.2 | 142.2 |
+| clk_rx[0] to [3] | 120 | 168.9 to 187.7 | 161.4 to 198.9 | 130.8 to 144.7 |
+| clk_gear | 240 | 209.3 | 265.5 | 244.9 |
+| clk_eth | 125 | 149.1 | 147.0 | 145.0 |
+| clk_eth_rx | 125 | 218.0 | 211.7 | 200.1 |
+| clk_sdram | 100 | 131.5 | 130.1 | 115.9 |
+
+The run without wide muxes took 33 minutes (placement about 12, routing 916 s). Its shell netlist has
+sha256 2b5e65507a896b09, the same as `make synth` gives on the committed tree, and `scripts/shell_map.py`
+wrote `constraints/shell_map.json` from it: 40,570 cells, 91 pins and 5,640 flip-flops on the bypass input.
+`scripts/check_shell.py` passes on the run itself. `flow/checks.sh` passes: hold on every clock and
+budgeted crossing, every clock on a global, and every crossing listed, found and within its budget,
+including row 72 (DOMAIN_RESET into the receiver reset synchronizers), which the retiming of 348fe92
+brought within 8.33 ns. The region report lists 44 cells just outside their regions. Placement picture:
+`placement_a_seed1_shell.png`.
+
+The worst path of each clock:
+
+    clk_core    u_core.u_array.cluster_lane_first -> splitter 5 first-strip register, 2.70 ns logic, 9.42 ns routing
+    clk_gear    u_lanes.g_lane[2].position -> g_lane[2].follow enable, 1.12 ns logic, 2.97 ns routing
+    clk_out     u_timebase_out.phase -> u_pkt.ready enable, 1.48 ns logic, 5.56 ns routing
+    clk_rx[0]   lane 3 character code -> invalid-character flag, 2.02 ns logic, 5.63 ns routing
+    clk_eth     frame handler fetched offset -> transmit data, 1.84 ns logic, 5.06 ns routing
+    clk_eth_rx  receive FIFO write pointer -> RGMII capture armed enable, 1.65 ns logic, 3.34 ns routing
+    clk_sdram   SDRAM request address -> read quiet reset, 2.30 ns logic, 6.33 ns routing
+
+The margins are thin: 3 % on clk_core and 2 % on clk_gear, against the third that the units timed alone
+were given. The units of `runs/units/out_of_context.md` were timed with wide muxes and were not timed
+again without them.
