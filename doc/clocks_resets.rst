@@ -196,8 +196,9 @@ after the crossing edge. Each window builder keeps its own copy of these
 registers (``step_first``, ``bx`` and ``resync``) beside it. The copies are
 loaded from the next values of the timebase (``step_first_next``, ``bx_next``
 and ``resync_next``) on the same edge as the timebase's own outputs, so every
-copy equals them in every cycle and the crossing count needs no route across
-the die within one cycle.
+copy equals them in every cycle. The next values still cross the die in one
+cycle, but from flip-flop to flip-flop, so the builders' accept logic starts
+from a local register.
 
 .. list-table:: Timebase alignment
    :header-rows: 1
@@ -403,7 +404,9 @@ only at a word boundary, so all eight lanes change in the same word. Each
 lane and the forwarded clock have their own copy of the clk_out capture
 registers, the word position and the follow flag, so that no flip-flop drives
 all nine output registers at 240 MHz. The copies take the same inputs on every
-edge and stay equal. While it
+edge and stay equal. Their clk_out captures can settle differently only while
+clk_gear runs from PLL C, and the follow flag, which alone lets a copy use
+them, changes only at a word boundary well after clk_gear is back on PLL A. While it
 is set, the gearing counts its own word position and sends idle words without
 reading clk_out. When it is cleared, the gearing follows clk_out again and
 holds its pair, sending no clock edge, until its word position matches the

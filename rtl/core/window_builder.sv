@@ -30,7 +30,7 @@ module window_builder #(
 
     // Copy the core timebase beside the builder
     // The copy is loaded from the timebase's next values, so it equals the
-    // timebase outputs in every cycle without a route across the die.
+    // timebase outputs in every cycle and the accept logic starts here.
     logic        step_first;
     logic [11:0] bx;
     logic        resync;

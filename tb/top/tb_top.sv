@@ -175,6 +175,221 @@ module tb_top #(
         unknown_samples++;
       end
 
+  // Register copies and their originals
+  // They are compared at the falling edge, away from the loads, with four-state identity, so a copy
+  // that is unknown while its original is known differs. A cycle counts as compared only once the
+  // original is known, which under Icarus leaves out the gearing capture until clk_out values arrive.
+  wire [3:0][13:0] builder_timebase;
+  wire [13:0]      core_timebase;
+  wire [3:0][17:0] builder_close;
+  wire [17:0]      core_close;
+  wire [3:0]       bridge_rx_reset;
+  wire [3:0]       board_rx_reset;
+  wire [3:0]       board_core_reset;
+  wire             core_reset;
+  wire [8:0][7:0]  lane_gearing;
+
+  assign core_timebase = {dut.u_timebase_core.step_first, dut.u_timebase_core.bx, dut.u_timebase_core.resync};
+  assign core_close = {dut.u_core.u_regs.close_delay, dut.u_core.u_regs.close_delay - 6'd1,
+                       dut.u_core.u_regs.close_delay - 6'd2};
+  assign bridge_rx_reset = dut.u_host.rx_in_reset;
+  assign core_reset = dut.rst_core_data;
+
+  for (genvar b = 0; b < 4; b++) begin : g_copy_board
+    assign builder_timebase[b] = {dut.u_core.g_board[b].u_builder.step_first, dut.u_core.g_board[b].u_builder.bx,
+                                  dut.u_core.g_board[b].u_builder.resync};
+    assign builder_close[b] = {dut.u_core.g_board[b].u_builder.close_delay, dut.u_core.g_board[b].u_builder.delay_less1,
+                               dut.u_core.g_board[b].u_builder.delay_less2};
+    assign board_rx_reset[b] = dut.g_board[b].u_rx.rx_reset_core;
+    assign board_core_reset[b] = dut.g_board[b].u_rx.core_rst;
+  end
+
+  for (genvar l = 0; l < 9; l++) begin : g_copy_lane
+    assign lane_gearing[l] = {dut.u_lanes.g_lane[l].phase_gear, dut.u_lanes.g_lane[l].toggle_gear,
+                              dut.u_lanes.g_lane[l].toggle_last, dut.u_lanes.g_lane[l].position,
+                              dut.u_lanes.g_lane[l].follow};
+  end
+
+  int unsigned core_samples = 0;
+  int unsigned timebase_compared[4];
+  int unsigned timebase_errors[4];
+  int unsigned close_compared[4];
+  int unsigned close_errors[4];
+  int unsigned reset_compared[4];
+  int unsigned reset_errors[4];
+  int unsigned data_reset_compared[4];
+  int unsigned data_reset_late[4];
+  int unsigned data_reset_errors[4];
+  logic        core_reset_last = 1'b1;
+  int unsigned gear_samples = 0;
+  int unsigned count_compared[9];
+  int unsigned capture_compared[9];
+  int unsigned capture_first[9];
+  int unsigned lane_errors[9];
+
+  function automatic string timebase_text(input logic [13:0] value);
+    return $sformatf("step_first %b bx %0d resync %b", value[13], value[12:1], value[0]);
+  endfunction
+
+  function automatic string close_text(input logic [17:0] value);
+    return $sformatf("close_delay %0d delay_less1 %0d delay_less2 %0d", value[17:12], value[11:6], value[5:0]);
+  endfunction
+
+  function automatic string gearing_text(input logic [7:0] value);
+    return $sformatf("phase_gear %0d toggle_gear %b toggle_last %b position %0d follow %b", value[7:6], value[5],
+                     value[4], value[3:1], value[0]);
+  endfunction
+
+  // Compare the clk_core copies
+  always @(negedge dut.clk_core) begin
+    core_samples++;
+    for (int b = 0; b < 4; b++) begin
+      if (builder_timebase[b] !== core_timebase) begin
+        timebase_errors[b]++;
+        if (timebase_errors[b] <= log_limit)
+          $display("[%0d] FAIL copy u_core.g_board[%0d].u_builder differs from u_timebase_core %s: %s, original %s",
+                   crossing, b, $sformatf("in clk_core cycle %0d at %0t", core_samples, $time),
+                   timebase_text(builder_timebase[b]), timebase_text(core_timebase));
+      end
+      if ((^core_timebase) !== 1'bx)
+        timebase_compared[b]++;
+
+      if (builder_close[b] !== core_close) begin
+        close_errors[b]++;
+        if (close_errors[b] <= log_limit)
+          $display("[%0d] FAIL copy u_core.g_board[%0d].u_builder differs from u_core.u_regs %s: %s, original %s",
+                   crossing, b, $sformatf("in clk_core cycle %0d at %0t", core_samples, $time),
+                   close_text(builder_close[b]), close_text(core_close));
+      end
+      if ((^core_close) !== 1'bx)
+        close_compared[b]++;
+
+      if (bridge_rx_reset[b] !== board_rx_reset[b]) begin
+        reset_errors[b]++;
+        if (reset_errors[b] <= log_limit)
+          $display("[%0d] FAIL copy u_host.rx_in_reset[%0d] differs from g_board[%0d].u_rx.rx_reset_core %s: %b, original %b",
+                   crossing, b, b, $sformatf("in clk_core cycle %0d at %0t", core_samples, $time),
+                   bridge_rx_reset[b], board_rx_reset[b]);
+      end
+      if (board_rx_reset[b] !== 1'bx)
+        reset_compared[b]++;
+
+      // Allow the data path reset copy to assert one edge late, never to release apart
+      if (board_core_reset[b] === 1'b0 && core_reset === 1'b1 && core_reset_last === 1'b0)
+        data_reset_late[b]++;
+      else if (board_core_reset[b] !== core_reset) begin
+        data_reset_errors[b]++;
+        if (data_reset_errors[b] <= log_limit)
+          $display("[%0d] FAIL copy g_board[%0d].u_rx.core_rst differs from rst_core_data %s: %b, original %b, %b before",
+                   crossing, b, $sformatf("in clk_core cycle %0d at %0t", core_samples, $time),
+                   board_core_reset[b], core_reset, core_reset_last);
+      end
+      if (core_reset !== 1'bx)
+        data_reset_compared[b]++;
+    end
+    core_reset_last = core_reset;
+  end
+
+  // Compare every gearing copy with lane 0
+  always @(negedge dut.clk_gear) begin
+    gear_samples++;
+    for (int l = 1; l < 9; l++) begin
+      if (lane_gearing[l] !== lane_gearing[0]) begin
+        lane_errors[l]++;
+        if (lane_errors[l] <= log_limit)
+          $display("[%0d] FAIL copy u_lanes.g_lane[%0d] differs from u_lanes.g_lane[0] %s: %s, lane 0 %s",
+                   crossing, l, $sformatf("in clk_gear cycle %0d at %0t", gear_samples, $time),
+                   gearing_text(lane_gearing[l]), gearing_text(lane_gearing[0]));
+      end
+      if ((^lane_gearing[0][3:0]) !== 1'bx)
+        count_compared[l]++;
+      if ((^lane_gearing[0][7:4]) !== 1'bx) begin
+        if (capture_compared[l] == 0)
+          capture_first[l] = gear_samples;
+        capture_compared[l]++;
+      end
+    end
+  end
+
+  // Force one copy of each kind for one cycle
+  // The plusarg +plant=copy holds each planted value from just after a rising edge to just after the
+  // next falling edge, so exactly one sample sees it. The close delay copy loads only at a resync, so
+  // it is forced back to its saved value for one more cycle. The design uses the planted values as
+  // well, which can cost a hit, a register access or a gearing word, and a gearing copy then slips
+  // its word position for a few cycles.
+  logic [11:0] planted_bx;
+  logic [5:0]  planted_close;
+  logic [5:0]  kept_close;
+  logic [3:0]  planted_reset;
+  logic        planted_data_reset;
+  logic        planted_toggle_gear;
+  logic        planted_toggle_last;
+
+  initial
+    if ($test$plusargs("plant=copy")) begin
+      wait (ready);
+      wait (crossing >= end_crossing / 2);
+
+      @(posedge dut.clk_core);
+      #1;
+      planted_bx = dut.u_core.g_board[2].u_builder.bx ^ 12'h800;
+      kept_close = dut.u_core.g_board[1].u_builder.close_delay;
+      planted_close = kept_close ^ 6'h20;
+      planted_reset = dut.u_host.rx_in_reset ^ 4'b0010;
+      planted_data_reset = !dut.g_board[3].u_rx.core_rst;
+      $display("[%0d] plant: u_core.g_board[2].u_builder.bx %0d, u_core.g_board[1].u_builder.close_delay %0d for one cycle",
+               crossing, planted_bx, planted_close);
+      $display("[%0d] plant: u_host.rx_in_reset %b, g_board[3].u_rx.core_rst %b for one cycle",
+               crossing, planted_reset, planted_data_reset);
+      force dut.u_core.g_board[2].u_builder.bx = planted_bx;
+      force dut.u_core.g_board[1].u_builder.close_delay = planted_close;
+      force dut.u_host.rx_in_reset = planted_reset;
+      force dut.g_board[3].u_rx.core_rst = planted_data_reset;
+      @(negedge dut.clk_core);
+      #1;
+      release dut.u_core.g_board[2].u_builder.bx;
+      force dut.u_core.g_board[1].u_builder.close_delay = kept_close;
+      release dut.u_host.rx_in_reset;
+      release dut.g_board[3].u_rx.core_rst;
+      @(posedge dut.clk_core);
+      #1;
+      release dut.u_core.g_board[1].u_builder.close_delay;
+
+      @(posedge dut.clk_gear);
+      #1;
+      planted_toggle_gear = !dut.u_lanes.g_lane[3].toggle_gear;
+      planted_toggle_last = !dut.u_lanes.g_lane[3].toggle_last;
+      $display("[%0d] plant: u_lanes.g_lane[3].toggle_gear and toggle_last inverted for one cycle", crossing);
+      force dut.u_lanes.g_lane[3].toggle_gear = planted_toggle_gear;
+      force dut.u_lanes.g_lane[3].toggle_last = planted_toggle_last;
+      @(negedge dut.clk_gear);
+      #1;
+      release dut.u_lanes.g_lane[3].toggle_gear;
+      release dut.u_lanes.g_lane[3].toggle_last;
+    end
+
+  // Close the copy comparisons
+  function automatic void finish_copies();
+    for (int b = 0; b < 4; b++) begin
+      check(timebase_compared[b] > 0 && timebase_errors[b] == 0,
+            $sformatf("copy u_core.g_board[%0d].u_builder step_first, bx, resync: %0d clk_core cycles compared, %0d differ",
+                      b, timebase_compared[b], timebase_errors[b]));
+      check(close_compared[b] > 0 && close_errors[b] == 0,
+            $sformatf("copy u_core.g_board[%0d].u_builder close delay: %0d clk_core cycles compared, %0d differ",
+                      b, close_compared[b], close_errors[b]));
+      check(reset_compared[b] > 0 && reset_errors[b] == 0,
+            $sformatf("copy u_host.rx_in_reset[%0d]: %0d clk_core cycles compared, %0d differ",
+                      b, reset_compared[b], reset_errors[b]));
+      check(data_reset_compared[b] > 0 && data_reset_errors[b] == 0,
+            $sformatf("copy g_board[%0d].u_rx.core_rst: %0d clk_core cycles compared, %0d asserted one edge late, %0d differ",
+                      b, data_reset_compared[b], data_reset_late[b], data_reset_errors[b]));
+    end
+    for (int l = 1; l < 9; l++)
+      check(count_compared[l] > 0 && capture_compared[l] > 0 && lane_errors[l] == 0,
+            $sformatf("copy u_lanes.g_lane[%0d]: %0d clk_gear cycles compared, the capture in %0d from cycle %0d, %0d differ",
+                      l, count_compared[l], capture_compared[l], capture_first[l], lane_errors[l]));
+  endfunction
+
   // Calibrated hits at the spy outputs
   logic [31:0] got_cal0[$];
   logic [31:0] got_cal1[$];
@@ -275,6 +490,7 @@ module tb_top #(
     end
     check(unknown_samples == 0, $sformatf("control outputs known after reset, %0d unknown samples %s",
                                           unknown_samples, first_unknown));
+    finish_copies();
     // An empty spy comparison alone does not count as a checked case
     reads = 0;
     for (int i = 0; i < n_host; i++)
