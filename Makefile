@@ -13,8 +13,15 @@ LPF := constraints/rpc_link.lpf
         synth synth-shell synth-core pack shell-place pnr seeds crossings model mutants release clean
 
 # test command of the README and CI
-ci: tools lint test-python sim-unit sim-top pack mutants
+# The stages run side by side, longest first, with one job a core up to 16. A sub-make sets the job
+# count, so that a plain `make ci` runs them side by side too.
+JOBS ?= $(shell n=$$(nproc 2>/dev/null || echo 4); echo $$((n < 16 ? n : 16)))
+.PHONY: ci-stages
+ci:
+	@echo "ci: $(JOBS) jobs"
+	$(MAKE) -j$(JOBS) ci-stages
 	@echo "ci: every stage passed"
+ci-stages: sim-top tools lint mutants pack sim-unit-ci test-python
 
 tools:
 	bash scripts/check_tools.sh
@@ -30,22 +37,49 @@ lint:
 	  echo "lint: variant $$v clean"; \
 	done
 
-# model, pin, planted-fault and crossing-check tests
-test-python:
-	$(PYTHON) -m pytest -q tests
+# model, pin, planted-fault and crossing-check tests, one process a file
+PYTHON_TESTS := $(shell find tests -name 'test_*.py' -o -name '*_test.py' | sort)
+PYTEST_FILES := $(PYTHON_TESTS:%=pytest-%)
+.PHONY: $(PYTEST_FILES)
+test-python: $(PYTEST_FILES)
+	@[ -n "$(PYTEST_FILES)" ] || { echo "test-python: no test files under tests"; exit 1; }
+$(PYTEST_FILES): pytest-%:
+	mkdir -p $(BUILD)/pytest
+	$(PYTHON) -m pytest -q -p no:cacheprovider --basetemp=$(BUILD)/pytest/$(notdir $(basename $*)) $*
 
-# unit testbenches
-sim-unit:
-	bash tb/unit/rx/run.sh verilator
-	bash tb/unit/cal/run.sh
-	bash tb/unit/core/run.sh
-	bash tb/models/run.sh
-	bash tb/unit/host/run.sh
-	bash tb/unit/spy/run.sh
+# unit testbenches, side by side
+UNIT_BENCHES := core rx cal host models spy
+bench_rx := bash tb/unit/rx/run.sh verilator
+bench_cal := bash tb/unit/cal/run.sh
+bench_core := bash tb/unit/core/run.sh
+bench_models := bash tb/models/run.sh
+bench_host := bash tb/unit/host/run.sh
+bench_spy := bash tb/unit/spy/run.sh
+.PHONY: $(UNIT_BENCHES:%=sim-unit-%)
+sim-unit: $(UNIT_BENCHES:%=sim-unit-%)
+$(UNIT_BENCHES:%=sim-unit-%): sim-unit-%:
+	$(bench_$*)
+
+# The mutants stage runs the benches that its rows name on a clean copy of the tree, and stops
+# unless each passes. In CI such a bench is run again only if the stage's log lacks that pass.
+SHARED_BENCHES := core rx cal
+.PHONY: sim-unit-ci $(SHARED_BENCHES:%=sim-unit-ci-%)
+sim-unit-ci: $(filter-out $(SHARED_BENCHES:%=sim-unit-%),$(UNIT_BENCHES:%=sim-unit-%)) $(SHARED_BENCHES:%=sim-unit-ci-%)
+$(SHARED_BENCHES:%=sim-unit-ci-%): sim-unit-ci-%: mutants
+	@if grep -qF "run: clean tree passes '$(bench_$*)' in " $(BUILD)/mutants.log; then \
+	  echo "sim-unit: $* bench passed on the clean tree of the mutants stage, not run again," \
+	    "log in $$(grep -lxF '$$ $(bench_$*)' $(BUILD)/mutants/clean-*.log 2>/dev/null | head -1)"; \
+	else \
+	  echo "sim-unit: the mutants stage did not pass '$(bench_$*)', running it"; \
+	  $(bench_$*); \
+	fi
 
 # top-level cases against the model, the CI set
-sim-top: cases-check
-	bash tb/top/run_all.sh ci
+# Check the cases in the recipe, not as a prerequisite, so that the longest stage holds a job from
+# the start.
+sim-top:
+	$(MAKE) cases-check
+	JOBS=$(JOBS) bash tb/top/run_all.sh ci
 
 # every top-level case, the release set
 sim-top-release: cases-check
@@ -120,8 +154,10 @@ pnr-seed-%:
 model:
 	$(PYTHON) -m model.figures --out runs/model/
 
+mutants: SHELL := /bin/bash
 mutants:
-	$(PYTHON) scripts/mutants.py run --jobs 4
+	mkdir -p $(BUILD)
+	$(PYTHON) scripts/mutants.py run --jobs $(JOBS) 2>&1 | tee $(BUILD)/mutants.log; exit $${PIPESTATUS[0]}
 
 # clock crossings of one routed seed
 crossings:

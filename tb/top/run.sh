@@ -8,6 +8,11 @@ if [ "${1:-}" = "--icarus" ]; then
   simulator=icarus
   shift
 fi
+build_only=no
+if [ "${1:-}" = "--build" ]; then
+  build_only=yes
+  shift
+fi
 
 # Collect the sources: the RTL list, the primitive models, the SDRAM model and
 # the testbench
@@ -43,7 +48,19 @@ build() {
   local dir=${TB_BUILD:-build/tb_top}/$simulator-$variant
   local stamp
   mkdir -p "$dir"
-  stamp=$( (echo "$simulator $variant $sources"; cat $sources) | sha256sum | cut -d' ' -f1)
+
+  # Give the RTL the timescale of the primitive models. The models and the FE
+  # clocks compute their delays, and a DELAYF tap of 0 is a real zero delay.
+  # The lint waivers of the models are in verilator.vlt.
+  # Split the generated functions. Whole, the scheduling function of variant B
+  # takes about 500 s to compile at -O2, split about 70 s, and the cases run
+  # about 1 % slower.
+  local options="--binary --timing --top-module tb_top --timescale 1ns/1ps --sched-zero-delay
+    --output-split-cfuncs 2000 -GVARIANT=$number -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O0"
+  [ "$simulator" = "icarus" ] && options="-g2012 -s tb_top -P tb_top.VARIANT=$number"
+
+  # Reuse the build only if its sources and options are unchanged
+  stamp=$( (echo "$simulator $variant $options $sources"; cat $sources) | sha256sum | cut -d' ' -f1)
   if [ -f "$dir/stamp" ] && [ "$(cat "$dir/stamp")" = "$stamp" ]; then
     echo "build: $simulator variant $variant is up to date"
     return 0
@@ -52,15 +69,12 @@ build() {
   echo "build: $simulator variant $variant, log in $dir/build.log"
   local start=$SECONDS
   if [ "$simulator" = "verilator" ]; then
-    # Give the RTL the timescale of the primitive models. The models and the FE
-    # clocks compute their delays, and a DELAYF tap of 0 is a real zero delay.
-    # The lint waivers of the models are in verilator.vlt.
-    verilator --binary --timing -j 4 --top-module tb_top \
-      --timescale 1ns/1ps --sched-zero-delay tb/top/verilator.vlt \
-      -GVARIANT=$number -MAKEFLAGS "OPT_FAST=-O2" -MAKEFLAGS "OPT_SLOW=-O0" \
+    # Clear MAKEFLAGS, because the job server of a calling make would hold the compile to one job
+    # while the stages keep every token.
+    MAKEFLAGS= verilator $options -j "${BUILD_JOBS:-$(nproc)}" tb/top/verilator.vlt \
       -Mdir "$dir/obj" -o Vtb_top $sources >"$dir/build.log" 2>&1
   else
-    iverilog -g2012 -s tb_top -P tb_top.VARIANT=$number -o "$dir/tb_top.vvp" $sources >"$dir/build.log" 2>&1
+    iverilog $options -o "$dir/tb_top.vvp" $sources >"$dir/build.log" 2>&1
   fi
   local status=$?
   if [ $status -ne 0 ]; then
@@ -71,6 +85,24 @@ build() {
   echo "$stamp" >"$dir/stamp"
   echo "build: $simulator variant $variant done in $((SECONDS - start)) s"
 }
+
+# Build the named variants and stop
+if [ "$build_only" = "yes" ]; then
+  if [ $# -eq 0 ]; then
+    echo "run: --build needs a variant, A or B"
+    exit 1
+  fi
+  status=0
+  for variant in "$@"; do
+    if [ "$variant" != "A" ] && [ "$variant" != "B" ]; then
+      echo "build: variant '$variant' is neither A nor B"
+      status=1
+    elif ! build "$variant"; then
+      status=1
+    fi
+  done
+  exit $status
+fi
 
 # Run the named case folders, or every case
 if [ $# -gt 0 ]; then
