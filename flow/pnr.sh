@@ -20,7 +20,8 @@ python3 scripts/order_globals.py "$netlist" "$out/ordered.json" || exit 1
 # Put back the shell cells that placement moved, before routing
 # The static placer can carry a locked flip-flop away with the unlocked LUT that feeds its DI input.
 restore=()
-if [ -n "$shell_map" ]; then restore=(--pre-route flow/restore_shell.py); fi
+# RESTORE=0 leaves them where placement put them, so that the shell check reports them
+if [ -n "$shell_map" ] && [ "${RESTORE:-1}" = 1 ]; then restore=(--pre-route flow/restore_shell.py); fi
 
 # Remove the results of an earlier run, so that a failed run is never checked on them
 rm -f "$out/routed.json" "$out/report.json" "$out/rpc_link_top.config"

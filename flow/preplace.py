@@ -75,6 +75,45 @@ def lock_shell(ctx, netlist, map_path, shell_netlist):
             raise MapError(f"BEL {bel} of shell cell {name} is taken")
         ctx.bindBel(bel, cell, STRENGTH_LOCKED)
         locked.append(name)
+    # Lock a cell outside the shell that shares a DI connection with a shell cell beside it
+    # DI is reached only from the LUT of the same slice half, so the packer joins the two into one
+    # cluster. With the shell cell locked, the static placer either carries it along with an unlocked
+    # LUT (a constant driver) or never places an unlocked flip-flop child (a core copy of a shell
+    # register's next value), which the router then stops on.
+    shell_names = set(keys.values())
+    partners = 0
+    shared = 0
+    for name in shell_names:
+        cell = ctx.cells[name]
+        # nextpnr's port and user iterators have no __iter__, so plain loops walk them
+        pairs = []
+        for port, info in cell.ports:
+            if not info.net:
+                continue
+            if str(cell.type) == "TRELLIS_FF" and port == "DI" and info.net.driver.cell:
+                pairs.append((info.net.driver.cell, "K"))
+            elif str(cell.type) == "TRELLIS_COMB" and port == "F":
+                for user in info.net.users:
+                    if user.cell and str(user.port) == "DI":
+                        pairs.append((user.cell, "FF"))
+        for other, site_kind in pairs:
+            if str(other.name) in shell_names:
+                continue
+            slice_name, site = str(cell.bel).rsplit(".", 1)
+            partner_bel = f"{slice_name}.{site_kind}{site[-1]}"
+            if other.bel:
+                raise MapError(f"{other.name} shares DI with shell cell {name} at {cell.bel} but is bound at "
+                               f"{other.bel}")
+            # A shell cell on that BEL is the one the packer paired, so the other cell is free to move
+            if not ctx.checkBelAvail(partner_bel):
+                shared += 1
+                continue
+            ctx.bindBel(partner_bel, other, STRENGTH_LOCKED)
+            locked.append(str(other.name))
+            partners += 1
+    print(f"preplace: locked {partners} cells outside the shell beside the shell cells they share DI with, "
+          f"{shared} left free because a shell cell holds the partner BEL", flush=True)
+
     print(f"preplace: locked {len(locked)} shell cells to {map_path}, {by_attribute} more are placed by their "
           "BEL attribute", flush=True)
     return set(locked)

@@ -8,6 +8,7 @@ from regions import slice_of  # noqa: E402
 from shell_map import IO_SUFFIX, MapError, Netlist, digest, read_map, shell_cells  # noqa: E402
 
 SEARCH_RADIUS = 6
+SHOWN = 10
 
 # Ports that tie a slice cell to its neighbours in a carry chain, a wide mux or a LUT RAM
 TIED_PORTS = ("FCI", "FCO", "FXA", "FXB", "OFX", "WAD0", "WAD1", "WAD2", "WAD3", "WRE", "WCK", "WD0", "WD1",
@@ -286,6 +287,23 @@ def restore(ctx, map_path, shell_netlist, locked):
     restored = sum(1 for kind, _, _, _ in moves if kind == "restored")
     step(f"restored {restored} shell cells, moved {len(moves) - restored} other cells, "
          f"every shell cell is at its mapped BEL")
+
+    # Check that every cell of the design is still bound where it says
+    # The router stops on an unbound cell with an assertion, which says nothing of the cell.
+    unbound = []
+    mismatched = []
+    for name, cell in ctx.cells:
+        if not cell.bel:
+            unbound.append(str(name))
+        elif ctx.getBoundBelCell(cell.bel) is None or str(ctx.getBoundBelCell(cell.bel).name) != str(name):
+            mismatched.append(str(name))
+    if unbound or mismatched:
+        for name in unbound[:SHOWN]:
+            step(f"  unbound after the restore: {name}")
+        for name in mismatched[:SHOWN]:
+            step(f"  bound BEL names another cell: {name} at {ctx.cells[name].bel}")
+        raise MapError(f"{len(unbound)} cells are unbound and {len(mismatched)} disagree with their BEL "
+                       "after the restore")
     return moves
 
 

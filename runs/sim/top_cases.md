@@ -201,3 +201,39 @@ faults 6 of 6.
 
 The variant B clock cases `clock_resync_lock_b` (11,346 checks) and `clock_steps_b` (12,247 checks, every
 stop in its intended supervisor step) were added at 1dd82eb to the release set and pass in Verilator.
+
+## Copied registers, regression of 348fe92 and CI time
+
+The RTL of b73bbcf and 348fe92 keeps some registers in more than one copy (window builder timebase and
+close delay, the register bridge's receiver reset stage, the receivers' core reset stage, the output
+gearing's capture, word position and follow flag). `tb/top/tb_top.sv` compares each copy with its original
+on the falling edge of its clock in every cycle, 24 checks per case, and fails on a difference or on a
+comparison that never ran. `+plant=copy` forces one copy of each kind to differ for half a cycle: smoke_idle
+then fails 7 checks under Verilator (41 s) and 6 under Icarus (574 s). A missing case folder makes all 24
+report zero cycles compared.
+
+A snapshot of the tree at 348fe92 (identical RTL, testbenches and cases to a950c90) ran the regression on
+six cores:
+
+| Step | Result | Wall time |
+|---|---|---|
+| `make lint` | both variants clean | 30 s |
+| `make test-python` | 232 passed | 224 s |
+| unit benches | rx 38, cal 11, core 15, SDRAM model 20, host 137, spy 31, all pass | 406 s |
+| `tb/top/run_all.sh ci` | 32 passed, 0 failed | 954 s |
+| `tb/top/run_all.sh release` | 47 passed, 0 failed | 549 s, builds reused |
+| planted faults | 6 of 6 caught, row 4 shown equivalent | 500 s |
+| Icarus smoke_idle | 12,764 checks pass | 560 s |
+| Verilator smoke_idle | 12,794 checks pass | 40 s |
+
+The two simulators pass different numbers of checks on the same case (12,764 and 12,794); the cause was not
+looked into.
+
+`make ci` had taken 1,764 s in a fresh clone of db97aaf on six cores: the top-level cases started only after
+the pack, 556 s in, and Verilator compiled on one job under the calling make's job server (variant B alone
+537 s). With the scripts of 4a35b34 the stages run side by side with the longest first, the top-level build
+clears MAKEFLAGS and splits its generated functions (variant B builds in 97 s, cases 1 to 1.5 % slower with
+the same check counts), the cases run longest first at `nice 10`, and the receiver, calibration and core
+benches are not run a second time after the planted-fault stage has passed them on its clean copy. A fresh
+clone of cf8ebb3 with those scripts and an empty HOME passed every stage in 972 s on six cores shared with
+place-and-route runs (load 10 to 28). About 6,000 CPU seconds remain, so six cores give about 1,000 s at best.
