@@ -30,16 +30,26 @@ module window_builder #(
 
     // Copy the core timebase beside the builder
     // The copy is loaded from the timebase's next values, so it equals the
-    // timebase outputs in every cycle and the accept logic starts here.
+    // timebase outputs in every cycle and the accept logic starts here. It is
+    // stored inverted, so that each copy takes its data from an inverter of
+    // the core: the packer pairs a flip-flop with the LUT that drives it, and a
+    // pair with a LUT of the locked shell could not be placed.
+    logic        step_first_n;
+    logic [11:0] bx_n;
+    logic        resync_n;
     logic        step_first;
     logic [11:0] bx;
     logic        resync;
 
     (* keep *) always_ff @(posedge clk) begin
-        step_first <= step_first_next;
-        bx         <= bx_next;
-        resync     <= resync_next;
+        step_first_n <= !step_first_next;
+        bx_n         <= ~bx_next;
+        resync_n     <= !resync_next;
     end
+
+    assign step_first = !step_first_n;
+    assign bx         = ~bx_n;
+    assign resync     = !resync_n;
 
     // Copy the close delay beside the builder
     // The copy loads the pending setting at a resync step as the register block
