@@ -43,14 +43,17 @@ Icarus Verilog and Python 3 with numpy and pytest. `scripts/check_tools.sh` chec
 Make `build/` a link to a folder under `/var/cache` before the first run, or let it be created as a plain
 folder.
 
-The test command, which `.ci/run` calls as `make -j3 ci` to run its stages side by side, is:
+The test command, which `.ci/run` calls as `make -j3 ci`, is:
 
     make ci
 
 It checks the tools, lints both variants, runs the Python tests (model, pinout, crossing, hold, global-clock,
-shell-lock and planted-fault tools), the unit testbenches (receiver, calibration, core, host link, spy capture,
-SDRAM model), the CI set of top-level cases against the model over the RGMII pins, synthesizes the shell once
-and both variant cores, packs both variants for the device, and runs the planted faults.
+shell-lock, shell-restore and planted-fault tools), the unit testbenches (receiver, calibration, core, host
+link, spy capture, SDRAM model), the CI set of top-level cases against the model over the RGMII pins,
+synthesizes the shell once and both variant cores, packs both variants for the device, and runs the planted
+faults. The stages run side by side, longest first, with one job a core up to 16; `make ci JOBS=1` runs them
+one at a time. The receiver, calibration and core benches run on the planted-fault stage's clean copy of the
+tree, and CI runs them again only if that stage's log does not show them passing.
 
 Other targets:
 
@@ -60,7 +63,7 @@ Other targets:
 | `make synth VARIANT=A` | the shell and the variant core, joined into `build/synth/A/rpc_link_top.json` |
 | `make pack` | both variants synthesized and packed (nextpnr pack-only) |
 | `make shell-place` | variant A placed in its regions, and the shell map `constraints/shell_map.json` written from it |
-| `make pnr VARIANT=B SEED=2` | place and route with the shell locked to its map, then the shell, hold, global-clock and crossing checks |
+| `make pnr VARIANT=B SEED=2` | place and route with the shell locked to its map, then the shell, hold, global-clock and crossing checks; `RESTORE=0` leaves shell cells that placement moved where they are, so that the shell check reports them |
 | `make seeds VARIANT=B` | four seeds side by side |
 | `make sim-top-release` | every top-level case, including the release-only variant B shell cases |
 | `make model` | the model figures in `runs/model/` |
@@ -70,54 +73,58 @@ A stage is redone when the content of its inputs changes, not their dates (`scri
 
 ## Status
 
-Each figure names the commit and the record that made it. The RTL has not changed in substance since
-2449d12 except the testbench's four-state check.
+Each figure names the commit and the record that made it. The full-device figures of both variants come
+from the RTL of d00f5b9, around the shell map of a950c90; the shell's RTL and netlist have not changed since.
+Commits after d00f5b9 change only the documents and records.
+
+Both variants meet every clock, setup and hold, on the committed seed (1) and on two or three others,
+locked to the committed shell, with every clock on a global and every clock crossing within its budget.
+Seed 4 of variant B misses clk_core (known issue 1).
 
 | Item | Result | Record |
 |---|---|---|
 | Model, clusters assigned to the right crossing, strip spread up to a third of a crossing | variant A 99.66 %, variant B 99.79 % with the new strip-end mapping (bar 99 %), 987b9e0 | `runs/model/figures.md` |
 | Model, lost records at the rated rate with every hit its own cluster | 6.2e-5, variant A (bar 1e-4) | `runs/model/figures.md` |
-| Top-level CI set against the model, bit for bit, every register access over RGMII | 32 of 32 pass, 2449d12 | `runs/sim/top_cases.md` |
-| Top-level release set (CI set plus the variant B shell cases) | 45 of 45 pass, 2449d12; the variant B clock cases added later (`clock_resync_lock_b`, `clock_steps_b`) pass at 1dd82eb | `runs/sim/top_cases.md` |
-| Unit benches | receiver and host link (76 of 76) pass at 2449d12; spy capture 31 of 31, SDRAM model 20 of 20 and core 15 of 15 at 987b9e0 | `runs/sim/top_cases.md`, `runs/spy/record.md` |
+| Top-level CI set against the model, bit for bit, every register access over RGMII, every copied register compared with its original | 32 of 32 pass, 348fe92 (and 32 of 32 in the CI run of cf8ebb3) | `runs/sim/top_cases.md` |
+| Top-level release set (CI set plus the variant B shell cases) | 47 of 47 pass, 348fe92 | `runs/sim/top_cases.md` |
+| Unit benches, 348fe92 | receiver 38, calibration 11, core 15, SDRAM model 20, host link 137 (with the receive error, long frame, full buffer, malformed request, spy bound, PHY_RESET and MDIO checks), spy capture 31, all pass | `runs/sim/top_cases.md`, `doc/host.rst` |
 | Full-length spy capture, 8 Mi words at 16 Mword/s, read back and compared | none lost, no mismatch, spy path with the real controller and the SDRAM model, 532 s | `runs/spy/record.md` |
-| `make ci` (`.ci/run`) in a fresh clone with an empty HOME | every stage passed, 9e6e307, 1,497 s on a machine shared with three place-and-route runs | `runs/sim/top_cases.md` |
-| Icarus four-state run, smoke_idle on the whole board | 12,740 checks pass, no unknown control output from 50 us after reset; fails as it should with `+plant=unknown` | `runs/sim/top_cases.md` |
-| Planted faults | 6 of 6 listed rows caught, one more shown equivalent, 2449d12 | `tests/mutants.tsv` |
-| Units timed alone, a third faster than their clocks | met, except clk_eth of the host link (known issue 3); the variant B strip array now meets 107 MHz (121.6 and 115.9 MHz) | `runs/units/out_of_context.md` |
-| Synthesis, shell and cores apart, 2449d12 | A: 47,008 LUT4, 4,207 CCU2C, 997 LUT RAM, 29,021 FF, 113 EBR; B: 41,549 LUT4, 5,412 CCU2C, 933 LUT RAM, 28,542 FF, 113 EBR | `runs/release/record.md` |
-| Full device, variant A, seed 1, shell free, RTL of d424f0f (no host logic) | every clock met, clk_core 81.4 MHz | `runs/shell/record.md` |
-| Full device, variant B, seed 1, shell free, 537f982 | clk_core 76.5 MHz (80), clk_gear 223.3 MHz (240), clk_eth 110.4 MHz (125); every other clock met; hold met; every clock on a global | `runs/release/record.md` |
-| Shell placement, variant B, seed 1, 2449d12 (writes the committed map) | every clock met except clk_core 74.4 MHz; hold met; every clock on a global; one crossing fault (known issue 4) | `runs/release/record.md` |
-| Variant B, seed 2, locked to the map, 2449d12 | every clock met except clk_core 76.3 MHz; hold met; globals pass; the shell check fails on one moved flip-flop (known issue 7); one crossing fault (known issue 4) | `runs/release/record.md` |
-| Variant B, seed 3, locked to the map, 2449d12 | every clock met except clk_core 74.5 MHz; hold met; globals pass; the same moved flip-flop and crossing fault | `runs/release/record.md` |
-| Variant A locked to the map | not converged in global placement when the session ended (known issue 2) | `runs/release/record.md` |
+| `make ci` (`.ci/run`) in a fresh clone with an empty HOME | every stage passed, cf8ebb3 with the scripts of 4a35b34, 972 s on six shared cores (the aim is 1,200 s) | `runs/sim/top_cases.md` |
+| Icarus four-state run, smoke_idle on the whole board | 12,764 checks pass at 348fe92, no unknown control output from 50 us after reset; fails as it should with `+plant=unknown` and `+plant=copy` | `runs/sim/top_cases.md` |
+| Planted faults | 6 of 6 listed rows caught, one more shown equivalent, 348fe92 | `tests/mutants.tsv` |
+| Units timed alone, a third faster than their clocks | met with wide muxes, except clk_eth of the host link (known issue 3); not timed again without them | `runs/units/out_of_context.md` |
+| Synthesis without wide muxes, shell and cores apart, d00f5b9 | A: 46,166 LUT4, 4,210 CCU2C, 997 LUT RAM, 29,238 FF, 113 EBR; B: 40,331 LUT4, 5,415 CCU2C, 933 LUT RAM, 28,759 FF, 113 EBR | `runs/release/record.md` |
+| Shell placement, variant A, seed 1, a950c90 (writes the committed map) | every clock met (clk_core 82.5, clk_gear 244.9, clk_out 142.2 MHz), hold met, every clock on a global, every crossing within its budget | `runs/release/record.md` |
+| Variant A, seeds 1 to 4, locked to the map, d00f5b9 | every clock met on all four (clk_core 84.7, 84.4, 83.4, 86.6 MHz; clk_gear 245.8 to 253.1 MHz); shell, hold, global and crossing checks pass on all four | `runs/release/record.md` |
+| Variant B, seeds 1 to 4, locked to the map, d00f5b9 | every clock met on seeds 1, 2 and 3 (clk_core 84.0, 84.4, 84.8 MHz); seed 4 misses clk_core at 78.0 MHz; shell (after the restore of one flip-flop), hold, global and crossing checks pass on all four | `runs/release/record.md` |
+| Variant A, seeds 1 to 4, locked, core of a950c90 | every clock met on seeds 1, 2 and 3; seed 4 misses clk_core at 78.9 MHz; every check passes | `runs/release/record.md` |
+| Clock loss, resync and every crossing on every routed run | clock-loss cases of both variants pass (release set, 348fe92); the crossing check, which includes the resync capture, passes on all eight locked runs of d00f5b9 | `runs/sim/top_cases.md`, `runs/release/record.md` |
 
-Variant B is linted, simulated, synthesized and packed in CI. The release runs of the requirements (four
-seeds of both variants locked to the shell, coverage, the netlist smoke test) have not been run.
+Variant B is linted, simulated, synthesized and packed in CI. Coverage, the netlist smoke test and the
+full-length whole-board runs of the requirements have not been run (known issue 10).
 
 ## Known issues
 
 Each entry says what is missing or missed and why.
 
-1. **Full-device timing is not met.** Three well-founded attempts have missed it: the flat netlist (clk_core
-   67.0 MHz, A), the separate shell synthesis with regions (72.2 MHz, A), and regions with a centre region for
-   the core timebase (81.4 MHz on A without host logic, met; 74.4 to 77.0 MHz on B with the host logic). On the
-   current RTL every clock but clk_core meets its target on variant B seeds 1 and 2 (clk_gear 241.8 MHz, clk_eth
-   145.5 MHz); the best clk_core is 77.0 MHz (seed 2, shell free) and 76.3 MHz locked to the shell. The limit is
-   routing: the receiver reset state of each board that the register bridge now waits on travels from the west
-   edge to the north and back into the register read data (10.7 ns of routing), and behind it the
-   crossing-count broadcast from the centre to the window builders. The fixes are written in
-   `runs/release/record.md` and are not made.
-2. **Variant A does not place with the regions and the host logic.** Its global placement stayed above the
-   static placer's overlap target (about 21 % against 20 %) in three of four runs, so the shell is placed on
-   variant B, and with the shell locked there the two variant A runs stayed at 30 to 44 % overlap until the
-   session ended. No variant A run of the current RTL exists.
+1. **clk_core on variant B seed 4.** Every other clock of the eight locked runs of d00f5b9 is met, and clk_core
+   is met on all four variant A seeds and on variant B seeds 1 to 3. Variant B seed 4 reaches 78.0 MHz against
+   80: the extractor's slot counter drives the read-slot enables of the whole strip array, 10.27 ns of
+   routing. The same kind of path limits the other seeds with little to spare (the strip array's cluster
+   start flag into the six splitters, about 9 to 10 ns of routing; the register bridge's address into board
+   0's read data on variant A seed 1). A copy of each of these beside its loads, loaded from its next value,
+   would end the route at a register without moving the latency; it changes the core only and was not made.
+2. **Shell placed with one core.** The shell was placed with variant A's core of a950c90, and the cores of
+   d00f5b9 fit in what it leaves free on all eight seeds. A core that pairs its cells with shell cells again
+   (a flip-flop fed through DI by a shell LUT) cannot be locked; preplace locks such a pair when the partner
+   BEL is free and the restore stops a run on any cell left unplaced.
 3. **clk_eth of the host link alone** reaches 149.0 to 157.0 MHz against 167 MHz (125 MHz is met with 1.2 ns to
    spare); the limiting paths are the clk_eth reset and the header index, 64 to 77 % routing.
-4. **DOMAIN_RESET request into the receiver reset synchronizers** misses its crossing budget (8.77 ns against
-   8.33 ns) because `domain_reset` is a combinational decode of the supervisor's counters, which can also glitch
-   as a count ends. The fix is to register `domain_reset` in clk_sdram; it changes the shell and is not made.
+4. **Thin margins and units not timed again.** The cores and the shell are now mapped without wide-function
+   muxes, which the static placer needs to place variant A (`runs/release/record.md`). The units of
+   `runs/units/out_of_context.md` were timed with them and were not timed again without them. On the locked
+   runs that meet their clocks clk_core has 4 to 8 % and clk_gear 2 to 9 % to spare, against the third that
+   the units were given alone.
 5. **Board 3's edge clock.** nextpnr ignores a LOCATE or BEL constraint on board 3's ECLKSYNCB and CLKDIVF, so
    the resync input is captured by an IDDRX2F on a PLL A edge clock that claims ECLK0 of bank 2. This works only
    because nextpnr hands out a bank's edge clocks in instance-name order and `capture_resync` sorts first; the
@@ -125,24 +132,26 @@ Each entry says what is missing or missed and why.
 6. **Global clocks** use all 16 networks and all eight that reach EBR, DCSC and logic pins. The allocation
    depends on nextpnr 0.11.1 walking cells by name (`scripts/order_globals.py`); `scripts/check_globals.py`
    fails a run if that changes.
-7. **Shell lock** depends on two behaviours of nextpnr found by experiment: flip-flops of the shell that used
-   the slice bypass pin are moved to it before placement, and slices that hold shell cells are closed to the
-   core. In the locked runs of variant B seeds 2 and 3 one of 40,680 shell cells (the same flip-flop of the spy
-   control, `u_spy.u_control.read_done`) still moved, and the shell check failed both runs; the cause is not
-   found. The static placer leaves a few cells one
-   or two tiles outside their regions; the region report lists them and does not fail the run.
-8. **Size against the estimates.** Variant A comes to about 57,400 LUT4 equivalents (two for each CCU2C),
-   against 51,880: the strip array (16,267 LUT4 against 14,080), the splitters (1,745 against 1,300 each) and
-   keeping the per-board units apart (769 LUT4). The host link and spy capture are about 4,200 LUT4 and 5 EBR
-   against 4,600 LUTs and 8 EBR, more than the estimate once each CCU2C counts as two. Nothing was padded or cut.
+7. **Shell lock** depends on behaviours of nextpnr found by experiment and by reading its static placer:
+   flip-flops of the shell that used the slice bypass pin are moved to it before placement, slices that hold
+   shell cells are closed to the core, and a cell outside the shell that shares a DI connection with a shell
+   cell (the constant drivers) is locked beside it, because the static placer otherwise carries the locked
+   cell along or never places the other. Before d00f5b9 the window builders' timebase copies formed such
+   pairs with the timebase's next-value LUTs; they are now fed by inverters of the core. `flow/restore_shell.py` puts back any shell cell that still moves
+   (the MDIO clock flip-flop on the variant B runs) and stops a run on any cell left unbound. The static
+   placer leaves a few cells one or two tiles outside their regions; the region report lists them and does
+   not fail the run.
+8. **Size against the estimates.** Variant A comes to 54,586 LUT4 equivalents (46,166 LUT4 and two for each of
+   4,210 CCU2C, d00f5b9) against 51,880, mostly the strip array, the splitters and keeping the per-board units apart.
+   Nothing was padded or cut.
 9. **S = 3** is specified for the model but refused by the RTL, whose record queue takes two records a cycle.
-10. **Release runs not made:** four locked seeds of both variants (B seeds 1 to 3 and two A attempts were
-    run), coverage of 90 % of the lines, the smoke test on the synthesized netlist, and full-length Verilator
-    runs of the whole board at the rated rate (the full-length spy capture ran on the spy path alone).
-11. **Tests not written:** frames with a receive error, longer than 1522 bytes or filling the receive buffer, a
-    malformed request, a spy read past the end of the memory, a PHY_RESET write, MDIO answered by the PHY model,
-    a resync inside the window just after PLL A locks, and PLL A stopping (the PLL model never stops, so the
-    forced DCSC path is not simulated).
+10. **Release runs not made:** coverage of 90 % of the lines, the smoke test on the synthesized netlist, and
+    full-length Verilator runs of the whole board at the rated rate (the full-length spy capture ran on the
+    spy path alone).
+11. **Tests not written:** a resync inside the window just after PLL A locks, and PLL A stopping (the PLL model
+    never stops, so the forced DCSC path is not simulated). The host link bench does not check what the
+    specification leaves open: whether RX_FRAMES counts dropped frames, a receive error in the preamble or
+    outside a frame, and the reply fields of a payload too short to hold them.
 12. **FE latency margin.** In the model's boundary-stress run of variant B one word arrives 38 crossings after
     its crossing, against the assumed FE figure of 36, and is counted late (WB_LATE = 1).
 13. **Position range.** With the default POS_SHIFT of 8 and PAIR_WINDOW of 90, positions 0, 1, 14 and 15 cannot
@@ -157,6 +166,11 @@ Each entry says what is missing or missed and why.
     crossings after start-up, and the cases wait for it.
 17. **Not compared with the model:** lane invalid-character and framing counters, LANE_STATUS taps and BX,
     which depend on the lane phases and the clock start.
-18. **CI time.** The top-level CI set takes about 15 minutes on five cores, because every register access now
-    crosses the RGMII pins; the whole of `make ci` took 25 minutes in the last clean-clone run, over the 20-minute aim, on a machine shared
-    with three place-and-route runs.
+18. **CI time.** `make ci` took 972 s in a fresh clone on six shared cores, under the 1,200 s aim, but the
+    stages need about 6,000 CPU seconds, so a machine with fewer than six free cores takes longer. The
+    receiver, calibration and core benches are run once in CI, on the planted-fault stage's clean copy.
+19. **Yosys crash.** One synthesis of the shell stopped with a segmentation fault in `synth_ecp5` (exit 139) and
+    passed when run again with the same inputs; the cause was not found. Five further syntheses gave the same
+    netlist.
+20. **HeAP with the lock.** HeAP could not legalise a wide-mux cluster of window builder 1 in its region with the
+    shell locked (2449d12), so the flow uses the static placer; HeAP was not tried again without wide muxes.

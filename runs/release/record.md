@@ -252,3 +252,133 @@ The worst path of each clock:
 The margins are thin: 3 % on clk_core and 2 % on clk_gear, against the third that the units timed alone
 were given. The units of `runs/units/out_of_context.md` were timed with wide muxes and were not timed
 again without them.
+
+## Runs locked to the map of a950c90
+
+`make seeds` ran variant A and variant B on seeds 1 to 4, each locked to the committed map, followed by the
+shell check, `flow/restore_shell.py` before routing and `flow/checks.sh` after it.
+
+The first eight runs (flow of 12126c1) all stopped in nextpnr's global router on an assertion
+(`bel != BelId()`, ecp5/arch.cc:282), after the restore had put back one or two shell cells: the MDIO clock
+flip-flop on variant B, and on variant A two flip-flops fed through DI by the constant drivers
+`$PACKER_GND` and `$PACKER_VCC`. The same runs with `RESTORE=0` stopped at the same point. A run with a
+restore that lists every unbound cell found six on variant A: window builder 3's copies of step_first and of
+five bx bits. The packer pairs each with the timebase's next-value LUT that drives its DI, a shell cell, and
+with that LUT locked the static placer never places the pair's other cell. On variant B the shell's own bx
+register held the partner BEL, so seven copies could not be locked there either.
+
+The fixes: `flow/preplace.py` locks a cell outside the shell beside the shell cell it shares a DI
+connection with (f7e66a2), the restore stops a run on any unbound cell, and the builders store their copies
+inverted (d00f5b9), so that each copy is fed by an inverter of the core and no pair crosses the boundary.
+
+### Variant A, core of a950c90, flow of f7e66a2
+
+Eight cells outside the shell were locked beside their shell partners (the two constant drivers and the six
+builder copies), and no shell cell moved (the restore found 0 of 40,661 away). Each run took about 40
+minutes with twelve runs on the machine.
+
+| Clock | Target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---:|---:|---:|---:|---:|
+| clk_core | 80 | 82.7 | 82.7 | 81.2 | 78.9 |
+| clk_out | 120 | 142.9 | 142.2 | 141.3 | 142.9 |
+| clk_rx[0] to [3] | 120 | 130.4 to 144.5 | 133.4 to 142.9 | 132.4 to 142.8 | 131.2 to 143.4 |
+| clk_gear | 240 | 250.7 | 245.5 | 250.7 | 247.1 |
+| clk_eth | 125 | 147.4 | 142.1 | 145.8 | 140.3 |
+| clk_eth_rx | 125 | 200.1 | 198.5 | 199.7 | 199.3 |
+| clk_sdram | 100 | 120.1 | 119.9 | 115.9 | 117.7 |
+
+| Check | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| shell (digest, 40,570 cells, 91 pins) | pass | pass | pass | pass |
+| hold | pass | pass | pass | pass |
+| global clocks | pass | pass | pass | pass |
+| crossings | pass | pass | pass | pass |
+| cells just outside their regions (listed, not failed) | 35 | 35 | 43 | 35 |
+
+The checks of these runs were run against the synthesized netlist they were placed from, saved before the
+core was synthesized again for d00f5b9.
+
+Every clock is met on seeds 1, 2 and 3. Seed 4 misses clk_core by 1.1 MHz. Its worst path, and the worst
+clk_core path of every other seed, is the strip array's cluster start flag into a splitter's first-strip
+register:
+
+    seed 4  u_core.u_array.cluster_lane_first -> g_splitter[3] s1_first, 2.81 ns logic, 9.87 ns routing
+    seed 1  the same into g_splitter[3], 2.57 ns logic, 9.52 ns routing (82.7 MHz)
+
+The flag fans out from the array to six splitters spread over the core region. A copy of it beside each
+splitter, loaded from the array's next value as the builders' timebase copies are, would end that route at
+a register without moving the latency. It is a change of the core alone, so the shell map would stay; it
+was not made.
+
+### Variant B, RTL of d00f5b9
+
+No cell outside the shell shares a DI connection with a shell cell any more, so preplace locked none. On
+every seed one shell cell moved, the MDIO clock flip-flop `u_host.u_mdio.mdc` (data on M from
+`$PACKER_VCC`), and the restore put it back at X39/Y7/SLICEA.FF1 before routing. Each run took about 32
+minutes. Placement picture of seed 1: `placement_b_seed1_locked.png`.
+
+| Clock | Target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---:|---:|---:|---:|---:|
+| clk_core | 80 | 84.0 | 84.4 | 84.8 | 78.0 |
+| clk_out | 120 | 143.5 | 142.3 | 140.6 | 141.9 |
+| clk_rx[0] to [3] | 120 | 133.8 to 142.2 | 132.6 to 144.8 | 129.9 to 139.7 | 131.7 to 141.8 |
+| clk_gear | 240 | 254.6 | 259.7 | 252.3 | 262.4 |
+| clk_eth | 125 | 144.1 | 142.1 | 145.1 | 145.9 |
+| clk_eth_rx | 125 | 200.1 | 198.6 | 198.5 | 198.9 |
+| clk_sdram | 100 | 115.8 | 122.6 | 115.4 | 117.4 |
+
+| Check | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| shell (digest, 40,570 cells, 91 pins), after the restore | pass | pass | pass | pass |
+| hold | pass | pass | pass | pass |
+| global clocks | pass | pass | pass | pass |
+| crossings | pass | pass | pass | pass |
+| cells just outside their regions (listed, not failed) | 36 | 38 | 37 | 36 |
+
+Every clock is met on seeds 1, 2 and 3. Seed 4 misses clk_core by 2.0 MHz:
+
+    seed 4  u_core.u_extractor.cur_slot -> u_core.u_array.read_slot enable, 2.56 ns logic, 10.27 ns routing
+    seed 1  u_array.g_strip[11] end A held_valid -> unpaired, 2.89 ns logic, 9.01 ns routing (84.0 MHz)
+
+The extractor's slot counter drives the read-slot enables of the whole strip array. A copy of it per group
+of strips, loaded from its next value, would end the route at a register; not made.
+
+### Variant A, RTL of d00f5b9
+
+With the inverted copies only the two constant drivers are locked beside their shell partners, and no shell
+cell moved. Each run took about 40 minutes. Placement picture of seed 1: `placement_a_seed1_locked.png`.
+
+| Clock | Target | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---:|---:|---:|---:|---:|
+| clk_core | 80 | 84.7 | 84.4 | 83.4 | 86.6 |
+| clk_out | 120 | 142.8 | 142.7 | 138.8 | 142.6 |
+| clk_rx[0] to [3] | 120 | 130.1 to 145.1 | 131.8 to 147.0 | 130.1 to 143.0 | 132.5 to 146.1 |
+| clk_gear | 240 | 246.5 | 245.8 | 247.1 | 253.1 |
+| clk_eth | 125 | 147.3 | 139.2 | 142.1 | 145.5 |
+| clk_eth_rx | 125 | 199.3 | 198.6 | 198.5 | 198.9 |
+| clk_sdram | 100 | 116.3 | 117.3 | 117.3 | 117.8 |
+
+| Check | seed 1 | seed 2 | seed 3 | seed 4 |
+|---|---|---|---|---|
+| shell (digest, 40,570 cells, 91 pins) | pass | pass | pass | pass |
+| hold | pass | pass | pass | pass |
+| global clocks | pass | pass | pass | pass |
+| crossings | pass | pass | pass | pass |
+| cells just outside their regions (listed, not failed) | 36 | 35 | 35 | 41 |
+
+Every clock is met on all four seeds. The worst paths keep thin margins:
+
+    clk_core  seed 1: u_host.u_core_bridge.bus_addr -> board 0 receiver read data, 2.19 ns logic, 9.62 ns routing
+              seeds 2 and 3: strip array cluster start flag -> splitter first-strip register, about 9.1 ns routing
+    clk_gear  every seed: u_lanes.g_lane[2].position -> g_lane[2].follow enable, 1.12 ns logic, 2.9 ns routing
+
+### Summary of the locked runs
+
+| Variant, RTL | seeds that meet every clock | worst clk_core | checks |
+|---|---|---|---|
+| A, core of a950c90 | 1, 2, 3 | 78.9 MHz on seed 4 | shell, hold, globals, crossings pass on all four |
+| A, d00f5b9 | 1, 2, 3, 4 | 83.4 MHz on seed 3 | shell, hold, globals, crossings pass on all four |
+| B, d00f5b9 | 1, 2, 3 | 78.0 MHz on seed 4 | shell (after the restore), hold, globals, crossings pass on all four |
+
+Not run: variant B with the core of a950c90 (those runs stopped, see above), and the clk_core fixes named for
+the two misses.
