@@ -374,6 +374,11 @@ Every clock is met on all four seeds. The worst paths keep thin margins:
 
 ### Summary of the locked runs
 
+`runs/release/locked_d00f5b9.md`, written by `scripts/pnr_report.py` from the eight runs of d00f5b9, lists
+for each run the utilisation, the Fmax of every clock, the result of each check, the worst hold slack of
+every clock and the worst setup path of every clock. The worst hold slack is 0.214 ns in clk_core (a LUT RAM
+read into the extractor, with the LUT RAM clock-to-out assumed) and 0.314 to 0.488 ns in every other clock.
+
 | Variant, RTL | seeds that meet every clock | worst clk_core | checks |
 |---|---|---|---|
 | A, core of a950c90 | 1, 2, 3 | 78.9 MHz on seed 4 | shell, hold, globals, crossings pass on all four |

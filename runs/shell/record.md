@@ -240,7 +240,8 @@ Not run or not settled:
   84 minutes and was stopped, so it never reached the restore. The run above was past that step 12 minutes
   after its start. Why that difference stalls the legaliser was not found; `flow/preplace.py` now binds
   those cells itself again when the static placer runs, and leaves them to the placer only for HeAP.
-* Seed 3 and variant A were not run with the restore.
+* Seed 3 and variant A were not run with the restore on that map. The restore ran on every locked run of the
+  map of a950c90 (`runs/release/record.md`).
 * The restore has been seen to move only this one pair on the full board. The nextpnr runs of a displaced
   core cell and of a failing restore exist only on the small shell.
 
