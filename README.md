@@ -85,7 +85,7 @@ Seed 4 of variant B misses clk_core (known issue 1).
 |---|---|---|
 | Model, clusters assigned to the right crossing, strip spread up to a third of a crossing | variant A 99.66 %, variant B 99.79 % with the new strip-end mapping (bar 99 %), 987b9e0 | `runs/model/figures.md` |
 | Model, lost records at the rated rate with every hit its own cluster | 6.2e-5, variant A (bar 1e-4) | `runs/model/figures.md` |
-| Top-level CI set against the model, bit for bit, every register access over RGMII, every copied register compared with its original | 32 of 32 pass, 348fe92 (and 32 of 32 in the CI run of cf8ebb3) | `runs/sim/top_cases.md` |
+| Top-level CI set against the model, bit for bit, every register access over RGMII, every copied register compared with its original | 32 of 32 pass on d00f5b9 (462 s, eight at a time), and on 348fe92 and cf8ebb3 before it | `runs/sim/top_cases.md` |
 | Top-level release set (CI set plus the variant B shell cases) | 47 of 47 pass, 348fe92 | `runs/sim/top_cases.md` |
 | Unit benches, 348fe92 | receiver 38, calibration 11, core 15, SDRAM model 20, host link 137 (with the receive error, long frame, full buffer, malformed request, spy bound, PHY_RESET and MDIO checks), spy capture 31, all pass | `runs/sim/top_cases.md`, `doc/host.rst` |
 | Full-length spy capture, 8 Mi words at 16 Mword/s, read back and compared | none lost, no mismatch, spy path with the real controller and the SDRAM model, 532 s | `runs/spy/record.md` |

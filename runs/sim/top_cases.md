@@ -237,3 +237,7 @@ the same check counts), the cases run longest first at `nice 10`, and the receiv
 benches are not run a second time after the planted-fault stage has passed them on its clean copy. A fresh
 clone of cf8ebb3 with those scripts and an empty HOME passed every stage in 972 s on six cores shared with
 place-and-route runs (load 10 to 28). About 6,000 CPU seconds remain, so six cores give about 1,000 s at best.
+
+The CI set ran again on d00f5b9, whose window builders store their timebase copies inverted: 32 passed, 0
+failed, in 462 s with eight cases at a time (`JOBS=8 tb/top/run_all.sh ci`). `make test-python` passed 232
+tests and `make lint` is clean on the same tree. The release set was not run again on d00f5b9.
