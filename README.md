@@ -89,7 +89,7 @@ Seed 4 of variant B misses clk_core (known issue 1).
 | Top-level release set (CI set plus the variant B shell cases) | 47 of 47 pass, 348fe92 | `runs/sim/top_cases.md` |
 | Unit benches, 348fe92 | receiver 38, calibration 11, core 15, SDRAM model 20, host link 137 (with the receive error, long frame, full buffer, malformed request, spy bound, PHY_RESET and MDIO checks), spy capture 31, all pass | `runs/sim/top_cases.md`, `doc/host.rst` |
 | Full-length spy capture, 8 Mi words at 16 Mword/s, read back and compared | none lost, no mismatch, spy path with the real controller and the SDRAM model, 532 s | `runs/spy/record.md` |
-| `make ci` (`.ci/run`) in a fresh clone with an empty HOME | every stage passed, cf8ebb3 with the scripts of 4a35b34, 972 s on six shared cores (the aim is 1,200 s) | `runs/sim/top_cases.md` |
+| `make ci` (`.ci/run`) in a fresh clone with an empty HOME | every stage passed on c1356a9 in 560 s with 15 jobs, on a machine that also ran the CI set; earlier 972 s on six shared cores (cf8ebb3 with the scripts of 4a35b34); the aim is 1,200 s | `runs/sim/top_cases.md` |
 | Icarus four-state run, smoke_idle on the whole board | 12,764 checks pass at 348fe92, no unknown control output from 50 us after reset; fails as it should with `+plant=unknown` and `+plant=copy` | `runs/sim/top_cases.md` |
 | Planted faults | 6 of 6 listed rows caught, one more shown equivalent, 348fe92 | `tests/mutants.tsv` |
 | Units timed alone, a third faster than their clocks | met with wide muxes, except clk_eth of the host link (known issue 3); not timed again without them | `runs/units/out_of_context.md` |

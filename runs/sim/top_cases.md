@@ -241,3 +241,7 @@ place-and-route runs (load 10 to 28). About 6,000 CPU seconds remain, so six cor
 The CI set ran again on d00f5b9, whose window builders store their timebase copies inverted: 32 passed, 0
 failed, in 462 s with eight cases at a time (`JOBS=8 tb/top/run_all.sh ci`). `make test-python` passed 232
 tests and `make lint` is clean on the same tree. The release set was not run again on d00f5b9.
+
+`.ci/run` then ran in a fresh clone of c1356a9 with an empty HOME on the whole machine (15 jobs), while the CI
+set above was also running: every stage passed in 560 s, with the receiver, calibration and core benches
+taken from the planted-fault stage's clean copy.
