@@ -4,7 +4,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.getcwd(), "scripts"))
 from regions import apply  # noqa: E402
-from shell_map import MapError, Netlist, digest, read_map, shell_cells  # noqa: E402
+from shell_map import MapError, Netlist, digest, expected_bels, partner_bel, read_map, shell_cells  # noqa: E402
 
 
 def lock_shell(ctx, netlist, map_path, shell_netlist):
@@ -18,13 +18,7 @@ def lock_shell(ctx, netlist, map_path, shell_netlist):
         raise MapError(f"{len(unkeyed)} cells have no stable key, first {unkeyed[0]}")
 
     # Bind every shell cell to its mapped BEL; pins are already at their sites
-    expected = dict(reference["cells"])
-    expected.update({pin + "$tr_io": site for pin, site in reference["pins"].items()})
-    missing = sorted(expected.keys() - keys.keys())
-    extra = sorted(keys.keys() - expected.keys())
-    if missing or extra:
-        raise MapError(f"{len(missing)} map cells are not in the netlist (first {missing[:1]}), "
-                       f"{len(extra)} shell cells are not in the map (first {extra[:1]})")
+    expected = expected_bels(reference, keys)
     # Feed the mapped flip-flops through the slice bypass input as in the mapped run
     # The placer moves a flip-flop's data from DI to M only for cells it places, and DI is reachable
     # from the LUT of the same slice alone, so a locked flip-flop left on DI cannot be routed.
@@ -91,31 +85,32 @@ def lock_shell(ctx, netlist, map_path, shell_netlist):
             if not info.net:
                 continue
             if str(cell.type) == "TRELLIS_FF" and port == "DI" and info.net.driver.cell:
-                pairs.append((info.net.driver.cell, "K"))
+                pairs.append(info.net.driver.cell)
             elif str(cell.type) == "TRELLIS_COMB" and port == "F":
                 for user in info.net.users:
                     if user.cell and str(user.port) == "DI":
-                        pairs.append((user.cell, "FF"))
-        for other, site_kind in pairs:
+                        pairs.append(user.cell)
+        for other in pairs:
             if str(other.name) in shell_names:
                 continue
-            slice_name, site = str(cell.bel).rsplit(".", 1)
-            partner_bel = f"{slice_name}.{site_kind}{site[-1]}"
+            partner = partner_bel(str(cell.bel))
+            if partner is None:
+                raise MapError(f"shell cell {name} at {cell.bel} shares DI with {other.name} from no LUT or FF site")
             if other.bel:
                 raise MapError(f"{other.name} shares DI with shell cell {name} at {cell.bel} but is bound at "
                                f"{other.bel}")
             # A shell cell on that BEL is the one the packer paired, so the other cell is free to move
-            if not ctx.checkBelAvail(partner_bel):
+            if not ctx.checkBelAvail(partner):
                 shared += 1
                 continue
-            ctx.bindBel(partner_bel, other, STRENGTH_LOCKED)
+            ctx.bindBel(partner, other, STRENGTH_LOCKED)
             locked.append(str(other.name))
             partners += 1
     print(f"preplace: locked {partners} cells outside the shell beside the shell cells they share DI with, "
           f"{shared} left free because a shell cell holds the partner BEL", flush=True)
 
-    print(f"preplace: locked {len(locked)} shell cells to {map_path}, {by_attribute} more are placed by their "
-          "BEL attribute", flush=True)
+    print(f"preplace: locked {len(locked) - partners} shell cells to {map_path}, {by_attribute} more are placed "
+          "by their BEL attribute", flush=True)
     return set(locked)
 
 

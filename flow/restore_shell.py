@@ -5,7 +5,8 @@ import sys
 
 sys.path.insert(0, os.path.join(os.getcwd(), "scripts"))
 from regions import slice_of  # noqa: E402
-from shell_map import IO_SUFFIX, MapError, Netlist, digest, read_map, shell_cells  # noqa: E402
+from shell_map import (MapError, Netlist, digest, expected_bels, partner_bel, read_map,  # noqa: E402
+                       shell_cells)
 
 SEARCH_RADIUS = 6
 SHOWN = 10
@@ -17,16 +18,6 @@ TIED_PORTS = ("FCI", "FCO", "FXA", "FXB", "OFX", "WAD0", "WAD1", "WAD2", "WAD3",
 
 def step(message):
     print(f"restore_shell: {message}", flush=True)
-
-
-def partner_bel(bel):
-    """BEL of the LUT that feeds a flip-flop's DI, or of the flip-flop that a LUT feeds"""
-    slice_name, site = bel.rsplit(".", 1)
-    if site in ("FF0", "FF1"):
-        return f"{slice_name}.K{site[2]}"
-    if site in ("K0", "K1"):
-        return f"{slice_name}.FF{site[1]}"
-    return None
 
 
 def di_partner(netlist, name):
@@ -254,17 +245,6 @@ class Restorer:
                 raise MapError(f"shell cell {name} is still at {ctx.cells[name].bel}, "
                                f"the map has {self.expected[key]}")
         return self.moves
-
-
-def expected_bels(reference, keys):
-    expected = dict(reference["cells"])
-    expected.update({pin + IO_SUFFIX: site for pin, site in reference["pins"].items()})
-    missing = sorted(expected.keys() - keys.keys())
-    extra = sorted(keys.keys() - expected.keys())
-    if missing or extra:
-        raise MapError(f"{len(missing)} map cells are not in the netlist (first {missing[:1]}), "
-                       f"{len(extra)} shell cells are not in the map (first {extra[:1]})")
-    return expected
 
 
 def restore(ctx, map_path, shell_netlist, locked):

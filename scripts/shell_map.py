@@ -30,6 +30,28 @@ def digest(path):
         raise MapError(f"cannot read shell netlist {path}: {error}")
 
 
+def partner_bel(bel):
+    """BEL of the LUT that feeds a flip-flop's DI, or of the flip-flop that a LUT feeds"""
+    slice_name, site = bel.rsplit(".", 1)
+    if site in ("FF0", "FF1"):
+        return f"{slice_name}.K{site[2]}"
+    if site in ("K0", "K1"):
+        return f"{slice_name}.FF{site[1]}"
+    return None
+
+
+def expected_bels(reference, keys):
+    """Mapped BEL of every shell cell key, pins included, failing unless the keys and the map agree"""
+    expected = dict(reference["cells"])
+    expected.update({pin + IO_SUFFIX: site for pin, site in reference["pins"].items()})
+    missing = sorted(expected.keys() - keys.keys())
+    extra = sorted(keys.keys() - expected.keys())
+    if missing or extra:
+        raise MapError(f"{len(missing)} map cells are not in the netlist (first {missing[:1]}), "
+                       f"{len(extra)} shell cells are not in the map (first {extra[:1]})")
+    return expected
+
+
 def instance_path(name):
     # Private names of flattened cells carry yosys' flatten prefix
     return name[len("$flatten\\"):] if name.startswith("$flatten\\") else name
