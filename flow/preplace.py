@@ -4,21 +4,12 @@ import sys
 
 sys.path.insert(0, os.path.join(os.getcwd(), "scripts"))
 from regions import apply  # noqa: E402
-from shell_map import MapError, Netlist, digest, expected_bels, partner_bel, read_map, shell_cells  # noqa: E402
+from shell_map import MapError, Netlist, mapped_shell, partner_bel, shell_cells  # noqa: E402
 
 
 def lock_shell(ctx, netlist, map_path, shell_netlist):
-    reference = read_map(map_path)
-    found = digest(shell_netlist)
-    if found != reference["shell_netlist_sha256"]:
-        raise MapError(f"shell netlist {shell_netlist} (sha256 {found[:16]}) is not the one of {map_path} "
-                       f"({reference['shell_netlist_sha256'][:16]})")
-    keys, unkeyed = shell_cells(netlist)
-    if unkeyed:
-        raise MapError(f"{len(unkeyed)} cells have no stable key, first {unkeyed[0]}")
-
     # Bind every shell cell to its mapped BEL; pins are already at their sites
-    expected = expected_bels(reference, keys)
+    reference, keys, expected = mapped_shell(map_path, shell_netlist, netlist)
     # Feed the mapped flip-flops through the slice bypass input as in the mapped run
     # The placer moves a flip-flop's data from DI to M only for cells it places, and DI is reachable
     # from the LUT of the same slice alone, so a locked flip-flop left on DI cannot be routed.

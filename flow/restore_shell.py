@@ -5,8 +5,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.getcwd(), "scripts"))
 from regions import slice_of  # noqa: E402
-from shell_map import (MapError, Netlist, digest, expected_bels, partner_bel, read_map,  # noqa: E402
-                       shell_cells)
+from shell_map import MapError, Netlist, mapped_shell, partner_bel  # noqa: E402
 
 SEARCH_RADIUS = 6
 SHOWN = 10
@@ -248,15 +247,9 @@ class Restorer:
 
 
 def restore(ctx, map_path, shell_netlist, locked):
-    reference = read_map(map_path)
-    found = digest(shell_netlist)
-    if found != reference["shell_netlist_sha256"]:
-        raise MapError(f"shell netlist {shell_netlist} (sha256 {found[:16]}) is not the one of {map_path}")
     netlist = Netlist.from_context(ctx)
-    keys, unkeyed = shell_cells(netlist)
-    if unkeyed:
-        raise MapError(f"{len(unkeyed)} cells have no stable key, first {unkeyed[0]}")
-    restorer = Restorer(ctx, netlist, expected_bels(reference, keys), keys, locked)
+    _, keys, expected = mapped_shell(map_path, shell_netlist, netlist)
+    restorer = Restorer(ctx, netlist, expected, keys, locked)
     moves = restorer.run()
 
     # Report what was put back

@@ -52,6 +52,19 @@ def expected_bels(reference, keys):
     return expected
 
 
+def mapped_shell(map_path, shell_netlist, netlist):
+    """Map, shell cell keys and expected BELs of a run, failing unless its shell is the mapped one"""
+    reference = read_map(map_path)
+    found = digest(shell_netlist)
+    if found != reference["shell_netlist_sha256"]:
+        raise MapError(f"shell netlist {shell_netlist} (sha256 {found[:16]}) is not the one of {map_path} "
+                       f"({reference['shell_netlist_sha256'][:16]})")
+    keys, unkeyed = shell_cells(netlist)
+    if unkeyed:
+        raise MapError(f"{len(unkeyed)} cells have no stable key, first {unkeyed[0]}")
+    return reference, keys, expected_bels(reference, keys)
+
+
 def instance_path(name):
     # Private names of flattened cells carry yosys' flatten prefix
     return name[len("$flatten\\"):] if name.startswith("$flatten\\") else name

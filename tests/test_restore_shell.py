@@ -13,7 +13,7 @@ import pytest
 ROOT = Path(__file__).resolve().parent.parent
 CASE = ROOT / "tests" / "cases" / "shell"
 sys.path.insert(0, str(ROOT / "scripts"))
-from shell_map import MapError, Netlist  # noqa: E402
+from shell_map import MapError, Netlist, expected_bels, partner_bel  # noqa: E402
 
 spec = importlib.util.spec_from_file_location("restore_shell", ROOT / "flow" / "restore_shell.py")
 restore_shell = importlib.util.module_from_spec(spec)
@@ -123,9 +123,9 @@ class Board:
 
 
 def test_partner_bels():
-    assert restore_shell.partner_bel("X81/Y3/SLICEA.FF0") == "X81/Y3/SLICEA.K0"
-    assert restore_shell.partner_bel("X81/Y3/SLICED.K1") == "X81/Y3/SLICED.FF1"
-    assert restore_shell.partner_bel("X81/Y3/SLICEA.RAMW") is None
+    assert partner_bel("X81/Y3/SLICEA.FF0") == "X81/Y3/SLICEA.K0"
+    assert partner_bel("X81/Y3/SLICED.K1") == "X81/Y3/SLICED.FF1"
+    assert partner_bel("X81/Y3/SLICEA.RAMW") is None
 
 
 def test_nothing_moved():
@@ -247,9 +247,9 @@ def test_no_free_bel_fails():
 def test_map_and_netlist_must_agree():
     reference = {"cells": {"u_host.a": "X2/Y2/SLICEA.FF0"}, "pins": {"clk": "PL47A"}}
     with pytest.raises(MapError, match="1 map cells are not in the netlist"):
-        restore_shell.expected_bels(reference, {"u_host.a": "u_host.a"})
+        expected_bels(reference, {"u_host.a": "u_host.a"})
     keys = {"u_host.a": "u_host.a", "clk$tr_io": "clk$tr_io"}
-    assert restore_shell.expected_bels(reference, keys)["clk$tr_io"] == "PL47A"
+    assert expected_bels(reference, keys)["clk$tr_io"] == "PL47A"
 
 
 # Small shell placed by nextpnr, with planted moves before routing
