@@ -495,8 +495,10 @@ def main():
         faults = sign_off(results, args.sign_off)
         for fault in faults:
             step(f"sign-off: {fault}")
-        step(f"sign-off: {'FAIL' if faults else 'met'} for variants "
-             f"{', '.join(sorted({variant for variant, _s, _m, _f in results}))}, committed seed {args.sign_off}")
+        failing = {fault.split()[1].rstrip(":") for fault in faults}
+        verdict = [f"{'FAIL' if variant in failing else 'met'} for variant {variant}"
+                   for variant in sorted({variant for variant, _s, _m, _f in results})]
+        step(f"sign-off: {', '.join(verdict)}, committed seed {args.sign_off}")
         return 1 if faults else 0
     return 0
 
