@@ -239,20 +239,32 @@ module core_top #(
     );
 
     // Encode the first-strip offset a cycle early
-    // One register holds the offset of the cluster on the lanes for all six splitters, so their
-    // offset logic stays shared, and the encoder sits before the register instead of after it.
-    logic [$clog2(C)-1:0] offset_next;
-    logic [$clog2(C)-1:0] first_offset;
+    // One register set holds the offset for all six splitters, so their logic stays shared. It also
+    // holds what follows from the offset alone, the position of each lane from the first strip and
+    // the strip order of each lane pair (lane b comes before lane a when the offset lies in the
+    // cyclic range that meets b first), so that this decode sits before the register.
+    localparam int OW = $clog2(C);
+
+    logic [OW-1:0]   offset_next;
+    logic [OW-1:0]   first_offset;
+    logic [C*OW-1:0] first_pos;
+    logic [C*C-1:0]  first_order;
 
     always_comb begin
         offset_next = '0;
         for (int m = 0; m < C; m++)
             if (first_next[m])
-                offset_next = ($clog2(C))'(m);
+                offset_next = OW'(m);
     end
 
-    always_ff @(posedge clk)
+    always_ff @(posedge clk) begin
         first_offset <= offset_next;
+        for (int a = 0; a < C; a++) begin
+            first_pos[a * OW +: OW] <= OW'(a) - offset_next;
+            for (int b = 0; b < C; b++)
+                first_order[a * C + b] <= b > a && int'(offset_next) > a && int'(offset_next) <= b;
+        end
+    end
 
     // Hand clusters to the splitters in turn
     logic [2:0] turn;
@@ -281,6 +293,8 @@ module core_top #(
             .pos_shift    (pos_shift),
             .take         (cluster_valid && turn == 3'(u)),
             .first_offset (first_offset),
+            .first_pos    (first_pos),
+            .first_order  (first_order),
             .lane_valid   (lane_valid),
             .lane_time    (lane_time),
             .lane_diff    (lane_diff),

@@ -199,6 +199,10 @@ module extractor #(
     assign switch_ready = in_plane ? (queue_count >= 5'd2) : (queue_count != 5'd0);
     assign leave        = in_plane && !next_found;
 
+    // The reset is folded into the valid bit here, where the search makes it, so that every copy
+    // loads it straight. With the reset applied at each copy instead, synthesis merged the
+    // seventeen equal gates into one, which the placer put away from both the search and the
+    // copies (variant A, seed 3 of the release map, 2.7 ns of routing after it).
     always_comb begin
         if (next_found) begin
             pick_valid_next = 1'b1;
@@ -213,6 +217,8 @@ module extractor #(
             pick_type_next  = 1'b1;
             pick_rank_next  = 3'd0;
         end
+        if (rst)
+            pick_valid_next = 1'b0;
     end
 
     // Advance the pick and retire planes
@@ -264,7 +270,7 @@ module extractor #(
     // only while cur_valid is set. The keep stops synthesis from merging these registers into
     // one of the copies, which would leave the search reading a register beside a far group.
     (* keep *) always_ff @(posedge clk) begin
-        cur_valid <= pick_valid_next && !rst;
+        cur_valid <= pick_valid_next;
         cur_slot  <= pick_slot_next;
         cur_group <= pick_group_next;
         cur_type  <= pick_type_next;

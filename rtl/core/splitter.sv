@@ -12,9 +12,12 @@ module splitter #(
     input  logic [12:0]       split_limit,
     input  logic [3:0]        pos_shift,
 
-    // Cluster, taken when `take` is high, with the offset of its first strip
+    // Cluster, taken when `take` is high, with the offset of its first strip, the position of each
+    // lane from that strip, and for each lane pair a < b whether b comes first in strip order
     input  logic              take,
     input  logic [$clog2(C)-1:0] first_offset,
+    input  logic [C*$clog2(C)-1:0] first_pos,
+    input  logic [C*C-1:0]    first_order,
     input  logic [C-1:0]      lane_valid,
     input  logic [C*RW-1:0]   lane_time,
     input  logic [C*DW-1:0]   lane_diff,
@@ -55,26 +58,20 @@ module splitter #(
         return {c4 & c5, c4 ^ c5, s5, s3};
     endfunction
 
-    // Split the lanes into fields
-    // The position of a lane is its strip offset from the first strip of the cluster.
-    logic [RW-1:0] hit_time [C];
+    // Unpack the offset terms
     logic [OW-1:0] pos      [C];
+    wire  [C-1:0]  ahead_up [C];
+
+    for (genvar m = 0; m < C; m++) begin : g_terms
+        assign pos[m]      = first_pos[m * OW +: OW];
+        assign ahead_up[m] = first_order[m * C +: C];
+    end
+
+    // Split the lanes into fields
+    logic [RW-1:0] hit_time [C];
     logic [XW-1:0] part     [C];
 
     for (genvar m = 0; m < C; m++) begin : g_lane
-        logic [OW-1:0] lane;
-        logic [OW:0]   borrow;
-        logic          unused;
-
-        assign lane      = OW'(m);
-        assign borrow[0] = 1'b0;
-        for (genvar k = 0; k < OW; k++) begin : g_bit
-            assign pos[m][k]     = lane[k] ^ first_offset[k] ^ borrow[k];
-            assign borrow[k + 1] = (!lane[k] && (first_offset[k] || borrow[k])) ||
-                                   (first_offset[k] && borrow[k]);
-        end
-
-        assign unused      = borrow[OW];
         assign hit_time[m] = lane_time[m * RW +: RW];
         if (S > 1) begin : g_part
             assign part[m] = XW'(lane_time[m * RW + 12 +: RW - 12]);
@@ -116,8 +113,6 @@ module splitter #(
     end
 
     // Find the edge strips of the whole cluster (set 0) and of each part (set 1 + part)
-    // Lane b comes before lane a in strip order when the first strip offset lies in the
-    // cyclic range that meets b first, which depends on the offset only.
     logic [C-1:0]  ahead    [C];
     logic [C-1:0]  member   [SETS];
     logic [C-1:0]  low      [SETS];
@@ -127,16 +122,12 @@ module splitter #(
     logic [OW-1:0] high_pos [SETS];
     logic [S-1:0]  part_used;
 
-    function automatic logic between(input logic [OW-1:0] value, input int lo, input int hi);
-        return int'(value) >= lo && int'(value) <= hi;
-    endfunction
-
     for (genvar a = 0; a < C; a++) begin : g_ahead
         for (genvar b = 0; b < C; b++) begin : g_lane
             if (b < a) begin : g_below
-                assign ahead[a][b] = !between(first_offset, b + 1, a);
+                assign ahead[a][b] = !ahead_up[b][a];
             end else if (b > a) begin : g_above
-                assign ahead[a][b] = between(first_offset, a + 1, b);
+                assign ahead[a][b] = ahead_up[a][b];
             end else begin : g_self
                 assign ahead[a][b] = 1'b0;
             end

@@ -114,7 +114,7 @@ module strip_array #(
         logic [2:0] cur_rank;
 
         (* keep *) always_ff @(posedge clk) begin
-            cur_valid <= pick_valid_next && !rst;
+            cur_valid <= pick_valid_next;
             cur_slot  <= pick_slot_next;
             cur_group <= pick_group_next;
             cur_type  <= pick_type_next;

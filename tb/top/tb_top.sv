@@ -1,7 +1,10 @@
 // Top-level testbench of rpc_link_top
 
 module tb_top #(
-  parameter int VARIANT = 0
+  parameter int VARIANT = 0,
+  // Address bits that the SDRAM model stores; 24 holds the whole 256 Mbit part,
+  // which the full-length run fills beyond the default's 1 Mi words
+  parameter int SDRAM_STORE_BITS = 20
 );
   timeunit 1ps;
   timeprecision 1ps;
@@ -130,7 +133,9 @@ module tb_top #(
 
   assign #(SDRAM_CLOCK_DELAY_PS) sdram_clk_at_part = sdram_clk;
 
-  sdram_model u_sdram (
+  sdram_model #(
+    .STORE_BITS (SDRAM_STORE_BITS)
+  ) u_sdram (
     .clk   (sdram_clk_at_part),
     .cke   (sdram_cke),
     .cs_n  (sdram_cs_n),
@@ -357,10 +362,39 @@ module tb_top #(
                                 dut.u_core.u_array.g_copy[g].write_slot_copy};
   end
 
+  // The lane positions and the strip order of each lane pair, which the offset register holds
+  // decoded, are compared with the values that the array's offset gives.
+  localparam int ORDER_BITS = LANES * OFFSET_BITS + LANES * (LANES - 1) / 2;
+
+  wire [5:0][ORDER_BITS-1:0] splitter_order;
+
   for (genvar u = 0; u < 6; u++) begin : g_copy_splitter
     assign splitter_first[u] = dut.u_core.g_splitter[u].u_splitter.first_offset;
     assign splitter_take[u]  = dut.u_core.g_splitter[u].u_splitter.take;
+    for (genvar m = 0; m < LANES; m++) begin : g_pos
+      assign splitter_order[u][m * OFFSET_BITS +: OFFSET_BITS] = dut.u_core.g_splitter[u].u_splitter.pos[m];
+    end
+    for (genvar a = 0; a < LANES; a++) begin : g_row
+      for (genvar b = a + 1; b < LANES; b++) begin : g_col
+        assign splitter_order[u][LANES * OFFSET_BITS + a * LANES - a * (a + 1) / 2 + b - a - 1] =
+          dut.u_core.g_splitter[u].u_splitter.ahead_up[a][b];
+      end
+    end
   end
+
+  // Positions and pair order for one offset, packed as splitter_order is
+  function automatic logic [ORDER_BITS-1:0] lane_order(input logic [OFFSET_BITS-1:0] offset);
+    int k;
+    lane_order = '0;
+    for (int m = 0; m < LANES; m++)
+      lane_order[m * OFFSET_BITS +: OFFSET_BITS] = OFFSET_BITS'(m - int'(offset));
+    k = LANES * OFFSET_BITS;
+    for (int a = 0; a < LANES; a++)
+      for (int b = a + 1; b < LANES; b++) begin
+        lane_order[k] = int'(offset) >= a + 1 && int'(offset) <= b;
+        k++;
+      end
+  endfunction
 
   // Take the highest flagged lane, as the splitters do
   function automatic logic [OFFSET_BITS-1:0] first_lane(input logic [LANES-1:0] flags);
@@ -378,6 +412,7 @@ module tb_top #(
   int unsigned settings_errors[16];
   int unsigned first_compared[6];
   int unsigned first_errors[6];
+  int unsigned order_errors[6];
 
   function automatic string pick_text(input logic [12:0] value);
     return $sformatf("cur_valid %b cur_slot %0d cur_group %0d cur_type %b cur_rank %0d", value[12], value[11:8],
@@ -414,6 +449,13 @@ module tb_top #(
             $display("[%0d] FAIL copy u_core.first_offset taken by splitter %0d differs from the array's flags %s: %0d, original %0d",
                      crossing, u, $sformatf("in clk_core cycle %0d at %0t", core_samples, $time),
                      splitter_first[u], array_first);
+        end
+        if (splitter_order[u] !== lane_order(array_first)) begin
+          order_errors[u]++;
+          if (order_errors[u] <= log_limit)
+            $display("[%0d] FAIL copy lane positions and strip order taken by splitter %0d differ from the array's flags %s: %h, original %h",
+                     crossing, u, $sformatf("in clk_core cycle %0d at %0t", core_samples, $time),
+                     splitter_order[u], lane_order(array_first));
         end
       end
   end
@@ -486,6 +528,7 @@ module tb_top #(
   logic [3:0]             planted_slot;
   logic [3:0]             planted_write_slot;
   logic [OFFSET_BITS-1:0] planted_first;
+  logic                   planted_ahead;
 
   initial
     if ($test$plusargs("plant=copy")) begin
@@ -510,11 +553,15 @@ module tb_top #(
         #1;
       end while (dut.u_core.g_splitter[2].u_splitter.take !== 1'b1);
       planted_first = ~dut.u_core.first_offset;
-      $display("[%0d] plant: u_core.first_offset %0d for one cycle, taken by splitter 2", crossing, planted_first);
+      planted_ahead = !dut.u_core.first_order[1];
+      $display("[%0d] plant: u_core.first_offset %0d and the strip order of lanes 0 and 1 %b for one cycle, taken by splitter 2",
+               crossing, planted_first, planted_ahead);
       force dut.u_core.first_offset = planted_first;
+      force dut.u_core.first_order[1] = planted_ahead;
       @(negedge dut.clk_core);
       #1;
       release dut.u_core.first_offset;
+      release dut.u_core.first_order[1];
     end
 
   // Close the copy comparisons
@@ -555,9 +602,9 @@ module tb_top #(
             $sformatf("copy u_core.u_array.g_copy[%0d] pick: %0d clk_core cycles compared, %0d differ, settings %0d differ",
                       g, pick_compared[g], pick_errors[g], settings_errors[g]));
     for (int u = 0; u < 6; u++)
-      check((first_compared[u] > 0 || takes < 6) && first_errors[u] == 0,
-            $sformatf("copy u_core.g_splitter[%0d] first-strip offset: %0d takes compared of %0d, %0d differ",
-                      u, first_compared[u], takes, first_errors[u]));
+      check((first_compared[u] > 0 || takes < 6) && first_errors[u] == 0 && order_errors[u] == 0,
+            $sformatf("copy u_core.g_splitter[%0d] first-strip offset: %0d takes compared of %0d, %0d differ, lane positions and strip order %0d differ",
+                      u, first_compared[u], takes, first_errors[u], order_errors[u]));
   endfunction
 
 `else
