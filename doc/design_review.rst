@@ -157,7 +157,7 @@ that was made, as of the commit that last changed this page.
      - superseded by R23: no logic in the reference path; resync is captured by an IDDRX2F on a PLL A edge
        clock and budgeted against the fixed phase of PLL A
      - crossing check on every routed run
-     - passes: the crossing check, with the resync capture and the assumed clock skew, on all eight locked runs of 5ffa845
+     - passes: the crossing check, with the resync capture and the assumed clock skew, on all eight locked runs of 5ffa845 and of 990fd2f
    * - R21
      - Boards 0 and 1 both get ECLK0 of their banks, and the left side has one CLKDIVF per edge clock
        index, so the design does not pack.

@@ -89,7 +89,7 @@ Utilization
 -----------
 
 The tables are written by ``scripts/region_report.py`` from seed 1 of each
-variant on the release map, with the regions of 5ffa845, and list, for each region, the cells placed in it against the
+variant on the release map, with the RTL of 990fd2f and the regions of 5ffa845, and list, for each region, the cells placed in it against the
 sites that it offers. A cell of a region that the static placer left outside
 its rectangle is counted in the last column. Such cells sit one or two tiles
 over the edge, in a slice shared with a cell of the neighbouring region, and
@@ -97,13 +97,13 @@ over the edge, in a slice shared with a cell of the neighbouring region, and
 
 .. include:: floorplan_regions.rst
 
-.. figure:: ../runs/release/placement_a_seed1_locked.png
+.. figure:: ../runs/release/placement_a_seed1_locked_990fd2f.png
 
-   Variant A, seed 1, locked to the release map
+   Variant A, seed 1, locked to the release map (990fd2f)
 
-.. figure:: ../runs/release/placement_b_seed1_locked.png
+.. figure:: ../runs/release/placement_b_seed1_locked_990fd2f.png
 
-   Variant B, seed 1, locked to the release map
+   Variant B, seed 1, locked to the release map (990fd2f)
 
 The shell
 ---------

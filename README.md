@@ -79,25 +79,23 @@ A stage is redone when the content of its inputs changes, not their dates (`scri
 ## Status
 
 Each figure names the commit and the record that made it. The full-device figures come from the RTL of
-1c54739 and the release shell map of c350dc5 (`constraints/shell_map.json`, the only placement the
-repository holds), with the core region of 5ffa845. Later commits change only the scripts that report, the
-documents and the records, and take out of core_top and the extractor a next-value port and a turn
-register form that only the dropped splitter copies used, with no change of logic. The release map is the map that the later core of clusters spanning three
-crossings must keep: that change may not touch a shell file.
+990fd2f and the release shell map of c350dc5 (`constraints/shell_map.json`, the only placement the
+repository holds), with the core region of 5ffa845. The shell RTL has not changed since 1c54739, on which
+the map was placed. The release map is the map that the later core of clusters spanning three crossings
+must keep: that change may not touch a shell file.
 
-Variant B meets every clock, setup and hold with the assumed clock skew, on the committed seed (1) and on
-seeds 3 and 4, with every check passing on all four seeds; seed 2 misses clk_core at 79.0 MHz. Variant A meets every clock only on seed 2: clk_core misses on
-seeds 1, 3 and 4 (known issue 1), so the sign-off rule of the specification is met for variant B and not
-for variant A. `make release` has not been run from a fresh clone, and the full-length runs have not
-ended (known issue 10).
+Both variants meet every clock, setup and hold with the assumed clock skew, on all four seeds locked to the
+release map, and every check passes on all eight runs, so the sign-off rule of the specification is met
+for both. `make release` has not been run from a fresh clone, and the full-length runs have not ended
+(known issue 10).
 
 | Item | Result | Record |
 |---|---|---|
 | Model, clusters assigned to the right crossing, strip spread up to a third of a crossing | variant A 99.66 % (bar 99 %), 0b56c62 | `runs/model/figures.md` |
 | Model, lost records at the rated rate with every hit its own cluster | 6.22e-5, variant A (bar 1e-4), 0b56c62; no late word with the FE discard | `runs/model/figures.md`, `runs/model/late_word.md` |
 | Top-level CI set against the model, bit for bit, every register access over RGMII, every copied register compared with its original | 34 of 34 pass on 1c54739 (505 s, eight at a time), with the PLL-stop and default-position cases | `runs/sim/top_cases.md` |
-| Top-level release set (CI set plus the release-only cases) | 54 of 54 pass on da8ebb1 with the PLL-stop and early-resync cases; the 12 clock cases pass again on 0aba2e2 | `runs/sim/top_cases.md` |
-| Unit benches | core 16 of 16 (1c54739), host link 147 of 147 (98d19d3), receiver 38 in Verilator and 33 in Icarus (243d998), supervisor 51 of 51 (ec49eaf), spy 31 of 31, calibration 11 of 11 (7f9fcb7) | `doc/host.rst`, `runs/units/out_of_context.md` |
+| Top-level release set (CI set plus the release-only cases) | 54 of 54 pass on the RTL and testbench of 990fd2f (261 s, eight at a time), the PLL-stop and early-resync cases among them | `runs/sim/top_cases.md` |
+| Unit benches | core 16 of 16 (990fd2f), host link 147 of 147 (98d19d3), receiver 38 in Verilator and 33 in Icarus (243d998), supervisor 51 of 51 (ec49eaf), spy 31 of 31, calibration 11 of 11 (7f9fcb7) | `doc/host.rst`, `runs/units/out_of_context.md` |
 | Full-length spy capture, 8 Mi words at 16 Mword/s | none lost, no mismatch, spy path alone, 348fe92 | `runs/spy/record.md` |
 | Icarus four-state run, smoke_idle on the whole board | 12,572 checks, the same set as Verilator, no unknown control output, working tree on 8952aa1 | `doc/verification.rst` |
 | Line coverage of `rtl/` over the release set and unit benches | 95.7 % (3,145 of 3,287), working tree on 419f6e3 | `runs/sim/coverage.md` |
@@ -106,24 +104,19 @@ ended (known issue 10).
 | Planted faults | of 11 rows, 10 caught and row 4 shown equivalent; rows 8 to 11 are new, and rows 9 and 10 were caught only after new tests | `tests/mutants.tsv`, `doc/mutants.rst` |
 | Units alone, a third faster than their clocks, without wide muxes | every shell unit met on four seeds, host link clk_eth 178.1 to 181.8 MHz against 167; extractor, one splitter seed and the variant A core alone miss (known issue 4) | `runs/units/out_of_context.md` |
 | Shell placement, variant A, seed 1, 1c54739 (writes the release map) | every clock met (clk_core 83.3, clk_gear 251.5, clk_out 142.2 MHz) | `runs/release/record.md` |
-| Variant A, seeds 1 to 4, locked, 5ffa845 | clk_core 79.5, 86.7, 71.6, 76.7 MHz; every other clock met; shell, hold (skew applied), global and crossing checks pass on all four | `runs/release/locked_5ffa845.md` |
-| Variant B, seeds 1 to 4, locked, 5ffa845 | clk_core 83.7, 79.0, 85.2, 81.7 MHz; every other clock met; shell, hold, global and crossing checks pass on all four | `runs/release/locked_5ffa845.md` |
-| Hold with an assumed 0.30 ns clock skew | met on every run; worst 0.094 ns in clk_core after the extractor fix, 0.017 ns in clk_sdram (spy FIFO address into its EBR) | `runs/release/locked_5ffa845.md`, `runs/clocking/hold_skew_33946cc.md` |
+| Variant A, seeds 1 to 4, locked, 990fd2f | clk_core 86.7, 88.5, 83.2, 87.4 MHz; every other clock met; shell, hold (skew applied), global and crossing checks pass on all four | `runs/release/locked_990fd2f.md`, `runs/release/record.md` |
+| Variant B, seeds 1 to 4, locked, 990fd2f | clk_core 86.3, 86.2, 83.3, 85.1 MHz; every other clock met; shell, hold, global and crossing checks pass on all four | `runs/release/locked_990fd2f.md` |
+| Hold with an assumed 0.30 ns clock skew | met on every run of 990fd2f; worst 0.094 ns in clk_core, 0.017 ns in clk_sdram (spy FIFO address into its EBR) | `runs/release/locked_990fd2f.md`, `runs/clocking/hold_skew_33946cc.md` |
 
 ## Known issues
 
 Each entry says what is missing or missed and why.
 
-1. **clk_core on variant A.** Locked to the release map, variant A reaches 79.5, 86.7, 71.6 and 76.7 MHz on
-   seeds 1 to 4 (5ffa845), so the committed seed misses by 0.6 % and the sign-off fails for variant A.
-   Seeds 1 and 4 end on the shared first-strip offset register into the splitters (9.7 and 10.8 ns of
-   routing), seed 3 on the extractor's pick into the copy of group 15 (11.6 ns). Three ways were tried on the
-   splitter path: a copy of the offset in each splitter, the same with the time compares shared, and one
-   shared register encoded a cycle early. The first two stalled the static placer (`runs/units/core_copies.md`);
-   the third places but keeps the route. The copies of the pick in each strip group and of the bridge
-   address in each board are made; widening the core region (needed to place variant A locked at all)
-   spread the group copies. Variant B met its committed seed and seeds 3 and 4, and missed seed 2 at
-   79.0 MHz.
+1. **clk_core margin.** Locked to the release map, clk_core keeps 4 to 10 % on variant A and 4 to 8 % on
+   variant B (990fd2f). The limiting paths are a calibration output into its window builder's bin count
+   enable, the bridge address into a board's read data, and the extractor's search into a group's pick
+   copy. The units alone do not all reach a third faster than their clocks (known issue 4), and the later
+   change to clusters spanning three crossings widens the splitters and the array, so its closure is open.
 2. **Shell placed with one core.** The release map was placed with variant A's core of 1c54739. A core that
    pairs its cells with shell cells (a flip-flop fed through DI by a shell LUT) cannot be locked; preplace
    locks such a pair when the partner BEL is free and the restore stops a run on any cell left unplaced.
@@ -143,9 +136,9 @@ Each entry says what is missing or missed and why.
    cell that shares a DI connection with a shell cell is locked beside it. `flow/restore_shell.py` puts back
    any shell cell that still moves (one on most runs) and stops a run on any cell left unbound. The static
    placer leaves 40 to 65 cells one or two tiles outside their regions; the region report lists them.
-8. **Size against the estimates.** Variant A comes to 48,456 LUT4 and 5,442 CCU2C with the final core, above
-   the 51,880 LUT equivalents of the estimate, mostly the strip array, the splitters and keeping the
-   per-board units apart. Nothing was padded or cut.
+8. **Size against the estimates.** Variant A comes to 46,499 LUT4 and 4,262 CCU2C (990fd2f), 55,023 LUT
+   equivalents when a CCU2C counts as two, above the 51,880 of the estimate, mostly the strip array, the
+   splitters and keeping the per-board units apart. Nothing was padded or cut.
 9. **S = 3** is specified for the model but refused by the RTL, whose record queue takes two records a cycle.
 10. **Release runs not ended.** The full-length Verilator runs of both variants reached about 45 of 277 ms
     of board time and need about 12 more hours each; they checkpoint every 30 minutes with CRIU (a Debian

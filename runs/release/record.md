@@ -57,6 +57,45 @@ variant B and fails for variant A. In the middle-band set, report.json gave vari
 80 while nextpnr's log said FAIL, which `scripts/pnr_report.py` now takes as a miss (64aa051).
 Pictures: `placement_a_seed1_locked.png`, `placement_b_seed1_locked.png`.
 
+## Locked runs on the release map (990fd2f)
+
+The eight runs were made in a copy of the tree whose RTL is that of 990fd2f, with the release map of
+c350dc5 and the core region of 5ffa845, all eight side by side beside two full-length simulations. The
+shell netlist was unchanged (its synthesis stage kept, sha256 a01c3427b63050b8), so the map was reused.
+Every run converged in the static placer, in 620 to 760 iterations (COMB overlap 9.9 to 11.7 %).
+`runs/release/locked_990fd2f.md` is the summary (`scripts/pnr_report.py --sign-off 1`), and the sign-off
+is met for both variants.
+
+Two changes were made to the core against the limiting paths of the 5ffa845 runs:
+
+- The shared first-strip offset register now also holds the lane positions and the strip order of every
+  lane pair, decoded from the offset before the register. The six splitters still share one register and
+  all the logic after it (28,105 LUT4 in core A against 27,989), and the decode LUT left their first stage.
+  A copy of these registers in each splitter was built first and dropped before placement, because it
+  unshared the splitters' compares again (30,016 LUT4).
+- The extractor folds the reset into the pick's valid bit. With the reset applied at each of the 17 pick
+  registers, synthesis merged the equal gates into one, which the placer put at X97 while the search sat at
+  X54 and group 15's copy at X39 (seed 3 of 5ffa845, 2.7 ns of routing after the gate).
+
+| Run | clk_core 5ffa845 | clk_core now | Limiting path now | Logic / routing ns |
+|---|---:|---:|---|---|
+| A seed 1 | 79.5 | 86.7 | board 0 calibration output into its window builder's bin count enable | 2.02 / 9.52 |
+| A seed 2 | 86.7 | 88.5 | bridge address into board 0's read data | 2.19 / 9.11 |
+| A seed 3 | 71.6 | 83.2 | board 0 calibration output into its window builder's bin count enable | 2.02 / 10.00 |
+| A seed 4 | 76.7 | 87.4 | bridge address into board 0's read data | 2.19 / 9.24 |
+| B seed 1 | 83.7 | 86.3 | core data reset into board 0's read data | 2.02 / 9.58 |
+| B seed 2 | 79.0 | 86.2 | bridge address into a realign pulse of board 0 | 2.30 / 9.29 |
+| B seed 3 | 85.2 | 83.3 | extractor pick slot into group 9's pick copy | 2.38 / 9.64 |
+| B seed 4 | 81.7 | 85.1 | extractor pick slot into group 3's pick copy | 2.38 / 9.38 |
+
+Every other clock is met on all eight: clk_gear 243.8 to 254.5, clk_out 133.2 to 136.6, clk_rx 154.1 to
+179.6, clk_eth 165.6 to 172.1, clk_eth_rx 214.6 to 214.9 and clk_sdram 131.9 to 142.0 MHz. The shell, hold,
+global clock and crossing checks pass on all eight. With the assumed 0.30 ns clock skew the worst hold slack
+is 0.094 ns in clk_core, clk_eth, clk_gear and clk_rx (flip-flop to flip-flop in one slice or its
+neighbour), and 0.017 ns in clk_sdram on the spy FIFO's read address into its block RAM, the same paths as
+on 5ffa845. clk_core keeps 4 to 10 % on variant A and 4 to 8 % on variant B.
+Pictures: `placement_a_seed1_locked_990fd2f.png`, `placement_b_seed1_locked_990fd2f.png`.
+
 These runs use the flow of `runs/shell/record.md`: the shell and each variant core are synthesized apart and
 joined, `scripts/order_globals.py` names the clock buffers, and nextpnr-ecp5 0.11.1 places with
 `--placer static` and the regions of `constraints/regions.txt`. `flow/checks.sh` then runs the hold, global

@@ -256,5 +256,5 @@ taken from the planted-fault stage's clean copy.
 | PLL-stop, clock-loss, clock-step and early-resync cases, smoke_idle, normal_a | 0aba2e2 (registered leave) | 14 of 14 pass, forwarded-clock gaps 500.1 and 504.3 ns against 579 |
 | normal_a with `+plant=copy` | 1c54739 | fails as it should: every copy kind, the bridge address copies, the group pick and settings copies and the shared first-strip offset |
 | smoke_idle, Verilator and Icarus | working tree on 8952aa1 with the reply header count | 12,572 checks each (74 and 64 reply headers counted apart) |
-
-The release set was not run again on the final commit.
+| Release set, Verilator, eight at a time | working tree on b3cb5fc equal to 990fd2f in rtl/, tb/ and tests/ | 54 of 54 pass in 261 s |
+| normal_a with `+plant=copy` | the same tree | fails as it should: every copy kind as above, and the lane positions and pair order of the shared offset register |

@@ -59,3 +59,30 @@ The splitters therefore share one offset register in `core_top`, loaded every cy
 OR of the array a cycle early (1c54739). Their logic is shared again, and the encoder moved in front of the
 register, but the route from that register to the six splitters stays one cycle long. The copies of the
 pick in each strip group are kept.
+
+## Offset decode before the shared register, and the pick's valid with its reset (990fd2f)
+
+On the locked runs of 5ffa845 variant A missed clk_core on seeds 1, 3 and 4. Seeds 1 and 4 began at the
+shared offset register, 3.3 to 3.6 ns from the first LUT of the splitters' shared first stage, which then
+went eight LUTs deep into a splitter's stage-1 register. Seed 3 was the extractor's search, whose valid bit
+passed through a merged reset gate at X97 on its way from the search at X54 to group 15's copy at X39:
+
+    seed 3, 5ffa845: queue_group read (75,40) -> pick_valid_next (96,40) -> reset gate (97,47), 0.97 ns,
+                     -> g_copy[15].cur_valid (39,47), 2.72 ns; 2.38 ns logic, 11.59 ns routing
+
+The changes:
+
+- The shared register now holds, beside the offset, the lane positions and the strip order of every lane
+  pair that follow from it, decoded before the register (80 bits for variant A). Registering the same terms
+  in each splitter was tried first: core A synthesized to 30,016 LUT4 against 27,989, because the compares
+  after a per-splitter position are no longer shared, the failure mode described above, and it was stopped
+  before routing. With one shared register core A is 28,105 LUT4 and 1,943 CCU2C, as before.
+- The extractor's pick valid carries the reset, and every copy loads it straight. The gate that was merged
+  from the 17 copies is gone.
+
+tb_top compares the positions and pair order that each splitter takes with the values that the array's
+flags give, and `+plant=copy` now also inverts one pair-order bit; both comparisons fail in normal_a with
+it. The core bench passes 16 of 16, and normal_a, normal_b, boundary_a and pairing_default_b pass. The
+eight locked runs of 990fd2f meet clk_core on every seed (variant A 86.7, 88.5, 83.2, 87.4 MHz, variant B
+86.3, 86.2, 83.3, 85.1 MHz, `runs/release/record.md`). The splitter offset no longer limits any run; the
+extractor's search into a group copy limits variant B seeds 3 and 4 at 12.02 and 11.76 ns.
