@@ -40,7 +40,8 @@ The documents in `doc/` are the user guide:
 ## Building and testing
 
 The tools are those of the machine image: yosys with `read_slang`, nextpnr-ecp5 and ecppack, Verilator 5,
-Icarus Verilog and Python 3 with numpy and pytest. `scripts/check_tools.sh` checks that each is present.
+Icarus Verilog and Python 3 with numpy and pytest, and for `make release` alone CRIU (Debian package criu).
+`scripts/check_tools.sh` checks that each of the others is present.
 Make `build/` a link to a folder under `/var/cache` before the first run, or let it be created as a plain
 folder.
 
@@ -72,7 +73,7 @@ Other targets:
 | `make coverage` | line coverage of `rtl/` over the release set and the unit benches, at least 90 % (`scripts/coverage.sh`) |
 | `make netlist-smoke VARIANT=B` | smoke_idle and a normal case on the synthesized netlist of one variant, in Verilator (`scripts/netlist_smoke.sh`) |
 | `flow/unit_timing.sh <folder> <unit\|all>` | each unit placed and routed alone a third faster than its clock (`runs/units/out_of_context.md`) |
-| `make release` | the full-size runs, outside CI, with their wall times in `build/release/record.md`; it fails unless, for each variant, every clock is met on seed 1 and on at least one other seed and every check passes on every run (`scripts/pnr_report.py --sign-off 1`). It also runs the full-length runs (about 14 hours each at the measured rate, with CRIU checkpoints), coverage, the netlist smoke test of both variants and the Icarus four-state run |
+| `make release` | the full-size runs, outside CI, with their record in `build/release/record.md` (`scripts/release.sh`). It fails unless, for each variant, every clock is met on seed 1 and on at least one other seed, every check passes on every run and all eight runs finish (`scripts/pnr_report.py --sign-off 1`). It also makes the bitstreams and runs `make ci`, the release set, the full spy capture, the Icarus four-state run, coverage, the netlist smoke test of both variants and the two full-length runs, which start first, at two threads each, beside the other stages. Run it again after a stop: a stage that passed on the same tree is kept, and a full-length run resumes from its last CRIU checkpoint if that was taken on the same bench and case. It refuses a tree with uncommitted changes unless `RELEASE_DIRTY=1`, and needs root and the Debian package criu (`criu check` must pass) |
 
 A stage is redone when the content of its inputs changes, not their dates (`scripts/stage.py`).
 
