@@ -103,7 +103,7 @@ for both. `make release` has not been run from a fresh clone, and the full-lengt
 | Smoke test on the synthesized netlist | smoke_idle and a normal case pass on both variants, working tree on e271557 | `runs/sim/netlist_smoke.md` |
 | Full-length whole-board runs | 19 ms rehearsal passes on 0b56c62; full runs of both variants reached 45 of 277 ms with 0 failures and had not ended | `runs/sim/full_length.md` |
 | Planted faults | of 11 rows, 10 caught and row 4 shown equivalent; rows 8 to 11 are new, and rows 9 and 10 were caught only after new tests | `tests/mutants.tsv`, `doc/mutants.rst` |
-| Units alone, a third faster than their clocks, without wide muxes | every shell unit met on four seeds, host link clk_eth 178.1 to 181.8 MHz against 167; extractor, one splitter seed and the variant A core alone miss (known issue 4) | `runs/units/out_of_context.md` |
+| Units alone, a third faster than their clocks, without wide muxes | every shell unit met on four seeds, host link clk_eth 178.1 to 181.8 MHz against 167; on 990fd2f the splitter meets, the extractor and the variant A core alone miss (known issue 4) | `runs/units/out_of_context.md` |
 | Shell placement, variant A, seed 1, 1c54739 (writes the release map) | every clock met (clk_core 83.3, clk_gear 251.5, clk_out 142.2 MHz) | `runs/release/record.md` |
 | Variant A, seeds 1 to 4, locked, 990fd2f | clk_core 86.7, 88.5, 83.2, 87.4 MHz; every other clock met; shell, hold (skew applied), global and crossing checks pass on all four | `runs/release/locked_990fd2f.md`, `runs/release/record.md` |
 | Variant B, seeds 1 to 4, locked, 990fd2f | clk_core 86.3, 86.2, 83.3, 85.1 MHz; every other clock met; shell, hold, global and crossing checks pass on all four | `runs/release/locked_990fd2f.md` |
@@ -123,9 +123,11 @@ Each entry says what is missing or missed and why.
    locks such a pair when the partner BEL is free and the restore stops a run on any cell left unplaced.
 3. **Free placement of the core.** The core region spans the whole width below the host and spy rows,
    because with the middle band alone variant A stalled in the static placer on three seeds.
-4. **Units alone.** The extractor reaches 102.3 MHz against 107 (its pick slot into the queue count), one
-   splitter seed 106.8, and the variant A core alone 83.8 to 93.2 MHz (working tree on 419f6e3). The
-   spy capture on its pins keeps 0.8 % (134.2 MHz on seed 2). On the locked runs clk_core has at most 8 %.
+4. **Units alone.** On 990fd2f the extractor reaches 102.6 and 103.1 MHz against 107 (its plane search into
+   the queue count) and the variant A core alone 88.8 and 96.7 MHz; the splitter meets 107 (114.6, 108.1).
+   A late select of the extractor's queue update met 107 alone but lost a seed of the full device and was
+   dropped (`runs/units/out_of_context.md`). The spy capture on its pins keeps 0.8 % (134.2 MHz on seed 2,
+   8952aa1). On the locked runs clk_core keeps 4 to 10 %.
 5. **Board 3's edge clock.** nextpnr ignores a LOCATE or BEL constraint on board 3's ECLKSYNCB and CLKDIVF, so
    the resync input is captured by an IDDRX2F on a PLL A edge clock that claims ECLK0 of bank 2. This works only
    because nextpnr hands out a bank's edge clocks in instance-name order; the CI pack fails if that changes.

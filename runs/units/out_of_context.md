@@ -227,6 +227,28 @@ copy to its bin counts, so routing, not logic depth, is its limit.
 Hold was not analysed, and no unit was placed with the rest of the shell in these runs. The strip arrays
 and the core of variant A were placed on two seeds on 419f6e3, not four.
 
+## Core units on 990fd2f
+
+The extractor, the splitter and the variant A core were timed again on 990fd2f with `flow/unit_timing.sh`
+(seeds 1 and 2, clk_core 107 MHz), beside other runs on a loaded machine.
+
+| Unit | Fmax, seeds 1 and 2 | Met | Limiting path |
+|---|---|---|---|
+| extractor | 102.6, 103.1 MHz | no | `cur_slot` through the plane search into `queue_count` and `queue_head` |
+| splitter | 114.6, 108.1 MHz | yes | `s1_precedes` into `s2_split` |
+| core of variant A | 88.8, 96.7 MHz | no | a window builder's crossing count into its bin count enable; `cur_slot` into `cur_taken` |
+
+A further change was built on the same tree and dropped. The extractor formed the queue head and count for
+zero, one and two planes retired and let the search select one (late select), and each window builder bin
+took its count enable from its own full flag instead of the count selected from the ring. The extractor
+alone then reached 107.0 and 109.5 MHz and the window builder 116.0 and 117.2 MHz, and the core of
+variant A 89.9 and 88.6 MHz. On the eight locked runs of the release map variant A reached 86.0, 87.6,
+86.1 and 85.3 MHz on clk_core, and variant B 81.8, 86.8, 81.9 and 76.9 MHz, where 990fd2f has 83.3
+to 88.5 MHz on every run. Variant B seed 4 ended on the extractor's `cur_slot` into its `cluster_inc`
+register with 10.99 ns of routing. Since the full device lost a seed, the release keeps the RTL of 990fd2f.
+A first form of the builder change gave each bin its own incrementer, which added 953 LUT4 to the core and
+brought the core of variant A alone to 81.6 and 73.8 MHz.
+
 ## Earlier runs with wide muxes
 
 Each unit was synthesized with `synth_ecp5` and placed and routed alone with nextpnr-ecp5 (`--85k
