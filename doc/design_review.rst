@@ -69,9 +69,9 @@ that was made, as of the commit that last changed this page.
      - serious
      - close delay 44 and a derived latency table
      - cycle-count derivation in the specification, full-length run with no late hit or record
-     - open: the derivation now gives 7.83 crossings (195.8 ns) with the lane decoder's class register; the
-       19 ms rehearsal of the full-length run showed 183.7 ns on 0b56c62 and 196.0 ns on ec49eaf during host
-       burst reads (``runs/sim/full_length.md``); the full-length runs have not ended
+     - open: the derivation gives 7.83 crossings (195.8 ns), and one cycle more (208.3 ns) for a word that a
+       host access to its calibration unit delays; the 19 ms rehearsal on 990fd2f showed 184.8 ns and, behind
+       a host access, 193.2 ns (``runs/sim/full_length.md``); the full-length runs have not ended
    * - R9
      - Test pulses add 17 % fake records during a rebuild and are unmarked in the spy.
      - serious

@@ -108,10 +108,10 @@ started=$(date -u +%Y-%m-%dT%H:%M:%SZ)
 printf '%s\t%s\n' "$tree_key" "$started" >>"$out/attempts.tsv"
 echo "release: $tree, key $tree_key, attempt $(grep -c "^$tree_key" "$out/attempts.tsv") started $started"
 
-# Cores: the two full-length runs take two threads each for their whole length, so the other stages
-# get 11 of the 15 cores (eight place and route runs, three synthesis jobs, JOBS=11 elsewhere).
-stage_jobs=${RELEASE_JOBS:-11}
-export FULL_LENGTH_THREADS=2 BUILD_JOBS=2
+# Cores: the two full-length runs take one core each for their whole length, since their evaluation is
+# serial and a second thread only slows them, so the other stages get 13 of the 15 cores.
+stage_jobs=${RELEASE_JOBS:-13}
+export FULL_LENGTH_THREADS=1 BUILD_JOBS=2
 
 # Run a command in the background and wait for it, so that a stop reaches it
 supervise() {

@@ -172,32 +172,54 @@ module fe_board #(
     bit          positive;
     logic [9:0]  character;
     logic        lane_bit;
+    longint      load_time;
+    bit          send_waiting;
+    real         send_due;
+    bit          error_waiting;
+    real         error_due;
 
     assign fe_lane[l] = lane_bit;
+
+    // Find the next word or marker and the next error of this lane, and keep their times
+    // The case lists every lane in one queue, so a lane looks ahead once per entry
+    // instead of reading the queue for every character.
+    function automatic void find_send();
+      while (next_send < n_send && send_lane[next_send] != LANE)
+        next_send++;
+      send_waiting = next_send < n_send;
+      if (send_waiting)
+        send_due = send_xing[next_send] * 1.0 * CROSSING_PS;
+    endfunction
+
+    function automatic void find_error();
+      while (next_error < n_error && error_lane[next_error] != LANE)
+        next_error++;
+      error_waiting = next_error < n_error;
+      if (error_waiting)
+        error_due = error_xing[next_error] * 1.0 * CROSSING_PS;
+    endfunction
 
     // Choose the next character at time t
     task automatic next_character(input real t);
       logic [7:0]  value;
       bit          k;
       logic [10:0] coded;
-      while (next_send < n_send && send_lane[next_send] != LANE)
-        next_send++;
-      while (next_error < n_error && error_lane[next_error] != LANE)
-        next_error++;
-      if (next_error < n_error && t >= error_xing[next_error] * 1.0 * CROSSING_PS) begin
+      if (error_waiting && t >= error_due) begin
         flips_left = flips_left + (error_burst[next_error] ? 32 : 1);
         next_error++;
+        find_error();
       end
 
       k = 0;
       if (bytes_left > 0) begin
         bytes_left--;
         value = word[8*bytes_left +: 8];
-      end else if (next_send < n_send && t >= send_xing[next_send] * 1.0 * CROSSING_PS) begin
+      end else if (send_waiting && t >= send_due) begin
         if (send_mark[next_send]) begin
           value = K28_1;
           k = 1;
           next_send++;
+          find_send();
         end else if (words_since_comma >= 16) begin
           value = K28_5;
           k = 1;
@@ -208,6 +230,7 @@ module fe_board #(
           value = word[31:24];
           words_since_comma++;
           next_send++;
+          find_send();
         end
       end else begin
         value = K28_5;
@@ -226,8 +249,12 @@ module fe_board #(
       end
     endtask
 
+    // Wake only for a bit that changes the line. A character is chosen at the
+    // time its predecessor's last bit goes out, and load_time keeps that time,
+    // because the loop has run ahead of it when that bit repeats the one before.
     initial begin
       longint n;
+      logic   value;
       lane_bit = 1'b0;
       next_send = 0;
       next_error = 0;
@@ -236,12 +263,19 @@ module fe_board #(
       flips_left = 0;
       positive = 0;
       wait (timing_ready);
+      find_send();
+      find_error();
       n = 0;
       forever begin
-        if (n % 10 == 0)
+        if (n % 10 == 0) begin
+          load_time = (n == 0) ? longint'($time) : longint'(bit_time(n - 1) + skew[l]);
           next_character(bit_time(n));
-        wait_until(bit_time(n) + skew[l]);
-        lane_bit = character[9 - int'(n % 10)];
+        end
+        value = character[9 - int'(n % 10)];
+        if (value !== lane_bit) begin
+          wait_until(bit_time(n) + skew[l]);
+          lane_bit = value;
+        end
         n++;
       end
     end

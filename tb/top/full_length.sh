@@ -35,7 +35,7 @@ case_dir=$out/case
 log=$out/sim.log
 checkpoint=$out/checkpoint
 bench=$out/build/obj/Vfull_length
-threads=${FULL_LENGTH_THREADS:-2}
+threads=${FULL_LENGTH_THREADS:-1}
 period=${CHECKPOINT_SECONDS:-1800}
 poll=${FULL_LENGTH_POLL:-60}
 python=${PYTHON:-python3}
@@ -70,7 +70,7 @@ tb_files="tb/models/sdram_model.sv tb/top/tb_top_pkg.sv tb/top/fe_board.sv tb/to
 sources="$rtl_files $model_files $tb_files"
 number=0
 [ "$variant" = "B" ] && number=1
-options="--binary --timing --timescale 1ns/1ps --sched-zero-delay --output-split-cfuncs 2000 -Wno-MULTITOP
+options="--binary --timing --timescale 1ns/1ps --sched-zero-delay --output-split-cfuncs 2000 -Wno-MULTITOP +define+NO_COPY_PLANTS
     --threads $threads -GVARIANT=$number -GSDRAM_STORE_BITS=24 -MAKEFLAGS OPT_FAST=-O2 -MAKEFLAGS OPT_SLOW=-O0"
 stamp=$( (echo "$variant $options $sources"; cat $sources) | sha256sum | cut -d' ' -f1)
 if [ -n "$standin" ]; then

@@ -9,6 +9,7 @@ module full_length;
   localparam int    PROGRESS_CROSSINGS = 40000;
   localparam real   UNIT_INTERVAL_PS = 25000.0 / 12.0;
   localparam real   RECEIVE_BUDGET_PS = 195833.0;
+  localparam real   HOST_SLOT_PS = 12500.0;
   localparam int    FIFO_DEPTH = 16;
   localparam int    BIN_DEPTH = 8;
   localparam int    FRAME_DEPTH = 8;
@@ -26,27 +27,39 @@ module full_length;
   // Receive path: end of the last bit of each physics word at the FE pins
   // A word is loaded one unit interval before its first bit goes out, so its
   // last bit ends 41 unit intervals after the load.
+  // A host access to a calibration unit takes the pop slot of one cycle, so a word that waits through
+  // one is timed against the budget plus that cycle. The host accesses of each board are counted, and a
+  // word whose count moved between its last bit and its write counts as delayed.
   longint      word_end[16][$];
   logic [4:0]  word_channel[16][$];
+  longint      word_host[16][$];
+  longint      host_slots[4];
   longint      timed_words;
+  longint      delayed_words;
   int          unmatched_words;
   real         receive_worst;
   int          receive_worst_lane;
   int          receive_worst_at;
+  real         delayed_worst;
+  int          delayed_worst_lane;
+  int          delayed_worst_at;
 
-  // The plusarg +plant=receive dates one word of lane 5 200 ns early, so that its
-  // receive path exceeds the budget and the check fails
+  // The plusarg +plant=receive dates one word of lane 5 200 ns early after a quarter of the run, and
+  // adds 200 ns to the first word behind a host access, so that both receive checks fail
   bit planted_receive;
+  bit planted_delayed;
 
-  initial
+  initial begin
     planted_receive = $test$plusargs("plant=receive");
+    planted_delayed = planted_receive;
+  end
 
   for (genvar b = 0; b < 4; b++) begin : g_board
     for (genvar l = 0; l < 4; l++) begin : g_lane
       always @(tb_top.g_fe[b].u_fe.g_lane[l].bytes_left)
         if (tb_top.g_fe[b].u_fe.g_lane[l].bytes_left == 3 && tb_top.g_fe[b].u_fe.g_lane[l].word[26] == 1'b0) begin
           longint last_bit_end;
-          last_bit_end = $time + longint'(41.0 * UNIT_INTERVAL_PS);
+          last_bit_end = tb_top.g_fe[b].u_fe.g_lane[l].load_time + longint'(41.0 * UNIT_INTERVAL_PS);
           if (planted_receive && 4 * b + l == 5 && crossing >= end_crossing / 4) begin
             planted_receive = 0;
             last_bit_end -= 200000;
@@ -54,8 +67,14 @@ module full_length;
           end
           word_end[4 * b + l].push_back(last_bit_end);
           word_channel[4 * b + l].push_back(tb_top.g_fe[b].u_fe.g_lane[l].word[31:27]);
+          word_host[4 * b + l].push_back(host_slots[b]);
         end
     end
+
+    // Count the pop slots that host accesses take
+    always @(posedge tb_top.dut.clk_core)
+      if (tb_top.dut.g_board[b].u_cal.host_issue === 1'b1)
+        host_slots[b]++;
 
     // Time each physics hit at the clk_core edge that writes it into the window builder
     always @(posedge tb_top.dut.clk_core)
@@ -76,13 +95,26 @@ module full_length;
       if (word_end[lane].size() > 0) begin
         void'(word_end[lane].pop_front());
         void'(word_channel[lane].pop_front());
+        void'(word_host[lane].pop_front());
       end
       return;
     end
     latency = real'($time - word_end[lane].pop_front());
     void'(word_channel[lane].pop_front());
     timed_words++;
-    if (latency > receive_worst) begin
+    if (word_host[lane].pop_front() != host_slots[lane / 4]) begin
+      if (planted_delayed) begin
+        planted_delayed = 0;
+        latency += 200000.0;
+        $display("[%0d] plant: one word behind a host access on lane %0d dated 200 ns early", crossing, lane);
+      end
+      delayed_words++;
+      if (latency > delayed_worst) begin
+        delayed_worst = latency;
+        delayed_worst_lane = lane;
+        delayed_worst_at = crossing;
+      end
+    end else if (latency > receive_worst) begin
       receive_worst = latency;
       receive_worst_lane = lane;
       receive_worst_at = crossing;
@@ -173,10 +205,10 @@ module full_length;
   function automatic void progress();
     scan_frames();
     gather_peaks();
-    $display("[%0d] full-length: %0.3f ms simulated, %0d slots passed, %0d failed, %0d records compared, calibrated hits %0d %0d %0d %0d, receive path worst %0.1f ns over %0d words, peaks: lane FIFO %0d of %0d, bin %0d of %0d, frame %0d of %0d",
+    $display("[%0d] full-length: %0.3f ms simulated, %0d slots passed, %0d failed, %0d records compared, calibrated hits %0d %0d %0d %0d, receive path worst %0.1f ns over %0d words and %0.1f ns over %0d behind a host access, peaks: lane FIFO %0d of %0d, bin %0d of %0d, frame %0d of %0d",
              crossing, crossing * 25.0e-6, tb_top.u_out.slots_passed, tb_top.u_out.slots_failed, records_compared,
              tb_top.got_cal0.size(), tb_top.got_cal1.size(), tb_top.got_cal2.size(), tb_top.got_cal3.size(),
-             receive_worst / 1000.0, timed_words, fifo_top, FIFO_DEPTH, bin_top, BIN_DEPTH, frame_peak,
+             receive_worst / 1000.0, timed_words - delayed_words, delayed_worst / 1000.0, delayed_words, fifo_top, FIFO_DEPTH, bin_top, BIN_DEPTH, frame_peak,
              FRAME_DEPTH);
     $fflush();
   endfunction
@@ -382,8 +414,12 @@ module full_length;
     check(spy_done, "full-length: spy readback finished by END");
     check(timed_words > 0 && unmatched_words == 0 && receive_worst <= RECEIVE_BUDGET_PS,
           $sformatf("full-length: receive path, %0d physics words timed from the end of their last bit to the window builder write, worst %0.1f ns (%0.2f crossings) on lane %0d at crossing %0d, budget %0.1f ns, %0d unmatched",
-                    timed_words, receive_worst / 1000.0, receive_worst / 25000.0, receive_worst_lane,
+                    timed_words - delayed_words, receive_worst / 1000.0, receive_worst / 25000.0, receive_worst_lane,
                     receive_worst_at, RECEIVE_BUDGET_PS / 1000.0, unmatched_words));
+    check(delayed_worst <= RECEIVE_BUDGET_PS + HOST_SLOT_PS,
+          $sformatf("full-length: receive path with a host access to the calibration unit on the way, %0d words, worst %0.1f ns (%0.2f crossings) on lane %0d at crossing %0d, budget %0.1f ns",
+                    delayed_words, delayed_worst / 1000.0, delayed_worst / 25000.0, delayed_worst_lane,
+                    delayed_worst_at, (RECEIVE_BUDGET_PS + HOST_SLOT_PS) / 1000.0));
     check(fifo_samples > 0, $sformatf("full-length: lane FIFO peak fill %0d of %0d on lane %0d over %0d clk_core cycles",
                                       fifo_top, FIFO_DEPTH, fifo_top_lane, fifo_samples));
     check(bin_stores_all > 0, $sformatf("full-length: window bin peak fill %0d of %0d, %0d hits stored, %0d of them filled a bin",

@@ -460,6 +460,11 @@ module tb_top #(
       end
   end
 
+  // Planted copy faults
+  // The full-length bench leaves these blocks out (NO_COPY_PLANTS). With their force statements
+  // the simulator evaluates the forced nets and every reader of them in each time step, which
+  // costs that bench about a quarter of its speed. A run that asks for them there fails.
+`ifndef NO_COPY_PLANTS
   // Force one copy of each kind for one cycle
   // The plusarg +plant=copy holds each planted value from just after a rising edge to just after the
   // next falling edge, so exactly one sample sees it. The close delay copy loads only at a resync, so
@@ -528,7 +533,7 @@ module tb_top #(
   logic [3:0]             planted_slot;
   logic [3:0]             planted_write_slot;
   logic [OFFSET_BITS-1:0] planted_first;
-  logic                   planted_ahead;
+  logic [LANES*LANES-1:0] planted_order;
 
   initial
     if ($test$plusargs("plant=copy")) begin
@@ -553,16 +558,23 @@ module tb_top #(
         #1;
       end while (dut.u_core.g_splitter[2].u_splitter.take !== 1'b1);
       planted_first = ~dut.u_core.first_offset;
-      planted_ahead = !dut.u_core.first_order[1];
+      planted_order = dut.u_core.first_order ^ (LANES * LANES)'(2);
       $display("[%0d] plant: u_core.first_offset %0d and the strip order of lanes 0 and 1 %b for one cycle, taken by splitter 2",
-               crossing, planted_first, planted_ahead);
+               crossing, planted_first, planted_order[1]);
       force dut.u_core.first_offset = planted_first;
-      force dut.u_core.first_order[1] = planted_ahead;
+      force dut.u_core.first_order = planted_order;
       @(negedge dut.clk_core);
       #1;
       release dut.u_core.first_offset;
-      release dut.u_core.first_order[1];
+      release dut.u_core.first_order;
     end
+
+`else
+  initial
+    if ($test$plusargs("plant=copy"))
+      check(0, "plant=copy: the copy plants are not built into this bench (NO_COPY_PLANTS)");
+
+`endif
 
   // Close the copy comparisons
   function automatic void finish_copies();

@@ -73,9 +73,26 @@ Other targets:
 | `make coverage` | line coverage of `rtl/` over the release set and the unit benches, at least 90 % (`scripts/coverage.sh`) |
 | `make netlist-smoke VARIANT=B` | smoke_idle and a normal case on the synthesized netlist of one variant, in Verilator (`scripts/netlist_smoke.sh`) |
 | `flow/unit_timing.sh <folder> <unit\|all>` | each unit placed and routed alone a third faster than its clock (`runs/units/out_of_context.md`) |
-| `make release` | the full-size runs, outside CI, with their record in `build/release/record.md` (`scripts/release.sh`). It fails unless, for each variant, every clock is met on seed 1 and on at least one other seed, every check passes on every run and all eight runs finish (`scripts/pnr_report.py --sign-off 1`). It also makes the bitstreams and runs `make ci`, the release set, the full spy capture, the Icarus four-state run, coverage, the netlist smoke test of both variants and the two full-length runs, which start first, at two threads each, beside the other stages. Run it again after a stop: a stage that passed on the same tree is kept, and a full-length run resumes from its last CRIU checkpoint if that was taken on the same bench and case. It refuses a tree with uncommitted changes unless `RELEASE_DIRTY=1`, and needs root and the Debian package criu (`criu check` must pass) |
+| `make release` | the full-size runs, outside CI, with their record in `build/release/record.md` (`scripts/release.sh`). It fails unless, for each variant, every clock is met on seed 1 and on at least one other seed, every check passes on every run and all eight runs finish (`scripts/pnr_report.py --sign-off 1`). It also makes the bitstreams and runs `make ci`, the release set, the full spy capture, the Icarus four-state run, coverage, the netlist smoke test of both variants and the two full-length runs, which start first, at one thread each, beside the other stages. Run it again after a stop: a stage that passed on the same tree is kept, and a full-length run resumes from its last CRIU checkpoint if that was taken on the same bench and case. It refuses a tree with uncommitted changes unless `RELEASE_DIRTY=1`, and needs root and the Debian package criu (`criu check` must pass) |
 
 A stage is redone when the content of its inputs changes, not their dates (`scripts/stage.py`).
+
+## Release 1.0
+
+Release 1.0 is the RTL of 990fd2f with the release shell map of c350dc5. Its sign-off for timing is met:
+on the eight locked runs of 990fd2f, variant A reaches 86.7, 88.5, 83.2 and 87.4 MHz on clk_core and
+variant B 86.3, 86.2, 83.3 and 85.1 MHz, against 80 MHz, every other clock is met, and the shell, hold
+(with the assumed skew), global clock and crossing checks pass on all eight (`runs/release/locked_990fd2f.md`).
+On the same RTL the release set passes 54 of 54 and the core bench 16 of 16, and the Icarus four-state run
+of smoke_idle passes with 12,598 checks.
+
+Open for the release:
+
+* `make release` has been started from a fresh clone of the commit that adds this section, and its record
+  is not yet in `runs/release/`. Until it has passed, the coverage, netlist smoke test and full spy capture
+  figures below are of earlier commits.
+* No full-length run has ended; review row R8 stays open on it (known issue 10).
+* The units that miss a third of margin alone, and the other known issues below.
 
 ## Status
 
@@ -98,7 +115,7 @@ for both. `make release` has not been run from a fresh clone, and the full-lengt
 | Top-level release set (CI set plus the release-only cases) | 54 of 54 pass on the RTL and testbench of 990fd2f (261 s, eight at a time), the PLL-stop and early-resync cases among them | `runs/sim/top_cases.md` |
 | Unit benches | core 16 of 16 (990fd2f), host link 147 of 147 (98d19d3), receiver 38 in Verilator and 33 in Icarus (243d998), supervisor 51 of 51 (ec49eaf), spy 31 of 31, calibration 11 of 11 (7f9fcb7) | `doc/host.rst`, `runs/units/out_of_context.md` |
 | Full-length spy capture, 8 Mi words at 16 Mword/s | none lost, no mismatch, spy path alone, 348fe92 | `runs/spy/record.md` |
-| Icarus four-state run, smoke_idle on the whole board | 12,572 checks, the same set as Verilator, no unknown control output, working tree on 8952aa1 | `doc/verification.rst` |
+| Icarus four-state run, smoke_idle on the whole board | 12,598 checks, no unknown control output, working tree on 1f3ab17 with the plant fix of tb_top (12,572 on 8952aa1, the same set as Verilator) | `doc/verification.rst` |
 | Line coverage of `rtl/` over the release set and unit benches | 95.7 % (3,145 of 3,287), working tree on 419f6e3 | `runs/sim/coverage.md` |
 | Smoke test on the synthesized netlist | smoke_idle and a normal case pass on both variants, working tree on e271557 | `runs/sim/netlist_smoke.md` |
 | Full-length whole-board runs | 19 ms rehearsal passes on 0b56c62; full runs of both variants reached 45 of 277 ms with 0 failures and had not ended | `runs/sim/full_length.md` |
@@ -143,15 +160,17 @@ Each entry says what is missing or missed and why.
    equivalents when a CCU2C counts as two, above the 51,880 of the estimate, mostly the strip array, the
    splitters and keeping the per-board units apart. Nothing was padded or cut.
 9. **S = 3** is specified for the model but refused by the RTL, whose record queue takes two records a cycle.
-10. **Release runs not ended.** The full-length Verilator runs of both variants reached about 45 of 277 ms
-    of board time and need about 12 more hours each; they checkpoint every 30 minutes with CRIU (a Debian
-    package that `make release` needs and CI does not), but no full run has been restored yet. No swap under
-    load at full length, full spy readback or loss comparison has run. `make release` has not been run from
-    a fresh clone. Review row R8 stays open.
+10. **Release runs not ended.** No full-length run has ended on the release RTL. With the faster bench a run
+    of 277 ms takes about 4 hours at one thread (early rate, `runs/sim/full_length.md`); the rate late in a
+    full run was not measured with it. Earlier full runs on 0b56c62 reached 45 ms, and runs of the 990fd2f
+    RTL with the old bench 21 and 31 ms, with no failed check, before they were stopped. A CRIU restore has
+    been tried on a rehearsal and on stand-in processes, never on a full run or after a machine restart.
+    Review row R8 stays open until both runs end.
 11. **Receive path margin.** The lane decoder's class register adds a clk_rx cycle: a word reaches its window
     builder 7.83 crossings after its last bit, 4.2 ns before the bin closes. A word in the last 8.3 ns before
     *N* + 36 that meets the full four-lane merge and a host access to its calibration unit is counted late.
-    The full-length rehearsal on ec49eaf saw 196.0 ns against the derived 195.8 ns during host burst reads.
+    The full-length monitor judges a word that a host access delayed against 208.3 ns and every other word
+    against 195.8 ns; the 19 ms rehearsal on 990fd2f saw 184.8 and 193.2 ns.
 12. **FE discard.** The specification now requires the FE to discard a word it cannot deliver within 36
     crossings; no FE design is in the repository, so this is unchecked. Without it the board still drops
     the word and counts it in WB_LATE.

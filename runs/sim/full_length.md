@@ -74,8 +74,11 @@ same.
 
 Besides the checks of every top-level case, the run compiles `tb/top/full_length.sv` as a second
 top module. It times every physics word from the end of its last bit at the FE pins to the clk_core
-edge at which the window builder takes it, matched by lane and channel, and fails the run if the
-worst exceeds the 7.5 crossings (187.5 ns) of the specification's receive path. It records the peak
+edge at which the window builder takes it, matched by lane and channel. It also counts the cycles in
+which a host access takes the pop slot of each calibration unit (`host_issue`). A word during whose
+transit that count moved is judged against the specification's 195.8 ns plus the one clk_core cycle
+that the specification allows for it (208.3 ns), and every other word against 195.8 ns (7.83
+crossings); the run fails if either worst exceeds its figure. It records the peak
 fill of the 16 lane FIFOs at every clk_core edge, of the window bins at every store, and of the
 output frames as received. Once the capture has stopped at SPY_LIMIT and the host has nothing to do
 before SPY STOP, it holds SPY STOP back and reads SPY_STATUS, SPY_COUNT, SPY_LOST and the first and
@@ -96,7 +99,32 @@ cannot save its own state. The runner therefore freezes the whole simulation pro
 process ID free and the log cut back to its length at the checkpoint, which the runner does. A
 checkpoint of a full run takes about 1 GB.
 
-## Measured rates
+## Bench speed
+
+A perf profile of the 2-thread bench showed the second thread idle 42 % of the time, and the main
+thread spending most of its time on Verilator's trigger evaluation, once per time step, rather than on
+the design's clocked logic. Three changes to the testbench cut the cost per crossing without dropping a
+check: the `+plant=copy` force blocks of `tb_top.sv` are left out of the full-length bench
+(`NO_COPY_PLANTS`, and a run that asks for them fails), an FE lane wakes only when its line bit changes,
+and each lane keeps its next word and error entry instead of searching the shared queue for every
+character. Time steps per crossing fell from 427 to 345.
+
+| Threads | Before | After | Load |
+|---|---:|---:|---:|
+| 1 | 12.99 us/s | 20.83 us/s | 10 to 12 |
+| 1 | 10.82 us/s | 19.24 us/s | 4.7 to 5.8 |
+| 2 | 8.32 us/s | 13.85 us/s | 4.1 |
+| 4 | 6.52 us/s | 9.13 us/s | 5.7 |
+| 6 | 4.70 us/s | 8.20 us/s | 7.8 |
+
+The rates are of crossings 10,000 to 30,000 of the rehearsal case, variant A, working tree on b3cb5fc.
+The 19 ms rehearsal gave 756,862 checks passed and none failed both before (1,984 s at two threads) and
+after (750 s at one thread), with logs equal but for the wall time, and smoke_idle, normal_a and
+normal_b give the same counts with either bench. One thread is the fastest, because the evaluation is
+serial, so the runner now uses one. At 19 to 21 us/s a run of 277 ms takes about 4 hours; the rate
+late in a full run was not measured with the new bench.
+
+## Measured rates before the speed-up
 
 The rates, the first rehearsals and the full runs used an export of commit 0b56c62 with the three
 new files of the full-length run added, and the last rehearsal an export of ec49eaf. The rates were
@@ -211,11 +239,32 @@ B), from the tree that built it.
   The other channels are checked through CAL_FROZEN, CAL_STALE and the calibrated hits after the swap.
 * Variant B had no rehearsal of its own.
 
+## Rehearsal of the release bench
+
+The 19 ms rehearsal of variant A (`--exponent 11 --after-swap 5000 --spy-limit 20000`) was run again on
+the RTL of 990fd2f with the bench of the release (one thread after the build, two during it), to see the
+receive check in its two classes. It passed, 756,863
+checks and none failed, in 1,514 s on a shared machine.
+
+| Figure | Rehearsal, 990fd2f |
+|---|---|
+| receive path, words with no host access on the way | 184.8 ns (7.39 crossings) over 277,680 words, budget 195.8 ns |
+| receive path, words behind a host access | 193.2 ns (7.73 crossings) over 1,629 words, budget 208.3 ns |
+| lane FIFO peak | 1 of 16 |
+| window bin peak | 8 of 8, 81 of 279,309 stores filled a bin |
+| output frame peak | 7 of 8 records, no frame full |
+| calibrated hits, boards 0 to 3 | 139,286, 139,620, 140,263, 139,086, each equal to the model |
+| spy board 0 | 20,000 words stored and read back, none lost, none differ |
+
+The words behind a host access all fell in the histogram and table reads after the swap. On ec49eaf such
+a word took 196.0 ns against the single budget of 195.8 ns, which the monitor now judges against 208.3 ns
+as the specification allows. This is a rehearsal at CAL_EXPONENT 11, not the full-length run.
+
 ## Budget after the lane decoder stage
 
-The rehearsals above judged the receive path against 187.5 ns. The specification now derives 195.8 ns
-(7.83 crossings) with the seventh clk_rx cycle of the lane decoder (7f9fcb7), and the monitor takes that
-figure. The worst of the ec49eaf rehearsal, 196.0 ns, still exceeds it by 0.2 ns. It occurred during host
-burst reads of the calibration units, and each such access may delay a pop by one clk_core cycle, which
-the derivation does not count. No word was late (WB_LATE 0). Review row R8 stays open on this and on the
-full-length runs, which have not ended.
+The first rehearsals judged the receive path against 187.5 ns. The specification now derives 195.8 ns
+(7.83 crossings) with the seventh clk_rx cycle of the lane decoder (7f9fcb7). The worst of the ec49eaf
+rehearsal, 196.0 ns, exceeded it by 0.2 ns during host burst reads of the calibration units, where each
+access may delay a pop by one clk_core cycle, as the specification states. The monitor now judges such
+words against 208.3 ns (see above). No word was late (WB_LATE 0). Review row R8 stays open until the
+full-length runs end.
