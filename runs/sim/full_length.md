@@ -260,6 +260,13 @@ The words behind a host access all fell in the histogram and table reads after t
 a word took 196.0 ns against the single budget of 195.8 ns, which the monitor now judges against 208.3 ns
 as the specification allows. This is a rehearsal at CAL_EXPONENT 11, not the full-length run.
 
+With `+plant=receive` the same bench fails as it should. On the rehearsal case the first word behind a
+host access is dated 200 ns early, and the run ends with 756,862 passed and 1 failed: "receive path with a
+host access to the calibration unit on the way, 1629 words, worst 330.9 ns". The rehearsal's traffic ends
+before a quarter of the run, so the lane 5 plant does not fire there. On the short planted case
+(`--traffic 20000`) it fires and the other receive check fails with 345.3 ns on lane 5 (93,535 passed,
+1 failed); that case has no host access to a calibration unit, so its delayed class is empty.
+
 ## Budget after the lane decoder stage
 
 The first rehearsals judged the receive path against 187.5 ns. The specification now derives 195.8 ns
