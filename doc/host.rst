@@ -131,8 +131,10 @@ The FIFO crosses into clk_eth with Gray pointers. clk_eth_rx may run up to 200 p
 clk_eth, which adds less than one word over a frame of 1522 bytes, and the 16 words hold far more.
 
 ``mac_rx`` skips the preamble to the start-of-frame delimiter and then checks the frame against
-:doc:`interface` (Frames). It compares the first six bytes with MAC_HIGH, MAC_LOW and the broadcast
-address, and writes every byte of a frame addressed to the board into the receive buffer, FCS included.
+:doc:`interface` (Frames). It passes bytes of 0x55 and starts the frame after the first 0xD5. Any other byte
+before that sends it to RX_DISCARD, which waits for the last mark and counts the frame in RX_BAD_FCS. It
+compares the first six bytes with MAC_HIGH, MAC_LOW and the broadcast address, and writes every byte of a
+frame addressed to the board into the receive buffer, FCS included.
 A frame that ends without a last mark, because a first mark arrives before it, counts in RX_BAD_FCS. A
 frame shorter than 64 bytes also counts there, like one longer than 1522 bytes. The error flags are
 collected from the first preamble byte on, so a receive error in the preamble or on the delimiter
@@ -155,7 +157,8 @@ latency. The destination address in bytes 0 to 5 has been checked by ``mac_rx`` 
 reads, it sums the IPv4 header and writes every byte that the reply repeats to its place in the transmit
 buffer (addresses swapped, identifiers, the request's sequence and address). A payload byte that the
 UDP length or the IPv4 total length leaves out is written as 0 (0x80 for the command), and the reply to
-a payload shorter than 12 bytes carries 0 as data. It then classifies the frame:
+a payload shorter than 12 bytes carries 0 as data. The two lengths are not compared with each other, so the
+shorter one decides, and a UDP length below 8 leaves out the whole payload. It then classifies the frame:
 
 * An ARP request for IP_ADDRESS is answered with an ARP reply.
 * An IPv4 packet with a 20-byte header, a right header checksum, no fragmentation and IP_ADDRESS as its
@@ -191,6 +194,10 @@ arrive 2 ns after the data edges.
 
 Register requests
 -----------------
+
+A malformed request goes from H_REQUEST straight to the reply checksum with status 0x04 and no access. Its
+data is 0 for a burst or spy read and for a payload shorter than 12 bytes. Any other malformed request has an
+unknown command, and its data is taken from the request bytes 8 to 11 as for a write (``DATA_REQUEST``).
 
 The handler decodes the address map in clk_eth. An address in no block is answered with status 0x01
 without a transfer. The host registers answer one cycle after the address is presented. An address in
@@ -380,6 +387,10 @@ with gaps, and discards them in a spy path reset. RXC runs 100 ppm slower than c
      - a receive error on preamble bytes 1, 4 and 7 and on the delimiter, each frame dropped and counted once
        in RX_BAD_FCS and not in RX_FRAMES; 40 bytes of false carrier alone, then false carrier and carrier
        extension directly before and after a write, which is done and answered, with RX_BAD_FCS unchanged
+   * - preamble bytes other than 0x55
+     - preamble byte 1, 4 or 7 replaced (0x54, 0xAA, 0x5D), the delimiter replaced by 0x55 or 0xD4, and
+       0xD5 as preamble byte 4, each frame dropped with no write and counted once in RX_BAD_FCS and not in
+       RX_FRAMES; reads after preambles of 0, 1 and 12 bytes answered
    * - long frames
      - a 1522-byte frame accepted, frames of 1523, 2000 and 5000 bytes counted in RX_BAD_FCS with no write
        and no reply
@@ -411,6 +422,13 @@ with gaps, and discards them in a spy path reset. RXC runs 100 ppm slower than c
        carry 0 beyond the payload and as data, commands 0x00, 0x05, 0x82 and 0xFF, counts of 0, 257 and
        0x00010001, spy reads past the end, no bus access for any, a count of 0 in the reply of a refused
        burst or spy read; the last spy word alone and 256 words ending at the end are read
+   * - UDP length
+     - in IPv4 packets of 40 bytes padded with 0xA5, a write with UDP length 0xFFFF and a read with 21 done
+       and answered 0x00, writes with UDP length 7 and 0 answered 0x04 with command 0x80 and 0 as sequence,
+       address and data and not performed, all four counted in REQUESTS and none in RX_IGNORED
+   * - unknown commands
+     - commands 0x09, 0x00, 0x83 and 0xFF answered 0x04 with the request's data field and no words, and no
+       bus access
    * - host registers, MDIO, PHY reset
      - reset values, unused address, counters, 12-byte gap, MDIO write and read frames against a PHY model
        with 32 registers (output delay 5 and 300 ns, turnaround, MDC period and data set-up), refused
@@ -450,6 +468,31 @@ each seen to fail with a planted fault in a copy of the host RTL, given to ``run
      - RX_FRAMES with the dropped frames (5 of 7) and the counter sum
    * - ``host_registers`` leaves the handler's ignored frames out of RX_IGNORED
      - the counter sum, with the two older RX_IGNORED checks
+
+With the host RTL of 11e4389 the bench passes 167 of 167 checks, the last 20 being those of the preamble
+bytes, the UDP length and the unknown commands. These checks describe the RTL as it is, and each of them
+failed once in a copy of the bench with its expected value changed (147 passed, 20 failed). They also fail
+with these planted faults:
+
+.. list-table:: Planted faults of the preamble, UDP length and unknown command checks
+   :header-rows: 1
+
+   * - Fault
+     - Checks that fail
+   * - ``mac_rx`` takes any byte before 0xD5 as preamble
+     - the wrong preamble bytes (3 replies, RX_BAD_FCS unchanged), and the next two drop checks through
+       the write count that they share
+   * - ``mac_rx`` takes any byte other than 0x55 as the delimiter
+     - the missing delimiter (one frame answered, RX_BAD_FCS counts 1 of 2), and the early delimiter
+       through the shared write count
+   * - ``mac_rx`` takes 0xD5 only after 7 preamble bytes
+     - the early delimiter (answered) and the reads after preambles of 0 and 1 bytes
+   * - ``frame_handler`` ignores a UDP request whose UDP length is below 8 or past the IPv4 packet
+     - all six UDP length checks (no reply, RX_IGNORED counts 4)
+   * - ``frame_handler`` gives 0 as the data of every malformed request
+     - the four data checks of the unknown commands
+   * - ``frame_handler`` takes commands 0x05 to 0x84 as reads
+     - the unknown commands 0x09 and 0x83 and their bus access check, with four older checks
 
 
 Resources and timing

@@ -504,6 +504,13 @@ extension, is ignored. It is counted nowhere and has no effect on the frames bef
 it directly precedes the preamble or follows the FCS. The transmitter sends the preamble, the start-of-frame
 delimiter, the frame padded to 60 bytes, the FCS, and at least 12 bytes of inter-frame gap.
 
+The frame starts after the start-of-frame delimiter 0xD5, which may follow any number of preamble bytes of
+0x55, none included. A byte other than 0x55 and 0xD5 before the delimiter drops the frame, and it is counted
+once in RX_BAD_FCS even if the rest of it is intact. A damaged or missing delimiter has the same effect,
+because the damaged byte or the first destination byte then comes before any delimiter. A 0xD5 in place of a
+preamble byte is taken as the delimiter, so the frame starts early, fails its FCS check and is counted in
+RX_BAD_FCS as well. None of these frames is counted in RX_FRAMES.
+
 Received frames wait in a receive buffer of 4096 bytes in clk_eth. A frame that does not fit is dropped and
 counted in RX_DROPPED. Frames are served one at a time in arrival order, and the reply to a frame leaves before
 the next frame is looked at.
@@ -557,7 +564,9 @@ A UDP payload holds one request. All fields are big-endian.
 
 A burst read reads count registers from address upward. A spy read reads count spy words of the capture from
 the SDRAM. A payload shorter than 12 bytes, an unknown command, a count of 0 or above 256, or a spy read past
-the end of the memory is answered with status 0x04 and nothing is done.
+the end of the memory is answered with status 0x04 and nothing is done. The reply to a refused burst or spy
+read gives 0 as its count, and the reply to an unknown command repeats bytes 8 to 11 of the request as its
+data.
 
 .. list-table:: Reply
    :header-rows: 1
@@ -589,6 +598,12 @@ shorter than 12 bytes when the UDP length is below 20 or the IPv4 total length b
 payload copies bytes 0 and 2 to 7 only as far as the payload holds them and gives 0 for the rest (0x80 as the
 command of an empty payload), and its bytes 8 to 11 are 0. Ethernet padding and any other bytes after the
 payload never reach a reply.
+
+The board does not compare the UDP length with the IPv4 total length. A UDP length that runs past the end of
+the IPv4 packet leaves the payload to the IPv4 total length, so a request whose IPv4 total length holds all
+12 bytes is performed and answered as usual. A UDP length below 8, shorter than the UDP header itself, leaves
+an empty payload. Such a request is answered with status 0x04, command 0x80 and 0 as sequence, address and
+data, and nothing is done. Both kinds of request are counted in REQUESTS and not in RX_IGNORED.
 
 .. list-table:: Status
    :header-rows: 1
@@ -666,13 +681,13 @@ These registers are in clk_eth. The reset values apply after the board reset and
      - RX_FRAMES
      - RO
      - 0
-     - frames that pass the receive checks (FCS, receive error, length), whatever their destination,
+     - frames that pass the receive checks (preamble, FCS, receive error, length), whatever their destination,
        including those then counted in RX_DROPPED or RX_IGNORED
    * - 0x307
      - RX_BAD_FCS
      - RO
      - 0
-     - frames dropped for their FCS, a receive error or their length, each counted once
+     - frames dropped for their preamble, their FCS, a receive error or their length, each counted once
    * - 0x308
      - RX_DROPPED
      - RO

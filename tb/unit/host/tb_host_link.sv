@@ -165,11 +165,12 @@ module tb_host_link;
         return frame;
     endfunction
 
-    function automatic bytes_t udp_frame(input bytes_t payload, input logic [15:0] port = BOARD_PORT);
+    function automatic bytes_t udp_frame(input bytes_t payload, input logic [15:0] port = BOARD_PORT,
+                                         input int udp_length = -1);
         bytes_t udp;
         put16(udp, HOST_PORT);
         put16(udp, port);
-        put16(udp, 16'(8 + payload.size()));
+        put16(udp, udp_length < 0 ? 16'(8 + payload.size()) : 16'(udp_length));
         put16(udp, 16'h0000);
         foreach (payload[i])
             udp.push_back(payload[i]);
@@ -258,19 +259,25 @@ module tb_host_link;
     endtask
 
     task automatic send_raw(input bytes_t frame, input bit bad_fcs = 0, input int error_at = -1,
-                            input int error_length = 1, input int lead_errors = 0, input int trail_errors = 0);
+                            input int error_length = 1, input int lead_errors = 0, input int trail_errors = 0,
+                            input int preamble_length = 7, input int wrong_at = -1,
+                            input logic [7:0] wrong_byte = 8'h00);
         bytes_t wire_bytes;
         logic [31:0] crc;
         crc = fcs(frame);
         if (bad_fcs)
             crc = crc ^ 32'h1;
-        for (int i = 0; i < 7; i++)
+        for (int i = 0; i < preamble_length; i++)
             wire_bytes.push_back(8'h55);
         wire_bytes.push_back(8'hD5);
         foreach (frame[i])
             wire_bytes.push_back(frame[i]);
         for (int i = 0; i < 4; i++)
             wire_bytes.push_back(crc[8 * i +: 8]);
+
+        // Replace one byte on the wire, counted from the first preamble byte
+        if (wrong_at >= 0)
+            wire_bytes[wrong_at] = wrong_byte;
         drive_carrier_error(lead_errors, 8'h0E);
         foreach (wire_bytes[i]) begin
             @(negedge rgmii_rxc);
@@ -800,6 +807,8 @@ module tb_host_link;
         counters_t counters_after;
         logic [31:0] value;
         logic [31:0] frames_before;
+        logic [31:0] requests_before;
+        int preamble_lengths[3] = '{0, 1, 12};
         logic [15:0] wait_sequence;
         logic [15:0] small_sequence;
         int start_cycle;
@@ -1124,6 +1133,73 @@ module tb_host_link;
               $sformatf("no bus access for a malformed request (%0d accesses, word 7 %08h)", core_accesses - accesses,
                         core_memory[7]));
 
+        $display("tb_host_link: UDP length against the IPv4 total length");
+        read_counters(counters_before);
+        read_register(32'h30B, requests_before);
+        accesses = core_accesses;
+
+        // Send full requests whose UDP length runs past the IPv4 packet
+        payload = '{8'h02, 8'h00, 8'h52, 8'h01, 8'h00, 8'h00, 8'h00, 8'h0D, 8'h60, 8'h0D, 8'h52, 8'h01};
+        send_frame(udp_frame(payload, BOARD_PORT, 16'hFFFF), 0, 8'hA5);
+        take_reply(reply);
+        check(reply.ok && reply.status == 0 && reply.command == 8'h82 && reply.sequence_number == 16'h5201 &&
+              reply.address == 32'hD && reply.data == 32'h600D_5201 && core_memory[13] == 32'h600D_5201,
+              $sformatf("write with UDP length 0xFFFF in a 40-byte IPv4 packet is done and answered (reply %0d, status %0d, data %08h, word 13 %08h)",
+                        reply.ok, reply.status, reply.data, core_memory[13]));
+        payload = '{8'h01, 8'h00, 8'h52, 8'h02, 8'h00, 8'h00, 8'h00, 8'h0D, 8'h00, 8'h00, 8'h00, 8'h00};
+        send_frame(udp_frame(payload, BOARD_PORT, 21), 0, 8'hA5);
+        take_reply(reply);
+        check(reply.ok && reply.status == 0 && reply.command == 8'h81 && reply.sequence_number == 16'h5202 &&
+              reply.data == 32'h600D_5201,
+              $sformatf("read with UDP length 21 in a 40-byte IPv4 packet is done and answered (reply %0d, status %0d, data %08h)",
+                        reply.ok, reply.status, reply.data));
+
+        // Send full requests whose UDP length is below the UDP header
+        payload = '{8'h02, 8'h00, 8'h52, 8'h03, 8'h00, 8'h00, 8'h00, 8'h0E, 8'h60, 8'h0D, 8'h52, 8'h03};
+        send_frame(udp_frame(payload, BOARD_PORT, 7), 0, 8'hA5);
+        take_reply(reply);
+        check(reply.ok && reply.status == 4 && reply.command == 8'h80 && reply.sequence_number == 16'h0 &&
+              reply.address == 32'h0 && reply.data == 32'h0 && reply.words.size() == 0,
+              $sformatf("write with UDP length 7 answers 0x04 with command 80 and 0 in every field (status %0d, command %02h, sequence %04h, address %08h, data %08h)",
+                        reply.status, reply.command, reply.sequence_number, reply.address, reply.data));
+        payload[3] = 8'h04;
+        send_frame(udp_frame(payload, BOARD_PORT, 0), 0, 8'hA5);
+        take_reply(reply);
+        check(reply.ok && reply.status == 4 && reply.command == 8'h80 && reply.sequence_number == 16'h0 &&
+              reply.address == 32'h0 && reply.data == 32'h0 && reply.words.size() == 0,
+              $sformatf("write with UDP length 0 answers 0x04 with command 80 and 0 in every field (status %0d, command %02h, sequence %04h, address %08h, data %08h)",
+                        reply.status, reply.command, reply.sequence_number, reply.address, reply.data));
+        check(core_accesses == accesses + 2 && core_memory[14] == 32'h1000_000E,
+              $sformatf("only the two requests with a long UDP length reach the bus (%0d accesses, word 14 %08h)",
+                        core_accesses - accesses, core_memory[14]));
+        read_register(32'h30B, value);
+        read_counters(counters_after);
+        check(value - requests_before == 5 && counters_before.ok && counters_after.ok &&
+              counters_after.ignored == counters_before.ignored && counters_after.bad == counters_before.bad,
+              $sformatf("REQUESTS counts the 4 requests and the read of REQUESTS, RX_IGNORED none (requests %0d, ignored %0d)",
+                        value - requests_before, counters_after.ignored - counters_before.ignored));
+
+        $display("tb_host_link: data field of unknown commands");
+        accesses = core_accesses;
+        request(8'h09, 32'h6, 32'h5EED_0009, reply);
+        check(reply.ok && reply.status == 4 && reply.data == 32'h5EED_0009 && reply.words.size() == 0,
+              $sformatf("command 0x09 answers 0x04 with its own data field (status %0d, data %08h, %0d words)",
+                        reply.status, reply.data, reply.words.size()));
+        request(8'h00, 32'h6, 32'hC0DE_0000, reply);
+        check(reply.ok && reply.status == 4 && reply.data == 32'hC0DE_0000 && reply.words.size() == 0,
+              $sformatf("command 0x00 answers 0x04 with its own data field (status %0d, data %08h, %0d words)",
+                        reply.status, reply.data, reply.words.size()));
+        request(8'h83, 32'h200, 32'd4, reply);
+        check(reply.ok && reply.status == 4 && reply.data == 32'd4 && reply.words.size() == 0,
+              $sformatf("command 0x83 answers 0x04 with its count and no words (status %0d, data %08h, %0d words)",
+                        reply.status, reply.data, reply.words.size()));
+        request(8'hFF, 32'h6, 32'hFFFF_FFFF, reply);
+        check(reply.ok && reply.status == 4 && reply.data == 32'hFFFF_FFFF && reply.words.size() == 0,
+              $sformatf("command 0xFF answers 0x04 with its own data field (status %0d, data %08h, %0d words)",
+                        reply.status, reply.data, reply.words.size()));
+        check(core_accesses == accesses, $sformatf("no bus access for an unknown command (%0d accesses)",
+                                                   core_accesses - accesses));
+
         $display("tb_host_link: spy read past the end of the memory");
         request(8'h04, 32'h0, 32'd0, reply);
         check(reply.ok && reply.status == 4, "spy read of 0 words answers 0x04");
@@ -1287,6 +1363,73 @@ module tb_host_link;
               counters_after.frames - counters_before.frames == 1,
               $sformatf("RX_BAD_FCS counts each of 4 frames with a receive error in the preamble once, RX_FRAMES none (bad %0d, frames %0d)",
                         counters_after.bad - counters_before.bad, counters_after.frames - counters_before.frames - 1));
+
+        $display("tb_host_link: preamble bytes other than 0x55");
+        read_counters(counters_before);
+        accesses = core_accesses;
+        frame = request_frame(8'h02, 0, 16'h7103, 32'h0000C, 32'h600D_000C);
+        while (frame.size() < 60)
+            frame.push_back(0);
+
+        // Replace the first, a middle and the last preamble byte
+        send_raw(frame, 0, -1, 1, 0, 0, 7, 0, 8'h54);
+        send_raw(frame, 0, -1, 1, 0, 0, 7, 3, 8'hAA);
+        send_raw(frame, 0, -1, 1, 0, 0, 7, 6, 8'h5D);
+        repeat (3000) @(posedge clk_eth);
+        check(replies.size() == 0 && core_accesses == accesses && core_memory[12] == 32'h1000_000C,
+              $sformatf("frames with a wrong preamble byte are dropped (%0d replies, %0d accesses)", replies.size(),
+                        core_accesses - accesses));
+        replies = {};
+        read_counters(counters_after);
+        check(counters_before.ok && counters_after.ok && counters_after.bad - counters_before.bad == 3 &&
+              counters_after.frames - counters_before.frames == 1 && counters_after.ignored == counters_before.ignored &&
+              counters_after.dropped == counters_before.dropped,
+              $sformatf("RX_BAD_FCS counts each of 3 frames with a wrong preamble byte once, RX_FRAMES none (bad %0d, frames %0d, ignored %0d)",
+                        counters_after.bad - counters_before.bad, counters_after.frames - counters_before.frames - 1,
+                        counters_after.ignored - counters_before.ignored));
+
+        // Replace the delimiter with a preamble byte and with 0xD4
+        counters_before = counters_after;
+        send_raw(frame, 0, -1, 1, 0, 0, 7, 7, 8'h55);
+        send_raw(frame, 0, -1, 1, 0, 0, 7, 7, 8'hD4);
+        repeat (3000) @(posedge clk_eth);
+        check(replies.size() == 0 && core_accesses == accesses && core_memory[12] == 32'h1000_000C,
+              $sformatf("frames without their delimiter are dropped (%0d replies, %0d accesses)", replies.size(),
+                        core_accesses - accesses));
+        replies = {};
+        read_counters(counters_after);
+        check(counters_before.ok && counters_after.ok && counters_after.bad - counters_before.bad == 2 &&
+              counters_after.frames - counters_before.frames == 1 && counters_after.ignored == counters_before.ignored,
+              $sformatf("RX_BAD_FCS counts each of 2 frames without their delimiter once, RX_FRAMES none (bad %0d, frames %0d)",
+                        counters_after.bad - counters_before.bad, counters_after.frames - counters_before.frames - 1));
+
+        // Put the delimiter in place of the fourth preamble byte
+        counters_before = counters_after;
+        send_raw(frame, 0, -1, 1, 0, 0, 7, 3, 8'hD5);
+        repeat (3000) @(posedge clk_eth);
+        check(replies.size() == 0 && core_accesses == accesses && core_memory[12] == 32'h1000_000C,
+              $sformatf("frame with an early delimiter is dropped (%0d replies, %0d accesses)", replies.size(),
+                        core_accesses - accesses));
+        replies = {};
+        read_counters(counters_after);
+        check(counters_before.ok && counters_after.ok && counters_after.bad - counters_before.bad == 1 &&
+              counters_after.frames - counters_before.frames == 1 && counters_after.ignored == counters_before.ignored,
+              $sformatf("RX_BAD_FCS counts the frame with an early delimiter once, RX_FRAMES not (bad %0d, frames %0d)",
+                        counters_after.bad - counters_before.bad, counters_after.frames - counters_before.frames - 1));
+
+        // Send reads after preambles of 0, 1 and 12 bytes
+        foreach (preamble_lengths[i]) begin
+            small_sequence = 16'(sequence_counter++);
+            frame = request_frame(8'h01, 0, small_sequence, 32'h00005, 0);
+            while (frame.size() < 60)
+                frame.push_back(0);
+            send_raw(frame, 0, -1, 1, 0, 0, preamble_lengths[i]);
+            take_reply(reply);
+            check(reply.ok && reply.status == 0 && reply.sequence_number == small_sequence &&
+                  reply.data == 32'h1000_0005,
+                  $sformatf("read after a preamble of %0d bytes is answered (%0d, status %0d, data %08h)",
+                            preamble_lengths[i], reply.ok, reply.status, reply.data));
+        end
 
         $display("tb_host_link: receive errors outside a frame");
         read_counters(counters_before);

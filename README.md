@@ -113,7 +113,7 @@ for both. `make release` has not been run from a fresh clone, and the full-lengt
 | Model, lost records at the rated rate with every hit its own cluster | 6.22e-5, variant A (bar 1e-4), 0b56c62; no late word with the FE discard | `runs/model/figures.md`, `runs/model/late_word.md` |
 | Top-level CI set against the model, bit for bit, every register access over RGMII, every copied register compared with its original | 34 of 34 pass on 1c54739 (505 s, eight at a time), with the PLL-stop and default-position cases | `runs/sim/top_cases.md` |
 | Top-level release set (CI set plus the release-only cases) | 54 of 54 pass on the RTL and testbench of 990fd2f (261 s, eight at a time), the PLL-stop and early-resync cases among them | `runs/sim/top_cases.md` |
-| Unit benches | core 16 of 16 (990fd2f), host link 147 of 147 (98d19d3), receiver 38 in Verilator and 33 in Icarus (243d998), supervisor 51 of 51 (ec49eaf), spy 31 of 31, calibration 11 of 11 (7f9fcb7) | `doc/host.rst`, `runs/units/out_of_context.md` |
+| Unit benches | core 16 of 16 (990fd2f), host link 167 of 167 (working tree on 11e4389, with the preamble, UDP length and unknown-command cases), receiver 38 in Verilator and 33 in Icarus (243d998), supervisor 51 of 51 (ec49eaf), spy 31 of 31, calibration 11 of 11 (7f9fcb7) | `doc/host.rst`, `runs/units/out_of_context.md` |
 | Full-length spy capture, 8 Mi words at 16 Mword/s | none lost, no mismatch, spy path alone, 348fe92 | `runs/spy/record.md` |
 | Icarus four-state run, smoke_idle on the whole board | 12,598 checks, no unknown control output, working tree on 1f3ab17 with the plant fix of tb_top (12,572 on 8952aa1, the same set as Verilator) | `doc/verification.rst` |
 | Line coverage of `rtl/` over the release set and unit benches | 95.7 % (3,145 of 3,287), working tree on 419f6e3 | `runs/sim/coverage.md` |
@@ -198,7 +198,12 @@ Each entry says what is missing or missed and why.
 21. **Netlist smoke test and coverage limits.** The netlist run skips the copy comparisons and cannot run the
     clock cases; the DP16KD model follows yosys's mapping, not a vendor document. Coverage counts lines only
     and leaves out the supervisor bench; its figure is of 419f6e3, not of the release commit.
-22. **Host link cases left unspecified:** a preamble byte other than 0x55, a UDP length beyond what the IPv4
-    length allows, and the data field of a malformed full-size request with an unknown command.
+22. **Host link frames that a host stack would drop.** The host link does not compare the UDP length with
+    the IPv4 total length. A request whose UDP length runs past the IPv4 packet is performed and answered as
+    usual, and one whose UDP length is below 8 is answered with status 0x04, command 0x80 and 0 as sequence,
+    address and data; a host stack would drop both. The shell RTL is frozen with the release map, so both are
+    specified as they are (`doc/interface.rst`, Register requests) and checked in the host link bench. An IPv4
+    total length of 0xFFEE to 0xFFFF also passes the length check, because its sum with the header length
+    wraps at 16 bits; this was seen in one probe run and is neither specified nor tested.
 23. **Position steps.** With POS_SHIFT 7, positions 0 and 15 each cover about 2.6 times the width of the
     others, because the pair window reaches further than the strip.
