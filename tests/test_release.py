@@ -142,11 +142,17 @@ def bench(tmp_path):
     write_program(standin / "full_length", FULL_LENGTH)
     database = tmp_path / "iodb.json"
     database.write_text("{}")
+
+    # Reach the output through a link, as build/ is a link into /var/cache
+    cache = tmp_path / "cache"
+    cache.mkdir()
+    (tmp_path / "build").symlink_to(cache)
     env = {"PATH": f"{tools}:/usr/bin:/bin", "HOME": str(tmp_path), "TRELLIS_DB": str(database),
-           "RELEASE_STANDIN": str(standin), "RELEASE_OUT": str(tmp_path / "release"),
+           "RELEASE_STANDIN": str(standin), "RELEASE_OUT": str(tmp_path / "build" / "release"),
            "RELEASE_PNR": str(tmp_path / "pnr"), "RELEASE_DIRTY": "1", "RELEASE_HEARTBEAT": "1",
            "FULL_LENGTH_POLL": "0.1", "CHECKPOINT_SECONDS": "0"}
-    return {"env": env, "tools": tools, "standin": standin, "out": tmp_path / "release", "pnr": tmp_path / "pnr"}
+    return {"env": env, "tools": tools, "standin": standin, "out": tmp_path / "build" / "release",
+            "pnr": tmp_path / "pnr"}
 
 
 def release(bench, wait=True, **variables):

@@ -228,13 +228,14 @@ while alive "$pid"; do
     rm -rf "$checkpoint.new"
     mkdir -p "$checkpoint.new/images"
     if criu dump -t "$pid" -D "$checkpoint.new/images" --leave-running --shell-job -o dump.log >/dev/null 2>&1; then
-      # The restored process expects its log at the length it had when it was frozen
+      # The restored process expects its log at the length it had when it was frozen. CRIU names the
+      # log by its physical path, so a link in the path (build/ into /var/cache) is resolved first.
       crit show "$checkpoint.new/images/files.img" | $python -c "
 import json, sys
 for entry in json.load(sys.stdin)['entries']:
     if entry.get('reg', {}).get('name') == sys.argv[1]:
         print(entry['reg']['size'])
-" "$log" >"$checkpoint.new/log_size"
+" "$(readlink -f "$log")" >"$checkpoint.new/log_size"
     fi
     if [ -s "$checkpoint.new/log_size" ]; then
       echo "$pid" >"$checkpoint.new/pid"
