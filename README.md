@@ -79,20 +79,27 @@ A stage is redone when the content of its inputs changes, not their dates (`scri
 
 ## Release 1.0
 
-Release 1.0 is the RTL of 990fd2f with the release shell map of c350dc5. Its sign-off for timing is met:
-on the eight locked runs of 990fd2f, variant A reaches 86.7, 88.5, 83.2 and 87.4 MHz on clk_core and
-variant B 86.3, 86.2, 83.3 and 85.1 MHz, against 80 MHz, every other clock is met, and the shell, hold
-(with the assumed skew), global clock and crossing checks pass on all eight (`runs/release/locked_990fd2f.md`).
-On the same RTL the release set passes 54 of 54 and the core bench 16 of 16, and the Icarus four-state run
-of smoke_idle passes with 12,598 checks.
+Release 1.0 is commit 58d63e9: the RTL of 990fd2f with the release shell map of c350dc5, and the faster
+full-length bench. `make release` was run from a fresh clone of it with `build/` empty, and every stage but
+the two full-length runs has passed (`runs/release/make_release_58d63e9.md`):
 
-Open for the release:
+| Target | Figure | Stage |
+|---|---|---|
+| Sign-off: every clock met on seed 1 and another seed, every check on every run | met for both variants, every clock met on all eight runs; clk_core A 86.7, 88.5, 83.2, 87.4 MHz, B 86.3, 86.2, 83.3, 85.1 MHz against 80 | pnr, sign_off (`runs/release/locked_990fd2f.md` has the same figures) |
+| Hold with the assumed 0.30 ns clock skew | met; worst 0.094 ns in clk_core, 0.017 ns in clk_sdram | pnr |
+| Bitstreams of seed 1 | made for both variants, not committed | bitstreams |
+| CI, every stage | passed, 235 s | ci |
+| Release set of top-level cases against the model | 54 of 54 | top_release |
+| Full-length spy capture | passed, no SDRAM timing or protocol error | spy_full |
+| Icarus four-state run | smoke_idle passes | four_state |
+| Line coverage of `rtl/`, target 90 % | 95.7 %, 3,151 of 3,293 lines | coverage |
+| Smoke test on the synthesized netlist | smoke_idle and a normal case pass on both variants | netlist_smoke_a, netlist_smoke_b |
+| Full-length runs, 277 ms each, every record against the model, latency 64 | not ended; no failed check at 87 and 90 ms | full_length_a, full_length_b |
 
-* `make release` has been started from a fresh clone of the commit that adds this section, and its record
-  is not yet in `runs/release/`. Until it has passed, the coverage, netlist smoke test and full spy capture
-  figures below are of earlier commits.
-* No full-length run has ended; review row R8 stays open on it (known issue 10).
-* The units that miss a third of margin alone, and the other known issues below.
+Open for the release: the two full-length runs and the record of their end, and with them review row R8
+(known issue 10), and the other known issues below. The commits after 58d63e9 change records, documents,
+the host link bench and the release scripts' tests, and fix the runner's checkpoint lookup; none changes the
+RTL or the full-length bench.
 
 ## Status
 
@@ -104,8 +111,8 @@ must keep: that change may not touch a shell file.
 
 Both variants meet every clock, setup and hold with the assumed clock skew, on all four seeds locked to the
 release map, and every check passes on all eight runs, so the sign-off rule of the specification is met
-for both. `make release` has not been run from a fresh clone, and the full-length runs have not ended
-(known issue 10).
+for both. `make release` from a fresh clone of 58d63e9 has passed every stage except the full-length runs,
+which had not ended when the record was committed (known issue 10).
 
 | Item | Result | Record |
 |---|---|---|
@@ -116,9 +123,9 @@ for both. `make release` has not been run from a fresh clone, and the full-lengt
 | Unit benches | core 16 of 16 (990fd2f), host link 167 of 167 (working tree on 11e4389, with the preamble, UDP length and unknown-command cases), receiver 38 in Verilator and 33 in Icarus (243d998), supervisor 51 of 51 (ec49eaf), spy 31 of 31, calibration 11 of 11 (7f9fcb7) | `doc/host.rst`, `runs/units/out_of_context.md` |
 | Full-length spy capture, 8 Mi words at 16 Mword/s | none lost, no mismatch, spy path alone, 348fe92 | `runs/spy/record.md` |
 | Icarus four-state run, smoke_idle on the whole board | 12,598 checks, no unknown control output, working tree on 1f3ab17 with the plant fix of tb_top (12,572 on 8952aa1, the same set as Verilator) | `doc/verification.rst` |
-| Line coverage of `rtl/` over the release set and unit benches | 95.7 % (3,145 of 3,287), working tree on 419f6e3 | `runs/sim/coverage.md` |
-| Smoke test on the synthesized netlist | smoke_idle and a normal case pass on both variants, working tree on e271557 | `runs/sim/netlist_smoke.md` |
-| Full-length whole-board runs | 19 ms rehearsal passes on 0b56c62; full runs of both variants reached 45 of 277 ms with 0 failures and had not ended | `runs/sim/full_length.md` |
+| Line coverage of `rtl/` over the release set and unit benches | 95.7 % (3,151 of 3,293), `make release` on 58d63e9 | `runs/sim/coverage.md`, `runs/release/make_release_58d63e9.md` |
+| Smoke test on the synthesized netlist | smoke_idle and a normal case pass on both variants, `make release` on 58d63e9 | `runs/sim/netlist_smoke.md`, `runs/release/make_release_58d63e9.md` |
+| Full-length whole-board runs | 19 ms rehearsal passes on 990fd2f (receive path 184.8 ns, 193.2 ns behind a host access); the runs of `make release` on 58d63e9 had reached 87 and 90 of 277 ms with no failed check when last recorded | `runs/sim/full_length.md`, `runs/release/make_release_58d63e9.md` |
 | Planted faults | of 11 rows, 10 caught and row 4 shown equivalent; rows 8 to 11 are new, and rows 9 and 10 were caught only after new tests | `tests/mutants.tsv`, `doc/mutants.rst` |
 | Units alone, a third faster than their clocks, without wide muxes | every shell unit met on four seeds, host link clk_eth 178.1 to 181.8 MHz against 167; on 990fd2f the splitter meets, the extractor and the variant A core alone miss (known issue 4) | `runs/units/out_of_context.md` |
 | Shell placement, variant A, seed 1, 1c54739 (writes the release map) | every clock met (clk_core 83.3, clk_gear 251.5, clk_out 142.2 MHz) | `runs/release/record.md` |

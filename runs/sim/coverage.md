@@ -31,6 +31,7 @@ These are interim figures. The release target runs the script again on the final
 | 1, `JOBS=4` | working tree on 8952aa1, copied at 15:18 UTC | 48 of 48 pass | host link failed 3 of 146 checks | 3,096 of 3,240, 95.6 % | 1,048 s |
 | 2, `JOBS=3` | da8ebb1 with the coverage files and cases | 48 of 48 pass, `core_registers_a` passes | all pass | 3,067 of 3,207, 95.6 % | 1,029 s |
 | 3, `JOBS=5` | working tree on 419f6e3, copied at 17:14 UTC | 54 of 54 pass, `core_registers_a` passes | all pass | 3,145 of 3,287, 95.7 % | 901 s |
+| 4, `JOBS=13`, in `make release` | fresh clone of 58d63e9 | 54 of 54 pass, `core_registers_a` passes | all pass | 3,151 of 3,293, 95.7 % | 525 s |
 
 Run 1 copied a tree in which the RTL, the variant B frames and the host link bench were still being
 changed. The new checks of the host link bench on the replies to malformed requests failed there, so the
@@ -67,7 +68,12 @@ passed every stage:
 
 ## Uncovered lines
 
-The lines are those of run 3.
+The lines are those of run 3. Run 4, on the release commit, counts 6 lines more (the bunch splitter 8
+fewer, the core registers unit 10 more and the packet builder and output lanes 4 more) and leaves the same
+number of lines uncovered in every file, 142 in all. The files were compared by their counts, not line by
+line. The host link cases added after
+58d63e9 reach the `mac_rx.sv` lines of a frame that starts with the SFD or with another byte, but no
+coverage run has been made since.
 
 | Unit | Lines | Where | Reason |
 |---|---:|---|---|

@@ -104,9 +104,19 @@ Variant A now has 48,888 LUT4 and 30,221 TRELLIS_FF in the netlist. A first atte
 stopped by a SIGTERM from outside the script during both Verilator builds and failed as it should
 (`netlist: FAIL, the testbench does not build`). It was started again unchanged.
 
+`make release` on a fresh clone of 58d63e9 ran the test on the release RTL (990fd2f) and passed on both
+variants (`runs/release/make_release_58d63e9.md`):
+
+| Variant | Synthesis | Build | Case | Checks | Result | Time |
+|---|---:|---:|---|---:|---|---:|
+| A | 189 s | 822 s | smoke_idle | 12,548 | pass | 37 s |
+| A | | | normal_a | 8,835 | pass | 39 s |
+| B | 193 s | 722 s | smoke_idle_b | 12,548 | pass | 38 s |
+| B | | | normal_b | 8,835 | pass | 40 s |
+
 | Before | After |
 |---|---|
-| not run | both variants pass `smoke_idle` and their normal case on the synthesized netlist, da8ebb1 and e271557 |
+| not run | both variants pass `smoke_idle` and their normal case on the synthesized netlist, da8ebb1, e271557 and 58d63e9 |
 
 ## Planted fault
 
