@@ -410,13 +410,18 @@ with gaps, and discards them in a spy path reset. RXC runs 100 ppm slower than c
        reset of board 1, and 0x03 when the reset outlasts 65,536 cycles
    * - stopped clk_core
      - 0x02, then a good access once the clock runs again
+   * - requests behind an abandoned one
+     - while the abandoned write is in flight, a write and a read answered 0x02 after 2,048 cycles with no
+       transfer; a read held when clk_core returns is issued and answered 0x00, the abandoned write lands,
+       the one given up behind it never does, and BUS_TIMEOUTS does not change
    * - spy registers and spy read
      - write and read in clk_sdram, 0x03 in reset, 64 words in order, 0x05 during a capture, 0x02 with 5
        words when the words stop
    * - late spy words
      - the 3 missing words of the cut read arrive during the next read and stay out of its reply, a read
-       that is acknowledged only after its time-out does not pass its words to the next read, and a
-       spy path reset clears the words owed
+       that is acknowledged only after its time-out does not pass its words to the next read, a spy path
+       reset clears the words owed, and a spy read behind owed words that never arrive is answered 0x02
+       with no words after 2,048 cycles
    * - malformed requests
      - payloads of 0, 8 and 11 bytes, payloads of 0, 4 and 11 bytes padded with 0xA5 whose replies must
        carry 0 beyond the payload and as data, commands 0x00, 0x05, 0x82 and 0xFF, counts of 0, 257 and
@@ -469,7 +474,9 @@ each seen to fail with a planted fault in a copy of the host RTL, given to ``run
    * - ``host_registers`` leaves the handler's ignored frames out of RX_IGNORED
      - the counter sum, with the two older RX_IGNORED checks
 
-With the host RTL of 11e4389 the bench passes 167 of 167 checks, the last 20 being those of the preamble
+With the cases of the requests behind an abandoned one and of the spy words that never arrive, the bench
+passes 177 of 177 checks on the host RTL of 4a8e07c; each new check failed with a planted fault in a copy of
+the bridge or the frame handler. Before them it passed 167 of 167 checks on the host RTL of 11e4389, the last 20 being those of the preamble
 bytes, the UDP length and the unknown commands. These checks describe the RTL as it is, and each of them
 failed once in a copy of the bench with its expected value changed (147 passed, 20 failed). They also fail
 with these planted faults:

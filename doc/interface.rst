@@ -825,6 +825,9 @@ Where two requests meet (host link and spy)
      - no effect
    * - STOP before the writer in clk_core has started
      - held until the writer runs, then the capture stops
+   * - STOP while the capture waits to arm, because a writer in a stopped clk_core still reports an
+       earlier capture
+     - the capture ends at once, nothing is stored or refused, and no capture starts when clk_core returns
    * - SPY_LIMIT write while a capture runs
      - takes effect at once. A limit at or below SPY_COUNT stops the capture, and 0 or a value above
        0x800000 acts as 0x800000

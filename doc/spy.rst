@@ -415,7 +415,7 @@ and every spacing above against the device figures. The model has no pin delays,
 the SDRAM clock by 4 ns, the shortest round trip of the budget. All four boards send at 16 Mword/s with a
 32-hit burst every 50 us.
 
-.. list-table:: Unit bench (``run.sh``, 31 checks)
+.. list-table:: Unit bench (``run.sh``, 38 checks)
    :header-rows: 1
 
    * - Case
@@ -437,6 +437,10 @@ the SDRAM clock by 4 ns, the shortest round trip of the budget. All four boards 
      - no stale word
    * - reset of clk_core in mid-capture
      - capture ends, SPY_STATUS[2] set
+   * - STOP while the capture waits to arm (clk_core stopped across a spy path reset, so the writer
+       still reports the earlier capture)
+     - the capture ends at once, nothing is stored or refused, no capture starts when clk_core returns,
+       and the next capture is read back and compared
    * - SDRAM model
      - no timing or protocol error
 

@@ -816,6 +816,7 @@ module tb_host_link;
         int spy_requests_before;
         int pulses;
         int waited;
+        logic [31:0] timeouts_before;
 
         $display("tb_host_link: reset");
         repeat (20) @(posedge clk_eth);
@@ -995,6 +996,52 @@ module tb_host_link;
         request(8'h01, 32'h00006, 0, reply);
         check(reply.ok && reply.status == 0 && reply.data == 32'hCAFEF00D, "access after clk_core restarts");
 
+        $display("tb_host_link: requests behind an abandoned one");
+        timeouts_before = bus_timeouts;
+        core_clock_stopped = 1;
+        request(8'h02, 32'h00030, 32'h0AB0_0030, reply);
+        check(reply.ok && reply.status == 2, "write to a stopped clk_core abandoned with 0x02");
+
+        // Give up twice more while the abandoned write is still in flight
+        request(8'h02, 32'h00031, 32'h0AB0_0031, reply);
+        $display("tb_host_link: write behind the abandoned one answered %0d clk_eth cycles after the request",
+                 reply_latency);
+        check(reply.ok && reply.status == 2 && reply.data == 32'h0AB0_0031 && reply_latency >= 2048 &&
+              reply_latency < 2048 + 200,
+              $sformatf("write behind the abandoned one answers 0x02 after 2,048 cycles (status %0d, %0d cycles)",
+                        reply.status, reply_latency));
+        request(8'h01, 32'h00032, 0, reply);
+        check(reply.ok && reply.status == 2 && reply.data == 32'hDEADBEEF && reply_latency >= 2048 &&
+              reply_latency < 2048 + 200,
+              $sformatf("read behind the abandoned one answers 0x02 with 0xDEADBEEF (status %0d, %08h, %0d cycles)",
+                        reply.status, reply.data, reply_latency));
+
+        // Restart clk_core while a read waits behind the abandoned write
+        accesses = core_accesses;
+        fork
+            begin
+                fork
+                    wait (dut.u_core_bridge.holding);
+                    repeat (3000) @(posedge clk_eth);
+                join_any
+                disable fork;
+                repeat (500) @(posedge clk_eth);
+                core_clock_stopped = 0;
+            end
+        join_none
+        request(8'h01, 32'h00006, 0, reply);
+        $display("tb_host_link: read behind the abandoned write answered %0d clk_eth cycles after the request",
+                 reply_latency);
+        check(reply.ok && reply.status == 0 && reply.data == 32'hCAFEF00D && reply_latency < 2048,
+              $sformatf("read behind the abandoned write done once clk_core returns (status %0d, %08h, %0d cycles)",
+                        reply.status, reply.data, reply_latency));
+        check(core_memory[48] == 32'h0AB0_0030 && core_accesses == accesses + 2,
+              $sformatf("abandoned write performed when clk_core returns (%08h, %0d accesses)", core_memory[48],
+                        core_accesses - accesses));
+        check(core_memory[49] == 32'h1000_0031 && bus_timeouts == timeouts_before,
+              $sformatf("write given up behind it never performed (%08h), BUS_TIMEOUTS unchanged (%0d)",
+                        core_memory[49], bus_timeouts - timeouts_before));
+
         $display("tb_host_link: spy registers");
         request(8'h02, 32'h00402, 32'h1234, reply);
         check(reply.ok && reply.status == 0 && spy_memory[2] == 32'h1234, "spy register write");
@@ -1059,6 +1106,36 @@ module tb_host_link;
         request(8'h04, 32'h5000, 32'd2, reply);
         check(reply.ok && reply.status == 0 && reply.words.size() == 2 && reply.words[0] == 32'hA500_5000,
               "spy read after a spy path reset owes no words of the cut read");
+
+        $display("tb_host_link: spy words that never drain");
+        spy_words_to_stop = 2;
+        request(8'h04, 32'h6000, 32'd8, reply);
+        check(reply.ok && reply.status == 2 && reply.data == 2 && reply.words.size() == 2,
+              $sformatf("spy read cut after 2 words (status %0d, count %0d)", reply.status, reply.data));
+        spy_requests_before = spy_read_requests;
+        request(8'h04, 32'h7000, 32'd4, reply);
+        $display("tb_host_link: spy read behind 6 owed words answered %0d clk_eth cycles after the request",
+                 reply_latency);
+        check(reply.ok && reply.status == 2 && reply.data == 0 && reply.words.size() == 0 && reply_latency >= 2048 &&
+              reply_latency < 2048 + 200,
+              $sformatf("spy read behind owed words answers 0x02 with no words after 2,048 cycles (status %0d, %0d words, %0d cycles)",
+                        reply.status, reply.words.size(), reply_latency));
+        check(spy_read_requests == spy_requests_before, "no spy read requested while words are owed");
+
+        // Let the owed words arrive during the next read
+        fork
+            begin
+                repeat (200) @(posedge clk_eth);
+                spy_words_to_stop = 1000;
+            end
+        join_none
+        request(8'h04, 32'h8000, 32'd3, reply);
+        ok = reply.ok && reply.status == 0 && reply.words.size() == 3;
+        foreach (reply.words[i])
+            if (reply.words[i] != 32'hA500_8000 + i)
+                ok = 0;
+        check(ok, $sformatf("owed words stay out of the read after the refused one (status %0d, %0d words, first %08h)",
+                            reply.status, reply.words.size(), reply.words.size() > 0 ? reply.words[0] : 0));
 
         $display("tb_host_link: malformed requests");
         accesses = core_accesses;

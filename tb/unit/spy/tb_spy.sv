@@ -25,7 +25,9 @@ module tb_spy #(
     logic clk_sdram = 1'b0;
     logic clk_eth = 1'b0;
 
-    always #6.25 clk_core = !clk_core;
+    bit   core_clock_stopped = 1'b0;
+
+    always #6.25 if (!core_clock_stopped) clk_core = !clk_core;
     always #5.0 clk_sdram = !clk_sdram;
     always #4.0 clk_eth = !clk_eth;
 
@@ -354,6 +356,8 @@ module tb_spy #(
     realtime     last_ack_time;
     int          start_cycle;
     logic [31:0] saved_words [$];
+    logic [31:0] refused_before;
+    bit          run_seen;
 
     initial begin
         $display("tb: start, %s run", FULL ? "full-length" : "unit");
@@ -584,6 +588,69 @@ module tb_spy #(
             wait_capture_end(100);
             read_reg(1, status);
             check(!status[0] && status[2], "clk_core reset ends the capture, marked incomplete");
+
+            // Leave the writer running in a stopped clk_core across a spy path reset
+            write_reg(2, 32'(MEMORY_WORDS));
+            write_reg(0, 32'h01);
+            #20000;
+            @(negedge clk_core);
+            core_clock_stopped = 1'b1;
+            @(posedge clk_sdram);
+            rst_spy <= 1'b1;
+            repeat (190) @(posedge clk_sdram);
+            rst_spy <= 1'b0;
+            wait_ready();
+
+            // Arm a capture that cannot start, then stop it
+            read_reg(5, refused_before);
+            write_reg(0, 32'h01);
+            #5000;
+            read_reg(1, status);
+            read_reg(3, count_words);
+            check(status[0] && count_words == 0 && !u_dut.capture_run && u_dut.core_running,
+                  $sformatf("START waits to arm while the stopped writer still runs (status %h, count %0d)", status,
+                            count_words));
+            write_reg(0, 32'h02);
+            read_reg(1, status);
+            read_reg(3, count_words);
+            read_reg(5, value);
+            check(!status[0] && !status[1] && !status[2] && count_words == 0 && value == refused_before,
+                  $sformatf("STOP while the capture waits to arm ends it (status %h, count %0d, refused %0d more)",
+                            status, count_words, value - refused_before));
+            read_words.delete();
+            spy_read(100, 4, busy, acked);
+            check(acked && !busy && read_words.size() == 4, "spy read after the stopped arm is not busy");
+
+            // Restart clk_core and watch for a late run level
+            run_seen = 1'b0;
+            core_clock_stopped = 1'b0;
+            repeat (2000) begin
+                @(posedge clk_sdram);
+                if (u_dut.capture_run)
+                    run_seen = 1'b1;
+            end
+            read_reg(1, status);
+            read_reg(3, count_words);
+            check(!status[0] && count_words == 0 && !run_seen && !u_dut.core_running,
+                  $sformatf("no capture once clk_core returns (status %h, count %0d, run level %0d)", status,
+                            count_words, run_seen));
+
+            // Capture as usual after it
+            first_guess = sequence_number[0];
+            write_reg(2, 2000);
+            write_reg(0, 32'h01);
+            wait_capture_end(1000);
+            read_reg(1, status);
+            read_reg(3, count_words);
+            read_reg(4, lost);
+            check(!status[0] && status[1] && !status[2] && count_words == 2000 && lost == 0,
+                  $sformatf("capture after the stopped arm (status %h, count %0d, lost %0d)", status, count_words,
+                            lost));
+            read_back(2000, words, mismatches);
+            mismatches += compare_run(0, 2000, first_guess);
+            check(words == 2000 && mismatches == 0,
+                  $sformatf("capture after the stopped arm read back and compared (%0d words, %0d mismatches)",
+                            words, mismatches));
         end
 
         // Model timing checks

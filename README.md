@@ -120,10 +120,10 @@ which had not ended when the record was committed (known issue 10).
 | Model, lost records at the rated rate with every hit its own cluster | 6.22e-5, variant A (bar 1e-4), 0b56c62; no late word with the FE discard | `runs/model/figures.md`, `runs/model/late_word.md` |
 | Top-level CI set against the model, bit for bit, every register access over RGMII, every copied register compared with its original | 34 of 34 pass on 1c54739 (505 s, eight at a time), with the PLL-stop and default-position cases | `runs/sim/top_cases.md` |
 | Top-level release set (CI set plus the release-only cases) | 54 of 54 pass on the RTL and testbench of 990fd2f (261 s, eight at a time), the PLL-stop and early-resync cases among them | `runs/sim/top_cases.md` |
-| Unit benches | core 16 of 16 (990fd2f), host link 167 of 167 (working tree on 11e4389, with the preamble, UDP length and unknown-command cases), receiver 38 in Verilator and 33 in Icarus (243d998), supervisor 51 of 51 (ec49eaf), spy 31 of 31, calibration 11 of 11 (7f9fcb7) | `doc/host.rst`, `runs/units/out_of_context.md` |
+| Unit benches | core 16 of 16 (990fd2f), host link 177 of 177 and spy 38 of 38 (working tree on 4a8e07c, with the preamble, UDP length, unknown-command, abandoned-request, owed spy word and stopped-arm cases), receiver 38 in Verilator and 33 in Icarus (243d998), supervisor 51 of 51 (ec49eaf), calibration 11 of 11 (7f9fcb7) | `doc/host.rst`, `runs/units/out_of_context.md` |
 | Full-length spy capture, 8 Mi words at 16 Mword/s | none lost, no mismatch, spy path alone, 348fe92 | `runs/spy/record.md` |
 | Icarus four-state run, smoke_idle on the whole board | 12,598 checks, no unknown control output, working tree on 1f3ab17 with the plant fix of tb_top (12,572 on 8952aa1, the same set as Verilator) | `doc/verification.rst` |
-| Line coverage of `rtl/` over the release set and unit benches | 95.7 % (3,151 of 3,293), `make release` on 58d63e9 | `runs/sim/coverage.md`, `runs/release/make_release_58d63e9.md` |
+| Line coverage of `rtl/` over the release set and unit benches | 95.7 % (3,151 of 3,293), `make release` on 58d63e9; 96.4 % with the host and spy cases added after it (working tree on 4a8e07c) | `runs/sim/coverage.md`, `runs/release/make_release_58d63e9.md` |
 | Smoke test on the synthesized netlist | smoke_idle and a normal case pass on both variants, `make release` on 58d63e9 | `runs/sim/netlist_smoke.md`, `runs/release/make_release_58d63e9.md` |
 | Full-length whole-board runs | 19 ms rehearsal passes on 990fd2f (receive path 184.8 ns, 193.2 ns behind a host access); the runs of `make release` on 58d63e9 had reached 87 and 90 of 277 ms with no failed check when last recorded | `runs/sim/full_length.md`, `runs/release/make_release_58d63e9.md` |
 | Planted faults | of 11 rows, 10 caught and row 4 shown equivalent; rows 8 to 11 are new, and rows 9 and 10 were caught only after new tests | `tests/mutants.tsv`, `doc/mutants.rst` |
@@ -204,7 +204,8 @@ Each entry says what is missing or missed and why.
     static placer; HeAP was not tried again without wide muxes.
 21. **Netlist smoke test and coverage limits.** The netlist run skips the copy comparisons and cannot run the
     clock cases; the DP16KD model follows yosys's mapping, not a vendor document. Coverage counts lines only
-    and leaves out the supervisor bench; its figure is of 419f6e3, not of the release commit.
+    and leaves out the supervisor bench. The release commit gives 95.7 %; the host link and spy cases added
+    after it give 96.4 % (run 5 of `runs/sim/coverage.md`), which is not a release figure.
 22. **Host link frames that a host stack would drop.** The host link does not compare the UDP length with
     the IPv4 total length. A request whose UDP length runs past the IPv4 packet is performed and answered as
     usual, and one whose UDP length is below 8 is answered with status 0x04, command 0x80 and 0 as sequence,

@@ -32,6 +32,7 @@ These are interim figures. The release target runs the script again on the final
 | 2, `JOBS=3` | da8ebb1 with the coverage files and cases | 48 of 48 pass, `core_registers_a` passes | all pass | 3,067 of 3,207, 95.6 % | 1,029 s |
 | 3, `JOBS=5` | working tree on 419f6e3, copied at 17:14 UTC | 54 of 54 pass, `core_registers_a` passes | all pass | 3,145 of 3,287, 95.7 % | 901 s |
 | 4, `JOBS=13`, in `make release` | fresh clone of 58d63e9 | 54 of 54 pass, `core_registers_a` passes | all pass | 3,151 of 3,293, 95.7 % | 525 s |
+| 5, `JOBS=3` | working tree on 4a8e07c with the new host link and spy cases | 54 of 54 pass, `core_registers_a` passes | all pass, host link 177, spy 38 | 3,176 of 3,293, 96.4 % | 1,184 s |
 
 Run 1 copied a tree in which the RTL, the variant B frames and the host link bench were still being
 changed. The new checks of the host link bench on the replies to malformed requests failed there, so the
@@ -72,8 +73,12 @@ The lines are those of run 3. Run 4, on the release commit, counts 6 lines more 
 fewer, the core registers unit 10 more and the packet builder and output lanes 4 more) and leaves the same
 number of lines uncovered in every file, 142 in all. The files were compared by their counts, not line by
 line. The host link cases added after
-58d63e9 reach the `mac_rx.sv` lines of a frame that starts with the SFD or with another byte, but no
-coverage run has been made since.
+58d63e9 reach the `mac_rx.sv` lines of a frame that starts with the SFD or with another byte.
+
+Run 5 reaches 25 of the lines below: `register_bridge.sv` 87 to 106 through the host link case of requests
+behind an abandoned one, `frame_handler.sv` 940 through spy words that never arrive, `spy_control.sv` 242
+through STOP while the capture waits to arm (spy bench), and `mac_rx.sv` 167, 168, 172, 185 and the
+default arm at 211 through the preamble cases. 117 lines are left uncovered.
 
 | Unit | Lines | Where | Reason |
 |---|---:|---|---|
