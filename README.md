@@ -94,7 +94,7 @@ the two full-length runs has passed (`runs/release/make_release_58d63e9.md`):
 | Icarus four-state run | smoke_idle passes | four_state |
 | Line coverage of `rtl/`, target 90 % | 95.7 %, 3,151 of 3,293 lines | coverage |
 | Smoke test on the synthesized netlist | smoke_idle and a normal case pass on both variants | netlist_smoke_a, netlist_smoke_b |
-| Full-length runs, 277 ms each, every record against the model, latency 64 | not ended; no failed check at 87 and 90 ms | full_length_a, full_length_b |
+| Full-length runs, 277 ms each, every record against the model, latency 64 | not ended; no failed check at 184 and 189 ms | full_length_a, full_length_b |
 
 Open for the release: the two full-length runs and the record of their end, and with them review row R8
 (known issue 10), and the other known issues below. The commits after 58d63e9 change records, documents,
@@ -125,7 +125,7 @@ which had not ended when the record was committed (known issue 10).
 | Icarus four-state run, smoke_idle on the whole board | 12,598 checks, no unknown control output, working tree on 1f3ab17 with the plant fix of tb_top (12,572 on 8952aa1, the same set as Verilator) | `doc/verification.rst` |
 | Line coverage of `rtl/` over the release set and unit benches | 95.7 % (3,151 of 3,293), `make release` on 58d63e9; 96.4 % with the host and spy cases added after it (working tree on 4a8e07c) | `runs/sim/coverage.md`, `runs/release/make_release_58d63e9.md` |
 | Smoke test on the synthesized netlist | smoke_idle and a normal case pass on both variants, `make release` on 58d63e9 | `runs/sim/netlist_smoke.md`, `runs/release/make_release_58d63e9.md` |
-| Full-length whole-board runs | 19 ms rehearsal passes on 990fd2f (receive path 184.8 ns, 193.2 ns behind a host access); the runs of `make release` on 58d63e9 had reached 87 and 90 of 277 ms with no failed check when last recorded | `runs/sim/full_length.md`, `runs/release/make_release_58d63e9.md` |
+| Full-length whole-board runs | 19 ms rehearsal passes on 990fd2f (receive path 184.8 ns, 193.2 ns behind a host access); the runs of `make release` on 58d63e9 had reached 184 and 189 of 277 ms with no failed check when last recorded | `runs/sim/full_length.md`, `runs/release/make_release_58d63e9.md` |
 | Planted faults | of 11 rows, 10 caught and row 4 shown equivalent; rows 8 to 11 are new, and rows 9 and 10 were caught only after new tests | `tests/mutants.tsv`, `doc/mutants.rst` |
 | Units alone, a third faster than their clocks, without wide muxes | every shell unit met on four seeds, host link clk_eth 178.1 to 181.8 MHz against 167; on 990fd2f the splitter meets, the extractor and the variant A core alone miss (known issue 4) | `runs/units/out_of_context.md` |
 | Shell placement, variant A, seed 1, 1c54739 (writes the release map) | every clock met (clk_core 83.3, clk_gear 251.5, clk_out 142.2 MHz) | `runs/release/record.md` |

@@ -4,8 +4,8 @@
 /var/cache and the project's Python environment first on PATH. Below is the record that `scripts/release.sh`
 wrote after its last stage other than the full-length runs (00:37 UTC), with its headings moved one level
 down. Every stage passed.
-The two full-length runs were still going when this record was committed; their figures at that time
-follow the record.
+The two full-length runs were still going when this record was committed (about 02:00 UTC); their
+figures at that time follow the record.
 
 ## Record
 
@@ -74,13 +74,16 @@ Variant B has not ended.
 
 ## Full-length runs at the time of this record
 
-Variant A at 00:37:56 UTC:
+Variant A at 01:57:00 UTC:
 
-    87.000 ms simulated, 3471798 slots passed, 0 failed, 3527889 records compared, calibrated hits 2767683 2785882 2784066 2763784, receive path worst 184.8 ns over 5547969 words and 0.0 ns over 0 behind a host access, peaks: lane FIFO 1 of 16, bin 8 of 8, frame 8 of 8
+    184.000 ms simulated, 7351798 slots passed, 0 failed, 7471974 records compared, calibrated hits 5861629 5899396 5900865 5855448, receive path worst 184.8 ns over 11756043 words and 0.0 ns over 0 behind a host access, peaks: lane FIFO 1 of 16, bin 8 of 8, frame 8 of 8
 
-Variant B at 00:37:01 UTC:
+Variant B at 01:57:05 UTC:
 
-    90.000 ms simulated, 3591798 slots passed, 0 failed, 1263919 records compared, calibrated hits 2871623 2872345 2871270 2871435, receive path worst 184.8 ns over 5741235 words and 0.0 ns over 0 behind a host access, peaks: lane FIFO 1 of 16, bin 8 of 8, frame 7 of 8
+    189.000 ms simulated, 7551798 slots passed, 0 failed, 2657792 records compared, calibrated hits 6037131 6037389 6037529 6036531, receive path worst 184.8 ns over 12067317 words and 0.0 ns over 0 behind a host access, peaks: lane FIFO 1 of 16, bin 8 of 8, frame 7 of 8
+
+The last checkpoints were taken at crossing 7,162,000 of variant A and 7,299,000 of variant B (01:53 and
+01:51 UTC), with a new one every 30 minutes while the runs go on.
 
 The runner of 58d63e9 could not complete its CRIU checkpoints: CRIU names the open log by its physical path
 under /var/cache, while the runner looked for it under the `build/` link, so it found no log size and
