@@ -723,6 +723,62 @@ module tb_board_rx;
             error($sformatf("lock dropped on lanes %b", lock_dropped));
         finish_test("traffic after the rx reset");
 
+        $display("test: lane read pending when the rx reset starts");
+        lock_watch = 1'b0;
+        for (int l = 0; l < 4; l++) begin
+            word_percent[l] = 50;
+            tolerant[l] = 1'b1;
+        end
+        #10000;
+        // Start a word count read and the reset together, so the read is taken
+        // before the reset reaches clk_core and its snapshot never returns
+        @(negedge clk_core);
+        reg_req = 1'b1;
+        reg_we = 1'b0;
+        reg_addr = lane_reg(0, 4);
+        rx_rst = 1'b1;
+        begin
+            logic taken;
+            taken = 1'b0;
+            acked = 1'b0;
+            for (int i = 0; i < 64 && !acked; i++) begin
+                @(posedge clk_core);
+                if (dut.pending && !dut.rx_reset_core)
+                    taken = 1'b1;
+                if (reg_ack) begin
+                    acked = 1'b1;
+                    value = reg_rdata;
+                end
+            end
+            @(negedge clk_core);
+            reg_req = 1'b0;
+            if (!taken)
+                error("the read was not pending before the rx reset reached clk_core");
+        end
+        if (!acked)
+            error("read pending at the rx reset not acknowledged");
+        else if (value != 0)
+            error($sformatf("read pending at the rx reset returned %08x", value));
+        #2000;
+        @(negedge clk_core);
+        rx_rst = 1'b0;
+        #10000;
+        for (int l = 0; l < 4; l++)
+            settle_total[l]++;
+        wait_locked(4'b1111, LOCK_TIMEOUT_US, elapsed);
+        $display("  all lanes locked again after %0d us", elapsed + 10);
+        #20000;
+        drain();
+        for (int l = 0; l < 4; l++)
+            settle_total[l]++;
+        #100;
+        for (int l = 0; l < 4; l++) begin
+            tolerant[l] = 1'b0;
+            if (corrupt[l] != allowed_corrupt[l] || agent_errors[l] != 0)
+                error($sformatf("lane %0d: corrupted or repeated entries", l));
+        end
+        finish_test("lane read pending when the rx reset starts");
+
         $display("test: register window and reserved offsets");
         reg_access(1'b0, BASE + 20'h040, '0, value, acked);
         if (acked)

@@ -46,17 +46,16 @@ module tb_lane_lock;
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // Character stream, bit a first, four bits a cycle
-    logic [9:0] chars [$];
+    // Bit stream, bit a of each character first, four bits a cycle
+    logic       stream [$];
     logic       rd = 1'b0;
-    logic [9:0] shift_code;
-    int         shift_left = 0;
 
     task automatic put(input logic [7:0] value, input logic k);
         logic [10:0] coded;
         coded = encode(value, k, rd);
         rd = coded[10];
-        chars.push_back(coded[9:0]);
+        for (int b = 9; b >= 0; b--)
+            stream.push_back(coded[b]);
     endtask
 
     task automatic put_word(input logic [31:0] word);
@@ -64,18 +63,40 @@ module tb_lane_lock;
             put(word[8*b +: 8], 1'b0);
     endtask
 
-    always @(posedge clk) begin
-        logic [3:0] bits;
-        for (int i = 0; i < 4; i++) begin
-            if (shift_left == 0) begin
-                if (chars.size() > 0)
-                    shift_code = chars.pop_front();
-                else
-                    shift_code = encode(8'h00, 1'b0, rd)[9:0];
-                shift_left = 10;
+    // Send the head of a data character whose tail matches the head of the next
+    // comma, so the old boundary still reads a valid character and only the
+    // comma shows that the boundary moved
+    task automatic slip(input int bits, output bit found);
+        logic [10:0] comma;
+        logic [10:0] coded;
+        comma = encode(K28_5, 1'b1, rd);
+        found = 1'b0;
+        for (int value = 0; value < 256 && !found; value++) begin
+            coded = encode(8'(value), 1'b0, rd);
+            if (10'(coded[9:0] << bits) == 10'((comma[9:0] >> bits) << bits)) begin
+                found = 1'b1;
+                for (int b = 9; b > 9 - bits; b--)
+                    stream.push_back(coded[b]);
             end
-            bits[i] = shift_code[shift_left - 1];
-            shift_left--;
+        end
+    endtask
+
+    // Fill gaps with D0.0, which keeps the running disparity
+    logic       idle [$];
+
+    always @(posedge clk) begin
+        logic [3:0]  bits;
+        logic [10:0] coded;
+        for (int i = 0; i < 4; i++) begin
+            if (idle.size() == 0 && stream.size() == 0) begin
+                coded = encode(8'h00, 1'b0, rd);
+                for (int b = 9; b >= 0; b--)
+                    idle.push_back(coded[b]);
+            end
+            if (idle.size() > 0)
+                bits[i] = idle.pop_front();
+            else
+                bits[i] = stream.pop_front();
         end
         rx_bits <= bits;
     end
@@ -104,10 +125,24 @@ module tb_lane_lock;
     endtask
 
     task automatic wait_sent();
-        while (chars.size() > 0)
+        while (stream.size() > 0)
             @(posedge clk);
         repeat (40) @(posedge clk);
     endtask
+
+    // Reset the lane and let it hunt on data without commas
+    task automatic restart();
+        @(negedge clk);
+        rst = 1'b1;
+        repeat (4) @(negedge clk);
+        rst = 1'b0;
+        for (int i = 0; i < 100; i++)
+            put(8'h4A, 1'b0);
+        wait_sent();
+        check(!locked, "no lock after a reset on data without commas");
+    endtask
+
+    bit found;
 
     initial begin
         // start with data only, so the lane hunts
@@ -136,6 +171,54 @@ module tb_lane_lock;
         wait_sent();
         check(locked, "lock on the fourth comma");
         check(was_seen(32'h55667788), "word after the fourth comma delivered");
+
+        // an invalid character between commas starts the count again
+        restart();
+        for (int i = 0; i < 2; i++)
+            put(K28_5, 1'b1);
+        put(8'h1C, 1'b1);
+        for (int i = 0; i < 2; i++)
+            put(K28_5, 1'b1);
+        put_word(32'h99AABBCC);
+        for (int i = 0; i < 20; i++)
+            put(8'h4A, 1'b0);
+        wait_sent();
+        check(!locked, "no lock on two commas after an invalid character");
+        check(!was_seen(32'h99AABBCC), "word after an invalid character and two commas not delivered");
+        for (int i = 0; i < 2; i++)
+            put(K28_5, 1'b1);
+        put_word(32'hDDEEFF01);
+        for (int i = 0; i < 20; i++)
+            put(8'h4A, 1'b0);
+        wait_sent();
+        check(locked, "lock on the fourth comma after an invalid character");
+        check(was_seen(32'hDDEEFF01), "word after the fourth comma since an invalid character delivered");
+
+        // a comma on another boundary starts the count again
+        // A slip of six bits puts the ends of the two old-boundary characters
+        // around the comma four bits before and after its end, so the first is
+        // decoded as data before the comma is found and the move drops the
+        // second, whatever the phase of the four-bit groups.
+        restart();
+        for (int i = 0; i < 2; i++)
+            put(K28_5, 1'b1);
+        slip(6, found);
+        check(found, "a data character fits the slip");
+        for (int i = 0; i < 3; i++)
+            put(K28_5, 1'b1);
+        put_word(32'h10203040);
+        for (int i = 0; i < 20; i++)
+            put(8'h4A, 1'b0);
+        wait_sent();
+        check(!locked, "no lock on three commas after a slip");
+        check(!was_seen(32'h10203040), "word after a slip and three commas not delivered");
+        put(K28_5, 1'b1);
+        put_word(32'h50607080);
+        for (int i = 0; i < 20; i++)
+            put(8'h4A, 1'b0);
+        wait_sent();
+        check(locked, "lock on the fourth comma after a slip");
+        check(was_seen(32'h50607080), "word after the fourth comma since a slip delivered");
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;

@@ -120,7 +120,7 @@ which had not ended when the record was committed (known issue 10).
 | Model, lost records at the rated rate with every hit its own cluster | 6.22e-5, variant A (bar 1e-4), 0b56c62; no late word with the FE discard | `runs/model/figures.md`, `runs/model/late_word.md` |
 | Top-level CI set against the model, bit for bit, every register access over RGMII, every copied register compared with its original | 34 of 34 pass on 1c54739 (505 s, eight at a time), with the PLL-stop and default-position cases | `runs/sim/top_cases.md` |
 | Top-level release set (CI set plus the release-only cases) | 54 of 54 pass on the RTL and testbench of 990fd2f (261 s, eight at a time), the PLL-stop and early-resync cases among them | `runs/sim/top_cases.md` |
-| Unit benches | core 16 of 16 (990fd2f), host link 177 of 177 and spy 38 of 38 (working tree on 4a8e07c, with the preamble, UDP length, unknown-command, abandoned-request, owed spy word and stopped-arm cases), receiver 38 in Verilator and 33 in Icarus (243d998), supervisor 51 of 51 (ec49eaf), calibration 11 of 11 (7f9fcb7) | `doc/host.rst`, `runs/units/out_of_context.md` |
+| Unit benches | core 16 of 16 (990fd2f), host link 177 of 177 and spy 38 of 38 (working tree on 4a8e07c, with the preamble, UDP length, unknown-command, abandoned-request, owed spy word and stopped-arm cases), receiver 50 in Verilator (working tree on 4a8e07c, with the cases for lane_rx 382 to 386 and board_rx 413 to 415; Icarus not rerun, 33 on 243d998), supervisor 51 of 51 (ec49eaf), calibration 11 of 11 (7f9fcb7) | `doc/host.rst`, `runs/units/out_of_context.md` |
 | Full-length spy capture, 8 Mi words at 16 Mword/s | none lost, no mismatch, spy path alone, 348fe92 | `runs/spy/record.md` |
 | Icarus four-state run, smoke_idle on the whole board | 12,598 checks, no unknown control output, working tree on 1f3ab17 with the plant fix of tb_top (12,572 on 8952aa1, the same set as Verilator) | `doc/verification.rst` |
 | Line coverage of `rtl/` over the release set and unit benches | 95.7 % (3,151 of 3,293), `make release` on 58d63e9; 96.4 % with the host and spy cases added after it (working tree on 4a8e07c) | `runs/sim/coverage.md`, `runs/release/make_release_58d63e9.md` |

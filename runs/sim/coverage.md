@@ -78,7 +78,10 @@ line. The host link cases added after
 Run 5 reaches 25 of the lines below: `register_bridge.sv` 87 to 106 through the host link case of requests
 behind an abandoned one, `frame_handler.sv` 940 through spy words that never arrive, `spy_control.sv` 242
 through STOP while the capture waits to arm (spy bench), and `mac_rx.sv` 167, 168, 172, 185 and the
-default arm at 211 through the preamble cases. 117 lines are left uncovered.
+default arm at 211 through the preamble cases. 117 lines are left uncovered. The receiver bench added after
+run 5 reaches `lane_rx.sv` 382 to 386 and `board_rx.sv` 413 to 415 (seen in a coverage build of that bench
+alone, not in a full run). `packet_builder.sv` 110 is reachable with CLOSE_DELAY 55 to 60, at which every
+record misses its deadline; no case has been written for it.
 
 | Unit | Lines | Where | Reason |
 |---|---:|---|---|
