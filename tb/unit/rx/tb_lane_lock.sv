@@ -130,6 +130,16 @@ module tb_lane_lock;
         repeat (40) @(posedge clk);
     endtask
 
+    // Send commas, then a word and data after it, and wait until all is sent
+    task automatic send_after_commas(input int commas, input logic [31:0] word);
+        for (int i = 0; i < commas; i++)
+            put(K28_5, 1'b1);
+        put_word(word);
+        for (int i = 0; i < 20; i++)
+            put(8'h4A, 1'b0);
+        wait_sent();
+    endtask
+
     // Reset the lane and let it hunt on data without commas
     task automatic restart();
         @(negedge clk);
@@ -154,21 +164,12 @@ module tb_lane_lock;
         check(!locked, "no lock on data without commas");
 
         // three commas and a word: not yet locked
-        for (int i = 0; i < 3; i++)
-            put(K28_5, 1'b1);
-        put_word(32'h11223344);
-        for (int i = 0; i < 20; i++)
-            put(8'h4A, 1'b0);
-        wait_sent();
+        send_after_commas(3, 32'h11223344);
         check(!locked, "no lock after three commas");
         check(!was_seen(32'h11223344), "word after the third comma not delivered");
 
         // the fourth comma locks, and the next word is delivered
-        put(K28_5, 1'b1);
-        put_word(32'h55667788);
-        for (int i = 0; i < 20; i++)
-            put(8'h4A, 1'b0);
-        wait_sent();
+        send_after_commas(1, 32'h55667788);
         check(locked, "lock on the fourth comma");
         check(was_seen(32'h55667788), "word after the fourth comma delivered");
 
@@ -177,20 +178,10 @@ module tb_lane_lock;
         for (int i = 0; i < 2; i++)
             put(K28_5, 1'b1);
         put(8'h1C, 1'b1);
-        for (int i = 0; i < 2; i++)
-            put(K28_5, 1'b1);
-        put_word(32'h99AABBCC);
-        for (int i = 0; i < 20; i++)
-            put(8'h4A, 1'b0);
-        wait_sent();
+        send_after_commas(2, 32'h99AABBCC);
         check(!locked, "no lock on two commas after an invalid character");
         check(!was_seen(32'h99AABBCC), "word after an invalid character and two commas not delivered");
-        for (int i = 0; i < 2; i++)
-            put(K28_5, 1'b1);
-        put_word(32'hDDEEFF01);
-        for (int i = 0; i < 20; i++)
-            put(8'h4A, 1'b0);
-        wait_sent();
+        send_after_commas(2, 32'hDDEEFF01);
         check(locked, "lock on the fourth comma after an invalid character");
         check(was_seen(32'hDDEEFF01), "word after the fourth comma since an invalid character delivered");
 
@@ -204,19 +195,10 @@ module tb_lane_lock;
             put(K28_5, 1'b1);
         slip(6, found);
         check(found, "a data character fits the slip");
-        for (int i = 0; i < 3; i++)
-            put(K28_5, 1'b1);
-        put_word(32'h10203040);
-        for (int i = 0; i < 20; i++)
-            put(8'h4A, 1'b0);
-        wait_sent();
+        send_after_commas(3, 32'h10203040);
         check(!locked, "no lock on three commas after a slip");
         check(!was_seen(32'h10203040), "word after a slip and three commas not delivered");
-        put(K28_5, 1'b1);
-        put_word(32'h50607080);
-        for (int i = 0; i < 20; i++)
-            put(8'h4A, 1'b0);
-        wait_sent();
+        send_after_commas(1, 32'h50607080);
         check(locked, "lock on the fourth comma after a slip");
         check(was_seen(32'h50607080), "word after the fourth comma since a slip delivered");
 
