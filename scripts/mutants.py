@@ -1388,17 +1388,19 @@ def apply(args, root, table):
     return 0
 
 
-def judge(row, status, seconds, log):
+# The note goes into the committed table, so it holds no wall time: a rerun with the same
+# results leaves the table, and so the tree, unchanged.
+def judge(row, status, log):
     if status is None:
-        return "error", f"time-out after {seconds:.0f} s"
+        return "error", "time-out"
     if status == 0:
-        return "MISSED", f"check passed in {seconds:.0f} s"
+        return "MISSED", "check passed"
     text = log.read_text(encoding="utf-8", errors="replace")
     for marker in markers_for(row.check):
         match = marker.search(text)
         if match:
             return "unbuildable", f"build error: {match.group().strip()[:80]}"
-    return "caught", f"check exit {status} in {seconds:.0f} s"
+    return "caught", f"check exit {status}"
 
 
 def run(args, root, table):
@@ -1471,16 +1473,17 @@ def run(args, root, table):
         diff = plant(root, files, row, source, index, folder)
         say(f"run: row {row.id} planted at {row.file}:{index + 1} {row.operator}, check started")
         status, seconds = run_check(row.check, folder, log, args.timeout, header=diff)
-        return (index,) + judge(row, status, seconds, log)
+        return (index, seconds) + judge(row, status, log)
 
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = {pool.submit(one, row, source, index): row for row, source, index in planned}
         for done, future in enumerate(as_completed(futures), 1):
             row = futures[future]
             try:
-                index, status, note = future.result()
+                index, seconds, status, note = future.result()
                 where = f"{row.file}:{index + 1}"
                 row.set(status, f"line {index + 1}, {note}")
+                note += f" in {seconds:.0f} s"
             except Exception as error:
                 status, note, where = "error", f"harness: {type(error).__name__}: {error}", row.file
                 row.set(status, note)

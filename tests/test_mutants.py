@@ -299,6 +299,21 @@ def test_caught_mutants_pass(repo):
     assert after == before
 
 
+def test_rerun_with_the_same_results_leaves_the_table(repo, tmp_path):
+    # The check of the mutant takes 0 s on the first run and 2 s on the second one
+    delay = tmp_path / "delay"
+    delay.write_text("0")
+    draw_counter(repo, count=1, seed=8, check=f"cmp -s rtl/counter.sv tests/golden/counter.sv || "
+                                                 f"{{ sleep $(cat {delay}); exit 1; }}")
+    path = repo / "tests" / "mutants.tsv"
+    tool(repo, "run", expect=0)
+    first = path.read_text()
+    delay.write_text("2")
+    result = tool(repo, "run", expect=0)
+    assert "in 2 s" in result.stdout
+    assert path.read_text() == first
+
+
 def test_missed_mutant_fails_the_run(repo):
     draw_counter(repo, count=1, seed=8, check="true")
     result = tool(repo, "run", expect=1)
