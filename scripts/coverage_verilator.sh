@@ -53,12 +53,20 @@ if [ ! -x "$path" ]; then
   exit 1
 fi
 
+# Keep the launcher of an earlier build that make did not relink, since moving it over the binary would
+# make the launcher start itself
+if [ "$(sed -n 2p "$path" 2>/dev/null)" = "# coverage launcher" ] && [ -x "$path.covered" ]; then
+  echo "coverage_verilator: $path was not relinked, its launcher stays"
+  exit 0
+fi
+
 # Name each coverage file after the build folder below build/
 folder=$(cd "$mdir" && pwd)
 folder=${folder##*/build/}
 mv -f "$path" "$path.covered"
 cat >"$path" <<EOF
 #!/usr/bin/env bash
+# coverage launcher
 mkdir -p "$data"
 file=\$(mktemp "$data/${folder//\//-}-XXXXXX.dat")
 exec "$(cd "$(dirname "$path")" && pwd)/$(basename "$path").covered" +verilator+coverage+file+"\$file" "\$@"
