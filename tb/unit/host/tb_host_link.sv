@@ -589,6 +589,29 @@ module tb_host_link;
         spy_read_req_was = spy_read_req;
     end
 
+    // Spy read compared with the model's words
+    // A release_after above 0 lets the owed words of a cut read go that many
+    // clk_eth cycles after the request starts.
+    task automatic check_spy_read(input logic [31:0] address, input int count, input string what,
+                                  input int release_after = 0);
+        reply_t reply;
+        bit ok;
+        if (release_after > 0)
+            fork
+                begin
+                    repeat (release_after) @(posedge clk_eth);
+                    spy_words_to_stop = 1000;
+                end
+            join_none
+        request(8'h04, address, count, reply);
+        ok = reply.ok && reply.status == 0 && reply.words.size() == count;
+        foreach (reply.words[i])
+            if (reply.words[i] != 32'hA500_0000 + address + i)
+                ok = 0;
+        check(ok, $sformatf("%s (status %0d, %0d words, first %08h)", what, reply.status, reply.words.size(),
+                            reply.words.size() > 0 ? reply.words[0] : 0));
+    endtask
+
     // MDIO PHY model at address 1, clause 22 frames
     // The read data is driven phy_output_delay after the rising MDC edge,
     // 300 ns being the slowest output that clause 22 allows.
@@ -1070,30 +1093,12 @@ module tb_host_link;
               $sformatf("missing spy word answers 0x02 after 5 words (status %0d, count %0d)", reply.status, reply.data));
 
         $display("tb_host_link: late spy words");
-        fork
-            begin
-                repeat (400) @(posedge clk_eth);
-                spy_words_to_stop = 1000;
-            end
-        join_none
-        request(8'h04, 32'h2000, 32'd4, reply);
-        ok = reply.ok && reply.status == 0 && reply.words.size() == 4;
-        foreach (reply.words[i])
-            if (reply.words[i] != 32'hA500_2000 + i)
-                ok = 0;
-        check(ok, $sformatf("late words of the cut read stay out of the next read (status %0d, %0d words, first %08h)",
-                            reply.status, reply.words.size(), reply.words.size() > 0 ? reply.words[0] : 0));
+        check_spy_read(32'h2000, 4, "late words of the cut read stay out of the next read", 400);
         spy_ack_held = 1;
         request(8'h04, 32'h3000, 32'd2, reply);
         check(reply.ok && reply.status == 2 && reply.words.size() == 0, "unacknowledged spy read answers 0x02");
         spy_ack_held = 0;
-        request(8'h04, 32'h4000, 32'd3, reply);
-        ok = reply.ok && reply.status == 0 && reply.words.size() == 3;
-        foreach (reply.words[i])
-            if (reply.words[i] != 32'hA500_4000 + i)
-                ok = 0;
-        check(ok, $sformatf("words of a read acknowledged late stay out of the next read (status %0d, %0d words)",
-                            reply.status, reply.words.size()));
+        check_spy_read(32'h4000, 3, "words of a read acknowledged late stay out of the next read");
         spy_words_to_stop = 3;
         request(8'h04, 32'h0, 32'd8, reply);
         check(reply.ok && reply.status == 2 && reply.data == 3, "spy read cut after 3 words");
@@ -1123,19 +1128,7 @@ module tb_host_link;
         check(spy_read_requests == spy_requests_before, "no spy read requested while words are owed");
 
         // Let the owed words arrive during the next read
-        fork
-            begin
-                repeat (200) @(posedge clk_eth);
-                spy_words_to_stop = 1000;
-            end
-        join_none
-        request(8'h04, 32'h8000, 32'd3, reply);
-        ok = reply.ok && reply.status == 0 && reply.words.size() == 3;
-        foreach (reply.words[i])
-            if (reply.words[i] != 32'hA500_8000 + i)
-                ok = 0;
-        check(ok, $sformatf("owed words stay out of the read after the refused one (status %0d, %0d words, first %08h)",
-                            reply.status, reply.words.size(), reply.words.size() > 0 ? reply.words[0] : 0));
+        check_spy_read(32'h8000, 3, "owed words stay out of the read after the refused one", 200);
 
         $display("tb_host_link: malformed requests");
         accesses = core_accesses;

@@ -359,6 +359,21 @@ module tb_spy #(
     logic [31:0] refused_before;
     bit          run_seen;
 
+    // Start a capture of one board's hits up to limit words
+    task automatic start_capture(input int board, input int limit);
+        first_guess = sequence_number[board];
+        write_reg(2, limit);
+        write_reg(0, 32'h01 | 32'(board) << 4);
+    endtask
+
+    // Check a read back against the board's sequence
+    task automatic check_read_back(input int board, input int count, input string what);
+        read_back(count, words, mismatches);
+        mismatches += compare_run(board, count, first_guess);
+        check(words == count && mismatches == 0,
+              $sformatf("%s read back and compared (%0d words, %0d mismatches)", what, words, mismatches));
+    endtask
+
     initial begin
         $display("tb: start, %s run", FULL ? "full-length" : "unit");
         #100;
@@ -426,10 +441,7 @@ module tb_spy #(
             check(peak > 0 && peak < 128, $sformatf("spy FIFO peak %0d words", peak));
             read_reg(7, value);
             check(value > 8 + 200, $sformatf("refreshes during the capture (%0d in all)", value));
-            read_back(30000, words, mismatches);
-            mismatches += compare_run(2, 30000, first_guess);
-            check(words == 30000 && mismatches == 0,
-                  $sformatf("capture read back and compared (%0d words, %0d mismatches)", words, mismatches));
+            check_read_back(2, 30000, "capture");
             logged_board = -1;
             begin
                 int first_cycle;
@@ -461,17 +473,13 @@ module tb_spy #(
             read_reg(3, count_words);
             check(!status[0] && !status[1] && !status[2] && count_words > 2000 && count_words < 5000,
                   $sformatf("STOP ends the capture (%0d words)", count_words));
-            read_back(count_words, words, mismatches);
-            mismatches += compare_run(1, count_words, first_guess);
-            check(mismatches == 0, "stopped capture read back and compared");
+            check_read_back(1, count_words, "stopped capture");
             write_reg(0, 32'h02);
             read_reg(1, status);
             check(!status[0], "STOP while no capture runs has no effect");
 
             // Overflow: board 3 at 80 Mword/s for 40 us
-            first_guess = sequence_number[3];
-            write_reg(2, 20000);
-            write_reg(0, 32'h31);
+            start_capture(3, 20000);
             hit_percent = 100;
             #40000;
             hit_percent = 20;
@@ -541,16 +549,12 @@ module tb_spy #(
             check(acked && !busy && last_ack_time > release_time,
                   "spy read issued in the clk_sdram reset acknowledged only after it");
             wait_ready();
-            first_guess = sequence_number[0];
-            write_reg(2, 8000);
-            write_reg(0, 32'h01);
+            start_capture(0, 8000);
             wait_capture_end(2000);
             read_reg(3, count_words);
             read_reg(4, lost);
             check(count_words == 8000 && lost == 0, "capture after the clk_sdram reset");
-            read_back(8000, words, mismatches);
-            mismatches += compare_run(0, 8000, first_guess);
-            check(mismatches == 0, "capture after the clk_sdram reset read back and compared");
+            check_read_back(0, 8000, "capture after the clk_sdram reset");
             saved_words = read_words;
 
             // Reset of clk_eth in mid-read
@@ -636,9 +640,7 @@ module tb_spy #(
                             count_words, run_seen));
 
             // Capture as usual after it
-            first_guess = sequence_number[0];
-            write_reg(2, 2000);
-            write_reg(0, 32'h01);
+            start_capture(0, 2000);
             wait_capture_end(1000);
             read_reg(1, status);
             read_reg(3, count_words);
@@ -646,11 +648,7 @@ module tb_spy #(
             check(!status[0] && status[1] && !status[2] && count_words == 2000 && lost == 0,
                   $sformatf("capture after the stopped arm (status %h, count %0d, lost %0d)", status, count_words,
                             lost));
-            read_back(2000, words, mismatches);
-            mismatches += compare_run(0, 2000, first_guess);
-            check(words == 2000 && mismatches == 0,
-                  $sformatf("capture after the stopped arm read back and compared (%0d words, %0d mismatches)",
-                            words, mismatches));
+            check_read_back(0, 2000, "capture after the stopped arm");
         end
 
         // Model timing checks
