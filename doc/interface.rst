@@ -221,7 +221,8 @@ Core
      - CLOSE_DELAY
      - RW
      - 44
-     - [5:0] *D*, 16 to 60, used from the next resync; other values are refused
+     - [5:0] *D*, 16 to 60, used from the next resync. Other values are refused. Above 54 records
+       miss their write deadline and are counted in LATE_RECORDS (:doc:`specification`, Resync)
    * - 0x201
      - LINK_WINDOW
      - RW

@@ -326,6 +326,13 @@ marker, and none can arrive later than *D* crossings after the resync. A lost ma
 both stale and late is counted as stale. The FE sends a marker on every lane at every resync.
 
 The close delay *D* is set by the CLOSE_DELAY register, 16 to 60, and takes effect at the next resync.
+Every record can meet its write deadline only with *D* at 54 or below. A cluster emitted with its crossing
+*N* as the oldest bin is written no earlier than step *N* + *D* + 6 (see `Latency`_) and no later than
+*N* + 60 (see `Packet builder`_), so it may wait 54 - *D* steps for extraction. With *D* from 55 to 60
+every record is dropped and counted in LATE_RECORDS, RECORDS_WRITTEN does not change and the outputs send
+idle frames. The one exception is at *D* = 55. A cluster that holds hits of crossings *N* - 1 and *N* and
+is assigned to *N*, whole or as a split part, is emitted one step earlier, with bin *N* as the newest, so
+its record is written in step *N* + 60 and sent.
 
 
 Strip cluster array

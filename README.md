@@ -213,5 +213,11 @@ Each entry says what is missing or missed and why.
     specified as they are (`doc/interface.rst`, Register requests) and checked in the host link bench. An IPv4
     total length of 0xFFEE to 0xFFFF also passes the length check, because its sum with the header length
     wraps at 16 bits; this was seen in one probe run and is neither specified nor tested.
+24. **CLOSE_DELAY above 54.** The register accepts 16 to 60, but records meet the packet builder's deadline
+    of *N* + 60 only with *D* up to 54. From 55 to 60 every record is dropped and counted in LATE_RECORDS,
+    and the outputs send idle frames, except at 55 for a cluster that reaches back into the crossing before
+    and is assigned to the later one. The core RTL is kept with the release, so the range is specified as it
+    behaves (`doc/specification.rst`, Resync) rather than narrowed. `tests/cases/coverage/late_records_a`
+    checks 55, 60 and 44 on variant A; variant B was checked only in a run that the repository does not hold.
 23. **Position steps.** With POS_SHIFT 7, positions 0 and 15 each cover about 2.6 times the width of the
     others, because the pair window reaches further than the strip.

@@ -80,8 +80,12 @@ behind an abandoned one, `frame_handler.sv` 940 through spy words that never arr
 through STOP while the capture waits to arm (spy bench), and `mac_rx.sv` 167, 168, 172, 185 and the
 default arm at 211 through the preamble cases. 117 lines are left uncovered. The receiver bench added after
 run 5 reaches `lane_rx.sv` 382 to 386 and `board_rx.sv` 413 to 415 (seen in a coverage build of that bench
-alone, not in a full run). `packet_builder.sv` 110 is reachable with CLOSE_DELAY 55 to 60, at which every
-record misses its deadline; no case has been written for it.
+alone, not in a full run). `tests/cases/coverage/late_records_a`, written after run 5, reaches
+`packet_builder.sv` 110. It sets CLOSE_DELAY to 55, 60 and 44 in turn, each taken at a resync, and sends the
+same single strips and one cluster across a crossing edge after each. A coverage build of tb_top variant A
+ran it alone and counted the line 9 times, against 0 in `core_registers_a` and `boundary_a` on the same
+build; it was not part of a full run. With CLOSE_DELAY 54 in its stimulus it failed 16 checks, and with
+LATE_RECORDS expected one too high it failed that check.
 
 | Unit | Lines | Where | Reason |
 |---|---:|---|---|
@@ -97,7 +101,7 @@ record misses its deadline; no case has been written for it.
 | Receiver | 4 | `lane_rx.sv` 382 to 386 | reachable, no case: resync or invalid character while commas are being verified |
 | Receiver | 2 | `lane_rx.sv` 321 and 322 | not reached: a training tap at which no comma arrives within HUNT_CHARS characters |
 | Receiver | 3 | `board_rx.sv` 413 to 415 | reachable, no case: a lane register read pending when the receiver reset asserts |
-| Packet builder | 1 | `packet_builder.sv` 110 | reachable, no case: a record that arrives after its slot (LATE_RECORDS) |
+| Packet builder | 1 | `packet_builder.sv` 110 | a record that misses its deadline (LATE_RECORDS); reached by `late_records_a` in a coverage build of that case alone, not yet in a full run |
 | Window builder | 6 | `window_builder.sv` 269 to 279 | not reached: a hit written in the last cycles before its window is read; whether its timing can occur was not settled |
 | Clocks | 2 | `clock_supervisor.sv` 196 and 197 | not reachable with the PLL model, in which PLL C never loses lock |
 
