@@ -68,18 +68,11 @@ echo "coverage: release set with $((jobs - 1)) jobs, unit benches beside it, log
 (cd "$tree" && JOBS=$((jobs - 1)) TB_BUILD=$tree/build/tb_top bash tb/top/run_all.sh release) 2>&1 |
   tee "$out/logs/top_release.log" | grep --line-buffered -E '^(case |run_all: )'
 top_status=${PIPESTATUS[0]}
-
-# Run the cases kept for coverage alone, on the same build
-for case in $(find "$tree/tests/cases/coverage" -mindepth 1 -maxdepth 1 -type d 2>/dev/null | sort); do
-  (cd "$tree" && TB_BUILD=$tree/build/tb_top bash tb/top/run.sh "tests/cases/coverage/$(basename "$case")") \
-    >"$out/logs/coverage_$(basename "$case").log" 2>&1 || top_status=1
-  grep -E '^case .*: (PASS|FAIL)' "$out/logs/coverage_$(basename "$case").log"
-done
 wait $units_pid
 
 # Judge the runs
 failed=0
-[ $top_status -eq 0 ] || { echo "coverage: the release set or a coverage case did not pass"; failed=1; }
+[ $top_status -eq 0 ] || { echo "coverage: the release set did not pass"; failed=1; }
 if grep -q FAILED "$out/logs/units.log" || [ "$(grep -c ' passed in ' "$out/logs/units.log")" -ne 5 ]; then
   echo "coverage: a unit bench did not pass"
   failed=1

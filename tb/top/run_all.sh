@@ -11,21 +11,22 @@ out=${TB_BUILD:-build/tb_top}/cases
 mkdir -p "$out"
 rm -f "$out"/*.log
 
-# Choose the set: ci leaves out the cases marked release, release runs every case
+# Choose the set: ci leaves out the cases marked release, release runs every case. The hand-written
+# cases of tests/cases/coverage belong to both.
 set_name=${1:-ci}
 if [ "$set_name" != "ci" ] && [ "$set_name" != "release" ]; then
   echo "run_all: unknown set '$set_name', give ci or release"
   echo "0 passed, 1 failed"
   exit 1
 fi
-cases=$(for c in $(find tests/cases/top -mindepth 1 -maxdepth 1 -type d | sort); do
+cases=$(for c in $(find tests/cases/top tests/cases/coverage -mindepth 1 -maxdepth 1 -type d | sort); do
   if [ "$set_name" = "ci" ] && [ "$(cat "$c/set" 2>/dev/null)" = "release" ]; then
     continue
   fi
   echo "$c"
 done)
 if [ -z "$cases" ]; then
-  echo "run_all: no cases of set $set_name under tests/cases/top"
+  echo "run_all: no cases of set $set_name under tests/cases"
   echo "0 passed, 1 failed"
   exit 1
 fi
