@@ -431,6 +431,12 @@ with gaps, and discards them in a spy path reset. RXC runs 100 ppm slower than c
      - in IPv4 packets of 40 bytes padded with 0xA5, a write with UDP length 0xFFFF and a read with 21 done
        and answered 0x00, writes with UDP length 7 and 0 answered 0x04 with command 0x80 and 0 as sequence,
        address and data and not performed, all four counted in REQUESTS and none in RX_IGNORED
+   * - IPv4 total length
+     - writes in frames of 64 and 1522 bytes with total lengths of 46, 47, 0xFFED, 0xFFEE and 0xFFFF, and
+       1504, 1505, 0xFFED, 0xFFEE and 0xFFFF. The lengths past the frame and 0xFFED get no reply and no write
+       and count in RX_IGNORED, 0xFFEE and 0xFFFF are done and answered with a reply of total length 40, a
+       write with UDP length 19 at 0xFFFF is answered 0x04 with data 0, and an echo request at 0xFFEE gets
+       no reply
    * - unknown commands
      - commands 0x09, 0x00, 0x83 and 0xFF answered 0x04 with the request's data field and no words, and no
        bus access

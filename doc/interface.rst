@@ -606,6 +606,11 @@ the IPv4 packet leaves the payload to the IPv4 total length, so a request whose 
 an empty payload. Such a request is answered with status 0x04, command 0x80 and 0 as sequence, address and
 data, and nothing is done. Both kinds of request are counted in REQUESTS and not in RX_IGNORED.
 
+A frame whose IPv4 packet runs into the FCS is counted in RX_IGNORED and not answered. The check compares the
+IPv4 total length plus 18 with the frame length in 16 bits, so a total length of 0xFFEE to 0xFFFF wraps and
+passes in every frame. A register request with such a total length is performed, answered and counted as
+usual, and its payload ends where the UDP length ends it.
+
 .. list-table:: Status
    :header-rows: 1
 

@@ -205,6 +205,19 @@ module tb_host_link;
         return ipv4_frame(8'd1, payload);
     endfunction
 
+    // Give an IPv4 frame another total length and a header checksum to match
+    function automatic bytes_t with_ip_length(input bytes_t frame, input logic [15:0] ip_length);
+        logic [15:0] sum;
+        frame[16] = ip_length[15:8];
+        frame[17] = ip_length[7:0];
+        frame[24] = 8'h00;
+        frame[25] = 8'h00;
+        sum = checksum(frame, 14, 20);
+        frame[24] = sum[15:8];
+        frame[25] = sum[7:0];
+        return frame;
+    endfunction
+
     // Compare an echo reply with its request
     function automatic bit echo_matches(input bytes_t reply_frame, input bytes_t request);
         if (reply_frame.size() != request.size())
@@ -379,6 +392,7 @@ module tb_host_link;
         logic [15:0] sequence_number;
         logic [31:0] address;
         logic [31:0] data;
+        logic [15:0] ip_length;
         logic [31:0] words[$];
     } reply_t;
 
@@ -399,6 +413,7 @@ module tb_host_link;
                    get16(frame, 34) == BOARD_PORT && get16(frame, 36) == HOST_PORT &&
                    get16(frame, 38) == get16(frame, 16) - 16'd20 &&
                    get16(frame, 2 + 14) + 14 <= frame.size();
+        reply.ip_length = get16(frame, 16);
         reply.command = frame[42];
         reply.status = frame[43];
         reply.sequence_number = get16(frame, 44);
@@ -610,6 +625,37 @@ module tb_host_link;
                 ok = 0;
         check(ok, $sformatf("%s (status %0d, %0d words, first %08h)", what, reply.status, reply.words.size(),
                             reply.words.size() > 0 ? reply.words[0] : 0));
+    endtask
+
+    // Register write with its IPv4 total length replaced, in a frame of frame_length bytes before the FCS
+    // A refused write must leave no reply and its word unchanged.
+    task automatic check_ip_length(input int frame_length, input logic [15:0] ip_length, input logic [7:0] address,
+                                   input bit answered);
+        bytes_t frame;
+        reply_t reply;
+        logic [15:0] sequence_number;
+        logic [31:0] data;
+        sequence_number = 16'(sequence_counter++);
+        data = {16'(frame_length), ip_length};
+        frame = request_frame(8'h02, 0, sequence_number, {24'd0, address}, data);
+        while (frame.size() < frame_length)
+            frame.push_back(8'hA5);
+        send_raw(with_ip_length(frame, ip_length));
+        if (answered) begin
+            take_reply(reply);
+            check(reply.ok && reply.status == 0 && reply.command == 8'h82 && reply.sequence_number == sequence_number &&
+                  reply.address == {24'd0, address} && reply.data == data && reply.ip_length == 16'd40 &&
+                  reply.words.size() == 0 && core_memory[address] == data,
+                  $sformatf("write with IPv4 total length %04h in a %0d-byte frame is done and answered (reply %0d, status %0d, data %08h, reply IPv4 length %0d, word %02h %08h)",
+                            ip_length, frame_length + 4, reply.ok, reply.status, reply.data, reply.ip_length, address,
+                            core_memory[address]));
+        end else begin
+            repeat (3000) @(posedge clk_eth);
+            check(replies.size() == 0 && core_memory[address] == 32'h1000_0000 + address,
+                  $sformatf("write with IPv4 total length %04h in a %0d-byte frame is refused with no reply and no write (%0d replies, word %02h %08h)",
+                            ip_length, frame_length + 4, replies.size(), address, core_memory[address]));
+            replies = {};
+        end
     endtask
 
     // MDIO PHY model at address 1, clause 22 frames
@@ -1248,6 +1294,51 @@ module tb_host_link;
               counters_after.ignored == counters_before.ignored && counters_after.bad == counters_before.bad,
               $sformatf("REQUESTS counts the 4 requests and the read of REQUESTS, RX_IGNORED none (requests %0d, ignored %0d)",
                         value - requests_before, counters_after.ignored - counters_before.ignored));
+
+        $display("tb_host_link: IPv4 total length near 0xFFFF");
+        read_counters(counters_before);
+        read_register(32'h30B, requests_before);
+        accesses = core_accesses;
+
+        // Send writes at both edges of the length check, in frames of 64 and 1522 bytes
+        // The handler adds 18 to the total length in 16 bits, so 0xFFEE to 0xFFFF wrap
+        // to 0 to 17 and pass in a frame of any length.
+        check_ip_length(60, 16'd46, 8'h10, 1);
+        check_ip_length(60, 16'd47, 8'h11, 0);
+        check_ip_length(60, 16'hFFED, 8'h12, 0);
+        check_ip_length(60, 16'hFFEE, 8'h13, 1);
+        check_ip_length(60, 16'hFFFF, 8'h14, 1);
+        check_ip_length(1518, 16'd1504, 8'h15, 1);
+        check_ip_length(1518, 16'd1505, 8'h16, 0);
+        check_ip_length(1518, 16'hFFED, 8'h17, 0);
+        check_ip_length(1518, 16'hFFEE, 8'h18, 1);
+        check_ip_length(1518, 16'hFFFF, 8'h19, 1);
+
+        // Cut the payload of a wrapped packet with the UDP length
+        payload = '{8'h02, 8'h00, 8'h53, 8'h01, 8'h00, 8'h00, 8'h00, 8'h1A, 8'h60, 8'h0D, 8'h53, 8'h01};
+        send_frame(with_ip_length(udp_frame(payload, BOARD_PORT, 19), 16'hFFFF), 0, 8'hA5);
+        take_reply(reply);
+        check(reply.ok && reply.status == 4 && reply.command == 8'h82 && reply.sequence_number == 16'h5301 &&
+              reply.address == 32'h1A && reply.data == 32'h0 && reply.words.size() == 0 &&
+              core_memory[26] == 32'h1000_001A,
+              $sformatf("write with UDP length 19 and IPv4 total length FFFF answers 0x04 with data 0 and writes nothing (status %0d, command %02h, address %08h, data %08h, word 1A %08h)",
+                        reply.status, reply.command, reply.address, reply.data, core_memory[26]));
+
+        // Send an echo request with a wrapped total length
+        send_frame(with_ip_length(echo_frame(16'h0FFE, 16'd1, 32), 16'hFFEE));
+        expect_silence(3000, "no reply to an echo request with IPv4 total length FFEE");
+
+        check(core_accesses == accesses + 6,
+              $sformatf("only the 6 writes that pass the length check reach the bus (%0d accesses)",
+                        core_accesses - accesses));
+        read_register(32'h30B, value);
+        read_counters(counters_after);
+        check(value - requests_before == 8 && counters_before.ok && counters_after.ok &&
+              counters_after.ignored - counters_before.ignored == 5 && counters_after.bad == counters_before.bad &&
+              counters_after.dropped == counters_before.dropped,
+              $sformatf("REQUESTS counts the 7 answered requests and the read of REQUESTS, RX_IGNORED the 4 refused writes and the echo (requests %0d, ignored %0d, bad %0d, dropped %0d)",
+                        value - requests_before, counters_after.ignored - counters_before.ignored,
+                        counters_after.bad - counters_before.bad, counters_after.dropped - counters_before.dropped));
 
         $display("tb_host_link: data field of unknown commands");
         accesses = core_accesses;

@@ -120,7 +120,7 @@ which had not ended when the record was committed (known issue 10).
 | Model, lost records at the rated rate with every hit its own cluster | 6.22e-5, variant A (bar 1e-4), 0b56c62; no late word with the FE discard | `runs/model/figures.md`, `runs/model/late_word.md` |
 | Top-level CI set against the model, bit for bit, every register access over RGMII, every copied register compared with its original | 34 of 34 pass on 1c54739 (505 s, eight at a time), with the PLL-stop and default-position cases | `runs/sim/top_cases.md` |
 | Top-level release set (CI set plus the release-only cases) | 54 of 54 pass on the RTL and testbench of 990fd2f (261 s, eight at a time), the PLL-stop and early-resync cases among them | `runs/sim/top_cases.md` |
-| Unit benches | core 16 of 16 (990fd2f), host link 177 of 177 and spy 38 of 38 (working tree on 4a8e07c, with the preamble, UDP length, unknown-command, abandoned-request, owed spy word and stopped-arm cases), receiver 50 in Verilator (working tree on 4a8e07c, with the cases for lane_rx 382 to 386 and board_rx 413 to 415; Icarus not rerun, 33 on 243d998), supervisor 51 of 51 (ec49eaf), calibration 11 of 11 (7f9fcb7) | `doc/host.rst`, `runs/units/out_of_context.md` |
+| Unit benches | core 16 of 16 (990fd2f), host link 191 of 191 (working tree on f308e69, with the preamble, UDP length, IPv4 total length, unknown-command, abandoned-request and owed spy word cases) and spy 38 of 38 (working tree on 4a8e07c, with the stopped-arm case), receiver 50 in Verilator (working tree on 4a8e07c, with the cases for lane_rx 382 to 386 and board_rx 413 to 415; Icarus not rerun, 33 on 243d998), supervisor 51 of 51 (ec49eaf), calibration 11 of 11 (7f9fcb7) | `doc/host.rst`, `runs/units/out_of_context.md` |
 | Full-length spy capture, 8 Mi words at 16 Mword/s | none lost, no mismatch, spy path alone, 348fe92 | `runs/spy/record.md` |
 | Icarus four-state run, smoke_idle on the whole board | 12,598 checks, no unknown control output, working tree on 1f3ab17 with the plant fix of tb_top (12,572 on 8952aa1, the same set as Verilator) | `doc/verification.rst` |
 | Line coverage of `rtl/` over the release set and unit benches | 95.7 % (3,151 of 3,293), `make release` on 58d63e9; 96.4 % with the host and spy cases added after it (working tree on 4a8e07c) | `runs/sim/coverage.md`, `runs/release/make_release_58d63e9.md` |
@@ -209,15 +209,11 @@ Each entry says what is missing or missed and why.
 22. **Host link frames that a host stack would drop.** The host link does not compare the UDP length with
     the IPv4 total length. A request whose UDP length runs past the IPv4 packet is performed and answered as
     usual, and one whose UDP length is below 8 is answered with status 0x04, command 0x80 and 0 as sequence,
-    address and data; a host stack would drop both. The shell RTL is frozen with the release map, so both are
-    specified as they are (`doc/interface.rst`, Register requests) and checked in the host link bench. An IPv4
-    total length of 0xFFEE to 0xFFFF also passes the length check, because its sum with the header length
-    wraps at 16 bits; this was seen in one probe run and is neither specified nor tested.
-24. **CLOSE_DELAY above 54.** The register accepts 16 to 60, but records meet the packet builder's deadline
-    of *N* + 60 only with *D* up to 54. From 55 to 60 every record is dropped and counted in LATE_RECORDS,
-    and the outputs send idle frames, except at 55 for a cluster that reaches back into the crossing before
-    and is assigned to the later one. The core RTL is kept with the release, so the range is specified as it
-    behaves (`doc/specification.rst`, Resync) rather than narrowed. `tests/cases/coverage/late_records_a`
-    checks 55, 60 and 44 on variant A; variant B was checked only in a run that the repository does not hold.
+    address and data. The check that the IPv4 packet ends before the FCS adds 18 to the total length in 16
+    bits, so a total length of 0xFFEE to 0xFFFF passes in a frame of any length, and a request with it is
+    performed and answered as usual. A host stack would drop all three kinds. The shell RTL is frozen with
+    the release map, so they are specified as they are (`doc/interface.rst`, Register requests) and checked
+    in the host link bench. A UDP request whose IPv4 total length is below 28 is ignored and counted in
+    RX_IGNORED; this is neither specified nor tested.
 23. **Position steps.** With POS_SHIFT 7, positions 0 and 15 each cover about 2.6 times the width of the
     others, because the pair window reaches further than the strip.
