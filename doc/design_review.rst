@@ -69,9 +69,11 @@ that was made, as of the commit that last changed this page.
      - serious
      - close delay 44 and a derived latency table
      - cycle-count derivation in the specification, full-length run with no late hit or record
-     - open: the derivation gives 7.83 crossings (195.8 ns), and one cycle more (208.3 ns) for a word that a
-       host access to its calibration unit delays; the 19 ms rehearsal on 990fd2f showed 184.8 ns and, behind
-       a host access, 193.2 ns (``runs/sim/full_length.md``); the full-length runs have not ended
+     - passes: the full-length runs of ``make release`` on the RTL of 990fd2f, 277 ms of each variant at the
+       rated rate, showed no late hit (WB_LATE 0 on every board), no late record (LATE_RECORDS 0) and every
+       record at latency 64. The worst receive path was 184.8 ns (7.39 crossings) over 17.4 million words of
+       each variant against the derived 195.8 ns (7.83 crossings), and 196.8 ns behind a host access to the
+       calibration unit against 208.3 ns (``runs/release/make_release_58d63e9.md``)
    * - R9
      - Test pulses add 17 % fake records during a rebuild and are unmarked in the spy.
      - serious

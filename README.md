@@ -79,27 +79,29 @@ A stage is redone when the content of its inputs changes, not their dates (`scri
 
 ## Release 1.0
 
-Release 1.0 is commit 58d63e9: the RTL of 990fd2f with the release shell map of c350dc5, and the faster
-full-length bench. `make release` was run from a fresh clone of it with `build/` empty, and every stage but
-the two full-length runs has passed (`runs/release/make_release_58d63e9.md`):
+Release 1.0 is the RTL of 990fd2f with the release shell map of c350dc5. `make release` was run from a fresh
+clone of 58d63e9 with `build/` empty, and every stage but the two full-length runs passed. The full-length runs
+were stopped within 0.2 ms of board time of their end, and a second attempt on 96bfca3 (the same RTL, bench and
+case) restored them from their CRIU checkpoints, ran them to their end and passed every stage
+(`runs/release/make_release_58d63e9.md`):
 
 | Target | Figure | Stage |
 |---|---|---|
 | Sign-off: every clock met on seed 1 and another seed, every check on every run | met for both variants, every clock met on all eight runs; clk_core A 86.7, 88.5, 83.2, 87.4 MHz, B 86.3, 86.2, 83.3, 85.1 MHz against 80 | pnr, sign_off (`runs/release/locked_990fd2f.md` has the same figures) |
 | Hold with the assumed 0.30 ns clock skew | met; worst 0.094 ns in clk_core, 0.017 ns in clk_sdram | pnr |
 | Bitstreams of seed 1 | made for both variants, not committed | bitstreams |
-| CI, every stage | passed, 235 s | ci |
+| CI, every stage | passed, 235 s (58d63e9) and 248 s (96bfca3) | ci |
 | Release set of top-level cases against the model | 54 of 54 | top_release |
 | Full-length spy capture | passed, no SDRAM timing or protocol error | spy_full |
-| Icarus four-state run | smoke_idle passes | four_state |
-| Line coverage of `rtl/`, target 90 % | 95.7 %, 3,151 of 3,293 lines | coverage |
+| Icarus four-state run | smoke_idle passes, 12,598 checks | four_state |
+| Line coverage of `rtl/`, target 90 % | 95.7 % on 58d63e9, 96.7 % (3,183 of 3,293 lines) on 96bfca3 | coverage |
 | Smoke test on the synthesized netlist | smoke_idle and a normal case pass on both variants | netlist_smoke_a, netlist_smoke_b |
-| Full-length runs, 277 ms each, every record against the model, latency 64 | not ended; no failed check at 184 and 189 ms | full_length_a, full_length_b |
+| Full-length runs, 277 ms each, every record against the model, latency 64 | both pass: A 11,075,132 slots and 11,070,303 records, B 11,075,430 slots and 3,834,947 records, none failed; no late hit or record; losses equal to the model (FRAME_FULL 5 on A) | full_length_a, full_length_b |
+| Receive path against the derivation's 195.8 ns, and 208.3 ns behind a host access | 184.8 ns on both variants; 196.8 ns (A) and 196.7 ns (B) behind a host access | full_length_a, full_length_b |
+| Occupancy against depth | lane FIFO 1 of 16, window bin 8 of 8, output frame 8 of 8 (A) and 7 of 8 (B) | full_length_a, full_length_b |
 
-Open for the release: the two full-length runs and the record of their end, and with them review row R8
-(known issue 10), and the other known issues below. The commits after 58d63e9 change records, documents,
-the host link bench and the release scripts' tests, and fix the runner's checkpoint lookup; none changes the
-RTL or the full-length bench.
+Open for the release: the known issues below. The commits after 96bfca3 change tests, scripts, records and
+documents, not the RTL or the full-length bench.
 
 ## Status
 
@@ -111,8 +113,8 @@ must keep: that change may not touch a shell file.
 
 Both variants meet every clock, setup and hold with the assumed clock skew, on all four seeds locked to the
 release map, and every check passes on all eight runs, so the sign-off rule of the specification is met
-for both. `make release` from a fresh clone of 58d63e9 has passed every stage except the full-length runs,
-which had not ended when the record was committed (known issue 10).
+for both. `make release` passed every stage on this RTL, the full-length runs included
+(`runs/release/make_release_58d63e9.md`).
 
 | Item | Result | Record |
 |---|---|---|
@@ -123,9 +125,9 @@ which had not ended when the record was committed (known issue 10).
 | Unit benches | core 16 of 16 (990fd2f), host link 191 of 191 (working tree on f308e69, with the preamble, UDP length, IPv4 total length, unknown-command, abandoned-request and owed spy word cases) and spy 38 of 38 (working tree on 4a8e07c, with the stopped-arm case), receiver 50 in Verilator (working tree on 4a8e07c, with the cases for lane_rx 382 to 386 and board_rx 413 to 415; Icarus not rerun, 33 on 243d998), supervisor 51 of 51 (ec49eaf), calibration 11 of 11 (7f9fcb7) | `doc/host.rst`, `runs/units/out_of_context.md` |
 | Full-length spy capture, 8 Mi words at 16 Mword/s | none lost, no mismatch, spy path alone, 348fe92 | `runs/spy/record.md` |
 | Icarus four-state run, smoke_idle on the whole board | 12,598 checks, no unknown control output, working tree on 1f3ab17 with the plant fix of tb_top (12,572 on 8952aa1, the same set as Verilator) | `doc/verification.rst` |
-| Line coverage of `rtl/` over the release set and unit benches | 95.7 % (3,151 of 3,293), `make release` on 58d63e9; 96.4 % with the host and spy cases added after it (working tree on 4a8e07c) | `runs/sim/coverage.md`, `runs/release/make_release_58d63e9.md` |
+| Line coverage of `rtl/` over the release set and unit benches | 96.7 % (3,183 of 3,293), `make release` on 96bfca3 with the host, spy and receiver cases added after 58d63e9 (95.7 % on 58d63e9); the LATE_RECORDS case of a35ff33 was not in a full coverage run | `runs/sim/coverage.md`, `runs/release/make_release_58d63e9.md` |
 | Smoke test on the synthesized netlist | smoke_idle and a normal case pass on both variants, `make release` on 58d63e9 | `runs/sim/netlist_smoke.md`, `runs/release/make_release_58d63e9.md` |
-| Full-length whole-board runs | 19 ms rehearsal passes on 990fd2f (receive path 184.8 ns, 193.2 ns behind a host access); the runs of `make release` on 58d63e9 had reached 184 and 189 of 277 ms with no failed check when last recorded | `runs/sim/full_length.md`, `runs/release/make_release_58d63e9.md` |
+| Full-length whole-board runs | both variants pass, 277 ms each, in `make release` of 58d63e9 ended on 96bfca3 (restored from CRIU checkpoints); receive path 184.8 ns, 196.8 and 196.7 ns behind a host access, no late hit or record | `runs/sim/full_length.md`, `runs/release/make_release_58d63e9.md` |
 | Planted faults | of 11 rows, 10 caught and row 4 shown equivalent; rows 8 to 11 are new, and rows 9 and 10 were caught only after new tests | `tests/mutants.tsv`, `doc/mutants.rst` |
 | Units alone, a third faster than their clocks, without wide muxes | every shell unit met on four seeds, host link clk_eth 178.1 to 181.8 MHz against 167; on 990fd2f the splitter meets, the extractor and the variant A core alone miss (known issue 4) | `runs/units/out_of_context.md` |
 | Shell placement, variant A, seed 1, 1c54739 (writes the release map) | every clock met (clk_core 83.3, clk_gear 251.5, clk_out 142.2 MHz) | `runs/release/record.md` |
@@ -167,17 +169,15 @@ Each entry says what is missing or missed and why.
    equivalents when a CCU2C counts as two, above the 51,880 of the estimate, mostly the strip array, the
    splitters and keeping the per-board units apart. Nothing was padded or cut.
 9. **S = 3** is specified for the model but refused by the RTL, whose record queue takes two records a cycle.
-10. **Release runs not ended.** No full-length run has ended on the release RTL. With the faster bench a run
-    of 277 ms takes about 4 hours at one thread (early rate, `runs/sim/full_length.md`); the rate late in a
-    full run was not measured with it. Earlier full runs on 0b56c62 reached 45 ms, and runs of the 990fd2f
-    RTL with the old bench 21 and 31 ms, with no failed check, before they were stopped. A CRIU restore has
-    been tried on a rehearsal and on stand-in processes, never on a full run or after a machine restart.
-    Review row R8 stays open until both runs end.
+10. **Full-length runs resumed, not run whole.** The full-length runs of `make release` on this RTL passed,
+    but each was stopped near its end and completed from a CRIU checkpoint in a second attempt on 96bfca3
+    (`runs/release/make_release_58d63e9.md`); every cycle was simulated once. A restore after a machine restart
+    has not been tried. A run of 277 ms takes about 4 hours at one thread.
 11. **Receive path margin.** The lane decoder's class register adds a clk_rx cycle: a word reaches its window
     builder 7.83 crossings after its last bit, 4.2 ns before the bin closes. A word in the last 8.3 ns before
     *N* + 36 that meets the full four-lane merge and a host access to its calibration unit is counted late.
     The full-length monitor judges a word that a host access delayed against 208.3 ns and every other word
-    against 195.8 ns; the 19 ms rehearsal on 990fd2f saw 184.8 and 193.2 ns.
+    against 195.8 ns; the full-length runs of the release saw 184.8 ns, and 196.8 ns behind a host access.
 12. **FE discard.** The specification now requires the FE to discard a word it cannot deliver within 36
     crossings; no FE design is in the repository, so this is unchecked. Without it the board still drops
     the word and counts it in WB_LATE.
@@ -204,8 +204,8 @@ Each entry says what is missing or missed and why.
     static placer; HeAP was not tried again without wide muxes.
 21. **Netlist smoke test and coverage limits.** The netlist run skips the copy comparisons and cannot run the
     clock cases; the DP16KD model follows yosys's mapping, not a vendor document. Coverage counts lines only
-    and leaves out the supervisor bench. The release commit gives 95.7 %; the host link and spy cases added
-    after it give 96.4 % (run 5 of `runs/sim/coverage.md`), which is not a release figure.
+    and leaves out the supervisor bench. `make release` gave 95.7 % on 58d63e9 and 96.7 % on 96bfca3; the
+    LATE_RECORDS case added after it reaches one more line but has not been in a full coverage run.
 22. **Host link frames that a host stack would drop.** The host link does not compare the UDP length with
     the IPv4 total length. A request whose UDP length runs past the IPv4 packet is performed and answered as
     usual, and one whose UDP length is below 8 is answered with status 0x04, command 0x80 and 0 as sequence,

@@ -7,8 +7,7 @@ and then runs the benches with their own runners and verdicts:
 
 | Runs | Runner |
 |---|---|
-| release set of top-level cases, both variants | `tb/top/run_all.sh release` |
-| cases kept for coverage alone, `tests/cases/coverage/` | `tb/top/run.sh` |
+| release set of top-level cases, both variants, with the hand-written cases of `tests/cases/coverage/` (since f308e69; before it they ran alone after the set) | `tb/top/run_all.sh release` |
 | receiver benches (models, decoder, FIFO, board receiver, lane lock) | `tb/unit/rx/run.sh verilator` |
 | calibration unit | `tb/unit/cal/run.sh` |
 | core, both variants | `tb/unit/core/run.sh` |
@@ -33,6 +32,7 @@ These are interim figures. The release target runs the script again on the final
 | 3, `JOBS=5` | working tree on 419f6e3, copied at 17:14 UTC | 54 of 54 pass, `core_registers_a` passes | all pass | 3,145 of 3,287, 95.7 % | 901 s |
 | 4, `JOBS=13`, in `make release` | fresh clone of 58d63e9 | 54 of 54 pass, `core_registers_a` passes | all pass | 3,151 of 3,293, 95.7 % | 525 s |
 | 5, `JOBS=3` | working tree on 4a8e07c with the new host link and spy cases | 54 of 54 pass, `core_registers_a` passes | all pass, host link 177, spy 38 | 3,176 of 3,293, 96.4 % | 1,184 s |
+| 6, in `make release` | 96bfca3, with the receiver cases | 54 of 54 pass, `core_registers_a` passes | all pass | 3,183 of 3,293, 96.7 % | 523 s |
 
 Run 1 copied a tree in which the RTL, the variant B frames and the host link bench were still being
 changed. The new checks of the host link bench on the replies to malformed requests failed there, so the

@@ -97,7 +97,8 @@ cannot save its own state. The runner therefore freezes the whole simulation pro
 (`criu dump --leave-running`, Debian package criu 4.1.1, run as root) and restores it with
 `criu restore`. Every cycle is simulated once. A restore needs the same build folder, the same
 process ID free and the log cut back to its length at the checkpoint, which the runner does. A
-checkpoint of a full run takes about 1 GB.
+checkpoint late in a full run takes 1.6 to 1.7 GB. The full-length runs of the release were restored from
+checkpoints taken 26 and 30 minutes before they were stopped, and ran to their end (see below).
 
 ## Bench speed
 
@@ -121,8 +122,8 @@ The rates are of crossings 10,000 to 30,000 of the rehearsal case, variant A, wo
 The 19 ms rehearsal gave 756,862 checks passed and none failed both before (1,984 s at two threads) and
 after (750 s at one thread), with logs equal but for the wall time, and smoke_idle, normal_a and
 normal_b give the same counts with either bench. One thread is the fastest, because the evaluation is
-serial, so the runner now uses one. At 19 to 21 us/s a run of 277 ms takes about 4 hours; the rate
-late in a full run was not measured with the new bench.
+serial, so the runner now uses one. The full-length runs of the release kept about 20 us/s to their
+end beside the other stages of `make release`, so a run of 277 ms takes about 4 hours.
 
 ## Measured rates before the speed-up
 
@@ -201,43 +202,11 @@ hit, 4 ns before its bin closes. No hit was late in either rehearsal (WB_LATE 0 
 derivation in the specification and review row R8 need the decoder stage and the host access
 delay; this record does not change them.
 
-## Full runs
+## Earlier full runs
 
-Both full runs started at 17:01 UTC on 0b56c62, beside each other with two threads each. By
-19:22 UTC they had reached the figures below, with no failed check so far. The histogram phase
-ends at about 262 ms, so neither has yet reached the build, the swap, the last 10 ms or the spy
-readback.
-
-| Figure at 19:22 UTC | Variant A | Variant B |
-|---|---|---|
-| board time simulated, of 277 ms | 45 ms | 46 ms |
-| output slots compared, failed | 1,791,798, 0 | 1,831,798, 0 |
-| records compared | 1,820,738 | 645,348 |
-| calibrated hits so far, boards 0 to 3 | 1,429,223, 1,437,906, 1,437,270, 1,425,101 | 1,465,557, 1,466,405, 1,464,458, 1,464,708 |
-| receive path, worst | 176.2 ns over 2,863,994 words | 176.2 ns over 2,931,620 words |
-| lane FIFO peak | 1 of 16 | 1 of 16 |
-| window bin peak | 8 of 8 | 8 of 8 |
-| output frame peak | 8 of 8 records | 7 of 8 records |
-| last checkpoint | crossing 1,586,000, 19:01 UTC | crossing 1,600,000, 19:01 UTC |
-| rate over the last hour | 5.1 us/s | 5.2 us/s |
-
-At the rate of the last hour a run needs about 12.5 more hours. The runs go on in the
-background and write a checkpoint every 30 minutes into `checkpoint/` of their folders. After an
-interruption you continue each from its folder with `tb/top/full_length.sh --resume A <folder>` (and
-B), from the tree that built it.
-
-## Not run
-
-* Neither full run has ended, so the figures that need the end of a run are missing: the swap under
-  load at full length, the spy readback of the full capture, the final counters and losses against
-  the model (FRAME_FULL 5 expected for variant A), the calibrated-hit multisets and the receive path
-  over the whole run.
-* No full run was made on ec49eaf or later. The release needs both runs on its own commit.
-* A restore from a checkpoint was tried once, on a rehearsal. A restore of a full run, and a restore
-  in a new session, have not been tried.
-* Only channels 0 and 31 of every unit have their histogram and new table read over the host link.
-  The other channels are checked through CAL_FROZEN, CAL_STALE and the calibrated hits after the swap.
-* Variant B had no rehearsal of its own.
+Full runs of 0b56c62 at two threads reached 45 and 46 ms at 5.1 us/s, beside each other and the other work
+on the machine, with no failed check, and were stopped. Runs of the 990fd2f RTL on the older bench reached
+21 and 31 ms. None of them ended.
 
 ## Rehearsal of the release bench
 
@@ -273,5 +242,32 @@ The first rehearsals judged the receive path against 187.5 ns. The specification
 (7.83 crossings) with the seventh clk_rx cycle of the lane decoder (7f9fcb7). The worst of the ec49eaf
 rehearsal, 196.0 ns, exceeded it by 0.2 ns during host burst reads of the calibration units, where each
 access may delay a pop by one clk_core cycle, as the specification states. The monitor now judges such
-words against 208.3 ns (see above). No word was late (WB_LATE 0). Review row R8 stays open until the
-full-length runs end.
+words against 208.3 ns (see above). No word was late (WB_LATE 0). Review row R8 was closed on the
+release runs below.
+
+## Release runs
+
+`make release` ran both full-length runs on the release RTL (990fd2f) with the bench above, at one thread
+each. The first attempt, on 58d63e9, was stopped at crossing 10,879,000 of variant A and after the END of
+variant B. The second attempt, on 96bfca3, restored both from their CRIU checkpoints (crossings 10,387,000
+and 10,575,000) and both passed (`runs/release/make_release_58d63e9.md`, which has the full table).
+
+| Figure | Variant A | Variant B |
+|---|---|---|
+| checks passed, failed | 11,079,490, 0 | 11,079,788, 0 |
+| records compared | 11,070,303 | 3,834,947 |
+| receive path, worst | 184.8 ns over 17,411,098 words | 184.8 ns over 17,402,746 words |
+| receive path behind a host access, worst | 196.8 ns over 12,308 words | 196.7 ns over 12,336 words |
+| lane FIFO, window bin, output frame peaks | 1 of 16, 8 of 8, 8 of 8 | 1 of 16, 8 of 8, 7 of 8 |
+| calibrated hits of boards 0 to 3 against the model | equal | equal |
+| spy board 0, first and last 64 Ki words read back | none differ | none differ |
+
+The counters read at the end equal the model's, with FRAME_FULL 5 on variant A as the table above gives,
+and LATE_RECORDS and WB_LATE 0 on both.
+
+## Not run
+
+* Only channels 0 and 31 of every unit have their histogram and new table read over the host link.
+  The other channels are checked through CAL_FROZEN, CAL_STALE and the calibrated hits after the swap.
+* A restore after a machine restart has not been tried.
+* Variant B had no rehearsal of its own.
