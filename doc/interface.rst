@@ -736,8 +736,8 @@ address *k*.
 A capture starts when the host writes START with the board in SPY_CONTROL. The first stored word is the first
 calibrated hit of that board that leaves its calibration unit after the start has reached clk_core, which
 takes at most 8 cycles of clk_core. The capture stops on a STOP write, or by itself when SPY_COUNT reaches
-SPY_LIMIT. A word that cannot be written because the spy FIFO is full is counted in SPY_LOST and sets
-SPY_STATUS[2] (incomplete); it is never dropped silently. The next START clears SPY_COUNT, SPY_LOST and the
+SPY_LIMIT. A word that cannot be written because the spy FIFO is full or not yet out of its reset is
+counted in SPY_LOST and sets SPY_STATUS[2] (incomplete); it is never dropped silently. The next START clears SPY_COUNT, SPY_LOST and the
 status bits.
 
 .. list-table::
@@ -884,7 +884,8 @@ spy reads follow the spy path reset.
        clk_core data path returns to its reset value, so write them again once STATUS[4] is set
    * - DOMAIN_RESET[4] or a crossing-clock loss during a spy capture
      - the capture ends with SPY_STATUS[2] set. A START during the reset is accepted, and the capture
-       begins when the reset ends
+       begins when the reset ends. The spy FIFO takes words only some cycles after the writer has started,
+       so the first hits of such a capture can be lost. They are counted in SPY_LOST and set SPY_STATUS[2]
    * - DOMAIN_RESET[6] during a capture
      - the capture stops and the spy registers return to their reset values. The words already written
        stay in the SDRAM, but SPY_COUNT no longer gives their number

@@ -46,9 +46,11 @@ every spy word of that board and pushes it into the spy FIFO. The run level reac
 cycles of clk_core of the START write, inside the 8 cycles that the interface allows.
 
 An entry of the spy FIFO is a spy word with bit 32 clear, or a loss count with bit 32 set. A hit that finds
-the FIFO full is added to the writer's loss count. The writer pushes the count in the next cycle that has no
-hit and room in the FIFO, and clk_sdram adds it to SPY_LOST and sets SPY_STATUS[2]. The count therefore
-reaches SPY_LOST after the words that were stored before it, and always before the capture ends.
+the FIFO full, or its write port not yet ready after a reset, is added to the writer's loss count, so a
+capture started while clk_core is in reset can lose its first hits. The writer pushes the count in the next
+cycle that has no hit and room in the FIFO, and clk_sdram adds it to SPY_LOST and sets SPY_STATUS[2]. The
+count therefore reaches SPY_LOST after the words that were stored before it, and always before the capture
+ends.
 
 In clk_sdram each entry moves into a stage register, which feeds the controller. Spy word *k* of the
 capture is written to word address *k*, and SPY_COUNT counts the words that the controller has accepted.

@@ -200,7 +200,17 @@ module tb_cal_unit;
   end
 
   // Lane FIFOs, first-word fall-through
+  // Host table and offset writes enter the reference in the cycle in which the unit performs them, so hits
+  // popped before it take the old entry and later hits the new one. They are applied here, ahead of the
+  // pops of the same edge, to avoid a race between two always blocks.
+  int resync_swap_writes = 0;
+  logic [11:0] swap_ahead_seen = '0;
   always @(posedge clk) begin
+    if (!rst && dut.write_offset) offset_ref[dut.host_addr[4:0]] = dut.host_wdata[13:0];
+    if (!rst && dut.host_table_write)
+      table_ref[dut.host_addr[13]][dut.host_addr[12:8]][dut.host_addr[7:0]] = dut.host_wdata[13:0];
+    if (!rst && dut.swap_request && dut.resync_now) resync_swap_writes++;
+    if (!rst && dut.swap_request) swap_ahead_seen = dut.swap_ahead;
     for (int l = 0; l < 4; l++) begin
       if (lane_valid[l] && lane_pop[l]) begin
         if (rst) fail($sformatf("lane %0d popped during reset", l));
@@ -449,6 +459,11 @@ module tb_cal_unit;
       reg_expect(REG_STATUS, 32'h7, ST_CLEAR, "CAL_STATUS after hits during the clear");
     end
     wait_state(ST_ACCUM, 10000, "clear");
+    reference_start(exponent, enable);
+  endtask
+
+  // Clear the reference histogram at the start of accumulation
+  task automatic reference_start(input int exponent, input logic [31:0] enable);
     enable_ref = enable;
     exponent_ref = exponent;
     frozen_ref = '0;
@@ -813,6 +828,14 @@ module tb_cal_unit;
     end
   endtask
 
+  // Accumulate and build exponent 11 on every channel, and wait for the swap
+  task automatic short_build(input string what);
+    start_run(11, 1'b0, '1);
+    send_run(11, '1, -1, 0);
+    wait_state(ST_SWAP, 20000, what);
+    build_reference();
+  endtask
+
   task automatic case_refused_during_build();
     logic [31:0] data;
     int tries;
@@ -1001,6 +1024,299 @@ module tb_cal_unit;
     end_case();
   endtask
 
+  // Catch the build state by polling
+  task automatic catch_build();
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read(REG_STATUS, data);
+      tries++;
+    end while (data[2:0] != 3'(ST_BUILD) && tries < 20000);
+    checks++;
+    if (data[2:0] != 3'(ST_BUILD)) fail("build state never seen");
+  endtask
+
+  // Write M so that the unit takes it exactly ahead crossings ahead of BX
+  task automatic write_m_ahead(input int ahead, output logic [11:0] m);
+    logic [31:0] unused;
+    logic acked;
+    do @(posedge clk); while (step_first);
+    m = bx + 12'd1 + 12'(ahead);
+    bus(1'b1, REG_SWAP_XING, {20'd0, m}, unused, acked);
+    checks++;
+    if (!acked || swap_ahead_seen != 12'(ahead))
+      fail($sformatf("testbench: M was taken %0d crossings ahead, not %0d", swap_ahead_seen, ahead));
+  endtask
+
+  task automatic case_meetings();
+    int read_only[11] = '{REG_STATUS, REG_FROZEN, REG_STALE, REG_BANK, REG_REFUSED, REG_EMPTY_HITS, REG_SWAPS,
+                          REG_HITS_IN, REG_TEST_PULSES, CAL + 'hD, CAL + 'hFF};
+    logic [31:0] data;
+    logic [31:0] frozen_before;
+    logic [31:0] stale_before;
+    logic [31:0] hist_before;
+    longint      restart_cycle;
+    int          probe_channel;
+    int          probe_code;
+    int          seen_old;
+    int          seen_new;
+    int          seen_both;
+    int          read_channel[$];
+    int          read_code[$];
+    logic [13:0] read_value[$];
+    logic [13:0] read_old[$];
+    logic [11:0] first_m;
+    logic        acked;
+    begin_case("requests that meet a run or a resync");
+
+    // Write read-only and unlisted registers and a histogram word
+    reg_read(REG_FROZEN, frozen_before);
+    reg_read(REG_STALE, stale_before);
+    reg_read(HIST + (2 << 8) + 9, hist_before);
+    foreach (read_only[i]) reg_write(read_only[i], 32'hFFFF_FFFF);
+    reg_write(HIST + (2 << 8) + 9, 32'h0001_2345);
+    reg_expect(REG_STATUS, 32'h7, ST_IDLE, "CAL_STATUS after writes to read-only registers");
+    reg_expect(REG_FROZEN, '1, frozen_before, "CAL_FROZEN after a write");
+    reg_expect(REG_STALE, '1, stale_before, "CAL_STALE after a write");
+    reg_expect(HIST + (2 << 8) + 9, '1, hist_before, "histogram word after a write");
+    check_counters();
+
+    // START again in the middle of the clear, with a resync and histogram reads in it
+    probe_channel = 3;
+    probe_code = 0;
+    for (int k = 0; k < 256; k++) if (hist_ref[probe_channel][k] != 0) probe_code = k;
+    checks++;
+    if (hist_ref[probe_channel][probe_code] == 0) fail("testbench: no counted code to read during the clear");
+    reg_write(REG_ENABLE, '1);
+    reg_write(REG_CONTROL, 32'h00000B00);
+
+    // M while no build waits, with AUTO_SWAP clear
+    write_refused(REG_SWAP_XING, {20'd0, bx + 12'd100}, "M while idle");
+    reg_expect(REG_SWAP_XING, 32'hFFF, swap_m, "CAL_SWAP_XING after a refused M");
+    reg_write(REG_CONTROL, 32'h00000B01);
+    for (int i = 0; i < 6; i++) begin
+      wait_cycles(500);
+      reg_read(HIST + (probe_channel << 8) + probe_code, data);
+      checks++;
+      if (data[17:0] != 0 && int'(data[17:0]) != hist_ref[probe_channel][probe_code])
+        fail($sformatf("histogram read during the clear gives %0d, neither 0 nor the old %0d", data[17:0],
+                       hist_ref[probe_channel][probe_code]));
+    end
+    reg_write(TABLE + (int'(bank_ref[5]) << 13) + (5 << 8) + 77, 32'h0000_2123);
+    reg_expect(REG_STATUS, 32'h7, ST_CLEAR, "CAL_STATUS 3000 cycles into the clear");
+    reg_expect(TABLE + (int'(bank_ref[5]) << 13) + (5 << 8) + 77, 32'h3FFF, 32'h2123, "table word written during the clear");
+    reg_write(REG_CONTROL, 32'h00000B01);
+    restart_cycle = cycle;
+    resync_request = 1'b1;
+    wait_step(12'd0);
+    reg_expect(REG_STATUS, 32'h7, ST_CLEAR, "CAL_STATUS after a resync in the clear");
+    wait_state(ST_ACCUM, 10000, "clear after a second START");
+    $display("  accumulation began %0d cycles after the second START", cycle - restart_cycle);
+    checks++;
+    if (cycle - restart_cycle < 8000)
+      fail($sformatf("accumulation began %0d cycles after the second START, before a whole clear", cycle - restart_cycle));
+    reference_start(11, '1);
+
+    // Table and offset writes while hits of the same entry flow
+    fork
+      for (int i = 0; i < 300; i++) begin
+        push(hit_word(2, 0, 12'(i), i % 8, 9));
+        push(hit_word(6, 0, 12'(i), i % 8, 30));
+        wait_cycles(2);
+      end
+      begin
+        wait_cycles(150);
+        reg_write(TABLE + (int'(bank_ref[2]) << 13) + (2 << 8) + 9, 32'h0000_0ABC);
+        wait_cycles(100);
+        reg_write(OFFSET + 6, 32'h0000_3F00);
+      end
+    join
+    drain();
+    reg_expect(TABLE + (int'(bank_ref[2]) << 13) + (2 << 8) + 9, 32'h3FFF, 32'h0ABC, "table word written while accumulating");
+    reg_expect(OFFSET + 6, 32'h3FFF, 32'h3F00, "OFFSET written while hits flow");
+
+    // Enable, timeout and a resync during the accumulation
+    for (int i = 0; i < 50; i++) push(hit_word(20, 1, 12'(i), 0, 44));
+    drain();
+    reg_write(REG_ENABLE, ~(32'd1 << 20));
+    enable_ref = ~(32'd1 << 20);
+    for (int i = 0; i < 50; i++) push(hit_word(20, 1, 12'(i), 0, 45));
+    drain();
+    wait_cycles(400);
+    reg_write(REG_TIMEOUT, 32'd20);
+    resync_request = 1'b1;
+    wait_step(12'd0);
+    wait_cycles(2000);
+    reg_expect(REG_STATUS, 32'h7, ST_ACCUM, "CAL_STATUS with CAL_TIMEOUT below the steps counted and a resync");
+    reg_write(REG_TIMEOUT, 32'd0);
+    check_hist('1, "settings changed during the accumulation");
+
+    // Resync and table reads during the build
+    send_run(11, ~(32'd1 << 20), -1, 0);
+    catch_build();
+    resync_request = 1'b1;
+    for (int i = 0; i < 400; i++) begin
+      int c;
+      int k;
+      c = i % 8;
+      k = (i * 37) % 256;
+      reg_read(TABLE + (int'(!bank_ref[c]) << 13) + (c << 8) + k, data);
+      read_channel.push_back(c);
+      read_code.push_back(k);
+      read_value.push_back(data[13:0]);
+      read_old.push_back(table_ref[!bank_ref[c]][c][k]);
+    end
+    wait_state(ST_SWAP, 20000, "build with a resync in it");
+    build_reference();
+    reg_expect(REG_STALE, '1, 32'd0, "CAL_STALE");
+    check_bank(0, '1, "built with a resync in the build");
+    check_bank(1, '1, "built with a resync in the build");
+    seen_old = 0;
+    seen_new = 0;
+    seen_both = 0;
+    foreach (read_value[i]) begin
+      logic [13:0] built;
+      built = table_ref[!bank_ref[read_channel[i]]][read_channel[i]][read_code[i]];
+      checks++;
+      if (read_value[i] == read_old[i] && read_value[i] == built)
+        seen_both++;
+      else if (read_value[i] == read_old[i])
+        seen_old++;
+      else if (read_value[i] == built)
+        seen_new++;
+      else
+        fail($sformatf("table read during the build gives %04h for channel %0d code %0d, neither the old %04h nor the built %04h",
+                       read_value[i], read_channel[i], read_code[i], read_old[i], built));
+    end
+    $display("  table reads during the build: %0d old, %0d built, %0d where both agree", seen_old, seen_new, seen_both);
+
+    // A refused START keeps every CAL_CONTROL field
+    write_refused(REG_CONTROL, 32'h00000D07, "START with new settings while the swap waits");
+    reg_expect(REG_CONTROL, '1, 32'h00000B00, "CAL_CONTROL after a refused START");
+
+    // M in the first cycle of a resync step, then the resync swaps at once
+    // The write is timed to reach the unit in the cycle that begins the resync step, and the probe of the
+    // unit confirms that it did.
+    do @(posedge clk); while (step_first);
+    resync_request = 1'b1;
+    bus(1'b1, REG_SWAP_XING, {20'd0, bx + 12'd200}, data, acked);
+    checks++;
+    if (!acked) fail("no acknowledge for M in the first cycle of a resync step");
+    checks++;
+    if (resync_swap_writes != 1)
+      fail($sformatf("testbench: %0d M writes met the first cycle of a resync step, not 1", resync_swap_writes));
+    refused_ref++;
+    wait_step(12'd0);
+    bank_ref = bank_ref ^ swap_set;
+    swaps_ref++;
+    wait_step(12'd2);
+    reg_expect(REG_STATUS, 32'h7, ST_IDLE, "CAL_STATUS after a resync with the swap waiting for M");
+    check_counters();
+
+    // A second M is refused and the first one stands
+    short_build("second build");
+
+    // M exactly D and 2048 crossings ahead is refused, D + 1 ahead accepted
+    write_m_ahead(D, first_m);
+    refused_ref++;
+    reg_expect(REG_REFUSED, '1, refused_ref, "CAL_REFUSED after M at D ahead");
+    write_m_ahead(2048, first_m);
+    refused_ref++;
+    reg_expect(REG_REFUSED, '1, refused_ref, "CAL_REFUSED after M at 2048 ahead");
+    write_m_ahead(D + 1, first_m);
+    reg_expect(REG_REFUSED, '1, refused_ref, "CAL_REFUSED after M at D + 1 ahead");
+    swap_m = first_m;
+    swap_pending = 1'b1;
+    reg_write(REG_SWAP_XING, {20'd0, bx + 12'd500});
+    refused_ref++;
+    reg_expect(REG_REFUSED, '1, refused_ref, "CAL_REFUSED after a second M");
+    reg_expect(REG_SWAP_XING, 32'hFFF, first_m, "CAL_SWAP_XING keeps the first M");
+    wait_step(first_m + 12'(D) + 12'd2);
+    reg_expect(REG_STATUS, 32'h7, ST_IDLE, "CAL_STATUS after step M + D of the first M");
+    check_counters();
+
+    // AUTO_SWAP set while the build waits for its M
+    short_build("third build");
+    reg_write(REG_CONTROL, 32'h00000B02);
+    write_refused(REG_SWAP_XING, {20'd0, bx + 12'(D) + 12'd100}, "M with AUTO_SWAP set");
+    wait_cycles(1000);
+    reg_expect(REG_STATUS, 32'h7, ST_SWAP, "CAL_STATUS 500 steps after AUTO_SWAP was set");
+    resync_request = 1'b1;
+    wait_step(12'd0);
+    bank_ref = bank_ref ^ swap_set;
+    swaps_ref++;
+    wait_step(12'd2);
+    reg_expect(REG_STATUS, 32'h7, ST_IDLE, "CAL_STATUS after the resync with AUTO_SWAP set");
+    reg_write(REG_CONTROL, 32'h00000B00);
+
+    // M exactly 2047 crossings ahead is accepted
+    short_build("fourth build");
+    write_m_ahead(2047, first_m);
+    reg_expect(REG_REFUSED, '1, refused_ref, "CAL_REFUSED after M at 2047 ahead");
+    reg_expect(REG_SWAP_XING, 32'hFFF, first_m, "CAL_SWAP_XING after M at 2047 ahead");
+    swap_m = first_m;
+    swap_pending = 1'b1;
+    wait_step(first_m + 12'(D) + 12'd2);
+    reg_expect(REG_STATUS, 32'h7, ST_IDLE, "CAL_STATUS after step M + D of M at 2047 ahead");
+    reg_write(REG_CONTROL, 32'h00001100);
+    for (int i = 0; i < 400; i++) push(random_hit($urandom_range(0, 31), 1'($urandom_range(0, 1))));
+    drain();
+    check_bank(0, '1, "after the swaps");
+    check_bank(1, '1, "after the swaps");
+    check_counters();
+    end_case();
+  endtask
+
+  // Hold the unit in reset for 20 cycles
+  task automatic pulse_reset();
+    rst <= 1'b1;
+    wait_cycles(20);
+    rst <= 1'b0;
+    wait_cycles(2);
+  endtask
+
+  task automatic case_reset_in_run();
+    logic [31:0] bank_before;
+    begin_case("clk_core reset during a run and a pending swap");
+
+    // Reset in the accumulation, with settings written
+    start_run(11, 1'b0, 32'hFFFF_0FFF);
+    reg_write(REG_TIMEOUT, 32'd123456);
+    reg_write(REG_CONTROL, 32'h00000B04);
+    hist_physics_ref = 1'b1;
+    for (int i = 0; i < 600; i++) push(random_hit($urandom_range(0, 31), 1'($urandom_range(0, 1))));
+    drain();
+    reg_expect(REG_STATUS, 32'h7, ST_ACCUM, "CAL_STATUS before the reset");
+    pulse_reset();
+    reg_expect(REG_STATUS, 32'h7, ST_IDLE, "CAL_STATUS after a reset in the accumulation");
+    reg_expect(REG_CONTROL, '1, 32'h00001100, "CAL_CONTROL after a reset in the accumulation");
+    reg_expect(REG_ENABLE, '1, '1, "CAL_ENABLE after a reset in the accumulation");
+    reg_expect(REG_TIMEOUT, '1, 0, "CAL_TIMEOUT after a reset in the accumulation");
+    reg_expect(REG_FROZEN, '1, 0, "CAL_FROZEN after a reset in the accumulation");
+    for (int i = 0; i < 200; i++) push(random_hit($urandom_range(0, 31), 1'b1));
+    drain();
+    check_hist('1, "after a reset in the accumulation");
+    check_bank(0, '1, "after a reset in the accumulation");
+    check_bank(1, '1, "after a reset in the accumulation");
+
+    // Reset while the built bank waits for its swap at M + D
+    short_build("build before the reset");
+    arm_swap(D + 600);
+    bank_before = bank_ref;
+    pulse_reset();
+    swap_pending = 1'b0;
+    reg_expect(REG_STATUS, 32'h7, ST_IDLE, "CAL_STATUS after a reset with the swap pending");
+    wait_step(swap_m + 12'(D) + 12'd4);
+    reg_expect(REG_BANK, '1, bank_before, "CAL_BANK after step M + D of the abandoned swap");
+    for (int i = 0; i < 400; i++) push(random_hit($urandom_range(0, 31), 1'($urandom_range(0, 1))));
+    drain();
+    check_bank(0, '1, "after a reset with the swap pending");
+    check_bank(1, '1, "after a reset with the swap pending");
+    check_counters();
+    end_case();
+  endtask
+
   // Run the cases
   initial begin
     string only;
@@ -1020,16 +1336,15 @@ module tb_cal_unit;
     case_forwarding();
     if (only != "short") case_full_build();
     else begin
-      start_run(11, 1'b0, '1);
-      send_run(11, '1, -1, 0);
-      wait_state(ST_SWAP, 20000, "short build");
-      build_reference();
+      short_build("short build");
     end
     case_swap();
     case_empty_codes();
     case_refused_during_build();
     case_dead_channel();
     case_auto_swap();
+    case_meetings();
+    case_reset_in_run();
     case_reset();
 
     foreach (failed_cases[i]) $display("failed: %s", failed_cases[i]);

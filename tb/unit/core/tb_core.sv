@@ -59,6 +59,9 @@ module tb_core;
   int          next_event = 0;
   int          write_address[$];
   logic [31:0] write_data[$];
+  longint      timed_cycle[$];
+  int          timed_address[$];
+  logic [31:0] timed_data[$];
   longint      end_cycle = 0;
 
   // Expected records by write cycle, and register values
@@ -66,6 +69,10 @@ module tb_core;
   int          read_address[$];
   logic [31:0] read_value[$];
   string       read_name[$];
+  longint      close_first[$];
+  longint      close_last[$];
+  int          close_value[$];
+  int          close_checks = 0;
 
   string  case_dir;
   string  case_name;
@@ -120,6 +127,11 @@ module tb_core;
         got = $sscanf(line, "%s %h %h", kind, a, word);
         write_address.push_back(int'(a));
         write_data.push_back(word);
+      end else if (kind == "WRITE_AT") begin
+        got = $sscanf(line, "%s %d %h %h", kind, a, b, word);
+        timed_cycle.push_back(a);
+        timed_address.push_back(int'(b));
+        timed_data.push_back(word);
       end else if (kind == "END") begin
         got = $sscanf(line, "%s %d", kind, a);
         end_cycle = a;
@@ -146,6 +158,11 @@ module tb_core;
         read_address.push_back(int'(a));
         read_value.push_back(word);
         read_name.push_back(name);
+      end else if (kind == "CLOSE") begin
+        got = $sscanf(line, "%s %d %d %d", kind, a, b, c);
+        close_first.push_back(a);
+        close_last.push_back(b);
+        close_value.push_back(int'(c));
       end else begin
         fail($sformatf("unparsed expected line: %s", line));
       end
@@ -191,6 +208,12 @@ module tb_core;
     next = cycle + 1;
 
     if (running && cycle >= 0) begin
+      foreach (close_value[i])
+        if (cycle >= close_first[i] && cycle <= close_last[i]) begin
+          close_checks++;
+          if (close_delay != 6'(close_value[i]))
+            fail($sformatf("close delay in use is %0d, expected %0d", close_delay, close_value[i]));
+        end
       if (rec_valid) begin
         records_seen++;
         if (!expect_record.exists(cycle)) begin
@@ -241,6 +264,7 @@ module tb_core;
   initial begin
     logic [31:0] data;
     logic acked;
+    int final_close;
     if (!$value$plusargs("case=%s", case_dir)) case_dir = "build/unit/core/cases/single";
     case_name = case_dir.substr(case_dir.len() - 1, case_dir.len() - 1);
     for (int i = case_dir.len() - 1; i >= 0; i--)
@@ -264,6 +288,15 @@ module tb_core;
     step_first_next <= 1'b1;
     bx_next <= count_of(0);
     resync_next <= resync_at(0);
+
+    // Settings written while the case runs
+    fork
+      foreach (timed_cycle[i]) begin
+        wait (cycle >= timed_cycle[i]);
+        bus(1'b1, timed_address[i], timed_data[i], data, acked);
+        if (!acked) fail($sformatf("no acknowledge for write of %05h at cycle %0d", timed_address[i], cycle));
+      end
+    join_none
     wait (cycle >= end_cycle);
 
     // Counters and settings at the end
@@ -273,7 +306,10 @@ module tb_core;
       else if (data != read_value[i])
         fail($sformatf("%s reads %0d, expected %0d", read_name[i], data, read_value[i]));
     end
-    if (close_delay != 6'd44) fail($sformatf("close_delay output is %0d, expected 44", close_delay));
+    final_close = (close_value.size() > 0) ? close_value[close_value.size() - 1] : 44;
+    if (close_delay != 6'(final_close))
+      fail($sformatf("close_delay output is %0d, expected %0d", close_delay, final_close));
+    if (close_value.size() > 0) $display("case %s: close delay compared in %0d cycles", case_name, close_checks);
     foreach (expect_record[c]) fail($sformatf("record for cycle %0d never checked", c));
 
     if (copy_checks == 0) fail("timebase copies never compared");

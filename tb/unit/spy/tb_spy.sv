@@ -357,6 +357,7 @@ module tb_spy #(
     int          start_cycle;
     logic [31:0] saved_words [$];
     logic [31:0] refused_before;
+    logic [31:0] refused_after;
     bit          run_seen;
 
     // Start a capture of one board's hits up to limit words
@@ -520,7 +521,9 @@ module tb_spy #(
             end
 
             // Reset of clk_sdram in mid-capture
-            write_reg(2, 32'(MEMORY_WORDS));
+            write_reg(2, 32'h700000);
+            read_reg(5, refused_before);
+            first_guess = sequence_number[0];
             write_reg(0, 32'h01);
             #50000;
             @(posedge clk_sdram);
@@ -532,6 +535,7 @@ module tb_spy #(
                 reg_access(1'b0, 1, 32'd0, value, reset_acked);
                 check(!reset_acked, "no register acknowledge in reset");
             end
+            read_words.delete();
             fork
                 spy_read(0, 4, busy, acked);
                 begin
@@ -545,9 +549,15 @@ module tb_spy #(
             check(acked && value == 0, "SPY_COUNT read in the first cycle after the reset");
             read_reg(1, status);
             check(!status[0], "no capture after the reset");
+            read_reg(2, value);
+            read_reg(5, refused_after);
+            check(value == MEMORY_WORDS && refused_after == 0 && refused_before != 0,
+                  $sformatf("SPY_LIMIT and SPY_REFUSED at their reset values after the reset (%h, %0d, %0d before)", value,
+                            refused_after, refused_before));
             wait fork;
             check(acked && !busy && last_ack_time > release_time,
                   "spy read issued in the clk_sdram reset acknowledged only after it");
+            check(compare_run(0, 4, first_guess) == 0, "words stored before the clk_sdram reset read back after it");
             wait_ready();
             start_capture(0, 8000);
             wait_capture_end(2000);
@@ -649,6 +659,186 @@ module tb_spy #(
                   $sformatf("capture after the stopped arm (status %h, count %0d, lost %0d)", status, count_words,
                             lost));
             check_read_back(0, 2000, "capture after the stopped arm");
+
+            // START and STOP in one write, first with no capture running
+            first_guess = sequence_number[1];
+            write_reg(2, 32'(MEMORY_WORDS));
+            read_reg(5, refused_before);
+            write_reg(0, 32'h13);
+            #20000;
+            read_reg(1, status);
+            read_reg(3, count_words);
+            check(status[0] && count_words > 0,
+                  $sformatf("START with STOP starts a capture when none runs (status %h, count %0d)", status,
+                            count_words));
+
+            // Then while the capture runs
+            write_reg(0, 32'h33);
+            wait_capture_end(100);
+            read_reg(1, status);
+            read_reg(0, value);
+            read_reg(5, refused_after);
+            check(!status[0] && !status[1] && value[5:4] == 2'd1 && refused_after == refused_before + 1,
+                  $sformatf("START with STOP during a capture is refused and stops it (status %h, board %0d, refused %0d more)",
+                            status, value[5:4], refused_after - refused_before));
+            read_reg(3, count_words);
+            check_read_back(1, count_words, "capture ended by START with STOP");
+
+            // STOP after that capture, with its count and status still held
+            begin
+                logic [31:0] first_values [7];
+                logic [31:0] second_values [7];
+                int          changed;
+                for (int r = 0; r < 7; r++)
+                    read_reg(r, first_values[r]);
+                write_reg(0, 32'h02);
+                for (int r = 0; r < 7; r++)
+                    read_reg(r, second_values[r]);
+                changed = 0;
+                for (int r = 0; r < 7; r++)
+                    if (second_values[r] != first_values[r])
+                        changed++;
+                check(changed == 0 && first_values[3] != 0,
+                      $sformatf("STOP while no capture runs leaves every spy register (%0d changed, SPY_COUNT %0d)",
+                                changed, first_values[3]));
+            end
+
+            // SPY_LIMIT of 0 and then 1 while a capture runs
+            start_capture(2, MEMORY_WORDS);
+            #20000;
+            write_reg(2, 0);
+            read_reg(2, value);
+            read_reg(1, status);
+            check(value == MEMORY_WORDS && status[0],
+                  $sformatf("SPY_LIMIT of 0 during a capture acts as 0x800000 (limit %h, status %h)", value, status));
+            write_reg(2, 1);
+            wait_capture_end(100);
+            read_reg(1, status);
+            read_reg(3, count_words);
+            check(!status[0] && status[1] && !status[2] && count_words > 1,
+                  $sformatf("SPY_LIMIT below SPY_COUNT stops the capture at once (status %h, count %0d)", status,
+                            count_words));
+            check_read_back(2, count_words, "capture stopped by a lower SPY_LIMIT");
+
+            // Another board without START while a capture runs
+            start_capture(0, MEMORY_WORDS);
+            #10000;
+            write_reg(0, 32'h30);
+            read_reg(0, value);
+            read_reg(1, status);
+            check(value[5:4] == 2'd0 && status[0],
+                  $sformatf("SPY_CONTROL write of board 3 during a capture keeps board 0 (board %0d, status %h)",
+                            value[5:4], status));
+            #10000;
+            write_reg(0, 32'h02);
+            wait_capture_end(100);
+            read_reg(3, count_words);
+            check_read_back(0, count_words, "capture after the board write");
+
+            // START while a spy read runs
+            read_reg(5, refused_before);
+            fork
+                spy_read(0, 256, busy, acked);
+                begin
+                    wait (spy_read_ack);
+                    @(posedge clk_sdram);
+                    read_reg(1, status);
+                    write_reg(0, 32'h01);
+                end
+            join
+            read_reg(1, value);
+            read_reg(5, refused_after);
+            check(status[3] && !value[0] && refused_after == refused_before + 1 && acked && !busy,
+                  $sformatf("START during a spy read is refused and counted (status before %h, after %h, refused %0d more)",
+                            status, value, refused_after - refused_before));
+
+            // STOP before the clk_core writer has started
+            @(negedge clk_core);
+            core_clock_stopped = 1'b1;
+            start_capture(0, MEMORY_WORDS);
+            #5000;
+            write_reg(0, 32'h02);
+            #5000;
+            read_reg(1, status);
+            check(status[0] && !u_dut.core_running,
+                  $sformatf("STOP before the writer has started holds the capture (status %h)", status));
+            core_clock_stopped = 1'b0;
+            wait_capture_end(100);
+            read_reg(1, status);
+            read_reg(3, count_words);
+            check(!status[0] && !status[1] && !status[2] && count_words < 200,
+                  $sformatf("held STOP ends the capture once the writer runs (status %h, count %0d)", status,
+                            count_words));
+
+            // START while the clk_core side is in reset
+            @(posedge clk_core);
+            rst_core <= 1'b1;
+            repeat (4) @(posedge clk_core);
+            read_reg(5, refused_before);
+            write_reg(2, 32'(MEMORY_WORDS));
+            write_reg(0, 32'h11);
+            repeat (100) @(posedge clk_core);
+            read_reg(1, status);
+            read_reg(3, count_words);
+            read_reg(5, value);
+            check(status[0] && count_words == 0 && value == refused_before,
+                  $sformatf("START during the clk_core reset is accepted (status %h, count %0d, refused %0d more)",
+                            status, count_words, value - refused_before));
+            first_guess = sequence_number[1];
+            rst_core <= 1'b0;
+            #20000;
+            write_reg(0, 32'h02);
+            wait_capture_end(100);
+            read_reg(1, status);
+            read_reg(3, count_words);
+            read_reg(4, lost);
+            check(!status[0] && count_words > 0,
+                  $sformatf("capture begins when the clk_core reset ends (status %h, count %0d)", status,
+                            count_words));
+
+            // Allow lost hits here, because the FIFO port opens some cycles after the writer starts
+            check(status[2] == (lost != 0),
+                  $sformatf("hits lost at the start of the capture counted (SPY_LOST %0d, SPY_STATUS %h)",
+                            lost, status));
+            check_read_back(1, count_words, "capture started in the clk_core reset");
+
+            // START while the SDRAM is not ready
+            @(posedge clk_sdram);
+            rst_spy <= 1'b1;
+            repeat (20) @(posedge clk_sdram);
+            rst_spy <= 1'b0;
+            repeat (2) @(posedge clk_sdram);
+            read_reg(1, status);
+            write_reg(0, 32'h01);
+            read_reg(1, value);
+            read_reg(5, refused_after);
+            check(!status[4] && !value[0] && refused_after == 1,
+                  $sformatf("START before the SDRAM is ready is refused (status before %h, after %h, refused %0d)",
+                            status, value, refused_after));
+            wait_ready();
+
+            // Writes to the read-only registers and to unlisted addresses
+            begin
+                logic [31:0] first_values [8];
+                logic [31:0] second_values [8];
+                int          changed;
+                for (int r = 1; r < 8; r++)
+                    read_reg(r, first_values[r]);
+                for (int r = 1; r < 8; r++)
+                    if (r != 2)
+                        write_reg(r, 32'hFFFF_FFFF);
+                write_reg(8, 32'hFFFF_FFFF);
+                write_reg(8'hFF, 32'hFFFF_FFFF);
+                for (int r = 1; r < 8; r++)
+                    read_reg(r, second_values[r]);
+                changed = 0;
+                for (int r = 1; r < 7; r++)
+                    if (second_values[r] != first_values[r])
+                        changed++;
+                check(changed == 0 && second_values[7] - first_values[7] <= 2,
+                      $sformatf("writes to read-only and unlisted spy registers have no effect (%0d changed, %0d refreshes)",
+                                changed, second_values[7] - first_values[7]));
+            end
         end
 
         // Model timing checks

@@ -12,14 +12,14 @@ esac
 mkdir -p "$build"
 cd "$root"
 
-sources="rtl/common/sync_bit.sv rtl/top/clock_supervisor.sv tb/unit/supervisor/tb_supervisor.sv"
+sources="rtl/common/sync_bit.sv rtl/top/clock_supervisor.sv rtl/top/board_ctrl.sv tb/unit/supervisor/tb_supervisor.sv"
 for file in $sources; do
   [ -f "$file" ] || { echo "run.sh: $file is missing"; echo "0 passed, 1 failed"; exit 1; }
 done
 
 # Build
 echo "run.sh: building the supervisor testbench with Verilator"
-if ! verilator --binary --timing -j 2 -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY \
+if ! verilator --binary --timing -j 2 -I"$root/tb/unit/common" -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC -Wno-INITIALDLY \
     --timescale 1ns/1ps --top-module tb_supervisor -Mdir "$build/obj" -o tb_supervisor \
     $sources > "$build/build.log" 2>&1; then
   grep -E '%Error' "$build/build.log" | head -20

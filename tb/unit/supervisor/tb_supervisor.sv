@@ -38,6 +38,8 @@ module tb_supervisor;
     logic [8:0] domain_reset;
     logic       clock_local, clock_force, core_ready, core_hold, out_hold, gear_idle, base_hold;
     logic       domain_ack, pll_a_locked;
+    logic       domain_req;
+    logic [8:0] domain_bits;
 
     clock_supervisor u_supervisor (
         .clk_sdram    (clk_sdram),
@@ -54,8 +56,8 @@ module tb_supervisor;
         .out_hold     (out_hold),
         .gear_idle    (gear_idle),
         .base_hold    (base_hold),
-        .domain_req   (1'b0),
-        .domain_bits  (9'd0),
+        .domain_req   (domain_req),
+        .domain_bits  (domain_bits),
         .domain_ack   (domain_ack),
         .domain_reset (domain_reset),
         .lane_locked  (16'hFFFF),
@@ -97,6 +99,63 @@ module tb_supervisor;
             led_seen = led[1];
         end
     end
+
+    // Edges at which each DOMAIN_RESET bit last rose and fell
+    int domain_rise [9];
+    int domain_fall [9];
+    int domain_changes [9];
+    logic [8:0] domain_seen_level = '0;
+
+    always @(negedge clk_sdram)
+        for (int d = 0; d < 9; d++)
+            if (domain_reset[d] !== domain_seen_level[d]) begin
+                if (domain_reset[d])
+                    domain_rise[d] = edges;
+                else
+                    domain_fall[d] = edges;
+                domain_changes[d]++;
+                domain_seen_level[d] = domain_reset[d];
+            end
+
+    // Board control registers, which hand DOMAIN_RESET writes to the supervisor
+    wire         clk = clk_core;
+    logic        rst_core  = 1'b1;
+    logic        reg_req   = 1'b0;
+    logic        reg_we    = 1'b0;
+    logic [19:0] reg_addr  = '0;
+    logic [31:0] reg_wdata = '0;
+    logic        reg_ack;
+    logic [31:0] reg_rdata;
+
+    board_ctrl u_board_ctrl (
+        .clk          (clk_core),
+        .rst          (rst_core),
+        .reg_req      (reg_req),
+        .reg_we       (reg_we),
+        .reg_addr     (reg_addr),
+        .reg_wdata    (reg_wdata),
+        .reg_ack      (reg_ack),
+        .reg_rdata    (reg_rdata),
+        .status_async (5'd0),
+        .bx           (12'd0),
+        .resync       (1'b0),
+        .step_first   (1'b0),
+        .bus_timeouts (32'd0),
+        .variant_id   (8'h41),
+        .domain_req   (domain_req),
+        .domain_bits  (domain_bits),
+        .domain_ack   (domain_ack)
+    );
+
+    `include "reg_bus_task.svh"
+
+    // Write DOMAIN_RESET and check the acknowledge
+    task automatic domain_write(input logic [8:0] bits);
+        logic [31:0] unused;
+        logic        acked;
+        bus(1'b1, 'h008, {23'd0, bits}, unused, acked);
+        check(acked, $sformatf("DOMAIN_RESET write of %03h acknowledged", bits));
+    endtask
 
     // Drive the crossing clock
     // No clk_bx change ever falls on a clk_sdram edge, so the edge that samples a change is the next one.
@@ -175,6 +234,7 @@ module tb_supervisor;
         // Release the reset with the crossing clock running
         $display("tb_supervisor: reset release with the crossing clock running");
         #1.3;
+        rst_core = 1'b0;
         fork
             run_crossing_clock(900);
             begin
@@ -254,6 +314,43 @@ module tb_supervisor;
                              RESET_RISE_EDGE);
             end
         join
+
+        // One DOMAIN_RESET write, and a read of the register
+        $display("tb_supervisor: DOMAIN_RESET requests");
+        for (int d = 0; d < 9; d++)
+            domain_changes[d] = 0;
+        domain_write(9'h010);
+        begin
+            logic [31:0] data;
+            logic        acked;
+            bus(1'b0, 'h008, 32'd0, data, acked);
+            check(acked && data == 32'd0, $sformatf("DOMAIN_RESET reads %08h", data));
+        end
+        wait_for_edge(edges + 300);
+        check(domain_changes[4] == 2 && domain_fall[4] - domain_rise[4] == 256,
+              $sformatf("DOMAIN_RESET[4] alone lasts %0d clk_sdram cycles (expected 256, %0d changes)",
+                        domain_fall[4] - domain_rise[4], domain_changes[4]));
+
+        // Two writes while an earlier one is on its way
+        domain_write(9'h010);
+        domain_write(9'h020);
+        domain_write(9'h080);
+        wait_for_edge(edges + 300);
+        check(domain_changes[4] == 4 && domain_changes[5] == 2 && domain_changes[7] == 2 &&
+              domain_rise[5] == domain_rise[7] && domain_rise[5] > domain_rise[4],
+              $sformatf("DOMAIN_RESET writes behind a request in flight are merged: bits 5 and 7 rise at edges %0d and %0d, bit 4 at %0d",
+                        domain_rise[5], domain_rise[7], domain_rise[4]));
+
+        // A second request while the first reset runs
+        domain_write(9'h010);
+        wait_for_edge(domain_rise[4] + 100);
+        domain_write(9'h050);
+        wait_for_edge(edges + 300);
+        check(domain_changes[4] == 6 && domain_changes[6] == 2 && domain_fall[6] - domain_rise[6] == 256 &&
+              domain_fall[4] == domain_fall[6],
+              $sformatf("second request during DOMAIN_RESET[4]: it ends at edge %0d with the new DOMAIN_RESET[6], which lasts %0d cycles and ends at edge %0d (%0d and %0d changes)",
+                        domain_fall[4], domain_fall[6] - domain_rise[6], domain_fall[6], domain_changes[4],
+                        domain_changes[6]));
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;
