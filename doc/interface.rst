@@ -811,8 +811,11 @@ Where two requests meet (host link and spy)
    * - write to MAC_HIGH, MAC_LOW, IP_ADDRESS or UDP_PORT
      - the reply to the write leaves from the addresses that the request used. Frames still in the
        receive buffer are checked against the new IP address and UDP port when they are served, and
-       those that no longer match are counted in RX_IGNORED. Between the writes of MAC_HIGH and MAC_LOW
-       the board answers to a mix of the old and new address
+       those that no longer match are counted in RX_IGNORED. The destination MAC address is checked when
+       a frame arrives, so a frame waiting behind a MAC_HIGH or MAC_LOW write is served if it was sent to
+       the old address, and its reply leaves from the new one. A frame sent to the new address before the
+       write is served is counted in RX_IGNORED. Between the writes of MAC_HIGH and MAC_LOW the board
+       answers to a mix of the old and new address
    * - PHY_MDIO write while an MDIO frame runs
      - refused, and PHY_MDIO[16] is set until the next accepted write
    * - PHY_RESET write while a count runs

@@ -11,6 +11,17 @@ module tb_host_link;
     localparam logic [31:0] HOST_IP   = 32'hC0A80101;
     localparam logic [15:0] HOST_PORT = 16'd40000;
 
+    // Addresses of one end of a link
+    typedef struct packed {
+        logic [47:0] mac;
+        logic [31:0] ip;
+        logic [15:0] port;
+    } station_t;
+
+    localparam station_t BOARD = '{BOARD_MAC, BOARD_IP, BOARD_PORT};
+    localparam station_t HOST = '{HOST_MAC, HOST_IP, HOST_PORT};
+    localparam station_t SECOND_HOST = '{48'h0011_2233_4466, 32'hC0A80102, 16'd40001};
+
     int passed = 0;
     int failed = 0;
 
@@ -203,6 +214,43 @@ module tb_host_link;
         payload[2] = sum[15:8];
         payload[3] = sum[7:0];
         return ipv4_frame(8'd1, payload);
+    endfunction
+
+    // Put other board and host addresses into a UDP frame
+    function automatic bytes_t readdress(input bytes_t frame, input station_t board, input station_t host);
+        logic [15:0] sum;
+        for (int i = 0; i < 6; i++) begin
+            frame[i] = board.mac[47 - 8 * i -: 8];
+            frame[6 + i] = host.mac[47 - 8 * i -: 8];
+        end
+        for (int i = 0; i < 4; i++) begin
+            frame[26 + i] = host.ip[31 - 8 * i -: 8];
+            frame[30 + i] = board.ip[31 - 8 * i -: 8];
+        end
+        frame[34] = host.port[15:8];
+        frame[35] = host.port[7:0];
+        frame[36] = board.port[15:8];
+        frame[37] = board.port[7:0];
+        frame[24] = 8'h00;
+        frame[25] = 8'h00;
+        sum = checksum(frame, 14, 20);
+        frame[24] = sum[15:8];
+        frame[25] = sum[7:0];
+        return frame;
+    endfunction
+
+    function automatic bytes_t arp_frame(input logic [31:0] target);
+        bytes_t frame;
+        put48(frame, 48'hFFFF_FFFF_FFFF);
+        put48(frame, HOST_MAC);
+        put16(frame, 16'h0806);
+        put32(frame, 32'h0001_0800);
+        put32(frame, 32'h0604_0001);
+        put48(frame, HOST_MAC);
+        put32(frame, HOST_IP);
+        put48(frame, 48'h0);
+        put32(frame, target);
+        return frame;
     endfunction
 
     // Give an IPv4 frame another total length and a header checksum to match
@@ -399,7 +447,8 @@ module tb_host_link;
     int sequence_counter = 1;
 
     // Take the next reply and decode it as a register reply
-    task automatic take_reply(output reply_t reply, input int limit = 40000);
+    task automatic take_reply(output reply_t reply, input int limit = 40000, input station_t board = BOARD,
+                              input station_t host = HOST);
         bytes_t frame;
         bit ok;
         receive(frame, ok, limit);
@@ -407,10 +456,10 @@ module tb_host_link;
         reply.words = {};
         if (!ok)
             return;
-        reply.ok = frame.size() >= 54 && get48(frame, 0) == HOST_MAC && get48(frame, 6) == BOARD_MAC &&
+        reply.ok = frame.size() >= 54 && get48(frame, 0) == host.mac && get48(frame, 6) == board.mac &&
                    get16(frame, 12) == 16'h0800 && checksum(frame, 14, 20) == 16'h0000 &&
-                   frame[23] == 8'd17 && get32(frame, 26) == BOARD_IP && get32(frame, 30) == HOST_IP &&
-                   get16(frame, 34) == BOARD_PORT && get16(frame, 36) == HOST_PORT &&
+                   frame[23] == 8'd17 && get32(frame, 26) == board.ip && get32(frame, 30) == host.ip &&
+                   get16(frame, 34) == board.port && get16(frame, 36) == host.port &&
                    get16(frame, 38) == get16(frame, 16) - 16'd20 &&
                    get16(frame, 2 + 14) + 14 <= frame.size();
         reply.ip_length = get16(frame, 16);
@@ -424,11 +473,12 @@ module tb_host_link;
     endtask
 
     task automatic request(input logic [7:0] command, input logic [31:0] address, input logic [31:0] data,
-                           output reply_t reply, input logic [7:0] flags = 0, input int limit = 40000);
+                           output reply_t reply, input logic [7:0] flags = 0, input int limit = 40000,
+                           input station_t board = BOARD, input station_t host = HOST);
         logic [15:0] sequence_number;
         sequence_number = 16'(sequence_counter++);
-        send_frame(request_frame(command, flags, sequence_number, address, data));
-        take_reply(reply, limit);
+        send_frame(readdress(request_frame(command, flags, sequence_number, address, data), board, host));
+        take_reply(reply, limit, board, host);
         if (!reply.ok) begin
             $display("request %02h %08h: no reply or bad reply frame", command, address);
             return;
@@ -465,12 +515,16 @@ module tb_host_link;
     endtask
 
     // clk_core register slave: scratch words at 0x000 to 0x0FE, data path words at 0x200 to 0x2FF
+    // The data path words return to their first values while rst_core_data is
+    // high, and those at 0x2F0 to 0x2FF acknowledge SLOW_ACK cycles late.
+    localparam int SLOW_ACK = 16;
     logic [31:0] core_memory [0:511];
     int          core_accesses = 0;
     int          core_cycle = 0;
     int          last_reset_cycle = -10;
     int          last_issue_cycle = 0;
     logic        last_reg_req = 0;
+    int          slow_wait = 0;
 
     initial
         for (int i = 0; i < 512; i++)
@@ -497,13 +551,18 @@ module tb_host_link;
         last_reg_req <= reg_req;
         reg_ack <= 1'b0;
         reg_rdata <= '0;
+        slow_wait <= (reg_req && !reg_ack && reg_addr[19:4] == 16'h002F && !rst_core_data) ? slow_wait + 1 : 0;
+        if (rst_core_data)
+            for (int i = 256; i < 512; i++)
+                core_memory[i] <= 32'h1000_0000 + i;
         if (reg_req && !reg_ack && lane_slave) begin
             reg_ack <= 1'b1;
             core_accesses++;
             if (!reg_we)
                 reg_rdata <= 32'h0200_0000 + reg_addr;
         end else if (reg_req && !reg_ack && reg_addr != 20'h000FF &&
-            (reg_addr[19:8] == 12'h000 || (reg_addr[19:8] == 12'h002 && !rst_core_data))) begin
+            (reg_addr[19:8] == 12'h000 || (reg_addr[19:8] == 12'h002 && !rst_core_data &&
+                                            (reg_addr[7:4] != 4'hF || slow_wait == SLOW_ACK)))) begin
             reg_ack <= 1'b1;
             core_accesses++;
             if (reg_we)
@@ -535,11 +594,14 @@ module tb_host_link;
     // Bus requests must hold until their acknowledge or the time-out
     int bus_violations = 0;
     int bus_held = 0;
+    int bus_request_length = 0;
     bit bus_acked = 0;
 
     always @(posedge clk_core) begin
         if (last_reg_req && !reg_req && !bus_acked && bus_held < 64)
             bus_violations++;
+        if (!reg_req && bus_held != 0)
+            bus_request_length = bus_held;
         if (!reg_req)
             bus_acked = 0;
         else if (reg_ack)
@@ -679,6 +741,24 @@ module tb_host_link;
     logic        phy_drive = 1'b0;
     logic        phy_value = 1'b1;
 
+    // Hold the data path in reset behind a WAIT read, so that the frames sent next wait for it
+    task automatic hold_behind_wait_read(output logic [15:0] sequence_number);
+        rst_core_data = 1;
+        sequence_number = 16'(sequence_counter++);
+        send_frame(request_frame(8'h01, 8'h01, sequence_number, 32'h00201, 0));
+    endtask
+
+    // Release the reset and take the reply to the WAIT read ahead of the waiting frames
+    task automatic release_wait_read(input logic [15:0] sequence_number, input string what);
+        reply_t reply;
+        @(negedge clk_core);
+        rst_core_data = 0;
+        take_reply(reply);
+        check(reply.ok && reply.sequence_number == sequence_number && reply.status == 0,
+              $sformatf("WAIT read ahead of %s answered first (%0d, sequence %0d)", what, reply.ok,
+                        reply.sequence_number));
+    endtask
+
     initial begin
         for (int i = 0; i < 32; i++)
             phy_registers[i] = 16'h0000;
@@ -815,6 +895,20 @@ module tb_host_link;
         end
     end
 
+    // Cycles from the last PHY_RESET write to the last release of phy_rst_n
+    int   phy_write_age = 0;
+    int   phy_release_age = -1;
+    logic phy_rst_n_was = 1'b1;
+
+    always @(posedge clk_eth) begin
+        if (phy_rst_n === 1'b1 && phy_rst_n_was === 1'b0)
+            phy_release_age = phy_write_age;
+        phy_rst_n_was = phy_rst_n;
+        phy_write_age++;
+        if (dut.local_write && dut.u_registers.select[5])
+            phy_write_age = 0;
+    end
+
     // Cycles of rgmii_rxc from the end of the receive reset request to the end of the reset
     int rx_reset_cycles = 0;
     int rx_reset_length = 0;
@@ -886,6 +980,9 @@ module tb_host_link;
         int pulses;
         int waited;
         logic [31:0] timeouts_before;
+        logic [15:0] sequences[6];
+        int held_unacked;
+        int waiting_bytes;
 
         $display("tb_host_link: reset");
         repeat (20) @(posedge clk_eth);
@@ -906,16 +1003,7 @@ module tb_host_link;
         check(~fcs(payload) == ~32'hCBF43926, "testbench CRC gives 0xCBF43926 for 123456789");
 
         $display("tb_host_link: ARP request");
-        frame = {};
-        put48(frame, 48'hFFFF_FFFF_FFFF);
-        put48(frame, HOST_MAC);
-        put16(frame, 16'h0806);
-        put32(frame, 32'h0001_0800);
-        put32(frame, 32'h0604_0001);
-        put48(frame, HOST_MAC);
-        put32(frame, HOST_IP);
-        put48(frame, 48'h0);
-        put32(frame, BOARD_IP);
+        frame = arp_frame(BOARD_IP);
         send_frame(frame);
         receive(reply_frame, ok);
         check(ok, "ARP reply received with a good FCS");
@@ -1671,9 +1759,7 @@ module tb_host_link;
             echoes[i] = echo_frame(16'h0B00, 16'(i + 1), 1472);
 
         // Hold the first frame with a WAIT read while the others arrive
-        rst_core_data = 1;
-        wait_sequence = 16'(sequence_counter++);
-        send_frame(request_frame(8'h01, 8'h01, wait_sequence, 32'h00201, 0));
+        hold_behind_wait_read(wait_sequence);
         send_frame(echoes[0]);
         send_frame(echoes[1]);
         send_frame(echoes[2]);
@@ -1743,6 +1829,288 @@ module tb_host_link;
         check(rx_reset_length <= 12, $sformatf("receive path leaves its reset %0d rgmii_rxc cycles after the request",
                                                rx_reset_length));
         check(reply.ok && reply.status == 0, "request whose preamble starts in the first cycle after the receive reset");
+
+        $display("tb_host_link: two requests in one frame");
+        read_register(32'h30B, requests_before);
+        accesses = core_accesses;
+        small_sequence = 16'(sequence_counter);
+        sequence_counter += 2;
+        payload = {};
+        for (int k = 0; k < 2; k++) begin
+            payload.push_back(8'h02);
+            payload.push_back(8'h00);
+            put16(payload, small_sequence + 16'(k));
+            put32(payload, 32'h40 + k);
+            put32(payload, 32'h600D_0040 + k);
+        end
+        send_frame(udp_frame(payload));
+        take_reply(reply);
+        check(reply.ok && reply.status == 0 && reply.command == 8'h82 && reply.sequence_number == small_sequence &&
+              reply.address == 32'h40 && reply.data == 32'h600D_0040 && reply.ip_length == 16'd40,
+              $sformatf("frame with two writes answered for the first alone (reply %0d, status %0d, sequence %04h, address %08h, IPv4 length %0d)",
+                        reply.ok, reply.status, reply.sequence_number, reply.address, reply.ip_length));
+        expect_silence(3000, "no reply to the second write of the frame");
+        check(core_accesses == accesses + 1 && core_memory[64] == 32'h600D_0040 && core_memory[65] == 32'h1000_0041,
+              $sformatf("only the first write of the frame performed (%0d accesses, words 40 %08h and 41 %08h)",
+                        core_accesses - accesses, core_memory[64], core_memory[65]));
+        read_register(32'h30B, value);
+        check(value - requests_before == 2,
+              $sformatf("REQUESTS counts the frame with two writes once (%0d with the read of REQUESTS)",
+                        value - requests_before));
+
+        $display("tb_host_link: two hosts on one register");
+        begin
+            localparam station_t    SENDERS[6] = '{HOST, SECOND_HOST, HOST, SECOND_HOST, SECOND_HOST, HOST};
+            localparam logic [7:0]  COMMANDS[6] = '{8'h02, 8'h02, 8'h01, 8'h02, 8'h01, 8'h01};
+            localparam logic [31:0] WRITE_DATA[6] = '{32'hA000_0042, 32'hB000_0042, 0, 32'hB100_0042, 0, 0};
+            localparam logic [31:0] EXPECTED[6] = '{32'hA000_0042, 32'hB000_0042, 32'hB000_0042, 32'hB100_0042,
+                                                    32'hB100_0042, 32'hB100_0042};
+
+            // Queue the requests behind a WAIT read so that they meet in the receive buffer
+            hold_behind_wait_read(wait_sequence);
+            foreach (SENDERS[k]) begin
+                sequences[k] = 16'(sequence_counter++);
+                send_frame(readdress(request_frame(COMMANDS[k], 0, sequences[k], 32'h42, WRITE_DATA[k]), BOARD,
+                                     SENDERS[k]));
+            end
+            repeat (200) @(posedge clk_eth);
+            check(replies.size() == 0, "requests of both hosts wait behind the WAIT read");
+            release_wait_read(wait_sequence, "the two hosts");
+
+            // Each reply must go to its own sender, and each read return the last write before it
+            foreach (SENDERS[k]) begin
+                take_reply(reply, 40000, BOARD, SENDERS[k]);
+                check(reply.ok && reply.sequence_number == sequences[k] && reply.status == 0 &&
+                      reply.data == EXPECTED[k],
+                      $sformatf("request %0d of host %0d answered to its sender in arrival order with %08h (reply %0d, sequence %0d of %0d, status %0d, data %08h)",
+                                k, SENDERS[k] == HOST ? 1 : 2, EXPECTED[k],
+                                reply.ok, reply.sequence_number, sequences[k], reply.status, reply.data));
+            end
+            check(core_memory[66] == 32'hB100_0042,
+                  $sformatf("last write of the two hosts stays in the register (%08h)", core_memory[66]));
+        end
+
+        $display("tb_host_link: address writes with frames waiting");
+        begin
+            localparam logic [31:0] NEW_IP = 32'hC0A80133;
+            localparam logic [15:0] NEW_PORT = 16'h5251;
+            localparam station_t IP_MOVED = '{BOARD_MAC, NEW_IP, BOARD_PORT};
+            localparam station_t MOVED = '{BOARD_MAC, NEW_IP, NEW_PORT};
+
+            read_counters(counters_before);
+
+            // Queue the address writes and the frames behind them
+            hold_behind_wait_read(wait_sequence);
+            for (int k = 0; k < 6; k++)
+                sequences[k] = 16'(sequence_counter++);
+            send_frame(request_frame(8'h02, 0, sequences[0], 32'h302, NEW_IP));
+            send_frame(request_frame(8'h01, 0, sequences[1], 32'h6, 0));
+            send_frame(arp_frame(BOARD_IP));
+            send_frame(readdress(request_frame(8'h01, 0, sequences[2], 32'h6, 0), IP_MOVED, HOST));
+            send_frame(arp_frame(NEW_IP));
+            send_frame(readdress(request_frame(8'h02, 0, sequences[3], 32'h303, NEW_PORT), IP_MOVED, HOST));
+            send_frame(readdress(request_frame(8'h01, 0, sequences[4], 32'h6, 0), IP_MOVED, HOST));
+            send_frame(readdress(request_frame(8'h01, 0, sequences[5], 32'h302, 0), MOVED, HOST));
+            repeat (200) @(posedge clk_eth);
+            check(replies.size() == 0, "frames wait behind the WAIT read ahead of the address writes");
+            release_wait_read(wait_sequence, "the address writes");
+
+            // Take the replies, the frames for the old addresses going unanswered
+            take_reply(reply);
+            check(reply.ok && reply.sequence_number == sequences[0] && reply.status == 0,
+                  $sformatf("IP_ADDRESS write answered from the old IP address (%0d, sequence %0d)", reply.ok,
+                            reply.sequence_number));
+            take_reply(reply, 40000, IP_MOVED);
+            check(reply.ok && reply.sequence_number == sequences[2] && reply.status == 0 &&
+                  reply.data == core_memory[6],
+                  $sformatf("waiting read for the new IP address answered from it, the read and ARP request for the old one not (%0d, sequence %0d)",
+                            reply.ok, reply.sequence_number));
+            receive(reply_frame, ok);
+            check(ok && reply_frame.size() == 60 && get32(reply_frame, 18) == 32'h0604_0002 &&
+                  get48(reply_frame, 22) == BOARD_MAC && get32(reply_frame, 28) == NEW_IP &&
+                  get48(reply_frame, 32) == HOST_MAC,
+                  $sformatf("waiting ARP request for the new IP address answered with it (%0d, %0d bytes, %08h)", ok,
+                            reply_frame.size(), ok ? get32(reply_frame, 28) : 0));
+            take_reply(reply, 40000, IP_MOVED);
+            check(reply.ok && reply.sequence_number == sequences[3] && reply.status == 0,
+                  $sformatf("UDP_PORT write answered from the old UDP port (%0d, sequence %0d)", reply.ok,
+                            reply.sequence_number));
+            take_reply(reply, 40000, MOVED);
+            check(reply.ok && reply.sequence_number == sequences[5] && reply.status == 0 && reply.data == NEW_IP,
+                  $sformatf("waiting read for the new UDP port answered from it, the read for the old port not (%0d, sequence %0d, data %08h)",
+                            reply.ok, reply.sequence_number, reply.data));
+            expect_silence(3000, "no other reply to the frames behind the address writes");
+
+            // Put the addresses back
+            request(8'h02, 32'h303, BOARD_PORT, reply, 0, 40000, MOVED);
+            check(reply.ok && reply.status == 0, "UDP_PORT written back, answered from the port it replaces");
+            request(8'h02, 32'h302, BOARD_IP, reply, 0, 40000, IP_MOVED);
+            check(reply.ok && reply.status == 0, "IP_ADDRESS written back, answered from the address it replaces");
+            read_counters(counters_after);
+            check(counters_before.ok && counters_after.ok && counters_after.ignored - counters_before.ignored == 3 &&
+                  counters_after.dropped == counters_before.dropped && counters_after.bad == counters_before.bad &&
+                  counters_after.frames - counters_before.frames == 12,
+                  $sformatf("RX_IGNORED counts the 3 waiting frames for the old addresses (ignored %0d, dropped %0d, bad %0d, frames %0d of 12)",
+                            counters_after.ignored - counters_before.ignored,
+                            counters_after.dropped - counters_before.dropped, counters_after.bad - counters_before.bad,
+                            counters_after.frames - counters_before.frames));
+        end
+
+        $display("tb_host_link: MAC address between its two writes");
+        begin
+            localparam station_t MIXED = '{48'h0253_5043_0001, BOARD_IP, BOARD_PORT};
+            localparam station_t MAC_MOVED = '{48'h0253_5043_0002, BOARD_IP, BOARD_PORT};
+            localparam station_t HALF_BACK = '{48'h0252_5043_0002, BOARD_IP, BOARD_PORT};
+
+            request(8'h02, 32'h300, 32'h0253, reply);
+            check(reply.ok && reply.status == 0, "MAC_HIGH write answered from the old MAC address");
+            small_sequence = 16'(sequence_counter++);
+            send_frame(request_frame(8'h01, 0, small_sequence, 32'h300, 0));
+            expect_silence(3000, "no reply to the old MAC address between the MAC writes");
+            request(8'h01, 32'h300, 0, reply, 0, 40000, MIXED);
+            check(reply.ok && reply.status == 0 && reply.data == 32'h0253,
+                  $sformatf("new MAC_HIGH and old MAC_LOW answered between the writes (%0d, %08h)", reply.ok, reply.data));
+            request(8'h02, 32'h301, 32'h5043_0002, reply, 0, 40000, MIXED);
+            check(reply.ok && reply.status == 0, "MAC_LOW write answered from the mixed MAC address");
+            request(8'h01, 32'h301, 0, reply, 0, 40000, MAC_MOVED);
+            check(reply.ok && reply.status == 0 && reply.data == 32'h5043_0002,
+                  $sformatf("new MAC address answered after both writes (%0d, %08h)", reply.ok, reply.data));
+            request(8'h02, 32'h300, 32'h0252, reply, 0, 40000, MAC_MOVED);
+            request(8'h02, 32'h301, 32'h5043_0001, reply, 0, 40000, HALF_BACK);
+            check(reply.ok && reply.status == 0, "MAC address written back");
+        end
+
+        $display("tb_host_link: PHY_RESET written while a count runs");
+        pulses = phy_reset_pulses;
+        request(8'h02, 32'h305, 32'd8, reply);
+        repeat (3000) @(posedge clk_eth);
+        request(8'h02, 32'h305, 32'd2, reply);
+        check(reply.ok && reply.status == 0 && phy_rst_n === 1'b0, "PHY_RESET write of 2 during a count of 8 answered");
+        read_register(32'h305, value);
+        check(value == 2, $sformatf("PHY_RESET reads 2 after the write of 2 during the count (%0d)", value));
+        waited = 0;
+        while (phy_rst_n !== 1'b1 && waited < 12000) begin
+            @(posedge clk_eth);
+            waited++;
+        end
+        repeat (2) @(posedge clk_eth);
+        check(phy_rst_n === 1'b1 && phy_reset_pulses == pulses + 1 && phy_release_age == 2048,
+              $sformatf("count restarts from 2, phy_rst_n low until %0d cycles after the write, in %0d pulses",
+                        phy_release_age, phy_reset_pulses - pulses));
+        pulses = phy_reset_pulses;
+        request(8'h02, 32'h305, 32'd8, reply);
+        repeat (1000) @(posedge clk_eth);
+        request(8'h02, 32'h305, 32'd0, reply);
+        repeat (2) @(posedge clk_eth);
+        check(reply.ok && reply.status == 0 && phy_rst_n === 1'b1 && phy_release_age == 0 &&
+              phy_reset_pulses == pulses + 1,
+              $sformatf("PHY_RESET write of 0 during a count releases phy_rst_n %0d cycles after the write (%0d pulses)",
+                        phy_release_age, phy_reset_pulses - pulses));
+        read_register(32'h305, value);
+        repeat (9000) @(posedge clk_eth);
+        check(value == 0 && phy_rst_n === 1'b1 && phy_reset_pulses == pulses + 1,
+              $sformatf("PHY_RESET reads %0d after the write of 0 and phy_rst_n stays high", value));
+
+        $display("tb_host_link: WAIT write to a domain in reset");
+        rst_core_data = 1;
+        request(8'h02, 32'h00206, 32'h5AFE_0206, reply);
+        check(reply.ok && reply.status == 3 && core_memory[262] == 32'h1000_0106,
+              $sformatf("write without WAIT in a domain in reset answers 0x03 and writes nothing (status %0d, word %08h)",
+                        reply.status, core_memory[262]));
+        fork
+            begin
+                repeat (3000) @(posedge clk_core);
+                @(negedge clk_core);
+                rst_core_data = 0;
+            end
+        join_none
+        request(8'h02, 32'h00205, 32'h5AFE_0205, reply, 8'h01);
+        check(reply.ok && reply.status == 0 && reply.data == 32'h5AFE_0205 && core_memory[261] == 32'h5AFE_0205,
+              $sformatf("WAIT write performed after the reset and kept (status %0d, word %08h)", reply.status,
+                        core_memory[261]));
+        check(last_issue_cycle == last_reset_cycle + 1,
+              $sformatf("WAIT write issued in the first cycle after the reset (%0d, %0d)", last_issue_cycle,
+                        last_reset_cycle));
+
+        $display("tb_host_link: domain reset during a bus access");
+        timeouts_before = bus_timeouts;
+        request(8'h01, 32'h000FF, 0, reply);
+        held_unacked = bus_request_length;
+        $display("tb_host_link: unacknowledged access held reg_req for %0d clk_core cycles", held_unacked);
+
+        // Start the reset in the cycle after the slave acknowledges
+        fork
+            begin
+                wait (reg_ack && reg_addr == 20'h002F3);
+                @(negedge clk_core);
+                rst_core_data = 1;
+                repeat (200) @(posedge clk_core);
+                @(negedge clk_core);
+                rst_core_data = 0;
+            end
+        join_none
+        request(8'h01, 32'h002F3, 0, reply);
+        check(reply.ok && reply.status == 0 && reply.data == 32'h1000_01F3,
+              $sformatf("read acknowledged before the domain reset answered normally (status %0d, data %08h)",
+                        reply.status, reply.data));
+        wait (!rst_core_data);
+
+        // Start the reset while the slave holds back its acknowledge
+        fork
+            begin
+                wait (reg_req && reg_addr == 20'h002F4);
+                repeat (4) @(posedge clk_core);
+                @(negedge clk_core);
+                rst_core_data = 1;
+                repeat (200) @(posedge clk_core);
+                @(negedge clk_core);
+                rst_core_data = 0;
+            end
+        join_none
+        request(8'h01, 32'h002F4, 0, reply);
+        check(reply.ok && reply.status == 2 && reply.data == 32'hDEADBEEF && bus_request_length == held_unacked,
+              $sformatf("read cut by the domain reset answers 0x02 after the bus time-out (status %0d, data %08h, held %0d cycles)",
+                        reply.status, reply.data, bus_request_length));
+        check(bus_timeouts == timeouts_before + 2,
+              $sformatf("BUS_TIMEOUTS counts the read cut by the domain reset (%0d of 2)", bus_timeouts - timeouts_before));
+        wait (!rst_core_data);
+        repeat (10) @(posedge clk_core);
+
+        $display("tb_host_link: frames waiting at a clk_eth reset");
+        begin
+            localparam station_t PORT_MOVED = '{BOARD_MAC, BOARD_IP, 16'h5251};
+
+            request(8'h02, 32'h303, 32'h5251, reply);
+            check(reply.ok && reply.status == 0, "UDP_PORT set to 21073 before the clk_eth reset");
+
+            // Hold a WAIT read and queue a write, an echo and a read behind it
+            // The write goes to the port of the reset value, which it would
+            // match if it outlived the reset.
+            rst_core_data = 1;
+            send_frame(readdress(request_frame(8'h01, 8'h01, 16'(sequence_counter++), 32'h00201, 0), PORT_MOVED, HOST));
+            send_frame(request_frame(8'h02, 0, 16'(sequence_counter++), 32'h44, 32'h600D_0044));
+            send_frame(echo_frame(16'h0E7E, 16'd1, 64));
+            send_frame(readdress(request_frame(8'h01, 0, 16'(sequence_counter++), 32'h6, 0), PORT_MOVED, HOST));
+            repeat (200) @(posedge clk_eth);
+            waiting_bytes = 13'(dut.frame_end - dut.frame_free);
+            check(replies.size() == 0 && waiting_bytes > 0,
+                  $sformatf("frames wait in the receive buffer before the clk_eth reset (%0d bytes)", waiting_bytes));
+            eth_reset_request = 1;
+            repeat (10) @(posedge clk_eth);
+            eth_reset_request = 0;
+            repeat (50) @(posedge clk_eth);
+            @(negedge clk_core);
+            rst_core_data = 0;
+            expect_silence(5000, "no reply to the frames waiting at the clk_eth reset");
+            read_counters(counters_after);
+            check(counters_after.ok && counters_after.frames == 1 && counters_after.bad == 0 &&
+                  counters_after.dropped == 0 && counters_after.ignored == 0 && counters_after.sent == 0,
+                  $sformatf("frames waiting at the clk_eth reset counted nowhere, counters read on UDP port 21072 (%0d, frames %0d, bad %0d, dropped %0d, ignored %0d, sent %0d)",
+                            counters_after.ok, counters_after.frames, counters_after.bad, counters_after.dropped,
+                            counters_after.ignored, counters_after.sent));
+            check(core_memory[68] == 32'h1000_0044,
+                  $sformatf("write waiting at the clk_eth reset never performed (%08h)", core_memory[68]));
+        end
 
         $display("tb_host_link: clk_eth reset");
         request(8'h02, 32'h305, 32'd8, reply);

@@ -11,8 +11,9 @@ register when nothing else happens, or a case that never brings the two requests
 The first pass on the working tree on a35ff33 found 14 rows checked, 18 partly checked and 20 not
 simulated. Checks were then added to the calibration, spy, supervisor and core benches for the rows that
 a unit bench can reach, starting with register writes that race a resync or a running calibration, spy
-requests that race a capture and requests during a reset. The host link bench was left unchanged, so the
-host link rows that need new cases stay open.
+requests that race a capture and requests during a reset. A second pass on the working tree on b5069cf added
+cases to the host link bench for the host link rows that it can reach, which made five more rows checked and
+one more partly checked.
 
 ## Rows
 
@@ -23,7 +24,7 @@ record adds.
 
 | Table | Row | Checked by |
 |---|---|---|
-| bus | two requests to one register | partly. One host: `host_link_a`, 16 writes and reads of SCRATCH with up to 8 in flight. Two hosts: not simulated, because both host models use one MAC and IP address |
+| bus | two requests to one register | One host: `host_link_a`, 16 writes and reads of SCRATCH with up to 8 in flight. Two hosts: host "two hosts on one register" (new), six writes and reads of one word by two hosts with their own MAC address, IP address and UDP port, queued behind a WAIT read. Each reply goes to its own sender in arrival order and each read gives the last write before it |
 | bus | write to a read-only register, histogram word or unlisted address | partly. Calibration page: cal "requests that meet a run or a resync" (new, 9 read-only registers, 2 unlisted offsets and a histogram word, values and counters unchanged). Spy page: spy "writes to read-only and unlisted spy registers have no effect" (new). Lane registers: rx "write to LANE_STATUS changed it". Core and window builder pages: not simulated |
 | bus | read of DOMAIN_RESET | supervisor "DOMAIN_RESET reads 00000000" (new, with the board control registers in the bench) |
 | bus | read of a counter while it counts | not simulated. Counters are read at rest, so the cycle window between request and acknowledge and the lag of the FRAMES_SENT copy are not compared |
@@ -45,11 +46,11 @@ record adds.
 | bus | CLOSE_DELAY write | core "close_delay" (new, the close delay in use compared every cycle, 44 before the next resync and 50 after it), `core_registers_a` (15 and 61 ignored), `late_records_a` |
 | bus | LANE_CONTROL write with realign | partly. rx "manual tap and realign request on lane 0" (locked lane, tap in the same write, realign alone). Realign while training and a tap written without realign: not simulated |
 | bus | lane read while the forwarded clock is stopped | not simulated. No bench stops a board clock with its registers on the bus |
-| host | two requests in one frame, or a second frame while one runs | partly. host "nothing answered while the first frame waits" and the replies in arrival order. Two requests in one frame: not simulated |
+| host | two requests in one frame, or a second frame while one runs | host "nothing answered while the first frame waits" and the replies in arrival order. New: "frame with two writes answered for the first alone", with the second write neither performed nor answered and REQUESTS counting the frame once |
 | host | request while a bridge waits for a timed-out answer | host "requests behind an abandoned one" (0x02 after 2,048 cycles, served once clk_core returns, the given-up write never performed) |
-| host | write to MAC_HIGH, MAC_LOW, IP_ADDRESS or UDP_PORT | partly. `host_link_a` checks each reply against the addresses in force before the write, and one request goes between the MAC writes. Frames waiting in the receive buffer against the new address: not simulated |
+| host | write to MAC_HIGH, MAC_LOW, IP_ADDRESS or UDP_PORT | `host_link_a` checks each reply against the addresses in force before the write, and one request goes between the MAC writes. host (new) "address writes with frames waiting": the IP_ADDRESS and UDP_PORT writes are answered from the old addresses, and of six frames queued behind them the reads and the ARP request for the old addresses are counted in RX_IGNORED while those for the new ones are answered from them. host (new) "MAC address between its two writes": the old address goes unanswered, the mixed one is answered, and each MAC write is answered from the address that it replaces |
 | host | PHY_MDIO write while a frame runs | host "PHY_MDIO write during a frame is refused" and "PHY_MDIO[16] stays set after the frame", cleared by the next accepted write |
-| host | PHY_RESET write while a count runs | not simulated. The bench writes PHY_RESET only when no count runs |
+| host | PHY_RESET write while a count runs | host (new) "count restarts from 2" (a write of 2 about 3,000 cycles into a count of 8 holds phy_rst_n low for 2,048 cycles from the write, in one pulse) and "PHY_RESET write of 0 during a count releases phy_rst_n" in the cycle after the write |
 | host | PHY_RESET write of 1 or more | host "PHY_RESET write of 2 takes phy_rst_n low" (phy_rst_n low when the reply arrives) |
 | spy | spy read while a capture runs | spy "spy read during a capture answered busy" and the capture then completes, host "spy read during a capture answers 0x05", `spy_capture_a` |
 | spy | START while a capture or a spy read runs, or the SDRAM is not ready | spy "START during a capture refused and counted" and "SPY_CONTROL keeps the board of the capture". New: "START during a spy read is refused and counted", "START before the SDRAM is ready is refused" |
@@ -60,13 +61,13 @@ record adds.
 | spy | SPY_LIMIT write while a capture runs | spy (new) "SPY_LIMIT of 0 during a capture acts as 0x800000", "SPY_LIMIT below SPY_COUNT stops the capture at once". A value above 0x800000 is written only while idle (`host_link_a`) |
 | spy | SPY_CONTROL write with a new board during a capture | spy "SPY_CONTROL keeps the board of the capture" (a refused START of board 1), and (new) "SPY_CONTROL write of board 3 during a capture keeps board 0", with the words read back from board 0 |
 | reset | request to a block in reset, with and without WAIT | host "read in a domain in reset answers 0x03", "WAIT read answers after the reset" (issued in the first cycle after it), "WAIT gives up with 0x03", the same for lanes and spy registers, and the probe of every reset case in `tests/cases/top` |
-| reset | write with WAIT to a domain in reset | not simulated. The first access after a reset is a read in every case, and the host bench sends WAIT with reads only |
+| reset | write with WAIT to a domain in reset | host (new) "WAIT write performed after the reset and kept" and "WAIT write issued in the first cycle after the reset". The slave model of the bench returns its data path words to their first values during the reset, so a write made in the reset would be lost |
 | reset | access in the first cycle after a reset | probes of the top reset cases, cal "clk_core reset in mid-traffic", rx "register read just after the rx reset", spy "SPY_COUNT read in the first cycle after the reset" |
-| reset | DOMAIN_RESET or clock loss with an access on the bus | not simulated |
+| reset | DOMAIN_RESET or clock loss with an access on the bus | partly. host (new), with the clk_core data reset driven at the bridge and a slave that acknowledges 16 cycles late: "read acknowledged before the domain reset answered normally" (reset from the cycle after the acknowledge), "read cut by the domain reset answers 0x02 after the bus time-out" (reg_req held 65 cycles of clk_core, as long as for an access that is never acknowledged) and BUS_TIMEOUTS counting it. The path from DOMAIN_RESET[4] through board control and a clock loss: not simulated |
 | reset | lane read waiting for its snapshot when the clk_rx reset starts | rx "lane read pending when the rx reset starts" (acknowledged, value 0) |
 | reset | DOMAIN_RESET write while an earlier one is on its way | supervisor (new) "DOMAIN_RESET writes behind a request in flight are merged" |
 | reset | DOMAIN_RESET of a domain whose reset still runs | supervisor (new) "second request during DOMAIN_RESET[4]" (ends 256 cycles after the new request, with a bit first set in it) |
-| reset | DOMAIN_RESET that resets clk_eth | partly. `spy_reset_eth_a` (UDP port back to 21072), host "RX_FRAMES restarts" and "PHY_RESET reads 0 after the clk_eth reset". That the reply is lost is allowed but not required by the host driver. Frames in the receive buffer dropped uncounted: not simulated |
+| reset | DOMAIN_RESET that resets clk_eth | partly. `spy_reset_eth_a` (UDP port back to 21072), host "RX_FRAMES restarts" and "PHY_RESET reads 0 after the clk_eth reset". New: host "frames waiting at a clk_eth reset", in which a write, an echo request and a read that wait behind a held WAIT read get no reply, the write is never performed although it is sent to the UDP port that the reset restores, and afterwards every counter reads 0 except RX_FRAMES, which counts the read of the counters. The bench drives the clk_eth reset itself, so the lost reply to the DOMAIN_RESET write is left to `spy_reset_eth_a`, whose host driver allows it but does not require it |
 | reset | DOMAIN_RESET that leaves clk_eth running | every top reset case except clk_eth checks the reply to its DOMAIN_RESET write |
 | reset | DOMAIN_RESET[4] or a clock loss during a calibration run | partly. cal "clk_core reset during a run and a pending swap" (new): CAL_STATUS 0, settings at reset values, histogram, tables and bank bits kept, CAL_BANK unchanged after step *M* + *D*. A clock loss during a run: not simulated |
 | reset | DOMAIN_RESET[4] or a clock loss during a spy capture | partly. spy "clk_core reset ends the capture, marked incomplete", and (new) "START during the clk_core reset is accepted", "capture begins when the clk_core reset ends" and "hits lost at the start of the capture counted". See the note below. A clock loss during a capture: not simulated |
@@ -76,12 +77,13 @@ record adds.
 | reset | resync during DOMAIN_RESET[4] or [5] | not simulated. In `reset_core_a`, `reset_out_a` and their B cases the resync comes after the reset has ended |
 | reset | resync while the crossing clock is lost or PLL A relocks | `clock_resync_lock_a`, `clock_resync_window_a` and their B cases |
 
-The result is 34 rows checked, 9 partly checked and 9 not simulated.
+The result is 39 rows checked, 7 partly checked and 6 not simulated.
 
 ## New checks and their bad inputs
 
-Every bench was run before and after on the working tree on a35ff33 with Verilator 5.046. The core figure
-before is from an unchanged copy of the bench, because the core run had started when its files were edited.
+Every bench was run before and after on the working tree on a35ff33 with Verilator 5.046, and the host link
+bench on the working tree on b5069cf. The core figure before is from an unchanged copy of the bench, because
+the core run had started when its files were edited.
 
 | Bench | Before | After |
 |---|---|---|
@@ -89,10 +91,12 @@ before is from an unchanged copy of the bench, because the core run had started 
 | `tb/unit/spy/run.sh` | 38 of 38 checks | 59 of 59 checks, with the SPY_LOST check of the start in a clk_core reset |
 | `tb/unit/supervisor/run.sh` | 51 of 51 checks | 61 of 61 checks |
 | `tb/unit/core/run.sh` | 16 of 16 cases | 17 of 17 cases |
+| `tb/unit/host/run.sh` | 191 of 191 checks | 237 of 237 checks |
 
-Each new check was seen to fail on a copy of the RTL with one to three planted faults, or in one case on a
-bad input of the bench. The copies were run through the runners' own switches (`CAL_RTL`, `SPY_RTL` and
-`CORE_RTL`) or in a copied tree (supervisor, and the spy bench input).
+Each new check was seen to fail on a copy of the RTL with one to three planted faults, or on a bad input or
+a wrong expectation in a copy of the bench. The copies were run through the runners' own switches
+(`CAL_RTL`, `SPY_RTL`, `CORE_RTL` and `HOST_RTL`) or in a copied tree (supervisor, the spy bench input and
+the host link bench inputs).
 
 | Fault in the copy | Check that failed |
 |---|---|
@@ -120,6 +124,18 @@ bad input of the bench. The copies were run through the runners' own switches (`
 | a repeated DOMAIN_RESET bit does not restart its count | second request during DOMAIN_RESET[4] |
 | DOMAIN_RESET reads the bits last sent, or a new write replaces the pending bits | DOMAIN_RESET reads 00000010, writes behind a request in flight are merged |
 | CLOSE_DELAY taken at once, or values outside 16 to 60 taken | close delay in use is 50, expected 44, and 61, expected 50 |
+| a PHY_RESET write ignored while a count runs | PHY_RESET reads 5 after the write of 2, phy_rst_n released 4,960 cycles after it, and the write of 0 releases nothing |
+| a PHY_RESET write during a count ends it | PHY_RESET write of 2 during a count of 8 answered, PHY_RESET reads 0, count restarts from 2 |
+| WAIT ignored on writes | WAIT write performed after the reset and kept (status 3), and issued in the first cycle after the reset |
+| every write waits out a reset | write without WAIT in a domain in reset answers status 2 |
+| an access answered 0x03 when its domain reset starts | read cut by the domain reset (status 3, reg_req held 5 cycles), BUS_TIMEOUTS counts 1 of 2 |
+| an acknowledge ignored in the cycle in which the reset starts | read acknowledged before the domain reset (status 2) |
+| IP address and UDP port compared with their reset values | the waiting read and ARP request for the new IP address, the UDP_PORT write, the read for the new port, both writes back and RX_IGNORED (7, expected 3) |
+| the reply MAC address taken when the reply is written | MAC_HIGH write, MAC_LOW write and the write back, each answered from the new MAC address |
+| the destination compared with the reset MAC address | the old MAC address answered between the MAC writes, and the mixed and new addresses not |
+| the clk_eth reset keeps the receive buffer pointers | frames waiting at the clk_eth reset answered (2 replies), counted in RX_IGNORED (2) and the write performed |
+| bench inputs: two writes sent in two frames, a frame for the new UDP port queued behind the address writes, a request queued ahead of the WAIT read that should hold it, no WAIT read held, UDP_PORT written at an unused address | no reply to the second write of the frame, only the first performed, REQUESTS counts the frame once, both WAIT read and waiting checks of the two-host and address cases, each of the six two-host requests and the last write of the two hosts, no other reply behind the address writes and RX_IGNORED (2), UDP_PORT set before the clk_eth reset and frames wait before it |
+| bench expectations: the reply for the second request of the frame, the IP_ADDRESS and UDP_PORT replies from the new addresses | frame with two writes answered for the first alone, IP_ADDRESS write and UDP_PORT write answered from the old addresses |
 
 The checks of "START during the clk_core reset is accepted" and "capture begins when the clk_core reset ends"
 were seen to fail only as a consequence of the held-STOP fault, whose earlier capture never ended.
@@ -135,8 +151,14 @@ the release, so the row and that section now state the loss, and the spy bench c
 set exactly when SPY_LOST is not 0 ("hits lost at the start of the capture counted", 59 of 59 checks; with
 the condition inverted it fails).
 
-The host link rows that are still open need new cases in the host link bench or the top-level set: two
-requests in one frame, requests of a second host, frames waiting in the receive buffer across an address
-write, a PHY_RESET write while a count runs, a WAIT write to a domain in reset, a reset with an access on
-the bus, and the frames dropped by a clk_eth reset. A resync during DOMAIN_RESET[4] or [5] and a clock
-loss during a calibration run or a capture need new top-level cases.
+The host link bench now reaches every host link row that it can. Two rows still need top-level cases,
+because the host link bench drives the clk_core data reset and the clk_eth reset directly: a DOMAIN_RESET[4]
+write or a clock loss with an access on the bus, and the lost reply to a DOMAIN_RESET write that resets
+clk_eth. A resync during DOMAIN_RESET[4] or [5] and a clock loss during a calibration run or a capture need
+new top-level cases as well.
+
+The host link checks the destination MAC address when a frame arrives and the IP address and UDP port when
+the frame is served. A probe in a copy of the host link bench queued a read for the old MAC address and a
+read for the new one behind a MAC_LOW write. The first was answered from the new address, and the second was
+dropped on arrival and counted in RX_IGNORED. The table row for the address registers does not state
+either outcome, so no check in the bench depends on it.
