@@ -741,6 +741,15 @@ module tb_host_link;
     logic        phy_drive = 1'b0;
     logic        phy_value = 1'b1;
 
+    // Hold the clk_core data path in reset for 200 cycles
+    task automatic pulse_data_reset();
+        @(negedge clk_core);
+        rst_core_data = 1;
+        repeat (200) @(posedge clk_core);
+        @(negedge clk_core);
+        rst_core_data = 0;
+    endtask
+
     // Hold the data path in reset behind a WAIT read, so that the frames sent next wait for it
     task automatic hold_behind_wait_read(output logic [15:0] sequence_number);
         rst_core_data = 1;
@@ -2042,11 +2051,7 @@ module tb_host_link;
         fork
             begin
                 wait (reg_ack && reg_addr == 20'h002F3);
-                @(negedge clk_core);
-                rst_core_data = 1;
-                repeat (200) @(posedge clk_core);
-                @(negedge clk_core);
-                rst_core_data = 0;
+                pulse_data_reset();
             end
         join_none
         request(8'h01, 32'h002F3, 0, reply);
@@ -2060,11 +2065,7 @@ module tb_host_link;
             begin
                 wait (reg_req && reg_addr == 20'h002F4);
                 repeat (4) @(posedge clk_core);
-                @(negedge clk_core);
-                rst_core_data = 1;
-                repeat (200) @(posedge clk_core);
-                @(negedge clk_core);
-                rst_core_data = 0;
+                pulse_data_reset();
             end
         join_none
         request(8'h01, 32'h002F4, 0, reply);
