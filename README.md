@@ -120,7 +120,7 @@ for both. `make release` passed every stage on this RTL, the full-length runs in
 |---|---|---|
 | Model, clusters assigned to the right crossing, strip spread up to a third of a crossing | variant A 99.66 % (bar 99 %), 0b56c62 | `runs/model/figures.md` |
 | Model, lost records at the rated rate with every hit its own cluster | 6.22e-5, variant A (bar 1e-4), 0b56c62; no late word with the FE discard | `runs/model/figures.md`, `runs/model/late_word.md` |
-| Top-level CI set against the model, bit for bit, every register access over RGMII, every copied register compared with its original | 34 of 34 pass on 1c54739 (505 s, eight at a time), with the PLL-stop and default-position cases | `runs/sim/top_cases.md` |
+| Top-level CI set against the model, bit for bit, every register access over RGMII, every copied register compared with its original | 34 of 34 pass on 1c54739 (505 s, eight at a time), with the PLL-stop and default-position cases; 36 of 36 with the two hand-written cases of `tests/cases/coverage` in `make ci` on 8844236 (JOBS=5, every stage passed, the tree clean afterwards) | `runs/sim/top_cases.md` |
 | Top-level release set (CI set plus the release-only cases) | 54 of 54 pass on the RTL and testbench of 990fd2f (261 s, eight at a time), the PLL-stop and early-resync cases among them | `runs/sim/top_cases.md` |
 | Unit benches | host link 237 of 237 (working tree on b5069cf, with the preamble, UDP length, IPv4 total length, unknown-command, abandoned-request, owed spy word and request-meeting cases), receiver 50 in Verilator (working tree on 4a8e07c, with the cases for lane_rx 382 to 386 and board_rx 413 to 415; Icarus not rerun, 33 on 243d998); with the cases of requests that meet (working tree on a35ff33, `runs/sim/interface_outcomes.md`) calibration 13 of 13 cases, spy 59 of 59, supervisor 61 of 61 and core 17 of 17 | `doc/host.rst`, `runs/units/out_of_context.md` |
 | Full-length spy capture, 8 Mi words at 16 Mword/s | none lost, no mismatch, spy path alone, 348fe92 | `runs/spy/record.md` |
