@@ -425,6 +425,17 @@ failed=()
 for name in "${stages[@]}"; do
   [ "$(cut -f2 "$out/result/$name" 2>/dev/null)" = pass ] || failed+=("$name")
 done
+
+# Check that the stages left the tree as they found it, because a changed tracked file means the record
+# no longer matches its commit
+changes_after=$(git --no-optional-locks status --porcelain)
+if [ "$changes_after" != "$changes" ]; then
+  echo "release: the stages changed the tree (git status before and after):"
+  diff <(echo "$changes") <(echo "$changes_after") | head -n 20
+  failed+=(tree)
+else
+  echo "release: the tree is as it was at the start"
+fi
 if [ ${#failed[@]} -gt 0 ]; then
   echo "release: FAIL in ${failed[*]}"
   exit 1

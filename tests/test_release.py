@@ -22,6 +22,8 @@ STAGE = """#!/usr/bin/env bash
 name=$(basename "$0")
 echo "stand-in of $name"
 variable=STANDIN_EXIT_$name
+touch=STANDIN_TOUCH_$name
+[ -z "${!touch:-}" ] || echo "changed by $name" >>"${!touch}"
 exit "${!variable:-0}"
 """
 
@@ -228,6 +230,7 @@ def test_crashed_stage_runs_again_and_the_rest_is_kept(bench):
 
     status, output = release(bench)
     assert status == 0, output
+    assert "release: the tree is as it was at the start" in output
     text = record(bench)
     assert row(text, "ci").startswith("| ci | run | pass | 2 |")
     for stage in [name for name in STAGES if name != "ci"] + ["pnr", "sign_off", "full_length_a", "full_length_b"]:
@@ -260,6 +263,27 @@ def test_dirty_tree_is_refused(bench):
     else:
         print("test_release: the tree is clean, so the release must run and name the commit")
         assert result.returncode == 0 and ", clean tree, first started" in record(bench)
+
+
+def test_stage_that_changes_the_tree_fails(bench, tmp_path):
+    # Run in a clean clone that holds this tree's scripts, so that a stand-in can change a tracked file
+    clone = tmp_path / "clone"
+    subprocess.run(["git", "clone", "-q", "--no-hardlinks", str(ROOT), str(clone)], check=True)
+    for name in ("scripts/release.sh", "scripts/stage.py", "scripts/pnr_report.py", "tb/top/full_length.sh"):
+        (clone / name).write_bytes((ROOT / name).read_bytes())
+    git = ["git", "-C", str(clone), "-c", "user.name=test", "-c", "user.email=test@localhost"]
+    subprocess.run(git + ["commit", "-q", "-a", "--allow-empty", "-m", "scripts of the tree under test"], check=True)
+    (clone / "build").symlink_to(tmp_path / "cache")
+    env = dict(bench["env"], STANDIN_TOUCH_coverage="README.md")
+    del env["RELEASE_DIRTY"]
+    print("test_release: running the clone's scripts/release.sh with a coverage stand-in that edits README.md",
+          flush=True)
+    result = subprocess.run(["bash", "scripts/release.sh"], cwd=clone, env=env, capture_output=True, text=True,
+                            timeout=120)
+    print(result.stdout[-3000:], result.stderr)
+    assert result.returncode == 1
+    assert "release: the stages changed the tree" in result.stdout
+    assert "release: FAIL in tree" in result.stdout
 
 
 def test_sign_off_not_met_fails_and_reports_every_run(bench):

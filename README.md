@@ -73,7 +73,7 @@ Other targets:
 | `make coverage` | line coverage of `rtl/` over the release set and the unit benches, at least 90 % (`scripts/coverage.sh`) |
 | `make netlist-smoke VARIANT=B` | smoke_idle and a normal case on the synthesized netlist of one variant, in Verilator (`scripts/netlist_smoke.sh`) |
 | `flow/unit_timing.sh <folder> <unit\|all>` | each unit placed and routed alone a third faster than its clock (`runs/units/out_of_context.md`) |
-| `make release` | the full-size runs, outside CI, with their record in `build/release/record.md` (`scripts/release.sh`). It fails unless, for each variant, every clock is met on seed 1 and on at least one other seed, every check passes on every run and all eight runs finish (`scripts/pnr_report.py --sign-off 1`). It also makes the bitstreams and runs `make ci`, the release set, the full spy capture, the Icarus four-state run, coverage, the netlist smoke test of both variants and the two full-length runs, which start first, at one thread each, beside the other stages. Run it again after a stop: a stage that passed on the same tree is kept, and a full-length run resumes from its last CRIU checkpoint if that was taken on the same bench and case. It refuses a tree with uncommitted changes unless `RELEASE_DIRTY=1`, and needs root and the Debian package criu (`criu check` must pass) |
+| `make release` | the full-size runs, outside CI, with their record in `build/release/record.md` (`scripts/release.sh`). It fails unless, for each variant, every clock is met on seed 1 and on at least one other seed, every check passes on every run and all eight runs finish (`scripts/pnr_report.py --sign-off 1`). It also makes the bitstreams and runs `make ci`, the release set, the full spy capture, the Icarus four-state run, coverage, the netlist smoke test of both variants and the two full-length runs, which start first, at one thread each, beside the other stages. Run it again after a stop: a stage that passed on the same tree is kept, and a full-length run resumes from its last CRIU checkpoint if that was taken on the same bench and case. It refuses a tree with uncommitted changes unless `RELEASE_DIRTY=1`, fails when its stages leave `git status` other than they found it, and needs root and the Debian package criu (`criu check` must pass) |
 
 A stage is redone when the content of its inputs changes, not their dates (`scripts/stage.py`).
 
