@@ -611,6 +611,9 @@ IPv4 total length plus 18 with the frame length in 16 bits, so a total length of
 passes in every frame. A register request with such a total length is performed, answered and counted as
 usual, and its payload ends where the UDP length ends it.
 
+A frame to UDP_PORT whose IPv4 total length is below 28, too short to hold the IPv4 and UDP headers, is
+not answered and nothing is done. It is counted in RX_IGNORED and not in REQUESTS.
+
 .. list-table:: Status
    :header-rows: 1
 

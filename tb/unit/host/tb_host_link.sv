@@ -517,6 +517,8 @@ module tb_host_link;
     // clk_core register slave: scratch words at 0x000 to 0x0FE, data path words at 0x200 to 0x2FF
     // The data path words return to their first values while rst_core_data is
     // high, and those at 0x2F0 to 0x2FF acknowledge SLOW_ACK cycles late.
+    // Every address from 0x180 to 0x18F reads the clk_core cycle count, so
+    // that one burst can read a single counter several times.
     localparam int SLOW_ACK = 16;
     logic [31:0] core_memory [0:511];
     int          core_accesses = 0;
@@ -560,6 +562,11 @@ module tb_host_link;
             core_accesses++;
             if (!reg_we)
                 reg_rdata <= 32'h0200_0000 + reg_addr;
+        end else if (reg_req && !reg_ack && reg_addr[19:4] == 16'h0018) begin
+            reg_ack <= 1'b1;
+            core_accesses++;
+            if (!reg_we)
+                reg_rdata <= core_cycle;
         end else if (reg_req && !reg_ack && reg_addr != 20'h000FF &&
             (reg_addr[19:8] == 12'h000 || (reg_addr[19:8] == 12'h002 && !rst_core_data &&
                                             (reg_addr[7:4] != 4'hF || slow_wait == SLOW_ACK)))) begin
@@ -928,6 +935,21 @@ module tb_host_link;
             rx_reset_length = rx_reset_cycles + 1;
     end
 
+    // Host registers at the last clk_core acknowledge and at the start of the last reply
+    logic [11:0][31:0] host_words_at_ack;
+    logic [11:0][31:0] host_words_at_reply;
+    bit                reply_started = 0;
+
+    always @(posedge clk_core)
+        if (reg_ack)
+            host_words_at_ack = dut.u_registers.words;
+
+    always @(posedge clk_eth) begin
+        if (rgmii_tx_ctl && !reply_started)
+            host_words_at_reply = dut.u_registers.words;
+        reply_started = rgmii_tx_ctl;
+    end
+
     // Cycles from the end of a request to the start of its reply
     int  eth_cycle = 0;
     int  request_end = 0;
@@ -992,6 +1014,8 @@ module tb_host_link;
         logic [15:0] sequences[6];
         int held_unacked;
         int waiting_bytes;
+        int end_cycle;
+        logic [11:0][31:0] host_words_at_start;
 
         $display("tb_host_link: reset");
         repeat (20) @(posedge clk_eth);
@@ -1104,6 +1128,64 @@ module tb_host_link;
         request(8'h03, 32'h000FC, 32'd8, reply);
         check(reply.ok && reply.status == 2 && reply.data == 3 && reply.words.size() == 3,
               $sformatf("burst stops at the first time-out with 3 good words (status %0d, count %0d)", reply.status, reply.data));
+
+        $display("tb_host_link: burst read of one counter");
+        small_sequence = 16'(sequence_counter++);
+        send_frame(request_frame(8'h03, 0, small_sequence, 32'h180, 32'd16));
+        start_cycle = core_cycle;
+        take_reply(reply);
+        end_cycle = core_cycle;
+        check(reply.ok && reply.sequence_number == small_sequence && reply.status == 0 && reply.words.size() == 16,
+              $sformatf("burst of 16 words of one counter (reply %0d, status %0d, %0d words)", reply.ok, reply.status,
+                        reply.words.size()));
+        ok = reply.words.size() == 16;
+        foreach (reply.words[i])
+            if (reply.words[i] < start_cycle || reply.words[i] > end_cycle)
+                ok = 0;
+        check(ok, $sformatf("every word of the counter lies between its counts at the start and the end of the burst (%0d to %0d, first %0d, last %0d)",
+                            start_cycle, end_cycle, reply.words.size() > 0 ? reply.words[0] : 0,
+                            reply.words.size() > 0 ? reply.words[reply.words.size() - 1] : 0));
+
+        // Each word comes from its own access in a later cycle, so the count rises from word to word
+        ok = reply.words.size() == 16;
+        foreach (reply.words[i])
+            if (i > 0 && reply.words[i] <= reply.words[i - 1])
+                ok = 0;
+        check(ok, $sformatf("successive words of one counter in one burst rise (steps of %0d to %0d cycles)",
+                            reply.words.size() > 1 ? reply.words[1] - reply.words[0] : 0,
+                            reply.words.size() > 1 ? reply.words[reply.words.size() - 1] - reply.words[reply.words.size() - 2] : 0));
+
+        $display("tb_host_link: burst read over host counters that count");
+        small_sequence = 16'(sequence_counter++);
+        send_frame(request_frame(8'h03, 0, small_sequence, 32'h2F0, 32'd28));
+        host_words_at_start = dut.u_registers.words;
+
+        // Keep frames arriving until the reply starts
+        // The 16 slow words ahead of the host page leave time for the
+        // receiver to count frames before the counters are read.
+        frame = request_frame(8'h01, 0, 16'h7300, 32'h6, 0);
+        frame[0] = 8'h04;
+        while (replies.size() == 0 && !in_frame) begin
+            send_frame(frame);
+            send_frame(frame, 1);
+        end
+        take_reply(reply);
+        check(reply.ok && reply.sequence_number == small_sequence && reply.status == 0 && reply.words.size() == 28,
+              $sformatf("burst of 28 words from 0x2F0 into the host page (reply %0d, status %0d, %0d words)", reply.ok,
+                        reply.status, reply.words.size()));
+        check(host_words_at_ack[6] > host_words_at_start[6] && host_words_at_ack[7] > host_words_at_start[7] &&
+              host_words_at_ack[9] > host_words_at_start[9],
+              $sformatf("RX_FRAMES, RX_BAD_FCS and RX_IGNORED count during the burst before the host page is read (%0d, %0d and %0d frames)",
+                        host_words_at_ack[6] - host_words_at_start[6], host_words_at_ack[7] - host_words_at_start[7],
+                        host_words_at_ack[9] - host_words_at_start[9]));
+
+        // Compare each counter word with its counts at the last core acknowledge and at the reply
+        for (int k = 6; k < 12; k++) begin
+            value = reply.words.size() == 28 ? reply.words[16 + k] : 32'hBAD0BAD0;
+            check(value >= host_words_at_ack[k] && value <= host_words_at_reply[k],
+                  $sformatf("host counter at 0x%03h read in the burst lies between its counts at the last core acknowledge and at the reply (%0d, %0d to %0d)",
+                            12'h300 + k, value, host_words_at_ack[k], host_words_at_reply[k]));
+        end
 
         $display("tb_host_link: status 0x01");
         request(8'h01, 32'h00500, 0, reply);
@@ -1436,6 +1518,41 @@ module tb_host_link;
               $sformatf("REQUESTS counts the 7 answered requests and the read of REQUESTS, RX_IGNORED the 4 refused writes and the echo (requests %0d, ignored %0d, bad %0d, dropped %0d)",
                         value - requests_before, counters_after.ignored - counters_before.ignored,
                         counters_after.bad - counters_before.bad, counters_after.dropped - counters_before.dropped));
+
+        $display("tb_host_link: IPv4 total length below 28");
+        read_counters(counters_before);
+        read_register(32'h30B, requests_before);
+        accesses = core_accesses;
+
+        // Send writes whose IPv4 packet ends inside the IPv4 or the UDP header
+        check_ip_length(60, 16'd19, 8'h1B, 0);
+        check_ip_length(60, 16'd20, 8'h1C, 0);
+        check_ip_length(60, 16'd27, 8'h1D, 0);
+        request(8'h02, 32'h1E, 32'h600D_001E, reply);
+        check(reply.ok && reply.status == 0 && reply.data == 32'h600D_001E && core_memory[30] == 32'h600D_001E,
+              $sformatf("write after the short IPv4 packets done and answered (reply %0d, status %0d, word 1E %08h)",
+                        reply.ok, reply.status, core_memory[30]));
+
+        // Send a write whose IPv4 packet ends with the UDP header
+        small_sequence = 16'(sequence_counter++);
+        send_frame(with_ip_length(request_frame(8'h02, 0, small_sequence, 32'h1F, 32'h600D_001F), 16'd28), 0, 8'hA5);
+        take_reply(reply);
+        check(reply.ok && reply.status == 4 && reply.command == 8'h80 && reply.sequence_number == 16'h0 &&
+              reply.address == 32'h0 && reply.data == 32'h0 && core_memory[31] == 32'h1000_001F,
+              $sformatf("write with IPv4 total length 28 answers 0x04 as an empty payload and writes nothing (reply %0d, status %0d, command %02h, sequence %04h, word 1F %08h)",
+                        reply.ok, reply.status, reply.command, reply.sequence_number, core_memory[31]));
+        check(core_accesses == accesses + 1,
+              $sformatf("only the write after the short IPv4 packets reaches the bus (%0d accesses)",
+                        core_accesses - accesses));
+        read_register(32'h30B, value);
+        read_counters(counters_after);
+        check(value - requests_before == 3 && counters_before.ok && counters_after.ok &&
+              counters_after.ignored - counters_before.ignored == 3 && counters_after.bad == counters_before.bad &&
+              counters_after.dropped == counters_before.dropped && counters_after.frames - counters_before.frames == 8,
+              $sformatf("RX_IGNORED counts the 3 writes with IPv4 total length 19, 20 and 27, REQUESTS the 2 writes after them and the read of REQUESTS (ignored %0d, requests %0d, bad %0d, dropped %0d, frames %0d of 8)",
+                        counters_after.ignored - counters_before.ignored, value - requests_before,
+                        counters_after.bad - counters_before.bad, counters_after.dropped - counters_before.dropped,
+                        counters_after.frames - counters_before.frames));
 
         $display("tb_host_link: data field of unknown commands");
         accesses = core_accesses;
@@ -1987,6 +2104,63 @@ module tb_host_link;
             request(8'h02, 32'h300, 32'h0252, reply, 0, 40000, MAC_MOVED);
             request(8'h02, 32'h301, 32'h5043_0001, reply, 0, 40000, HALF_BACK);
             check(reply.ok && reply.status == 0, "MAC address written back");
+        end
+
+        $display("tb_host_link: MAC address writes with frames waiting");
+        begin
+            localparam station_t HIGH_MOVED = '{48'h0253_5043_0001, BOARD_IP, BOARD_PORT};
+            localparam station_t LOW_MOVED = '{48'h0252_5043_0002, BOARD_IP, BOARD_PORT};
+            localparam station_t    MOVED[2] = '{HIGH_MOVED, LOW_MOVED};
+            localparam logic [31:0] ADDRESSES[2] = '{32'h300, 32'h301};
+            localparam logic [31:0] NEW_WORDS[2] = '{32'h0253, 32'h5043_0002};
+            localparam logic [31:0] OLD_WORDS[2] = '{32'h0252, 32'h5043_0001};
+            string name;
+
+            for (int k = 0; k < 2; k++) begin
+                name = k == 0 ? "MAC_HIGH" : "MAC_LOW";
+                read_counters(counters_before);
+
+                // Queue the MAC write, a read sent to the old address and a write sent to the new one
+                hold_behind_wait_read(wait_sequence);
+                for (int j = 0; j < 3; j++)
+                    sequences[j] = 16'(sequence_counter++);
+                send_frame(request_frame(8'h02, 0, sequences[0], ADDRESSES[k], NEW_WORDS[k]));
+                send_frame(request_frame(8'h01, 0, sequences[1], ADDRESSES[k], 0));
+                send_frame(readdress(request_frame(8'h02, 0, sequences[2], 32'h50 + k, 32'h600D_0050 + k), MOVED[k],
+                                     HOST));
+                repeat (200) @(posedge clk_eth);
+                check(replies.size() == 0, $sformatf("frames wait behind the WAIT read ahead of the %s write", name));
+                release_wait_read(wait_sequence, $sformatf("the %s write", name));
+
+                // Take the replies, the frame for the new address going unanswered
+                take_reply(reply);
+                check(reply.ok && reply.sequence_number == sequences[0] && reply.status == 0 &&
+                      reply.data == NEW_WORDS[k],
+                      $sformatf("waiting %s write answered from the old MAC address (%0d, sequence %0d, status %0d)",
+                                name, reply.ok, reply.sequence_number, reply.status));
+                take_reply(reply, 40000, MOVED[k]);
+                check(reply.ok && reply.sequence_number == sequences[1] && reply.status == 0 &&
+                      reply.data == NEW_WORDS[k],
+                      $sformatf("read sent to the old MAC address behind the %s write served and answered from the new one (%0d, sequence %0d, data %08h)",
+                                name, reply.ok, reply.sequence_number, reply.data));
+                expect_silence(3000, $sformatf("no reply to the write sent to the new MAC address behind the %s write",
+                                               name));
+                check(core_memory[80 + k] == 32'h1000_0050 + k,
+                      $sformatf("write sent to the new MAC address behind the %s write never performed (%08h)", name,
+                                core_memory[80 + k]));
+
+                // Put the MAC address back and count the frames
+                request(8'h02, ADDRESSES[k], OLD_WORDS[k], reply, 0, 40000, MOVED[k]);
+                check(reply.ok && reply.status == 0, $sformatf("%s written back", name));
+                read_counters(counters_after);
+                check(counters_before.ok && counters_after.ok && counters_after.ignored - counters_before.ignored == 1 &&
+                      counters_after.dropped == counters_before.dropped && counters_after.bad == counters_before.bad &&
+                      counters_after.frames - counters_before.frames == 6,
+                      $sformatf("RX_IGNORED counts the frame sent to the new MAC address behind the %s write (ignored %0d, dropped %0d, bad %0d, frames %0d of 6)",
+                                name, counters_after.ignored - counters_before.ignored,
+                                counters_after.dropped - counters_before.dropped,
+                                counters_after.bad - counters_before.bad, counters_after.frames - counters_before.frames));
+            end
         end
 
         $display("tb_host_link: PHY_RESET written while a count runs");

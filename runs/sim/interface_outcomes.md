@@ -28,7 +28,7 @@ record adds.
 | bus | write to a read-only register, histogram word or unlisted address | partly. Calibration page: cal "requests that meet a run or a resync" (new, 9 read-only registers, 2 unlisted offsets and a histogram word, values and counters unchanged). Spy page: spy "writes to read-only and unlisted spy registers have no effect" (new). Lane registers: rx "write to LANE_STATUS changed it". Core and window builder pages: not simulated |
 | bus | read of DOMAIN_RESET | supervisor "DOMAIN_RESET reads 00000000" (new, with the board control registers in the bench) |
 | bus | read of a counter while it counts | not simulated. Counters are read at rest, so the cycle window between request and acknowledge and the lag of the FRAMES_SENT copy are not compared |
-| bus | burst read over several counters | not simulated. The statement is order free, and host "burst words in address order" checks addresses only |
+| bus | burst read over several counters | host (new) "burst read of one counter": a bench counter of clk_core cycles at 0x180 to 0x18F is read 16 times in one burst, every word lies between its counts at the start and the end of the burst and each word is larger than the one before. host (new) "burst read over host counters that count": frames with a wrong MAC address and a bad FCS arrive throughout a burst of 28 words that ends in the host page, and each of RX_FRAMES to RX_IGNORED lies between its counts at the last clk_core acknowledge and at the reply. An RTL counter has one address, so one burst cannot read it twice |
 | bus | read of STATUS while a clock moves or a reset ends | not simulated. STATUS is polled with a mask, and the lag of two to three cycles is not measured |
 | bus | host table write while idle, clearing or accumulating | cal "calibrated word sum, carry and borrow" (idle), "table word written during the clear" (new) and "table word written while accumulating" (new). In the last one hits of the same entry flow, and the reference takes the new entry from the cycle in which the unit performs the write, so a hit on the wrong side of it fails its comparison |
 | bus | host table write during a build or a pending swap | cal "swap by crossing number against M (R4)" and "host table write during a build is refused" (CAL_REFUSED and both banks compared), `table_swap_a` |
@@ -48,7 +48,7 @@ record adds.
 | bus | lane read while the forwarded clock is stopped | not simulated. No bench stops a board clock with its registers on the bus |
 | host | two requests in one frame, or a second frame while one runs | host "nothing answered while the first frame waits" and the replies in arrival order. New: "frame with two writes answered for the first alone", with the second write neither performed nor answered and REQUESTS counting the frame once |
 | host | request while a bridge waits for a timed-out answer | host "requests behind an abandoned one" (0x02 after 2,048 cycles, served once clk_core returns, the given-up write never performed) |
-| host | write to MAC_HIGH, MAC_LOW, IP_ADDRESS or UDP_PORT | `host_link_a` checks each reply against the addresses in force before the write, and one request goes between the MAC writes. host (new) "address writes with frames waiting": the IP_ADDRESS and UDP_PORT writes are answered from the old addresses, and of six frames queued behind them the reads and the ARP request for the old addresses are counted in RX_IGNORED while those for the new ones are answered from them. host (new) "MAC address between its two writes": the old address goes unanswered, the mixed one is answered, and each MAC write is answered from the address that it replaces |
+| host | write to MAC_HIGH, MAC_LOW, IP_ADDRESS or UDP_PORT | `host_link_a` checks each reply against the addresses in force before the write, and one request goes between the MAC writes. host (new) "address writes with frames waiting": the IP_ADDRESS and UDP_PORT writes are answered from the old addresses, and of six frames queued behind them the reads and the ARP request for the old addresses are counted in RX_IGNORED while those for the new ones are answered from them. host (new) "MAC address between its two writes": the old address goes unanswered, the mixed one is answered, and each MAC write is answered from the address that it replaces. host (new) "MAC address writes with frames waiting", for MAC_HIGH and for MAC_LOW: a read sent to the old address behind the write is served and answered from the new address, and a write sent to the new address is never performed, gets no reply and is counted in RX_IGNORED |
 | host | PHY_MDIO write while a frame runs | host "PHY_MDIO write during a frame is refused" and "PHY_MDIO[16] stays set after the frame", cleared by the next accepted write |
 | host | PHY_RESET write while a count runs | host (new) "count restarts from 2" (a write of 2 about 3,000 cycles into a count of 8 holds phy_rst_n low for 2,048 cycles from the write, in one pulse) and "PHY_RESET write of 0 during a count releases phy_rst_n" in the cycle after the write |
 | host | PHY_RESET write of 1 or more | host "PHY_RESET write of 2 takes phy_rst_n low" (phy_rst_n low when the reply arrives) |
@@ -77,7 +77,7 @@ record adds.
 | reset | resync during DOMAIN_RESET[4] or [5] | not simulated. In `reset_core_a`, `reset_out_a` and their B cases the resync comes after the reset has ended |
 | reset | resync while the crossing clock is lost or PLL A relocks | `clock_resync_lock_a`, `clock_resync_window_a` and their B cases |
 
-The result is 39 rows checked, 7 partly checked and 6 not simulated.
+The result is 40 rows checked, 7 partly checked and 5 not simulated.
 
 ## New checks and their bad inputs
 
@@ -91,7 +91,7 @@ the core run had started when its files were edited.
 | `tb/unit/spy/run.sh` | 38 of 38 checks | 59 of 59 checks, with the SPY_LOST check of the start in a clk_core reset |
 | `tb/unit/supervisor/run.sh` | 51 of 51 checks | 61 of 61 checks |
 | `tb/unit/core/run.sh` | 16 of 16 cases | 17 of 17 cases |
-| `tb/unit/host/run.sh` | 191 of 191 checks | 237 of 237 checks |
+| `tb/unit/host/run.sh` | 191 of 191 checks | 237 of 237 checks, and 271 of 271 on the working tree on 26044d1 |
 
 Each new check was seen to fail on a copy of the RTL with one to three planted faults, or on a bad input or
 a wrong expectation in a copy of the bench. The copies were run through the runners' own switches
@@ -158,7 +158,11 @@ clk_eth. A resync during DOMAIN_RESET[4] or [5] and a clock loss during a calibr
 new top-level cases as well.
 
 The host link checks the destination MAC address when a frame arrives and the IP address and UDP port when
-the frame is served. A probe in a copy of the host link bench queued a read for the old MAC address and a
-read for the new one behind a MAC_LOW write. The first was answered from the new address, and the second was
-dropped on arrival and counted in RX_IGNORED. The table row for the address registers does not state
-either outcome, so no check in the bench depends on it.
+the frame is served. So a frame queued behind a MAC_HIGH or MAC_LOW write and sent to the old address is
+served and answered from the new one, and a frame sent to the new address is dropped on arrival and counted
+in RX_IGNORED. The host link bench checks both since the working tree on 26044d1, and the same run added
+checks of a burst that reads one counter many times, of host counters that count during a burst, and of
+UDP requests whose IPv4 total length is 19, 20, 27 and 28 (the Register requests section now states that a
+total length below 28 is ignored and counted in RX_IGNORED). Each of the 34 new checks was seen to fail on a
+wrong expectation or a bad input in a copied tree, and the IPv4 length checks also on a copy of the host RTL
+that accepts total lengths from 20.
