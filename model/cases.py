@@ -987,6 +987,10 @@ CASES["clock_pll_stop_high_b"] = release(cases_clock.case_clock_loss, "B", "high
 CASES["clock_resync_window_a"] = release(cases_clock.case_resync_at_lock, "A", 1)
 CASES["clock_resync_window_b"] = release(cases_clock.case_resync_at_lock, "B", 0)
 
+from model import cases_meet  # noqa: E402
+
+CASES.update(cases_meet.CASES)
+
 
 def summary(case):
     model = case.model

@@ -240,9 +240,14 @@ class Chain:
         for unit in self.cal:
             unit.resync()
 
-        # Keep the outputs idle for the crossings from before the resync
+        # Keep the outputs idle for the crossings from before the resync, and
+        # until 4 slots after a data path or read path reset that still runs
         first = step if self.idle_from is None else self.idle_from
-        self.quiet_slots.append((first, step + packet.LATENCY - 1))
+        last = step + packet.LATENCY - 1
+        for end in (self.core_down[1] if self.core_down else None, self.out_reset_at):
+            if end is not None and end > step:
+                last = max(last, end + 3)
+        self.quiet_slots.append((first, last))
         self.idle_from = None
 
     def guard(self, instant, boards, reason, width=GUARD):
@@ -278,6 +283,14 @@ class Chain:
         self._core_reset(self.step, until)
         self._out_reset(self.step, until)
         self.resync_at = None
+        self.loss_hold = True
+
+    def _do_hold(self):
+        """Drop the items that arrive well inside the clk_core reset that runs.
+
+        Only a case that knows when its DOMAIN_RESET write takes hold may ask
+        for this, as the crossing-clock loss does for its own hold.
+        """
         self.loss_hold = True
 
     def _do_core_up(self):

@@ -195,8 +195,8 @@ Each entry says what is missing or missed and why.
     crossings after start-up, and the cases wait for it.
 17. **Not compared with the model:** lane invalid-character and framing counters, LANE_STATUS taps and BX,
     which depend on the lane phases and the clock start. Of the 52 outcomes that `doc/interface.rst` gives
-    where requests meet on one resource or a request meets a reset, 40 are checked by a testbench, 7 in part
-    and 5 not at all (`runs/sim/interface_outcomes.md`, which names the missing top-level cases).
+    where requests meet on one resource or a request meets a reset, 43 are checked by a testbench, 5 in part
+    and 4 not at all (`runs/sim/interface_outcomes.md`, which names the missing top-level cases).
 18. **CI time.** The stages need about 6,000 CPU seconds, so a machine with fewer than six free cores takes
     longer than the 1,200 s aim.
 19. **Yosys crash.** Synthesis of the shell has twice stopped with a segmentation fault in `synth_ecp5`

@@ -69,15 +69,15 @@ record adds.
 | reset | DOMAIN_RESET of a domain whose reset still runs | supervisor (new) "second request during DOMAIN_RESET[4]" (ends 256 cycles after the new request, with a bit first set in it) |
 | reset | DOMAIN_RESET that resets clk_eth | partly. `spy_reset_eth_a` (UDP port back to 21072), host "RX_FRAMES restarts" and "PHY_RESET reads 0 after the clk_eth reset". New: host "frames waiting at a clk_eth reset", in which a write, an echo request and a read that wait behind a held WAIT read get no reply, the write is never performed although it is sent to the UDP port that the reset restores, and afterwards every counter reads 0 except RX_FRAMES, which counts the read of the counters. The bench drives the clk_eth reset itself, so the lost reply to the DOMAIN_RESET write is left to `spy_reset_eth_a`, whose host driver allows it but does not require it |
 | reset | DOMAIN_RESET that leaves clk_eth running | every top reset case except clk_eth checks the reply to its DOMAIN_RESET write |
-| reset | DOMAIN_RESET[4] or a clock loss during a calibration run | partly. cal "clk_core reset during a run and a pending swap" (new): CAL_STATUS 0, settings at reset values, histogram, tables and bank bits kept, CAL_BANK unchanged after step *M* + *D*. A clock loss during a run: not simulated |
-| reset | DOMAIN_RESET[4] or a clock loss during a spy capture | partly. spy "clk_core reset ends the capture, marked incomplete", and (new) "START during the clk_core reset is accepted", "capture begins when the clk_core reset ends" and "hits lost at the start of the capture counted". See the note below. A clock loss during a capture: not simulated |
+| reset | DOMAIN_RESET[4] or a clock loss during a calibration run | cal "clk_core reset during a run and a pending swap" (new): CAL_STATUS 0, settings at reset values, histogram, tables and bank bits kept, CAL_BANK unchanged after step *M* + *D*. `clock_loss_cal_a` (new): the crossing clock is lost while board 0 accumulates and while board 2 holds a built bank with *M* armed. After the loss both read CAL_STATUS 0, CAL_BANK and CAL_SWAPS stay 0 through the next resync, every setting reads its reset value, offsets, histograms and the built tables are kept, later pulses are not counted and board 2 calibrates with its old bank |
+| reset | DOMAIN_RESET[4] or a clock loss during a spy capture | spy "clk_core reset ends the capture, marked incomplete", and (new) "START during the clk_core reset is accepted", "capture begins when the clk_core reset ends" and "hits lost at the start of the capture counted". See the note below. `clock_loss_spy_a` (new): a capture that the crossing-clock loss ends reads SPY_STATUS 0x14 with an exact SPY_COUNT and SPY_LOST 0, a START during the loss is accepted (SPY_REFUSED 0), and that capture begins at the release and reads back exactly |
 | reset | DOMAIN_RESET[6] during a capture | spy "SPY_COUNT read in the first cycle after the reset", "no capture after the reset", `spy_reset_sdram_a`, and (new) "SPY_LIMIT and SPY_REFUSED at their reset values after the reset" and "words stored before the clk_sdram reset read back after it" |
 | reset | DOMAIN_RESET[6] during a spy read | host "spy read cut after 3 words" and the 0x02 answers after 2,048 cycles, spy "spy read issued in the clk_sdram reset acknowledged only after it" |
 | reset | clk_eth reset during a spy read | spy "spy read after the clk_eth reset, no stale word", `spy_reset_eth_a` |
-| reset | resync during DOMAIN_RESET[4] or [5] | not simulated. In `reset_core_a`, `reset_out_a` and their B cases the resync comes after the reset has ended |
+| reset | resync during DOMAIN_RESET[4] or [5] | `reset_core_resync_a`, `reset_out_resync_a` and their B cases (new). Each gives one resync early in a reset, so that the frames resume 4 slots after the reset ends, and one late in a second reset, so that they resume 64 slots after the resync. Every slot up to the later bound must be idle and the frames after it equal the model numbered from the resync in the reset. RESYNCS reads 3. In the [5] cases the core writes records throughout, so a frame sent too early would carry them. In the [4] cases the data path writes no record in its reset, so a wrong bound shows only if records from before the reset leaked out |
 | reset | resync while the crossing clock is lost or PLL A relocks | `clock_resync_lock_a`, `clock_resync_window_a` and their B cases |
 
-The result is 40 rows checked, 7 partly checked and 5 not simulated.
+The result is 43 rows checked, 5 partly checked and 4 not simulated.
 
 ## New checks and their bad inputs
 
@@ -154,8 +154,28 @@ the condition inverted it fails).
 The host link bench now reaches every host link row that it can. Two rows still need top-level cases,
 because the host link bench drives the clk_core data reset and the clk_eth reset directly: a DOMAIN_RESET[4]
 write or a clock loss with an access on the bus, and the lost reply to a DOMAIN_RESET write that resets
-clk_eth. A resync during DOMAIN_RESET[4] or [5] and a clock loss during a calibration run or a capture need
-new top-level cases as well.
+clk_eth. A lane read while a board's forwarded clock is stopped needs a change to the front-end board model,
+which runs each forwarded clock without a stop.
+
+Six top-level cases were added on the working tree on 33e72e7 (`model/cases_meet.py`) for a resync during
+DOMAIN_RESET[4] and [5] and for a crossing-clock loss during a calibration run and during a capture. Their
+slot bounds rest on a figure measured in the testbench and marked assumed in the generator: a DOMAIN_RESET
+write sent at crossing *R* holds the clk_core data path from 0.72 into *R* + 49 to the start of *R* + 153
+and the clk_out read path to 0.68 into *R* + 152, on both variants. If the host link timing moves, these
+cases fail and the figure must be measured again. The model now keeps the outputs idle until 4 slots after a
+data path or read path reset that is still running at a resync (`model/chain.py`), and every earlier case
+generates unchanged. Each new check was seen to fail on a planted fault in a copied tree: the 4-slot rule
+left out of the model, a resync in a [4] reset dropped, a pending swap kept through the loss, a run not
+abandoned, and edited expectations of RESYNCS, FRAMES_SENT, single slots and every new register read.
+
+| Case | Checks | Time | Result |
+|---|---:|---:|---|
+| reset_core_resync_a | 9,094 | 27 s | pass |
+| reset_core_resync_b | 9,094 | 29 s | pass |
+| reset_out_resync_a | 9,016 | 28 s | pass |
+| reset_out_resync_b | 9,016 | 24 s | pass |
+| clock_loss_cal_a | 36,392 | 64 s | pass |
+| clock_loss_spy_a | 13,436 | 36 s | pass |
 
 The host link checks the destination MAC address when a frame arrives and the IP address and UDP port when
 the frame is served. So a frame queued behind a MAC_HIGH or MAC_LOW write and sent to the old address is
