@@ -26,6 +26,11 @@ FAULTS = [
     ("empty_uncounted", "cal_unit.sv", "empty_count <= empty_count + 32'd1", "empty_count <= empty_count"),
     ("no_forwarding", "cal_hist.sv", "if (h2_near)", "if (1'b0)"),
     ("narrow_sum", "cal_unit.sv", "logic [17:0] below;", "logic [16:0] below;"),
+    ("host_read_unforwarded", "cal_hist.sv",
+     "if (h2_near)\n      value = near_count;\n    else if (h2_far)",
+     "if (h2_near && h2_read_kind != 2'd2)\n      value = near_count;\n    else if (h2_far && h2_read_kind != 2'd2)"),
+    ("hits_in_late", "cal_unit.sv", "if (s1_hit)\n      hits_count <= hits_count + 32'd1;",
+     "if (spy_valid)\n      hits_count <= hits_count + 32'd1;"),
 ]
 
 # Faults that only a full 2^17 build shows

@@ -3,7 +3,12 @@
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/build/unit/cal"
+# Take CAL_BUILD as given when absolute, else below the tree
+build=${CAL_BUILD:-build/unit/cal}
+case $build in
+  /*) ;;
+  *) build="$root/$build" ;;
+esac
 mkdir -p "$build"
 cd "$root"
 

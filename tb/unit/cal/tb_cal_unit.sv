@@ -205,12 +205,42 @@ module tb_cal_unit;
   // pops of the same edge, to avoid a race between two always blocks.
   int resync_swap_writes = 0;
   logic [11:0] swap_ahead_seen = '0;
+
+  // Reference counts at the request, the free slot and the acknowledge of each access
+  // Each is taken ahead of the pops of its edge, so it holds the hits taken before that cycle. A host slot
+  // is the one cycle of the access in which waiting lane entries are not taken.
+  logic access_open = 1'b0;
+  int   hits_at_request = 0;
+  int   pulses_at_request = 0;
+  int   hits_at_ack = 0;
+  int   pulses_at_ack = 0;
+  int   free_slots = 0;
+  int   watch_channel = 0;
+  int   watch_code = 0;
+  int   watch_at_slot = 0;
+
   always @(posedge clk) begin
     if (!rst && dut.write_offset) offset_ref[dut.host_addr[4:0]] = dut.host_wdata[13:0];
     if (!rst && dut.host_table_write)
       table_ref[dut.host_addr[13]][dut.host_addr[12:8]][dut.host_addr[7:0]] = dut.host_wdata[13:0];
     if (!rst && dut.swap_request && dut.resync_now) resync_swap_writes++;
     if (!rst && dut.swap_request) swap_ahead_seen = dut.swap_ahead;
+    if (access_open && reg_ack) begin
+      access_open = 1'b0;
+      hits_at_ack = hits_in_ref;
+      pulses_at_ack = pulses_ref;
+    end else if (access_open && !reg_req) begin
+      access_open = 1'b0;
+    end else if (!access_open && !rst && reg_req && !reg_ack) begin
+      access_open = 1'b1;
+      hits_at_request = hits_in_ref;
+      pulses_at_request = pulses_ref;
+      free_slots = 0;
+    end
+    if (access_open && lane_valid != '0 && (lane_valid & lane_pop) == '0) begin
+      free_slots++;
+      watch_at_slot = hist_ref[watch_channel][watch_code];
+    end
     for (int l = 0; l < 4; l++) begin
       if (lane_valid[l] && lane_pop[l]) begin
         if (rst) fail($sformatf("lane %0d popped during reset", l));
@@ -1317,6 +1347,86 @@ module tb_cal_unit;
     end_case();
   endtask
 
+  task automatic case_reads_while_counting();
+    logic [31:0] data;
+    logic        feeding;
+    int          hist_reads;
+    int          counter_reads;
+    int          moving_reads;
+    int          spread;
+    begin_case("histogram and counters read while hits are counted");
+    start_run(17, 1'b0, '1);
+    watch_channel = 0;
+    watch_code = 60;
+    hist_reads = 0;
+    counter_reads = 0;
+    moving_reads = 0;
+    spread = 0;
+    feeding = 1'b1;
+    fork
+
+      // Keep lane 0 full of hits on the watched word, the other lanes busy in the second half
+      while (feeding) begin
+        while (lane_queue[0].size() < 6) begin
+          case ($urandom_range(0, 7))
+            0: push(hit_word(4, 1, 12'($urandom), 0, watch_code));
+            1: push(hit_word(0, 1, 12'($urandom), 1, watch_code + 1));
+            2: push(hit_word(0, 0, 12'($urandom), 2, watch_code));
+            default: push(hit_word(0, 1, 12'($urandom), 3, watch_code));
+          endcase
+        end
+        if (hist_reads + counter_reads >= 80)
+          for (int l = 1; l < 4; l++)
+            if (lane_queue[l].size() < 3) push(hit_word(l + 4 * $urandom_range(0, 7), 1'($urandom_range(0, 1)),
+                                                        12'($urandom), 0, watch_code));
+        @(posedge clk);
+      end
+
+      // Read the watched word and the hit counters at varying phases
+      begin
+        wait_cycles(20);
+        for (int i = 0; i < 160; i++) begin
+          wait_cycles($urandom_range(0, 5));
+          if (i % 4 == 3) begin
+            reg_read((i % 8 == 3) ? REG_HITS_IN : REG_TEST_PULSES, data);
+            if (i % 8 == 3) begin
+              checks++;
+              if (int'(data) < hits_at_request || int'(data) > hits_at_ack)
+                fail($sformatf("HITS_IN read while hits flow is %0d, outside %0d to %0d", data, hits_at_request,
+                               hits_at_ack));
+              if (hits_at_ack > hits_at_request) moving_reads++;
+              spread += hits_at_ack - hits_at_request;
+            end else begin
+              checks++;
+              if (int'(data) < pulses_at_request || int'(data) > pulses_at_ack)
+                fail($sformatf("TEST_PULSES read while hits flow is %0d, outside %0d to %0d", data,
+                               pulses_at_request, pulses_at_ack));
+            end
+            counter_reads++;
+          end else begin
+            reg_read(HIST + (watch_channel << 8) + watch_code, data);
+            checks++;
+            if (free_slots != 1)
+              fail($sformatf("testbench: %0d free slots in a histogram read, not 1", free_slots));
+            else if (int'(data[17:0]) != watch_at_slot)
+              fail($sformatf("histogram read while hits are counted gives %0d, expected %0d from the hits taken before its slot",
+                             data[17:0], watch_at_slot));
+            hist_reads++;
+          end
+        end
+        feeding = 1'b0;
+      end
+    join
+    $display("  %0d histogram reads, %0d counter reads, HITS_IN moved during %0d of %0d reads by %0d hits in all",
+             hist_reads, counter_reads, moving_reads, counter_reads / 2, spread);
+    checks++;
+    if (moving_reads < counter_reads / 4) fail("testbench: HITS_IN seldom moved during its reads");
+    drain();
+    check_hist('1, "after reads while hits are counted");
+    check_counters();
+    end_case();
+  endtask
+
   // Run the cases
   initial begin
     string only;
@@ -1346,6 +1456,7 @@ module tb_cal_unit;
     case_meetings();
     case_reset_in_run();
     case_reset();
+    case_reads_while_counting();
 
     foreach (failed_cases[i]) $display("failed: %s", failed_cases[i]);
     $display("%0d passed, %0d failed", passed, failed);

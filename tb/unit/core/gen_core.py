@@ -592,9 +592,52 @@ def case_close_delay():
     return case
 
 
+def case_read_only():
+    case = Case("read_only")
+    case.markers()
+    second = FIRST_RESYNC + 300
+
+    # A cluster, a duplicate and a late hit before the writes, a split cluster after them
+    case.hit(42, 1, 12, 40, 10.0)
+    case.hit(42, 1, 13, 40, 11.0)
+    case.hit(43, 1, 14, 40, 10.5)
+    case.hit(71, 0, 9, 70, 20.0)
+    case.hit(72, 0, 9, 70, 6.0)
+    case.hit(5 + D, 3, 10, 5, 3.0)
+    case.hit(202, 1, 8, 200, 18.0)
+    case.hit(202, 1, 9, 200, 21.0)
+    case.hit(203, 1, 10, 201, 1.0)
+    case.hit(203, 1, 11, 201, 4.0)
+
+    # Counters and unlisted words of the core and window builder pages, written before the first
+    # resync and again while the case runs. The unlisted words alias the settings under a short decode.
+    core_words = [(0x210 + i, 0xFFFFFFFF) for i in range(6)]
+    core_words += [(0x205, 0xFFFFFFFF), (0x207, 0x00000010), (0x208, 50), (0x209, 0), (0x20A, 0),
+                   (0x20C, 0), (0x20F, 0xFFFFFFFF), (0x216, 0xFFFFFFFF), (0x280, 20), (0x2FF, 0xFFFFFFFF)]
+    builder_words = []
+    for board in range(BOARDS):
+        base = 0x1300 + 0x1000 * board
+        builder_words += [(base + i, 0xFFFFFFFF) for i in range(4)]
+        builder_words += [(base + 0x004, 0xFFFFFFFF), (base + 0x010, 0), (base + 0x0FF, 0xFFFFFFFF)]
+    case.writes = core_words + builder_words
+    cycle = 2 * (FIRST_RESYNC + 150)
+    case.timed_writes = [(cycle, address, 0 if value == 0xFFFFFFFF else value)
+                         for address, value in core_words + builder_words]
+
+    # A second resync, so that a write taken as CLOSE_DELAY would change the close delay in use
+    case.resync(second)
+    case.close = [(0, None, 44)]
+    case.reads += DEFAULTS
+
+    # Worked: the records of cluster3, duplicate and split, with the default settings throughout
+    case.expect = [(40, record_a(44, 3, 1)), (70, record_a(9, 1, 3)), (200, record_a(40, 2, 2)),
+                   (201, record_a(42, 2, 0))]
+    return case
+
+
 CASES_A = [case_single, case_cluster3, case_boundary, case_split, case_frame9, case_board8,
            case_duplicate, case_long_run, case_reach, case_resync, case_link_edge, case_split_edge,
-           case_close_delay]
+           case_close_delay, case_read_only]
 def case_clamp():
     case = Case("clamp", "B")
     case.writes.append((0x204, 6))

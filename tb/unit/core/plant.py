@@ -14,10 +14,15 @@ BUILD = ROOT / "build" / "unit" / "core" / "plant"
 FAULTS = [
     ("late_age", "window_builder.sv", "(age[5:0] >= close_delay)", "(age[5:0] > close_delay)"),
     ("marker_ignored", "window_builder.sv", "stale <= stale & ~marker_lanes;", "stale <= stale;"),
-    ("link_edge", "strip_cell.sv", "(size <= TW'(link_window))", "(size < TW'(link_window))"),
+    ("link_edge", "strip_cell.sv", "return diff[TW] ? (size < TW'(window)) : (size <= TW'(window));",
+     "return size < TW'(window);"),
     ("split_edge", "splitter.sv", "time_max - time_min > RW'(split_limit)",
      "time_max - time_min >= RW'(split_limit)"),
     ("quarter", "splitter.sv", "s1_time[m][11:10]", "s1_time[m][10:9]"),
+    ("builder_write_clears", "wb_regs.sv", "late     <= late + {31'd0, late_inc};",
+     "late     <= (selected && reg_we) ? 32'd0 : late + {31'd0, late_inc};"),
+    ("short_write_decode", "core_regs.sv", "reg_we && !reg_ack) begin\n            case (offset)",
+     "reg_we && !reg_ack) begin\n            case ({5'd0, offset[2:0]})"),
 ]
 
 

@@ -3,7 +3,12 @@
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
-build="$root/${CORE_BUILD:-build/unit/core}"
+# Take CORE_BUILD as given when absolute, else below the tree
+build=${CORE_BUILD:-build/unit/core}
+case $build in
+  /*) ;;
+  *) build="$root/$build" ;;
+esac
 mkdir -p "$build"
 cd "$root"
 passed=0

@@ -5,7 +5,12 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-out="$root/build/rx/unit"
+# Take RX_BUILD as given when absolute, else below the tree
+out=${RX_BUILD:-build/rx/unit}
+case $out in
+    /*) ;;
+    *) out="$root/$out" ;;
+esac
 which="${1:-all}"
 bench="${2:-all}"
 mkdir -p "$out"

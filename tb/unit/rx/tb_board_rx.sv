@@ -287,6 +287,40 @@ module tb_board_rx;
             error($sformatf("lane %0d tap %0d leaves %0d ps", l, tap, tap_margin(l, tap)));
     endtask
 
+    // Read a lane register and note the words received before the request and sent by the acknowledge
+    task automatic read_between(input int l, input int offset, output logic [31:0] result,
+                                output int received_before, output int sent_after);
+        logic acked;
+        acked = 1'b0;
+        result = '0;
+        @(negedge clk_core);
+        received_before = received_words[l];
+        reg_req = 1'b1;
+        reg_we = 1'b0;
+        reg_addr = lane_reg(l, offset);
+        for (int i = 0; i < 64 && !acked; i++) begin
+            @(posedge clk_core);
+            if (reg_ack) begin
+                acked = 1'b1;
+                result = reg_rdata;
+                sent_after = sent_words[l];
+            end
+        end
+        @(negedge clk_core);
+        reg_req = 1'b0;
+        if (!acked)
+            error($sformatf("no acknowledge for read of lane %0d offset %0d", l, offset));
+    endtask
+
+    // Pick a tap a few steps from the trained one that still leaves 400 ps
+    function automatic int tap_beside(input int l, input int trained, input int step);
+        int tap;
+        tap = (trained + step + TAP_COUNT) % TAP_COUNT;
+        if (tap_margin(l, tap) < 400)
+            tap = (trained - step + TAP_COUNT) % TAP_COUNT;
+        return tap;
+    endfunction
+
     // Stop traffic and let every lane FIFO run empty
     task automatic drain();
         for (int l = 0; l < 4; l++)
@@ -313,6 +347,19 @@ module tb_board_rx;
     always @(posedge clk_rx)
         if (lock_watch)
             lock_dropped <= lock_dropped | ~lane_locked;
+
+    // Settle lane 0 after a test of its own, check every lane and close the test
+    task automatic finish_lane0(input string name);
+        drain();
+        settle_total[0]++;
+        #100;
+        tolerant[0] = 1'b0;
+        for (int l = 1; l < 4; l++)
+            check_clean(l);
+        if ((lock_dropped & 4'b1110) != '0)
+            error($sformatf("lock dropped on lanes %b", lock_dropped));
+        finish_test(name);
+    endtask
 
     int         elapsed;
     int         base_lost [4];
@@ -550,15 +597,7 @@ module tb_board_rx;
             error($sformatf("lane 0 status %08x: expected training", value));
         wait_locked(4'b0001, LOCK_TIMEOUT_US, elapsed);
         check_tap(0, 400);
-        drain();
-        settle_total[0]++;
-        #100;
-        tolerant[0] = 1'b0;
-        for (int l = 1; l < 4; l++)
-            check_clean(l);
-        if ((lock_dropped & 4'b1110) != '0)
-            error($sformatf("lock dropped on lanes %b", lock_dropped));
-        finish_test("manual tap and realign request on lane 0");
+        finish_lane0("manual tap and realign request on lane 0");
 
         $display("test: FIFO overflow on lane 1");
         read_lane(1, 1'b0);
@@ -778,6 +817,131 @@ module tb_board_rx;
                 error($sformatf("lane %0d: corrupted or repeated entries", l));
         end
         finish_test("lane read pending when the rx reset starts");
+
+        $display("test: word counter of lane 0 read while words arrive");
+        lock_dropped = '0;
+        lock_watch = 1'b1;
+        drain();
+        reg_read(lane_reg(0, R_WORDS), first[0][R_WORDS]);
+        base_words[0] = received_words[0];
+        base_sent[0] = sent_words[0];
+        if (outstanding[0] != 0)
+            error($sformatf("testbench: lane 0 not drained, %0d entries outstanding", outstanding[0]));
+        for (int l = 0; l < 4; l++)
+            word_percent[l] = (l == 0) ? 100 : 50;
+        begin
+            int received_before;
+            int sent_after;
+            int low;
+            int high;
+            int window_total;
+            window_total = 0;
+            for (int i = 0; i < 40; i++) begin
+                #(1000 + 50 * $urandom_range(0, 40));
+                read_between(0, R_WORDS, value, received_before, sent_after);
+                low = int'(first[0][R_WORDS]) + received_before - base_words[0];
+                high = int'(first[0][R_WORDS]) + sent_after - base_sent[0];
+                window_total += high - low;
+                if (int'(value) < low || int'(value) > high)
+                    error($sformatf("word count read while words arrive is %0d, outside %0d to %0d", value, low,
+                                    high));
+            end
+            $display("  40 reads, %0d words between the received count at the request and the sent count at the acknowledge on average",
+                     window_total / 40);
+        end
+        drain();
+        reg_read(lane_reg(0, R_WORDS), value);
+        if (value != first[0][R_WORDS] + 32'(received_words[0] - base_words[0]))
+            error($sformatf("lane 0 word count %0d after the reads, %0d words received", value - first[0][R_WORDS],
+                            received_words[0] - base_words[0]));
+        check_clean(0);
+        if (lock_dropped != '0)
+            error($sformatf("lock dropped on lanes %b", lock_dropped));
+        finish_test("word counter of lane 0 read while words arrive");
+
+        $display("test: realign written while lane 0 trains");
+        begin
+            int full_us;
+            int again_us;
+            for (int l = 0; l < 4; l++)
+                word_percent[l] = (l == 0) ? 0 : 30;
+            tolerant[0] = 1'b1;
+            reg_write(lane_reg(0, 1), 32'h1);
+            wait_locked(4'b0001, LOCK_TIMEOUT_US, full_us);
+            $display("  lane 0 locked %0d us after a realign alone", full_us);
+            reg_write(lane_reg(0, 1), 32'h1);
+            #(500 * full_us);
+            reg_read(lane_reg(0, 0), value);
+            if (value[0] || !value[1])
+                error($sformatf("lane 0 status %08x halfway through training: expected training", value));
+            reg_write(lane_reg(0, 1), 32'h1);
+            wait_locked(4'b0001, LOCK_TIMEOUT_US, again_us);
+            $display("  lane 0 locked %0d us after a realign written halfway through training", again_us);
+            if (10 * again_us < 9 * full_us)
+                error($sformatf("lane 0 locked %0d us after a realign during training, a whole alignment takes %0d us",
+                                again_us, full_us));
+            check_tap(0, 400);
+
+            finish_test("realign written while lane 0 trains");
+
+            $display("test: manual tap with realign written while lane 0 trains");
+            reg_read(lane_reg(0, 0), value);
+            begin
+                int trained;
+                int manual;
+                int later;
+                trained = int'(value[8:2]);
+                manual = tap_beside(0, trained, 5);
+                later = tap_beside(0, trained, -5);
+                if (tap_margin(0, manual) < 400 || tap_margin(0, later) < 400 || manual == later)
+                    error($sformatf("testbench: no two taps beside tap %0d leave 400 ps", trained));
+                reg_write(lane_reg(0, 1), 32'h1);
+                #(500 * full_us);
+                reg_read(lane_reg(0, 0), value);
+                if (value[0] || !value[1])
+                    error($sformatf("lane 0 status %08x halfway through training: expected training", value));
+                reg_write(lane_reg(0, 1), {23'd0, 7'(manual), 1'b1, 1'b1});
+                wait_locked(4'b0001, LOCK_TIMEOUT_US, again_us);
+                reg_read(lane_reg(0, 0), value);
+                $display("  lane 0 locked on tap %0d %0d us after the write, manual tap %0d", value[8:2], again_us,
+                         manual);
+                if (int'(value[8:2]) != manual || value[1])
+                    error($sformatf("lane 0 status %08x after a manual tap with realign during training, manual tap %0d",
+                                    value, manual));
+                if (4 * again_us > full_us)
+                    error($sformatf("lane 0 locked %0d us after a manual tap with realign during training, not at once",
+                                    again_us));
+                finish_test("manual tap with realign written while lane 0 trains");
+
+                $display("test: manual tap written without realign is used at the next alignment");
+                read_lane(0, 1'b0);
+                reg_write(lane_reg(0, 1), {23'd0, 7'(later), 1'b1, 1'b0});
+                reg_read(lane_reg(0, 1), value);
+                if (value != {23'd0, 7'(later), 1'b1, 1'b0})
+                    error($sformatf("LANE_CONTROL reads %08x", value));
+                #20000;
+                reg_read(lane_reg(0, 0), value);
+                if (int'(value[8:2]) != manual || !value[0])
+                    error($sformatf("lane 0 status %08x after a manual tap without realign, still on tap %0d expected",
+                                    value, manual));
+                slip_total[0]++;
+                #20000;
+                wait_locked(4'b0001, LOCK_TIMEOUT_US, again_us);
+                reg_read(lane_reg(0, 0), value);
+                $display("  lane 0 locked on tap %0d after a bit slip, manual tap %0d", value[8:2], later);
+                if (int'(value[8:2]) != later || value[1])
+                    error($sformatf("lane 0 status %08x at the alignment after the bit slip, manual tap %0d", value, later));
+                read_lane(0, 1'b1);
+                if (last[0][R_LOSSES] - first[0][R_LOSSES] != 1)
+                    error($sformatf("lane 0: %0d losses counted for the bit slip", last[0][R_LOSSES] - first[0][R_LOSSES]));
+            end
+
+            // Return lane 0 to a trained tap
+            reg_write(lane_reg(0, 1), 32'h1);
+            wait_locked(4'b0001, LOCK_TIMEOUT_US, again_us);
+            check_tap(0, 400);
+            finish_lane0("manual tap written without realign is used at the next alignment");
+        end
 
         $display("test: register window and reserved offsets");
         reg_access(1'b0, BASE + 20'h040, '0, value, acked);

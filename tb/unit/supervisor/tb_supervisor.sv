@@ -118,6 +118,10 @@ module tb_supervisor;
             end
 
     // Board control registers, which hand DOMAIN_RESET writes to the supervisor
+    // STATUS takes the supervisor's flags and the end of DOMAIN_RESET[4] as the top level does. Bit 3 is
+    // toggled by the testbench at random phases, because no clock of this bench moves the outputs.
+    logic        held_bit = 1'b0;
+    wire  [4:0]  status_async = {!domain_reset[4], held_bit, clock_local, bx_present, pll_a_locked};
     wire         clk = clk_core;
     logic        rst_core  = 1'b1;
     logic        reg_req   = 1'b0;
@@ -136,7 +140,7 @@ module tb_supervisor;
         .reg_wdata    (reg_wdata),
         .reg_ack      (reg_ack),
         .reg_rdata    (reg_rdata),
-        .status_async (5'd0),
+        .status_async (status_async),
         .bx           (12'd0),
         .resync       (1'b0),
         .step_first   (1'b0),
@@ -156,6 +160,71 @@ module tb_supervisor;
         bus(1'b1, 'h008, {23'd0, bits}, unused, acked);
         check(acked, $sformatf("DOMAIN_RESET write of %03h acknowledged", bits));
     endtask
+
+    // Record every change of the STATUS inputs
+    realtime    status_time [$];
+    logic [4:0] status_value [$];
+
+    always @(status_async) begin
+        status_time.push_back($realtime);
+        status_value.push_back(status_async);
+    end
+
+    // Tell whether the STATUS inputs held a value at some time from first to last
+    function automatic bit status_held(input logic [4:0] value, input realtime first, input realtime last);
+        logic [4:0] level = status_value.size() > 0 ? status_value[0] : 5'd0;
+        foreach (status_time[i]) begin
+            if (status_time[i] > last)
+                break;
+            if (status_time[i] <= first)
+                level = status_value[i];
+            else if (status_value[i] === value)
+                return 1'b1;
+        end
+        return level === value;
+    endfunction
+
+    function automatic logic [4:0] status_at(input realtime moment);
+        logic [4:0] level = status_value.size() > 0 ? status_value[0] : 5'd0;
+        foreach (status_time[i]) begin
+            if (status_time[i] > moment)
+                break;
+            level = status_value[i];
+        end
+        return level;
+    endfunction
+
+    // Compare each STATUS reply with the inputs two to three cycles of clk_core before it
+    // The reply is registered at the edge before this negative edge, so its cycle starts at that edge.
+    localparam realtime CORE_PERIOD = 12.5;
+
+    logic status_watch = 1'b0;
+    int   status_replies = 0;
+    int   status_late = 0;
+    int   status_lower_decided = 0;
+    int   status_upper_decided = 0;
+    int   status_bits_seen [5];
+
+    always @(negedge clk_core) begin
+        realtime reply_edge;
+        logic [4:0] reply;
+        if (status_watch && reg_ack && !reg_we && reg_addr == 20'h003) begin
+            reply_edge = $realtime - CORE_PERIOD / 2;
+            reply = reg_rdata[4:0];
+            status_replies++;
+            if (!status_held(reply, reply_edge - 3 * CORE_PERIOD, reply_edge - 2 * CORE_PERIOD) ||
+                reg_rdata[31:5] != '0) begin
+                status_late++;
+                if (status_late <= 8)
+                    $display("FAIL: STATUS reply %08h at %.2f ns is not the state 2 to 3 clk_core cycles earlier",
+                             reg_rdata, reply_edge);
+            end
+            if (status_at(reply_edge - CORE_PERIOD) !== reply)
+                status_lower_decided++;
+            if (status_at(reply_edge - 4 * CORE_PERIOD) !== reply)
+                status_upper_decided++;
+        end
+    end
 
     // Drive the crossing clock
     // No clk_bx change ever falls on a clk_sdram edge, so the edge that samples a change is the next one.
@@ -351,6 +420,62 @@ module tb_supervisor;
               $sformatf("second request during DOMAIN_RESET[4]: it ends at edge %0d with the new DOMAIN_RESET[6], which lasts %0d cycles and ends at edge %0d (%0d and %0d changes)",
                         domain_fall[4], domain_fall[6] - domain_rise[6], domain_fall[6], domain_changes[4],
                         domain_changes[6]));
+
+        // STATUS read back to back while the crossing clock stops and restarts and DOMAIN_RESET[4] ends
+        $display("tb_supervisor: STATUS reads while the crossing clock stops and restarts and a reset ends");
+        begin
+            logic       reading;
+            int         unacked;
+            realtime    watch_start;
+            watch_start = $realtime;
+            reading = 1'b1;
+            unacked = 0;
+            status_watch = 1'b1;
+            fork
+                begin
+                    for (int i = 0; reading; i++) begin
+                        logic [31:0] data;
+                        logic        acked;
+                        if (i == 40)
+                            bus(1'b1, 'h008, 32'h010, data, acked);
+                        else
+                            bus(1'b0, 'h003, 32'd0, data, acked);
+                        if (!acked)
+                            unacked++;
+                    end
+                end
+                while (reading) begin
+                    realtime wait_time;
+                    wait_time = 20.0 + 0.01 * $urandom_range(0, 6000);
+                    #(wait_time);
+                    held_bit = !held_bit;
+                end
+                begin
+                    @(posedge clk_sdram);
+                    #(3.7);
+                    run_crossing_clock(900);
+                    wait_for_edge(sample_edge + 60);
+                    reading = 1'b0;
+                end
+            join
+            repeat (4) @(negedge clk_core);
+            status_watch = 1'b0;
+            foreach (status_value[i])
+                for (int b = 0; b < 5; b++)
+                    if (i > 0 && status_time[i] > watch_start && status_value[i][b] != status_value[i - 1][b])
+                        status_bits_seen[b]++;
+            $display("tb_supervisor: %0d STATUS replies, %0d decide the lower lag bound and %0d the upper, changes of bits 4 to 0: %0d %0d %0d %0d %0d",
+                     status_replies, status_lower_decided, status_upper_decided, status_bits_seen[4],
+                     status_bits_seen[3], status_bits_seen[2], status_bits_seen[1], status_bits_seen[0]);
+            check(unacked == 0 && status_replies > 200, $sformatf("STATUS read back to back: %0d replies, %0d accesses unanswered",
+                                                              status_replies, unacked));
+            check(status_late == 0, $sformatf("STATUS read while the clock stops and restarts and a reset ends: %0d of %0d replies outside 2 to 3 cycles of clk_core",
+                                              status_late, status_replies));
+            check(status_lower_decided >= 10 && status_upper_decided >= 10 && status_bits_seen[1] == 2 &&
+                  status_bits_seen[4] == 2 && status_bits_seen[3] >= 100,
+                  $sformatf("testbench: STATUS replies decide both lag bounds (%0d and %0d), crossing clock flag changed %0d times, reset end %0d",
+                            status_lower_decided, status_upper_decided, status_bits_seen[1], status_bits_seen[4]));
+        end
 
         $display("%0d passed, %0d failed", passed, failed);
         $finish;

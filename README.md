@@ -122,7 +122,7 @@ for both. `make release` passed every stage on this RTL, the full-length runs in
 | Model, lost records at the rated rate with every hit its own cluster | 6.22e-5, variant A (bar 1e-4), 0b56c62; no late word with the FE discard | `runs/model/figures.md`, `runs/model/late_word.md` |
 | Top-level CI set against the model, bit for bit, every register access over RGMII, every copied register compared with its original | 34 of 34 pass on 1c54739 (505 s, eight at a time), with the PLL-stop and default-position cases; 36 of 36 with the two hand-written cases of `tests/cases/coverage` in `make ci` on 8844236 (JOBS=5, every stage passed, the tree clean afterwards) | `runs/sim/top_cases.md` |
 | Top-level release set (CI set plus the release-only cases) | 54 of 54 pass on the RTL and testbench of 990fd2f (261 s, eight at a time), the PLL-stop and early-resync cases among them | `runs/sim/top_cases.md` |
-| Unit benches | host link 271 of 271 (working tree on 26044d1, with the preamble, UDP length, IPv4 total length, unknown-command, abandoned-request, owed spy word and request-meeting cases), receiver 50 in Verilator (working tree on 4a8e07c, with the cases for lane_rx 382 to 386 and board_rx 413 to 415; Icarus not rerun, 33 on 243d998); with the cases of requests that meet (working tree on a35ff33, `runs/sim/interface_outcomes.md`) calibration 13 of 13 cases, spy 59 of 59, supervisor 61 of 61 and core 17 of 17 | `doc/host.rst`, `runs/units/out_of_context.md` |
+| Unit benches | host link 271 of 271 (working tree on 26044d1, with the preamble, UDP length, IPv4 total length, unknown-command, abandoned-request, owed spy word and request-meeting cases), receiver 50 in Verilator (working tree on 4a8e07c, with the cases for lane_rx 382 to 386 and board_rx 413 to 415; Icarus not rerun, 33 on 243d998); with the cases of requests that meet (`runs/sim/interface_outcomes.md`) spy 59 of 59 (working tree on a35ff33), and calibration 14 of 14 cases, receiver board_rx 19 of 19, supervisor 64 of 64 and core 18 of 18 (working tree on 2b521e8) | `doc/host.rst`, `runs/units/out_of_context.md` |
 | Full-length spy capture, 8 Mi words at 16 Mword/s | none lost, no mismatch, spy path alone, 348fe92 | `runs/spy/record.md` |
 | Icarus four-state run, smoke_idle on the whole board | 12,598 checks, no unknown control output, working tree on 1f3ab17 with the plant fix of tb_top (12,572 on 8952aa1, the same set as Verilator) | `doc/verification.rst` |
 | Line coverage of `rtl/` over the release set and unit benches | 96.7 % (3,183 of 3,293), `make release` on 96bfca3 with the host, spy and receiver cases added after 58d63e9 (95.7 % on 58d63e9); the LATE_RECORDS case of a35ff33 was not in a full coverage run | `runs/sim/coverage.md`, `runs/release/make_release_58d63e9.md` |
@@ -195,8 +195,10 @@ Each entry says what is missing or missed and why.
     crossings after start-up, and the cases wait for it.
 17. **Not compared with the model:** lane invalid-character and framing counters, LANE_STATUS taps and BX,
     which depend on the lane phases and the clock start. Of the 52 outcomes that `doc/interface.rst` gives
-    where requests meet on one resource or a request meets a reset, 43 are checked by a testbench, 5 in part
-    and 4 not at all (`runs/sim/interface_outcomes.md`, which names the missing top-level cases).
+    where requests meet on one resource or a request meets a reset, 47 are checked by a testbench, 4 in part
+    and 1 not at all (`runs/sim/interface_outcomes.md`, which names the missing top-level cases). The
+    STATUS lag check passes a board_ctrl with one more synchronizer stage, because "two to three cycles"
+    states a range of input states rather than a lag from a change to the reply.
 18. **CI time.** The stages need about 6,000 CPU seconds, so a machine with fewer than six free cores takes
     longer than the 1,200 s aim.
 19. **Yosys crash.** Synthesis of the shell has twice stopped with a segmentation fault in `synth_ecp5`

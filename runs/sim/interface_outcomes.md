@@ -25,15 +25,15 @@ record adds.
 | Table | Row | Checked by |
 |---|---|---|
 | bus | two requests to one register | One host: `host_link_a`, 16 writes and reads of SCRATCH with up to 8 in flight. Two hosts: host "two hosts on one register" (new), six writes and reads of one word by two hosts with their own MAC address, IP address and UDP port, queued behind a WAIT read. Each reply goes to its own sender in arrival order and each read gives the last write before it |
-| bus | write to a read-only register, histogram word or unlisted address | partly. Calibration page: cal "requests that meet a run or a resync" (new, 9 read-only registers, 2 unlisted offsets and a histogram word, values and counters unchanged). Spy page: spy "writes to read-only and unlisted spy registers have no effect" (new). Lane registers: rx "write to LANE_STATUS changed it". Core and window builder pages: not simulated |
+| bus | write to a read-only register, histogram word or unlisted address | Calibration page: cal "requests that meet a run or a resync" (new, 9 read-only registers, 2 unlisted offsets and a histogram word, values and counters unchanged). Spy page: spy "writes to read-only and unlisted spy registers have no effect" (new). Lane registers: rx "write to LANE_STATUS changed it". Core and window builder pages: core "read_only" (new), writes of all ones and then of 0 to the six core counters, 13 unlisted core offsets and four offsets of each window builder page, before the first resync and in traffic, with records, counters and settings compared with their reference values and the close delay in use compared every cycle |
 | bus | read of DOMAIN_RESET | supervisor "DOMAIN_RESET reads 00000000" (new, with the board control registers in the bench) |
-| bus | read of a counter while it counts | not simulated. Counters are read at rest, so the cycle window between request and acknowledge and the lag of the FRAMES_SENT copy are not compared |
+| bus | read of a counter while it counts | partly. cal "histogram and counters read while hits are counted" (new): 20 reads each of HITS_IN and TEST_PULSES while hits flow, each between the reference counts at the request and at the acknowledge cycle, and HITS_IN moved during all 20. rx "word counter of lane 0 read while words arrive" (new): 40 reads through the snapshot at full load, each between the words received before the request and the words sent by the acknowledge. The clk_eth counters in host "burst read over host counters that count". The lag of the FRAMES_SENT copy and the clk_sdram counters: not simulated |
 | bus | burst read over several counters | host (new) "burst read of one counter": a bench counter of clk_core cycles at 0x180 to 0x18F is read 16 times in one burst, every word lies between its counts at the start and the end of the burst and each word is larger than the one before. host (new) "burst read over host counters that count": frames with a wrong MAC address and a bad FCS arrive throughout a burst of 28 words that ends in the host page, and each of RX_FRAMES to RX_IGNORED lies between its counts at the last clk_core acknowledge and at the reply. An RTL counter has one address, so one burst cannot read it twice |
-| bus | read of STATUS while a clock moves or a reset ends | not simulated. STATUS is polled with a mask, and the lag of two to three cycles is not measured |
+| bus | read of STATUS while a clock moves or a reset ends | supervisor "STATUS read while the clock stops and restarts and a reset ends" (new): board_ctrl takes the supervisor flags and the end of DOMAIN_RESET[4] as the top level does, and every one of 316 back-to-back replies equals a state that the inputs held two to three cycles of clk_core before it. 75 replies rule out a lag of one cycle and 157 a lag of four ("STATUS replies decide both lag bounds"). PLL lock does not change in this bench, and a board_ctrl with one more synchronizer stage still passes, because its sample falls exactly three cycles before the reply |
 | bus | host table write while idle, clearing or accumulating | cal "calibrated word sum, carry and borrow" (idle), "table word written during the clear" (new) and "table word written while accumulating" (new). In the last one hits of the same entry flow, and the reference takes the new entry from the cycle in which the unit performs the write, so a hit on the wrong side of it fails its comparison |
 | bus | host table write during a build or a pending swap | cal "swap by crossing number against M (R4)" and "host table write during a build is refused" (CAL_REFUSED and both banks compared), `table_swap_a` |
 | bus | host table read during a build | partly. cal "table reads during the build" (new), 400 reads each the old or the built entry. A read in the same cycle as the build write of that entry is not aimed at |
-| bus | host histogram read while hits are counted | not simulated. The histogram is compared only after the lanes have drained |
+| bus | host histogram read while hits are counted | cal "histogram and counters read while hits are counted" (new): 120 reads of one histogram word while flagged hits to that code arrive every cycle, each equal to the count of hits taken from the lanes before the one slot in which the read is served, with exactly one such slot a read |
 | bus | host histogram read during a clear | cal "histogram read during the clear" (new), six reads each 0 or the old count |
 | bus | OFFSET write while hits flow | cal "OFFSET written while hits flow" (new), every hit compared with the offset in force in its pop cycle |
 | bus | START during a clear or while accumulating | cal "full 2^17-hit build of every channel" starts from the accumulation that "histogram forwarding" leaves, and its histogram is compared. During a clear: "accumulation began ... after the second START" (new, at least 8,000 cycles) |
@@ -44,7 +44,7 @@ record adds.
 | bus | resync during a pending swap | cal "host table write during a build is refused" (armed), and the two new resyncs with the swap still waiting for its *M* |
 | bus | resync during a clear, an accumulation or a build | cal (new) "CAL_STATUS after a resync in the clear", "... and a resync" in the accumulation, and both banks compared after a resync in the build |
 | bus | CLOSE_DELAY write | core "close_delay" (new, the close delay in use compared every cycle, 44 before the next resync and 50 after it), `core_registers_a` (15 and 61 ignored), `late_records_a` |
-| bus | LANE_CONTROL write with realign | partly. rx "manual tap and realign request on lane 0" (locked lane, tap in the same write, realign alone). Realign while training and a tap written without realign: not simulated |
+| bus | LANE_CONTROL write with realign | rx "manual tap and realign request on lane 0" (locked lane, tap in the same write, realign alone), and (new) "realign written while lane 0 trains" (a whole alignment again, 169 us against 169 us for a realign alone), "manual tap with realign written while lane 0 trains" (locks on the written tap within 2 us) and "manual tap written without realign is used at the next alignment" (the lane keeps its tap, and after a bit slip forces a loss it locks on the written tap with one loss counted) |
 | bus | lane read while the forwarded clock is stopped | not simulated. No bench stops a board clock with its registers on the bus |
 | host | two requests in one frame, or a second frame while one runs | host "nothing answered while the first frame waits" and the replies in arrival order. New: "frame with two writes answered for the first alone", with the second write neither performed nor answered and REQUESTS counting the frame once |
 | host | request while a bridge waits for a timed-out answer | host "requests behind an abandoned one" (0x02 after 2,048 cycles, served once clk_core returns, the given-up write never performed) |
@@ -77,7 +77,7 @@ record adds.
 | reset | resync during DOMAIN_RESET[4] or [5] | `reset_core_resync_a`, `reset_out_resync_a` and their B cases (new). Each gives one resync early in a reset, so that the frames resume 4 slots after the reset ends, and one late in a second reset, so that they resume 64 slots after the resync. Every slot up to the later bound must be idle and the frames after it equal the model numbered from the resync in the reset. RESYNCS reads 3. In the [5] cases the core writes records throughout, so a frame sent too early would carry them. In the [4] cases the data path writes no record in its reset, so a wrong bound shows only if records from before the reset leaked out |
 | reset | resync while the crossing clock is lost or PLL A relocks | `clock_resync_lock_a`, `clock_resync_window_a` and their B cases |
 
-The result is 43 rows checked, 5 partly checked and 4 not simulated.
+The result is 47 rows checked, 4 partly checked and 1 not simulated.
 
 ## New checks and their bad inputs
 
@@ -92,6 +92,10 @@ the core run had started when its files were edited.
 | `tb/unit/supervisor/run.sh` | 51 of 51 checks | 61 of 61 checks |
 | `tb/unit/core/run.sh` | 16 of 16 cases | 17 of 17 cases |
 | `tb/unit/host/run.sh` | 191 of 191 checks | 237 of 237 checks, and 271 of 271 on the working tree on 26044d1 |
+| `tb/unit/cal/run.sh` on the working tree on 2b521e8 | 13 of 13 cases | 14 of 14 cases |
+| `tb/unit/rx/run.sh` on the same tree | board_rx 15 of 15 in Verilator and Icarus | board_rx 19 of 19 in Verilator and Icarus, the other seven benches unchanged |
+| `tb/unit/supervisor/run.sh` on the same tree | 61 of 61 checks | 64 of 64 checks |
+| `tb/unit/core/run.sh` on the same tree | 17 of 17 cases | 18 of 18 cases |
 
 Each new check was seen to fail on a copy of the RTL with one to three planted faults, or on a bad input or
 a wrong expectation in a copy of the bench. The copies were run through the runners' own switches
@@ -176,6 +180,21 @@ abandoned, and edited expectations of RESYNCS, FRAMES_SENT, single slots and eve
 | reset_out_resync_b | 9,016 | 24 s | pass |
 | clock_loss_cal_a | 36,392 | 64 s | pass |
 | clock_loss_spy_a | 13,436 | 36 s | pass |
+
+A third pass on the working tree on 2b521e8 added unit-bench checks for a histogram read while hits are
+counted, counters read while they count, realign and manual-tap writes while a lane trains, STATUS read while
+its inputs move, and writes to read-only and unlisted core and window builder addresses. Each new check was
+seen to fail on a planted fault or a bad input in a copied tree. The planted faults are now rows of the
+calibration and core fault lists (`tb/unit/cal/plant.py`, `tb/unit/core/plant.py`): a host read that skips
+the histogram forwarding and HITS_IN counted one stage later, both caught only by the new calibration case, and
+a window builder write that clears WB_LATE and a core write decode on three offset bits, both caught only by
+core "read_only". The receiver faults (a realign ignored while sweeping, a manual-tap write that also
+realigns, a counter read without its pending events, the previous snapshot returned) and the supervisor
+faults (a one-stage synchronizer) were planted by hand in copies and are not in a fault list.
+
+The core fault list had one row, `link_edge`, whose original text was no longer in `strip_cell.sv`, so it
+reported 6 of 7 faults caught. The row now plants the edge fault in the shared window compare, and the list
+gave 7 of 7 caught on the same tree.
 
 The host link checks the destination MAC address when a frame arrives and the IP address and UDP port when
 the frame is served. So a frame queued behind a MAC_HIGH or MAC_LOW write and sent to the old address is
