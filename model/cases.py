@@ -991,6 +991,10 @@ from model import cases_meet  # noqa: E402
 
 CASES.update(cases_meet.CASES)
 
+from model import cases_bus  # noqa: E402
+
+CASES.update(cases_bus.CASES)
+
 
 def summary(case):
     model = case.model

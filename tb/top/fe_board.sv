@@ -146,14 +146,51 @@ module fe_board #(
       #(delay);
   endtask
 
+  // Next stop or start of this board's clock from entry k on
+  function automatic int next_clock_change(input int k);
+    while (k < n_fe_clock && fe_clock_board[k] != BOARD)
+      k++;
+    return k;
+  endfunction
+
   // Forwarded clock, edges at the bit centres
+  // A stop holds the clock low from the first rising edge due at or after
+  // its crossing. The clock starts again at the first rising edge due at or
+  // after the start crossing, in the phase that it would have had, so the
+  // receiver misses the bits in between while the lanes run on.
   initial begin
     longint n;
+    longint stopped_at;
+    int     change;
+    real    due;
     fe_clk = 1'b0;
     wait (timing_ready);
     n = 0;
+    change = next_clock_change(0);
     forever begin
-      wait_until(bit_time(n) + UNIT_INTERVAL / 2.0);
+      due = bit_time(n) + UNIT_INTERVAL / 2.0;
+      if (change < n_fe_clock && n % 2 == 0 && due >= fe_clock_xing[change] * 1.0 * CROSSING_PS) begin
+        if (!fe_clock_run[change]) begin
+          $display("[%0d] FE board %0d: forwarded clock stops", crossing, BOARD);
+          change = next_clock_change(change + 1);
+          if (change < n_fe_clock && !fe_clock_run[change])
+            check(0, $sformatf("FE board %0d: a second stop of the forwarded clock at %0d while it is stopped", BOARD,
+                               fe_clock_xing[change]));
+
+          // Stay stopped when no start follows
+          while (change >= n_fe_clock)
+            #(longint'(1_000_000_000));
+          stopped_at = n;
+          while (bit_time(n) + UNIT_INTERVAL / 2.0 < fe_clock_xing[change] * 1.0 * CROSSING_PS)
+            n += 2;
+          wait_until(bit_time(n) + UNIT_INTERVAL / 2.0);
+          $display("[%0d] FE board %0d: forwarded clock starts, %0d unit intervals after its stop", crossing, BOARD,
+                   n - stopped_at);
+        end
+        change = next_clock_change(change + 1);
+        due = bit_time(n) + UNIT_INTERVAL / 2.0;
+      end
+      wait_until(due);
       fe_clk = (n % 2 == 0);
       n++;
     end

@@ -126,6 +126,78 @@ module tb_top #(
     .reg_req  (dut.reg_req)
   );
 
+  // Side host
+  // A second sender on the PHY model puts frames between those of the host commands, so that they
+  // wait in the board's receive buffer together. It takes frames from the board only for its own
+  // echo requests, so a case gives it lines only while no host command waits for a reply.
+  localparam logic [15:0] SIDE_IDENTIFIER = 16'h5349;
+
+  int          frame_starts = 0;
+  logic [15:0] side_serial[$];
+  int          side_length[$];
+  int          side_echo_line[$];
+
+  always @(posedge u_phy.in_frame)
+    frame_starts++;
+
+  initial begin
+    bit          got;
+    int          starts;
+    longint      limit;
+    logic [31:0] board_ip;
+    logic [15:0] board_port;
+    wait (ready);
+    for (int k = 0; k < n_side && file_errors == 0; k++) begin
+      if (side_kind[k] != SIDE_QUIET)
+        wait (crossing >= side_xing[k]);
+      case (side_kind[k])
+        SIDE_PING: begin
+          side_serial.push_back(16'(k));
+          side_length.push_back(int'(side_data[k]));
+          side_echo_line.push_back(side_line[k]);
+          u_phy.echo_request(SIDE_IDENTIFIER, 16'(k), int'(side_data[k]));
+          u_phy.send(0, -1);
+        end
+
+        // Address the write to the MAC address in use, and to the given IP address and UDP port if any
+        SIDE_WRITE: begin
+          board_ip = u_phy.board_ip;
+          board_port = u_phy.board_port;
+          if (side_addressed[k]) begin
+            u_phy.board_ip = side_ip[k];
+            u_phy.board_port = side_port[k];
+          end
+          u_phy.udp_request(8'h02, 8'h00, 16'hE000 + 16'(k), 32'(side_addr[k]), side_data[k]);
+          u_phy.board_ip = board_ip;
+          u_phy.board_port = board_port;
+          u_phy.send(0, -1);
+          $display("[%0d] side host: write %08h to %05h sent to %08h port %0d", crossing, side_data[k], side_addr[k],
+                   side_addressed[k] ? side_ip[k] : board_ip, side_addressed[k] ? side_port[k] : board_port);
+        end
+
+        default: begin
+          // Take the echo replies, then watch for any frame up to the crossing of the line
+          while (side_serial.size() > 0) begin
+            limit = longint'(side_xing[k]) * CROSSING_PS;
+            u_phy.receive((limit > $time) ? limit - $time : 0, got);
+            check(got && u_phy.check_echo_reply($sformatf("side line %0d", side_echo_line[0]), SIDE_IDENTIFIER,
+                                                side_serial[0], side_length[0]),
+                  $sformatf("side line %0d: echo reply with %0d data bytes before crossing %0d", side_echo_line[0],
+                            side_length[0], side_xing[k]));
+            void'(side_serial.pop_front());
+            void'(side_length.pop_front());
+            void'(side_echo_line.pop_front());
+          end
+          starts = frame_starts;
+          $display("[%0d] side host: the board must start no frame until crossing %0d", crossing, side_xing[k]);
+          wait (crossing >= side_xing[k]);
+          check(frame_starts == starts, $sformatf("side line %0d: the board started %0d frames before crossing %0d",
+                                                  side_line[k], frame_starts - starts, side_xing[k]));
+        end
+      endcase
+    end
+  end
+
   // SDRAM behind the board delays of the budget: clock-to-pad 4.0 ns and
   // 0.5 ns of trace on the clock, so read data is captured as on the board
   localparam int SDRAM_CLOCK_DELAY_PS = 4500;

@@ -36,6 +36,27 @@ package tb_top_pkg;
   int clock_xing[$];
   bit clock_run[$];
 
+  // Forwarded clocks of the FE boards
+  int n_fe_clock;
+  int fe_clock_xing[$];
+  int fe_clock_board[$];
+  bit fe_clock_run[$];
+
+  // Side host frames and checks
+  localparam int SIDE_PING = 0;
+  localparam int SIDE_WRITE = 1;
+  localparam int SIDE_QUIET = 2;
+
+  int          n_side;
+  int          side_kind[$];
+  int          side_xing[$];
+  logic [19:0] side_addr[$];
+  logic [31:0] side_data[$];
+  logic [31:0] side_ip[$];
+  logic [15:0] side_port[$];
+  bit          side_addressed[$];
+  int          side_line[$];
+
   // Host commands
   localparam int HOST_WRITE = 0;
   localparam int HOST_READ = 1;
@@ -285,6 +306,45 @@ package tb_top_pkg;
               clock_run.push_back(field0 == "CLKSTART");
             end
           end
+        end else if (field0 == "FECLK") begin
+          b = (n_fields == 4) ? parse_number(field2, 10, 1) : -1;
+          ok = a >= 0 && b >= 0 && b < 4 && (field3 == "stop" || field3 == "start");
+          if (ok && a < longint'(last_xing)) begin
+            file_error(name, line, "crossing out of time order");
+          end else if (ok) begin
+            fe_clock_xing.push_back(int'(a));
+            fe_clock_board.push_back(int'(b));
+            fe_clock_run.push_back(field3 == "start");
+            last_xing = int'(a);
+          end
+        end else if (field0 == "SIDE") begin
+          c = 0;
+          d = 0;
+          if (field2 == "PING") begin
+            c = (n_fields == 4) ? parse_number(field3, 10, 4) : -1;
+            ok = a >= 0 && c >= 0 && c <= 1472;
+          end else if (field2 == "W") begin
+            c = (n_fields == 5 || n_fields == 7) ? parse_number(field3, 16, 5) : -1;
+            d = (n_fields == 5 || n_fields == 7) ? parse_number(field4, 16, 8) : -1;
+            e = (n_fields == 7) ? parse_number(field5, 16, 8) : 0;
+            b = (n_fields == 7) ? parse_number(field6, 16, 4) : 0;
+            ok = a >= 0 && c >= 0 && d >= 0 && e >= 0 && b >= 0;
+          end else begin
+            ok = n_fields == 3 && field2 == "QUIET" && a >= 0;
+          end
+          if (ok && a < longint'(last_xing)) begin
+            file_error(name, line, "crossing out of time order");
+          end else if (ok) begin
+            side_kind.push_back((field2 == "PING") ? SIDE_PING : (field2 == "W") ? SIDE_WRITE : SIDE_QUIET);
+            side_xing.push_back(int'(a));
+            side_addr.push_back((field2 == "W") ? c[19:0] : 20'h0);
+            side_data.push_back((field2 == "W") ? d[31:0] : c[31:0]);
+            side_ip.push_back((field2 == "W") ? e[31:0] : 32'h0);
+            side_port.push_back((field2 == "W") ? b[15:0] : 16'h0);
+            side_addressed.push_back(field2 == "W" && n_fields == 7);
+            side_line.push_back(line);
+            last_xing = int'(a);
+          end
         end else if (field0 == "RESET") begin
           b = -1;
           if (n_fields == 4) begin
@@ -420,6 +480,8 @@ package tb_top_pkg;
     n_error = error_lane.size();
     n_resync = resync_xing.size();
     n_clock = clock_xing.size();
+    n_fe_clock = fe_clock_xing.size();
+    n_side = side_kind.size();
     n_host = host_kind.size();
   endtask
 

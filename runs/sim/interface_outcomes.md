@@ -45,7 +45,7 @@ record adds.
 | bus | resync during a clear, an accumulation or a build | cal (new) "CAL_STATUS after a resync in the clear", "... and a resync" in the accumulation, and both banks compared after a resync in the build |
 | bus | CLOSE_DELAY write | core "close_delay" (new, the close delay in use compared every cycle, 44 before the next resync and 50 after it), `core_registers_a` (15 and 61 ignored), `late_records_a` |
 | bus | LANE_CONTROL write with realign | rx "manual tap and realign request on lane 0" (locked lane, tap in the same write, realign alone), and (new) "realign written while lane 0 trains" (a whole alignment again, 169 us against 169 us for a realign alone), "manual tap with realign written while lane 0 trains" (locks on the written tap within 2 us) and "manual tap written without realign is used at the next alignment" (the lane keeps its tap, and after a bit slip forces a loss it locks on the written tap with one loss counted) |
-| bus | lane read while the forwarded clock is stopped | not simulated. No bench stops a board clock with its registers on the bus |
+| bus | lane read while the forwarded clock is stopped | `fe_clock_stop_a` (new): board 1's forwarded clock stops for 603 crossings. A LANE_STATUS read and a counter read are each answered 0x02 and BUS_TIMEOUTS reads 2, and LANE_CONTROL is written and read back during the stop and after the relock. The model expects one alignment loss a lane of board 1, which the RTL counts, and board 1's hits after the relock are compared as usual |
 | host | two requests in one frame, or a second frame while one runs | host "nothing answered while the first frame waits" and the replies in arrival order. New: "frame with two writes answered for the first alone", with the second write neither performed nor answered and REQUESTS counting the frame once |
 | host | request while a bridge waits for a timed-out answer | host "requests behind an abandoned one" (0x02 after 2,048 cycles, served once clk_core returns, the given-up write never performed) |
 | host | write to MAC_HIGH, MAC_LOW, IP_ADDRESS or UDP_PORT | `host_link_a` checks each reply against the addresses in force before the write, and one request goes between the MAC writes. host (new) "address writes with frames waiting": the IP_ADDRESS and UDP_PORT writes are answered from the old addresses, and of six frames queued behind them the reads and the ARP request for the old addresses are counted in RX_IGNORED while those for the new ones are answered from them. host (new) "MAC address between its two writes": the old address goes unanswered, the mixed one is answered, and each MAC write is answered from the address that it replaces. host (new) "MAC address writes with frames waiting", for MAC_HIGH and for MAC_LOW: a read sent to the old address behind the write is served and answered from the new address, and a write sent to the new address is never performed, gets no reply and is counted in RX_IGNORED |
@@ -63,11 +63,11 @@ record adds.
 | reset | request to a block in reset, with and without WAIT | host "read in a domain in reset answers 0x03", "WAIT read answers after the reset" (issued in the first cycle after it), "WAIT gives up with 0x03", the same for lanes and spy registers, and the probe of every reset case in `tests/cases/top` |
 | reset | write with WAIT to a domain in reset | host (new) "WAIT write performed after the reset and kept" and "WAIT write issued in the first cycle after the reset". The slave model of the bench returns its data path words to their first values during the reset, so a write made in the reset would be lost |
 | reset | access in the first cycle after a reset | probes of the top reset cases, cal "clk_core reset in mid-traffic", rx "register read just after the rx reset", spy "SPY_COUNT read in the first cycle after the reset" |
-| reset | DOMAIN_RESET or clock loss with an access on the bus | partly. host (new), with the clk_core data reset driven at the bridge and a slave that acknowledges 16 cycles late: "read acknowledged before the domain reset answered normally" (reset from the cycle after the acknowledge), "read cut by the domain reset answers 0x02 after the bus time-out" (reg_req held 65 cycles of clk_core, as long as for an access that is never acknowledged) and BUS_TIMEOUTS counting it. The path from DOMAIN_RESET[4] through board control and a clock loss: not simulated |
+| reset | DOMAIN_RESET or clock loss with an access on the bus | host, with the clk_core data reset driven at the bridge and a slave that acknowledges 16 cycles late: "read acknowledged before the domain reset answered normally" (reset from the cycle after the acknowledge), "read cut by the domain reset answers 0x02 after the bus time-out" (reg_req held 65 cycles of clk_core, as long as for an access that is never acknowledged) and BUS_TIMEOUTS counting it. `clock_loss_bus_a` (new): a read of a lane 9 counter reaches the bus 4 crossings before the crossing-clock loss holds the data path and waits for its snapshot, and is answered 0x02 with BUS_TIMEOUTS 1. A DOMAIN_RESET[4] write cannot meet an access on the board, because the host link serves one request at a time: in `reset_core_a` the write is acknowledged at crossing 8848.5, the data path reset rises at 8850.0 and the reply frame starts at 8854.3, and the next request is only looked at after it. The outcome of that half is therefore checked at the bridge alone |
 | reset | lane read waiting for its snapshot when the clk_rx reset starts | rx "lane read pending when the rx reset starts" (acknowledged, value 0) |
 | reset | DOMAIN_RESET write while an earlier one is on its way | supervisor (new) "DOMAIN_RESET writes behind a request in flight are merged" |
 | reset | DOMAIN_RESET of a domain whose reset still runs | supervisor (new) "second request during DOMAIN_RESET[4]" (ends 256 cycles after the new request, with a bit first set in it) |
-| reset | DOMAIN_RESET that resets clk_eth | partly. `spy_reset_eth_a` (UDP port back to 21072), host "RX_FRAMES restarts" and "PHY_RESET reads 0 after the clk_eth reset". New: host "frames waiting at a clk_eth reset", in which a write, an echo request and a read that wait behind a held WAIT read get no reply, the write is never performed although it is sent to the UDP port that the reset restores, and afterwards every counter reads 0 except RX_FRAMES, which counts the read of the counters. The bench drives the clk_eth reset itself, so the lost reply to the DOMAIN_RESET write is left to `spy_reset_eth_a`, whose host driver allows it but does not require it |
+| reset | DOMAIN_RESET that resets clk_eth | `spy_reset_eth_a` (UDP port back to 21072), host "RX_FRAMES restarts" and "PHY_RESET reads 0 after the clk_eth reset". New: host "frames waiting at a clk_eth reset", in which a write, an echo request and a read that wait behind a held WAIT read get no reply, the write is never performed although it is sent to the UDP port that the reset restores, and afterwards every counter reads 0 except RX_FRAMES, which counts the read of the counters. The bench drives the clk_eth reset itself, so the lost reply to the DOMAIN_RESET write is left to `spy_reset_eth_a`, whose host driver allows it but does not require it. `reset_eth_waiting_a` (new) requires it: with MAC_LOW, IP_ADDRESS and UDP_PORT moved from their reset values, a long echo request holds the host link while the DOMAIN_RESET[7] write and a SCRATCH write to the reset IP address and port wait behind it. The board starts no frame after the echo reply until long after the reset, SCRATCH is unchanged, the first request after the reset counts only itself, and the board answers ARP and requests at 192.168.1.50 with every host register at its reset value |
 | reset | DOMAIN_RESET that leaves clk_eth running | every top reset case except clk_eth checks the reply to its DOMAIN_RESET write |
 | reset | DOMAIN_RESET[4] or a clock loss during a calibration run | cal "clk_core reset during a run and a pending swap" (new): CAL_STATUS 0, settings at reset values, histogram, tables and bank bits kept, CAL_BANK unchanged after step *M* + *D*. `clock_loss_cal_a` (new): the crossing clock is lost while board 0 accumulates and while board 2 holds a built bank with *M* armed. After the loss both read CAL_STATUS 0, CAL_BANK and CAL_SWAPS stay 0 through the next resync, every setting reads its reset value, offsets, histograms and the built tables are kept, later pulses are not counted and board 2 calibrates with its old bank |
 | reset | DOMAIN_RESET[4] or a clock loss during a spy capture | spy "clk_core reset ends the capture, marked incomplete", and (new) "START during the clk_core reset is accepted", "capture begins when the clk_core reset ends" and "hits lost at the start of the capture counted". See the note below. `clock_loss_spy_a` (new): a capture that the crossing-clock loss ends reads SPY_STATUS 0x14 with an exact SPY_COUNT and SPY_LOST 0, a START during the loss is accepted (SPY_REFUSED 0), and that capture begins at the release and reads back exactly |
@@ -77,7 +77,7 @@ record adds.
 | reset | resync during DOMAIN_RESET[4] or [5] | `reset_core_resync_a`, `reset_out_resync_a` and their B cases (new). Each gives one resync early in a reset, so that the frames resume 4 slots after the reset ends, and one late in a second reset, so that they resume 64 slots after the resync. Every slot up to the later bound must be idle and the frames after it equal the model numbered from the resync in the reset. RESYNCS reads 3. In the [5] cases the core writes records throughout, so a frame sent too early would carry them. In the [4] cases the data path writes no record in its reset, so a wrong bound shows only if records from before the reset leaked out |
 | reset | resync while the crossing clock is lost or PLL A relocks | `clock_resync_lock_a`, `clock_resync_window_a` and their B cases |
 
-The result is 47 rows checked, 4 partly checked and 1 not simulated.
+The result is 50 rows checked, 2 partly checked and none not simulated.
 
 ## New checks and their bad inputs
 
@@ -155,11 +155,9 @@ the release, so the row and that section now state the loss, and the spy bench c
 set exactly when SPY_LOST is not 0 ("hits lost at the start of the capture counted", 59 of 59 checks; with
 the condition inverted it fails).
 
-The host link bench now reaches every host link row that it can. Two rows still need top-level cases,
-because the host link bench drives the clk_core data reset and the clk_eth reset directly: a DOMAIN_RESET[4]
-write or a clock loss with an access on the bus, and the lost reply to a DOMAIN_RESET write that resets
-clk_eth. A lane read while a board's forwarded clock is stopped needs a change to the front-end board model,
-which runs each forwarded clock without a stop.
+The host link bench reaches every host link row that it can. The rows that need the whole board, a clock
+loss with an access on the bus, the lost reply to a DOMAIN_RESET write that resets clk_eth and a lane read
+while a board's forwarded clock is stopped, have top-level cases since the working tree on 2cf256c (below).
 
 Six top-level cases were added on the working tree on 33e72e7 (`model/cases_meet.py`) for a resync during
 DOMAIN_RESET[4] and [5] and for a crossing-clock loss during a calibration run and during a capture. Their
@@ -205,3 +203,25 @@ UDP requests whose IPv4 total length is 19, 20, 27 and 28 (the Register requests
 total length below 28 is ignored and counted in RX_IGNORED). Each of the 34 new checks was seen to fail on a
 wrong expectation or a bad input in a copied tree, and the IPv4 length checks also on a copy of the host RTL
 that accepts total lengths from 20.
+
+## Cases that need the whole board
+
+Three top-level cases were added on the working tree on 2cf256c (`model/cases_bus.py`), with new stimulus
+lines for a stopped forwarded clock and for a second sender on the PHY (`doc/verification.rst`, Stimulus
+file). Their timing rests on figures measured in the testbench: a read reaches the bus 48 crossings after it
+is sent, and the hold of a crossing-clock loss starts 2 crossings after the clock stops. If the host link
+timing moves, `clock_loss_bus_a` fails with status 0x00 or 0x03 and the figures must be measured again. The
+CI set gave 42 of 42 before the testbench change (on an unchanged copy) and 45 of 45 after it, every earlier
+case with its earlier check count, and the Icarus run of smoke_idle still gave 12,598 checks.
+
+| Case | Checks | Time | Result |
+|---|---:|---:|---|
+| reset_eth_waiting_a | 8,092 | 22 s | pass |
+| clock_loss_bus_a | 12,045 | 26 s | pass |
+| fe_clock_stop_a | 16,442 | 32 s | pass |
+
+Each new check was seen to fail in a copied tree: the clk_eth reset keeping the receive buffer pointers, or
+keeping IP_ADDRESS; the side write placed ahead of the DOMAIN_RESET write; a pending lane read acknowledged
+when the data path reset starts; bus time-outs not counted; the read sent 20 crossings early; LANE_CONTROL read
+through the snapshot; the clock of board 2 stopped instead of board 1; no restart line; the model given no
+alignment loss; and wrong expectations of RX_FRAMES and the IP address.
