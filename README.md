@@ -120,12 +120,12 @@ for both. `make release` passed every stage on this RTL, the full-length runs in
 |---|---|---|
 | Model, clusters assigned to the right crossing, strip spread up to a third of a crossing | variant A 99.66 % (bar 99 %), 0b56c62 | `runs/model/figures.md` |
 | Model, lost records at the rated rate with every hit its own cluster | 6.22e-5, variant A (bar 1e-4), 0b56c62; no late word with the FE discard | `runs/model/figures.md`, `runs/model/late_word.md` |
-| Top-level CI set against the model, bit for bit, every register access over RGMII, every copied register compared with its original | 34 of 34 pass on 1c54739 (505 s, eight at a time), with the PLL-stop and default-position cases; 36 of 36 with the two hand-written cases of `tests/cases/coverage` in `make ci` on 8844236 (JOBS=5, every stage passed, the tree clean afterwards) | `runs/sim/top_cases.md` |
+| Top-level CI set against the model, bit for bit, every register access over RGMII, every copied register compared with its original | 34 of 34 pass on 1c54739 (505 s, eight at a time), with the PLL-stop and default-position cases; 45 of 45 with the hand-written cases of `tests/cases/coverage` and the request-meeting cases, in `.ci/run` on a fresh clone of 6cbf27c with an empty HOME (JOBS=10, 310 s, every stage passed, the tree clean afterwards) | `runs/sim/top_cases.md` |
 | Top-level release set (CI set plus the release-only cases) | 54 of 54 pass on the RTL and testbench of 990fd2f (261 s, eight at a time), the PLL-stop and early-resync cases among them | `runs/sim/top_cases.md` |
 | Unit benches | host link 271 of 271 (working tree on 26044d1, with the preamble, UDP length, IPv4 total length, unknown-command, abandoned-request, owed spy word and request-meeting cases), receiver 50 in Verilator (working tree on 4a8e07c, with the cases for lane_rx 382 to 386 and board_rx 413 to 415; Icarus not rerun, 33 on 243d998); with the cases of requests that meet (`runs/sim/interface_outcomes.md`) spy 59 of 59 (working tree on a35ff33), and calibration 14 of 14 cases, receiver board_rx 19 of 19, supervisor 64 of 64 and core 18 of 18 (working tree on 2b521e8) | `doc/host.rst`, `runs/units/out_of_context.md` |
 | Full-length spy capture, 8 Mi words at 16 Mword/s | none lost, no mismatch, spy path alone, 348fe92 | `runs/spy/record.md` |
 | Icarus four-state run, smoke_idle on the whole board | 12,598 checks, no unknown control output, working tree on 1f3ab17 with the plant fix of tb_top (12,572 on 8952aa1, the same set as Verilator) | `doc/verification.rst` |
-| Line coverage of `rtl/` over the release set and unit benches | 96.7 % (3,183 of 3,293), `make release` on 96bfca3 with the host, spy and receiver cases added after 58d63e9 (95.7 % on 58d63e9); the LATE_RECORDS case of a35ff33 was not in a full coverage run | `runs/sim/coverage.md`, `runs/release/make_release_58d63e9.md` |
+| Line coverage of `rtl/` over the release set and unit benches | 96.7 %: 3,184 of 3,293 in `make release` on 907008c, 3,185 on a fresh clone of 6cbf27c with the request-meeting cases and checks | `runs/sim/coverage.md`, `runs/release/make_release_58d63e9.md` |
 | Smoke test on the synthesized netlist | smoke_idle and a normal case pass on both variants, `make release` on 58d63e9 | `runs/sim/netlist_smoke.md`, `runs/release/make_release_58d63e9.md` |
 | Full-length whole-board runs | both variants pass, 277 ms each, in `make release` of 58d63e9 ended on 96bfca3 (restored from CRIU checkpoints); receive path 184.8 ns, 196.8 and 196.7 ns behind a host access, no late hit or record | `runs/sim/full_length.md`, `runs/release/make_release_58d63e9.md` |
 | Planted faults | of 11 rows, 10 caught and row 4 shown equivalent; rows 8 to 11 are new, and rows 9 and 10 were caught only after new tests | `tests/mutants.tsv`, `doc/mutants.rst` |
@@ -207,8 +207,8 @@ Each entry says what is missing or missed and why.
     static placer; HeAP was not tried again without wide muxes.
 21. **Netlist smoke test and coverage limits.** The netlist run skips the copy comparisons and cannot run the
     clock cases; the DP16KD model follows yosys's mapping, not a vendor document. Coverage counts lines only
-    and leaves out the supervisor bench. `make release` gave 95.7 % on 58d63e9 and 96.7 % on 96bfca3; the
-    LATE_RECORDS case added after it reaches one more line but has not been in a full coverage run.
+    and leaves out the supervisor bench. Of the 108 lines left uncovered on 6cbf27c, 84 are evaluated only
+    at elaboration or not counted by Verilator (`runs/sim/coverage.md`).
 22. **Host link frames that a host stack would drop.** The host link does not compare the UDP length with
     the IPv4 total length. A request whose UDP length runs past the IPv4 packet is performed and answered as
     usual, and one whose UDP length is below 8 is answered with status 0x04, command 0x80 and 0 as sequence,

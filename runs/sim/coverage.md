@@ -33,6 +33,8 @@ These are interim figures. The release target runs the script again on the final
 | 4, `JOBS=13`, in `make release` | fresh clone of 58d63e9 | 54 of 54 pass, `core_registers_a` passes | all pass | 3,151 of 3,293, 95.7 % | 525 s |
 | 5, `JOBS=3` | working tree on 4a8e07c with the new host link and spy cases | 54 of 54 pass, `core_registers_a` passes | all pass, host link 177, spy 38 | 3,176 of 3,293, 96.4 % | 1,184 s |
 | 6, in `make release` | 96bfca3, with the receiver cases | 54 of 54 pass, `core_registers_a` passes | all pass | 3,183 of 3,293, 96.7 % | 523 s |
+| 7, in `make release` | fresh clone of 907008c, with `late_records_a` | 56 of 56 pass | all pass | 3,184 of 3,293, 96.7 % | 591 s |
+| 8, `JOBS=10` | fresh clone of 6cbf27c, with the request-meeting cases and checks | 65 of 65 pass | all pass, calibration 14 cases, core 18, host link 271 | 3,185 of 3,293, 96.7 % | 606 s |
 
 Run 1 copied a tree in which the RTL, the variant B frames and the host link bench were still being
 changed. The new checks of the host link bench on the replies to malformed requests failed there, so the
@@ -93,7 +95,7 @@ LATE_RECORDS expected one too high it failed that check.
 | Packet builder and output lanes | 12 | `packet_builder.sv` 42 to 44, `out_lanes.sv` 19 to 32, `idle_nibble` and `idle_pair` | executed (the functions are entered millions of times), but Verilator 5.046 gives no count to a case arm that only returns, as a small test of such a function showed |
 | Host | 10 | defaults in `mac_rx.sv`, `frame_handler.sv`, `spy_writer.sv`, `spy_control.sv`, `spy_read_port.sv` | unreachable by design, default arms of fully decoded states |
 | Clocks | 4 | defaults in `board_ctrl.sv` and `clock_supervisor.sv` | unreachable by design |
-| Receiver, core registers | 2 | defaults in `lane_rx.sv` 441 and `core_regs.sv` 69 | unreachable by design |
+| Receiver, core registers | 2 | defaults in `lane_rx.sv` 441 and `core_regs.sv` 69 | `lane_rx.sv` 441 unreachable by design. `core_regs.sv` 69 is the write to an unlisted core offset, reached by core "read_only" in run 8 |
 | Host | 18 | `register_bridge.sv` 87 to 106 | reachable, no case: a request while an abandoned one is still in flight, and its time-out after STOPPED_CYCLES |
 | Host | 4 | `mac_rx.sv` 167 to 172 and 185 | reachable, no case: a frame that starts with the SFD, or with a byte that is neither preamble nor SFD |
 | Host | 1 | `frame_handler.sv` 940 | reachable, no case: a spy read whose earlier words never drain |
@@ -101,9 +103,13 @@ LATE_RECORDS expected one too high it failed that check.
 | Receiver | 4 | `lane_rx.sv` 382 to 386 | reachable, no case: resync or invalid character while commas are being verified |
 | Receiver | 2 | `lane_rx.sv` 321 and 322 | not reached: a training tap at which no comma arrives within HUNT_CHARS characters |
 | Receiver | 3 | `board_rx.sv` 413 to 415 | reachable, no case: a lane register read pending when the receiver reset asserts |
-| Packet builder | 1 | `packet_builder.sv` 110 | a record that misses its deadline (LATE_RECORDS); reached by `late_records_a` in a coverage build of that case alone, not yet in a full run |
+| Packet builder | 1 | `packet_builder.sv` 110 | a record that misses its deadline (LATE_RECORDS); reached by `late_records_a` in runs 7 and 8 |
 | Window builder | 6 | `window_builder.sv` 269 to 279 | not reached: a hit written in the last cycles before its window is read; whether its timing can occur was not settled |
 | Clocks | 2 | `clock_supervisor.sv` 196 and 197 | not reachable with the PLL model, in which PLL C never loses lock |
+
+Run 7 reaches `packet_builder.sv` 110 through `late_records_a`, one line more than run 6. Run 8 reaches
+`core_regs.sv` 69 as well and leaves 108 lines uncovered. The uncovered lists of runs 7 and 8 were compared
+line by line, and that line is their only difference.
 
 Runs 1 and 2 left the same kinds of lines uncovered, and run 1 also the core register writes. The new PLL
 stop cases of run 3 reach the forced clock selects of `clock_supervisor.sv`. Without the 84 lines that are

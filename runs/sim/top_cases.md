@@ -258,3 +258,6 @@ taken from the planted-fault stage's clean copy.
 | smoke_idle, Verilator and Icarus | working tree on 8952aa1 with the reply header count | 12,572 checks each (74 and 64 reply headers counted apart) |
 | Release set, Verilator, eight at a time | working tree on b3cb5fc equal to 990fd2f in rtl/, tb/ and tests/ | 54 of 54 pass in 261 s |
 | normal_a with `+plant=copy` | the same tree | fails as it should: every copy kind as above, and the lane positions and pair order of the shared offset register |
+| Release set in `make release`, twelve at a time | fresh clone of 907008c | 56 of 56 pass (the 54 cases and the two of `tests/cases/coverage`) |
+| `.ci/run`, every stage, empty HOME, `JOBS=10` | fresh clone of 6cbf27c | every stage passed in 310 s; CI set 45 of 45 with the request-meeting cases; the tree clean afterwards |
+| Release set in the coverage script, nine at a time | the same clone | 65 of 65 pass in 376 s |
