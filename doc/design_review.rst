@@ -73,7 +73,8 @@ that was made, as of the commit that last changed this page.
        rated rate, showed no late hit (WB_LATE 0 on every board), no late record (LATE_RECORDS 0) and every
        record at latency 64. The worst receive path was 184.8 ns (7.39 crossings) over 17.4 million words of
        each variant against the derived 195.8 ns (7.83 crossings), and 196.8 ns behind a host access to the
-       calibration unit against 208.3 ns (``runs/release/make_release_58d63e9.md``)
+       calibration unit against 208.3 ns, run whole in the release of 907008c
+       (``runs/release/make_release_907008c.md``) and the same in the earlier attempt of 58d63e9
    * - R9
      - Test pulses add 17 % fake records during a rebuild and are unmarked in the spy.
      - serious

@@ -79,29 +79,34 @@ A stage is redone when the content of its inputs changes, not their dates (`scri
 
 ## Release 1.0
 
-Release 1.0 is the RTL of 990fd2f with the release shell map of c350dc5. `make release` was run from a fresh
-clone of 58d63e9 with `build/` empty, and every stage but the two full-length runs passed. The full-length runs
-were stopped within 0.2 ms of board time of their end, and a second attempt on 96bfca3 (the same RTL, bench and
-case) restored them from their CRIU checkpoints, ran them to their end and passed every stage
-(`runs/release/make_release_58d63e9.md`):
+Release 1.0 is commit 907008c: the RTL, constraints and flow of 990fd2f with the release shell map of
+c350dc5. `make release` passed from a fresh clone of 907008c with `build/` empty, in one attempt of 3 h 48 min
+with no stop and no restore (`runs/release/make_release_907008c.md`):
 
 | Target | Figure | Stage |
 |---|---|---|
 | Sign-off: every clock met on seed 1 and another seed, every check on every run | met for both variants, every clock met on all eight runs; clk_core A 86.7, 88.5, 83.2, 87.4 MHz, B 86.3, 86.2, 83.3, 85.1 MHz against 80 | pnr, sign_off (`runs/release/locked_990fd2f.md` has the same figures) |
 | Hold with the assumed 0.30 ns clock skew | met; worst 0.094 ns in clk_core, 0.017 ns in clk_sdram | pnr |
 | Bitstreams of seed 1 | made for both variants, not committed | bitstreams |
-| CI, every stage | passed, 235 s (58d63e9) and 248 s (96bfca3) | ci |
-| Release set of top-level cases against the model | 54 of 54 | top_release |
-| Full-length spy capture | passed, no SDRAM timing or protocol error | spy_full |
+| CI, every stage | passed, 317 s, CI set 36 of 36 | ci |
+| Release set of top-level cases against the model | 56 of 56 | top_release |
+| Full-length spy capture | passed, no SDRAM timing or protocol error over 87,556 refreshes | spy_full |
 | Icarus four-state run | smoke_idle passes, 12,598 checks | four_state |
-| Line coverage of `rtl/`, target 90 % | 95.7 % on 58d63e9, 96.7 % (3,183 of 3,293 lines) on 96bfca3 | coverage |
+| Line coverage of `rtl/`, target 90 % | 96.7 % (3,184 of 3,293 lines) | coverage |
 | Smoke test on the synthesized netlist | smoke_idle and a normal case pass on both variants | netlist_smoke_a, netlist_smoke_b |
 | Full-length runs, 277 ms each, every record against the model, latency 64 | both pass: A 11,075,132 slots and 11,070,303 records, B 11,075,430 slots and 3,834,947 records, none failed; no late hit or record; losses equal to the model (FRAME_FULL 5 on A) | full_length_a, full_length_b |
 | Receive path against the derivation's 195.8 ns, and 208.3 ns behind a host access | 184.8 ns on both variants; 196.8 ns (A) and 196.7 ns (B) behind a host access | full_length_a, full_length_b |
 | Occupancy against depth | lane FIFO 1 of 16, window bin 8 of 8, output frame 8 of 8 (A) and 7 of 8 (B) | full_length_a, full_length_b |
 
-Open for the release: the known issues below. The commits after 96bfca3 change tests, scripts, records and
-documents, not the RTL or the full-length bench.
+An earlier `make release` from a fresh clone of 58d63e9 passed every stage, but its full-length runs were
+stopped near their end and completed from CRIU checkpoints in a second attempt on 96bfca3
+(`runs/release/make_release_58d63e9.md`). Its figures are the same to the last digit.
+
+Open for the release: the known issues below. The commits after 907008c change testbenches, cases, the
+model's expectations for the new cases, scripts, records and documents, not the RTL, constraints or flow.
+Their cases and checks passed in `.ci/run` on a fresh clone of 6cbf27c (every stage, CI set 45 of 45) and
+in a coverage run on the same clone (65 of 65 cases, 3,185 lines). The full-length bench changed after
+907008c (new stimulus lines in `tb/top`), so its next run builds again, and it has not been run since.
 
 ## Status
 
@@ -113,8 +118,8 @@ must keep: that change may not touch a shell file.
 
 Both variants meet every clock, setup and hold with the assumed clock skew, on all four seeds locked to the
 release map, and every check passes on all eight runs, so the sign-off rule of the specification is met
-for both. `make release` passed every stage on this RTL, the full-length runs included
-(`runs/release/make_release_58d63e9.md`).
+for both. `make release` passed every stage on this RTL in one attempt from a fresh clone of 907008c
+(`runs/release/make_release_907008c.md`).
 
 | Item | Result | Record |
 |---|---|---|
@@ -126,8 +131,8 @@ for both. `make release` passed every stage on this RTL, the full-length runs in
 | Full-length spy capture, 8 Mi words at 16 Mword/s | none lost, no mismatch, spy path alone, 348fe92 | `runs/spy/record.md` |
 | Icarus four-state run, smoke_idle on the whole board | 12,598 checks, no unknown control output, working tree on 1f3ab17 with the plant fix of tb_top (12,572 on 8952aa1, the same set as Verilator) | `doc/verification.rst` |
 | Line coverage of `rtl/` over the release set and unit benches | 96.7 %: 3,184 of 3,293 in `make release` on 907008c, 3,185 on a fresh clone of 6cbf27c with the request-meeting cases and checks | `runs/sim/coverage.md`, `runs/release/make_release_58d63e9.md` |
-| Smoke test on the synthesized netlist | smoke_idle and a normal case pass on both variants, `make release` on 58d63e9 | `runs/sim/netlist_smoke.md`, `runs/release/make_release_58d63e9.md` |
-| Full-length whole-board runs | both variants pass, 277 ms each, in `make release` of 58d63e9 ended on 96bfca3 (restored from CRIU checkpoints); receive path 184.8 ns, 196.8 and 196.7 ns behind a host access, no late hit or record | `runs/sim/full_length.md`, `runs/release/make_release_58d63e9.md` |
+| Smoke test on the synthesized netlist | smoke_idle and a normal case pass on both variants, `make release` on 907008c | `runs/sim/netlist_smoke.md`, `runs/release/make_release_907008c.md` |
+| Full-length whole-board runs | both variants pass, 277 ms each, run whole in `make release` of 907008c (13,656 and 13,230 s at one thread); receive path 184.8 ns, 196.8 and 196.7 ns behind a host access, no late hit or record | `runs/sim/full_length.md`, `runs/release/make_release_907008c.md` |
 | Planted faults | of 11 rows, 10 caught and row 4 shown equivalent; rows 8 to 11 are new, and rows 9 and 10 were caught only after new tests | `tests/mutants.tsv`, `doc/mutants.rst` |
 | Units alone, a third faster than their clocks, without wide muxes | every shell unit met on four seeds, host link clk_eth 178.1 to 181.8 MHz against 167; on 990fd2f the splitter meets, the extractor and the variant A core alone miss (known issue 4) | `runs/units/out_of_context.md` |
 | Shell placement, variant A, seed 1, 1c54739 (writes the release map) | every clock met (clk_core 83.3, clk_gear 251.5, clk_out 142.2 MHz) | `runs/release/record.md` |
@@ -169,10 +174,9 @@ Each entry says what is missing or missed and why.
    equivalents when a CCU2C counts as two, above the 51,880 of the estimate, mostly the strip array, the
    splitters and keeping the per-board units apart. Nothing was padded or cut.
 9. **S = 3** is specified for the model but refused by the RTL, whose record queue takes two records a cycle.
-10. **Full-length runs resumed, not run whole.** The full-length runs of `make release` on this RTL passed,
-    but each was stopped near its end and completed from a CRIU checkpoint in a second attempt on 96bfca3
-    (`runs/release/make_release_58d63e9.md`); every cycle was simulated once. A restore after a machine restart
-    has not been tried. A run of 277 ms takes about 4 hours at one thread.
+10. **Full-length run time.** A run of 277 ms takes about 3.7 hours at one thread, so a release takes about
+    four hours. The release of 907008c ran both whole; the earlier one was completed from CRIU checkpoints.
+    A restore after a machine restart has not been tried, and a replaced machine keeps no checkpoint.
 11. **Receive path margin.** The lane decoder's class register adds a clk_rx cycle: a word reaches its window
     builder 7.83 crossings after its last bit, 4.2 ns before the bin closes. A word in the last 8.3 ns before
     *N* + 36 that meets the full four-lane merge and a host access to its calibration unit is counted late.

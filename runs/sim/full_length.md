@@ -251,6 +251,9 @@ release runs below.
 each. The first attempt, on 58d63e9, was stopped at crossing 10,879,000 of variant A and after the END of
 variant B. The second attempt, on 96bfca3, restored both from their CRIU checkpoints (crossings 10,387,000
 and 10,575,000) and both passed (`runs/release/make_release_58d63e9.md`, which has the full table).
+The release of 907008c, with the same RTL, bench and case, then ran both whole from a fresh clone in one
+attempt, 13,656 s for variant A and 13,230 s for variant B, and gave the same figures to the last digit
+(`runs/release/make_release_907008c.md`).
 
 | Figure | Variant A | Variant B |
 |---|---|---|
