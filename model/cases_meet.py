@@ -9,6 +9,7 @@ CASES = {
     "reset_out_resync_b": lambda: case_resync_in_out_reset("B"),
     "clock_loss_cal_a": lambda: case_loss_in_calibration(),
     "clock_loss_spy_a": lambda: case_loss_in_capture(),
+    "frames_sent_read_a": lambda: case_frames_sent_read(),
 }
 
 from model.cases import (BUILD_CROSSINGS, FIRST_PULSE, FIRST_RESYNC, LOSS_WINDOW, RESET_CYCLES,  # noqa: E402
@@ -370,4 +371,25 @@ def case_loss_in_capture():
 
     case.expect(chain.REG_RESYNCS, 2)
     case.final_reads(max(resync + 720, at), exclude={"alignment losses"})
+    return case
+
+
+def case_frames_sent_read():
+    case = MeetCase("frames_sent_read_a", "A", 144, "FRAMES_SENT read while frames are sent")
+    case.begin()
+    first = FIRST_RESYNC + 20
+    length = 2400
+    case.add_traffic(traffic(case.seed, "A", first, length))
+
+    # Read FRAMES_SENT while the traffic runs, with the status alone compared
+    reads = 20
+    at = first + 200
+    for _ in range(reads):
+        at = case.line(at, f"REG S {at} {chain.REG_FRAMES_SENT:x} 0")
+    case.note(f"FRAMES_SENT is read {reads} times while frames are sent. The testbench compares each value"
+              f" with the count inside the design from three clk_core cycles before the request to the"
+              f" acknowledge, and the final reads compare the count with the model.")
+    if at > first + length:
+        raise ValueError(f"frames_sent_read_a: the FRAMES_SENT reads run to {at}, past the traffic")
+    case.final_reads(first + length + 100)
     return case

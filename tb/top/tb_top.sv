@@ -698,6 +698,76 @@ module tb_top #(
   endfunction
 `endif
 
+`ifndef NETLIST
+  // FRAMES_SENT reads against the count
+  // The bus and the count in clk_out are sampled at the falling edge of clk_core, away from the edges of
+  // both clocks. The read returns the Gray-coded copy, so its value must lie between the count three
+  // cycles before the request and the count in the cycle of the acknowledge. A read path reset in that
+  // span returns the count to 0, so the bounds are the lowest and highest count seen in it.
+  localparam logic [19:0] FRAMES_SENT = 20'h00103;
+
+  logic [31:0] frames_history[4];
+  bit          frames_read_open = 0;
+  logic [31:0] frames_low;
+  logic [31:0] frames_high;
+  int unsigned frames_reads = 0;
+  int unsigned frames_moving = 0;
+  int unsigned frames_outside = 0;
+
+  always @(negedge dut.clk_core) begin
+    for (int k = 3; k > 0; k--)
+      frames_history[k] = frames_history[k - 1];
+    frames_history[0] = dut.u_pkt.frames_sent;
+
+    // Open the span at the first cycle of a read
+    if (!frames_read_open && dut.reg_req === 1'b1 && dut.reg_we === 1'b0 && dut.reg_addr === FRAMES_SENT &&
+        dut.reg_ack !== 1'b1) begin
+      frames_read_open = 1;
+      frames_low = frames_history[0];
+      frames_high = frames_history[0];
+      for (int k = 1; k < 4; k++) begin
+        if (frames_history[k] < frames_low)
+          frames_low = frames_history[k];
+        if (frames_history[k] > frames_high)
+          frames_high = frames_history[k];
+      end
+    end else if (frames_read_open) begin
+      if (frames_history[0] < frames_low)
+        frames_low = frames_history[0];
+      if (frames_history[0] > frames_high)
+        frames_high = frames_history[0];
+    end
+
+    // Compare the value at the acknowledge
+    if (frames_read_open && dut.reg_ack === 1'b1) begin
+      frames_read_open = 0;
+      frames_reads++;
+      if (frames_high != frames_low)
+        frames_moving++;
+      if (!(dut.reg_rdata >= frames_low && dut.reg_rdata <= frames_high)) begin
+        frames_outside++;
+        if (frames_outside <= log_limit)
+          $display("[%0d] FRAMES_SENT read gives %0d, outside the count of %0d to %0d from three clk_core cycles before the request to the acknowledge",
+                   crossing, dut.reg_rdata, frames_low, frames_high);
+      end
+    end else if (frames_read_open && dut.reg_req !== 1'b1) begin
+      frames_read_open = 0;
+    end
+  end
+
+  function automatic void finish_frames_sent();
+    if (frames_reads > 0)
+      check(frames_outside == 0,
+            $sformatf("FRAMES_SENT reads against the count: %0d read, %0d while the count moved, %0d outside its span",
+                      frames_reads, frames_moving, frames_outside));
+  endfunction
+
+`else
+  function automatic void finish_frames_sent();
+    $display("FRAMES_SENT reads: not compared on the netlist");
+  endfunction
+`endif
+
   // Calibrated hits at the spy outputs
   logic [31:0] got_cal0[$];
   logic [31:0] got_cal1[$];
@@ -799,6 +869,7 @@ module tb_top #(
     check(unknown_samples == 0, $sformatf("control outputs known after reset, %0d unknown samples %s",
                                           unknown_samples, first_unknown));
     finish_copies();
+    finish_frames_sent();
     // An empty spy comparison alone does not count as a checked case
     reads = 0;
     for (int i = 0; i < n_host; i++)

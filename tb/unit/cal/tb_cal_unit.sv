@@ -219,6 +219,25 @@ module tb_cal_unit;
   int   watch_code = 0;
   int   watch_at_slot = 0;
 
+  // Build writes and host table reads seen at the table
+  longint      build_write_cycle[logic [13:0]];
+  logic [12:0] last_build_entry = '0;
+  longint      last_build_cycle = -1;
+  longint      table_read_cycle = -1;
+  logic [13:0] table_read_address = '0;
+
+  always @(posedge clk) begin
+    if (!rst && dut.b5_write) begin
+      build_write_cycle[dut.b5_addr] = cycle;
+      last_build_entry = dut.b5_addr[12:0];
+      last_build_cycle = cycle;
+    end
+    if (!rst && dut.s1_host && dut.s1_slot == 2'd0) begin
+      table_read_cycle = cycle;
+      table_read_address = dut.table_read_addr;
+    end
+  end
+
   always @(posedge clk) begin
     if (!rst && dut.write_offset) offset_ref[dut.host_addr[4:0]] = dut.host_wdata[13:0];
     if (!rst && dut.host_table_write)
@@ -1098,6 +1117,17 @@ module tb_cal_unit;
     logic [13:0] read_old[$];
     logic [11:0] first_m;
     logic        acked;
+    int          lead;
+    int          aim_offset;
+    logic [12:0] aim_entry;
+    logic [13:0] aim_address[$];
+    logic [13:0] aim_value[$];
+    logic [13:0] aim_old[$];
+    longint      aim_cycle[$];
+    int          aimed_same;
+    int          aimed_apart;
+    int          aimed_before;
+    int          aimed_after;
     begin_case("requests that meet a run or a resync");
 
     // Write read-only and unlisted registers and a histogram word
@@ -1183,6 +1213,7 @@ module tb_cal_unit;
     check_hist('1, "settings changed during the accumulation");
 
     // Resync and table reads during the build
+    build_write_cycle.delete();
     send_run(11, ~(32'd1 << 20), -1, 0);
     catch_build();
     resync_request = 1'b1;
@@ -1196,6 +1227,28 @@ module tb_cal_unit;
       read_code.push_back(k);
       read_value.push_back(data[13:0]);
       read_old.push_back(table_ref[!bank_ref[c]][c][k]);
+    end
+
+    // Aim table reads at the cycle in which the build writes their entry
+    // The sweep writes one entry a cycle, so the entry that it writes when the read reaches the table is
+    // the last one seen plus the lead. The lead is corrected from the probe after every read, and every
+    // second read is aimed one cycle early or late to cover both neighbours.
+    lead = 4;
+    for (int i = 0; i < 320; i++) begin
+      aim_offset = (i % 4 == 1) ? -1 : (i % 4 == 3) ? 1 : 0;
+      @(posedge clk);
+      aim_entry = last_build_entry + 13'(cycle - last_build_cycle) + 13'(lead + aim_offset);
+      if (aim_entry < last_build_entry || last_build_cycle < 0) break;
+      aim_address.push_back({!bank_ref[aim_entry[12:8]], aim_entry});
+      aim_old.push_back(table_ref[!bank_ref[aim_entry[12:8]]][aim_entry[12:8]][aim_entry[7:0]]);
+      reg_read(TABLE + int'(aim_address[$]), data);
+      aim_value.push_back(data[13:0]);
+      aim_cycle.push_back(table_read_cycle);
+      checks++;
+      if (table_read_address != aim_address[$])
+        fail($sformatf("testbench: the table read %04h, not the aimed entry %04h", table_read_address, aim_address[$]));
+      if (aim_offset == 0 && build_write_cycle.exists(aim_address[$]))
+        lead += int'(table_read_cycle - build_write_cycle[aim_address[$]]);
     end
     wait_state(ST_SWAP, 20000, "build with a resync in it");
     build_reference();
@@ -1220,6 +1273,44 @@ module tb_cal_unit;
                        read_value[i], read_channel[i], read_code[i], read_old[i], built));
     end
     $display("  table reads during the build: %0d old, %0d built, %0d where both agree", seen_old, seen_new, seen_both);
+
+    // Compare each aimed read with the entry as stored in its cycle
+    aimed_same = 0;
+    aimed_apart = 0;
+    aimed_before = 0;
+    aimed_after = 0;
+    foreach (aim_address[i]) begin
+      logic [13:0] built;
+      longint      written;
+      built = table_ref[aim_address[i][13]][aim_address[i][12:8]][aim_address[i][7:0]];
+      written = build_write_cycle.exists(aim_address[i]) ? build_write_cycle[aim_address[i]] : -1;
+      checks++;
+      if (written == aim_cycle[i]) begin
+        aimed_same++;
+        if (built != aim_old[i]) aimed_apart++;
+        if (aim_value[i] != built)
+          fail($sformatf("table read in the cycle of the build write of channel %0d code %0d gives %04h, expected the built %04h (old %04h)",
+                         aim_address[i][12:8], aim_address[i][7:0], aim_value[i], built, aim_old[i]));
+      end else if (written > aim_cycle[i]) begin
+        aimed_before++;
+        if (aim_value[i] != aim_old[i])
+          fail($sformatf("table read %0d cycles before the build write of channel %0d code %0d gives %04h, expected the old %04h",
+                         written - aim_cycle[i], aim_address[i][12:8], aim_address[i][7:0], aim_value[i], aim_old[i]));
+      end else if (written >= 0) begin
+        aimed_after++;
+        if (aim_value[i] != built)
+          fail($sformatf("table read %0d cycles after the build write of channel %0d code %0d gives %04h, expected the built %04h",
+                         aim_cycle[i] - written, aim_address[i][12:8], aim_address[i][7:0], aim_value[i], built));
+      end else if (aim_value[i] != aim_old[i]) begin
+        fail($sformatf("table read of channel %0d code %0d, which the build never wrote, gives %04h, expected %04h",
+                       aim_address[i][12:8], aim_address[i][7:0], aim_value[i], aim_old[i]));
+      end
+    end
+    $display("  table reads aimed at the build write: %0d in its cycle (%0d with old and built entries apart), %0d before it, %0d after it, lead %0d cycles",
+             aimed_same, aimed_apart, aimed_before, aimed_after, lead);
+    checks++;
+    if (aimed_apart < 80 || aimed_before < 40 || aimed_after < 40)
+      fail("testbench: too few table reads met the build write of their entry");
 
     // A refused START keeps every CAL_CONTROL field
     write_refused(REG_CONTROL, 32'h00000D07, "START with new settings while the swap waits");

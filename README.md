@@ -199,8 +199,8 @@ Each entry says what is missing or missed and why.
     crossings after start-up, and the cases wait for it.
 17. **Not compared with the model:** lane invalid-character and framing counters, LANE_STATUS taps and BX,
     which depend on the lane phases and the clock start. Of the 52 outcomes that `doc/interface.rst` gives
-    where requests meet on one resource or a request meets a reset, 50 are checked by a testbench and 2 in
-    part (`runs/sim/interface_outcomes.md`, which names what is left out). The
+    where requests meet on one resource or a request meets a reset, all 52 are checked by a testbench; the
+    clk_sdram counters are not read while they count (`runs/sim/interface_outcomes.md`). The
     STATUS lag check passes a board_ctrl with one more synchronizer stage, because "two to three cycles"
     states a range of input states rather than a lag from a change to the reply.
 18. **CI time.** The stages need about 6,000 CPU seconds, so a machine with fewer than six free cores takes

@@ -27,12 +27,12 @@ record adds.
 | bus | two requests to one register | One host: `host_link_a`, 16 writes and reads of SCRATCH with up to 8 in flight. Two hosts: host "two hosts on one register" (new), six writes and reads of one word by two hosts with their own MAC address, IP address and UDP port, queued behind a WAIT read. Each reply goes to its own sender in arrival order and each read gives the last write before it |
 | bus | write to a read-only register, histogram word or unlisted address | Calibration page: cal "requests that meet a run or a resync" (new, 9 read-only registers, 2 unlisted offsets and a histogram word, values and counters unchanged). Spy page: spy "writes to read-only and unlisted spy registers have no effect" (new). Lane registers: rx "write to LANE_STATUS changed it". Core and window builder pages: core "read_only" (new), writes of all ones and then of 0 to the six core counters, 13 unlisted core offsets and four offsets of each window builder page, before the first resync and in traffic, with records, counters and settings compared with their reference values and the close delay in use compared every cycle |
 | bus | read of DOMAIN_RESET | supervisor "DOMAIN_RESET reads 00000000" (new, with the board control registers in the bench) |
-| bus | read of a counter while it counts | partly. cal "histogram and counters read while hits are counted" (new): 20 reads each of HITS_IN and TEST_PULSES while hits flow, each between the reference counts at the request and at the acknowledge cycle, and HITS_IN moved during all 20. rx "word counter of lane 0 read while words arrive" (new): 40 reads through the snapshot at full load, each between the words received before the request and the words sent by the acknowledge. The clk_eth counters in host "burst read over host counters that count". The lag of the FRAMES_SENT copy and the clk_sdram counters: not simulated |
+| bus | read of a counter while it counts | cal "histogram and counters read while hits are counted" (new): 20 reads each of HITS_IN and TEST_PULSES while hits flow, each between the reference counts at the request and at the acknowledge cycle, and HITS_IN moved during all 20. rx "word counter of lane 0 read while words arrive" (new): 40 reads through the snapshot at full load, each between the words received before the request and the words sent by the acknowledge. The clk_eth counters in host "burst read over host counters that count". `frames_sent_read_a` (new): 20 FRAMES_SENT reads while frames are sent, each compared by the testbench with the count inside the design from three clk_core cycles before the request to the acknowledge (18 of 21 reads, the final one included, came while the count moved). The clk_sdram counters are not read while they count |
 | bus | burst read over several counters | host (new) "burst read of one counter": a bench counter of clk_core cycles at 0x180 to 0x18F is read 16 times in one burst, every word lies between its counts at the start and the end of the burst and each word is larger than the one before. host (new) "burst read over host counters that count": frames with a wrong MAC address and a bad FCS arrive throughout a burst of 28 words that ends in the host page, and each of RX_FRAMES to RX_IGNORED lies between its counts at the last clk_core acknowledge and at the reply. An RTL counter has one address, so one burst cannot read it twice |
 | bus | read of STATUS while a clock moves or a reset ends | supervisor "STATUS read while the clock stops and restarts and a reset ends" (new): board_ctrl takes the supervisor flags and the end of DOMAIN_RESET[4] as the top level does, and every one of 316 back-to-back replies equals a state that the inputs held two to three cycles of clk_core before it. 75 replies rule out a lag of one cycle and 157 a lag of four ("STATUS replies decide both lag bounds"). PLL lock does not change in this bench, and a board_ctrl with one more synchronizer stage still passes, because its sample falls exactly three cycles before the reply |
 | bus | host table write while idle, clearing or accumulating | cal "calibrated word sum, carry and borrow" (idle), "table word written during the clear" (new) and "table word written while accumulating" (new). In the last one hits of the same entry flow, and the reference takes the new entry from the cycle in which the unit performs the write, so a hit on the wrong side of it fails its comparison |
 | bus | host table write during a build or a pending swap | cal "swap by crossing number against M (R4)" and "host table write during a build is refused" (CAL_REFUSED and both banks compared), `table_swap_a` |
-| bus | host table read during a build | partly. cal "table reads during the build" (new), 400 reads each the old or the built entry. A read in the same cycle as the build write of that entry is not aimed at |
+| bus | host table read during a build | cal "table reads during the build" (new), 400 reads each the old or the built entry, and (new) 320 reads aimed at the cycle of the build write of their entry: each read in that cycle must give the built entry, one before it the old and one after it the built. In the run 159 reads fell in the write cycle (121 with old and built entries apart), 81 before and 80 after it |
 | bus | host histogram read while hits are counted | cal "histogram and counters read while hits are counted" (new): 120 reads of one histogram word while flagged hits to that code arrive every cycle, each equal to the count of hits taken from the lanes before the one slot in which the read is served, with exactly one such slot a read |
 | bus | host histogram read during a clear | cal "histogram read during the clear" (new), six reads each 0 or the old count |
 | bus | OFFSET write while hits flow | cal "OFFSET written while hits flow" (new), every hit compared with the offset in force in its pop cycle |
@@ -77,7 +77,7 @@ record adds.
 | reset | resync during DOMAIN_RESET[4] or [5] | `reset_core_resync_a`, `reset_out_resync_a` and their B cases (new). Each gives one resync early in a reset, so that the frames resume 4 slots after the reset ends, and one late in a second reset, so that they resume 64 slots after the resync. Every slot up to the later bound must be idle and the frames after it equal the model numbered from the resync in the reset. RESYNCS reads 3. In the [5] cases the core writes records throughout, so a frame sent too early would carry them. In the [4] cases the data path writes no record in its reset, so a wrong bound shows only if records from before the reset leaked out |
 | reset | resync while the crossing clock is lost or PLL A relocks | `clock_resync_lock_a`, `clock_resync_window_a` and their B cases |
 
-The result is 50 rows checked, 2 partly checked and none not simulated.
+The result is 52 rows checked. The clk_sdram counters of the counter row are not read while they count.
 
 ## New checks and their bad inputs
 
@@ -225,3 +225,18 @@ keeping IP_ADDRESS; the side write placed ahead of the DOMAIN_RESET write; a pen
 when the data path reset starts; bus time-outs not counted; the read sent 20 crossings early; LANE_CONTROL read
 through the snapshot; the clock of board 2 stopped instead of board 1; no restart line; the model given no
 alignment loss; and wrong expectations of RX_FRAMES and the IP address.
+
+## Table reads in the build write cycle and FRAMES_SENT
+
+On the working tree on 365fe0c the calibration bench aims table reads at the cycle in which the build writes
+their entry (14 of 14 cases), and the top-level bench compares every FRAMES_SENT read with the count inside
+the design (`tb/top/tb_top.sv`, left out on the netlist). `frames_sent_read_a` reads FRAMES_SENT during
+traffic and passes with 9,301 checks. The CI set passed 45 of 45 with the new testbench check, which adds one
+check to each case that reads FRAMES_SENT, and the Icarus run of smoke_idle still gave 12,598 checks.
+
+A copy of the calibration RTL without the same-cycle bypass of the table read failed 124 checks of the new
+reads, exactly the same-cycle reads whose old and built entries differ, while the unchanged bench passed it.
+In a copied tree with FRAMES_SENT reads added to `normal_a` during traffic, an RTL copy with two more Gray
+stages failed five reads, and a bound with no lag failed 16. One more stage passes, because in the testbench
+the count changes about 8.6 ns after a clk_core edge, so the lag stays within two cycles against the three
+that the specification allows.
