@@ -104,8 +104,8 @@ stopped near their end and completed from CRIU checkpoints in a second attempt o
 
 Open for the release: the known issues below. The commits after 907008c change testbenches, cases, the
 model's expectations for the new cases, scripts, records and documents, not the RTL, constraints or flow.
-Their cases and checks passed in `.ci/run` on a fresh clone of 6cbf27c (every stage, CI set 45 of 45) and
-in a coverage run on the same clone (65 of 65 cases, 3,185 lines). The full-length bench changed after
+Their cases and checks passed in `.ci/run` on a fresh clone of 12463da (every stage, CI set 46 of 46), and
+those up to 6cbf27c in a coverage run on a clone of it (65 of 65 cases, 3,185 lines). The full-length bench changed after
 907008c (new stimulus lines in `tb/top`), so its next run builds again, and it has not been run since.
 
 ## Status
@@ -125,7 +125,7 @@ for both. `make release` passed every stage on this RTL in one attempt from a fr
 |---|---|---|
 | Model, clusters assigned to the right crossing, strip spread up to a third of a crossing | variant A 99.66 % (bar 99 %), 0b56c62 | `runs/model/figures.md` |
 | Model, lost records at the rated rate with every hit its own cluster | 6.22e-5, variant A (bar 1e-4), 0b56c62; no late word with the FE discard | `runs/model/figures.md`, `runs/model/late_word.md` |
-| Top-level CI set against the model, bit for bit, every register access over RGMII, every copied register compared with its original | 34 of 34 pass on 1c54739 (505 s, eight at a time), with the PLL-stop and default-position cases; 45 of 45 with the hand-written cases of `tests/cases/coverage` and the request-meeting cases, in `.ci/run` on a fresh clone of 6cbf27c with an empty HOME (JOBS=10, 310 s, every stage passed, the tree clean afterwards) | `runs/sim/top_cases.md` |
+| Top-level CI set against the model, bit for bit, every register access over RGMII, every copied register compared with its original | 34 of 34 pass on 1c54739 (505 s, eight at a time), with the PLL-stop and default-position cases; 46 of 46 with the hand-written cases of `tests/cases/coverage` and the request-meeting cases, in `.ci/run` on a fresh clone of 12463da with an empty HOME (JOBS=15, 307 s, every stage passed, the tree clean afterwards) | `runs/sim/top_cases.md` |
 | Top-level release set (CI set plus the release-only cases) | 54 of 54 pass on the RTL and testbench of 990fd2f (261 s, eight at a time), the PLL-stop and early-resync cases among them | `runs/sim/top_cases.md` |
 | Unit benches | host link 271 of 271 (working tree on 26044d1, with the preamble, UDP length, IPv4 total length, unknown-command, abandoned-request, owed spy word and request-meeting cases), receiver 50 in Verilator (working tree on 4a8e07c, with the cases for lane_rx 382 to 386 and board_rx 413 to 415; Icarus not rerun, 33 on 243d998); with the cases of requests that meet (`runs/sim/interface_outcomes.md`) spy 59 of 59 (working tree on a35ff33), and calibration 14 of 14 cases, receiver board_rx 19 of 19, supervisor 64 of 64 and core 18 of 18 (working tree on 2b521e8) | `doc/host.rst`, `runs/units/out_of_context.md` |
 | Full-length spy capture, 8 Mi words at 16 Mword/s | none lost, no mismatch, spy path alone, 348fe92 | `runs/spy/record.md` |

@@ -261,3 +261,4 @@ taken from the planted-fault stage's clean copy.
 | Release set in `make release`, twelve at a time | fresh clone of 907008c | 56 of 56 pass (the 54 cases and the two of `tests/cases/coverage`) |
 | `.ci/run`, every stage, empty HOME, `JOBS=10` | fresh clone of 6cbf27c | every stage passed in 310 s; CI set 45 of 45 with the request-meeting cases; the tree clean afterwards |
 | Release set in the coverage script, nine at a time | the same clone | 65 of 65 pass in 376 s |
+| `.ci/run`, every stage, empty HOME, `JOBS=15` | fresh clone of 12463da | every stage passed in 307 s; CI set 46 of 46 with `frames_sent_read_a` and the FRAMES_SENT check; the tree clean afterwards |
