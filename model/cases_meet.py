@@ -375,7 +375,7 @@ def case_loss_in_capture():
 
 
 def case_frames_sent_read():
-    case = MeetCase("frames_sent_read_a", "A", 144, "FRAMES_SENT read while frames are sent")
+    case = MeetCase("frames_sent_read_a", "A", 145, "FRAMES_SENT read while frames are sent")
     case.begin()
     first = FIRST_RESYNC + 20
     length = 2400

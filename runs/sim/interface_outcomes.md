@@ -27,7 +27,7 @@ record adds.
 | bus | two requests to one register | One host: `host_link_a`, 16 writes and reads of SCRATCH with up to 8 in flight. Two hosts: host "two hosts on one register" (new), six writes and reads of one word by two hosts with their own MAC address, IP address and UDP port, queued behind a WAIT read. Each reply goes to its own sender in arrival order and each read gives the last write before it |
 | bus | write to a read-only register, histogram word or unlisted address | Calibration page: cal "requests that meet a run or a resync" (new, 9 read-only registers, 2 unlisted offsets and a histogram word, values and counters unchanged). Spy page: spy "writes to read-only and unlisted spy registers have no effect" (new). Lane registers: rx "write to LANE_STATUS changed it". Core and window builder pages: core "read_only" (new), writes of all ones and then of 0 to the six core counters, 13 unlisted core offsets and four offsets of each window builder page, before the first resync and in traffic, with records, counters and settings compared with their reference values and the close delay in use compared every cycle |
 | bus | read of DOMAIN_RESET | supervisor "DOMAIN_RESET reads 00000000" (new, with the board control registers in the bench) |
-| bus | read of a counter while it counts | cal "histogram and counters read while hits are counted" (new): 20 reads each of HITS_IN and TEST_PULSES while hits flow, each between the reference counts at the request and at the acknowledge cycle, and HITS_IN moved during all 20. rx "word counter of lane 0 read while words arrive" (new): 40 reads through the snapshot at full load, each between the words received before the request and the words sent by the acknowledge. The clk_eth counters in host "burst read over host counters that count". `frames_sent_read_a` (new): 20 FRAMES_SENT reads while frames are sent, each compared by the testbench with the count inside the design from three clk_core cycles before the request to the acknowledge (18 of 21 reads, the final one included, came while the count moved). The clk_sdram counters are not read while they count |
+| bus | read of a counter while it counts | cal "histogram and counters read while hits are counted" (new): 20 reads each of HITS_IN and TEST_PULSES while hits flow, each between the reference counts at the request and at the acknowledge cycle, and HITS_IN moved during all 20. rx "word counter of lane 0 read while words arrive" (new): 40 reads through the snapshot at full load, each between the words received before the request and the words sent by the acknowledge. The clk_eth counters in host "burst read over host counters that count". `frames_sent_read_a` (new): 20 FRAMES_SENT reads while frames are sent, each compared by the testbench with the count inside the design from three clk_core cycles before the request to the acknowledge (19 of 21 reads, the final one included, came while the count moved). The clk_sdram counters are not read while they count |
 | bus | burst read over several counters | host (new) "burst read of one counter": a bench counter of clk_core cycles at 0x180 to 0x18F is read 16 times in one burst, every word lies between its counts at the start and the end of the burst and each word is larger than the one before. host (new) "burst read over host counters that count": frames with a wrong MAC address and a bad FCS arrive throughout a burst of 28 words that ends in the host page, and each of RX_FRAMES to RX_IGNORED lies between its counts at the last clk_core acknowledge and at the reply. An RTL counter has one address, so one burst cannot read it twice |
 | bus | read of STATUS while a clock moves or a reset ends | supervisor "STATUS read while the clock stops and restarts and a reset ends" (new): board_ctrl takes the supervisor flags and the end of DOMAIN_RESET[4] as the top level does, and every one of 316 back-to-back replies equals a state that the inputs held two to three cycles of clk_core before it. 75 replies rule out a lag of one cycle and 157 a lag of four ("STATUS replies decide both lag bounds"). PLL lock does not change in this bench, and a board_ctrl with one more synchronizer stage still passes, because its sample falls exactly three cycles before the reply |
 | bus | host table write while idle, clearing or accumulating | cal "calibrated word sum, carry and borrow" (idle), "table word written during the clear" (new) and "table word written while accumulating" (new). In the last one hits of the same entry flow, and the reference takes the new entry from the cycle in which the unit performs the write, so a hit on the wrong side of it fails its comparison |
