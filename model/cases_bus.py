@@ -8,8 +8,8 @@ CASES = {
     "fe_clock_stop_a": lambda: case_fe_clock_stop(),
 }
 
-from model.cases import (FIRST_RESYNC, LANE_STATUS, LOCK_CROSSINGS, LOSS_WINDOW, RESET_CYCLES,  # noqa: E402
-                         RETURN_WINDOW, drop, traffic)
+from model.cases import (FIRST_RESYNC, LANE_STATUS, LOCK_CROSSINGS, RESET_CYCLES, drop,  # noqa: E402
+                         traffic)
 from model import cases_clock, cases_host, chain  # noqa: E402
 from model.cases_meet import MeetCase  # noqa: E402
 
@@ -96,12 +96,8 @@ def case_loss_on_bus():
                     "crossing clock lost while a lane counter read is on the clk_core bus")
     case.begin()
     stop = FIRST_RESYNC + 700
-    start = stop + LOSS_WINDOW + 200
-    resync = start + RETURN_WINDOW + 100
     cases_clock.loss_traffic(case, FIRST_RESYNC + 20, stop)
-    case.event(stop, f"CLKSTOP {stop}", "clock_loss", start + RETURN_WINDOW)
-    case.event(start, f"CLKSTART {start}")
-    case.resync(resync)
+    _, resync = cases_clock.lose_clock(case, stop)
     case.add_traffic(traffic(case.seed + 1, variant, resync + 20, 600))
 
     # Place the read so that the hold starts while it waits for its snapshot

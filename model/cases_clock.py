@@ -79,6 +79,16 @@ class ClockCase(Case):
         return folder
 
 
+def lose_clock(case, stop):
+    """Crossing clock stopped at stop, restarted and followed by a resync; the start and resync crossings."""
+    start = stop + LOSS_WINDOW + 200
+    resync = start + RETURN_WINDOW + 100
+    case.event(stop, f"CLKSTOP {stop}", "clock_loss", start + RETURN_WINDOW)
+    case.event(start, f"CLKSTART {start}")
+    case.resync(resync)
+    return start, resync
+
+
 def case_clock_loss(variant, pll_stop=None):
     if pll_stop is None:
         case = ClockCase(f"clock_loss_{variant.lower()}", variant, 108,
@@ -90,12 +100,8 @@ def case_clock_loss(variant, pll_stop=None):
                          pll_stop=pll_stop)
     case.begin()
     stop = FIRST_RESYNC + 700
-    start = stop + LOSS_WINDOW + 200
-    resync = start + RETURN_WINDOW + 100
     loss_traffic(case, FIRST_RESYNC + 20, stop)
-    case.event(stop, f"CLKSTOP {stop}", "clock_loss", start + RETURN_WINDOW)
-    case.event(start, f"CLKSTART {start}")
-    case.resync(resync)
+    start, resync = lose_clock(case, stop)
     case.add_traffic(traffic(case.seed + 1, variant, resync + 20, 600))
     if pll_stop is None:
         case.note("The loss holds the clk_core data path and the output read path until the clocks"

@@ -264,14 +264,10 @@ def case_loss_in_calibration():
 
     # Lose the crossing clock before M
     stop = check_at + 400
-    start = stop + LOSS_WINDOW + 200
-    resync = start + RETURN_WINDOW + 100
     hits = drop(traffic(case.seed + 1, variant, stop - 600, 555), boards=[running, pending])
     case.add_traffic(drop(hits, first=stop - cases_clock.QUIET_BEFORE, last=stop - cases_clock.QUIET_AFTER,
                           boards=range(4)))
-    case.event(stop, f"CLKSTOP {stop}", "clock_loss", start + RETURN_WINDOW)
-    case.event(start, f"CLKSTART {start}")
-    case.resync(resync)
+    start, resync = cases_clock.lose_clock(case, stop)
     case.note(f"M is {m}, absolute crossing {swap}, and the crossing clock stops at {stop} with the"
               f" swap armed. The resync at {resync} would complete a pending swap at once, so"
               f" CAL_BANK staying 0 and the hits after it show that the loss dropped the built"
