@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed before design work by working concrete cases through it. A second review of the
-plan added R14 to R18. The first placed runs and a review of the changed plan added R22 to R28. Each row gives the failing case, its severity, the fix, and the test or run that
+plan added R14 to R18. The first placed runs and a review of the changed plan added R22 to R28. A review of the plan's later
+change to clusters spanning three crossings added R29 to R31, and a review of the S = 3 specification,
+from the requirements, the plan and the changed specification alone, added R32 to R41. Each row gives the failing case, its severity, the fix, and the test or run that
 covers it. A row stays open until that test or run exists and passes. The status names the case or run
 that was made, as of the commit that last changed this page.
 
@@ -224,3 +226,102 @@ that was made, as of the commit that last changed this page.
      - hold computed from the routed delays within each clock and for the budgeted crossings
      - scripts/check_hold.py on every routed run, seen to fail on a planted short path
      - check built and seen to fail on a planted path; routed runs: see the README
+   * - R29
+     - At S = 3 the records of a crossing have 20 write cycles (22 at S = 2), and a late record still spends
+       its port cycle, so the loss with every hit its own cluster is well above 1e-4 (2.8e-4 in a queue
+       simulation).
+     - serious
+     - the record queue drops a record that can no longer meet its deadline before the port
+       (LATE_DROPPED), and a plane expires once its oldest crossing can no longer be written, so late
+       clusters cost no extraction cycle (EXTRACT_LATE, R32). The path from emission to the first record
+       write is not shortened: L stays 8 (README, known issues)
+     - model loss at S = 3 over 2 x 10^7 crossings with its 95 % upper bound (``runs/model/loss_s3_a.md``);
+       core unit bench and top-level cases with LATE_DROPPED and EXTRACT_LATE; full-length runs at S = 3
+     - model loss meets the bar (see the README for the figure); the shortening by four cycles is open;
+       full-length runs at S = 3 not yet run
+   * - R30
+     - A model run of 10^6 crossings cannot decide a loss near 1e-4, because late records come in bursts.
+     - moderate
+     - the loss is measured over 20 independent runs of 10^6 crossings and given with its one-sided 95 %
+       upper bound (``python3 -m model.loss``), at S = 3 and again at S = 2 for release 1.0
+     - ``runs/model/loss_s2_release_1_0.md``, ``runs/model/loss_s3_a.md``, ``runs/model/loss_s3_b.md``
+     - passes: records made
+   * - R31
+     - The plan's latency table put the array step at 44 + S and the buffer read at 61, against D + S - 1
+       and 63 in the specification, which would give 16 write cycles instead of 20 at S = 3.
+     - moderate
+     - the specification's latency table is given at S = 3 with the S = 2 figures beside it
+     - the latency table of :doc:`specification`; the top-level cases, which check that every frame leaves
+       at exactly 64
+     - passes: latency table rewritten, CI set of top-level cases at S = 3
+   * - R32
+     - The late drop in the record queue alone saves no cycle: the extractor and the port both take one
+       cluster or record a cycle, so a late single-strip cluster has already spent its extraction cycle when
+       the queue drops it, and the port cycle it frees has nothing waiting (2.7e-4 in a queue simulation of
+       the written rule).
+     - serious
+     - planes expire when their oldest crossing can no longer be written, and their remaining clusters leave
+       without an extraction cycle (:doc:`specification`, Extraction)
+     - model loss at S = 3; top-level and unit cases that count EXTRACT_LATE
+     - model loss meets the bar with the expiry (see R29)
+   * - R33
+     - The specification kept L = 8 and did not shorten the path from emission to the first record write.
+     - moderate
+     - not done; with the expiry of R32 the loss meets the bar at L = 8. Model runs at L = 6 and L = 4 are
+       recorded for a later change
+     - model loss runs at other L
+     - open (README, known issues)
+   * - R34
+     - The record queue's depth of 32 is not derived. At D = 44 a record with more than 23 ahead is always
+       late, so the full rule can fire only at smaller D.
+     - moderate
+     - the worst fill is measured by the model and the full rule is exercised at a small CLOSE_DELAY
+     - model worst fill; a top-level case at CLOSE_DELAY 16 with three-part bursts
+     - open until that case runs
+   * - R35
+     - CLOSE_DELAY from 45 to the new limit is accepted although the loss there is far above the bar.
+     - minor
+     - stated: only the default meets both the receive path and the loss bar; the limit is the largest D at
+       which every record can meet its deadline
+     - CLOSE_DELAY cases at the limit and one above
+     - open until those cases run
+   * - R36
+     - D_max written as 60 - S - L / 2 is wrong for an odd L.
+     - minor
+     - D_max = floor((121 - L) / 2) - S
+     - :doc:`specification`, Resync
+     - passes: formula changed
+   * - R37
+     - SPLIT_LIMIT has 13 bits and the spread 14 bits at S = 3, so no value means never split.
+     - minor
+     - not changed; a limit of 8191 splits only clusters whose spread exceeds two thirds of two crossings
+     - none
+     - open (README, known issues)
+   * - R38
+     - CORE_CONFIG reading 0 on a release 1.0 image relies on the core acknowledging every address of its
+       block.
+     - minor
+     - the core of both releases acknowledges every address of 0x200 to 0x2FF and reads 0 where it has no
+       register
+     - a read of 0x205 on the release 1.0 RTL
+     - open
+   * - R39
+     - The upper bits of a CLOSE_DELAY write and a write during a resync step are not defined.
+     - minor
+     - bits 31:6 are ignored; the value in force changes only at a resync
+     - a write of 0x6C read back as 44
+     - open
+   * - R40
+     - Records emptied by a resync are counted nowhere, and the late rule assumes the port takes a record in
+       every cycle, also while the latency buffer is not written.
+     - minor
+     - stated in :doc:`specification` (Resync, Packet builder)
+     - resync and reset cases with three bins in flight
+     - open until those cases run
+   * - R41
+     - A variant B cluster spanning three crossings with C = 4 needs a first mean time in the last 0.2 ns of
+       its bin at the default LINK_WINDOW, so it is an edge case.
+     - minor
+     - none needed; the cases place such clusters on purpose
+     - the variant B case with three-part splits
+     - open until that case runs

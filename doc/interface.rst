@@ -221,8 +221,9 @@ Core
      - CLOSE_DELAY
      - RW
      - 44
-     - [5:0] *D*, 16 to 60, used from the next resync. Other values are refused. Above 54 records
-       miss their write deadline and are counted in LATE_RECORDS (:doc:`specification`, Resync)
+     - [5:0] *D*, 16 to 60 - *S* - 4 (53 at *S* = 3, 54 at *S* = 2), the largest *D* at which every record
+       can meet its deadline, used from the next resync. Other values are refused
+       (:doc:`specification`, Resync). The core of release 1.0 accepted 16 to 60
    * - 0x201
      - LINK_WINDOW
      - RW
@@ -243,6 +244,12 @@ Core
      - RW
      - 7
      - [3:0] right shift of the end difference for the position, variant B
+   * - 0x205
+     - CORE_CONFIG
+     - RO
+     - 0x00000283 (A) or 0x00000243 (B)
+     - [3:0] *S*, [7:4] *C*, [15:8] core revision, 2 for release 1.1. The core of release 1.0 reads 0, so a
+       host tells the two images apart by this register, while VERSION (in the shell) is the same
    * - 0x210
      - ARRAY_DUPLICATE
      - RO
@@ -273,6 +280,17 @@ Core
      - RO
      -
      - clusters split into parts
+   * - 0x216
+     - LATE_DROPPED
+     - RO
+     -
+     - records that the record queue dropped because they could no longer meet their write deadline
+       (:doc:`specification`, Record timing)
+   * - 0x217
+     - EXTRACT_LATE
+     - RO
+     -
+     - clusters dropped without extraction because their plane expired (:doc:`specification`, Extraction)
 
 LINK_WINDOW, SPLIT_LIMIT, PAIR_WINDOW and POS_SHIFT take effect at the next step boundary. Change them while
 no hits flow if the result must be exact.
@@ -470,7 +488,8 @@ in `Where a request meets a reset`_.
    * - resync during a clear, an accumulation or a build
      - no effect on the run
    * - CLOSE_DELAY write
-     - used from the next resync. A value outside 16 to 60 is ignored and the register keeps its value
+     - used from the next resync. A value outside 16 to 60 - *S* - 4 (53 at *S* = 3) is ignored and the
+       register keeps its value
    * - LANE_CONTROL write with realign while the lane trains or is locked
      - the lane restarts its alignment at once. A manual tap written in the same write is used for that
        alignment, and one written without realign at the next alignment

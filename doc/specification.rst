@@ -54,8 +54,11 @@ The core crossing counter ``bx`` is 12 bits wide and counts crossings since the 
 arithmetic below is modulo 4096. "Step *k*" is the step in which ``bx`` equals *k*, and its two clk_core cycles
 are cycles 2 *k* and 2 *k* + 1.
 
-The default close delay *D* is 44 crossings, the number of bins per strip *S* is 2, and the largest cluster
-has *C* strips, with *C* = 8 in variant A and *C* = 4 in variant B.
+The default close delay *D* is 44 crossings and the largest cluster has *C* strips, with *C* = 8 in variant A
+and *C* = 4 in variant B. The number of bins per strip end *S* is a build parameter of the core (``BINS`` of
+``core_top``). Release 1.1 builds both variants with *S* = 3, so a cluster may span three crossings; the core
+of release 1.0 has *S* = 2. Where this page gives a figure for one value of *S* it says which, and the rules
+hold for both. The read-only CORE_CONFIG register reports *S*, *C* and the core revision (:doc:`interface`).
 
 
 Data formats
@@ -325,14 +328,13 @@ marker, and none can arrive later than *D* crossings after the resync. A lost ma
 *D* crossings of that lane's hits. The stale window covers the steps with ``bx`` from 0 to *D* - 1. A hit that is
 both stale and late is counted as stale. The FE sends a marker on every lane at every resync.
 
-The close delay *D* is set by the CLOSE_DELAY register, 16 to 60, and takes effect at the next resync.
-Every record can meet its write deadline only with *D* at 54 or below. A cluster emitted with its crossing
-*N* as the oldest bin is written no earlier than step *N* + *D* + 6 (see `Latency`_) and no later than
-*N* + 60 (see `Packet builder`_), so it may wait 54 - *D* steps for extraction. With *D* from 55 to 60
-every record is dropped and counted in LATE_RECORDS, RECORDS_WRITTEN does not change and the outputs send
-idle frames. The one exception is at *D* = 55. A cluster that holds hits of crossings *N* - 1 and *N* and
-is assigned to *N*, whole or as a split part, is emitted one step earlier, with bin *N* as the newest, so
-its record is written in step *N* + 60 and sent.
+The close delay *D* is set by the CLOSE_DELAY register and takes effect at the next resync. It accepts 16 to
+*D*\ :sub:`max` = floor((121 - *L*) / 2) - *S*, where *L* = 8 is the latency from extraction to the
+port (see `Record timing`_): 53 at *S* = 3 and 54 at *S* = 2. A write of any other value is refused, and the
+register keeps its value. A cluster emitted with its crossing *N* as the oldest bin is written no earlier
+than step *N* + *D* + *S* + *L* / 2 (see `Latency`_) and no later than *N* + 60 (see `Packet builder`_),
+so *D*\ :sub:`max` is the largest close delay at which every record can meet its deadline. The core of
+release 1.0 accepted 16 to 60, and above 54 nearly every record missed its deadline.
 
 
 Strip cluster array
@@ -355,7 +357,8 @@ In step *k* the window builders release bin *N* = *k* - *D*. After loading, the 
 When a bin delivers a second hit for one strip, the first slot in arrival order wins and the other is counted
 in ARRAY_DUPLICATE. Both hits of one channel travel on one lane, so this choice is deterministic.
 
-The relative time of a hit in bin *O* + *j* with array time *t* is *r* = 4096 *j* + *t*.
+The relative time of a hit in bin *O* + *j* with array time *t* is *r* = 4096 *j* + *t*, with *j* from 0 to
+*S* - 1. It has 12 + ceil(log2 *S*) bits, 14 at *S* = 3 and 13 at *S* = 2.
 
 Candidates and links
 ~~~~~~~~~~~~~~~~~~~~
@@ -368,14 +371,15 @@ Neighbouring strips *i* and *i* + 1 are linked when both have a candidate and::
     | (r_i >> 4) - (r_{i+1} >> 4) |  <=  W
 
 where W is the LINK_WINDOW register in window units (8 bits, default 86, which is 8.40 ns). The comparison
-uses the truncated times so that a cell needs only a 10-bit comparator.
+uses the truncated times so that a cell needs only a comparator of the relative time less four bits: 10 bits
+at *S* = 3 and 9 at *S* = 2.
 
 Emission
 ~~~~~~~~
 
 A candidate in bin *O* must leave the array in this step, so it is always emitted. A candidate in a later
-bin is emitted when a candidate in bin *O* lies within *C* - 1 strips of it and every link between the two is
-present. Emitted hits leave the array, and the others stay for the next step. The bounded reach keeps the
+bin (*O* + 1 to *O* + *S* - 1) is emitted when a candidate in bin *O* lies within *C* - 1 strips of it and
+every link between the two is present. Emitted hits leave the array, and the others stay for the next step. The bounded reach keeps the
 logic local and does not change any cluster of *C* strips or fewer.
 
 A cluster is a run of emitted strips in which every neighbouring pair is linked. A run longer than *C* strips
@@ -394,6 +398,21 @@ clusters, lowest first strip first. The plane of step *k* is overwritten at the 
 clusters, so a cluster of step *k* must be extracted by cycle 2 *k* + 33 of the step count. Clusters still in the
 plane then are lost and counted in EXTRACT_OVERRUN. The extractor hands its clusters to the six splitters in
 turn.
+
+A plane also expires when its oldest crossing *O* can no longer be written. A cluster extracted in cycle *x*
+reaches the port in cycle *x* + *L* at the earliest (see `Record timing`_), so the last cycle from which a
+record of crossing *O* can meet its deadline is::
+
+    x_last = 2 (O + 60) + 1 - L
+
+A cluster of the plane that is still there after cycle *x*\ :sub:`last` is dropped without being extracted
+and counted in EXTRACT_LATE, and the extractor goes on with the next plane in the next cycle, so an expired
+plane costs no extraction cycle. The extractor and the port each take one cluster or record a cycle, so a
+late cluster that was still extracted would hold back every cluster behind it. The rule also drops a cluster
+of the plane whose record is assigned to *O* + 1 or *O* + 2, which could still have met its later
+deadline; such clusters hold hits of more than one crossing and are rare. With *D* + *S* of 42 or less the
+plane is overwritten before it expires, and EXTRACT_OVERRUN counts its clusters instead. The core of release
+1.0 had no expiry.
 
 
 Bunch splitter
@@ -418,7 +437,7 @@ The spread of a cluster is its largest relative time minus its smallest.
   assigned to crossing *O* + (*r*\ :sub:`med` >> 12), where *r*\ :sub:`med` is the relative time of its
   weighted median.
 * A wider cluster whose relative times fall into two or more crossings (*r* >> 12) is split into one part
-  per crossing, in crossing order. Each part is assigned to its crossing and is treated as a cluster of its
+  per crossing, in crossing order, so into at most *S* parts. Each part is assigned to its crossing and is treated as a cluster of its
   own for its first strip, size, weights and median. The edge hits of a part are its lowest and highest
   strips, even where the part has gaps between its strips.
 
@@ -429,15 +448,39 @@ into a false second cluster. The size of a cluster or part is its highest strip 
 Record timing
 ~~~~~~~~~~~~~
 
-Each splitter has a fixed latency of L = 8 cycles from extraction to its records, and a split cluster gives
-one record per part. Records leave the splitters in extraction order, at most one per cycle, through a
-32-entry record queue. Record *j* is written to the latency buffer in cycle::
+Each splitter has a fixed latency: the records of a cluster extracted in cycle *x* could take the packet
+builder's port in cycle *x* + *L* at the earliest, with *L* = 8. A split cluster gives one record per part,
+so up to *S* records in one cycle. The records enter a 32-entry record queue in extraction order, and the
+queue gives the port one record per cycle. The port cycle of record *j* would be::
 
     w_j = max(x_j + 8, w_{j-1} + 1)
 
-where *x*\ :sub:`j` is the extraction cycle of its cluster. The queue then holds *w*\ :sub:`j` - (*x*\ :sub:`j` + 8)
-records ahead of record *j*, and a record that finds 32 or more ahead of it is dropped and counted in
-RECORD_QUEUE_FULL.
+where *x*\ :sub:`j` is the extraction cycle of its cluster and *w*\ :sub:`j-1` the port cycle of the last
+record before it that took the port. Record *j* then has *w*\ :sub:`j` - (*x*\ :sub:`j` + 8) records
+ahead of it in the queue. The queue decides its fate in this order:
+
+#. If cycle *w*\ :sub:`j` lies after step *N* + 60, where *N* is the crossing that the record is assigned
+   to, the record can no longer meet its deadline (see `Packet builder`_). The queue drops it and counts it
+   in LATE_DROPPED. Because of the plane expiry under `Extraction`_, this happens only to a record of a
+   split cluster or of a cluster assigned to a later crossing than its oldest bin, or behind the parts of
+   split clusters in the queue.
+#. Otherwise, if 32 or more records are ahead of it, it is dropped and counted in RECORD_QUEUE_FULL.
+#. Otherwise it takes the port in cycle *w*\ :sub:`j`.
+
+A dropped record takes no port cycle and moves no later record. The packet builder still checks every
+record at the port, so LATE_RECORDS counts only a record that reached the port after its deadline, which
+the rule above never lets through. In the core of release 1.0 the queue had no first rule: a late record
+took its port cycle, and the packet builder dropped it there and counted it in LATE_RECORDS.
+
+The queue drops a record as soon as it arrives, from the number of records ahead of it. A record that
+arrives in cycle *c* with *p* records ahead of it takes the port in cycle *c* + 1 + *p*, which lies in step
+*N* + 60 or earlier exactly when::
+
+    p  <=  120 - 2 (bx_c - N) - phase_c
+
+where bx\ :sub:`c` is the step of cycle *c* and phase\ :sub:`c` is 0 in the first cycle of a step and 1 in
+the second. The age bx\ :sub:`c` - *N* is taken modulo 4096, and an age above 60 drops the record at
+once.
 
 
 Variant B pairing
@@ -487,7 +530,8 @@ Packet builder
 The latency buffer holds 64 crossing slots of 8 records each. It is written in clk_core and read in clk_out.
 
 * A record assigned to crossing *N* is written in a step no later than *N* + 60. A later record is dropped and
-  counted in LATE_RECORDS.
+  counted in LATE_RECORDS. The record queue of the core already drops every record that would reach the port
+  later (see `Record timing`_), so LATE_RECORDS stays 0 with the core of release 1.1.
 * A record for a crossing that already holds 8 records is dropped and counted in FRAME_FULL. The deadline is
   checked first, so a late record is counted only as late and takes no place in the frame.
 * In step *k* the write side copies the record count of crossing *k* - 61 to the read side and clears it for
@@ -531,7 +575,8 @@ measured figure for both variants (see the run records).
 Latency
 ~~~~~~~
 
-The table gives each stage in crossings after the crossing *N* of the hit, at *D* = 44 and *S* = 2.
+The table gives each stage in crossings after the crossing *N* of the hit, at *D* = 44 and *S* = 3, with the
+figure at *S* = 2 beside it where it differs.
 
 .. list-table::
    :header-rows: 1
@@ -549,17 +594,17 @@ The table gives each stage in crossings after the crossing *N* of the hit, at *D
      - 44
      - *D*
    * - Cluster emitted, bin *N* oldest
-     - 45
+     - 46 (45 at *S* = 2)
      - *D* + *S* - 1
    * - Earliest extraction
-     - 46
+     - 47 (46)
      - next step
    * - Earliest record write
-     - 50
-     - 8 cycles later
+     - 51 (50)
+     - *L* = 8 cycles later
    * - Last record write
      - 60
-     - deadline, so extraction may run from step 46 to 56, 22 clusters
+     - deadline, so the records of crossing *N* have 20 write cycles from their earliest (22 at *S* = 2)
    * - Count copied to the read side
      - 61
      -
@@ -604,8 +649,10 @@ calibration unit can delay one pop by one cycle (12.5 ns), so a word that arrive
 *N* + 36 and meets both the full four-lane merge and a host access to its calibration unit reaches its
 builder after the close and is counted in WB_LATE.
 
-At *S* = 3 the emission moves to 46 and the earliest write to 51, so extraction may run from step 47 to 56, 20
-clusters.
+Each bin that the array holds adds a step before the emission, and so takes two write cycles from every
+crossing. The deadline, the port and the receive path behind *D* = 44 lie in the shell, which release 1.1
+keeps as released, so at *S* = 3 only a shorter *L* could give those cycles back (see the known issues of
+the README).
 
 FE latency bound
 ~~~~~~~~~~~~~~~~
@@ -625,11 +672,17 @@ how many words the FE discards (``runs/model/figures.md``, FE lane queue).
 Losses at the rated rate
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The extractor serves two clusters per step against a mean of 1.6 when every hit is its own cluster. A cluster
-emitted in step *N* + 45 and assigned to crossing *N* is written in time when it is extracted by step
-*N* + 56, so it may wait 10 steps behind the clusters ahead of it. The model measures the
-fraction lost to the deadline and to full frames at the rated rate for both variants and for single-strip
-clusters, and the run records give the figures.
+The extractor serves two clusters per step and the port takes two records per step, against a mean of 1.6
+when every hit is its own cluster. At *S* = 3 a cluster emitted in step *N* + 46 and assigned to crossing *N*
+is written in time when it is extracted by step *N* + 56, so it may wait 10 steps less one cycle behind the
+clusters ahead of it. While the queue is backed up each record follows the last by one cycle, so the loss
+depends on the write cycles a crossing has, not on the speed of the extractor or the number of splitters.
+
+Late records come in bursts from one busy period, so a run of 10\ :sup:`6` crossings can miss the
+long-run loss by a factor of three either way. The model therefore measures the loss with every hit its
+own cluster over 20 independent runs of 10\ :sup:`6` crossings and gives it with its one-sided 95 % upper
+bound (``python3 -m model.loss``), against the bar of 10\ :sup:`-4`. The run records in ``runs/model/``
+give the figures for both variants at *S* = 3 and for the core of release 1.0 at *S* = 2.
 
 
 Spy capture

@@ -228,9 +228,10 @@ class Case:
         addresses = [(chain.REG_RESYNCS, "RESYNCS"), (chain.REG_BUS_TIMEOUTS, "BUS_TIMEOUTS")]
         addresses += [(0x100, "LATE_RECORDS"), (0x101, "FRAME_FULL"), (0x102, "RECORDS_WRITTEN"),
                       (0x103, "FRAMES_SENT")]
-        addresses += [(0x210, "ARRAY_DUPLICATE"), (0x211, "EXTRACT_OVERRUN"),
+        addresses += [(0x205, "CORE_CONFIG"), (0x210, "ARRAY_DUPLICATE"), (0x211, "EXTRACT_OVERRUN"),
                       (0x212, "RECORD_QUEUE_FULL"), (0x213, "UNPAIRED"), (0x214, "CLUSTERS"),
-                      (0x215, "SPLITS")]
+                      (0x215, "SPLITS"), (0x216, "LATE_DROPPED"),
+                      (0x217, "EXTRACT_LATE")]
         for board in range(4):
             for offset, name in ((0x10B, "HITS_IN"), (0x10C, "TEST_PULSES"),
                                  (0x109, "EMPTY_CODE_HITS"), (0x103, "CAL_STATUS"),
@@ -1000,7 +1001,8 @@ def summary(case):
     model = case.model
     frames = model.frames()
     counts = {name: model.read(address) for name, address in (
-        ("records", 0x102), ("full", 0x101), ("late", 0x100), ("clusters", 0x214),
+        ("records", 0x102), ("full", 0x101), ("late", 0x100), ("dropped", 0x216), ("expired", 0x217),
+        ("clusters", 0x214),
         ("splits", 0x215), ("duplicate", 0x210), ("unpaired", 0x213))}
     stale = sum(builder.stale for builder in model.wb)
     overflow = sum(builder.overflow for builder in model.wb)

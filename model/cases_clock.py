@@ -23,7 +23,8 @@ LEFT_AT = 27
 # Registers that depend on whether a resync just after PLL A locks was taken
 WINDOW_DEPENDENT = {"RESYNCS", "LATE_RECORDS", "FRAME_FULL", "RECORDS_WRITTEN", "FRAMES_SENT",
                     "ARRAY_DUPLICATE", "EXTRACT_OVERRUN", "RECORD_QUEUE_FULL", "UNPAIRED", "CLUSTERS",
-                    "SPLITS", "WB_LATE", "WB_OVERFLOW", "WB_STALE", "WB_HITS", "alignment losses"}
+                    "SPLITS", "LATE_DROPPED", "EXTRACT_LATE", "WB_LATE", "WB_OVERFLOW", "WB_STALE",
+                    "WB_HITS", "alignment losses"}
 
 # Records of crossings this close before a stop would leave between the stop
 # and its detection, so the cases send no hit in them

@@ -33,6 +33,10 @@ REG_LINK_WINDOW = 0x201
 REG_SPLIT_LIMIT = 0x202
 REG_PAIR_WINDOW = 0x203
 REG_POS_SHIFT = 0x204
+REG_CORE_CONFIG = 0x205
+# Core revision in CORE_CONFIG: 2 is the core of release 1.1. The core of release 1.0 has no
+# CORE_CONFIG and reads 0 there.
+CORE_REVISION = 2
 
 BOARD_BASE = 0x01000
 BOARD_STRIDE = 0x1000
@@ -86,13 +90,27 @@ class Chain:
     Unpredictable instead of being guessed.
     """
 
-    def __init__(self, variant="A", bins_held=array.BINS_DEFAULT, strict=True):
+    def __init__(self, variant="A", bins_held=array.BINS_DEFAULT, strict=True, release="1.1",
+                 latency=None):
+        """release "1.1" is the core of release 1.1: its record queue drops the records that
+        can no longer meet their deadline and CLOSE_DELAY stops at the largest D that every
+        record meets. release "1.0" is the core of release 1.0, whose late records reach the
+        packet builder, with CLOSE_DELAY up to 60."""
+        if release not in ("1.0", "1.1"):
+            raise ValueError(f"unknown core release {release}")
         self.variant = variant
         self.strict = strict
+        self.release = release
+        self.bins_held = bins_held
         self.cal = [calib.CalibrationUnit(board) for board in range(BOARDS)]
         self.wb = [window.WindowBuilder(board) for board in range(BOARDS)]
         self.array = array.StripArray(variant, bins_held)
-        self.packet = packet.PacketBuilder(variant)
+        latency = packet.SPLITTER_LATENCY if latency is None else latency
+        self.packet = packet.PacketBuilder(variant, latency, drop_late=release == "1.1")
+        if release == "1.1":
+            self.delay_max = packet.delay_max(bins_held, latency)
+        else:
+            self.delay_max = window.DELAY_MAX
         self.delay = window.DELAY_DEFAULT
         self.close_delay = window.DELAY_DEFAULT
         self.resync_at = None
@@ -338,7 +356,7 @@ class Chain:
         elif address == REG_SCRATCH:
             self.scratch = data
         elif address == REG_CLOSE_DELAY:
-            if window.DELAY_MIN <= data & 0x3F <= window.DELAY_MAX and data < 0x40:
+            if window.DELAY_MIN <= data & 0x3F <= self.delay_max and (self.release == "1.1" or data < 0x40):
                 self.close_delay = data & 0x3F
         elif address == REG_LINK_WINDOW:
             self.array.link_window = data & 0xFF
@@ -392,9 +410,13 @@ class Chain:
             return self.array.pair_window
         if address == REG_POS_SHIFT:
             return self.packet.pos_shift
+        if address == REG_CORE_CONFIG:
+            if self.release == "1.0":
+                return 0
+            return self.bins_held | array.VARIANTS[self.variant][1] << 4 | CORE_REVISION << 8
         if address in (array.REG_DUPLICATE, array.REG_UNPAIRED):
             return self.array.read(address)
-        if 0x100 <= address <= 0x102 or 0x211 <= address <= 0x215:
+        if 0x100 <= address <= 0x102 or 0x211 <= address <= 0x217:
             return self.packet.read(address)
         if BOARD_BASE <= address < BOARD_BASE + BOARDS * BOARD_STRIDE:
             board, offset = self._split_board(address)

@@ -5,6 +5,7 @@ import heapq
 from model import splitter
 
 PLANES = 16
+# Cycles from the extraction of a cluster to the port cycle of its first record
 SPLITTER_LATENCY = 8
 QUEUE_DEPTH = 32
 DEADLINE = 60
@@ -18,6 +19,23 @@ REG_OVERRUN = 0x211
 REG_QUEUE_FULL = 0x212
 REG_CLUSTERS = 0x214
 REG_SPLITS = 0x215
+REG_LATE_DROPPED = 0x216
+REG_EXTRACT_LATE = 0x217
+
+
+def delay_max(bins, latency=SPLITTER_LATENCY):
+    """Largest close delay at which every record can meet its deadline.
+
+    A cluster of oldest bin N is emitted in step N + D + S - 1, extracted from
+    the first cycle of the next step and written latency cycles later, in
+    step N + D + S + latency // 2 at the earliest, which must not pass N + 60.
+    """
+    return DEADLINE - bins - latency // 2
+
+
+def expiry_cycle(oldest, latency=SPLITTER_LATENCY):
+    """Last extraction cycle from which a record of crossing oldest can meet its deadline."""
+    return 2 * (oldest + DEADLINE) + 1 - latency
 
 
 def extraction_cycle(step, free_cycle):
@@ -32,13 +50,23 @@ def extraction_cycle(step, free_cycle):
     return cycle
 
 
-def write_cycle(extracted, last_write):
-    """Write cycle of a record, or None when the queue ahead holds 32."""
-    ready = extracted + SPLITTER_LATENCY
+def write_cycle(extracted, last_write, crossing, latency=SPLITTER_LATENCY, drop_late=True):
+    """Port cycle of a record and its fate in the record queue.
+
+    The fate is "write" for a record that reaches the port in that cycle,
+    "dropped" for one that the queue drops because its port cycle lies after
+    the step of its deadline, and "queue" for one that finds QUEUE_DEPTH
+    records ahead of it. Only a written record takes a port cycle. Without
+    drop_late (the record queue of S = 2) a late record reaches the port and
+    the packet builder drops it there.
+    """
+    ready = extracted + latency
     cycle = max(ready, last_write + 1)
+    if drop_late and (cycle >> 1) - crossing > DEADLINE:
+        return cycle, "dropped"
     if cycle - ready >= QUEUE_DEPTH:
-        return None
-    return cycle
+        return cycle, "queue"
+    return cycle, "write"
 
 
 class PacketBuilder:
@@ -50,8 +78,10 @@ class PacketBuilder:
     which lets a resync or a reset discard what has not happened yet.
     """
 
-    def __init__(self, variant="A"):
+    def __init__(self, variant="A", latency=SPLITTER_LATENCY, drop_late=True):
         self.variant = variant
+        self.latency = latency
+        self.drop_late = drop_late
         self.split_limit = splitter.SPLIT_LIMIT_DEFAULT
         self.pos_shift = splitter.POS_SHIFT_DEFAULT
         self.written_records = []
@@ -69,10 +99,14 @@ class PacketBuilder:
         self.overrun = 0
         self.clusters = 0
         self.splits = 0
+        self.splits3 = 0
         self.queue_full = 0
         self.late = 0
         self.frame_full = 0
         self.written = 0
+        self.dropped = 0
+        self.expired = 0
+        self.worst_fill = 0
 
     def _event(self, cycle, kind, *payload):
         self.sequence += 1
@@ -80,20 +114,29 @@ class PacketBuilder:
 
     def add(self, step, clusters):
         """Extract and split the clusters that the array emitted in step."""
+        overwrite = 2 * (step + PLANES) + 1
         for cluster in clusters:
             cycle = extraction_cycle(step, self.free_cycle)
+            expiry = expiry_cycle(cluster[0], self.latency) if self.drop_late else overwrite + 1
+
+            # Skip a cluster whose plane expired or was overwritten, without a cycle
+            if expiry < overwrite and (cycle is None or cycle > expiry):
+                self._event(expiry + 1, "expired", step, cluster)
+                continue
             if cycle is None:
-                self._event(2 * (step + PLANES) + 1, "overrun", step, cluster)
+                self._event(overwrite, "overrun", step, cluster)
                 continue
             self.free_cycle = cycle + 1
             records, was_split = splitter.split(self.variant, cluster, self.split_limit,
                                                 self.pos_shift)
-            self._event(cycle, "extract", was_split)
+            self._event(cycle, "extract", was_split, len(records))
             for crossing, record, tags in records:
-                write = write_cycle(cycle, self.last_write)
-                if write is None:
-                    self._event(cycle + SPLITTER_LATENCY, "queue", step, crossing, tags)
+                write, fate = write_cycle(cycle, self.last_write, crossing, self.latency,
+                                          self.drop_late)
+                if fate != "write":
+                    self._event(cycle + self.latency, fate, step, crossing, tags)
                     continue
+                self.worst_fill = max(self.worst_fill, write - cycle - self.latency)
                 self.last_write = write
                 self._event(write, "write", crossing, record, tags)
 
@@ -107,6 +150,7 @@ class PacketBuilder:
             if kind == "extract":
                 self.clusters += 1
                 self.splits += payload[0]
+                self.splits3 += payload[0] and payload[1] >= 3
             elif kind == "write":
                 crossing, record, tags = payload
                 if (cycle >> 1) - crossing > DEADLINE:
@@ -122,10 +166,17 @@ class PacketBuilder:
                     fate = "written"
                 if keep:
                     self.produced.append((fate, cycle >> 1, crossing, tags))
-            elif kind == "queue":
-                self.queue_full += 1
+            elif kind == "expired":
+                self.expired += 1
                 if keep:
-                    self.produced.append(("queue", payload[0], payload[1], payload[2]))
+                    self.produced.append(("expired", payload[0], None, payload[1]))
+            elif kind in ("queue", "dropped"):
+                if kind == "queue":
+                    self.queue_full += 1
+                else:
+                    self.dropped += 1
+                if keep:
+                    self.produced.append((kind, payload[0], payload[1], payload[2]))
             else:
                 self.overrun += 1
                 if keep:
@@ -141,7 +192,8 @@ class PacketBuilder:
     def read(self, offset):
         values = {REG_LATE: self.late, REG_FRAME_FULL: self.frame_full, REG_WRITTEN: self.written,
                   REG_OVERRUN: self.overrun, REG_QUEUE_FULL: self.queue_full,
-                  REG_CLUSTERS: self.clusters, REG_SPLITS: self.splits}
+                  REG_CLUSTERS: self.clusters, REG_SPLITS: self.splits,
+                  REG_LATE_DROPPED: self.dropped, REG_EXTRACT_LATE: self.expired}
         if offset not in values:
             raise KeyError(f"no packet register at 0x{offset:03x}")
         return values[offset] & 0xFFFFFFFF

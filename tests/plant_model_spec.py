@@ -24,6 +24,10 @@ FAULTS = [
     ("clamp", "splitter.py", "+ 8, 0), 15)", "+ 8, 0), 14)"),
     ("deadline", "packet.py", "DEADLINE = 60", "DEADLINE = 61"),
     ("frame_size", "packet.py", ">= RECORDS_PER_FRAME", "> RECORDS_PER_FRAME"),
+    ("expiry_edge", "packet.py", "(cycle is None or cycle > expiry)",
+     "(cycle is None or cycle >= expiry)"),
+    ("late_drop_edge", "packet.py", "drop_late and (cycle >> 1) - crossing > DEADLINE",
+     "drop_late and (cycle >> 1) - crossing >= DEADLINE"),
 ]
 
 

@@ -338,8 +338,9 @@ def test_lane_without_marker_after_d_steps():
 
 # Strip cluster array
 
-def strip_array(variant="A"):
-    return function("array", "StripArray")(variant)
+def strip_array(variant="A", bins=2):
+    """The array cases below are worked at S = 2, as release 1.0; those at S = 3 say so."""
+    return function("array", "StripArray")(variant, bins)
 
 
 def slots(*boards):
@@ -360,6 +361,21 @@ def shape(clusters):
 ])
 def test_link_uses_truncated_times(low, high, linked):
     assert bool(function("array", "linked")(low, high, W)) == linked
+
+
+def test_three_bins_hold_a_cluster_spanning_three_crossings():
+    print("S = 3: strips 20 to 24 stepping from crossing N to N + 2, emitted with bin N oldest")
+    array = strip_array(bins=3)
+    n = 700
+    assert array.step(n, slots((0, [(20, 3900)]))) == []
+    assert array.step(n + 1, slots((0, [(21, 1100), (22, 2400), (23, 3700)]))) == []
+    clusters = array.step(n + 2, slots((0, [(24, 900)])))
+    assert shape(clusters) == [(n, [(20, 3900), (21, 4096 + 1100), (22, 4096 + 2400),
+                                    (23, 4096 + 3700), (24, 8192 + 900)])]
+    records, was_split = function("splitter", "split")("A", clusters[0])
+    assert was_split
+    assert [(r[0], r[1]) for r in records] == [
+        (n, record_a(20, 1, 3)), (n + 1, record_a(21, 3, 2)), (n + 2, record_a(24, 1, 0))]
 
 
 def test_boundary_event_stays_one_cluster():
@@ -552,7 +568,21 @@ def test_extraction_cycle(step, free, expect):
     (100, 90, 108), (100, 107, 108), (100, 108, 109), (100, 120, 121), (100, 150, None),
 ])
 def test_write_cycle(extracted, last, expect):
-    assert function("packet", "write_cycle")(extracted, last) == expect
+    cycle, fate = function("packet", "write_cycle")(extracted, last, 0, drop_late=False)
+    assert (cycle if fate == "write" else None) == expect
+
+
+@pytest.mark.parametrize("last, crossing, expect", [
+    (107, 0, ("write", 108)), (110, 0, ("dropped", 111)), (110, 1, ("write", 111)),
+    (108, 0, ("write", 109)), (109, 0, ("dropped", 110)), (150, 40, ("queue", 151)),
+])
+def test_write_cycle_drops_late_records(last, crossing, expect):
+    print("record queue of release 1.1: a record whose port cycle lies after step N + 60 is dropped")
+    # Extracted in cycle 100, the record reaches the port in cycle 108 at the earliest, in step 54.
+    # Crossing 0 has its deadline in step 60, whose last cycle is 121; here it is shifted to 109
+    # by giving the deadline relative to crossing - 6.
+    cycle, fate = function("packet", "write_cycle")(100, last, crossing - 6)
+    assert (fate, cycle) == expect
 
 
 def singles(oldest, strips, r=100):
@@ -560,8 +590,8 @@ def singles(oldest, strips, r=100):
 
 
 def test_deadline_of_n_plus_60():
-    print("four steps of 8 clusters, the last 4 records miss step N + 60")
-    builder_ = function("packet", "PacketBuilder")("A")
+    print("four steps of 8 clusters, the last 4 records miss step N + 60 (release 1.0 rules)")
+    builder_ = function("packet", "PacketBuilder")("A", drop_late=False)
     k0 = 1000
     for j in range(4):
         builder_.add(k0 + j, singles(k0 + j - 45, range(0, 16, 2)))
@@ -576,9 +606,28 @@ def test_deadline_of_n_plus_60():
     assert [(c, r) for c, r, _ in written[24:]] == [(k0 + 3 - 45, record_a(s, 1, 0)) for s in (0, 2, 4, 6)]
 
 
+def test_plane_expiry_skips_late_clusters():
+    print("release 1.1: four steps of 8 clusters at D = 44, S = 3; the plane of the last step expires")
+    builder_ = function("packet", "PacketBuilder")("A")
+    k0 = 1000
+    for j in range(4):
+        builder_.add(k0 + j, singles(k0 + j - 46, range(0, 16, 2)))
+    builder_.commit(k0 + 100)
+
+    # Crossing k0 + j - 46 may be extracted up to cycle 2 (k0 + j + 14) + 1 - 8 = 2 k0 + 2 j + 21.
+    # Extraction runs one cluster a cycle from 2 k0 + 2, so the first three steps fit, and of the last
+    # step only the clusters of cycles 2 k0 + 26 and 27. Its other six are not extracted at all, and
+    # the port sees no late record
+    written = [w for _, _, w in builder_.written_records]
+    assert builder_.read(0x217) == 6
+    assert builder_.read(0x216) == 0 and builder_.read(0x100) == 0
+    assert written == [2 * k0 + 10 + i for i in range(26)]
+    assert builder_.read(0x102) == 26
+
+
 def test_extraction_order_and_split_records():
     print("oldest plane first, one record per part in consecutive cycles")
-    builder_ = function("packet", "PacketBuilder")("A")
+    builder_ = function("packet", "PacketBuilder")("A", drop_late=False)
     k = 3000
     wide = (k - 45, [(20, 3500, 0, [20]), (21, 3500 + 1367, 0, [21])])
     builder_.add(k, singles(k - 45, [10]) + [wide] + singles(k - 45, [40]))
@@ -598,7 +647,7 @@ def test_extraction_order_and_split_records():
 
 def test_frame_full_after_eight():
     print("R2: 9 clusters in one crossing")
-    builder_ = function("packet", "PacketBuilder")("A")
+    builder_ = function("packet", "PacketBuilder")("A", drop_late=False)
     builder_.add(2000, singles(2000 - 45, range(0, 18, 2)))
     builder_.commit(2100)
     assert builder_.read(0x101) == 1

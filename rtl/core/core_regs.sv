@@ -2,7 +2,9 @@
 
 module core_regs #(
     parameter logic [19:0] BASE = 20'h00200,
-    parameter logic [5:0]  CLOSE_DELAY_DEFAULT = 6'd44
+    parameter logic [5:0]  CLOSE_DELAY_DEFAULT = 6'd44,
+    parameter logic [5:0]  CLOSE_DELAY_MAX = 6'd53,
+    parameter logic [31:0] CORE_CONFIG = 32'h00000283
 ) (
     input  logic        clk,
     input  logic        rst,
@@ -25,7 +27,9 @@ module core_regs #(
 
     input  logic [4:0]  duplicate_inc,
     input  logic [7:0]  overrun_inc,
-    input  logic        queue_full_inc,
+    input  logic [7:0]  expired_inc,
+    input  logic [1:0]  queue_full_inc,
+    input  logic [1:0]  late_dropped_inc,
     input  logic [7:0]  unpaired_inc,
     input  logic        cluster_inc,
     input  logic        split_inc
@@ -43,6 +47,8 @@ module core_regs #(
     logic [31:0] unpaired;
     logic [31:0] clusters;
     logic [31:0] splits;
+    logic [31:0] late_dropped;
+    logic [31:0] expired;
 
     logic        selected;
     logic [7:0]  offset;
@@ -60,7 +66,7 @@ module core_regs #(
             shift_setting  <= 4'd7;
         end else if (selected && reg_we && !reg_ack) begin
             case (offset)
-                8'h00: if (reg_wdata[5:0] >= 6'd16 && reg_wdata[5:0] <= 6'd60)
+                8'h00: if (reg_wdata[5:0] >= 6'd16 && reg_wdata[5:0] <= CLOSE_DELAY_MAX)
                            delay_setting <= reg_wdata[5:0];
                 8'h01: window_setting <= reg_wdata[7:0];
                 8'h02: limit_setting  <= reg_wdata[12:0];
@@ -85,6 +91,7 @@ module core_regs #(
             3'd2:    setting_word = {19'd0, limit_setting};
             3'd3:    setting_word = {24'd0, pair_setting};
             3'd4:    setting_word = {28'd0, shift_setting};
+            3'd5:    setting_word = CORE_CONFIG;
             default: setting_word = 32'd0;
         endcase
         case (index)
@@ -94,6 +101,8 @@ module core_regs #(
             3'd3:    counter_word = unpaired;
             3'd4:    counter_word = clusters;
             3'd5:    counter_word = splits;
+            3'd6:    counter_word = late_dropped;
+            3'd7:    counter_word = expired;
             default: counter_word = 32'd0;
         endcase
     end
@@ -141,10 +150,14 @@ module core_regs #(
             unpaired   <= 32'd0;
             clusters   <= 32'd0;
             splits     <= 32'd0;
+            late_dropped <= 32'd0;
+            expired    <= 32'd0;
         end else begin
             duplicates <= duplicates + {27'd0, duplicate_inc};
             overruns   <= overruns + {24'd0, overrun_inc};
-            queue_full <= queue_full + {31'd0, queue_full_inc};
+            queue_full <= queue_full + {30'd0, queue_full_inc};
+            late_dropped <= late_dropped + {30'd0, late_dropped_inc};
+            expired    <= expired + {24'd0, expired_inc};
             unpaired   <= unpaired + {24'd0, unpaired_inc};
             clusters   <= clusters + {31'd0, cluster_inc};
             splits     <= splits + {31'd0, split_inc};

@@ -2,7 +2,11 @@
 
 module core_top #(
     parameter int VARIANT = 0,
+    // S is the parameter that the top level of the release 1.0 shell sets on this instance. The
+    // shell's synthesis drops it, and the core ignores it: the bins a strip end holds, the S of the
+    // specification, are BINS.
     parameter int S       = 2,
+    parameter int BINS    = 3,
     parameter int STRIPS  = (VARIANT == 0) ? 128 : 64,
     parameter int C       = (VARIANT == 0) ? 8 : 4,
     parameter int SPLITTERS = 6
@@ -47,13 +51,22 @@ module core_top #(
     assign variant_id = (VARIANT == 0) ? 8'h41 : 8'h42;
 
     localparam logic [5:0] CLOSE_DELAY_DEFAULT = 6'd44;
-    localparam int RW       = 12 + $clog2(S);
+    localparam int RW       = 12 + $clog2(BINS);
     localparam int DW       = RW + 1;
     localparam int GROUPS   = STRIPS / C;
+    // Cycles from the extraction of a cluster to the port cycle of its first record, and the
+    // largest close delay at which every record can meet its deadline of N + 60
+    localparam int LATENCY   = 8;
+    localparam int DELAY_MAX = 60 - BINS - LATENCY / 2;
+    // Read-only CORE_CONFIG: S, C and the core revision, 2 for release 1.1
+    localparam logic [31:0] CORE_CONFIG = {16'd0, 8'd2, 4'(C), 4'(BINS)};
 
-    if (S != 2) begin : g_depth_check
-        $error("core_top: the record queue takes two records per cycle, so S must be 2");
+    if (BINS < 2 || BINS > 3) begin : g_bins_check
+        $error("core_top: the record queue takes up to three records a cycle, so BINS must be 2 or 3");
     end
+
+    logic unused_s;
+    assign unused_s = S[0];
 
     // Keep settings and counters
     logic [7:0]  link_window;
@@ -62,7 +75,9 @@ module core_top #(
     logic [3:0]  pos_shift;
     logic [4:0]  duplicate_inc;
     logic [7:0]  overrun_inc;
-    logic        queue_full_inc;
+    logic [7:0]  expired_inc;
+    logic [1:0]  queue_full_inc;
+    logic [1:0]  late_dropped_inc;
     logic [7:0]  unpaired_count;
     logic        cluster_inc;
     logic        split_inc;
@@ -71,7 +86,9 @@ module core_top #(
     logic [5:0]  close_setting;
 
     core_regs #(
-        .CLOSE_DELAY_DEFAULT (CLOSE_DELAY_DEFAULT)
+        .CLOSE_DELAY_DEFAULT (CLOSE_DELAY_DEFAULT),
+        .CLOSE_DELAY_MAX     (6'(DELAY_MAX)),
+        .CORE_CONFIG         (CORE_CONFIG)
     ) u_regs (
         .clk            (clk),
         .rst            (rst),
@@ -91,7 +108,9 @@ module core_top #(
         .pos_shift      (pos_shift),
         .duplicate_inc  (duplicate_inc),
         .overrun_inc    (overrun_inc),
+        .expired_inc    (expired_inc),
         .queue_full_inc (queue_full_inc),
+        .late_dropped_inc (late_dropped_inc),
         .unpaired_inc   (unpaired_count),
         .cluster_inc    (cluster_inc),
         .split_inc      (split_inc)
@@ -181,7 +200,7 @@ module core_top #(
 
     strip_array #(
         .VARIANT (VARIANT),
-        .S      (S),
+        .S      (BINS),
         .C      (C),
         .STRIPS (STRIPS)
     ) u_array (
@@ -212,7 +231,7 @@ module core_top #(
     );
 
     extractor #(
-        .S      (S),
+        .S      (BINS),
         .GROUPS (GROUPS)
     ) u_extractor (
         .clk             (clk),
@@ -235,6 +254,7 @@ module core_top #(
         .cluster_group   (cluster_group),
         .cluster_oldest  (cluster_oldest),
         .overrun_inc     (overrun_inc),
+        .expired_inc     (expired_inc),
         .cluster_inc     (cluster_inc)
     );
 
@@ -276,21 +296,24 @@ module core_top #(
             turn <= (turn == 3'(SPLITTERS - 1)) ? 3'd0 : turn + 3'd1;
     end
 
-    logic [S-1:0]    part_valid [SPLITTERS];
-    logic [S*12-1:0] part_data  [SPLITTERS];
-    logic [S*12-1:0] part_xing  [SPLITTERS];
-    logic            part_split [SPLITTERS];
+    logic [BINS-1:0]    part_valid  [SPLITTERS];
+    logic [BINS*12-1:0] part_data   [SPLITTERS];
+    logic [BINS*12-1:0] part_xing   [SPLITTERS];
+    logic [BINS*8-1:0]  part_budget [SPLITTERS];
+    logic               part_split  [SPLITTERS];
 
     for (genvar u = 0; u < SPLITTERS; u++) begin : g_splitter
         splitter #(
             .VARIANT (VARIANT),
-            .S       (S),
+            .S       (BINS),
             .C       (C)
         ) u_splitter (
             .clk          (clk),
             .rst          (rst),
             .split_limit  (split_limit),
             .pos_shift    (pos_shift),
+            .step_first   (step_first),
+            .bx           (bx),
             .take         (cluster_valid && turn == 3'(u)),
             .first_offset (first_offset),
             .first_pos    (first_pos),
@@ -303,40 +326,48 @@ module core_top #(
             .record_valid (part_valid[u]),
             .record_data  (part_data[u]),
             .record_xing  (part_xing[u]),
+            .record_budget (part_budget[u]),
             .split_inc    (part_split[u])
         );
     end
 
     // Merge the splitter outputs, one splitter at a time
-    logic [S-1:0]    merged_valid;
-    logic [S*12-1:0] merged_data;
-    logic [S*12-1:0] merged_xing;
+    logic [BINS-1:0]    merged_valid;
+    logic [BINS*12-1:0] merged_data;
+    logic [BINS*12-1:0] merged_xing;
+    logic [BINS*8-1:0]  merged_budget;
 
     always_comb begin
-        merged_valid = '0;
-        merged_data  = '0;
-        merged_xing  = '0;
-        split_inc    = 1'b0;
+        merged_valid  = '0;
+        merged_data   = '0;
+        merged_xing   = '0;
+        merged_budget = '0;
+        split_inc     = 1'b0;
         for (int u = 0; u < SPLITTERS; u++) begin
-            merged_valid = merged_valid | part_valid[u];
-            merged_data  = merged_data | part_data[u];
-            merged_xing  = merged_xing | part_xing[u];
-            split_inc    = split_inc | part_split[u];
+            merged_valid  = merged_valid | part_valid[u];
+            merged_data   = merged_data | part_data[u];
+            merged_xing   = merged_xing | part_xing[u];
+            merged_budget = merged_budget | part_budget[u];
+            split_inc     = split_inc | part_split[u];
         end
     end
 
-    record_queue u_queue (
-        .clk        (clk),
-        .rst        (rst),
-        .step_first (step_first),
-        .resync     (resync),
-        .in_valid  (merged_valid),
-        .in_data   (merged_data),
-        .in_xing   (merged_xing),
-        .rec_valid (rec_valid),
-        .rec_data  (rec_data),
-        .rec_xing  (rec_xing),
-        .full_inc  (queue_full_inc)
+    record_queue #(
+        .S (BINS)
+    ) u_queue (
+        .clk         (clk),
+        .rst         (rst),
+        .step_first  (step_first),
+        .resync      (resync),
+        .in_valid    (merged_valid),
+        .in_data     (merged_data),
+        .in_xing     (merged_xing),
+        .in_budget   (merged_budget),
+        .rec_valid   (rec_valid),
+        .rec_data    (rec_data),
+        .rec_xing    (rec_xing),
+        .dropped_inc (late_dropped_inc),
+        .full_inc    (queue_full_inc)
     );
 
     // Merge the register slaves

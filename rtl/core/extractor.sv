@@ -1,7 +1,7 @@
 // Cluster extractor
 
 module extractor #(
-    parameter int S      = 2,
+    parameter int S      = 3,
     parameter int GROUPS = 16
 ) (
     input  logic                   clk,
@@ -31,6 +31,7 @@ module extractor #(
     output logic [11:0]            cluster_oldest,
 
     output logic [7:0]             overrun_inc,
+    output logic [7:0]             expired_inc,
     output logic                   cluster_inc
 );
 
@@ -44,6 +45,30 @@ module extractor #(
     assign write_step     = !step_first;
     assign overwrite_slot = newest + 4'd1;
     assign slot_next      = write_step ? overwrite_slot : newest;
+
+    // Find the plane that leaves at the end of this step
+    // A plane whose oldest crossing N can no longer be written by its deadline N + 60 expires: the
+    // last pick that meets it is made in step N + 57, six cycles before its port cycle. That is the
+    // plane of step bx - a with a = 58 - D - S. When a is 16 or more the plane is overwritten first,
+    // at the end of step bx - 16. Either way its remaining clusters leave without a cycle.
+    logic [6:0] lifetime_next;
+    logic [3:0] lifetime;
+    logic       expiring;
+    logic [3:0] kill_slot;
+
+    assign lifetime_next = 7'd58 - {1'b0, close_delay} - 7'(S);
+
+    always_ff @(posedge clk) begin
+        lifetime <= lifetime_next[3:0];
+        expiring <= lifetime_next < 7'd16;
+    end
+
+    // Register it in the first cycle of the step, since it is needed only in the second, and newest
+    // changes only at the end of the second
+    always_ff @(posedge clk) begin
+        if (step_first)
+            kill_slot <= expiring ? newest + 4'd1 - lifetime : newest + 4'd1;
+    end
 
     // Empty the planes at a resync
     // The pick of each cycle is made two cycles later, so the picks for the last two cycles
@@ -231,8 +256,8 @@ module extractor #(
     logic       enter_old;
 
     // A plane can finish and the next one be overwritten in the same cycle, so two leave.
-    assign stay_old   = cur_slot == overwrite_slot;
-    assign enter_old  = switch_ready && queue_slot[switch_index] == overwrite_slot;
+    assign stay_old   = cur_slot == kill_slot;
+    assign enter_old  = switch_ready && queue_slot[switch_index] == kill_slot;
     assign taken_next = next_found ? cur_taken + 8'd1 : 8'd1;
     assign kill       = write_step && (next_found ? stay_old : enter_old);
     assign push       = write_step && group_emitted != '0 && !flush;
@@ -284,16 +309,19 @@ module extractor #(
         end
     end
 
-    // Count the clusters lost to an overwrite one cycle later
+    // Count the clusters lost to an expiry or an overwrite one cycle later
     logic       kill_q;
+    logic       kill_late;
     logic [7:0] kill_taken;
     logic [7:0] kill_total;
 
     always_ff @(posedge clk) begin
         kill_q      <= kill && !rst;
+        kill_late   <= expiring;
         kill_taken  <= taken_next;
-        kill_total  <= ~total_mem[overwrite_slot];
-        overrun_inc <= (kill_q && !rst) ? kill_total - kill_taken : 8'd0;
+        kill_total  <= ~total_mem[kill_slot];
+        overrun_inc <= (kill_q && !rst && !kill_late) ? kill_total - kill_taken : 8'd0;
+        expired_inc <= (kill_q && !rst && kill_late) ? kill_total - kill_taken : 8'd0;
     end
 
     // Align the picked cluster with the array output

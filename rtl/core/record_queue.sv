@@ -1,37 +1,44 @@
 // Record queue
 
-module record_queue (
+module record_queue #(
+    parameter int S = 3
+) (
     input  logic            clk,
     input  logic            rst,
     input  logic            step_first,
     input  logic            resync,
 
-    // Up to two records per cycle, in order
-    input  logic [1:0]      in_valid,
-    input  logic [23:0]     in_data,
-    input  logic [23:0]     in_xing,
+    // Up to S records per cycle, in order, each with its budget: the largest number of records
+    // that may stand ahead of it for it to reach the port within the step of its deadline, or a
+    // negative value when it can no longer meet that deadline
+    input  logic [S-1:0]    in_valid,
+    input  logic [S*12-1:0] in_data,
+    input  logic [S*12-1:0] in_xing,
+    input  logic [S*8-1:0]  in_budget,
 
     // One record per cycle to the packet builder
     output logic            rec_valid,
     output logic [11:0]     rec_data,
     output logic [11:0]     rec_xing,
 
-    output logic            full_inc
+    // Records dropped in the last cycle: too late for the deadline, or 32 records ahead
+    output logic [1:0]      dropped_inc,
+    output logic [1:0]      full_inc
 );
 
     // Thirty-one waiting records behind the output register make the 32 entries
-    // A record is dropped when 32 records are ahead of it, so the first record of a cycle
-    // always finds room and only the second part of a split cluster can be lost.
+    // A record that is given the port takes it in cycle c + 1 + p, where c is the cycle in which
+    // it arrives and p the number of records ahead of it: those waiting and those kept before it
+    // in the same cycle. A record with p above its budget would reach the port after its deadline
+    // and is dropped here, so it takes no port cycle; one with p of 32 or more finds the queue
+    // full. A dropped record moves no later record.
+    localparam int BANKS = 4;
+
     logic [4:0]  head;
     logic [4:0]  tail;
     logic [4:0]  waiting;
-    logic [23:0] bank_word [2];
     logic [23:0] head_word;
     logic        bypass;
-    logic        keep_second;
-    logic [1:0]  push_count;
-    logic [23:0] push_word [2];
-    logic [4:0]  push_at   [2];
 
     // Drop the records of clusters extracted before a resync
     // Those records reach the queue until six cycles after the first cycle of the resync
@@ -54,62 +61,102 @@ module record_queue (
             mute <= mute - 3'd1;
     end
 
-    logic        first_valid;
-    logic        second_valid;
-    logic [23:0] first_word;
-    logic [23:0] second_word;
+    // Decide the fate of each record in order
+    // Each record compares its slack, the budget less the records waiting, with the number k of
+    // records kept before it in this cycle, for every k at once, so that no adder sits in the chain
+    // from one record's fate to the next. k records fill the queue when waiting + k reaches 32.
+    logic [S-1:0]      keep;
+    logic [S-1:0]      late;
+    logic [S-1:0]      full;
+    logic [23:0]       word  [S];
+    logic signed [8:0] slack [S];
+    logic [2:0]        fits  [S];
+    logic [2:0]        room;
 
-    assign first_valid  = in_valid[0] && !muted;
-    assign second_valid = in_valid[1] && !muted;
-    assign first_word   = {in_data[11:0], in_xing[11:0]};
-    assign second_word  = {in_data[23:12], in_xing[23:12]};
-    assign head_word    = bank_word[head[0]];
-    assign bypass      = waiting == 5'd0;
-    assign keep_second = second_valid && waiting != 5'd31;
+    assign room = {waiting <= 5'd29, waiting <= 5'd30, 1'b1};
 
-    always_comb begin
-        push_word[0] = first_word;
-        push_word[1] = second_word;
-        push_count   = 2'd0;
-        if (bypass) begin
-            if (first_valid && keep_second) begin
-                push_word[0] = second_word;
-                push_count   = 2'd1;
-            end
-        end else begin
-            push_count = {1'b0, first_valid} + {1'b0, keep_second};
-        end
-        push_at[0] = tail;
-        push_at[1] = tail + 5'd1;
+    for (genvar i = 0; i < S; i++) begin : g_slack
+        assign word[i]  = {in_data[i * 12 +: 12], in_xing[i * 12 +: 12]};
+        assign slack[i] = 9'(signed'(in_budget[i * 8 +: 8])) - signed'({4'd0, waiting});
+        assign fits[i]  = {slack[i] >= 9'sd2, slack[i] >= 9'sd1, slack[i] >= 9'sd0};
     end
 
-    // Store the waiting records in two banks, even and odd positions
-    for (genvar e = 0; e < 2; e++) begin : g_bank
-        logic [23:0] mem [16];
-        logic        write;
-        logic        second;
+    always_comb begin
+        logic [1:0] kept;
+        kept = 2'd0;
+        for (int i = 0; i < S; i++) begin
+            late[i] = in_valid[i] && !muted && !fits[i][kept];
+            full[i] = in_valid[i] && !muted && fits[i][kept] && !room[kept];
+            keep[i] = in_valid[i] && !muted && fits[i][kept] && room[kept];
+            kept    = kept + {1'b0, keep[i]};
+        end
+    end
 
-        assign second = push_at[0][0] != e[0];
-        assign write  = (push_count != 2'd0 && !second) || (push_count == 2'd2 && second);
+    // Pack the kept records, the first one to the output register when nothing waits
+    logic [23:0] push_word [BANKS];
+    logic [1:0]  push_count;
+    logic        out_load;
+    logic [23:0] out_word;
+
+    always_comb begin
+        int n;
+        n          = 0;
+        out_load   = 1'b0;
+        out_word   = word[0];
+        for (int i = 0; i < BANKS; i++)
+            push_word[i] = word[0];
+        for (int i = 0; i < S; i++) begin
+            if (keep[i]) begin
+                if (bypass && !out_load) begin
+                    out_load = 1'b1;
+                    out_word = word[i];
+                end else begin
+                    push_word[n] = word[i];
+                    n = n + 1;
+                end
+            end
+        end
+        push_count = 2'(n);
+    end
+
+    assign bypass = waiting == 5'd0;
+
+    // Store the waiting records in four banks by position modulo 4
+    logic [23:0] bank_word [BANKS];
+
+    for (genvar e = 0; e < BANKS; e++) begin : g_bank
+        logic [23:0] mem [8];
+        logic [1:0]  index;
+        logic [2:0]  place;
+        logic        write;
+
+        // The record pushed index-th in this cycle lands in this bank
+        assign index = 2'(e) - tail[1:0];
+        assign place = 3'((tail + {3'd0, index}) >> 2);
+        assign write = {1'b0, index} < {1'b0, push_count};
 
         always_ff @(posedge clk) begin
             if (write)
-                mem[push_at[second][4:1]] <= push_word[second];
+                mem[place] <= push_word[index];
         end
 
-        assign bank_word[e] = mem[head[4:1]];
+        assign bank_word[e] = mem[head[4:2]];
     end
+
+    assign head_word = bank_word[head[1:0]];
 
     always_ff @(posedge clk) begin
         if (rst || start_resync) begin
-            head      <= 5'd0;
-            tail      <= 5'd0;
-            waiting   <= 5'd0;
-            out_valid <= 1'b0;
-            full_inc  <= 1'b0;
+            head        <= 5'd0;
+            tail        <= 5'd0;
+            waiting     <= 5'd0;
+            out_valid   <= 1'b0;
+            dropped_inc <= 2'd0;
+            full_inc    <= 2'd0;
         end else begin
-            tail     <= tail + {3'd0, push_count};
-            full_inc <= second_valid && !keep_second;
+            tail        <= tail + {3'd0, push_count};
+            dropped_inc <= 2'($countones(late));
+            full_inc    <= 2'($countones(full));
             if (!bypass) begin
                 head      <= head + 5'd1;
                 waiting   <= waiting - 5'd1 + {3'd0, push_count};
@@ -117,8 +164,8 @@ module record_queue (
                 {rec_data, rec_xing} <= head_word;
             end else begin
                 waiting   <= {3'd0, push_count};
-                out_valid <= first_valid;
-                {rec_data, rec_xing} <= first_word;
+                out_valid <= out_load;
+                {rec_data, rec_xing} <= out_word;
             end
         end
     end

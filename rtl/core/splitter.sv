@@ -2,7 +2,7 @@
 
 module splitter #(
     parameter int VARIANT = 0,
-    parameter int S       = 2,
+    parameter int S       = 3,
     parameter int C       = 8,
     parameter int RW      = 12 + $clog2(S),
     parameter int DW      = RW + 1
@@ -11,6 +11,8 @@ module splitter #(
     input  logic              rst,
     input  logic [12:0]       split_limit,
     input  logic [3:0]        pos_shift,
+    input  logic              step_first,
+    input  logic [11:0]       bx,
 
     // Cluster, taken when `take` is high, with the offset of its first strip, the position of each
     // lane from that strip, and for each lane pair a < b whether b comes first in strip order
@@ -24,10 +26,12 @@ module splitter #(
     input  logic [3:0]        group,
     input  logic [11:0]       oldest,
 
-    // Records, two cycles after the take, in crossing order
+    // Records, two cycles after the take, in crossing order, each with its budget in the record
+    // queue (see record_queue)
     output logic [S-1:0]      record_valid,
     output logic [S*12-1:0]   record_data,
     output logic [S*12-1:0]   record_xing,
+    output logic [S*8-1:0]    record_budget,
     output logic              split_inc
 );
 
@@ -317,6 +321,22 @@ module splitter #(
     logic [OW-1:0] s2_span    [SETS];
     logic [S-1:0]  s2_part_used;
     logic [11:0]   s2_xing    [S];
+    logic [7:0]    s2_budget  [S];
+
+    // Give each crossing its budget in the record queue
+    // The records reach the queue in the next cycle, c. A record that p records stand ahead of
+    // takes the port in cycle c + 1 + p, which lies in its deadline step X + 60 or earlier
+    // exactly when p <= 120 - 2 (bx_c - X) - phase_c, with phase_c 1 in the second cycle of a
+    // step. Written with the age and phase of this cycle, the bound is 119 - 2 age - phase.
+    // A record already past its deadline gets -1.
+    logic [7:0]    budget_now [S];
+
+    for (genvar c = 0; c < S; c++) begin : g_budget
+        logic [11:0] age;
+        assign age           = bx - s1_xing[c];
+        assign budget_now[c] = (age > 12'd60) ? 8'hFF
+                                              : 8'd119 - {age[6:0], 1'b0} - {7'd0, !step_first};
+    end
 
     always_ff @(posedge clk) begin
         s2_valid        <= s1_valid && !rst;
@@ -333,8 +353,10 @@ module splitter #(
             s2_first[k] <= s1_first[k];
             s2_span[k]  <= s1_span[k];
         end
-        for (int c = 0; c < S; c++)
-            s2_xing[c] <= s1_xing[c];
+        for (int c = 0; c < S; c++) begin
+            s2_xing[c]   <= s1_xing[c];
+            s2_budget[c] <= budget_now[c];
+        end
     end
 
     // Pack the records
@@ -354,6 +376,7 @@ module splitter #(
     logic          out_valid    [S];
     logic [11:0]   out_data     [S];
     logic [11:0]   out_xing     [S];
+    logic [7:0]    out_budget   [S];
 
     always_comb begin
         whole_quarter = 2'd0;
@@ -382,21 +405,24 @@ module splitter #(
         int n;
         n = 0;
         for (int c = 0; c < S; c++) begin
-            out_valid[c] = 1'b0;
-            out_data[c]  = 12'd0;
-            out_xing[c]  = 12'd0;
+            out_valid[c]  = 1'b0;
+            out_data[c]   = 12'd0;
+            out_xing[c]   = 12'd0;
+            out_budget[c] = 8'd0;
         end
         if (s2_valid && !s2_split) begin
-            out_valid[0] = 1'b1;
-            out_data[0]  = pack(s2_first[0], s2_span[0], whole_quarter, whole_place);
-            out_xing[0]  = s2_xing[int'(whole_cross)];
+            out_valid[0]  = 1'b1;
+            out_data[0]   = pack(s2_first[0], s2_span[0], whole_quarter, whole_place);
+            out_xing[0]   = s2_xing[int'(whole_cross)];
+            out_budget[0] = s2_budget[int'(whole_cross)];
         end else if (s2_valid) begin
             for (int c = 0; c < S; c++) begin
                 if (s2_part_used[c]) begin
-                    out_valid[n] = 1'b1;
-                    out_data[n]  = pack(s2_first[1 + c], s2_span[1 + c], part_quarter[c],
-                                        part_place[c]);
-                    out_xing[n]  = s2_xing[c];
+                    out_valid[n]  = 1'b1;
+                    out_data[n]   = pack(s2_first[1 + c], s2_span[1 + c], part_quarter[c],
+                                         part_place[c]);
+                    out_xing[n]   = s2_xing[c];
+                    out_budget[n] = s2_budget[c];
                     n = n + 1;
                 end
             end
@@ -407,6 +433,7 @@ module splitter #(
         assign record_valid[c]          = out_valid[c];
         assign record_data[c*12 +: 12]  = out_data[c];
         assign record_xing[c*12 +: 12]  = out_xing[c];
+        assign record_budget[c*8 +: 8]  = out_budget[c];
     end
 
     assign split_inc = s2_valid && s2_split;

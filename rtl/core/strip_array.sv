@@ -2,7 +2,7 @@
 
 module strip_array #(
     parameter int VARIANT = 0,
-    parameter int S      = 2,
+    parameter int S      = 3,
     parameter int C      = 8,
     parameter int STRIPS = 128,
     parameter int GROUPS = STRIPS / C,

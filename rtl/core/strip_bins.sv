@@ -1,7 +1,7 @@
 // Strip bins of one end
 
 module strip_bins #(
-    parameter int S       = 2,
+    parameter int S       = 3,
     parameter int CHANNEL = 0,
     parameter int JW      = $clog2(S)
 ) (

@@ -2,7 +2,7 @@
 
 module strip_cell #(
     parameter int VARIANT = 0,
-    parameter int S       = 2,
+    parameter int S       = 3,
     parameter int C       = 8,
     parameter int OFFSET  = 0,
     parameter int CHANNEL = 0,
