@@ -221,7 +221,7 @@ Core
      - CLOSE_DELAY
      - RW
      - 44
-     - [5:0] *D*, 16 to 60 - *S* - 4 (53 at *S* = 3, 54 at *S* = 2), the largest *D* at which every record
+     - [5:0] *D*, 16 to 52 at *S* = 3 (53 at *S* = 2), the largest *D* at which every record
        can meet its deadline, used from the next resync. Other values are refused
        (:doc:`specification`, Resync). The core of release 1.0 accepted 16 to 60
    * - 0x201
@@ -488,7 +488,7 @@ in `Where a request meets a reset`_.
    * - resync during a clear, an accumulation or a build
      - no effect on the run
    * - CLOSE_DELAY write
-     - used from the next resync. A value outside 16 to 60 - *S* - 4 (53 at *S* = 3) is ignored and the
+     - used from the next resync. A value of bits 5:0 outside 16 to 52 (at *S* = 3) is ignored and the
        register keeps its value
    * - LANE_CONTROL write with realign while the lane trains or is locked
      - the lane restarts its alignment at once. A manual tap written in the same write is used for that

@@ -329,8 +329,8 @@ marker, and none can arrive later than *D* crossings after the resync. A lost ma
 both stale and late is counted as stale. The FE sends a marker on every lane at every resync.
 
 The close delay *D* is set by the CLOSE_DELAY register and takes effect at the next resync. It accepts 16 to
-*D*\ :sub:`max` = floor((121 - *L*) / 2) - *S*, where *L* = 8 is the latency from extraction to the
-port (see `Record timing`_): 53 at *S* = 3 and 54 at *S* = 2. A write of any other value is refused, and the
+*D*\ :sub:`max` = floor((120 - *L*) / 2) - *S*, where *L* = 9 is the latency from extraction to the
+port (see `Record timing`_): 52 at *S* = 3 and 53 at *S* = 2. A write of any other value is refused, and the
 register keeps its value. A cluster emitted with its crossing *N* as the oldest bin is written no earlier
 than step *N* + *D* + *S* + *L* / 2 (see `Latency`_) and no later than *N* + 60 (see `Packet builder`_),
 so *D*\ :sub:`max` is the largest close delay at which every record can meet its deadline. The core of
@@ -400,17 +400,18 @@ plane then are lost and counted in EXTRACT_OVERRUN. The extractor hands its clus
 turn.
 
 A plane also expires when its oldest crossing *O* can no longer be written. A cluster extracted in cycle *x*
-reaches the port in cycle *x* + *L* at the earliest (see `Record timing`_), so the last cycle from which a
-record of crossing *O* can meet its deadline is::
+reaches the port in cycle *x* + *L* at the earliest (see `Record timing`_), and the core gives a record
+of crossing *O* the port no later than the first cycle of step *O* + 60, so the last cycle from which such
+a record can be written is::
 
-    x_last = 2 (O + 60) + 1 - L
+    x_last = 2 (O + 60) - L
 
 A cluster of the plane that is still there after cycle *x*\ :sub:`last` is dropped without being extracted
 and counted in EXTRACT_LATE, and the extractor goes on with the next plane in the next cycle, so an expired
 plane costs no extraction cycle. The extractor and the port each take one cluster or record a cycle, so a
 late cluster that was still extracted would hold back every cluster behind it. The rule also drops a cluster
 of the plane whose record is assigned to *O* + 1 or *O* + 2, which could still have met its later
-deadline; such clusters hold hits of more than one crossing and are rare. With *D* + *S* of 42 or less the
+deadline; such clusters hold hits of more than one crossing and are rare. With *D* + *S* of 40 or less the
 plane is overwritten before it expires, and EXTRACT_OVERRUN counts its clusters instead. The core of release
 1.0 had no expiry.
 
@@ -449,18 +450,20 @@ Record timing
 ~~~~~~~~~~~~~
 
 Each splitter has a fixed latency: the records of a cluster extracted in cycle *x* could take the packet
-builder's port in cycle *x* + *L* at the earliest, with *L* = 8. A split cluster gives one record per part,
+builder's port in cycle *x* + *L* at the earliest, with *L* = 9 (8 in the core of release 1.0). The
+record queue takes the records of the splitters into an input register first, because the six splitters lie
+across the core and the queue's decision does not fit behind that route in one cycle. A split cluster gives one record per part,
 so up to *S* records in one cycle. The records enter a 32-entry record queue in extraction order, and the
 queue gives the port one record per cycle. The port cycle of record *j* would be::
 
-    w_j = max(x_j + 8, w_{j-1} + 1)
+    w_j = max(x_j + L, w_{j-1} + 1)
 
 where *x*\ :sub:`j` is the extraction cycle of its cluster and *w*\ :sub:`j-1` the port cycle of the last
-record before it that took the port. Record *j* then has *w*\ :sub:`j` - (*x*\ :sub:`j` + 8) records
+record before it that took the port. Record *j* then has *w*\ :sub:`j` - (*x*\ :sub:`j` + *L*) records
 ahead of it in the queue. The queue decides its fate in this order:
 
-#. If cycle *w*\ :sub:`j` lies after step *N* + 60, where *N* is the crossing that the record is assigned
-   to, the record can no longer meet its deadline (see `Packet builder`_). The queue drops it and counts it
+#. If cycle *w*\ :sub:`j` lies after the first cycle of step *N* + 60, where *N* is the crossing that the
+   record is assigned to, the record can no longer meet its deadline (see `Packet builder`_). The queue drops it and counts it
    in LATE_DROPPED. Because of the plane expiry under `Extraction`_, this happens only to a record of a
    split cluster or of a cluster assigned to a later crossing than its oldest bin, or behind the parts of
    split clusters in the queue.
@@ -473,10 +476,10 @@ the rule above never lets through. In the core of release 1.0 the queue had no f
 took its port cycle, and the packet builder dropped it there and counted it in LATE_RECORDS.
 
 The queue drops a record as soon as it arrives, from the number of records ahead of it. A record that
-arrives in cycle *c* with *p* records ahead of it takes the port in cycle *c* + 1 + *p*, which lies in step
-*N* + 60 or earlier exactly when::
+arrives in cycle *c* with *p* records ahead of it takes the port in cycle *c* + 1 + *p*, which is the first
+cycle of step *N* + 60 or earlier exactly when::
 
-    p  <=  120 - 2 (bx_c - N) - phase_c
+    p  <=  119 - 2 (bx_c - N) - phase_c
 
 where bx\ :sub:`c` is the step of cycle *c* and phase\ :sub:`c` is 0 in the first cycle of a step and 1 in
 the second. The age bx\ :sub:`c` - *N* is taken modulo 4096, and an age above 60 drops the record at
@@ -531,7 +534,10 @@ The latency buffer holds 64 crossing slots of 8 records each. It is written in c
 
 * A record assigned to crossing *N* is written in a step no later than *N* + 60. A later record is dropped and
   counted in LATE_RECORDS. The record queue of the core already drops every record that would reach the port
-  later (see `Record timing`_), so LATE_RECORDS stays 0 with the core of release 1.1.
+  later (see `Record timing`_), so LATE_RECORDS stays 0 with the core of release 1.1. The core also keeps
+  every record out of the second cycle of step *N* + 60, because the read side would take a record written
+  then five clk_out cycles later, one less than the write-to-read distance of two crossings that the
+  latency buffer is checked for in simulation.
 * A record for a crossing that already holds 8 records is dropped and counted in FRAME_FULL. The deadline is
   checked first, so a late record is counted only as late and takes no place in the frame.
 * In step *k* the write side copies the record count of crossing *k* - 61 to the read side and clears it for
@@ -601,10 +607,11 @@ figure at *S* = 2 beside it where it differs.
      - next step
    * - Earliest record write
      - 51 (50)
-     - *L* = 8 cycles later
+     - *L* = 9 cycles later, in the second cycle of the step (50 at *S* = 2 in release 1.0, with *L* = 8)
    * - Last record write
      - 60
-     - deadline, so the records of crossing *N* have 20 write cycles from their earliest (22 at *S* = 2)
+     - deadline, in its first cycle, so the records of crossing *N* have 18 write cycles from their earliest
+       (22 at *S* = 2 in release 1.0, whose core also used the second cycle)
    * - Count copied to the read side
      - 61
      -
@@ -674,8 +681,8 @@ Losses at the rated rate
 
 The extractor serves two clusters per step and the port takes two records per step, against a mean of 1.6
 when every hit is its own cluster. At *S* = 3 a cluster emitted in step *N* + 46 and assigned to crossing *N*
-is written in time when it is extracted by step *N* + 56, so it may wait 10 steps less one cycle behind the
-clusters ahead of it. While the queue is backed up each record follows the last by one cycle, so the loss
+is written in time when it is extracted by the second cycle of step *N* + 55, so it may wait 17 cycles
+behind the clusters ahead of it. While the queue is backed up each record follows the last by one cycle, so the loss
 depends on the write cycles a crossing has, not on the speed of the extractor or the number of splitters.
 
 Late records come in bursts from one busy period, so a run of 10\ :sup:`6` crossings can miss the

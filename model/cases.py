@@ -996,6 +996,10 @@ from model import cases_bus  # noqa: E402
 
 CASES.update(cases_bus.CASES)
 
+from model import cases_span  # noqa: E402
+
+CASES.update(cases_span.CASES)
+
 
 def summary(case):
     model = case.model

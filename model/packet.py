@@ -6,7 +6,7 @@ from model import splitter
 
 PLANES = 16
 # Cycles from the extraction of a cluster to the port cycle of its first record
-SPLITTER_LATENCY = 8
+SPLITTER_LATENCY = 9
 QUEUE_DEPTH = 32
 DEADLINE = 60
 RECORDS_PER_FRAME = 8
@@ -28,14 +28,26 @@ def delay_max(bins, latency=SPLITTER_LATENCY):
 
     A cluster of oldest bin N is emitted in step N + D + S - 1, extracted from
     the first cycle of the next step and written latency cycles later, in
-    step N + D + S + latency // 2 at the earliest, which must not pass N + 60.
+    step N + D + S + latency // 2 at the earliest, which must not pass the first cycle
+    of step N + 60 (see port_limit).
     """
-    return DEADLINE - bins - latency // 2
+    return (2 * DEADLINE - latency) // 2 - bins
+
+
+def port_limit(crossing):
+    """Last port cycle of a record of crossing in the core of release 1.1.
+
+    The packet builder takes a record up to the end of step crossing + 60, but one
+    written in the second cycle of that step would be read five clk_out cycles
+    later, one less than the write-to-read distance that the latency buffer is
+    checked for, so the core keeps to the first cycle of the step.
+    """
+    return 2 * (crossing + DEADLINE)
 
 
 def expiry_cycle(oldest, latency=SPLITTER_LATENCY):
-    """Last extraction cycle from which a record of crossing oldest can meet its deadline."""
-    return 2 * (oldest + DEADLINE) + 1 - latency
+    """Last extraction cycle from which a record of crossing oldest can meet its port limit."""
+    return port_limit(oldest) - latency
 
 
 def extraction_cycle(step, free_cycle):
@@ -55,14 +67,14 @@ def write_cycle(extracted, last_write, crossing, latency=SPLITTER_LATENCY, drop_
 
     The fate is "write" for a record that reaches the port in that cycle,
     "dropped" for one that the queue drops because its port cycle lies after
-    the step of its deadline, and "queue" for one that finds QUEUE_DEPTH
+    the first cycle of the step of its deadline, and "queue" for one that finds QUEUE_DEPTH
     records ahead of it. Only a written record takes a port cycle. Without
     drop_late (the record queue of S = 2) a late record reaches the port and
     the packet builder drops it there.
     """
     ready = extracted + latency
     cycle = max(ready, last_write + 1)
-    if drop_late and (cycle >> 1) - crossing > DEADLINE:
+    if drop_late and cycle > port_limit(crossing):
         return cycle, "dropped"
     if cycle - ready >= QUEUE_DEPTH:
         return cycle, "queue"

@@ -26,8 +26,8 @@ FAULTS = [
     ("frame_size", "packet.py", ">= RECORDS_PER_FRAME", "> RECORDS_PER_FRAME"),
     ("expiry_edge", "packet.py", "(cycle is None or cycle > expiry)",
      "(cycle is None or cycle >= expiry)"),
-    ("late_drop_edge", "packet.py", "drop_late and (cycle >> 1) - crossing > DEADLINE",
-     "drop_late and (cycle >> 1) - crossing >= DEADLINE"),
+    ("late_drop_edge", "packet.py", "drop_late and cycle > port_limit(crossing)",
+     "drop_late and cycle >= port_limit(crossing)"),
 ]
 
 

@@ -568,20 +568,20 @@ def test_extraction_cycle(step, free, expect):
     (100, 90, 108), (100, 107, 108), (100, 108, 109), (100, 120, 121), (100, 150, None),
 ])
 def test_write_cycle(extracted, last, expect):
-    cycle, fate = function("packet", "write_cycle")(extracted, last, 0, drop_late=False)
+    cycle, fate = function("packet", "write_cycle")(extracted, last, 0, latency=8, drop_late=False)
     assert (cycle if fate == "write" else None) == expect
 
 
 @pytest.mark.parametrize("last, crossing, expect", [
-    (107, 0, ("write", 108)), (110, 0, ("dropped", 111)), (110, 1, ("write", 111)),
-    (108, 0, ("write", 109)), (109, 0, ("dropped", 110)), (150, 40, ("queue", 151)),
+    (107, 0, ("write", 108)), (108, 0, ("dropped", 109)), (110, 1, ("dropped", 111)),
+    (109, 1, ("write", 110)), (150, 40, ("queue", 151)),
 ])
 def test_write_cycle_drops_late_records(last, crossing, expect):
-    print("record queue of release 1.1: a record whose port cycle lies after step N + 60 is dropped")
-    # Extracted in cycle 100, the record reaches the port in cycle 108 at the earliest, in step 54.
-    # Crossing 0 has its deadline in step 60, whose last cycle is 121; here it is shifted to 109
-    # by giving the deadline relative to crossing - 6.
-    cycle, fate = function("packet", "write_cycle")(100, last, crossing - 6)
+    print("record queue of release 1.1: a record whose port cycle lies after the first cycle of"
+          " step N + 60 is dropped")
+    # Extracted in cycle 100, the record reaches the port in cycle 108 at the earliest. Crossing
+    # c - 6 may take the port up to cycle 2 (c + 54) = 108 + 2 c, the first cycle of its step + 60.
+    cycle, fate = function("packet", "write_cycle")(100, last, crossing - 6, latency=8)
     assert (fate, cycle) == expect
 
 
@@ -591,7 +591,7 @@ def singles(oldest, strips, r=100):
 
 def test_deadline_of_n_plus_60():
     print("four steps of 8 clusters, the last 4 records miss step N + 60 (release 1.0 rules)")
-    builder_ = function("packet", "PacketBuilder")("A", drop_late=False)
+    builder_ = function("packet", "PacketBuilder")("A", latency=8, drop_late=False)
     k0 = 1000
     for j in range(4):
         builder_.add(k0 + j, singles(k0 + j - 45, range(0, 16, 2)))
@@ -614,20 +614,20 @@ def test_plane_expiry_skips_late_clusters():
         builder_.add(k0 + j, singles(k0 + j - 46, range(0, 16, 2)))
     builder_.commit(k0 + 100)
 
-    # Crossing k0 + j - 46 may be extracted up to cycle 2 (k0 + j + 14) + 1 - 8 = 2 k0 + 2 j + 21.
-    # Extraction runs one cluster a cycle from 2 k0 + 2, so the first three steps fit, and of the last
-    # step only the clusters of cycles 2 k0 + 26 and 27. Its other six are not extracted at all, and
-    # the port sees no late record
+    # With L = 9, crossing k0 + j - 46 may be extracted up to cycle 2 (k0 + j + 14) - 9 =
+    # 2 k0 + 2 j + 19. Extraction runs one cluster a cycle from 2 k0 + 2: the first two steps fit,
+    # the last two clusters of step 2 (cycles 2 k0 + 24 and 25) expire, and step 3 takes those two
+    # cycles and loses its other six. Expired clusters take no cycle, and the port sees no late record
     written = [w for _, _, w in builder_.written_records]
-    assert builder_.read(0x217) == 6
+    assert builder_.read(0x217) == 8
     assert builder_.read(0x216) == 0 and builder_.read(0x100) == 0
-    assert written == [2 * k0 + 10 + i for i in range(26)]
-    assert builder_.read(0x102) == 26
+    assert written == [2 * k0 + 11 + i for i in range(24)]
+    assert builder_.read(0x102) == 24
 
 
 def test_extraction_order_and_split_records():
     print("oldest plane first, one record per part in consecutive cycles")
-    builder_ = function("packet", "PacketBuilder")("A", drop_late=False)
+    builder_ = function("packet", "PacketBuilder")("A", latency=8, drop_late=False)
     k = 3000
     wide = (k - 45, [(20, 3500, 0, [20]), (21, 3500 + 1367, 0, [21])])
     builder_.add(k, singles(k - 45, [10]) + [wide] + singles(k - 45, [40]))
@@ -647,7 +647,7 @@ def test_extraction_order_and_split_records():
 
 def test_frame_full_after_eight():
     print("R2: 9 clusters in one crossing")
-    builder_ = function("packet", "PacketBuilder")("A", drop_late=False)
+    builder_ = function("packet", "PacketBuilder")("A", latency=8, drop_late=False)
     builder_.add(2000, singles(2000 - 45, range(0, 18, 2)))
     builder_.commit(2100)
     assert builder_.read(0x101) == 1

@@ -56,8 +56,8 @@ module core_top #(
     localparam int GROUPS   = STRIPS / C;
     // Cycles from the extraction of a cluster to the port cycle of its first record, and the
     // largest close delay at which every record can meet its deadline of N + 60
-    localparam int LATENCY   = 8;
-    localparam int DELAY_MAX = 60 - BINS - LATENCY / 2;
+    localparam int LATENCY   = 9;
+    localparam int DELAY_MAX = (120 - LATENCY) / 2 - BINS;
     // Read-only CORE_CONFIG: S, C and the core revision, 2 for release 1.1
     localparam logic [31:0] CORE_CONFIG = {16'd0, 8'd2, 4'(C), 4'(BINS)};
 

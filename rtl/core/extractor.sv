@@ -46,28 +46,27 @@ module extractor #(
     assign overwrite_slot = newest + 4'd1;
     assign slot_next      = write_step ? overwrite_slot : newest;
 
-    // Find the plane that leaves at the end of this step
-    // A plane whose oldest crossing N can no longer be written by its deadline N + 60 expires: the
-    // last pick that meets it is made in step N + 57, six cycles before its port cycle. That is the
-    // plane of step bx - a with a = 58 - D - S. When a is 16 or more the plane is overwritten first,
-    // at the end of step bx - 16. Either way its remaining clusters leave without a cycle.
+    // Find the plane that leaves in this step
+    // A plane whose oldest crossing N can no longer be written by the first cycle of step N + 60
+    // expires: the last pick that meets it is made in the second cycle of step N + 56, seven cycles
+    // before its port cycle, and the plane leaves in that cycle. That is the plane of step bx - a
+    // with a = 57 - D - S, and during step bx the plane of step j has slot newest + 2 + j - bx. When
+    // a is 17 or more the plane is overwritten first, in the second cycle of step j + 17, which is
+    // slot newest + 1. Either way its remaining clusters leave without a cycle.
     logic [6:0] lifetime_next;
     logic [3:0] lifetime;
     logic       expiring;
     logic [3:0] kill_slot;
 
-    assign lifetime_next = 7'd58 - {1'b0, close_delay} - 7'(S);
+    assign lifetime_next = 7'd57 - {1'b0, close_delay} - 7'(S);
 
+    // Register the slot in the first cycle of the step, since it is needed only in the second, and
+    // newest changes only at the end of the second
     always_ff @(posedge clk) begin
         lifetime <= lifetime_next[3:0];
-        expiring <= lifetime_next < 7'd16;
-    end
-
-    // Register it in the first cycle of the step, since it is needed only in the second, and newest
-    // changes only at the end of the second
-    always_ff @(posedge clk) begin
+        expiring <= lifetime_next < 7'd17;
         if (step_first)
-            kill_slot <= expiring ? newest + 4'd1 - lifetime : newest + 4'd1;
+            kill_slot <= expiring ? newest + 4'd2 - lifetime : newest + 4'd1;
     end
 
     // Empty the planes at a resync
@@ -309,19 +308,33 @@ module extractor #(
         end
     end
 
-    // Count the clusters lost to an expiry or an overwrite one cycle later
-    logic       kill_q;
-    logic       kill_late;
-    logic [7:0] kill_taken;
+    // Count the clusters lost to an expiry or an overwrite four cycles later
+    // A plane can expire two steps after its emission, before its total is stored in the second step
+    // after the emission, so the count waits until the total is there.
+    logic [3:0] kill_q;
+    logic [3:0] kill_late;
+    logic [7:0] kill_taken [4];
+    logic [3:0] kill_at    [4];
     logic [7:0] kill_total;
+    logic       count_now;
+    logic       count_late;
+    logic [7:0] count_taken;
 
     always_ff @(posedge clk) begin
-        kill_q      <= kill && !rst;
-        kill_late   <= expiring;
-        kill_taken  <= taken_next;
-        kill_total  <= ~total_mem[kill_slot];
-        overrun_inc <= (kill_q && !rst && !kill_late) ? kill_total - kill_taken : 8'd0;
-        expired_inc <= (kill_q && !rst && kill_late) ? kill_total - kill_taken : 8'd0;
+        kill_q        <= rst ? 4'd0 : {kill_q[2:0], kill};
+        kill_late     <= {kill_late[2:0], expiring};
+        kill_taken[0] <= taken_next;
+        kill_at[0]    <= kill_slot;
+        for (int i = 1; i < 4; i++) begin
+            kill_taken[i] <= kill_taken[i - 1];
+            kill_at[i]    <= kill_at[i - 1];
+        end
+        kill_total  <= ~total_mem[kill_at[3]];
+        count_now   <= kill_q[3] && !rst;
+        count_late  <= kill_late[3];
+        count_taken <= kill_taken[3];
+        overrun_inc <= (count_now && !rst && !count_late) ? kill_total - count_taken : 8'd0;
+        expired_inc <= (count_now && !rst && count_late) ? kill_total - count_taken : 8'd0;
     end
 
     // Align the picked cluster with the array output

@@ -8,9 +8,9 @@ module record_queue #(
     input  logic            step_first,
     input  logic            resync,
 
-    // Up to S records per cycle, in order, each with its budget: the largest number of records
-    // that may stand ahead of it for it to reach the port within the step of its deadline, or a
-    // negative value when it can no longer meet that deadline
+    // Up to S records per cycle, in order from bit 0, each with its budget: the largest number of
+    // records that may stand ahead of it, one cycle after this, for it to take the port in time,
+    // or a negative value when it can no longer do so (see the splitter)
     input  logic [S-1:0]    in_valid,
     input  logic [S*12-1:0] in_data,
     input  logic [S*12-1:0] in_xing,
@@ -27,21 +27,36 @@ module record_queue #(
 );
 
     // Thirty-one waiting records behind the output register make the 32 entries
-    // A record that is given the port takes it in cycle c + 1 + p, where c is the cycle in which
-    // it arrives and p the number of records ahead of it: those waiting and those kept before it
-    // in the same cycle. A record with p above its budget would reach the port after its deadline
-    // and is dropped here, so it takes no port cycle; one with p of 32 or more finds the queue
-    // full. A dropped record moves no later record.
+    // A record that is given the port takes it in cycle c + 1 + p, where c is the cycle in which it
+    // leaves the input register and p the number of records ahead of it: those waiting and those kept before it in the
+    // same cycle. A record that would reach the port after its deadline is dropped here, so it takes
+    // no port cycle, and one with 32 or more ahead finds the queue full. A dropped record moves no
+    // later record. The parts of a cluster come in crossing order, so the late records of a cycle
+    // lead and the full ones trail, and the kept ones are a run in between.
     localparam int BANKS = 4;
 
+    logic [4:0]  waiting;
     logic [4:0]  head;
     logic [4:0]  tail;
-    logic [4:0]  waiting;
     logic [23:0] head_word;
     logic        bypass;
 
+    // Take the records into the input register
+    // The splitters lie across the core, so their records cross it in a cycle of their own.
+    logic [S-1:0]    take_valid;
+    logic [S*12-1:0] take_data;
+    logic [S*12-1:0] take_xing;
+    logic [S*8-1:0]  take_budget;
+
+    always_ff @(posedge clk) begin
+        take_valid  <= rst ? '0 : in_valid;
+        take_data   <= in_data;
+        take_xing   <= in_xing;
+        take_budget <= in_budget;
+    end
+
     // Drop the records of clusters extracted before a resync
-    // Those records reach the queue until six cycles after the first cycle of the resync
+    // Those records reach the queue until seven cycles after the first cycle of the resync
     // step; the one in the output register then is held back by the gate on rec_valid.
     logic        start_resync;
     logic [2:0]  mute;
@@ -56,70 +71,59 @@ module record_queue #(
         if (rst)
             mute <= 3'd0;
         else if (start_resync)
-            mute <= 3'd6;
+            mute <= 3'd7;
         else if (mute != 3'd0)
             mute <= mute - 3'd1;
     end
 
     // Decide the fate of each record in order
-    // Each record compares its slack, the budget less the records waiting, with the number k of
-    // records kept before it in this cycle, for every k at once, so that no adder sits in the chain
-    // from one record's fate to the next. k records fill the queue when waiting + k reaches 32.
-    logic [S-1:0]      keep;
-    logic [S-1:0]      late;
-    logic [S-1:0]      full;
-    logic [23:0]       word  [S];
-    logic signed [8:0] slack [S];
-    logic [2:0]        fits  [S];
-    logic [2:0]        room;
+    logic [S-1:0] keep;
+    logic [S-1:0] late;
+    logic [S-1:0] full;
+    logic [2:0]   room;
+    logic [23:0]  word [BANKS];
+    logic [2:0]   fits [S];
 
-    assign room = {waiting <= 5'd29, waiting <= 5'd30, 1'b1};
+    assign room   = {waiting <= 5'd29, waiting <= 5'd30, 1'b1};
+    assign bypass = waiting == 5'd0;
 
-    for (genvar i = 0; i < S; i++) begin : g_slack
-        assign word[i]  = {in_data[i * 12 +: 12], in_xing[i * 12 +: 12]};
-        assign slack[i] = 9'(signed'(in_budget[i * 8 +: 8])) - signed'({4'd0, waiting});
-        assign fits[i]  = {slack[i] >= 9'sd2, slack[i] >= 9'sd1, slack[i] >= 9'sd0};
+    // Set bit k of fits when the record meets its deadline with waiting + k records ahead
+    for (genvar i = 0; i < S; i++) begin : g_fits
+        logic signed [8:0] slack;
+        assign slack   = 9'(signed'(take_budget[i * 8 +: 8])) - signed'({4'd0, waiting});
+        assign fits[i] = {slack >= 9'sd2, slack >= 9'sd1, slack >= 9'sd0};
     end
 
     always_comb begin
         logic [1:0] kept;
         kept = 2'd0;
         for (int i = 0; i < S; i++) begin
-            late[i] = in_valid[i] && !muted && !fits[i][kept];
-            full[i] = in_valid[i] && !muted && fits[i][kept] && !room[kept];
-            keep[i] = in_valid[i] && !muted && fits[i][kept] && room[kept];
+            late[i] = take_valid[i] && !muted && !fits[i][kept];
+            full[i] = take_valid[i] && !muted && fits[i][kept] && !room[kept];
+            keep[i] = take_valid[i] && !muted && fits[i][kept] && room[kept];
             kept    = kept + {1'b0, keep[i]};
         end
+        for (int i = 0; i < BANKS; i++)
+            word[i] = (i < S) ? {take_data[i * 12 +: 12], take_xing[i * 12 +: 12]} : 24'd0;
     end
 
-    // Pack the kept records, the first one to the output register when nothing waits
-    logic [23:0] push_word [BANKS];
-    logic [1:0]  push_count;
-    logic        out_load;
-    logic [23:0] out_word;
+    // Count the leading late records and the kept ones
+    logic [1:0] first_kept;
+    logic [1:0] kept_count;
+    logic       out_load;
+    logic [1:0] push_first;
+    logic [1:0] push_count;
 
     always_comb begin
-        int n;
-        n          = 0;
-        out_load   = 1'b0;
-        out_word   = word[0];
-        for (int i = 0; i < BANKS; i++)
-            push_word[i] = word[0];
-        for (int i = 0; i < S; i++) begin
-            if (keep[i]) begin
-                if (bypass && !out_load) begin
-                    out_load = 1'b1;
-                    out_word = word[i];
-                end else begin
-                    push_word[n] = word[i];
-                    n = n + 1;
-                end
-            end
-        end
-        push_count = 2'(n);
+        first_kept = 2'd0;
+        for (int i = 0; i < S; i++)
+            if (late[i])
+                first_kept = 2'(i + 1);
+        kept_count = 2'($countones(keep));
+        out_load   = bypass && kept_count != 2'd0;
+        push_first = first_kept + {1'b0, out_load};
+        push_count = kept_count - {1'b0, out_load};
     end
-
-    assign bypass = waiting == 5'd0;
 
     // Store the waiting records in four banks by position modulo 4
     logic [23:0] bank_word [BANKS];
@@ -127,17 +131,19 @@ module record_queue #(
     for (genvar e = 0; e < BANKS; e++) begin : g_bank
         logic [23:0] mem [8];
         logic [1:0]  index;
+        logic [1:0]  pick;
         logic [2:0]  place;
         logic        write;
 
         // The record pushed index-th in this cycle lands in this bank
         assign index = 2'(e) - tail[1:0];
+        assign pick  = push_first + index;
         assign place = 3'((tail + {3'd0, index}) >> 2);
         assign write = {1'b0, index} < {1'b0, push_count};
 
         always_ff @(posedge clk) begin
             if (write)
-                mem[place] <= push_word[index];
+                mem[place] <= word[pick];
         end
 
         assign bank_word[e] = mem[head[4:2]];
@@ -165,7 +171,7 @@ module record_queue #(
             end else begin
                 waiting   <= {3'd0, push_count};
                 out_valid <= out_load;
-                {rec_data, rec_xing} <= out_word;
+                {rec_data, rec_xing} <= word[first_kept];
             end
         end
     end

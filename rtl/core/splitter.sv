@@ -324,18 +324,20 @@ module splitter #(
     logic [7:0]    s2_budget  [S];
 
     // Give each crossing its budget in the record queue
-    // The records reach the queue in the next cycle, c. A record that p records stand ahead of
-    // takes the port in cycle c + 1 + p, which lies in its deadline step X + 60 or earlier
-    // exactly when p <= 120 - 2 (bx_c - X) - phase_c, with phase_c 1 in the second cycle of a
-    // step. Written with the age and phase of this cycle, the bound is 119 - 2 age - phase.
-    // A record already past its deadline gets -1.
+    // The queue decides on the records two cycles from now, in cycle c, behind its input register. A
+    // record that p records stand ahead of takes the port in cycle c + 1 + p, which is the first
+    // cycle of its deadline step X + 60 or earlier exactly when p <= 119 - 2 (bx_c - X) - phase_c,
+    // with phase_c 1 in the second cycle of a step. Written with the age and phase of this cycle,
+    // the bound is 117 - 2 age - phase. The second cycle of step X + 60 is left out, because the
+    // latency buffer would read a record written then one clk_out cycle sooner than its
+    // write-to-read check allows. A record already past its deadline gets -1.
     logic [7:0]    budget_now [S];
 
     for (genvar c = 0; c < S; c++) begin : g_budget
         logic [11:0] age;
         assign age           = bx - s1_xing[c];
         assign budget_now[c] = (age > 12'd60) ? 8'hFF
-                                              : 8'd119 - {age[6:0], 1'b0} - {7'd0, !step_first};
+                                              : 8'd117 - {age[6:0], 1'b0} - {7'd0, !step_first};
     end
 
     always_ff @(posedge clk) begin
