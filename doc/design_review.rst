@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it. A second review of the
 plan added R14 to R18. The first placed runs and a review of the changed plan added R22 to R28. A review of the plan's later
 change to clusters spanning three crossings added R29 to R31, and a review of the S = 3 specification,
-from the requirements, the plan and the changed specification alone, added R32 to R41. Each row gives the failing case, its severity, the fix, and the test or run that
+from the requirements, the plan and the changed specification alone, added R32 to R41, and the first
+timing runs and cases of that core added R42 and R43. Each row gives the failing case, its severity, the fix, and the test or run that
 covers it. A row stays open until that test or run exists and passes. The status names the case or run
 that was made, as of the commit that last changed this page.
 
@@ -234,11 +235,12 @@ that was made, as of the commit that last changed this page.
      - the record queue drops a record that can no longer meet its deadline before the port
        (LATE_DROPPED), and a plane expires once its oldest crossing can no longer be written, so late
        clusters cost no extraction cycle (EXTRACT_LATE, R32). The path from emission to the first record
-       write is not shortened: L stays 8 (README, known issues)
+       write is not shortened: it is one cycle longer (L = 9, R42) and the first record write takes the
+       first cycle of its deadline step only (R43) (README, known issues)
      - model loss at S = 3 over 2 x 10^7 crossings with its 95 % upper bound (``runs/model/loss_s3_a.md``);
        core unit bench and top-level cases with LATE_DROPPED and EXTRACT_LATE; full-length runs at S = 3
-     - model loss meets the bar (see the README for the figure); the shortening by four cycles is open;
-       full-length runs at S = 3 not yet run
+     - open: the model loss at S = 3 misses the bar (README, known issues); the shortening by four cycles
+       is not done; full-length runs at S = 3 not yet run
    * - R30
      - A model run of 10^6 crossings cannot decide a loss near 1e-4, because late records come in bursts.
      - moderate
@@ -263,12 +265,11 @@ that was made, as of the commit that last changed this page.
      - planes expire when their oldest crossing can no longer be written, and their remaining clusters leave
        without an extraction cycle (:doc:`specification`, Extraction)
      - model loss at S = 3; top-level and unit cases that count EXTRACT_LATE
-     - model loss meets the bar with the expiry (see R29)
+     - fix built; the model loss with the expiry is in the README (R29)
    * - R33
      - The specification kept L = 8 and did not shorten the path from emission to the first record write.
      - moderate
-     - not done; with the expiry of R32 the loss meets the bar at L = 8. Model runs at L = 6 and L = 4 are
-       recorded for a later change
+     - not done; model runs at L = 8, 6 and 4 are recorded for a later change
      - model loss runs at other L
      - open (README, known issues)
    * - R34
@@ -277,14 +278,15 @@ that was made, as of the commit that last changed this page.
      - moderate
      - the worst fill is measured by the model and the full rule is exercised at a small CLOSE_DELAY
      - model worst fill; a top-level case at CLOSE_DELAY 16 with three-part bursts
-     - open until that case runs
+     - passes: span_queue_limit_a reaches RECORD_QUEUE_FULL at D = 16 (variant B cannot at the rated input);
+       worst fill 1 at the rated rate
    * - R35
      - CLOSE_DELAY from 45 to the new limit is accepted although the loss there is far above the bar.
      - minor
      - stated: only the default meets both the receive path and the loss bar; the limit is the largest D at
        which every record can meet its deadline
      - CLOSE_DELAY cases at the limit and one above
-     - open until those cases run
+     - passes: span_close_delay_a, span_close_delay_b, late_records_b, core_registers_a
    * - R36
      - D_max written as 60 - S - L / 2 is wrong for an odd L.
      - minor
@@ -310,18 +312,34 @@ that was made, as of the commit that last changed this page.
      - minor
      - bits 31:6 are ignored; the value in force changes only at a resync
      - a write of 0x6C read back as 44
-     - open
+     - open: the model and the core ignore bits 31:6; no case writes them
    * - R40
      - Records emptied by a resync are counted nowhere, and the late rule assumes the port takes a record in
        every cycle, also while the latency buffer is not written.
      - minor
      - stated in :doc:`specification` (Resync, Packet builder)
      - resync and reset cases with three bins in flight
-     - open until those cases run
+     - passes: span_resync_a, span_resync_b, span_clock_loss_a, span_clock_loss_b
    * - R41
      - A variant B cluster spanning three crossings with C = 4 needs a first mean time in the last 0.2 ns of
        its bin at the default LINK_WINDOW, so it is an edge case.
      - minor
      - none needed; the cases place such clusters on purpose
      - the variant B case with three-part splits
-     - open until that case runs
+     - passes: span_three_b
+   * - R42
+     - The record queue's decision on three records from six splitters across the core did not fit in the
+       cycle of their arrival: the core of variant A alone reached 60 to 68 MHz, limited by the splitter
+       outputs into the queue's LUT RAM (11.6 to 13.5 ns of routing).
+     - serious
+     - an input register in the record queue, so L = 9 and CLOSE_DELAY stops at 52
+     - the core of variant A timed alone, and the locked runs of both variants
+     - fix built; figures in ``runs/units/out_of_context.md``
+   * - R43
+     - A record written in the second cycle of step N + 60 is read by the latency buffer five clk_out cycles
+       later, one less than the write-to-read check of the packet builder allows, and the check stops the
+       simulation. The core of release 1.0 could write there too, but no case did.
+     - moderate
+     - the core gives a record the port no later than the first cycle of step N + 60
+     - the record-queue cases span_queue_limit_a and span_queue_limit_b, which hit that cycle
+     - passes: both cases in the CI set

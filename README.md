@@ -102,15 +102,43 @@ An earlier `make release` from a fresh clone of 58d63e9 passed every stage, but 
 stopped near their end and completed from CRIU checkpoints in a second attempt on 96bfca3
 (`runs/release/make_release_58d63e9.md`). Its figures are the same to the last digit.
 
-Open for the release: the known issues below. The commits after 907008c change testbenches, cases, the
+The loss with every hit its own cluster at S = 2, which the first model run gave as 6.22e-5 from about
+10^6 crossings, was measured again over 20 independent runs of 10^6 crossings with the rules of the release
+1.0 core: 8.58e-5, with a one-sided 95 % upper bound of 9.61e-5, so the bar of 1e-4 is met
+(`runs/model/loss_s2_release_1_0.md`, model of 0eda2fe). Its earlier model figures are kept in
+`runs/model/figures_release_1_0.md`. The S = 3 cases showed that the core of release 1.0 could write a
+record in the second cycle of step N + 60, which the latency buffer's write-to-read check in simulation
+does not allow; no release 1.0 case or full-length run wrote there (`doc/design_review.rst`, R43).
+
+Open for the release: the known issues below. The commits from 11fb853 back to 907008c change testbenches, cases, the
 model's expectations for the new cases, scripts, records and documents, not the RTL, constraints or flow.
 Their cases and checks passed in `.ci/run` on a fresh clone of 12463da (every stage, CI set 46 of 46), and
 those up to 6cbf27c in a coverage run on a clone of it (65 of 65 cases, 3,185 lines). The full-length bench changed after
 907008c (new stimulus lines in `tb/top`), so its next run builds again, and it has not been run since.
 
+## Release 1.1: clusters spanning three crossings (in progress)
+
+The core on the main branch is the S = 3 core of release 1.1 (0eda2fe and later), in both variants. It is not
+released: it misses the loss bar and clk_core, and the release run has not been made. What is met and open,
+with the run that gave each figure:
+
+| Target | Figure | Record |
+|---|---|---|
+| Shell unchanged: no shell source, map, pin constraint or core-to-shell port changed against 907008c | met; `git diff 907008c -- rtl/cal rtl/rx rtl/pkt rtl/host rtl/top rtl/common constraints` is empty at 0eda2fe, and the shell check passes on all eight locked runs | `runs/release/locked_0eda2fe.md` |
+| Model, right crossing at S = 3 (bar 99 %) | variant A 99.66 %, variant B 99.79 %, 0eda2fe; no cluster of these runs split into three parts | `runs/model/figures.md` |
+| Model, loss with every hit (every pair) its own cluster at S = 3, 95 % upper bound (bar 1e-4) | variant A 1.14e-4, upper bound 1.19e-4, missed; variant B 1.6e-7, upper bound 3.4e-7; 20 runs of 10^6 crossings, 0eda2fe | `runs/model/loss_s3_a.md`, `runs/model/loss_s3_b.md` |
+| The same with the latency L shortened (model only) | L = 8: 8.15e-5 (upper bound 8.54e-5); L = 6: 4.79e-5 (5.07e-5), 0eda2fe | `runs/model/loss_s3_a_l8.md`, `runs/model/loss_s3_a_l6.md` |
+| Worst record queue fill at the rated rate | 1 (crossing-correlated, variant A), 0eda2fe | `runs/model/figures.md` |
+| Top-level CI set against the model at S = 3, both variants, with the new cases | 59 of 59, every frame at exactly 64, on the RTL and cases of 0eda2fe | `runs/sim/top_cases.md` |
+| Core unit bench at S = 3 | see below | |
+| Units alone at S = 3 against 107 MHz | splitter met (108.9, 118.4); arrays A 105.3 to 121.3 and B 98.1 to 112.8, extractor 99.0 and 99.1, core A 68.6 and 86.4 MHz, missed | `runs/units/out_of_context.md` |
+| Sign-off, four seeds each, locked to the release map | missed: clk_core A 81.2, 78.2, 74.7, 79.8 MHz, B 67.7, 72.4, 75.8, 71.5 MHz against 80; every other clock met, shell, hold, global and crossing checks pass on all eight | `runs/release/locked_0eda2fe.md` |
+| Full-length runs and `make release` at S = 3 | not run | |
+
 ## Status
 
-Each figure names the commit and the record that made it. The full-device figures come from the RTL of
+Each figure names the commit and the record that made it. The rows below are those of release 1.0 unless
+they say otherwise; the core at HEAD is the S = 3 core of the section above. The full-device figures come from the RTL of
 990fd2f and the release shell map of c350dc5 (`constraints/shell_map.json`, the only placement the
 repository holds), with the core region of 5ffa845. The shell RTL has not changed since 1c54739, on which
 the map was placed. The release map is the map that the later core of clusters spanning three crossings
@@ -123,8 +151,8 @@ for both. `make release` passed every stage on this RTL in one attempt from a fr
 
 | Item | Result | Record |
 |---|---|---|
-| Model, clusters assigned to the right crossing, strip spread up to a third of a crossing | variant A 99.66 % (bar 99 %), 0b56c62 | `runs/model/figures.md` |
-| Model, lost records at the rated rate with every hit its own cluster | 6.22e-5, variant A (bar 1e-4), 0b56c62; no late word with the FE discard | `runs/model/figures.md`, `runs/model/late_word.md` |
+| Model, clusters assigned to the right crossing, strip spread up to a third of a crossing | variant A 99.66 % (bar 99 %), 0b56c62 | `runs/model/figures_release_1_0.md` |
+| Model, lost records at the rated rate with every hit its own cluster, S = 2 | 6.22e-5 in one run of 10^6 crossings, 0b56c62; 8.58e-5 with upper bound 9.61e-5 over 20 runs, model of 0eda2fe (bar 1e-4); no late word with the FE discard | `runs/model/figures_release_1_0.md`, `runs/model/loss_s2_release_1_0.md`, `runs/model/late_word.md` |
 | Top-level CI set against the model, bit for bit, every register access over RGMII, every copied register compared with its original | 34 of 34 pass on 1c54739 (505 s, eight at a time), with the PLL-stop and default-position cases; 46 of 46 with the hand-written cases of `tests/cases/coverage` and the request-meeting cases, in `.ci/run` on a fresh clone of 12463da with an empty HOME (JOBS=15, 307 s, every stage passed, the tree clean afterwards) | `runs/sim/top_cases.md` |
 | Top-level release set (CI set plus the release-only cases) | 54 of 54 pass on the RTL and testbench of 990fd2f (261 s, eight at a time), the PLL-stop and early-resync cases among them | `runs/sim/top_cases.md` |
 | Unit benches | host link 271 of 271 (working tree on 26044d1, with the preamble, UDP length, IPv4 total length, unknown-command, abandoned-request, owed spy word and request-meeting cases), receiver 50 in Verilator (working tree on 4a8e07c, with the cases for lane_rx 382 to 386 and board_rx 413 to 415; Icarus not rerun, 33 on 243d998); with the cases of requests that meet (`runs/sim/interface_outcomes.md`) spy 59 of 59 (working tree on a35ff33), and calibration 14 of 14 cases, receiver board_rx 19 of 19, supervisor 64 of 64 and core 18 of 18 (working tree on 2b521e8) | `doc/host.rst`, `runs/units/out_of_context.md` |
@@ -173,7 +201,12 @@ Each entry says what is missing or missed and why.
 8. **Size against the estimates.** Variant A comes to 46,499 LUT4 and 4,262 CCU2C (990fd2f), 55,023 LUT
    equivalents when a CCU2C counts as two, above the 51,880 of the estimate, mostly the strip array, the
    splitters and keeping the per-board units apart. Nothing was padded or cut.
-9. **S = 3** is specified for the model but refused by the RTL, whose record queue takes two records a cycle.
+9. **S = 3 core not closed.** The core at HEAD is built with S = 3 in both variants and matches the model
+   over the CI set, but it misses clk_core on the locked runs (variant A 74.7 to 81.2 MHz, met on seed 1
+   only; variant B 67.7 to 75.8 MHz; 0eda2fe). The record queue's decision into its LUT RAM and the strip
+   cell's three-bin compare limit it, both with 10 to 12 ns of routing (`runs/release/locked_0eda2fe.md`).
+   This is the first of the three attempts that a missed target gets; the next registers the queue's
+   resync mute and moves its budget compare into the input register's cycle.
 10. **Full-length run time.** A run of 277 ms takes about 3.7 hours at one thread, so a release takes about
     four hours. The release of 907008c ran both whole; the earlier one was completed from CRIU checkpoints.
     A restore after a machine restart has not been tried, and a replaced machine keeps no checkpoint.
@@ -223,7 +256,8 @@ Each entry says what is missing or missed and why.
     in the host link bench.
 23. **Position steps.** With POS_SHIFT 7, positions 0 and 15 each cover about 2.6 times the width of the
     others, because the pair window reaches further than the strip.
-24. **CLOSE_DELAY above 54.** The register accepts 16 to 60, but records meet the packet builder's deadline
+24. **CLOSE_DELAY above 54 in release 1.0.** The core of S = 3 ends this: its register refuses values above
+    52, the largest D at which every record can meet its deadline. For the core of release 1.0: the register accepts 16 to 60, but records meet the packet builder's deadline
     of *N* + 60 only with *D* up to 54. From 55 to 60 every record is dropped and counted in LATE_RECORDS,
     and the outputs send idle frames, except at 55 for a cluster that reaches back into the crossing before
     and is assigned to the later one. The core RTL is kept with the release, so the range is specified as it
@@ -233,3 +267,22 @@ Each entry says what is missing or missed and why.
     writer starts, so such a capture can lose its first hits (one in the spy bench with its own seed and
     with seed 2, none with twelve others). They are counted in SPY_LOST and set SPY_STATUS[2]. The shell RTL
     is kept with the release, so this is specified as it behaves (`doc/interface.rst`, Spy capture).
+26. **Loss at S = 3.** With every hit its own cluster, variant A loses 1.14e-4 of its records (95 % upper
+    bound 1.19e-4, 0eda2fe) against the bar of 1e-4. The records of a crossing have 18 write cycles
+    between their earliest port cycle and their deadline, against 22 at S = 2: the third bin costs two,
+    the record queue's input register one, and the first cycle of step N + 60 is the last that the latency
+    buffer's write-to-read check allows (one). The model gives 8.15e-5 with L = 8 and 4.79e-5 with L = 6
+    (`runs/model/`), so the bar needs the path from extraction to the port shortened, as the next item.
+27. **Path from emission to the first record write.** The S = 3 change calls for it at least four clk_core
+    cycles shorter. It is one cycle longer (L = 9 instead of 8), because a record queue that decides in the cycle
+    in which three records arrive from six splitters across the core ran at 60 to 62 MHz alone. No design
+    for a shorter path was built; the stages from the emission to the port are listed in
+    `runs/units/out_of_context.md`.
+28. **Release 1.1 not run.** The full-length runs at S = 3 (with three-crossing clusters added to the
+    traffic), the release set, coverage, the netlist smoke test and `make release` of the S = 3 core have not
+    been run, because the core does not meet its timing yet.
+29. **SPLIT_LIMIT at S = 3.** The register keeps 13 bits while the spread of a cluster reaches 12,287 array
+    units at S = 3, so no value means "never split" (`doc/design_review.rst`, R37).
+30. **LATE_RECORDS with the S = 3 core.** The core drops every record that would reach the port after its
+    deadline, so the packet builder's LATE_RECORDS stays 0 on the board and its late rule is exercised only
+    with the core of release 1.0.

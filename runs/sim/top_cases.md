@@ -262,3 +262,25 @@ taken from the planted-fault stage's clean copy.
 | `.ci/run`, every stage, empty HOME, `JOBS=10` | fresh clone of 6cbf27c | every stage passed in 310 s; CI set 45 of 45 with the request-meeting cases; the tree clean afterwards |
 | Release set in the coverage script, nine at a time | the same clone | 65 of 65 pass in 376 s |
 | `.ci/run`, every stage, empty HOME, `JOBS=15` | fresh clone of 12463da | every stage passed in 307 s; CI set 46 of 46 with `frames_sent_read_a` and the FRAMES_SENT check; the tree clean afterwards |
+
+## S = 3 core, 0eda2fe
+
+`bash tb/top/run_all.sh ci` with JOBS=6 on the RTL and cases of 0eda2fe (the working tree just before that
+commit, whose RTL, model and cases it holds): 59 of 59 cases pass in 388 s, every frame compared with the
+model and leaving at exactly 64. The set now holds the generated cases of both variants regenerated at
+S = 3, and the new cases of clusters spanning three crossings:
+
+| Case | What it exercises (model counts) |
+|---|---|
+| span_three_a, span_three_b | 14 and 18 clusters split into three parts among rated-rate traffic, and clusters over three bins that stay whole under a raised SPLIT_LIMIT |
+| span_frame_full_a, span_frame_full_b | a three-part split with one part on a crossing whose frame already holds 8 records (FRAME_FULL 2) |
+| span_queue_limit_a, span_queue_limit_b | bursts of three-part clusters at D = 44 (LATE_DROPPED 26 and 7), then D = 16, where variant A fills the record queue (RECORD_QUEUE_FULL 14) |
+| span_close_delay_a, span_close_delay_b | CLOSE_DELAY 52 with single and three-part clusters, records in the last two cycles before their deadline, 53 refused |
+| span_resync_a, span_resync_b | a resync with split clusters at every stage of the core |
+| span_clock_loss_a, span_clock_loss_b | a crossing-clock loss with split clusters at every stage |
+| late_records_b | variant B at CLOSE_DELAY 52: EXTRACT_LATE 2 and LATE_DROPPED 2, 53 and 60 refused, LATE_RECORDS 0 |
+
+Earlier runs of the same set on the way to 0eda2fe failed and led to fixes: records written in the second
+cycle of step N + 60 stopped span_queue_limit on the latency buffer's write-to-read check (R43), late_records_b
+showed planes expiring one step late and EXTRACT_LATE counted from a total not yet stored, and a record
+queue that compacted its kept records from the wrong index sent a record of the wrong crossing.

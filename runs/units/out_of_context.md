@@ -433,3 +433,43 @@ on the decode of the block reset behind `reg_addr` into the bridge answer regist
 107 MHz. `host_link` alone now has 2,417 LUT4, 514 CCU2C, 2,458 FF, 3 DP16KD and 3 DPR16X4. Hold was not
 analysed, the host link was not placed with the rest of the shell, and seeds 3 and 4 of 987b9e0 were not
 placed again.
+
+## Core units at S = 3
+
+The S = 3 core was timed alone with `flow/unit_timing.sh` on two kinds of tree. The strip arrays ran on a
+copy of 11fb853 with `-G S=3` added to their synthesis, whose array, cell and bin RTL is that of 0eda2fe
+except for the default of S. The splitter, the extractor and the core of variant A ran on a clone of
+0eda2fe. Seeds 1 and 2 were run for the latter three, seeds 1 to 4 for the arrays.
+
+| Unit | Clock, target | Fmax | Met | Limiting path |
+|---|---|---|---|---|
+| strip array, variant A | clk_core 107 MHz | 114.6, 105.3, 120.5, 121.3 MHz | no, seed 2 | `emitted` of a cell into `near_last` (seed 2), a cell's bins into its link (seeds 1, 3) |
+| strip array, variant B | clk_core 107 MHz | 112.8, 106.6, 98.1, 107.1 MHz | no, seeds 2, 3 | `unpaired_group` into `unpaired_count` (seeds 2, 3), a neighbour's chosen time or limit into `held_valid` |
+| splitter | clk_core 107 MHz | 108.9, 118.4 MHz | yes | `s1_precedes` into `s2_split` |
+| extractor | clk_core 107 MHz | 99.1, 99.0 MHz | no | `cur_slot` into `queue_count` and `queue_head` |
+| core of variant A | clk_core 107 MHz | 68.6, 86.4 MHz | no | window builder 3's bin count into `bus_channel` with 12.56 ns of routing (seed 1), the extractor's `cur_slot` into a group's pick copy (seed 2) |
+
+Three record queues were tried in the core of variant A before the one of 0eda2fe, each on seeds 1 and 2:
+
+| Record queue | Working tree | Core of variant A | Limiting path |
+|---|---|---|---|
+| decision and LUT RAM write in the cycle of arrival, budgets compared in the queue | 6e211c0 | 61.7, 59.3 MHz | a splitter's `s2_median_whole` into a bank of the queue's LUT RAM, 12.7 and 13.1 ns of routing |
+| as above, the budgets compared with the waiting count in the splitters a cycle ahead | working tree on 6e211c0 | 60.4, 61.3 MHz | the same, 13.5 and 13.4 ns of routing |
+| an input register before the decision (L = 9), before two fixes of 0eda2fe that change no path | working tree on 6e211c0 | 84.8, 89.7 MHz | window builder and extractor, no longer the queue |
+
+The input register is what 0eda2fe keeps; it adds one cycle to L (`doc/specification.rst`, Record timing).
+In the locked runs the queue limits again through its decision and the resync mute
+(`runs/release/locked_0eda2fe.md`).
+
+Sizes, S = 3 against release 1.0 (990fd2f):
+
+| Unit | LUT4 | CCU2C | LUT RAM (DPR16X4) | FF | LUT4 at S = 2 | CCU2C at S = 2 | FF at S = 2 |
+|---|---|---|---|---|---|---|---|
+| splitter (one) | 2,023 | 311 | 0 | 483 | 1,541 | 255 | 388 |
+| extractor | 471 | 27 | 35 | 278 | 411 | 21 | 207 |
+| strip array, variant A | 18,518 | 1,397 | 783 | 12,126 | 15,686 | 1,143 | 9,514 |
+| strip array, variant B | 16,271 | 2,714 | 591 | 12,511 | 13,618 | 2,458 | 9,839 |
+| core of variant A | 33,400 | 2,556 | 842 | 18,742 | 27,941 | 1,919 | 15,186 |
+
+On the full device the core region keeps 49 % of its LUT and carry halves free in variant A and 55 % in
+variant B (`runs/release/locked_0eda2fe.md`).
