@@ -355,10 +355,10 @@ module core_top #(
     record_queue #(
         .S (BINS)
     ) u_queue (
-        .clk         (clk),
-        .rst         (rst),
-        .step_first  (step_first),
-        .resync      (resync),
+        .clk             (clk),
+        .rst             (rst),
+        .step_first_next (step_first_next),
+        .resync_next     (resync_next),
         .in_valid    (merged_valid),
         .in_data     (merged_data),
         .in_xing     (merged_xing),

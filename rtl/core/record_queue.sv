@@ -5,8 +5,8 @@ module record_queue #(
 ) (
     input  logic            clk,
     input  logic            rst,
-    input  logic            step_first,
-    input  logic            resync,
+    input  logic            step_first_next,
+    input  logic            resync_next,
 
     // Up to S records per cycle, in order from bit 0, each with its budget: the largest number of
     // records that may stand ahead of it, one cycle after this, for it to take the port in time,
@@ -42,17 +42,32 @@ module record_queue #(
     logic        bypass;
 
     // Take the records into the input register
-    // The splitters lie across the core, so their records cross it in a cycle of their own.
+    // The splitters lie across the core, so their records cross it in a cycle of their own. In that
+    // cycle each budget is compared with the records that stay waiting after this cycle's pop, plus
+    // j = 0 to 5 for those that this cycle pushes and those kept before the record in the next, so
+    // that the next cycle only selects.
     logic [S-1:0]    take_valid;
     logic [S*12-1:0] take_data;
     logic [S*12-1:0] take_xing;
-    logic [S*8-1:0]  take_budget;
+    logic [5:0]      take_fits [S];
+    logic [4:0]      base;
+    logic [1:0]      pushed;
+
+    assign base = waiting - {4'd0, waiting != 5'd0};
+
+    for (genvar i = 0; i < S; i++) begin : g_take
+        logic signed [8:0] slack;
+        assign slack = 9'(signed'(in_budget[i * 8 +: 8])) - signed'({4'd0, base});
+
+        always_ff @(posedge clk)
+            for (int j = 0; j < 6; j++)
+                take_fits[i][j] <= slack >= 9'(j);
+    end
 
     always_ff @(posedge clk) begin
-        take_valid  <= rst ? '0 : in_valid;
-        take_data   <= in_data;
-        take_xing   <= in_xing;
-        take_budget <= in_budget;
+        take_valid <= rst ? '0 : in_valid;
+        take_data  <= in_data;
+        take_xing  <= in_xing;
     end
 
     // Drop the records of clusters extracted before a resync
@@ -63,7 +78,11 @@ module record_queue #(
     logic        muted;
     logic        out_valid;
 
-    assign start_resync = resync && step_first;
+    // Register the start of the resync step from the timebase's next values, so that the far
+    // timebase does not drive the decision
+    always_ff @(posedge clk)
+        start_resync <= resync_next && step_first_next && !rst;
+
     assign muted        = start_resync || mute != 3'd0;
     assign rec_valid    = out_valid && !start_resync;
 
@@ -89,9 +108,7 @@ module record_queue #(
 
     // Set bit k of fits when the record meets its deadline with waiting + k records ahead
     for (genvar i = 0; i < S; i++) begin : g_fits
-        logic signed [8:0] slack;
-        assign slack   = 9'(signed'(take_budget[i * 8 +: 8])) - signed'({4'd0, waiting});
-        assign fits[i] = {slack >= 9'sd2, slack >= 9'sd1, slack >= 9'sd0};
+        assign fits[i] = 3'(take_fits[i] >> pushed);
     end
 
     always_comb begin
@@ -153,6 +170,7 @@ module record_queue #(
 
     always_ff @(posedge clk) begin
         if (rst || start_resync) begin
+            pushed      <= 2'd0;
             head        <= 5'd0;
             tail        <= 5'd0;
             waiting     <= 5'd0;
@@ -160,6 +178,7 @@ module record_queue #(
             dropped_inc <= 2'd0;
             full_inc    <= 2'd0;
         end else begin
+            pushed      <= push_count;
             tail        <= tail + {3'd0, push_count};
             dropped_inc <= 2'($countones(late));
             full_inc    <= 2'($countones(full));
