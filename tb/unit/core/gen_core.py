@@ -2,27 +2,42 @@
 """Directed cases and expected records for the core testbench"""
 
 import argparse
+import functools
 from pathlib import Path
 
 D = 44
-S = 2
+D_MIN = 16
+S = 3
 W = 86
 P = 90
 SPLIT_LIMIT = 1366
 POS_SHIFT = 7
 PLANES = 16
-LATENCY = 8
+LATENCY = 9
 QUEUE = 32
+DEADLINE = 60
+REVISION = 2
 BOARDS = 4
 SLOTS = 8
 FIRST_RESYNC = 4
 
+# The largest close delay at which every record can meet its deadline, the first cycle of step N + 60
+D_MAX = (2 * DEADLINE - LATENCY) // 2 - S
+
 VARIANTS = {"A": {"strips": 128, "largest": 8}, "B": {"strips": 64, "largest": 4}}
+
+SETTINGS = {0x200: "CLOSE_DELAY", 0x201: "LINK_WINDOW", 0x202: "SPLIT_LIMIT", 0x203: "PAIR_WINDOW",
+            0x204: "POS_SHIFT"}
+WIDTHS = {"CLOSE_DELAY": 6, "LINK_WINDOW": 8, "SPLIT_LIMIT": 13, "PAIR_WINDOW": 8, "POS_SHIFT": 4}
 
 
 def time_u(ns):
     """Time in crossing in units of 25 ns / 16384."""
     return round(ns / 25.0 * 16384)
+
+
+def core_config(variant):
+    return S | (VARIANTS[variant]["largest"] << 4) | (REVISION << 8)
 
 
 class Case:
@@ -51,6 +66,15 @@ class Case:
         """A variant B strip given by the array times of its two ends."""
         for end, t in ((0, t_a), (1, t_a if t_b is None else t_b)):
             self.events.append(("hit", bx, 2 * (strip // 32) + end, strip % 32, crossing % 4096, 4 * t))
+
+    def strip_hit(self, strip, oldest, r, r_b=None, bx=None):
+        """A strip of either variant by its relative time r to bin oldest, and r_b of end B."""
+        ends = [r] if self.variant == "A" else [r, r if r_b is None else r_b]
+        for end, time in enumerate(ends):
+            crossing = oldest + (time >> 12)
+            board = strip // 32 if self.variant == "A" else 2 * (strip // 32) + end
+            arrive = crossing + 2 if bx is None else bx
+            self.events.append(("hit", arrive, board, strip % 32, crossing % 4096, 4 * (time & 4095)))
 
     def marker(self, bx, board, lane):
         self.events.append(("marker", bx, board, lane))
@@ -84,14 +108,15 @@ def weighted_median(hits):
     raise AssertionError("no median")
 
 
-def records_of(variant, oldest, hits, pos_shift=POS_SHIFT):
-    """Records (crossing, record) of one cluster and whether it split."""
+def records_of(variant, oldest, hits, split_limit=SPLIT_LIMIT, pos_shift=POS_SHIFT):
+    """Records (crossing, record) of one cluster, in part order, and whether it split."""
     rs = [h[1] for h in hits]
     crossings = sorted({r >> 12 for r in rs})
-    if max(rs) - min(rs) <= SPLIT_LIMIT or len(crossings) == 1:
+    if max(rs) - min(rs) <= split_limit or len(crossings) == 1:
         parts = [hits]
     else:
         parts = [[h for h in hits if h[1] >> 12 == c] for c in crossings]
+    assert len(parts) <= S
     out = []
     for part in parts:
         median = part[weighted_median(part)]
@@ -118,24 +143,40 @@ class Reference:
             for name in ("WB_LATE", "WB_OVERFLOW", "WB_STALE", "WB_HITS"):
                 self.counters[(name, b)] = 0
         for name in ("ARRAY_DUPLICATE", "EXTRACT_OVERRUN", "RECORD_QUEUE_FULL", "UNPAIRED",
-                     "CLUSTERS", "SPLITS"):
+                     "CLUSTERS", "SPLITS", "LATE_DROPPED", "EXTRACT_LATE"):
             self.counters[(name, 0)] = 0
         self.records = []
-        self.pos_shift = dict(case.writes).get(0x204, POS_SHIFT)
+        self.settings = {"CLOSE_DELAY": D, "LINK_WINDOW": W, "SPLIT_LIMIT": SPLIT_LIMIT,
+                         "PAIR_WINDOW": P, "POS_SHIFT": POS_SHIFT}
+        for address, value in case.writes:
+            self.register_write(address, value)
 
     def count(self, name, board=0):
         self.counters[(name, board)] += 1
 
+    def register_write(self, address, value):
+        name = SETTINGS.get(address)
+        if name is None:
+            return
+        if name == "CLOSE_DELAY" and not D_MIN <= value <= D_MAX:
+            return
+        self.settings[name] = value & ((1 << WIDTHS[name]) - 1)
+
+    def bx_of(self, step):
+        base = max([r for r in self.case.resyncs if r <= step], default=0)
+        return (step - base) % 4096
+
     def run(self):
         case = self.case
-        last_resync = max(case.resyncs)
+        resyncs = sorted(case.resyncs)
+        last_resync = resyncs[-1]
         end_step = last_resync + 200
 
         busy = {}
 
         # Events are given by bx after the most recent resync before them, listed in time order
         timeline = []
-        resync_iter = iter(sorted(case.resyncs))
+        resync_iter = iter(resyncs)
         current = next(resync_iter)
         upcoming = next(resync_iter, None)
         for event in case.events:
@@ -161,44 +202,63 @@ class Reference:
         array = {}
         free_cycle = 0
         last_write = -1
+        close = D
         by_cycle = {}
         for cycle, event in timeline:
             by_cycle.setdefault(cycle, []).append(event)
 
+        # Bus writes land a few cycles after their cycle, so they are taken at the next step
+        writes_by_step = {}
+        for cycle, address, value in case.timed_writes:
+            writes_by_step.setdefault((cycle + 4) // 2 + 1, []).append((address, value))
+
         bx = 0
         for step in range(0, self.end_step):
+            for address, value in writes_by_step.get(step, []):
+                self.register_write(address, value)
             if step in case.resyncs:
                 bx = 0
                 resync_step = step
+                close = self.settings["CLOSE_DELAY"]
                 bins = [dict() for _ in range(BOARDS)]
                 marked = [[False] * 4 for _ in range(BOARDS)]
                 array = {}
-                self.records = [r for r in self.records if r[0] < 2 * step]
                 free_cycle = 2 * step
                 last_write = 2 * step - 1
             elif step > 0:
                 bx = (bx + 1) % 4096
 
+            # The next resync empties the planes, splitters and record queue
+            flush = 2 * min([r for r in resyncs if r > step], default=1 << 40)
+
             # Release bin N = k - D and step the array before this step's arrivals are stored
-            newest = (bx - D) % 4096
+            newest = (bx - close) % 4096
             oldest = (newest - S + 1) % 4096
             clusters = self.step_array(array, bins, newest, oldest)
 
-            # Extract in the next step, one cluster a cycle
+            # Extract in the next step, one cluster a cycle. The plane is lost when it is overwritten
+            # or when crossing O can no longer be written, and a lost plane takes no cycle.
+            overwrite = 2 * (step + PLANES) + 1
+            expiry = 2 * (step - (close + S - 1) + DEADLINE) - LATENCY
             for hits in clusters:
                 extract = max(2 * (step + 1), free_cycle)
-                free_cycle = extract + 1
-                if extract > 2 * (step + PLANES) + 1:
-                    self.count("EXTRACT_OVERRUN")
+                lost = min(overwrite, expiry)
+                if extract >= flush and flush <= lost:
                     continue
+                if extract > lost:
+                    self.count("EXTRACT_OVERRUN" if overwrite <= expiry else "EXTRACT_LATE")
+                    continue
+                free_cycle = extract + 1
                 self.count("CLUSTERS")
-                records, split = records_of(self.variant, oldest, hits, self.pos_shift)
+                records, split = records_of(self.variant, oldest, hits, self.settings["SPLIT_LIMIT"],
+                                            self.settings["POS_SHIFT"])
                 if split:
                     self.count("SPLITS")
+                arrival = extract + LATENCY - 1
+                if arrival >= flush:
+                    continue
                 for crossing, record in records:
-                    write = max(extract + LATENCY, last_write + 1)
-                    last_write = write
-                    self.records.append((write, crossing, record))
+                    last_write = self.queue(arrival, crossing, record, last_write, flush)
 
             # Store the hits arriving in this step
             for cycle in (2 * step, 2 * step + 1):
@@ -208,11 +268,11 @@ class Reference:
                         continue
                     _, _, board, channel, crossing, time = event
                     lane = channel % 4
-                    stale_window = resync_step is not None and step - resync_step < D
+                    stale_window = resync_step is not None and step - resync_step < close
                     if not marked[board][lane] and stale_window:
                         self.count("WB_STALE", board)
                         continue
-                    if (bx - crossing) % 4096 >= D:
+                    if (bx - crossing) % 4096 >= close:
                         self.count("WB_LATE", board)
                         continue
                     slots = bins[board].setdefault(crossing, [])
@@ -221,8 +281,34 @@ class Reference:
                         continue
                     slots.append((channel, time >> 2))
                     self.count("WB_HITS", board)
+        self.close_in_use = close
+
+    def queue(self, arrival, crossing, record, last_write, flush):
+        """Decide the fate of one record arriving at the record queue, return the last port cycle."""
+        port = max(arrival + 1, last_write + 1)
+        ahead = port - (arrival + 1)
+
+        # Late first: the port cycle lies after the first cycle of step N + 60, counted on from the arrival
+        age = (self.bx_of(arrival // 2) - crossing) % 4096
+        late = 2 * (age - arrival // 2) + port > 2 * DEADLINE
+
+        # Cross-check with the arrival form of the rule
+        if late != (age > DEADLINE or ahead > 2 * DEADLINE - 1 - 2 * age - arrival % 2):
+            raise AssertionError(f"late rule forms disagree at cycle {arrival}")
+        if late:
+            self.count("LATE_DROPPED")
+            return last_write
+        if ahead >= QUEUE:
+            self.count("RECORD_QUEUE_FULL")
+            return last_write
+        if port < flush:
+            self.records.append((port, crossing, record))
+        return port
 
     def step_array(self, array, bins, newest, oldest):
+        window = self.settings["LINK_WINDOW"]
+        pair_window = self.settings["PAIR_WINDOW"]
+
         # Load bin newest, first slot of a strip end wins
         for board in range(BOARDS):
             for channel, t in bins[board].pop(newest, []):
@@ -256,7 +342,7 @@ class Reference:
                             break
                     ends.append(found)
                 a, b_end = ends
-                if a and b_end and abs((a[1] >> 4) - (b_end[1] >> 4)) <= P:
+                if a and b_end and abs((a[1] >> 4) - (b_end[1] >> 4)) <= pair_window:
                     candidates[strip] = {"r": (a[1] + b_end[1]) >> 1, "d": a[1] - b_end[1],
                                          "oldest": a[0] == 0 or b_end[0] == 0,
                                          "keys": [a[2], b_end[2]]}
@@ -269,7 +355,7 @@ class Reference:
         # Link neighbours and emit within reach of a bin-O candidate
         def linked(i):
             return (i in candidates and i + 1 in candidates
-                    and abs((candidates[i]["r"] >> 4) - (candidates[i + 1]["r"] >> 4)) <= W)
+                    and abs((candidates[i]["r"] >> 4) - (candidates[i + 1]["r"] >> 4)) <= window)
 
         emitted = set()
         for s, c in candidates.items():
@@ -329,20 +415,21 @@ class Reference:
                 address = COUNTERS[name] + (0x1000 * board if name.startswith("WB_") else 0)
                 if name.startswith("WB_") or board == 0:
                     f.write(f"REG {address:05x} {value:08x} {name}_{board}\n")
+            for address, name in SETTINGS.items():
+                f.write(f"REG {address:05x} {self.settings[name]:08x} {name}\n")
+            f.write(f"REG 00205 {core_config(self.variant):08x} CORE_CONFIG\n")
             for address, value, name in self.case.reads:
                 f.write(f"REG {address:05x} {value:08x} {name}\n")
-            for first, last, value in self.case.close:
+            close = self.case.close or [(2 * max(self.case.resyncs) + 2, None, self.close_in_use)]
+            for first, last, value in close:
                 f.write(f"CLOSE {first} {2 * self.end_step if last is None else last} {value}\n")
 
 
 COUNTERS = {
     "WB_LATE": 0x01300, "WB_OVERFLOW": 0x01301, "WB_STALE": 0x01302, "WB_HITS": 0x01303,
     "ARRAY_DUPLICATE": 0x210, "EXTRACT_OVERRUN": 0x211, "RECORD_QUEUE_FULL": 0x212,
-    "UNPAIRED": 0x213, "CLUSTERS": 0x214, "SPLITS": 0x215,
+    "UNPAIRED": 0x213, "CLUSTERS": 0x214, "SPLITS": 0x215, "LATE_DROPPED": 0x216, "EXTRACT_LATE": 0x217,
 }
-
-DEFAULTS = [(0x200, 44, "CLOSE_DELAY"), (0x201, W, "LINK_WINDOW"), (0x202, SPLIT_LIMIT, "SPLIT_LIMIT"),
-            (0x203, P, "PAIR_WINDOW"), (0x204, POS_SHIFT, "POS_SHIFT")]
 
 
 def record_a(first, size, quarter):
@@ -365,7 +452,6 @@ def case_single():
     # Late by exactly D, and a crossing from the future
     case.hit(5 + D, 3, 10, 5, 3.0)
     case.hit(60, 3, 12, 160, 3.0)
-    case.reads += DEFAULTS
     case.expect = [(20, record_a(5, 1, 0)), (20, record_a(32, 1, 3)), (21, record_a(127, 1, 2)),
                    (30, record_a(67, 1, 1))]
     return case
@@ -572,7 +658,6 @@ def case_pairs():
     # the boundary (d = -491 a), strips 30 and 62 at d = -1393 and +1393 a beyond the clamp
     case.expect = [(n, record_b(5, 3, 2)), (n + 3, record_b(41, 1, 4)), (n + 6, record_b(30, 1, 0)),
                    (n + 6, record_b(62, 1, 15))]
-    case.reads += DEFAULTS
     return case
 
 
@@ -581,14 +666,13 @@ def case_close_delay():
     case.markers()
     second = FIRST_RESYNC + 80
 
-    # D = 50 written between the resyncs, then two values outside 16 to 60
+    # D = 50 written between the resyncs, then two values outside 16 to D_MAX
     case.resync(second)
     case.timed_writes = [(2 * (FIRST_RESYNC + 30), 0x200, 50), (2 * (FIRST_RESYNC + 40), 0x200, 15),
                          (2 * (FIRST_RESYNC + 50), 0x200, 61)]
 
     # The close delay in use changes at the second resync, the cycle of the change left open
     case.close = [(0, 2 * second - 1, 44), (2 * second + 2, None, 50)]
-    case.reads += [(0x200, 50, "CLOSE_DELAY")] + [d for d in DEFAULTS if d[0] != 0x200]
     return case
 
 
@@ -611,9 +695,9 @@ def case_read_only():
 
     # Counters and unlisted words of the core and window builder pages, written before the first
     # resync and again while the case runs. The unlisted words alias the settings under a short decode.
-    core_words = [(0x210 + i, 0xFFFFFFFF) for i in range(6)]
+    core_words = [(0x210 + i, 0xFFFFFFFF) for i in range(8)]
     core_words += [(0x205, 0xFFFFFFFF), (0x207, 0x00000010), (0x208, 50), (0x209, 0), (0x20A, 0),
-                   (0x20C, 0), (0x20F, 0xFFFFFFFF), (0x216, 0xFFFFFFFF), (0x280, 20), (0x2FF, 0xFFFFFFFF)]
+                   (0x20C, 0), (0x20F, 0xFFFFFFFF), (0x280, 20), (0x2FF, 0xFFFFFFFF)]
     builder_words = []
     for board in range(BOARDS):
         base = 0x1300 + 0x1000 * board
@@ -627,7 +711,6 @@ def case_read_only():
     # A second resync, so that a write taken as CLOSE_DELAY would change the close delay in use
     case.resync(second)
     case.close = [(0, None, 44)]
-    case.reads += DEFAULTS
 
     # Worked: the records of cluster3, duplicate and split, with the default settings throughout
     case.expect = [(40, record_a(44, 3, 1)), (70, record_a(9, 1, 3)), (200, record_a(40, 2, 2)),
@@ -638,6 +721,8 @@ def case_read_only():
 CASES_A = [case_single, case_cluster3, case_boundary, case_split, case_frame9, case_board8,
            case_duplicate, case_long_run, case_reach, case_resync, case_link_edge, case_split_edge,
            case_close_delay, case_read_only]
+
+
 def case_clamp():
     case = Case("clamp", "B")
     case.writes.append((0x204, 6))
@@ -651,7 +736,6 @@ def case_clamp():
     case.hit(n + 2, 3, 30, n, 2.0)
     case.hit(n + 2, 2, 2, n, 6.0)
     case.hit(n + 2, 3, 2, n, 5.0)
-    case.reads.append((0x204, 6, "POS_SHIFT"))
 
     # Worked: d = -1393 and +1393 a clamp to 0 and 15, d = +164 a gives 2 + 8
     case.expect = [(n, record_b(30, 1, 0)), (n, record_b(34, 1, 10)), (n, record_b(62, 1, 15))]
@@ -708,24 +792,356 @@ def case_position_steps():
 CASES_B = [case_pairs, case_clamp, case_link_edge_b, case_position_steps]
 
 
+# Cases of both variants
+RISING = (2500, 3300, 4300, 5200, 6200, 7200, 8200, 9000)
+STEPPED = (4080, 5456, 6832, 8208)
+
+
+def groups(variant):
+    return VARIANTS[variant]["strips"] // 32
+
+
+def three_part(case, first, oldest):
+    """Four strips from bin oldest to oldest + 2, each link at W, so three parts."""
+    for i, r in enumerate(STEPPED):
+        case.strip_hit(first + i, oldest, r)
+
+
+def case_split3(variant):
+    case = Case("split3", variant)
+    case.markers()
+    n = 100
+    if variant == "A":
+        # Eight strips rising through N, N + 1 and N + 2, and the same times falling
+        for i, r in enumerate(RISING):
+            case.strip_hit(20 + i, n, r)
+            case.strip_hit(67 - i, n, r)
+
+        # Worked: parts 20-21, 22-25 and 26-27 with medians 2500, 5200 and 8200, and in the falling
+        # cluster parts 66-67, 62-65 and 60-61 with the medians on strips 67, 64 and 61
+        case.expect = [(n, record_a(20, 2, 2)), (n + 1, record_a(22, 4, 1)), (n + 2, record_a(26, 2, 0)),
+                       (n, record_a(66, 2, 2)), (n + 1, record_a(62, 4, 1)), (n + 2, record_a(60, 2, 0))]
+    else:
+        # Four pairs rising through three crossings, the last with its ends in two bins
+        case.strip_hit(10, n, 4080)
+        case.strip_hit(11, n, 5656, 5256)
+        case.strip_hit(12, n, 6532, 7132)
+        case.strip_hit(13, n, 8708, 7708)
+        for i, r in enumerate(STEPPED):
+            case.strip_hit(43 - i, n, r)
+
+        # Worked: means 4080, 5456, 6832 and 8208, d = 0, 400, -600 and 1000 a for positions 8, 11,
+        # 3 and 15, and in the falling cluster the median of part N + 1 on strip 42
+        case.expect = [(n, record_b(10, 1, 8)), (n + 1, record_b(11, 2, 11)), (n + 2, record_b(13, 1, 15)),
+                       (n, record_b(43, 1, 8)), (n + 1, record_b(41, 2, 8)), (n + 2, record_b(40, 1, 8))]
+    return case
+
+
+def case_whole3(variant):
+    case = Case("whole3", variant)
+    n = 140
+
+    # Spreads of SPLIT_LIMIT and SPLIT_LIMIT + 1 across three bins
+    if variant == "A":
+        limit = 5000
+        times = (3500, 4200, 4900, 5600, 6300, 7000, 7700, 8500)
+        for i, r in enumerate(times):
+            case.strip_hit(20 + i, n, r)
+            case.strip_hit(60 + i, n, r + (i == 7))
+
+        # Worked: the whole cluster has its median on strip 23 at 5600, the wider one splits into
+        # strip 60, strips 61 to 66 with the median at 5600, and strip 67
+        expect = [(n + 1, record_a(20, 8, 1)), (n, record_a(60, 1, 3)), (n + 1, record_a(61, 6, 1)),
+                  (n + 2, record_a(67, 1, 0))]
+    else:
+        limit = 4120
+        for i, r in enumerate((4080, 5456, 6832, 8200)):
+            case.strip_hit(10 + i, n, r)
+            case.strip_hit(40 + i, n, r + (i == 3))
+
+        # Worked: the whole cluster has its median on strip 11 in N + 1
+        expect = [(n + 1, record_b(10, 4, 8)), (n, record_b(40, 1, 8)), (n + 1, record_b(41, 2, 8)),
+                  (n + 2, record_b(43, 1, 8))]
+    case.writes.append((0x202, limit))
+    case.markers()
+    case.expect = expect
+    return case
+
+
+def case_split_frame(variant):
+    case = Case("split_frame", variant)
+    case.markers()
+    n = 130
+    if variant == "A":
+        # Frame N + 1 takes a part of an older split, a whole cluster, a part and two singles
+        for i, r in enumerate(RISING):
+            case.strip_hit(10 + i, n - 1, r)
+            case.strip_hit(40 + i, n, r)
+        for strip, r in ((30, 4000), (31, 4300), (32, 4500), (70, 1000), (80, 6096), (90, 7596)):
+            case.strip_hit(strip, n, r)
+
+        # Worked: strips 30 to 32 stay whole with the median on 31 in N + 1, and strips 80 and 90
+        # leave a step after the split cluster
+        case.expect = [(n - 1, record_a(10, 2, 2)), (n, record_a(12, 4, 1)), (n + 1, record_a(16, 2, 0)),
+                       (n + 1, record_a(30, 3, 0)), (n, record_a(40, 2, 2)), (n + 1, record_a(42, 4, 1)),
+                       (n + 2, record_a(46, 2, 0)), (n, record_a(70, 1, 0)), (n + 1, record_a(80, 1, 1)),
+                       (n + 1, record_a(90, 1, 3))]
+    else:
+        three_part(case, 4, n - 1)
+        three_part(case, 40, n)
+        for strip, r in ((20, 4000), (21, 4300), (22, 4500), (50, 1000), (55, 6096), (60, 7596)):
+            case.strip_hit(strip, n, r)
+        case.expect = [(n - 1, record_b(4, 1, 8)), (n, record_b(5, 2, 8)), (n + 1, record_b(7, 1, 8)),
+                       (n + 1, record_b(20, 3, 8)), (n, record_b(40, 1, 8)), (n + 1, record_b(41, 2, 8)),
+                       (n + 2, record_b(43, 1, 8)), (n, record_b(50, 1, 8)), (n + 1, record_b(55, 1, 8)),
+                       (n + 1, record_b(60, 1, 8))]
+    return case
+
+
+def case_queue_late(variant):
+    case = Case("queue_late", variant)
+    case.markers()
+    n = 60
+    bursts, singles = (2, 1) if variant == "A" else (4, 2)
+
+    # Bursts of a three-part cluster and singles in every group of 32 strips, dense enough that
+    # records wait behind the parts, but no plane is still there when its oldest crossing expires
+    for k in range(bursts):
+        for group in range(groups(variant)):
+            first = 32 * group + 10 * (k % 3)
+            three_part(case, first, n + k)
+            for i in range(singles):
+                case.strip_hit(first + 5 + 2 * i, n + k, 500 + 1100 * i + 300 * k)
+    case.nonzero = ["LATE_DROPPED"]
+    case.zero = ["RECORD_QUEUE_FULL", "EXTRACT_OVERRUN", "EXTRACT_LATE", "WB_OVERFLOW", "WB_LATE"]
+    return case
+
+
+def case_queue_full(variant):
+    case = Case("queue_full", variant)
+    case.writes.append((0x200, D_MIN))
+    case.markers()
+    n = 40
+
+    # Three-part clusters in consecutive steps, so the queue gains two records a cycle. A board
+    # delivers two hits a step, so variant B spaces its bursts to bring every hit in within D.
+    if variant == "A":
+        bursts = [(k, 10 * k, 2) for k in range(3)]
+    else:
+        bursts = [(0, 0, 4), (3, 0, 4), (6, 0, 2)]
+    for offset, block, clusters in bursts:
+        for group in range(groups(variant)):
+            for i in range(clusters):
+                three_part(case, 32 * group + block + 5 * i, n + offset)
+    case.nonzero = ["RECORD_QUEUE_FULL"]
+    case.zero = ["EXTRACT_OVERRUN", "WB_OVERFLOW", "WB_LATE"]
+    return case
+
+
+def case_expiry(variant):
+    case = Case("expiry", variant)
+    case.markers()
+    n = 80
+
+    # Nine singles of N - 1 and fifteen of N ahead of a three-part cluster of N, so the plane of N
+    # expires after its eleventh single, in the second cycle of step N + 55
+    ahead = [(n - 1, strip) for strip in (0, 2, 4, 6, 8, 32, 34, 36, 38)]
+    ahead += [(n, strip) for strip in (10, 12, 14, 16, 18, 20, 22, 24, 40, 42, 44, 46, 48, 50, 52)]
+    singles = []
+    for i, (oldest, strip) in enumerate(ahead):
+        r = 170 * i
+        case.strip_hit(strip, oldest, r)
+        record = record_a(strip, 1, r >> 10) if variant == "A" else record_b(strip, 1, 8)
+        singles.append((oldest, record))
+    three_part(case, 56, n)
+
+    # Three singles of N + 1, whose plane takes the next cycle and expires after two of them
+    later = []
+    for strip in (26, 61, 63):
+        case.strip_hit(strip, n + 1, 300)
+        later.append((n + 1, record_a(strip, 1, 0) if variant == "A" else record_b(strip, 1, 8)))
+
+    # Worked: the last four singles of N, the three-part cluster with its part for N + 2 and the
+    # single on strip 63 expire, and the records of N and N + 1 take their last write cycles
+    case.expect = singles[:20] + later[:2]
+    case.counts = {"EXTRACT_LATE": 6, "LATE_DROPPED": 0, "EXTRACT_OVERRUN": 0}
+    return case
+
+
+def case_close_limit(variant):
+    case = Case("close_limit", variant)
+    case.markers()
+    second = FIRST_RESYNC + 80
+
+    # D_MAX written and accepted, D_MAX + 1 refused, in use from the second resync
+    case.timed_writes = [(2 * (FIRST_RESYNC + 30), 0x200, D_MAX), (2 * (FIRST_RESYNC + 40), 0x200, D_MAX + 1)]
+    case.resync(second)
+    case.close = [(0, 2 * second - 1, D), (2 * second + 2, None, D_MAX)]
+    case.events.append(("resync_mark",))
+    case.markers()
+    if variant == "A":
+        record = record_a
+        parts = [3, 1, 0]
+    else:
+        record = record_b
+        parts = [8, 8, 8]
+
+    # Three singles of crossing m, where the two extraction cycles of the plane reach the first
+    # cycle of step m + 60 and no later
+    m = 20
+    strips = (5, 40, 100) if variant == "A" else (5, 20, 40)
+    for i, strip in enumerate(strips):
+        case.strip_hit(strip, m, 1000 + 1000 * i)
+    expect = [(m, record(strips[i], 1, i if variant == "A" else 8)) for i in range(2)]
+
+    # Two three-part clusters of m2, so the second finds two records ahead of its parts
+    m2 = 40
+    three_part(case, 10, m2)
+    three_part(case, 50, m2)
+    expect += [(m2, record(10, 1, parts[0])), (m2 + 1, record(11, 2, parts[1])), (m2 + 2, record(13, 1, parts[2])),
+               (m2 + 1, record(51, 2, parts[1])), (m2 + 2, record(53, 1, parts[2]))]
+
+    # Worked: the third single expires, part m2 of the second cluster is dropped as late, and its
+    # part m2 + 1 has as many records ahead as its budget of 2 and takes the first cycle of step
+    # m2 + 61
+    case.expect = expect
+    case.counts = {"LATE_DROPPED": 1, "EXTRACT_LATE": 1}
+    return case
+
+
+def case_budget_edge(variant):
+    case = Case("budget_edge", variant)
+    case.markers()
+    n = 80
+    if variant == "A":
+        record = record_a
+        parts = [3, 1, 0]
+    else:
+        record = record_b
+        parts = [8, 8, 8]
+
+    # Five three-part clusters leave ten records waiting, then singles of N and N + 1 meet a budget
+    # that falls by one a cycle, so each reaches its budget and one more in both cycles of a step
+    expect = []
+    for first in (0, 5, 10, 15, 32):
+        three_part(case, first, n)
+        expect += [(n, record(first, 1, parts[0])), (n + 1, record(first + 1, 2, parts[1])),
+                   (n + 2, record(first + 3, 1, parts[2]))]
+    for i, strip in enumerate((37, 39, 41, 43)):
+        case.strip_hit(strip, n, 850 + 150 * i)
+        if strip != 43:
+            expect.append((n, record(strip, 1, (850 + 150 * i) >> 10 if variant == "A" else 8)))
+    for i, strip in enumerate((46, 48, 50)):
+        case.strip_hit(strip, n + 1, 300 + 200 * i)
+        if strip != 50:
+            expect.append((n + 1, record(strip, 1, 0 if variant == "A" else 8)))
+
+    # Worked: the singles on strips 41 and 48 have as many records ahead as their budget and are
+    # written, those on 43 and 50 have one more and are dropped, each pair once in either phase
+    case.expect = expect
+    case.counts = {"LATE_DROPPED": 2, "EXTRACT_LATE": 0}
+    return case
+
+
+def case_resync_flight(variant):
+    case = Case("resync_flight", variant)
+    case.markers()
+    resync = FIRST_RESYNC + 150
+    last = resync - FIRST_RESYNC - 1
+    oldest = last - D - S + 1
+
+    # A three-part cluster a group whose records fill the queue up to the resync
+    for group in range(groups(variant)):
+        three_part(case, 32 * group, oldest - 11)
+
+    # Singles emitted in every step up to the resync, which keep planes and splitters busy
+    for i, crossing in enumerate(range(oldest - 10, oldest + 1)):
+        case.strip_hit(10 + 2 * (i % 4), crossing, 700 + 250 * i)
+
+    # Bins O, O + 1 and O + 2 of the last step hold hits, and the builder holds later bins
+    case.strip_hit(20, oldest, 2000)
+    case.strip_hit(22, oldest, 4096 + 2000)
+    case.strip_hit(24, oldest, 8192 + 2000)
+    three_part(case, 40, oldest)
+    three_part(case, 50, oldest + 1)
+    case.strip_hit(60, oldest + 3, 3000)
+    case.strip_hit(60, oldest + 30, 3000)
+
+    # After the resync: a hit ahead of its lane marker, then fresh traffic
+    case.resync(resync)
+    case.events.append(("resync_mark",))
+    case.hit(0, 0, 1, oldest + 2, 9.0)
+    case.markers()
+    n = 10
+    case.strip_hit(3, n, 1500)
+    three_part(case, 30, n)
+    if variant == "A":
+        after = [(n, record_a(3, 1, 1)), (n, record_a(30, 1, 3)), (n + 1, record_a(31, 2, 1)),
+                 (n + 2, record_a(33, 1, 0))]
+    else:
+        after = [(n, record_b(3, 1, 8)), (n, record_b(30, 1, 8)), (n + 1, record_b(31, 2, 8)),
+                 (n + 2, record_b(33, 1, 8))]
+    case.after = (2 * resync, after)
+    case.nonzero = ["WB_STALE"]
+    return case
+
+
+def case_core_config(variant):
+    case = Case("core_config", variant)
+
+    # Writes to the read-only identity and to LATE_DROPPED before and during the case
+    case.writes = [(0x205, 0xFFFFFFFF), (0x216, 0xFFFFFFFF)]
+    case.timed_writes = [(2 * (FIRST_RESYNC + 20), 0x205, 0), (2 * (FIRST_RESYNC + 21), 0x216, 0)]
+    case.markers()
+    case.strip_hit(9, 30, 3000)
+    case.reads.append((0x205, core_config(variant), "CORE_CONFIG_AGAIN"))
+    case.expect = [(30, record_a(9, 1, 2) if variant == "A" else record_b(9, 1, 8))]
+    return case
+
+
+CASES_BOTH = [case_split3, case_whole3, case_split_frame, case_queue_late, case_queue_full, case_expiry,
+              case_close_limit, case_budget_edge, case_resync_flight, case_core_config]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--out", required=True)
     parser.add_argument("--variant", default="A")
     args = parser.parse_args()
     makers = CASES_A if args.variant == "A" else CASES_B
+    makers = makers + [functools.partial(make, args.variant) for make in CASES_BOTH]
     for make in makers:
         case = make()
         reference = Reference(case)
         reference.run()
+        got = [(c, r) for _, c, r in sorted(reference.records)]
 
-        # Check the hand-worked records against the reference
-        if hasattr(case, "expect"):
-            got = [(c, r) for _, c, r in sorted(reference.records)]
-            if got != case.expect:
-                raise SystemExit(f"gen_core: {case.name}: reference gives {got}, worked {case.expect}")
+        # Check the hand-worked records and counts against the reference
+        problems = []
+        if hasattr(case, "expect") and got != case.expect:
+            problems.append(f"reference gives {got}, worked {case.expect}")
+        if hasattr(case, "after"):
+            start, want = case.after
+            later = [(c, r) for w, c, r in sorted(reference.records) if w >= start]
+            if later != want:
+                problems.append(f"after the resync the reference gives {later}, worked {want}")
+        for name, value in getattr(case, "counts", {}).items():
+            if reference.counters[(name, 0)] != value:
+                problems.append(f"{name} {reference.counters[(name, 0)]}, worked {value}")
+        for name in getattr(case, "nonzero", []):
+            if sum(v for (counter, _), v in reference.counters.items() if counter == name) == 0:
+                problems.append(f"{name} stays 0")
+        for name in getattr(case, "zero", []):
+            if sum(v for (counter, _), v in reference.counters.items() if counter == name) != 0:
+                problems.append(f"{name} is not 0")
+        if problems:
+            raise SystemExit(f"gen_core: {case.name}: " + "; ".join(problems))
         reference.write(Path(args.out) / case.name)
-        print(f"gen_core: {case.name}: {len(reference.records)} records", flush=True)
+        late = reference.counters[("LATE_DROPPED", 0)]
+        full = reference.counters[("RECORD_QUEUE_FULL", 0)]
+        expired = reference.counters[("EXTRACT_LATE", 0)]
+        print(f"gen_core: {case.name}: {len(reference.records)} records, {late} late, {full} queue full, "
+              f"{expired} expired", flush=True)
 
 
 if __name__ == "__main__":

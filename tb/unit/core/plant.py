@@ -8,7 +8,11 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[3]
-BUILD = ROOT / "build" / "unit" / "core" / "plant"
+BUILD = Path(os.environ.get("CORE_BUILD", "build/unit/core"))
+if not BUILD.is_absolute():
+    BUILD = ROOT / BUILD
+PLANT = BUILD / "plant"
+VARIANTS = os.environ.get("PLANT_VARIANTS", "A B")
 
 # Name, file, original text, faulty text
 FAULTS = [
@@ -23,30 +27,95 @@ FAULTS = [
      "late     <= (selected && reg_we) ? 32'd0 : late + {31'd0, late_inc};"),
     ("short_write_decode", "core_regs.sv", "reg_we && !reg_ack) begin\n            case (offset)",
      "reg_we && !reg_ack) begin\n            case ({5'd0, offset[2:0]})"),
+    ("queue_late_edge", "record_queue.sv", "take_fits[i][j] <= slack >= 9'(j);",
+     "take_fits[i][j] <= slack > 9'(j);"),
+    ("queue_depth", "record_queue.sv", "room   = {waiting <= 5'd29, waiting <= 5'd30, 1'b1};",
+     "room   = {waiting <= 5'd30, waiting <= 5'd31, 1'b1};"),
+    ("dropped_holds_place", "record_queue.sv", "kept    = kept + {1'b0, keep[i]};",
+     "kept    = kept + {1'b0, take_valid[i]};"),
+    ("resync_mute_short", "record_queue.sv", "mute <= 3'd7;", "mute <= 3'd3;"),
+    ("late_count_one", "record_queue.sv", "dropped_inc <= 2'($countones(late));",
+     "dropped_inc <= {1'b0, |late};"),
+    ("budget_bound", "splitter.sv", "8'd117 - {age[6:0], 1'b0}", "8'd118 - {age[6:0], 1'b0}"),
+    ("budget_phase", "splitter.sv", "{7'd0, !step_first}", "{7'd0, step_first}"),
+    ("close_max", "core_regs.sv", "reg_wdata[5:0] <= CLOSE_DELAY_MAX",
+     "reg_wdata[5:0] <= CLOSE_DELAY_MAX + 6'd1"),
+    ("config_bins", "core_regs.sv", "3'd5:    setting_word = CORE_CONFIG;",
+     "3'd5:    setting_word = {CORE_CONFIG[31:4], 4'd2};"),
+    ("late_dropped_address", "core_regs.sv", "3'd6:    counter_word = late_dropped;",
+     "3'd6:    counter_word = queue_full;"),
 ]
 
 
+def outcomes(copy):
+    """Run the testbench on an RTL copy and return the failure lines of every case by variant."""
+    result = subprocess.run(["bash", str(ROOT / "tb/unit/core/run.sh")], cwd=ROOT,
+                            env=dict(os.environ, CORE_BUILD=str(BUILD), CORE_RTL=str(copy),
+                                     VARIANTS=VARIANTS),
+                            capture_output=True, text=True)
+    found = {}
+    variant = None
+    for line in result.stdout.splitlines():
+        if line.startswith("run.sh: variant ") and line.endswith(" cases"):
+            variant = line.split()[2]
+        elif "does not build" in line:
+            found[(variant, "build")] = (line,)
+        elif line.startswith("case ") and (": PASS" in line or ": FAIL" in line):
+            name = line.split(":")[0][5:]
+            found.setdefault((variant, name), ())
+            if ": FAIL" in line:
+                found[(variant, name)] += (line,)
+        elif line.startswith("  FAIL ["):
+            name = line[len("  FAIL ["):].split("]")[0]
+            found[(variant, name)] = found.get((variant, name), ()) + (line,)
+    return found
+
+
+def copy_of(name, source):
+    copy = PLANT / name
+    if copy.exists():
+        shutil.rmtree(copy)
+    shutil.copytree(source, copy)
+    return copy
+
+
+def label(key):
+    return f"{key[1]} ({key[0]})"
+
+
 def main():
+    # Run the unchanged RTL first, so a case that already fails counts only when its failure changes.
+    # Every fault is planted in this one copy, so an edit of rtl/core during the run changes nothing.
+    print(f"plant: running the unchanged RTL, variants {VARIANTS}", flush=True)
+    unchanged = copy_of("unchanged", ROOT / "rtl" / "core")
+    baseline = outcomes(unchanged)
+    if not baseline or any(key[1] == "build" for key in baseline):
+        print("plant: the unchanged RTL does not build or run, no fault can be judged")
+        return 1
+    failing = sorted(label(key) for key, lines in baseline.items() if lines)
+    print(f"plant: {len(baseline)} case runs, failing on the unchanged RTL: {', '.join(failing) or 'none'}")
+
     caught = 0
     for name, filename, old, new in FAULTS:
-        copy = BUILD / name
-        if copy.exists():
-            shutil.rmtree(copy)
-        shutil.copytree(ROOT / "rtl" / "core", copy)
+        copy = copy_of(name, unchanged)
         text = (copy / filename).read_text()
         if text.count(old) != 1:
             print(f"plant: {name}: original text found {text.count(old)} times, fault not planted")
             continue
         (copy / filename).write_text(text.replace(old, new))
         print(f"plant: {name}: running", flush=True)
-        result = subprocess.run([str(ROOT / "tb/unit/core/run.sh")], cwd=ROOT,
-                                env=dict(os.environ, CORE_RTL=str(copy), VARIANTS="A"),
-                                capture_output=True, text=True)
-        failing = [line.split(":")[0][5:] for line in result.stdout.splitlines()
-                   if line.startswith("case ") and ": FAIL" in line]
-        if result.returncode != 0:
+        found = outcomes(copy)
+        new_failures = [label(key) for key in sorted(found) if found[key] and not baseline.get(key)]
+        changed = [label(key) for key in sorted(found) if found[key] and baseline.get(key)
+                   and found[key] != baseline[key]]
+        if not found:
+            new_failures = ["the run"]
+        if new_failures or changed:
             caught += 1
-            print(f"plant: {name}: caught by {', '.join(failing) or 'the run'}")
+            text = ", ".join(new_failures) or "none"
+            if changed:
+                text += f"; failure changed in {', '.join(changed)}"
+            print(f"plant: {name}: caught by {text}")
         else:
             print(f"plant: {name}: NOT caught")
     print(f"plant: {caught} of {len(FAULTS)} faults caught")

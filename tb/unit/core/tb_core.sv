@@ -37,7 +37,7 @@ module tb_core;
   logic [11:0] rec_xing;
   logic [5:0]  close_delay;
 
-  core_top #(.VARIANT(VARIANT), .S(2)) dut (
+  core_top #(.VARIANT(VARIANT), .BINS(3)) dut (
     .clk(clk), .rst(rst),
     .wb_valid(wb_valid), .wb_word(wb_word), .wb_marker(wb_marker), .wb_lane(wb_lane),
     .step_first(step_first), .bx(bx), .resync(resync),
