@@ -319,9 +319,16 @@ is a unit testbench where one holds the unit, a top-level case through
    9    ``rtl/top/clock_supervisor.sv``  crossing clock present after 1025 cycles, not 1024        ``bash tb/unit/supervisor/run.sh``
    10   ``scripts/check_globals.py``     edge clocks of the log keyed by bank, not net             ``python3 -m pytest -q tests/test_check_globals.py``
    11   ``rtl/host/host_registers.sv``   PHY_RESET counts down almost every cycle, not every 1024  ``bash tb/unit/host/run.sh``
+   12   ``rtl/core/record_queue.sv``     default of S 4, not 3                                     ``bash tb/unit/core/run.sh``
+   13   ``rtl/core/record_queue.sv``     first kept record taken after a kept one, not a late one  ``bash tb/unit/core/run.sh``
+   14   ``rtl/core/extractor.sv``        expiring plane one slot younger                           ``bash tb/unit/core/run.sh``
+   15   ``rtl/core/splitter.sv``         no set for the whole cluster, only its parts              ``bash tb/unit/core/run.sh``
    ===  ===============================  ========================================================  ====================================================
 
-Row 4 is equivalent, and its note gives the reason. Rows 8 to 11 were drawn
+Rows 4 and 12 are equivalent, and their notes give the reason. Rows 12 to 15
+were drawn over the record queue, the extractor and the splitter of the S = 3
+core with seeds 31 to 33, and a run of them on dfa5d6c caught rows 13 to 15
+with the core unit bench, each in about 140 s. Rows 8 to 11 were drawn
 with seeds 30 to 33. Rows 8 to 10 were each drawn over their own file, and row
 11 over the ten host link files that ``tb/unit/host/run.sh`` compiles, which
 leave out the spy path. Row 8 comes from ``plus_minus``, which unlike

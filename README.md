@@ -118,7 +118,8 @@ those up to 6cbf27c in a coverage run on a clone of it (65 of 65 cases, 3,185 li
 
 ## Release 1.1: clusters spanning three crossings (in progress)
 
-The core on the main branch is the S = 3 core of release 1.1 (0eda2fe and later), in both variants. It is not
+The core on the main branch is the S = 3 core of release 1.1 (0eda2fe and later, c55894a at the last
+timing runs), in both variants. It is not
 released: it misses the loss bar and clk_core, and the release run has not been made. What is met and open,
 with the run that gave each figure:
 
@@ -127,12 +128,12 @@ with the run that gave each figure:
 | Shell unchanged: no shell source, map, pin constraint or core-to-shell port changed against 907008c | met; `git diff 907008c -- rtl/cal rtl/rx rtl/pkt rtl/host rtl/top rtl/common constraints` is empty at 0eda2fe, and the shell check passes on all eight locked runs | `runs/release/locked_0eda2fe.md` |
 | Model, right crossing at S = 3 (bar 99 %) | variant A 99.66 %, variant B 99.79 %, 0eda2fe; no cluster of these runs split into three parts | `runs/model/figures.md` |
 | Model, loss with every hit (every pair) its own cluster at S = 3, 95 % upper bound (bar 1e-4) | variant A 1.14e-4, upper bound 1.19e-4, missed; variant B 1.6e-7, upper bound 3.4e-7; 20 runs of 10^6 crossings, 0eda2fe | `runs/model/loss_s3_a.md`, `runs/model/loss_s3_b.md` |
-| The same with the latency L shortened (model only) | L = 8: 8.15e-5 (upper bound 8.54e-5); L = 6: 4.79e-5 (5.07e-5), 0eda2fe | `runs/model/loss_s3_a_l8.md`, `runs/model/loss_s3_a_l6.md` |
+| The same with the latency L shortened (model only) | L = 8: 8.15e-5 (upper bound 8.54e-5); L = 6: 4.79e-5 (5.07e-5); L = 4: 3.38e-5 (3.59e-5), 0eda2fe | `runs/model/loss_s3_a_l8.md`, `runs/model/loss_s3_a_l6.md`, `runs/model/loss_s3_a_l4.md` |
 | Worst record queue fill at the rated rate | 1 (crossing-correlated, variant A), 0eda2fe | `runs/model/figures.md` |
 | Top-level CI set against the model at S = 3, both variants, with the new cases | 59 of 59, every frame at exactly 64, on the RTL and cases of 0eda2fe | `runs/sim/top_cases.md` |
-| Core unit bench at S = 3 | see below | |
+| Core unit bench at S = 3, both variants, its new checks written from the specification | 38 of 38 cases on dfa5d6c (RTL of c55894a), its 17 planted faults caught | `tb/unit/core/run.sh`, `tb/unit/core/plant.py` |
 | Units alone at S = 3 against 107 MHz | splitter met (108.9, 118.4); arrays A 105.3 to 121.3 and B 98.1 to 112.8, extractor 99.0 and 99.1, core A 68.6 and 86.4 MHz, missed | `runs/units/out_of_context.md` |
-| Sign-off, four seeds each, locked to the release map | missed: clk_core A 81.2, 78.2, 74.7, 79.8 MHz, B 67.7, 72.4, 75.8, 71.5 MHz against 80; every other clock met, shell, hold, global and crossing checks pass on all eight | `runs/release/locked_0eda2fe.md` |
+| Sign-off, four seeds each, locked to the release map | missed on both attempts: clk_core at 0eda2fe A 81.2, 78.2, 74.7, 79.8 MHz, B 67.7, 72.4, 75.8, 71.5 MHz; at c55894a A 72.0, 73.5, 76.8, 80.3 MHz, B 73.8, 73.5, 71.8, 78.0 MHz, against 80; every other clock met, shell, hold, global and crossing checks pass on all sixteen runs | `runs/release/locked_0eda2fe.md`, `runs/release/locked_c55894a.md` |
 | Full-length runs and `make release` at S = 3 | not run | |
 
 ## Status
@@ -161,7 +162,7 @@ for both. `make release` passed every stage on this RTL in one attempt from a fr
 | Line coverage of `rtl/` over the release set and unit benches | 96.7 %: 3,184 of 3,293 in `make release` on 907008c, 3,185 on a fresh clone of 6cbf27c with the request-meeting cases and checks | `runs/sim/coverage.md`, `runs/release/make_release_58d63e9.md` |
 | Smoke test on the synthesized netlist | smoke_idle and a normal case pass on both variants, `make release` on 907008c | `runs/sim/netlist_smoke.md`, `runs/release/make_release_907008c.md` |
 | Full-length whole-board runs | both variants pass, 277 ms each, run whole in `make release` of 907008c (13,656 and 13,230 s at one thread); receive path 184.8 ns, 196.8 and 196.7 ns behind a host access, no late hit or record | `runs/sim/full_length.md`, `runs/release/make_release_907008c.md` |
-| Planted faults | of 11 rows, 10 caught and row 4 shown equivalent; rows 8 to 11 are new, and rows 9 and 10 were caught only after new tests | `tests/mutants.tsv`, `doc/mutants.rst` |
+| Planted faults | of 15 rows, 13 caught and rows 4 and 12 shown equivalent; rows 12 to 15, on the S = 3 core, caught on dfa5d6c; rows 9 and 10 were caught only after new tests | `tests/mutants.tsv`, `doc/mutants.rst` |
 | Units alone, a third faster than their clocks, without wide muxes | every shell unit met on four seeds, host link clk_eth 178.1 to 181.8 MHz against 167; on 990fd2f the splitter meets, the extractor and the variant A core alone miss (known issue 4) | `runs/units/out_of_context.md` |
 | Shell placement, variant A, seed 1, 1c54739 (writes the release map) | every clock met (clk_core 83.3, clk_gear 251.5, clk_out 142.2 MHz) | `runs/release/record.md` |
 | Variant A, seeds 1 to 4, locked, 990fd2f | clk_core 86.7, 88.5, 83.2, 87.4 MHz; every other clock met; shell, hold (skew applied), global and crossing checks pass on all four | `runs/release/locked_990fd2f.md`, `runs/release/record.md` |
@@ -205,8 +206,10 @@ Each entry says what is missing or missed and why.
    over the CI set, but it misses clk_core on the locked runs (variant A 74.7 to 81.2 MHz, met on seed 1
    only; variant B 67.7 to 75.8 MHz; 0eda2fe). The record queue's decision into its LUT RAM and the strip
    cell's three-bin compare limit it, both with 10 to 12 ns of routing (`runs/release/locked_0eda2fe.md`).
-   This is the first of the three attempts that a missed target gets; the next registers the queue's
-   resync mute and moves its budget compare into the input register's cycle.
+   The second attempt (c55894a) registered the queue's resync mute and moved its budget compare into the
+   cycle of the splitters' route, which then limited variant A instead (72.0 to 80.3 MHz; variant B 71.8 to
+   78.0 MHz, cell-limited; `runs/release/locked_c55894a.md`). The third attempt that a missed target gets
+   is still to come: the compare in the splitter's second stage, and a shorter compare path in the cell.
 10. **Full-length run time.** A run of 277 ms takes about 3.7 hours at one thread, so a release takes about
     four hours. The release of 907008c ran both whole; the earlier one was completed from CRIU checkpoints.
     A restore after a machine restart has not been tried, and a replaced machine keeps no checkpoint.
