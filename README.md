@@ -131,9 +131,10 @@ with the run that gave each figure:
 | The same with the latency L shortened (model only) | L = 8: 8.15e-5 (upper bound 8.54e-5); L = 6: 4.79e-5 (5.07e-5); L = 4: 3.38e-5 (3.59e-5), 0eda2fe | `runs/model/loss_s3_a_l8.md`, `runs/model/loss_s3_a_l6.md`, `runs/model/loss_s3_a_l4.md` |
 | Worst record queue fill at the rated rate | 1 (crossing-correlated, variant A), 0eda2fe | `runs/model/figures.md` |
 | Top-level CI set against the model at S = 3, both variants, with the new cases | 59 of 59, every frame at exactly 64, on the RTL and cases of 0eda2fe | `runs/sim/top_cases.md` |
-| Core unit bench at S = 3, both variants, its new checks written from the specification | 38 of 38 cases on dfa5d6c (RTL of c55894a), its 17 planted faults caught | `tb/unit/core/run.sh`, `tb/unit/core/plant.py` |
+| Core unit bench at S = 3, both variants, its new checks written from the specification | 38 of 38 cases on dfa5d6c (RTL of c55894a); its 17 planted faults caught, rerun on d939f5f | `tb/unit/core/run.sh`, `tb/unit/core/plant.py` |
 | Units alone at S = 3 against 107 MHz | splitter met (108.9, 118.4); arrays A 105.3 to 121.3 and B 98.1 to 112.8, extractor 99.0 and 99.1, core A 68.6 and 86.4 MHz, missed | `runs/units/out_of_context.md` |
 | Sign-off, four seeds each, locked to the release map | missed on both attempts: clk_core at 0eda2fe A 81.2, 78.2, 74.7, 79.8 MHz, B 67.7, 72.4, 75.8, 71.5 MHz; at c55894a A 72.0, 73.5, 76.8, 80.3 MHz, B 73.8, 73.5, 71.8, 78.0 MHz, against 80; every other clock met, shell, hold, global and crossing checks pass on all sixteen runs | `runs/release/locked_0eda2fe.md`, `runs/release/locked_c55894a.md` |
+| `.ci/run` at S = 3, fresh clone, empty HOME | every stage passed in 429 s on d939f5f: CI set 59 of 59, the unit benches, both variants synthesized and packed, planted faults 13 of 13 live rows caught; afterwards the note of row 7 of `tests/mutants.tsv` held a new line number, committed after the run | this table |
 | Full-length runs and `make release` at S = 3 | not run | |
 
 ## Status
