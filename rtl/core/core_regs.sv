@@ -3,7 +3,7 @@
 module core_regs #(
     parameter logic [19:0] BASE = 20'h00200,
     parameter logic [5:0]  CLOSE_DELAY_DEFAULT = 6'd44,
-    parameter logic [5:0]  CLOSE_DELAY_MAX = 6'd53,
+    parameter logic [5:0]  CLOSE_DELAY_MAX = 6'd52,
     parameter logic [31:0] CORE_CONFIG = 32'h00000283
 ) (
     input  logic        clk,

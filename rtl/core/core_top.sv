@@ -55,7 +55,7 @@ module core_top #(
     localparam int DW       = RW + 1;
     localparam int GROUPS   = STRIPS / C;
     // Cycles from the extraction of a cluster to the port cycle of its first record, and the
-    // largest close delay at which every record can meet its deadline of N + 60
+    // largest close delay at which every record can take the port by the first cycle of step N + 60
     localparam int LATENCY   = 9;
     localparam int DELAY_MAX = (120 - LATENCY) / 2 - BINS;
     // Read-only CORE_CONFIG: S, C and the core revision, 2 for release 1.1

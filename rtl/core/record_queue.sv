@@ -28,11 +28,11 @@ module record_queue #(
 
     // Thirty-one waiting records behind the output register make the 32 entries
     // A record that is given the port takes it in cycle c + 1 + p, where c is the cycle in which it
-    // leaves the input register and p the number of records ahead of it: those waiting and those kept before it in the
-    // same cycle. A record that would reach the port after its deadline is dropped here, so it takes
-    // no port cycle, and one with 32 or more ahead finds the queue full. A dropped record moves no
-    // later record. The parts of a cluster come in crossing order, so the late records of a cycle
-    // lead and the full ones trail, and the kept ones are a run in between.
+    // leaves the input register and p the number of records ahead of it: those waiting and those
+    // kept before it in the same cycle. A record that would reach the port after its deadline is
+    // dropped here, so it takes no port cycle, and one with 32 or more ahead finds the queue full. A
+    // dropped record moves no later record. The parts of a cluster come in crossing order, so the
+    // late records of a cycle lead and the full ones trail, and the kept ones are a run in between.
     localparam int BANKS = 4;
 
     logic [4:0]  waiting;
