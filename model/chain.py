@@ -356,7 +356,7 @@ class Chain:
         elif address == REG_SCRATCH:
             self.scratch = data
         elif address == REG_CLOSE_DELAY:
-            if window.DELAY_MIN <= data & 0x3F <= self.delay_max and (self.release == "1.1" or data < 0x40):
+            if window.DELAY_MIN <= data & 0x3F <= self.delay_max:
                 self.close_delay = data & 0x3F
         elif address == REG_LINK_WINDOW:
             self.array.link_window = data & 0xFF

@@ -67,8 +67,8 @@ def write_cycle(extracted, last_write, crossing, latency=SPLITTER_LATENCY, drop_
 
     The fate is "write" for a record that reaches the port in that cycle,
     "dropped" for one that the queue drops because its port cycle lies after
-    the first cycle of the step of its deadline, and "queue" for one that finds QUEUE_DEPTH
-    records ahead of it. Only a written record takes a port cycle. Without
+    the first cycle of the step of its deadline, and "queue" for one that finds
+    QUEUE_DEPTH records ahead of it. Only a written record takes a port cycle. Without
     drop_late (the record queue of S = 2) a late record reaches the port and
     the packet builder drops it there.
     """
@@ -129,10 +129,10 @@ class PacketBuilder:
         overwrite = 2 * (step + PLANES) + 1
         for cluster in clusters:
             cycle = extraction_cycle(step, self.free_cycle)
-            expiry = expiry_cycle(cluster[0], self.latency) if self.drop_late else overwrite + 1
+            expiry = expiry_cycle(cluster[0], self.latency)
 
             # Skip a cluster whose plane expired or was overwritten, without a cycle
-            if expiry < overwrite and (cycle is None or cycle > expiry):
+            if self.drop_late and expiry < overwrite and (cycle is None or cycle > expiry):
                 self._event(expiry + 1, "expired", step, cluster)
                 continue
             if cycle is None:
