@@ -296,11 +296,14 @@ module core_top #(
             turn <= (turn == 3'(SPLITTERS - 1)) ? 3'd0 : turn + 3'd1;
     end
 
-    logic [BINS-1:0]    part_valid  [SPLITTERS];
-    logic [BINS*12-1:0] part_data   [SPLITTERS];
-    logic [BINS*12-1:0] part_xing   [SPLITTERS];
-    logic [BINS*8-1:0]  part_budget [SPLITTERS];
-    logic               part_split  [SPLITTERS];
+    localparam int XW = $clog2(BINS);
+
+    logic [SPLITTERS*BINS-1:0]    part_valid;
+    logic [SPLITTERS*BINS*12-1:0] part_data;
+    logic [SPLITTERS*BINS*12-1:0] part_xing;
+    logic [SPLITTERS*BINS*XW-1:0] part_cross;
+    logic [SPLITTERS*BINS*8-1:0]  part_budget;
+    logic [SPLITTERS-1:0]         part_split;
 
     for (genvar u = 0; u < SPLITTERS; u++) begin : g_splitter
         splitter #(
@@ -323,46 +326,31 @@ module core_top #(
             .lane_diff    (lane_diff),
             .group        (cluster_group),
             .oldest       (cluster_oldest),
-            .record_valid (part_valid[u]),
-            .record_data  (part_data[u]),
-            .record_xing  (part_xing[u]),
-            .record_budget (part_budget[u]),
-            .split_inc    (part_split[u])
+            .record_valid  (part_valid[u * BINS +: BINS]),
+            .record_data   (part_data[u * BINS * 12 +: BINS * 12]),
+            .record_xing   (part_xing[u * BINS * 12 +: BINS * 12]),
+            .record_cross  (part_cross[u * BINS * XW +: BINS * XW]),
+            .record_budget (part_budget[u * BINS * 8 +: BINS * 8]),
+            .split_inc     (part_split[u])
         );
     end
 
-    // Merge the splitter outputs, one splitter at a time
-    logic [BINS-1:0]    merged_valid;
-    logic [BINS*12-1:0] merged_data;
-    logic [BINS*12-1:0] merged_xing;
-    logic [BINS*8-1:0]  merged_budget;
+    assign split_inc = |part_split;
 
-    always_comb begin
-        merged_valid  = '0;
-        merged_data   = '0;
-        merged_xing   = '0;
-        merged_budget = '0;
-        split_inc     = 1'b0;
-        for (int u = 0; u < SPLITTERS; u++) begin
-            merged_valid  = merged_valid | part_valid[u];
-            merged_data   = merged_data | part_data[u];
-            merged_xing   = merged_xing | part_xing[u];
-            merged_budget = merged_budget | part_budget[u];
-            split_inc     = split_inc | part_split[u];
-        end
-    end
-
+    // Queue the records of all six splitters
     record_queue #(
-        .S (BINS)
+        .S       (BINS),
+        .SOURCES (SPLITTERS)
     ) u_queue (
         .clk             (clk),
         .rst             (rst),
         .step_first_next (step_first_next),
         .resync_next     (resync_next),
-        .in_valid    (merged_valid),
-        .in_data     (merged_data),
-        .in_xing     (merged_xing),
-        .in_budget   (merged_budget),
+        .in_valid    (part_valid),
+        .in_data     (part_data),
+        .in_xing     (part_xing),
+        .in_cross    (part_cross),
+        .in_budget   (part_budget),
         .rec_valid   (rec_valid),
         .rec_data    (rec_data),
         .rec_xing    (rec_xing),

@@ -1,20 +1,25 @@
 // Record queue
 
 module record_queue #(
-    parameter int S = 3
+    parameter int S       = 3,
+    parameter int SOURCES = 6,
+    parameter int XW      = (S > 1) ? $clog2(S) : 1
 ) (
     input  logic            clk,
     input  logic            rst,
     input  logic            step_first_next,
     input  logic            resync_next,
 
-    // Up to S records per cycle, in order from bit 0, each with its budget: the largest number of
-    // records that may stand ahead of it, one cycle after this, for it to take the port in time,
-    // or a negative value when it can no longer do so (see the splitter)
-    input  logic [S-1:0]    in_valid,
-    input  logic [S*12-1:0] in_data,
-    input  logic [S*12-1:0] in_xing,
-    input  logic [S*8-1:0]  in_budget,
+    // Up to S records per cycle from each source, in order from slot 0, each with the crossing
+    // index of its budget; one source delivers in any cycle. The budget of crossing index c is
+    // the largest number of records that may stand ahead of its record, one cycle after this, for
+    // it to take the port in time, or a negative value when it can no longer do so (see the
+    // splitter).
+    input  logic [SOURCES*S-1:0]    in_valid,
+    input  logic [SOURCES*S*12-1:0] in_data,
+    input  logic [SOURCES*S*12-1:0] in_xing,
+    input  logic [SOURCES*S*XW-1:0] in_cross,
+    input  logic [SOURCES*S*8-1:0]  in_budget,
 
     // One record per cycle to the packet builder
     output logic            rec_valid,
@@ -41,11 +46,12 @@ module record_queue #(
     logic [23:0] head_word;
     logic        bypass;
 
-    // Take the records into the input register
-    // The splitters lie across the core, so their records cross it in a cycle of their own. In that
-    // cycle each budget is compared with the records that stay waiting after this cycle's pop, plus
-    // j = 0 to 5 for those that this cycle pushes and those kept before the record in the next, so
-    // that the next cycle only selects.
+    // Take the records into the input registers
+    // The splitters lie across the core, so their records cross it in a cycle of their own, into
+    // one register set per splitter, and are merged only in the next cycle. In the crossing cycle
+    // each budget is compared with the records that stay waiting after this cycle's pop, plus
+    // j = 0 to 5 for those that this cycle pushes and those kept before the record in the next,
+    // so that the next cycle only selects.
     logic [S-1:0]    take_valid;
     logic [S*12-1:0] take_data;
     logic [S*12-1:0] take_xing;
@@ -55,19 +61,46 @@ module record_queue #(
 
     assign base = waiting - {4'd0, waiting != 5'd0};
 
-    for (genvar i = 0; i < S; i++) begin : g_take
-        logic signed [8:0] slack;
-        assign slack = 9'(signed'(in_budget[i * 8 +: 8])) - signed'({4'd0, base});
+    logic [S-1:0]    source_valid [SOURCES];
+    logic [S*12-1:0] source_data  [SOURCES];
+    logic [S*12-1:0] source_xing  [SOURCES];
+    logic [5:0]      source_fits  [SOURCES][S];
 
-        always_ff @(posedge clk)
-            for (int j = 0; j < 6; j++)
-                take_fits[i][j] <= slack >= 9'(j);
+    for (genvar u = 0; u < SOURCES; u++) begin : g_source
+        logic [5:0] cross_fits [S];
+
+        for (genvar c = 0; c < S; c++) begin : g_cross
+            logic signed [8:0] slack;
+            assign slack = 9'(signed'(in_budget[(u * S + c) * 8 +: 8])) - signed'({4'd0, base});
+            for (genvar j = 0; j < 6; j++) begin : g_offset
+                assign cross_fits[c][j] = slack >= 9'(j);
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            source_valid[u] <= rst ? '0 : in_valid[u * S +: S];
+            source_data[u]  <= in_data[u * S * 12 +: S * 12];
+            source_xing[u]  <= in_xing[u * S * 12 +: S * 12];
+            for (int i = 0; i < S; i++)
+                source_fits[u][i] <= in_valid[u * S + i] ? cross_fits[in_cross[(u * S + i) * XW +: XW]]
+                                                         : 6'd0;
+        end
     end
 
-    always_ff @(posedge clk) begin
-        take_valid <= rst ? '0 : in_valid;
-        take_data  <= in_data;
-        take_xing  <= in_xing;
+    // Merge the sources
+    always_comb begin
+        take_valid = '0;
+        take_data  = '0;
+        take_xing  = '0;
+        for (int i = 0; i < S; i++)
+            take_fits[i] = 6'd0;
+        for (int u = 0; u < SOURCES; u++) begin
+            take_valid = take_valid | source_valid[u];
+            take_data  = take_data | source_data[u];
+            take_xing  = take_xing | source_xing[u];
+            for (int i = 0; i < S; i++)
+                take_fits[i] = take_fits[i] | source_fits[u][i];
+        end
     end
 
     // Drop the records of clusters extracted before a resync

@@ -5,7 +5,8 @@ module splitter #(
     parameter int S       = 3,
     parameter int C       = 8,
     parameter int RW      = 12 + $clog2(S),
-    parameter int DW      = RW + 1
+    parameter int DW      = RW + 1,
+    parameter int XW      = (S > 1) ? $clog2(S) : 1
 ) (
     input  logic              clk,
     input  logic              rst,
@@ -26,17 +27,17 @@ module splitter #(
     input  logic [3:0]        group,
     input  logic [11:0]       oldest,
 
-    // Records, two cycles after the take, in crossing order, each with its budget in the record
-    // queue (see record_queue)
+    // Records, two cycles after the take, in crossing order, each with the index of its crossing
+    // from the oldest, and the budget in the record queue of each crossing (see record_queue)
     output logic [S-1:0]      record_valid,
     output logic [S*12-1:0]   record_data,
     output logic [S*12-1:0]   record_xing,
+    output logic [S*XW-1:0]   record_cross,
     output logic [S*8-1:0]    record_budget,
     output logic              split_inc
 );
 
     localparam int OW   = $clog2(C);
-    localparam int XW   = (S > 1) ? $clog2(S) : 1;
     localparam int NW   = 4;
     localparam int SETS = S + 1;
 
@@ -378,7 +379,7 @@ module splitter #(
     logic          out_valid    [S];
     logic [11:0]   out_data     [S];
     logic [11:0]   out_xing     [S];
-    logic [7:0]    out_budget   [S];
+    logic [XW-1:0] out_cross    [S];
 
     always_comb begin
         whole_quarter = 2'd0;
@@ -410,13 +411,13 @@ module splitter #(
             out_valid[c]  = 1'b0;
             out_data[c]   = 12'd0;
             out_xing[c]   = 12'd0;
-            out_budget[c] = 8'd0;
+            out_cross[c]  = '0;
         end
         if (s2_valid && !s2_split) begin
             out_valid[0]  = 1'b1;
             out_data[0]   = pack(s2_first[0], s2_span[0], whole_quarter, whole_place);
             out_xing[0]   = s2_xing[int'(whole_cross)];
-            out_budget[0] = s2_budget[int'(whole_cross)];
+            out_cross[0]  = whole_cross;
         end else if (s2_valid) begin
             for (int c = 0; c < S; c++) begin
                 if (s2_part_used[c]) begin
@@ -424,7 +425,7 @@ module splitter #(
                     out_data[n]   = pack(s2_first[1 + c], s2_span[1 + c], part_quarter[c],
                                          part_place[c]);
                     out_xing[n]   = s2_xing[c];
-                    out_budget[n] = s2_budget[c];
+                    out_cross[n]  = XW'(c);
                     n = n + 1;
                 end
             end
@@ -435,7 +436,8 @@ module splitter #(
         assign record_valid[c]          = out_valid[c];
         assign record_data[c*12 +: 12]  = out_data[c];
         assign record_xing[c*12 +: 12]  = out_xing[c];
-        assign record_budget[c*8 +: 8]  = out_budget[c];
+        assign record_cross[c*XW +: XW] = out_cross[c];
+        assign record_budget[c*8 +: 8]  = s2_budget[c];
     end
 
     assign split_inc = s2_valid && s2_split;

@@ -445,13 +445,23 @@ module strip_array #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        logic [7:0] sum;
-        sum = '0;
-        for (int g = 0; g < GROUPS; g++)
-            sum = sum + {3'd0, unpaired_group[g]};
-        unpaired_count <= rst ? 8'd0 : sum;
+    // Add the group counts in two halves first
+    // A single sum over every group of the array did not fit in one cycle, and the count only
+    // feeds a register that the host reads, so a cycle of delay costs nothing.
+    logic [7:0] unpaired_half [2];
+
+    for (genvar h = 0; h < 2; h++) begin : g_half
+        always_ff @(posedge clk) begin
+            logic [7:0] sum;
+            sum = '0;
+            for (int g = h * GROUPS / 2; g < (h + 1) * GROUPS / 2; g++)
+                sum = sum + {3'd0, unpaired_group[g]};
+            unpaired_half[h] <= rst ? 8'd0 : sum;
+        end
     end
+
+    always_ff @(posedge clk)
+        unpaired_count <= rst ? 8'd0 : unpaired_half[0] + unpaired_half[1];
 
     logic unused;
     assign unused = ^{cand_valid[0], cand_time[TW-1:0], cand_limit[TW:0], link[STRIPS-1],

@@ -59,28 +59,74 @@ module strip_bins #(
             newest_time <= load_time;
     end
 
-    // Find the earliest bin that holds a hit
-    // In the compare of the resync step every bin reads empty, which empties the array.
+    // Keep the earliest bin that holds a hit
+    // The choice for the next compare is made at the emission, from what stays in the bins, and
+    // held in registers, so that the compare cycle starts from it instead of from a priority
+    // mux over the valid bits. Both outcomes of the emission are prepared, so that the removal
+    // only selects between them at the end. In the compare of the resync step every bin reads
+    // empty, which empties the array.
     logic [11:0]     held_time [HELD];
     logic [HELD-1:0] held_valid;
+    logic [HELD-1:0] held_next;
+    logic [HELD-1:0] held_gone;
     logic [HELD-1:0] pending;
     logic            newest_live;
-    logic [JW-1:0]   hit_bin_q;
+    logic            newest_stays;
+    logic [11:0]     newest_next;
+    logic            keep_valid;
+    logic [JW-1:0]   keep_bin;
+    logic [11:0]     keep_time;
+    logic            gone_valid;
+    logic [JW-1:0]   gone_bin;
+    logic [11:0]     gone_time;
+    logic            chosen_valid;
+    logic [JW-1:0]   chosen_bin;
+    logic [11:0]     chosen_time;
 
-    assign newest_live = newest_valid && !flush;
+    assign newest_live  = newest_valid && !flush;
+    assign newest_stays = newest_valid || load_hit;
+    assign newest_next  = newest_valid ? newest_time : load_time;
+
+    for (genvar i = 0; i < HELD; i++) begin : g_next
+        assign held_gone[i] = pending[i] && chosen_bin != JW'(i + 1);
+        assign held_next[i] = remove ? held_gone[i] : pending[i];
+    end
 
     always_comb begin
-        hit_bin   = JW'(S - 1);
-        hit_time  = newest_time;
-        hit_valid = newest_live;
+        keep_bin   = JW'(S - 1);
+        keep_time  = newest_next;
+        keep_valid = newest_stays;
+        gone_bin   = JW'(S - 1);
+        gone_time  = newest_next;
+        gone_valid = newest_stays;
         for (int i = HELD - 1; i >= 0; i--) begin
-            if (held_valid[i]) begin
-                hit_bin   = JW'(i);
-                hit_time  = held_time[i];
-                hit_valid = !flush;
+            if (pending[i]) begin
+                keep_bin   = JW'(i);
+                keep_time  = held_time[i];
+                keep_valid = 1'b1;
+            end
+            if (held_gone[i]) begin
+                gone_bin   = JW'(i);
+                gone_time  = held_time[i];
+                gone_valid = 1'b1;
             end
         end
     end
+
+    always_ff @(posedge clk) begin
+        if (rst)
+            chosen_valid <= 1'b0;
+        else if (bus_last)
+            chosen_valid <= remove ? gone_valid : keep_valid;
+        if (bus_last) begin
+            chosen_bin  <= remove ? gone_bin : keep_bin;
+            chosen_time <= remove ? gone_time : keep_time;
+        end
+    end
+
+    assign hit_valid = chosen_valid && !flush;
+    assign hit_bin   = chosen_bin;
+    assign hit_time  = chosen_time;
 
     // Shift the bins at the compare and settle their valid bits at the emission
     // The held values shift at the compare, since the oldest hit always leaves in this
@@ -93,16 +139,39 @@ module strip_bins #(
             for (int i = 0; i < HELD; i++)
                 pending[i] <= !flush && ((i < HELD - 1) ? held_valid[(i + 1) % HELD] : newest_live);
         end else begin
-            for (int i = 0; i < HELD; i++)
-                held_valid[i] <= pending[i] && !(remove && hit_bin_q == JW'(i + 1));
+            held_valid <= held_next;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (!bus_last) begin
-            hit_bin_q <= hit_bin;
+        if (!bus_last)
             for (int i = 0; i < HELD; i++)
                 held_time[i] <= (i < HELD - 1) ? held_time[(i + 1) % HELD] : newest_time;
+    end
+
+`ifndef SYNTHESIS
+    // Check the held choice against the bins themselves in every compare cycle
+    logic          direct_valid;
+    logic [JW-1:0] direct_bin;
+    logic [11:0]   direct_time;
+
+    always_comb begin
+        direct_bin   = JW'(S - 1);
+        direct_time  = newest_time;
+        direct_valid = newest_valid;
+        for (int i = HELD - 1; i >= 0; i--) begin
+            if (held_valid[i]) begin
+                direct_bin   = JW'(i);
+                direct_time  = held_time[i];
+                direct_valid = 1'b1;
+            end
         end
     end
+
+    always @(posedge clk)
+        if (!rst && !bus_last && (chosen_valid != direct_valid ||
+                                  (direct_valid && (chosen_bin != direct_bin || chosen_time != direct_time))))
+            $error("strip_bins: channel %0d holds bin %0d, the bins give bin %0d", CHANNEL,
+                   chosen_valid ? int'(chosen_bin) : -1, direct_valid ? int'(direct_bin) : -1);
+`endif
 endmodule
