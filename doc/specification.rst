@@ -451,8 +451,9 @@ Record timing
 
 Each splitter has a fixed latency: the records of a cluster extracted in cycle *x* could take the packet
 builder's port in cycle *x* + *L* at the earliest, with *L* = 9 (8 in the core of release 1.0). The
-record queue takes the records of the splitters into an input register first, because the six splitters lie
-across the core and the queue's decision does not fit behind that route in one cycle. A split cluster gives one record per part,
+record queue takes the records of each splitter into an input register of its own first, because the six
+splitters lie across the core and neither the queue's decision nor a merge of the six fits behind that route
+in one cycle. The six registers are merged in the decision cycle. A split cluster gives one record per part,
 so up to *S* records in one cycle. The records enter a 32-entry record queue in extraction order, and the
 queue gives the port one record per cycle. The port cycle of record *j* would be::
 

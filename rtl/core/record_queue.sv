@@ -176,7 +176,19 @@ module record_queue #(
     end
 
     // Store the waiting records in four banks by position modulo 4
-    logic [23:0] bank_word [BANKS];
+    // The banks are written a cycle after the decision, from registers, so that the decision ends
+    // at flip-flops instead of at the write ports of the LUT RAM. A record pushed in one cycle can
+    // be the head in the next, before its bank holds it, and is then read from those registers.
+    logic [23:0] later_word [BANKS];
+    logic [1:0]  later_first;
+    logic [4:0]  later_tail;
+    logic [23:0] bank_word  [BANKS];
+
+    always_ff @(posedge clk) begin
+        later_word  <= word;
+        later_first <= push_first;
+        later_tail  <= tail;
+    end
 
     for (genvar e = 0; e < BANKS; e++) begin : g_bank
         logic [23:0] mem [8];
@@ -185,21 +197,22 @@ module record_queue #(
         logic [2:0]  place;
         logic        write;
 
-        // The record pushed index-th in this cycle lands in this bank
-        assign index = 2'(e) - tail[1:0];
-        assign pick  = push_first + index;
-        assign place = 3'((tail + {3'd0, index}) >> 2);
-        assign write = {1'b0, index} < {1'b0, push_count};
+        // Put the record pushed index-th in the last cycle into this bank
+        assign index = 2'(e) - later_tail[1:0];
+        assign pick  = later_first + index;
+        assign place = 3'((later_tail + {3'd0, index}) >> 2);
+        assign write = {1'b0, index} < {1'b0, pushed};
 
         always_ff @(posedge clk) begin
             if (write)
-                mem[place] <= word[pick];
+                mem[place] <= later_word[pick];
         end
 
         assign bank_word[e] = mem[head[4:2]];
     end
 
-    assign head_word = bank_word[head[1:0]];
+    assign head_word = (head == later_tail && pushed != 2'd0) ? later_word[later_first]
+                                                               : bank_word[head[1:0]];
 
     always_ff @(posedge clk) begin
         if (rst || start_resync) begin

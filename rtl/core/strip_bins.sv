@@ -59,11 +59,12 @@ module strip_bins #(
             newest_time <= load_time;
     end
 
-    // Keep the earliest bin that holds a hit
-    // The choice for the next compare is made at the emission, from what stays in the bins, and
-    // held in registers, so that the compare cycle starts from it instead of from a priority
-    // mux over the valid bits. Both outcomes of the emission are prepared, so that the removal
-    // only selects between them at the end. In the compare of the resync step every bin reads
+    // Keep the earliest held bin that holds a hit
+    // The choice among the held bins for the next compare is made at the emission, from what
+    // stays in them, and kept in registers, so that the compare cycle only chooses between it and
+    // the newest bin. Both outcomes of the emission are prepared, so that the removal only selects
+    // between them at the end. The newest bin stays out of the choice because it can still load
+    // from the bus in the emission cycle. In the compare of the resync step every bin reads
     // empty, which empties the array.
     logic [11:0]     held_time [HELD];
     logic [HELD-1:0] held_valid;
@@ -71,8 +72,6 @@ module strip_bins #(
     logic [HELD-1:0] held_gone;
     logic [HELD-1:0] pending;
     logic            newest_live;
-    logic            newest_stays;
-    logic [11:0]     newest_next;
     logic            keep_valid;
     logic [JW-1:0]   keep_bin;
     logic [11:0]     keep_time;
@@ -82,23 +81,22 @@ module strip_bins #(
     logic            chosen_valid;
     logic [JW-1:0]   chosen_bin;
     logic [11:0]     chosen_time;
+    logic [JW-1:0]   hit_bin_q;
 
-    assign newest_live  = newest_valid && !flush;
-    assign newest_stays = newest_valid || load_hit;
-    assign newest_next  = newest_valid ? newest_time : load_time;
+    assign newest_live = newest_valid && !flush;
 
     for (genvar i = 0; i < HELD; i++) begin : g_next
-        assign held_gone[i] = pending[i] && chosen_bin != JW'(i + 1);
+        assign held_gone[i] = pending[i] && hit_bin_q != JW'(i + 1);
         assign held_next[i] = remove ? held_gone[i] : pending[i];
     end
 
     always_comb begin
-        keep_bin   = JW'(S - 1);
-        keep_time  = newest_next;
-        keep_valid = newest_stays;
-        gone_bin   = JW'(S - 1);
-        gone_time  = newest_next;
-        gone_valid = newest_stays;
+        keep_bin   = JW'(HELD - 1);
+        keep_time  = held_time[HELD - 1];
+        keep_valid = 1'b0;
+        gone_bin   = JW'(HELD - 1);
+        gone_time  = held_time[HELD - 1];
+        gone_valid = 1'b0;
         for (int i = HELD - 1; i >= 0; i--) begin
             if (pending[i]) begin
                 keep_bin   = JW'(i);
@@ -122,11 +120,13 @@ module strip_bins #(
             chosen_bin  <= remove ? gone_bin : keep_bin;
             chosen_time <= remove ? gone_time : keep_time;
         end
+        if (!bus_last)
+            hit_bin_q <= hit_bin;
     end
 
-    assign hit_valid = chosen_valid && !flush;
-    assign hit_bin   = chosen_bin;
-    assign hit_time  = chosen_time;
+    assign hit_valid = (chosen_valid || newest_valid) && !flush;
+    assign hit_bin   = chosen_valid ? chosen_bin : JW'(S - 1);
+    assign hit_time  = chosen_valid ? chosen_time : newest_time;
 
     // Shift the bins at the compare and settle their valid bits at the emission
     // The held values shift at the compare, since the oldest hit always leaves in this
@@ -169,9 +169,10 @@ module strip_bins #(
     end
 
     always @(posedge clk)
-        if (!rst && !bus_last && (chosen_valid != direct_valid ||
-                                  (direct_valid && (chosen_bin != direct_bin || chosen_time != direct_time))))
+        if (!rst && !bus_last && ((chosen_valid || newest_valid) != direct_valid ||
+                                  (direct_valid && (hit_bin != direct_bin || hit_time != direct_time))))
             $error("strip_bins: channel %0d holds bin %0d, the bins give bin %0d", CHANNEL,
-                   chosen_valid ? int'(chosen_bin) : -1, direct_valid ? int'(direct_bin) : -1);
+                   (chosen_valid || newest_valid) ? int'(hit_bin) : -1,
+                   direct_valid ? int'(direct_bin) : -1);
 `endif
 endmodule
