@@ -7,7 +7,7 @@ import time
 
 import numpy as np
 
-from model import calib, cases, chain, events, fe, lanes, packet, tdc, window
+from model import array, calib, cases, cases_span, chain, events, fe, lanes, packet, tdc, window
 
 # Each channel sends one test pulse every PULSE_PERIOD crossings (500 kHz, as
 # often as its physics hits). A lane then carries 8 of its 11.8 Mword/s, and
@@ -24,6 +24,24 @@ PULSE_SPARE = 512
 CHUNK = 4000
 TAIL = 2000
 BLOCK = 1000
+
+# Clusters over three crossings join the physics hits, about one every SPAN_PERIOD
+# crossings on a strip drawn at random, so that the physics traffic also hits
+# their strips and neighbours. Variant A takes the strip times of SPANS_A as they
+# are. A variant B cluster must hit mean times exactly, so its end times are
+# searched with the table that its hits will use, and a cluster within
+# SPAN_SWAP_GUARD crossings of the swap crossing is left out.
+SPAN_PERIOD = 300
+SPAN_SWAP_GUARD = 3
+
+# About once every SPAN_BURST_PERIOD crossings a burst of such clusters comes, four
+# a crossing for SPAN_BURST_CROSSINGS crossings, each on its own board (A) or
+# quarter of the strips (B). Three records an extraction cycle fill the record
+# queue up to its deadline, so that late records are dropped before the port. A
+# burst in variant A takes the five-strip cluster of SPAN_FIVE, which loads the
+# lanes less for the same three records.
+SPAN_BURST_PERIOD = 40000
+SPAN_BURST_CROSSINGS = 3
 
 # The SDRAM is ready about 8,230 crossings after power-up, so the spy starts once
 # SPY_STATUS says so, and the traffic waits for the start.
@@ -70,9 +88,12 @@ class FullLength:
         self.pulse_end = TRAFFIC_START + PULSE_PERIOD * self.pulses
         self.traffic_end = None if traffic is None else TRAFFIC_START + traffic
         self.swap = None
+        self.tables = [self._active_tables(), None]
+        self.span_times = {}
         self.figures = {"capped": 0, "before_chunk": 0, "discarded": 0, "pulses_sent": 0,
                         "physics_sent": 0, "queue_worst": 0, "frame_fill": [0] * 9,
-                        "bin_fill": [0] * 9}
+                        "bin_fill": [0] * 9, "spans": 0, "span_hits": 0, "spans_left_out": 0,
+                        "span_bursts": 0}
         self.spy_count = 0
         self.spy_full_at = None
         self.reads_end = None
@@ -140,6 +161,7 @@ class FullLength:
                                              first_crossing=block)
             self.figures["before_chunk"] += int((hits["crossing"] < first).sum())
             parts.append(hits[hits["crossing"] >= first])
+            parts.append(self._spans(block, min(BLOCK, last - block)))
         hits = np.concatenate(parts)
         beyond = hits["crossing"] >= last
         hits, carry = hits[~beyond], hits[beyond]
@@ -203,6 +225,115 @@ class FullLength:
                                           int((kept["recv"] - kept["crossing"]).max(initial=0)))
         return new, start
 
+    # Clusters over three crossings
+
+    def _active_tables(self):
+        """Entries of the bank that every channel uses now, (4, 32, 256)."""
+        return np.array([[unit.table[unit.bank[channel]][channel] for channel in range(calib.CHANNELS)]
+                         for unit in self.model.cal], np.int64) & calib.ENTRY_MASK
+
+    def _new_tables(self):
+        """Entries that every channel will use after the swap, once every unit builds."""
+        tables = []
+        for unit in self.model.cal:
+            rows = []
+            for channel in range(calib.CHANNELS):
+                if unit.state == calib.BUILD:
+                    rows.append(unit.built[channel])
+                else:
+                    rows.append(unit.table[1 - unit.bank[channel]][channel])
+            tables.append(rows)
+        return np.array(tables, np.int64) & calib.ENTRY_MASK
+
+    def _relative(self, strip, end, times_ps, epoch):
+        """Array times of one strip end at times_ps after the start of a crossing."""
+        board, channel = (int(value) for value in events.strip_channel(strip, self.variant, end))
+        times = np.asarray(times_ps, np.float64)
+        crossings = np.floor(times / events.CROSSING_PS).astype(np.int64)
+        count = times.size
+        words = fe.encode_times(np.full(count, board), np.full(count, channel), np.zeros(count, np.int64),
+                                times - crossings * events.CROSSING_PS, self.widths[0]).astype(np.int64)
+        entries = self.tables[epoch][board, channel, words & 0xFF]
+        return (crossings << 12) + ((((words >> 8) & 7) << 11) + (entries >> 1) >> 2)
+
+    def _pair_times(self, strip, value, epoch):
+        """End times in ps of a variant B strip whose mean time r has r >> 4 equal to value."""
+        key = (strip, value, epoch)
+        if key not in self.span_times:
+            centre = (16 * value + 8) * events.CROSSING_PS / 4096
+            grid = centre + np.arange(-3000.0, 3000.0, 10.0)
+            time_a = self._relative(strip, 0, grid, epoch)
+            time_b = self._relative(strip, 1, grid, epoch)
+            mean = (time_a[:, None] + time_b[None, :]) >> 1
+            apart = np.abs((time_a[:, None] >> 4) - (time_b[None, :] >> 4))
+            chosen = np.argwhere(((mean >> 4) == value) & (apart <= array.PAIR_WINDOW_DEFAULT))
+            self.span_times[key] = None
+
+            # Take the pair closest to 1 ns apart
+            if chosen.size:
+                miss = np.abs(grid[chosen[:, 0]] - grid[chosen[:, 1]] - 1000.0)
+                first, second = chosen[np.argmin(miss)]
+                self.span_times[key] = (grid[first], grid[second])
+        return self.span_times[key]
+
+    def _spans(self, block, count):
+        """Hits of the clusters over three crossings that start in one block."""
+        strips, largest = array.VARIANTS[self.variant]
+        shapes = cases_span.SPANS_A if self.variant == "A" else cases_span.SPANS_B
+        rng = np.random.default_rng([self.seed, 4, block])
+        number = int(rng.poisson(count / SPAN_PERIOD))
+        crossings = np.sort(rng.integers(block, block + count, number)).tolist()
+        firsts = rng.integers(0, strips - largest + 1, number).tolist()
+        patterns = [shapes[index] for index in rng.integers(0, len(shapes), number)]
+
+        # Add the bursts, a cluster on every board (A) or on every half of a half (B) each crossing
+        rng = np.random.default_rng([self.seed, 5, block])
+        starts = np.sort(rng.integers(block, block + count, int(rng.poisson(count / SPAN_BURST_PERIOD))))
+        self.figures["span_bursts"] += starts.size
+        for start in starts.tolist():
+            for crossing in range(start, start + SPAN_BURST_CROSSINGS):
+                for section in range(4):
+                    if self.variant == "A":
+                        pattern = cases_span.SPAN_FIVE
+                        first = 32 * section + int(rng.integers(0, 33 - len(pattern)))
+                    else:
+                        pattern = shapes[int(rng.integers(0, len(shapes)))]
+                        first = 16 * section + int(rng.integers(0, 17 - len(pattern)))
+                    crossings.append(crossing)
+                    firsts.append(first)
+                    patterns.append(pattern)
+
+        parts = [np.zeros(0, events.HIT_DTYPE)]
+        for crossing, first, pattern in zip(crossings, firsts, patterns):
+            if self.variant == "A":
+                hits = cases.strip_event("A", first + np.arange(len(pattern)), crossing, pattern)
+            else:
+                hits = self._pair_cluster(first, crossing, pattern)
+            if hits is None:
+                self.figures["spans_left_out"] += 1
+                continue
+            parts.append(hits)
+            self.figures["spans"] += 1
+            self.figures["span_hits"] += hits.size
+        return np.concatenate(parts)
+
+    def _pair_cluster(self, first, crossing, pattern):
+        """Both ends of every strip of a variant B cluster, or None where no table fits."""
+        epoch = 0
+        if self.swap is not None:
+            if abs(crossing - self.swap["swap"]) <= SPAN_SWAP_GUARD:
+                return None
+            epoch = int(crossing > self.swap["swap"])
+        hits = []
+        for index, value in enumerate(pattern):
+            times = self._pair_times(first + index, value, epoch)
+            if times is None:
+                return None
+            for end, time_ps in enumerate(times):
+                board, channel = events.strip_channel(first + index, "B", end)
+                hits.append(cases.hit_array(board, channel, crossing, time_ps))
+        return np.concatenate(hits)
+
     # Run
 
     def begin(self):
@@ -233,6 +364,7 @@ class FullLength:
                 raise AssertionError(f"board {unit.board} built with channels {unit.frozen:08x}"
                                      f" frozen")
         build_end = max(unit.build_end for unit in units)
+        self.tables[1] = self._new_tables()
         for board in range(4):
             self.poll(now, chain.board_address(board, calib.REG_STATUS), 7, calib.SWAP_PENDING,
                       build_end - now + 2000)
@@ -404,9 +536,17 @@ class FullLength:
             handle.write("\n".join(lines) + "\n")
 
         counts = {name: model.read(address) for name, address in (
-            ("records written", packet.REG_WRITTEN), ("frame full", packet.REG_FRAME_FULL),
-            ("late records", packet.REG_LATE), ("extraction overruns", packet.REG_OVERRUN),
-            ("record queue full", packet.REG_QUEUE_FULL), ("clusters", packet.REG_CLUSTERS))}
+            ("records written", packet.REG_WRITTEN), ("clusters", packet.REG_CLUSTERS),
+            ("clusters split (SPLITS)", packet.REG_SPLITS))}
+        counts["clusters split into three parts"] = model.packet.splits3
+        counts.update({name: model.read(address) for name, address in (
+            ("records dropped late in the record queue (LATE_DROPPED)", packet.REG_LATE_DROPPED),
+            ("clusters expired before extraction (EXTRACT_LATE)", packet.REG_EXTRACT_LATE),
+            ("records lost to full frames (FRAME_FULL)", packet.REG_FRAME_FULL),
+            ("records lost to a full record queue (RECORD_QUEUE_FULL)", packet.REG_QUEUE_FULL),
+            ("late records at the packet builder (LATE_RECORDS)", packet.REG_LATE),
+            ("extraction overruns (EXTRACT_OVERRUN)", packet.REG_OVERRUN))})
+        counts["worst record queue fill, records ahead of one at its port cycle"] = model.packet.worst_fill
         counts["window builder late"] = sum(builder.late for builder in model.wb)
         counts["window builder overflow"] = sum(builder.overflow for builder in model.wb)
         counts["FE words discarded"] = self.figures["discarded"]
@@ -415,6 +555,10 @@ class FullLength:
         lines = [f"variant {self.variant}, seed {self.seed}, CAL_EXPONENT {self.exponent}, END {self.end}",
                  f"physics words sent {self.figures['physics_sent']}, test pulses sent"
                  f" {self.figures['pulses_sent']}",
+                 f"clusters over three crossings placed {self.figures['spans']} with"
+                 f" {self.figures['span_hits']} hits, one every {SPAN_PERIOD} crossings on average"
+                 f" and {self.figures['span_bursts']} bursts of {4 * SPAN_BURST_CROSSINGS},"
+                 f" {self.figures['spans_left_out']} left out",
                  f"worst FE word receive crossing after its hit {self.figures['queue_worst']}"
                  f" (limit {lanes.FE_LIMIT})",
                  "frames by records (0 to 8) " + " ".join(map(str, self.figures["frame_fill"])),

@@ -4,7 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 usage() {
-  echo "usage: tb/top/full_length.sh [--resume | --probe] [--exponent N] [--after-swap CROSSINGS] [--spy-limit WORDS] <variant A or B> <out folder>"
+  echo "usage: tb/top/full_length.sh [--resume | --probe] [--exponent N] [--after-swap CROSSINGS] [--spy-limit WORDS] [--traffic CROSSINGS] <variant A or B> <out folder>"
   echo "0 passed, 1 failed"
   exit 1
 }
@@ -16,7 +16,7 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --resume) mode=resume; shift ;;
     --probe) mode=probe; shift ;;
-    --exponent|--after-swap|--spy-limit) [ $# -ge 2 ] || usage; extra="$extra $1 $2"; shift 2 ;;
+    --exponent|--after-swap|--spy-limit|--traffic) [ $# -ge 2 ] || usage; extra="$extra $1 $2"; shift 2 ;;
     -*) usage ;;
     *) break ;;
   esac
@@ -261,7 +261,7 @@ done
 
 # Judge the run by its summary line
 summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -n 1)
-grep -E 'full-length: (receive path|lane FIFO|window bin|output frame|spy board)' "$log"
+grep -E 'full-length: (receive path|lane FIFO|window bin|output frame|spy board|loss counters)' "$log"
 say "run ended after $((SECONDS - start)) s: ${summary:-no summary line}"
 checks_failed=$(echo "$summary" | sed -n 's/^[0-9]* passed, \([0-9]*\) failed$/\1/p')
 checks_passed=$(echo "$summary" | sed -n 's/^\([0-9]*\) passed, [0-9]* failed$/\1/p')
@@ -273,7 +273,7 @@ fi
 
 # Keep the summary of an ended run, and the key of a run that passed
 {
-  grep -E 'full-length: (receive path|lane FIFO|window bin|output frame|spy board)' "$log"
+  grep -E 'full-length: (receive path|lane FIFO|window bin|output frame|spy board|loss counters)' "$log"
   echo "$summary"
 } >"$out/summary.txt"
 rm -rf "$checkpoint" "$checkpoint.new" "$checkpoint.old"

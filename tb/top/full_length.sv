@@ -13,6 +13,7 @@ module full_length;
   localparam int    FIFO_DEPTH = 16;
   localparam int    BIN_DEPTH = 8;
   localparam int    FRAME_DEPTH = 8;
+  localparam int    QUEUE_DEPTH = 32;
   localparam int    SPY_READ_WORDS = 256;
   localparam logic [7:0]  READ = 8'h01;
   localparam logic [7:0]  SPY_READ = 8'h04;
@@ -202,14 +203,24 @@ module full_length;
       scanned = tb_top.u_out.evaluated;
   endfunction
 
+  // Record queue fill, sampled at every clk_core edge
+  int queue_peak;
+  int queue_peak_at;
+
+  always @(posedge tb_top.dut.clk_core)
+    if (int'(tb_top.dut.u_core.u_queue.waiting) > queue_peak) begin
+      queue_peak = int'(tb_top.dut.u_core.u_queue.waiting);
+      queue_peak_at = crossing;
+    end
+
   function automatic void progress();
     scan_frames();
     gather_peaks();
-    $display("[%0d] full-length: %0.3f ms simulated, %0d slots passed, %0d failed, %0d records compared, calibrated hits %0d %0d %0d %0d, receive path worst %0.1f ns over %0d words and %0.1f ns over %0d behind a host access, peaks: lane FIFO %0d of %0d, bin %0d of %0d, frame %0d of %0d",
+    $display("[%0d] full-length: %0.3f ms simulated, %0d slots passed, %0d failed, %0d records compared, calibrated hits %0d %0d %0d %0d, receive path worst %0.1f ns over %0d words and %0.1f ns over %0d behind a host access, peaks: lane FIFO %0d of %0d, bin %0d of %0d, frame %0d of %0d, record queue %0d of %0d",
              crossing, crossing * 25.0e-6, tb_top.u_out.slots_passed, tb_top.u_out.slots_failed, records_compared,
              tb_top.got_cal0.size(), tb_top.got_cal1.size(), tb_top.got_cal2.size(), tb_top.got_cal3.size(),
              receive_worst / 1000.0, timed_words - delayed_words, delayed_worst / 1000.0, delayed_words, fifo_top, FIFO_DEPTH, bin_top, BIN_DEPTH, frame_peak,
-             FRAME_DEPTH);
+             FRAME_DEPTH, queue_peak, QUEUE_DEPTH);
     $fflush();
   endfunction
 
@@ -350,6 +361,46 @@ module full_length;
                                 spy_board, captured.size(), words, first, wrong));
   endtask
 
+  // Loss counters of the core and the packet builder, read again once every host command is done
+  localparam int LOSSES = 7;
+  localparam logic [19:0] LOSS_ADDRESS[LOSSES] = '{20'h00100, 20'h00101, 20'h00211, 20'h00212, 20'h00215, 20'h00216,
+                                                   20'h00217};
+  localparam string LOSS_NAME[LOSSES] = '{"LATE_RECORDS", "FRAME_FULL", "EXTRACT_OVERRUN", "RECORD_QUEUE_FULL", "SPLITS",
+                                          "LATE_DROPPED", "EXTRACT_LATE"};
+  bit losses_done;
+
+  task automatic read_losses();
+    bit          got;
+    int          command;
+    int          wrong;
+    string       text;
+    logic [31:0] value;
+    wrong = 0;
+    text = "";
+    for (int k = 0; k < LOSSES; k++) begin
+      // Take the model's value from the last read of the counter in the case
+      command = -1;
+      for (int i = 0; i < n_host; i++)
+        if (host_kind[i] == HOST_READ && host_addr[i] == LOSS_ADDRESS[k])
+          command = i;
+      if (command < 0) begin
+        check(0, $sformatf("full-length: the case reads no %s", LOSS_NAME[k]));
+        wrong++;
+        continue;
+      end
+      tb_top.u_host.single(command, READ, 0, 32'(LOSS_ADDRESS[k]), 0, got);
+      value = tb_top.u_host.reply_data;
+      if (!got || tb_top.u_host.reply_status != 8'h00 || value !== host_data[command])
+        wrong++;
+      if (k > 0)
+        text = {text, ", "};
+      text = {text, $sformatf("%s %0d (model %0d)", LOSS_NAME[k], got ? value : 32'hx, host_data[command])};
+    end
+    check(wrong == 0, $sformatf("full-length: loss counters read at the end, %s, %0d differ; record queue peak %0d waiting at crossing %0d",
+                                text, wrong, queue_peak, queue_peak_at));
+    losses_done = 1;
+  endtask
+
   // Read the spy back and report before the run closes
   initial begin
     wait (ready);
@@ -407,11 +458,15 @@ module full_length;
           end
           spy_done = 1;
         end
+
+        wait (host_done >= n_host && n_host > 0);
+        read_losses();
       end
     join_none
     wait (end_crossing > 0 && crossing >= end_crossing);
     progress();
     check(spy_done, "full-length: spy readback finished by END");
+    check(losses_done, "full-length: loss counters read by END");
     check(timed_words > 0 && unmatched_words == 0 && receive_worst <= RECEIVE_BUDGET_PS,
           $sformatf("full-length: receive path, %0d physics words timed from the end of their last bit to the window builder write, worst %0.1f ns (%0.2f crossings) on lane %0d at crossing %0d, budget %0.1f ns, %0d unmatched",
                     timed_words - delayed_words, receive_worst / 1000.0, receive_worst / 25000.0, receive_worst_lane,
