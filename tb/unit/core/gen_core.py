@@ -1099,8 +1099,77 @@ def case_core_config(variant):
     return case
 
 
+def case_after_early(variant):
+    case = Case("after_early", variant)
+    case.markers()
+    worked = []
+
+    # Strip 3 leaves from N + 1 beside strip 2, from N + 2 beside strip 4 a step later, and its hit
+    # of N + 3, held behind that, leaves as the oldest in the step after
+    n = 100
+    case.strip_hit(2, n, 3900)
+    case.strip_hit(3, n, 4096 + 200)
+    case.strip_hit(3, n, 8192 + 300)
+    case.strip_hit(3, n, 12288 + 500)
+    case.strip_hit(4, n, 4096 + 4000)
+    worked += [(n, 2, 2, 3, 8), (n + 1, 3, 2, 3, 8), (n + 3, 3, 1, 0, 8)]
+
+    # Strip 13 leaves alone from N + 2 at the top of a staircase, and its new hit of N + 3 lands in
+    # the newest bin and tops a falling staircase from strip 16 in the next step
+    n = 110
+    three_part(case, 10, n)
+    for i, r in enumerate(STEPPED):
+        case.strip_hit(16 - i, n + 1, r)
+    worked += [(n, 10, 1, 3, 8), (n + 1, 11, 2, 1, 8), (n + 2, 13, 1, 0, 8),
+               (n + 1, 16, 1, 3, 8), (n + 2, 14, 2, 1, 8), (n + 3, 13, 1, 0, 8)]
+
+    # Strip 21 leaves from N + 1 and its next hit arrives in the newest bin right after
+    n = 120
+    case.strip_hit(20, n, 3900)
+    case.strip_hit(21, n, 4096 + 200)
+    case.strip_hit(21, n + 3, 300)
+    worked += [(n, 20, 2, 3, 8), (n + 3, 21, 1, 0, 8)]
+
+    # In variant B the top pair of a staircase has its ends in N + 1 and N + 2, and both ends take
+    # new hits of N + 3. Variant A takes the end A times alone in this group and the next.
+    n = 130
+    for i, r in enumerate(STEPPED[:3]):
+        case.strip_hit(24 + i, n, r)
+    case.strip_hit(27, n, 8146, 8222)
+    case.strip_hit(27, n + 3, 200)
+    worked += [(n, 24, 1, 3, 8), (n + 1, 25, 3, 2, 8), (n + 3, 27, 1, 0, 8)]
+
+    # In variant B strip 34 pairs end A in N with end B in N + 1, and both ends take hits of N + 2,
+    # where that of end B is held behind the one that left
+    n = 140
+    case.strip_hit(34, n, 4050, 4126)
+    case.strip_hit(34, n + 2, 50, 100)
+    worked += [(n, 34, 1, 3, 7), (n + 2, 34, 1, 0, 7)]
+
+    # A staircase on the same strips in three steps, so strips 41 to 43 leave early in each
+    n = 150
+    for k in range(3):
+        three_part(case, 40, n + k)
+        worked += [(n + k, 40, 1, 3, 8), (n + k + 1, 41, 2, 1, 8), (n + k + 2, 43, 1, 0, 8)]
+
+    # Strip 51 leaves from N + 1 and stays empty until N + 4
+    n = 160
+    case.strip_hit(50, n, 3900)
+    case.strip_hit(51, n, 4096 + 200)
+    case.strip_hit(51, n + 4, 500)
+    worked += [(n, 50, 2, 3, 8), (n + 4, 51, 1, 0, 8)]
+
+    # Worked: every later hit keeps its own crossing, the pair of strip 27 has its mean in N + 1,
+    # and both pairs of strip 34 have d = -76 and -50 a for position 7
+    case.expect = [(crossing, record_a(first, size, quarter) if variant == "A"
+                    else record_b(first, size, position)) for crossing, first, size, quarter, position in worked]
+    case.zero = ["ARRAY_DUPLICATE", "UNPAIRED", "WB_OVERFLOW", "WB_LATE", "EXTRACT_OVERRUN", "EXTRACT_LATE",
+                 "LATE_DROPPED", "RECORD_QUEUE_FULL"]
+    return case
+
+
 CASES_BOTH = [case_split3, case_whole3, case_split_frame, case_queue_late, case_queue_full, case_expiry,
-              case_close_limit, case_budget_edge, case_resync_flight, case_core_config]
+              case_close_limit, case_budget_edge, case_resync_flight, case_core_config, case_after_early]
 
 
 def main():

@@ -44,6 +44,8 @@ FAULTS = [
      "3'd5:    setting_word = {CORE_CONFIG[31:4], 4'd2};"),
     ("late_dropped_address", "core_regs.sv", "3'd6:    counter_word = late_dropped;",
      "3'd6:    counter_word = queue_full;"),
+    ("bin_after_removal", "strip_bins.sv", "chosen_bin  <= remove ? gone_bin : keep_bin;",
+     "chosen_bin  <= keep_bin;"),
 ]
 
 
