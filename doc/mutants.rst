@@ -323,12 +323,18 @@ is a unit testbench where one holds the unit, a top-level case through
    13   ``rtl/core/record_queue.sv``     first kept record taken after a kept one, not a late one  ``bash tb/unit/core/run.sh``
    14   ``rtl/core/extractor.sv``        expiring plane one slot younger                           ``bash tb/unit/core/run.sh``
    15   ``rtl/core/splitter.sv``         no set for the whole cluster, only its parts              ``bash tb/unit/core/run.sh``
+   16   ``rtl/core/strip_bins.sv``       bin check message prints its two values swapped           ``bash tb/unit/core/run.sh``
+   17   ``rtl/core/record_queue.sv``     an empty slot of a splitter fits at offset 0              ``bash tb/unit/core/run.sh``
+   18   ``rtl/core/record_queue.sv``     merged fits start with offset 0 set                       ``bash tb/unit/core/run.sh``
    ===  ===============================  ========================================================  ====================================================
 
-Rows 4 and 12 are equivalent, and their notes give the reason. Rows 12 to 15
+Rows 4, 12 and 16 are equivalent, and their notes give the reason. Rows 12 to 15
 were drawn over the record queue, the extractor and the splitter of the S = 3
 core with seeds 31 to 33, and a run of them on dfa5d6c caught rows 13 to 15
-with the core unit bench, each in about 140 s. Rows 8 to 11 were drawn
+with the core unit bench, each in about 140 s. Rows 16 to 18 were drawn with
+seed 16 over the strip bins and the record queue as changed by the third timing
+attempt, and a run of them on the working tree of 2cbc9b6 caught rows 17 and 18
+with the core unit bench in about 220 s each. Rows 8 to 11 were drawn
 with seeds 30 to 33. Rows 8 to 10 were each drawn over their own file, and row
 11 over the ten host link files that ``tb/unit/host/run.sh`` compiles, which
 leave out the spy path. Row 8 comes from ``plus_minus``, which unlike

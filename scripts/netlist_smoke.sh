@@ -8,8 +8,8 @@ if [ $# -ne 2 ]; then
 fi
 variant=$1
 case "$variant" in
-  A) number=0; cases="tests/cases/top/smoke_idle tests/cases/top/normal_a" ;;
-  B) number=1; cases="tests/cases/netlist/smoke_idle_b tests/cases/top/normal_b" ;;
+  A) number=0; cases="tests/cases/top/smoke_idle tests/cases/top/span_three_a" ;;
+  B) number=1; cases="tests/cases/netlist/smoke_idle_b tests/cases/top/span_three_b" ;;
   *) echo "netlist: unknown variant '$variant', give A or B"; exit 2 ;;
 esac
 mkdir -p "$2" || exit 1
