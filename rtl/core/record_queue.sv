@@ -185,7 +185,8 @@ module record_queue #(
     logic [23:0] bank_word  [BANKS];
 
     always_ff @(posedge clk) begin
-        later_word  <= word;
+        for (int i = 0; i < BANKS; i++)
+            later_word[i] <= word[i];
         later_first <= push_first;
         later_tail  <= tail;
     end
