@@ -5,7 +5,7 @@ The plan was reviewed before design work by working concrete cases through it. A
 plan added R14 to R18. The first placed runs and a review of the changed plan added R22 to R28. A review of the plan's later
 change to clusters spanning three crossings added R29 to R31, and a review of the S = 3 specification,
 from the requirements, the plan and the changed specification alone, added R32 to R41, and the first
-timing runs and cases of that core added R42 and R43. Each row gives the failing case, its severity, the fix, and the test or run that
+timing runs and cases of that core added R42 and R43, and its later timing runs R44 to R47. Each row gives the failing case, its severity, the fix, and the test or run that
 covers it. A row stays open until that test or run exists and passes. The status names the case or run
 that was made, as of the commit that last changed this page.
 
@@ -343,3 +343,42 @@ that was made, as of the commit that last changed this page.
      - the core gives a record the port no later than the first cycle of step N + 60
      - the record-queue cases span_queue_limit_a and span_queue_limit_b, which hit that cycle
      - passes: both cases in the CI set
+   * - R44
+     - With the budget compare in the cycle of the route from the six splitters, the merge of their outputs
+       was placed along that route, so the route cycle held five LUTs spread over 70 tiles and limited
+       variant A (72.0 to 80.3 MHz). Merged in the decision cycle instead, the records then ran through the
+       merge and the decision into the write ports of the queue's LUT RAM (61.7 to 82.8 MHz).
+     - serious
+     - an input register set for each splitter, merged in the decision cycle, and bank writes a cycle after
+       the decision from registered words, with the head read from those registers when it is the record
+       pushed the cycle before
+     - the locked runs of both variants; the record queue cases of the core bench and of the CI set
+     - fix built; the queue no longer limits (``runs/release/locked_55082d0.md``,
+       ``runs/release/locked_5a0e07f.md``)
+   * - R45
+     - The strip cell chose the earliest of three bins with a priority mux in front of the pair adder and the
+       link compare, which limited variant B on every seed (71.8 to 78.0 MHz). Holding the choice in
+       registers from the emission cycle pulled the bus load of the newest bin in front of it (59.2 to
+       67.8 MHz on three seeds).
+     - serious
+     - the choice among the held bins is made at the emission and held in registers, and the compare picks
+       between it and the newest bin with one mux; a simulation check compares the held choice with the bins
+       in every compare cycle
+     - the locked runs of both variants; the bin check in every simulation of the core
+     - fix built, and the check fires on a planted fault; variant B still limited by its cells
+       (``runs/release/locked_5a0e07f.md``)
+   * - R46
+     - No case had a strip whose later-bin hit leaves early and which then still holds, or newly receives, a
+       hit in a later bin, so a wrong bin for that hit went unseen.
+     - moderate
+     - the core bench case after_early
+     - after_early in both variants, and the planted fault bin_after_removal of ``tb/unit/core/plant.py``
+     - passes, and the planted fault is caught by after_early alone
+   * - R47
+     - On the full device the logic of one strip cell, one splitter or one window builder is spread over
+       20 to 40 tiles, so its paths carry 10 to 12 ns of routing for 2 to 3 ns of logic and clk_core is
+       missed on most seeds of both variants after the third attempt.
+     - serious
+     - none yet
+     - the locked runs of both variants
+     - open (README, known issues)

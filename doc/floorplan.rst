@@ -89,7 +89,7 @@ Utilization
 -----------
 
 The tables are written by ``scripts/region_report.py`` from seed 1 of each
-variant on the release map, with the S = 3 core of 0eda2fe and the regions of 5ffa845, and list, for each region, the cells placed in it against the
+variant on the release map, with the S = 3 core of 5a0e07f and the regions of 5ffa845, and list, for each region, the cells placed in it against the
 sites that it offers. A cell of a region that the static placer left outside
 its rectangle is counted in the last column. Such cells sit one or two tiles
 over the edge, in a slice shared with a cell of the neighbouring region, and
@@ -98,9 +98,18 @@ over the edge, in a slice shared with a cell of the neighbouring region, and
 .. include:: floorplan_regions.rst
 
 Against the S = 2 core of release 1.0 (990fd2f), the core region of variant A
-holds 39,672 LUT and carry halves instead of 32,023 and variant B 35,180
-instead of 28,918. These S = 3 runs miss clk_core
-(``runs/release/locked_0eda2fe.md``).
+holds 43,805 LUT and carry halves instead of 32,023 and variant B 39,680
+instead of 28,918 (39,672 and 35,180 with the S = 3 core of 0eda2fe, before
+the held bin choice of the third timing attempt). These S = 3 runs miss
+clk_core (``runs/release/locked_5a0e07f.md``).
+
+.. figure:: ../runs/release/placement_a_seed1_locked_5a0e07f.png
+
+   Variant A, seed 1, S = 3, locked to the release map (5a0e07f)
+
+.. figure:: ../runs/release/placement_b_seed1_locked_5a0e07f.png
+
+   Variant B, seed 1, S = 3, locked to the release map (5a0e07f)
 
 .. figure:: ../runs/release/placement_a_seed1_locked_0eda2fe.png
 

@@ -7,8 +7,11 @@ the joined netlist as Verilog and runs two cases of the top-level testbench on i
 
 | Variant | Cases |
 |---|---|
-| A | `tests/cases/top/smoke_idle`, `tests/cases/top/normal_a` |
-| B | `tests/cases/netlist/smoke_idle_b`, `tests/cases/top/normal_b` |
+| A | `tests/cases/top/smoke_idle`, `tests/cases/top/span_three_a` |
+| B | `tests/cases/netlist/smoke_idle_b`, `tests/cases/top/span_three_b` |
+
+`span_three_a` and `span_three_b` split clusters of the largest size into three parts, which the S = 3
+core must do. The runs up to the release of 907008c used `normal_a` and `normal_b` instead.
 
 `smoke_idle_b` is `smoke_idle` with the variant B identifier in the ID read. It sits outside
 `tests/cases/top`, because `make cases-check` accepts only model-generated cases there, apart from
@@ -113,6 +116,18 @@ variants (`runs/release/make_release_58d63e9.md`):
 | A | | | normal_a | 8,835 | pass | 39 s |
 | B | 193 s | 722 s | smoke_idle_b | 12,548 | pass | 38 s |
 | B | | | normal_b | 8,835 | pass | 40 s |
+
+The S = 3 core passed on both variants on a clone of 7da8c79 (RTL of 5a0e07f), the two variants side by
+side on a machine that other runs kept at a load average near 15:
+
+| Variant | Synthesis | Build | Case | Checks | Result | Time |
+|---|---:|---:|---|---:|---|---:|
+| A | 265 s | 924 s | smoke_idle | 12,548 | pass | 39 s |
+| A | | | span_three_a | 8,435 | pass | 41 s |
+| B | 206 s | 911 s | smoke_idle_b | 12,548 | pass | 39 s |
+| B | | | span_three_b | 8,435 | pass | 41 s |
+
+Each variant took about 21 minutes (1,299 s for A, 1,226 s for B).
 
 | Before | After |
 |---|---|

@@ -284,3 +284,14 @@ Earlier runs of the same set on the way to 0eda2fe failed and led to fixes: reco
 cycle of step N + 60 stopped span_queue_limit on the latency buffer's write-to-read check (R43), late_records_b
 showed planes expiring one step late and EXTRACT_LATE counted from a total not yet stored, and a record
 queue that compacted its kept records from the wrong index sent a record of the wrong crossing.
+
+## S = 3 core, third timing attempt (55082d0 and 5a0e07f)
+
+The CI set passed 59 of 59 on the working tree of each commit of the attempt, just before it was made:
+379 s on the RTL of 55082d0 and 489 s on that of 5a0e07f, JOBS=6. The release set (`tb/top/run_all.sh
+release`, JOBS=6) passed 79 of 79 in 511 s on a clone of 2cbc9b6 (RTL of 5a0e07f), after `make
+cases-check` on the same clone found every committed case equal to what the model writes. A simulation
+check in each strip end compared the held bin choice with the bins in every compare cycle of every case,
+and none fired. The Icarus four-state run of `smoke_idle` did not build on 7da8c79, because Icarus refuses
+the record queue's whole-array copy. After that line became a loop (5f8dbc9), it passed with 12,598 checks
+in 257 s.

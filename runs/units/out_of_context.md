@@ -473,3 +473,33 @@ Sizes, S = 3 against release 1.0 (990fd2f):
 
 On the full device the core region keeps 49 % of its LUT and carry halves free in variant A and 55 % in
 variant B (`runs/release/locked_0eda2fe.md`).
+
+### Third attempt
+
+The units changed by the third timing attempt were timed alone again with `flow/unit_timing.sh` on a
+clone of 2cbc9b6 (RTL of 5a0e07f), seeds 1 and 2. The extractor did not change and was not run again.
+
+| Unit | Fmax at 107 MHz | Met | Limiting path | Before (0eda2fe) |
+|---|---|---|---|---|
+| strip array, variant A | 131.0, 128.8 MHz | yes | a neighbour's link into a cell's held bin choice (seed 1), a group's pick copy into the gather (seed 2) | 114.6, 105.3 MHz |
+| strip array, variant B | 99.1, 103.5 MHz | no | a neighbour's pair mean through the link and the emission into a cell's held bin choice or held valid bits, 7.2 to 7.5 ns of routing | 112.8, 106.6 MHz |
+| splitter | 114.0, 112.7 MHz | yes | `s1_precedes` into `s2_split` | 108.9, 118.4 MHz |
+| core of variant A | 91.5, 90.9 MHz | no | window builder 0's bin count (seed 1), a splitter's `s1_precedes` into `s2_split` (seed 2), 8.2 to 9.1 ns of routing | 68.6, 86.4 MHz |
+
+The held bin choice takes the compare out of the limiting paths of variant A, where the link compare now
+starts from registers. In variant B the emission cycle limits instead, because the removal of an emitted
+hit now selects the held choice of both strip ends as well as their valid bits. The record queue no longer
+appears among the limiting paths of the core of variant A.
+
+Sizes against 0eda2fe:
+
+| Unit | LUT4 | CCU2C | LUT RAM (DPR16X4) | FF | LUT4 at 0eda2fe | FF at 0eda2fe |
+|---|---|---|---|---|---|---|
+| splitter (one) | 1,906 | 311 | 0 | 483 | 2,023 | 483 |
+| strip array, variant A | 21,794 | 1,397 | 783 | 13,542 | 18,518 | 12,126 |
+| strip array, variant B | 19,811 | 2,722 | 591 | 14,191 | 16,271 | 12,511 |
+| core of variant A | 36,204 | 3,020 | 842 | 20,681 | 33,400 | 18,742 |
+
+The held choice costs about 3,300 LUT4 and 1,400 flip-flops in the array of variant A (26 LUT4 and 11
+flip-flops a strip end) and 3,500 LUT4 and 1,700 flip-flops in that of variant B. The rest of the core of
+variant A grew by about 500 flip-flops, most of them the six input register sets of the record queue.
