@@ -377,7 +377,8 @@ that was made, as of the commit that last changed this page.
    * - R47
      - On the full device the logic of one strip cell, one splitter or one window builder is spread over
        20 to 40 tiles, so its paths carry 10 to 12 ns of routing for 2 to 3 ns of logic and clk_core is
-       missed on most seeds of both variants after the third attempt.
+       missed on most seeds of both variants after the third attempt. The median variant B strip cell
+       covers a box of 1,426 tiles for about 40 tiles of logic (``scripts/cell_spread.py``).
      - serious
      - none yet
      - the locked runs of both variants

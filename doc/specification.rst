@@ -321,7 +321,8 @@ Resync
 
 A resync reloads ``bx`` to 0 and empties every bin. It also empties the array, the extraction planes, the
 splitters and the record queue, so no record of a crossing from before the resync reaches the latency
-buffer. After a resync, the builder drops each lane's hits until
+buffer. A cluster extracted before the resync stays counted in CLUSTERS, and in SPLITS when it was split,
+even though its records are dropped. After a resync, the builder drops each lane's hits until
 that lane's resync marker arrives or *D* steps have passed, and counts them in WB_STALE. Hits from before the
 resync cannot be told from new ones by their crossing number, but the FE sends every one of them ahead of the
 marker, and none can arrive later than *D* crossings after the resync. A lost marker therefore costs at most

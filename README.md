@@ -118,24 +118,30 @@ those up to 6cbf27c in a coverage run on a clone of it (65 of 65 cases, 3,185 li
 
 ## Release 1.1: clusters spanning three crossings (in progress)
 
-The core on the main branch is the S = 3 core of release 1.1 (0eda2fe and later, c55894a at the last
-timing runs), in both variants. It is not
-released: it misses the loss bar and clk_core, and the release run has not been made. What is met and open,
-with the run that gave each figure:
+The core on the main branch is the S = 3 core of release 1.1 (0eda2fe and later, 5a0e07f at the last
+timing runs), in both variants. It is not released: it misses the loss bar and, after three timing
+attempts, clk_core, so `make release` would stop at its sign-off and has not been run. What is met and
+open, with the run that gave each figure:
 
 | Target | Figure | Record |
 |---|---|---|
-| Shell unchanged: no shell source, map, pin constraint or core-to-shell port changed against 907008c | met; `git diff 907008c -- rtl/cal rtl/rx rtl/pkt rtl/host rtl/top rtl/common constraints` is empty at 0eda2fe, and the shell check passes on all eight locked runs | `runs/release/locked_0eda2fe.md` |
+| Shell unchanged: no shell source, map, pin constraint or core-to-shell port changed against 907008c | met; `git diff 907008c -- rtl/cal rtl/rx rtl/pkt rtl/host rtl/top rtl/common constraints` is empty at 5f8dbc9, and the shell check passes on every locked run of 0eda2fe, c55894a and 5a0e07f | `runs/release/locked_5a0e07f.md` |
 | Model, right crossing at S = 3 (bar 99 %) | variant A 99.66 %, variant B 99.79 %, 0eda2fe; no cluster of these runs split into three parts | `runs/model/figures.md` |
 | Model, loss with every hit (every pair) its own cluster at S = 3, 95 % upper bound (bar 1e-4) | variant A 1.14e-4, upper bound 1.19e-4, missed; variant B 1.6e-7, upper bound 3.4e-7; 20 runs of 10^6 crossings, 0eda2fe | `runs/model/loss_s3_a.md`, `runs/model/loss_s3_b.md` |
 | The same with the latency L shortened (model only) | L = 8: 8.15e-5 (upper bound 8.54e-5); L = 6: 4.79e-5 (5.07e-5); L = 4: 3.38e-5 (3.59e-5), 0eda2fe | `runs/model/loss_s3_a_l8.md`, `runs/model/loss_s3_a_l6.md`, `runs/model/loss_s3_a_l4.md` |
 | Worst record queue fill at the rated rate | 1 (crossing-correlated, variant A), 0eda2fe | `runs/model/figures.md` |
-| Top-level CI set against the model at S = 3, both variants, with the new cases | 59 of 59, every frame at exactly 64, on the RTL and cases of 0eda2fe | `runs/sim/top_cases.md` |
-| Core unit bench at S = 3, both variants, its new checks written from the specification | 38 of 38 cases on dfa5d6c (RTL of c55894a); its 17 planted faults caught, rerun on d939f5f | `tb/unit/core/run.sh`, `tb/unit/core/plant.py` |
-| Units alone at S = 3 against 107 MHz | splitter met (108.9, 118.4); arrays A 105.3 to 121.3 and B 98.1 to 112.8, extractor 99.0 and 99.1, core A 68.6 and 86.4 MHz, missed | `runs/units/out_of_context.md` |
-| Sign-off, four seeds each, locked to the release map | missed on both attempts: clk_core at 0eda2fe A 81.2, 78.2, 74.7, 79.8 MHz, B 67.7, 72.4, 75.8, 71.5 MHz; at c55894a A 72.0, 73.5, 76.8, 80.3 MHz, B 73.8, 73.5, 71.8, 78.0 MHz, against 80; every other clock met, shell, hold, global and crossing checks pass on all sixteen runs | `runs/release/locked_0eda2fe.md`, `runs/release/locked_c55894a.md` |
-| `.ci/run` at S = 3, fresh clone, empty HOME | every stage passed in 429 s on d939f5f: CI set 59 of 59, the unit benches, both variants synthesized and packed, planted faults 13 of 13 live rows caught; afterwards the note of row 7 of `tests/mutants.tsv` held a new line number, committed after the run | this table |
-| Full-length runs and `make release` at S = 3 | not run | |
+| Top-level CI set against the model at S = 3, both variants, with the new cases | 59 of 59, every frame at exactly 64, on the RTL of 5a0e07f | `runs/sim/top_cases.md` |
+| Top-level release set at S = 3 | 79 of 79 on 2cbc9b6 (RTL of 5a0e07f), and the committed cases equal what the model writes (`make cases-check`) | `runs/sim/top_cases.md` |
+| Core unit bench at S = 3, both variants, its checks written from the specification | 40 of 40 cases on 62999de, with after_early (R46); its 18 planted faults caught | `tb/unit/core/run.sh`, `tb/unit/core/plant.py` |
+| Icarus four-state run, smoke_idle | 12,598 checks, no unknown control output, on the working tree of 5f8dbc9 | `runs/sim/top_cases.md` |
+| Line coverage of `rtl/` over the release set and unit benches (at least 90 %) | 96.8 %: 3,274 of 3,383 lines on a clone of 5f8dbc9 | `runs/sim/coverage.md` |
+| Smoke test on the synthesized netlist, smoke_idle and a case with three-part splits | both variants pass, span_three_a and span_three_b, on a clone of 7da8c79 (RTL of 5a0e07f) | `runs/sim/netlist_smoke.md` |
+| Planted faults on the S = 3 core | rows 12 to 18: 13 to 15, 17 and 18 caught by the core bench, 12 and 16 equivalent | `tests/mutants.tsv`, `doc/mutants.rst` |
+| Units alone at S = 3 against 107 MHz, third attempt | splitter 114.0, 112.7 and array A 131.0, 128.8 MHz met; array B 99.1, 103.5 and core A 91.5, 90.9 MHz missed; extractor 99.0, 99.1 (0eda2fe) missed | `runs/units/out_of_context.md` |
+| Sign-off, four seeds each, locked to the release map | missed on all three attempts. clk_core against 80 MHz: 0eda2fe A 81.2, 78.2, 74.7, 79.8, B 67.7, 72.4, 75.8, 71.5; c55894a A 72.0, 73.5, 76.8, 80.3, B 73.8, 73.5, 71.8, 78.0; 55082d0 A 82.8, 78.7, 76.7, 61.7, B 67.8, 63.5, 59.2, 76.8; 5a0e07f A 74.4, 81.5, 69.9, 76.6, B 71.2, not finished, 63.0, 75.2 MHz. Every other clock met, shell, hold, global and crossing checks pass on every finished run that was checked | `runs/release/locked_0eda2fe.md`, `locked_c55894a.md`, `locked_55082d0.md`, `locked_5a0e07f.md` |
+| `.ci/run` at S = 3, fresh clone, empty HOME | every stage passed in 429 s on d939f5f; not repeated on the RTL of the third attempt | this table |
+| Full-length runs at S = 3 with clusters over three crossings | see known issue 28 | |
+| `make release` at S = 3 | not run, since the sign-off is missed | |
 
 ## Status
 
@@ -204,13 +210,18 @@ Each entry says what is missing or missed and why.
    equivalents when a CCU2C counts as two, above the 51,880 of the estimate, mostly the strip array, the
    splitters and keeping the per-board units apart. Nothing was padded or cut.
 9. **S = 3 core not closed.** The core at HEAD is built with S = 3 in both variants and matches the model
-   over the CI set, but it misses clk_core on the locked runs (variant A 74.7 to 81.2 MHz, met on seed 1
-   only; variant B 67.7 to 75.8 MHz; 0eda2fe). The record queue's decision into its LUT RAM and the strip
-   cell's three-bin compare limit it, both with 10 to 12 ns of routing (`runs/release/locked_0eda2fe.md`).
-   The second attempt (c55894a) registered the queue's resync mute and moved its budget compare into the
-   cycle of the splitters' route, which then limited variant A instead (72.0 to 80.3 MHz; variant B 71.8 to
-   78.0 MHz, cell-limited; `runs/release/locked_c55894a.md`). The third attempt that a missed target gets
-   is still to come: the compare in the splitter's second stage, and a shorter compare path in the cell.
+   over the CI and release sets, but three timing attempts missed clk_core on the locked runs, so the
+   sign-off rule is not met for either variant. The best figures are variant A 81.5 MHz (5a0e07f, seed 2,
+   the only seed that meets) and 82.8 MHz (55082d0, seed 1), and variant B 78.0 MHz (c55894a, seed 4).
+   The first attempt added the record queue's input register (0eda2fe), the second registered its resync
+   mute and moved its budget compare into the route cycle (c55894a), and the third gave each splitter its
+   own input register set, wrote the queue's banks a cycle after the decision and held the strip cells' bin
+   choice in registers (55082d0, corrected in 5a0e07f). The queue and the compare cycle left the limiting
+   paths, and what limits now is placement: the cells of one strip cell, splitter or window builder lie
+   20 to 40 tiles apart, so each limiting path has 10 to 12.6 ns of routing for 2 to 3 ns of logic
+   (`doc/design_review.rst`, R47). The held bin choice costs about 3,300 LUT4 in each variant and did not
+   help variant B. Seed 2 of variant B at 5a0e07f stalled in the placer and was stopped. The ways a further
+   attempt could go are in `runs/release/locked_5a0e07f.md`.
 10. **Full-length run time.** A run of 277 ms takes about 3.7 hours at one thread, so a release takes about
     four hours. The release of 907008c ran both whole; the earlier one was completed from CRIU checkpoints.
     A restore after a machine restart has not been tried, and a replaced machine keeps no checkpoint.
@@ -282,9 +293,11 @@ Each entry says what is missing or missed and why.
     in which three records arrive from six splitters across the core ran at 60 to 62 MHz alone. No design
     for a shorter path was built; the stages from the emission to the port are listed in
     `runs/units/out_of_context.md`.
-28. **Release 1.1 not run.** The full-length runs at S = 3 (with three-crossing clusters added to the
-    traffic), the release set, coverage, the netlist smoke test and `make release` of the S = 3 core have not
-    been run, because the core does not meet its timing yet.
+28. **Release 1.1 not run.** `make release` of the S = 3 core has not been run, because it stops at the
+    sign-off that item 9 misses. Its other stages were run one at a time on the RTL of 5a0e07f: the release
+    set (79 of 79), the Icarus four-state run of smoke_idle, coverage and the netlist smoke test (figures in
+    the Release 1.1 section), and the full-length runs with clusters over three crossings (on the RTL of
+    71a131a, whose behaviour the third timing attempt keeps; `runs/sim/full_length.md`).
 29. **SPLIT_LIMIT at S = 3.** The register keeps 13 bits while the spread of a cluster reaches 12,287 array
     units at S = 3, so no value means "never split" (`doc/design_review.rst`, R37).
 30. **LATE_RECORDS with the S = 3 core.** The core drops every record that would reach the port after its

@@ -55,6 +55,22 @@ This is the third attempt that misses the sign-off at S = 3 (0eda2fe, c55894a, a
 seed here (82.8 MHz on seed 1 of 55082d0, whose other seeds failed on the bus path), variant B 78.0 MHz on
 seed 4 of c55894a.
 
+## Spread of the strip cells
+
+`scripts/cell_spread.py` gives the bounding box of the placed cells (LUT4, carry, LUT RAM and flip-flops)
+of each strip cell in a routed run. On seed 1 of c55894a and 5a0e07f:
+
+| Run | Cells a strip, median | Box, median | Box area, median | Box area, 90th percentile |
+|---|---:|---|---:|---:|
+| A seed 1, c55894a | 265 | 28 x 22 tiles | 549 tiles | 1,147 tiles |
+| A seed 1, 5a0e07f | 301 | 28 x 24 tiles | 620 tiles | 1,530 tiles |
+| B seed 1, c55894a | 539 | 34 x 32 tiles | 1,020 tiles | 2,542 tiles |
+| B seed 1, 5a0e07f | 614 | 42 x 33 tiles | 1,426 tiles | 3,195 tiles |
+
+A tile holds eight LUT4 and eight flip-flops, so the 614 cells of a variant B strip would fill about 40
+tiles, and its box is 35 times that. The boxes of variant B grew by about 40 % with the third attempt,
+whose only change to the cell is the held choice.
+
 ## Utilization
 
 | Resource | Available | A seed1 | A seed2 | A seed3 | A seed4 | B seed1 | B seed3 | B seed4 |
