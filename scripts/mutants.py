@@ -243,12 +243,26 @@ class Source:
         tokens = {}
         kept = (tokenize.OP, tokenize.NAME, tokenize.NUMBER)
         text = "\n".join(lines) + "\n"
+
+        # Treat an f-string as one string, since Python 3.12 and later tokenize its fields
+        fstring_start = getattr(tokenize, "FSTRING_START", None)
+        fstring_end = getattr(tokenize, "FSTRING_END", None)
+        opened = []
         try:
             for token in tokenize.generate_tokens(io.StringIO(text).readline):
                 (first, start), (last, end) = token.start, token.end
+                if fstring_start is not None and token.type == fstring_start:
+                    opened.append(token.start)
+                    continue
+                if opened and token.type == fstring_end:
+                    (first, start) = opened.pop()
+                    if opened:
+                        continue
+                elif opened:
+                    continue
                 if token.type in kept and first == last:
                     tokens.setdefault(first - 1, []).append((token.type, token.string, start, end))
-                elif token.type in (tokenize.STRING, tokenize.COMMENT):
+                elif token.type in (tokenize.STRING, tokenize.COMMENT, fstring_end):
                     for row in range(first - 1, min(last, len(lines))):
                         blank(chars[row], start if row == first - 1 else 0,
                               end if row == last - 1 else len(chars[row]))
