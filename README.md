@@ -139,7 +139,7 @@ open, with the run that gave each figure:
 | Planted faults on the S = 3 core | rows 12 to 18: 13 to 15, 17 and 18 caught by the core bench, 12 and 16 equivalent | `tests/mutants.tsv`, `doc/mutants.rst` |
 | Units alone at S = 3 against 107 MHz, third attempt | splitter 114.0, 112.7 and array A 131.0, 128.8 MHz met; array B 99.1, 103.5 and core A 91.5, 90.9 MHz missed; extractor 99.0, 99.1 (0eda2fe) missed | `runs/units/out_of_context.md` |
 | Sign-off, four seeds each, locked to the release map | missed on all three attempts. clk_core against 80 MHz: 0eda2fe A 81.2, 78.2, 74.7, 79.8, B 67.7, 72.4, 75.8, 71.5; c55894a A 72.0, 73.5, 76.8, 80.3, B 73.8, 73.5, 71.8, 78.0; 55082d0 A 82.8, 78.7, 76.7, 61.7, B 67.8, 63.5, 59.2, 76.8; 5a0e07f A 74.4, 81.5, 69.9, 76.6, B 71.2, not finished, 63.0, 75.2 MHz. Every other clock met, shell, hold, global and crossing checks pass on every finished run that was checked | `runs/release/locked_0eda2fe.md`, `locked_c55894a.md`, `locked_55082d0.md`, `locked_5a0e07f.md` |
-| `.ci/run` at S = 3, fresh clone, empty HOME | every stage passed in 429 s on d939f5f; not repeated on the RTL of the third attempt | this table |
+| `.ci/run` at S = 3, fresh clone, empty HOME | every stage passed in 630 s on 5627312 with the system Python 3.13: CI set 59 of 59, the unit benches, both variants synthesized and packed, planted faults 15 of 15 live rows caught, the tree clean afterwards. The run before it, on d368398, failed only in the planted-fault tool's own test under Python 3.13, fixed in 5627312 | this table |
 | Full-length runs at S = 3 with clusters over three crossings | see known issue 28 | |
 | `make release` at S = 3 | not run, since the sign-off is missed | |
 
