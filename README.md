@@ -129,7 +129,7 @@ open, with the run that gave each figure:
 | Model, right crossing at S = 3 (bar 99 %) | variant A 99.66 %, variant B 99.79 %, 0eda2fe; no cluster of these runs split into three parts | `runs/model/figures.md` |
 | Model, loss with every hit (every pair) its own cluster at S = 3, 95 % upper bound (bar 1e-4) | variant A 1.14e-4, upper bound 1.19e-4, missed; variant B 1.6e-7, upper bound 3.4e-7; 20 runs of 10^6 crossings, 0eda2fe | `runs/model/loss_s3_a.md`, `runs/model/loss_s3_b.md` |
 | The same with the latency L shortened (model only) | L = 8: 8.15e-5 (upper bound 8.54e-5); L = 6: 4.79e-5 (5.07e-5); L = 4: 3.38e-5 (3.59e-5), 0eda2fe | `runs/model/loss_s3_a_l8.md`, `runs/model/loss_s3_a_l6.md`, `runs/model/loss_s3_a_l4.md` |
-| Worst record queue fill at the rated rate | 1 (crossing-correlated, variant A), 0eda2fe | `runs/model/figures.md` |
+| Worst record queue fill at the rated rate | 1 (crossing-correlated, variant A), 0eda2fe; 16 in the full-length runs with bursts of clusters over three crossings | `runs/model/figures.md`, `runs/sim/full_length.md` |
 | Top-level CI set against the model at S = 3, both variants, with the new cases | 59 of 59, every frame at exactly 64, on the RTL of 5a0e07f | `runs/sim/top_cases.md` |
 | Top-level release set at S = 3 | 79 of 79 on 2cbc9b6 (RTL of 5a0e07f), and the committed cases equal what the model writes (`make cases-check`) | `runs/sim/top_cases.md` |
 | Core unit bench at S = 3, both variants, its checks written from the specification | 40 of 40 cases on 62999de, with after_early (R46); its 18 planted faults caught | `tb/unit/core/run.sh`, `tb/unit/core/plant.py` |
@@ -140,7 +140,7 @@ open, with the run that gave each figure:
 | Units alone at S = 3 against 107 MHz, third attempt | splitter 114.0, 112.7 and array A 131.0, 128.8 MHz met; array B 99.1, 103.5 and core A 91.5, 90.9 MHz missed; extractor 99.0, 99.1 (0eda2fe) missed | `runs/units/out_of_context.md` |
 | Sign-off, four seeds each, locked to the release map | missed on all three attempts. clk_core against 80 MHz: 0eda2fe A 81.2, 78.2, 74.7, 79.8, B 67.7, 72.4, 75.8, 71.5; c55894a A 72.0, 73.5, 76.8, 80.3, B 73.8, 73.5, 71.8, 78.0; 55082d0 A 82.8, 78.7, 76.7, 61.7, B 67.8, 63.5, 59.2, 76.8; 5a0e07f A 74.4, 81.5, 69.9, 76.6, B 71.2, not finished, 63.0, 75.2 MHz. Every other clock met, shell, hold, global and crossing checks pass on every finished run that was checked | `runs/release/locked_0eda2fe.md`, `locked_c55894a.md`, `locked_55082d0.md`, `locked_5a0e07f.md` |
 | `.ci/run` at S = 3, fresh clone, empty HOME | every stage passed in 630 s on 5627312 with the system Python 3.13: CI set 59 of 59, the unit benches, both variants synthesized and packed, planted faults 15 of 15 live rows caught, the tree clean afterwards. The run before it, on d368398, failed only in the planted-fault tool's own test under Python 3.13, fixed in 5627312 | this table |
-| Full-length runs at S = 3 with clusters over three crossings | see known issue 28 | |
+| Full-length runs at S = 3 with clusters over three crossings, whole board at the rated rate | both variants pass, 11,079,840 (A) and 11,080,221 (B) checks, none failed, on the RTL of 71a131a with the traffic of 2cbc9b6; three-part splits 36,117 and 35,636, LATE_DROPPED 3,644 and 1,904, record queue peak 16 in RTL and model, every counter equal to the model's | `runs/sim/full_length.md` |
 | `make release` at S = 3 | not run, since the sign-off is missed | |
 
 ## Status
@@ -296,8 +296,9 @@ Each entry says what is missing or missed and why.
 28. **Release 1.1 not run.** `make release` of the S = 3 core has not been run, because it stops at the
     sign-off that item 9 misses. Its other stages were run one at a time on the RTL of 5a0e07f: the release
     set (79 of 79), the Icarus four-state run of smoke_idle, coverage and the netlist smoke test (figures in
-    the Release 1.1 section), and the full-length runs with clusters over three crossings (on the RTL of
-    71a131a, whose behaviour the third timing attempt keeps; `runs/sim/full_length.md`).
+    the Release 1.1 section), and the full-length runs with clusters over three crossings, which pass in
+    both variants (on the RTL of 71a131a, whose behaviour the third timing attempt keeps;
+    `runs/sim/full_length.md`).
 29. **SPLIT_LIMIT at S = 3.** The register keeps 13 bits while the spread of a cluster reaches 12,287 array
     units at S = 3, so no value means "never split" (`doc/design_review.rst`, R37).
 30. **LATE_RECORDS with the S = 3 core.** The core drops every record that would reach the port after its

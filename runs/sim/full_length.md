@@ -268,6 +268,43 @@ attempt, 13,656 s for variant A and 13,230 s for variant B, and gave the same fi
 The counters read at the end equal the model's, with FRAME_FULL 5 on variant A as the table above gives,
 and LATE_RECORDS and WB_LATE 0 on both.
 
+## S = 3 core with clusters over three crossings
+
+Both variants ran the full-length case at S = 3 on a clone of 71a131a, at one thread each, side by side,
+with the traffic of 2cbc9b6: the physics and test pulses as above, plus clusters over three crossings of
+the largest size C, about one every 300 crossings on a random strip amid the physics hits, and a burst of
+12 of them (four a crossing for three crossings) about every 40,000 crossings. Variant B places the two
+ends of each strip so that their mean, through the table in use, hits the cluster's strip time exactly.
+The bursts go above the rated rate for a few crossings, so the FE discards 2,404 (A) and 3,088 (B) words,
+against 1,574 and 1,634 at release 1.0, and the model follows every one. The core of 71a131a behaves as
+that of the third timing attempt (5a0e07f), which changed only its timing, but the runs were not repeated
+on 5a0e07f.
+
+At the end the bench reads LATE_RECORDS, FRAME_FULL, EXTRACT_OVERRUN, RECORD_QUEUE_FULL, SPLITS,
+LATE_DROPPED and EXTRACT_LATE again and compares each with the model's value. In a short run of 3,000
+crossings, a wrong expected LATE_DROPPED and an RTL fault that counted at most one dropped record a cycle
+each failed the run.
+
+| Figure | Variant A | Variant B |
+|---|---|---|
+| checks passed, failed | 11,079,840, 0 | 11,080,221, 0 |
+| run time at one thread | 15,595 s | 14,943 s |
+| records compared | 11,185,236 | 3,949,866 |
+| clusters over three crossings placed (bursts) | 39,925 (280) | 39,927 (280) |
+| clusters split (SPLITS), into three parts | 40,622, 36,117 | 39,874, 35,636 |
+| records dropped late in the record queue (LATE_DROPPED) | 3,644 | 1,904 |
+| clusters of expired planes (EXTRACT_LATE) | 3 | 0 |
+| FRAME_FULL, RECORD_QUEUE_FULL, LATE_RECORDS, EXTRACT_OVERRUN | 30, 0, 0, 0 | 60, 0, 0, 0 |
+| record queue, worst fill in the model and peak in the RTL | 16, 16 | 16, 16 |
+| receive path, worst | 184.8 ns over 17,719,092 words | 184.8 ns over 17,720,178 words |
+| receive path behind a host access, worst | 196.7 ns over 12,584 words | 196.6 ns over 12,526 words |
+| spy board 0, first and last 64 Ki words read back | none differ | none differ |
+
+Every counter read at the end equals the model's. RECORD_QUEUE_FULL cannot count at D = 44, because a
+record that finds 32 ahead of it is already too late and is dropped by the late rule first, and the S = 3
+core never lets a late record reach the port, so LATE_RECORDS stays 0. The RTL's queue peak is printed by
+the bench and equals the model's worst fill, but the bench does not compare the two.
+
 ## Not run
 
 * Only channels 0 and 31 of every unit have their histogram and new table read over the host link.
