@@ -223,7 +223,9 @@ Each entry says what is missing or missed and why.
    help variant B. Seed 2 of variant B at 5a0e07f stalled in the placer and was stopped. The ways a further
    attempt could go are in `runs/release/locked_5a0e07f.md`.
 10. **Full-length run time.** A run of 277 ms takes about 3.7 hours at one thread, so a release takes about
-    four hours. The release of 907008c ran both whole; the earlier one was completed from CRIU checkpoints.
+    four hours. At S = 3, with the clusters over three crossings, the runs took 4.2 (B) and 4.3 hours (A) on a
+    machine that other runs kept busy, so a release of the S = 3 core takes about four and a half hours.
+    The release of 907008c ran both whole; the earlier one was completed from CRIU checkpoints.
     A restore after a machine restart has not been tried, and a replaced machine keeps no checkpoint.
 11. **Receive path margin.** The lane decoder's class register adds a clk_rx cycle: a word reaches its window
     builder 7.83 crossings after its last bit, 4.2 ns before the bin closes. A word in the last 8.3 ns before
