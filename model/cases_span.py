@@ -113,6 +113,23 @@ def relative_times(case, strip, end, times_ps):
                                            times - crossings * CROSSING_PS)
 
 
+def pair_search(grid, time_a, time_b, accept, difference_ps=1000.0):
+    """Indices into grid of the end A and end B times whose mean r meets accept(r), and that r.
+
+    time_a and time_b are the relative times of each end at the grid times. Of the pairs within
+    the pair window, the one whose ends lie closest to difference_ps apart is taken. None when no
+    pair fits.
+    """
+    mean = (time_a[:, None] + time_b[None, :]) >> 1
+    apart = np.abs((time_a[:, None] >> 4) - (time_b[None, :] >> 4))
+    chosen = np.argwhere(accept(mean) & (apart <= array.PAIR_WINDOW_DEFAULT))
+    if chosen.size == 0:
+        return None
+    miss = np.abs(grid[chosen[:, 0]] - grid[chosen[:, 1]] - difference_ps)
+    first, second = chosen[np.argmin(miss)]
+    return first, second, int(mean[first, second])
+
+
 def strip_hits(case, strip, crossing, centre_ps, accept, difference_ps=1000.0):
     """Hits of one strip near centre_ps whose relative time r meets accept(r), and that r.
 
@@ -126,20 +143,16 @@ def strip_hits(case, strip, crossing, centre_ps, accept, difference_ps=1000.0):
             raise ValueError(f"{case.name}: no time of strip {strip} meets the condition")
         pick = chosen[np.argmin(np.abs(grid[chosen] - centre_ps))]
         return strip_event("A", [strip], crossing, [grid[pick] / 1000.0]), int(relative[pick])
-    time_a = relative_times(case, strip, 0, grid)
-    time_b = relative_times(case, strip, 1, grid)
-    mean = (time_a[:, None] + time_b[None, :]) >> 1
-    apart = np.abs((time_a[:, None] >> 4) - (time_b[None, :] >> 4))
-    chosen = np.argwhere(accept(mean) & (apart <= array.PAIR_WINDOW_DEFAULT))
-    if chosen.size == 0:
+    found = pair_search(grid, relative_times(case, strip, 0, grid), relative_times(case, strip, 1, grid),
+                        accept, difference_ps)
+    if found is None:
         raise ValueError(f"{case.name}: no end times of strip {strip} meet the condition")
-    miss = np.abs(grid[chosen[:, 0]] - grid[chosen[:, 1]] - difference_ps)
-    first, second = chosen[np.argmin(miss)]
+    first, second, mean = found
     hits = []
     for end, time_ps in ((0, grid[first]), (1, grid[second])):
         board, channel = events.strip_channel(strip, "B", end)
         hits.append(hit_array(board, channel, crossing, time_ps))
-    return np.concatenate(hits), int(mean[first, second])
+    return np.concatenate(hits), mean
 
 
 def cluster_hits(case, first, crossing, pattern, exact=None):

@@ -262,18 +262,10 @@ class FullLength:
         if key not in self.span_times:
             centre = (16 * value + 8) * events.CROSSING_PS / 4096
             grid = centre + np.arange(-3000.0, 3000.0, 10.0)
-            time_a = self._relative(strip, 0, grid, epoch)
-            time_b = self._relative(strip, 1, grid, epoch)
-            mean = (time_a[:, None] + time_b[None, :]) >> 1
-            apart = np.abs((time_a[:, None] >> 4) - (time_b[None, :] >> 4))
-            chosen = np.argwhere(((mean >> 4) == value) & (apart <= array.PAIR_WINDOW_DEFAULT))
-            self.span_times[key] = None
-
-            # Take the pair closest to 1 ns apart
-            if chosen.size:
-                miss = np.abs(grid[chosen[:, 0]] - grid[chosen[:, 1]] - 1000.0)
-                first, second = chosen[np.argmin(miss)]
-                self.span_times[key] = (grid[first], grid[second])
+            found = cases_span.pair_search(grid, self._relative(strip, 0, grid, epoch),
+                                           self._relative(strip, 1, grid, epoch),
+                                           lambda mean: (mean >> 4) == value)
+            self.span_times[key] = None if found is None else (grid[found[0]], grid[found[1]])
         return self.span_times[key]
 
     def _spans(self, block, count):
