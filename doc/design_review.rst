@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through it. A
 plan added R14 to R18. The first placed runs and a review of the changed plan added R22 to R28. A review of the plan's later
 change to clusters spanning three crossings added R29 to R31, and a review of the S = 3 specification,
 from the requirements, the plan and the changed specification alone, added R32 to R41, and the first
-timing runs and cases of that core added R42 and R43, and its later timing runs R44 to R47. Each row gives the failing case, its severity, the fix, and the test or run that
+timing runs and cases of that core added R42 and R43 and its later timing runs R44 to R47. A review of the
+plan's floorplan for the S = 3 core added R48 to R52. Each row gives the failing case, its severity, the fix, and the test or run that
 covers it. A row stays open until that test or run exists and passes. The status names the case or run
 that was made, as of the commit that last changed this page.
 
@@ -383,3 +384,46 @@ that was made, as of the commit that last changed this page.
      - none yet
      - the locked runs of both variants
      - open (README, known issues)
+   * - R48
+     - Counted with its LUT RAM the die is nearly full (5a0e07f: 93.0 % of the LUT sites in variant A and
+       87.6 % in variant B), so regions sized from LUT4 and carry counts alone would be overfilled.
+     - serious
+     - the whole die is budgeted per unit from the placed LUT and carry halves plus two sites per LUT RAM
+       write port, and each region set is checked for the lowest fill it allows before it is placed
+       (``scripts/die_budget.py``); area is won back first, starting with the held bin choice of R45
+     - the die budget and the region fills of each floorplan round
+     - open
+   * - R49
+     - The U of variant A and the bands of variant B do not fit in the tiles below the host and spy rows
+       (Y 24 to 93).
+     - serious
+     - group regions reach Y 8 and overlap the free part of the board, output and builder regions and each
+       other
+     - the placed fill of each region in the first round's record
+     - open
+   * - R50
+     - Confined core regions run above the fill at which the static placer stalled before (about 66 % in the
+       middle band at S = 2).
+     - serious
+     - a new region set is tried on one seed a variant before a round of four, neighbouring regions overlap,
+       and ``flow/pnr.sh`` stops a run at a time limit and marks it as a failed seed for
+       ``scripts/pnr_report.py``
+     - the trial runs, the time limit in the flow and ``tests/test_pnr_report.py``
+     - open
+   * - R51
+     - The array's cut search takes a group's result from the groups four, eight and twelve below it in one
+       cycle, which crosses the U of variant A diagonally and the bands of variant B end to end.
+     - serious
+     - the search is shortened without moving a pick or a latency stage, with a check that no pick reads a
+       cut entry before it is written
+     - a core bench case of runs of 33 to 128 strips, and the limiting paths of the locked runs
+     - open
+   * - R52
+     - A register on the link or emission path lets a later-bin strip leave a step after its neighbour, so one
+       cluster would be sent as two records.
+     - moderate
+     - links, oldest flags and the emission close in the emission cycle in both variants; a register that
+       moves the extraction or the first record write is allowed in variant B alone, with L, D_max and the
+       loss derived again
+     - the CI and release sets against the model, and the model loss of both variants on the placed commit
+     - open

@@ -323,12 +323,13 @@ is a unit testbench where one holds the unit, a top-level case through
    13   ``rtl/core/record_queue.sv``     first kept record taken after a kept one, not a late one  ``bash tb/unit/core/run.sh``
    14   ``rtl/core/extractor.sv``        expiring plane one slot younger                           ``bash tb/unit/core/run.sh``
    15   ``rtl/core/splitter.sv``         no set for the whole cluster, only its parts              ``bash tb/unit/core/run.sh``
-   16   ``rtl/core/strip_bins.sv``       bin check message prints its two values swapped           ``bash tb/unit/core/run.sh``
+   16   ``rtl/core/strip_bins.sv``       bin check message values swapped, row deleted             ``bash tb/unit/core/run.sh``
    17   ``rtl/core/record_queue.sv``     an empty slot of a splitter fits at offset 0              ``bash tb/unit/core/run.sh``
    18   ``rtl/core/record_queue.sv``     merged fits start with offset 0 set                       ``bash tb/unit/core/run.sh``
    ===  ===============================  ========================================================  ====================================================
 
-Rows 4, 12 and 16 are equivalent, and their notes give the reason. Rows 12 to 15
+Rows 4 and 12 are equivalent, and their notes give the reason. Row 16 was equivalent too and is deleted,
+because the held bin choice whose check message it changed was removed again to win back area. Rows 12 to 15
 were drawn over the record queue, the extractor and the splitter of the S = 3
 core with seeds 31 to 33, and a run of them on dfa5d6c caught rows 13 to 15
 with the core unit bench, each in about 140 s. Rows 16 to 18 were drawn with

@@ -11,8 +11,8 @@ mkdir -p "$out"
 
 # Lock the shell to its map when one is given, and constrain every unit to its region
 # Both placers honour the regions and the lock.
-export PLACER=${PLACER:-static}
-export REGIONS=constraints/regions.txt SHELL_MAP="$shell_map" SHELL_NETLIST="$shell_netlist" SHELL_KEYS="$out/shell_keys.tsv"
+export PLACER=${PLACER:-static} VARIANT=$variant
+export REGIONS=${REGIONS:-constraints/regions.txt} SHELL_MAP="$shell_map" SHELL_NETLIST="$shell_netlist" SHELL_KEYS="$out/shell_keys.tsv"
 
 # Name the clock buffers so that nextpnr hands out globals 0 to 7 first
 python3 scripts/order_globals.py "$netlist" "$out/ordered.json" || exit 1
@@ -24,9 +24,13 @@ restore=()
 if [ -n "$shell_map" ] && [ "${RESTORE:-1}" = 1 ]; then restore=(--pre-route flow/restore_shell.py); fi
 
 # Remove the results of an earlier run, so that a failed run is never checked on them
-rm -f "$out/routed.json" "$out/report.json" "$out/rpc_link_top.config" "$out/shell.txt" "$out/rpc_link_top.bit"
+rm -f "$out/routed.json" "$out/report.json" "$out/rpc_link_top.config" "$out/shell.txt" "$out/rpc_link_top.bit" \
+  "$out/stopped.txt"
 
-nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
+# Stop a run that has not finished within the time limit, and record it as a failed seed
+# The static placer has stalled in its legaliser on crowded regions and never returned.
+limit=${PNR_TIME_LIMIT:-4500}
+timeout --signal=TERM --kill-after=60 "$limit" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$out/ordered.json" --lpf constraints/rpc_link.lpf --lpf constraints/clocks.lpf \
   --seed "$seed" --placer "$PLACER" --pre-place flow/preplace.py "${restore[@]}" \
   --textcfg "$out/rpc_link_top.config" \
@@ -35,6 +39,11 @@ nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --placed-svg "$out/placement.svg" \
   --log "$out/nextpnr.log"
 status=$?
+if [ $status -eq 124 ] || [ $status -eq 137 ]; then
+  echo "placement and routing did not finish within the time limit of $limit s" >"$out/stopped.txt"
+  echo "pnr: variant $variant seed $seed stopped at the time limit of $limit s" >&2
+  exit 1
+fi
 [ -s "$out/routed.json" ] || { echo "pnr: nextpnr wrote no routed netlist (exit $status)" >&2; exit 1; }
 
 # Check the shell against its map and report the units against their regions
@@ -43,9 +52,9 @@ if [ -n "$shell_map" ]; then
     --out "$out/shell.txt" || status=1
 fi
 # The static placer leaves a few cells just outside their regions, so the region report does not fail the run
-python3 scripts/regions.py --routed "$out/routed.json" --table constraints/regions.txt ||
+python3 scripts/regions.py --routed "$out/routed.json" --table "$REGIONS" --variant "$variant" ||
   echo "pnr: some cells lie outside their regions, see the list above"
-python3 scripts/placement_picture.py --routed "$out/routed.json" --title "variant $variant, seed $seed" \
+python3 scripts/placement_picture.py --routed "$out/routed.json" --table "$REGIONS" --variant "$variant" --title "variant $variant, seed $seed" \
   --out "$out/placement.png" || status=1
 [ $status -eq 0 ] || { echo "pnr: variant $variant seed $seed failed (exit $status), see $out/nextpnr.log" >&2; exit $status; }
 

@@ -125,6 +125,6 @@ if map_path:
 # An empty table name leaves the placement free, for comparison runs
 table = os.environ.get("REGIONS", "constraints/regions.txt")
 if table:
-    apply(ctx, table, netlist, locked=locked)
+    apply(ctx, table, netlist, locked=locked, variant=os.environ.get("VARIANT") or None)
 else:
     print("preplace: no region table, placement is free", flush=True)

@@ -9,7 +9,7 @@ import tempfile
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from regions import BEL_TILE, GRID, read_table  # noqa: E402
+from regions import BEL_TILE, GRID, VARIANTS, read_table  # noqa: E402
 from shell_map import MapError, Netlist, instance_path, stable_key  # noqa: E402
 
 SCALE = 5
@@ -102,13 +102,14 @@ def main():
     parser = argparse.ArgumentParser(description="draw a routed run's placement coloured by unit")
     parser.add_argument("--routed", required=True)
     parser.add_argument("--table", default="constraints/regions.txt")
+    parser.add_argument("--variant", choices=VARIANTS, help="variant of the run, for a table with variant sections")
     parser.add_argument("--title", default="")
     parser.add_argument("--out", required=True, help="PNG to write")
     args = parser.parse_args()
     try:
         step(f"reading {args.routed}")
         netlist = Netlist.from_json(args.routed)
-        regions = read_table(args.table)
+        regions = read_table(args.table, args.variant)
     except MapError as error:
         step(f"FAIL: {error}")
         return 1

@@ -46,6 +46,7 @@ CHECK_OUTPUTS = [
     ("shell", "shell.txt", "scripts/check_shell.py"),
 ]
 SEED_FOLDER = re.compile(r"^seed(\d+)$")
+STOPPED = "stopped.txt"
 CHECK_RESULT = re.compile(r"^Result: (pass|FAIL)")
 HOLD_HEADER = re.compile(r"^clock\s+pins\s+worst slack\s+skew\s+worst path$")
 HOLD_ROW = re.compile(r"^(\S+)\s+(\d+)\s+(-?\d+\.\d+)\s+(\d+\.\d+)\s+(\S+) \(([^()]+)\) -> (\S+) \(([^()]+)\)$")
@@ -396,6 +397,14 @@ def markdown(runs, targets):
     return "\n".join(out).rstrip() + "\n", verdicts
 
 
+def stopped_reason(folder):
+    """Why flow/pnr.sh stopped a run at its time limit, or None for a run that was not stopped"""
+    marker = Path(folder) / STOPPED
+    if not marker.exists():
+        return None
+    return marker.read_text().strip() or "stopped at the time limit"
+
+
 def run_identity(folder):
     """Variant and seed of a run folder named <variant>/seed<N>"""
     path = Path(folder)
@@ -458,10 +467,21 @@ def main():
                 raise ReportError(f"{args.crossings} has no clock lines to name the clocks by")
         targets = parse_targets(args.target)
         runs = []
+        stopped = []
         for folder in args.runs:
+            # A run that flow/pnr.sh stopped at its time limit is a failed seed with no results
+            reason = stopped_reason(folder)
+            if reason is not None:
+                step(f"{folder} was stopped at the time limit")
+                stopped.append((folder, reason))
+                continue
             step(f"reading {folder}")
             runs.append(Run(folder, clock_list))
+        if not runs:
+            raise ReportError("no run finished, so there is nothing to report")
         text, verdicts = markdown(runs, targets)
+        if stopped:
+            text += "\n## Runs not finished\n\n" + "".join(f"* {folder}: {reason}\n" for folder, reason in stopped)
     except (ReportError, InputError) as error:
         print(f"pnr_report: FAIL: {error}", file=sys.stderr)
         return 2
@@ -472,13 +492,15 @@ def main():
     else:
         sys.stdout.write(text)
     missed = [clock for clock, results in verdicts.items() if any(verdict != "met" for _, verdict, _ in results)]
+    if stopped:
+        step(f"not finished: {', '.join(str(folder) for folder, _reason in stopped)}")
     failed = [f"{name} on {run.label} ({run.checks[name]['state']})" for run in runs
               for name, _file, _script in CHECK_OUTPUTS if run.checks[name]["state"] != "pass"]
     if missed:
         step(f"not met, not timed or absent: {', '.join(missed)}")
     if failed:
         step(f"checks not passed: {', '.join(failed)}")
-    if (missed or failed) and args.require_met:
+    if (missed or failed or stopped) and args.require_met:
         return 1
     if args.sign_off is not None:
         try:
@@ -489,6 +511,9 @@ def main():
                           for label, verdict, _note in results_of_clock if label == run.label)
                 failed = [name for name, _file, _script in CHECK_OUTPUTS if run.checks[name]["state"] != "pass"]
                 results.append((variant, seed, met, failed))
+            for folder, _reason in stopped:
+                variant, seed = run_identity(folder)
+                results.append((variant, seed, False, ["placement and routing within the time limit"]))
         except ReportError as error:
             print(f"pnr_report: FAIL: {error}", file=sys.stderr)
             return 2

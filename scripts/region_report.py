@@ -9,7 +9,7 @@ import tempfile
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from regions import BEL_TILE, PLACED_TYPES, assign, read_table  # noqa: E402
+from regions import BEL_TILE, PLACED_TYPES, VARIANTS, assign, read_table  # noqa: E402
 from shell_map import MapError, Netlist  # noqa: E402
 
 TYPE_NAMES = {"TRELLIS_COMB": "LUT and carry halves", "TRELLIS_FF": "flip-flops",
@@ -46,6 +46,16 @@ def dump_bels(path):
             raise MapError(f"nextpnr-ecp5 failed to list the device bels: {result.stderr.strip()[-400:]}")
 
 
+def bel_list(given):
+    """Path of the bel list, made with nextpnr-ecp5 in a temporary folder when none is given"""
+    if given:
+        return Path(given)
+    path = Path(tempfile.mkdtemp()) / "bels.tsv"
+    step("listing the device bels with nextpnr-ecp5")
+    dump_bels(path)
+    return path
+
+
 def read_bels(path):
     bels = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
@@ -61,8 +71,8 @@ def read_bels(path):
     return bels
 
 
-def tally(routed, table, bels):
-    regions = read_table(table)
+def tally(routed, table, bels, variant=None):
+    regions = read_table(table, variant)
     netlist = Netlist.from_json(routed)
     members = assign(netlist, regions)
     if not any(members.values()):
@@ -121,22 +131,17 @@ def main():
     parser = argparse.ArgumentParser(description="utilization of each floorplan region in a routed run")
     parser.add_argument("--routed", required=True, help="routed.json of the run")
     parser.add_argument("--table", default="constraints/regions.txt")
+    parser.add_argument("--variant", choices=VARIANTS, help="variant of the run, for a table with variant sections")
     parser.add_argument("--bels", help="bel list (bel and type a line); made with nextpnr-ecp5 if not given")
     parser.add_argument("--title", default="Region utilization")
     parser.add_argument("--output", help="write the table here instead of standard output")
     args = parser.parse_args()
 
     try:
-        if args.bels:
-            bels_path = Path(args.bels)
-        else:
-            bels_path = Path(tempfile.mkdtemp()) / "bels.tsv"
-            step("listing the device bels with nextpnr-ecp5")
-            dump_bels(bels_path)
-        bels = read_bels(bels_path)
+        bels = read_bels(bel_list(args.bels))
         step(f"{len(bels)} placeable bels")
         step(f"reading {args.routed}")
-        rows = tally(args.routed, args.table, bels)
+        rows = tally(args.routed, args.table, bels, args.variant)
     except (MapError, OSError) as error:
         step(f"FAIL: {error}")
         return 1

@@ -14,6 +14,8 @@ PLACED_TYPES = {"TRELLIS_COMB": "TRELLIS_COMB", "TRELLIS_FF": "TRELLIS_FF",
                 "TRELLIS_RAMW": "TRELLIS_RAMW", "DP16KD": "DP16KD"}
 BEL_TILE = re.compile(r"X(\d+)/Y(\d+)/")
 GRID = (127, 96)
+RANGE = re.compile(r"\[(\d+):(\d+)\]")
+VARIANTS = ("A", "B")
 
 
 def step(message):
@@ -30,17 +32,41 @@ class Region:
         return self.x0 <= x <= self.x1 and self.y0 <= y <= self.y1
 
 
-def read_table(path):
+def expand(prefix):
+    """Prefixes of a prefix with an index range such as g_strip[0:31]."""
+    match = RANGE.search(prefix)
+    if not match:
+        return [prefix]
+    first, last = int(match.group(1)), int(match.group(2))
+    if first > last:
+        raise MapError(f"index range [{first}:{last}] runs backwards in {prefix}")
+    return [f"{prefix[:match.start()]}[{index}]{prefix[match.end():]}" for index in range(first, last + 1)]
+
+
+def read_table(path, variant=None):
+    """Regions of the table that apply to a variant
+
+    A line 'variant A' starts regions of variant A alone, 'variant all' returns to regions of
+    every variant. A table with such sections needs the variant.
+    """
     regions = []
     try:
         lines = Path(path).read_text().splitlines()
     except OSError as error:
         raise MapError(f"cannot read region table {path}: {error}")
+    section = "all"
+    sections = False
     for number, line in enumerate(lines, 1):
         line = line.split("#", 1)[0].strip()
         if not line:
             continue
         fields = line.split()
+        if fields[0] == "variant":
+            if len(fields) != 2 or fields[1] not in VARIANTS + ("all",):
+                raise MapError(f"{path}:{number}: expected 'variant A', 'variant B' or 'variant all'")
+            section = fields[1]
+            sections = True
+            continue
         try:
             x0, y0, x1, y1 = (int(value) for value in fields[1:5])
         except (ValueError, IndexError):
@@ -49,9 +75,14 @@ def read_table(path):
             raise MapError(f"{path}:{number}: region {fields[0]} names no cells")
         if not (0 <= x0 <= x1 < GRID[0] and 0 <= y0 <= y1 < GRID[1]):
             raise MapError(f"{path}:{number}: region {fields[0]} lies outside the {GRID[0]} x {GRID[1]} grid")
+        if section not in ("all", variant):
+            continue
         if any(region.name == fields[0] for region in regions):
             raise MapError(f"{path}:{number}: region {fields[0]} is given twice")
-        regions.append(Region(fields[0], x0, y0, x1, y1, fields[5:]))
+        prefixes = [item for prefix in fields[5:] for item in expand(prefix)]
+        regions.append(Region(fields[0], x0, y0, x1, y1, prefixes))
+    if sections and variant not in VARIANTS:
+        raise MapError(f"{path} has regions of one variant alone, so the variant must be given")
     if not regions:
         raise MapError(f"{path} defines no region")
     return regions
@@ -100,9 +131,9 @@ def region_bels(ctx, regions, blocked):
     return bels
 
 
-def apply(ctx, table, netlist, locked=()):
+def apply(ctx, table, netlist, locked=(), variant=None):
     """Create the regions in nextpnr and constrain the cells, from a pre-place script"""
-    regions = read_table(table)
+    regions = read_table(table, variant)
     members = assign(netlist, regions)
 
     # Keep movable cells out of every slice that holds a locked cell
@@ -151,9 +182,9 @@ def apply(ctx, table, netlist, locked=()):
     return members
 
 
-def check(routed, table):
+def check(routed, table, variant=None):
     """Cells of a routed run outside their region"""
-    regions = read_table(table)
+    regions = read_table(table, variant)
     netlist = Netlist.from_json(routed)
     members = assign(netlist, regions)
     by_name = {region.name: region for region in regions}
@@ -175,9 +206,10 @@ def main():
     parser = argparse.ArgumentParser(description="check a routed run against the region table")
     parser.add_argument("--routed", required=True)
     parser.add_argument("--table", default="constraints/regions.txt")
+    parser.add_argument("--variant", choices=VARIANTS, help="variant of the run, for a table with variant sections")
     args = parser.parse_args()
     try:
-        outside = check(args.routed, args.table)
+        outside = check(args.routed, args.table, args.variant)
     except MapError as error:
         step(f"FAIL: {error}")
         return 1

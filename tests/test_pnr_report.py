@@ -48,6 +48,37 @@ def test_missing_committed_seed_fails():
     assert "variant A: the committed seed 1 was not run" in pnr_report.sign_off(runs, 1)
 
 
+def test_stopped_seed_fails_like_a_missed_one():
+    runs = all_runs()
+    runs = [run for run in runs if (run[0], run[1]) != ("B", 1)]
+    runs.append(("B", 1, False, ["placement and routing within the time limit"]))
+    faults = pnr_report.sign_off(runs, 1)
+    assert "variant B seed 1: placement and routing within the time limit did not pass" in faults
+    assert "variant B: a clock is not met on the committed seed 1" in faults
+
+
+def test_stopped_run_is_read_from_its_marker(tmp_path):
+    folder = tmp_path / "A" / "seed3"
+    folder.mkdir(parents=True)
+    assert pnr_report.stopped_reason(folder) is None
+    (folder / pnr_report.STOPPED).write_text("placement and routing did not finish within the time limit of 4500 s\n")
+    assert "4500 s" in pnr_report.stopped_reason(folder)
+
+
+def test_only_stopped_runs_is_an_error(tmp_path):
+    folders = []
+    for seed in (1, 2):
+        folder = tmp_path / "A" / f"seed{seed}"
+        folder.mkdir(parents=True)
+        (folder / pnr_report.STOPPED).write_text("placement and routing did not finish within the time limit\n")
+        folders.append(str(folder))
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "pnr_report.py"), "--sign-off", "1", *folders],
+                            capture_output=True, text=True)
+    print(result.stdout, result.stderr)
+    assert result.returncode == 2
+    assert "no run finished" in result.stderr
+
+
 def test_folder_identity():
     assert pnr_report.run_identity("build/pnr/B/seed4") == ("B", 4)
     with pytest.raises(pnr_report.ReportError):

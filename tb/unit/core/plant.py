@@ -44,8 +44,9 @@ FAULTS = [
      "3'd5:    setting_word = {CORE_CONFIG[31:4], 4'd2};"),
     ("late_dropped_address", "core_regs.sv", "3'd6:    counter_word = late_dropped;",
      "3'd6:    counter_word = queue_full;"),
-    ("bin_after_removal", "strip_bins.sv", "chosen_bin  <= remove ? gone_bin : keep_bin;",
-     "chosen_bin  <= keep_bin;"),
+    ("bin_after_removal", "strip_bins.sv",
+     "held_valid[i] <= pending[i] && !(remove && hit_bin_q == JW'(i + 1));",
+     "held_valid[i] <= pending[i];"),
 ]
 
 
