@@ -9,7 +9,7 @@ STAGE := $(PYTHON) scripts/stage.py
 RTL := $(shell grep -v '^\s*\#' rtl/files.f | grep -v '^\s*$$')
 LPF := constraints/rpc_link.lpf
 
-.PHONY: ci tools lint test-python pinout sim sim-unit sim-top sim-top-release cases-check \
+.PHONY: ci tools lint test-python pinout sim sim-unit sim-top sim-top-release sim-release10 cases-check \
         synth synth-shell synth-core pack shell-place pnr seeds crossings model mutants release clean \
         coverage netlist-smoke
 
@@ -61,6 +61,10 @@ bench_supervisor := bash tb/unit/supervisor/run.sh
 sim-unit: $(UNIT_BENCHES:%=sim-unit-%)
 $(UNIT_BENCHES:%=sim-unit-%): sim-unit-%:
 	$(bench_$*)
+
+# register block of the release 1.0 core, exported from its commit, so it needs the checkout's history
+sim-release10:
+	bash tb/unit/core/release10.sh
 
 # The mutants stage runs the benches that its rows name on a clean copy of the tree, and stops
 # unless each passes. In CI such a bench is run again only if the stage's log lacks that pass.

@@ -233,7 +233,7 @@ Core
      - SPLIT_LIMIT
      - RW
      - 1366
-     - [12:0] in array units
+     - [13:0] in array units. 12287 or more never splits a cluster
    * - 0x203
      - PAIR_WINDOW
      - RW
@@ -488,8 +488,9 @@ in `Where a request meets a reset`_.
    * - resync during a clear, an accumulation or a build
      - no effect on the run
    * - CLOSE_DELAY write
-     - used from the next resync. A value of bits 5:0 outside 16 to 52 (at *S* = 3) is ignored and the
-       register keeps its value
+     - used from the next resync. A write in the resync step itself is used from the resync after it. Bits
+       31:6 are ignored, and a value of bits 5:0 outside 16 to 52 (at *S* = 3) is ignored and the register
+       keeps its value
    * - LANE_CONTROL write with realign while the lane trains or is locked
      - the lane restarts its alignment at once. A manual tap written in the same write is used for that
        alignment, and one written without realign at the next alignment

@@ -329,7 +329,9 @@ marker, and none can arrive later than *D* crossings after the resync. A lost ma
 *D* crossings of that lane's hits. The stale window covers the steps with ``bx`` from 0 to *D* - 1. A hit that is
 both stale and late is counted as stale. The FE sends a marker on every lane at every resync.
 
-The close delay *D* is set by the CLOSE_DELAY register and takes effect at the next resync. It accepts 16 to
+The close delay *D* is set by the CLOSE_DELAY register and takes effect at the next resync, in the first
+cycle of its step. A write that reaches the core in that cycle or later in the resync step is used from the
+resync after it. Bits 31:6 of a write are ignored, so 0x6C writes 44. The register accepts 16 to
 *D*\ :sub:`max` = floor((120 - *L*) / 2) - *S*, where *L* = 9 is the latency from extraction to the
 port (see `Record timing`_): 52 at *S* = 3 and 53 at *S* = 2. A write of any other value is refused, and the
 register keeps its value. A cluster emitted with its crossing *N* as the oldest bin is written no earlier
@@ -443,9 +445,10 @@ The spread of a cluster is its largest relative time minus its smallest.
   own for its first strip, size, weights and median. The edge hits of a part are its lowest and highest
   strips, even where the part has gaps between its strips.
 
-SPLIT_LIMIT is 13 bits in array units, with a default of 1366 (8.34 ns, a third of a crossing). A cluster of
+SPLIT_LIMIT is 14 bits in array units, with a default of 1366 (8.34 ns, a third of a crossing). A cluster of
 one particle whose strips spread up to a third of a crossing near a crossing boundary is therefore never cut
-into a false second cluster. The size of a cluster or part is its highest strip minus its lowest plus one.
+into a false second cluster. The spread is below 3 x 4096 at *S* = 3, so a limit of 12287 or more keeps
+every cluster whole. Bits 31:14 of a write are ignored. The size of a cluster or part is its highest strip minus its lowest plus one.
 
 Record timing
 ~~~~~~~~~~~~~

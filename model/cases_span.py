@@ -16,6 +16,9 @@ CASES = {
     "span_clock_loss_a": lambda: case_span_clock_loss("A"),
     "span_clock_loss_b": lambda: case_span_clock_loss("B"),
     "late_records_b": lambda: case_late_records_b(),
+    "span_split_limit_a": lambda: case_span_split_limit("A"),
+    "span_split_limit_b": lambda: case_span_split_limit("B"),
+    "span_close_resync_a": lambda: case_span_close_resync("A"),
 }
 
 import numpy as np  # noqa: E402
@@ -668,4 +671,155 @@ def case_late_records_b():
     case.expect(REG_EXTRACT_LATE, 2)
     case.expect(chain.REG_CLOSE_DELAY, 44)
     case.final_reads(third + 300, extra=[chain.REG_CLOSE_DELAY])
+    return case
+
+
+# Truncated relative times (r >> 4) of clusters over three crossings that spread more than 8191, the
+# largest value of a 13-bit SPLIT_LIMIT. Variant A links eight strips at the default LINK_WINDOW of 86,
+# and variant B links four strips by up to 250 window units, so its case raises LINK_WINDOW to 255. The
+# power-up table reaches no time in the last 6 window units of each TDC tick, so every value lies below
+# them.
+WIDE_A = (
+    (2, 88, 172, 258, 344, 428, 514, 600),
+    (600, 514, 428, 344, 258, 172, 88, 2),
+    (20, 106, 192, 278, 364, 448, 534, 620),
+)
+WIDE_B = (
+    (16, 266, 516, 740),
+    (740, 516, 266, 16),
+    (40, 290, 530, 708),
+)
+WIDE_WINDOW_B = 255
+SPLIT_LIMIT_MAX = 16383
+
+
+def unit_cluster(case, first, crossing, units):
+    """Hits of one cluster from its first strip whose truncated relative times are units."""
+    hits, relative = [], []
+    for index, value in enumerate(units):
+        centre = (16 * value + 8) * CROSSING_PS / 4096
+        accept = lambda r, value=value: (r >> 4) == value
+        strip_part, r = strip_hits(case, first + index, crossing, centre, accept)
+        hits.append(strip_part)
+        relative.append(r)
+    return np.concatenate(hits), relative
+
+
+def case_span_split_limit(variant):
+    case = SpanCase(f"span_split_limit_{variant.lower()}", variant, 168,
+                    "SPLIT_LIMIT 16383 with clusters over three crossings that spread more than 8191")
+    settings = [(chain.REG_SPLIT_LIMIT, SPLIT_LIMIT_MAX)]
+    if variant == "B":
+        settings.append((chain.REG_LINK_WINDOW, WIDE_WINDOW_B))
+    case.begin(settings)
+    strips, largest = array.VARIANTS[variant]
+    patterns = WIDE_A if variant == "A" else WIDE_B
+    first = FIRST_RESYNC + 20
+    base = first + 60
+
+    # Place the wide clusters, each of which a 13-bit limit of 8191 would split into three parts
+    spreads = []
+    for index in range(12):
+        crossing = base + 24 * index
+        strip = (index * 37) % (strips - largest)
+        hits, relative = unit_cluster(case, strip, crossing, patterns[index % len(patterns)])
+        records = parts_of(strip, crossing, relative, SPLIT_LIMIT_MAX)
+        if len(records) != 1 or len(parts_of(strip, crossing, relative, 8191)) != 3:
+            raise AssertionError(f"{case.name}: cluster at {crossing} does not tell 14 bits from 13")
+        case.place(hits, records)
+        spreads.append(max(relative) - min(relative))
+    case.note(f"SPLIT_LIMIT is written {SPLIT_LIMIT_MAX} before the first resync. From crossing {base}, 12"
+              f" clusters of {largest} strips over three crossings spread {min(spreads)} to {max(spreads)}"
+              " and each gives one whole record. A limit cut to 13 bits (8191) would split every one of"
+              " them into three parts.")
+    if variant == "B":
+        case.note(f"LINK_WINDOW is written {WIDE_WINDOW_B}, since four strips at the default of 86"
+                  " spread at most about 4128.")
+    case.need_records()
+    case.need("a cluster over three crossings split", lambda model: model.packet.splits3 == 0)
+
+    # Add traffic, which never splits either
+    case.add_quiet_traffic(case.seed, first, 24 * 12 + 100)
+    case.expect(chain.REG_SPLIT_LIMIT, SPLIT_LIMIT_MAX)
+    case.expect(0x215, 0)
+    extra = [chain.REG_SPLIT_LIMIT] + ([chain.REG_LINK_WINDOW] if variant == "B" else [])
+    case.final_reads(base + 24 * 12 + 200, extra=extra)
+    return case
+
+
+# Assumed figure, measured in the testbench. A host write sent at the start of crossing A reaches the
+# core registers in the first cycle of step A + WRITE_LANDS. About one write in 20 reaches them a cycle
+# earlier, in the last cycle of the step before, as the Ethernet clock drifts against the crossing clock.
+# A case that places a write in the first cycle of a resync step fails, and does not pass by chance,
+# when its write comes that cycle early.
+WRITE_LANDS = 47
+
+# Close delays of the resync case, and the crossings after a hit at which a late word is sent. It
+# reaches its window builder about 25 crossings after its hit, late at D = 20 and in time at 44.
+CLOSE_LOW = 20
+LATE_READY = 16
+
+
+def probe_set(case, crossing, late):
+    """Four strips sent on time and four sent late crossings after their hit, with the records of each."""
+    strips, _ = array.VARIANTS[case.variant]
+    on_time, delayed = [], []
+    for index in range(4):
+        strip, hit = 5 + 13 * index, crossing + 10 * index
+        case.add(strip_event(case.variant, [strip], hit, [12.0]))
+        on_time.append((hit, strip, 1))
+        strip, hit = strips - 6 - 11 * index, crossing + 10 * index + 5
+        hits = strip_event(case.variant, [strip], hit, [9.0])
+        case.add(hits, hits["crossing"] + late)
+        delayed.append((hit, strip, 1))
+    return on_time, delayed
+
+
+def case_span_close_resync(variant):
+    case = SpanCase(f"span_close_resync_{variant.lower()}", variant, 169,
+                    "CLOSE_DELAY 0x6C taken as 44 before a resync, and a write in a resync step kept for the"
+                    " resync after it")
+    case.begin([(chain.REG_CLOSE_DELAY, CLOSE_LOW)])
+    resyncs = [FIRST_RESYNC + 400 * k for k in range(4)]
+
+    # Land 0x6C in the step before the second resync
+    sent = resyncs[1] - 1 - WRITE_LANDS
+    case.line(sent, f"REG W {sent} {chain.REG_CLOSE_DELAY:x} 6c")
+    case.resync(resyncs[1])
+    case.actions.append((resyncs[1] - 1, "write", (chain.REG_CLOSE_DELAY, 0x6C)))
+    case.read(resyncs[1] + 50, chain.REG_CLOSE_DELAY, 44)
+
+    # Land CLOSE_LOW in the first cycle of the third resync step
+    sent = resyncs[2] - WRITE_LANDS
+    case.line(sent, f"REG W {sent} {chain.REG_CLOSE_DELAY:x} {CLOSE_LOW:x}")
+    case.resync(resyncs[2])
+    case.actions.append((resyncs[2], "write", (chain.REG_CLOSE_DELAY, CLOSE_LOW)))
+    case.read(resyncs[2] + 50, chain.REG_CLOSE_DELAY, CLOSE_LOW)
+    case.resync(resyncs[3])
+
+    # Send strips on time and late after every resync
+    kept, lost = [], []
+    for index, resync in enumerate(resyncs):
+        on_time, delayed = probe_set(case, resync + 100, LATE_READY)
+        kept += on_time
+        (kept if index in (1, 2) else lost).extend(delayed)
+    case.placed_records = lost
+    case.need_records(written=False)
+    case.placed_records = kept
+    case.need_records()
+    case.note(f"CLOSE_DELAY is {CLOSE_LOW} from the first resync at {resyncs[0]}. A write of 0x6C reaches the"
+              f" core in step {resyncs[1] - 1}, the last before the resync at {resyncs[1]}, which takes"
+              f" it as 44. A write of {CLOSE_LOW} reaches the core in the first cycle of the resync step"
+              f" {resyncs[2]}, so D stays 44 until the resync at {resyncs[3]}.")
+    case.note(f"After every resync, strips sent {LATE_READY} crossings after their hit reach the window"
+              f" builder about 25 crossings after it. They are late and counted in WB_LATE at"
+              f" D = {CLOSE_LOW}, and give records at D = 44. Strips sent on time give records throughout.")
+    ends = (0,) if variant == "A" else (0, 1)
+    for board in range(4):
+        count = sum(1 for _, strip, _ in lost for end in ends
+                    if int(events.strip_channel(strip, variant, end)[0]) == board)
+        case.expect(chain.board_address(board, 0x300), count)
+    case.expect(chain.REG_CLOSE_DELAY, CLOSE_LOW)
+    case.expect(chain.REG_RESYNCS, 4)
+    case.final_reads(resyncs[3] + 250, extra=[chain.REG_CLOSE_DELAY])
     return case

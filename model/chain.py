@@ -361,7 +361,7 @@ class Chain:
         elif address == REG_LINK_WINDOW:
             self.array.link_window = data & 0xFF
         elif address == REG_SPLIT_LIMIT:
-            self.packet.split_limit = data & 0x1FFF
+            self.packet.split_limit = data & 0x3FFF
         elif address == REG_PAIR_WINDOW:
             self.array.pair_window = data & 0xFF
         elif address == REG_POS_SHIFT:

@@ -315,8 +315,8 @@ full_length() {
 }
 
 # Record of the release so far
-stages=(synthesis shell_map pnr sign_off bitstreams ci top_release spy_full four_state full_length_a full_length_b
-        coverage netlist_smoke_a netlist_smoke_b)
+stages=(synthesis shell_map pnr sign_off bitstreams ci top_release spy_full four_state release10_registers
+        full_length_a full_length_b coverage netlist_smoke_a netlist_smoke_b)
 record() {
   local name result note key first stage_key count seconds
   local -A attempts=() wall=()
@@ -403,11 +403,13 @@ run_stage sign_off sign_off "$committed_seed"
 stage bitstreams bitstreams "$committed_seed"
 record
 
-# Tests, the release set of top-level cases, the spy capture at full length and the four-state run
+# Tests, the release set of top-level cases, the spy capture at full length, the four-state run and the
+# register block of the release 1.0 core, which needs the history of the checkout
 stage ci make ci JOBS="$stage_jobs"
 stage top_release env JOBS="$stage_jobs" make sim-top-release
 stage spy_full bash tb/unit/spy/run.sh full
 stage four_state bash tb/top/run.sh --icarus tests/cases/top/smoke_idle
+stage release10_registers make sim-release10
 
 # Coverage and the netlist smoke test of each variant
 stage coverage env JOBS="$stage_jobs" bash scripts/coverage.sh "$out/coverage"

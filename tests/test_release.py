@@ -14,8 +14,8 @@ ROOT = Path(__file__).resolve().parent.parent
 PR_SET_CHILD_SUBREAPER = 36
 TOOLS = ["yosys", "yosys-config", "nextpnr-ecp5", "ecppack", "verilator", "verilator_coverage", "iverilog", "vvp",
          "rsvg-convert"]
-STAGES = ["synthesis", "shell_map", "bitstreams", "ci", "top_release", "spy_full", "four_state", "coverage",
-          "netlist_smoke_a", "netlist_smoke_b"]
+STAGES = ["synthesis", "shell_map", "bitstreams", "ci", "top_release", "spy_full", "four_state",
+          "release10_registers", "coverage", "netlist_smoke_a", "netlist_smoke_b"]
 
 # Stand-in of every ordinary stage, which fails when STANDIN_EXIT_<stage> says so
 STAGE = """#!/usr/bin/env bash

@@ -21,7 +21,7 @@ module core_regs #(
     output logic [5:0]  close_delay,
     output logic [5:0]  close_setting,
     output logic [7:0]  link_window,
-    output logic [12:0] split_limit,
+    output logic [13:0] split_limit,
     output logic [7:0]  pair_window,
     output logic [3:0]  pos_shift,
 
@@ -37,7 +37,7 @@ module core_regs #(
 
     logic [5:0]  delay_setting;
     logic [7:0]  window_setting;
-    logic [12:0] limit_setting;
+    logic [13:0] limit_setting;
     logic [7:0]  pair_setting;
     logic [3:0]  shift_setting;
 
@@ -61,7 +61,7 @@ module core_regs #(
         if (rst) begin
             delay_setting  <= CLOSE_DELAY_DEFAULT;
             window_setting <= 8'd86;
-            limit_setting  <= 13'd1366;
+            limit_setting  <= 14'd1366;
             pair_setting   <= 8'd90;
             shift_setting  <= 4'd7;
         end else if (selected && reg_we && !reg_ack) begin
@@ -69,7 +69,7 @@ module core_regs #(
                 8'h00: if (reg_wdata[5:0] >= 6'd16 && reg_wdata[5:0] <= CLOSE_DELAY_MAX)
                            delay_setting <= reg_wdata[5:0];
                 8'h01: window_setting <= reg_wdata[7:0];
-                8'h02: limit_setting  <= reg_wdata[12:0];
+                8'h02: limit_setting  <= reg_wdata[13:0];
                 8'h03: pair_setting   <= reg_wdata[7:0];
                 8'h04: shift_setting  <= reg_wdata[3:0];
                 default: ;
@@ -88,7 +88,7 @@ module core_regs #(
         case (index)
             3'd0:    setting_word = {26'd0, delay_setting};
             3'd1:    setting_word = {24'd0, window_setting};
-            3'd2:    setting_word = {19'd0, limit_setting};
+            3'd2:    setting_word = {18'd0, limit_setting};
             3'd3:    setting_word = {24'd0, pair_setting};
             3'd4:    setting_word = {28'd0, shift_setting};
             3'd5:    setting_word = CORE_CONFIG;
@@ -126,7 +126,7 @@ module core_regs #(
         if (rst) begin
             close_delay <= CLOSE_DELAY_DEFAULT;
             link_window <= 8'd86;
-            split_limit <= 13'd1366;
+            split_limit <= 14'd1366;
             pair_window <= 8'd90;
             pos_shift   <= 4'd7;
         end else begin
@@ -165,5 +165,5 @@ module core_regs #(
     end
 
     logic unused;
-    assign unused = ^reg_wdata[31:13];
+    assign unused = ^reg_wdata[31:14];
 endmodule

@@ -70,7 +70,7 @@ module core_top #(
 
     // Keep settings and counters
     logic [7:0]  link_window;
-    logic [12:0] split_limit;
+    logic [13:0] split_limit;
     logic [7:0]  pair_window;
     logic [3:0]  pos_shift;
     logic [4:0]  duplicate_inc;

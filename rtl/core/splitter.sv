@@ -10,7 +10,7 @@ module splitter #(
 ) (
     input  logic              clk,
     input  logic              rst,
-    input  logic [12:0]       split_limit,
+    input  logic [13:0]       split_limit,
     input  logic [3:0]        pos_shift,
     input  logic              step_first,
     input  logic [11:0]       bx,
@@ -41,34 +41,14 @@ module splitter #(
     localparam int NW   = 4;
     localparam int SETS = S + 1;
 
-    // Count ones with a tree of full adders, so that the small sums map to plain LUTs
-    function automatic logic [3:0] ones(input logic [C-1:0] bits);
-        logic [7:0] x;
-        logic [2:0] s;
-        logic [2:0] c;
-        logic       s3, c3, s4, c4, s5, c5;
-        x = 8'(bits);
-        s[0] = x[0] ^ x[1] ^ x[2];
-        c[0] = (x[0] & x[1]) | (x[2] & (x[0] ^ x[1]));
-        s[1] = x[3] ^ x[4] ^ x[5];
-        c[1] = (x[3] & x[4]) | (x[5] & (x[3] ^ x[4]));
-        s[2] = x[6] ^ x[7];
-        c[2] = x[6] & x[7];
-        s3 = s[0] ^ s[1] ^ s[2];
-        c3 = (s[0] & s[1]) | (s[2] & (s[0] ^ s[1]));
-        s4 = c[0] ^ c[1] ^ c[2];
-        c4 = (c[0] & c[1]) | (c[2] & (c[0] ^ c[1]));
-        s5 = s4 ^ c3;
-        c5 = s4 & c3;
-        return {c4 & c5, c4 ^ c5, s5, s3};
-    endfunction
-
     // Unpack the offset terms
-    logic [OW-1:0] pos      [C];
-    wire  [C-1:0]  ahead_up [C];
+    // The logic needs only the strip order. The lane positions are kept for the copy check of the
+    // top-level testbench.
+    logic [C-1:0][OW-1:0] pos;
+    wire  [C-1:0]         ahead_up [C];
 
+    assign pos = first_pos;
     for (genvar m = 0; m < C; m++) begin : g_terms
-        assign pos[m]      = first_pos[m * OW +: OW];
         assign ahead_up[m] = first_order[m * C +: C];
     end
 
@@ -102,13 +82,14 @@ module splitter #(
     end
 
     // Order the hits by time, then by strip
-    // One comparator per pair, since two hits of one cluster never share a position.
+    // One comparator per pair, since two hits of one cluster never share a position. The strip order
+    // of the pair stands in for the positions as the lowest bit, which keeps the carry chain short.
     logic [C-1:0] precedes [C];
 
     for (genvar a = 0; a < C; a++) begin : g_row
         for (genvar b = 0; b < C; b++) begin : g_col
             if (a < b) begin : g_cmp
-                wire earlier = {hit_time[a], pos[a]} < {hit_time[b], pos[b]};
+                wire earlier = {hit_time[a], ahead_up[a][b]} < {hit_time[b], 1'b1};
                 assign precedes[a][b] = lane_valid[a] && lane_valid[b] && earlier;
                 assign precedes[b][a] = lane_valid[a] && lane_valid[b] && !earlier;
             end else if (a == b) begin : g_self
@@ -118,14 +99,15 @@ module splitter #(
     end
 
     // Find the edge strips of the whole cluster (set 0) and of each part (set 1 + part)
-    logic [C-1:0]  ahead    [C];
-    logic [C-1:0]  member   [SETS];
-    logic [C-1:0]  low      [SETS];
-    logic [C-1:0]  high     [SETS];
-    logic [NW-1:0] size     [SETS];
-    logic [OW-1:0] low_pos  [SETS];
-    logic [OW-1:0] high_pos [SETS];
-    logic [S-1:0]  part_used;
+    logic [C-1:0]    ahead     [C];
+    logic [C-1:0]    member    [SETS];
+    logic [C-1:0]    low       [SETS];
+    logic [C-1:0]    high      [SETS];
+    logic [NW-1:0]   size      [SETS];
+    logic [OW-1:0]   low_lane  [SETS];
+    logic [OW-1:0]   high_lane [SETS];
+    logic [SETS-1:0] low_wraps;
+    logic [S-1:0]    part_used;
 
     for (genvar a = 0; a < C; a++) begin : g_ahead
         for (genvar b = 0; b < C; b++) begin : g_lane
@@ -138,6 +120,17 @@ module splitter #(
             end
         end
     end
+
+    // Mark the lanes that hold strips of the next group
+    // Such a lane comes after the last lane in strip order.
+    logic [C-1:0] wrapped;
+    logic [4:0]   next_group;
+
+    for (genvar m = 0; m < C; m++) begin : g_wrapped
+        assign wrapped[m] = ahead_up[m][C-1];
+    end
+
+    assign next_group = {1'b0, group} + 5'd1;
 
     for (genvar k = 0; k < SETS; k++) begin : g_set
         for (genvar m = 0; m < C; m++) begin : g_member
@@ -152,48 +145,48 @@ module splitter #(
         end
 
         always_comb begin
-            low_pos[k]  = '0;
-            high_pos[k] = '0;
+            low_lane[k]  = '0;
+            high_lane[k] = '0;
             for (int m = 0; m < C; m++) begin
                 if (low[k][m])
-                    low_pos[k] = low_pos[k] | pos[m];
+                    low_lane[k] = low_lane[k] | OW'(m);
                 if (high[k][m])
-                    high_pos[k] = high_pos[k] | pos[m];
+                    high_lane[k] = high_lane[k] | OW'(m);
             end
         end
 
-        assign size[k] = ones(member[k]);
+        assign low_wraps[k] = (low[k] & wrapped) != '0;
+        assign size[k]      = NW'($countones(member[k]));
 
         if (k > 0) begin : g_used
             assign part_used[k - 1] = member[k] != '0;
         end
     end
 
-    // Find the target rank of the median
-    // With edge weight 1 and inner weight 2, a hit of rank r with e edge strips at or before it
-    // in time order is the median of n hits exactly when r = (n + e - 2) / 2, and, for an
-    // edge hit, when n + e is odd.
-    logic [OW-1:0] target    [SETS][3];
-    logic          edge_fits [SETS][3];
-
-    for (genvar k = 0; k < SETS; k++) begin : g_target
-        for (genvar e = 0; e < 3; e++) begin : g_edges
-            logic [NW:0] sum;
-            assign sum             = {1'b0, size[k]} + (NW + 1)'(e);
-            assign target[k][e]    = OW'((sum - (NW + 1)'(2)) >> 1);
-            assign edge_fits[k][e] = sum[0];
-        end
-    end
-
-    logic [C-1:0]  low_part;
-    logic [C-1:0]  high_part;
+    // Find the weight ahead of the median of each set
+    // An edge hit weighs 1 and an inner hit 2, so a set of n hits weighs 2n - 2, or 1 for a single hit.
+    // The median is the first hit in time order at which twice the running weight reaches the set's
+    // weight. That is the hit with n - 2 of weight ahead of it, or n - 3 for an inner hit. The parts
+    // follow each other in time order, so the weight ahead of a hit of a part includes every part
+    // before its own, and the goal of each part is raised by their weight.
+    logic [C-1:0]  inner_part;
+    logic [NW-1:0] goal [SETS];
 
     always_comb begin
-        low_part  = '0;
-        high_part = '0;
-        for (int k = 1; k < SETS; k++) begin
-            low_part  = low_part | low[k];
-            high_part = high_part | high[k];
+        logic [C-1:0]  edge_part;
+        logic [NW-1:0] lower_weight;
+
+        edge_part = '0;
+        for (int k = 1; k < SETS; k++)
+            edge_part = edge_part | low[k] | high[k];
+        inner_part = lane_valid & ~edge_part;
+
+        lower_weight = '0;
+        for (int k = 0; k < SETS; k++) begin
+            goal[k] = lower_weight + ((size[k] > NW'(1)) ? size[k] - NW'(2) : NW'(0));
+            if (k > 0)
+                lower_weight = lower_weight + ((size[k] > NW'(1)) ? {size[k][NW-2:0], 1'b0} - NW'(2)
+                                                                  : size[k]);
         end
     end
 
@@ -204,10 +197,8 @@ module splitter #(
     logic [XW-1:0] s1_part      [C];
     logic [C-1:0]  s1_low_whole;
     logic [C-1:0]  s1_high_whole;
-    logic [C-1:0]  s1_low_part;
-    logic [C-1:0]  s1_high_part;
-    logic [OW-1:0] s1_target    [SETS][3];
-    logic          s1_edge_fits [SETS][3];
+    logic [C-1:0]  s1_inner_part;
+    logic [NW-1:0] s1_goal      [SETS];
     logic [6:0]    s1_first     [SETS];
     logic [OW-1:0] s1_span      [SETS];
     logic [S-1:0]  s1_part_used;
@@ -227,16 +218,17 @@ module splitter #(
             end
             s1_low_whole  <= low[0];
             s1_high_whole <= high[0];
-            s1_low_part   <= low_part;
-            s1_high_part  <= high_part;
+            s1_inner_part <= inner_part;
             for (int k = 0; k < SETS; k++) begin
-                s1_first[k] <= 7'({group, first_offset}) + 7'(low_pos[k]);
-                s1_span[k]  <= high_pos[k] - low_pos[k];
-                for (int e = 0; e < 3; e++) begin
-                    s1_target[k][e]    <= target[k][e];
-                    s1_edge_fits[k][e] <= edge_fits[k][e];
-                end
+                s1_first[k] <= 7'({low_wraps[k] ? next_group : {1'b0, group}, low_lane[k]});
+                s1_span[k]  <= high_lane[k] - low_lane[k];
+                s1_goal[k]  <= goal[k];
             end
+
+            // Name the offset strip for a take without hits
+            if (lane_valid == '0)
+                s1_first[0] <= 7'({group, first_offset});
+
             for (int c = 0; c < S; c++)
                 s1_xing[c] <= oldest + 12'(c);
         end
@@ -253,48 +245,36 @@ module splitter #(
 
     for (genvar a = 0; a < C; a++) begin : g_median
         logic [C-1:0]  earlier;
-        logic [C-1:0]  same_part;
-        logic [C-1:0]  upto;
-        logic [C-1:0]  upto_part;
-        logic [OW-1:0] rank_whole;
-        logic [OW-1:0] rank_part;
-        logic [1:0]    edges_whole;
-        logic [1:0]    edges_part;
-        logic [OW-1:0] own_target [3];
-        logic          own_fits   [3];
+        logic [OW-1:0] rank;
+        logic [NW-1:0] ahead_whole;
+        logic [NW-1:0] ahead_part;
+        logic [NW-1:0] own_goal;
+        logic          inner_whole;
 
         for (genvar b = 0; b < C; b++) begin : g_col
-            assign earlier[b]   = s1_precedes[b][a];
-            assign same_part[b] = s1_part[b] == s1_part[a];
-            assign upto[b]      = s1_precedes[b][a] || a == b;
+            assign earlier[b] = s1_precedes[b][a];
         end
 
         always_comb begin
-            for (int e = 0; e < 3; e++) begin
-                own_target[e] = s1_target[1][e];
-                own_fits[e]   = s1_edge_fits[1][e];
-                for (int c = 1; c < S; c++) begin
-                    if (s1_part[a] == XW'(c)) begin
-                        own_target[e] = s1_target[1 + c][e];
-                        own_fits[e]   = s1_edge_fits[1 + c][e];
-                    end
-                end
-            end
+            own_goal = s1_goal[1];
+            for (int c = 1; c < S; c++)
+                if (s1_part[a] == XW'(c))
+                    own_goal = s1_goal[1 + c];
         end
 
-        assign upto_part   = upto & same_part;
-        assign rank_whole  = OW'(ones(earlier));
-        assign rank_part   = OW'(ones(earlier & same_part));
-        assign edges_whole = {1'b0, (s1_low_whole & upto) != '0} +
-                             {1'b0, (s1_high_whole & upto) != '0};
-        assign edges_part  = {1'b0, (s1_low_part & upto_part) != '0} +
-                             {1'b0, (s1_high_part & upto_part) != '0};
+        // Weigh the hits ahead
+        // The whole cluster has two edge hits, so its weight ahead is twice the rank less the edge
+        // hits ahead. A part counts the weight of every hit ahead.
+        assign rank        = OW'($countones(earlier));
+        assign ahead_whole = NW'({rank, 1'b0}) - NW'((earlier & s1_low_whole) != '0) -
+                             NW'((earlier & s1_high_whole) != '0);
+        assign ahead_part  = NW'($countones({earlier, earlier & s1_inner_part}));
+        assign inner_whole = !s1_low_whole[a] && !s1_high_whole[a];
 
-        assign median_whole[a] = s1_lane[a] && rank_whole == s1_target[0][edges_whole] &&
-                                 (!(s1_low_whole[a] || s1_high_whole[a]) ||
-                                  s1_edge_fits[0][edges_whole]);
-        assign median_part[a]  = s1_lane[a] && rank_part == own_target[edges_part] &&
-                                 (!(s1_low_part[a] || s1_high_part[a]) || own_fits[edges_part]);
+        assign median_whole[a] = s1_lane[a] && (ahead_whole == s1_goal[0] ||
+                                                (inner_whole && ahead_whole + NW'(1) == s1_goal[0]));
+        assign median_part[a]  = s1_lane[a] && (ahead_part == own_goal ||
+                                                (s1_inner_part[a] && ahead_part + NW'(1) == own_goal));
         assign is_min[a]       = s1_lane[a] && earlier == '0;
         assign is_max[a]       = s1_lane[a] && s1_precedes[a] == '0;
     end
@@ -308,7 +288,7 @@ module splitter #(
             if (is_max[a])
                 time_max = time_max | s1_time[a];
         end
-        split = (time_max - time_min > RW'(split_limit)) && ($countones(s1_part_used) > 1);
+        split = (time_max - time_min > split_limit) && ($countones(s1_part_used) > 1);
     end
 
     logic          s2_valid;
@@ -331,14 +311,24 @@ module splitter #(
     // with phase_c 1 in the second cycle of a step. Written with the age and phase of this cycle,
     // the bound is 117 - 2 age - phase. The second cycle of step X + 60 is left out, because the
     // latency buffer would read a record written then one clk_out cycle sooner than its
-    // write-to-read check allows. A record already past its deadline gets -1.
+    // write-to-read check allows. A record already past its deadline gets -1. One age is formed, that
+    // of the oldest crossing, and crossing c is c steps younger.
+    logic [11:0]   age;
+    logic [7:0]    budget_oldest;
     logic [7:0]    budget_now [S];
 
+    assign age           = bx - s1_xing[0];
+    assign budget_oldest = 8'd117 - {age[6:0], 1'b0} - {7'd0, !step_first};
+
     for (genvar c = 0; c < S; c++) begin : g_budget
-        logic [11:0] age;
-        assign age           = bx - s1_xing[c];
-        assign budget_now[c] = (age > 12'd60) ? 8'hFF
-                                              : 8'd117 - {age[6:0], 1'b0} - {7'd0, !step_first};
+        logic fresh;
+
+        if (c == 0) begin : g_oldest
+            assign fresh = age[11:6] == '0 && age[5:0] <= 6'd60;
+        end else begin : g_later
+            assign fresh = age[11:6] == '0 && age[5:0] >= 6'(c) && age[5:0] <= 6'(60 + c);
+        end
+        assign budget_now[c] = fresh ? budget_oldest + 8'(2 * c) : 8'hFF;
     end
 
     always_ff @(posedge clk) begin
@@ -404,29 +394,49 @@ module splitter #(
         end
     end
 
+    // Close the gap of a missing part
+    // A split uses at least two parts, so at most one of three is missing. From the first missing part
+    // on, slot c takes part c + 1.
+    if (S > 3) begin : g_parts_check
+        $error("splitter: a split of four or more parts can leave two gaps, so S must be at most 3");
+    end
+
+    logic [S-1:0] gap;
+
     always_comb begin
-        int n;
-        n = 0;
+        logic missing;
+
+        missing = 1'b0;
         for (int c = 0; c < S; c++) begin
-            out_valid[c]  = 1'b0;
-            out_data[c]   = 12'd0;
-            out_xing[c]   = 12'd0;
-            out_cross[c]  = '0;
+            missing = missing || !s2_part_used[c];
+            gap[c]  = missing;
+        end
+    end
+
+    always_comb begin
+        int p;
+
+        p = 0;
+        for (int c = 0; c < S; c++) begin
+            out_valid[c] = 1'b0;
+            out_data[c]  = 12'd0;
+            out_xing[c]  = 12'd0;
+            out_cross[c] = '0;
         end
         if (s2_valid && !s2_split) begin
-            out_valid[0]  = 1'b1;
-            out_data[0]   = pack(s2_first[0], s2_span[0], whole_quarter, whole_place);
-            out_xing[0]   = s2_xing[int'(whole_cross)];
-            out_cross[0]  = whole_cross;
+            out_valid[0] = 1'b1;
+            out_data[0]  = pack(s2_first[0], s2_span[0], whole_quarter, whole_place);
+            out_xing[0]  = s2_xing[int'(whole_cross)];
+            out_cross[0] = whole_cross;
         end else if (s2_valid) begin
             for (int c = 0; c < S; c++) begin
-                if (s2_part_used[c]) begin
-                    out_valid[n]  = 1'b1;
-                    out_data[n]   = pack(s2_first[1 + c], s2_span[1 + c], part_quarter[c],
-                                         part_place[c]);
-                    out_xing[n]   = s2_xing[c];
-                    out_cross[n]  = XW'(c);
-                    n = n + 1;
+                p = (gap[c] && c + 1 < S) ? c + 1 : c;
+                if (s2_part_used[p] && !(gap[c] && c + 1 == S)) begin
+                    out_valid[c] = 1'b1;
+                    out_data[c]  = pack(s2_first[1 + p], s2_span[1 + p], part_quarter[p],
+                                        part_place[p]);
+                    out_xing[c]  = s2_xing[p];
+                    out_cross[c] = XW'(p);
                 end
             end
         end
@@ -443,5 +453,5 @@ module splitter #(
     assign split_inc = s2_valid && s2_split;
 
     logic unused;
-    assign unused = ^{lane_diff, pos_shift};
+    assign unused = ^{lane_diff, pos_shift, pos};
 endmodule

@@ -28,7 +28,7 @@ VARIANTS = {"A": {"strips": 128, "largest": 8}, "B": {"strips": 64, "largest": 4
 
 SETTINGS = {0x200: "CLOSE_DELAY", 0x201: "LINK_WINDOW", 0x202: "SPLIT_LIMIT", 0x203: "PAIR_WINDOW",
             0x204: "POS_SHIFT"}
-WIDTHS = {"CLOSE_DELAY": 6, "LINK_WINDOW": 8, "SPLIT_LIMIT": 13, "PAIR_WINDOW": 8, "POS_SHIFT": 4}
+WIDTHS = {"CLOSE_DELAY": 6, "LINK_WINDOW": 8, "SPLIT_LIMIT": 14, "PAIR_WINDOW": 8, "POS_SHIFT": 4}
 
 
 def time_u(ns):
@@ -146,6 +146,8 @@ class Reference:
                      "CLUSTERS", "SPLITS", "LATE_DROPPED", "EXTRACT_LATE"):
             self.counters[(name, 0)] = 0
         self.records = []
+        self.emitted = []
+        self.resync_close = []
         self.settings = {"CLOSE_DELAY": D, "LINK_WINDOW": W, "SPLIT_LIMIT": SPLIT_LIMIT,
                          "PAIR_WINDOW": P, "POS_SHIFT": POS_SHIFT}
         for address, value in case.writes:
@@ -154,13 +156,29 @@ class Reference:
     def count(self, name, board=0):
         self.counters[(name, board)] += 1
 
-    def register_write(self, address, value):
+    def register_write(self, address, value, settings=None):
+        settings = self.settings if settings is None else settings
         name = SETTINGS.get(address)
         if name is None:
             return
+        value &= (1 << WIDTHS[name]) - 1
         if name == "CLOSE_DELAY" and not D_MIN <= value <= D_MAX:
             return
-        self.settings[name] = value & ((1 << WIDTHS[name]) - 1)
+        settings[name] = value
+
+    def close_at(self, step):
+        """CLOSE_DELAY taken by a resync in step, from the writes that landed before its first cycle.
+
+        A timed write lands in the cycle that it names, so one in the resync step itself waits for
+        the next resync.
+        """
+        settings = {"CLOSE_DELAY": D}
+        for address, value in self.case.writes:
+            self.register_write(address, value, settings)
+        for cycle, address, value in self.case.timed_writes:
+            if cycle < 2 * step:
+                self.register_write(address, value, settings)
+        return settings["CLOSE_DELAY"]
 
     def bx_of(self, step):
         base = max([r for r in self.case.resyncs if r <= step], default=0)
@@ -219,7 +237,8 @@ class Reference:
             if step in case.resyncs:
                 bx = 0
                 resync_step = step
-                close = self.settings["CLOSE_DELAY"]
+                close = self.close_at(step)
+                self.resync_close.append(close)
                 bins = [dict() for _ in range(BOARDS)]
                 marked = [[False] * 4 for _ in range(BOARDS)]
                 array = {}
@@ -235,6 +254,7 @@ class Reference:
             newest = (bx - close) % 4096
             oldest = (newest - S + 1) % 4096
             clusters = self.step_array(array, bins, newest, oldest)
+            self.emitted += [(oldest, tuple(h[0] for h in hits)) for hits in clusters]
 
             # Extract in the next step, one cluster a cycle. The plane is lost when it is overwritten
             # or when crossing O can no longer be written, and a lost plane takes no cycle.
@@ -1168,8 +1188,191 @@ def case_after_early(variant):
     return case
 
 
+# Long runs by plane: oldest crossing after the first, first strip, and the bin of every strip of the
+# run from its first, 0 for O, 1 for O + 1 and 2 for O + 2. At LINK_WINDOW 200 neighbours in bins O and
+# O + 2 never link and the others always do. A board or half holds at most 8 hits of a bin, so a run
+# of more than 48 strips cannot be emitted in one step in either variant.
+LONG_RUNS = {
+    "A": [
+        # Boards 0 and 1 take turns with boards 2 and 3 in four consecutive steps
+        (0, 15, "00001111211110000" "00001111211110000"),
+        (1, 77, "0000111122211110000" "00001111211110000"),
+        (2, 9, "00011222211000112222110" "00011222211000112222110"),
+        (3, 75, "012221012211210012210" "00011112211110000"),
+
+        # The plane slots of the first, second and fourth of them again
+        (16, 8, "000112222110001122221100" "000112222110001122221100"),
+        (17, 74, "0001122211000112221100" "00001111211110000"),
+        (19, 78, "222101222111110122" "10001112211100001"),
+
+        # A short and a long run starting in one group, and a third run
+        (40, 8, "000"),
+        (40, 12, "01222101221012210110" "00001111211110000"),
+        (40, 78, "000011112211110000" "00001111211110000"),
+
+        # Across the link between strips 63 and 64
+        (70, 40, "000112222110001122221100" "000112222110001122221100"),
+    ],
+    "B": [
+        # Both halves take turns in four consecutive steps
+        (0, 11, "001210121012101221000"),
+        (1, 32, "211000121012101221000"),
+        (2, 10, "1110122210122210122"),
+        (3, 34, "1012112101222210122"),
+
+        # The plane slots of the first and fourth of them again, with runs of 48 and 45 strips
+        (16, 8, "001210121012122100001222101210121012222100000122"),
+        (19, 11, "001210121012101221000012101210122101222210000"),
+
+        # A run of 42 strips, and a short and a long run starting in one group
+        (40, 9, "001210121012101222210001001210121012101000"),
+        (70, 8, "00"),
+        (70, 11, "001210121012101222210012101210121012"),
+    ],
+}
+
+
+def long_run_time(variant, strip, bin_offset):
+    """Relative times of both ends of a long-run strip in its bin, with a mean in the bin's band."""
+    band = (3600 + (53 * strip) % 390, 5900 + (71 * strip) % 300, 8500 + (29 * strip) % 300)[bin_offset]
+    if variant == "A":
+        return band, None
+    spread = 50 * (strip % 3 - 1)
+    return band + spread, band - spread
+
+
+def case_long_runs(variant):
+    case = Case("long_runs", variant)
+
+    # Link neighbouring bins and keep every cluster whole, so each record shows its cut
+    case.writes += [(0x201, 200), (0x202, 8191)]
+    case.markers()
+    n = 60
+    largest = VARIANTS[variant]["largest"]
+
+    # List the hits of every run
+    hits = []
+    for offset, first, bins in LONG_RUNS[variant]:
+        for index, code in enumerate(bins):
+            strip = first + index
+            hits.append((n + offset + int(code), n + offset, strip, long_run_time(variant, strip, int(code))))
+
+    # Send them, the earliest crossing first, at most two a step on each board
+    load = {}
+    for crossing, oldest, strip, (r_a, r_b) in sorted(hits, key=lambda hit: hit[0]):
+        boards = [strip // 32] if variant == "A" else [2 * (strip // 32), 2 * (strip // 32) + 1]
+        arrive = crossing
+        while any(load.get((board, arrive), 0) >= 2 for board in boards):
+            arrive += 1
+        if arrive > crossing + D - 4:
+            raise AssertionError(f"long_runs: strip {strip} of crossing {crossing} arrives too late")
+        for board in boards:
+            load[(board, arrive)] = load.get((board, arrive), 0) + 1
+        case.strip_hit(strip, oldest, r_a, r_b, bx=arrive)
+
+    # Worked: each run is cut every C strips from its first strip, and no other cluster forms
+    case.clusters = []
+    for offset, first, bins in LONG_RUNS[variant]:
+        strips = list(range(first, first + len(bins)))
+        case.clusters += [(n + offset, tuple(strips[i:i + largest])) for i in range(0, len(strips), largest)]
+    case.zero = ["ARRAY_DUPLICATE", "UNPAIRED", "WB_OVERFLOW", "WB_LATE", "EXTRACT_OVERRUN", "EXTRACT_LATE",
+                 "LATE_DROPPED", "RECORD_QUEUE_FULL"]
+    return case
+
+
+def spread_cluster(case, first, oldest, times):
+    for i, r in enumerate(times):
+        case.strip_hit(first + i, oldest, r)
+
+
+def case_limit_max(variant):
+    case = Case("limit_max", variant)
+
+    # Clusters over three crossings that spread the most that LINK_WINDOW lets them
+    if variant == "A":
+        window = 120
+        widest = (0, 1755, 3510, 5265, 7021, 8776, 10531, 12287)
+        narrower = (0, 1376, 2752, 4128, 5504, 6880, 8256, 9632)
+    else:
+        window = 255
+        widest = (0, 4080, 8160, 12255)
+        narrower = (100, 4090, 8100, 10000)
+    spread = widest[-1] - widest[0]
+    case.writes += [(0x201, window), (0x202, spread - 1)]
+    case.markers()
+
+    # One below the spread splits it, then 12287 keeps it and a narrower one whole
+    n = 60
+    spread_cluster(case, 10, n, widest)
+    case.timed_writes = [(2 * (FIRST_RESYNC + 150), 0x202, 12287)]
+    m = 140
+    spread_cluster(case, 10, m, widest)
+    spread_cluster(case, 40, m + 20, narrower)
+
+    # Worked: parts in O, O + 1 and O + 2 below the limit, then whole clusters with the median in O + 1
+    if variant == "A":
+        case.expect = [(n, record_a(10, 3, 1)), (n + 1, record_a(13, 2, 1)), (n + 2, record_a(15, 3, 2)),
+                       (m + 1, record_a(10, 8, 1)), (m + 21, record_a(40, 8, 0))]
+    else:
+        case.expect = [(n, record_b(10, 2, 8)), (n + 1, record_b(12, 1, 8)), (n + 2, record_b(13, 1, 8)),
+                       (m, record_b(10, 4, 8)), (m + 20, record_b(40, 4, 8))]
+    case.counts = {"SPLITS": 1}
+    return case
+
+
+def case_limit_upper(variant):
+    case = Case("limit_upper", variant)
+
+    # Another value first, so that a refused write would show, then bits 31:14 set above the default
+    case.writes += [(0x202, 4000), (0x202, 0xFFFFC000 | SPLIT_LIMIT)]
+    case.markers()
+    n = 170
+    case.strip_hit(20, n, 3500)
+    case.strip_hit(21, n, 3500 + SPLIT_LIMIT)
+    case.strip_hit(40, n, 3500)
+    case.strip_hit(41, n, 3500 + SPLIT_LIMIT + 1)
+
+    # Worked: a spread of 1366 stays whole and 1367 splits, as at the default
+    if variant == "A":
+        case.expect = [(n, record_a(20, 2, 3)), (n, record_a(40, 1, 3)), (n + 1, record_a(41, 1, 0))]
+    else:
+        case.expect = [(n, record_b(20, 2, 8)), (n, record_b(40, 1, 8)), (n + 1, record_b(41, 1, 8))]
+    return case
+
+
+def case_close_resync(variant):
+    case = Case("close_resync", variant)
+    case.writes.append((0x200, 30))
+    case.markers()
+    steps = [FIRST_RESYNC + 100 * k for k in range(5)]
+
+    # 0x6C lands in the last cycle before the second resync, 20 in the first cycle of the third resync
+    # step and 0xFFFFFFF2 in the second cycle of the fourth
+    case.timed_writes = [(2 * steps[1] - 1, 0x200, 0x6C), (2 * steps[2], 0x200, 20),
+                         (2 * steps[3] + 1, 0x200, 0xFFFFFFF2)]
+    in_use = [30, 44, 44, 20, 50]
+
+    # A single strip after every resync, whose record leaves D + S - 1 steps after its crossing
+    m = 20
+    case.strip_hit(6, m, 1500)
+    for step in steps[1:]:
+        case.resync(step)
+        case.events.append(("resync_mark",))
+        case.markers()
+        case.strip_hit(6, m, 1500)
+
+    # Worked: 0x6C is taken at the second resync as 44, and the two later writes wait for the resync
+    # after their own
+    case.close = [(0, 2 * FIRST_RESYNC - 1, D)]
+    for i, (step, value) in enumerate(zip(steps, in_use)):
+        case.close.append((2 * step + 2, 2 * steps[i + 1] - 1 if i + 1 < len(steps) else None, value))
+    case.resync_close = in_use
+    return case
+
+
 CASES_BOTH = [case_split3, case_whole3, case_split_frame, case_queue_late, case_queue_full, case_expiry,
-              case_close_limit, case_budget_edge, case_resync_flight, case_core_config, case_after_early]
+              case_close_limit, case_budget_edge, case_resync_flight, case_core_config, case_after_early,
+              case_long_runs, case_limit_max, case_limit_upper, case_close_resync]
 
 
 def main():
@@ -1194,6 +1397,13 @@ def main():
             later = [(c, r) for w, c, r in sorted(reference.records) if w >= start]
             if later != want:
                 problems.append(f"after the resync the reference gives {later}, worked {want}")
+        if hasattr(case, "clusters") and sorted(reference.emitted) != sorted(case.clusters):
+            extra = sorted(set(reference.emitted) - set(case.clusters))[:4]
+            missing = sorted(set(case.clusters) - set(reference.emitted))[:4]
+            problems.append(f"clusters differ from the worked cut, extra {extra}, missing {missing}")
+        if hasattr(case, "resync_close") and reference.resync_close != case.resync_close:
+            problems.append(f"close delays at the resyncs {reference.resync_close}, "
+                            f"worked {case.resync_close}")
         for name, value in getattr(case, "counts", {}).items():
             if reference.counters[(name, 0)] != value:
                 problems.append(f"{name} {reference.counters[(name, 0)]}, worked {value}")
