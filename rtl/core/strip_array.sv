@@ -290,12 +290,12 @@ module strip_array #(
     // Find the run start that sets the cut offset of each group
     // A run longer than C strips is cut every C strips from its start, so the cut offset in
     // a group is the offset of the last run start in the nearest group below that has one.
-    // The first two levels of the search run with the first step, the last two with the second,
-    // which splits the longest reach across the die over the two cycles.
+    // The near search covers the four groups below and is registered in the cycle after the
+    // emission.
     logic [GROUPS-1:0]   near_any;
     logic [GROUPS*3-1:0] near_last;
 
-    for (genvar l = 0; l <= 4; l++) begin : g_below
+    for (genvar l = 0; l <= 2; l++) begin : g_below
         wire [GROUPS-1:0]   any;
         wire [GROUPS*3-1:0] last;
 
@@ -303,15 +303,6 @@ module strip_array #(
             if (l == 0) begin : g_own
                 assign any[g]         = start_any[g];
                 assign last[g*3 +: 3] = start_last[g];
-            end else if (l == 3) begin : g_registered
-                localparam int F = g - 4;
-                if (g >= 4) begin : g_join
-                    assign any[g]         = near_any[g] || near_any[F];
-                    assign last[g*3 +: 3] = near_any[g] ? near_last[g*3 +: 3] : near_last[F*3 +: 3];
-                end else begin : g_keep
-                    assign any[g]         = near_any[g];
-                    assign last[g*3 +: 3] = near_last[g*3 +: 3];
-                end
             end else if (g >= (1 << (l - 1))) begin : g_join
                 localparam int F = g - (1 << (l - 1));
                 assign any[g]         = g_below[l - 1].any[g] || g_below[l - 1].any[F];
@@ -333,26 +324,75 @@ module strip_array #(
         end
     end
 
-    wire [GROUPS-1:0]   below_any;
-    wire [GROUPS*3-1:0] below_last;
+    // Search the far groups a cycle later
+    // Only a cut entry with no run start in the four groups below it needs this far search, and
+    // such an entry is first read by the fifth cluster of its run, four cycles after the first
+    // pick of its plane at the earliest. The far result is registered in the plane write cycle
+    // and those entries are written in the cycle after it, so no part of the search crosses the
+    // array in one cycle.
+    logic [GROUPS-1:0]   far_any;
+    logic [GROUPS*3-1:0] far_last;
 
-    assign below_any  = g_below[4].any;
-    assign below_last = g_below[4].last;
+    for (genvar g = 0; g < GROUPS; g++) begin : g_far
+        wire [2:0] step_any;
+        wire [8:0] step_last;
+        wire       any_next;
+        wire [2:0] last_next;
+
+        for (genvar j = 0; j < 3; j++) begin : g_step
+            localparam int F = g - 4 * (j + 1);
+            if (F >= 0) begin : g_join
+                assign step_any[j]         = near_any[F];
+                assign step_last[j*3 +: 3] = near_last[F*3 +: 3];
+            end else begin : g_edge
+                assign step_any[j]         = 1'b0;
+                assign step_last[j*3 +: 3] = 3'd0;
+            end
+        end
+
+        assign any_next  = step_any != 3'b000;
+        assign last_next = step_any[0] ? step_last[2:0]
+                         : step_any[1] ? step_last[5:3] : step_last[8:6];
+
+        always_ff @(posedge clk) begin
+            far_any[g]         <= any_next;
+            far_last[g*3 +: 3] <= last_next;
+        end
+    end
 
     // Cut long runs, key the clusters and write the plane
+    // The cut entries are written twice. The plane write cycle writes the near result, and the
+    // cycle after it, when the far result is registered, writes the complete entry to the same
+    // slot. The extractor stores the lead cut flag in that second cycle, so the flag is formed
+    // there from registers alone, its far part compared with the run length a cycle ahead, and
+    // held from then on.
     for (genvar g = 0; g < GROUPS; g++) begin : g_key
+        logic       late_valid;
+        logic       lead_near;
+        logic       lead_far;
+        logic       lead_hold;
         logic [3:0] cut;
         logic [3:0] last_key;
         logic [3:0] cut_mem [16];
 
+        always_ff @(posedge clk)
+            late_valid <= group_last[g] && !rst;
+
         if (g > 0) begin : g_inner
-            wire [2:0] from = below_last[(g - 1) * 3 +: 3];
-            assign cut = (run_length[g] != 4'd0 && below_any[g - 1] && {1'b0, from} < run_length[g])
+            wire       found = near_any[g - 1] || (late_valid && far_any[g - 1]);
+            wire [2:0] from  = near_any[g - 1] ? near_last[(g - 1) * 3 +: 3]
+                                               : far_last[(g - 1) * 3 +: 3];
+            assign cut = (run_length[g] != 4'd0 && found && {1'b0, from} < run_length[g])
                          ? {1'b0, from} : 4'(C);
             assign last_key = run_any[g - 1] ? {1'b1, 3'(run_count[g - 1] - 4'd1)} : 4'b0000;
+
+            always_ff @(posedge clk)
+                lead_far <= !near_any[g - 1] && g_far[g - 1].any_next
+                            && {1'b0, g_far[g - 1].last_next} < run_length[g];
         end else begin : g_first
             assign cut      = 4'(C);
             assign last_key = 4'b0000;
+            assign lead_far = 1'b0;
         end
 
         if (g < GROUPS - 1) begin : g_upper
@@ -369,16 +409,59 @@ module strip_array #(
         end
 
         always_ff @(posedge clk) begin
-            if (group_last[g]) begin
+            if (group_last[g] || late_valid)
                 cut_mem[write_slot[g]] <= cut;
-                lead_cut[g] <= cut != 4'(C);
-            end
-            if (rst)
-                lead_cut[g] <= 1'b0;
+        end
+
+        assign lead_cut[g] = late_valid ? lead_near || lead_far : lead_hold;
+
+        always_ff @(posedge clk) begin
+            lead_near <= cut != 4'(C);
+            lead_hold <= rst ? 1'b0 : lead_cut[g];
         end
 
         assign cut_offset[g]          = cut_mem[read_slot[g]];
         assign start_count[g*4 +: 4]  = run_count[g];
+
+`ifndef SYNTHESIS
+        // Check the entries that picks read against the full search
+        // The reference entry is formed in the plane write cycle by the search in one cycle, from
+        // the near registers alone. A far entry that a pick reads before its second write, or
+        // that went to another slot, stops the simulation, as does a lead cut flag that differs.
+        logic [3:0] full_cut;
+        logic [3:0] full_mem [16];
+        logic       full_lead;
+        wire        reads_cut = pick_next[g] || (pick_group[g] && !pick_type[g]);
+
+        always_comb begin
+            logic       found;
+            logic [2:0] from;
+            found = 1'b0;
+            from  = 3'd0;
+            for (int d = 13; d >= 1; d -= 4) begin
+                if (g >= d && near_any[g - d]) begin
+                    found = 1'b1;
+                    from  = near_last[(g - d) * 3 +: 3];
+                end
+            end
+            full_cut = (found && run_length[g] != 4'd0 && {1'b0, from} < run_length[g])
+                       ? {1'b0, from} : 4'(C);
+        end
+
+        always @(posedge clk) begin
+            if (group_last[g]) begin
+                full_mem[write_slot[g]] <= full_cut;
+                full_lead <= full_cut != 4'(C);
+            end
+            if (rst)
+                full_lead <= 1'b0;
+            if (!rst && reads_cut && cut_offset[g] != full_mem[read_slot[g]])
+                $error("strip_array: group %0d reads cut %0d of slot %0d, full search %0d",
+                       g, cut_offset[g], read_slot[g], full_mem[read_slot[g]]);
+            if (lead_cut[g] != full_lead)
+                $error("strip_array: lead cut of group %0d differs from the full search", g);
+        end
+`endif
     end
 
     // Gather the picked cluster
@@ -465,5 +548,6 @@ module strip_array #(
 
     logic unused;
     assign unused = ^{cand_valid[0], cand_time[TW-1:0], cand_limit[TW:0], link[STRIPS-1],
-                      below_any[GROUPS-1], below_last[GROUPS*3-1 -: 3]};
+                      near_any[GROUPS-1], near_last[GROUPS*3-1 -: 3], far_any[GROUPS-1],
+                      far_last[GROUPS*3-1 -: 3]};
 endmodule
