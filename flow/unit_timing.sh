@@ -9,7 +9,7 @@ unit=${2:?unit name or all}
 shift 2
 seeds=${*:-1 2}
 units="board_rx cal_unit window_builder strip_array_a strip_array_b splitter extractor packet_builder
-  spy_capture spy_pins host_link core_a"
+  spy_capture spy_pins host_link core_a back_end"
 
 # Check the tools
 for tool in yosys yosys-config nextpnr-ecp5 python3; do
@@ -187,6 +187,10 @@ json.dump(netlist, open(sys.argv[1], 'w'))
       synthesize "$dir" "$top" tests/cases/host/host_link_timing.sv "" || return 1
       context=(--lpf tests/cases/host/host_link_timing.lpf)
       clocks="clk_eth_pin=167 clk_core_pin=107 clk_sdram_pin=133 clk_eth_rx=167" ;;
+    back_end)
+      top=back_end_timing
+      synthesize "$dir" "$top" tests/cases/core/back_end_timing.sv "" || return 1
+      clocks="clk=107" ;;
     core_a)
       echo "unit_timing: synthesizing core_top, variant A"
       bash flow/synth_core.sh A "$dir" $(grep -E '^rtl/(common|core)/' rtl/files.f) || return 1
