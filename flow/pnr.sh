@@ -1,6 +1,10 @@
 #!/usr/bin/env bash
 # Placement and routing of one variant on one seed
 set -uo pipefail
+
+# Read the whole script before running it, so that an edit of this file cannot break a run in progress
+# Bash reads a script as it goes, and a run that was changed under it stopped on a syntax error.
+{
 variant=${1:?variant A or B}
 seed=${2:?seed}
 netlist=${3:?synthesized netlist}
@@ -27,12 +31,18 @@ if [ -n "$shell_map" ] && [ "${RESTORE:-1}" = 1 ]; then restore=(--pre-route flo
 rm -f "$out/routed.json" "$out/report.json" "$out/rpc_link_top.config" "$out/shell.txt" "$out/rpc_link_top.bit" \
   "$out/stopped.txt"
 
+# Lift HeAP's limit on legalisation attempts for one cell
+# nextpnr derives it from the square of the cell count, which overflows an int at this size and leaves some
+# runs with 10,000 attempts, too few for a cell in a crowded region. The time limit below bounds the run.
+placer_options=()
+if [ "$PLACER" = heap ]; then placer_options=(--placer-heap-cell-placement-timeout 0); fi
+
 # Stop a run that has not finished within the time limit, and record it as a failed seed
 # The static placer has stalled in its legaliser on crowded regions and never returned.
 limit=${PNR_TIME_LIMIT:-4500}
 timeout --signal=TERM --kill-after=60 "$limit" nextpnr-ecp5 --85k --package CABGA554 --speed 8 \
   --json "$out/ordered.json" --lpf constraints/rpc_link.lpf --lpf constraints/clocks.lpf \
-  --seed "$seed" --placer "$PLACER" --pre-place flow/preplace.py "${restore[@]}" \
+  --seed "$seed" --placer "$PLACER" "${placer_options[@]}" --pre-place flow/preplace.py "${restore[@]}" \
   --textcfg "$out/rpc_link_top.config" \
   --report "$out/report.json" --detailed-timing-report \
   --write "$out/routed.json" --sdf "$out/routed.sdf" \
@@ -61,3 +71,5 @@ python3 scripts/placement_picture.py --routed "$out/routed.json" --table "$REGIO
 # pack the bitstream
 ecppack --compress "$out/rpc_link_top.config" "$out/rpc_link_top.bit"
 echo "pnr: variant $variant seed $seed done in $out"
+exit $?
+}

@@ -63,5 +63,6 @@ def test_committed_table_reads_for_both_variants():
     for variant in "AB":
         regions = read_table(ROOT / "constraints" / "regions.txt", variant)
         assert regions[-1].name == "core"
-        assert any(prefix.startswith("u_core.u_array.g_strip[127]") for region in regions
-                   for prefix in region.prefixes) == (variant == "A")
+        names = [region.name for region in regions]
+        assert f"queue_{variant.lower()}" in names
+        assert ("queue_b" in names) == (variant == "B")
