@@ -297,9 +297,9 @@ that was made, as of the commit that last changed this page.
    * - R37
      - SPLIT_LIMIT has 13 bits and the spread 14 bits at S = 3, so no value means never split.
      - minor
-     - not changed; a limit of 8191 splits only clusters whose spread exceeds two thirds of two crossings
-     - none
-     - open (README, known issues)
+     - SPLIT_LIMIT is 14 bits, and 12287 or more keeps every cluster whole
+     - core bench cases limit_max and limit_upper; top-level cases span_split_limit_a and span_split_limit_b
+     - passes
    * - R38
      - CORE_CONFIG reading 0 on a release 1.0 image relies on the core acknowledging every address of its
        block.
@@ -307,13 +307,13 @@ that was made, as of the commit that last changed this page.
      - the core of both releases acknowledges every address of 0x200 to 0x2FF and reads 0 where it has no
        register
      - a read of 0x205 on the release 1.0 RTL
-     - open
+     - passes: ``tb/unit/core/release10.sh`` reads 0x200 to 0x2FF on the core of 907008c (a release stage)
    * - R39
      - The upper bits of a CLOSE_DELAY write and a write during a resync step are not defined.
      - minor
      - bits 31:6 are ignored; the value in force changes only at a resync
      - a write of 0x6C read back as 44
-     - open: the model and the core ignore bits 31:6; no case writes them
+     - passes: core bench case close_resync, top-level case span_close_resync_a
    * - R40
      - Records emptied by a resync are counted nowhere, and the late rule assumes the port takes a record in
        every cycle, also while the latency buffer is not written.
@@ -366,8 +366,8 @@ that was made, as of the commit that last changed this page.
        between it and the newest bin with one mux; a simulation check compares the held choice with the bins
        in every compare cycle
      - the locked runs of both variants; the bin check in every simulation of the core
-     - fix built, and the check fires on a planted fault; variant B still limited by its cells
-       (``runs/release/locked_5a0e07f.md``)
+     - fix removed again in d5a1161: it did not shorten the limiting paths on the full device
+       (``runs/release/locked_5a0e07f.md``) and took about 3,300 LUT4 of a nearly full die (R48)
    * - R46
      - No case had a strip whose later-bin hit leaves early and which then still holds, or newly receives, a
        hit in a later bin, so a wrong bin for that hit went unseen.
@@ -392,7 +392,7 @@ that was made, as of the commit that last changed this page.
        write port, and each region set is checked for the lowest fill it allows before it is placed
        (``scripts/die_budget.py``); area is won back first, starting with the held bin choice of R45
      - the die budget and the region fills of each floorplan round
-     - open
+     - fix built: die budget in ``runs/release/floorplan_trials_d5a1161.md`` and ``locked_85c2bf3.md``; the held choice and 17.5 % of the splitter won back, variant A at 87.6 % of the die (85c2bf3)
    * - R49
      - The U of variant A and the bands of variant B do not fit in the tiles below the host and spy rows
        (Y 24 to 93).
@@ -400,7 +400,7 @@ that was made, as of the commit that last changed this page.
      - group regions reach Y 8 and overlap the free part of the board, output and builder regions and each
        other
      - the placed fill of each region in the first round's record
-     - open
+     - open: group regions that reach Y 8 did not legalise at this fill (``runs/release/floorplan_trials_d5a1161.md``)
    * - R50
      - Confined core regions run above the fill at which the static placer stalled before (about 66 % in the
        middle band at S = 2).
@@ -409,7 +409,7 @@ that was made, as of the commit that last changed this page.
        and ``flow/pnr.sh`` stops a run at a time limit and marks it as a failed seed for
        ``scripts/pnr_report.py``
      - the trial runs, the time limit in the flow and ``tests/test_pnr_report.py``
-     - open
+     - passes: the time limit stopped four static and four HeAP trial runs and two locked runs, each recorded as a failed seed; ``tests/test_pnr_report.py``
    * - R51
      - The array's cut search takes a group's result from the groups four, eight and twelve below it in one
        cycle, which crosses the U of variant A diagonally and the bands of variant B end to end.
@@ -417,7 +417,7 @@ that was made, as of the commit that last changed this page.
      - the search is shortened without moving a pick or a latency stage, with a check that no pick reads a
        cut entry before it is written
      - a core bench case of runs of 33 to 128 strips, and the limiting paths of the locked runs
-     - open
+     - fix built: the far levels are registered and their cut entries written a cycle later (917aaa8); long_runs passes, and a run has at most 48 strips, so entries above eleven groups (B) and five (A) are never read; the cut search is not among the limiting paths of ``locked_85c2bf3.md``
    * - R52
      - A register on the link or emission path lets a later-bin strip leave a step after its neighbour, so one
        cluster would be sent as two records.
@@ -426,4 +426,4 @@ that was made, as of the commit that last changed this page.
        moves the extraction or the first record write is allowed in variant B alone, with L, D_max and the
        loss derived again
      - the CI and release sets against the model, and the model loss of both variants on the placed commit
-     - open
+     - passes: no register was added on the link or emission path; CI set 62 of 62 on 85c2bf3

@@ -72,6 +72,14 @@ free.
      - 17 columns beside each board region
      - window builder of that board
      - next to the calibration unit that feeds it
+   * - back_a, back_b
+     - 36-92, 30-93 (A), 36-100, 50-93 (B)
+     - extractor, six splitters, the array's shared logic
+     - one block between the strips and the record queue
+   * - queue_a, queue_b
+     - 72-124, 60-93 (A), 76-124, 62-93 (B)
+     - record queue
+     - beside the packet builder's port
    * - core
      - 2-124, 8-93
      - the rest of the core
@@ -85,11 +93,80 @@ middle band (X 24 to 100). Locked to the release map, variant A then stalled
 in the static placer on three of four seeds, because the slices that hold
 shell cells are closed to the core, so the core may now use the whole width.
 
+Core regions
+------------
+
+Regions of one variant alone follow a ``variant A`` or ``variant B`` line of the table, up to
+``variant all``, and ``scripts/regions.py`` reads them when the flow names the variant. A prefix may
+carry one index range, such as ``g_strip[0:31].``, which stands for one prefix an index. Both variants
+keep their back end in regions of its own: the extractor, the six splitters and the array's shared logic
+in one block in the middle of the core (``back_a``, ``back_b``), and the record queue beside the packet
+builder's port, which lies at X 96 to 116 and Y 80 to 93 (``queue_a``, ``queue_b``). The strip groups
+keep the whole core region.
+
+Regions for the strip groups themselves were tried and dropped
+(``runs/release/floorplan_trials_d5a1161.md``). The static placer applies regions only when it legalises,
+by a random search around a position that it chose without them, and it did not finish within the flow's
+time limit of 75 minutes on any confined set. HeAP keeps cells in their regions, but at the fill of the
+die its legaliser did not finish either on groups of one quarter of the array or smaller, and on the
+loose bands that it did place, each strip cell of variant B spread over the band's height.
+
+Die budget
+~~~~~~~~~~
+
+``scripts/die_budget.py`` counts the sites of each unit from a packed or routed netlist: its LUT and carry
+halves and two sites for every LUT RAM write port, against the 83,640 LUT sites of the die. A slice that
+holds a shell cell takes no core cell, so the shell's 26,891 sites close 31,678, and the core and the
+window builders have 51,962 free sites. For a region table the script also gives the balanced fill, the
+lowest fill to which every tile can be held with each region's cells inside its rectangle, which cannot
+be lower than the die's own.
+
+.. list-table:: Die budget of the S = 3 core, packed netlist of d5a1161 (before the smaller splitter of
+   1ef2b78)
+   :header-rows: 1
+
+   * - Unit
+     - Variant A sites
+     - Variant B sites
+   * - shell (locked)
+     - 26,891
+     - 26,891
+   * - strip array and its group logic
+     - 26,937
+     - 27,038
+   * - array logic shared by the groups
+     - 1,356
+     - 971
+   * - extractor
+     - 1,031
+     - 937
+   * - six splitters
+     - 8,583
+     - 4,115
+   * - record queue
+     - 3,456
+     - 3,457
+   * - four window builders
+     - 6,140
+     - 6,150
+   * - rest of the core
+     - 448
+     - 404
+   * - all, of 83,640
+     - 74,842 (89.5 %)
+     - 69,963 (83.6 %)
+   * - core and builders, of the 51,962 free sites
+     - 47,951 (92.3 %)
+     - 43,072 (82.9 %)
+
+The smaller splitter of 1ef2b78 takes about 1,430 sites less in variant A.
+
 Utilization
 -----------
 
 The tables are written by ``scripts/region_report.py`` from seed 1 of each
-variant on the release map, with the S = 3 core of 5a0e07f and the regions of 5ffa845, and list, for each region, the cells placed in it against the
+variant on the release map, with the S = 3 core and the regions of 85c2bf3, and list, for each region, the cells
+placed in it against the
 sites that it offers. A cell of a region that the static placer left outside
 its rectangle is counted in the last column. Such cells sit one or two tiles
 over the edge, in a slice shared with a cell of the neighbouring region, and
@@ -100,8 +177,18 @@ over the edge, in a slice shared with a cell of the neighbouring region, and
 Against the S = 2 core of release 1.0 (990fd2f), the core region of variant A
 holds 43,805 LUT and carry halves instead of 32,023 and variant B 39,680
 instead of 28,918 (39,672 and 35,180 with the S = 3 core of 0eda2fe, before
-the held bin choice of the third timing attempt). These S = 3 runs miss
-clk_core (``runs/release/locked_5a0e07f.md``).
+the held bin choice of the third timing attempt). At 85c2bf3, without the held choice and with the smaller
+splitter, the core and the builders take 46,341 sites in variant A and 42,227 in variant B
+(``scripts/die_budget.py`` on seed 1), against 51,056 and 46,556 at 5a0e07f. These S = 3 runs miss
+clk_core (``runs/release/locked_85c2bf3.md``, ``runs/release/locked_5a0e07f.md``).
+
+.. figure:: ../runs/release/placement_a_seed1_locked_85c2bf3.png
+
+   Variant A, seed 1, S = 3, back end and queue in their regions (85c2bf3)
+
+.. figure:: ../runs/release/placement_b_seed1_locked_85c2bf3.png
+
+   Variant B, seed 1, S = 3, back end and queue in their regions (85c2bf3)
 
 .. figure:: ../runs/release/placement_a_seed1_locked_5a0e07f.png
 

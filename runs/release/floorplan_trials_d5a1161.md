@@ -45,8 +45,14 @@ lower than the die's own figure.
 | A static, set 2 | quarters widened | static | 92.7 % | stopped at the time limit (4,506 s) in strict legalisation |
 | B static, set 2 | bands widened | static | 83.3 % | stopped at the time limit (4,506 s) in strict legalisation |
 | A HeAP, set 3 | set 2 | HeAP | 92.7 % | failed: no legal site for a window builder flip-flop after 10,001 attempts |
-| A HeAP, set 3, attempt limit lifted | set 2 | HeAP | 92.7 % | see below |
+| A HeAP, set 3, attempt limit lifted | set 2 | HeAP | 92.7 % | stopped at the time limit in its second legalisation |
 | B HeAP, set 3 | set 2 | HeAP | 83.3 % | routed in 1,951 s: clk_core 63.65 MHz |
+| A HeAP, fine | 16 groups, 6 splitters, gather, queue (`scripts/core_regions.py`, fill 0.3) | HeAP | 95.3 % | stopped at the time limit in its first legalisation |
+| B HeAP, fine | as above, fill 0.4 | HeAP | 88.1 % | stopped at the time limit in its first legalisation |
+| A HeAP, back end | back end and queue of set 3, strip groups free | HeAP | | routed in 790 s: clk_core 59.67 MHz |
+| B HeAP, back end | as above | HeAP | | stopped at the time limit in routing |
+| A static, back end | as above | static | | routed in 1,142 s: clk_core 70.61 MHz |
+| B static, back end | as above | static | | routed in 982 s: clk_core 72.76 MHz |
 
 In sets 1 and 2 the array's per-group registers named `run_*`, `pair_*` and `unpaired_group` were also
 listed by index. Yosys names these arrays after two halves (`run_rank[0]` and `run_rank[1]` for all 16
@@ -82,3 +88,25 @@ Info:    routing  1.76  2.15 Net u_core.u_array.g_strip[7].u_cell.g_pair.u_end_b
 Info:    routing  2.72  6.86 Net u_core.u_array.g_strip[7].u_cell.cand_diff_CCU2C_S1_2_B0 (17,21) -> (17,67)
 Info: 3.36 ns logic, 12.35 ns routing
 ```
+
+With the back end and the queue in regions and the strip groups free, both placers finish. The static
+placer gives the better clk_core in both variants, and its limiting paths are again inside single strip
+cells placed over the right-hand board regions, where the shell's slices leave the free sites scattered:
+
+```
+Info:    routing  2.09  2.49 Net u_core.u_array.g_strip[91].u_cell.u_end_a.newest_time[11] (107,27) -> (120,47)
+Info:    routing  1.99  4.66 Net u_core.u_array.g_strip[91].u_cell.a_time_LUT4_Z_D[2] (120,47) -> (104,30)
+Info: 2.94 ns logic, 11.22 ns routing
+```
+
+| Run | Cells a strip, median | Box, median | Box area, median | 90th percentile |
+|---|---:|---|---:|---:|
+| A seed 1, 5a0e07f, one core region | 301 | 28 x 24 tiles | 620 tiles | 1,530 tiles |
+| A static, back end, d5a1161 | 266 | 28 x 31 tiles | 859 tiles | 1,680 tiles |
+| B seed 1, 5a0e07f, one core region | 614 | 42 x 33 tiles | 1,426 tiles | 3,195 tiles |
+| B HeAP, set 3, d5a1161 | 534 | 29 x 71 tiles | 1,993 tiles | 3,440 tiles |
+| B static, back end, d5a1161 | 534 | 42 x 39 tiles | 1,391 tiles | 3,315 tiles |
+
+The first floorplan round of four seeds a variant therefore uses the back-end set with the static placer
+(`runs/release/locked_85c2bf3.md`). Regions for the strip groups wait for area: at 92 % of the free sites in
+variant A no placer of this nextpnr legalised confined groups within 75 minutes.

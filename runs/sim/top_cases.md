@@ -295,3 +295,11 @@ check in each strip end compared the held bin choice with the bins in every comp
 and none fired. The Icarus four-state run of `smoke_idle` did not build on 7da8c79, because Icarus refuses
 the record queue's whole-array copy. After that line became a loop (5f8dbc9), it passed with 12,598 checks
 in 257 s.
+
+## Floorplan round 1, 85c2bf3
+
+On a copy of 85c2bf3 (SPLIT_LIMIT of 14 bits, the smaller splitter, the split cut search, the held bin
+choice removed), `make cases-check` passed, the CI set passed 62 of 62 in 714 s with four cases at a time
+(the new span_split_limit_a, span_split_limit_b and span_close_resync_a among them), and the release set
+passed 82 of 82 in 514 s with six at a time, while eight placement runs shared the machine. The Icarus
+four-state run of `smoke_idle` passed with 12,598 checks in 365 s.

@@ -503,3 +503,35 @@ Sizes against 0eda2fe:
 The held choice costs about 3,300 LUT4 and 1,400 flip-flops in the array of variant A (26 LUT4 and 11
 flip-flops a strip end) and 3,500 LUT4 and 1,700 flip-flops in that of variant B. The rest of the core of
 variant A grew by about 500 flip-flops, most of them the six input register sets of the record queue.
+
+### Floorplan of the S = 3 core
+
+The units changed for the floorplan were timed alone with `flow/unit_timing.sh`, seeds 1 and 2 unless the
+table says otherwise, each on a copy of the commit named with the unit's files as described.
+
+| Unit | Tree | Fmax at 107 MHz | Met | Limiting path |
+|---|---|---|---|---|
+| strip array, variant A, held choice removed | d5a1161 | 120.1, 117.1 MHz | yes | a neighbour's bins into a cell's `link` |
+| strip array, variant B, held choice removed | d5a1161 | 89.7, 114.7 MHz | no, seed 1 | a cell's `chosen_time` into its `held_valid`, 8.95 ns of routing |
+| strip array, variant A, cut search split | 917aaa8 | 118.5, 120.7 MHz | yes | a cell's `held_valid` into `link` |
+| strip array, variant B, cut search split | 917aaa8 | 111.8, 106.6 MHz | no, seed 2 | `chosen_time` into `held_valid` |
+| splitter, area reduced | 1ef2b78 | 109.6, 107.1, 108.6, 112.4 MHz (seeds 1 to 4) | yes | `s1_precedes` into `s2_split` |
+| back end (six splitters, offset register, record queue) | 98bc0be | 92.5, 93.0 MHz | no | the queue's `waiting` through the budget compare into `source_fits` |
+
+The held choice made the array of variant A faster alone (131.0 and 128.8 MHz at 5a0e07f), but on the full
+device it did not shorten the limiting paths (`runs/release/locked_5a0e07f.md`) and it took about 3,300
+LUT4 of a nearly full die, so it was removed. The split cut search shortens the worst path into the cut
+memory from 7.85 to 6.72 ns (A) and from 8.42 to 5.87 ns (B) on seed 1, measured from the routed SDF. It
+was not the limiting path alone either before or after, and the seed-to-seed spread of the arrays is up
+to 25 MHz. The splitter's area dropped from 2,528 to 2,085 LUT sites (1,906 to 1,595 LUT4, 311 to 245
+CCU2C, 483 to 447 FF). Its seed 2 meets with 0.1 MHz to spare.
+
+A record queue that decides in the cycle of its records' arrival (L = 8) was built once more, in a copy of
+the tree that was not committed: the splitters form the budget at the take and compare it against four
+queue limit registers, and the queue only merges, counts the records that fit and selects precomputed next
+states. Its back end reached 97.8 and 98.5 MHz placed freely and 99.4 and 99.5 MHz with the splitters and
+the queue in adjacent regions, limited by `s2_split` into `later_first` and by the first-stage median into
+the whole-cluster fits. A trace comparison against the committed back end, one cycle apart, agreed on
+300,000 cycles three times and failed on four planted faults. L = 8 would also need an extractor expiry
+one cycle later, in the middle of a step, which the step-based expiry cannot give. This is the third
+attempt at L = 8 (after the two of R42 at about 60 MHz), so the loss bar of variant A stays a known issue.
