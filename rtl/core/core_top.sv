@@ -117,11 +117,11 @@ module core_top #(
     );
 
     // Sort hits into crossing bins
-    logic [3:0][3:0]       bus_valid_next;
-    logic [3:0][3:0][4:0]  bus_channel_next;
-    logic [3:0][3:0][11:0] bus_time_next;
-    logic [3:0]            bus_last_next;
-    logic [3:0]            flush_next;
+    logic [3:0][3:0]       bus_valid;
+    logic [3:0][3:0][4:0]  bus_channel;
+    logic [3:0][3:0][11:0] bus_time;
+    logic [3:0]            bus_last;
+    logic [3:0]            flush;
     logic [3:0][2:0]       duplicate_count;
     logic [3:0]            wb_ack;
     logic [3:0][31:0]      wb_rdata;
@@ -145,11 +145,11 @@ module core_top #(
             .wb_word         (wb_word[b]),
             .wb_marker       (wb_marker[b]),
             .wb_lane         (wb_lane[b]),
-            .bus_valid_next  (bus_valid_next[b]),
-            .bus_channel_next (bus_channel_next[b]),
-            .bus_time_next   (bus_time_next[b]),
-            .bus_last_next   (bus_last_next[b]),
-            .flush_next      (flush_next[b]),
+            .bus_valid       (bus_valid[b]),
+            .bus_channel     (bus_channel[b]),
+            .bus_time        (bus_time[b]),
+            .bus_last        (bus_last[b]),
+            .flush           (flush[b]),
             .duplicate_count (duplicate_count[b]),
             .late_inc        (late_inc),
             .overflow_inc    (overflow_inc),
@@ -206,11 +206,11 @@ module core_top #(
     ) u_array (
         .clk                (clk),
         .rst                (rst),
-        .bus_valid_next     (bus_valid_next),
-        .bus_channel_next   (bus_channel_next),
-        .bus_time_next      (bus_time_next),
-        .bus_last_next      (bus_last_next),
-        .flush_next         (flush_next),
+        .bus_valid          (bus_valid),
+        .bus_channel        (bus_channel),
+        .bus_time           (bus_time),
+        .bus_last           (bus_last),
+        .flush              (flush),
         .link_window        (link_window),
         .pair_window        (pair_window),
         .group_emitted      (group_emitted),

@@ -13,12 +13,12 @@ module strip_array #(
     input  logic                   clk,
     input  logic                   rst,
 
-    // Bins from the four window builders, a cycle ahead: each group registers its own copy
-    input  logic [3:0][3:0]        bus_valid_next,
-    input  logic [3:0][3:0][4:0]   bus_channel_next,
-    input  logic [3:0][3:0][11:0]  bus_time_next,
-    input  logic [3:0]             bus_last_next,
-    input  logic [3:0]             flush_next,
+    // Bins from the four window builders
+    input  logic [3:0][3:0]        bus_valid,
+    input  logic [3:0][3:0][4:0]   bus_channel,
+    input  logic [3:0][3:0][11:0]  bus_time,
+    input  logic [3:0]             bus_last,
+    input  logic [3:0]             flush,
     input  logic [7:0]             link_window,
     input  logic [7:0]             pair_window,
 
@@ -78,56 +78,7 @@ module strip_array #(
     wire  [3:0] cut_offset  [GROUPS];
     wire        group_last  [GROUPS];
 
-    // Bus copies of each group: end A, and end B in variant B only
-    wire  [3:0]       copy_valid   [GROUPS][2];
-    wire  [3:0][4:0]  copy_channel [GROUPS][2];
-    wire  [3:0][11:0] copy_time    [GROUPS][2];
-    wire              copy_last    [GROUPS];
-    wire              copy_flush   [GROUPS];
-
     for (genvar g = 0; g < GROUPS; g++) begin : g_copy
-        // Copy the bins bus of the group's builders
-        // The builders' bus registers fan out to every strip of a board, so one register drove
-        // 32 or 64 loads across the array and pulled the cells of every strip towards its
-        // builder. Each group now loads its own copy from the values that the builder's
-        // registers load, so the strips see the same bus in the same cycle. The keep stops
-        // synthesis from merging the copies.
-        localparam int LO = (VARIANT == 0) ? (g * C) / 32 : 2 * ((g * C) / 32);
-        localparam int ENDS = (VARIANT == 0) ? 1 : 2;
-
-        for (genvar e = 0; e < 2; e++) begin : g_end
-            if (e < ENDS) begin : g_bus
-                logic [3:0]       valid_q;
-                logic [3:0][4:0]  channel_q;
-                logic [3:0][11:0] time_q;
-
-                (* keep *) always_ff @(posedge clk) begin
-                    valid_q   <= bus_valid_next[LO + e];
-                    channel_q <= bus_channel_next[LO + e];
-                    time_q    <= bus_time_next[LO + e];
-                end
-
-                assign copy_valid[g][e]   = valid_q;
-                assign copy_channel[g][e] = channel_q;
-                assign copy_time[g][e]    = time_q;
-            end else begin : g_none
-                assign copy_valid[g][e]   = '0;
-                assign copy_channel[g][e] = '0;
-                assign copy_time[g][e]    = '0;
-            end
-        end
-
-        logic last_q;
-        logic flush_q;
-
-        (* keep *) always_ff @(posedge clk) begin
-            last_q  <= bus_last_next[LO];
-            flush_q <= flush_next[LO];
-        end
-
-        assign copy_last[g]  = last_q;
-        assign copy_flush[g] = flush_q;
-
         logic [7:0] link_window_copy;
         logic [7:0] pair_window_copy;
         logic [3:0] write_slot_copy;
@@ -181,6 +132,8 @@ module strip_array #(
     // Place the cells
     for (genvar s = 0; s < STRIPS; s++) begin : g_strip
         localparam int G  = s / C;
+        localparam int B  = (VARIANT == 0) ? s / 32 : 2 * (s / 32);
+        localparam int BB = (VARIANT == 0) ? s / 32 : 2 * (s / 32) + 1;
         wire [C-2:0] left_links;
         wire [C-2:0] left_oldest;
         wire [C-2:0] right_links;
@@ -229,14 +182,14 @@ module strip_array #(
         ) u_cell (
             .clk              (clk),
             .rst              (rst),
-            .bus_valid        (copy_valid[G][0]),
-            .bus_channel      (copy_channel[G][0]),
-            .bus_time         (copy_time[G][0]),
-            .end_b_valid      (copy_valid[G][1]),
-            .end_b_channel    (copy_channel[G][1]),
-            .end_b_time       (copy_time[G][1]),
-            .bus_last         (copy_last[G]),
-            .flush            (copy_flush[G]),
+            .bus_valid        (bus_valid[B]),
+            .bus_channel      (bus_channel[B]),
+            .bus_time         (bus_time[B]),
+            .end_b_valid      (bus_valid[BB]),
+            .end_b_channel    (bus_channel[BB]),
+            .end_b_time       (bus_time[BB]),
+            .bus_last         (bus_last[B]),
+            .flush            (flush[B]),
             .link_window      (window_copy[G]),
             .pair_window      (pair_copy[G]),
             .cand_valid       (cand_valid[s]),
@@ -284,12 +237,13 @@ module strip_array #(
     wire  [2:0] start_last [GROUPS];
 
     for (genvar g = 0; g < GROUPS; g++) begin : g_form
+        localparam int B = (VARIANT == 0) ? (g * C) / 32 : 2 * ((g * C) / 32);
         wire [C-1:0] cont;
         wire [C-1:0] start;
         wire [C-1:0] lead;
         logic [2:0]  last;
 
-        assign group_last[g] = copy_last[g];
+        assign group_last[g] = bus_last[B];
 
         for (genvar o = 0; o < C; o++) begin : g_cell
             localparam int I = g * C + o;

@@ -15,12 +15,11 @@ module window_builder #(
     input  logic             wb_marker,
     input  logic [1:0]       wb_lane,
 
-    // The values that the bus registers load, so that the strip array can keep its own copies
-    output logic [3:0]       bus_valid_next,
-    output logic [3:0][4:0]  bus_channel_next,
-    output logic [3:0][11:0] bus_time_next,
-    output logic             bus_last_next,
-    output logic             flush_next,
+    output logic [3:0]       bus_valid,
+    output logic [3:0][4:0]  bus_channel,
+    output logic [3:0][11:0] bus_time,
+    output logic             bus_last,
+    output logic             flush,
     output logic [2:0]       duplicate_count,
 
     output logic             late_inc,
@@ -252,13 +251,8 @@ module window_builder #(
     // Compose the bus word of the next bin
     // The first cycle of a step sends slots 0 to 3, the second slots 4 to 7, and a hit that
     // arrives in the very last cycle takes the first free position of the second half.
-    // The builder registers the bus only for its own count of repeated channels; the strip
-    // array loads one copy of the next values for each group of strips.
-    logic [3:0]       compose_valid;
-    logic [17:0]      compose_entry [4];
-    logic [3:0]       bus_valid;
-    logic [3:0][4:0]  bus_channel;
-    logic             bus_last;
+    logic [3:0]  bus_valid_next;
+    logic [17:0] bus_entry_next [4];
 
     for (genvar q = 0; q < 4; q++) begin : g_compose
         logic [2:0]  position;
@@ -270,38 +264,34 @@ module window_builder #(
         assign stored   = read_word[q / 2][(q % 2) * 18 +: 18];
 
         always_comb begin
-            compose_entry[q] = stored;
+            bus_entry_next[q] = stored;
             if (next_valid[0] && next_slot[0] == position)
-                compose_entry[q] = next_entry[0];
+                bus_entry_next[q] = next_entry[0];
             if (next_valid[1] && next_slot[1] == position)
-                compose_entry[q] = next_entry[1];
+                bus_entry_next[q] = next_entry[1];
             if (next_valid[2] && next_slot[2] == position)
-                compose_entry[q] = next_entry[2];
+                bus_entry_next[q] = next_entry[2];
             if (accept_next && slot == position)
-                compose_entry[q] = entry;
-            compose_valid[q] = {1'b0, position} < next_count;
+                bus_entry_next[q] = entry;
+            bus_valid_next[q] = {1'b0, position} < next_count;
             if (late_low) begin
-                compose_entry[q] = entry;
-                compose_valid[q] = 1'b1;
+                bus_entry_next[q] = entry;
+                bus_valid_next[q] = 1'b1;
             end
             if (start_resync)
-                compose_valid[q] = 1'b0;
+                bus_valid_next[q] = 1'b0;
         end
 
-        assign bus_channel_next[q] = compose_entry[q][16:12];
-        assign bus_time_next[q]    = compose_entry[q][11:0];
-
-        always_ff @(posedge clk)
-            bus_channel[q] <= bus_channel_next[q];
+        always_ff @(posedge clk) begin
+            bus_channel[q] <= bus_entry_next[q][16:12];
+            bus_time[q]    <= bus_entry_next[q][11:0];
+        end
     end
 
-    assign bus_valid_next = rst ? 4'b0000 : compose_valid;
-    assign bus_last_next  = !step_first;
-    assign flush_next     = start_resync;
-
     always_ff @(posedge clk) begin
-        bus_valid <= bus_valid_next;
-        bus_last  <= bus_last_next;
+        bus_valid <= rst ? 4'b0000 : bus_valid_next;
+        bus_last  <= !step_first;
+        flush     <= start_resync;
     end
 
     // Count second hits of one channel in one bin
