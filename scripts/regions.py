@@ -131,6 +131,41 @@ def region_bels(ctx, regions, blocked):
     return bels
 
 
+def edge_gaps(points, kinds, logic):
+    """Edge points of one region where the annealer could not move a stray cell back in
+
+    nextpnr's annealer moves a cell that lies outside its region by clamping the cell's position to
+    the box of the region's bels and drawing bels from the tiles around that point, one tile each way
+    at the end of the anneal, with no limit on the draws. Where none of those tiles holds a free bel
+    of the cell's type inside the region, the draw never ends. points are the (x, y, type) of the
+    region's free bels, kinds the types of its movable cells and logic the box (x0, y0, x1, y1) of
+    the die's logic tiles, beyond whose edges no cell can lie. Returns {type: [(x, y), ...]}.
+    """
+    if not points:
+        return {}
+    x0 = min(x for x, _, _ in points)
+    x1 = max(x for x, _, _ in points)
+    y0 = min(y for _, y, _ in points)
+    y1 = max(y for _, y, _ in points)
+    edge = set()
+    if y0 > logic[1]:
+        edge.update((x, y0) for x in range(x0, x1 + 1))
+    if y1 < logic[3]:
+        edge.update((x, y1) for x in range(x0, x1 + 1))
+    if x0 > logic[0]:
+        edge.update((x0, y) for y in range(y0, y1 + 1))
+    if x1 < logic[2]:
+        edge.update((x1, y) for y in range(y0, y1 + 1))
+    gaps = {}
+    for kind in sorted(kinds):
+        tiles = {(x, y) for x, y, bel_kind in points if bel_kind == kind}
+        empty = sorted(point for point in edge
+                       if not any((point[0] + dx, point[1] + dy) in tiles for dx in (-1, 0, 1) for dy in (-1, 0, 1)))
+        if empty:
+            gaps[kind] = empty
+    return gaps
+
+
 def apply(ctx, table, netlist, locked=(), variant=None):
     """Create the regions in nextpnr and constrain the cells, from a pre-place script"""
     regions = read_table(table, variant)
@@ -177,6 +212,19 @@ def apply(ctx, table, netlist, locked=(), variant=None):
                 over.append(f"{region.name} needs {number} {kind} and holds {have.get(kind, 0)}")
     if blocked:
         step(f"{len(blocked)} slices hold locked cells and take no movable cell")
+
+    # Name the region edges where a stray cell would stall the annealer
+    logic_tiles = [tuple(int(v) for v in BEL_TILE.match(str(bel)).groups()) for bel in ctx.getBels()
+                   if ctx.getBelType(bel) in ("TRELLIS_COMB", "TRELLIS_FF")]
+    logic = (min(x for x, _ in logic_tiles), min(y for _, y in logic_tiles),
+             max(x for x, _ in logic_tiles), max(y for _, y in logic_tiles))
+    for region in regions:
+        movable = [name for name in members[region.name] if name not in locked]
+        kinds = {netlist.cells[name][0] for name in movable} & {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
+        points = [(*(int(v) for v in BEL_TILE.match(str(bel)).groups()), kind) for bel, kind in bels[region.name]]
+        for kind, empty in edge_gaps(points, kinds, logic).items():
+            step(f"{region.name}: {len(empty)} edge points with no free {kind} in reach, a stray cell there "
+                 f"stalls the annealer: {' '.join(f'({x},{y})' for x, y in empty[:8])}")
     if over:
         raise MapError("; ".join(over))
     return members

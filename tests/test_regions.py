@@ -7,7 +7,7 @@ import pytest
 
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
-from regions import read_table  # noqa: E402
+from regions import edge_gaps, read_table  # noqa: E402
 from shell_map import MapError  # noqa: E402
 
 TABLE = """\
@@ -66,3 +66,33 @@ def test_committed_table_reads_for_both_variants():
         names = [region.name for region in regions]
         assert f"queue_{variant.lower()}" in names
         assert ("queue_b" in names) == (variant == "B")
+
+
+LOGIC = (2, 2, 20, 20)
+
+
+def grid(x0, y0, x1, y1, kind="TRELLIS_COMB", holes=()):
+    return [(x, y, kind) for x in range(x0, x1 + 1) for y in range(y0, y1 + 1) if (x, y) not in holes]
+
+
+def test_full_region_has_no_edge_gap():
+    assert edge_gaps(grid(5, 5, 12, 12), {"TRELLIS_COMB"}, LOGIC) == {}
+
+
+def test_blocked_edge_tiles_leave_a_gap():
+    # Tiles (7..9, 5..6) are taken by locked cells, so the point (8, 5) on the upper edge reaches no free bel
+    holes = {(x, y) for x in range(7, 10) for y in (5, 6)}
+    gaps = edge_gaps(grid(5, 5, 12, 12, holes=holes), {"TRELLIS_COMB"}, LOGIC)
+    assert gaps == {"TRELLIS_COMB": [(8, 5)]}
+
+
+def test_edges_on_the_border_of_the_logic_are_left_out():
+    holes = {(x, y) for x in range(7, 10) for y in (2, 3)}
+    assert edge_gaps(grid(2, 2, 12, 12, holes=holes), {"TRELLIS_COMB"}, LOGIC) == {}
+
+
+def test_gap_is_per_cell_type():
+    points = grid(5, 5, 12, 12) + [(5, y, "TRELLIS_RAMW") for y in range(5, 13)]
+    gaps = edge_gaps(points, {"TRELLIS_COMB", "TRELLIS_RAMW"}, LOGIC)
+    assert list(gaps) == ["TRELLIS_RAMW"]
+    assert (12, 8) in gaps["TRELLIS_RAMW"] and (5, 8) not in gaps["TRELLIS_RAMW"]
