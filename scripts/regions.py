@@ -113,21 +113,29 @@ def slice_of(bel):
     return bel.rsplit(".", 1)[0]
 
 
-def region_bels(ctx, regions, blocked):
-    """Placeable bels of each region, leaving out the slices in blocked"""
+def region_bels(ctx, regions, blocked, extent=None):
+    """Placeable bels of each region, leaving out the slices in blocked
+
+    extent, a list, receives the box (x0, y0, x1, y1) of the die's logic tiles.
+    """
     bels = {region.name: [] for region in regions}
+    logic = [GRID[0], GRID[1], 0, 0]
     for bel in ctx.getBels():
         kind = ctx.getBelType(bel)
         if kind not in PLACED_TYPES:
             continue
         name = str(bel)
-        if slice_of(name) in blocked:
-            continue
         match = BEL_TILE.match(name)
         x, y = int(match.group(1)), int(match.group(2))
+        if kind == "TRELLIS_COMB":
+            logic = [min(logic[0], x), min(logic[1], y), max(logic[2], x), max(logic[3], y)]
+        if slice_of(name) in blocked:
+            continue
         for region in regions:
             if region.holds(x, y):
                 bels[region.name].append((bel, kind))
+    if extent is not None:
+        extent[:] = logic
     return bels
 
 
@@ -182,7 +190,8 @@ def apply(ctx, table, netlist, locked=(), variant=None):
     if blocked:
         regions.append(Region("unassigned", 0, 0, GRID[0] - 1, GRID[1] - 1, []))
         members["unassigned"] = free
-    bels = region_bels(ctx, regions, blocked)
+    logic = []
+    bels = region_bels(ctx, regions, blocked, logic)
 
     over = []
     for region in regions:
@@ -214,10 +223,6 @@ def apply(ctx, table, netlist, locked=(), variant=None):
         step(f"{len(blocked)} slices hold locked cells and take no movable cell")
 
     # Name the region edges where a stray cell would stall the annealer
-    logic_tiles = [tuple(int(v) for v in BEL_TILE.match(str(bel)).groups()) for bel in ctx.getBels()
-                   if ctx.getBelType(bel) in ("TRELLIS_COMB", "TRELLIS_FF")]
-    logic = (min(x for x, _ in logic_tiles), min(y for _, y in logic_tiles),
-             max(x for x, _ in logic_tiles), max(y for _, y in logic_tiles))
     for region in regions:
         movable = [name for name in members[region.name] if name not in locked]
         kinds = {netlist.cells[name][0] for name in movable} & {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"}
