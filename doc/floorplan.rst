@@ -77,13 +77,13 @@ free.
      - extractor, six splitters, the array's shared logic
      - one block between the strips and the record queue
    * - queue_a, queue_b
-     - 72-124, 60-93 (A), 76-124, 62-93 (B)
+     - 76-102, 62-93
      - record queue
      - beside the packet builder's port
    * - core
-     - 2-124, 8-93
+     - 2-124, 2-93
      - the rest of the core
-     - wherever the locked shell leaves room below the host and spy rows
+     - wherever the locked shell leaves room
 
 Each board region is sized by its block RAMs rather than its logic. A board
 needs 23 block RAMs, all in its calibration unit, and a region of 34 to 38
@@ -104,12 +104,33 @@ in one block in the middle of the core (``back_a``, ``back_b``), and the record 
 builder's port, which lies at X 96 to 116 and Y 80 to 93 (``queue_a``, ``queue_b``). The strip groups
 keep the whole core region.
 
+Every edge of a core region beyond which a cell could lie keeps a free bel of each of the region's cell
+types within one tile. nextpnr's annealer moves a cell that lies outside its region by clamping its
+position to the box of the region's bels and drawing bels from the tiles around that point until it finds
+one of the cell's type in the region, one tile each way at the end of the anneal, with no limit on the
+draws. The static placer's legaliser leaves 50 to 90 cells a run just outside their regions, and next to
+an edge point whose neighbouring slices all hold shell cells the draw never ends. With the strip and core
+regions starting at Y 8 and the record queue reaching X 124, the release map left 22 such points on the
+top edge of the strip and core regions and ten on the queue's edge at Y 60, and four of eight variant A
+runs of 85c2bf3 and 4a7f263 stalled in the annealer (``runs/release/locked_4a7f263.md``). The strip and
+core regions therefore span the whole logic height, Y 2 to 93, so that none of their edges has a cell
+beyond it, and the record queue stops at X 102, west of the dense shell slices beside the output pins.
+``scripts/regions.py`` lists the points left before each placement: six on the east edge of builder1,
+whose line is part of the release map's region set and stays as it is.
+
 Regions for the strip groups themselves were tried and dropped
 (``runs/release/floorplan_trials_d5a1161.md``). The static placer applies regions only when it legalises,
 by a random search around a position that it chose without them, and it did not finish within the flow's
 time limit of 75 minutes on any confined set. HeAP keeps cells in their regions, but at the fill of the
 die its legaliser did not finish either on groups of one quarter of the array or smaller, and on the
 loose bands that it did place, each strip cell of variant B spread over the band's height.
+
+A copy of the bins bus for each group of strips, loaded from the values that each builder's bus registers
+load, was tried in 4a7f263 and removed again in 5cbca8f. It was meant to stop one register per bus bit from
+pulling 32 strips, or in variant B both ends of 32 strips from builders 46 rows apart, towards its builder.
+On the locked runs every finished seed was slower (variant B 61.9 to 63.8 MHz against 62.5 to 78.4 MHz) and
+the median variant B strip cell spread over 1,366 to 1,762 tiles against 1,150 to 1,250, so the bus was not
+what spread the cells (``runs/release/locked_4a7f263.md``).
 
 Die budget
 ~~~~~~~~~~
