@@ -6,7 +6,7 @@ plan added R14 to R18. The first placed runs and a review of the changed plan ad
 change to clusters spanning three crossings added R29 to R31, and a review of the S = 3 specification,
 from the requirements, the plan and the changed specification alone, added R32 to R41, and the first
 timing runs and cases of that core added R42 and R43 and its later timing runs R44 to R47. A review of the
-plan's floorplan for the S = 3 core added R48 to R52. Each row gives the failing case, its severity, the fix, and the test or run that
+plan's floorplan for the S = 3 core added R48 to R52, and its floorplan runs R53. Each row gives the failing case, its severity, the fix, and the test or run that
 covers it. A row stays open until that test or run exists and passes. The status names the case or run
 that was made, as of the commit that last changed this page.
 
@@ -383,7 +383,11 @@ that was made, as of the commit that last changed this page.
      - serious
      - none yet
      - the locked runs of both variants
-     - open (README, known issues)
+     - open after three floorplan rounds (README, known issues): the back end and queue in regions
+       (``runs/release/locked_85c2bf3.md``), a copy of the bins bus for each group of strips, which spread
+       the cells further and was removed (``locked_4a7f263.md``), and stall-free region edges
+       (``locked_8c0eec8.md``); the median strip cell still covers 790 to 980 tiles in variant A and 1,030
+       to 1,170 in variant B
    * - R48
      - Counted with its LUT RAM the die is nearly full (5a0e07f: 93.0 % of the LUT sites in variant A and
        87.6 % in variant B), so regions sized from LUT4 and carry counts alone would be overfilled.
@@ -400,7 +404,8 @@ that was made, as of the commit that last changed this page.
      - group regions reach Y 8 and overlap the free part of the board, output and builder regions and each
        other
      - the placed fill of each region in the first round's record
-     - open: group regions that reach Y 8 did not legalise at this fill (``runs/release/floorplan_trials_d5a1161.md``)
+     - open: group regions that reach Y 8 did not legalise at this fill (``runs/release/floorplan_trials_d5a1161.md``);
+       from 8c0eec8 the strip and core regions span Y 2 to 93 (R53)
    * - R50
      - Confined core regions run above the fill at which the static placer stalled before (about 66 % in the
        middle band at S = 2).
@@ -409,7 +414,8 @@ that was made, as of the commit that last changed this page.
        and ``flow/pnr.sh`` stops a run at a time limit and marks it as a failed seed for
        ``scripts/pnr_report.py``
      - the trial runs, the time limit in the flow and ``tests/test_pnr_report.py``
-     - passes: the time limit stopped four static and four HeAP trial runs and two locked runs, each recorded as a failed seed; ``tests/test_pnr_report.py``
+     - passes: the time limit stopped four static and four HeAP trial runs and four locked runs (85c2bf3 and
+       4a7f263), each recorded as a failed seed; ``tests/test_pnr_report.py``
    * - R51
      - The array's cut search takes a group's result from the groups four, eight and twelve below it in one
        cycle, which crosses the U of variant A diagonally and the bands of variant B end to end.
@@ -426,4 +432,20 @@ that was made, as of the commit that last changed this page.
        moves the extraction or the first record write is allowed in variant B alone, with L, D_max and the
        loss derived again
      - the CI and release sets against the model, and the model loss of both variants on the placed commit
-     - passes: no register was added on the link or emission path; CI set 62 of 62 on 85c2bf3
+     - passes: no register was added on the link or emission path; CI set 62 of 62 on 85c2bf3, release
+       set 82 of 82 on the tree of 8c0eec8 (RTL of 85c2bf3), model loss of both variants on 4a7f263, whose
+       model equals that of 8c0eec8
+   * - R53
+     - nextpnr's annealer moves a cell that lies outside its region by drawing bels around the nearest point
+       of the region's box, without a limit. Where no free bel of the cell's type lies within one tile of that
+       point, because the neighbouring slices hold locked shell cells, the draw never ends. The top edge of the
+       strip and core regions at Y 8 had 22 such points on the release map and the queue region's edge at
+       Y 60 ten, and four of eight variant A runs of 85c2bf3 and 4a7f263 stalled after the annealer's tenth
+       iteration, stack samples showing one call spinning.
+     - serious
+     - core regions keep a free bel of each of their cell types within one tile of every edge point that a
+       cell could lie beyond: the strip and core regions span the whole logic height and the record queue
+       ends at X 102; ``scripts/regions.py`` lists the points left before each placement
+     - the locked runs of 8c0eec8; ``tests/test_regions.py`` (a blocked edge is found, a border edge is not)
+     - passes: all eight runs of 8c0eec8 finished (``runs/release/locked_8c0eec8.md``); six points remain on
+       builder1's east edge, whose line is part of the released region set

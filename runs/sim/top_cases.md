@@ -303,3 +303,11 @@ choice removed), `make cases-check` passed, the CI set passed 62 of 62 in 714 s 
 (the new span_split_limit_a, span_split_limit_b and span_close_resync_a among them), and the release set
 passed 82 of 82 in 514 s with six at a time, while eight placement runs shared the machine. The Icarus
 four-state run of `smoke_idle` passed with 12,598 checks in 365 s.
+
+## Floorplan rounds 2 and 3, 4a7f263 and 8c0eec8
+
+With the bins bus copies of 4a7f263, the CI set passed 62 of 62 in 728 s with five cases at a time, and the
+core bench 48 of 48. The copies were removed again in 5cbca8f, so the RTL of 8c0eec8 and later is that of
+85c2bf3. On a copy of the tree of 8c0eec8 the release set passed 82 of 82 in 1,977 s with four cases at a
+time, beside eight placement runs and the two full-length runs, and the Icarus four-state run of
+`smoke_idle` passed with 12,598 checks and no unknown control output in 579 s.
