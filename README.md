@@ -118,30 +118,31 @@ those up to 6cbf27c in a coverage run on a clone of it (65 of 65 cases, 3,185 li
 
 ## Release 1.1: clusters spanning three crossings (in progress)
 
-The core on the main branch is the S = 3 core of release 1.1 (0eda2fe and later, 85c2bf3 at the last
-timing runs), in both variants. It is not released: it misses the loss bar and clk_core, after three
-timing attempts on its logic and a first floorplan round, so `make release` would stop at its sign-off
-and has not been run. What is met and open, with the run that gave each figure:
+The core on the main branch is the S = 3 core of release 1.1 (0eda2fe and later; its RTL at HEAD is that of
+85c2bf3, placed last as 8c0eec8), in both variants. It is not released: it misses the loss bar in variant A
+and clk_core in both variants, after three timing attempts on its logic and three floorplan rounds, so
+`make release` would stop at its sign-off and has not been run. Every other release stage was run on the
+final RTL. What is met and open, with the run that gave each figure:
 
 | Target | Figure | Record |
 |---|---|---|
-| Shell unchanged: no shell source, map, pin constraint or core-to-shell port changed against 907008c | met; `git diff 907008c -- rtl/cal rtl/rx rtl/pkt rtl/host rtl/top rtl/common constraints` is empty at 5f8dbc9; at 85c2bf3 the only change under `constraints/` is the added core regions, and the shell check passes on every finished locked run of 0eda2fe, c55894a, 5a0e07f and 85c2bf3 | `runs/release/locked_85c2bf3.md` |
+| Shell unchanged: no shell source, map, pin constraint or core-to-shell port changed against 907008c | met; `git diff 907008c -- rtl/cal rtl/rx rtl/pkt rtl/host rtl/top rtl/common constraints` is empty at 5f8dbc9; at 8c0eec8 the changes under `constraints/` are the added core regions and the `core` line, which starts at Y 2 instead of Y 8, and the shell check passes on every finished locked run of 0eda2fe, c55894a, 5a0e07f, 85c2bf3, 4a7f263 and 8c0eec8 | `runs/release/locked_8c0eec8.md` |
 | Model, right crossing at S = 3 (bar 99 %) | variant A 99.66 %, variant B 99.79 %, 0eda2fe; no cluster of these runs split into three parts | `runs/model/figures.md` |
-| Model, loss with every hit (every pair) its own cluster at S = 3, 95 % upper bound (bar 1e-4) | variant A 1.14e-4, upper bound 1.19e-4, missed; variant B 1.6e-7, upper bound 3.4e-7; 20 runs of 10^6 crossings, 0eda2fe | `runs/model/loss_s3_a.md`, `runs/model/loss_s3_b.md` |
+| Model, loss with every hit (every pair) its own cluster at S = 3, 95 % upper bound (bar 1e-4) | variant A 1.14e-4, upper bound 1.19e-4, missed; variant B 1.6e-7, upper bound 3.4e-7; 20 runs of 10^6 crossings, on 4a7f263, whose model equals that of 8c0eec8 and HEAD (the same figures as on 0eda2fe) | `runs/model/loss_s3_a.md`, `runs/model/loss_s3_b.md` |
 | The same with the latency L shortened (model only) | L = 8: 8.15e-5 (upper bound 8.54e-5); L = 6: 4.79e-5 (5.07e-5); L = 4: 3.38e-5 (3.59e-5), 0eda2fe | `runs/model/loss_s3_a_l8.md`, `runs/model/loss_s3_a_l6.md`, `runs/model/loss_s3_a_l4.md` |
 | Worst record queue fill at the rated rate | 1 (crossing-correlated, variant A), 0eda2fe; 16 in the full-length runs with bursts of clusters over three crossings | `runs/model/figures.md`, `runs/sim/full_length.md` |
-| Top-level CI set against the model at S = 3, both variants, with the new cases | 62 of 62 on 85c2bf3 (714 s, four at a time), with span_split_limit_a/b and span_close_resync_a; 59 of 59 on the RTL of 5a0e07f | `runs/sim/top_cases.md` |
-| Top-level release set at S = 3 | 82 of 82 on 85c2bf3 (514 s, six at a time); 79 of 79 on 2cbc9b6 (RTL of 5a0e07f); the committed cases equal what the model writes (`make cases-check`, 85c2bf3) | `runs/sim/top_cases.md` |
+| Top-level CI set against the model at S = 3, both variants, with the new cases | 62 of 62 in `.ci/run` on a fresh clone of 8d1e066 with an empty HOME (every stage passed in 1,336 s on a busy machine); 62 of 62 on 85c2bf3 and on 4a7f263 | `runs/sim/top_cases.md` |
+| Top-level release set at S = 3 | 82 of 82 on the tree of 8c0eec8 (1,977 s, four at a time) and on 85c2bf3; the committed cases equal what the model writes (`make cases-check`, 85c2bf3) | `runs/sim/top_cases.md` |
 | Core unit bench at S = 3, both variants, its checks written from the specification | 48 of 48 cases on the tree of 1ef2b78 to 85c2bf3, with long_runs (R51), limit_max and limit_upper (R37) and close_resync (R39); 40 of 40 on 62999de; the planted faults of `tb/unit/core/plant.py` caught on the tree of 1ef2b78 except split_edge, whose text moved and which was caught when planted by hand at its new text | `tb/unit/core/run.sh`, `tb/unit/core/plant.py` |
 | Register block of the release 1.0 core (R38) | CORE_CONFIG and every unused address of 0x200 to 0x2FF read 0 and are acknowledged on 907008c, both variants | `tb/unit/core/release10.sh` |
-| Icarus four-state run, smoke_idle | 12,598 checks, no unknown control output, on 85c2bf3 and on the working tree of 5f8dbc9 | `runs/sim/top_cases.md` |
+| Icarus four-state run, smoke_idle | 12,598 checks, no unknown control output, on the tree of 8c0eec8 and on 85c2bf3 | `runs/sim/top_cases.md` |
 | Line coverage of `rtl/` over the release set and unit benches (at least 90 %) | 96.8 %: 3,274 of 3,383 lines on a clone of 5f8dbc9 | `runs/sim/coverage.md` |
 | Smoke test on the synthesized netlist, smoke_idle and a case with three-part splits | both variants pass, span_three_a and span_three_b, on a clone of 7da8c79 (RTL of 5a0e07f) | `runs/sim/netlist_smoke.md` |
 | Planted faults on the S = 3 core | rows 12 to 18: 13 to 15, 17 and 18 caught by the core bench, 12 and 16 equivalent | `tests/mutants.tsv`, `doc/mutants.rst` |
 | Units alone at S = 3 against 107 MHz | on 917aaa8 and 1ef2b78: splitter 109.6, 107.1, 108.6, 112.4 and array A 118.5, 120.7 MHz met; array B 111.8, 106.6 MHz and the back end 92.5, 93.0 MHz (98bc0be) missed; extractor 99.0, 99.1 (0eda2fe) missed | `runs/units/out_of_context.md` |
-| Sign-off, four seeds each, locked to the release map | missed on all three attempts and the first floorplan round. 85c2bf3 (back end and queue in regions): A 80.5 (met), not finished, 78.0, not finished, B 68.6, 68.7, 78.4, 62.5 MHz. clk_core against 80 MHz: 0eda2fe A 81.2, 78.2, 74.7, 79.8, B 67.7, 72.4, 75.8, 71.5; c55894a A 72.0, 73.5, 76.8, 80.3, B 73.8, 73.5, 71.8, 78.0; 55082d0 A 82.8, 78.7, 76.7, 61.7, B 67.8, 63.5, 59.2, 76.8; 5a0e07f A 74.4, 81.5, 69.9, 76.6, B 71.2, not finished, 63.0, 75.2 MHz. Every other clock met, shell, hold, global and crossing checks pass on every finished run that was checked | `runs/release/locked_0eda2fe.md`, `locked_c55894a.md`, `locked_55082d0.md`, `locked_5a0e07f.md`, `locked_85c2bf3.md` |
-| Die budget (LUT and carry halves plus two sites a LUT RAM write port) | 85c2bf3: variant A 73,232 of 83,640 sites (87.6 %), variant B 69,118 (82.6 %); 5a0e07f: 77,947 and 73,447 | `runs/release/locked_85c2bf3.md`, `doc/floorplan.rst` |
-| `.ci/run` at S = 3, fresh clone, empty HOME | every stage passed in 630 s on 5627312 with the system Python 3.13: CI set 59 of 59, the unit benches, both variants synthesized and packed, planted faults 15 of 15 live rows caught, the tree clean afterwards. The run before it, on d368398, failed only in the planted-fault tool's own test under Python 3.13, fixed in 5627312 | this table |
+| Sign-off, four seeds each, locked to the release map | missed on all three attempts and all three floorplan rounds. 8c0eec8 (round 3, region edges that cannot stall the annealer): A 67.1, 74.4, 76.2, 70.8, B 74.2, 76.4, 81.6 (met), 74.2 MHz, no run stalled. 4a7f263 (round 2, bus copies, removed again): A not finished, not finished, 71.0, 76.0, B 61.9, 62.8, 63.8, 61.9 MHz. 85c2bf3 (round 1, back end and queue in regions): A 80.5 (met), not finished, 78.0, not finished, B 68.6, 68.7, 78.4, 62.5 MHz. clk_core against 80 MHz: 0eda2fe A 81.2, 78.2, 74.7, 79.8, B 67.7, 72.4, 75.8, 71.5; c55894a A 72.0, 73.5, 76.8, 80.3, B 73.8, 73.5, 71.8, 78.0; 55082d0 A 82.8, 78.7, 76.7, 61.7, B 67.8, 63.5, 59.2, 76.8; 5a0e07f A 74.4, 81.5, 69.9, 76.6, B 71.2, not finished, 63.0, 75.2 MHz. Every other clock met, shell, hold, global and crossing checks pass on every finished run that was checked | `runs/release/locked_0eda2fe.md`, `locked_c55894a.md`, `locked_55082d0.md`, `locked_5a0e07f.md`, `locked_85c2bf3.md`, `locked_4a7f263.md`, `locked_8c0eec8.md` |
+| Die budget (LUT and carry halves plus two sites a LUT RAM write port) | 85c2bf3 and 8c0eec8 (same RTL): variant A 73,232 of 83,640 sites (87.6 %), variant B 69,118 (82.6 %); 5a0e07f: 77,947 and 73,447 | `runs/release/locked_8c0eec8.md`, `doc/floorplan.rst` |
+| `.ci/run` at S = 3, fresh clone, empty HOME | every stage passed in 1,336 s on a fresh clone of 8d1e066 on a new machine of this kind, beside other runs: CI set 62 of 62, the unit benches, both variants synthesized and packed, planted faults 15 of 15 live rows caught; afterwards `tests/mutants.tsv` had two note line numbers changed (rows 7 and 15, committed in 95f0336). Earlier: every stage in 630 s on 5627312 | this table |
 | Full-length runs at S = 3 with clusters over three crossings, whole board at the rated rate | both variants pass, 11,079,840 (A) and 11,080,221 (B) checks, none failed, on the RTL of 71a131a with the traffic of 2cbc9b6; three-part splits 36,117 and 35,636, LATE_DROPPED 3,644 and 1,904, record queue peak 16 in RTL and model, every counter equal to the model's | `runs/sim/full_length.md` |
 | `make release` at S = 3 | not run, since the sign-off is missed | |
 
@@ -190,12 +191,15 @@ Each entry says what is missing or missed and why.
 2. **Shell placed with one core.** The release map was placed with variant A's core of 1c54739. A core that
    pairs its cells with shell cells (a flip-flop fed through DI by a shell LUT) cannot be locked; preplace
    locks such a pair when the partner BEL is free and the restore stops a run on any cell left unplaced.
-3. **Free placement of the strip array.** The core region spans the whole width below the host and spy rows,
+3. **Free placement of the strip array.** The core region spans the whole die, Y 2 to 93 since 8c0eec8,
    because with the middle band alone variant A stalled in the static placer on three seeds. At S = 3 the
    back end and the record queue have regions of their own, but regions for the strip groups did not
    legalise at the die's fill: the static placer applies regions only in its legaliser and stalled on every
    confined set, and HeAP stalled on groups of a quarter of the array or smaller
-   (`runs/release/floorplan_trials_d5a1161.md`).
+   (`runs/release/floorplan_trials_d5a1161.md`). nextpnr's annealer also stalls for good on a cell left
+   outside its region next to an edge point with no free bel of its type within one tile; the core regions
+   avoid such points (design review R53), but six remain on builder1's east edge, whose line is part of the
+   released region set, so a run can still stall there and is then stopped by the flow's time limit.
 4. **Units alone.** On 990fd2f the extractor reaches 102.6 and 103.1 MHz against 107 (its plane search into
    the queue count) and the variant A core alone 88.8 and 96.7 MHz; the splitter meets 107 (114.6, 108.1).
    A late select of the extractor's queue update met 107 alone but lost a seed of the full device and was
@@ -211,25 +215,27 @@ Each entry says what is missing or missed and why.
    pin are moved to it before placement, slices that hold shell cells are closed to the core, and a core
    cell that shares a DI connection with a shell cell is locked beside it. `flow/restore_shell.py` puts back
    any shell cell that still moves (one on most runs) and stops a run on any cell left unbound. The static
-   placer leaves 40 to 65 cells one or two tiles outside their regions; the region report lists them.
+   placer leaves 40 to 97 cells one or more tiles outside their regions; the region report lists them.
 8. **Size against the estimates.** Variant A comes to 46,499 LUT4 and 4,262 CCU2C (990fd2f), 55,023 LUT
    equivalents when a CCU2C counts as two, above the 51,880 of the estimate, mostly the strip array, the
    splitters and keeping the per-board units apart. Nothing was padded or cut.
 9. **S = 3 core not closed.** The core at HEAD is built with S = 3 in both variants and matches the model
-   over the CI and release sets, but three timing attempts and one floorplan round missed clk_core on the
-   locked runs, so the sign-off rule is not met for either variant. The best figures are variant A 82.8 MHz
-   (55082d0, seed 1), 81.5 MHz (5a0e07f, seed 2) and 80.5 MHz (85c2bf3, seed 1, the committed seed, met), and
-   variant B 78.4 MHz (85c2bf3, seed 3) and 78.0 MHz (c55894a, seed 4). On 85c2bf3 every limiting path lies
-   inside one strip cell (9.5 to 13 ns of routing for about 3 ns of logic), and two of the four seeds of
-   variant A stalled in the annealer and were stopped by the time limit (`runs/release/locked_85c2bf3.md`).
-   The first attempt added the record queue's input register (0eda2fe), the second registered its resync
-   mute and moved its budget compare into the route cycle (c55894a), and the third gave each splitter its
-   own input register set, wrote the queue's banks a cycle after the decision and held the strip cells' bin
-   choice in registers (55082d0, corrected in 5a0e07f). The queue and the compare cycle left the limiting
-   paths, and what limits now is placement: the cells of one strip cell, splitter or window builder lie
-   20 to 40 tiles apart, so each limiting path has 10 to 12.6 ns of routing for 2 to 3 ns of logic
-   (`doc/design_review.rst`, R47). The held bin choice was removed again for area (d5a1161). The floorplan
-   has up to two more rounds, which need area first (`runs/release/locked_85c2bf3.md`).
+   over the CI and release sets, but three timing attempts on its logic and three floorplan rounds missed
+   clk_core on the locked runs, so the sign-off rule is not met for either variant. The best figures are
+   variant A 80.5 MHz on the committed seed 1 with 78.0 MHz on seed 3 (85c2bf3, round 1), and 82.8 MHz
+   (55082d0, seed 1) and 81.5 MHz (5a0e07f, seed 2) on single seeds; variant B 81.6 MHz on seed 3 with
+   76.4 MHz on seed 2 (8c0eec8, round 3). What limits is the spread of the strip cells: every limiting path
+   of the three rounds runs inside one strip cell or between two neighbours, with 2.5 to 3.4 ns of logic
+   and 9 to 13 ns of routing, because the static placer spreads a cell of about 270 (A) or 540 (B) LUTs and
+   flip-flops over a box of 800 to 1,200 tiles at 88 % (A) and 83 % (B) of the die's LUT sites
+   (`doc/design_review.rst`, R47). The logic attempts added the record queue's input register (0eda2fe),
+   moved its budget compare (c55894a) and gave each splitter its own input registers, wrote the queue's
+   banks a cycle later and held the bin choice (55082d0, 5a0e07f). The floorplan rounds put the back end
+   and the queue in regions after winning back area (85c2bf3), gave each group of strips its own copy of
+   the bins bus, which spread the cells further and was removed (4a7f263), and made the region edges safe
+   for the annealer, which ended the stalls of half the variant A seeds and helped variant B but not A
+   (8c0eec8; `runs/release/locked_8c0eec8.md`). Regions that would hold each group of strip cells together
+   did not legalise in this nextpnr at this fill.
 10. **Full-length run time.** A run of 277 ms takes about 3.7 hours at one thread, so a release takes about
     four hours. At S = 3, with the clusters over three crossings, the runs took 4.2 (B) and 4.3 hours (A) on a
     machine that other runs kept busy, so a release of the S = 3 core takes about four and a half hours.
@@ -263,8 +269,10 @@ Each entry says what is missing or missed and why.
     states a range of input states rather than a lag from a change to the reply.
 18. **CI time.** The stages need about 6,000 CPU seconds, so a machine with fewer than six free cores takes
     longer than the 1,200 s aim.
-19. **Yosys crash.** Synthesis of the shell has twice stopped with a segmentation fault in `synth_ecp5`
-    (exit 139) and passed when run again with the same inputs; the cause was not found.
+19. **Yosys crash.** Synthesis of the shell has three times stopped with a segmentation fault in
+    `synth_ecp5` (exit 139), the last in the netlist smoke test of variant A on the tree of 8c0eec8, and
+    passed when run again with the same inputs; the kernel log put the fault at the stack pointer's page,
+    so a stack overflow is likely, but the cause was not found.
 20. **HeAP with the lock** could not legalise a wide-mux cluster in its region (2449d12). Without wide muxes
     it places the S = 3 core with the lock once its attempt limit is lifted (nextpnr's default overflows at
     this size), but on the back-end regions it gave 59.7 MHz (A) against 70.6 MHz for the static placer, so
