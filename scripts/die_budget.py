@@ -51,6 +51,7 @@ def sites(counts):
 
 
 def budget(netlist, variant):
+    """Cells of each counted type by unit; a netlist that nextpnr has not packed has none and is refused"""
     strips_per_group = 8 if variant == "A" else 4
     units = {}
     for name, (kind, _bel, _ports) in netlist.cells.items():
@@ -61,6 +62,9 @@ def budget(netlist, variant):
         unit = "shell (locked)" if is_shell(key) else unit_of(path, strips_per_group)
         counts = units.setdefault(unit, {})
         counts[kind] = counts.get(kind, 0) + 1
+    if not any(counts.get("TRELLIS_COMB") for unit, counts in units.items() if unit != "shell (locked)"):
+        raise MapError("the netlist holds no core TRELLIS_COMB cell; give the packed or routed netlist that "
+                       "nextpnr wrote, not a synthesized one")
     return units
 
 

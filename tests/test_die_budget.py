@@ -58,3 +58,11 @@ def test_regions_that_cannot_hold_their_cells_have_no_fill():
     free = {(x, 0): 8 for x in range(4)}
     small = Region("small", 0, 0, 1, 0, [])
     assert die_budget.balanced_fill({"small": 40}, [small], free) is None
+
+
+def test_a_synthesized_netlist_is_refused():
+    import pytest
+    from shell_map import MapError
+    cells = {"u_core.u_array.g_strip[3].u_cell.a": ("LUT4", None), "g_board[0].u_cal.x": ("TRELLIS_COMB", None)}
+    with pytest.raises(MapError, match="packed or routed"):
+        die_budget.budget(netlist(cells), "A")
