@@ -134,10 +134,10 @@ final RTL. What is met and open, with the run that gave each figure:
 | Top-level CI set against the model at S = 3, both variants, with the new cases | 62 of 62 in `.ci/run` on a fresh clone of 8d1e066 with an empty HOME (every stage passed in 1,336 s on a busy machine); 62 of 62 on 85c2bf3 and on 4a7f263 | `runs/sim/top_cases.md` |
 | Top-level release set at S = 3 | 82 of 82 on the tree of 8c0eec8 (1,977 s, four at a time) and on 85c2bf3; the committed cases equal what the model writes (`make cases-check`, 85c2bf3) | `runs/sim/top_cases.md` |
 | Core unit bench at S = 3, both variants, its checks written from the specification | 48 of 48 cases on the tree of 1ef2b78 to 85c2bf3, with long_runs (R51), limit_max and limit_upper (R37) and close_resync (R39); 40 of 40 on 62999de; the planted faults of `tb/unit/core/plant.py` caught on the tree of 1ef2b78 except split_edge, whose text moved and which was caught when planted by hand at its new text | `tb/unit/core/run.sh`, `tb/unit/core/plant.py` |
-| Register block of the release 1.0 core (R38) | CORE_CONFIG and every unused address of 0x200 to 0x2FF read 0 and are acknowledged on 907008c, both variants | `tb/unit/core/release10.sh` |
+| Register block of the release 1.0 core (R38) | CORE_CONFIG and every unused address of 0x200 to 0x2FF read 0 and are acknowledged on 907008c, both variants, run again from 0d129ba | `tb/unit/core/release10.sh` |
 | Icarus four-state run, smoke_idle | 12,598 checks, no unknown control output, on the tree of 8c0eec8 and on 85c2bf3 | `runs/sim/top_cases.md` |
-| Line coverage of `rtl/` over the release set and unit benches (at least 90 %) | 96.8 %: 3,274 of 3,383 lines on a clone of 5f8dbc9 | `runs/sim/coverage.md` |
-| Smoke test on the synthesized netlist, smoke_idle and a case with three-part splits | both variants pass, span_three_a and span_three_b, on a clone of 7da8c79 (RTL of 5a0e07f) | `runs/sim/netlist_smoke.md` |
+| Line coverage of `rtl/` over the release set and unit benches (at least 90 %) | 96.7 %: 3,264 of 3,374 lines on the tree of 8c0eec8 (release set 82 of 82, every unit bench passing); 96.8 % on a clone of 5f8dbc9 | `runs/sim/coverage.md` |
+| Smoke test on the synthesized netlist, smoke_idle and a case with three-part splits | both variants pass, smoke_idle and span_three_a / span_three_b, on the tree of 8c0eec8; earlier on a clone of 7da8c79 (RTL of 5a0e07f) | `runs/sim/netlist_smoke.md` |
 | Planted faults on the S = 3 core | rows 12 to 18: 13 to 15, 17 and 18 caught by the core bench, 12 and 16 equivalent | `tests/mutants.tsv`, `doc/mutants.rst` |
 | Units alone at S = 3 against 107 MHz | on 917aaa8 and 1ef2b78: splitter 109.6, 107.1, 108.6, 112.4 and array A 118.5, 120.7 MHz met; array B 111.8, 106.6 MHz and the back end 92.5, 93.0 MHz (98bc0be) missed; extractor 99.0, 99.1 (0eda2fe) missed | `runs/units/out_of_context.md` |
 | Sign-off, four seeds each, locked to the release map | missed on all three attempts and all three floorplan rounds. 8c0eec8 (round 3, region edges that cannot stall the annealer): A 67.1, 74.4, 76.2, 70.8, B 74.2, 76.4, 81.6 (met), 74.2 MHz, no run stalled. 4a7f263 (round 2, bus copies, removed again): A not finished, not finished, 71.0, 76.0, B 61.9, 62.8, 63.8, 61.9 MHz. 85c2bf3 (round 1, back end and queue in regions): A 80.5 (met), not finished, 78.0, not finished, B 68.6, 68.7, 78.4, 62.5 MHz. clk_core against 80 MHz: 0eda2fe A 81.2, 78.2, 74.7, 79.8, B 67.7, 72.4, 75.8, 71.5; c55894a A 72.0, 73.5, 76.8, 80.3, B 73.8, 73.5, 71.8, 78.0; 55082d0 A 82.8, 78.7, 76.7, 61.7, B 67.8, 63.5, 59.2, 76.8; 5a0e07f A 74.4, 81.5, 69.9, 76.6, B 71.2, not finished, 63.0, 75.2 MHz. Every other clock met, shell, hold, global and crossing checks pass on every finished run that was checked | `runs/release/locked_0eda2fe.md`, `locked_c55894a.md`, `locked_55082d0.md`, `locked_5a0e07f.md`, `locked_85c2bf3.md`, `locked_4a7f263.md`, `locked_8c0eec8.md` |
@@ -315,13 +315,12 @@ Each entry says what is missing or missed and why.
     block, reached 99.4 and 99.5 MHz alone against 107 and was not committed (`runs/units/out_of_context.md`,
     Floorplan of the S = 3 core).
 28. **Release 1.1 not run.** `make release` of the S = 3 core has not been run, because it stops at the
-    sign-off that item 9 misses. On 85c2bf3 the CI set (62 of 62), the release set (82 of 82) and the Icarus
-    four-state run pass; coverage, the netlist smoke test and the full-length runs were not run again on it.
-    Those stages were run one at a time on the RTL of 5a0e07f: the release
-    set (79 of 79), the Icarus four-state run of smoke_idle, coverage and the netlist smoke test (figures in
-    the Release 1.1 section), and the full-length runs with clusters over three crossings, which pass in
-    both variants (on the RTL of 71a131a, whose behaviour the third timing attempt keeps;
-    `runs/sim/full_length.md`).
+    sign-off that item 9 misses. Its other stages were run one at a time on the final RTL (that of 85c2bf3,
+    on the tree of 8c0eec8): `.ci/run` on a fresh clone, the release set (82 of 82), the core bench (48 of
+    48 on 85c2bf3), the register block of the release 1.0 core, the Icarus four-state run, coverage (96.7 %)
+    and the netlist smoke test of both variants all pass. The full-length runs with clusters over three
+    crossings were started on this RTL; their last complete result is on the RTL of 71a131a
+    (`runs/sim/full_length.md`).
 29. **A write at a step edge in a top-level case.** span_close_resync_a lands a CLOSE_DELAY write in the
     first cycle of a resync step, from a send time measured in the testbench (2 of 40 measured writes landed
     a cycle earlier). The simulation is deterministic, so the case passes, but a change of the testbench's

@@ -36,6 +36,7 @@ These are interim figures. The release target runs the script again on the final
 | 7, in `make release` | fresh clone of 907008c, with `late_records_a` | 56 of 56 pass | all pass | 3,184 of 3,293, 96.7 % | 591 s |
 | 8, `JOBS=10` | fresh clone of 6cbf27c, with the request-meeting cases and checks | 65 of 65 pass | all pass, calibration 14 cases, core 18, host link 271 | 3,185 of 3,293, 96.7 % | 606 s |
 | 9, `JOBS=6` | clone of 5f8dbc9, the S = 3 core of the third timing attempt | 79 of 79 pass | all pass, core 40 | 3,274 of 3,383, 96.8 % | 735 s |
+| 10, `JOBS=5` | copy of the tree of 8c0eec8 (RTL of 85c2bf3, the final S = 3 RTL) | 82 of 82 pass | all pass, core 48 | 3,264 of 3,374, 96.7 % | 2,902 s, beside the full-length runs and netlist builds |
 
 Run 1 copied a tree in which the RTL, the variant B frames and the host link bench were still being
 changed. The new checks of the host link bench on the replies to malformed requests failed there, so the

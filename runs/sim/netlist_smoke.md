@@ -146,6 +146,13 @@ Without the swap the same netlist passed `smoke_idle` (12,770 checks) and `norma
 With `tb/netlist/tbuf.v` left out of the model list, the wrapper stopped before the build with
 `probe_shim: no model for the cells $_TBUF_`.
 
+## Final S = 3 RTL, 8c0eec8
+
+On a copy of the tree of 8c0eec8 (RTL of 85c2bf3), both variants passed: variant A smoke_idle (12,548
+checks) and span_three_a (8,435), variant B smoke_idle_b (12,548) and span_three_b (8,435), the DP16KD
+model matching every width in both. The first run of variant A stopped in the shell synthesis with a
+segmentation fault of yosys (README, known issue 19); the second, with the same inputs, passed in 2,708 s.
+
 ## What failed or was not checked
 
 A first run of variant B on a copy of the working tree taken at 14:42 UTC failed `normal_b` with 538 frame
