@@ -186,10 +186,10 @@ Utilization
 -----------
 
 The tables are written by ``scripts/region_report.py`` from seed 1 of each
-variant on the release map, with the S = 3 core and the regions of 85c2bf3, and list, for each region, the cells
+variant on the release map, with the S = 3 core and the regions of 8c0eec8, and list, for each region, the cells
 placed in it against the
 sites that it offers. A cell of a region that the static placer left outside
-its rectangle is counted in the last column. Such cells sit one or two tiles
+its rectangle is counted in the last column. Most sit one or two tiles
 over the edge, in a slice shared with a cell of the neighbouring region, and
 ``scripts/regions.py`` lists them after every run without failing it.
 
@@ -201,7 +201,18 @@ instead of 28,918 (39,672 and 35,180 with the S = 3 core of 0eda2fe, before
 the held bin choice of the third timing attempt). At 85c2bf3, without the held choice and with the smaller
 splitter, the core and the builders take 46,341 sites in variant A and 42,227 in variant B
 (``scripts/die_budget.py`` on seed 1), against 51,056 and 46,556 at 5a0e07f. These S = 3 runs miss
-clk_core (``runs/release/locked_85c2bf3.md``, ``runs/release/locked_5a0e07f.md``).
+clk_core (``runs/release/locked_85c2bf3.md``, ``runs/release/locked_5a0e07f.md``), and so do those of
+4a7f263 and 8c0eec8 (``runs/release/locked_4a7f263.md``, ``runs/release/locked_8c0eec8.md``), whose units
+take the same sites as those of 85c2bf3 in the die budget apart from the bus copies of 4a7f263, which were
+flip-flops.
+
+.. figure:: ../runs/release/placement_a_seed1_locked_8c0eec8.png
+
+   Variant A, seed 1, S = 3, strip and core regions over the whole height, queue at X 76 to 102 (8c0eec8)
+
+.. figure:: ../runs/release/placement_b_seed1_locked_8c0eec8.png
+
+   Variant B, seed 1, S = 3, strip and core regions over the whole height, queue at X 76 to 102 (8c0eec8)
 
 .. figure:: ../runs/release/placement_a_seed1_locked_85c2bf3.png
 
