@@ -202,9 +202,9 @@ the held bin choice of the third timing attempt). At 85c2bf3, without the held c
 splitter, the core and the builders take 46,341 sites in variant A and 42,227 in variant B
 (``scripts/die_budget.py`` on seed 1), against 51,056 and 46,556 at 5a0e07f. These S = 3 runs miss
 clk_core (``runs/release/locked_85c2bf3.md``, ``runs/release/locked_5a0e07f.md``), and so do those of
-4a7f263 and 8c0eec8 (``runs/release/locked_4a7f263.md``, ``runs/release/locked_8c0eec8.md``), whose units
-take the same sites as those of 85c2bf3 in the die budget apart from the bus copies of 4a7f263, which were
-flip-flops.
+4a7f263 and 8c0eec8 (``runs/release/locked_4a7f263.md``, ``runs/release/locked_8c0eec8.md``). 8c0eec8 has
+the RTL of 85c2bf3 and the same die budget; the bus copies of 4a7f263 added 256 LUT4 and 1,000 flip-flops
+in variant A (50,547 LUT4, 34,768 flip-flops).
 
 .. figure:: ../runs/release/placement_a_seed1_locked_8c0eec8.png
 

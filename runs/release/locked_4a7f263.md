@@ -14,8 +14,9 @@ variant A and 1,150 to 1,250 in variant B. One candidate cause was the bins bus:
 registers drove every strip of its board, 32 loads a bit in variant A and the two ends of 32 strips in
 variant B, where the two ends of one strip load from builders 46 rows apart. 4a7f263 gave each group of
 strips its own copy of its builders' bus, loaded from the values that the builder's registers load, so the
-bus reached every strip in the same cycle as before (core bench 48 of 48, CI set 62 of 62). It added 1,184
-flip-flops in variant A and 2,368 in variant B.
+bus reached every strip in the same cycle as before (core bench 48 of 48, CI set 62 of 62). Against 85c2bf3 the
+placed design grew by 1,000 flip-flops and 256 LUT4 in variant A and by 2,156 flip-flops and 295 LUT4 in
+variant B.
 
 ## Result
 
