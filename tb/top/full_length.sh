@@ -219,6 +219,8 @@ else
 fi
 
 # Report progress and take a checkpoint every period
+# Without criu the run goes on but keeps no checkpoint, so a stop makes it start over; say so once.
+command -v criu >/dev/null || say "criu not found: no checkpoint is taken until it is installed, so a stopped run starts over"
 last_checkpoint=$SECONDS
 while alive "$pid"; do
   sleep "$poll"
