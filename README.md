@@ -121,8 +121,8 @@ those up to 6cbf27c in a coverage run on a clone of it (65 of 65 cases, 3,185 li
 The core on the main branch is the S = 3 core of release 1.1 (0eda2fe and later; its RTL at HEAD is that of
 85c2bf3, placed last as 8c0eec8), in both variants. It is not released: it misses the loss bar in variant A
 and clk_core in both variants, after three timing attempts on its logic and three floorplan rounds, so
-`make release` would stop at its sign-off and has not been run. Every other release stage was run on the
-final RTL. What is met and open, with the run that gave each figure:
+`make release` would stop at its sign-off and has not been run. Every other release stage passed on the
+final RTL, apart from the full-length runs, which were started on it and did not finish. What is met and open, with the run that gave each figure:
 
 | Target | Figure | Record |
 |---|---|---|
@@ -143,7 +143,7 @@ final RTL. What is met and open, with the run that gave each figure:
 | Sign-off, four seeds each, locked to the release map | missed on all three attempts and all three floorplan rounds. 8c0eec8 (round 3, region edges that cannot stall the annealer): A 67.1, 74.4, 76.2, 70.8, B 74.2, 76.4, 81.6 (met), 74.2 MHz, no run stalled. 4a7f263 (round 2, bus copies, removed again): A not finished, not finished, 71.0, 76.0, B 61.9, 62.8, 63.8, 61.9 MHz. 85c2bf3 (round 1, back end and queue in regions): A 80.5 (met), not finished, 78.0, not finished, B 68.6, 68.7, 78.4, 62.5 MHz. clk_core against 80 MHz: 0eda2fe A 81.2, 78.2, 74.7, 79.8, B 67.7, 72.4, 75.8, 71.5; c55894a A 72.0, 73.5, 76.8, 80.3, B 73.8, 73.5, 71.8, 78.0; 55082d0 A 82.8, 78.7, 76.7, 61.7, B 67.8, 63.5, 59.2, 76.8; 5a0e07f A 74.4, 81.5, 69.9, 76.6, B 71.2, not finished, 63.0, 75.2 MHz. Every other clock met, shell, hold, global and crossing checks pass on every finished run that was checked | `runs/release/locked_0eda2fe.md`, `locked_c55894a.md`, `locked_55082d0.md`, `locked_5a0e07f.md`, `locked_85c2bf3.md`, `locked_4a7f263.md`, `locked_8c0eec8.md` |
 | Die budget (LUT and carry halves plus two sites a LUT RAM write port) | 85c2bf3 and 8c0eec8 (same RTL): variant A 73,232 of 83,640 sites (87.6 %), variant B 69,118 (82.6 %); 5a0e07f: 77,947 and 73,447 | `runs/release/locked_8c0eec8.md`, `doc/floorplan.rst` |
 | `.ci/run` at S = 3, fresh clone, empty HOME | every stage passed in 1,336 s on a fresh clone of 8d1e066 on a new machine of this kind, beside other runs: CI set 62 of 62, the unit benches, both variants synthesized and packed, planted faults 15 of 15 live rows caught; afterwards `tests/mutants.tsv` had two note line numbers changed (rows 7 and 15, committed in 95f0336). Earlier: every stage in 630 s on 5627312 | this table |
-| Full-length runs at S = 3 with clusters over three crossings, whole board at the rated rate | both variants pass, 11,079,840 (A) and 11,080,221 (B) checks, none failed, on the RTL of 71a131a with the traffic of 2cbc9b6; three-part splits 36,117 and 35,636, LATE_DROPPED 3,644 and 1,904, record queue peak 16 in RTL and model, every counter equal to the model's | `runs/sim/full_length.md` |
+| Full-length runs at S = 3 with clusters over three crossings, whole board at the rated rate | on the final RTL (5cbca8f) not finished: 164 ms (A) and 166 ms (B) of 277 passed, no check failed. Complete: both variants pass, 11,079,840 (A) and 11,080,221 (B) checks, none failed, on the RTL of 71a131a with the traffic of 2cbc9b6; three-part splits 36,117 and 35,636, LATE_DROPPED 3,644 and 1,904, record queue peak 16 in RTL and model, every counter equal to the model's | `runs/sim/full_length.md` |
 | `make release` at S = 3 | not run, since the sign-off is missed | |
 
 ## Status
@@ -319,8 +319,9 @@ Each entry says what is missing or missed and why.
     on the tree of 8c0eec8): `.ci/run` on a fresh clone, the release set (82 of 82), the core bench (48 of
     48 on 85c2bf3), the register block of the release 1.0 core, the Icarus four-state run, coverage (96.7 %)
     and the netlist smoke test of both variants all pass. The full-length runs with clusters over three
-    crossings were started on this RTL; their last complete result is on the RTL of 71a131a
-    (`runs/sim/full_length.md`).
+    crossings were started on this RTL and had passed 164 ms (A) and 166 ms (B) of 277 with no failed check
+    when the session ended, since a busy machine ran them at 0.7 to 0.9 ms a minute; their last complete
+    result is on the RTL of 71a131a (`runs/sim/full_length.md`).
 29. **A write at a step edge in a top-level case.** span_close_resync_a lands a CLOSE_DELAY write in the
     first cycle of a resync step, from a send time measured in the testbench (2 of 40 measured writes landed
     a cycle earlier). The simulation is deterministic, so the case passes, but a change of the testbench's

@@ -305,6 +305,22 @@ record that finds 32 ahead of it is already too late and is dropped by the late 
 core never lets a late record reach the port, so LATE_RECORDS stays 0. The RTL's queue peak is printed by
 the bench and equals the model's worst fill, but the bench does not compare the two.
 
+## S = 3 core, final RTL (5cbca8f, RTL of 85c2bf3), not finished
+
+Both variants were started with `tb/top/full_length.sh` at one thread at 15:53 UTC on a copy of 5cbca8f,
+whose RTL, testbench, model and cases equal those of 8c0eec8 and HEAD. The machine was new and had no
+CRIU, so no checkpoint was taken until it was installed at 18:12; from then on each run took one every
+30 minutes, and `tb/top/full_length.sh` now says when CRIU is missing. With the placement, coverage and
+netlist runs sharing the machine, they simulated 0.7 to 0.9 ms of board time a minute, against about
+1.07 in the earlier S = 3 runs, so a run needs about five and a half hours and did not finish in the
+session.
+At 20:13 UTC variant A had simulated 164 ms of 277 (6,551,798 slots passed, 0 failed, 6,727,143 records
+compared) and variant B 166 ms (6,631,798 slots passed, 0 failed, 2,403,105 records compared), both with
+a receive path worst of 184.8 ns and a CRIU checkpoint taken that minute, from which `tb/top/full_length.sh
+--resume` can go on while the machine and its run folders are kept; a replaced machine keeps neither.
+Two copies at three Verilator threads simulated about 0.4 ms a minute and were stopped. The last complete
+full-length result of the S = 3 core is therefore the one above, on the RTL of 71a131a.
+
 ## Not run
 
 * Only channels 0 and 31 of every unit have their histogram and new table read over the host link.
