@@ -3,11 +3,13 @@
 import sys
 from pathlib import Path
 
+import pytest
+
 ROOT = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "scripts"))
 import die_budget  # noqa: E402
 from regions import Region  # noqa: E402
-from shell_map import Netlist  # noqa: E402
+from shell_map import MapError, Netlist  # noqa: E402
 
 
 def netlist(cells):
@@ -61,8 +63,6 @@ def test_regions_that_cannot_hold_their_cells_have_no_fill():
 
 
 def test_a_synthesized_netlist_is_refused():
-    import pytest
-    from shell_map import MapError
     cells = {"u_core.u_array.g_strip[3].u_cell.a": ("LUT4", None), "g_board[0].u_cal.x": ("TRELLIS_COMB", None)}
     with pytest.raises(MapError, match="packed or routed"):
         die_budget.budget(netlist(cells), "A")
