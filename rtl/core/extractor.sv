@@ -308,21 +308,31 @@ module extractor #(
         end
     end
 
-    // Count the clusters lost to an expiry or an overwrite four cycles later
+    // Count the clusters lost to an overwrite
+    // The slot goes to the new plane at once, so the old total is read in the kill cycle.
+    logic [7:0] over_total;
+    logic [7:0] over_taken;
+    logic       over_now;
+
+    always_ff @(posedge clk) begin
+        over_total  <= ~total_mem[kill_slot];
+        over_taken  <= taken_next;
+        over_now    <= kill && !expiring && !rst;
+        overrun_inc <= (over_now && !rst) ? over_total - over_taken : 8'd0;
+    end
+
+    // Count the clusters lost to an expiry four cycles later
     // A plane can expire two steps after its emission, before its total is stored in the second step
     // after the emission, so the count waits until the total is there.
     logic [3:0] kill_q;
-    logic [3:0] kill_late;
     logic [7:0] kill_taken [4];
     logic [3:0] kill_at    [4];
     logic [7:0] kill_total;
     logic       count_now;
-    logic       count_late;
     logic [7:0] count_taken;
 
     always_ff @(posedge clk) begin
-        kill_q        <= rst ? 4'd0 : {kill_q[2:0], kill};
-        kill_late     <= {kill_late[2:0], expiring};
+        kill_q        <= rst ? 4'd0 : {kill_q[2:0], kill && expiring};
         kill_taken[0] <= taken_next;
         kill_at[0]    <= kill_slot;
         for (int i = 1; i < 4; i++) begin
@@ -331,10 +341,8 @@ module extractor #(
         end
         kill_total  <= ~total_mem[kill_at[3]];
         count_now   <= kill_q[3] && !rst;
-        count_late  <= kill_late[3];
         count_taken <= kill_taken[3];
-        overrun_inc <= (count_now && !rst && !count_late) ? kill_total - count_taken : 8'd0;
-        expired_inc <= (count_now && !rst && count_late) ? kill_total - count_taken : 8'd0;
+        expired_inc <= (count_now && !rst) ? kill_total - count_taken : 8'd0;
     end
 
     // Align the picked cluster with the array output

@@ -54,8 +54,13 @@ module window_builder #(
     // Copy the close delay beside the builder
     // The copy loads the pending setting at a resync step as the register block
     // does, from the builder's own timebase copy, so it equals close_delay in
-    // every cycle. The two compare values are loaded with it.
+    // every cycle. The two compare values and the stale window are loaded with it.
+    // The window lasts at least 44 steps because a word from before a resync
+    // can reach the builder until step 43 after it, whatever the close delay.
+    localparam logic [5:0] STALE_MIN = 6'd44;
+
     logic [5:0] close_delay;
+    logic [5:0] stale_limit;
     logic [5:0] delay_less1;
     logic [5:0] delay_less2;
     logic [5:0] less1_next;
@@ -74,10 +79,13 @@ module window_builder #(
     end
 
     (* keep *) always_ff @(posedge clk) begin
-        if (rst)
+        if (rst) begin
             close_delay <= CLOSE_DELAY_DEFAULT;
-        else if (resync && step_first)
+            stale_limit <= (CLOSE_DELAY_DEFAULT < STALE_MIN) ? STALE_MIN : CLOSE_DELAY_DEFAULT;
+        end else if (resync && step_first) begin
             close_delay <= close_setting;
+            stale_limit <= (close_setting < STALE_MIN) ? STALE_MIN : close_setting;
+        end
         delay_less1 <= less1_next;
         delay_less2 <= less2_next;
     end
@@ -104,6 +112,8 @@ module window_builder #(
     logic [5:0]  bin_after;
     logic [17:0] entry;
     logic [3:0]  marker_lanes;
+    logic [5:0]  owed      [4];
+    logic [5:0]  owed_next [4];
     logic [3:0]  stale;
     logic        stale_end;
     logic        hit_stale;
@@ -130,7 +140,7 @@ module window_builder #(
     assign bin_full     = bin_count[3];
     assign slot         = bin_count[2:0];
     assign marker_lanes = (wb_valid && wb_marker) ? (4'b0001 << wb_lane) : 4'b0000;
-    assign stale_end    = (bx == {6'd0, close_delay});
+    assign stale_end    = (bx == {6'd0, stale_limit});
     assign hit_stale    = hit && (start_resync || (stale[wb_lane] && !stale_end));
     assign too_late     = (age[11:6] != 6'd0) || (age[5:0] >= close_delay);
     assign accept       = hit && !hit_stale && !too_late && !bin_full;
@@ -139,16 +149,28 @@ module window_builder #(
     assign to_ram       = accept && !accept_next && !accept_after;
     assign next_count   = count[bin_next * 4 +: 4] + {3'd0, accept_next};
 
-    // Track lanes still sending hits from before the resync
+    // Count the markers that each lane still owes
+    // A lane sends one marker a resync, behind its words from before it, so a lane that owes
+    // any marker still sends old words. A marker in the resync cycle pays an earlier resync.
+    // Every marker arrives within the window, so the counts clear when it ends. The count
+    // saturates, and the flag beside it spares the accept logic the compare.
+    always_comb begin
+        for (int l = 0; l < 4; l++) begin
+            owed_next[l] = owed[l] - {5'd0, marker_lanes[l] && owed[l] != 6'd0};
+            if (stale_end)
+                owed_next[l] = 6'd0;
+            if (start_resync)
+                owed_next[l] = owed_next[l] + {5'd0, owed_next[l] != 6'd63};
+            if (rst)
+                owed_next[l] = 6'd0;
+        end
+    end
+
     always_ff @(posedge clk) begin
-        if (rst)
-            stale <= 4'b0000;
-        else if (start_resync)
-            stale <= ~marker_lanes;
-        else if (stale_end)
-            stale <= 4'b0000;
-        else
-            stale <= stale & ~marker_lanes;
+        for (int l = 0; l < 4; l++) begin
+            owed[l]  <= owed_next[l];
+            stale[l] <= owed_next[l] != 6'd0;
+        end
     end
 
     // Count hits per bin
