@@ -296,8 +296,10 @@ inputs within one clk_rx period (Clock crossings).
      - The four lanes of board *b* restart training and alignment, their counters clear and the write
        sides of their FIFOs reset, which empties the FIFOs by the handshake. Hits of that board are lost
        until the lanes lock again. Register requests to the lane registers of the board are answered
-       with status 0x03 while the domain is in reset, and LANE_CONTROL keeps its value. The other
-       boards are not affected.
+       with status 0x03 while the domain is in reset, and LANE_CONTROL keeps its value. The reset ends
+       only on edges of clk_rx[b], so a board whose forwarded clock has not run since the board reset or
+       its last DOMAIN_RESET[b] stays in it, and all its lane registers, LANE_CONTROL included, answer
+       status 0x03. The other boards are not affected.
    * - clk_core data path
      - board reset, crossing-clock loss until the clocks are back on PLL A, DOMAIN_RESET[4]
      - The calibration data paths, the FIFO read sides, the core, the packet builder write side and the
@@ -310,7 +312,7 @@ inputs within one clk_rx period (Clock crossings).
        The core timebase keeps counting, so bx stays correct. The latency buffer is not written and
        the outputs send idle frames. The packet builder clears its primed state, so frames resume
        64 slots after the next resync, which may come during the reset, and at least 4 slots after
-       the reset ends. A running spy capture ends with SPY_STATUS[2] set. Each
+       the reset ends. STATUS[3] stays clear. A running spy capture ends with SPY_STATUS[2] set. Each
        board receiver keeps its own copy of the last synchronizer stage for its FIFO read sides and
        its calibration unit. The copies release in the same cycle as the central reset and assert one
        clk_core edge after it.
@@ -389,7 +391,10 @@ reset (the requester) and the other side (the peer) run this handshake:
 
 Neither port accepts a transfer until its handshake is over, and the data in
 the FIFO is discarded. Resets on both sides run two handshakes, and each port
-stays closed until both are over.
+stays closed until both are over. A word or marker that reaches a lane FIFO
+while its write port is closed is lost, for example during a DOMAIN_RESET[4].
+The lane still counts it among its words or markers but not as a FIFO
+overflow, so no counter shows the loss.
 
 
 Loss of the crossing clock
@@ -410,9 +415,7 @@ synchronizer. Each phase of clk_bx lasts 12.5 ns, longer than the clk_sdram
 period, so every change of level is seen. The crossing clock is declared lost
 when the sampled level has not changed for 16 cycles of clk_sdram, and present
 again when it has changed without such a gap for 1024 cycles (10.24 us). A
-LOCK of PLL A that is low counts as a loss in every step, and in the
-behavioural model it falls 37.5 ns after the last reference edge, before the
-supervisor sees the stop.
+LOCK of PLL A that is low counts as a loss in every step.
 
 The present flag (``bx_present``) and ``led[1]`` change on the clk_sdram edges
 below. Edge 1 is the first edge that samples a change of clk_bx, or the first
@@ -611,9 +614,16 @@ The outputs start again once the returned reference is locked.
 
 STATUS[0] shows the synchronized LOCK of PLL A, STATUS[1] whether the
 crossing clock is present, STATUS[2] whether the DCSCs select PLL C and
-STATUS[3] whether the outputs are held idle (from the start of a read path
-hold until the first resync after it). led[0] to led[3] show PLL A locked,
-crossing clock present, all 16 lanes locked and a spy capture running.
+STATUS[3] whether a read path reset has started since the last resync
+(:doc:`interface`, Board control and status). led[0] to led[3] show PLL A
+locked, crossing clock present, all 16 lanes locked and a spy capture running.
+
+led[0] falls on the third clk_sdram edge after LOCK of PLL A (20 to 30 ns
+later), and STATUS[0] follows it through two flip-flops of clk_core. In the
+behavioural model, when the crossing clock stops and the outputs of PLL A run
+on, led[0] falls no later than led[1], at most 210 ns after the last change of
+clk_bx. When the outputs stop, led[0] falls 232.5 to 248.75 ns after the last
+reference edge.
 
 
 Clock crossings

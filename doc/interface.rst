@@ -150,8 +150,8 @@ Board control and status
      - STATUS
      - RO
      -
-     - [0] PLL A locked, [1] crossing clock present, [2] clocks on the local PLL, [3] outputs held idle,
-       [4] clk_core data path running
+     - [0] PLL A locked, [1] crossing clock present, [2] clocks on the local PLL, [3] read path reset
+       since the last resync, [4] clk_core data path running
    * - 0x004
      - RESYNCS
      - RO
@@ -178,6 +178,11 @@ Board control and status
      - 0
      - a 1 holds that domain in reset for 256 cycles of clk_sdram: [3:0] clk_rx[3:0], [4] clk_core data path,
        [5] clk_out, [6] clk_sdram spy path, [7] clk_eth host logic, [8] clk_eth_rx receive path
+
+STATUS[3] is set at the start of a read path reset (DOMAIN_RESET[5], a loss of the crossing clock or the
+board reset) and cleared by the next resync, which may come while the reset lasts, so it clears before the
+frames resume (`Where a request meets a reset`_). After a clk_core data path reset alone the outputs also
+send idle frames until 64 slots after the next resync, but STATUS[3] stays clear.
 
 Packet builder
 ~~~~~~~~~~~~~~
@@ -438,9 +443,18 @@ in `Where a request meets a reset`_.
    * - two requests to one register, from one host or two
      - served in arrival order, so the later write wins and a read returns every write that arrived
        before it
-   * - write to a read-only register, a histogram word or an unlisted address of the core, calibration,
-       window builder or spy page
+   * - write to a read-only register or a histogram word
      - acknowledged with status 0x00 and no effect
+   * - read or write of an unlisted address of the core, calibration, window builder or spy page, or of
+       offsets 0x010 *l* + 8 to + 15 of an FE board
+     - status 0x00. A read gives 0 and a write has no effect
+   * - read or write of an unlisted address of the board control or packet builder page, or of offsets
+       0x040 to 0x0FF or 0x220 to 0x2FF of an FE board
+     - status 0x02 after the bus time-out, counted in BUS_TIMEOUTS, with 0xDEADBEEF for a read. A write
+       has no effect
+   * - read or write of an unlisted address of the host link page (0x30C to 0x3FF)
+     - status 0x02 at once, with 0xDEADBEEF for a read, and not counted in BUS_TIMEOUTS. A write has no
+       effect
    * - read of DOMAIN_RESET
      - 0
    * - read of a counter while it counts
@@ -489,14 +503,19 @@ in `Where a request meets a reset`_.
      - no effect on the run
    * - CLOSE_DELAY write
      - used from the next resync. A write in the resync step itself is used from the resync after it. Bits
-       31:6 are ignored, and a value of bits 5:0 outside 16 to 52 (at *S* = 3) is ignored and the register
-       keeps its value
+       31:6 are ignored. A value of bits 5:0 outside 16 to 52 (at *S* = 3) is acknowledged with status
+       0x00 and ignored, and the register keeps its value
    * - LANE_CONTROL write with realign while the lane trains or is locked
      - the lane restarts its alignment at once. A manual tap written in the same write is used for that
        alignment, and one written without realign at the next alignment
-   * - read of a lane status or counter while the board's forwarded clock is stopped
+   * - read of a lane status or counter while the board's forwarded clock is stopped, after it has run
+       since the last clk_rx reset of the board
      - status 0x02 after the bus time-out, counted in BUS_TIMEOUTS, because the snapshot needs clk_rx.
        LANE_CONTROL stays readable
+   * - request to a lane register of a board whose forwarded clock has not run since the board reset or
+       its last DOMAIN_RESET[*b*]
+     - status 0x03 for every lane register, LANE_CONTROL included, because the clk_rx reset of the board
+       ends only on edges of clk_rx
 
 Host link
 ---------
@@ -542,16 +561,22 @@ the next frame is looked at.
    * - Frame
      - Accepted when
      - Reply
-   * - ARP request (EtherType 0x0806, operation 1)
-     - target protocol address is IP_ADDRESS
+   * - ARP request (EtherType 0x0806)
+     - hardware type 1, protocol type 0x0800, address lengths 6 and 4, operation 1, target protocol
+       address IP_ADDRESS
      - ARP reply with MAC and IP address of the board, to the sender's MAC
-   * - ICMP echo request (IPv4, protocol 1, type 8)
-     - destination IP is IP_ADDRESS, IPv4 header of 20 bytes, header checksum right, not fragmented, up to
-       1500 bytes of IP packet
-     - echo reply with the same identifier, sequence and data
-   * - UDP to UDP_PORT (IPv4, protocol 17)
-     - destination IP is IP_ADDRESS, IPv4 header of 20 bytes, header checksum right, not fragmented
+   * - ICMP echo request (EtherType 0x0800, protocol 1)
+     - IPv4 checks below, ICMP type 8 with any code, total length 28 to 1500
+     - echo reply with type 0 and the request's code, identifier, sequence and data
+   * - UDP to UDP_PORT (EtherType 0x0800, protocol 17)
+     - IPv4 checks below, total length at least 28, destination port UDP_PORT
      - register reply (below), from UDP_PORT to the sender's IP address and port
+
+The IPv4 checks are version 4 with a header length of 5 (20 bytes), a right header checksum, the MF flag
+and the fragment offset 0, IP_ADDRESS as destination, and the check of the total length against the frame
+length given below. A total length below 28 leaves no room for the ICMP or UDP header. The board checks no
+other field. A frame that fails a check of its row, or is of another kind, is counted in RX_IGNORED and not
+answered.
 
 The board does not check the UDP checksum of a request and sends its replies with a UDP checksum of zero.
 Replies go to the source MAC address of the request, so the board keeps no ARP cache.
@@ -630,9 +655,6 @@ A frame whose IPv4 packet runs into the FCS is counted in RX_IGNORED and not ans
 IPv4 total length plus 18 with the frame length in 16 bits, so a total length of 0xFFEE to 0xFFFF wraps and
 passes in every frame. A register request with such a total length is performed, answered and counted as
 usual, and its payload ends where the UDP length ends it.
-
-A frame to UDP_PORT whose IPv4 total length is below 28, too short to hold the IPv4 and UDP headers, is
-not answered and nothing is done. It is counted in RX_IGNORED and not in REQUESTS.
 
 .. list-table:: Status
    :header-rows: 1
@@ -741,7 +763,8 @@ These registers are in clk_eth. The reset values apply after the board reset and
 Every frame counted in RX_FRAMES is answered, counted in RX_DROPPED or counted in RX_IGNORED, and only one of
 the three. Once the receive buffer is empty and the last reply has left, RX_FRAMES equals TX_FRAMES + RX_DROPPED +
 RX_IGNORED. A request that reads these counters is itself counted in RX_FRAMES before it is served, while its
-reply is not yet in TX_FRAMES, so it sees RX_FRAMES one above that sum when no other frame waits.
+reply is not yet in TX_FRAMES, so it sees RX_FRAMES one above that sum when no other frame waits. A request
+is counted in REQUESTS once its reply has been sent, so a request that reads REQUESTS does not see itself.
 
 MDC runs at 2.5 MHz (clk_eth divided by 50). A write to PHY_MDIO while a frame runs is refused and sets
 PHY_MDIO[16] until the next accepted write. phy_rst_n is low while the board reset is asserted and while a
@@ -848,6 +871,11 @@ Where two requests meet (host link and spy)
        drops it. Read PHY_RESET afterwards to follow the count
    * - spy read while a capture runs (SPY_STATUS[0] set)
      - answered with status 0x05 and no words. The capture goes on
+   * - spy read before the SDRAM is ready after configuration (SPY_STATUS[4] clear)
+     - answered with status 0x02 and no words after 2,048 cycles of clk_eth, because the initialization
+       takes 200 us. The words are read once the SDRAM is ready and dropped by the host link, and a later
+       spy read is answered in the same way until then. After a reset of the spy path the SDRAM is ready
+       well within the 2,048 cycles, so a read waits for it and is served
    * - START while a capture or a spy read runs, or while the SDRAM is not ready (SPY_STATUS[4] clear)
      - refused and counted in SPY_REFUSED. The board of a running capture does not change
    * - START and STOP in one write
@@ -880,7 +908,7 @@ spy reads follow the spy path reset.
 
    * - Requests
      - Outcome
-   * - a request to a block whose domain is in reset
+   * - a request to any address of a block whose domain is in reset
      - status 0x03 and no transfer. With WAIT, the access is made in the first cycle after the reset
        ends, or answered 0x03 if the reset outlasts the wait
    * - a write with WAIT to a register of a domain in reset

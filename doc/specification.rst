@@ -108,13 +108,39 @@ other K character, a character that is not in the code and a disparity error are
 K28.5, K28.1 or invalid character that arrives after one to three bytes of a word discards that partial
 word, which is counted as a framing error.
 
-The receiver searches the bit stream for the comma and locks the character boundary after four
-consecutive K28.5 at the same boundary. While the lane is locked, an invalid character adds 4 to an error
-score and a valid one subtracts 1, down to 0. When the score reaches 16 the lane is declared misaligned,
+The receiver searches the bit stream for the comma and locks the character boundary after four K28.5 at
+the same boundary with no invalid character between them. A comma at another boundary moves the boundary
+there and counts as the first of the four. While the lane is locked, an invalid character adds 4 to an
+error score and a valid one subtracts 1, down to 0. When the score reaches 16 the lane is declared misaligned,
 the loss is counted and the search starts again. Only words received while the lane is locked are kept.
 Before the first lock and after every loss the lane trains its input delay. It measures invalid characters
 at each DELAYF tap and sets the tap to the centre of the widest error-free run. The other lanes are never
 affected.
+
+Each character is decoded by the module ``dec8b10b``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - code[9:0]
+     - in
+     - the character, with bit *a*, the first on the line, in code[9]
+   * - rd_in
+     - in
+     - running disparity before the character, 1 for positive
+   * - data[7:0], k
+     - out
+     - the byte HGFEDCBA, and k high for a K character
+   * - code_err, disp_err
+     - out
+     - one or both are raised for a character that is not valid at rd_in. Which one is free, because the
+       lane counts both alike as an invalid character
+   * - rd_out
+     - out
+     - running disparity after the character, 1 for positive
 
 Lane FIFO entry
 ~~~~~~~~~~~~~~~
@@ -314,7 +340,10 @@ When a hit arrives, its age is (``bx`` - *X*) mod 4096.
 Bin *X* is released to the array in step *X* + *D*, so every hit that arrives in step *X* + *D* - 1 or earlier
 reaches the array. The two EBRs of the builder each deliver two 36-bit words in the two cycles of a step, so
 all 8 slots of a bin reach the array within one step. Slots are kept in arrival order. Which hits survive an
-overflow depends on the arrival order across lanes, but the number dropped does not.
+overflow depends on the arrival order across lanes, but the number dropped does not. Two words of different
+lanes of one board reach the calibration unit in the order of their last bits at the pins when these are
+more than 70.8 ns apart, which is the difference between the longest and the shortest receive path (see
+`Latency`_). Closer words can arrive in either order.
 
 Resync
 ~~~~~~
@@ -633,26 +662,40 @@ The receive path is counted from the last bit of a word at the pins to the write
    :header-rows: 1
 
    * - Step
-     - Cycles
+     - Longest, cycles
+     - ns
+     - Shortest, cycles
      - ns
    * - gearbox, decode and word assembly, FIFO write
      - 7 of clk_rx
      - 58.3
+     - 6 of clk_rx
+     - 50.0
    * - Gray pointer synchronizer and first-word-fall-through read
      - 4 of clk_core
      - 50
-   * - four-lane round robin when all four lanes deliver at once
+     - 2 of clk_core
+     - 25
+   * - four-lane round robin, longest when all four lanes deliver at once
      - 3 of clk_core
      - 37.5
+     - 0
+     - 0
    * - table read, sum and output register
+     - 3 of clk_core
+     - 37.5
      - 3 of clk_core
      - 37.5
    * - window builder write
      - 1 of clk_core
      - 12.5
+     - 1 of clk_core
+     - 12.5
    * - total
      -
      - 195.8, 7.83 crossings
+     -
+     - 125.0, 5.00 crossings
 
 A word whose last bit arrives by crossing *N* + 36, the assumed FE figure, therefore reaches its window
 builder by *N* + 43.83, 4.2 ns before bin *N* closes at *N* + 44. The decoder registers the sub-block classes
@@ -660,6 +703,12 @@ of each character before the disparity check, which costs the seventh clk_rx cyc
 calibration unit can delay one pop by one cycle (12.5 ns), so a word that arrives in the last 8.3 ns before
 *N* + 36 and meets both the full four-lane merge and a host access to its calibration unit reaches its
 builder after the close and is counted in WB_LATE.
+
+The shortest path is taken by a word whose last bit ends a four-bit group of the IDDRX2F, whose FIFO write
+pointer is taken by the first clk_core edge after the write, and which finds no other lane ahead of it in
+the merge. A word is in time when its last bit arrives at least the longest path before its bin closes,
+with one clk_core cycle more behind a host access, and late when it arrives less than the shortest path
+before. In between, either can happen.
 
 Each bin that the array holds adds a step before the emission, and so takes two write cycles from every
 crossing. The deadline, the port and the receive path behind *D* = 44 lie in the shell, which release 1.1

@@ -234,8 +234,9 @@ its request, and clk_sdram answers once no earlier spy read is in progress. A re
 engine issues one READ burst per word, at most every second cycle, as long as the 8-word skid buffer has
 room for every word in flight. Words move from the skid buffer into the readout FIFO, and the host link
 takes them in order, first word first, with spy_word_valid and spy_word_ready. A read before the SDRAM is
-ready is accepted and waits for it. The read engine gives 50 Mword/s, more than the 31 Mword/s that
-1000 Mb/s Ethernet can carry.
+ready is accepted and waits for it, but after configuration the host link gives up first and answers it
+with status 0x02 (:doc:`interface`, Where two requests meet (host link and spy)). The read engine gives
+50 Mword/s, more than the 31 Mword/s that 1000 Mb/s Ethernet can carry.
 
 A chosen command passes a fabric register and then the I/O register, so it reaches the pins two edges
 after it is chosen, and the write data and the read capture follow it by the same cycle. The first
