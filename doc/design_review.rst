@@ -113,8 +113,8 @@ that was made, as of the commit that last changed this page.
      - After a resync from count 20 to 0, a hit of old crossing 15 that reaches the builder at new count 25 is
        stored in new bin 15, because the hit word cannot tell old from new.
      - serious
-     - each FE lane sends a resync marker after its last old hit, and the builder drops the lane's hits until
-       the marker or *D* crossings after the resync
+     - each FE lane sends a resync marker after its last old hit, and the builder drops the lane's hits while
+       the lane owes a marker for any resync, up to the larger of *D* and 44 crossings after the last resync
      - case with a resync close to the old count and stale hits ahead of the marker
      - passes: stale_resync_a
    * - R15

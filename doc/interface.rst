@@ -264,7 +264,7 @@ Core
      - EXTRACT_OVERRUN
      - RO
      -
-     - clusters lost to a plane overwrite
+     - clusters lost to a plane overwrite, the plane's total less the clusters taken
    * - 0x212
      - RECORD_QUEUE_FULL
      - RO
@@ -413,7 +413,8 @@ Offsets are from the board base 0x01000 + 0x1000 *b*.
      - WB_STALE
      - RO
      - 0
-     - hits dropped after a resync before their lane's marker
+     - hits dropped in the stale window after a resync while their lane owes a marker
+       (:doc:`specification`, Resync)
    * - 0x303
      - WB_HITS
      - RO

@@ -351,12 +351,22 @@ Resync
 A resync reloads ``bx`` to 0 and empties every bin. It also empties the array, the extraction planes, the
 splitters and the record queue, so no record of a crossing from before the resync reaches the latency
 buffer. A cluster extracted before the resync stays counted in CLUSTERS, and in SPLITS when it was split,
-even though its records are dropped. After a resync, the builder drops each lane's hits until
-that lane's resync marker arrives or *D* steps have passed, and counts them in WB_STALE. Hits from before the
-resync cannot be told from new ones by their crossing number, but the FE sends every one of them ahead of the
-marker, and none can arrive later than *D* crossings after the resync. A lost marker therefore costs at most
-*D* crossings of that lane's hits. The stale window covers the steps with ``bx`` from 0 to *D* - 1. A hit that is
-both stale and late is counted as stale. The FE sends a marker on every lane at every resync.
+even though its records are dropped.
+
+Hits from before a resync cannot be told from new ones by their crossing number, but the FE sends a marker
+on every lane at every resync, behind every word that carries a crossing number from before it. The builder
+therefore counts, for each lane, the markers that the lane still owes. A resync raises every count by one,
+and each marker lowers the count of its lane by one. A marker in the first cycle of the resync step pays an
+earlier resync, and a marker that arrives when its lane owes none is ignored. The counts saturate at 63.
+
+A hit is stale when it arrives in the first cycle of a resync step, or in the stale window while its lane
+owes a marker. It is dropped and counted in WB_STALE, also when it is late. The stale window covers the steps
+with ``bx`` from 0 to *W* - 1, where *W* is the larger of *D* and 44, and every count is cleared in the step
+with ``bx`` = *W*. A word or marker from before the resync reaches the builder by step 43 after it, because
+the FE sends its last bit within 36 crossings of the hit (see `FE latency bound`_) and the longest receive
+path is 7.83 crossings (see `Latency`_). A resync inside the window starts a new window, and the counts
+carry over into it. A lost marker therefore keeps its lane's hits stale until the window ends, *W*
+crossings after the last resync.
 
 The close delay *D* is set by the CLOSE_DELAY register and takes effect at the next resync, in the first
 cycle of its step. A write that reaches the core in that cycle or later in the resync step is used from the
@@ -427,8 +437,9 @@ Extraction
 The clusters of step *k* are written into a ring of 16 planes at the end of the step. The extractor takes one
 cluster per clk_core cycle, starting in the first cycle of step *k* + 1, from the oldest plane that still holds
 clusters, lowest first strip first. The plane of step *k* is overwritten at the end of step *k* + 16, whether or not that step has
-clusters, so a cluster of step *k* must be extracted by cycle 2 *k* + 33 of the step count. Clusters still in the
-plane then are lost and counted in EXTRACT_OVERRUN. The extractor hands its clusters to the six splitters in
+clusters, so a cluster of step *k* must be extracted by cycle 2 *k* + 33 of the step count. The clusters that
+the plane still holds then are lost, and EXTRACT_OVERRUN adds their number, the plane's total less the
+clusters taken from it. The extractor hands its clusters to the six splitters in
 turn.
 
 A plane also expires when its oldest crossing *O* can no longer be written. A cluster extracted in cycle *x*
