@@ -54,6 +54,13 @@ LANE_MARKERS = 7
 # timing (a resync, the end of a histogram clear, a timeout) are refused.
 GUARD = 4
 
+# A hit of a lane that still owes a marker is refused within this many steps of
+# the end of its stale window. The receive path takes 5.00 to 7.83 crossings
+# from the last bit, and the model 6 from the end of the crossing of the last
+# bit, so a hit that the model takes two steps or more away from the end
+# reaches the builder on the same side of it.
+WINDOW_END_GUARD = 1
+
 DOMAINS = ("rx0", "rx1", "rx2", "rx3", "core", "out", "sdram", "eth")
 
 
@@ -132,6 +139,7 @@ class Chain:
         self.lane_losses = [0] * LANES
         self.lane_down = [None] * LANES
         self.guards = []
+        self.resync_steps = []
 
     # Inputs
 
@@ -154,7 +162,7 @@ class Chain:
             raise ValueError(f"action {action} at {crossing} is in the past")
         self.actions[crossing].append((action, args))
         if action == "resync":
-            self.guard(crossing, range(BOARDS), "at a resync")
+            self.resync_steps.append(crossing)
         elif action == "clock_loss" or (action == "reset" and args[0] == "core"):
             self.guard(crossing, range(BOARDS), "at a clk_core reset")
 
@@ -226,10 +234,13 @@ class Chain:
         for first, last, boards, reason in self.guards:
             if first <= step <= last and board in boards:
                 self._unpredictable(f"lane {lane} item arrives at {step}, {reason}")
+        for instant in self.resync_steps:
+            if abs(step - instant) <= GUARD and not self._owed_across(lane, step, instant):
+                self._unpredictable(f"lane {lane} item arrives at {step}, at a resync")
         if kind == lanes.MARKER:
             self.lane_markers[lane] += 1
             if bx is not None:
-                self.wb[board].marker(lane & 3)
+                self.wb[board].marker(lane & 3, step)
             return
         self.lane_words[lane] += 1
         calibrated = self.cal[board].hit(word, step)
@@ -238,7 +249,22 @@ class Chain:
             return
         if bx is None:
             self._unpredictable(f"physics hit at {step} before a resync defines bx")
+        if self.wb[board].owes_near_end(lane & 3, step, WINDOW_END_GUARD):
+            self._unpredictable(f"lane {lane} hit arrives at {step}, at the end of a stale window")
         self.wb[board].store(lane & 3, calibrated, step, bx, tag)
+
+    def _owed_across(self, lane, step, instant):
+        """Whether the lane owes a marker on both sides of the resync at instant.
+
+        Its items then meet the same rule whichever side of the resync they
+        reach the builder: a hit is stale and a marker pays one count. A swap
+        that the resync would complete still makes every arrival uncertain.
+        """
+        board = lane >> 2
+        if self.cal[board].state == calib.SWAP_PENDING or self.resync_at is None:
+            return False
+        owed = self.wb[board].owes(lane & 3, step)
+        return owed >= (2 if step >= instant else 1)
 
     def _unpredictable(self, text):
         if self.strict:
@@ -254,7 +280,7 @@ class Chain:
         self.resync_at = step
         self.resyncs += 1
         for builder in self.wb:
-            builder.resync(step, self.delay)
+            builder.resync(step, self.delay, raise_counts=self.core_down is None)
         for unit in self.cal:
             unit.resync()
 

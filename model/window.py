@@ -7,6 +7,13 @@ DELAY_DEFAULT = 44
 DELAY_MIN = 16
 DELAY_MAX = 60
 
+# The stale window lasts at least STALE_MIN steps, because a word from before a
+# resync can reach its builder until step 43 after it (36 crossings to its last
+# bit and 7.83 on the receive path). A lane's count of owed markers stops at
+# OWED_MAX.
+STALE_MIN = 44
+OWED_MAX = 63
+
 REG_LATE = 0x300
 REG_OVERFLOW = 0x301
 REG_STALE = 0x302
@@ -33,42 +40,67 @@ class WindowBuilder:
     def __init__(self, board, delay=DELAY_DEFAULT):
         self.board = board
         self.delay = delay
-        self.bins = {}
-        self.waiting = [False] * LANES
-        self.stale_end = None
         self.reset()
 
     def reset(self):
         self.bins = {}
-        self.waiting = [False] * LANES
+        self.owed = [0] * LANES
         self.stale_end = None
+        self.closed = (None, [0] * LANES)
         self.late = 0
         self.overflow = 0
         self.stale = 0
         self.stored = 0
         self.overflow_bins = []
 
-    def resync(self, step, delay):
-        """Empty every bin and wait for each lane's marker."""
+    def close_window(self, step):
+        """Clear every lane's count once the stale window has ended by step."""
+        if self.stale_end is not None and step >= self.stale_end:
+            self.closed = (self.stale_end, self.owed)
+            self.owed = [0] * LANES
+            self.stale_end = None
+
+    def owes(self, lane, step):
+        """Markers that the lane still owes in step."""
+        self.close_window(step)
+        return self.owed[lane]
+
+    def owes_near_end(self, lane, step, width):
+        """Whether the stale window ends within width steps of step while the lane owes a marker."""
+        self.close_window(step)
+        if self.stale_end is not None:
+            return self.stale_end - step <= width and self.owed[lane] > 0
+        end, owed = self.closed
+        return end is not None and step - end <= width and owed[lane] > 0
+
+    def resync(self, step, delay, raise_counts=True):
+        """Empty every bin, restart the stale window and raise each lane's count.
+
+        A resync while the data path is held in reset raises no count.
+        """
         self.bins = {}
         self.delay = delay
-        self.waiting = [True] * LANES
-        self.stale_end = step + delay
+        self.close_window(step)
+        if raise_counts:
+            self.owed = [min(count + 1, OWED_MAX) for count in self.owed]
+        self.stale_end = step + max(delay, STALE_MIN)
 
-    def marker(self, lane):
-        self.waiting[lane] = False
+    def marker(self, lane, step=None):
+        """Pay one marker of the lane, if it owes one."""
+        if step is not None:
+            self.close_window(step)
+        self.owed[lane] = max(self.owed[lane] - 1, 0)
 
     def store(self, lane, calibrated, step, bx, tag=-1):
         """Store one physics hit arriving in step with core count bx.
 
         Returns the absolute crossing of its bin, or None when dropped.
         """
-        # Drop hits ahead of the lane's marker
-        if self.waiting[lane]:
-            if step < self.stale_end:
-                self.stale += 1
-                return None
-            self.waiting = [False] * LANES
+        # Drop hits of a lane that still owes a marker
+        self.close_window(step)
+        if self.owed[lane]:
+            self.stale += 1
+            return None
 
         # Check the age, then the bin
         age = (bx - ((calibrated >> 14) & CROSSING_MASK)) & CROSSING_MASK

@@ -16,7 +16,7 @@ FAULTS = [
     ("bank_in_hit", "calib.py", "CROSSING_MASK) < 2048:", "CROSSING_MASK) <= 2048:"),
     ("table_centre", "linearity.py", "(2 * below + hist)", "(2 * below)"),
     ("late_age", "window.py", "if age >= self.delay:", "if age > self.delay:"),
-    ("stale_marker", "window.py", "if self.waiting[lane]:", "if False:"),
+    ("stale_marker", "window.py", "if self.owed[lane]:", "if False:"),
     ("link_window", "array.py", "(r_high >> 4)) <= window", "(r_high >> 4)) < window"),
     ("duplicate_last", "array.py", "if hits and hits[-1][0] == newest:", "if False:"),
     ("inner_weight", "splitter.py", "else 2 for strip in strips", "else 1 for strip in strips"),

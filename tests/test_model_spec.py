@@ -336,6 +336,32 @@ def test_lane_without_marker_after_d_steps():
     assert unit.read(0x302) == 1
 
 
+def test_marker_pays_one_resync():
+    print("resyncs at 0 and 8 before lane 2 sends a marker, whose first marker pays only the first")
+    unit = function("window", "WindowBuilder")(0, D)
+    for resync in (0, 8):
+        unit.resync(resync, D)
+        for lane in (0, 1, 3):
+            unit.marker(lane)
+    unit.marker(2)
+    assert unit.store(2, cal_word(2, 1, 0), 30, 22) is None, "lane 2 still owes a marker"
+    assert unit.store(0, cal_word(0, 20, 0), 30, 22) == 28
+    unit.marker(2)
+    assert unit.store(2, cal_word(6, 21, 0), 31, 23) == 29
+    unit.marker(2)
+    assert unit.store(2, cal_word(10, 22, 0), 32, 24) == 30, "a marker that no resync owes is ignored"
+    assert unit.read(0x302) == 1
+
+
+def test_stale_window_at_short_delay():
+    print("D = 16: a lane without its marker is stale up to step 43, and stored from step 44")
+    unit = function("window", "WindowBuilder")(0, 16)
+    unit.resync(100, 16)
+    assert unit.store(1, cal_word(1, 40, 0), 143, 43) is None
+    assert unit.store(1, cal_word(5, 40, 0), 144, 44) == 140
+    assert unit.read(0x302) == 1 and unit.read(0x303) == 1
+
+
 # Strip cluster array
 
 def strip_array(variant="A", bins=2):
