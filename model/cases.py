@@ -1000,6 +1000,12 @@ from model import cases_span  # noqa: E402
 
 CASES.update(cases_span.CASES)
 
+from model import cases_stale  # noqa: E402
+
+CASES.update(cases_stale.CASES)
+CASES["stale_owed_marker_b"] = release(cases_stale.case_owed_marker, "B")
+CASES["stale_short_delay_b"] = release(cases_stale.case_short_delay, "B")
+
 
 def summary(case):
     model = case.model

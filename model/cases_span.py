@@ -19,6 +19,7 @@ CASES = {
     "span_split_limit_a": lambda: case_span_split_limit("A"),
     "span_split_limit_b": lambda: case_span_split_limit("B"),
     "span_close_resync_a": lambda: case_span_close_resync("A"),
+    "overrun_count_a": lambda: case_overrun_count(),
 }
 
 import numpy as np  # noqa: E402
@@ -31,6 +32,7 @@ from model.events import CROSSING_PS  # noqa: E402
 REG_LATE_DROPPED = packet.REG_LATE_DROPPED
 REG_EXTRACT_LATE = packet.REG_EXTRACT_LATE
 REG_QUEUE_FULL = packet.REG_QUEUE_FULL
+REG_OVERRUN = packet.REG_OVERRUN
 
 # Strip times in ns after the start of crossing N of clusters of C strips in
 # variant A. Each steps through N, N + 1 and N + 2 and so splits into three
@@ -822,4 +824,65 @@ def case_span_close_resync(variant):
     case.expect(chain.REG_CLOSE_DELAY, CLOSE_LOW)
     case.expect(chain.REG_RESYNCS, 4)
     case.final_reads(resyncs[3] + 250, extra=[chain.REG_CLOSE_DELAY])
+    return case
+
+
+# Close delay of the overrun case. With D + S = 40 a plane is overwritten in the
+# cycle in which it would expire, so the clusters still in it count in
+# EXTRACT_OVERRUN.
+OVERRUN_DELAY = 37
+
+# Channels of each board for the single strips of one crossing, two a lane and
+# no two adjacent, and the strips of the next crossing, away from them
+OVERRUN_CHANNELS = (0, 2, 4, 6, 9, 11, 13, 15)
+OVERRUN_NEXT = (21, 53, 85, 117, 27)
+
+# Clusters of the first and the second crossing of each pair, and the
+# EXTRACT_OVERRUN that each pair adds. A step's plane holds its clusters for 32
+# extraction cycles, and the next plane's are extracted behind them.
+OVERRUN_PAIRS = ((31, 0, 0), (32, 0, 0), (31, 3, 0), (32, 3, 1), (30, 5, 1))
+
+
+def case_overrun_count():
+    variant = "A"
+    case = SpanCase("overrun_count_a", variant, 170,
+                    "planes overwritten with clusters in them at CLOSE_DELAY 37, EXTRACT_OVERRUN read"
+                    " after each")
+    case.begin([(chain.REG_CLOSE_DELAY, OVERRUN_DELAY)])
+    strips = [32 * board + channel for board in range(4) for channel in OVERRUN_CHANNELS]
+    base = FIRST_RESYNC + 100
+    spacing = 200
+
+    # Place each pair and read the count once its planes are overwritten
+    overrun = 0
+    lost = []
+    for index, (first, second, added) in enumerate(OVERRUN_PAIRS):
+        crossing = base + spacing * index
+        chosen = strips[:first]
+        case.place(strip_event(variant, chosen, crossing, 10.0 + 0.1 * np.arange(first)),
+                   [(crossing, strip, 1) for strip in chosen[:8]])
+
+        # Extraction takes the lowest first strip first, so the highest strips are lost
+        if second:
+            chosen = sorted(OVERRUN_NEXT[:second])
+            case.place(strip_event(variant, chosen, crossing + 1, [12.0] * second),
+                       [(crossing + 1, strip, 1) for strip in chosen[:second - added]])
+            lost += [(crossing + 1, strip, 1) for strip in chosen[second - added:]]
+        overrun += added
+        case.read(crossing + 120, REG_OVERRUN, overrun)
+    case.note(f"CLOSE_DELAY is written {OVERRUN_DELAY} before the first resync, so D + S = 40. From"
+              f" crossing {base}, every {spacing} crossings, a crossing of single strips spread over"
+              " the four boards is followed by one with a few more, and nothing else is sent. The"
+              " pairs hold " + ", ".join(f"{first} and {second}" for first, second, _ in OVERRUN_PAIRS)
+              + " clusters. The plane of the first crossing holds its clusters for 32 extraction"
+              " cycles, and the clusters of the next plane are extracted behind them until that plane"
+              " is overwritten, so the pairs add " + ", ".join(str(added) for *_, added in OVERRUN_PAIRS)
+              + " to EXTRACT_OVERRUN, which is read after each pair.")
+    case.need_records()
+    case.placed_records = lost
+    case.need_records(written=False)
+    case.need("a plane expires instead of being overwritten", lambda model: model.packet.expired == 0)
+    case.expect(REG_OVERRUN, overrun)
+    case.expect(chain.REG_CLOSE_DELAY, OVERRUN_DELAY)
+    case.final_reads(base + spacing * len(OVERRUN_PAIRS), extra=[chain.REG_CLOSE_DELAY])
     return case
