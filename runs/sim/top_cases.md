@@ -311,3 +311,58 @@ core bench 48 of 48. The copies were removed again in 5cbca8f, so the RTL of 8c0
 85c2bf3. On a copy of the tree of 8c0eec8 the release set passed 82 of 82 in 1,977 s with four cases at a
 time, beside eight placement runs and the two full-length runs, and the Icarus four-state run of
 `smoke_idle` passed with 12,598 checks and no unknown control output in 579 s.
+
+## Owed resync markers and EXTRACT_OVERRUN, c105a1d
+
+The core of 5dd2bac kept one stale flag a lane that any marker cleared, and ended the stale window after
+*D* steps. A marker of an earlier resync that arrived inside a later resync's window therefore ended the
+later window early, and at a close delay below 44 the window ended while words from before the resync were
+still on the way. Its extractor also read an overwritten plane's total four cycles late, from the plane that
+had taken its slot, so EXTRACT_OVERRUN added a wrapped difference. The core of c105a1d counts the markers
+that each lane owes, keeps the window for the larger of *D* and 44 steps, and reads the old total in the
+kill cycle (specification, Resync and Extraction). The model now keeps the same counts (e3300e3). A resync
+while the data path is held in reset raises no count in the model, as the core clears the counts in reset.
+The model's overrun counting already matched the specification and is unchanged.
+
+Every committed case was written again with the new model and none changed: no case had a lane whose marker
+arrived after step *D* of its resync, nor a second resync before a lane's marker. The figures run and a
+short full-length case (CAL_EXPONENT 11, 2,000 crossings after the swap) give the same output with the old
+and the new model, with no stale hit in either, so no file of `runs/model/` was written again.
+
+Five new cases (11df32e) were run on a tree of 5dd2bac and on the working tree at 11df32e (JOBS not set,
+one case at a time):
+
+| Case | Set | 5dd2bac | c105a1d |
+|---|---|---|---|
+| stale_owed_marker_a | CI | 7,655 passed, 11 failed | 7,666 passed |
+| stale_owed_marker_b | release | 7,663 passed, 3 failed | 7,666 passed |
+| stale_short_delay_a | CI | 7,177 passed, 7 failed | 7,184 passed |
+| stale_short_delay_b | release | 7,180 passed, 4 failed | 7,184 passed |
+| overrun_count_a | CI | 8,046 passed, 5 failed | 8,051 passed |
+
+Lines from the runs on 5dd2bac:
+
+```
+stale_owed_marker_a  [8576] FAIL frame slot 8573: lanes 0 differ, got 4c2 fe4 fe4 fe4 fe4 fe4 fe4 fe4, expected fe4 ...
+stale_owed_marker_a  [10121] FAIL line 888 REG R 02302 read 00000007 in a burst of 4, status 00, expected 0000000d
+stale_owed_marker_b  [9367] FAIL line 920 REG R 00213 read 000000dd in a burst of 8, status 00, expected 000000d7
+stale_short_delay_a  [8314] FAIL frame slot 8311: lanes 0 1 differ, got 6c2 743 fe4 fe4 fe4 fe4 fe4 fe4, expected fe4 ...
+stale_short_delay_b  [9557] FAIL line 119 REG R 02300 read 00000002 in a burst of 4, status 00, expected 00000000
+overrun_count_a      [8698] FAIL line 105 REG R 00211 read 000000e0, status 00, expected 00000000
+```
+
+In stale_owed_marker_a the six words sent behind the first marker left as records of crossings B + 1 to
+B + 6 in slots 8573 to 8578, and WB_STALE of board 1 read 7 instead of 13. In variant B the same six words
+were stored and counted in UNPAIRED. In stale_short_delay the window of 16 steps counted 3 words stale, 2
+late and stored 2 in bin 8247, whose records variant A sent in slot 8311. EXTRACT_OVERRUN of overrun_count_a
+read 0, 224, 477, 955 and 1,207 after the five pairs (31 and 0, 32 and 0, 31 and 3, 32 and 3, 30 and 5
+clusters), against 0, 0, 0, 1 and 2.
+
+`make cases-check` passed on 11df32e. The CI set (`JOBS=6 tb/top/run_all.sh ci`) then passed 65 of 65 in
+539 s on the working tree at 11df32e, with a load of 22 to 35 from other jobs on the machine. That tree held
+an uncommitted change to the four-state check of `tb/top/tb_top.sv`, which Verilator does not exercise.
+
+Not run: the release set, Icarus, and the new cases at other lane skews (the seed follows the case name).
+The last word of stale_owed_marker leaves 37 crossings after its hit, beyond the FE figure, but 35 after
+the second resync. The margin that keeps it inside that window, 0.84 crossings at the longest receive path,
+was not measured in the testbench.
