@@ -226,9 +226,11 @@ module tb_top #(
     board_rst_n = 1'b1;
   end
 
-  // Count unknown control outputs once the board is out of reset
-  // Only a four-state simulator (Icarus) can see them; the first 50 us after the
-  // board reset let the PLL models lock.
+  // Count unknown control outputs from 50 us after the release of the board reset
+  // Only a four-state simulator (Icarus) can see them; the first 50 us let the PLL models lock.
+  localparam time UNKNOWN_CHECK_DELAY = 50_000_000;  // 50 us in the bench's 1 ps unit
+  time         board_rst_release = 0;
+  int unsigned checked_samples = 0;
   int unsigned unknown_samples = 0;
   string       first_unknown = "";
   // The plusarg +plant=unknown adds an unknown bit, to show that the check catches it
@@ -238,8 +240,12 @@ module tb_top #(
     if ($test$plusargs("plant=unknown"))
       planted_unknown = 1'bx;
 
+  always @(posedge board_rst_n)
+    board_rst_release = $time;
+
   always @(posedge osc_25m)
-    if (board_rst_n === 1'b1 && $time > 250_000_000)
+    if (board_rst_n === 1'b1 && $time >= board_rst_release + UNKNOWN_CHECK_DELAY) begin
+      checked_samples++;
       // A reduction XOR is used because Icarus 13 gives $isunknown of a concatenation as 1
       if ((^{out_lane_p, out_clk_p, rgmii_txc, rgmii_txd, rgmii_tx_ctl, mdc, phy_rst_n, sdram_clk, sdram_cke, sdram_cs_n,
              sdram_ras_n, sdram_cas_n, sdram_we_n, sdram_ba, sdram_a, sdram_dqm, led, planted_unknown}) === 1'bx) begin
@@ -251,6 +257,7 @@ module tb_top #(
                                     sdram_a, sdram_dqm, led);
         unknown_samples++;
       end
+    end
 
 `ifndef NETLIST
   // Register copies and their originals
@@ -866,8 +873,9 @@ module tb_top #(
       failed += file_errors;
       $display("%0d errors in the case files", file_errors);
     end
-    check(unknown_samples == 0, $sformatf("control outputs known after reset, %0d unknown samples %s",
-                                          unknown_samples, first_unknown));
+    check(checked_samples != 0 && unknown_samples == 0,
+          $sformatf("control outputs known from 50 us after reset, %0d samples, %0d unknown %s",
+                    checked_samples, unknown_samples, first_unknown));
     finish_copies();
     finish_frames_sent();
     // An empty spy comparison alone does not count as a checked case
