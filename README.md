@@ -91,7 +91,7 @@ with no stop and no restore (`runs/release/make_release_907008c.md`):
 | CI, every stage | passed, 317 s, CI set 36 of 36 | ci |
 | Release set of top-level cases against the model | 56 of 56 | top_release |
 | Full-length spy capture | passed, no SDRAM timing or protocol error over 87,556 refreshes | spy_full |
-| Icarus four-state run | smoke_idle passes, 12,598 checks | four_state |
+| Icarus four-state run | smoke_idle passes, 12,598 checks; that bench took samples only from 250 us after the board reset. From 50 us (bench of cc6439a) it was run on the RTL of c105a1d only: 8,435 samples, none unknown (`runs/sim/top_cases.md`, Four-state check window) | four_state |
 | Line coverage of `rtl/`, target 90 % | 96.7 % (3,184 of 3,293 lines) | coverage |
 | Smoke test on the synthesized netlist | smoke_idle and a normal case pass on both variants | netlist_smoke_a, netlist_smoke_b |
 | Full-length runs, 277 ms each, every record against the model, latency 64 | both pass: A 11,075,132 slots and 11,070,303 records, B 11,075,430 slots and 3,834,947 records, none failed; no late hit or record; losses equal to the model (FRAME_FULL 5 on A) | full_length_a, full_length_b |
@@ -135,7 +135,7 @@ final RTL, apart from the full-length runs, which were started on it and did not
 | Top-level release set at S = 3 | 82 of 82 on the tree of 8c0eec8 (1,977 s, four at a time) and on 85c2bf3; the committed cases equal what the model writes (`make cases-check`, 85c2bf3) | `runs/sim/top_cases.md` |
 | Core unit bench at S = 3, both variants, its checks written from the specification | 48 of 48 cases on the tree of 1ef2b78 to 85c2bf3, with long_runs (R51), limit_max and limit_upper (R37) and close_resync (R39); 40 of 40 on 62999de; the planted faults of `tb/unit/core/plant.py` caught on the tree of 1ef2b78 except split_edge, whose text moved and which was caught when planted by hand at its new text | `tb/unit/core/run.sh`, `tb/unit/core/plant.py` |
 | Register block of the release 1.0 core (R38) | CORE_CONFIG and every unused address of 0x200 to 0x2FF read 0 and are acknowledged on 907008c, both variants, run again from 0d129ba | `tb/unit/core/release10.sh` |
-| Icarus four-state run, smoke_idle | 12,598 checks, no unknown control output, on the tree of 8c0eec8 and on 85c2bf3 | `runs/sim/top_cases.md` |
+| Icarus four-state run, smoke_idle, from 50 us after the board reset | 12,598 checks, 8,435 samples, no unknown control output, bench of cc6439a on the RTL of c105a1d; the runs on 8c0eec8 and 85c2bf3 looked only from 250 us | `runs/sim/top_cases.md`, Four-state check window |
 | Line coverage of `rtl/` over the release set and unit benches (at least 90 %) | 96.7 %: 3,264 of 3,374 lines on the tree of 8c0eec8 (release set 82 of 82, every unit bench passing); 96.8 % on a clone of 5f8dbc9 | `runs/sim/coverage.md` |
 | Smoke test on the synthesized netlist, smoke_idle and a case with three-part splits | both variants pass, smoke_idle and span_three_a / span_three_b, on the tree of 8c0eec8; earlier on a clone of 7da8c79 (RTL of 5a0e07f) | `runs/sim/netlist_smoke.md` |
 | Planted faults on the S = 3 core | rows 12 to 18: 13 to 15, 17 and 18 caught by the core bench, 12 and 16 equivalent | `tests/mutants.tsv`, `doc/mutants.rst` |
@@ -168,7 +168,7 @@ for both. `make release` passed every stage on this RTL in one attempt from a fr
 | Top-level release set (CI set plus the release-only cases) | 54 of 54 pass on the RTL and testbench of 990fd2f (261 s, eight at a time), the PLL-stop and early-resync cases among them | `runs/sim/top_cases.md` |
 | Unit benches | host link 271 of 271 (working tree on 26044d1, with the preamble, UDP length, IPv4 total length, unknown-command, abandoned-request, owed spy word and request-meeting cases), receiver 50 in Verilator (working tree on 4a8e07c, with the cases for lane_rx 382 to 386 and board_rx 413 to 415; Icarus not rerun, 33 on 243d998); with the cases of requests that meet (`runs/sim/interface_outcomes.md`) spy 59 of 59 (working tree on a35ff33), and calibration 14 of 14 cases, receiver board_rx 19 of 19, supervisor 64 of 64 and core 18 of 18 (working tree on 2b521e8) | `doc/host.rst`, `runs/units/out_of_context.md` |
 | Full-length spy capture, 8 Mi words at 16 Mword/s | none lost, no mismatch, spy path alone, 348fe92 | `runs/spy/record.md` |
-| Icarus four-state run, smoke_idle on the whole board | 12,598 checks, no unknown control output, working tree on 1f3ab17 with the plant fix of tb_top (12,572 on 8952aa1, the same set as Verilator) | `doc/verification.rst` |
+| Icarus four-state run, smoke_idle on the whole board | 12,598 checks, no unknown control output, working tree on 1f3ab17 with the plant fix of tb_top (12,572 on 8952aa1, the same set as Verilator); those runs looked only from 250 us after the board reset. From 50 us: 8,435 samples, none unknown, bench of cc6439a on the RTL of c105a1d | `runs/sim/top_cases.md`, Four-state check window |
 | Line coverage of `rtl/` over the release set and unit benches | 96.7 %: 3,184 of 3,293 in `make release` on 907008c, 3,185 on a fresh clone of 6cbf27c with the request-meeting cases and checks | `runs/sim/coverage.md`, `runs/release/make_release_58d63e9.md` |
 | Smoke test on the synthesized netlist | smoke_idle and a normal case pass on both variants, `make release` on 907008c | `runs/sim/netlist_smoke.md`, `runs/release/make_release_907008c.md` |
 | Full-length whole-board runs | both variants pass, 277 ms each, run whole in `make release` of 907008c (13,656 and 13,230 s at one thread); receive path 184.8 ns, 196.8 and 196.7 ns behind a host access, no late hit or record | `runs/sim/full_length.md`, `runs/release/make_release_907008c.md` |

@@ -190,7 +190,8 @@ The same clone of 2449d12 ran the release set (`tb/top/run_all.sh release`): 45 
 variant B shell case included.
 
 Icarus 13 ran smoke_idle on the whole board. On 2449d12 it passed its 12,739 checks. The check added then,
-which counts samples with an unknown control output from 50 us after the board reset, first failed on every
+which was meant to count samples with an unknown control output from 50 us after the board reset but
+started at 250 us of simulated time (see Four-state check window, below), first failed on every
 sample although every output it printed was known: Icarus 13 gives `$isunknown` of an inline concatenation
 as 1 (seen on a four-line test module). With a reduction XOR in its place the run passes 12,740 checks with
 no unknown sample. Verilator is two-state, so the check can only fail under Icarus.
@@ -366,3 +367,27 @@ Not run: the release set, Icarus, and the new cases at other lane skews (the see
 The last word of stale_owed_marker leaves 37 crossings after its hit, beyond the FE figure, but 35 after
 the second resync. The margin that keeps it inside that window, 0.84 crossings at the longest receive path,
 was not measured in the testbench.
+
+## Four-state check window, cc6439a
+
+The check of unknown control outputs in `tb/top/tb_top.sv` took samples only once `$time` passed
+250,000,000 ps, 249.8 us after the release of `board_rst_n` at 200 ns, although its comment and the records
+above give 50 us. In smoke_idle the PLL lock, the start-up sequence, the first resync at crossing 3000
+(75 us), the release of the outputs 64 slots after it and the lane lock near 100 us all came earlier, so
+every four-state run above checked only the last 137.5 us of idle frames. Since cc6439a the check starts 50
+us after the rising edge of `board_rst_n`, reports the number of samples, and fails when it took none.
+
+The release's four-state stage (`tb/top/run.sh --icarus tests/cases/top/smoke_idle`, Icarus 13) and three
+runs that show the window:
+
+| Run | Bench and RTL | Check from | Result |
+|---|---|---|---|
+| smoke_idle | cc6439a, RTL of c105a1d | 50.2 us | 12,598 passed; 8,435 samples, none unknown; 498 s |
+| smoke_idle | working tree on 5dd2bac with the new window, before the sample count | 50.2 us | 12,598 passed, none unknown; 275 s |
+| smoke_idle, `+plant=unknown` | the same | 50.2 us | fails: 8,435 unknown samples, the first at 50,223,000 ps |
+| smoke_idle, plant unknown from 60 to 70 us only | copy of the tree on c105a1d, 250 us window | 250 us | passes, 0 unknown samples |
+| the same | the same with the new window | 50.2 us | fails: 250 unknown samples, the first at 60,023,000 ps |
+
+The two probe runs used a copy of the bench in which the plant is unknown for 10 us only; that copy is not
+committed. Nothing was unknown from 50.2 us on, so no RTL changed for this check.
+
