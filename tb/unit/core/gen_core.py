@@ -20,6 +20,14 @@ REVISION = 2
 BOARDS = 4
 SLOTS = 8
 FIRST_RESYNC = 4
+MARKERS_OWED_MAX = 63
+
+# Every word or marker from before a resync reaches the builder by step 43 after it, so the stale
+# window lasts at least 44 steps whatever the close delay
+STALE_FLOOR = 44
+
+# Cycles between a timed counter read and any change of the counter that it reads
+READ_GUARD = 16
 
 # The largest close delay at which every record can meet its deadline, the first cycle of step N + 60
 D_MAX = (2 * DEADLINE - LATENCY) // 2 - S
@@ -49,6 +57,7 @@ class Case:
         self.reads = []
         self.writes = []
         self.timed_writes = []
+        self.timed_reads = []
         self.close = []
 
     def resync(self, step):
@@ -147,14 +156,24 @@ class Reference:
             self.counters[(name, 0)] = 0
         self.records = []
         self.emitted = []
+        self.changes = []
+        self.now = 0
         self.resync_close = []
         self.settings = {"CLOSE_DELAY": D, "LINK_WINDOW": W, "SPLIT_LIMIT": SPLIT_LIMIT,
                          "PAIR_WINDOW": P, "POS_SHIFT": POS_SHIFT}
         for address, value in case.writes:
             self.register_write(address, value)
 
-    def count(self, name, board=0):
+    def count(self, name, board=0, cycle=None):
         self.counters[(name, board)] += 1
+        self.changes.append((self.now if cycle is None else cycle, name, board))
+
+    def value_at(self, name, board, cycle):
+        """Counter value read in cycle, refused when the counter changes too close to the read."""
+        near = [c for c, n, b in self.changes if (n, b) == (name, board) and abs(c - cycle) <= READ_GUARD]
+        if near:
+            raise AssertionError(f"{name} changes in cycle {near[0]}, too close to its read in cycle {cycle}")
+        return sum(1 for c, n, b in self.changes if (n, b) == (name, board) and c < cycle)
 
     def register_write(self, address, value, settings=None):
         settings = self.settings if settings is None else settings
@@ -215,8 +234,9 @@ class Reference:
 
         # Window builder and array state
         bins = [dict() for _ in range(BOARDS)]
-        marked = [[True] * 4 for _ in range(BOARDS)]
+        owed = [[0] * 4 for _ in range(BOARDS)]
         resync_step = None
+        stale_steps = 0
         array = {}
         free_cycle = 0
         last_write = -1
@@ -232,6 +252,7 @@ class Reference:
 
         bx = 0
         for step in range(0, self.end_step):
+            self.now = 2 * step
             for address, value in writes_by_step.get(step, []):
                 self.register_write(address, value)
             if step in case.resyncs:
@@ -239,8 +260,8 @@ class Reference:
                 resync_step = step
                 close = self.close_at(step)
                 self.resync_close.append(close)
+                stale_steps = max(close, STALE_FLOOR)
                 bins = [dict() for _ in range(BOARDS)]
-                marked = [[False] * 4 for _ in range(BOARDS)]
                 array = {}
                 free_cycle = 2 * step
                 last_write = 2 * step - 1
@@ -266,14 +287,14 @@ class Reference:
                 if extract >= flush and flush <= lost:
                     continue
                 if extract > lost:
-                    self.count("EXTRACT_OVERRUN" if overwrite <= expiry else "EXTRACT_LATE")
+                    self.count("EXTRACT_OVERRUN" if overwrite <= expiry else "EXTRACT_LATE", cycle=lost)
                     continue
                 free_cycle = extract + 1
-                self.count("CLUSTERS")
+                self.count("CLUSTERS", cycle=extract)
                 records, split = records_of(self.variant, oldest, hits, self.settings["SPLIT_LIMIT"],
                                             self.settings["POS_SHIFT"])
                 if split:
-                    self.count("SPLITS")
+                    self.count("SPLITS", cycle=extract)
                 arrival = extract + LATENCY - 1
                 if arrival >= flush:
                     continue
@@ -281,15 +302,20 @@ class Reference:
                     last_write = self.queue(arrival, crossing, record, last_write, flush)
 
             # Store the hits arriving in this step
+            # A lane owes one marker a resync. A marker in the first cycle of a resync step pays an
+            # earlier resync, since the raise follows it, and a hit in that cycle is always stale.
+            in_window = resync_step is not None and step - resync_step < stale_steps
+            window_end = resync_step is not None and step - resync_step == stale_steps
             for cycle in (2 * step, 2 * step + 1):
+                self.now = cycle
+                resync_cycle = step in case.resyncs and cycle == 2 * step
                 for event in by_cycle.get(cycle, []):
                     if event[0] == "marker":
-                        marked[event[2]][event[3]] = True
+                        owed[event[2]][event[3]] = max(owed[event[2]][event[3]] - 1, 0)
                         continue
                     _, _, board, channel, crossing, time = event
                     lane = channel % 4
-                    stale_window = resync_step is not None and step - resync_step < close
-                    if not marked[board][lane] and stale_window:
+                    if resync_cycle or (in_window and owed[board][lane] > 0):
                         self.count("WB_STALE", board)
                         continue
                     if (bx - crossing) % 4096 >= close:
@@ -301,6 +327,12 @@ class Reference:
                         continue
                     slots.append((channel, time >> 2))
                     self.count("WB_HITS", board)
+
+                # Clear the counts at the window end, then raise them at a resync
+                if window_end:
+                    owed = [[0] * 4 for _ in range(BOARDS)]
+                if resync_cycle:
+                    owed = [[min(count + 1, MARKERS_OWED_MAX) for count in lanes] for lanes in owed]
         self.close_in_use = close
 
     def queue(self, arrival, crossing, record, last_write, flush):
@@ -316,10 +348,10 @@ class Reference:
         if late != (age > DEADLINE or ahead > 2 * DEADLINE - 1 - 2 * age - arrival % 2):
             raise AssertionError(f"late rule forms disagree at cycle {arrival}")
         if late:
-            self.count("LATE_DROPPED")
+            self.count("LATE_DROPPED", cycle=arrival)
             return last_write
         if ahead >= QUEUE:
-            self.count("RECORD_QUEUE_FULL")
+            self.count("RECORD_QUEUE_FULL", cycle=arrival)
             return last_write
         if port < flush:
             self.records.append((port, crossing, record))
@@ -440,6 +472,10 @@ class Reference:
             f.write(f"REG 00205 {core_config(self.variant):08x} CORE_CONFIG\n")
             for address, value, name in self.case.reads:
                 f.write(f"REG {address:05x} {value:08x} {name}\n")
+            for cycle, name, board in sorted(self.case.timed_reads):
+                address = COUNTERS[name] + 0x1000 * board
+                value = self.value_at(name, board, cycle)
+                f.write(f"REG_AT {cycle} {address:05x} {value:08x} {name}_{board}\n")
             close = self.case.close or [(2 * max(self.case.resyncs) + 2, None, self.close_in_use)]
             for first, last, value in close:
                 f.write(f"CLOSE {first} {2 * self.end_step if last is None else last} {value}\n")
@@ -738,9 +774,140 @@ def case_read_only():
     return case
 
 
+def markers_except(case, owing, bx=1):
+    """Markers of every lane but those in owing, at bx after the last resync."""
+    for board in range(BOARDS):
+        for lane in range(4):
+            if (board, lane) not in owing:
+                case.marker(bx, board, lane)
+
+
+def case_markers_owed():
+    case = Case("markers_owed")
+    case.markers()
+    first = FIRST_RESYNC + 100
+    second = first + 8
+
+    # Lane 2 of board 1 sends no marker before the second resync, so it owes two
+    case.resync(first)
+    case.events.append(("resync_mark",))
+    markers_except(case, [(1, 2)])
+    case.resync(second)
+    case.events.append(("resync_mark",))
+    markers_except(case, [(1, 2)])
+
+    # The marker of the first resync arrives inside the window of the second, then hits of the lane
+    # in time for the new count, while lane 3 of the board is clear
+    case.marker(5, 1, 2)
+    for i, channel in enumerate((2, 6, 10, 14, 18, 22)):
+        case.hit(7 + 2 * i, 1, channel, 5 + 2 * i, 6.0 + i)
+    case.hit(9, 1, 3, 7, 12.0)
+
+    # The marker of the second resync ends the lane's stale hits
+    case.marker(20, 1, 2)
+    case.hit(22, 1, 2, 21, 9.0)
+    case.hit(23, 1, 26, 22, 14.0)
+
+    # Worked: the six hits between the two markers are stale, the others are single strips
+    case.expect = [(7, record_a(35, 1, 1)), (21, record_a(34, 1, 1)), (22, record_a(58, 1, 2))]
+    case.counts = {("WB_STALE", 1): 6, ("WB_HITS", 1): 3, ("WB_LATE", 1): 0}
+    return case
+
+
+def case_stale_window_floor():
+    case = Case("stale_window_floor")
+    case.writes.append((0x200, D_MIN))
+
+    # Lane 1 of board 2 and lane 3 of board 1 owe the marker of the first resync
+    markers_except(case, [(2, 1), (1, 3)])
+    second = FIRST_RESYNC + 30
+    case.resync(second)
+    case.events.append(("resync_mark",))
+
+    # Markers in the first cycle of the second resync step: on lane 1 of board 2 it pays the first
+    # resync, on lane 0 of board 3, which owes none, it is ignored. A hit in that cycle is stale.
+    case.marker(0, 2, 1)
+    case.marker(0, 3, 0)
+    case.hit(0, 0, 6, 0, 5.0)
+    case.first_cycle = [(second, 2, "marker"), (second, 3, "marker"), (second, 0, "hit")]
+    markers_except(case, [(2, 1), (1, 3), (3, 0)])
+
+    # With D = 16 the window still lasts 44 steps. Hits in time and ahead of the count are stale
+    # while the lane owes a marker.
+    stale = [(16, 2, 1, 13, 3.0), (20, 2, 5, 25, 3.0), (30, 2, 9, 27, 3.0), (43, 2, 13, 40, 3.0),
+             (17, 3, 0, 14, 8.0), (25, 3, 4, 30, 8.0), (18, 1, 3, 15, 14.0), (43, 1, 7, 48, 14.0)]
+    for arrival in stale:
+        case.hit(*arrival)
+
+    # Lane 0 of board 3 sends its marker at step 30, and the window ends at step 44 for the others,
+    # where lane 3 of board 1 still owes two
+    case.marker(30, 3, 0)
+    case.hit(32, 3, 8, 29, 8.0)
+    case.hit(44, 2, 17, 41, 3.0)
+    case.hit(44, 1, 11, 50, 14.0)
+    case.hit(45, 1, 15, 42, 14.0)
+
+    # A lane that sent its marker is clear after it
+    case.hit(20, 0, 2, 17, 20.0)
+
+    # Worked: crossings 17, 29, 41 and 42 are stored, the hit of crossing 50 at step 44 is late
+    case.expect = [(17, record_a(2, 1, 3)), (29, record_a(104, 1, 1)), (41, record_a(81, 1, 0)),
+                   (42, record_a(47, 1, 2))]
+    case.counts = {("WB_STALE", 0): 1, ("WB_STALE", 1): 2, ("WB_STALE", 2): 4, ("WB_STALE", 3): 2,
+                   ("WB_LATE", 1): 1, ("WB_HITS", 1): 1, ("WB_HITS", 2): 1, ("WB_HITS", 3): 1}
+    return case
+
+
+# Clusters of one crossing and of the next, at D + S = 40, so that each plane is overwritten in
+# the last cycle from which its records could be written, and the clusters lost and taken of each pair
+OVERRUN_PAIRS = [(31, 0), (32, 0), (31, 3), (32, 3), (30, 5)]
+OVERRUN_LOST = [0, 0, 0, 1, 1]
+OVERRUN_TAKEN = [31, 32, 34, 34, 34]
+
+
+def case_overrun_planes():
+    case = Case("overrun_planes")
+    case.writes.append((0x200, 37))
+    case.markers()
+
+    # Singles on even channels up to 14 of every board in crossing n, and on channels from 20 in n + 1
+    first_strips = [32 * board + 2 * j for j in range(8) for board in range(BOARDS)]
+    next_strips = [32 * board + 20 + 2 * j for j in range(2) for board in range(BOARDS)]
+    for i, (first_count, next_count) in enumerate(OVERRUN_PAIRS):
+        n = 20 + 50 * i
+        for j, strip in enumerate(first_strips[:first_count]):
+            case.strip_hit(strip, n, 300 + 100 * j, bx=n + 1)
+        for j, strip in enumerate(next_strips[:next_count]):
+            case.strip_hit(strip, n + 1, 2000 + 50 * j, bx=n + 2)
+
+        # Read the counters well after the plane of n + 1 is overwritten
+        cycle = 2 * (FIRST_RESYNC + n + 75)
+        case.timed_reads += [(cycle, "EXTRACT_OVERRUN", 0), (cycle, "CLUSTERS", 0)]
+
+    # Three full planes in a row, each crossing's hits sent in the four steps after the last
+    n = 20 + 50 * len(OVERRUN_PAIRS)
+    for k in range(3):
+        for j, strip in enumerate(first_strips):
+            case.strip_hit(strip, n + k, 300 + 100 * j, bx=n + 4 * k)
+    cycle = 2 * (FIRST_RESYNC + n + 80)
+    case.timed_reads += [(cycle, "EXTRACT_OVERRUN", 0), (cycle, "CLUSTERS", 0)]
+
+    # Worked: a plane is extracted from the first cycle of the next step, one cluster a cycle, and
+    # overwritten after 32 cycles, so the planes of n and n + 1 share 34 cycles. Of three full
+    # planes the second and third keep two cycles each and lose 30 clusters each.
+    lost = OVERRUN_LOST + [60]
+    taken = OVERRUN_TAKEN + [36]
+    overrun = [sum(lost[:k + 1]) for k in range(len(lost))]
+    clusters = [sum(taken[:k + 1]) for k in range(len(taken))]
+    case.timed_worked = {"EXTRACT_OVERRUN": overrun, "CLUSTERS": clusters}
+    case.counts = {"EXTRACT_OVERRUN": overrun[-1], "EXTRACT_LATE": 0, "LATE_DROPPED": 0}
+    return case
+
+
 CASES_A = [case_single, case_cluster3, case_boundary, case_split, case_frame9, case_board8,
            case_duplicate, case_long_run, case_reach, case_resync, case_link_edge, case_split_edge,
-           case_close_delay, case_read_only]
+           case_close_delay, case_read_only, case_markers_owed, case_stale_window_floor,
+           case_overrun_planes]
 
 
 def case_clamp():
@@ -1405,8 +1572,17 @@ def main():
             problems.append(f"close delays at the resyncs {reference.resync_close}, "
                             f"worked {case.resync_close}")
         for name, value in getattr(case, "counts", {}).items():
-            if reference.counters[(name, 0)] != value:
-                problems.append(f"{name} {reference.counters[(name, 0)]}, worked {value}")
+            key = name if isinstance(name, tuple) else (name, 0)
+            if reference.counters[key] != value:
+                problems.append(f"{key[0]} of board {key[1]} {reference.counters[key]}, worked {value}")
+        for step, board, kind in getattr(case, "first_cycle", []):
+            if not any(c == 2 * step and e[0] == kind and e[2] == board for c, e in reference.timeline):
+                problems.append(f"no {kind} of board {board} in the first cycle of step {step}")
+        for name, values in getattr(case, "timed_worked", {}).items():
+            got = [reference.value_at(name, board, cycle) for cycle, n, board in sorted(case.timed_reads)
+                   if n == name]
+            if got != values:
+                problems.append(f"{name} read while the case runs gives {got}, worked {values}")
         for name in getattr(case, "nonzero", []):
             if sum(v for (counter, _), v in reference.counters.items() if counter == name) == 0:
                 problems.append(f"{name} stays 0")

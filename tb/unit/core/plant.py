@@ -17,7 +17,12 @@ VARIANTS = os.environ.get("PLANT_VARIANTS", "A B")
 # Name, file, original text, faulty text
 FAULTS = [
     ("late_age", "window_builder.sv", "(age[5:0] >= close_delay)", "(age[5:0] > close_delay)"),
-    ("marker_ignored", "window_builder.sv", "stale <= stale & ~marker_lanes;", "stale <= stale;"),
+    ("marker_ignored", "window_builder.sv",
+     "owed_next[l] = owed[l] - {5'd0, marker_lanes[l] && owed[l] != 6'd0};", "owed_next[l] = owed[l];"),
+    ("marker_resync_cycle", "window_builder.sv", "owed_next[l] + {5'd0, owed_next[l] != 6'd63};",
+     "owed_next[l] + {5'd0, owed_next[l] != 6'd63 && !marker_lanes[l]};"),
+    ("stale_floor", "window_builder.sv", "stale_limit <= (close_setting < STALE_MIN) ? STALE_MIN : close_setting;",
+     "stale_limit <= close_setting;"),
     ("link_edge", "strip_cell.sv", "return diff[TW] ? (size < TW'(window)) : (size <= TW'(window));",
      "return size < TW'(window);"),
     ("split_edge", "splitter.sv", "time_max - time_min > split_limit",
@@ -44,6 +49,7 @@ FAULTS = [
      "3'd5:    setting_word = {CORE_CONFIG[31:4], 4'd2};"),
     ("late_dropped_address", "core_regs.sv", "3'd6:    counter_word = late_dropped;",
      "3'd6:    counter_word = queue_full;"),
+    ("overrun_whole_plane", "extractor.sv", "? over_total - over_taken : 8'd0;", "? over_total : 8'd0;"),
     ("bin_after_removal", "strip_bins.sv",
      "held_valid[i] <= pending[i] && !(remove && hit_bin_q == JW'(i + 1));",
      "held_valid[i] <= pending[i];"),

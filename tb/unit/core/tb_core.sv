@@ -69,6 +69,11 @@ module tb_core;
   int          read_address[$];
   logic [31:0] read_value[$];
   string       read_name[$];
+  longint      timed_read_cycle[$];
+  int          timed_read_address[$];
+  logic [31:0] timed_read_value[$];
+  string       timed_read_name[$];
+  int          timed_reads_done = 0;
   longint      close_first[$];
   longint      close_last[$];
   int          close_value[$];
@@ -158,6 +163,12 @@ module tb_core;
         read_address.push_back(int'(a));
         read_value.push_back(word);
         read_name.push_back(name);
+      end else if (kind == "REG_AT") begin
+        got = $sscanf(line, "%s %d %h %h %s", kind, c, a, word, name);
+        timed_read_cycle.push_back(c);
+        timed_read_address.push_back(int'(a));
+        timed_read_value.push_back(word);
+        timed_read_name.push_back(name);
       end else if (kind == "CLOSE") begin
         got = $sscanf(line, "%s %d %d %d", kind, a, b, c);
         close_first.push_back(a);
@@ -289,15 +300,42 @@ module tb_core;
     bx_next <= count_of(0);
     resync_next <= resync_at(0);
 
-    // Settings written while the case runs
+    // Settings written and counters read while the case runs, each list in its own order
+    // Both share the one bus, so the earlier of the next write and the next read goes first.
     fork
-      foreach (timed_cycle[i]) begin
-        wait (cycle >= timed_cycle[i]);
-        bus(1'b1, timed_address[i], timed_data[i], data, acked);
-        if (!acked) fail($sformatf("no acknowledge for write of %05h at cycle %0d", timed_address[i], cycle));
+      begin
+        int w;
+        int r;
+        logic [31:0] got;
+        logic answered;
+        w = 0;
+        r = 0;
+        while (w < timed_cycle.size() || r < timed_read_cycle.size()) begin
+          if (r >= timed_read_cycle.size() || (w < timed_cycle.size() && timed_cycle[w] <= timed_read_cycle[r])) begin
+            wait (cycle >= timed_cycle[w]);
+            bus(1'b1, timed_address[w], timed_data[w], got, answered);
+            if (!answered) fail($sformatf("no acknowledge for write of %05h at cycle %0d", timed_address[w], cycle));
+            w++;
+          end else begin
+            wait (cycle >= timed_read_cycle[r]);
+            bus(1'b0, timed_read_address[r], 0, got, answered);
+            if (!answered)
+              fail($sformatf("no acknowledge for read of %s at %05h", timed_read_name[r], timed_read_address[r]));
+            else if (got != timed_read_value[r])
+              fail($sformatf("%s reads %0d at cycle %0d, expected %0d", timed_read_name[r], got,
+                             timed_read_cycle[r], timed_read_value[r]));
+            else
+              $display("case %s: %s reads %0d at cycle %0d", case_name, timed_read_name[r], got,
+                       timed_read_cycle[r]);
+            timed_reads_done++;
+            r++;
+          end
+        end
       end
     join_none
     wait (cycle >= end_cycle);
+    if (timed_reads_done != timed_read_cycle.size())
+      fail($sformatf("%0d of %0d timed reads made before the end", timed_reads_done, timed_read_cycle.size()));
 
     // Counters and settings at the end
     foreach (read_address[i]) begin
