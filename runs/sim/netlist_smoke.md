@@ -153,6 +153,14 @@ checks) and span_three_a (8,435), variant B smoke_idle_b (12,548) and span_three
 model matching every width in both. The first run of variant A stopped in the shell synthesis with a
 segmentation fault of yosys (README, known issue 19); the second, with the same inputs, passed in 2,708 s.
 
+## RTL of c105a1d
+
+On a copy of the tree of 290149f (RTL of c105a1d, with the owed resync markers and the overwrite count),
+both variants passed: variant A smoke_idle (12,548 checks) and span_three_a (8,435) in 1,232 s, variant B
+smoke_idle_b (12,548) and span_three_b (8,435) in 1,159 s, the DP16KD model matching every width in both.
+Yosys did not crash in either run. The netlist cases do not reach the changed stale window or overwrite
+count.
+
 ## What failed or was not checked
 
 A first run of variant B on a copy of the working tree taken at 14:42 UTC failed `normal_b` with 538 frame
