@@ -128,21 +128,21 @@ final RTL, apart from the full-length runs, which were started on it and did not
 |---|---|---|
 | Shell unchanged: no shell source, map, pin constraint or core-to-shell port changed against 907008c | met; `git diff 907008c -- rtl/cal rtl/rx rtl/pkt rtl/host rtl/top rtl/common constraints` is empty at 5f8dbc9; at 8c0eec8 the changes under `constraints/` are the added core regions and the `core` line, which starts at Y 2 instead of Y 8, and the shell check passes on every finished locked run of 0eda2fe, c55894a, 5a0e07f, 85c2bf3, 4a7f263, 8c0eec8 and c105a1d, and the diff is still empty at c105a1d | `runs/release/locked_c105a1d.md` |
 | Model, right crossing at S = 3 (bar 99 %) | variant A 99.66 %, variant B 99.79 %, 0eda2fe; no cluster of these runs split into three parts | `runs/model/figures.md` |
-| Model, loss with every hit (every pair) its own cluster at S = 3, 95 % upper bound (bar 1e-4) | variant A 1.14e-4, upper bound 1.19e-4, missed; variant B 1.6e-7, upper bound 3.4e-7; 20 runs of 10^6 crossings, on 4a7f263, whose model equals that of 8c0eec8 and HEAD (the same figures as on 0eda2fe) | `runs/model/loss_s3_a.md`, `runs/model/loss_s3_b.md` |
+| Model, loss with every hit (every pair) its own cluster at S = 3, 95 % upper bound (bar 1e-4) | variant A 1.14e-4, upper bound 1.19e-4, missed; variant B 1.6e-7, upper bound 3.4e-7; 20 runs of 10^6 crossings, on 4a7f263, whose model equals that of 8c0eec8 (the same figures as on 0eda2fe); the model of e3300e3 and later differs only in the stale window, which these runs, with one resync before the traffic, do not reach, and the figures runs gave the same output with both | `runs/model/loss_s3_a.md`, `runs/model/loss_s3_b.md` |
 | The same with the latency L shortened (model only) | L = 8: 8.15e-5 (upper bound 8.54e-5); L = 6: 4.79e-5 (5.07e-5); L = 4: 3.38e-5 (3.59e-5), 0eda2fe | `runs/model/loss_s3_a_l8.md`, `runs/model/loss_s3_a_l6.md`, `runs/model/loss_s3_a_l4.md` |
 | Worst record queue fill at the rated rate | 1 (crossing-correlated, variant A), 0eda2fe; 16 in the full-length runs with bursts of clusters over three crossings | `runs/model/figures.md`, `runs/sim/full_length.md` |
-| Top-level CI set against the model at S = 3, both variants, with the new cases | 62 of 62 in `.ci/run` on a fresh clone of 8d1e066 with an empty HOME (every stage passed in 1,336 s on a busy machine); 62 of 62 on 85c2bf3 and on 4a7f263 | `runs/sim/top_cases.md` |
-| Top-level release set at S = 3 | 82 of 82 on the tree of 8c0eec8 (1,977 s, four at a time) and on 85c2bf3; the committed cases equal what the model writes (`make cases-check`, 85c2bf3) | `runs/sim/top_cases.md` |
+| Top-level CI set against the model at S = 3, both variants, with the new cases | 65 of 65 in `.ci/run` on a fresh clone of 98da819 with an empty HOME (RTL of c105a1d, with stale_owed_marker_a, stale_short_delay_a and overrun_count_a); 62 of 62 on a fresh clone of 8d1e066 and on 85c2bf3 | `runs/sim/top_cases.md` |
+| Top-level release set at S = 3 | 87 of 87 on the RTL of c105a1d, in the coverage run on the working tree on b74cfaf (911 s, nine at a time), with the owed-marker, short-delay and overrun cases; 82 of 82 on the tree of 8c0eec8 and on 85c2bf3; the committed cases equal what the model writes (`make cases-check` in `.ci/run` on 98da819) | `runs/sim/top_cases.md`, `runs/sim/coverage.md` |
 | Core unit bench at S = 3, both variants, its checks written from the specification | 51 of 51 cases on c105a1d with the bench of 2d1df42, whose markers_owed, stale_window_floor and overrun_planes fail on the core of 5dd2bac; the 21 planted faults of `tb/unit/core/plant.py` all caught, and the core rows of `tests/mutants.tsv` 7 of 7. Earlier: 48 of 48 on the tree of 1ef2b78 to 85c2bf3, with long_runs (R51), limit_max and limit_upper (R37) and close_resync (R39) | `runs/sim/core_bench.md`, `tb/unit/core/run.sh`, `tb/unit/core/plant.py` |
 | Register block of the release 1.0 core (R38) | CORE_CONFIG and every unused address of 0x200 to 0x2FF read 0 and are acknowledged on 907008c, both variants, run again from 0d129ba | `tb/unit/core/release10.sh` |
 | Icarus four-state run, smoke_idle, from 50 us after the board reset | 12,598 checks, 8,435 samples, no unknown control output, bench of cc6439a on the RTL of c105a1d; the runs on 8c0eec8 and 85c2bf3 looked only from 250 us | `runs/sim/top_cases.md`, Four-state check window |
-| Line coverage of `rtl/` over the release set and unit benches (at least 90 %) | 96.7 %: 3,264 of 3,374 lines on the tree of 8c0eec8 (release set 82 of 82, every unit bench passing); 96.8 % on a clone of 5f8dbc9 | `runs/sim/coverage.md` |
+| Line coverage of `rtl/` over the release set and unit benches (at least 90 %) | 96.7 %: 3,273 of 3,383 lines on the working tree on b74cfaf, RTL of c105a1d (release set 87 of 87, every unit bench passing, core 51 cases); 3,264 of 3,374 on the tree of 8c0eec8; 96.8 % on a clone of 5f8dbc9 | `runs/sim/coverage.md` |
 | Smoke test on the synthesized netlist, smoke_idle and a case with three-part splits | both variants pass, smoke_idle and span_three_a / span_three_b, on the tree of 290149f (RTL of c105a1d) and of 8c0eec8; earlier on a clone of 7da8c79 (RTL of 5a0e07f) | `runs/sim/netlist_smoke.md` |
 | Planted faults on the S = 3 core | rows 12 to 18: 13 to 15, 17 and 18 caught by the core bench, 12 and 16 equivalent | `tests/mutants.tsv`, `doc/mutants.rst` |
 | Units alone at S = 3 against 107 MHz | on 917aaa8 and 1ef2b78: splitter 109.6, 107.1, 108.6, 112.4 and array A 118.5, 120.7 MHz met; array B 111.8, 106.6 MHz and the back end 92.5, 93.0 MHz (98bc0be) missed; extractor 99.0, 99.1 (0eda2fe) missed | `runs/units/out_of_context.md` |
 | Sign-off, four seeds each, locked to the release map | missed on all three attempts and all three floorplan rounds, and on the final RTL. c105a1d (the core with the owed resync markers and the overwrite count, on the regions of 8c0eec8): A 68.8, 69.2, 69.0, 67.4, B 66.0, 73.8, 67.8, 82.6 (met) MHz, no run stalled, every other clock met and every check passing on all eight. 8c0eec8 (round 3, region edges that cannot stall the annealer): A 67.1, 74.4, 76.2, 70.8, B 74.2, 76.4, 81.6 (met), 74.2 MHz, no run stalled. 4a7f263 (round 2, bus copies, removed again): A not finished, not finished, 71.0, 76.0, B 61.9, 62.8, 63.8, 61.9 MHz. 85c2bf3 (round 1, back end and queue in regions): A 80.5 (met), not finished, 78.0, not finished, B 68.6, 68.7, 78.4, 62.5 MHz. clk_core against 80 MHz: 0eda2fe A 81.2, 78.2, 74.7, 79.8, B 67.7, 72.4, 75.8, 71.5; c55894a A 72.0, 73.5, 76.8, 80.3, B 73.8, 73.5, 71.8, 78.0; 55082d0 A 82.8, 78.7, 76.7, 61.7, B 67.8, 63.5, 59.2, 76.8; 5a0e07f A 74.4, 81.5, 69.9, 76.6, B 71.2, not finished, 63.0, 75.2 MHz. Every other clock met, shell, hold, global and crossing checks pass on every finished run that was checked | `runs/release/locked_c105a1d.md`, `locked_0eda2fe.md`, `locked_c55894a.md`, `locked_55082d0.md`, `locked_5a0e07f.md`, `locked_85c2bf3.md`, `locked_4a7f263.md`, `locked_8c0eec8.md` |
 | Die budget (LUT and carry halves plus two sites a LUT RAM write port) | c105a1d: variant A 74,004 of 83,640 sites (88.5 %), variant B 69,804 (83.5 %); 85c2bf3 and 8c0eec8 (same RTL): 73,232 (87.6 %) and 69,118 (82.6 %); 5a0e07f: 77,947 and 73,447 | `runs/release/locked_c105a1d.md`, `locked_8c0eec8.md`, `doc/floorplan.rst` |
-| `.ci/run` at S = 3, fresh clone, empty HOME | every stage passed in 1,336 s on a fresh clone of 8d1e066 on a new machine of this kind, beside other runs: CI set 62 of 62, the unit benches, both variants synthesized and packed, planted faults 15 of 15 live rows caught; afterwards `tests/mutants.tsv` had two note line numbers changed (rows 7 and 15, committed in 95f0336). Earlier: every stage in 630 s on 5627312 | this table |
+| `.ci/run` at S = 3, fresh clone, empty HOME | every stage passed in 588 s on a fresh clone of 98da819 (RTL of c105a1d) beside the coverage and full-length runs: CI set 65 of 65, the unit benches, both variants synthesized and packed, planted faults 15 of 15 live rows caught, the clone's tree unchanged afterwards. Earlier: 1,336 s on a fresh clone of 8d1e066, 630 s on 5627312 | this table |
 | Full-length runs at S = 3 with clusters over three crossings, whole board at the rated rate | on the final RTL (5cbca8f) not finished: 164 ms (A) and 166 ms (B) of 277 passed, no check failed. Complete: both variants pass, 11,079,840 (A) and 11,080,221 (B) checks, none failed, on the RTL of 71a131a with the traffic of 2cbc9b6; three-part splits 36,117 and 35,636, LATE_DROPPED 3,644 and 1,904, record queue peak 16 in RTL and model, every counter equal to the model's | `runs/sim/full_length.md` |
 | `make release` at S = 3 | not run, since the sign-off is missed | |
 

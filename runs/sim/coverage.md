@@ -37,6 +37,7 @@ These are interim figures. The release target runs the script again on the final
 | 8, `JOBS=10` | fresh clone of 6cbf27c, with the request-meeting cases and checks | 65 of 65 pass | all pass, calibration 14 cases, core 18, host link 271 | 3,185 of 3,293, 96.7 % | 606 s |
 | 9, `JOBS=6` | clone of 5f8dbc9, the S = 3 core of the third timing attempt | 79 of 79 pass | all pass, core 40 | 3,274 of 3,383, 96.8 % | 735 s |
 | 10, `JOBS=5` | copy of the tree of 8c0eec8 (RTL of 85c2bf3, the final S = 3 RTL) | 82 of 82 pass | all pass, core 48 | 3,264 of 3,374, 96.7 % | 2,902 s, beside the full-length runs and netlist builds |
+| 11, `JOBS=10` | working tree on b74cfaf (RTL of c105a1d, with the owed-marker and overrun cases) | 87 of 87 pass | all pass, core 51 | 3,273 of 3,383, 96.7 % | 940 s, beside the full-length and netlist runs |
 
 Run 1 copied a tree in which the RTL, the variant B frames and the host link bench were still being
 changed. The new checks of the host link bench on the replies to malformed requests failed there, so the
@@ -112,6 +113,10 @@ LATE_RECORDS expected one too high it failed that check.
 Run 7 reaches `packet_builder.sv` 110 through `late_records_a`, one line more than run 6. Run 8 reaches
 `core_regs.sv` 69 as well and leaves 108 lines uncovered. The uncovered lists of runs 7 and 8 were compared
 line by line, and that line is their only difference.
+
+Run 11 leaves 110 lines uncovered. The window builder's are now lines 293 to 301 of the file as c105a1d
+changed it, the same composition statements of the bin's last cycles, five counted lines where there were
+six. The other files were compared by their counts only.
 
 Runs 1 and 2 left the same kinds of lines uncovered, and run 1 also the core register writes. The new PLL
 stop cases of run 3 reach the forced clock selects of `clock_supervisor.sv`. Without the 84 lines that are

@@ -391,3 +391,10 @@ runs that show the window:
 The two probe runs used a copy of the bench in which the plant is unknown for 10 us only; that copy is not
 committed. Nothing was unknown from 50.2 us on, so no RTL changed for this check.
 
+## Release set and CI on c105a1d
+
+The coverage run on the working tree on b74cfaf (RTL of c105a1d) passed the release set, 87 of 87 with
+the five new cases, in 911 s with nine cases at a time (`runs/sim/coverage.md`, run 11). `.ci/run` on a
+fresh clone of 98da819 with an empty HOME passed every stage in 588 s, with the CI set 65 of 65 in 545 s
+and the committed cases equal to what the model writes.
+
