@@ -358,6 +358,7 @@ on every lane at every resync, behind every word that carries a crossing number 
 therefore counts, for each lane, the markers that the lane still owes. A resync raises every count by one,
 and each marker lowers the count of its lane by one. A marker in the first cycle of the resync step pays an
 earlier resync, and a marker that arrives when its lane owes none is ignored. The counts saturate at 63.
+A reset of the clk_core data path clears them, and a resync during that reset raises none.
 
 A hit is stale when it arrives in the first cycle of a resync step, or in the stale window while its lane
 owes a marker. It is dropped and counted in WB_STALE, also when it is late. The stale window covers the steps

@@ -118,11 +118,14 @@ those up to 6cbf27c in a coverage run on a clone of it (65 of 65 cases, 3,185 li
 
 ## Release 1.1: clusters spanning three crossings (in progress)
 
-The core on the main branch is the S = 3 core of release 1.1 (0eda2fe and later; its RTL at HEAD is that of
-85c2bf3, placed last as 8c0eec8), in both variants. It is not released: it misses the loss bar in variant A
-and clk_core in both variants, after three timing attempts on its logic and three floorplan rounds, so
-`make release` would stop at its sign-off and has not been run. Every other release stage passed on the
-final RTL, apart from the full-length runs, which were started on it and did not finish. What is met and open, with the run that gave each figure:
+The core on the main branch is the S = 3 core of release 1.1 (0eda2fe and later), in both variants. Its RTL
+at HEAD is that of c105a1d: the RTL of 85c2bf3 with a count of owed resync markers for each lane, a stale
+window of at least 44 steps and an overwrite count read before the slot is reused (specification, Resync and
+Extraction). It was placed last as c105a1d on the regions of 8c0eec8. It is not released: it misses the loss
+bar in variant A and clk_core in both variants, after three timing attempts on its logic and three floorplan
+rounds, so `make release` would stop at its sign-off and has not been run. The figures below name the
+commit that made them; the other release stages were run again on the RTL of c105a1d. What is met and
+open, with the run that gave each figure:
 
 | Target | Figure | Record |
 |---|---|---|
