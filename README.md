@@ -146,7 +146,7 @@ open, with the run that gave each figure:
 | Sign-off, four seeds each, locked to the release map | missed on all three attempts and all three floorplan rounds, and on the final RTL. c105a1d (the core with the owed resync markers and the overwrite count, on the regions of 8c0eec8): A 68.8, 69.2, 69.0, 67.4, B 66.0, 73.8, 67.8, 82.6 (met) MHz, no run stalled, every other clock met and every check passing on all eight. 8c0eec8 (round 3, region edges that cannot stall the annealer): A 67.1, 74.4, 76.2, 70.8, B 74.2, 76.4, 81.6 (met), 74.2 MHz, no run stalled. 4a7f263 (round 2, bus copies, removed again): A not finished, not finished, 71.0, 76.0, B 61.9, 62.8, 63.8, 61.9 MHz. 85c2bf3 (round 1, back end and queue in regions): A 80.5 (met), not finished, 78.0, not finished, B 68.6, 68.7, 78.4, 62.5 MHz. clk_core against 80 MHz: 0eda2fe A 81.2, 78.2, 74.7, 79.8, B 67.7, 72.4, 75.8, 71.5; c55894a A 72.0, 73.5, 76.8, 80.3, B 73.8, 73.5, 71.8, 78.0; 55082d0 A 82.8, 78.7, 76.7, 61.7, B 67.8, 63.5, 59.2, 76.8; 5a0e07f A 74.4, 81.5, 69.9, 76.6, B 71.2, not finished, 63.0, 75.2 MHz. Every other clock met, shell, hold, global and crossing checks pass on every finished run that was checked | `runs/release/locked_c105a1d.md`, `locked_0eda2fe.md`, `locked_c55894a.md`, `locked_55082d0.md`, `locked_5a0e07f.md`, `locked_85c2bf3.md`, `locked_4a7f263.md`, `locked_8c0eec8.md` |
 | Die budget (LUT and carry halves plus two sites a LUT RAM write port) | c105a1d: variant A 74,004 of 83,640 sites (88.5 %), variant B 69,804 (83.5 %); 85c2bf3 and 8c0eec8 (same RTL): 73,232 (87.6 %) and 69,118 (82.6 %); 5a0e07f: 77,947 and 73,447 | `runs/release/locked_c105a1d.md`, `locked_8c0eec8.md`, `doc/floorplan.rst` |
 | `.ci/run` at S = 3, fresh clone, empty HOME | every stage passed in 588 s on a fresh clone of 98da819 (RTL of c105a1d) beside the coverage and full-length runs: CI set 65 of 65, the unit benches, both variants synthesized and packed, planted faults 15 of 15 live rows caught, the clone's tree unchanged afterwards. Earlier: 1,336 s on a fresh clone of 8d1e066, 630 s on 5627312 | this table |
-| Full-length runs at S = 3 with clusters over three crossings, whole board at the rated rate | on the final RTL (5cbca8f) not finished: 164 ms (A) and 166 ms (B) of 277 passed, no check failed. Complete: both variants pass, 11,079,840 (A) and 11,080,221 (B) checks, none failed, on the RTL of 71a131a with the traffic of 2cbc9b6; three-part splits 36,117 and 35,636, LATE_DROPPED 3,644 and 1,904, record queue peak 16 in RTL and model, every counter equal to the model's | `runs/sim/full_length.md` |
+| Full-length runs at S = 3 with clusters over three crossings, whole board at the rated rate | both variants pass on the RTL of c105a1d, 11,079,840 (A) and 11,080,221 (B) checks, none failed, in 14,292 and 13,763 s at one thread, the same figures to the last digit as on the RTL of 71a131a with the traffic of 2cbc9b6; three-part splits 36,117 and 35,636, LATE_DROPPED 3,644 and 1,904, record queue peak 16 in RTL and model, every counter equal to the model's | `runs/sim/full_length.md` |
 | `make release` at S = 3 | not run, since the sign-off is missed | |
 
 ## Status
@@ -321,13 +321,12 @@ Each entry says what is missing or missed and why.
     block, reached 99.4 and 99.5 MHz alone against 107 and was not committed (`runs/units/out_of_context.md`,
     Floorplan of the S = 3 core).
 28. **Release 1.1 not run.** `make release` of the S = 3 core has not been run, because it stops at the
-    sign-off that item 9 misses. Its other stages were run one at a time on the final RTL (that of 85c2bf3,
-    on the tree of 8c0eec8): `.ci/run` on a fresh clone, the release set (82 of 82), the core bench (48 of
-    48 on 85c2bf3), the register block of the release 1.0 core, the Icarus four-state run, coverage (96.7 %)
-    and the netlist smoke test of both variants all pass. The full-length runs with clusters over three
-    crossings were started on this RTL and had passed 164 ms (A) and 166 ms (B) of 277 with no failed check
-    when the session ended, since a busy machine ran them at 0.7 to 0.9 ms a minute; their last complete
-    result is on the RTL of 71a131a (`runs/sim/full_length.md`).
+    sign-off that item 9 misses. Its other stages were run one at a time on the final RTL, that of c105a1d:
+    `.ci/run` on a fresh clone of 98da819, the release set (87 of 87) with coverage (96.7 %), the core
+    bench (51 of 51), the Icarus four-state run from 50 us after the board reset, the netlist smoke test of
+    both variants and the two full-length runs all pass. The register block of the release 1.0 core
+    (release10) does not use the core at HEAD and was last run from 0d129ba. Outside `make release` the
+    stages ran without its record and its check of the tree.
 29. **A write at a step edge in a top-level case.** span_close_resync_a lands a CLOSE_DELAY write in the
     first cycle of a resync step, from a send time measured in the testbench (2 of 40 measured writes landed
     a cycle earlier). The simulation is deterministic, so the case passes, but a change of the testbench's

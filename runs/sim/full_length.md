@@ -308,7 +308,7 @@ the bench and equals the model's worst fill, but the bench does not compare the 
 ## S = 3 core, final RTL (5cbca8f, RTL of 85c2bf3), not finished
 
 Both variants were started with `tb/top/full_length.sh` at one thread at 15:53 UTC on a copy of 5cbca8f,
-whose RTL, testbench, model and cases equal those of 8c0eec8 and HEAD. The machine was new and had no
+whose RTL, testbench, model and cases equal those of 8c0eec8. The machine was new and had no
 CRIU, so no checkpoint was taken until it was installed at 18:12; from then on each run took one every
 30 minutes, and `tb/top/full_length.sh` now says when CRIU is missing. With the placement, coverage and
 netlist runs sharing the machine, they simulated 0.7 to 0.9 ms of board time a minute, against about
@@ -320,6 +320,29 @@ a receive path worst of 184.8 ns and a CRIU checkpoint taken that minute, from w
 --resume` can go on while the machine and its run folders are kept; a replaced machine keeps neither.
 Two copies at three Verilator threads simulated about 0.4 ms a minute and were stopped. The last complete
 full-length result of the S = 3 core is therefore the one above, on the RTL of 71a131a.
+
+## S = 3 core, RTL of c105a1d
+
+Both variants ran whole with `tb/top/full_length.sh` at one thread, started at 09:28 UTC on a copy of
+c105a1d, the RTL with the owed resync markers and the overwrite count, beside the placement, coverage and
+CI runs, with a CRIU checkpoint every 30 minutes and no restore. The case has one resync, 800 crossings
+before the traffic, so the changed stale window and overwrite count are not exercised; the run shows that
+the rest of the board is unchanged. Every figure equals the complete S = 3 runs above, on the RTL of
+71a131a, to the last digit:
+
+| | Variant A | Variant B |
+|---|---|---|
+| checks passed, failed | 11,079,840, 0 | 11,080,221, 0 |
+| run time at one thread | 14,292 s | 13,763 s |
+| records compared | 11,185,236 | 3,949,866 |
+| SPLITS, LATE_DROPPED, EXTRACT_LATE | 40,622, 3,644, 3 | 39,874, 1,904, 0 |
+| FRAME_FULL, RECORD_QUEUE_FULL, LATE_RECORDS, EXTRACT_OVERRUN | 30, 0, 0, 0 | 60, 0, 0, 0 |
+| record queue peak in the RTL | 16 | 16 |
+| receive path, worst | 184.8 ns over 17,719,092 words | 184.8 ns over 17,720,178 words |
+| receive path behind a host access, worst | 196.7 ns over 12,584 words | 196.6 ns over 12,526 words |
+| spy board 0, first and last 64 Ki words read back | none differ | none differ |
+
+Every counter read at the end equals the model's.
 
 ## Not run
 
