@@ -244,7 +244,8 @@ Each entry says what is missing or missed and why.
    (`runs/release/locked_c105a1d.md`).
 10. **Full-length run time.** A run of 277 ms takes about 3.7 hours at one thread, so a release takes about
     four hours. At S = 3, with the clusters over three crossings, the runs took 4.2 (B) and 4.3 hours (A) on a
-    machine that other runs kept busy, so a release of the S = 3 core takes about four and a half hours.
+    machine that other runs kept busy, and 4.0 (A) and 3.8 hours (B) on the RTL of c105a1d, so a release of
+    the S = 3 core takes about four and a half hours.
     The release of 907008c ran both whole; the earlier one was completed from CRIU checkpoints.
     A restore after a machine restart has not been tried, and a replaced machine keeps no checkpoint.
 11. **Receive path margin.** The lane decoder's class register adds a clk_rx cycle: a word reaches its window
@@ -337,3 +338,14 @@ Each entry says what is missing or missed and why.
 30. **LATE_RECORDS with the S = 3 core.** The core drops every record that would reach the port after its
     deadline, so the packet builder's LATE_RECORDS stays 0 on the board and its late rule is exercised only
     with the core of release 1.0.
+31. **led[0] after a crossing-clock stop.** In clock_loss_a (outputs of PLL A running on) the top-level bench
+    drops LOCK of PLL A 17.5 ns into the crossing in which the clock stops and led[0] 25.5 ns after it, about
+    150 ns before led[1]. One observation at the pins put led[0] in the same clk_sdram cycle as led[1], 201 to
+    206 ns after the last change of clk_bx. The difference was not traced, so `doc/clocks_resets.rst` gives a
+    bound that holds for both (no later than led[1], at most 210 ns).
+32. **Owed-marker tests.** The saturation of a lane's owed-marker count at 63 has no case, since it needs 64
+    resyncs inside one stale window, and the core bench cases of the owed markers, the 44-step window and the
+    overwrite count run in variant A only; the top-level cases of the first two run in both variants.
+33. **Receive path table.** A count of the RTL gives 3 clk_core cycles for the Gray pointer synchronizer and
+    first-word read, where the table of the specification (Latency) gives 4. The table was left as it is, so
+    its longest path of 195.8 ns keeps that cycle as margin.
