@@ -339,8 +339,7 @@ Each entry says what is missing or missed and why.
     deadline, so the packet builder's LATE_RECORDS stays 0 on the board and its late rule is exercised only
     with the core of release 1.0.
 31. **led[0] after a crossing-clock stop.** In clock_loss_a (outputs of PLL A running on) the top-level bench
-    drops LOCK of PLL A 17.5 ns into the crossing in which the clock stops and led[0] 25.5 ns after it, about
-    150 ns before led[1]. One observation at the pins put led[0] in the same clk_sdram cycle as led[1], 201 to
+    drops led[0] 25.5 ns after LOCK of PLL A and 150 ns before led[1] (a probe of the bench, not committed). One observation at the pins put led[0] in the same clk_sdram cycle as led[1], 201 to
     206 ns after the last change of clk_bx. The difference was not traced, so `doc/clocks_resets.rst` gives a
     bound that holds for both (no later than led[1], at most 210 ns).
 32. **Owed-marker tests.** The saturation of a lane's owed-marker count at 63 has no case, since it needs 64
