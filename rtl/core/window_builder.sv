@@ -54,13 +54,8 @@ module window_builder #(
     // Copy the close delay beside the builder
     // The copy loads the pending setting at a resync step as the register block
     // does, from the builder's own timebase copy, so it equals close_delay in
-    // every cycle. The two compare values and the stale window are loaded with it.
-    // The window lasts at least 44 steps because a word from before a resync
-    // can reach the builder until step 43 after it, whatever the close delay.
-    localparam logic [5:0] STALE_MIN = 6'd44;
-
+    // every cycle. The two compare values are loaded with it.
     logic [5:0] close_delay;
-    logic [5:0] stale_limit;
     logic [5:0] delay_less1;
     logic [5:0] delay_less2;
     logic [5:0] less1_next;
@@ -79,13 +74,10 @@ module window_builder #(
     end
 
     (* keep *) always_ff @(posedge clk) begin
-        if (rst) begin
+        if (rst)
             close_delay <= CLOSE_DELAY_DEFAULT;
-            stale_limit <= (CLOSE_DELAY_DEFAULT < STALE_MIN) ? STALE_MIN : CLOSE_DELAY_DEFAULT;
-        end else if (resync && step_first) begin
+        else if (resync && step_first)
             close_delay <= close_setting;
-            stale_limit <= (close_setting < STALE_MIN) ? STALE_MIN : close_setting;
-        end
         delay_less1 <= less1_next;
         delay_less2 <= less2_next;
     end
@@ -103,6 +95,9 @@ module window_builder #(
     end
 
     // Classify the incoming entry
+    // Every word and marker from before a resync reaches the builder by step 43 after it.
+    localparam logic [5:0] STALE_STEPS = 6'd44;
+
     logic        start_resync;
     logic        hit;
     logic [11:0] crossing;
@@ -112,10 +107,12 @@ module window_builder #(
     logic [5:0]  bin_after;
     logic [17:0] entry;
     logic [3:0]  marker_lanes;
-    logic [5:0]  owed      [4];
-    logic [5:0]  owed_next [4];
+    logic [1:0]  owed      [4];
+    logic [1:0]  owed_next [4];
     logic [3:0]  stale;
-    logic        stale_end;
+    logic        window_over;
+    logic        step_seen;
+    logic        owed_clear;
     logic        hit_stale;
     logic        too_late;
     logic        bin_full;
@@ -140,8 +137,8 @@ module window_builder #(
     assign bin_full     = bin_count[3];
     assign slot         = bin_count[2:0];
     assign marker_lanes = (wb_valid && wb_marker) ? (4'b0001 << wb_lane) : 4'b0000;
-    assign stale_end    = (bx == {6'd0, stale_limit});
-    assign hit_stale    = hit && (start_resync || (stale[wb_lane] && !stale_end));
+    assign window_over  = (bx[11:6] != 6'd0) || (bx[5:0] >= STALE_STEPS);
+    assign hit_stale    = hit && (start_resync || (stale[wb_lane] && !window_over));
     assign too_late     = (age[11:6] != 6'd0) || (age[5:0] >= close_delay);
     assign accept       = hit && !hit_stale && !too_late && !bin_full;
     assign accept_next  = hit && !hit_stale && !bin_full && crossing == next_crossing;
@@ -152,24 +149,37 @@ module window_builder #(
     // Count the markers that each lane still owes
     // A lane sends one marker a resync, behind its words from before it, so a lane that owes
     // any marker still sends old words. A marker in the resync cycle pays an earlier resync.
-    // Every marker arrives within the window, so the counts clear when it ends. The count
-    // saturates, and the flag beside it spares the accept logic the compare.
+    // Counts 1 and 2 are exact; a third resync sets 3, which markers no longer lower, so a
+    // lane that owes three or more stays stale until the window ends. The counts are held
+    // at 0 from step 44 after a resync, when no word or marker from before it is left to
+    // come; a compare for at least 44 holds also when a load of the count skips step 44.
+    // The data path reset leaves the counts alone, because the FE still sends the markers
+    // of the resyncs that come during it. While the timebase is held, in the bus reset, its
+    // copy here shows no first cycle in two cycles running, and the counts clear.
+    always_ff @(posedge clk)
+        step_seen <= step_first;
+
+    assign owed_clear = window_over || (!step_first && !step_seen);
+
     always_comb begin
         for (int l = 0; l < 4; l++) begin
-            owed_next[l] = owed[l] - {5'd0, marker_lanes[l] && owed[l] != 6'd0};
-            if (stale_end)
-                owed_next[l] = 6'd0;
-            if (start_resync)
-                owed_next[l] = owed_next[l] + {5'd0, owed_next[l] != 6'd63};
-            if (rst)
-                owed_next[l] = 6'd0;
+            owed_next[l] = owed[l];
+            if (marker_lanes[l] && (owed[l] == 2'd1 || owed[l] == 2'd2))
+                owed_next[l] = owed[l] - 2'd1;
+            if (start_resync && owed_next[l] != 2'd3)
+                owed_next[l] = owed_next[l] + 2'd1;
         end
     end
 
     always_ff @(posedge clk) begin
         for (int l = 0; l < 4; l++) begin
-            owed[l]  <= owed_next[l];
-            stale[l] <= owed_next[l] != 6'd0;
+            if (owed_clear) begin
+                owed[l]  <= 2'd0;
+                stale[l] <= 1'b0;
+            end else begin
+                owed[l]  <= owed_next[l];
+                stale[l] <= owed_next[l] != 2'd0;
+            end
         end
     end
 
