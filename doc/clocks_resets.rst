@@ -308,7 +308,8 @@ inputs within one clk_rx period (Clock crossings).
        calibration units, the core and the packet builder write side clear, and a calibration run is
        abandoned. LANE_CONTROL returns to 0 without disturbing a locked lane, because a lane reads it
        only when an alignment starts. Tables, bank bits, offsets and histogram counts keep their
-       contents. Register requests to the data path are answered with status 0x03 during the reset.
+       contents, and the window builders keep their counts of owed resync markers (:doc:`specification`,
+       Resync). Register requests to the data path are answered with status 0x03 during the reset.
        The core timebase keeps counting, so bx stays correct. The latency buffer is not written and
        the outputs send idle frames. The packet builder clears its primed state, so frames resume
        64 slots after the next resync, which may come during the reset, and at least 4 slots after

@@ -357,17 +357,24 @@ Hits from before a resync cannot be told from new ones by their crossing number,
 on every lane at every resync, behind every word that carries a crossing number from before it. The builder
 therefore counts, for each lane, the markers that the lane still owes. A resync raises every count by one,
 and each marker lowers the count of its lane by one. A marker in the first cycle of the resync step pays an
-earlier resync, and a marker that arrives when its lane owes none is ignored. The counts saturate at 63.
-A reset of the clk_core data path clears them, and a resync during that reset raises none.
+earlier resync, and a marker that arrives when its lane owes none is ignored. A count holds 0, 1, 2 or
+"three or more". A resync while a lane owes two sets the last value, which no marker lowers, and the lane
+stays stale until the window ends.
 
 A hit is stale when it arrives in the first cycle of a resync step, or in the stale window while its lane
 owes a marker. It is dropped and counted in WB_STALE, also when it is late. The stale window covers the steps
-with ``bx`` from 0 to *W* - 1, where *W* is the larger of *D* and 44, and every count is cleared in the step
-with ``bx`` = *W*. A word or marker from before the resync reaches the builder by step 43 after it, because
-the FE sends its last bit within 36 crossings of the hit (see `FE latency bound`_) and the longest receive
-path is 7.83 crossings (see `Latency`_). A resync inside the window starts a new window, and the counts
-carry over into it. A lost marker therefore keeps its lane's hits stale until the window ends, *W*
-crossings after the last resync.
+with ``bx`` from 0 to 43, and every count is held at 0 in the steps with ``bx`` of 44 or more. A word or
+marker from before the resync reaches the builder by step 43 after it, because the FE sends its last bit
+within 36 crossings of the hit (see `FE latency bound`_) and the longest receive path is 7.83 crossings (see
+`Latency`_). A resync inside the window starts a new window, and the counts carry over into it.
+
+The FE knows nothing of the board's resets, so it sends its marker for a resync during a reset of the
+clk_core data path as for any other. That reset therefore leaves the counts alone. A resync during it raises
+them and the window end clears them, as at any other time. They clear only in the clk_core bus reset, which
+also stops ``bx``. A marker can still be lost, in a lane FIFO that a reset has closed (:doc:`clocks_resets`,
+Dual-clock FIFO reset) or in a lane that has lost its lock. Its count then stays raised, and the hits of
+that lane are dropped as stale until the window ends, at most 44 crossings after the last resync. No word
+from before the last resync is stored in either case.
 
 The close delay *D* is set by the CLOSE_DELAY register and takes effect at the next resync, in the first
 cycle of its step. A write that reaches the core in that cycle or later in the resync step is used from the
