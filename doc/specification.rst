@@ -364,9 +364,11 @@ stays stale until the window ends.
 A hit is stale when it arrives in the first cycle of a resync step, or in the stale window while its lane
 owes a marker. It is dropped and counted in WB_STALE, also when it is late. The stale window covers the steps
 with ``bx`` from 0 to 43, and every count is held at 0 in the steps with ``bx`` of 44 or more. A word or
-marker from before the resync reaches the builder by step 43 after it, because the FE sends its last bit
-within 36 crossings of the hit (see `FE latency bound`_) and the longest receive path is 7.83 crossings (see
-`Latency`_). A resync inside the window starts a new window, and the counts carry over into it.
+marker from before the resync reaches the builder by step 43 after it, because the FE sends the last bit of a
+word within 36 crossings of its hit and that of a marker within 36 crossings of its resync (see `FE latency
+bound`_), and the receive path takes at most 8.33 crossings, behind a host access (see `Latency`_). Every step
+boundary of the builder lies 12.5 ns after its crossing edge, so that arrival falls in step 43 at the latest.
+A resync inside the window starts a new window, and the counts carry over into it.
 
 The FE knows nothing of the board's resets, so it sends its marker for a resync during a reset of the
 clk_core data path as for any other. That reset therefore leaves the counts alone. A resync during it raises
@@ -675,7 +677,8 @@ figure at *S* = 2 beside it where it differs.
      - exactly 64
      -
 
-The receive path is counted from the last bit of a word at the pins to the write into the window builder.
+The receive path is counted from the end of the last bit of a word at the pins to the clk_core edge that
+writes it into the window builder. The rows count the whole cycles that the design takes.
 
 .. list-table::
    :header-rows: 1
@@ -691,8 +694,8 @@ The receive path is counted from the last bit of a word at the pins to the write
      - 6 of clk_rx
      - 50.0
    * - Gray pointer synchronizer and first-word-fall-through read
-     - 4 of clk_core
-     - 50
+     - 3 of clk_core
+     - 37.5
      - 2 of clk_core
      - 25
    * - four-lane round robin, longest when all four lanes deliver at once
@@ -710,24 +713,45 @@ The receive path is counted from the last bit of a word at the pins to the write
      - 12.5
      - 1 of clk_core
      - 12.5
-   * - total
+   * - total of the cycles
+     -
+     - 183.3, 7.33 crossings
+     -
+     - 125.0, 5.00 crossings
+   * - margin for the input delay and the capture of the last bit
+     - 1 of clk_core
+     - 12.5
+     - 0
+     - 0
+   * - budget
      -
      - 195.8, 7.83 crossings
      -
      - 125.0, 5.00 crossings
 
-A word whose last bit arrives by crossing *N* + 36, the assumed FE figure, therefore reaches its window
-builder by *N* + 43.83, 4.2 ns before bin *N* closes at *N* + 44. The decoder registers the sub-block classes
-of each character before the disparity check, which costs the seventh clk_rx cycle. Each host access to a
-calibration unit can delay one pop by one cycle (12.5 ns), so a word that arrives in the last 8.3 ns before
-*N* + 36 and meets both the full four-lane merge and a host access to its calibration unit reaches its
-builder after the close and is counted in WB_LATE.
+The input delay of the lane and the IDDRX2F capture put the last bit into its group a little after it ends at
+the pins, which the cycle counts leave out. The full-length runs of release 1.0 saw 184.8 ns at worst
+(``runs/release/make_release_907008c.md``), 1.5 ns above the total of the cycles, so the budget keeps one
+clk_core cycle as margin for it. The decoder registers the
+sub-block classes of each character before the disparity check, which costs the seventh clk_rx cycle. Each
+host access to a calibration unit can delay one pop by one cycle, so a word behind a host access has a budget
+of 208.3 ns (8.33 crossings).
 
-The shortest path is taken by a word whose last bit ends a four-bit group of the IDDRX2F, whose FIFO write
-pointer is taken by the first clk_core edge after the write, and which finds no other lane ahead of it in
-the merge. A word is in time when its last bit arrives at least the longest path before its bin closes,
-with one clk_core cycle more behind a host access, and late when it arrives less than the shortest path
-before. In between, either can happen.
+The builders see each step one clk_core cycle after its crossing edge (:doc:`clocks_resets`, Crossing phase
+and resync), so every step boundary of a builder lies 12.5 ns after the crossing edge at the pins. A hit
+written at the clk_core edge that ends step *N* + *D* - 1 is stored, and bin *N* therefore closes 12.5 ns after
+the crossing edge that begins crossing *N* + *D*, at *N* + 44.5 for *D* = 44. The same offset holds for the
+first cycle of a resync step. A word whose last bit arrives by crossing *N* + 36, the assumed FE figure,
+reaches its window builder by *N* + 43.83, 16.7 ns before bin *N* closes, and by *N* + 44.33 behind a host
+access, 4.2 ns before the close.
+
+A word is in time when its last bit arrives at least its budget before its bin closes, which is 183.3 ns
+before the crossing edge of crossing *N* + *D*, or 195.8 ns behind a host access. It is late when its last bit
+arrives less than the shortest path before the close, which is 112.5 ns before that crossing edge. In between
+either can happen, depending on the bit position in the IDDRX2F group, the phase of clk_rx against clk_core
+and the other lanes in the merge. The shortest path is taken by a word whose last bit ends a four-bit group of
+the IDDRX2F, whose FIFO write pointer is taken by the first clk_core edge after the write, and which finds no
+other lane ahead of it in the merge.
 
 Each bin that the array holds adds a step before the emission, and so takes two write cycles from every
 crossing. The deadline, the port and the receive path behind *D* = 44 lie in the shell, which release 1.1
@@ -737,10 +761,11 @@ the README).
 FE latency bound
 ~~~~~~~~~~~~~~~~
 
-The board needs the last bit of every word by *N* + 36. A word one crossing later reaches its window builder
-at *N* + 44.5, after bin *N* has closed, and is dropped and counted in WB_LATE. The FE figure covers the FE
-as a whole: 8 crossings from the hit to a word ready for its lane, the wait behind the words still queued or
-on the wire, and 3.3 crossings for the word itself.
+The board needs the last bit of every word by *N* + 36. A word one crossing later can reach its window
+builder at *N* + 44.83, after bin *N* has closed at *N* + 44.5, and is then dropped and counted in WB_LATE. The
+FE figure covers the FE as a whole: 8 crossings from the hit to a word ready for its lane, the wait behind the
+words still queued or on the wire, and 3.3 crossings for the word itself. The FE also sends the marker of a
+resync within 36 crossings of the resync, behind the last word from before it (see `Resync`_).
 
 A lane is a third loaded at the rated rate, but its queue has no fixed bound, because hits arrive at random.
 A word that finds eight words ahead of it on its lane can arrive after *N* + 36. The FE therefore discards a

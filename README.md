@@ -248,11 +248,13 @@ Each entry says what is missing or missed and why.
     the S = 3 core takes about four and a half hours.
     The release of 907008c ran both whole; the earlier one was completed from CRIU checkpoints.
     A restore after a machine restart has not been tried, and a replaced machine keeps no checkpoint.
-11. **Receive path margin.** The lane decoder's class register adds a clk_rx cycle: a word reaches its window
-    builder 7.83 crossings after its last bit, 4.2 ns before the bin closes. A word in the last 8.3 ns before
-    *N* + 36 that meets the full four-lane merge and a host access to its calibration unit is counted late.
-    The full-length monitor judges a word that a host access delayed against 208.3 ns and every other word
-    against 195.8 ns; the full-length runs of the release saw 184.8 ns, and 196.8 ns behind a host access.
+11. **Receive path margin.** The lane decoder's class register adds a clk_rx cycle. A word whose last bit
+    arrives by *N* + 36 reaches its window builder within the budget of 195.8 ns, 16.7 ns before bin *N*
+    closes, but behind a host access to its calibration unit the budget is 208.3 ns, 4.2 ns before the close
+    (specification, Latency). The budget keeps 12.5 ns above the 183.3 ns of whole cycles for the input delay
+    and the capture of the last bit, which the full-length runs put at 1.5 ns or more. The full-length monitor
+    judges each word against its budget; the full-length runs of the release saw 184.8 ns, and 196.8 ns behind
+    a host access.
 12. **FE discard.** The specification now requires the FE to discard a word it cannot deliver within 36
     crossings; no FE design is in the repository, so this is unchecked. Without it the board still drops
     the word and counts it in WB_LATE.
@@ -345,6 +347,3 @@ Each entry says what is missing or missed and why.
 32. **Owed-marker tests.** The saturation of a lane's owed-marker count at 63 has no case, since it needs 64
     resyncs inside one stale window, and the core bench cases of the owed markers, the 44-step window and the
     overwrite count run in variant A only; the top-level cases of the first two run in both variants.
-33. **Receive path table.** A count of the RTL gives 3 clk_core cycles for the Gray pointer synchronizer and
-    first-word read, where the table of the specification (Latency) gives 4. The table was left as it is, so
-    its longest path of 195.8 ns keeps that cycle as margin.
