@@ -5,12 +5,14 @@
 CASES = {
     "stale_owed_marker_a": lambda: case_owed_marker("A"),
     "stale_short_delay_a": lambda: case_short_delay("A"),
+    "stale_reset_resync_a": lambda: case_reset_resync("A"),
+    "stale_reset_two_b": lambda: case_reset_two("B"),
 }
 
 import numpy as np  # noqa: E402
 
 from model.cases import FIRST_RESYNC, drop, hit_array, strip_event, traffic  # noqa: E402
-from model import chain, lanes, window  # noqa: E402
+from model import chain, lanes, packet, window  # noqa: E402
 from model.cases_span import SpanCase  # noqa: E402
 
 # Board 1 lane 2 carries the stale words. Its first seven channels carry the
@@ -66,7 +68,7 @@ def case_owed_marker(variant):
     first = FIRST_RESYNC + 20
     resync_a = FIRST_RESYNC + 300
     resync_b = resync_a + 8
-    window_end = resync_b + window.STALE_MIN
+    window_end = resync_b + window.STALE_STEPS
 
     # Queue seven words of crossing R - 1 on the lane, ready just before R
     queued = hit_array(BOARD, QUEUED, resync_a - 1, 11000.0 + 1500.0 * np.arange(len(QUEUED)))
@@ -123,7 +125,7 @@ def case_short_delay(variant):
     case.begin([(chain.REG_CLOSE_DELAY, delay)])
     resync_r0 = FIRST_RESYNC
     resync_a = resync_r0 + 24
-    window_end = resync_a + window.STALE_MIN
+    window_end = resync_a + window.STALE_STEPS
 
     # A few hits after R0, sent at once so that they meet D = 16
     for index, strip in enumerate(EARLY[variant]):
@@ -138,7 +140,7 @@ def case_short_delay(variant):
               f" {resync_a - resync_r0 - 1} ready just before the resync A at {resync_a}. They leave"
               " one after another, the last about 23 crossings after A, and the marker of A behind"
               " them.")
-    case.note(f"The stale window lasts {window.STALE_MIN} steps, not D, so all seven words are stale"
+    case.note(f"The stale window lasts {window.STALE_STEPS} steps, not D, so all seven words are stale"
               " and none is stored as a crossing of the new count. A window of D steps would count"
               " the words that arrive after step 16 as late or store them in bin"
               f" {resync_a + resync_a - resync_r0 - 1}.")
@@ -160,4 +162,187 @@ def case_short_delay(variant):
     case.expect(chain.REG_CLOSE_DELAY, delay)
     case.expect(chain.REG_RESYNCS, 2)
     case.final_reads(later + 150, extra=[chain.REG_CLOSE_DELAY])
+    return case
+
+
+# Crossings from the DOMAIN_RESET write of the data path to the resyncs of the
+# reset cases. In the model the reset holds the data path from 50 to 153
+# crossings after the write.
+RESET_RESYNC = 140
+RESET_FIRST = 112
+RESYNC_SPACING = 22
+
+# Channels of the stale lane. The first three carry words that reach the lane
+# FIFO while the reset keeps it closed, and the others words of the crossing
+# before the first resync, sent once the FIFO has reopened.
+LOST = (2, 6, 10)
+HELD = (14, 18, 22, 26, 30, 2)
+
+# Variant B strips whose words reach the builders after the reset, from before
+# the second resync on lane 2 of boards 0 and 1, and after it on lane 1 of
+# boards 2 and 3
+BEFORE_B = (2, 6, 10, 14)
+AFTER_B = (33, 37)
+
+
+def arrivals_between(case, rows, first, last):
+    """Whether every row reaches its builder in steps first to last."""
+    steps = arrival(rows)
+    return bool(((steps >= first) & (steps <= last)).all())
+
+
+def records_between(model, first, last):
+    """Crossings of the records written for crossings first to last - 1."""
+    return [crossing for crossing, _, _ in model.packet.written_records if first <= crossing < last]
+
+
+def case_reset_resync(variant):
+    case = SpanCase(f"stale_reset_resync_{variant.lower()}", variant, 173,
+                    "a resync during a clk_core data path reset and one after it, with the marker of the"
+                    " first paid after the second")
+    case.begin()
+    request = FIRST_RESYNC + 300
+    resync_a = request + RESET_RESYNC
+    resync_b = resync_a + RESYNC_SPACING
+    window_end = resync_b + window.STALE_STEPS
+
+    # Reset the data path and read CLUSTERS in the first cycle after it
+    hold, end = case.domain_reset(request, "core", packet.REG_CLUSTERS, 0)
+    reopened = end + chain.RESET_END_AFTER + 1
+
+    # Send three words into the closed FIFO, then six of crossing A - 1 once it has reopened
+    lost = hit_array(BOARD, LOST, resync_a - 10, 11000.0 + 1500.0 * np.arange(len(LOST)))
+    case.add(lost, lost["crossing"], exempt=True)
+    held = hit_array(BOARD, HELD, resync_a - 1, 11000.0 + 1500.0 * np.arange(len(HELD)))
+    case.add(held, end - 3, exempt=True)
+
+    # One word every three crossings after A, sent behind the marker of A
+    following = hit_array(BOARD, FOLLOWING, resync_a + 2 + 3 * np.arange(len(FOLLOWING)), 13000.0)
+    case.add(following, exempt=True)
+    case.resync(resync_a)
+    case.resync(resync_b)
+    case.note(f"DOMAIN_RESET 0x10 is written at crossing C = {request}, and CLUSTERS is read with WAIT"
+              f" behind it. The model holds the data path from C + {hold - request} to"
+              f" C + {end - request}. Resync A comes at C + {resync_a - request}, during the reset, and"
+              f" resync B at C + {resync_b - request}, after it.")
+    case.note(f"Board {BOARD} lane 2 sends three words of crossing A - 10 that reach the lane FIFO while"
+              " the reset keeps it closed and are lost. It then holds six words of crossing A - 1"
+              f" until C + {end - 3 - request}, so they reach the builder after the FIFO has reopened,"
+              " and sends its marker of A about 9 crossings after B. One word each of crossings A + 2"
+              " to A + 17 (channels 6 to 26) follows, and the marker of B about 30 crossings after B."
+              " Every word leaves within 36 crossings of its hit.")
+    case.note("The reset keeps the owed counts and resync A raises them, so the lane owes two markers"
+              " from B on. Marker A pays one, and the six words after A are stale with the six before"
+              f" it. WB_STALE of board {BOARD} counts all 12, and no record of a crossing from before B"
+              " is written. Had the reset cleared the counts or resync A raised none, marker A would"
+              " pay B and the six words would be stored as crossings B + 2 to B + 17.")
+    case.note("The words are placed clear of the end of the reset, which the model knows only to a few"
+              " crossings: no item reaches a builder from 4 steps before the model's reset end to"
+              f" {chain.RESET_END_AFTER} steps after it. The other lanes lose their marker of A in the"
+              " closed FIFO and owe one marker until the window of B ends, and carry nothing then.")
+
+    # Check the order of arrivals that the case is built on
+    def marker_of(resync):
+        rows = lane_items(case, LANE, lanes.MARKER)
+        return rows[rows["crossing"] == resync]
+
+    case.need("a lost word reaches the builder outside the hold",
+              lambda model: arrivals_between(case, lane_words(case, lost["crossing"]), hold + chain.GUARD + 1,
+                                             end - chain.GUARD - 1))
+    case.need("a held word reaches the builder before the FIFO has surely reopened",
+              lambda model: arrivals_between(case, lane_words(case, held["crossing"]), reopened,
+                                             window_end - 2))
+    case.need("marker A reaches the builder before resync B",
+              lambda model: arrivals_between(case, marker_of(resync_a), resync_b + chain.GUARD + 1,
+                                             window_end - 2))
+    case.need("a word after A reaches the builder less than two steps before the window of B ends",
+              lambda model: arrivals_between(case, lane_words(case, following["crossing"]),
+                                             resync_b + chain.GUARD + 1, window_end - 2))
+    case.need("a record of a crossing from before B is written",
+              lambda model: not records_between(model, request, resync_b + 1))
+    case.expect(chain.board_address(BOARD, window.REG_STALE), held.size + following.size)
+    case.expect(chain.board_address(BOARD, window.REG_LATE), 0)
+
+    # Probes on the lane and the other boards after the window
+    later = window_end + 20
+    case.placed_records = probes(case, later)
+    case.need_records()
+    case.expect(chain.REG_RESYNCS, 3)
+    case.final_reads(later + 150)
+    return case
+
+
+def case_reset_two(variant):
+    case = SpanCase(f"stale_reset_two_{variant.lower()}", variant, 174,
+                    "two resyncs during one clk_core data path reset, and words from before the second"
+                    " and after it that reach the builders after the reset")
+    case.begin()
+    request = FIRST_RESYNC + 300
+    resync_a = request + RESET_FIRST
+    resync_b = resync_a + RESYNC_SPACING
+    window_end = resync_b + window.STALE_STEPS
+
+    # Reset the data path and read CLUSTERS in the first cycle after it
+    hold, end = case.domain_reset(request, "core", packet.REG_CLUSTERS, 0)
+    reopened = end + chain.RESET_END_AFTER + 1
+    case.resync(resync_a)
+    case.resync(resync_b)
+
+    # Hold four strips of crossing B - 1 until the FIFOs have reopened
+    before = strip_event(variant, BEFORE_B, resync_b - 1, 12.0 + 1.5 * np.arange(len(BEFORE_B)))
+    case.add(before, end - 3, exempt=True)
+
+    # Send two strips after B at the FE latency
+    after = strip_event(variant, AFTER_B, resync_b + 14, [11.0, 13.0])
+    case.add(after, exempt=True)
+    case.note(f"DOMAIN_RESET 0x10 is written at crossing C = {request}, and CLUSTERS is read with WAIT"
+              f" behind it. The model holds the data path from C + {hold - request} to"
+              f" C + {end - request}, and resyncs A and B come during it, at C + {resync_a - request}"
+              f" and C + {resync_b - request}. Every lane sends its markers of A and B into the closed"
+              " FIFO, where they are lost, except lane 2 of boards 0 and 1, whose marker of B follows"
+              " the words held before it.")
+    case.note(f"Strips {', '.join(map(str, BEFORE_B))} of crossing B - 1 are held until"
+              f" C + {end - 3 - request} and reach the builders of boards 0 and 1 after the FIFOs have"
+              f" reopened. Strips {', '.join(map(str, AFTER_B))} of crossing B + 14 reach boards 2 and"
+              " 3 on lane 1. The reset keeps the owed counts and both resyncs raise them, so every lane"
+              f" owes two markers, or one after marker B, until the window of B ends at"
+              f" C + {window_end - request}. All 12 words are stale, and no record of a crossing from"
+              " before the window end is written. A reset that cleared the counts would let them"
+              " through, the first four strips as crossings of the new count.")
+    case.note("The words are placed clear of the end of the reset, which the model knows only to a few"
+              " crossings: no item reaches a builder from 4 steps before the model's reset end to"
+              f" {chain.RESET_END_AFTER} steps after it.")
+
+    # Check the order of arrivals that the case is built on
+    def markers(model):
+        rows = case.items[case.items["kind"] == lanes.MARKER]
+        return rows[np.isin(rows["crossing"], (resync_a, resync_b))]
+
+    def words_of(crossing):
+        rows = case.items[case.items["kind"] == lanes.HIT]
+        return rows[rows["crossing"] == crossing]
+
+    def kept(model):
+        rows = markers(model)
+        late = arrival(rows) > end
+        return sorted(zip(rows["lane"][late].tolist(), rows["crossing"][late].tolist()))
+
+    case.need("a marker other than B on lane 2 of boards 0 and 1 reaches the builder after the hold",
+              lambda model: kept(model) == [(2, resync_b), (6, resync_b)])
+    case.need("a word reaches the builder before the FIFO has surely reopened or near the window end",
+              lambda model: arrivals_between(case, words_of(resync_b - 1), reopened, window_end - 2)
+              and arrivals_between(case, words_of(resync_b + 14), reopened, window_end - 2))
+    case.need("a record of a crossing from before the window end is written",
+              lambda model: not records_between(model, request, window_end))
+    for board in range(4):
+        count = int((before["board"] == board).sum() + (after["board"] == board).sum())
+        case.expect(chain.board_address(board, window.REG_STALE), count)
+        case.expect(chain.board_address(board, window.REG_LATE), 0)
+
+    # Probes on the lanes after the window
+    later = window_end + 20
+    case.placed_records = probes(case, later)
+    case.need_records()
+    case.expect(chain.REG_RESYNCS, 3)
+    case.final_reads(later + 150)
     return case

@@ -54,12 +54,20 @@ LANE_MARKERS = 7
 # timing (a resync, the end of a histogram clear, a timeout) are refused.
 GUARD = 4
 
-# A hit of a lane that still owes a marker is refused within this many steps of
-# the end of its stale window. The receive path takes 5.00 to 7.83 crossings
-# from the last bit, and the model 6 from the end of the crossing of the last
-# bit, so a hit that the model takes two steps or more away from the end
-# reaches the builder on the same side of it.
-WINDOW_END_GUARD = 1
+# A hit of a lane that still owes a marker is refused from WINDOW_END_BEFORE
+# steps before the end of its stale window to WINDOW_END_AFTER steps after it.
+# The last bit ends within the crossing before the model's receive crossing, the
+# receive path takes 5.00 to 7.83 crossings, and a builder step begins 0.5
+# crossings after its crossing edge. A hit that the model takes in step s
+# therefore reaches the builder in step s - 3 to s + 1.
+WINDOW_END_BEFORE = 1
+WINDOW_END_AFTER = 2
+
+# The lane FIFO write port reopens about one crossing after a clk_core reset
+# ends, once the handshake is over, and a word enters the FIFO 3.67 to 5.0
+# crossings before the step in which the model delivers it. Arrivals up to this
+# many steps after the end of the reset are therefore refused.
+RESET_END_AFTER = 6
 
 DOMAINS = ("rx0", "rx1", "rx2", "rx3", "core", "out", "sdram", "eth")
 
@@ -235,7 +243,7 @@ class Chain:
             if first <= step <= last and board in boards:
                 self._unpredictable(f"lane {lane} item arrives at {step}, {reason}")
         for instant in self.resync_steps:
-            if abs(step - instant) <= GUARD and not self._owed_across(lane, step, instant):
+            if abs(step - instant) <= GUARD and not self._owed_across(lane, step, instant, kind):
                 self._unpredictable(f"lane {lane} item arrives at {step}, at a resync")
         if kind == lanes.MARKER:
             self.lane_markers[lane] += 1
@@ -249,22 +257,32 @@ class Chain:
             return
         if bx is None:
             self._unpredictable(f"physics hit at {step} before a resync defines bx")
-        if self.wb[board].owes_near_end(lane & 3, step, WINDOW_END_GUARD):
+        if self.wb[board].owes_near_end(lane & 3, step, WINDOW_END_BEFORE, WINDOW_END_AFTER):
             self._unpredictable(f"lane {lane} hit arrives at {step}, at the end of a stale window")
         self.wb[board].store(lane & 3, calibrated, step, bx, tag)
 
-    def _owed_across(self, lane, step, instant):
+    def _owed_across(self, lane, step, instant, kind=lanes.HIT):
         """Whether the lane owes a marker on both sides of the resync at instant.
 
         Its items then meet the same rule whichever side of the resync they
         reach the builder: a hit is stale and a marker pays one count. A swap
         that the resync would complete still makes every arrival uncertain.
+        A marker needs the count before the resync to be 1 or the top value,
+        because a resync from 2 sets the top value, which the marker then no
+        longer pays.
         """
         board = lane >> 2
         if self.cal[board].state == calib.SWAP_PENDING or self.resync_at is None:
             return False
-        owed = self.wb[board].owes(lane & 3, step)
-        return owed >= (2 if step >= instant else 1)
+        builder = self.wb[board]
+        owed = builder.owes(lane & 3, step)
+        if kind != lanes.MARKER:
+            return owed >= (2 if step >= instant else 1)
+        if step < instant:
+            return owed in (1, window.OWED_TOP)
+        if builder.last_resync != instant:
+            return False
+        return owed == 2 or owed == builder.prior[lane & 3] == window.OWED_TOP
 
     def _unpredictable(self, text):
         if self.strict:
@@ -280,7 +298,7 @@ class Chain:
         self.resync_at = step
         self.resyncs += 1
         for builder in self.wb:
-            builder.resync(step, self.delay, raise_counts=self.core_down is None)
+            builder.resync(step, self.delay)
         for unit in self.cal:
             unit.resync()
 
@@ -294,9 +312,10 @@ class Chain:
         self.quiet_slots.append((first, last))
         self.idle_from = None
 
-    def guard(self, instant, boards, reason, width=GUARD):
+    def guard(self, instant, boards, reason, width=GUARD, after=None):
         """Refuse arrivals near an instant that the model knows only roughly."""
-        self.guards.append((instant - width, instant + width, tuple(boards), reason))
+        after = width if after is None else after
+        self.guards.append((instant - width, instant + after, tuple(boards), reason))
 
     def _do_write(self, address, data):
         self.write(address, data)
@@ -324,6 +343,11 @@ class Chain:
 
     def _do_clock_loss(self, until):
         """Crossing clock lost, data path and read path held until until."""
+
+        # Refuse a loss while a lane owes a marker, since bx and the end of the
+        # stale window are not known through the loss
+        if any(builder.window_open(self.step) for builder in self.wb):
+            self._unpredictable(f"crossing clock lost at {self.step} in a stale window")
         self._core_reset(self.step, until)
         self._out_reset(self.step, until)
         self.resync_at = None
@@ -342,7 +366,11 @@ class Chain:
         self.loss_hold = False
 
     def _core_reset(self, step, end):
-        """Reset of the clk_core data path. The core timebase keeps bx."""
+        """Reset of the clk_core data path.
+
+        The core timebase keeps bx, and the window builders keep their owed
+        counts and stale windows.
+        """
         self.packet.empty(step)
         self.packet.reset()
         self.packet.split_limit = splitter.SPLIT_LIMIT_DEFAULT
@@ -358,7 +386,7 @@ class Chain:
         self.delay = self.close_delay = window.DELAY_DEFAULT
         self.core_down = (step, end)
         self.actions[end].insert(0, ("core_up", ()))
-        self.guard(end, range(BOARDS), "at the end of a clk_core reset")
+        self.guard(end, range(BOARDS), "at the end of a clk_core reset", after=RESET_END_AFTER)
         if self.idle_from is None:
             self.idle_from = step
 

@@ -7,12 +7,12 @@ DELAY_DEFAULT = 44
 DELAY_MIN = 16
 DELAY_MAX = 60
 
-# The stale window lasts at least STALE_MIN steps, because a word from before a
-# resync can reach its builder until step 43 after it (36 crossings to its last
-# bit and 7.83 on the receive path). A lane's count of owed markers stops at
-# OWED_MAX.
-STALE_MIN = 44
-OWED_MAX = 63
+# The stale window covers the STALE_STEPS steps from a resync whatever the close
+# delay, because a word or marker from before it reaches its builder by step 43
+# (36 crossings to its last bit and at most 8.33 on the receive path). A lane's
+# count of owed markers stops at OWED_TOP, "three or more", which no marker lowers.
+STALE_STEPS = 44
+OWED_TOP = 3
 
 REG_LATE = 0x300
 REG_OVERFLOW = 0x301
@@ -40,13 +40,18 @@ class WindowBuilder:
     def __init__(self, board, delay=DELAY_DEFAULT):
         self.board = board
         self.delay = delay
+
+        # Clear the owed counts, which only the bus reset does
+        self.owed = [0] * LANES
+        self.prior = [0] * LANES
+        self.last_resync = None
+        self.stale_end = None
+        self.closed = (None, [0] * LANES)
         self.reset()
 
     def reset(self):
+        """Reset of the clk_core data path, which keeps the owed counts and the stale window."""
         self.bins = {}
-        self.owed = [0] * LANES
-        self.stale_end = None
-        self.closed = (None, [0] * LANES)
         self.late = 0
         self.overflow = 0
         self.stale = 0
@@ -65,31 +70,39 @@ class WindowBuilder:
         self.close_window(step)
         return self.owed[lane]
 
-    def owes_near_end(self, lane, step, width):
-        """Whether the stale window ends within width steps of step while the lane owes a marker."""
+    def owes_near_end(self, lane, step, before, after):
+        """Whether the lane owes a marker at a window end from after steps before step to before
+        steps after it."""
         self.close_window(step)
         if self.stale_end is not None:
-            return self.stale_end - step <= width and self.owed[lane] > 0
+            return self.stale_end - step <= before and self.owed[lane] > 0
         end, owed = self.closed
-        return end is not None and step - end <= width and owed[lane] > 0
+        return end is not None and step - end <= after and owed[lane] > 0
 
-    def resync(self, step, delay, raise_counts=True):
+    def window_open(self, step):
+        """Whether a lane still owes a marker in an open stale window."""
+        self.close_window(step)
+        return self.stale_end is not None and any(self.owed)
+
+    def resync(self, step, delay):
         """Empty every bin, restart the stale window and raise each lane's count.
 
-        A resync while the data path is held in reset raises no count.
+        A resync raises the counts also while the data path is held in reset.
         """
         self.bins = {}
         self.delay = delay
         self.close_window(step)
-        if raise_counts:
-            self.owed = [min(count + 1, OWED_MAX) for count in self.owed]
-        self.stale_end = step + max(delay, STALE_MIN)
+        self.prior = list(self.owed)
+        self.last_resync = step
+        self.owed = [min(count + 1, OWED_TOP) for count in self.owed]
+        self.stale_end = step + STALE_STEPS
 
     def marker(self, lane, step=None):
-        """Pay one marker of the lane, if it owes one."""
+        """Pay one marker of the lane, if it owes one and its count is below the top."""
         if step is not None:
             self.close_window(step)
-        self.owed[lane] = max(self.owed[lane] - 1, 0)
+        if 0 < self.owed[lane] < OWED_TOP:
+            self.owed[lane] -= 1
 
     def store(self, lane, calibrated, step, bx, tag=-1):
         """Store one physics hit arriving in step with core count bx.

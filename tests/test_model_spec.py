@@ -362,6 +362,55 @@ def test_stale_window_at_short_delay():
     assert unit.read(0x302) == 1 and unit.read(0x303) == 1
 
 
+def test_stale_window_at_long_delay():
+    print("D = 53: the stale window still ends at step 44, and a hit of age below D is stored")
+    unit = function("window", "WindowBuilder")(0, 53)
+    unit.resync(100, 53)
+    assert unit.store(3, cal_word(3, 30, 0), 143, 43) is None
+    assert unit.store(3, cal_word(7, 2, 0), 144, 44) == 102, "lane 3 sent no marker"
+    assert unit.read(0x302) == 1 and unit.read(0x303) == 1 and unit.read(0x300) == 0
+
+
+def test_counts_survive_data_path_reset():
+    print("a data path reset clears the counters and keeps the owed counts, a resync in it raises them")
+    unit = builder(100)
+    unit.resync(200, D)
+    unit.reset()
+    assert unit.read(0x302) == 0 and unit.read(0x303) == 0
+    unit.resync(210, D)
+    for lane in (0, 1, 3):
+        unit.marker(lane, 230)
+    assert unit.store(0, cal_word(0, 20, 0), 231, 21) is None, "lane 0 still owes the marker of 210"
+    assert unit.store(1, cal_word(1, 22, 0), 232, 22) is None
+    for lane in (0, 1, 3):
+        unit.marker(lane, 233)
+    assert unit.store(0, cal_word(4, 23, 0), 234, 24) == 233
+    unit.marker(2, 240)
+    assert unit.store(2, cal_word(2, 29, 0), 241, 31) is None, "lane 2 owes the marker of 210"
+    assert unit.store(2, cal_word(6, 43, 0), 254, 44) == 253, "the window of 210 ends at step 44"
+    assert unit.read(0x302) == 3 and unit.read(0x303) == 2
+
+
+def test_owed_count_top_value():
+    print("resyncs at 0, 8 and 16 before lane 1 sends a marker: its count takes the top value")
+    unit = function("window", "WindowBuilder")(0, D)
+    for resync in (0, 8, 16):
+        unit.resync(resync, D)
+        for lane in (0, 2, 3):
+            unit.marker(lane, resync)
+    for marker in range(3):
+        unit.marker(1, 30 + marker)
+    assert unit.store(1, cal_word(1, 17, 0), 40, 24) is None, "no marker lowers the top value"
+    assert unit.store(0, cal_word(0, 17, 0), 40, 24) == 33
+    unit.marker(1, 59)
+    assert unit.store(1, cal_word(5, 42, 0), 59, 43) is None
+    assert unit.store(1, cal_word(9, 43, 0), 60, 44) == 59, "the window end clears the top value"
+    unit.resync(100, D)
+    unit.marker(1, 110)
+    assert unit.store(1, cal_word(13, 10, 0), 111, 11) == 110, "a new window starts from 0"
+    assert unit.read(0x302) == 2 and unit.read(0x303) == 3
+
+
 # Strip cluster array
 
 def strip_array(variant="A", bins=2):
