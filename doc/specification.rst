@@ -372,8 +372,8 @@ A resync inside the window starts a new window, and the counts carry over into i
 
 The FE knows nothing of the board's resets, so it sends its marker for a resync during a reset of the
 clk_core data path as for any other. That reset therefore leaves the counts alone. A resync during it raises
-them and the window end clears them, as at any other time. They clear only in the clk_core bus reset, which
-also stops ``bx``. A marker can still be lost, in a lane FIFO that a reset has closed (:doc:`clocks_resets`,
+them and the window end clears them, as at any other time. Apart from the window end, only the clk_core bus
+reset clears them, and it also stops ``bx``. A marker can still be lost, in a lane FIFO that a reset has closed (:doc:`clocks_resets`,
 Dual-clock FIFO reset) or in a lane that has lost its lock. Its count then stays raised, and the hits of
 that lane are dropped as stale until the window ends, at most 44 crossings after the last resync. No word
 from before the last resync is stored in either case.

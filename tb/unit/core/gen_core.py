@@ -20,11 +20,13 @@ REVISION = 2
 BOARDS = 4
 SLOTS = 8
 FIRST_RESYNC = 4
-MARKERS_OWED_MAX = 63
+
+# A count of owed markers holds 0, 1, 2 or three or more, and no marker lowers the top value
+MARKERS_OWED_TOP = 3
 
 # Every word or marker from before a resync reaches the builder by step 43 after it, so the stale
-# window lasts at least 44 steps whatever the close delay
-STALE_FLOOR = 44
+# window covers bx 0 to 43 whatever the close delay
+STALE_STEPS = 44
 
 # Cycles between a timed counter read and any change of the counter that it reads
 READ_GUARD = 16
@@ -59,9 +61,19 @@ class Case:
         self.timed_writes = []
         self.timed_reads = []
         self.close = []
+        self.resets = []
+        self.holds = []
 
     def resync(self, step):
         self.resyncs.append(step)
+
+    def data_path_reset(self, first, last):
+        """The core's rst from cycle first to cycle last, with the timebase running."""
+        self.resets.append((first, last))
+
+    def bus_reset(self, first, last):
+        """A bus reset from step first to step last, which stops the timebase and restarts bx at 0."""
+        self.holds.append((first, last))
 
     def hit(self, bx, board, channel, crossing, ns):
         """A hit of crossing arriving in the step with count bx after the last resync."""
@@ -156,6 +168,7 @@ class Reference:
             self.counters[(name, 0)] = 0
         self.records = []
         self.emitted = []
+        self.emitted_steps = []
         self.changes = []
         self.now = 0
         self.resync_close = []
@@ -170,10 +183,17 @@ class Reference:
 
     def value_at(self, name, board, cycle):
         """Counter value read in cycle, refused when the counter changes too close to the read."""
+        starts = sorted([first for first, _ in self.case.resets] + [2 * first for first, _ in self.case.holds])
         near = [c for c, n, b in self.changes if (n, b) == (name, board) and abs(c - cycle) <= READ_GUARD]
+        near += [c for c in starts if abs(c - cycle) <= READ_GUARD]
         if near:
             raise AssertionError(f"{name} changes in cycle {near[0]}, too close to its read in cycle {cycle}")
-        return sum(1 for c, n, b in self.changes if (n, b) == (name, board) and c < cycle)
+        if self.in_reset(cycle):
+            raise AssertionError(f"{name} read in cycle {cycle} during a reset")
+
+        # Count from the last reset before the read, which cleared the counter
+        base = max([c for c in starts if c < cycle], default=-1)
+        return sum(1 for c, n, b in self.changes if (n, b) == (name, board) and base <= c < cycle)
 
     def register_write(self, address, value, settings=None):
         settings = self.settings if settings is None else settings
@@ -199,21 +219,35 @@ class Reference:
                 self.register_write(address, value, settings)
         return settings["CLOSE_DELAY"]
 
+    def held(self, step):
+        return any(first <= step <= last for first, last in self.case.holds)
+
+    def in_reset(self, cycle):
+        return self.held(cycle // 2) or any(first <= cycle <= last for first, last in self.case.resets)
+
     def bx_of(self, step):
-        base = max([r for r in self.case.resyncs if r <= step], default=0)
+        if self.held(step):
+            return 0
+        restarts = [last + 1 for _, last in self.case.holds]
+        base = max([r for r in self.case.resyncs + restarts if r <= step], default=0)
         return (step - base) % 4096
 
     def run(self):
         case = self.case
         resyncs = sorted(case.resyncs)
-        last_resync = resyncs[-1]
-        end_step = last_resync + 200
+        restarts = [last + 1 for _, last in case.holds]
+        bases = sorted(resyncs + restarts)
+        end_step = bases[-1] + 200
+        for step in resyncs:
+            if self.held(step):
+                raise AssertionError(f"resync in step {step} while the timebase is stopped")
 
         busy = {}
 
-        # Events are given by bx after the most recent resync before them, listed in time order
+        # Events are given by bx after the most recent resync or restart before them, listed in time
+        # order, and resync_mark moves on to the next of these
         timeline = []
-        resync_iter = iter(resyncs)
+        resync_iter = iter(bases)
         current = next(resync_iter)
         upcoming = next(resync_iter, None)
         for event in case.events:
@@ -227,6 +261,8 @@ class Reference:
             while busy.get((board, cycle)):
                 cycle += 1
             busy[(board, cycle)] = True
+            if self.in_reset(cycle):
+                raise AssertionError(f"{event[0]} in reset cycle {cycle}")
             timeline.append((cycle, event))
         timeline.sort(key=lambda item: item[0])
         self.timeline = timeline
@@ -235,8 +271,6 @@ class Reference:
         # Window builder and array state
         bins = [dict() for _ in range(BOARDS)]
         owed = [[0] * 4 for _ in range(BOARDS)]
-        resync_step = None
-        stale_steps = 0
         array = {}
         free_cycle = 0
         last_write = -1
@@ -250,32 +284,45 @@ class Reference:
         for cycle, address, value in case.timed_writes:
             writes_by_step.setdefault((cycle + 4) // 2 + 1, []).append((address, value))
 
-        bx = 0
+        reset_starts = sorted([first for first, _ in case.resets] + [2 * first for first, _ in case.holds])
         for step in range(0, self.end_step):
             self.now = 2 * step
             for address, value in writes_by_step.get(step, []):
                 self.register_write(address, value)
+
+            # A reset empties the core and clears its counters and settings. Only a bus reset clears
+            # the owed markers.
+            if any(2 * step <= first <= 2 * step + 1 for first in reset_starts):
+                if any(bins[board] for board in range(BOARDS)) or array:
+                    raise AssertionError(f"hits held in the core at the reset in step {step}")
+                for key in self.counters:
+                    self.counters[key] = 0
+                self.settings = {"CLOSE_DELAY": D, "LINK_WINDOW": W, "SPLIT_LIMIT": SPLIT_LIMIT,
+                                 "PAIR_WINDOW": P, "POS_SHIFT": POS_SHIFT}
+                if close != D:
+                    raise AssertionError("reset while a close delay other than the default is in use")
+            if self.held(step):
+                owed = [[0] * 4 for _ in range(BOARDS)]
+
+            bx = self.bx_of(step)
             if step in case.resyncs:
-                bx = 0
-                resync_step = step
                 close = self.close_at(step)
                 self.resync_close.append(close)
-                stale_steps = max(close, STALE_FLOOR)
                 bins = [dict() for _ in range(BOARDS)]
                 array = {}
                 free_cycle = 2 * step
                 last_write = 2 * step - 1
-            elif step > 0:
-                bx = (bx + 1) % 4096
 
-            # The next resync empties the planes, splitters and record queue
-            flush = 2 * min([r for r in resyncs if r > step], default=1 << 40)
+            # The next resync or reset empties the planes, splitters and record queue
+            flush = min([2 * r for r in resyncs if r > step] + [c for c in reset_starts if c > 2 * step],
+                        default=1 << 40)
 
             # Release bin N = k - D and step the array before this step's arrivals are stored
             newest = (bx - close) % 4096
             oldest = (newest - S + 1) % 4096
             clusters = self.step_array(array, bins, newest, oldest)
             self.emitted += [(oldest, tuple(h[0] for h in hits)) for hits in clusters]
+            self.emitted_steps += [step] * len(clusters)
 
             # Extract in the next step, one cluster a cycle. The plane is lost when it is overwritten
             # or when crossing O can no longer be written, and a lost plane takes no cycle.
@@ -304,14 +351,16 @@ class Reference:
             # Store the hits arriving in this step
             # A lane owes one marker a resync. A marker in the first cycle of a resync step pays an
             # earlier resync, since the raise follows it, and a hit in that cycle is always stale.
-            in_window = resync_step is not None and step - resync_step < stale_steps
-            window_end = resync_step is not None and step - resync_step == stale_steps
+            in_window = bx < STALE_STEPS
+            if not in_window:
+                owed = [[0] * 4 for _ in range(BOARDS)]
             for cycle in (2 * step, 2 * step + 1):
                 self.now = cycle
                 resync_cycle = step in case.resyncs and cycle == 2 * step
                 for event in by_cycle.get(cycle, []):
                     if event[0] == "marker":
-                        owed[event[2]][event[3]] = max(owed[event[2]][event[3]] - 1, 0)
+                        if 0 < owed[event[2]][event[3]] < MARKERS_OWED_TOP:
+                            owed[event[2]][event[3]] -= 1
                         continue
                     _, _, board, channel, crossing, time = event
                     lane = channel % 4
@@ -328,12 +377,15 @@ class Reference:
                     slots.append((channel, time >> 2))
                     self.count("WB_HITS", board)
 
-                # Clear the counts at the window end, then raise them at a resync
-                if window_end:
-                    owed = [[0] * 4 for _ in range(BOARDS)]
+                # Raise the counts at a resync
                 if resync_cycle:
-                    owed = [[min(count + 1, MARKERS_OWED_MAX) for count in lanes] for lanes in owed]
+                    owed = [[min(count + 1, MARKERS_OWED_TOP) for count in lanes] for lanes in owed]
         self.close_in_use = close
+
+        # A cluster emitted shortly before a reset may still be in flight when it starts
+        for first in reset_starts:
+            if any(first // 2 - 70 <= emitted_step <= first // 2 for emitted_step in self.emitted_steps):
+                raise AssertionError(f"a cluster is in flight at the reset in cycle {first}")
 
     def queue(self, arrival, crossing, record, last_write, flush):
         """Decide the fate of one record arriving at the record queue, return the last port cycle."""
@@ -451,6 +503,10 @@ class Reference:
                 f.write(f"WRITE_AT {cycle} {address:05x} {value:08x}\n")
             for step in sorted(self.case.resyncs):
                 f.write(f"RESYNC {step}\n")
+            for first, last in self.case.resets:
+                f.write(f"RESET {first} {last}\n")
+            for first, last in self.case.holds:
+                f.write(f"HOLD {2 * first} {2 * last + 1}\n")
             for cycle, event in self.timeline:
                 if event[0] == "marker":
                     f.write(f"MARK {cycle} {event[2]} {event[3]}\n")
@@ -1537,9 +1593,202 @@ def case_close_resync(variant):
     return case
 
 
+def lane_strip(variant, board, lane, k):
+    """The k-th strip whose hit from board arrives on lane. In variant B its other end is on the
+    same lane of the partner board."""
+    group = board if variant == "A" else board // 2
+    return 32 * group + lane + 4 * k
+
+
+def single(variant, crossing, strip, r=2000):
+    return (crossing, record_a(strip, 1, r >> 10) if variant == "A" else record_b(strip, 1, 8))
+
+
+def case_reset_resync(variant):
+    case = Case("reset_resync", variant)
+    case.markers()
+    reset_step = FIRST_RESYNC + 100
+    first = reset_step + 6
+    second = first + 20
+
+    # Hold the data path reset from the second cycle of a step to the end of step 9 after a resync
+    # inside it, while the timebase runs
+    case.data_path_reset(2 * reset_step + 1, 2 * (first + 9) + 1)
+    case.resync(first)
+    case.events.append(("resync_mark",))
+
+    # Send a hit ahead of its lane's marker in the first cycle after the reset, then the markers
+    # of every lane but lane 1 of board 0
+    case.hit(10, 2, 2, 9, 5.0)
+    markers_except(case, [(0, 1)], bx=10)
+    case.first_cycle = [(first + 10, 2, "hit"), (first + 10, 0, "marker")]
+
+    # Store a hit on a lane that has paid, and drop one on lane 1 of board 0, which still owes
+    case.strip_hit(lane_strip(variant, 0, 2, 0), 12, 2000, bx=14)
+    case.strip_hit(lane_strip(variant, 0, 1, 0), 13, 2000, bx=15)
+
+    # Resync again, so that lane 1 of board 0 owes two
+    case.resync(second)
+    case.events.append(("resync_mark",))
+    markers_except(case, [(0, 1)])
+    owing = [lane_strip(variant, 0, 1, k) for k in range(1, 6)]
+
+    # Send words from before the second resync around the marker of the first, all in time
+    case.strip_hit(owing[0], 1, 2000, bx=2)
+    case.marker(3, 0, 1)
+    for strip, arrival, crossing in zip(owing[1:4], (4, 6, 8), (2, 4, 6)):
+        case.strip_hit(strip, crossing, 2000, bx=arrival)
+    case.strip_hit(lane_strip(variant, 0, 2, 1), 5, 2000, bx=7)
+
+    # The marker of the second resync clears the lane
+    case.marker(10, 0, 1)
+    case.strip_hit(owing[4], 11, 2000, bx=12)
+
+    # Worked: the four hits of lane 1 after the second resync and ahead of its second marker are
+    # stale, as are the hit before it and the one in the first cycle after the reset. Only the hits
+    # on strips 6 and 21 reach the array after the second resync.
+    case.expect = [single(variant, 5, lane_strip(variant, 0, 2, 1)), single(variant, 11, owing[4])]
+    case.counts = {("WB_STALE", 0): 5, ("WB_HITS", 0): 3, ("WB_LATE", 0): 0, ("WB_STALE", 2): 1,
+                   ("WB_HITS", 2): 0}
+    if variant == "B":
+        case.counts.update({("WB_HITS", 1): 8, ("WB_STALE", 1): 0, "UNPAIRED": 4})
+    return case
+
+
+def case_three_or_more(variant):
+    case = Case("three_or_more", variant)
+    case.markers()
+    first = FIRST_RESYNC + 100
+    steps = [first, first + 6, first + 12, first + 160]
+    top = [lane_strip(variant, 1, 2, k) for k in range(8)]
+    paid = [lane_strip(variant, 1, 3, k) for k in (1, 3, 5)]
+
+    # Lanes 2 and 3 of board 1 send no marker for the first two resyncs, so each owes two
+    for step in steps[:2]:
+        case.resync(step)
+        case.events.append(("resync_mark",))
+        markers_except(case, [(1, 2), (1, 3)])
+    case.strip_hit(top[0], 1, 2000, bx=3)
+
+    # At the third resync lane 3 pays the first in the first cycle of the step and owes two again,
+    # while lane 2 takes the top value
+    case.resync(steps[2])
+    case.events.append(("resync_mark",))
+    case.marker(0, 1, 3)
+    case.first_cycle = [(steps[2], 1, "marker")]
+    markers_except(case, [(1, 2), (1, 3)])
+
+    # Lane 2 sends all three markers, and its hits stay stale through bx 43 in both cycles
+    case.marker(5, 1, 2)
+    case.strip_hit(top[1], 5, 2000, bx=7)
+    case.marker(8, 1, 3)
+    case.strip_hit(paid[0], 8, 2000, bx=10)
+    case.marker(11, 1, 2)
+    case.marker(13, 1, 3)
+    case.marker(15, 1, 2)
+    case.strip_hit(paid[1], 14, 2000, bx=16)
+    case.strip_hit(top[2], 15, 2000, bx=17)
+    case.strip_hit(top[3], 28, 2000, bx=30)
+    case.strip_hit(top[4], 41, 2000, bx=43)
+    case.strip_hit(top[5], 40, 2000, bx=43)
+
+    # The window end at bx 44 clears it, in both cycles of the step
+    case.strip_hit(top[6], 42, 2000, bx=44)
+    case.strip_hit(top[7], 43, 2000, bx=44)
+
+    # After a later resync the lane is paid by one marker again, and a second marker finds it
+    # owing none. A hit in the first cycle of the resync step is stale.
+    case.resync(steps[3])
+    case.events.append(("resync_mark",))
+    case.hit(0, 2, 5, 0, 5.0)
+    case.first_cycle.append((steps[3], 2, "hit"))
+    case.markers()
+    case.marker(3, 1, 2)
+    case.strip_hit(top[0], 3, 2000, bx=5)
+    case.strip_hit(paid[2], 4, 2000, bx=6)
+
+    # Worked: lane 3 is clear after its two markers from bx 13, lane 2 stays stale to bx 43
+    case.expect = [single(variant, 14, paid[1]), single(variant, 42, top[6]), single(variant, 43, top[7]),
+                   single(variant, 3, top[0]), single(variant, 4, paid[2])]
+    case.counts = {("WB_STALE", 1): 7, ("WB_HITS", 1): 5, ("WB_LATE", 1): 0, ("WB_STALE", 2): 1}
+    if variant == "B":
+        case.counts.update({("WB_HITS", 0): 12, ("WB_STALE", 0): 0, "UNPAIRED": 6})
+    return case
+
+
+# Hits on a lane that never sends the marker of the first resync, by arrival bx, crossing and
+# worked fate, at the largest and the smallest close delay
+STALE_CLOSE = {
+    "max": (D_MAX, [(10, 8, "stale"), (20, 30, "stale"), (43, 41, "stale"), (44, 42, "stored"),
+                    (44, 0, "stored"), (51, 0, "stored"), (52, 0, "late"), (60, 9, "stored")]),
+    "min": (D_MIN, [(10, 8, "stale"), (20, 30, "stale"), (43, 41, "stale"), (44, 42, "stored"),
+                    (44, 30, "stored"), (51, 36, "stored"), (52, 36, "late"), (60, 50, "stored")]),
+}
+
+
+def case_stale_close(variant, which):
+    case = Case(f"stale_close_{which}", variant)
+    close, arrivals = STALE_CLOSE[which]
+    case.writes.append((0x200, close))
+
+    # Lane 0 of board 2 never sends the marker of the first resync
+    markers_except(case, [(2, 0)])
+    owing = [lane_strip(variant, 2, 0, k) for k in range(len(arrivals))]
+    clear = lane_strip(variant, 2, 1, 0)
+    for strip, (arrival, crossing, _) in zip(owing, arrivals):
+        case.strip_hit(strip, crossing, 2000, bx=arrival)
+    case.strip_hit(clear, 10, 2000, bx=12)
+
+    # Worked: whatever the close delay the lane is stale through bx 43, a crossing from the future
+    # too, and from bx 44 its hits are stored up to age D - 1
+    stored = [(crossing, strip) for strip, (_, crossing, fate) in zip(owing, arrivals) if fate == "stored"]
+    case.expect = [single(variant, crossing, strip) for crossing, strip in sorted(stored + [(10, clear)])]
+    fates = [fate for _, _, fate in arrivals]
+    case.counts = {("WB_STALE", 2): fates.count("stale"), ("WB_HITS", 2): fates.count("stored") + 1,
+                   ("WB_LATE", 2): fates.count("late")}
+
+    # In variant B the other ends are stored, or late with the same age, and a stale end leaves its
+    # partner unpaired
+    if variant == "B":
+        future = [crossing for arrival, crossing, fate in arrivals if fate == "stale" and crossing > arrival]
+        case.counts.update({("WB_HITS", 3): fates.count("stored") + fates.count("stale") - len(future) + 1,
+                            ("WB_STALE", 3): 0, ("WB_LATE", 3): fates.count("late") + len(future),
+                            "UNPAIRED": fates.count("stale") - len(future)})
+    case.close = [(2 * FIRST_RESYNC + 2, None, close)]
+    return case
+
+
+def case_bus_reset_owed(variant):
+    case = Case("bus_reset_owed", variant)
+    case.markers()
+    resync = FIRST_RESYNC + 100
+    case.resync(resync)
+    case.events.append(("resync_mark",))
+
+    # Lane 1 of board 3 owes the marker of the second resync and drops a hit of one end
+    markers_except(case, [(3, 1)])
+    case.hit(5, 3, 1, 3, 5.0)
+    case.timed_reads = [(2 * (resync + 14), "WB_STALE", 3)]
+
+    # A bus reset inside the window stops the timebase, and bx restarts at 0 after it
+    case.bus_reset(resync + 24, resync + 33)
+    case.events.append(("resync_mark",))
+    owing = [lane_strip(variant, 3, 1, k) for k in range(1, 4)]
+    case.strip_hit(owing[0], 0, 2000, bx=0)
+    case.strip_hit(owing[1], 1, 2000, bx=3)
+    case.strip_hit(owing[2], 8, 2000, bx=10)
+
+    # Worked: the hit before the reset is stale, and from the first cycle after it the lane owes none
+    case.timed_worked = {"WB_STALE": [1]}
+    case.expect = [single(variant, 0, owing[0]), single(variant, 1, owing[1]), single(variant, 8, owing[2])]
+    case.counts = {("WB_STALE", 3): 0, ("WB_HITS", 3): 3, ("WB_LATE", 3): 0}
+    return case
+
+
 CASES_BOTH = [case_split3, case_whole3, case_split_frame, case_queue_late, case_queue_full, case_expiry,
               case_close_limit, case_budget_edge, case_resync_flight, case_core_config, case_after_early,
-              case_long_runs, case_limit_max, case_limit_upper, case_close_resync]
+              case_long_runs, case_limit_max, case_limit_upper, case_close_resync, case_reset_resync,
+              case_three_or_more, case_bus_reset_owed]
 
 
 def main():
@@ -1549,6 +1798,7 @@ def main():
     args = parser.parse_args()
     makers = CASES_A if args.variant == "A" else CASES_B
     makers = makers + [functools.partial(make, args.variant) for make in CASES_BOTH]
+    makers += [functools.partial(case_stale_close, args.variant, which) for which in STALE_CLOSE]
     for make in makers:
         case = make()
         reference = Reference(case)

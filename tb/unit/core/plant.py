@@ -17,12 +17,10 @@ VARIANTS = os.environ.get("PLANT_VARIANTS", "A B")
 # Name, file, original text, faulty text
 FAULTS = [
     ("late_age", "window_builder.sv", "(age[5:0] >= close_delay)", "(age[5:0] > close_delay)"),
-    ("marker_ignored", "window_builder.sv",
-     "owed_next[l] = owed[l] - {5'd0, marker_lanes[l] && owed[l] != 6'd0};", "owed_next[l] = owed[l];"),
-    ("marker_resync_cycle", "window_builder.sv", "owed_next[l] + {5'd0, owed_next[l] != 6'd63};",
-     "owed_next[l] + {5'd0, owed_next[l] != 6'd63 && !marker_lanes[l]};"),
-    ("stale_floor", "window_builder.sv", "stale_limit <= (close_setting < STALE_MIN) ? STALE_MIN : close_setting;",
-     "stale_limit <= close_setting;"),
+    ("marker_ignored", "window_builder.sv", "owed_next[l] = owed[l] - 2'd1;", "owed_next[l] = owed[l];"),
+    ("marker_resync_cycle", "window_builder.sv", "if (start_resync && owed_next[l] != 2'd3)",
+     "if (start_resync && owed_next[l] != 2'd3 && !marker_lanes[l])"),
+    ("stale_floor", "window_builder.sv", "(bx[5:0] >= STALE_STEPS)", "(bx[5:0] >= close_delay)"),
     ("link_edge", "strip_cell.sv", "return diff[TW] ? (size < TW'(window)) : (size <= TW'(window));",
      "return size < TW'(window);"),
     ("split_edge", "splitter.sv", "time_max - time_min > split_limit",
@@ -53,6 +51,19 @@ FAULTS = [
     ("bin_after_removal", "strip_bins.sv",
      "held_valid[i] <= pending[i] && !(remove && hit_bin_q == JW'(i + 1));",
      "held_valid[i] <= pending[i];"),
+    ("owed_reset_clears", "window_builder.sv", "assign owed_clear = window_over ||",
+     "assign owed_clear = rst || window_over ||"),
+    ("owed_hold_kept", "window_builder.sv", "assign owed_clear = window_over || (!step_first && !step_seen);",
+     "assign owed_clear = window_over;"),
+    ("owed_top_lowered", "window_builder.sv", "(owed[l] == 2'd1 || owed[l] == 2'd2)", "(owed[l] != 2'd0)"),
+    ("owed_top_unreached", "window_builder.sv", "if (start_resync && owed_next[l] != 2'd3)",
+     "if (start_resync && owed_next[l] < 2'd2)"),
+    ("owed_wraps", "window_builder.sv", "(owed[l] == 2'd1 || owed[l] == 2'd2)", "(owed[l] != 2'd3)"),
+    ("marker_skipped_in_resync", "window_builder.sv", "if (marker_lanes[l] && (owed[l] == 2'd1",
+     "if (marker_lanes[l] && !start_resync && (owed[l] == 2'd1"),
+    ("window_end_late", "window_builder.sv", "(bx[5:0] >= STALE_STEPS)", "(bx[5:0] > STALE_STEPS)"),
+    ("resync_cycle_hit", "window_builder.sv", "hit && (start_resync || (stale[wb_lane] && !window_over))",
+     "hit && stale[wb_lane] && !window_over"),
 ]
 
 

@@ -11,7 +11,10 @@ module tb_core;
   // Clock and reset
   logic clk = 1'b0;
   always #6.25 clk = ~clk;
-  logic rst = 1'b1;
+  logic start_reset = 1'b1;
+  logic case_reset = 1'b0;
+  logic rst;
+  assign rst = start_reset || case_reset;
 
   // Timebase and boundary signals
   logic             step_first = 1'b0;
@@ -50,6 +53,10 @@ module tb_core;
 
   // Stimulus
   longint      resync_steps[$];
+  longint      reset_first[$];
+  longint      reset_last[$];
+  longint      hold_first[$];
+  longint      hold_last[$];
   longint      event_cycle[MAX_EVENTS];
   int          event_board[MAX_EVENTS];
   logic        event_marker[MAX_EVENTS];
@@ -112,6 +119,17 @@ module tb_core;
       if (kind == "RESYNC") begin
         got = $sscanf(line, "%s %d", kind, a);
         resync_steps.push_back(a);
+      end else if (kind == "RESET" || kind == "HOLD") begin
+        got = $sscanf(line, "%s %d %d", kind, a, b);
+        if (kind == "RESET") begin
+          reset_first.push_back(a);
+          reset_last.push_back(b);
+        end else if (a % 2 != 0 || b % 2 != 1) begin
+          fail($sformatf("timebase hold from cycle %0d to %0d does not cover whole steps", a, b));
+        end else begin
+          hold_first.push_back(a);
+          hold_last.push_back(b);
+        end
       end else if (kind == "HIT") begin
         got = $sscanf(line, "%s %d %d %h", kind, a, b, word);
         event_cycle[events] = a;
@@ -183,15 +201,33 @@ module tb_core;
              expect_record.num(), end_cycle);
   endtask
 
-  // Crossing count of a step from the resync list
+  // Bus reset, which stops the timebase, and data path reset by cycle
+  function automatic logic held(longint at);
+    foreach (hold_first[i]) if (at >= hold_first[i] && at <= hold_last[i]) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic logic in_reset(longint at);
+    foreach (reset_first[i]) if (at >= reset_first[i] && at <= reset_last[i]) return 1'b1;
+    return held(at);
+  endfunction
+
+  // Crossing count of a step from the resyncs and the restarts after a bus reset
   function automatic logic [11:0] count_of(longint step);
     longint base;
+    longint restart;
     base = 0;
-    foreach (resync_steps[i]) if (resync_steps[i] <= step) base = resync_steps[i];
+    foreach (resync_steps[i]) if (resync_steps[i] <= step && resync_steps[i] > base) base = resync_steps[i];
+    foreach (hold_last[i]) begin
+      restart = (hold_last[i] + 1) / 2;
+      if (restart <= step && restart > base) base = restart;
+    end
+    if (held(2 * step)) return 12'd0;
     return 12'(step - base);
   endfunction
 
   function automatic logic resync_at(longint step);
+    if (held(2 * step)) return 1'b0;
     foreach (resync_steps[i]) if (resync_steps[i] == step) return 1'b1;
     return 1'b0;
   endfunction
@@ -246,17 +282,25 @@ module tb_core;
 
     cycle <= next;
     if (running && next + 1 >= 0) begin
-      step_first_next <= ((next + 1) % 2) == 0;
+      step_first_next <= ((next + 1) % 2) == 0 && !held(next + 1);
       bx_next <= count_of((next + 1) / 2);
       resync_next <= resync_at((next + 1) / 2);
     end
     if (running && next >= 0) begin
-      step_first <= (next % 2) == 0;
+      step_first <= (next % 2) == 0 && !held(next);
       bx <= count_of(next / 2);
       resync <= resync_at(next / 2);
+      case_reset <= in_reset(next);
+      if (in_reset(next) && !in_reset(cycle) && held(next))
+        $display("case %s: bus reset from cycle %0d, timebase stopped", case_name, next);
+      else if (in_reset(next) && !in_reset(cycle))
+        $display("case %s: data path reset from cycle %0d", case_name, next);
+      if (!in_reset(next) && in_reset(cycle))
+        $display("case %s: reset ends before cycle %0d", case_name, next);
       wb_valid <= '0;
       wb_marker <= '0;
       while (next_event < events && event_cycle[next_event] == next) begin
+        if (in_reset(next)) fail($sformatf("stimulus delivered in reset cycle %0d", next));
         wb_valid[event_board[next_event]] <= 1'b1;
         wb_word[event_board[next_event]] <= event_word[next_event];
         wb_marker[event_board[next_event]] <= event_marker[next_event];
@@ -285,7 +329,7 @@ module tb_core;
       end
     load();
     repeat (8) @(posedge clk);
-    rst <= 1'b0;
+    start_reset <= 1'b0;
     repeat (2) @(posedge clk);
 
     // Settings written before the first resync
