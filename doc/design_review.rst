@@ -114,11 +114,14 @@ that was made, as of the commit that last changed this page.
        stored in new bin 15, because the hit word cannot tell old from new.
      - serious
      - each FE lane sends a resync marker after its last old hit, and the builder drops the lane's hits while
-       the lane owes a marker for any resync, up to the larger of *D* and 44 crossings after the last resync
+       the lane owes a marker for any resync, up to 44 crossings after the last resync, also when a resync
+       comes during a data path reset
      - case with a resync close to the old count and stale hits ahead of the marker; cases with a marker owed
-       across two resyncs and with old words after step *D* at a close delay of 16
-     - passes: stale_resync_a, stale_owed_marker_a and _b, stale_short_delay_a and _b, and the core bench cases
-       markers_owed and stale_window_floor (c105a1d)
+       across two resyncs, with old words after step *D* at a close delay of 16, and with resyncs during a
+       data path reset
+     - passes: stale_resync_a, stale_owed_marker_a and _b, stale_short_delay_a and _b, stale_reset_resync_a,
+       stale_reset_two_b, and the core bench cases markers_owed, stale_window_floor, reset_resync,
+       three_or_more, stale_close_max, stale_close_min and bus_reset_owed (5572840)
    * - R15
      - One particle on strips 10 to 12 at 22, 24 and 26 ns is cut at the crossing boundary, so strip 12 is sent
        as a false cluster in the next crossing.

@@ -79,3 +79,37 @@ The count's saturation at 63 has no case, since it needs 64 resyncs inside one w
 in variant A only. The window builder is the same in both variants, and a variant B bin holds at most 16
 pairs, so a plane of 32 single pairs in one crossing cannot be built. `tb/unit/core/release10.sh` does not
 use the generator and was not run again.
+
+## Owed markers across resets, 5572840
+
+The bench of 20944d3 follows the rule of 2993cca (specification, Resync): a data path reset leaves the
+owed-marker counts alone, a count holds 0, 1, 2 or a top value that no marker lowers, the window is `bx`
+0 to 43 whatever *D*, and the bus reset clears the counts. `tb_core.sv` takes two new stimulus lines,
+RESET (rst in the given cycles while the timebase runs) and HOLD (rst with the timebase stopped, as in the
+bus reset), and fails a case that delivers stimulus during either. The generator's reference empties the
+core and returns the settings to their defaults at a reset, and refuses a reset while hits are held, a
+cluster is in flight or *D* is not 44. Every earlier case writes the same stimulus and expected files as
+before.
+
+Five new cases run in both variants:
+
+| Case | What it checks | f17d4ba | 5572840 |
+|---|---|---|---|
+| `reset_resync` | a resync during a data path reset and one after it; hits from before the second that arrive ahead of their lane's markers are stale, a hit after the second marker is stored | FAIL in A and B: record 121 of crossing 2, WB_HITS_0 7 against 3, WB_STALE_0 1 against 5 | PASS |
+| `three_or_more` | a lane reaches the top value, its three markers leave it stale through `bx` 43, its hits are stored from `bx` 44; a marker in the first cycle of a resync step pays the earlier resync | FAIL in A and B: record 541 of crossing 15, WB_STALE_1 3 against 7 | PASS |
+| `stale_close_max` | *D* = 52 with a marker that never comes: stale through `bx` 43, stored from 44 up to age 51, late at 52 | FAIL in A and B: record a01 of crossing 0 missing, WB_STALE_2 6 against 3 | PASS |
+| `stale_close_min` | *D* = 16, the 44-step floor, in variant B as well | PASS | PASS |
+| `bus_reset_owed` | a lane owing a marker before a bus reset stores its hits from the first cycle after it | PASS | PASS |
+
+The whole bench passes 61 of 61 runs on 5572840 and 55 of 61 on the RTL of f17d4ba, where `stale_close_min`
+and `bus_reset_owed` pass because that core also cleared the counts in every reset and used a window of
+max(*D*, 44). `tb/unit/core/plant.py` follows the rewritten lines and plants eight more faults; it caught 29
+of 29, among them a data path reset that clears the counts (reset_resync), a bus reset that keeps them
+(bus_reset_owed), a marker that lowers the top value or a count that wraps (three_or_more) and a window that
+ends at *D* (stale_close_max, stale_close_min, three_or_more).
+
+Not checked: a marker that reaches the builder during a data path reset (the lane FIFO is closed then, and
+the bench delivers nothing in a reset), a close delay other than 44 across a data path reset, and
+`markers_owed` and `stale_window_floor` in variant B. The bus reset is seen by the builder as a timebase copy
+that shows no first cycle in two cycles running; the bench's HOLD line models it that way, with `bx`
+restarting at 0 in the first step after it.

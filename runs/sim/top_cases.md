@@ -398,3 +398,49 @@ the five new cases, in 911 s with nine cases at a time (`runs/sim/coverage.md`, 
 fresh clone of 98da819 with an empty HOME passed every stage in 588 s, with the CI set 65 of 65 in 545 s
 and the committed cases equal to what the model writes.
 
+
+## Resyncs during a data path reset, 5572840
+
+The core of c105a1d held every owed-marker count at 0 while the clk_core data path was in reset, so a
+resync during a DOMAIN_RESET[4], or during the hold after a crossing-clock loss, raised none. The FE still
+sends that resync's marker. When the marker arrived after a later resync it paid the later count, and the
+words behind it, from before the later resync, were stored. When both resyncs fell inside the reset, the
+words from before the later one that reached the builder after the reset were judged by their crossing
+number alone. The core of 5572840 leaves the counts alone in that reset, so the resyncs during it raise them
+and the window end clears them, and only the bus reset clears them (specification, Resync). The model of
+7f24435 does the same, with the 44-step window and the top value that no marker lowers. Every committed
+case was written again with that model and none changed.
+
+Two new cases, both in the CI set, were run on the tree of 7f24435 and on a copy of it with the RTL of
+f17d4ba:
+
+| Case | Input | f17d4ba | 5572840 |
+|---|---|---|---|
+| stale_reset_resync_a | DOMAIN_RESET 0x10 at C, resync A at C + 140 inside the reset, resync B at C + 162 after it; board 1 lane 2 sends six words of A - 1 after the reset, its marker of A 9 crossings after B, six words of A + 2 to A + 17 and its marker of B 30 crossings after B | 7,531 passed, 12 failed | 7,543 passed |
+| stale_reset_two_b | resyncs A and B at C + 112 and C + 134, both inside the reset; four strips of B - 1 and two of B + 14 reach the builders after it | 7,502 passed, 13 failed | 7,515 passed |
+
+Lines from the runs on f17d4ba:
+
+```
+stale_reset_resync_a  [8731] FAIL frame slot 8728: lanes 0 differ, got 4c2 fe4 ..., expected fe4 fe4 ...
+stale_reset_resync_a  [9995] FAIL line 138 REG R 02302 read 00000004 ..., expected 0000000c
+stale_reset_resync_a  [9995] FAIL line 139 REG R 02303 read 00000008 ..., expected 00000002
+stale_reset_two_b     [8715] FAIL frame slot 8712: lanes 0 1 differ, got 84a 94a fe4 ..., expected fe4 ...
+stale_reset_two_b     [9589] FAIL line 126 REG R 01302 read 00000000 ..., expected 00000004
+```
+
+On f17d4ba the six words after resync A left as records of crossings B + 2 to B + 17 (4c2 to 742 in slots
+8728 to 8743), and WB_STALE of board 1 read 4 instead of 12. In variant B the words were stored on every
+board (WB_STALE 0 against 4, 4, 2 and 2).
+
+The input of stale_reset_resync_a is not that of the first report of the fault. There nine words of A - 1
+were queued just before A and left during the last crossings of the reset. The model refuses an item that
+reaches a builder from 4 steps before its estimate of the reset end to 6 steps after it, so three of the
+words go into the closed FIFO and are lost, and six are held until they reach the builder after the FIFO
+has reopened. The first held word arrives one step after the refused span. The CLUSTERS read with WAIT
+behind the reset reached the bus at C + 153, the model's reset end.
+
+The refusals near the reset end, the window end and a marker near a resync were widened in the model of
+7f24435 from a reading of the receive path table and the FIFO handshake, not from a measurement of
+arrival cycles (`doc/verification.rst`, What the model cannot predict). The top value has no top-level
+case; the core bench covers it.
