@@ -38,6 +38,7 @@ These are interim figures. The release target runs the script again on the final
 | 9, `JOBS=6` | clone of 5f8dbc9, the S = 3 core of the third timing attempt | 79 of 79 pass | all pass, core 40 | 3,274 of 3,383, 96.8 % | 735 s |
 | 10, `JOBS=5` | copy of the tree of 8c0eec8 (RTL of 85c2bf3, the final S = 3 RTL) | 82 of 82 pass | all pass, core 48 | 3,264 of 3,374, 96.7 % | 2,902 s, beside the full-length runs and netlist builds |
 | 11, `JOBS=10` | working tree on b74cfaf (RTL of c105a1d, with the owed-marker and overrun cases) | 87 of 87 pass | all pass, core 51 | 3,273 of 3,383, 96.7 % | 940 s, beside the full-length and netlist runs |
+| 12, `JOBS=8` | copy of the tree of 20944d3 (RTL of 5572840, with the cases of resyncs during a data path reset) | 89 of 89 pass | all pass, core 61 | 3,277 of 3,385, 96.8 % | 668 s, beside the full-length and netlist runs |
 
 Run 1 copied a tree in which the RTL, the variant B frames and the host link bench were still being
 changed. The new checks of the host link bench on the replies to malformed requests failed there, so the
@@ -113,6 +114,9 @@ LATE_RECORDS expected one too high it failed that check.
 Run 7 reaches `packet_builder.sv` 110 through `late_records_a`, one line more than run 6. Run 8 reaches
 `core_regs.sv` 69 as well and leaves 108 lines uncovered. The uncovered lists of runs 7 and 8 were compared
 line by line, and that line is their only difference.
+
+Run 12 leaves 108 lines uncovered. In the window builder they are three lines of the composition of the
+bin's last cycles (305, 310 and 311), where run 11 left five; the owed-marker counts of 5572840 are covered.
 
 Run 11 leaves 110 lines uncovered. The window builder's are now lines 293 to 301 of the file as c105a1d
 changed it, the same composition statements of the bin's last cycles, five counted lines where there were
