@@ -91,11 +91,11 @@ with no stop and no restore (`runs/release/make_release_907008c.md`):
 | CI, every stage | passed, 317 s, CI set 36 of 36 | ci |
 | Release set of top-level cases against the model | 56 of 56 | top_release |
 | Full-length spy capture | passed, no SDRAM timing or protocol error over 87,556 refreshes | spy_full |
-| Icarus four-state run | smoke_idle passes, 12,598 checks; that bench took samples only from 250 us after the board reset. From 50 us (bench of cc6439a) it was run on the RTL of c105a1d only: 8,435 samples, none unknown (`runs/sim/top_cases.md`, Four-state check window) | four_state |
+| Icarus four-state run | smoke_idle passes, 12,598 checks; that bench took samples only from 250 us after the board reset. From 50 us (bench of cc6439a) it was run on the RTL of c105a1d and 5572840 only: 8,435 samples, none unknown (`runs/sim/top_cases.md`, Four-state check window) | four_state |
 | Line coverage of `rtl/`, target 90 % | 96.7 % (3,184 of 3,293 lines) | coverage |
 | Smoke test on the synthesized netlist | smoke_idle and a normal case pass on both variants | netlist_smoke_a, netlist_smoke_b |
 | Full-length runs, 277 ms each, every record against the model, latency 64 | both pass: A 11,075,132 slots and 11,070,303 records, B 11,075,430 slots and 3,834,947 records, none failed; no late hit or record; losses equal to the model (FRAME_FULL 5 on A) | full_length_a, full_length_b |
-| Receive path against the derivation's 195.8 ns, and 208.3 ns behind a host access | 184.8 ns on both variants; 196.8 ns (A) and 196.7 ns (B) behind a host access | full_length_a, full_length_b |
+| Receive path against the budget of 195.8 ns, and 208.3 ns behind a host access | 184.8 ns on both variants; 196.8 ns (A) and 196.7 ns (B) behind a host access | full_length_a, full_length_b |
 | Occupancy against depth | lane FIFO 1 of 16, window bin 8 of 8, output frame 8 of 8 (A) and 7 of 8 (B) | full_length_a, full_length_b |
 
 An earlier `make release` from a fresh clone of 58d63e9 passed every stage, but its full-length runs were
@@ -119,33 +119,33 @@ those up to 6cbf27c in a coverage run on a clone of it (65 of 65 cases, 3,185 li
 ## Release 1.1: clusters spanning three crossings (in progress)
 
 The core on the main branch is the S = 3 core of release 1.1 (0eda2fe and later), in both variants. Its RTL
-at HEAD is that of c105a1d: the RTL of 85c2bf3 with a count of owed resync markers for each lane, a stale
-window of at least 44 steps and an overwrite count read before the slot is reused (specification, Resync and
-Extraction). It was placed last as c105a1d on the regions of 8c0eec8. It is not released: it misses the loss
+at HEAD is that of 5572840: the RTL of 85c2bf3 with a two-bit count of owed resync markers for each lane,
+which a data path reset leaves alone, a stale window of 44 steps, and an overwrite count read before the slot
+is reused (specification, Resync and Extraction). It was placed last as 5572840 on the regions of 8c0eec8. It is not released: it misses the loss
 bar in variant A and clk_core in both variants, after three timing attempts on its logic and three floorplan
 rounds, so `make release` would stop at its sign-off and has not been run. The figures below name the
-commit that made them; the other release stages were run again on the RTL of c105a1d. What is met and
+commit that made them; the other release stages were run again on the RTL of 5572840. What is met and
 open, with the run that gave each figure:
 
 | Target | Figure | Record |
 |---|---|---|
-| Shell unchanged: no shell source, map, pin constraint or core-to-shell port changed against 907008c | met; `git diff 907008c -- rtl/cal rtl/rx rtl/pkt rtl/host rtl/top rtl/common constraints` is empty at 5f8dbc9; at 8c0eec8 the changes under `constraints/` are the added core regions and the `core` line, which starts at Y 2 instead of Y 8, and the shell check passes on every finished locked run of 0eda2fe, c55894a, 5a0e07f, 85c2bf3, 4a7f263, 8c0eec8 and c105a1d, and the diff is still empty at c105a1d | `runs/release/locked_c105a1d.md` |
+| Shell unchanged: no shell source, map, pin constraint or core-to-shell port changed against 907008c | met; `git diff 907008c -- rtl/cal rtl/rx rtl/pkt rtl/host rtl/top rtl/common constraints` is empty at 5f8dbc9; at 8c0eec8 the changes under `constraints/` are the added core regions and the `core` line, which starts at Y 2 instead of Y 8, and the shell check passes on every finished locked run of 0eda2fe, c55894a, 5a0e07f, 85c2bf3, 4a7f263, 8c0eec8, c105a1d and 5572840, and the diff is still empty at 5572840 | `runs/release/locked_5572840.md` |
 | Model, right crossing at S = 3 (bar 99 %) | variant A 99.66 %, variant B 99.79 %, 0eda2fe; no cluster of these runs split into three parts | `runs/model/figures.md` |
 | Model, loss with every hit (every pair) its own cluster at S = 3, 95 % upper bound (bar 1e-4) | variant A 1.14e-4, upper bound 1.19e-4, missed; variant B 1.6e-7, upper bound 3.4e-7; 20 runs of 10^6 crossings, on 4a7f263, whose model equals that of 8c0eec8 (the same figures as on 0eda2fe); the model of e3300e3 and later differs only in the stale window, which these runs, with one resync before the traffic, do not reach, and the figures runs gave the same output with both | `runs/model/loss_s3_a.md`, `runs/model/loss_s3_b.md` |
 | The same with the latency L shortened (model only) | L = 8: 8.15e-5 (upper bound 8.54e-5); L = 6: 4.79e-5 (5.07e-5); L = 4: 3.38e-5 (3.59e-5), 0eda2fe | `runs/model/loss_s3_a_l8.md`, `runs/model/loss_s3_a_l6.md`, `runs/model/loss_s3_a_l4.md` |
 | Worst record queue fill at the rated rate | 1 (crossing-correlated, variant A), 0eda2fe; 16 in the full-length runs with bursts of clusters over three crossings | `runs/model/figures.md`, `runs/sim/full_length.md` |
-| Top-level CI set against the model at S = 3, both variants, with the new cases | 65 of 65 in `.ci/run` on a fresh clone of 98da819 with an empty HOME (RTL of c105a1d, with stale_owed_marker_a, stale_short_delay_a and overrun_count_a); 62 of 62 on a fresh clone of 8d1e066 and on 85c2bf3 | `runs/sim/top_cases.md` |
-| Top-level release set at S = 3 | 87 of 87 on the RTL of c105a1d, in the coverage run on the working tree on b74cfaf (911 s, nine at a time), with the owed-marker, short-delay and overrun cases; 82 of 82 on the tree of 8c0eec8 and on 85c2bf3; the committed cases equal what the model writes (`make cases-check` in `.ci/run` on 98da819) | `runs/sim/top_cases.md`, `runs/sim/coverage.md` |
-| Core unit bench at S = 3, both variants, its checks written from the specification | 51 of 51 cases on c105a1d with the bench of 2d1df42, whose markers_owed, stale_window_floor and overrun_planes fail on the core of 5dd2bac; the 21 planted faults of `tb/unit/core/plant.py` all caught, and the core rows of `tests/mutants.tsv` 7 of 7. Earlier: 48 of 48 on the tree of 1ef2b78 to 85c2bf3, with long_runs (R51), limit_max and limit_upper (R37) and close_resync (R39) | `runs/sim/core_bench.md`, `tb/unit/core/run.sh`, `tb/unit/core/plant.py` |
+| Top-level CI set against the model at S = 3, both variants, with the new cases | 67 of 67 in `.ci/run` on a fresh clone of 20437d3 with an empty HOME (RTL of 5572840, with stale_reset_resync_a and stale_reset_two_b); 65 of 65 on a fresh clone of 98da819 (RTL of c105a1d, with stale_owed_marker_a, stale_short_delay_a and overrun_count_a); 62 of 62 on a fresh clone of 8d1e066 and on 85c2bf3 | `runs/sim/top_cases.md` |
+| Top-level release set at S = 3 | 89 of 89 on the RTL of 5572840, in the coverage run on a copy of the tree of 20944d3 (582 s, seven at a time), with stale_reset_resync_a and stale_reset_two_b; 87 of 87 on the RTL of c105a1d; 82 of 82 on the tree of 8c0eec8 and on 85c2bf3; the committed cases equal what the model writes (`make cases-check` in `.ci/run` on 98da819) | `runs/sim/top_cases.md`, `runs/sim/coverage.md` |
+| Core unit bench at S = 3, both variants, its checks written from the specification | 61 of 61 runs on 5572840 with the bench of 20944d3, whose reset_resync, three_or_more and stale_close_max fail on the core of f17d4ba in both variants; the 29 planted faults of `tb/unit/core/plant.py` all caught. Before: 51 of 51 on c105a1d with the bench of 2d1df42, whose markers_owed, stale_window_floor and overrun_planes fail on the core of 5dd2bac; and the core rows of `tests/mutants.tsv` 7 of 7. Earlier: 48 of 48 on the tree of 1ef2b78 to 85c2bf3, with long_runs (R51), limit_max and limit_upper (R37) and close_resync (R39) | `runs/sim/core_bench.md`, `tb/unit/core/run.sh`, `tb/unit/core/plant.py` |
 | Register block of the release 1.0 core (R38) | CORE_CONFIG and every unused address of 0x200 to 0x2FF read 0 and are acknowledged on 907008c, both variants, run again from 0d129ba | `tb/unit/core/release10.sh` |
-| Icarus four-state run, smoke_idle, from 50 us after the board reset | 12,598 checks, 8,435 samples, no unknown control output, bench of cc6439a on the RTL of c105a1d; the runs on 8c0eec8 and 85c2bf3 looked only from 250 us | `runs/sim/top_cases.md`, Four-state check window |
-| Line coverage of `rtl/` over the release set and unit benches (at least 90 %) | 96.7 %: 3,273 of 3,383 lines on the working tree on b74cfaf, RTL of c105a1d (release set 87 of 87, every unit bench passing, core 51 cases); 3,264 of 3,374 on the tree of 8c0eec8; 96.8 % on a clone of 5f8dbc9 | `runs/sim/coverage.md` |
-| Smoke test on the synthesized netlist, smoke_idle and a case with three-part splits | both variants pass, smoke_idle and span_three_a / span_three_b, on the tree of 290149f (RTL of c105a1d) and of 8c0eec8; earlier on a clone of 7da8c79 (RTL of 5a0e07f) | `runs/sim/netlist_smoke.md` |
+| Icarus four-state run, smoke_idle, from 50 us after the board reset | 12,598 checks, 8,435 samples, no unknown control output, on the tree of 7f24435 (RTL of 5572840) in 276 s and with the bench of cc6439a on the RTL of c105a1d; the runs on 8c0eec8 and 85c2bf3 looked only from 250 us | `runs/sim/top_cases.md`, Four-state check window |
+| Line coverage of `rtl/` over the release set and unit benches (at least 90 %) | 96.8 %: 3,277 of 3,385 lines on a copy of the tree of 20944d3, RTL of 5572840 (release set 89 of 89, every unit bench passing, core 61 runs); 96.7 %, 3,273 of 3,383 on the working tree on b74cfaf, RTL of c105a1d; 3,264 of 3,374 on the tree of 8c0eec8; 96.8 % on a clone of 5f8dbc9 | `runs/sim/coverage.md` |
+| Smoke test on the synthesized netlist, smoke_idle and a case with three-part splits | both variants pass, smoke_idle and span_three_a / span_three_b, on the tree of 7f24435 (RTL of 5572840), of 290149f (RTL of c105a1d) and of 8c0eec8; earlier on a clone of 7da8c79 (RTL of 5a0e07f) | `runs/sim/netlist_smoke.md` |
 | Planted faults on the S = 3 core | rows 12 to 18: 13 to 15, 17 and 18 caught by the core bench, 12 and 16 equivalent | `tests/mutants.tsv`, `doc/mutants.rst` |
 | Units alone at S = 3 against 107 MHz | on 917aaa8 and 1ef2b78: splitter 109.6, 107.1, 108.6, 112.4 and array A 118.5, 120.7 MHz met; array B 111.8, 106.6 MHz and the back end 92.5, 93.0 MHz (98bc0be) missed; extractor 99.0, 99.1 (0eda2fe) missed | `runs/units/out_of_context.md` |
-| Sign-off, four seeds each, locked to the release map | missed on all three attempts and all three floorplan rounds, and on the final RTL. c105a1d (the core with the owed resync markers and the overwrite count, on the regions of 8c0eec8): A 68.8, 69.2, 69.0, 67.4, B 66.0, 73.8, 67.8, 82.6 (met) MHz, no run stalled, every other clock met and every check passing on all eight. 8c0eec8 (round 3, region edges that cannot stall the annealer): A 67.1, 74.4, 76.2, 70.8, B 74.2, 76.4, 81.6 (met), 74.2 MHz, no run stalled. 4a7f263 (round 2, bus copies, removed again): A not finished, not finished, 71.0, 76.0, B 61.9, 62.8, 63.8, 61.9 MHz. 85c2bf3 (round 1, back end and queue in regions): A 80.5 (met), not finished, 78.0, not finished, B 68.6, 68.7, 78.4, 62.5 MHz. clk_core against 80 MHz: 0eda2fe A 81.2, 78.2, 74.7, 79.8, B 67.7, 72.4, 75.8, 71.5; c55894a A 72.0, 73.5, 76.8, 80.3, B 73.8, 73.5, 71.8, 78.0; 55082d0 A 82.8, 78.7, 76.7, 61.7, B 67.8, 63.5, 59.2, 76.8; 5a0e07f A 74.4, 81.5, 69.9, 76.6, B 71.2, not finished, 63.0, 75.2 MHz. Every other clock met, shell, hold, global and crossing checks pass on every finished run that was checked | `runs/release/locked_c105a1d.md`, `locked_0eda2fe.md`, `locked_c55894a.md`, `locked_55082d0.md`, `locked_5a0e07f.md`, `locked_85c2bf3.md`, `locked_4a7f263.md`, `locked_8c0eec8.md` |
-| Die budget (LUT and carry halves plus two sites a LUT RAM write port) | c105a1d: variant A 74,004 of 83,640 sites (88.5 %), variant B 69,804 (83.5 %); 85c2bf3 and 8c0eec8 (same RTL): 73,232 (87.6 %) and 69,118 (82.6 %); 5a0e07f: 77,947 and 73,447 | `runs/release/locked_c105a1d.md`, `locked_8c0eec8.md`, `doc/floorplan.rst` |
-| `.ci/run` at S = 3, fresh clone, empty HOME | every stage passed in 588 s on a fresh clone of 98da819 (RTL of c105a1d) beside the coverage and full-length runs: CI set 65 of 65, the unit benches, both variants synthesized and packed, planted faults 15 of 15 live rows caught, the clone's tree unchanged afterwards. Earlier: 1,336 s on a fresh clone of 8d1e066, 630 s on 5627312 | this table |
+| Sign-off, four seeds each, locked to the release map | missed on all three attempts and all three floorplan rounds, and on the final RTL. 5572840 (the two-bit owed-marker counts that a data path reset leaves alone, on the regions of 8c0eec8): A 69.3, 70.4, 68.3, 73.8, B 67.9, 70.3, 78.1, 65.3 MHz, none met, and on seeds 5 to 8 A 72.5, 72.2, 68.3, 66.7, B 65.5, 72.0, 69.2, 68.6 MHz; no run stalled, every other clock met and every check passing on all sixteen. c105a1d (the core with the owed resync markers and the overwrite count, on the regions of 8c0eec8): A 68.8, 69.2, 69.0, 67.4, B 66.0, 73.8, 67.8, 82.6 (met) MHz, no run stalled, every other clock met and every check passing on all eight. 8c0eec8 (round 3, region edges that cannot stall the annealer): A 67.1, 74.4, 76.2, 70.8, B 74.2, 76.4, 81.6 (met), 74.2 MHz, no run stalled. 4a7f263 (round 2, bus copies, removed again): A not finished, not finished, 71.0, 76.0, B 61.9, 62.8, 63.8, 61.9 MHz. 85c2bf3 (round 1, back end and queue in regions): A 80.5 (met), not finished, 78.0, not finished, B 68.6, 68.7, 78.4, 62.5 MHz. clk_core against 80 MHz: 0eda2fe A 81.2, 78.2, 74.7, 79.8, B 67.7, 72.4, 75.8, 71.5; c55894a A 72.0, 73.5, 76.8, 80.3, B 73.8, 73.5, 71.8, 78.0; 55082d0 A 82.8, 78.7, 76.7, 61.7, B 67.8, 63.5, 59.2, 76.8; 5a0e07f A 74.4, 81.5, 69.9, 76.6, B 71.2, not finished, 63.0, 75.2 MHz. Every other clock met, shell, hold, global and crossing checks pass on every finished run that was checked | `runs/release/locked_5572840.md`, `locked_c105a1d.md`, `locked_0eda2fe.md`, `locked_c55894a.md`, `locked_55082d0.md`, `locked_5a0e07f.md`, `locked_85c2bf3.md`, `locked_4a7f263.md`, `locked_8c0eec8.md` |
+| Die budget (LUT and carry halves plus two sites a LUT RAM write port) | 5572840: variant A 73,362 of 83,640 sites (87.7 %), variant B 69,183 (82.7 %); c105a1d: variant A 74,004 (88.5 %), variant B 69,804 (83.5 %); 85c2bf3 and 8c0eec8 (same RTL): 73,232 (87.6 %) and 69,118 (82.6 %); 5a0e07f: 77,947 and 73,447 | `runs/release/locked_5572840.md`, `locked_c105a1d.md`, `locked_8c0eec8.md`, `doc/floorplan.rst` |
+| `.ci/run` at S = 3, fresh clone, empty HOME | every stage passed in 488 s on a fresh clone of 20437d3 (RTL of 5572840) beside the full-length runs: CI set 67 of 67, the unit benches, both variants synthesized and packed, planted faults 15 of 15 live rows caught, the clone's tree unchanged afterwards. Before: 588 s on a fresh clone of 98da819 (RTL of c105a1d), CI set 65 of 65. Earlier: 1,336 s on a fresh clone of 8d1e066, 630 s on 5627312 | this table |
 | Full-length runs at S = 3 with clusters over three crossings, whole board at the rated rate | both variants pass on the RTL of c105a1d, 11,079,840 (A) and 11,080,221 (B) checks, none failed, in 14,292 and 13,763 s at one thread, the same figures to the last digit as on the RTL of 71a131a with the traffic of 2cbc9b6; three-part splits 36,117 and 35,636, LATE_DROPPED 3,644 and 1,904, record queue peak 16 in RTL and model, every counter equal to the model's | `runs/sim/full_length.md` |
 | `make release` at S = 3 | not run, since the sign-off is missed | |
 
@@ -238,10 +238,14 @@ Each entry says what is missing or missed and why.
    the bins bus, which spread the cells further and was removed (4a7f263), and made the region edges safe
    for the annealer, which ended the stalls of half the variant A seeds and helped variant B but not A
    (8c0eec8; `runs/release/locked_8c0eec8.md`). Regions that would hold each group of strip cells together
-   did not legalise in this nextpnr at this fill. The final RTL, c105a1d, mends the stale window and the
-   overwrite count with about 1 % more sites; on the same floorplan it gives variant A 67.4 to 69.2 MHz and
-   variant B 66.0 to 82.6 MHz, met on seed 4 alone, and every missed limit again lies inside a strip cell
-   (`runs/release/locked_c105a1d.md`).
+   did not legalise in this nextpnr at this fill. c105a1d mended the stale window and the overwrite count
+   with about 1 % more sites and gave variant A 67.4 to 69.2 MHz on the same floorplan. The final RTL,
+   5572840, keeps the owed-marker counts through a data path reset in two bits a lane, 130 sites above the
+   core of 5dd2bac in A. On the same floorplan it gives variant A 69.3, 70.4, 68.3 and 73.8 MHz on seeds 1 to
+   4 (66.7 to 73.8 MHz over eight seeds), against 67.1, 74.4, 76.2 and 70.8 MHz for the core of 5dd2bac, so
+   seeds 2 and 3 and the best run stay below that core. Variant B gives 65.3 to 78.1 MHz over eight seeds, met
+   on none, and every missed limit again lies in the routing of an east strip cell
+   (`runs/release/locked_5572840.md`).
 10. **Full-length run time.** A run of 277 ms takes about 3.7 hours at one thread, so a release takes about
     four hours. At S = 3, with the clusters over three crossings, the runs took 4.2 (B) and 4.3 hours (A) on a
     machine that other runs kept busy, and 4.0 (A) and 3.8 hours (B) on the RTL of c105a1d, so a release of
@@ -344,6 +348,19 @@ Each entry says what is missing or missed and why.
     drops led[0] 25.5 ns after LOCK of PLL A and 150 ns before led[1] (a probe of the bench, not committed). One observation at the pins put led[0] in the same clk_sdram cycle as led[1], 201 to
     206 ns after the last change of clk_bx. The difference was not traced, so `doc/clocks_resets.rst` gives a
     bound that holds for both (no later than led[1], at most 210 ns).
-32. **Owed-marker tests.** The saturation of a lane's owed-marker count at 63 has no case, since it needs 64
-    resyncs inside one stale window, and the core bench cases of the owed markers, the 44-step window and the
-    overwrite count run in variant A only; the top-level cases of the first two run in both variants.
+32. **Owed-marker tests.** The core bench cases markers_owed and stale_window_floor run in variant A only;
+    the newer owed-marker cases of the bench run in both. The top value of the count, which no marker lowers,
+    has no top-level case. A marker that reaches a builder during a data path reset is not tested, since the
+    lane FIFOs are closed then. The builder sees the bus reset as a timebase copy that shows no first cycle in
+    two cycles running, and the core bench models the bus reset that way. stale_reset_resync_a differs from
+    the input that first showed the fault: the model refuses arrivals from 4 steps before to 6 steps after
+    its estimate of the reset end, so three of the nine words before resync A are lost in the closed FIFO
+    and six are held until after the reset. The model's refusal widths near the reset end, the window end
+    and a marker near a resync were set from the receive path table and the FIFO handshake, not measured.
+33. **Variant A's clk_core after the owed-marker mend.** The counts of c105a1d cost variant A a mean of 3.5 MHz
+    over seeds 1 to 4 (68.6 against 72.1 MHz for the core of 5dd2bac on the same floorplan). The two-bit
+    counts of 5572840 take back all but 130 of the 772 sites and give 70.5 MHz, but seeds 2 and 3 (70.4 and
+    68.3 MHz) stay below the figures of the 5dd2bac core (74.4 and 76.2 MHz), and so does the best run,
+    73.8 MHz against 76.2 MHz. Most of the 130 sites are the extractor's read of an overwritten plane's total,
+    which the EXTRACT_OVERRUN count needs. The limiting paths are those of item 9, whose routing the placer sets anew for
+    any change of the netlist, with about 13 MHz between seeds (`runs/release/locked_5572840.md`).

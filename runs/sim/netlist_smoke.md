@@ -161,6 +161,14 @@ smoke_idle_b (12,548) and span_three_b (8,435) in 1,159 s, the DP16KD model matc
 Yosys did not crash in either run. The netlist cases do not reach the changed stale window or overwrite
 count.
 
+## RTL of 5572840
+
+On a copy of the tree of 7f24435 (RTL of 5572840, with the two-bit owed-marker counts), both variants
+passed: variant A smoke_idle (12,548 checks) and span_three_a (8,435) in about 1,220 s, variant B
+smoke_idle_b (12,548) and span_three_b (8,435) in about 1,140 s, side by side and beside the full-length
+runs, the DP16KD model matching every width in both. The netlist cases do not reach the owed-marker counts
+across a reset.
+
 ## What failed or was not checked
 
 A first run of variant B on a copy of the working tree taken at 14:42 UTC failed `normal_b` with 538 frame

@@ -444,3 +444,12 @@ The refusals near the reset end, the window end and a marker near a resync were 
 7f24435 from a reading of the receive path table and the FIFO handshake, not from a measurement of
 arrival cycles (`doc/verification.rst`, What the model cannot predict). The top value has no top-level
 case; the core bench covers it.
+
+## Release set and CI on 5572840
+
+The coverage run on a copy of the tree of 20944d3 (RTL of 5572840) passed the release set, 89 of 89 with the
+two new cases, in 582 s with seven cases at a time (`runs/sim/coverage.md`, run 12). `.ci/run` on a fresh
+clone of 20437d3 with an empty HOME passed every stage in 488 s, with the CI set 67 of 67 in 460 s, the
+committed cases equal to what the model writes and the clone's tree unchanged afterwards. The Icarus
+four-state run of smoke_idle on a copy of the tree of 7f24435 passed 12,598 checks in 276 s, with 8,435
+samples from 50.2 us and none unknown.
