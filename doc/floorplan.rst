@@ -186,7 +186,7 @@ Utilization
 -----------
 
 The tables are written by ``scripts/region_report.py`` from seed 1 of each
-variant on the release map, with the S = 3 core of c105a1d and the regions of 8c0eec8, and list, for each region, the cells
+variant on the release map, with the S = 3 core of 5572840 and the regions of 8c0eec8, and list, for each region, the cells
 placed in it against the
 sites that it offers. A cell of a region that the static placer left outside
 its rectangle is counted in the last column. Most sit one or two tiles
@@ -202,11 +202,20 @@ the held bin choice of the third timing attempt). At 85c2bf3, without the held c
 splitter, the core and the builders take 46,341 sites in variant A and 42,227 in variant B
 (``scripts/die_budget.py`` on seed 1), against 51,056 and 46,556 at 5a0e07f. These S = 3 runs miss
 clk_core (``runs/release/locked_85c2bf3.md``, ``runs/release/locked_5a0e07f.md``), and so do those of
-4a7f263, 8c0eec8 and c105a1d (``runs/release/locked_4a7f263.md``, ``runs/release/locked_8c0eec8.md``,
-``runs/release/locked_c105a1d.md``). 8c0eec8 has the RTL of 85c2bf3 and the same die budget; the bus copies
+4a7f263, 8c0eec8, c105a1d and 5572840 (``runs/release/locked_4a7f263.md``, ``runs/release/locked_8c0eec8.md``,
+``runs/release/locked_c105a1d.md``, ``runs/release/locked_5572840.md``). 8c0eec8 has the RTL of 85c2bf3 and the same die budget; the bus copies
 of 4a7f263 added 256 LUT4 and 1,000 flip-flops in variant A (50,547 LUT4, 34,768 flip-flops). The owed-marker
 counts and the overwrite count of c105a1d bring variant A to 50,683 LUT4 and 33,896 flip-flops, and the die
-budget to 74,004 sites in variant A and 69,804 in variant B.
+budget to 74,004 sites in variant A and 69,804 in variant B. With two-bit counts and a fixed window, 5572840
+takes 50,361 LUT4 and 33,812 flip-flops in variant A, and 73,362 sites in variant A and 69,183 in variant B.
+
+.. figure:: ../runs/release/placement_a_seed1_locked_5572840.png
+
+   Variant A, seed 1, S = 3, the core of 5572840 on the regions of 8c0eec8
+
+.. figure:: ../runs/release/placement_b_seed3_locked_5572840.png
+
+   Variant B, seed 3, its fastest run, S = 3, the core of 5572840 on the regions of 8c0eec8
 
 .. figure:: ../runs/release/placement_a_seed1_locked_c105a1d.png
 
