@@ -362,5 +362,7 @@ Each entry says what is missing or missed and why.
     counts of 5572840 take back all but 130 of the 772 sites and give 70.5 MHz, but seeds 2 and 3 (70.4 and
     68.3 MHz) stay below the figures of the 5dd2bac core (74.4 and 76.2 MHz), and so does the best run,
     73.8 MHz against 76.2 MHz. Most of the 130 sites are the extractor's read of an overwritten plane's total,
-    which the EXTRACT_OVERRUN count needs. The limiting paths are those of item 9, whose routing the placer sets anew for
-    any change of the netlist, with about 13 MHz between seeds (`runs/release/locked_5572840.md`).
+    which the EXTRACT_OVERRUN count needs. Over twelve seeds of each core variant A averages 69.9 MHz with
+    5572840 and 70.9 MHz with 5dd2bac, a difference that a permutation test does not separate from the spread
+    between seeds, and the best run is 74.2 MHz against 76.2 MHz. The limiting paths are those of item 9, whose
+    routing the placer sets anew for any change of the netlist (`runs/release/locked_5572840.md`).

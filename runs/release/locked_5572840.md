@@ -45,6 +45,23 @@ floorplan and 68.6 MHz for c105a1d; over seeds 1 to 8 it averages 70.2 MHz, with
 run, 73.8 MHz, stays below its best, 76.2 MHz. Variant B averages 70.4 MHz over seeds 1 to 4 and 69.6 MHz over
 eight, against 76.6 and 72.6 MHz for the 5dd2bac and c105a1d cores over seeds 1 to 4.
 
+## Twelve seeds against the core of 5dd2bac
+
+To tell the cost of the mend from the spread between seeds, variant A was placed on eight more seeds with
+the core of 5dd2bac and four more with that of 5572840, with the same map, regions and flow. The 5dd2bac core
+ran on a copy of the tree of f17d4ba whose `rtl/core/window_builder.sv` and `rtl/core/extractor.sv` are those
+of 5dd2bac, nothing else changed. These runs were timed only; their checks were not run.
+
+| Core | Seeds 1 to 4 | Seeds 5 to 8 | Seeds 9 to 12 | Mean of twelve | Standard deviation |
+|---|---|---|---|---:|---:|
+| 5dd2bac | 67.1, 74.4, 76.2, 70.8 (8c0eec8) | 68.3, 74.3, 73.1, 69.4 | 70.7, 67.2, 66.5, 72.3 | 70.9 MHz | 3.2 MHz |
+| 5572840 | 69.3, 70.4, 68.3, 73.8 | 72.5, 72.2, 68.3, 66.7 | 67.0, 67.6, 68.1, 74.2 | 69.9 MHz | 2.7 MHz |
+
+The means differ by 1.0 MHz, and a permutation test of the twenty-four figures puts a difference at least
+that large in 21 % of random splits, so the twelve seeds do not tell the two cores apart. The four seeds of
+c105a1d average 68.6 MHz. The best run of 5572840, 74.2 MHz on seed 12, stays below the 76.2 MHz of the
+5dd2bac core on seed 3.
+
 ## Utilization and die budget
 
 | Resource | A, 8c0eec8 | A, c105a1d | A, 5572840 | B, 8c0eec8 | B, c105a1d | B, 5572840 |
@@ -113,6 +130,7 @@ The mend of c105a1d cost each window builder 97 LUT4, 30 flip-flops and 24 CCU2C
 die in A. The two-bit counts with the fixed 44-step window bring that back to 9 LUT4 and 9 flip-flops a
 builder, and the die to 130 sites above the 5dd2bac core. Variant A's clk_core moved back from a mean of
 68.6 MHz (c105a1d) to 70.5 MHz over the same four seeds, but not to every figure of the 5dd2bac core: seeds 2
-and 3 stay 4.0 and 7.9 MHz below it. The limit lies where it lay before the mend, in the routing of the east
+and 3 stay 4.0 and 7.9 MHz below it. Over twelve seeds the two cores differ by less than the spread between
+seeds. The limit lies where it lay before the mend, in the routing of the east
 strip cells, whose spread the placer sets anew for any change of the netlist. Variant B lost more than A
 gained, within the same spread of about 13 MHz between seeds.
