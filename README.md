@@ -357,12 +357,15 @@ Each entry says what is missing or missed and why.
     its estimate of the reset end, so three of the nine words before resync A are lost in the closed FIFO
     and six are held until after the reset. The model's refusal widths near the reset end, the window end
     and a marker near a resync were set from the receive path table and the FIFO handshake, not measured.
-33. **Variant A's clk_core after the owed-marker mend.** The counts of c105a1d cost variant A a mean of 3.5 MHz
+33. **clk_core after the owed-marker mend.** The counts of c105a1d cost variant A a mean of 3.5 MHz
     over seeds 1 to 4 (68.6 against 72.1 MHz for the core of 5dd2bac on the same floorplan). The two-bit
     counts of 5572840 take back all but 130 of the 772 sites and give 70.5 MHz, but seeds 2 and 3 (70.4 and
     68.3 MHz) stay below the figures of the 5dd2bac core (74.4 and 76.2 MHz), and so does the best run,
     73.8 MHz against 76.2 MHz. Most of the 130 sites are the extractor's read of an overwritten plane's total,
     which the EXTRACT_OVERRUN count needs. Over twelve seeds of each core variant A averages 69.9 MHz with
     5572840 and 70.9 MHz with 5dd2bac, a difference that a permutation test does not separate from the spread
-    between seeds, and the best run is 74.2 MHz against 76.2 MHz. The limiting paths are those of item 9, whose
-    routing the placer sets anew for any change of the netlist (`runs/release/locked_5572840.md`).
+    between seeds, and the best run is 74.2 MHz against 76.2 MHz. Variant B averages 71.3 MHz over twelve seeds
+    with 5572840 and 74.9 MHz with 5dd2bac, a difference that the same test finds in 4.6 % of random splits,
+    so B may have lost about 3.6 MHz; one of its twelve 5dd2bac runs met clk_core, none of the 5572840 runs
+    did. The limiting paths are those of item 9, whose routing the placer sets anew for any change of the
+    netlist (`runs/release/locked_5572840.md`).

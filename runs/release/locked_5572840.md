@@ -62,6 +62,17 @@ that large in 21 % of random splits, so the twelve seeds do not tell the two cor
 c105a1d average 68.6 MHz. The best run of 5572840, 74.2 MHz on seed 12, stays below the 76.2 MHz of the
 5dd2bac core on seed 3.
 
+Variant B was run the same way afterwards:
+
+| Core | Seeds 1 to 4 | Seeds 5 to 8 | Seeds 9 to 12 | Mean of twelve | Standard deviation |
+|---|---|---|---|---:|---:|
+| 5dd2bac | 74.2, 76.4, 81.6, 74.2 (8c0eec8) | 67.7, 72.6, 78.0, 68.3 | 78.8, 84.4 (met), 71.7, 70.8 | 74.9 MHz | 5.2 MHz |
+| 5572840 | 67.9, 70.3, 78.1, 65.3 | 65.5, 72.0, 69.2, 68.6 | 77.3, 67.7, 74.6, 79.3 | 71.3 MHz | 4.9 MHz |
+
+Here the means differ by 3.6 MHz, and the permutation test puts a difference at least that large in 4.6 %
+of random splits, so variant B may have lost about that much with the change, although its window builders
+are those of variant A. Its spread is wider than A's, and one run of the 5dd2bac core met clk_core.
+
 ## Utilization and die budget
 
 | Resource | A, 8c0eec8 | A, c105a1d | A, 5572840 | B, 8c0eec8 | B, c105a1d | B, 5572840 |
