@@ -344,6 +344,24 @@ the rest of the board is unchanged. Every figure equals the complete S = 3 runs 
 
 Every counter read at the end equals the model's.
 
+## S = 3 core, RTL of 5572840
+
+Both variants ran whole with `tb/top/full_length.sh` at one thread, started at 17:26 UTC on a copy of
+7f24435 (RTL of 5572840, the two-bit owed-marker counts that a data path reset leaves alone), beside the
+placement, coverage, netlist and CI runs, with a CRIU checkpoint every 30 minutes and no restore. The case
+has one resync and no data path reset, so the changed counts are not exercised. Every figure equals the runs
+on c105a1d above to the last digit, and every counter read at the end equals the model's:
+
+| | Variant A | Variant B |
+|---|---|---|
+| checks passed, failed | 11,079,840, 0 | 11,080,221, 0 |
+| run time at one thread, case writing included | 13,579 s | 12,813 s |
+| SPLITS, LATE_DROPPED, EXTRACT_LATE | 40,622, 3,644, 3 | 39,874, 1,904, 0 |
+| FRAME_FULL, RECORD_QUEUE_FULL, LATE_RECORDS, EXTRACT_OVERRUN | 30, 0, 0, 0 | 60, 0, 0, 0 |
+| receive path, worst | 184.8 ns over 17,719,092 words | 184.8 ns over 17,720,178 words |
+| receive path behind a host access, worst | 196.7 ns over 12,584 words | 196.6 ns over 12,526 words |
+| spy board 0, first and last 64 Ki words read back | none differ | none differ |
+
 ## Not run
 
 * Only channels 0 and 31 of every unit have their histogram and new table read over the host link.
