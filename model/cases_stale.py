@@ -196,19 +196,26 @@ def records_between(model, first, last):
     return [crossing for crossing, _, _ in model.packet.written_records if first <= crossing < last]
 
 
+def reset_timeline(case, first_resync):
+    """Write DOMAIN_RESET 0x10 with a WAIT read of CLUSTERS behind it, and give the crossings of the
+    request, resyncs A and B, the window end of B, the hold and the step from which the FIFOs have
+    surely reopened."""
+    request = FIRST_RESYNC + 300
+    resync_a = request + first_resync
+    resync_b = resync_a + RESYNC_SPACING
+    hold, end = case.domain_reset(request, "core", packet.REG_CLUSTERS, 0)
+    window_end = resync_b + window.STALE_STEPS
+    return request, resync_a, resync_b, window_end, hold, end, end + chain.RESET_END_AFTER + 1
+
+
 def case_reset_resync(variant):
     case = SpanCase(f"stale_reset_resync_{variant.lower()}", variant, 173,
                     "a resync during a clk_core data path reset and one after it, with the marker of the"
                     " first paid after the second")
     case.begin()
-    request = FIRST_RESYNC + 300
-    resync_a = request + RESET_RESYNC
-    resync_b = resync_a + RESYNC_SPACING
-    window_end = resync_b + window.STALE_STEPS
 
     # Reset the data path and read CLUSTERS in the first cycle after it
-    hold, end = case.domain_reset(request, "core", packet.REG_CLUSTERS, 0)
-    reopened = end + chain.RESET_END_AFTER + 1
+    request, resync_a, resync_b, window_end, hold, end, reopened = reset_timeline(case, RESET_RESYNC)
 
     # Send three words into the closed FIFO, then six of crossing A - 1 once it has reopened
     lost = hit_array(BOARD, LOST, resync_a - 10, 11000.0 + 1500.0 * np.arange(len(LOST)))
@@ -277,14 +284,9 @@ def case_reset_two(variant):
                     "two resyncs during one clk_core data path reset, and words from before the second"
                     " and after it that reach the builders after the reset")
     case.begin()
-    request = FIRST_RESYNC + 300
-    resync_a = request + RESET_FIRST
-    resync_b = resync_a + RESYNC_SPACING
-    window_end = resync_b + window.STALE_STEPS
 
     # Reset the data path and read CLUSTERS in the first cycle after it
-    hold, end = case.domain_reset(request, "core", packet.REG_CLUSTERS, 0)
-    reopened = end + chain.RESET_END_AFTER + 1
+    request, resync_a, resync_b, window_end, hold, end, reopened = reset_timeline(case, RESET_FIRST)
     case.resync(resync_a)
     case.resync(resync_b)
 

@@ -71,8 +71,8 @@ class WindowBuilder:
         return self.owed[lane]
 
     def owes_near_end(self, lane, step, before, after):
-        """Whether the lane owes a marker at a window end from after steps before step to before
-        steps after it."""
+        """Whether the lane owes a marker while step lies from before steps ahead of the window end to
+        after steps behind it."""
         self.close_window(step)
         if self.stale_end is not None:
             return self.stale_end - step <= before and self.owed[lane] > 0

@@ -183,7 +183,7 @@ class Reference:
 
     def value_at(self, name, board, cycle):
         """Counter value read in cycle, refused when the counter changes too close to the read."""
-        starts = sorted([first for first, _ in self.case.resets] + [2 * first for first, _ in self.case.holds])
+        starts = self.reset_starts()
         near = [c for c, n, b in self.changes if (n, b) == (name, board) and abs(c - cycle) <= READ_GUARD]
         near += [c for c in starts if abs(c - cycle) <= READ_GUARD]
         if near:
@@ -218,6 +218,10 @@ class Reference:
             if cycle < 2 * step:
                 self.register_write(address, value, settings)
         return settings["CLOSE_DELAY"]
+
+    def reset_starts(self):
+        """First cycle of every data path and bus reset, in order."""
+        return sorted([first for first, _ in self.case.resets] + [2 * first for first, _ in self.case.holds])
 
     def held(self, step):
         return any(first <= step <= last for first, last in self.case.holds)
@@ -284,7 +288,7 @@ class Reference:
         for cycle, address, value in case.timed_writes:
             writes_by_step.setdefault((cycle + 4) // 2 + 1, []).append((address, value))
 
-        reset_starts = sorted([first for first, _ in case.resets] + [2 * first for first, _ in case.holds])
+        reset_starts = self.reset_starts()
         for step in range(0, self.end_step):
             self.now = 2 * step
             for address, value in writes_by_step.get(step, []):
