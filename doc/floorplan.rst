@@ -18,8 +18,10 @@ Regions
 -------
 
 The regions are listed in ``constraints/regions.txt``. A cell takes the first
-region whose prefix starts its instance path. Only logic, flip-flops, LUT RAM
-and block RAM are constrained, and I/O and clock cells stay at their sites.
+region whose prefix starts its instance path. The path of a LUT is the name that
+synthesis gives it after one of its nets, so a LUT between two units can take
+the other unit's name and region (README, known issues). Only logic, flip-flops,
+LUT RAM and block RAM are constrained, and I/O and clock cells stay at their sites.
 Regions may overlap, so the core region can use what the side regions leave
 free.
 

@@ -121,7 +121,8 @@ those up to 6cbf27c in a coverage run on a clone of it (65 of 65 cases, 3,185 li
 The core on the main branch is the S = 3 core of release 1.1 (0eda2fe and later), in both variants. Its RTL
 at HEAD is that of 5572840: the RTL of 85c2bf3 with a two-bit count of owed resync markers for each lane,
 which a data path reset leaves alone, a stale window of 44 steps, and an overwrite count read before the slot
-is reused (specification, Resync and Extraction). It was placed last as 5572840 on the regions of 8c0eec8. It is not released: it misses the loss
+is reused (specification, Resync and Extraction). It was placed as 5572840 on the regions of 8c0eec8, and again, with every
+check, on the tree of 4c021bb, which gave the same figures. It is not released: it misses the loss
 bar in variant A and clk_core in both variants, after three timing attempts on its logic and three floorplan
 rounds, so `make release` would stop at its sign-off and has not been run. The figures below name the
 commit that made them; the other release stages were run again on the RTL of 5572840. What is met and
@@ -143,7 +144,7 @@ open, with the run that gave each figure:
 | Smoke test on the synthesized netlist, smoke_idle and a case with three-part splits | both variants pass, smoke_idle and span_three_a / span_three_b, on the tree of 7f24435 (RTL of 5572840), of 290149f (RTL of c105a1d) and of 8c0eec8; earlier on a clone of 7da8c79 (RTL of 5a0e07f) | `runs/sim/netlist_smoke.md` |
 | Planted faults on the S = 3 core | rows 12 to 18: 13 to 15, 17 and 18 caught by the core bench, 12 and 16 equivalent | `tests/mutants.tsv`, `doc/mutants.rst` |
 | Units alone at S = 3 against 107 MHz | on 917aaa8 and 1ef2b78: splitter 109.6, 107.1, 108.6, 112.4 and array A 118.5, 120.7 MHz met; array B 111.8, 106.6 MHz and the back end 92.5, 93.0 MHz (98bc0be) missed; extractor 99.0, 99.1 (0eda2fe) missed | `runs/units/out_of_context.md` |
-| Sign-off, four seeds each, locked to the release map | missed on all three attempts and all three floorplan rounds, and on the final RTL. 5572840 (the two-bit owed-marker counts that a data path reset leaves alone, on the regions of 8c0eec8): A 69.3, 70.4, 68.3, 73.8, B 67.9, 70.3, 78.1, 65.3 MHz, none met, and on seeds 5 to 8 A 72.5, 72.2, 68.3, 66.7, B 65.5, 72.0, 69.2, 68.6 MHz; no run stalled, every other clock met and every check passing on all sixteen. c105a1d (the core with the owed resync markers and the overwrite count, on the regions of 8c0eec8): A 68.8, 69.2, 69.0, 67.4, B 66.0, 73.8, 67.8, 82.6 (met) MHz, no run stalled, every other clock met and every check passing on all eight. 8c0eec8 (round 3, region edges that cannot stall the annealer): A 67.1, 74.4, 76.2, 70.8, B 74.2, 76.4, 81.6 (met), 74.2 MHz, no run stalled. 4a7f263 (round 2, bus copies, removed again): A not finished, not finished, 71.0, 76.0, B 61.9, 62.8, 63.8, 61.9 MHz. 85c2bf3 (round 1, back end and queue in regions): A 80.5 (met), not finished, 78.0, not finished, B 68.6, 68.7, 78.4, 62.5 MHz. clk_core against 80 MHz: 0eda2fe A 81.2, 78.2, 74.7, 79.8, B 67.7, 72.4, 75.8, 71.5; c55894a A 72.0, 73.5, 76.8, 80.3, B 73.8, 73.5, 71.8, 78.0; 55082d0 A 82.8, 78.7, 76.7, 61.7, B 67.8, 63.5, 59.2, 76.8; 5a0e07f A 74.4, 81.5, 69.9, 76.6, B 71.2, not finished, 63.0, 75.2 MHz. Every other clock met, shell, hold, global and crossing checks pass on every finished run that was checked | `runs/release/locked_5572840.md`, `locked_c105a1d.md`, `locked_0eda2fe.md`, `locked_c55894a.md`, `locked_55082d0.md`, `locked_5a0e07f.md`, `locked_85c2bf3.md`, `locked_4a7f263.md`, `locked_8c0eec8.md` |
+| Sign-off, four seeds each, locked to the release map | missed on all three attempts and all three floorplan rounds, and on the final RTL. 5572840 (the two-bit owed-marker counts that a data path reset leaves alone, on the regions of 8c0eec8): A 69.3, 70.4, 68.3, 73.8, B 67.9, 70.3, 78.1, 65.3 MHz, none met, and on seeds 5 to 8 A 72.5, 72.2, 68.3, 66.7, B 65.5, 72.0, 69.2, 68.6 MHz; no run stalled, every other clock met and every check passing on all sixteen; placed again with every check on the tree of 4c021bb, seeds 1 to 4 of both variants gave the same figures to 0.01 MHz, and variant B averages 69.6 MHz over 33 seeds against 74.7 MHz for the netlist of the 5dd2bac core (known issue 33). c105a1d (the core with the owed resync markers and the overwrite count, on the regions of 8c0eec8): A 68.8, 69.2, 69.0, 67.4, B 66.0, 73.8, 67.8, 82.6 (met) MHz, no run stalled, every other clock met and every check passing on all eight. 8c0eec8 (round 3, region edges that cannot stall the annealer): A 67.1, 74.4, 76.2, 70.8, B 74.2, 76.4, 81.6 (met), 74.2 MHz, no run stalled. 4a7f263 (round 2, bus copies, removed again): A not finished, not finished, 71.0, 76.0, B 61.9, 62.8, 63.8, 61.9 MHz. 85c2bf3 (round 1, back end and queue in regions): A 80.5 (met), not finished, 78.0, not finished, B 68.6, 68.7, 78.4, 62.5 MHz. clk_core against 80 MHz: 0eda2fe A 81.2, 78.2, 74.7, 79.8, B 67.7, 72.4, 75.8, 71.5; c55894a A 72.0, 73.5, 76.8, 80.3, B 73.8, 73.5, 71.8, 78.0; 55082d0 A 82.8, 78.7, 76.7, 61.7, B 67.8, 63.5, 59.2, 76.8; 5a0e07f A 74.4, 81.5, 69.9, 76.6, B 71.2, not finished, 63.0, 75.2 MHz. Every other clock met, shell, hold, global and crossing checks pass on every finished run that was checked | `runs/release/locked_5572840.md`, `core_b_5572840.md`, `locked_c105a1d.md`, `locked_0eda2fe.md`, `locked_c55894a.md`, `locked_55082d0.md`, `locked_5a0e07f.md`, `locked_85c2bf3.md`, `locked_4a7f263.md`, `locked_8c0eec8.md` |
 | Die budget (LUT and carry halves plus two sites a LUT RAM write port) | 5572840: variant A 73,362 of 83,640 sites (87.7 %), variant B 69,183 (82.7 %); c105a1d: variant A 74,004 (88.5 %), variant B 69,804 (83.5 %); 85c2bf3 and 8c0eec8 (same RTL): 73,232 (87.6 %) and 69,118 (82.6 %); 5a0e07f: 77,947 and 73,447 | `runs/release/locked_5572840.md`, `locked_c105a1d.md`, `locked_8c0eec8.md`, `doc/floorplan.rst` |
 | `.ci/run` at S = 3, fresh clone, empty HOME | every stage passed in 488 s on a fresh clone of 20437d3 (RTL of 5572840) beside the full-length runs: CI set 67 of 67, the unit benches, both variants synthesized and packed, planted faults 15 of 15 live rows caught, the clone's tree unchanged afterwards. Before: 588 s on a fresh clone of 98da819 (RTL of c105a1d), CI set 65 of 65. Earlier: 1,336 s on a fresh clone of 8d1e066, 630 s on 5627312 | this table |
 | Full-length runs at S = 3 with clusters over three crossings, whole board at the rated rate | both variants pass on the RTL of 5572840 (tree of 7f24435), 11,079,840 (A) and 11,080,221 (B) checks, none failed, in 13,579 and 12,813 s at one thread, the same figures to the last digit as on the RTL of c105a1d and of 71a131a with the traffic of 2cbc9b6; three-part splits 36,117 and 35,636, LATE_DROPPED 3,644 and 1,904, record queue peak 16 in RTL and model, every counter equal to the model's | `runs/sim/full_length.md` |
@@ -245,7 +246,8 @@ Each entry says what is missing or missed and why.
    4 (66.7 to 74.2 MHz over twelve seeds), against 67.1, 74.4, 76.2 and 70.8 MHz for the core of 5dd2bac, so
    seeds 2 and 3 and the best run stay below that core (item 33). Variant B gives 65.3 to 79.3 MHz over twelve
    seeds, met on none, and every missed limit again lies in the routing of an east strip cell
-   (`runs/release/locked_5572840.md`).
+   (`runs/release/locked_5572840.md`); over 33 seeds it averages 69.6 MHz, against 74.7 MHz for the
+   netlist of the 5dd2bac core (item 33, `runs/release/core_b_5572840.md`).
 10. **Full-length run time.** A run of 277 ms takes about 3.7 hours at one thread, so a release takes about
     four hours. At S = 3, with the clusters over three crossings, the runs took 4.2 (B) and 4.3 hours (A) on a
     machine that other runs kept busy, 4.0 (A) and 3.8 hours (B) on the RTL of c105a1d and 3.8 (A) and 3.6
@@ -358,15 +360,24 @@ Each entry says what is missing or missed and why.
     its estimate of the reset end, so three of the nine words before resync A are lost in the closed FIFO
     and six are held until after the reset. The model's refusal widths near the reset end, the window end
     and a marker near a resync were set from the receive path table and the FIFO handshake, not measured.
-33. **clk_core after the owed-marker mend.** The counts of c105a1d cost variant A a mean of 3.5 MHz
-    over seeds 1 to 4 (68.6 against 72.1 MHz for the core of 5dd2bac on the same floorplan). The two-bit
-    counts of 5572840 take back all but 130 of the 772 sites and give 70.5 MHz, but seeds 2 and 3 (70.4 and
-    68.3 MHz) stay below the figures of the 5dd2bac core (74.4 and 76.2 MHz), and so does the best run,
-    73.8 MHz against 76.2 MHz. Most of the 130 sites are the extractor's read of an overwritten plane's total,
-    which the EXTRACT_OVERRUN count needs. Over twelve seeds of each core variant A averages 69.9 MHz with
-    5572840 and 70.9 MHz with 5dd2bac, a difference that a permutation test does not separate from the spread
-    between seeds, and the best run is 74.2 MHz against 76.2 MHz. Variant B averages 71.3 MHz over twelve seeds
-    with 5572840 and 74.9 MHz with 5dd2bac, a difference that the same test finds in 4.6 % of random splits,
-    so B may have lost about 3.6 MHz; one of its twelve 5dd2bac runs met clk_core, none of the 5572840 runs
-    did. The limiting paths are those of item 9, whose routing the placer sets anew for any change of the
-    netlist (`runs/release/locked_5572840.md`).
+33. **Variant B's clk_core with the 5572840 core.** With the committed trees, variant B averages 69.6 MHz
+    over 33 seeds with the core of 5572840 and 74.7 MHz with the core of 5dd2bac, a difference that no one of
+    200,000 random splits reached. Part of it is the draw of the netlist: the core other than the window
+    builders is mapped as one flattened module, so any change in it, or a renamed instance, maps every strip
+    cell anew. The two cores synthesized again with one instance renamed average 71.9 (5dd2bac) and 70.8 MHz
+    (5572840) over 14 seeds each, a difference found in 32 % of random splits, and the builder change alone
+    gives 72.2 MHz over 20 seeds; the committed 5dd2bac netlist is the fastest of the five run. Two netlists
+    of each core do not tell whether the rest of the gap, up to about 3 MHz, is the logic. The logic of
+    neither change lies on a limiting path, which runs inside a strip cell (item 9), and no mend was found:
+    regions that held the extractor where the 5dd2bac netlist put it spread the east strips further (66.5
+    to 76.0 MHz on two seeds each). Mapping the strip cell on its own, as the window builders are, would keep
+    the strips' netlist the same across changes elsewhere; it changes the synthesis of both variants and was
+    not tried. Variant A averages 69.9 MHz over twelve seeds with 5572840 and 70.9 MHz with 5dd2bac, a
+    difference found in 21 % of random splits (`runs/release/core_b_5572840.md`,
+    `runs/release/locked_5572840.md`).
+34. **Regions follow synthesized names.** A cell takes the region of the first prefix that its name starts
+    with, and synthesis names a LUT after one of its nets, so a LUT at the edge of two units can be bound to
+    the region of the other one. In the netlist with the extractor change alone, 128 LUTs of the core register
+    block's read path took names of builder 1's register bridge and were bound to builder 1's region, which
+    moved the register block from X 97 to 102 to X 53 on every seed (`runs/release/core_b_5572840.md`).
+    Neither committed netlist has such a group, but no check looks for one.
