@@ -146,7 +146,7 @@ open, with the run that gave each figure:
 | Units alone at S = 3 against 107 MHz | on 917aaa8 and 1ef2b78: splitter 109.6, 107.1, 108.6, 112.4 and array A 118.5, 120.7 MHz met; array B 111.8, 106.6 MHz and the back end 92.5, 93.0 MHz (98bc0be) missed; extractor 99.0, 99.1 (0eda2fe) missed | `runs/units/out_of_context.md` |
 | Sign-off, four seeds each, locked to the release map | missed on all three attempts and all three floorplan rounds, and on the final RTL. 5572840 (the two-bit owed-marker counts that a data path reset leaves alone, on the regions of 8c0eec8): A 69.3, 70.4, 68.3, 73.8, B 67.9, 70.3, 78.1, 65.3 MHz, none met, and on seeds 5 to 8 A 72.5, 72.2, 68.3, 66.7, B 65.5, 72.0, 69.2, 68.6 MHz; no run stalled, every other clock met and every check passing on all sixteen; placed again with every check on the tree of 4c021bb, seeds 1 to 4 of both variants gave the same figures to 0.01 MHz, and variant B averages 69.6 MHz over 33 seeds against 74.7 MHz for the netlist of the 5dd2bac core (known issue 33). c105a1d (the core with the owed resync markers and the overwrite count, on the regions of 8c0eec8): A 68.8, 69.2, 69.0, 67.4, B 66.0, 73.8, 67.8, 82.6 (met) MHz, no run stalled, every other clock met and every check passing on all eight. 8c0eec8 (round 3, region edges that cannot stall the annealer): A 67.1, 74.4, 76.2, 70.8, B 74.2, 76.4, 81.6 (met), 74.2 MHz, no run stalled. 4a7f263 (round 2, bus copies, removed again): A not finished, not finished, 71.0, 76.0, B 61.9, 62.8, 63.8, 61.9 MHz. 85c2bf3 (round 1, back end and queue in regions): A 80.5 (met), not finished, 78.0, not finished, B 68.6, 68.7, 78.4, 62.5 MHz. clk_core against 80 MHz: 0eda2fe A 81.2, 78.2, 74.7, 79.8, B 67.7, 72.4, 75.8, 71.5; c55894a A 72.0, 73.5, 76.8, 80.3, B 73.8, 73.5, 71.8, 78.0; 55082d0 A 82.8, 78.7, 76.7, 61.7, B 67.8, 63.5, 59.2, 76.8; 5a0e07f A 74.4, 81.5, 69.9, 76.6, B 71.2, not finished, 63.0, 75.2 MHz. Every other clock met, shell, hold, global and crossing checks pass on every finished run that was checked | `runs/release/locked_5572840.md`, `core_b_5572840.md`, `locked_c105a1d.md`, `locked_0eda2fe.md`, `locked_c55894a.md`, `locked_55082d0.md`, `locked_5a0e07f.md`, `locked_85c2bf3.md`, `locked_4a7f263.md`, `locked_8c0eec8.md` |
 | Die budget (LUT and carry halves plus two sites a LUT RAM write port) | 5572840: variant A 73,362 of 83,640 sites (87.7 %), variant B 69,183 (82.7 %); c105a1d: variant A 74,004 (88.5 %), variant B 69,804 (83.5 %); 85c2bf3 and 8c0eec8 (same RTL): 73,232 (87.6 %) and 69,118 (82.6 %); 5a0e07f: 77,947 and 73,447 | `runs/release/locked_5572840.md`, `locked_c105a1d.md`, `locked_8c0eec8.md`, `doc/floorplan.rst` |
-| `.ci/run` at S = 3, fresh clone, empty HOME | every stage passed in 488 s on a fresh clone of 20437d3 (RTL of 5572840) beside the full-length runs: CI set 67 of 67, the unit benches, both variants synthesized and packed, planted faults 15 of 15 live rows caught, the clone's tree unchanged afterwards. Before: 588 s on a fresh clone of 98da819 (RTL of c105a1d), CI set 65 of 65. Earlier: 1,336 s on a fresh clone of 8d1e066, 630 s on 5627312 | this table |
+| `.ci/run` at S = 3, fresh clone, empty HOME | every stage passed in 538 s on a fresh clone of d2ccb0f (RTL of 5572840, with the seed comparison scripts and their tests), CI set 67 of 67, the clone's tree unchanged afterwards. Before: 488 s on a fresh clone of 20437d3 (RTL of 5572840) beside the full-length runs: CI set 67 of 67, the unit benches, both variants synthesized and packed, planted faults 15 of 15 live rows caught, the clone's tree unchanged afterwards. Before: 588 s on a fresh clone of 98da819 (RTL of c105a1d), CI set 65 of 65. Earlier: 1,336 s on a fresh clone of 8d1e066, 630 s on 5627312 | this table |
 | Full-length runs at S = 3 with clusters over three crossings, whole board at the rated rate | both variants pass on the RTL of 5572840 (tree of 7f24435), 11,079,840 (A) and 11,080,221 (B) checks, none failed, in 13,579 and 12,813 s at one thread, the same figures to the last digit as on the RTL of c105a1d and of 71a131a with the traffic of 2cbc9b6; three-part splits 36,117 and 35,636, LATE_DROPPED 3,644 and 1,904, record queue peak 16 in RTL and model, every counter equal to the model's | `runs/sim/full_length.md` |
 | `make release` at S = 3 | not run, since the sign-off is missed | |
 
