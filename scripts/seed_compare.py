@@ -5,19 +5,20 @@ Each set is given as figures in MHz or as run folders whose nextpnr.log gives th
 prints each set's mean, standard deviation and count of runs at or above the target, and then two
 one-sided tests of the claim that the first set is faster than the second: a permutation test of the
 difference of the means, drawn from a fixed random sequence so that it repeats, and the rank statistic
-U with its normal approximation. A folder without a clk_core figure, or a figure that does not parse,
-stops the script with exit 2.
+U with its normal approximation. A folder's figure is the last one after routing, as
+`scripts/pnr_report.py` reads it; a folder whose run was not routed or has no clk_core figure after routing,
+or a figure that does not parse, stops the script with exit 2.
 """
 
 import argparse
 import math
 import random
-import re
 import statistics
 import sys
 from pathlib import Path
 
-FMAX_LINE = re.compile(r"Max frequency for clock\s+'([^']+)': ([\d.]+) MHz")
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from pnr_report import FMAX_LINE, clock_candidates  # noqa: E402
 
 
 class InputError(Exception):
@@ -33,13 +34,17 @@ def figure(item, clock):
     log = Path(item) / "nextpnr.log"
     if not log.is_file():
         raise InputError(f"{item} is neither a figure nor a run folder with a nextpnr.log")
+    lines = log.read_text(errors="replace").splitlines()
+    routed = [index for index, line in enumerate(lines) if "Routing complete" in line]
+    if not routed:
+        raise InputError(f"{log} has no 'Routing complete' line, so the run was not routed")
     found = None
-    for line in log.read_text(errors="replace").splitlines():
+    for line in lines[routed[-1]:]:
         match = FMAX_LINE.search(line)
-        if match and match.group(1).replace("$glbnet$", "") == clock:
+        if match and clock in clock_candidates(match.group(1)):
             found = float(match.group(2))
     if found is None:
-        raise InputError(f"{log} gives no figure for {clock}")
+        raise InputError(f"{log} gives no figure for {clock} after routing")
     return found
 
 

@@ -34,16 +34,28 @@ def test_equal_sets_give_a_large_share():
 def test_run_folder_gives_its_last_figure(tmp_path):
     (tmp_path / "nextpnr.log").write_text(
         "Info: Max frequency for clock '$glbnet$clk_core': 60.00 MHz (FAIL at 80.00 MHz)\n"
+        "Info: Routing complete.\n"
         "Info: Max frequency for clock '$glbnet$clk_out': 130.00 MHz (PASS at 120.00 MHz)\n"
-        "Info: Max frequency for clock '$glbnet$clk_core': 71.25 MHz (FAIL at 80.00 MHz)\n")
+        "ERROR: Max frequency for clock '$glbnet$clk_core': 71.25 MHz (FAIL at 80.00 MHz)\n")
     assert seed_compare.figure(str(tmp_path), "clk_core") == 71.25
 
 
 def test_folder_without_the_clock_fails(tmp_path):
-    (tmp_path / "nextpnr.log").write_text("Info: Max frequency for clock 'clk_out': 130.00 MHz\n")
+    (tmp_path / "nextpnr.log").write_text(
+        "Info: Routing complete.\n"
+        "Info: Max frequency for clock 'clk_out': 130.00 MHz (PASS at 120.00 MHz)\n")
     result = run("--first", str(tmp_path), "70", "--second", "60", "61")
     assert result.returncode == 2
-    assert "gives no figure for clk_core" in result.stderr
+    assert "gives no figure for clk_core after routing" in result.stderr
+
+
+def test_run_that_was_not_routed_fails(tmp_path):
+    # the placer's estimate of an unrouted run is not a figure
+    (tmp_path / "nextpnr.log").write_text(
+        "Info: Max frequency for clock '$glbnet$clk_core': 75.00 MHz (FAIL at 80.00 MHz)\n")
+    result = run("--first", str(tmp_path), "70", "--second", "60", "61")
+    assert result.returncode == 2
+    assert "was not routed" in result.stderr
 
 
 def test_word_that_is_no_figure_fails():
